@@ -76,3 +76,12 @@ bit: pnr
 	ecppack --compress $(FLOW_DIR)/seed$(SEED)/psw.config $(FLOW_DIR)/psw_top.bit
 
 FULL_TARGETS += pnr-seeds bit
+
+# ----------------------------------------------------------------------------
+# Area of one unit alone: make area UNIT=psw_egress
+# ----------------------------------------------------------------------------
+
+UNIT ?= psw_core
+
+area:
+	flow/area.sh $(UNIT) $(BUILD)/area/$(UNIT) $(RTL_FILES)
