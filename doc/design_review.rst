@@ -13,7 +13,8 @@ Alexandrite Payload Switch: Design Review
 The architecture plan was reviewed against the customer's requirements before
 any design work, by working concrete cases through it and recomputing its
 budgets. Findings R1 to R13 came from that review and S1 to S4 from a second
-review of the fixed plan. Every finding shows a failing case, and the plan was
+review of the fixed plan. Findings C1 and C2 came from runs of the design
+after the plan, and their fixes change the architecture. Every finding shows a failing case, and the plan was
 fixed for each. The next table lists each finding with its severity, its fix
 and the test or run that covers it. A test or run that does not exist yet is
 marked *not written* or *not run*. The top-level tests named below run on the
@@ -281,6 +282,31 @@ is marked *failing*.
        1,522-byte frames from seven sources while high-priority maximum frames
        arrive, checking that two are always admitted and that every drop
        matches the reference model.
+
+   * - C1
+     - With a next state computed per copy in every triplicated group, the
+       whole image needs 85,511 logic cells of the 83,640 (102 %), and its
+       static placement does not legalise.
+     - high
+     - The ingress and egress units and the MAC state machines compute the
+       next state once, from the vote of copy 0, and all three copies load
+       it (``psw_tmr_reg`` parameter ``SHARE``). Upsets of flops stay masked.
+       A transient in the shared logic is not, and the radiation document
+       lists it as a limitation.
+     - ``runs/pnr_full_1.md`` (the miss), ``runs/synth_full_2.md`` and
+       ``runs/pnr_full_2.md`` (the fix), ``make tmr-check-test`` and
+       ``flow/check_tmr.py`` in ``make synth``, fault injection (``make
+       fault-short``).
+   * - C2
+     - The fabric side of a port with a shared next state loads copy 0's
+       toggle synchronizer alone. A reset of copy 0 of the fabric domain
+       clears that toggle, and the port reports frames that were never sent
+       (four extra frames on four ports).
+     - high
+     - ``u_fab_state`` stays voted per copy. A shared group may load only
+       signals that are equal in every copy or voted.
+     - Fault run ``reset_flops`` (``make fault-short``), which failed with
+       the shared form and passes with the fix.
 
 2 Checks found sound
 ====================

@@ -14,10 +14,13 @@ Three mechanisms protect the flight image against single upsets. Control
 state (state machines, buffer pointers, credits, the commit-order queue, fill
 counts, write pointers, lane state, free-space counters, descriptor FIFO
 pointers, configuration registers, the power-on reset and the reset
-synchronizers) is triplicated. Each copy computes its next state from its own
-vote, so an upset copy is corrected on the next clock. The Gray pointers that
-cross between clocks, and their synchronizers, are kept once per copy and
-loaded from that copy's vote. Every block RAM carries SECDED, and the resident
+synchronizers) is triplicated, and an upset copy is outvoted and corrected on
+the next clock. In the realigner, the asynchronous FIFOs, the fabric side of
+each port and the control unit, each copy computes its next state from its
+own vote. In the ingress and egress units and the MAC state machines, the
+next state is computed once from the vote of copy 0 and loaded into all three
+copies (section 2.3). The Gray pointers that cross between clocks, and their
+synchronizers, are kept once per copy and loaded from that copy's vote. Every block RAM carries SECDED, and the resident
 RAMs are scrubbed. Frame bytes in registers are not protected, because no unit
 edits a frame and the received FCS travels with it, so an upset in a data
 register yields a frame that its receiver rejects, and the transmit MAC counts
@@ -30,9 +33,13 @@ it in tx_fcs. The internal header is covered by its CRC-16.
 -------------------------
 
 A protected register is an instance of ``psw_tmr_reg``: three instances
-``u_copy0`` to ``u_copy2`` of ``psw_tmr_copy``, each holding one copy and a
-bitwise majority voter of its own copy and the other two. The user logic of
-copy *k* computes the next state of copy *k* from the vote that copy *k* sees.
+``u_copy0`` to ``u_copy2`` of ``psw_tmr_copy``, each holding one copy. By
+default each copy has a bitwise majority voter of its own copy and the other
+two, and the user logic of copy *k* computes the next state of copy *k* from
+the vote that copy *k* sees. With the parameter ``SHARE`` set, copy 0 alone
+holds a voter, all three copies load the next state of copy 0, and all three
+outputs carry the vote of copy 0, so that synthesis merges the user logic of
+copies 1 and 2 into that of copy 0.
 Queues whose entries must survive an upset keep one distributed RAM per copy
 and vote on the read (commit-order queue, pending commits, admission records).
 The protected registers of the RTL are listed by unit in the next table, with
@@ -179,9 +186,11 @@ upset can neither reset the image nor clear its configuration.
 Yosys cannot merge the three copies or their voters, and the copies reach the
 netlist as separate instances. ``psw_rst_sync`` is kept the same way.
 ``flow/check_tmr.py`` reads the synthesized netlist and fails unless every
-``psw_tmr_copy`` module has one flop per bit and at least one LUT per bit (its
-voters), every group has exactly the copies 0, 1 and 2 of one type, and each
-copy's voter is fed by the other two copies. It also fails when the hierarchy
+``psw_tmr_copy`` module has one flop per bit, every group has exactly the
+copies 0, 1 and 2 of one width, and every voter is fed by the other two
+copies. A group is voted either in every copy (at least one LUT per bit in
+each) or in copy 0 alone, and in the second case its three copies must load
+the same nets. It also fails when the hierarchy
 was flattened or a reset synchronizer did not reach the netlist as three kept
 copies of two flops each. Groups whose copies share a next-state net (a
 register that captures an outside signal feeds all three copies from one net)
@@ -189,11 +198,40 @@ or have a constant next-state bit (a bit that never changes) are counted and
 reported, not refused. The check does not count the per-copy distributed RAMs,
 the plain Gray registers and ``psw_sync`` synchronizers of section 2.1, or the
 three ``psw_por`` copies, which are kept by their attributes but not checked.
+``make tmr-check-test`` (part of ``make lint``) runs the check on a small
+netlist with one group of each kind, and on six broken copies of it (a lost
+voter, copy, flop or hierarchy, split next-state nets of a shared group, and
+a voter fed by its own copy), each of which must be refused.
 
 On the first netlist of the whole image (``runs/synth_full_1.md``) the check
 passed with 261 triplicated groups, 3,902 protected bits and 14 reset
 synchronizer groups in three copies. That netlist predates the port and
 statistics changes above, so its figures are not those of the present RTL.
+
+2.3 Shared next state
+---------------------
+
+The groups with ``SHARE`` set are those of the ingress unit (fill, commit,
+packer, staging scrub agent and forwarding table), the egress unit (queue
+manager, descriptor FIFOs, ring port B engine and transmit readers) and the
+receive and transmit MAC state machines of every port (``u_ctl``). An upset
+flop in these groups is masked as in the other groups: the voter of copy 0
+outvotes it, and the shared next state rewrites it on the next clock. A
+transient in the shared next-state logic or in the voter of copy 0 is loaded
+by all three copies and is not masked. This is the price of fitting the
+device. With a next state per copy in every group, the image needed 85,511
+logic cells of the 83,640 and its placement did not legalise
+(``runs/pnr_full_1.md``), and the shared form takes out about a quarter of
+the logic (``runs/synth_full_2.md``).
+
+A group with ``SHARE`` set must load only signals that are equal in all three
+copies or voted, because the inputs of copy 0 feed all three. The fabric side
+of each port (``u_fab_state``) therefore stays voted per copy, since it loads
+the per-copy toggle synchronizers. With a shared next state there, a reset of
+copy 0 alone cleared the toggle for all three copies and reported frames that
+were never sent (fault run ``reset_flops``, four extra frames on four ports).
+The realigner, whose copies the requirements place apart across the die, the
+asynchronous FIFOs and the control unit keep a next state per copy.
 
 3 Placement regions
 ===================
@@ -398,12 +436,13 @@ The design does not mask the following upsets:
 - the held host commands and the statistics pre-counters of section 5;
 - strikes on routing shared by two copies, and on any hard block (PLL, DCS,
   DCCA, OSCG, I/O cells);
+- a transient in the shared next-state logic of a ``SHARE`` group, or in
+  the voter of its copy 0 (section 2.3);
 - upsets of the device's configuration memory, which the customer's
   requirements do not address and this image does not scrub.
 
 The per-copy distributed RAMs are not under ``u_copy<k>`` instances and are not
 placed in the regions, and neither are the power-on copies. Fault injection
-(``tb/fault``, ``make fault-short`` and ``make fault-full``) is being built to
-flip every protected register bit, every reset synchronizer flop and single
-and double bits in every RAM, as the customer requires. No run of it is
-recorded, and neither is a routed region check.
+(``tb/fault``, ``make fault-short`` and ``make fault-full``) flips protected
+register bits, reset synchronizer flops and single and double bits in the
+RAMs (``runs/fault_injection.md``).

@@ -4,8 +4,10 @@
 # ============================================================================
 # usage: check_tmr.py NETLIST.json [REPORT.txt]
 # Reads the synthesized netlist and fails unless every triplicated register
-# reached it as three separate copies, each with its own flops and voters,
-# with the copies' next-state inputs on distinct nets and cross-connected.
+# reached it as three separate copies with their own flops. Either every copy
+# has its own voter, or (a register with one shared next state) copy 0 holds
+# the voter and all three copies load the same nets. Voters must be fed by
+# the other two copies.
 
 import collections
 import json
@@ -42,7 +44,7 @@ for m in copy_types:
     shape[m] = (width, kinds.get("TRELLIS_FF", 0), kinds.get("LUT4", 0))
     if kinds.get("TRELLIS_FF", 0) != width:
         fail("%s has %d flops for %d bits" % (m, kinds.get("TRELLIS_FF", 0), width))
-    if kinds.get("LUT4", 0) < width:
+    if 0 < kinds.get("LUT4", 0) < width:
         fail("%s has %d LUTs for %d voters" % (m, kinds.get("LUT4", 0), width))
 
 groups = collections.defaultdict(dict)
@@ -55,16 +57,19 @@ for name, cell in top["cells"].items():
     groups[match.group(1)][int(match.group(2))] = cell
 
 total_bits = 0
+one_path_groups = set()
+one_path_bits = 0
 shared_groups = set()
 constant_groups = set()
 per_unit = collections.Counter()
 for group, copies in sorted(groups.items()):
     if sorted(copies) != [0, 1, 2]:
         fail("%s has copies %s" % (group, sorted(copies)))
-    types = {c["type"] for c in copies.values()}
-    if len(types) != 1:
-        fail("%s copies differ in type" % group)
-    width = shape[types.pop()][0]
+    widths = {shape[c["type"]][0] for c in copies.values()}
+    if len(widths) != 1:
+        fail("%s copies differ in width" % group)
+    width = widths.pop()
+    voting = [k for k in range(3) if shape[copies[k]["type"]][2] > 0]
 
     # next-state inputs: never a constant; a net shared between copies is
     # legal for a register that captures an outside signal, and is counted
@@ -77,9 +82,21 @@ for group, copies in sorted(groups.items()):
             shared_groups.add(group)
         seen |= set(bits)
 
+    # one shared next state: copy 0 votes, and all copies load the same nets
+    if voting == [0]:
+        d = [copies[k]["connections"]["d"] for k in range(3)]
+        if not d[0] == d[1] == d[2]:
+            fail("%s votes in copy 0 alone, but its copies load different nets" % group)
+        one_path_groups.add(group)
+        one_path_bits += width
+        shared_groups.discard(group)
+    elif voting != [0, 1, 2]:
+        fail("%s has voters in copies %s" % (group, voting))
+
     # voters see the other two copies
     own = {k: cell["connections"]["own"] for k, cell in copies.items()}
-    for k, cell in copies.items():
+    for k in voting:
+        cell = copies[k]
         others = [own[j] for j in range(3) if j != k]
         if sorted([cell["connections"]["other_a"], cell["connections"]["other_b"]]) != sorted(others):
             fail("%s copy %d voter is not fed by the other two copies" % (group, k))
@@ -111,6 +128,8 @@ for group, copies in sorted(sync_groups.items()):
 
 lines = ["%-40s %6d bits" % (unit, bits) for unit, bits in sorted(per_unit.items())]
 lines.append("%-40s %6d bits in %d groups" % ("total", total_bits, len(groups)))
+lines.append("groups with one shared next state, voted in copy 0: %d (%d bits)"
+             % (len(one_path_groups), one_path_bits))
 lines.append("groups with a constant next-state bit (a bit that never changes): %d"
              % len(constant_groups))
 lines += ["  " + g for g in sorted(constant_groups)]
@@ -120,5 +139,7 @@ report = "\n".join(lines) + "\n"
 if len(sys.argv) == 3:
     open(sys.argv[2], "w").write(report)
 print(report, end="")
-print("check_tmr: PASS: %d groups, %d protected bits, 3 copies and voters each; "
-      "%d reset synchronizers in three copies" % (len(groups), total_bits, len(sync_groups)))
+print("check_tmr: PASS: %d groups, %d protected bits in 3 copies, %d groups voted in every "
+      "copy and %d in copy 0; %d reset synchronizers in three copies"
+      % (len(groups), total_bits, len(groups) - len(one_path_groups), len(one_path_groups),
+         len(sync_groups)))

@@ -13,7 +13,7 @@ NEXTPNR   := nextpnr-ecp5 --85k --package CABGA381 --speed 8
 SYNTH_INPUTS = $(RTL_LISTS) $(RTL_FILES) $(wildcard rtl/common/*.vh) flow/synth.tcl
 PNR_INPUTS   = $(LPF) flow/clocks.py flow/floorplan.py flow/dump_placement.py
 
-.PHONY: synth pack pnr pnr-seeds bit
+.PHONY: synth tmr-check-test pack pnr pnr-seeds bit
 
 # ----------------------------------------------------------------------------
 # Synthesis and netlist check
@@ -29,6 +29,18 @@ $(FLOW_DIR)/psw_top.json: $(FLOW_DIR)/synth.sha
 	mv $@.tmp $@
 
 synth: $(FLOW_DIR)/psw_top.json
+
+# the netlist check on a small good netlist and on broken copies of it
+TMR_TEST := $(BUILD)/tmr_check
+
+tmr-check-test:
+	mkdir -p $(TMR_TEST)
+	yosys -q -l $(TMR_TEST)/synth.log -p "read_verilog tests/cases/tmr_check/tmr_pair.v \
+	    rtl/common/psw_tmr_reg.v rtl/common/psw_tmr_copy.v; \
+	    synth_ecp5 -top tmr_pair -nowidelut -json $(TMR_TEST)/tmr_pair.json"
+	python3 flow/test_check_tmr.py $(TMR_TEST)/tmr_pair.json $(TMR_TEST)
+
+LINT_TARGETS += tmr-check-test
 
 # ----------------------------------------------------------------------------
 # Packing (CI)

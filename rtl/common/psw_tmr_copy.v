@@ -6,7 +6,8 @@
 (* keep_hierarchy *)
 module psw_tmr_copy #(
     parameter         W    = 1,
-    parameter [W-1:0] INIT = {W{1'b0}}
+    parameter [W-1:0] INIT = {W{1'b0}},
+    parameter         VOTE = 1
 ) (
     input  wire         clk,
     input  wire         rst,
@@ -30,7 +31,13 @@ module psw_tmr_copy #(
     assign own = r;
 
     // voter
-    assign q = (r & other_a) | (r & other_b) | (other_a & other_b);
+    generate
+        if (VOTE) begin : g_vote
+            assign q = (r & other_a) | (r & other_b) | (other_a & other_b);
+        end else begin : g_own
+            assign q = r;
+        end
+    endgenerate
 
 endmodule
 

@@ -37,8 +37,8 @@ module psw_egress_desc (
     // takes 256 to 511 of the same RAM.
     wire [3*9-1:0] wr_d, wr_q, rd_d, rd_q;
 
-    psw_tmr_reg #(.W(9)) u_wr (.clk (clk), .rst_n (rst_n), .d (wr_d), .q (wr_q));
-    psw_tmr_reg #(.W(9)) u_rd (.clk (clk), .rst_n (rst_n), .d (rd_d), .q (rd_q));
+    psw_tmr_reg #(.W(9), .SHARE(1)) u_wr (.clk (clk), .rst_n (rst_n), .d (wr_d), .q (wr_q));
+    psw_tmr_reg #(.W(9), .SHARE(1)) u_rd (.clk (clk), .rst_n (rst_n), .d (rd_d), .q (rd_q));
 
     genvar k;
     generate

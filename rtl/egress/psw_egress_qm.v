@@ -49,17 +49,17 @@ module psw_egress_qm (
     wire [3*120-1:0] free_d, free_q;
     wire [3*8-1:0]   wr_d, wr_q, rd_d, rd_q, count_d, count_q;
 
-    psw_tmr_reg #(.W(120), .INIT({8{RING_BYTES}})) u_free (
+    psw_tmr_reg #(.W(120), .INIT({8{RING_BYTES}}), .SHARE(1)) u_free (
         .clk (clk), .rst_n (rst_n), .d (free_d), .q (free_q));
 
-    psw_tmr_reg #(.W(8)) u_wr (
+    psw_tmr_reg #(.W(8), .SHARE(1)) u_wr (
         .clk (clk), .rst_n (rst_n), .d (wr_d), .q (wr_q));
 
-    psw_tmr_reg #(.W(8)) u_rd (
+    psw_tmr_reg #(.W(8), .SHARE(1)) u_rd (
         .clk (clk), .rst_n (rst_n), .d (rd_d), .q (rd_q));
 
     // records in the store, counted apart from the pointers for a short full test
-    psw_tmr_reg #(.W(8)) u_count (
+    psw_tmr_reg #(.W(8), .SHARE(1)) u_count (
         .clk (clk), .rst_n (rst_n), .d (count_d), .q (count_q));
 
     // A request is taken into a register in its first cycle and decided in
@@ -67,14 +67,14 @@ module psw_egress_qm (
     // counters. The ingress holds the request until the acknowledge anyway.
     wire [3*39-1:0] req_d, req_q;
 
-    psw_tmr_reg #(.W(39)) u_req (
+    psw_tmr_reg #(.W(39), .SHARE(1)) u_req (
         .clk (clk), .rst_n (rst_n), .d (req_d), .q (req_q));
 
     // The record is written into the store one cycle after its admission,
     // which keeps the free-space compare out of the RAM write enables.
     wire [3*39-1:0] stage_d, stage_q;
 
-    psw_tmr_reg #(.W(39)) u_stage (
+    psw_tmr_reg #(.W(39), .SHARE(1)) u_stage (
         .clk (clk), .rst_n (rst_n), .d (stage_d), .q (stage_q));
 
     wire [2:0]  ack;

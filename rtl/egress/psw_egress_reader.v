@@ -89,7 +89,7 @@ module psw_egress_reader (
 
     wire [3*W-1:0] state_d, state_q;
 
-    psw_tmr_reg #(.W(W)) u_state (
+    psw_tmr_reg #(.W(W), .SHARE(1)) u_state (
         .clk (clk), .rst_n (rst_n), .d (state_d), .q (state_q));
 
     wire [2:0] emit;

@@ -226,7 +226,7 @@ module psw_fwd_table (
         end
     endgenerate
 
-    psw_tmr_reg #(.W(SW), .INIT({SW{1'b0}})) u_state (
+    psw_tmr_reg #(.W(SW), .INIT({SW{1'b0}}), .SHARE(1)) u_state (
         .clk (clk), .rst_n (rst_n), .d (st_d), .q (st_q));
 
     assign lk_take = take_c;

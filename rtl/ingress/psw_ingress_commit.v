@@ -103,15 +103,15 @@ module psw_ingress_commit (
         end
     endgenerate
 
-    psw_tmr_reg #(.W(2*PW), .INIT({2*PW{1'b0}})) u_pend_ptr (
+    psw_tmr_reg #(.W(2*PW), .INIT({2*PW{1'b0}}), .SHARE(1)) u_pend_ptr (
         .clk (clk), .rst_n (rst_n), .d (pend_ptr_d), .q (pend_ptr_q));
 
-    psw_tmr_reg #(.W(15), .INIT(15'd0)) u_head (
+    psw_tmr_reg #(.W(15), .INIT(15'd0), .SHARE(1)) u_head (
         .clk (clk), .rst_n (rst_n), .d (head_d), .q (head_q));
 
     // The fill learns of a lookup from stage R of the table, registered, so
     // a port's next frame end waits two cycles after its lookup issued.
-    psw_tmr_reg #(.W(8), .INIT(8'd0)) u_taken (
+    psw_tmr_reg #(.W(8), .INIT(8'd0), .SHARE(1)) u_taken (
         .clk (clk), .rst_n (rst_n), .d (looked), .q (commit_taken));
 
     // addresses and their table sets, hashed on the way in
@@ -200,10 +200,10 @@ module psw_ingress_commit (
         end
     endgenerate
 
-    psw_tmr_reg #(.W(1), .INIT(1'b1)) u_room (
+    psw_tmr_reg #(.W(1), .INIT(1'b1), .SHARE(1)) u_room (
         .clk (clk), .rst_n (rst_n), .d (room_d), .q (room));
 
-    psw_tmr_reg #(.W(2*QW), .INIT({2*QW{1'b0}})) u_cq_ptr (
+    psw_tmr_reg #(.W(2*QW), .INIT({2*QW{1'b0}}), .SHARE(1)) u_cq_ptr (
         .clk (clk), .rst_n (rst_n), .d (cq_ptr_d), .q (cq_ptr_q));
 
     // ------------------------------------------------------------------------

@@ -159,15 +159,15 @@ module psw_ingress_fill (
 
     generate
         for (p = 0; p < 8; p = p + 1) begin : g_state
-            psw_tmr_reg #(.W(SW), .INIT({SW{1'b0}})) u_state (
+            psw_tmr_reg #(.W(SW), .INIT({SW{1'b0}}), .SHARE(1)) u_state (
                 .clk (clk), .rst_n (rst_n),
                 .d ({port_d[(16+p)*SW +: SW], port_d[(8+p)*SW +: SW], port_d[p*SW +: SW]}),
                 .q ({port_q[(16+p)*SW +: SW], port_q[(8+p)*SW +: SW], port_q[p*SW +: SW]}));
         end
     endgenerate
 
-    psw_tmr_reg #(.W(7),  .INIT(7'd0))  u_arb  (.clk (clk), .rst_n (rst_n), .d (arb_d),  .q (arb_q));
-    psw_tmr_reg #(.W(19), .INIT(19'd0)) u_push (.clk (clk), .rst_n (rst_n), .d (push_d), .q (push_q));
+    psw_tmr_reg #(.W(7),  .INIT(7'd0), .SHARE(1))  u_arb  (.clk (clk), .rst_n (rst_n), .d (arb_d),  .q (arb_q));
+    psw_tmr_reg #(.W(19), .INIT(19'd0), .SHARE(1)) u_push (.clk (clk), .rst_n (rst_n), .d (push_d), .q (push_q));
 
     assign rxf_pop = pop_c[7:0];
 

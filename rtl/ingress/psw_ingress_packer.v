@@ -184,10 +184,10 @@ module psw_ingress_packer (
         end
     endgenerate
 
-    psw_tmr_reg #(.W(SW), .INIT({{SW-45{1'b0}}, 10'd512, 35'd0})) u_state (
+    psw_tmr_reg #(.W(SW), .INIT({{SW-45{1'b0}}, 10'd512, 35'd0}), .SHARE(1)) u_state (
         .clk (clk), .rst_n (rst_n), .d (st_d), .q (st_q));
-    psw_tmr_reg #(.W(64),  .INIT(64'd0))  u_rp  (.clk (clk), .rst_n (rst_n), .d (rp_d),  .q (rp_q));
-    psw_tmr_reg #(.W(128), .INIT(128'd0)) u_seq (.clk (clk), .rst_n (rst_n), .d (seq_d), .q (seq_q));
+    psw_tmr_reg #(.W(64),  .INIT(64'd0), .SHARE(1))  u_rp  (.clk (clk), .rst_n (rst_n), .d (rp_d),  .q (rp_q));
+    psw_tmr_reg #(.W(128), .INIT(128'd0), .SHARE(1)) u_seq (.clk (clk), .rst_n (rst_n), .d (seq_d), .q (seq_q));
 
     assign read_ptr = rp_q;
 

@@ -87,7 +87,7 @@ module psw_ingress_staging (
         end
     endgenerate
 
-    psw_tmr_reg #(.W(14), .INIT(14'd0)) u_scrub (
+    psw_tmr_reg #(.W(14), .INIT(14'd0), .SHARE(1)) u_scrub (
         .clk (clk), .rst_n (rst_n), .d (scrub_d), .q (scrub_q));
 
     wire [9:0] scrub_addr    = scrub_q[9:0];

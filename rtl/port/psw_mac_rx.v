@@ -81,7 +81,7 @@ module psw_mac_rx (
     wire [1:0]      end_count0   = ctl_q[5:4];
     wire            ovf_words0   = ctl_q[3:0] != 4'd0;
 
-    psw_tmr_reg #(.W(SW)) u_ctl (.clk(clk), .rst_n(rst_n), .d(ctl_d), .q(ctl_q));
+    psw_tmr_reg #(.W(SW), .SHARE(1)) u_ctl (.clk(clk), .rst_n(rst_n), .d(ctl_d), .q(ctl_q));
 
     reg crc_ok;
 

@@ -85,7 +85,7 @@ module psw_mac_tx (
     wire [1:0]      index0      = ctl_q[18:17];
     wire [2:0]      fin2_k;
 
-    psw_tmr_reg #(.W(SW)) u_ctl (.clk(clk), .rst_n(rst_n), .d(ctl_d), .q(ctl_q));
+    psw_tmr_reg #(.W(SW), .SHARE(1)) u_ctl (.clk(clk), .rst_n(rst_n), .d(ctl_d), .q(ctl_q));
 
     genvar k;
     generate

@@ -245,6 +245,9 @@ module psw_port (
 
     wire [20:0] fab_q, fab_d;
 
+    // Voted in every copy, because copy k loads copy k's toggle synchronizer.
+    // With one shared next state, a reset of copy 0 alone would clear the
+    // toggle seen by all three and report a frame that was never sent.
     psw_tmr_reg #(.W(7)) u_fab_state (.clk(clk_fab), .rst_n(fab_rst_n), .d(fab_d), .q(fab_q));
 
     generate
