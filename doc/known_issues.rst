@@ -27,12 +27,10 @@ The missed targets are given in the next table.
      - Evidence
    * - T1
      - The image fits the LFE5U-85F-8.
-     - Missed. The whole image needs 85,511 logic cells of the 83,640 (102 %)
-       at commit 0e6655a, down from 88,076 in the first synthesis, and its
-       static placement does not legalise. The remaining cells in ingress and
-       egress are structural, so the next step is a design change there
-       (sharing reader and fill control across ports in time).
-     - runs/synth_full_1.md, runs/pnr_full_1.md, runs/ci_0e6655a.md
+     - Met at packing since commit a4af574: 66,772 logic cells of the 83,640
+       (79 %), after the ingress and egress units and the MAC state machines
+       took a shared next state. The image needed 85,511 (102 %) before.
+     - runs/synth_full_2.md, runs/pnr_full_1.md
    * - T2
      - Every clock met, hold included, on the full device.
      - Not run, because the image does not place yet (T1).
@@ -140,6 +138,13 @@ The following points are stated so that they can be judged:
 - The flops of the asynchronous FIFOs' per-copy synchronizers are not in the
   fault-injection list. A flip of copy 0's run synchronizer bit can still
   drop that FIFO's run flag for one cycle (runs/reset_copies.md).
+- Hold is judged by nextpnr-ecp5 alone. It prints its hold line only when
+  it finds violations, so ``flow/check_timing.py`` takes the absence of that
+  line after the final timing report as zero. Its hold analysis adds no
+  clock-tree skew between launch and capture flops, and no independent hold
+  analysis exists in the flow. Two small designs built to have hold
+  violations across derived clocks out of context gave no hold report, so the
+  check has not been seen to catch a real hold miss.
 - RGMII receive timing (clock insertion against data) is not checked by any
   tool, and RGMII transmit timing has no margin at the assumed PHY figures
   (the interface document's timing budget).

@@ -5,7 +5,7 @@
 # usage: check_capacity.py PACK.log KNOWN_MISSES.txt
 # Prints every resource of nextpnr's utilisation table and fails when one is
 # over 100 %, unless the capacity miss is listed as a known miss, in which
-# case the miss is printed as such.
+# case the miss is printed as such. A listed miss that passes fails too.
 
 import re
 import sys
@@ -22,6 +22,9 @@ for kind, used, available, percent in rows:
         print("  %-14s %7s / %7s  %3s %%" % (kind, used, available, percent))
     if int(used) > int(available):
         over.append(kind)
+if not over and "capacity" in known:
+    sys.exit("check_capacity: FAIL: every resource is within the device, but the capacity "
+             "miss is still listed in " + sys.argv[2])
 if not over:
     print("check_capacity: PASS: every resource within the device")
 elif "capacity" in known:

@@ -42,6 +42,11 @@ for clock, figures in sorted(report["fmax"].items()):
 if not rows:
     fail("no clocks in the report")
 
+# nextpnr prints its hold line only when there are violations, right after
+# the critical path reports of the final timing report, so those reports must
+# be present for the absence of the line to mean no violation.
+if "Critical path report for clock" not in log.split("Routing complete")[-1]:
+    fail("no timing report after routing, so hold cannot be judged")
 holds = re.findall(r"(\d+) Hold/min time violations", log)
 hold_count = sum(int(h) for h in holds)
 if hold_count:
@@ -78,7 +83,8 @@ for line in log.splitlines():
 
 util = report["utilization"]
 lines = ["| Clock | Target MHz | Achieved MHz | Result |", "|---|---|---|---|"] + rows
-lines += ["", "Hold violations: %d" % hold_count, "",
+lines += ["", "Hold violations reported by nextpnr: %d (its hold analysis leaves out "
+          "clock-tree skew)" % hold_count, "",
           "| Crossing | Routed max delay ns | Bound ns | Result |", "|---|---|---|---|"]
 for source, dest, delay, bound, verdict in crossings:
     lines.append("| %s -> %s | %.2f | %s | %s |"
@@ -93,5 +99,5 @@ if problems:
     for p in problems:
         print("  " + p)
     fail("%d timing problems" % len(problems))
-print("check_timing: PASS: %d clocks met, no hold violation, %d crossings within bounds"
+print("check_timing: PASS: %d clocks met, no hold violation reported, %d crossings within bounds"
       % (len(rows), len(crossings)))

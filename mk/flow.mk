@@ -13,7 +13,7 @@ NEXTPNR   := nextpnr-ecp5 --85k --package CABGA381 --speed 8
 SYNTH_INPUTS = $(RTL_LISTS) $(RTL_FILES) $(wildcard rtl/common/*.vh) flow/synth.tcl
 PNR_INPUTS   = $(LPF) flow/clocks.py flow/floorplan.py flow/dump_placement.py
 
-.PHONY: synth tmr-check-test pack pnr pnr-seeds bit
+.PHONY: synth tmr-check-test timing-check-test pack pnr pnr-seeds bit
 
 # ----------------------------------------------------------------------------
 # Synthesis and netlist check
@@ -41,6 +41,12 @@ tmr-check-test:
 	python3 flow/test_check_tmr.py $(TMR_TEST)/tmr_pair.json $(TMR_TEST)
 
 LINT_TARGETS += tmr-check-test
+
+# the routed timing check on a small good report and on broken copies of it
+timing-check-test:
+	python3 flow/test_check_timing.py tests/cases/timing_check $(BUILD)/timing_check
+
+LINT_TARGETS += timing-check-test
 
 # ----------------------------------------------------------------------------
 # Packing (CI)
