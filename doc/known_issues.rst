@@ -145,6 +145,10 @@ The following points are stated so that they can be judged:
   analysis exists in the flow. Two small designs built to have hold
   violations across derived clocks out of context gave no hold report, so the
   check has not been seen to catch a real hold miss.
+- The synthesized netlist is not fit for gate-level simulation as it is:
+  the flops of copies 1 and 2 of shared registers are moved onto their M
+  input (``flow/direct_inputs.py``), which the TRELLIS_FF simulation model
+  ignores.
 - RGMII receive timing (clock insertion against data) is not checked by any
   tool, and RGMII transmit timing has no margin at the assumed PHY figures
   (the interface document's timing budget).

@@ -270,6 +270,16 @@ least one tile apart, and it draws the placement with the copies in three
 colours. No routed run has been recorded yet, so the regions have not been
 checked on the device.
 
+nextpnr packs a flop into the slice of the LUT or carry chain that drives its
+usual input (DI). A shared next state drives the flops of all three copies,
+so a carry chain could take flops of two regions into its slices and would
+then have no legal place, and the static placer's legalisation does not end.
+``flow/direct_inputs.py`` therefore moves the flops of copies 1 and 2 of
+every ``SHARE`` group onto their direct input (M) in the synthesized netlist,
+which nextpnr never packs with the driver, before the netlist check. Copy 0
+keeps DI, so the shared logic's last LUT or carry can share a slice with
+copy 0 in region 0.
+
 Routing of one copy can cross another copy's region, because the placement
 regions constrain cells and not wires, and every voter necessarily receives
 the other two copies from their regions. A strike on such a wire, or on a

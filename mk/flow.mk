@@ -22,9 +22,16 @@ PNR_INPUTS   = $(LPF) flow/clocks.py flow/floorplan.py flow/dump_placement.py
 $(FLOW_DIR)/synth.sha: FORCE
 	@$(STAMP) $@ $(SYNTH_INPUTS)
 
-$(FLOW_DIR)/psw_top.json: $(FLOW_DIR)/synth.sha
+$(FLOW_DIR)/synth_raw.json: $(FLOW_DIR)/synth.sha
 	PSW_FILES="$(RTL_LISTS)" PSW_OUT=$@.tmp PSW_STAT=$(FLOW_DIR)/synth_stat.txt \
 	    yosys -q -l $(FLOW_DIR)/synth.log -c flow/synth.tcl
+	mv $@.tmp $@
+
+# copies 1 and 2 of shared registers onto the flops' direct input, then the
+# netlist check
+$(FLOW_DIR)/psw_top.json: $(FLOW_DIR)/synth_raw.json flow/direct_inputs.py flow/check_tmr.py
+	cp $< $@.tmp
+	python3 flow/direct_inputs.py $@.tmp
 	python3 flow/check_tmr.py $@.tmp $(FLOW_DIR)/tmr_report.txt
 	mv $@.tmp $@
 
