@@ -41,6 +41,7 @@ module psw_afifo #(
     localparam XW = 2 * PW + 1;
 
     localparam [PW-1:0] ZERO = {PW{1'b0}};
+    localparam [PW-1:0] HALF = {1'b1, {PW-1{1'b0}}};
 
     function [PW-1:0] to_gray;
         input [PW-1:0] b;
@@ -55,12 +56,6 @@ module psw_afifo #(
             for (i = PW - 2; i >= 0; i = i - 1)
                 to_bin[i] = to_bin[i+1] ^ g[i];
         end
-    endfunction
-
-    // the write pointer's full mark: top two bits inverted
-    function [PW-1:0] wrap;
-        input [PW-1:0] g;
-        wrap = {~g[PW-1:PW-2], g[PW-3:0]};
     endfunction
 
     // ========================================================================
@@ -122,10 +117,11 @@ module psw_afifo #(
 
     wire [3*(PW+1)-1:0] w_sync = {w_sync2, w_sync1, w_sync0};
 
-    // Each copy keeps the read pointer's full mark one cycle behind its
-    // synchronizer and compares it in Gray code with the write pointer and
-    // the one above it, so the full flag needs no binary conversion.
-    reg [3*PW-1:0] limit;
+    // Each copy converts the synchronized read pointer into its full mark
+    // (half the pointer range ahead) and the mark less one, both in binary
+    // and one cycle behind the synchronizer. The full flag is then two
+    // equality compares with the voted write pointer and no carry chain.
+    reg [3*PW-1:0] limit, limit_below;
 
     genvar k;
     generate
@@ -160,7 +156,7 @@ module psw_afifo #(
                         req_d = 1'b0;
                     end
                 end else if (req) begin
-                    if (ack && rgray == ZERO && limit[PW*k +: PW] == wrap(ZERO))
+                    if (ack && rgray == ZERO && limit[PW*k +: PW] == HALF)
                         run_d = 1'b1;
                 end else if (settle == 2'd3 && !ack) begin
                     req_d = 1'b1;
@@ -168,13 +164,17 @@ module psw_afifo #(
                 end
             end
 
-            always @(posedge wclk)
-                limit[PW*k +: PW] <= wrap(rgray);
+            wire [PW-1:0] mark = to_bin(rgray) ^ HALF;
+
+            always @(posedge wclk) begin
+                limit[PW*k +: PW]       <= mark;
+                limit_below[PW*k +: PW] <= mark - 1'b1;
+            end
 
             // Full is raised one word early, so that it may lag one cycle: a
             // write in the cycle that reaches 511 words still finds room.
-            wire full_d = !clear && (wgray_now == limit[PW*k +: PW] ||
-                                     to_gray(wbin_inc) == limit[PW*k +: PW]);
+            wire full_d = !clear && (wbin == limit[PW*k +: PW] ||
+                                     wbin == limit_below[PW*k +: PW]);
 
             wire [PW-1:0] wbin_d  = clear ? ZERO : write ? wbin_inc : wbin;
             wire [PW-1:0] egray_d = clear ? ZERO : (staged && smark) ? wgray_now : egray;
@@ -291,9 +291,9 @@ module psw_afifo #(
 
     wire [3*XW-1:0] r_sync = {r_sync2, r_sync1, r_sync0};
 
-    // As on the write side, each copy keeps the write pointer one cycle
-    // behind its synchronizer and compares it in Gray code.
-    reg [3*PW-1:0] written;
+    // As on the write side, each copy keeps the write pointer and the one
+    // below it in binary, one cycle behind its synchronizer.
+    reg [3*PW-1:0] written, written_below;
 
     generate
         for (k = 0; k < 3; k = k + 1) begin : g_rcopy
@@ -317,10 +317,12 @@ module psw_afifo #(
             wire read = live && filled && count + ahead < 3'd4;
             wire [PW-1:0] rbin_inc  = rbin + 1'b1;
             wire [PW-1:0] rgray_now = to_gray(rbin);
-            wire [PW-1:0] rgray_inc = to_gray(rbin_inc);
+            wire [PW-1:0] wbin_now  = to_bin(wgray);
 
-            always @(posedge rclk)
-                written[PW*k +: PW] <= wgray;
+            always @(posedge rclk) begin
+                written[PW*k +: PW]       <= wbin_now;
+                written_below[PW*k +: PW] <= wbin_now - 1'b1;
+            end
 
             reg run_d;
             always @* begin
@@ -336,8 +338,8 @@ module psw_afifo #(
 
             wire stay = run && run_d;
             wire [2:0] count_d = stay ? count - pop + flight[FL-1] : 3'd0;
-            wire filled_d = stay && (read ? rgray_inc != written[PW*k +: PW] :
-                                            rgray_now != written[PW*k +: PW]);
+            wire filled_d = stay && (read ? rbin != written_below[PW*k +: PW] :
+                                            rbin != written[PW*k +: PW]);
 
             assign rstate_d[RS*k +: RS] = {(settle == 2'd3) ? 2'd3 : settle + 2'd1, run_d,
                                            {FL{stay}} & {flight[FL-2:0], read},
