@@ -253,6 +253,10 @@ module psw_afifo #(
         waddr       <= wbin_q[AW-1:0];
     end
 
+    // The coder and decoder keep their own hierarchy, so that synthesis maps
+    // them to their own least depth. Flattened, they take the depth of the
+    // deepest cone around them.
+    (* keep_hierarchy *)
     psw_ecc_enc #(.DW(DW)) u_enc (.data(staged_data), .code(w_code));
 
     // ========================================================================
@@ -415,6 +419,7 @@ module psw_afifo #(
     always @(posedge rclk)
         raw <= ram_q;
 
+    (* keep_hierarchy *)
     psw_ecc_dec #(.DW(DW)) u_dec (.code(raw), .data(dec_data), .sec(dec_sec), .ded(dec_ded));
 
     // landing word: {sec, ded, data}
