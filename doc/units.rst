@@ -199,7 +199,8 @@ of gap. It reports each frame to the fabric domain with one-cycle events
 ``stat_tx_frame`` (sent without abort, with ``stat_tx_len[10:0]``),
 ``stat_tx_abort`` and ``stat_tx_fcs`` (sent without abort, FCS wrong). A
 FIFO underrun in mid-frame sends TX_ER to the end of the frame with the FCS
-inverted, and a frame that reaches 1,536 bytes is cut.
+inverted. A frame that reaches 1,536 bytes is cut, and its remaining words are
+read and dropped up to its end word, one word every two transmit cycles.
 
 4 Fabric bus and internal header
 ================================

@@ -67,10 +67,10 @@ module psw_mac_rx (
     // ========================================================================
     // Triplicated control
     // ========================================================================
-    // {closing, long, state, length, held, reserved, phy, overflow,
+    // {armed, closing, long, state, length, held, reserved, phy, overflow,
     //  end_pending, end_code, end_count, overflow_words}
 
-    localparam SW = 30;
+    localparam SW = 31;
 
     wire [3*SW-1:0] ctl_q, ctl_d;
     wire [2:0]      want_word_k, start_k, to_end_k;
@@ -93,6 +93,7 @@ module psw_mac_rx (
         for (k = 0; k < 3; k = k + 1) begin : g_copy
             wire [SW-1:0] q = ctl_q[SW*k +: SW];
 
+            wire        armed       = q[30];
             wire        closing     = q[29];
             wire        long        = q[28];
             wire [1:0]  state       = q[27:26];
@@ -110,9 +111,10 @@ module psw_mac_rx (
             wire pend       = end_pending || ovf_words != 4'd0;
             wire pend_write = pend && fifo_ready;
 
-            // a fourth byte pushes out the full held word
-            wire byte_in    = state == S_DATA && dv;
-            wire want_word  = byte_in && held == 2'd3 && !overflow && !long;
+            // A fourth byte pushes out the full held word. Armed is that
+            // condition without the byte, set a cycle ahead, so that the FIFO
+            // write decision starts one LUT behind the voter.
+            wire want_word  = armed && dv;
             wire word_write = want_word && !pend && fifo_ready;
 
             // reserved range 01-80-C2-00-00-0x, one byte per count
@@ -219,9 +221,14 @@ module psw_mac_rx (
             wire [3:0] ovf_words_d   = !fifo_run ? 4'd0 :
                                        ovf_words + {3'd0, ovf_inc} - {3'd0, ovf_dec};
 
-            assign ctl_d[SW*k +: SW] = {closing_d, long_d, state_d, length_d, held_d, reserved_d,
-                                        phy_d, overflow_d, end_pending_d, end_code_d,
-                                        end_count_d, ovf_words_d};
+            // armed_d is state_d == S_DATA && held_d == 3 && !overflow_d &&
+            // !long_d, written out from the present state to keep it shallow
+            wire armed_d = state == S_DATA && dv && fifo_run && held == 2'd2 && !overflow &&
+                           !long && length != MAX_LEN;
+
+            assign ctl_d[SW*k +: SW] = {armed_d, closing_d, long_d, state_d, length_d, held_d,
+                                        reserved_d, phy_d, overflow_d, end_pending_d,
+                                        end_code_d, end_count_d, ovf_words_d};
 
             assign want_word_k[k]  = want_word;
             assign start_k[k]      = start;

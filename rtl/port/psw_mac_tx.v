@@ -73,9 +73,10 @@ module psw_mac_tx (
     // ========================================================================
     // Triplicated control
     // ========================================================================
-    // {state, count, index, length, abort, fin2, fin1, toggle, cur, next}
+    // {count_last, state, count, index, length, abort, fin2, fin1, toggle,
+    //  cur, next}
 
-    localparam SW = 26;
+    localparam SW = 27;
 
     wire [3*SW-1:0] ctl_q, ctl_d;
     wire [2:0]      push0;
@@ -92,6 +93,7 @@ module psw_mac_tx (
         for (k = 0; k < 3; k = k + 1) begin : g_copy
             wire [SW-1:0] q = ctl_q[SW*k +: SW];
 
+            wire        count_last = q[26];
             wire [2:0]  state      = q[25:23];
             wire [3:0]  count      = q[22:19];
             wire [1:0]  index      = q[18:17];
@@ -109,7 +111,7 @@ module psw_mac_tx (
             wire cut = length[10:9] == 2'b11;
 
             wire want = ((state == T_PRE || state == T_DATA) && !cut && !next_valid &&
-                         !(cur_valid && cur_eof)) || state == T_SKIP;
+                         !(cur_valid && cur_eof)) || (state == T_SKIP && !cur_valid);
             wire got  = want && fifo_valid;
 
             wire [10:0] length_inc = length + 11'd1;
@@ -132,32 +134,36 @@ module psw_mac_tx (
                 flush    = 1'b0;
                 last     = 1'b0;
 
+                // The frame fields are cleared through the whole idle state
+                // and the count is zero through data and skip, where neither
+                // is used, so that they do not wait for the FIFO flags.
                 case (state)
-                    T_IDLE:
+                    T_IDLE: begin
+                        count_d  = 4'd1;
+                        index_d  = 2'd0;
+                        length_d = 11'd0;
+                        abort_d  = 1'b0;
                         if (start) begin
-                            state_d  = T_PRE;
-                            count_d  = 4'd1;
-                            index_d  = 2'd0;
-                            length_d = 11'd0;
-                            abort_d  = 1'b0;
-                            push     = P_PRE;
+                            state_d = T_PRE;
+                            push    = P_PRE;
                         end
+                    end
 
                     T_PRE: begin
                         count_d = count + 4'd1;
-                        if (count == 4'd7) begin
+                        if (count_last) begin
                             state_d = T_DATA;
                             push    = P_SFD;
                         end else
                             push    = P_PRE;
                     end
 
-                    T_DATA:
+                    T_DATA: begin
+                        count_d = 4'd0;
                         if (cut) begin
                             // drop the rest, unless its end word is already here
                             state_d = ((cur_valid && cur_eof) || (next_valid && next_eof)) ?
                                       T_GAP : T_SKIP;
-                            count_d = 4'd0;
                             abort_d = 1'b1;
                             fin1_d  = 1'b1;
                             flush   = 1'b1;
@@ -170,7 +176,6 @@ module psw_mac_tx (
                                 index_d = 2'd0;
                                 if (cur_eof) begin
                                     state_d = T_GAP;
-                                    count_d = 4'd0;
                                     fin1_d  = 1'b1;
                                     last    = 1'b1;
                                 end
@@ -178,7 +183,6 @@ module psw_mac_tx (
                                 index_d = index + 2'd1;
                         end else if (!fifo_run) begin
                             state_d = T_GAP;
-                            count_d = 4'd0;
                             abort_d = 1'b1;
                             fin1_d  = 1'b1;
                             flush   = 1'b1;
@@ -188,18 +192,26 @@ module psw_mac_tx (
                             length_d = length_inc;
                             abort_d  = 1'b1;
                         end
+                    end
 
                     T_GAP: begin
                         count_d = count + 4'd1;
-                        if (count == 4'd11)
+                        if (count_last)
                             state_d = T_IDLE;
                     end
 
-                    default:
-                        if (!fifo_run || (fifo_valid && head_eof)) begin
+                    // Skip pops a word every other cycle and tests its end
+                    // flag in the word buffer, not at the FIFO output, which
+                    // would put the slot read into the state logic. The
+                    // buffer is emptied on the way out.
+                    default: begin
+                        count_d = 4'd0;
+                        if (!fifo_run || (cur_valid && cur_eof)) begin
                             state_d = T_GAP;
-                            count_d = 4'd0;
-                        end
+                            flush   = 1'b1;
+                        end else if (cur_valid)
+                            flush   = 1'b1;
+                    end
                 endcase
             end
 
@@ -208,8 +220,14 @@ module psw_mac_tx (
             wire cur_valid_d  = !flush && (free ? next_valid || got : 1'b1);
             wire next_valid_d = !flush && !free && (next_valid || got);
 
-            assign ctl_d[SW*k +: SW] = {state_d, count_d, index_d, length_d, abort_d,
-                                        fin1, fin1_d, toggle ^ fin2,
+            // The last preamble byte (count 7) and the last gap byte (count
+            // 11) are flagged a cycle ahead, which takes the count compare out
+            // of the state logic. Both states leave only on the flag.
+            wire count_last_d = (state == T_PRE && count == 4'd6) ||
+                                (state == T_GAP && count == 4'd10);
+
+            assign ctl_d[SW*k +: SW] = {count_last_d, state_d, count_d, index_d, length_d,
+                                        abort_d, fin1, fin1_d, toggle ^ fin2,
                                         cur_valid_d, next_valid_d};
 
             assign report_toggle[k] = toggle;

@@ -503,6 +503,22 @@ module tb_port_smoke;
         end
     end
 
+    // receive MAC: the armed flag against the state it is set ahead for
+    wire [30:0] rx_ctl = dut.u_mac_rx.ctl_q[30:0];
+
+    always @(posedge rx_clk)
+        if (rx_ctl[30] !== (rx_ctl[27:26] == 2'd3 && rx_ctl[14:13] == 2'd3 &&
+                            !rx_ctl[10] && !rx_ctl[28]))
+            fail("receive: armed flag out of step");
+
+    // transmit MAC: the last preamble and gap byte flag
+    wire [26:0] tx_ctl = dut.u_mac_tx.ctl_q[26:0];
+
+    always @(posedge clk_tx)
+        if (tx_ctl[26] !== ((tx_ctl[25:23] == 3'd1 && tx_ctl[22:19] == 4'd7) ||
+                            (tx_ctl[25:23] == 3'd3 && tx_ctl[22:19] == 4'd11)))
+            fail("transmit: last count flag out of step");
+
     // ========================================================================
     // Reset helpers
     // ========================================================================
@@ -759,6 +775,21 @@ module tb_port_smoke;
         tx_expect(-1, 1, 0);
         tx_write(-1, 40, 200);
         tx_frame(64, 0, -1);
+        wait_tx_idle;
+
+        // The cut frame is not checked on the wire. Words of it left in the
+        // MAC would go out ahead of the next frame.
+        $display("transmit: runaway frame cut at 1,536 bytes");
+        build(UNICAST, 1701, 0);
+        tx_expect(0, 0, 0);
+        tx_ignore = 1'b1;
+        tx_write(-1, -1, 0);
+        while (tx_seen < tx_exp_n)
+            @(posedge clk_fab);
+        tx_ignore = 1'b0;
+        repeat (200) @(posedge clk_fab);
+        tx_frame(64, 0, -1);
+        tx_frame(65, 0, -1);
         wait_tx_idle;
 
         $display("transmit: single and double bit errors in the FIFO");
