@@ -58,6 +58,21 @@ module psw_afifo #(
         end
     endfunction
 
+    // One less, written as logic. As a subtraction it became a carry chain
+    // behind the Gray conversion, the deepest cone of the FIFO.
+    function [PW-1:0] less_one;
+        input [PW-1:0] b;
+        integer i;
+        reg     zero;
+        begin
+            zero = 1'b1;
+            for (i = 0; i < PW; i = i + 1) begin
+                less_one[i] = b[i] ^ zero;
+                zero        = zero && !b[i];
+            end
+        end
+    endfunction
+
     // ========================================================================
     // Handshake between the sides
     // ========================================================================
@@ -168,7 +183,7 @@ module psw_afifo #(
 
             always @(posedge wclk) begin
                 limit[PW*k +: PW]       <= mark;
-                limit_below[PW*k +: PW] <= mark - 1'b1;
+                limit_below[PW*k +: PW] <= less_one(mark);
             end
 
             // Full is raised one word early, so that it may lag one cycle: a
@@ -325,7 +340,7 @@ module psw_afifo #(
 
             always @(posedge rclk) begin
                 written[PW*k +: PW]       <= wbin_now;
-                written_below[PW*k +: PW] <= wbin_now - 1'b1;
+                written_below[PW*k +: PW] <= less_one(wbin_now);
             end
 
             reg run_d;
