@@ -62,7 +62,7 @@ the width of one copy.
      - as the receive FIFO, with the end-word mark, the Gray end-word
        pointer and a third read stage
    * - MAC, each port
-     - ``psw_mac_rx.u_ctl`` (31), ``psw_mac_tx.u_ctl`` (27),
+     - ``psw_mac_rx.u_ctl`` (33), ``psw_mac_tx.u_ctl`` (27),
        ``psw_port.u_fab_state`` (7)
      - receive and transmit state machines, lengths and pending end words;
        fabric-side transmit FIFO write state, uncorrectable word seen, frame

@@ -67,10 +67,11 @@ module psw_mac_rx (
     // ========================================================================
     // Triplicated control
     // ========================================================================
-    // {armed, closing, long, state, length, held, reserved, phy, overflow,
-    //  end_pending, end_code, end_count, overflow_words}
+    // {overflow_full, overflow_any, armed, closing, long, state, length, held,
+    //  reserved, phy, overflow, end_pending, end_code, end_count,
+    //  overflow_words}
 
-    localparam SW = 31;
+    localparam SW = 33;
 
     wire [3*SW-1:0] ctl_q, ctl_d;
     wire [2:0]      want_word_k, start_k, to_end_k;
@@ -79,7 +80,7 @@ module psw_mac_rx (
     wire            end_pending0 = ctl_q[9];
     wire [2:0]      end_code0    = ctl_q[8:6];
     wire [1:0]      end_count0   = ctl_q[5:4];
-    wire            ovf_words0   = ctl_q[3:0] != 4'd0;
+    wire            ovf_words0   = ctl_q[31];
 
     psw_tmr_reg #(.W(SW), .SHARE(1)) u_ctl (.clk(clk), .rst_n(rst_n), .d(ctl_d), .q(ctl_q));
 
@@ -93,6 +94,8 @@ module psw_mac_rx (
         for (k = 0; k < 3; k = k + 1) begin : g_copy
             wire [SW-1:0] q = ctl_q[SW*k +: SW];
 
+            wire        ovf_full    = q[32];
+            wire        ovf_any     = q[31];
             wire        armed       = q[30];
             wire        closing     = q[29];
             wire        long        = q[28];
@@ -108,7 +111,7 @@ module psw_mac_rx (
             wire [3:0]  ovf_words   = q[3:0];
 
             // pending end words go first
-            wire pend       = end_pending || ovf_words != 4'd0;
+            wire pend       = end_pending || ovf_any;
             wire pend_write = pend && fifo_ready;
 
             // A fourth byte pushes out the full held word. Armed is that
@@ -135,7 +138,7 @@ module psw_mac_rx (
 
             wire to_overflow = closing && (overflow || pend);
             wire to_end      = closing && !overflow && !pend;
-            wire ovf_inc     = to_overflow && ovf_words != 4'd15;
+            wire ovf_inc     = to_overflow && !ovf_full;
             wire ovf_dec     = pend_write && !end_pending;
 
             reg [1:0]  state_d;
@@ -218,17 +221,28 @@ module psw_mac_rx (
             wire       end_pending_d = fifo_run && ((end_pending && !pend_write) || to_end);
             wire [2:0] end_code_d    = to_end ? code : end_code;
             wire [1:0] end_count_d   = to_end ? held : end_count;
+            // The overflow count keeps "above zero" and "at 15" as flags of
+            // its own, and steps from registered values, so that the FIFO's
+            // ready, which arrives late, only selects the step.
+            wire       inc_only      = ovf_inc && !ovf_dec;
+            wire       dec_only      = ovf_dec && !ovf_inc;
             wire [3:0] ovf_words_d   = !fifo_run ? 4'd0 :
-                                       ovf_words + {3'd0, ovf_inc} - {3'd0, ovf_dec};
+                                       inc_only  ? ovf_words + 4'd1 :
+                                       dec_only  ? ovf_words - 4'd1 : ovf_words;
+            wire       ovf_any_d     = fifo_run && (inc_only || ovf_words[3:1] != 3'd0 ||
+                                                    (ovf_words[0] && !dec_only));
+            wire       ovf_full_d    = fifo_run && (inc_only ? ovf_words == 4'd14 :
+                                                    !dec_only && ovf_full);
 
             // armed_d is state_d == S_DATA && held_d == 3 && !overflow_d &&
             // !long_d, written out from the present state to keep it shallow
             wire armed_d = state == S_DATA && dv && fifo_run && held == 2'd2 && !overflow &&
                            !long && length != MAX_LEN;
 
-            assign ctl_d[SW*k +: SW] = {armed_d, closing_d, long_d, state_d, length_d, held_d,
-                                        reserved_d, phy_d, overflow_d, end_pending_d,
-                                        end_code_d, end_count_d, ovf_words_d};
+            assign ctl_d[SW*k +: SW] = {ovf_full_d, ovf_any_d, armed_d, closing_d, long_d,
+                                        state_d, length_d, held_d, reserved_d, phy_d,
+                                        overflow_d, end_pending_d, end_code_d, end_count_d,
+                                        ovf_words_d};
 
             assign want_word_k[k]  = want_word;
             assign start_k[k]      = start;

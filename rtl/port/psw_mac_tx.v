@@ -80,9 +80,11 @@ module psw_mac_tx (
 
     wire [3*SW-1:0] ctl_q, ctl_d;
     wire [2:0]      push0;
-    wire            want0, free0, last0, abort0, end0;
-    wire [10:0]     length0;
+    wire            want0, free0, last0, abort0;
     wire            next_valid0 = ctl_q[0];
+    wire            fin1_0      = ctl_q[3];
+    wire            abort_q0    = ctl_q[5];
+    wire [10:0]     length_q0   = ctl_q[16:6];
     wire [1:0]      index0      = ctl_q[18:17];
     wire [2:0]      fin2_k;
 
@@ -239,8 +241,6 @@ module psw_mac_tx (
                 assign free0   = free;
                 assign last0   = last;
                 assign abort0  = abort_d;
-                assign end0    = fin1_d;
-                assign length0 = length_d;
             end
         end
     endgenerate
@@ -332,9 +332,11 @@ module psw_mac_tx (
             else if (fcs_en)
                 crc <= crc_next;
 
-            if (end0) begin
-                report_length <= length0;
-                report_abort  <= abort0;
+            // Taken in the cycle after the end, from the registered state,
+            // which keeps the FIFO flags out of this load.
+            if (fin1_0) begin
+                report_length <= length_q0;
+                report_abort  <= abort_q0;
             end
 
             // {length, abort, fcs mismatch}, held until the next frame ends

@@ -503,13 +503,16 @@ module tb_port_smoke;
         end
     end
 
-    // receive MAC: the armed flag against the state it is set ahead for
-    wire [30:0] rx_ctl = dut.u_mac_rx.ctl_q[30:0];
+    // receive MAC: the armed and overflow flags against the state they stand for
+    wire [32:0] rx_ctl = dut.u_mac_rx.ctl_q[32:0];
 
-    always @(posedge rx_clk)
+    always @(posedge rx_clk) begin
         if (rx_ctl[30] !== (rx_ctl[27:26] == 2'd3 && rx_ctl[14:13] == 2'd3 &&
                             !rx_ctl[10] && !rx_ctl[28]))
             fail("receive: armed flag out of step");
+        if (rx_ctl[31] !== (rx_ctl[3:0] != 4'd0) || rx_ctl[32] !== (rx_ctl[3:0] == 4'd15))
+            fail("receive: overflow flags out of step");
+    end
 
     // transmit MAC: the last preamble and gap byte flag
     wire [26:0] tx_ctl = dut.u_mac_tx.ctl_q[26:0];
