@@ -45,9 +45,10 @@ The missed targets are given in the next table.
      - runs/synth_full_1.md, runs/port_area.md, runs/ctrl_area.md
    * - T4
      - Port out of context a third above 125 MHz (166 MHz).
-     - Missed. The receive and transmit clocks reach 143 to 155 MHz. 125 MHz is
-       met.
-     - runs/port_area.md
+     - Met on seeds 1 to 4 at commit a3a96e6, lowest clock 167.6 MHz (seed 4,
+       clk_tx). Stays listed until hold is reported and the port has been
+       placed in its regions of the full device.
+     - runs/port_ooc.md
    * - T5
      - Ingress out of context at 125 MHz.
      - Missed, and below the 93.75 MHz fabric clock too: 73.0 MHz in the last

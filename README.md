@@ -78,7 +78,7 @@ item with its reason.
 | Fit on the LFE5U-85F-8 | image places | open: 85,511 logic cells of 83,640 (102 %); placement did not legalise at e6bc9fe | runs/pnr_full_1.md |
 | Every clock met, hold included, on the full device | all clocks, committed seed and one of three others | not run (no legal placement) | runs/pnr_full_1.md |
 | Realigner out of context | 125 MHz | met: 131.4 to 134.1 MHz | runs/realigner_ooc.md |
-| Port out of context | 166 MHz (125 MHz plus a third) | open: 143 to 155 MHz; 125 MHz met | runs/port_area.md |
+| Port out of context | 166 MHz (125 MHz plus a third) | met on seeds 1 to 4, lowest clock 167.6 MHz; hold not reported | runs/port_ooc.md |
 | Ingress out of context | 125 MHz | open: 73.0 MHz | runs/ingress_ooc.md |
 | Egress out of context | 125 MHz | open: 95.6 MHz | runs/egress_ooc.md |
 | Latency, last byte in to first byte out, idle port, full load | 10 us | met: 9.133 us over 300 probes at full length (derived bound 9.65 us) | runs/tb_full_0e6655a.md |

@@ -111,3 +111,123 @@ through its FIFO request into the FIFO's slot count (seed 1):
 
 The pipeline stage at the FIFO hand-over was not added, so the 166 MHz
 margin of the receive and transmit clocks is still open.
+
+## 5 Closing 166 MHz
+
+### 5.1 Runs
+
+`make port-ooc` and `make port-ooc PORT_OOC_SEED=2` were run side by side on
+each step below, with the same flow and tools as in section 1 (Yosys 0.69,
+nextpnr-ecp5 0.11.1, `--placer static`, 166 MHz on all three clocks). Seeds 3
+and 4 were run on the final commit only. The start was commit a4af574, where
+the receive and transmit MAC state had just become a shared next state.
+
+### 5.2 Cause
+
+At a4af574 every clock missed on both seeds. On seed 1 the three worst paths
+all ran from a voted binary pointer through its increment (a CCU2C chain)
+and its Gray code into the full or filled compare:
+
+    clk-to-q  0.40  0.40 Source u_rxfifo.u_wptr.u_copy2.own_TRELLIS_FF_Q_3.Q
+    logic     0.35  2.70 Source u_rxfifo.g_wcopy[0].wgray_now_CCU2C_S1$CCU2_COMB1.FCO
+    ...
+    setup     0.00  6.31 Source u_rxfifo.u_wstate.u_copy0.own_TRELLIS_FF_Q_3.DI
+
+Seed 2 showed the FIFO hand-over instead: the receive MAC's voted state
+through its word-write decision into the FIFO write pointer (6.07 ns), and
+the transmit FIFO's voted slot index through the slot read into the
+transmit MAC's skip state (6.41 ns).
+
+Removing single paths moved the miss to the next path at about the same
+length, and the figures of an unchanged clock swung by up to 9 MHz between
+runs. The reason is in the LUT mapping. ABC maps the whole port to the
+delay of its deepest cone and then recovers area on every other cone up to
+that delay, so nearly every cone came out at six LUTs behind a voter. ABC
+reported the mapped delay of `psw_port` as 2,952 at a4af574. Mapping each
+unit alone showed the overflow-word count of the receive MAC at that full
+depth, and the first fix below added a deeper cone still (3,158), a carry
+chain behind the Gray conversion. The voters sit in kept `psw_tmr_copy`
+instances and are invisible to the mapper, so each cone also pays a voter
+and two long nets.
+
+### 5.3 Fix
+
+The changes, in commit order, were these:
+
+- 81d5a1a: each copy keeps the synchronized pointer in binary with the
+  value one below it, one cycle behind the synchronizer. The full and
+  filled flags are two equality compares with the voted pointer. The Gray
+  pointers, their plain registers and the synchronizers are unchanged.
+- ea7c6db: the SECDED coder and decoder of the FIFO keep their own
+  hierarchy, so the decoder maps to five LUTs instead of six.
+- 0f805e6: the receive MAC sets its word-write condition a cycle ahead
+  (`armed`). The transmit MAC flags the last preamble and gap counts a
+  cycle ahead (`count_last`), clears its count and frame fields without
+  waiting for the FIFO flags, and tests the end flag of a skipped frame in
+  its word buffer instead of at the FIFO output.
+- 875b2eb: the values one below are formed as logic, because as a
+  subtraction they became the deepest cone of the port (mapped delay 3,158).
+- a3a96e6: the overflow-word count keeps "above zero" and "at 15" as state
+  bits and steps from registered values. The frame report of the transmit
+  MAC loads length and abort from the registered state in the cycle after
+  the end. The mapped delay fell to 2,845.
+
+The old skip left up to two words of a cut frame in the word buffer, and
+they went out as a runt of 4 to 6 bytes ahead of the next frame, with an
+FCS error counted. The new skip empties the buffer. The smoke bench now
+sends a 1,701-byte frame, which is cut, and checks the two frames after it,
+and it checks `armed`, `count_last` and both overflow flags against the
+state they stand for. Each check was seen to fail on a broken copy of the
+RTL (the old transmit MAC for the runaway frame). The overflow count was
+also compared with the adder form over all 1,024 combinations of count and
+inputs.
+
+### 5.4 Results
+
+The next table gives the start, the first commit that met seed 1 and the
+final commit. The cell count is LUT4 + 2 x CCU2C + 4 x TRELLIS_DPR16X4, as
+in the port area run record.
+
+| Commit  | Seed | LUT4  | CCU2C | FF    | Cells | rx_clk MHz | clk_fab MHz | clk_tx MHz |
+|---------|------|-------|-------|-------|-------|------------|-------------|------------|
+| a4af574 | 1    | 2,000 | 88    | 1,570 | 2,240 | 158.5      | 159.7       | 162.2      |
+| a4af574 | 2    | 2,000 | 88    | 1,570 | 2,240 | 164.8      | 153.1       | 156.1      |
+| 0f805e6 | 1    | 2,014 | 148   | 1,696 | 2,374 | 177.8      | 173.3       | 166.8      |
+| 0f805e6 | 2    | 2,014 | 148   | 1,696 | 2,374 | 163.4      | 168.1       | 168.7      |
+| a3a96e6 | 1    | 2,129 | 87    | 1,702 | 2,367 | 188.2      | 182.1       | 177.7      |
+| a3a96e6 | 2    | 2,129 | 87    | 1,702 | 2,367 | 188.2      | 175.1       | 180.9      |
+| a3a96e6 | 3    | 2,129 | 87    | 1,702 | 2,367 | 178.9      | 187.2       | 175.7      |
+| a3a96e6 | 4    | 2,129 | 87    | 1,702 | 2,367 | 176.0      | 179.0       | 167.6      |
+
+At a3a96e6 all three clocks meet 166 MHz on all four seeds. The lowest clock
+has 5 % to spare on seeds 1 to 3 and 1 % on seed 4 (clk_tx, the transmit
+MAC's word buffer flag through the FIFO pop, 5.97 ns). On seed 1 the worst
+paths are five LUTs or fewer behind a voter or the raw RAM register:
+
+    rx_clk   setup  0.00  5.31 Source u_mac_rx.u_ctl.u_copy0.own_TRELLIS_FF_Q_12.M
+    clk_tx   setup  0.00  5.63 Source u_txfifo.u_rstate.u_copy0.own_TRELLIS_FF_Q_17.DI
+    clk_fab  setup  0.00  5.49 Source u_rxfifo.slot.0.1$DPRAM_COMB1.WD
+
+The port grew by 127 cells (6 %) and 132 flops. The flops are the binary
+marks below the synchronizers (120) and four protected bits per copy
+(`armed`, `count_last` and the two overflow flags). The netlist check passed
+with 159 protected bits in 9 groups, 4 more per copy than at a4af574. The
+cross-clock paths routed in at most 2.56 ns on every seed.
+
+At a3a96e6 `make port-lint`, `make port-smoke` and `make lint` passed,
+`make tb-short TB_JOBS=3` passed 24 of 24, `make fault-short` passed 7 with
+the listed miss `ram_double_desc` (1,077 register flips and 84 reset flop
+flips, all masked), and `make fault-plant` detected all three plants.
+
+### 5.5 Not run and limits
+
+Hold was not reported by this flow. The margin depends on the mapped depth
+of the whole port, so a new deep cone in either MAC or FIFO will bring the
+miss back. In a trial run, renaming one net moved seed 2 by 1 MHz. The
+placement in the regions of the full device was not tried.
+
+The binary marks (`limit`, `limit_below`, `written`, `written_below`) are
+plain per-copy registers like the Gray registers, but their names carry no
+`u_copy<k>`, so the floorplan does not place them in their copy's region.
+The Gray marks that they replace had the same limitation. The area above the
+port's estimate (section 3 of the port area run record) was not addressed.
