@@ -73,15 +73,18 @@ module psw_mac_tx (
     // ========================================================================
     // Triplicated control
     // ========================================================================
-    // {state, count, index, length, abort, fin2, fin1, toggle, cur, next}
+    // {count_last, state, count, index, length, abort, fin2, fin1, toggle,
+    //  cur, next}
 
-    localparam SW = 26;
+    localparam SW = 27;
 
     wire [3*SW-1:0] ctl_q, ctl_d;
     wire [2:0]      push0;
-    wire            want0, free0, last0, abort0, end0;
-    wire [10:0]     length0;
+    wire            want0, free0, last0, abort0;
     wire            next_valid0 = ctl_q[0];
+    wire            fin1_0      = ctl_q[3];
+    wire            abort_q0    = ctl_q[5];
+    wire [10:0]     length_q0   = ctl_q[16:6];
     wire [1:0]      index0      = ctl_q[18:17];
     wire [2:0]      fin2_k;
 
@@ -92,6 +95,7 @@ module psw_mac_tx (
         for (k = 0; k < 3; k = k + 1) begin : g_copy
             wire [SW-1:0] q = ctl_q[SW*k +: SW];
 
+            wire        count_last = q[26];
             wire [2:0]  state      = q[25:23];
             wire [3:0]  count      = q[22:19];
             wire [1:0]  index      = q[18:17];
@@ -109,7 +113,7 @@ module psw_mac_tx (
             wire cut = length[10:9] == 2'b11;
 
             wire want = ((state == T_PRE || state == T_DATA) && !cut && !next_valid &&
-                         !(cur_valid && cur_eof)) || state == T_SKIP;
+                         !(cur_valid && cur_eof)) || (state == T_SKIP && !cur_valid);
             wire got  = want && fifo_valid;
 
             wire [10:0] length_inc = length + 11'd1;
@@ -132,32 +136,36 @@ module psw_mac_tx (
                 flush    = 1'b0;
                 last     = 1'b0;
 
+                // The frame fields are cleared through the whole idle state
+                // and the count is zero through data and skip, where neither
+                // is used, so that they do not wait for the FIFO flags.
                 case (state)
-                    T_IDLE:
+                    T_IDLE: begin
+                        count_d  = 4'd1;
+                        index_d  = 2'd0;
+                        length_d = 11'd0;
+                        abort_d  = 1'b0;
                         if (start) begin
-                            state_d  = T_PRE;
-                            count_d  = 4'd1;
-                            index_d  = 2'd0;
-                            length_d = 11'd0;
-                            abort_d  = 1'b0;
-                            push     = P_PRE;
+                            state_d = T_PRE;
+                            push    = P_PRE;
                         end
+                    end
 
                     T_PRE: begin
                         count_d = count + 4'd1;
-                        if (count == 4'd7) begin
+                        if (count_last) begin
                             state_d = T_DATA;
                             push    = P_SFD;
                         end else
                             push    = P_PRE;
                     end
 
-                    T_DATA:
+                    T_DATA: begin
+                        count_d = 4'd0;
                         if (cut) begin
                             // drop the rest, unless its end word is already here
                             state_d = ((cur_valid && cur_eof) || (next_valid && next_eof)) ?
                                       T_GAP : T_SKIP;
-                            count_d = 4'd0;
                             abort_d = 1'b1;
                             fin1_d  = 1'b1;
                             flush   = 1'b1;
@@ -170,7 +178,6 @@ module psw_mac_tx (
                                 index_d = 2'd0;
                                 if (cur_eof) begin
                                     state_d = T_GAP;
-                                    count_d = 4'd0;
                                     fin1_d  = 1'b1;
                                     last    = 1'b1;
                                 end
@@ -178,7 +185,6 @@ module psw_mac_tx (
                                 index_d = index + 2'd1;
                         end else if (!fifo_run) begin
                             state_d = T_GAP;
-                            count_d = 4'd0;
                             abort_d = 1'b1;
                             fin1_d  = 1'b1;
                             flush   = 1'b1;
@@ -188,18 +194,26 @@ module psw_mac_tx (
                             length_d = length_inc;
                             abort_d  = 1'b1;
                         end
+                    end
 
                     T_GAP: begin
                         count_d = count + 4'd1;
-                        if (count == 4'd11)
+                        if (count_last)
                             state_d = T_IDLE;
                     end
 
-                    default:
-                        if (!fifo_run || (fifo_valid && head_eof)) begin
+                    // Skip pops a word every other cycle and tests its end
+                    // flag in the word buffer, not at the FIFO output, which
+                    // would put the slot read into the state logic. The
+                    // buffer is emptied on the way out.
+                    default: begin
+                        count_d = 4'd0;
+                        if (!fifo_run || (cur_valid && cur_eof)) begin
                             state_d = T_GAP;
-                            count_d = 4'd0;
-                        end
+                            flush   = 1'b1;
+                        end else if (cur_valid)
+                            flush   = 1'b1;
+                    end
                 endcase
             end
 
@@ -208,8 +222,14 @@ module psw_mac_tx (
             wire cur_valid_d  = !flush && (free ? next_valid || got : 1'b1);
             wire next_valid_d = !flush && !free && (next_valid || got);
 
-            assign ctl_d[SW*k +: SW] = {state_d, count_d, index_d, length_d, abort_d,
-                                        fin1, fin1_d, toggle ^ fin2,
+            // The last preamble byte (count 7) and the last gap byte (count
+            // 11) are flagged a cycle ahead, which takes the count compare out
+            // of the state logic. Both states leave only on the flag.
+            wire count_last_d = (state == T_PRE && count == 4'd6) ||
+                                (state == T_GAP && count == 4'd10);
+
+            assign ctl_d[SW*k +: SW] = {count_last_d, state_d, count_d, index_d, length_d,
+                                        abort_d, fin1, fin1_d, toggle ^ fin2,
                                         cur_valid_d, next_valid_d};
 
             assign report_toggle[k] = toggle;
@@ -221,8 +241,6 @@ module psw_mac_tx (
                 assign free0   = free;
                 assign last0   = last;
                 assign abort0  = abort_d;
-                assign end0    = fin1_d;
-                assign length0 = length_d;
             end
         end
     endgenerate
@@ -314,9 +332,11 @@ module psw_mac_tx (
             else if (fcs_en)
                 crc <= crc_next;
 
-            if (end0) begin
-                report_length <= length0;
-                report_abort  <= abort0;
+            // Taken in the cycle after the end, from the registered state,
+            // which keeps the FIFO flags out of this load.
+            if (fin1_0) begin
+                report_length <= length_q0;
+                report_abort  <= abort_q0;
             end
 
             // {length, abort, fcs mismatch}, held until the next frame ends
