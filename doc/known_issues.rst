@@ -146,6 +146,14 @@ The following points are stated so that they can be judged:
   analysis exists in the flow. Two small designs built to have hold
   violations across derived clocks out of context gave no hold report, so the
   check has not been seen to catch a real hold miss.
+- The flags of each port's FIFOs that the MAC state machines see (valid,
+  filled, full) come from copy 0 of the FIFO and its own synchronizers, and
+  the MAC state machines compute one shared next state from them. An upset in
+  a synchronizer flop of copy 0 can therefore abort a frame. This predates
+  the shared next state, since the MACs took those flags from copy 0 before
+  as well, and the fault campaign does not flip synchronizer flops.
+- The binary marks that each FIFO copy keeps beside its synchronizer are not
+  named ``u_copy<k>`` and are not placed in their copy's region.
 - The synthesized netlist is not fit for gate-level simulation as it is:
   the flops of copies 1 and 2 of shared registers are moved onto their M
   input (``flow/direct_inputs.py``), which the TRELLIS_FF simulation model
