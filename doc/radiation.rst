@@ -271,14 +271,15 @@ colours. No routed run has been recorded yet, so the regions have not been
 checked on the device.
 
 nextpnr packs a flop into the slice of the LUT or carry chain that drives its
-usual input (DI). A shared next state drives the flops of all three copies,
-so a carry chain could take flops of two regions into its slices and would
-then have no legal place, and the static placer's legalisation does not end.
-``flow/direct_inputs.py`` therefore moves the flops of copies 1 and 2 of
-every ``SHARE`` group onto their direct input (M) in the synthesized netlist,
-which nextpnr never packs with the driver, before the netlist check. Copy 0
-keeps DI, so the shared logic's last LUT or carry can share a slice with
-copy 0 in region 0.
+usual input (DI), and the pair must then lie in the flop's region. A shared
+next state drives the flops of all three copies, and a carry chain that
+takes flops along cannot fit into a strip narrower than itself, so the first
+placements of the shared form found no legal placement. The same holds for a
+copy's toggle synchronizer fed by the voter of copy 0. ``flow/direct_inputs.py``
+therefore moves onto their direct input (M), which nextpnr never packs with
+the driver, the flops of all three copies of every ``SHARE`` group and every
+flop of copy *k* that is fed by a voter of another copy or zone, in the
+synthesized netlist before the netlist check.
 
 Routing of one copy can cross another copy's region, because the placement
 regions constrain cells and not wires, and every voter necessarily receives

@@ -10,7 +10,8 @@ import json
 import os
 import re
 
-# unit zones, tile columns and rows (x0, y0, x1, y1), inclusive
+# unit zones, tile columns and rows (x0, y0, x1, y1), inclusive; flow/direct_inputs.py
+# holds the same grouping of units into zones
 ZONES = [
     ("u_core.g_port[0].u_port.",    2, 10,  19, 30),
     ("u_core.g_port[1].u_port.",    2, 10,  19, 30),
