@@ -52,7 +52,7 @@ module psw_ingress_fill (
     // ------------------------------------------------------------------------
     wire [3*8*SW-1:0] port_d, port_q;     // copy k port p at [(k*8+p)*SW +: SW]
     wire [20:0]       arb_d, arb_q;       // copy k: [2:0] low pointer, [5:3] high, [6] odd cycle
-    wire [56:0]       push_d, push_q;     // copy k: [0] valid, [3:1] port, then [4] valid, [7:5] port, [18:8] len
+    wire [68:0]       push_d, push_q;     // copy k: [7:0] port one-hot, then [8] valid, [11:9] port, [22:12] len
 
     wire [23:0] pop_c, take_c, push_c, cap_high_c, cap_low_c, clear_low_c;
     wire [23:0] grant_low_c, grant_high_c, req_low_c, req_high_c;
@@ -61,6 +61,15 @@ module psw_ingress_fill (
     wire [8*16-1:0] event_0;
     wire [23:0]     closes_low_c, closes_high_c;
     wire [2:0]      low_index, high_index;
+    wire [2:0]      push_first;
+
+    // Requests are offered to the arbiters a cycle early, from registers, and
+    // each pick is granted only if its port still requests now. A pick
+    // that no longer requests wastes its arbiter for one cycle, and an upset
+    // in these registers can delay a grant by a cycle but never grant a half
+    // that is not pending, so they are kept once and without voters.
+    reg  [7:0]      offer_low, offer_high, picked_low, picked_high;
+    wire [7:0]      offer_low_d, offer_high_d;
 
     genvar k, p;
     generate
@@ -70,15 +79,19 @@ module psw_ingress_fill (
             wire        odd = arb_q[k*7+6];
             wire [7:0]  rl  = req_low_c[k*8 +: 8]  & ~(closes_low_c[k*8 +: 8]  & {8{odd}});
             wire [7:0]  rh  = req_high_c[k*8 +: 8] & ~(closes_high_c[k*8 +: 8] & {8{!odd}});
+            wire [7:0]  pick_low, pick_high;
             wire [2:0]  il, ih;
             wire        al, ah;
 
             psw_ingress_rr u_arb_low (
-                .req (rl), .ptr (arb_q[k*7 +: 3]),
-                .grant (grant_low_c[k*8 +: 8]), .index (il), .any (al));
+                .req (offer_low & ~picked_low), .ptr (arb_q[k*7 +: 3]),
+                .grant (pick_low), .index (il), .any (al));
             psw_ingress_rr u_arb_high (
-                .req (rh), .ptr (arb_q[k*7+3 +: 3]),
-                .grant (grant_high_c[k*8 +: 8]), .index (ih), .any (ah));
+                .req (offer_high & ~picked_high), .ptr (arb_q[k*7+3 +: 3]),
+                .grant (pick_high), .index (ih), .any (ah));
+
+            assign grant_low_c[k*8 +: 8]  = pick_low & rl;
+            assign grant_high_c[k*8 +: 8] = pick_high & rh;
 
             assign arb_d[k*7 +: 7] = {!odd,
                                       ah ? ih + 3'd1 : arb_q[k*7+3 +: 3],
@@ -87,6 +100,11 @@ module psw_ingress_fill (
             if (k == 0) begin : g_index
                 assign low_index  = il;
                 assign high_index = ih;
+
+                // what this cycle's state requests in the next cycle, in
+                // which odd is inverted
+                assign offer_low_d  = req_low_c[7:0]  & ~(closes_low_c[7:0]  & {8{!odd}});
+                assign offer_high_d = req_high_c[7:0] & ~(closes_high_c[7:0] & {8{odd}});
             end
 
             for (p = 0; p < 8; p = p + 1) begin : g_port
@@ -132,28 +150,31 @@ module psw_ingress_fill (
             end
 
             // Pending commit push, one per cycle at most. The port is taken at
-            // the grant and the length a cycle later, before the port's next
-            // frame can change its count. The push reaches the commit logic in
-            // the cycle in which the last half reaches the RAM.
-            wire [2:0] p1 = push_q[k*19+1 +: 3];
+            // the grant, one-hot, and the length a cycle later, before the
+            // port's next frame can change its count. The push reaches the
+            // commit logic in the cycle in which the last half reaches the RAM.
+            wire [7:0] p1 = push_q[k*23 +: 8];
             reg  [2:0] pp;
             reg [10:0] pl;
             integer    i;
             always @* begin
                 pp = 3'd0;
                 pl = 11'd0;
-                for (i = 0; i < 8; i = i + 1) begin
-                    if (push_c[k*8 + i])
-                        pp = i[2:0];
-                    if (p1 == i[2:0])
-                        pl = port_q[(k*8+i)*SW + 16 +: 11];
-                end
+                for (i = 0; i < 8; i = i + 1)
+                    if (p1[i]) begin
+                        pp = pp | i[2:0];
+                        pl = pl | port_q[(k*8+i)*SW + 16 +: 11];
+                    end
             end
-            assign push_d[k*19 +: 19] = {pl, push_q[k*19 +: 4], pp, |push_c[k*8 +: 8]};
+            assign push_d[k*23 +: 23] = {pl, pp, |p1, push_c[k*8 +: 8]};
 
-            assign push[k]              = push_q[k*19+4];
-            assign push_port[k*3 +: 3]  = push_q[k*19+5 +: 3];
-            assign push_len[k*11 +: 11] = push_q[k*19+8 +: 11];
+            assign push[k]              = push_q[k*23+8];
+            assign push_port[k*3 +: 3]  = push_q[k*23+9 +: 3];
+            assign push_len[k*11 +: 11] = push_q[k*23+12 +: 11];
+
+            if (k == 0) begin : g_first
+                assign push_first = pp;
+            end
         end
     endgenerate
 
@@ -167,9 +188,22 @@ module psw_ingress_fill (
     endgenerate
 
     psw_tmr_reg #(.W(7),  .INIT(7'd0), .SHARE(1))  u_arb  (.clk (clk), .rst_n (rst_n), .d (arb_d),  .q (arb_q));
-    psw_tmr_reg #(.W(19), .INIT(19'd0), .SHARE(1)) u_push (.clk (clk), .rst_n (rst_n), .d (push_d), .q (push_q));
+    psw_tmr_reg #(.W(23), .INIT(23'd0), .SHARE(1)) u_push (.clk (clk), .rst_n (rst_n), .d (push_d), .q (push_q));
 
     assign rxf_pop = pop_c[7:0];
+
+    always @(posedge clk or negedge rst_ok)
+        if (!rst_ok) begin
+            offer_low   <= 8'd0;
+            offer_high  <= 8'd0;
+            picked_low  <= 8'd0;
+            picked_high <= 8'd0;
+        end else begin
+            offer_low   <= offer_low_d;
+            offer_high  <= offer_high_d;
+            picked_low  <= grant_low_c[7:0];
+            picked_high <= grant_high_c[7:0];
+        end
 
     // ------------------------------------------------------------------------
     // Assembly data path (copy 0 decisions)
@@ -298,7 +332,7 @@ module psw_ingress_fill (
     // does. Both halves are written before the frame's last half is granted,
     // and the next frame's first high half is written at least four cycles
     // after that grant, so the entry read in the first push stage is the frame's.
-    wire [2:0]  pq = push_q[3:1];
+    wire [2:0]  pq = push_first;
     wire [63:0] ch;
     wire [31:0] cl;
     reg  [47:0] da_q, sa_q;

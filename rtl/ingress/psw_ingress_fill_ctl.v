@@ -75,9 +75,6 @@ module psw_ingress_fill_ctl (
     wire bad_end       = rxf_eof && rxf_bad;
     wire blocked       = (touch_low && pend_low) || (touch_high && pend_high);
 
-    // A port whose area is full waits, and its bytes stay in the receive FIFO.
-    assign pop = rxf_valid &&
-                 (port_down || (st != DONE && (bad_end || (!blocked && (room || !alloc)))));
 
     // the last half waits for the other half and for the previous commit
     assign req_low  = pend_low  && !(st == DONE && !last_high && (pend_high || busy));
@@ -90,101 +87,126 @@ module psw_ingress_fill_ctl (
     assign low_word  = next_word[6:0] - 7'd1;
     assign high_word = next_word[6:0] - 7'd1 - {6'd0, high_prev};
 
-    reg [7:0]  first_word_d, next_word_d;
-    reg [10:0] count_d;
-    reg [1:0]  st_d;
-    reg        pend_low_d, pend_high_d, last_high_d, high_prev_d, busy_d;
+    // A bad end is popped whenever the port is up and not waiting for its
+    // commit, so its event does not wait for the pop decision.
+    wire drop = rxf_valid && bad_end && !port_down && st != DONE;
 
     always @* begin
-        first_word_d = first_word;
-        next_word_d  = next_word;
-        count_d      = count;
-        st_d         = st;
-        pend_low_d   = pend_low  && !grant_low;
-        pend_high_d  = pend_high && !grant_high;
-        last_high_d  = last_high;
-        high_prev_d  = high_prev;
-        busy_d       = busy && !commit_taken;
-        take         = 1'b0;
-        push         = 1'b0;
-        capture_high = 1'b0;
-        capture_low  = 1'b0;
-        clear_low    = 1'b0;
-        event_code   = 16'd0;
+        event_code = 16'd0;
+        if (drop) begin
+            if (rxf_code == 3'd0)
+                event_code[8] = 1'b1;
+            else
+                event_code[rxf_code + 4'd1] = 1'b1;
+        end
+    end
 
-        // last half written
+    // ------------------------------------------------------------------------
+    // Next state
+    // ------------------------------------------------------------------------
+    // The next state is prepared for each outcome of the cycle (no pop, a
+    // dropped port, a bad end, a taken word), and the pop decision, which
+    // is the latest signal, selects among them last. A port whose area is
+    // full waits, and its bytes stay in the receive FIFO.
+    wire moving = rxf_valid && !port_down && st != DONE &&
+                  (bad_end || (!blocked && (room || !alloc)));
+
+    assign pop = moving || (rxf_valid && port_down);
+
+    reg [7:0]  hold_first, hold_next;
+    reg [1:0]  hold_st;
+    reg        hold_busy;
+    reg [33:0] hold, down, drop_d, take_d;
+
+    // no pop: grants and the write of the last half
+    always @* begin
+        hold_first = first_word;
+        hold_next  = next_word;
+        hold_st    = st;
+        hold_busy  = busy && !commit_taken;
+        push       = 1'b0;
         if (st == DONE && (last_high ? grant_high : grant_low)) begin
-            st_d   = IDLE;
-            busy_d = 1'b1;
-            push   = 1'b1;
+            hold_st   = IDLE;
+            hold_busy = 1'b1;
+            push      = 1'b1;
         end
+        hold = {hold_busy, high_prev, last_high, pend_high && !grant_high,
+                pend_low && !grant_low, hold_st, count, hold_next, hold_first};
+    end
 
-        if (port_down) begin
-            if (st == RECV) begin
-                next_word_d = first_word;
-                st_d        = IDLE;
-                pend_low_d  = 1'b0;
-                pend_high_d = 1'b0;
-            end
-        end else if (pop) begin
-            if (bad_end) begin
-                if (st == RECV) begin
-                    next_word_d = first_word;
-                    pend_low_d  = 1'b0;
-                    pend_high_d = 1'b0;
-                end
-                st_d = IDLE;
-                if (rxf_code == 3'd0)
-                    event_code[8] = 1'b1;
-                else
-                    event_code[rxf_code + 4'd1] = 1'b1;
+    // a port going down or a bad end drops the frame in reception
+    always @* begin
+        down   = hold;
+        drop_d = hold;
+        drop_d[28:27] = IDLE;
+        if (st == RECV) begin
+            down[15:8]    = first_word;
+            down[28:27]   = IDLE;
+            down[30:29]   = 2'b00;
+            drop_d[15:8]  = first_word;
+            drop_d[30:29] = 2'b00;
+        end
+    end
+
+    // a word taken
+    reg [7:0]  take_first, take_next;
+    reg [1:0]  take_st;
+    reg        take_low, take_high, take_last, take_prev;
+
+    always @* begin
+        take_first = first_word;
+        take_next  = next_word;
+        take_st    = RECV;
+        take_low   = pend_low  && !grant_low;
+        take_high  = pend_high && !grant_high;
+        take_last  = last_high;
+        take_prev  = high_prev;
+
+        // The header slot is written with zeros at the start, so that an
+        // upset left there by an older frame cannot persist.
+        if (start) begin
+            take_first = next_word;
+            take_low   = 1'b1;
+        end
+        if (alloc)
+            take_next = next_word + 8'd1;
+        if (alloc && !start)
+            take_prev = 1'b1;
+        if (complete_high) begin
+            take_high = 1'b1;
+            take_prev = wrap;
+        end
+        if (complete_low)
+            take_low = 1'b1;
+
+        if (rxf_eof) begin
+            if (!port_enable) begin
+                take_next = start ? next_word : first_word;
+                take_low  = 1'b0;
+                take_high = 1'b0;
+                take_st   = IDLE;
             end else begin
-                take    = 1'b1;
-                count_d = length;
-                st_d    = RECV;
-                // The header slot is written with zeros at the start, so
-                // that an upset left there by an older frame cannot persist.
-                if (start) begin
-                    first_word_d = next_word;
-                    pend_low_d   = 1'b1;
-                    clear_low    = 1'b1;
-                end
-                if (alloc)
-                    next_word_d = next_word + 8'd1;
-                if (alloc && !start)
-                    high_prev_d = 1'b1;
-                if (complete_high) begin
-                    pend_high_d  = 1'b1;
-                    high_prev_d  = wrap;
-                    capture_high = base < 11'd8;
-                end
-                if (complete_low) begin
-                    pend_low_d  = 1'b1;
-                    capture_low = base < 11'd16;
-                end
-
-                if (rxf_eof) begin
-                    if (!port_enable) begin
-                        next_word_d = start ? next_word : first_word;
-                        pend_low_d  = 1'b0;
-                        pend_high_d = 1'b0;
-                        st_d        = IDLE;
-                    end else begin
-                        st_d        = DONE;
-                        last_high_d = ends_high;
-                        if (ends_high) begin
-                            pend_high_d = 1'b1;
-                            high_prev_d = 1'b0;
-                        end else begin
-                            pend_low_d  = 1'b1;
-                        end
-                    end
+                take_st   = DONE;
+                take_last = ends_high;
+                if (ends_high) begin
+                    take_high = 1'b1;
+                    take_prev = 1'b0;
+                end else begin
+                    take_low  = 1'b1;
                 end
             end
         end
 
-        d = {busy_d, high_prev_d, last_high_d, pend_high_d, pend_low_d,
-             st_d, count_d, next_word_d, first_word_d};
+        take_d = {hold_busy, take_prev, take_last, take_high, take_low,
+                  take_st, length, take_next, take_first};
+    end
+
+    always @* begin
+        d            = moving ? (bad_end ? drop_d : take_d) : (port_down ? down : hold);
+        take         = moving && !bad_end;
+        capture_high = take && complete_high && base < 11'd8;
+        capture_low  = take && complete_low && base < 11'd16;
+        clear_low    = take && start;
     end
 
 endmodule
