@@ -148,7 +148,8 @@ module psw_ingress_packer (
             wire        tail_abort_d = v3 ? ab_cur : tail_abort;
             wire        abort_d      = v3 ? ab_cur : abort_acc;
 
-            wire [9:0]  credits_d = credits + {9'd0, bus_credit} - {9'd0, emit};
+            wire [9:0]  credits_d = bus_credit ? (emit ? credits : credits + 10'd1)
+                                               : (emit ? credits - 10'd1 : credits);
 
             wire        nx_valid_d = (nx_valid && !start && !skip) || taken;
 
@@ -178,8 +179,8 @@ module psw_ingress_packer (
                 wire [7:0]  rp   = rp_q[k*64 + p*8 +: 8];
                 wire [15:0] sq   = seq_q[k*128 + p*16 +: 16];
                 wire        move = (issue && ip == p) || (skip && nx_port == p);
-                assign rp_d[k*64 + p*8 +: 8] = rp + (move ? step : 8'd0);
-                assign seq_d[k*128 + p*16 +: 16] = sq + {15'd0, taken && hd_port == p};
+                assign rp_d[k*64 + p*8 +: 8] = move ? rp + step : rp;
+                assign seq_d[k*128 + p*16 +: 16] = (taken && hd_port == p) ? sq + 16'd1 : sq;
             end
         end
     endgenerate
@@ -209,7 +210,7 @@ module psw_ingress_packer (
     assign rd_addr = {issue_port_0, rp_q[issue_port_0*8 +: 7]};
 
     reg  [15:0] nx_seq;
-    reg  [63:0] header;
+    reg  [63:0] header_next, header;
     wire [2:0]  nx_port0  = st_q[4:2];
     wire [10:0] nx_len0   = st_q[15:5];
     wire [7:0]  nx_grant0 = st_q[23:16];
@@ -217,11 +218,15 @@ module psw_ingress_packer (
                              5'd0, nx_port0, nx_grant0};
     wire [15:0] crc       = crc16_header(fields);
 
+    // The header is encoded every cycle and taken at the start. The fields
+    // are settled from the cycle after the admission, and a frame starts two
+    // cycles after its admission at the earliest, because fits is registered.
     always @(posedge clk) begin
         if (taken_0)
             nx_seq <= adm_seq;
+        header_next <= {crc[7:0], crc[15:8], fields};
         if (start_c[0])
-            header <= {crc[7:0], crc[15:8], fields};
+            header <= header_next;
     end
 
     // decoded word, header in the slot of a frame's first word

@@ -110,7 +110,8 @@ module psw_ingress_staging (
     psw_ecc_enc #(.DW(64)) u_enc_low  (.data (wl_data), .code (wl_code));
     psw_ecc_enc #(.DW(64)) u_enc_high (.data (wh_data), .code (wh_code));
 
-    reg  [143:0] fix_code;          // corrected word for the write-back
+    reg  [127:0] fix_data;          // corrected word for the write-back
+    wire [71:0]  fix_low, fix_high;
     wire [71:0]  out_low, out_high;
     wire         en_b   = rd_en || scrub_read || scrub_write;
     wire [9:0]   addr_b = rd_en ? rd_addr : scrub_addr;
@@ -119,13 +120,13 @@ module psw_ingress_staging (
         .clk_a (clk), .en_a (wl_valid), .we_a (wl_valid), .addr_a (wl_addr),
         .din_a (wl_code), .dout_a (),
         .clk_b (clk), .en_b (en_b), .we_b (scrub_write), .addr_b (addr_b),
-        .din_b (fix_code[71:0]), .dout_b (out_low));
+        .din_b (fix_low), .dout_b (out_low));
 
     psw_ram_tdp #(.AW(10), .DW(72)) u_ram_high (
         .clk_a (clk), .en_a (wh_valid), .we_a (wh_valid), .addr_a (wh_addr),
         .din_a (wh_code), .dout_a (),
         .clk_b (clk), .en_b (en_b), .we_b (scrub_write), .addr_b (addr_b),
-        .din_b (fix_code[143:72]), .dout_b (out_high));
+        .din_b (fix_high), .dout_b (out_high));
 
     // ------------------------------------------------------------------------
     // Read pipeline: RAM output register, then decode
@@ -161,13 +162,14 @@ module psw_ingress_staging (
     assign rd_ded    = ded_low || ded_high;
     assign scrub_ded = rd_ded;
 
-    wire [71:0] fix_low, fix_high;
-    psw_ecc_enc #(.DW(64)) u_fix_low  (.data (dec_low),  .code (fix_low));
-    psw_ecc_enc #(.DW(64)) u_fix_high (.data (dec_high), .code (fix_high));
-
+    // The corrected word is held as data and encoded on its way into the
+    // RAM, so the decoder and the encoder never sit in one cycle.
     always @(posedge clk)
         if (scrub_phase == SC_DECODE)
-            fix_code <= {fix_high, fix_low};
+            fix_data <= {dec_high, dec_low};
+
+    psw_ecc_enc #(.DW(64)) u_fix_low  (.data (fix_data[63:0]),   .code (fix_low));
+    psw_ecc_enc #(.DW(64)) u_fix_high (.data (fix_data[127:64]), .code (fix_high));
 
     always @(posedge clk or negedge rst_ok)
         if (!rst_ok) begin
