@@ -363,11 +363,11 @@ so.
    * - Case
      - Outcome
    * - Forwarding-table accesses in flight
-     - One pipeline (I, R, D, W). Stage I issues one access per cycle in the
+     - One pipeline (I, R, D, C, W). Stage I issues one access per cycle in the
        order lookup of the oldest commit, its learn, host access, age step,
-       scrub step. An access whose set is in R, D or W waits in I until that
+       scrub step. An access whose set is in R, D, C or W waits in I until that
        access has left W, nothing else issues while it waits, and there is no
-       bypass, so accesses to one set issue at least four cycles apart. Each access therefore sees
+       bypass, so accesses to one set issue at least five cycles apart. Each access therefore sees
        the result of every access issued before it, and among requests of one
        cycle the order of priority decides (a learn and a host write of one
        entry in one cycle: the host write is the last).

@@ -68,7 +68,7 @@ the width of one copy.
        fabric-side transmit FIFO write state, uncorrectable word seen, frame
        report toggle seen and late, receive frame open and cut
    * - ingress fill
-     - ``u_state`` (34, one per port), ``u_arb`` (7), ``u_push`` (30)
+     - ``u_state`` (34, one per port), ``u_arb`` (7), ``u_push`` (23)
      - staging write pointers and state per port, half-word arbiters, pending
        commit push
    * - ingress commit
@@ -83,10 +83,11 @@ the width of one copy.
      - ``u_scrub`` (14)
      - scrub agent address and phase
    * - forwarding table
-     - ``u_state`` (126)
-     - the R, D and W stage fields (valid, access, kind, set, way, source,
-       length) and the issue state (pending learn, host sequence, flush and
-       age sweep sets, pending scrub step and its set)
+     - ``u_state`` (156), ``u_busy`` (21)
+     - the R, D, C and W stage fields (valid, access, kind, set, way, source,
+       length), the issue state (pending learn, host sequence, flush and
+       age sweep sets, pending scrub step and its set), and the set compares
+       of the stall made a cycle ahead
    * - realigner
      - ``psw_realigner``: ``u_wr_ptr`` (9), ``u_wr_done`` (9), ``u_rd_ptr``
        (9), ``u_flight`` (3), ``u_held`` (3), ``u_wr_slot`` (3),
@@ -232,6 +233,13 @@ copy 0 alone cleared the toggle for all three copies and reported frames that
 were never sent (fault run ``reset_flops``, four extra frames on four ports).
 The realigner, whose copies the requirements place apart across the die, the
 asynchronous FIFOs and the control unit keep a next state per copy.
+
+The half-word arbiters of the ingress fill take their requests from plain
+registers (``offer_low``, ``offer_high``, with the last grants in
+``picked_low`` and ``picked_high``), loaded every cycle from the voted port
+state. A pick is granted only if the voted state still requests it, so an
+upset in these registers can delay one staging write by a cycle but never
+grants a half that is not pending. They are kept once, without voters.
 
 3 Placement regions
 ===================

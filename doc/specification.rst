@@ -111,7 +111,7 @@ the same copy on the other side (the clock and reset plan, section 2). The four
 output slots are distributed RAM. The fabric side pops one word, three bytes,
 per cycle, which is 281 MB/s against the 125 MB/s that arrive, so in normal
 operation it holds only the words of the staging arbitration wait (at most
-eight cycles, four words). Its depth of 1,536 bytes is sized for the staging
+nine cycles, four words). Its depth of 1,536 bytes is sized for the staging
 wait of section 4.1.
 
 3.3 Transmit FIFO and MAC transmit
@@ -140,7 +140,9 @@ Staging is one 1K x 144 RAM in true dual-port mode, two 1K x 72 halves under
 A frame is stored from byte 8 of its first word, so bytes 0 to 7 are the header
 slot that the packer fills, and it takes ``ceil((len+8)/16)`` words, 96 for a
 maximum frame. Port A takes the fill writes of the eight ports, one 8-byte half
-per cycle and half, in rotating order. Port B takes the packer's reads and the
+per cycle and half, in rotating order. The arbiters see each port's request
+from a register, one cycle after the state that raises it, and grant a pick
+only if the port still requests, so a half waits at most nine cycles. Port B takes the packer's reads and the
 scrub steps. A word is freed as soon as the packer has read it, not when the
 whole frame has left.
 
@@ -179,13 +181,14 @@ The table has 512 sets of four ways in eight block RAMs, read as one 512 x 288
 word per set. The set index and the entry layout are in the unit interface
 chapter, section 5. Each 64-bit entry carries its own (72,64) code.
 
-Every access goes through one pipeline of four stages: I (issue), R (read),
-D (decode, compare, decide) and W (write-back). In each cycle stage I chooses
-one access in this order of priority: the lookup of the oldest waiting commit,
-the learn of that commit, a host access, an age step, a scrub step. The access
-is issued only when no access to its set is in R, D or W, and while it waits
-nothing else is issued. There is no bypass, so two accesses to one set issue at
-least four cycles apart. A frame whose DA has the group bit set is flooded
+Every access goes through one pipeline of five stages: I (issue), R (read),
+D (syndrome), C (correction, compare and victim) and W (decision and
+write-back). In each cycle stage I chooses one access in this order of
+priority: the lookup of the oldest waiting commit, the learn of that commit, a
+host access, an age step, a scrub step. The access is issued only when no
+access to its set is in R, D, C or W, and while it waits nothing else is
+issued. There is no bypass, so two accesses to one set issue at least five
+cycles apart. A lookup gives its mask in W, four cycles after its issue. A frame whose DA has the group bit set is flooded
 without a lookup access, and a frame whose SA has the group bit set is not
 learned, but each still takes its cycle in stage I with nothing issued.
 
@@ -197,7 +200,8 @@ issue order, two learns of one address create one entry, and a host write, age
 step or scrub step in flight on a set never undoes another access to it.
 
 These rules were checked with the forwarding pipeline model
-(``model/murphi/fwd.m``, run record ``runs/model_fwd.md``) at 2 sets of 2 ways,
+(``model/murphi/fwd.m``, run record ``runs/model_fwd.md``, section 6 for the
+five stages) at 2 sets of 2 ways,
 2 ports and three learnable addresses. Without the stall the model finds four
 failures: a lookup behind a station move returns the old port, two new
 addresses learned into one set overwrite each other, and an age step
@@ -609,7 +613,7 @@ rows follow from rules of this specification.
    Step                                                      Clock   Cycles  ns       Source
    ========================================================  ======  ======  =======  ============
    last byte at the pins to the end word at the fabric side  rx      --      144.0    measured (a)
-   end word to the commit of the first frame                 fabric  18      192.0    budget (b)
+   end word to the commit of the first frame                 fabric  19      202.7    budget (b)
    commit to the first beat on an idle bus                   fabric  13      138.7    measured (c)
    skew of the eight frames' landing in staging              fabric  10      106.7    budget
    seven other frames and F on the bus                       fabric  763     8,138.7  rule
@@ -618,7 +622,7 @@ rows follow from rules of this specification.
    22nd word to TX_EN                                        tx      12      96.0     measured (f)
    preamble and SFD                                          tx      8       64.0     rule
    first byte through ODDRX1F                                tx      2       16.0     budget
-   total                                                                     9,653.3
+   total                                                                     9,664.0
    ========================================================  ======  ======  =======  ============
 
 The notes of the table are the following:
@@ -628,7 +632,7 @@ The notes of the table are the following:
     drifting clocks, plus the IDDRX1F cycle and one fabric cycle of phase.
 (b) ``tb/unit/ingress_smoke`` gave 6 to 14 cycles from the end word's pop to
     the commit event with the stand-in forwarding table. The budget adds the
-    four table stages and one stall.
+    five table stages and one stall.
 (c) ``tb/unit/ingress_smoke``: 11 to 13 cycles from a commit on an idle bus to
     its head beat, with the bench's queue manager model.
 (d) ``tb/unit/realign_exhaustive`` measures 11 cycles from the tail beat to
@@ -643,7 +647,7 @@ The notes of the table are the following:
 (f) ``tb/unit/port_smoke``: 84.2 ns at least from the write of the word that
     meets the start rule to TX_EN, plus one transmit cycle of phase.
 
-The bound is 9.65 us, a margin of 0.35 us (3.5 %) on 10 us. The commits of
+The bound is 9.66 us, a margin of 0.34 us (3.4 %) on 10 us. The commits of
 F and of the frames behind it in the pending queue may take longer than the
 first one, up to 64 cycles with every access stalled, but all of that time is
 spent while the bus still carries the frames ahead of F. The worst case is
@@ -676,7 +680,7 @@ worse of the two cases, in which the failed PLL stops.
    clocks seen running again, resets released                 0.7 us
    frame in reception at the reset lost, then one maximum     24.6 us
    frame received (2 x 1,538 byte times)
-   latency of that frame at full load (section 9.2)           9.65 us
+   latency of that frame at full load (section 9.2)           9.66 us
    total                                                      47.5 us
    =========================================================  ===========
 

@@ -55,8 +55,8 @@ type
     way:    Way;
     static: boolean;
     expect: Result;         -- lookup result in issue order
-    data:   SetData;        -- read in R, valid in D
-    wdata:  SetData;        -- decided in D, written in W
+    data:   SetData;        -- read in R, valid in D and C
+    wdata:  SetData;        -- decided in C, written in W
     wmask:  array [Way] of boolean;
   end;
 
@@ -77,9 +77,11 @@ var
   -- pipeline stages
   r_valid: boolean;
   d_valid: boolean;
+  c_valid: boolean;
   w_valid: boolean;
   st_r:    Access;
   st_d:    Access;
+  st_c:    Access;
   st_w:    Access;
 
   -- requesters
@@ -141,7 +143,7 @@ begin
   e.age := 0;
 end;
 
--- Decision of stage D, also used by the reference. Returns the new set
+-- Decision of stage C, also used by the reference. Returns the new set
 -- contents, the ways to write and the lookup result.
 procedure Decide(a: Access; data: SetData; var out: SetData;
                  var mask: array [Way] of boolean; var res: Result);
@@ -232,7 +234,8 @@ end;
 
 function Busy(s: Set): boolean;
 begin
-  return (r_valid & st_r.set = s) | (d_valid & st_d.set = s) | (w_valid & st_w.set = s);
+  return (r_valid & st_r.set = s) | (d_valid & st_d.set = s) | (c_valid & st_c.set = s)
+       | (w_valid & st_w.set = s);
 end;
 
 -- ============================================================================
@@ -306,6 +309,7 @@ var
   source:   0..4;           -- 0 lookup, 1 learn, 2 host, 3 age, 4 scrub
   skip:     boolean;
   new_d:    Access;
+  new_c:    Access;
   new_w:    Access;
   out:      SetData;
   mask:     array [Way] of boolean;
@@ -334,13 +338,18 @@ begin
     end;
   end;
 
-  -- stage D decides
+  -- stage D decodes, which the model leaves out
   if d_valid then
-    Decide(st_d, st_d.data, out, mask, res);
-    if st_d.kind = LOOKUP then
-      assert res = st_d.expect "order: lookup result differs from issue order";
+    new_c := st_d;
+  end;
+
+  -- stage C decides
+  if c_valid then
+    Decide(st_c, st_c.data, out, mask, res);
+    if st_c.kind = LOOKUP then
+      assert res = st_c.expect "order: lookup result differs from issue order";
     end;
-    new_w := st_d;
+    new_w := st_c;
     undefine new_w.data;
     new_w.wdata := out;
     new_w.wmask := mask;
@@ -427,8 +436,10 @@ begin
   end;
 
   -- clock the stages
-  w_valid := d_valid;
-  if d_valid then st_w := new_w; else undefine st_w; end;
+  w_valid := c_valid;
+  if c_valid then st_w := new_w; else undefine st_w; end;
+  c_valid := d_valid;
+  if d_valid then st_c := new_c; else undefine st_c; end;
   d_valid := r_valid;
   if r_valid then st_d := new_d; else undefine st_d; end;
   r_valid := have;
@@ -466,9 +477,11 @@ ruleset start: 0..2 do
 
     r_valid := false;
     d_valid := false;
+    c_valid := false;
     w_valid := false;
     undefine st_r;
     undefine st_d;
+    undefine st_c;
     undefine st_w;
     undefine cq;
     cn := 0;
@@ -491,4 +504,4 @@ end;
 -- ============================================================================
 
 liveness "every request is issued and retired"
-  cn = 0 & !host_pend & !age_pend & !scr_pend & !r_valid & !d_valid & !w_valid;
+  cn = 0 & !host_pend & !age_pend & !scr_pend & !r_valid & !d_valid & !c_valid & !w_valid;

@@ -14,6 +14,7 @@ module psw_fwd_table (
     input  wire [47:0]   lk_da,
     input  wire [47:0]   lk_sa,
     input  wire [8:0]    lk_da_set,
+    input  wire [8:0]    lk_da_set_next,
     input  wire [8:0]    lk_sa_set,
     input  wire [2:0]    room,
     output wire [2:0]    lk_take,
@@ -67,10 +68,16 @@ module psw_fwd_table (
     //               [25] scrub pending, [34:26] scrub set, [35] ack
     localparam PW = 30;
     localparam IW = 36;
-    localparam SW = 3*PW + IW;
+    localparam SW = 4*PW + IW;
+
+    // set compares made a cycle ahead, nine watched sets of two bits each
+    // ([1] candidate set, so R next, [0] R, D or C, so D, C or W next) and
+    // three step flags
+    localparam BW = 21;
 
     wire [3*SW-1:0] st_d, st_q;
-    wire [2:0]      issue_c, take_c, pass_c;
+    wire [3*BW-1:0] busy_d, busy_q;
+    wire [2:0]      take_c, pass_c;
     wire [8:0]      read_set;
 
     function is_host;
@@ -80,20 +87,28 @@ module psw_fwd_table (
                    stage[4:2] == K_INVAL || stage[4:2] == K_FLUSH);
     endfunction
 
-    function holds;
-        input [PW-1:0] stage;
-        input [8:0]    set;
-        holds = stage[0] && stage[1] && stage[13:5] == set;
+    // an access to the set in R, D or C
+    function ahead;
+        input [3*PW-1:0] pipe;
+        input [8:0]      set;
+        integer          n;
+        begin
+            ahead = 1'b0;
+            for (n = 0; n < 3; n = n + 1)
+                ahead = ahead || (pipe[n*PW] && pipe[n*PW+1] && pipe[n*PW+5 +: 9] == set);
+        end
     endfunction
 
     genvar k;
     generate
         for (k = 0; k < 3; k = k + 1) begin : g_copy
             wire [SW-1:0] s      = st_q[k*SW +: SW];
+            wire [BW-1:0] bq     = busy_q[k*BW +: BW];
             wire [PW-1:0] at_r   = s[0 +: PW];
             wire [PW-1:0] at_d   = s[PW +: PW];
-            wire [PW-1:0] at_w   = s[2*PW +: PW];
-            wire [IW-1:0] is     = s[3*PW +: IW];
+            wire [PW-1:0] at_c   = s[2*PW +: PW];
+            wire [PW-1:0] at_w   = s[3*PW +: PW];
+            wire [IW-1:0] is     = s[4*PW +: IW];
 
             wire        learn_pend = is[0];
             wire [2:0]  learn_src  = is[3:1];
@@ -160,17 +175,26 @@ module psw_fwd_table (
                 end
             end
 
-            // Stall while an access to the same set is in R, D or W, and issue
-            // nothing else meanwhile. Each source's set is compared on its own,
-            // so the compares run beside the priority choice.
+            // Stall while an access to the same set is in R, D, C or W, and
+            // issue nothing else meanwhile. Every source's set for this cycle
+            // was compared in the last one, with the candidate then (now in
+            // R) and with R, D and C then (now D, C and W), so that only the
+            // valid bits of R and the source's own choice are left here.
+            // The host's index is set before its request crosses and held
+            // until done, so its value of the last cycle is that of this one.
             wire host_flush = host == H_FLUSH || tbl_op == 2'd2;
-            wire busy_learn = holds(at_r, learn_set) || holds(at_d, learn_set) || holds(at_w, learn_set);
-            wire busy_look  = holds(at_r, lk_da_set) || holds(at_d, lk_da_set) || holds(at_w, lk_da_set);
-            wire busy_flush = holds(at_r, flush_set) || holds(at_d, flush_set) || holds(at_w, flush_set);
-            wire busy_index = holds(at_r, tbl_index[10:2]) || holds(at_d, tbl_index[10:2]) ||
-                              holds(at_w, tbl_index[10:2]);
-            wire busy_age   = holds(at_r, age_set) || holds(at_d, age_set) || holds(at_w, age_set);
-            wire busy_scrub = holds(at_r, scrub_set) || holds(at_d, scrub_set) || holds(at_w, scrub_set);
+            wire r_on       = at_r[0] && at_r[1];
+            wire [8:0] busy_of;
+            genvar w;
+            for (w = 0; w < 9; w = w + 1) begin : g_busy
+                assign busy_of[w] = (r_on && bq[2*w+1]) || bq[2*w];
+            end
+            wire busy_learn = busy_of[0];
+            wire busy_look  = busy_of[1];
+            wire busy_index = busy_of[2];
+            wire busy_flush = bq[18] ? busy_of[4] : busy_of[3];
+            wire busy_age   = bq[19] ? busy_of[6] : busy_of[5];
+            wire busy_scrub = bq[20] ? busy_of[8] : busy_of[7];
             wire busy  = source == 3'd1 ? busy_learn :
                          source == 3'd0 ? busy_look  :
                          source == 3'd2 ? (host_flush ? busy_flush : busy_index) :
@@ -183,8 +207,19 @@ module psw_fwd_table (
             wire took_age    = done && source == 3'd3;
             wire took_scrub  = done && source == 3'd4;
 
-            assign issue_c[k] = issue;
             assign take_c[k]  = took_lookup;
+
+            // sets watched in the next cycle: the learn set as it will be
+            // loaded, the next head, the host index, and each counter with
+            // and without its step
+            wire [9*9-1:0] watch = {scrub_set + 9'd1, scrub_set, age_set + 9'd1, age_set,
+                                    flush_set + 9'd1, flush_set, tbl_index[10:2],
+                                    lk_da_set_next, learn_pend ? learn_set : lk_sa_set};
+            for (w = 0; w < 9; w = w + 1) begin : g_watch
+                assign busy_d[k*BW + 2*w +: 2] = {set == watch[w*9 +: 9],
+                                                   ahead(s[0 +: 3*PW], watch[w*9 +: 9])};
+            end
+            assign busy_d[k*BW + 18 +: 3] = {took_scrub, took_age, took_host && kind == K_FLUSH};
             if (k == 0) begin : g_read
                 assign read_set = set;
             end
@@ -192,7 +227,7 @@ module psw_fwd_table (
 
             // host sequence: a single access, or a flush over every set, then
             // the acknowledgement once the last one has left W
-            wire host_busy = is_host(at_r) || is_host(at_d) || is_host(at_w);
+            wire host_busy = is_host(at_r) || is_host(at_d) || is_host(at_c) || is_host(at_w);
             reg  [1:0] host_next;
             always @*
                 case (host)
@@ -205,9 +240,9 @@ module psw_fwd_table (
 
             wire [IW-1:0] is_next = {
                 host == H_WAIT && !host_busy,
-                scrub_set + {8'd0, took_scrub},
+                took_scrub ? scrub_set + 9'd1 : scrub_set,
                 (scrub_pend && !took_scrub) || scrub_tick,
-                age_set + {8'd0, took_age},
+                took_age ? age_set + 9'd1 : age_set,
                 (age_on && !(took_age && age_set == 9'd511)) || age_tick,
                 (took_host && kind == K_FLUSH) ? flush_set + 9'd1 : flush_set,
                 host_next,
@@ -216,7 +251,7 @@ module psw_fwd_table (
 
             wire [PW-1:0] enter = {lk_len[k*11 +: 11], src, way, set, kind, issue, issue || token};
 
-            assign st_d[k*SW +: SW] = {is_next, at_d, at_r, enter};
+            assign st_d[k*SW +: SW] = {is_next, at_c, at_d, at_r, enter};
 
             assign lk_looked[k*8 +: 8] = {7'd0, at_r[0] && at_r[4:2] == K_LOOKUP} << at_r[18:16];
 
@@ -229,16 +264,21 @@ module psw_fwd_table (
     psw_tmr_reg #(.W(SW), .INIT({SW{1'b0}}), .SHARE(1)) u_state (
         .clk (clk), .rst_n (rst_n), .d (st_d), .q (st_q));
 
+    psw_tmr_reg #(.W(BW), .INIT({BW{1'b0}}), .SHARE(1)) u_busy (
+        .clk (clk), .rst_n (rst_n), .d (busy_d), .q (busy_q));
+
     assign lk_take = take_c;
-    assign tbl_ack = st_q[3*PW + 35];
+    assign tbl_ack = st_q[4*PW + 35];
 
     // copy 0 drives the data path
-    wire [PW-1:0] r0 = st_q[0 +: PW];
-    wire [PW-1:0] d0 = st_q[PW +: PW];
-    wire [PW-1:0] w0 = st_q[2*PW +: PW];
+    wire [PW-1:0] c0 = st_q[2*PW +: PW];
+    wire [PW-1:0] w0 = st_q[3*PW +: PW];
 
+    // The source address follows the head while no learn is pending, so it
+    // holds the looked-up frame's address from the lookup on, without
+    // waiting for the issue decision.
     always @(posedge clk)
-        if (take_c[0]) begin
+        if (!st_q[4*PW]) begin
             learn_sa  <= lk_sa;
             learn_set <= lk_sa_set;
         end
@@ -250,20 +290,21 @@ module psw_fwd_table (
     // of stage I, so the set is read during R and held in registers for D.
     // A candidate that stalls reads in vain. An access never issues while its
     // set is in W, so an issued read never meets a write of its own set.
-    reg  [47:0]  key_r, key_d, key_w;
+    reg  [47:0]  key_r, key_d, key_c, key_w;
     wire         write_w;
     wire [287:0] code_r;
     wire [287:0] code_w;
     reg  [287:0] code_d;
     reg  [255:0] upd;               // set contents decided in W, for host reads
 
+    // loaded every cycle, and used only behind an issued access
     always @(posedge clk)
-        if (issue_c[0])
-            key_r <= st_q[3*PW] ? learn_sa : lk_da;
+        key_r <= st_q[4*PW] ? learn_sa : lk_da;
 
     always @(posedge clk) begin
         key_d  <= key_r;
-        key_w  <= key_d;
+        key_c  <= key_d;
+        key_w  <= key_c;
         code_d <= code_r;
     end
 
@@ -272,61 +313,109 @@ module psw_fwd_table (
         .rclk (clk), .re (1'b1), .raddr (read_set), .rdata (code_r));
 
     // ------------------------------------------------------------------------
-    // Stage D: decode, compare and pick the learn victim
+    // Stages D and C: decode
     // ------------------------------------------------------------------------
-    wire [255:0] dec;
-    wire [3:0]   sec, ded;
-    reg  [3:0]   match, usable;
-    reg          found;
-    reg  [1:0]   victim, oldest;
-    integer      i;
+    // The decoder of every way is split at its syndrome: D registers the
+    // syndrome and the parity of the code, and C flips the one data bit.
+    localparam DW = 64;
+    `include "psw_ecc_func.vh"
 
-    genvar v;
+    wire [27:0]  syndrome;
+    wire [3:0]   odd;
+    reg  [255:0] raw_c;
+    reg  [27:0]  syndrome_c;
+    reg  [3:0]   sec_c, ded_c;
+    wire [255:0] dec_c;
+
+    genvar v, b;
     generate
         for (v = 0; v < 4; v = v + 1) begin : g_dec
-            psw_ecc_dec #(.DW(64)) u_dec (
-                .code (code_d[v*72 +: 72]), .data (dec[v*64 +: 64]),
-                .sec (sec[v]), .ded (ded[v]));
+            wire [63:0] raw   = code_d[v*72 +: 64];
+            wire [6:0]  check = code_d[v*72 + 64 +: 7];
+
+            for (b = 0; b < 7; b = b + 1) begin : g_syndrome
+                localparam [DW-1:0] MASK = ecc_mask(b);
+                assign syndrome[v*7 + b] = check[b] ^ (^(raw & MASK));
+            end
+            assign odd[v] = ^code_d[v*72 +: 72];
+
+            always @(posedge clk) begin
+                raw_c[v*64 +: 64]   <= raw;
+                syndrome_c[v*7 +: 7] <= syndrome[v*7 +: 7];
+                sec_c[v]            <= odd[v];
+                ded_c[v]            <= !odd[v] && syndrome[v*7 +: 7] != 7'd0;
+            end
+
+            for (b = 0; b < 64; b = b + 1) begin : g_fix
+                localparam [31:0] POSITION = ecc_pos(b);
+                assign dec_c[v*64 + b] = raw_c[v*64 + b] ^
+                                         (sec_c[v] && syndrome_c[v*7 +: 7] == POSITION[6:0]);
+            end
         end
     endgenerate
 
+    // ------------------------------------------------------------------------
+    // Stage C: compare and pick the learn victim
+    // ------------------------------------------------------------------------
+    reg  [3:0]   match, usable, first_hit, first_free, oldest, victim;
+    reg  [3:0]   dynamic;
+    reg  [1:0]   age_of [0:3];
+    wire [287:0] base_code;
+    integer      i, j;
+
+    // Every way is weighed against every other at once, so the victim takes
+    // a few levels instead of a chain of comparisons.
     always @* begin
         // a way with a double-bit error counts as invalid and never matches
         for (i = 0; i < 4; i = i + 1) begin
-            usable[i] = dec[i*64 + 51] && !ded[i];
-            match[i]  = usable[i] && dec[i*64 +: 48] == key_d;
+            usable[i]  = dec_c[i*64 + 51] && !ded_c[i];
+            match[i]   = usable[i] && dec_c[i*64 +: 48] == key_c;
+            dynamic[i] = !dec_c[i*64 + 52];
+            age_of[i]  = dec_c[i*64 + 53 +: 2];
         end
 
-        // lowest invalid way, else the oldest dynamic way, lowest on ties
-        found  = 1'b0;
-        victim = 2'd0;
-        oldest = 2'd0;
-        for (i = 0; i < 4; i = i + 1)
-            if (!found && !usable[i]) begin
-                found  = 1'b1;
-                victim = i[1:0];
+        // lowest hit, lowest invalid way
+        for (i = 0; i < 4; i = i + 1) begin
+            first_hit[i]  = match[i];
+            first_free[i] = !usable[i];
+            for (j = 0; j < i; j = j + 1) begin
+                first_hit[i]  = first_hit[i]  && !match[j];
+                first_free[i] = first_free[i] && usable[j];
             end
-        if (!found)
-            for (i = 0; i < 4; i = i + 1)
-                if (!dec[i*64 + 52] && (!found || dec[i*64 + 53 +: 2] > oldest)) begin
-                    found  = 1'b1;
-                    victim = i[1:0];
-                    oldest = dec[i*64 + 53 +: 2];
-                end
+        end
+
+        // the dynamic way with the highest age, lowest on ties
+        for (i = 0; i < 4; i = i + 1) begin
+            oldest[i] = dynamic[i];
+            for (j = 0; j < 4; j = j + 1)
+                if (j < i)
+                    oldest[i] = oldest[i] && !(dynamic[j] && age_of[j] >= age_of[i]);
+                else if (j > i)
+                    oldest[i] = oldest[i] && !(dynamic[j] && age_of[j] > age_of[i]);
+        end
+
+        victim = first_free != 4'd0 ? first_free : oldest;
     end
 
+    generate
+        for (v = 0; v < 4; v = v + 1) begin : g_base
+            psw_ecc_enc #(.DW(64)) u_enc_base (
+                .data (dec_c[v*64 +: 64]), .code (base_code[v*72 +: 72]));
+        end
+    endgenerate
+
     reg  [255:0] way_w;
-    reg  [3:0]   ded_w, hit, valid_w;
-    reg          found_w, fix_w;
-    reg  [1:0]   victim_w;
+    reg  [287:0] base_code_w;
+    reg  [3:0]   ded_w, hit, valid_w, victim_w;
+    reg          fix_w;
 
     always @(posedge clk) begin
-        way_w    <= dec;
-        ded_w    <= ded;
-        valid_w  <= usable;
-        hit      <= match;
-        found_w  <= found;
-        victim_w <= victim;
+        way_w       <= dec_c;
+        base_code_w <= base_code;
+        ded_w       <= ded_c;
+        valid_w     <= usable;
+        hit         <= first_hit;
+        victim_w    <= victim;
     end
 
     always @(posedge clk or negedge rst_ok)
@@ -335,23 +424,24 @@ module psw_fwd_table (
             ecc_sec <= 1'b0;
             ecc_ded <= 1'b0;
         end else begin
-            fix_w   <= |sec || |ded;
-            ecc_sec <= d0[0] && d0[1] && |sec;
-            ecc_ded <= d0[0] && d0[1] && |ded;
+            fix_w   <= |sec_c || |ded_c;
+            ecc_sec <= c0[0] && c0[1] && |sec_c;
+            ecc_ded <= c0[0] && c0[1] && |ded_c;
         end
 
     // ------------------------------------------------------------------------
     // Stage W: decide and write back
     // ------------------------------------------------------------------------
     // The code is linear, so a way whose port, valid or age field changes is
-    // encoded as its old code plus the code of the change. Only a replaced
-    // entry is encoded whole, and both of its values are known early.
+    // written as its old code, encoded in C, plus the code of the change.
+    // Only a replaced entry is encoded whole, and both of its values are
+    // known early.
     wire [2:0]  kind_w  = w0[4:2];
     wire [1:0]  way_sel = w0[15:14];
     wire [2:0]  src_w   = w0[18:16];
 
     wire        any_hit  = |hit;
-    wire [1:0]  hit_way  = hit[0] ? 2'd0 : hit[1] ? 2'd1 : hit[2] ? 2'd2 : 2'd3;
+    wire [1:0]  hit_way  = {hit[2] || hit[3], hit[1] || hit[3]};
     wire [2:0]  hit_port = way_w[hit_way*64 + 48 +: 3];
     wire        learn    = kind_w == K_LEARN;
 
@@ -368,8 +458,8 @@ module psw_fwd_table (
             wire        static_ = base[52];
             wire [1:0]  age     = base[54:53];
 
-            wire move    = learn && any_hit && hit_way == v && !static_;
-            wire fresh   = learn && !any_hit && found_w && victim_w == v;
+            wire move    = learn && hit[v] && !static_;
+            wire fresh   = learn && !any_hit && victim_w[v];
             wire host_wr = kind_w == K_WRITE && way_sel == v;
             wire clear   = ded_w[v] ||
                            (kind_w == K_INVAL && way_sel == v) ||
@@ -383,12 +473,11 @@ module psw_fwd_table (
                                 move ? src_w : base[50:48]};
             wire [63:0] delta = {9'd0, field ^ base[54:48], 48'd0};
 
-            wire [71:0] base_code, delta_code;
-            psw_ecc_enc #(.DW(64)) u_enc_base  (.data (base),  .code (base_code));
+            wire [71:0] delta_code;
             psw_ecc_enc #(.DW(64)) u_enc_delta (.data (delta), .code (delta_code));
 
             assign code_w[v*72 +: 72] = fresh   ? new_code  :
-                                        host_wr ? host_code : base_code ^ delta_code;
+                                        host_wr ? host_code : base_code_w[v*72 +: 72] ^ delta_code;
 
             always @* begin
                 upd[v*64 +: 64] = {base[63:55], field, base[47:0]};

@@ -96,8 +96,8 @@ module psw_ingress_commit (
             assign lk_src[k*3 +: 3]   = head[3:1];
             assign lk_len[k*11 +: 11] = head[14:4];
 
-            assign pend_ptr_d[k*2*PW +: 2*PW] = {rd + {{PW-1{1'b0}}, fetch},
-                                                 wr + {{PW-1{1'b0}}, push[k]}};
+            assign pend_ptr_d[k*2*PW +: 2*PW] = {fetch   ? rd + 1'b1 : rd,
+                                                 push[k] ? wr + 1'b1 : wr};
 
 
         end
@@ -145,6 +145,7 @@ module psw_ingress_commit (
         .lk_da            (head_mac[113:66]),
         .lk_sa            (head_mac[65:18]),
         .lk_da_set        (head_mac[17:9]),
+        .lk_da_set_next   (fetch_c[0] ? pend_mac[17:9] : head_mac[17:9]),
         .lk_sa_set        (head_mac[8:0]),
         .room             (room),
         .lk_take          (lk_take),
@@ -195,8 +196,9 @@ module psw_ingress_commit (
             // room for every access still in the table pipeline, registered
             assign room_d[k] = used < 9'd246;
 
-            assign cq_ptr_d[k*2*QW +: 2*QW] = {rd + {{QW-1{1'b0}}, cq_pop[k]},
-                                               wr + {{QW-1{1'b0}}, res_valid[k]}};
+            // the late pop and write select between ready increments
+            assign cq_ptr_d[k*2*QW +: 2*QW] = {cq_pop[k]    ? rd + 1'b1 : rd,
+                                               res_valid[k] ? wr + 1'b1 : wr};
         end
     endgenerate
 
