@@ -454,6 +454,33 @@ module tb_ingress_smoke;
         if (ecc_ded_fwd) fwd_ded++;
     end
 
+    // the table's stall, compared a cycle ahead, against the stages themselves
+    function automatic bit in_flight(input bit [8:0] set);
+        bit [29:0] stage;
+        for (int n = 0; n < 4; n++) begin
+            stage = dut.u_commit.u_table.st_q[n*30 +: 30];
+            if (stage[0] && stage[1] && stage[13:5] == set) return 1;
+        end
+        return 0;
+    endfunction
+
+    int stall_checks = 0;
+    always @(posedge clk)
+        if (dut.u_commit.u_table.g_copy[0].cand) begin
+            stall_checks++;
+            if (dut.u_commit.u_table.g_copy[0].busy != in_flight(dut.u_commit.u_table.g_copy[0].set))
+                fail($sformatf("table stall %0d for set %0d, stages give %0d",
+                               dut.u_commit.u_table.g_copy[0].busy, dut.u_commit.u_table.g_copy[0].set,
+                               in_flight(dut.u_commit.u_table.g_copy[0].set)));
+        end
+
+    // the header is encoded a cycle ahead of the start, from settled fields
+    always @(posedge clk)
+        if (dut.u_packer.start_c[0] &&
+            dut.u_packer.header_next !== {dut.u_packer.crc[7:0], dut.u_packer.crc[15:8],
+                                          dut.u_packer.fields})
+            fail("header encoded from fields that changed before the start");
+
     task automatic send(input int p, input int len, input bit [47:0] da, input bit [47:0] sa);
         txq[p].push_back(new_frame(p, len, da, sa, 0, 0));
         wait_idle(20000);
@@ -757,8 +784,9 @@ module tb_ingress_smoke;
                  frames_seen, aborts_seen, shared_beats, learned_hits, floods, filtered);
         $display("realigner buffer peak %0d beats, %0d corrected and %0d uncorrectable staging reads",
                  max_used, sec_seen, ded_seen);
-        $display("table: %0d stalled issue cycles, %0d of a lookup behind a learn in R",
-                 table_stalls, learn_stalls);
+        $display("table: %0d stalled issue cycles, %0d of a lookup behind a learn in R, %0d stall checks",
+                 table_stalls, learn_stalls, stall_checks);
+        if (stall_checks == 0) fail("no table stall was checked");
         if (errors == 0) $display("ingress_smoke: 1 passed, 0 failed");
         else             $display("ingress_smoke: 0 passed, 1 failed (%0d errors)", errors);
         $finish;
