@@ -256,7 +256,9 @@ next table.
 ------------------------
 
 The packer serves the commit-order queue oldest first, and ties within one
-cycle follow a rotating port order. For the frame at the head it requests
+cycle follow a rotating port order. The head is copied into registers and the
+queue's read pointer moves in the next cycle, so at most one frame leaves the
+queue in two cycles. For the frame at the head it requests
 admission from the queue manager with its length, mask, source and sequence
 number. The queue manager grants port *p* when ``len + 8 + 16 <= free[p]``.
 Every ring starts with ``free[p] = 16384``, a grant subtracts ``len + 8`` in the

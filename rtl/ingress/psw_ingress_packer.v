@@ -56,8 +56,9 @@ module psw_ingress_packer (
     //             each {port[2:0], bytes[3:0], last, first, valid}
     // packing:    [78:75] offset, [79] tail pending, [80] tail abort, [81] abort
     // start:      [88:82] next words, [89] credits suffice
-    // queue head: [90] valid, [93:91] port, [104:94] len, [112:105] mask
-    localparam SW = 113;
+    // queue head: [90] valid, [93:91] port, [104:94] len, [112:105] mask,
+    //             [113] mask empty, [114] popped in the last cycle
+    localparam SW = 115;
 
     wire [3*SW-1:0]  st_d, st_q;
     wire [3*64-1:0]  rp_d, rp_q;
@@ -99,16 +100,20 @@ module psw_ingress_packer (
             wire [2:0]  hd_port    = s[93:91];
             wire [10:0] hd_len     = s[104:94];
             wire [7:0]  hd_mask    = s[112:105];
+            wire        hd_empty   = s[113];
+            wire        popped     = s[114];
 
             // front end: the queue head is fetched into registers, then one
             // admission at a time, one frame waiting to start
             wire ready     = hd_valid && !fe_req && !nx_valid;
-            wire filtered  = ready && hd_mask == 8'd0;
-            wire ask       = ready && hd_mask != 8'd0;
+            wire filtered  = ready && hd_empty;
+            wire ask       = ready && !hd_empty;
             wire acked     = fe_req && adm_ack;
             wire taken     = filtered || acked;
-            wire fetch     = (!hd_valid || taken) && cq_valid[k];
-            assign cq_pop[k] = fetch;
+            // The queue pointer moves a cycle after the fetch, from a
+            // register, so no fetch is made in that cycle.
+            wire fetch     = (!hd_valid || taken) && cq_valid[k] && !popped;
+            assign cq_pop[k] = popped;
 
             // reader
             // The credit check is made a cycle ahead. Up to three words in the
@@ -156,6 +161,8 @@ module psw_ingress_packer (
             wire [21:0] head = cq_head[k*22 +: 22];
 
             assign st_d[k*SW +: SW] = {
+                fetch,
+                fetch ? head[7:0] == 8'd0 : hd_empty,
                 fetch ? {head[7:0], head[18:8], head[21:19]} : {hd_mask, hd_len, hd_port},
                 fetch || (hd_valid && !taken),
                 fits_d && !start && !skip,
