@@ -102,7 +102,7 @@ module psw_ingress (
         .stat_event      (fill_event));
 
     wire [2:0]  cq_valid, cq_pop;
-    wire [65:0] cq_head;
+    wire [68:0] cq_head;
 
     psw_ingress_commit u_commit (
         .clk              (clk),

@@ -29,9 +29,10 @@ module psw_ingress_commit (
     output wire          tbl_ack,
     output wire [63:0]   tbl_rdata,
 
-    // commit-order queue head, per copy: [21:19] port, [18:8] len, [7:0] mask
+    // commit-order queue head, per copy: [22] mask empty, [21:19] port, [18:8] len,
+    // [7:0] mask
     output wire [2:0]    cq_valid,
-    output wire [65:0]   cq_head,
+    output wire [68:0]   cq_head,
     input  wire [2:0]    cq_pop,
 
     output reg  [127:0]  stat_event,
@@ -173,7 +174,7 @@ module psw_ingress_commit (
     // Commit-order queue and sequence numbers
     // ------------------------------------------------------------------------
     wire [3*2*QW-1:0] cq_ptr_d, cq_ptr_q;
-    wire [3*22-1:0]   cq_out;
+    wire [3*23-1:0]   cq_out;
 
     generate
         for (k = 0; k < 3; k = k + 1) begin : g_queue
@@ -182,14 +183,16 @@ module psw_ingress_commit (
             wire [QW-1:0] used = wr - rd;
             wire [2:0]    src = res_src[k*3 +: 3];
 
-            psw_ingress_lutram #(.AW(QW-1), .DW(22)) u_ram (
+            // an empty mask is stored with the entry, so the packer need not
+            // decode it behind the queue's read multiplexer
+            psw_ingress_lutram #(.AW(QW-1), .DW(23)) u_ram (
                 .clk (clk), .we (res_valid[k]), .waddr (wr[QW-2:0]),
-                .wdata ({src, res_len[k*11 +: 11], res_mask}),
-                .raddr (rd[QW-2:0]), .rdata (cq_out[k*22 +: 22]));
+                .wdata ({res_mask == 8'd0, src, res_len[k*11 +: 11], res_mask}),
+                .raddr (rd[QW-2:0]), .rdata (cq_out[k*23 +: 23]));
 
-            psw_vote3 #(.W(22)) u_vote (
-                .a (cq_out[21:0]), .b (cq_out[43:22]), .c (cq_out[65:44]),
-                .y (cq_head[k*22 +: 22]));
+            psw_vote3 #(.W(23)) u_vote (
+                .a (cq_out[22:0]), .b (cq_out[45:23]), .c (cq_out[68:46]),
+                .y (cq_head[k*23 +: 23]));
 
             assign cq_valid[k] = wr != rd;
 

@@ -7,9 +7,10 @@ module psw_ingress_packer (
     input  wire          clk,
     input  wire [2:0]    rst_n,
 
-    // commit-order queue head, per copy: [21:19] port, [18:8] len, [7:0] mask
+    // commit-order queue head, per copy: [22] mask empty, [21:19] port, [18:8] len,
+    // [7:0] mask
     input  wire [2:0]    cq_valid,
-    input  wire [65:0]   cq_head,
+    input  wire [68:0]   cq_head,
     output wire [2:0]    cq_pop,
 
     // admission
@@ -158,11 +159,11 @@ module psw_ingress_packer (
 
             wire        nx_valid_d = (nx_valid && !start && !skip) || taken;
 
-            wire [21:0] head = cq_head[k*22 +: 22];
+            wire [22:0] head = cq_head[k*23 +: 23];
 
             assign st_d[k*SW +: SW] = {
                 fetch,
-                fetch ? head[7:0] == 8'd0 : hd_empty,
+                fetch ? head[22] : hd_empty,
                 fetch ? {head[7:0], head[18:8], head[21:19]} : {hd_mask, hd_len, hd_port},
                 fetch || (hd_valid && !taken),
                 fits_d && !start && !skip,
