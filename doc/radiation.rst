@@ -76,7 +76,7 @@ the width of one copy.
        (128), and the queue entries in one distributed RAM per copy
      - pending commit and commit-order queue pointers, sequence numbers
    * - packer
-     - ``u_state`` (115), ``u_rp`` (64), ``u_seq`` (128)
+     - ``u_state`` (116), ``u_rp`` (64), ``u_seq`` (128)
      - admission front end, credits, read and packing state, staging read
        pointers, header sequence numbers
    * - staging

@@ -59,7 +59,8 @@ module psw_ingress_packer (
     // start:      [88:82] next words, [89] credits suffice
     // queue head: [90] valid, [93:91] port, [104:94] len, [112:105] mask,
     //             [113] mask empty, [114] popped in the last cycle
-    localparam SW = 115;
+    // next grant: [115] not empty
+    localparam SW = 116;
 
     wire [3*SW-1:0]  st_d, st_q;
     wire [3*64-1:0]  rp_d, rp_q;
@@ -103,6 +104,7 @@ module psw_ingress_packer (
             wire [7:0]  hd_mask    = s[112:105];
             wire        hd_empty   = s[113];
             wire        popped     = s[114];
+            wire        nx_some    = s[115];
 
             // front end: the queue head is fetched into registers, then one
             // admission at a time, one frame waiting to start
@@ -123,8 +125,8 @@ module psw_ingress_packer (
             wire [10:0] span     = hd_len + 11'd23;
             wire [6:0]  words    = nx_words;
             wire        fits_d   = nx_valid && {1'b0, credits} >= {4'd0, nx_words} + 11'd6;
-            wire        skip     = !rd_active && nx_valid && nx_grant == 8'd0;
-            wire        start    = !rd_active && nx_valid && nx_grant != 8'd0 && fits;
+            wire        skip     = !rd_active && nx_valid && !nx_some;
+            wire        start    = !rd_active && nx_valid && nx_some && fits;
             wire        issue    = start || rd_active;
             wire [2:0]  ip       = rd_active ? rd_port : nx_port;
             wire [3:0]  nb       = nx_len[3:0] + 4'd8;
@@ -162,6 +164,7 @@ module psw_ingress_packer (
             wire [22:0] head = cq_head[k*23 +: 23];
 
             assign st_d[k*SW +: SW] = {
+                taken ? !filtered && adm_granted != 8'd0 : nx_some,
                 fetch,
                 fetch ? head[22] : hd_empty,
                 fetch ? {head[7:0], head[18:8], head[21:19]} : {hd_mask, hd_len, hd_port},
