@@ -126,7 +126,6 @@ module psw_fwd_table (
             reg [8:0]  set;
             reg [1:0]  way;
             reg [2:0]  src;
-            reg [2:0]  source;          // 0 lookup, 1 learn, 2 host, 3 age, 4 scrub
 
             always @* begin
                 cand   = 1'b0;
@@ -136,9 +135,7 @@ module psw_fwd_table (
                 set    = 9'd0;
                 way    = tbl_index[1:0];
                 src    = lk_src[k*3 +: 3];
-                source = 3'd0;
                 if (learn_pend) begin
-                    source = 3'd1;
                     kind   = K_LEARN;
                     set    = learn_set;
                     src    = learn_src;
@@ -146,14 +143,12 @@ module psw_fwd_table (
                     if (learn_sa[40] || !cfg_learn_enable) skip = 1'b1;
                     else                                    cand = 1'b1;
                 end else if (lk_valid[k] && room[k]) begin
-                    source = 3'd0;
                     kind   = K_LOOKUP;
                     set    = lk_da_set;
                     // a group destination floods without a table access
                     if (lk_da[40]) token = 1'b1;
                     else           cand  = 1'b1;
                 end else if ((host == H_IDLE && tbl_req) || host == H_FLUSH) begin
-                    source = 3'd2;
                     cand   = 1'b1;
                     if (host == H_FLUSH || tbl_op == 2'd2) begin
                         kind = K_FLUSH;
@@ -163,12 +158,10 @@ module psw_fwd_table (
                         set  = tbl_index[10:2];
                     end
                 end else if (age_on) begin
-                    source = 3'd3;
                     cand   = 1'b1;
                     kind   = K_AGE;
                     set    = age_set;
                 end else if (scrub_pend) begin
-                    source = 3'd4;
                     cand   = 1'b1;
                     kind   = K_SCRUB;
                     set    = scrub_set;
@@ -195,17 +188,25 @@ module psw_fwd_table (
             wire busy_flush = bq[18] ? busy_of[4] : busy_of[3];
             wire busy_age   = bq[19] ? busy_of[6] : busy_of[5];
             wire busy_scrub = bq[20] ? busy_of[8] : busy_of[7];
-            wire busy  = source == 3'd1 ? busy_learn :
-                         source == 3'd0 ? busy_look  :
-                         source == 3'd2 ? (host_flush ? busy_flush : busy_index) :
-                         source == 3'd3 ? busy_age   : busy_scrub;
-            wire issue = cand && !busy;
-            wire done  = issue || skip || token;
+            wire busy_host  = host_flush ? busy_flush : busy_index;
 
-            wire took_lookup = done && source == 3'd0;
-            wire took_host   = done && source == 3'd2;
-            wire took_age    = done && source == 3'd3;
-            wire took_scrub  = done && source == 3'd4;
+            // each source's outcome, flat, so that no decision waits for an
+            // encoded choice of source and its multiplexers
+            wire look_on   = lk_valid[k] && room[k];
+            wire host_on   = (host == H_IDLE && tbl_req) || host == H_FLUSH;
+            wire sel_look  = !learn_pend && look_on;
+            wire sel_host  = !learn_pend && !look_on && host_on;
+            wire sel_age   = !learn_pend && !look_on && !host_on && age_on;
+            wire sel_scrub = !learn_pend && !look_on && !host_on && !age_on && scrub_pend;
+
+            wire took_learn  = learn_pend && (skip || (cand && !busy_learn));
+            wire took_lookup = sel_look && (token || (cand && !busy_look));
+            wire took_host   = sel_host && !busy_host;
+            wire took_age    = sel_age && !busy_age;
+            wire took_scrub  = sel_scrub && !busy_scrub;
+            wire issue       = cand && ((learn_pend && !busy_learn) || (sel_look && !busy_look) ||
+                                        (sel_host && !busy_host) || (sel_age && !busy_age) ||
+                                        (sel_scrub && !busy_scrub));
 
             assign take_c[k]  = took_lookup;
 
@@ -219,7 +220,7 @@ module psw_fwd_table (
                 assign busy_d[k*BW + 2*w +: 2] = {set == watch[w*9 +: 9],
                                                    ahead(s[0 +: 3*PW], watch[w*9 +: 9])};
             end
-            assign busy_d[k*BW + 18 +: 3] = {took_scrub, took_age, took_host && kind == K_FLUSH};
+            assign busy_d[k*BW + 18 +: 3] = {took_scrub, took_age, took_host && host_flush};
             if (k == 0) begin : g_read
                 assign read_set = set;
             end
@@ -231,8 +232,7 @@ module psw_fwd_table (
             reg  [1:0] host_next;
             always @*
                 case (host)
-                    H_IDLE:  host_next = !took_host ? H_IDLE :
-                                         (kind == K_FLUSH) ? H_FLUSH : H_WAIT;
+                    H_IDLE:  host_next = !took_host ? H_IDLE : host_flush ? H_FLUSH : H_WAIT;
                     H_FLUSH: host_next = (took_host && flush_set == 9'd511) ? H_WAIT : H_FLUSH;
                     H_WAIT:  host_next = host_busy ? H_WAIT : H_ACK;
                     default: host_next = H_IDLE;
@@ -244,10 +244,10 @@ module psw_fwd_table (
                 (scrub_pend && !took_scrub) || scrub_tick,
                 took_age ? age_set + 9'd1 : age_set,
                 (age_on && !(took_age && age_set == 9'd511)) || age_tick,
-                (took_host && kind == K_FLUSH) ? flush_set + 9'd1 : flush_set,
+                (took_host && host_flush) ? flush_set + 9'd1 : flush_set,
                 host_next,
                 took_lookup ? lk_src[k*3 +: 3] : learn_src,
-                took_lookup || (learn_pend && !done)};
+                took_lookup || (learn_pend && !took_learn)};
 
             wire [PW-1:0] enter = {lk_len[k*11 +: 11], src, way, set, kind, issue, issue || token};
 

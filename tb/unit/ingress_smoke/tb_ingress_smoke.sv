@@ -443,9 +443,16 @@ module tb_ingress_smoke;
         if (bit1 >= 0) dut.u_commit.u_table.u_ram.mem[set][way*72 + bit1] ^= 1'b1;
     endtask
 
+    // the stall of the candidate, from the sources' own stalls
+    wire cand_busy = dut.u_commit.u_table.g_copy[0].learn_pend ? dut.u_commit.u_table.g_copy[0].busy_learn :
+                     dut.u_commit.u_table.g_copy[0].sel_look   ? dut.u_commit.u_table.g_copy[0].busy_look  :
+                     dut.u_commit.u_table.g_copy[0].sel_host   ? dut.u_commit.u_table.g_copy[0].busy_host  :
+                     dut.u_commit.u_table.g_copy[0].sel_age    ? dut.u_commit.u_table.g_copy[0].busy_age   :
+                                                                 dut.u_commit.u_table.g_copy[0].busy_scrub;
+
     int fwd_sec = 0, fwd_ded = 0, table_stalls = 0, learn_stalls = 0;
     always @(posedge clk) begin
-        if (dut.u_commit.u_table.g_copy[0].cand && dut.u_commit.u_table.g_copy[0].busy) begin
+        if (dut.u_commit.u_table.g_copy[0].cand && cand_busy) begin
             table_stalls++;
             if (dut.u_commit.u_table.g_copy[0].kind == 3'd0 &&
                 dut.u_commit.u_table.st_q[4:2] == 3'd1) learn_stalls++;
@@ -468,9 +475,9 @@ module tb_ingress_smoke;
     always @(posedge clk)
         if (dut.u_commit.u_table.g_copy[0].cand) begin
             stall_checks++;
-            if (dut.u_commit.u_table.g_copy[0].busy != in_flight(dut.u_commit.u_table.g_copy[0].set))
+            if (cand_busy != in_flight(dut.u_commit.u_table.g_copy[0].set))
                 fail($sformatf("table stall %0d for set %0d, stages give %0d",
-                               dut.u_commit.u_table.g_copy[0].busy, dut.u_commit.u_table.g_copy[0].set,
+                               cand_busy, dut.u_commit.u_table.g_copy[0].set,
                                in_flight(dut.u_commit.u_table.g_copy[0].set)));
         end
 
