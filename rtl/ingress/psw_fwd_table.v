@@ -406,8 +406,16 @@ module psw_fwd_table (
 
     reg  [255:0] way_w;
     reg  [287:0] base_code_w;
+    reg  [31:0]  port_w;            // each way's port, one-hot
     reg  [3:0]   ded_w, hit, valid_w, victim_w;
     reg          fix_w;
+
+    generate
+        for (v = 0; v < 4; v = v + 1) begin : g_port
+            always @(posedge clk)
+                port_w[v*8 +: 8] <= 8'd1 << dec_c[v*64 + 48 +: 3];
+        end
+    endgenerate
 
     always @(posedge clk) begin
         way_w       <= dec_c;
@@ -441,9 +449,9 @@ module psw_fwd_table (
     wire [2:0]  src_w   = w0[18:16];
 
     wire        any_hit  = |hit;
-    wire [1:0]  hit_way  = {hit[2] || hit[3], hit[1] || hit[3]};
-    wire [2:0]  hit_port = way_w[hit_way*64 + 48 +: 3];
     wire        learn    = kind_w == K_LEARN;
+    wire [7:0]  hit_mask = (port_w[7:0]   & {8{hit[0]}}) | (port_w[15:8]  & {8{hit[1]}}) |
+                           (port_w[23:16] & {8{hit[2]}}) | (port_w[31:24] & {8{hit[3]}});
 
     wire [63:0] new_entry = {9'd0, 2'd0, 1'b0, 1'b1, src_w, key_w};
     wire [71:0] new_code, host_code;
@@ -503,7 +511,7 @@ module psw_fwd_table (
     // A hit gives its port, a miss or a group destination floods. The source,
     // disabled and isolated ports are removed here, in the result cycle.
     wire [7:0] allowed = cfg_port_enable & ~port_down & ~(8'd1 << src_w);
-    assign res_mask = (w0[1] && any_hit) ? (8'd1 << hit_port) & allowed : allowed;
+    assign res_mask = (w0[1] && any_hit) ? hit_mask & allowed : allowed;
 
 endmodule
 
