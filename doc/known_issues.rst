@@ -50,10 +50,11 @@ The missed targets are given in the next table.
      - runs/port_area.md
    * - T5
      - Ingress out of context at 125 MHz.
-     - Missed, and below the 93.75 MHz fabric clock too: 73.0 MHz in the last
-       run. About three quarters of the worst paths is routing between the
-       triplicated copies of the per-port fill decision, the table's issue
-       decision and the packer's front end.
+     - Missed: 98.00 MHz on seed 1 and 99.79 MHz on seed 2 at commit abefea4,
+       above the 93.75 MHz fabric clock but 21.6 % short. About four fifths
+       of each worst path is routing. The last ones run from the voted state
+       of the fill's pop decision, the table's issue decision and the packer's
+       front end back into that state, ten to twelve LUT levels after mapping.
      - runs/ingress_ooc.md
    * - T6
      - Egress out of context at 125 MHz.

@@ -139,3 +139,130 @@ commit ordering and packing) and 2,500 for the forwarding table.
   time and other seeds were not checked.
 - The unit has not been timed inside the whole design.
 - The split of section 3 is by net names and is approximate.
+
+## 5 Second series, from commit a4af574
+
+### 5.1 Runs
+
+Commit a4af574 merged the copies of every ingress group into one shared next
+state, which brought the unit to 10,511 LUT4 and 6,013 FF. The runs below
+start there. Each one used the Yosys script and nextpnr options of
+`flow/ooc.sh` (`synth_ecp5 -nowidelut`, `--out-of-context --placer static`,
+125 MHz), with seeds 1 and 2 side by side. The first row is `flow/ooc.sh` on
+a clean export of a4af574. The other rows ran the same two commands from a
+scratch script on the tree named in the row. Rows marked "tree" were made
+between commits, on changes that were then committed together, and are kept
+because they show the order in which the causes appeared. Each place and
+route took 8 to 14 minutes on a machine shared with other jobs.
+
+The runs are listed in the next table. LUT4, CCU2C and FF are Yosys's counts
+(16 DP16KD in every run), and Fmax is nextpnr's routed figure.
+
+| Run | Tree | Change before the run | LUT4 | CCU2C | FF | Fmax seed 1 (MHz) | Fmax seed 2 (MHz) | Worst path |
+|-----|------|-----------------------|------|-------|----|------------------:|------------------:|------------|
+| 18 | a4af574 | none | 10,511 | 377 | 6,013 | 76.37 | 77.92 | table read word, decode, compare, victim (seed 1) |
+| 19 | tree | table stage C, scrub data encoded on the way in, 16-bit arbiter pool, drop events without the pop | 10,595 | 377 | 6,399 | 96.75 | not run | fill arbiter into the push register |
+| 20 | tree | decode split at the syndrome, parallel victim, header encoded ahead | 10,674 | 377 | 6,512 | 83.48 | 93.69 | packer fetch into the queue pointers; table issue |
+| 21 | tree | arbiters fed from registered requests | 10,713 | 377 | 6,544 | 89.08 | not run | table issue into its state |
+| 22 | tree | stall compares a cycle ahead, learn address without the issue enable, ready increments, push one-hot | 11,028 | 382 | 6,619 | 96.63 | 94.71 | fill pop into the port state |
+| 23 | c28a884 | fill next state per outcome | 11,065 | 382 | 6,619 | 89.18 | 88.00 | packer fetch into the queue pointers |
+| 24 | 51c96df | queue pop registered, empty mask with the head | 10,967 | 382 | 6,625 | 100.73 | 104.00 | queue read multiplexer into the mask decode |
+| 25 | c67ce91 | empty-mask bit stored in the queue | 11,085 | 382 | 6,625 | stopped | 97.82 | packer start into the staging read address |
+| 26 | 35ee097 | non-empty bit with the next grant | 11,064 | 382 | 6,628 | 100.11 | 95.66 | table issue into the host sequence |
+| 27 | 91e61bd | table sources written flat | 11,083 | 382 | 6,628 | 94.91 | 98.73 | table result mask into the queue write data |
+| 28 | abefea4 | result mask as an AND-OR of one-hot ports | 11,037 | 382 | 6,660 | 98.00 | 99.79 | fill pop into the port state |
+
+Run 25 on seed 1 was stopped after 14 minutes in the router with 15,000
+overused wires, when its tree had already been superseded.
+
+### 5.2 Cause and fix
+
+The worst path of a4af574 started at the registered read word of the
+forwarding table and ran through the SECDED decoders of the four ways, the
+usable and match logic and the victim choice into the W registers, 16 LUT
+levels in stage D:
+
+    clk-to-q  0.40  0.40 Source u_commit.u_table.code_d_TRELLIS_FF_Q_156.Q
+    logic     0.18  6.16 Source u_commit.u_table.usable_LUT4_Z_3.F
+    logic     0.18 12.38 Source u_commit.u_table.found_w_TRELLIS_FF_Q_LSR_LUT4_Z.F
+    setup     0.29 13.09 Source u_commit.u_table.found_w_TRELLIS_FF_Q.LSR
+    3.56 ns logic, 9.53 ns routing
+
+The table now has a fifth stage. D computes each way's syndrome and parity
+and registers them with the raw word. C flips the one data bit, compares the
+tags, picks the victim with every way weighed against every other at once,
+and encodes each way's old code, so W only adds the code of the change. The
+stall covers R, D, C and W, two accesses to one set issue five cycles apart,
+and a lookup's mask comes one cycle later, which the latency budget of the
+specification (section 9.2) now carries. The pipeline model was given the
+same stage and passes (`runs/model_fwd.md`, section 6).
+
+With the table shortened, the worst paths moved to the decisions that read
+voted state and load it again, each 10 to 12 LUT levels: the fill's half-word
+arbiters and its pop decision, the table's issue decision, and the packer's
+fetch from the commit-order queue. The fixes were these:
+
+- The fill's arbiters take each port's request from a register loaded a
+  cycle earlier and grant a pick only if the port still requests, so the
+  arbiter no longer follows the request logic. The registers are kept once
+  without voters, because an upset in them can only delay a grant (the
+  radiation document, section 2.3).
+- The fill prepares its next state for each outcome of the cycle and selects
+  among them by the pop decision last.
+- The table compares every source's set for the next cycle with the
+  candidate and with R, D and C, and registers the results in a triplicated
+  group (`u_busy`, 21 bits). The stall is then the valid bit of R and one
+  registered compare. Each source's outcome is written flat.
+- The packer registers the queue pop, so its fetch decision no longer runs
+  into the commit unit's pointers, and keeps an empty-mask bit with the head
+  and a non-empty bit with the next grant. The queue entry carries the
+  empty-mask bit, and the table gives the result mask as an AND-OR of
+  one-hot ports.
+- The staging scrub agent registers the corrected data and encodes it on the
+  way into the RAM, and the packer encodes the header CRC a cycle ahead of
+  the frame start. Pointers and counters select between ready increments.
+
+Two checks were added to the ingress smoke bench. One compares the table's
+stall, made a cycle ahead, with the stages themselves in every cycle with a
+candidate, and the other compares the header encoded ahead with its fields at
+every start. Each was seen to fail on a broken copy of the RTL (the learn set
+taken without its next value, and the header encoded only at the admission).
+
+### 5.3 What limits it now
+
+The last worst path (run 28, seed 1) is the pop decision of one fill port
+into its own state, 12 LUTs deep:
+
+    clk-to-q  0.40  0.40 Source u_fill.g_state[3].u_state.u_copy1.own_TRELLIS_FF_Q_24.Q
+    logic     0.18  6.56 Source u_fill.g_copy[0].g_port[3].u_ctl.take_LUT4_Z.F
+    logic     0.18  9.63 Source u_fill.g_copy[0].g_port[3].u_ctl.d_LUT4_Z_30.F
+    setup     0.00 10.20 Source u_fill.g_state[3].u_state.u_copy0.own_TRELLIS_FF_Q_29.M
+    2.38 ns logic, 7.83 ns routing
+
+About four fifths of every worst path since run 19 is routing (7.6 to 9.7 ns
+against 1.8 to 2.6 ns of logic). The logic written for the fill's pop is
+about seven levels, but the mapped netlist has twelve. The LUT mapping keeps
+the depth of the deepest cones of the unit and lets shorter ones grow up to
+it to save area. Counted in the synthesized netlist of run 28, behind the
+voters, the deepest cones are ten levels: the fill's pop and arbiter
+decisions, the table's bit correction into its tag compare and into the
+old-code encoder in stage C, its write data in W, and the packer's header
+CRC. They have to be cut together, because a cone left at ten levels lets
+the mapper grow the others back to it. The figures move by about
+10 % between seeds and between neighbouring trees, so differences of a few
+MHz between rows are placement noise.
+
+### 5.4 Results and what was not run
+
+The unit was at 76.37 and 77.92 MHz on seeds 1 and 2 at a4af574 and is at
+98.00 and 99.79 MHz at abefea4. That is above the 93.75 MHz fabric clock but
+21.6 % short of 125 MHz, and short of 105 MHz as well. The best single run,
+104.00 MHz, was run 24 on seed 2. The unit grew by 526 LUT4 (5.0 %), 5 CCU2C
+and 647 FF, most of it the table's fifth stage and its compares made ahead.
+
+On abefea4 the ingress lint and smoke bench, `make lint`, `make tb-short`
+(24 passed) and `make fault-short fault-plant` (7 passed with the listed miss
+ram_double_desc, three plants detected) passed, and `make model` passed with
+every counterexample as expected. Seeds 3 and 4, hold time, the unit inside
+the whole design and the TMR placement regions, which the out-of-context
+runs leave out, were not checked.

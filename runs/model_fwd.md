@@ -179,3 +179,37 @@ never undoes another. Without the stall a lookup behind a station move sees
 the old port, two new addresses learned into one set overwrite each other,
 and an age step or scrub step writes back a set that an older access has
 changed.
+
+## 6 Five stages (commit c28a884)
+
+The table's decode was split over two stages to shorten its critical path
+(`runs/ingress_ooc.md`, section 5), so the pipeline is now I, R, D, C, W. The
+model got the same fifth stage. D passes the read set on, C decides as D did
+before, and an access waits while its set is in R, D, C or W. Nothing else
+changed, and no bypass was added. The set compares that the RTL now makes a
+cycle ahead are not modelled, because they give the same stall in every
+cycle, which the ingress smoke bench checks against the stages in every cycle
+with a candidate.
+
+The runs of `make model` on the five-stage model are listed in the next
+table. They used the same versions and options as section 2, and the whole
+`make model`, ring models included, took 9 minutes of wall time beside other
+jobs.
+
+| Run | States | Rules fired | Time | Result |
+|-----|--------|-------------|------|--------|
+| fwd_learn | 416,481 | 802,113 | 22 s | no error |
+| fwd_maint | 859,798 | 2,058,768 | 42 s | no error |
+| fwd_mix | 879,037 | 2,060,473 | 45 s | no error |
+| fwd_nostall_move | 1,049 | 1,409 | 0 s | lookup differs |
+| fwd_nostall_victim | 793 | 1,080 | 0 s | table differs |
+| fwd_nostall_host | 1,532 | 1,668 | 0 s | table differs |
+| fwd_nostall_scrub | 358 | 396 | 0 s | table differs |
+| fwd_nostall | 12,725,974 | 30,931,615 | 43 s | lookup differs |
+
+Every cover point of section 2 was reached again in the same runs. The
+passing runs hold about 1.5 times the states of the four-stage model. The
+four counterexamples are those of section 3 with the write one cycle later,
+and the cases in `tests/cases` give the five-stage cycles (a stalled access
+issues in the cycle after the older one has left W, five cycles after it).
+The ring models were run in the same `make model` and passed as before.
