@@ -173,7 +173,10 @@ The runs are listed in the next table. LUT4, CCU2C and FF are Yosys's counts
 | 28 | abefea4 | result mask as an AND-OR of one-hot ports | 11,037 | 382 | 6,660 | 98.00 | 99.79 | fill pop into the port state |
 
 Run 25 on seed 1 was stopped after 14 minutes in the router with 15,000
-overused wires, when its tree had already been superseded.
+overused wires, when its tree had already been superseded. `make
+ingress-ooc` on abefea4 (seed 1, `build/ingress/ooc`) gave the figures of
+run 28 again, 11,037 LUT4, 382 CCU2C, 6,660 FF and 98.00 MHz, and ended with
+the expected MISS.
 
 ### 5.2 Cause and fix
 
