@@ -7,9 +7,10 @@ module psw_ingress_packer (
     input  wire          clk,
     input  wire [2:0]    rst_n,
 
-    // commit-order queue head, per copy: [21:19] port, [18:8] len, [7:0] mask
+    // commit-order queue head, per copy: [22] mask empty, [21:19] port, [18:8] len,
+    // [7:0] mask
     input  wire [2:0]    cq_valid,
-    input  wire [65:0]   cq_head,
+    input  wire [68:0]   cq_head,
     output wire [2:0]    cq_pop,
 
     // admission
@@ -56,8 +57,10 @@ module psw_ingress_packer (
     //             each {port[2:0], bytes[3:0], last, first, valid}
     // packing:    [78:75] offset, [79] tail pending, [80] tail abort, [81] abort
     // start:      [88:82] next words, [89] credits suffice
-    // queue head: [90] valid, [93:91] port, [104:94] len, [112:105] mask
-    localparam SW = 113;
+    // queue head: [90] valid, [93:91] port, [104:94] len, [112:105] mask,
+    //             [113] mask empty, [114] popped in the last cycle
+    // next grant: [115] not empty
+    localparam SW = 116;
 
     wire [3*SW-1:0]  st_d, st_q;
     wire [3*64-1:0]  rp_d, rp_q;
@@ -99,16 +102,21 @@ module psw_ingress_packer (
             wire [2:0]  hd_port    = s[93:91];
             wire [10:0] hd_len     = s[104:94];
             wire [7:0]  hd_mask    = s[112:105];
+            wire        hd_empty   = s[113];
+            wire        popped     = s[114];
+            wire        nx_some    = s[115];
 
             // front end: the queue head is fetched into registers, then one
             // admission at a time, one frame waiting to start
             wire ready     = hd_valid && !fe_req && !nx_valid;
-            wire filtered  = ready && hd_mask == 8'd0;
-            wire ask       = ready && hd_mask != 8'd0;
+            wire filtered  = ready && hd_empty;
+            wire ask       = ready && !hd_empty;
             wire acked     = fe_req && adm_ack;
             wire taken     = filtered || acked;
-            wire fetch     = (!hd_valid || taken) && cq_valid[k];
-            assign cq_pop[k] = fetch;
+            // The queue pointer moves a cycle after the fetch, from a
+            // register, so no fetch is made in that cycle.
+            wire fetch     = (!hd_valid || taken) && cq_valid[k] && !popped;
+            assign cq_pop[k] = popped;
 
             // reader
             // The credit check is made a cycle ahead. Up to three words in the
@@ -117,8 +125,8 @@ module psw_ingress_packer (
             wire [10:0] span     = hd_len + 11'd23;
             wire [6:0]  words    = nx_words;
             wire        fits_d   = nx_valid && {1'b0, credits} >= {4'd0, nx_words} + 11'd6;
-            wire        skip     = !rd_active && nx_valid && nx_grant == 8'd0;
-            wire        start    = !rd_active && nx_valid && nx_grant != 8'd0 && fits;
+            wire        skip     = !rd_active && nx_valid && !nx_some;
+            wire        start    = !rd_active && nx_valid && nx_some && fits;
             wire        issue    = start || rd_active;
             wire [2:0]  ip       = rd_active ? rd_port : nx_port;
             wire [3:0]  nb       = nx_len[3:0] + 4'd8;
@@ -148,13 +156,17 @@ module psw_ingress_packer (
             wire        tail_abort_d = v3 ? ab_cur : tail_abort;
             wire        abort_d      = v3 ? ab_cur : abort_acc;
 
-            wire [9:0]  credits_d = credits + {9'd0, bus_credit} - {9'd0, emit};
+            wire [9:0]  credits_d = bus_credit ? (emit ? credits : credits + 10'd1)
+                                               : (emit ? credits - 10'd1 : credits);
 
             wire        nx_valid_d = (nx_valid && !start && !skip) || taken;
 
-            wire [21:0] head = cq_head[k*22 +: 22];
+            wire [22:0] head = cq_head[k*23 +: 23];
 
             assign st_d[k*SW +: SW] = {
+                taken ? !filtered && adm_granted != 8'd0 : nx_some,
+                fetch,
+                fetch ? head[22] : hd_empty,
                 fetch ? {head[7:0], head[18:8], head[21:19]} : {hd_mask, hd_len, hd_port},
                 fetch || (hd_valid && !taken),
                 fits_d && !start && !skip,
@@ -178,8 +190,8 @@ module psw_ingress_packer (
                 wire [7:0]  rp   = rp_q[k*64 + p*8 +: 8];
                 wire [15:0] sq   = seq_q[k*128 + p*16 +: 16];
                 wire        move = (issue && ip == p) || (skip && nx_port == p);
-                assign rp_d[k*64 + p*8 +: 8] = rp + (move ? step : 8'd0);
-                assign seq_d[k*128 + p*16 +: 16] = sq + {15'd0, taken && hd_port == p};
+                assign rp_d[k*64 + p*8 +: 8] = move ? rp + step : rp;
+                assign seq_d[k*128 + p*16 +: 16] = (taken && hd_port == p) ? sq + 16'd1 : sq;
             end
         end
     endgenerate
@@ -209,7 +221,7 @@ module psw_ingress_packer (
     assign rd_addr = {issue_port_0, rp_q[issue_port_0*8 +: 7]};
 
     reg  [15:0] nx_seq;
-    reg  [63:0] header;
+    reg  [63:0] header_next, header;
     wire [2:0]  nx_port0  = st_q[4:2];
     wire [10:0] nx_len0   = st_q[15:5];
     wire [7:0]  nx_grant0 = st_q[23:16];
@@ -217,11 +229,15 @@ module psw_ingress_packer (
                              5'd0, nx_port0, nx_grant0};
     wire [15:0] crc       = crc16_header(fields);
 
+    // The header is encoded every cycle and taken at the start. The fields
+    // are settled from the cycle after the admission, and a frame starts two
+    // cycles after its admission at the earliest, because fits is registered.
     always @(posedge clk) begin
         if (taken_0)
             nx_seq <= adm_seq;
+        header_next <= {crc[7:0], crc[15:8], fields};
         if (start_c[0])
-            header <= {crc[7:0], crc[15:8], fields};
+            header <= header_next;
     end
 
     // decoded word, header in the slot of a frame's first word
