@@ -65,13 +65,14 @@ module psw_egress_qm (
     // A request is taken into a register in its first cycle and decided in
     // the next, so no path runs from the ingress ports into the free-space
     // counters. The ingress holds the request until the acknowledge anyway.
-    wire [3*39-1:0] req_d, req_q;
+    wire [3*50-1:0] req_d, req_q;
 
-    psw_tmr_reg #(.W(39), .SHARE(1)) u_req (
+    psw_tmr_reg #(.W(50), .SHARE(1)) u_req (
         .clk (clk), .rst_n (rst_n), .d (req_d), .q (req_q));
 
     // The record is written into the store one cycle after its admission,
-    // which keeps the free-space compare out of the RAM write enables.
+    // which keeps the free-space compare out of the RAM write enables. The
+    // staged grant and size also debit the free space in that cycle.
     wire [3*39-1:0] stage_d, stage_q;
 
     psw_tmr_reg #(.W(39), .SHARE(1)) u_stage (
@@ -88,40 +89,49 @@ module psw_egress_qm (
             wire [7:0]  wr     = wr_q[k*8 +: 8];
             wire [7:0]  rd     = rd_q[k*8 +: 8];
             wire        staged = stage_q[k*39 + 38];
-            wire [37:0] record = stage_q[k*39 +: 38];
+            wire [7:0]  taken  = stage_q[k*39 + 30 +: 8];
+            wire [10:0] debit  = stage_q[k*39 + 19 +: 11];
+            wire [37:0] record = {taken, debit - 11'd8, stage_q[k*39 +: 19]};
             wire [7:0]  count  = count_q[k*8 +: 8];
             wire        full   = count[7] || (count == 8'd127 && staged);
 
-            // request taken last cycle
-            // the request keeps len + 8, which the free-space test needs
-            wire        held     = req_q[k*39 + 38];
-            wire [10:0] req_bytes = req_q[k*39 + 27 +: 11];
-            wire [7:0]  req_mask = req_q[k*39 + 19 +: 8];
-            wire [18:0] req_tag  = req_q[k*39 +: 19];
-            wire [15:0] req_size = {5'd0, req_bytes};
+            // request taken last cycle, with len + 24 for the admission test
+            // and len + 8 for the debit
+            wire        held      = req_q[k*50 + 49];
+            wire [10:0] req_need  = req_q[k*50 + 38 +: 11];
+            wire [10:0] req_bytes = req_q[k*50 + 27 +: 11];
+            wire [7:0]  req_mask  = req_q[k*50 + 19 +: 8];
+            wire [18:0] req_tag   = req_q[k*50 +: 19];
 
             assign empty[k] = (wr == rd);
             // no acknowledge while the unit is held in reset; the vote, so that
             // one reset copy alone never lets two copies take a request twice
             assign ack[k]   = held && !full && rst_vote;
 
-            assign req_d[k*39 +: 39] = held ? {!ack[k], req_q[k*39 +: 38]} :
-                                              {adm_req, adm_len + 11'd8, adm_mask, adm_src, adm_seq};
+            assign req_d[k*50 +: 50] = held ? {!ack[k], req_q[k*50 +: 49]} :
+                                              {adm_req, adm_len + 11'd24, adm_len + 11'd8,
+                                               adm_mask, adm_src, adm_seq};
 
             // admission rule and free-space update per port
             for (p = 0; p < 8; p = p + 1) begin : g_port
-                // len + 8 + 16 <= free is free - (len + 8) >= 16, and the
-                // difference is the new free space of a granted port
                 wire [14:0] free_now = free_q[k*120 + p*15 +: 15];
-                wire [15:0] left     = {1'b0, free_now} - req_size;
-                wire        fits     = !left[15] && (left[14:4] != 11'd0);
-                wire        take     = ack[k] && grant[k*8 + p];
-                wire        give     = rel_valid[k*8 + p];
-                wire [14:0] kept     = take ? left[14:0] : free_now;
-                wire [14:0] add      = give ? {4'd0, rel_bytes[k*88 + p*11 +: 11]} : 15'd0;
+                wire        fits     = free_now >= {4'd0, req_need};
+
+                // A grant is debited in the cycle after it, together with any
+                // release of that cycle. No request is decided in that cycle,
+                // because the acknowledge clears the request register.
+                wire        take     = staged && taken[p];
+                wire [14:0] add      = rel_valid[k*8 + p] ? {4'd0, rel_bytes[k*88 + p*11 +: 11]} :
+                                                            15'd0;
+                wire [14:0] sub      = take ? ~{4'd0, debit} : 15'd0;
+
+                // free + add - debit as a carry-save row and one carry chain
+                wire [14:0] sum      = free_now ^ add ^ sub;
+                wire [14:0] carry    = (free_now & add) | (free_now & sub) | (add & sub);
+                wire [15:0] total    = {sum, 1'b1} + {carry[13:0], 1'b0, take};
 
                 assign grant[k*8 + p] = req_mask[p] && fits;
-                assign free_d[k*120 + p*15 +: 15] = kept + add;
+                assign free_d[k*120 + p*15 +: 15] = total[15:1];
             end
 
             // A frame with an empty grant never reaches the bus, so it leaves
@@ -129,7 +139,7 @@ module psw_egress_qm (
             wire push = ack[k] && (grant[k*8 +: 8] != 8'd0);
             wire pop  = rec_pop && !empty[k];
 
-            assign stage_d[k*39 +: 39] = {push, grant[k*8 +: 8], req_bytes - 11'd8, req_tag};
+            assign stage_d[k*39 +: 39] = {push, grant[k*8 +: 8], req_bytes, req_tag};
             assign wr_d[k*8 +: 8] = wr + {7'd0, staged};
             assign rd_d[k*8 +: 8] = rd + {7'd0, pop};
             assign count_d[k*8 +: 8] = count + {7'd0, staged} - {7'd0, pop};
@@ -182,6 +192,13 @@ module psw_egress_qm (
             stat_egress_drop <= 8'd0;
         else
             stat_egress_drop <= ack[0] ? req_q[19 +: 8] & ~grant[7:0] : 8'd0;
+
+`ifndef SYNTHESIS
+    // a decision must never see a grant that is not yet debited
+    always @(posedge clk)
+        if (rst_vote && ack[0] && stage_q[38] && stage_q[30 +: 8] != 8'd0)
+            $display("ERROR: %m: admission decided before the last grant was debited at %0t", $time);
+`endif
 
 endmodule
 
