@@ -70,11 +70,17 @@ module psw_egress_desc (
         .raddr ({1'b0, rd_q[7:0]}),
         .rdata (rcode));
 
-    psw_ecc_dec #(.DW(29)) u_dec (
-        .code (rcode), .data (rdata), .sec (sec), .ded (ded));
+    // The raw word is registered next to the block RAM and decoded in the
+    // next cycle, because the RAM's clock-to-output alone takes half a cycle.
+    // The head reaches the reader three cycles after the pop.
+    reg [35:0] rcode_q;
 
-    // The decoded head is registered, because the block RAM output and the
-    // decoder take most of a cycle on their own.
+    always @(posedge clk)
+        rcode_q <= rcode;
+
+    psw_ecc_dec #(.DW(29)) u_dec (
+        .code (rcode_q), .data (rdata), .sec (sec), .ded (ded));
+
     always @(posedge clk) begin
         head_start <= rdata[13:0];
         head_len   <= rdata[24:14];
@@ -83,17 +89,19 @@ module psw_egress_desc (
     end
 
     // ECC events, one per read
-    reg read_done;
+    reg read_done, read_held;
 
     always @(posedge clk or negedge rst_vote)
         if (!rst_vote) begin
             read_done <= 1'b0;
+            read_held <= 1'b0;
             ecc_sec   <= 1'b0;
             ecc_ded   <= 1'b0;
         end else begin
             read_done <= pop[0] && ready[0];
-            ecc_sec   <= read_done && sec;
-            ecc_ded   <= read_done && ded;
+            read_held <= read_done;
+            ecc_sec   <= read_held && sec;
+            ecc_ded   <= read_held && ded;
         end
 
 `ifndef SYNTHESIS

@@ -42,7 +42,7 @@ module psw_egress_reader (
                      RUN   = 2'd2,
                      DREAD = 2'd3;
 
-    localparam W = 73;
+    localparam W = 74;
 
     // ------------------------------------------------------------------------
     // Data path registers
@@ -104,6 +104,7 @@ module psw_egress_reader (
 
             // current state
             wire [1:0]  st;
+            wire        dly;
             wire [9:0]  f_addr;
             wire [6:0]  f_left;
             wire [1:0]  f_rot;
@@ -119,12 +120,13 @@ module psw_egress_reader (
             wire [1:0]  o_cnt, s_cnt;
             wire        o_eof, o_abort, s_eof, s_abort;
 
-            assign {st, f_addr, f_left, f_rot, rel_size, rel_pend, u_idx, u_rot, u_left, u_drop,
+            assign {st, dly, f_addr, f_left, f_rot, rel_size, rel_pend, u_idx, u_rot, u_left, u_drop,
                     v0, v1, rp, wp, infl, req, granted, arrives, landed, sabort, shared, carry,
                     s_v, s_cnt, s_eof, s_abort, o_v, o_cnt, o_eof, o_abort} = state_q[k*W +: W];
 
             // next state
             reg [1:0]  st_n;
+            reg        dly_n;
             reg [9:0]  f_addr_n;
             reg [6:0]  f_left_n;
             reg [1:0]  f_rot_n;
@@ -140,7 +142,7 @@ module psw_egress_reader (
             reg [1:0]  o_cnt_n, s_cnt_n;
             reg        o_eof_n, o_abort_n, s_eof_n, s_abort_n;
 
-            assign state_d[k*W +: W] = {st_n, f_addr_n, f_left_n, f_rot_n, rel_size_n, rel_pend_n,
+            assign state_d[k*W +: W] = {st_n, dly_n, f_addr_n, f_left_n, f_rot_n, rel_size_n, rel_pend_n,
                                         u_idx_n, u_rot_n, u_left_n, u_drop_n, v0_n, v1_n, rp_n, wp_n,
                                         infl_n, req_n,
                                         rd_grant[k], ret_valid[k], arrives,
@@ -205,6 +207,7 @@ module psw_egress_reader (
 
             always @* begin
                 st_n       = st;
+                dly_n      = 1'b0;
                 f_addr_n   = f_addr;
                 f_left_n   = f_left;
                 f_rot_n    = f_rot;
@@ -231,8 +234,12 @@ module psw_egress_reader (
                     IDLE:
                         if (desc_ready[k])
                             st_n = DREAD;
-                    DREAD:
-                        st_n = DWAIT;
+                    // two cycles, for the descriptor's registered RAM word
+                    DREAD: begin
+                        dly_n = !dly;
+                        if (dly)
+                            st_n = DWAIT;
+                    end
                     DWAIT:
                         // A descriptor with a double-bit error has no usable
                         // length. The reader stops here rather than return a
