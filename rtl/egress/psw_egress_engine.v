@@ -43,10 +43,10 @@ module psw_egress_engine (
     // returns its decoded word in cycle u+4. Grants and returns leave a cycle
     // early and are registered in the readers, which sit next to their rings.
 
-    // ptr, pre-grant {valid, ring, scrub}, issued read {valid, ring}, four
-    // pipeline tags {valid, ring, scrub}, eight scrub agents {addr, pending,
-    // busy, hit}
-    localparam W = 3 + 5 + 4 + 4 * 5 + 8 * 13;
+    // last, blocked, pre-grant {valid, ring, reader requests}, issued read
+    // {valid, ring}, four pipeline tags {valid, ring, scrub}, eight scrub
+    // agents {addr, pending, busy, hit}
+    localparam W = 3 + 1 + 12 + 4 + 4 * 5 + 8 * 13;
 
     wire rst_vote;
     psw_vote3 #(.W(1)) u_rst_vote (
@@ -96,7 +96,8 @@ module psw_egress_engine (
 
     wire [3*W-1:0] state_d, state_q;
 
-    psw_tmr_reg #(.W(W), .SHARE(1)) u_state (
+    // last starts at 7, so the first rotation starts at ring 0
+    psw_tmr_reg #(.W(W), .INIT({3'd7, {(W-3){1'b0}}}), .SHARE(1)) u_state (
         .clk (clk), .rst_n (rst_n), .d (state_d), .q (state_q));
 
     wire [7:0]  issue0, write0;
@@ -109,17 +110,26 @@ module psw_egress_engine (
         for (k = 0; k < 3; k = k + 1) begin : g_copy
             wire [W-1:0] s = state_q[k*W +: W];
 
-            wire [2:0]   ptr      = s[W-1 -: 3];
-            wire         pg_valid = s[W-4];
-            wire [2:0]   pg_ring  = s[W-5 -: 3];
-            wire         pg_scrub = s[W-8];
-            wire         is_valid = s[W-9];
-            wire [2:0]   is_ring  = s[W-10 -: 3];
-            wire [4:0]   i1       = s[W-13 -: 5];
-            wire [4:0]   i2       = s[W-18 -: 5];
-            wire [4:0]   i3       = s[W-23 -: 5];
-            wire [4:0]   i4       = s[W-28 -: 5];
+            wire [2:0]   last     = s[W-1 -: 3];
+            wire         blocked  = s[W-4];
+            wire         pg_valid = s[W-5];
+            wire [2:0]   pg_ring  = s[W-6 -: 3];
+            wire [7:0]   pg_want  = s[W-9 -: 8];
+            wire         is_valid = s[W-17];
+            wire [2:0]   is_ring  = s[W-18 -: 3];
+            wire [4:0]   i1       = s[W-21 -: 5];
+            wire [4:0]   i2       = s[W-26 -: 5];
+            wire [4:0]   i3       = s[W-31 -: 5];
+            wire [4:0]   i4       = s[W-36 -: 5];
             wire [103:0] agents   = s[103:0];
+
+            // The pre-grant keeps the reader requests it saw, and the kind of
+            // read is picked from them here, off the arbiter's path. The
+            // rotation starts after the last ring granted, or at a ring whose
+            // issue was blocked last cycle, so neither the issue check nor an
+            // increment of the grant feeds the pointer.
+            wire         pg_scrub = !pg_want[pg_ring];
+            wire [2:0]   retry    = i1[3:1];
 
             wire         i3_valid = i3[4];
             wire [2:0]   i3_ring  = i3[3:1];
@@ -131,7 +141,7 @@ module psw_egress_engine (
             reg  [7:0]   issue, wback, write, returns, rd_want, want, elig, above;
             reg  [79:0]  addr;
             reg  [3:0]   pick_high, pick_all;
-            reg  [2:0]   gnt_idx, ptr_n;
+            reg  [2:0]   gnt_idx, last_n;
             reg          gnt_any, issued;
             reg  [103:0] agents_n;
             reg  [9:0]   sc_addr;
@@ -167,21 +177,15 @@ module psw_egress_engine (
                     want[i]    = rd_want[i] ||
                                  (sc_pend && !sc_busy && !(pg_valid && pg_ring == i[2:0]));
                     elig[i]    = want[i] && !(i3_valid && i3_scrub && i3_ring == i[2:0]);
-                    above[i]   = (i[2:0] >= ptr);
+                    above[i]   = blocked ? (i[2:0] >= retry) : (i[2:0] > last);
                 end
 
-                // rotating priority from ptr; a ring whose issue was blocked
-                // comes first next time
+                // rotating priority
                 pick_high = first_set(elig & above);
                 pick_all  = first_set(elig);
                 gnt_any   = pick_all[3];
                 gnt_idx   = pick_high[3] ? pick_high[2:0] : pick_all[2:0];
-                if (pg_valid && !issued)
-                    ptr_n = pg_ring;
-                else if (gnt_any)
-                    ptr_n = gnt_idx + 3'd1;
-                else
-                    ptr_n = ptr;
+                last_n    = gnt_any ? gnt_idx : blocked ? retry - 3'd1 : last;
 
                 // scrub agents
                 for (i = 0; i < 8; i = i + 1) begin
@@ -216,8 +220,8 @@ module psw_egress_engine (
                 end
             end
 
-            assign state_d[k*W +: W] = {ptr_n,
-                                        gnt_any, gnt_idx, !rd_want[gnt_idx],
+            assign state_d[k*W +: W] = {last_n, pg_valid && !issued,
+                                        gnt_any, gnt_idx, rd_want,
                                         issued && !pg_scrub, pg_ring,
                                         issued, pg_ring, pg_scrub,
                                         i1, i2, i3, agents_n};
