@@ -103,7 +103,7 @@ module psw_egress_engine (
     wire [7:0]  issue0, write0;
     wire [79:0] addr0;
     wire [2:0]  pg_ring0, i2_ring0, i4_ring0;
-    wire        pg_scrub0, i4_valid0;
+    wire        pg_valid0, pg_scrub0, i4_valid0;
 
     genvar k;
     generate
@@ -233,6 +233,7 @@ module psw_egress_engine (
                 assign issue0    = issue;
                 assign write0    = write;
                 assign addr0     = addr;
+                assign pg_valid0 = pg_valid;
                 assign pg_ring0  = pg_ring;
                 assign pg_scrub0 = pg_scrub;
                 assign i2_ring0  = i2[3:1];
@@ -251,11 +252,22 @@ module psw_egress_engine (
         for (p = 0; p < 8; p = p + 1) begin : g_port
             wire [9:0] scrub_addr = state_q[p*13 + 3 +: 10];
 
+            // The read address is selected by the pre-grant alone, because a
+            // blocked issue leaves port B disabled and a scrub write-back
+            // never falls in a cycle in which its ring holds the pre-grant.
+            wire       pre_granted = pg_valid0 && pg_ring0 == p;
+
             assign b_en[p] = rb_we[p] || issue0[p] || write0[p];
             assign b_we[p] = rb_we[p] || write0[p];
-            assign b_addr[p*10 +: 10]   = rb_we[p]  ? rb_addr[p*10 +: 10] :
-                                          issue0[p] ? addr0[p*10 +: 10] : scrub_addr;
+            assign b_addr[p*10 +: 10]   = rb_we[p]    ? rb_addr[p*10 +: 10] :
+                                          pre_granted ? addr0[p*10 +: 10] : scrub_addr;
             assign b_data[p*128 +: 128] = rb_we[p] ? rb_data[p*128 +: 128] : s2_data;
+
+`ifndef SYNTHESIS
+            always @(posedge clk)
+                if (rst_vote && write0[p] && pre_granted)
+                    $display("ERROR: %m: scrub write-back under a pre-grant at %0t", $time);
+`endif
         end
     endgenerate
 
