@@ -124,7 +124,9 @@ module psw_egress_engine (
             wire [103:0] agents   = s[103:0];
 
             // The pre-grant keeps the reader requests it saw, and the kind of
-            // read is picked from them here, off the arbiter's path. The
+            // read is picked from them here, off the arbiter's path. Ring i
+            // matters only when it holds the pre-grant, so its own request
+            // bit stands for the kind of read in the per-ring logic. The
             // rotation starts after the last ring granted, or at a ring whose
             // issue was blocked last cycle, so neither the issue check nor an
             // increment of the grant feeds the pointer.
@@ -156,11 +158,11 @@ module psw_egress_engine (
                 issued = 1'b0;
                 for (i = 0; i < 8; i = i + 1) begin
                     sc_addr          = agents[i*13 + 3 +: 10];
-                    addr[i*10 +: 10] = pg_scrub ? sc_addr : rd_addr[k*80 + i*10 +: 10];
+                    addr[i*10 +: 10] = pg_want[i] ? rd_addr[k*80 + i*10 +: 10] : sc_addr;
                     hit_rd   = ra_we[i] && (ra_addr[i*10 +: 10] == rd_addr[k*80 + i*10 +: 10]);
                     hit_sc   = ra_we[i] && (ra_addr[i*10 +: 10] == sc_addr);
                     issue[i] = pg_valid && (pg_ring == i[2:0]) && !rb_we[i] &&
-                               !(pg_scrub ? hit_sc : hit_rd);
+                               !(pg_want[i] ? hit_rd : hit_sc);
                     issued   = issued || issue[i];
                     wback[i]   = i4_valid && i4_scrub && (i4_ring == i[2:0]);
                     returns[i] = i3_valid && !i3_scrub && (i3_ring == i[2:0]);
@@ -202,7 +204,7 @@ module psw_egress_engine (
 
                     if (scrub_tick)
                         sc_pend = 1'b1;
-                    if (issue[i] && pg_scrub) begin
+                    if (issue[i] && !pg_want[i]) begin
                         sc_busy = 1'b1;
                         sc_pend = scrub_tick;
                         sc_hit  = 1'b0;
@@ -222,11 +224,11 @@ module psw_egress_engine (
 
             assign state_d[k*W +: W] = {last_n, pg_valid && !issued,
                                         gnt_any, gnt_idx, rd_want,
-                                        issued && !pg_scrub, pg_ring,
+                                        (issue & pg_want) != 8'd0, pg_ring,
                                         issued, pg_ring, pg_scrub,
                                         i1, i2, i3, agents_n};
 
-            assign rd_grant[k*8 +: 8]  = pg_scrub ? 8'd0 : issue;
+            assign rd_grant[k*8 +: 8]  = issue & pg_want;
             assign ret_valid[k*8 +: 8] = returns;
 
             if (k == 0) begin : g_data
