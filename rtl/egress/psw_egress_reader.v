@@ -42,7 +42,7 @@ module psw_egress_reader (
                      RUN   = 2'd2,
                      DREAD = 2'd3;
 
-    localparam W = 74;
+    localparam W = 76;
 
     // ------------------------------------------------------------------------
     // Data path registers
@@ -104,7 +104,7 @@ module psw_egress_reader (
 
             // current state
             wire [1:0]  st;
-            wire        dly;
+            wire        dly, u_more, u_any;
             wire [9:0]  f_addr;
             wire [6:0]  f_left;
             wire [1:0]  f_rot;
@@ -120,13 +120,13 @@ module psw_egress_reader (
             wire [1:0]  o_cnt, s_cnt;
             wire        o_eof, o_abort, s_eof, s_abort;
 
-            assign {st, dly, f_addr, f_left, f_rot, rel_size, rel_pend, u_idx, u_rot, u_left, u_drop,
+            assign {st, dly, u_more, u_any, f_addr, f_left, f_rot, rel_size, rel_pend, u_idx, u_rot, u_left, u_drop,
                     v0, v1, rp, wp, infl, req, granted, arrives, landed, sabort, shared, carry,
                     s_v, s_cnt, s_eof, s_abort, o_v, o_cnt, o_eof, o_abort} = state_q[k*W +: W];
 
             // next state
             reg [1:0]  st_n;
-            reg        dly_n;
+            reg        dly_n, u_more_n, u_any_n;
             reg [9:0]  f_addr_n;
             reg [6:0]  f_left_n;
             reg [1:0]  f_rot_n;
@@ -142,7 +142,7 @@ module psw_egress_reader (
             reg [1:0]  o_cnt_n, s_cnt_n;
             reg        o_eof_n, o_abort_n, s_eof_n, s_abort_n;
 
-            assign state_d[k*W +: W] = {st_n, dly_n, f_addr_n, f_left_n, f_rot_n, rel_size_n, rel_pend_n,
+            assign state_d[k*W +: W] = {st_n, dly_n, u_more_n, u_any_n, f_addr_n, f_left_n, f_rot_n, rel_size_n, rel_pend_n,
                                         u_idx_n, u_rot_n, u_left_n, u_drop_n, v0_n, v1_n, rp_n, wp_n,
                                         infl_n, req_n,
                                         rd_grant[k], ret_valid[k], arrives,
@@ -157,15 +157,18 @@ module psw_egress_reader (
             wire        n_v = rp ? v0 : v1;
 
             // chunk u_idx of the current word; the last chunk of a word with
-            // rotation 0 or 2 takes its tail from the next word
-            wire        more     = (u_left[10:2] != 9'd0);
+            // rotation 0 or 2 takes its tail from the next word. Whether more
+            // than one chunk is left, and whether any byte is, are kept as
+            // flags beside u_left, so that no wide compare precedes a chunk.
+            wire        more     = u_more;
             wire [1:0]  cnt      = more ? 2'd3 : u_left[1:0];
+            wire [10:0] left     = u_left - {9'd0, cnt};
             wire        last     = !more;
             wire        word_end = (u_rot == 2'd0) ? (u_idx == 3'd5) : (u_idx == 3'd4);
             wire        span     = ((u_rot == 2'd0) && (u_idx == 3'd5) && cnt[1]) ||
                                    ((u_rot == 2'd2) && (u_idx == 3'd4) && (cnt == 2'd3));
             wire        run     = (st == RUN);
-            wire        avail   = run && !u_drop && c_v && (!span || n_v) && (u_left != 11'd0);
+            wire        avail   = run && !u_drop && c_v && (!span || n_v) && u_any;
             // The output word has a skid register, so a chunk is made whenever
             // the skid is empty and txf_ready only steers the two registers.
             wire        emit_k  = avail && !s_v;
@@ -203,6 +206,12 @@ module psw_egress_reader (
                 assign o_v0   = o_v;
                 assign s_v0   = s_v;
                 assign rd_rot = f_rot;
+
+`ifndef SYNTHESIS
+                always @(posedge clk)
+                    if (u_more != (u_left[10:2] != 9'd0) || u_any != (u_left != 11'd0))
+                        $display("ERROR: %m: chunk flags differ from the byte count at %0t", $time);
+`endif
             end
 
             always @* begin
@@ -216,6 +225,8 @@ module psw_egress_reader (
                 u_idx_n    = u_idx;
                 u_rot_n    = u_rot;
                 u_left_n   = u_left;
+                u_more_n   = u_more;
+                u_any_n    = u_any;
                 u_drop_n   = u_drop;
                 sabort_n   = sabort;
                 shared_n   = shared;
@@ -258,6 +269,8 @@ module psw_egress_reader (
                                 u_idx_n  = idx_first(desc_start[3:0]);
                                 u_drop_n = desc_start[3];
                                 u_left_n = desc_len;
+                                u_more_n = (desc_len[10:2] != 9'd0);
+                                u_any_n  = (desc_len != 11'd0);
                                 shared_n = (end_byte != 4'd15);
                                 sabort_n = carry;
                                 st_n     = RUN;
@@ -288,7 +301,9 @@ module psw_egress_reader (
                     u_idx_n   = word_end ? 3'd0 : u_idx + 3'd1;
                     if (word_end)
                         u_rot_n = rot_next(u_rot);
-                    u_left_n  = u_left - {9'd0, cnt};
+                    u_left_n  = left;
+                    u_more_n  = (left[10:2] != 9'd0);
+                    u_any_n   = (left != 11'd0);
                     sabort_n  = mark;
                     if (last) begin
                         st_n = IDLE;
