@@ -176,6 +176,15 @@ module psw_egress_reader (
             wire        drop    = run && u_drop && c_v;
             wire        pop_two = emit_k && last && span;
             wire        pop_k   = drop || (emit_k && !pop_two && (last || word_end));
+
+            // The next request is written from the current state and the
+            // pops, not from the next slot flags, which sit behind the pops.
+            // Slots plus words in flight, plus a word granted now, less the
+            // words popped, must stay below two.
+            wire [2:0]  words   = {2'd0, v0} + {2'd0, v1} + {1'b0, infl} + {2'd0, granted};
+            wire        room    = (words < 3'd2) || (pop_k && words != 3'd3) || pop_two;
+            wire        enter   = (st == DWAIT) && !desc_ded && !desc_abort;
+            wire        stay    = run && !(emit_k && last);
             wire        mark    = sabort || cur_ded || (span && nxt_ded);
 
 
@@ -208,9 +217,13 @@ module psw_egress_reader (
                 assign rd_rot = f_rot;
 
 `ifndef SYNTHESIS
-                always @(posedge clk)
+                always @(posedge clk) begin
                     if (u_more != (u_left[10:2] != 9'd0) || u_any != (u_left != 11'd0))
                         $display("ERROR: %m: chunk flags differ from the byte count at %0t", $time);
+                    if (req_n != ((st_n == RUN) && (f_left_n != 7'd0) &&
+                                  ({1'b0, v0_n} + {1'b0, v1_n} + infl_n < 2'd2)))
+                        $display("ERROR: %m: request differs from the next state at %0t", $time);
+                end
 `endif
             end
 
@@ -344,8 +357,9 @@ module psw_egress_reader (
                     if (wp) v1_n = 1'b1; else v0_n = 1'b1;
                     wp_n = !wp;
                 end
-                req_n = (st_n == RUN) && (f_left_n != 7'd0) &&
-                        ({1'b0, v0_n} + {1'b0, v1_n} + infl_n < 2'd2);
+                req_n = (stay || enter) && room &&
+                        (take  ? (f_left != 7'd1) :
+                         enter ? (span_bytes[10:4] != 7'h7f) : (f_left != 7'd0));
             end
         end
     endgenerate
