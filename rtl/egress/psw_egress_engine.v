@@ -43,10 +43,10 @@ module psw_egress_engine (
     // returns its decoded word in cycle u+4. Grants and returns leave a cycle
     // early and are registered in the readers, which sit next to their rings.
 
-    // last, blocked, pre-grant {valid, ring, reader requests}, issued read
-    // {valid, ring}, four pipeline tags {valid, ring, scrub}, eight scrub
-    // agents {addr, pending, busy, hit}
-    localparam W = 3 + 1 + 12 + 4 + 4 * 5 + 8 * 13;
+    // last, blocked, pre-grant {valid, ring, one-hot ring, reader requests},
+    // issued reader read as a one-hot ring, four pipeline tags {valid, ring,
+    // scrub}, eight scrub agents {addr, pending, busy, hit}
+    localparam W = 3 + 1 + 20 + 8 + 4 * 5 + 8 * 13;
 
     wire rst_vote;
     psw_vote3 #(.W(1)) u_rst_vote (
@@ -100,10 +100,10 @@ module psw_egress_engine (
     psw_tmr_reg #(.W(W), .INIT({3'd7, {(W-3){1'b0}}}), .SHARE(1)) u_state (
         .clk (clk), .rst_n (rst_n), .d (state_d), .q (state_q));
 
-    wire [7:0]  issue0, write0;
+    wire [7:0]  issue0, write0, pg_hot0;
     wire [79:0] addr0;
     wire [2:0]  pg_ring0, i2_ring0, i4_ring0;
-    wire        pg_valid0, pg_scrub0, i4_valid0;
+    wire        pg_scrub0, i4_valid0;
 
     genvar k;
     generate
@@ -114,13 +114,13 @@ module psw_egress_engine (
             wire         blocked  = s[W-4];
             wire         pg_valid = s[W-5];
             wire [2:0]   pg_ring  = s[W-6 -: 3];
-            wire [7:0]   pg_want  = s[W-9 -: 8];
-            wire         is_valid = s[W-17];
-            wire [2:0]   is_ring  = s[W-18 -: 3];
-            wire [4:0]   i1       = s[W-21 -: 5];
-            wire [4:0]   i2       = s[W-26 -: 5];
-            wire [4:0]   i3       = s[W-31 -: 5];
-            wire [4:0]   i4       = s[W-36 -: 5];
+            wire [7:0]   pg_hot   = s[W-9 -: 8];
+            wire [7:0]   pg_want  = s[W-17 -: 8];
+            wire [7:0]   is_held  = s[W-25 -: 8];
+            wire [4:0]   i1       = s[W-33 -: 5];
+            wire [4:0]   i2       = s[W-38 -: 5];
+            wire [4:0]   i3       = s[W-43 -: 5];
+            wire [4:0]   i4       = s[W-48 -: 5];
             wire [103:0] agents   = s[103:0];
 
             // The pre-grant keeps the reader requests it saw, and the kind of
@@ -141,6 +141,7 @@ module psw_egress_engine (
             wire         i4_scrub = i4[0];
 
             reg  [7:0]   issue, wback, write, returns, rd_want, want, elig, above;
+            reg  [7:0]   high, gnt_hot;
             reg  [79:0]  addr;
             reg  [3:0]   pick_high, pick_all;
             reg  [2:0]   gnt_idx, last_n;
@@ -161,8 +162,7 @@ module psw_egress_engine (
                     addr[i*10 +: 10] = pg_want[i] ? rd_addr[k*80 + i*10 +: 10] : sc_addr;
                     hit_rd   = ra_we[i] && (ra_addr[i*10 +: 10] == rd_addr[k*80 + i*10 +: 10]);
                     hit_sc   = ra_we[i] && (ra_addr[i*10 +: 10] == sc_addr);
-                    issue[i] = pg_valid && (pg_ring == i[2:0]) && !rb_we[i] &&
-                               !(pg_want[i] ? hit_rd : hit_sc);
+                    issue[i] = pg_hot[i] && !rb_we[i] && !(pg_want[i] ? hit_rd : hit_sc);
                     issued   = issued || issue[i];
                     wback[i]   = i4_valid && i4_scrub && (i4_ring == i[2:0]);
                     returns[i] = i3_valid && !i3_scrub && (i3_ring == i[2:0]);
@@ -170,23 +170,25 @@ module psw_egress_engine (
 
                 // pre-grant for the next cycle among registered requests; a
                 // reader learns of an issue a cycle late, so its request is
-                // masked for two cycles
+                // masked for two cycles, from one-hot copies of the rings
                 for (i = 0; i < 8; i = i + 1) begin
                     sc_pend    = agents[i*13 + 2];
                     sc_busy    = agents[i*13 + 1];
-                    rd_want[i] = rd_req[k*8 + i] && !(pg_valid && pg_ring == i[2:0]) &&
-                                 !(is_valid && is_ring == i[2:0]);
-                    want[i]    = rd_want[i] ||
-                                 (sc_pend && !sc_busy && !(pg_valid && pg_ring == i[2:0]));
+                    rd_want[i] = rd_req[k*8 + i] && !pg_hot[i] && !is_held[i];
+                    want[i]    = rd_want[i] || (sc_pend && !sc_busy && !pg_hot[i]);
                     elig[i]    = want[i] && !(i3_valid && i3_scrub && i3_ring == i[2:0]);
                     above[i]   = blocked ? (i[2:0] >= retry) : (i[2:0] > last);
                 end
 
-                // rotating priority
+                // rotating priority, as an index and as a one-hot vector
                 pick_high = first_set(elig & above);
                 pick_all  = first_set(elig);
                 gnt_any   = pick_all[3];
                 gnt_idx   = pick_high[3] ? pick_high[2:0] : pick_all[2:0];
+                high      = elig & above;
+                for (i = 0; i < 8; i = i + 1)
+                    gnt_hot[i] = (high != 8'd0) ? high[i] && (high & ((8'd1 << i) - 8'd1)) == 8'd0 :
+                                                  elig[i] && (elig & ((8'd1 << i) - 8'd1)) == 8'd0;
                 last_n    = gnt_any ? gnt_idx : blocked ? retry - 3'd1 : last;
 
                 // scrub agents
@@ -223,8 +225,8 @@ module psw_egress_engine (
             end
 
             assign state_d[k*W +: W] = {last_n, pg_valid && !issued,
-                                        gnt_any, gnt_idx, rd_want,
-                                        (issue & pg_want) != 8'd0, pg_ring,
+                                        gnt_any, gnt_idx, gnt_hot, rd_want,
+                                        issue & pg_want,
                                         issued, pg_ring, pg_scrub,
                                         i1, i2, i3, agents_n};
 
@@ -235,12 +237,18 @@ module psw_egress_engine (
                 assign issue0    = issue;
                 assign write0    = write;
                 assign addr0     = addr;
-                assign pg_valid0 = pg_valid;
+                assign pg_hot0   = pg_hot;
                 assign pg_ring0  = pg_ring;
                 assign pg_scrub0 = pg_scrub;
                 assign i2_ring0  = i2[3:1];
                 assign i4_valid0 = i4_valid;
                 assign i4_ring0  = i4_ring;
+
+`ifndef SYNTHESIS
+                always @(posedge clk)
+                    if (pg_hot != (pg_valid ? 8'd1 << pg_ring : 8'd0))
+                        $display("ERROR: %m: one-hot pre-grant differs from its index at %0t", $time);
+`endif
             end
         end
     endgenerate
@@ -257,7 +265,7 @@ module psw_egress_engine (
             // The read address is selected by the pre-grant alone, because a
             // blocked issue leaves port B disabled and a scrub write-back
             // never falls in a cycle in which its ring holds the pre-grant.
-            wire       pre_granted = pg_valid0 && pg_ring0 == p;
+            wire       pre_granted = pg_hot0[p];
 
             assign b_en[p] = rb_we[p] || issue0[p] || write0[p];
             assign b_we[p] = rb_we[p] || write0[p];
