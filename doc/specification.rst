@@ -256,8 +256,11 @@ cycle follow a rotating port order. For the frame at the head it requests
 admission from the queue manager with its length, mask, source and sequence
 number. The queue manager grants port *p* when ``len + 8 + 16 <= free[p]``.
 Every ring starts with ``free[p] = 16384``, a grant subtracts ``len + 8`` in the
-cycle of the acknowledgement, and the transmit reader adds ``len + 8`` back
-when the frame's last word has been read. The extra 16 bytes keep the padded
+cycle after the acknowledgement, and the transmit reader adds ``len + 8`` back
+when the frame's last word has been read. No request is decided in the cycle
+after an acknowledgement, because the acknowledgement empties the queue
+manager's request register, so every decision sees every earlier grant. The
+subtraction is kept out of the decision's cycle for timing. The extra 16 bytes keep the padded
 last word of a frame from reaching the first word of the oldest unread frame.
 A port without room is removed from the mask and counted in its egress_drop.
 This rule alone decides every egress drop, and the acknowledgement cycle is the
@@ -344,6 +347,9 @@ RAM under a (36,29) code. The upper half is kept for the second list of the
 VLAN release. The fewest bytes a frame can take from the ring is 72, and the
 admission rule stops at ``free < 88``, so a ring holds at most
 1 + floor((16,384 - 88)/72) = 227 frames, a margin of 29 descriptors.
+The RAM word is registered before its (36,29) decoder and the decoded head
+again after it, so the head reaches the transmit reader three cycles after
+the pop, and the reader waits two cycles for it.
 
 6.3 Transmit reader
 -------------------
@@ -381,7 +387,8 @@ byte after the previous frame's last byte. The queue manager's allocation and
 the realigner's write position both advance by ``len + 8`` for every granted
 frame, aborted frames included, so a frame's first byte always lands at its
 descriptor's start. At every cycle ``free[p]`` plus the sizes of the port's
-unreleased frames equals 16,384, and frames are released in admission order.
+unreleased frames equals 16,384, counting a grant from the cycle in which it
+is subtracted, and frames are released in admission order.
 
 A word that fills is written on port A. The word that holds a frame's last
 byte, if it is not full, is written on port B with zeros past the frame's end
@@ -614,11 +621,11 @@ rows follow from rules of this specification.
    skew of the eight frames' landing in staging              fabric  10      106.7    budget
    seven other frames and F on the bus                       fabric  763     8,138.7  rule
    F's tail beat to its descriptor                           fabric  13      138.7    budget (d)
-   descriptor to the 22nd transmit FIFO word                 fabric  58      618.7    rule (e)
+   descriptor to the 22nd transmit FIFO word                 fabric  59      629.3    rule (e)
    22nd word to TX_EN                                        tx      12      96.0     measured (f)
    preamble and SFD                                          tx      8       64.0     rule
    first byte through ODDRX1F                                tx      2       16.0     budget
-   total                                                                     9,653.3
+   total                                                                     9,664.0
    ========================================================  ======  ======  =======  ============
 
 The notes of the table are the following:
@@ -635,15 +642,16 @@ The notes of the table are the following:
     the last ring write at every frame end, and 12 when the tail beat held a
     double-bit error and waits for the next beat's head marker. The
     descriptor follows one cycle after the last write, so the budget is 13.
-(e) ``tb/unit/egress_smoke`` gave 34 cycles at least, unloaded. At full load
-    seven other readers can be ahead, so the bound is 8 cycles to the first
-    word, 7 cycles of waiting, up to six ring words for 64 bytes and the
+(e) ``tb/unit/egress_smoke`` gave 34 cycles at least, unloaded, before the
+    descriptor RAM word was registered ahead of its decoder, which adds one
+    cycle. At full load seven other readers can be ahead, so the bound is 9
+    cycles to the first word, 7 cycles of waiting, up to six ring words for 64 bytes and the
     header at one read in eight cycles (40) and 3 cycles to write the last
     chunk.
 (f) ``tb/unit/port_smoke``: 84.2 ns at least from the write of the word that
     meets the start rule to TX_EN, plus one transmit cycle of phase.
 
-The bound is 9.65 us, a margin of 0.35 us (3.5 %) on 10 us. The commits of
+The bound is 9.66 us, a margin of 0.34 us (3.4 %) on 10 us. The commits of
 F and of the frames behind it in the pending queue may take longer than the
 first one, up to 64 cycles with every access stalled, but all of that time is
 spent while the bus still carries the frames ahead of F. The worst case is
@@ -676,7 +684,7 @@ worse of the two cases, in which the failed PLL stops.
    clocks seen running again, resets released                 0.7 us
    frame in reception at the reset lost, then one maximum     24.6 us
    frame received (2 x 1,538 byte times)
-   latency of that frame at full load (section 9.2)           9.65 us
+   latency of that frame at full load (section 9.2)           9.66 us
    total                                                      47.5 us
    =========================================================  ===========
 

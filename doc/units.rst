@@ -291,10 +291,11 @@ is held until the acknowledgement.
    adm_granted       8      from QM      ports admitted
    ================  =====  ===========  ==================================
 
-Port *p* is granted when ``len + 8 + 16 <= free[p]``. In the cycle of
-``adm_ack`` the queue manager subtracts ``len + 8`` from ``free[p]`` of every
-granted port and pushes the admission record ``{granted, len, src, seq}`` into
-the admission FIFO. That cycle is the admission event. A frame whose grant is
+Port *p* is granted when ``len + 8 + 16 <= free[p]``. The queue manager
+subtracts ``len + 8`` from ``free[p]`` of every granted port and pushes the
+admission record ``{granted, len, src, seq}`` into the admission FIFO in the
+cycle after ``adm_ack``, in which no request can be decided. The ``adm_ack``
+cycle is the admission event. A frame whose grant is
 empty is discarded from staging without using the bus. Admitted frames go
 onto the bus in admission order.
 
