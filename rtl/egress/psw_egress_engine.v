@@ -224,8 +224,11 @@ module psw_egress_engine (
                 end
             end
 
+            // The kept requests leave out the pre-grant mask. They are only
+            // read at the ring granted, which never holds the pre-grant, and
+            // a separate function lets the arbiter's copy sit by the arbiter.
             assign state_d[k*W +: W] = {last_n, pg_valid && !issued,
-                                        gnt_any, gnt_idx, gnt_hot, rd_want,
+                                        gnt_any, gnt_idx, gnt_hot, rd_req[k*8 +: 8] & ~is_held,
                                         issue & pg_want,
                                         issued, pg_ring, pg_scrub,
                                         i1, i2, i3, agents_n};
