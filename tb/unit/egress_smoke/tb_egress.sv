@@ -785,7 +785,10 @@ module tb_egress;
         w = (f_start[0][id] + len + 8 - 1) / 16;
         flip(0, int'(w % 1024), 144'h3 << 90);
         expect_ded(0, w);
-        wait (rel_q[0].size() == 0);
+        for (a = 0; a < 20000 && rel_q[0].size() != 0; a++)
+            @(posedge clk);
+        if (rel_q[0].size() != 0)
+            fail("phase 8: frame not released");
         admit(300, 8'h01);
         f_mark[0][id + 1] = 0;
         drain(100000);
