@@ -123,3 +123,134 @@ that 125 MB/s needs.
 - The LUT estimate is exceeded by about three times (section 2).
 - Hold timing, other seeds and the integrated floorplan were not checked in
   these runs.
+
+## 6 Shared next state to 125 MHz
+
+The runs of this section start from commit a4af574, in which the protected
+registers of the unit compute their next state once from copy 0's vote. That
+commit cut the unit to 11,664 LUT4 but left it at 90.25 MHz on seed 1. Every
+run used `flow/ooc.sh` exactly as `make egress-ooc` calls it, with seed 1 and
+seed 2 side by side, and each took 10 to 17 minutes. Each RTL change was run
+through `make egress-lint egress-smoke` before its run. Every change other
+than the descriptor register, which adds a cycle per frame, left the smoke
+test's counts unchanged (after it, 1,915 frames out, 1,022 port drops and
+75,097 cycles), because each one computes the same next state from fewer
+logic levels.
+
+The worst path of a4af574 was the admission decision. The voted request went
+through the compare of `len + 8` with each ring's free space, the grant, the
+select of the subtracted value and the addition of the release, so two carry
+chains and the grant shared one cycle:
+
+```
+a4af574 s1: clk-to-q  0.40  0.40 Source u_qm.u_req.u_copy1.own_TRELLIS_FF_Q_24.Q
+a4af574 s1: routing   2.53  3.71 Net u_qm.req_q[105] (54,54) -> (77,38)
+a4af574 s1: setup     0.00 11.08 Source u_qm.u_free.u_copy1.own_TRELLIS_FF_Q_100.M
+```
+
+The grant is now subtracted in the cycle after the acknowledgement, from the
+staged grant and size, together with that cycle's release as one carry-save
+row and one carry chain. The acknowledgement empties the request register,
+so no decision falls in that cycle and every decision sees the same free
+space as before. A simulation check in `psw_egress_qm` reports any decision
+made while a grant is not yet subtracted. It fired on a copy in which the
+request was kept after its acknowledgement. The request also carries
+`len + 24`, so the admission test is the carry out of one compare. The
+planted admission bug of `make egress-mutant` now compares with `len + 8`
+and is still caught.
+
+The descriptor RAM's 4.26 ns clock-to-output and its (36,29) decoder came
+next (10.69 ns). The raw RAM word is now registered next to the RAM and
+decoded in the following cycle, and the reader waits one more cycle for the
+head, so a frame's descriptor costs one more cycle (the latency bound in the
+specification's section 9.2 grows by 10.7 ns). With that cycle the planted
+admission bug left the smoke bench waiting for a release in phase 8 until
+its 50 ms time-out, past the 120 s that `make egress-mutant` allows, and the
+killed run kept no log, so the target reported the bug as not caught. The
+wait is now bounded at 20,000 cycles and fails the bench when it expires.
+
+What remained was the control of the shared read engine and of the readers,
+six to ten LUT levels with 0.5 to 1.8 ns of routing each between the
+readers, the engine and the rings. The following changes each removed one or
+two levels from those paths:
+
+- The pre-grant keeps the reader requests it saw, and the kind of read
+  (reader or scrub) is taken from them at issue instead of through an 8:1
+  select after the arbiter.
+- The rotation pointer holds the last ring granted and a blocked flag, so
+  neither the issue check nor an increment of the grant feeds it.
+- The port-B read address is selected by the pre-grant alone, and the issue
+  check only gates the enable. A simulation check reports a scrub write-back
+  under a pre-grant of its ring, which this select relies on. It fired when
+  the arbiter's write-back mask was removed.
+- The per-ring issue logic uses the ring's own request bit for the kind of
+  read.
+- The reader keeps two flags beside its byte count (more than one chunk left,
+  any byte left), and writes its read request from the current state and the
+  pops instead of from the next slot flags. Simulation checks compare the
+  flags with the count and the request with the former expression every
+  cycle, and each fired on a copy with a planted error.
+- The arbiter's masks use one-hot copies of the pre-granted and issued rings,
+  and the pre-grant is also picked as a one-hot vector beside its index. A
+  simulation check compares the two.
+
+The next table gives each run at commits of this branch. Fmax is the routed
+figure of the last `Max frequency` line, and the cell counts are Yosys's.
+
+| Commit | Change | LUT4 | CCU2C | FF | Fmax s1 | Fmax s2 | Worst path (s1; s2) |
+|---|---|---|---|---|---|---|---|
+| a4af574 | start | 11,664 | 500 | 8,885 | 90.25 | 96.33 | admission compare, grant, free-space update (both) |
+| 83697ad | free space debited a cycle later | 11,797 | 496 | 8,918 | 93.56 | 94.71 | descriptor RAM into its decoder (both) |
+| bbf0e64 | descriptor word registered | 11,796 | 496 | 9,238 | 108.75 | 104.73 | engine issue check into the pointer; engine arbiter |
+| 7ffcc9b | read kind and retry off the arbiter | 11,838 | 496 | 9,262 | 107.67 | 110.12 | engine read kind into the issue check; reader emit |
+| a6ede26 | address by pre-grant, per-ring kind, chunk flags | 11,987 | 496 | 9,310 | 115.42 | 108.37 | reader pops into its request; engine arbiter |
+| 5f5d2e5 | reader request from the current state | 12,042 | 496 | 9,310 | 114.76 | 107.39 | reader emit into the skid register; ring RAM into the engine |
+| 598d979 | one-hot pre-grant and issued ring | 12,063 | 496 | 9,346 | 117.47 | 109.94 | engine arbiter (both) |
+| 433a591 | kept requests apart from the arbiter's | 12,022 | 496 | 9,346 | 113.37 | 118.20 | reader request into the engine arbiter; engine arbiter |
+
+From a4af574 to 433a591 the unit went from 90.25 and 96.33 MHz to 113.37 and
+118.20 MHz on seeds 1 and 2, for 358 LUT4 and 461 flip-flops more. The runs
+after bbf0e64 differ by about as much between seeds as between commits, so
+the changes after it each remove a level or two on paper but cannot be told
+apart from placement noise in these figures.
+
+## 7 Open after these runs
+
+125 MHz is not met. The last runs fail it by 0.5 to 1.3 ns. The slack
+histogram of seed 1 at 433a591 has two bins below zero, each with fewer than
+41 endpoints, and the worst paths of the last runs fall in three groups:
+
+```
+433a591 s1: routing 1.06  2.24 Net rd_req[10] (69,63) -> (69,52)
+433a591 s1: routing 0.76  8.82 Net u_engine.state_d[154] (73,35) -> (74,31)
+5f5d2e5 s2: clk-to-q 4.10 4.10 Source g_port[6].u_ring.u_ram.mem.0.2.DOA1
+5f5d2e5 s2: routing 2.92  7.02 Net b_dout[901] (102,46) -> (62,45)
+5f5d2e5 s1: routing 1.60  5.94 Net txf_ready_LUT4_C_3_Z[1] (93,50) -> (62,44)
+```
+
+- The engine's arbiter takes the eight reader requests, masks them and picks
+  the next ring in rotation in one cycle, about seven LUT levels from the
+  readers' voters to the pre-grant registers, with the readers spread around
+  the engine.
+- The ring read crosses the die in the cycle after the block RAM's 4.1 ns
+  clock-to-output. A register at each ring's output removes it and was tried
+  on a copy of the unit (not committed, not placed). The smoke test passed,
+  but the read took one more cycle and the slowest full-size frame with all
+  eight readers busy fell from 1.96 to 1.51 bytes per cycle against the 1.33
+  that a port needs. It was left out because it spends most of the reader's
+  rate margin on an out-of-context figure.
+- The reader's output stage combines its emit decision with `txf_ready`, an
+  input port of the unit. With no location for the port, nextpnr places that
+  logic near the middle of the die, so the path depends on where the
+  transmit FIFO lands in the integrated floorplan.
+
+With the RTL of 433a591 (and the bounded wait for the smoke targets),
+`make egress-lint egress-smoke egress-mutant`, `make lint`, `make tb-short TB_JOBS=3` (24 passed, the
+oversubscribed test matching 28 egress drops frame for frame) and `make
+fault-short fault-plant FAULT_JOBS=3` (7 passed with the listed miss
+ram_double_desc, 1,077 register flips all masked, the three planted faults
+detected) all passed.
+
+Not run: seeds other than 1 and 2, hold timing, the integrated design,
+`make model` (the admission order and the messages of the ring model are
+unchanged, so the model was not edited), and the full-length testbench.
