@@ -43,10 +43,10 @@ module psw_egress_engine (
     // returns its decoded word in cycle u+4. Grants and returns leave a cycle
     // early and are registered in the readers, which sit next to their rings.
 
-    // ptr, pre-grant {valid, ring, scrub}, issued read {valid, ring}, four
-    // pipeline tags {valid, ring, scrub}, eight scrub agents {addr, pending,
-    // busy, hit}
-    localparam W = 3 + 5 + 4 + 4 * 5 + 8 * 13;
+    // last, blocked, pre-grant {valid, ring, one-hot ring, reader requests},
+    // issued reader read as a one-hot ring, four pipeline tags {valid, ring,
+    // scrub}, eight scrub agents {addr, pending, busy, hit}
+    localparam W = 3 + 1 + 20 + 8 + 4 * 5 + 8 * 13;
 
     wire rst_vote;
     psw_vote3 #(.W(1)) u_rst_vote (
@@ -96,10 +96,11 @@ module psw_egress_engine (
 
     wire [3*W-1:0] state_d, state_q;
 
-    psw_tmr_reg #(.W(W), .SHARE(1)) u_state (
+    // last starts at 7, so the first rotation starts at ring 0
+    psw_tmr_reg #(.W(W), .INIT({3'd7, {(W-3){1'b0}}}), .SHARE(1)) u_state (
         .clk (clk), .rst_n (rst_n), .d (state_d), .q (state_q));
 
-    wire [7:0]  issue0, write0;
+    wire [7:0]  issue0, write0, pg_hot0;
     wire [79:0] addr0;
     wire [2:0]  pg_ring0, i2_ring0, i4_ring0;
     wire        pg_scrub0, i4_valid0;
@@ -109,17 +110,28 @@ module psw_egress_engine (
         for (k = 0; k < 3; k = k + 1) begin : g_copy
             wire [W-1:0] s = state_q[k*W +: W];
 
-            wire [2:0]   ptr      = s[W-1 -: 3];
-            wire         pg_valid = s[W-4];
-            wire [2:0]   pg_ring  = s[W-5 -: 3];
-            wire         pg_scrub = s[W-8];
-            wire         is_valid = s[W-9];
-            wire [2:0]   is_ring  = s[W-10 -: 3];
-            wire [4:0]   i1       = s[W-13 -: 5];
-            wire [4:0]   i2       = s[W-18 -: 5];
-            wire [4:0]   i3       = s[W-23 -: 5];
-            wire [4:0]   i4       = s[W-28 -: 5];
+            wire [2:0]   last     = s[W-1 -: 3];
+            wire         blocked  = s[W-4];
+            wire         pg_valid = s[W-5];
+            wire [2:0]   pg_ring  = s[W-6 -: 3];
+            wire [7:0]   pg_hot   = s[W-9 -: 8];
+            wire [7:0]   pg_want  = s[W-17 -: 8];
+            wire [7:0]   is_held  = s[W-25 -: 8];
+            wire [4:0]   i1       = s[W-33 -: 5];
+            wire [4:0]   i2       = s[W-38 -: 5];
+            wire [4:0]   i3       = s[W-43 -: 5];
+            wire [4:0]   i4       = s[W-48 -: 5];
             wire [103:0] agents   = s[103:0];
+
+            // The pre-grant keeps the reader requests it saw, and the kind of
+            // read is picked from them here, off the arbiter's path. Ring i
+            // matters only when it holds the pre-grant, so its own request
+            // bit stands for the kind of read in the per-ring logic. The
+            // rotation starts after the last ring granted, or at a ring whose
+            // issue was blocked last cycle, so neither the issue check nor an
+            // increment of the grant feeds the pointer.
+            wire         pg_scrub = !pg_want[pg_ring];
+            wire [2:0]   retry    = i1[3:1];
 
             wire         i3_valid = i3[4];
             wire [2:0]   i3_ring  = i3[3:1];
@@ -129,9 +141,10 @@ module psw_egress_engine (
             wire         i4_scrub = i4[0];
 
             reg  [7:0]   issue, wback, write, returns, rd_want, want, elig, above;
+            reg  [7:0]   high, gnt_hot;
             reg  [79:0]  addr;
             reg  [3:0]   pick_high, pick_all;
-            reg  [2:0]   gnt_idx, ptr_n;
+            reg  [2:0]   gnt_idx, last_n;
             reg          gnt_any, issued;
             reg  [103:0] agents_n;
             reg  [9:0]   sc_addr;
@@ -146,11 +159,10 @@ module psw_egress_engine (
                 issued = 1'b0;
                 for (i = 0; i < 8; i = i + 1) begin
                     sc_addr          = agents[i*13 + 3 +: 10];
-                    addr[i*10 +: 10] = pg_scrub ? sc_addr : rd_addr[k*80 + i*10 +: 10];
+                    addr[i*10 +: 10] = pg_want[i] ? rd_addr[k*80 + i*10 +: 10] : sc_addr;
                     hit_rd   = ra_we[i] && (ra_addr[i*10 +: 10] == rd_addr[k*80 + i*10 +: 10]);
                     hit_sc   = ra_we[i] && (ra_addr[i*10 +: 10] == sc_addr);
-                    issue[i] = pg_valid && (pg_ring == i[2:0]) && !rb_we[i] &&
-                               !(pg_scrub ? hit_sc : hit_rd);
+                    issue[i] = pg_hot[i] && !rb_we[i] && !(pg_want[i] ? hit_rd : hit_sc);
                     issued   = issued || issue[i];
                     wback[i]   = i4_valid && i4_scrub && (i4_ring == i[2:0]);
                     returns[i] = i3_valid && !i3_scrub && (i3_ring == i[2:0]);
@@ -158,30 +170,26 @@ module psw_egress_engine (
 
                 // pre-grant for the next cycle among registered requests; a
                 // reader learns of an issue a cycle late, so its request is
-                // masked for two cycles
+                // masked for two cycles, from one-hot copies of the rings
                 for (i = 0; i < 8; i = i + 1) begin
                     sc_pend    = agents[i*13 + 2];
                     sc_busy    = agents[i*13 + 1];
-                    rd_want[i] = rd_req[k*8 + i] && !(pg_valid && pg_ring == i[2:0]) &&
-                                 !(is_valid && is_ring == i[2:0]);
-                    want[i]    = rd_want[i] ||
-                                 (sc_pend && !sc_busy && !(pg_valid && pg_ring == i[2:0]));
+                    rd_want[i] = rd_req[k*8 + i] && !pg_hot[i] && !is_held[i];
+                    want[i]    = rd_want[i] || (sc_pend && !sc_busy && !pg_hot[i]);
                     elig[i]    = want[i] && !(i3_valid && i3_scrub && i3_ring == i[2:0]);
-                    above[i]   = (i[2:0] >= ptr);
+                    above[i]   = blocked ? (i[2:0] >= retry) : (i[2:0] > last);
                 end
 
-                // rotating priority from ptr; a ring whose issue was blocked
-                // comes first next time
+                // rotating priority, as an index and as a one-hot vector
                 pick_high = first_set(elig & above);
                 pick_all  = first_set(elig);
                 gnt_any   = pick_all[3];
                 gnt_idx   = pick_high[3] ? pick_high[2:0] : pick_all[2:0];
-                if (pg_valid && !issued)
-                    ptr_n = pg_ring;
-                else if (gnt_any)
-                    ptr_n = gnt_idx + 3'd1;
-                else
-                    ptr_n = ptr;
+                high      = elig & above;
+                for (i = 0; i < 8; i = i + 1)
+                    gnt_hot[i] = (high != 8'd0) ? high[i] && (high & ((8'd1 << i) - 8'd1)) == 8'd0 :
+                                                  elig[i] && (elig & ((8'd1 << i) - 8'd1)) == 8'd0;
+                last_n    = gnt_any ? gnt_idx : blocked ? retry - 3'd1 : last;
 
                 // scrub agents
                 for (i = 0; i < 8; i = i + 1) begin
@@ -198,7 +206,7 @@ module psw_egress_engine (
 
                     if (scrub_tick)
                         sc_pend = 1'b1;
-                    if (issue[i] && pg_scrub) begin
+                    if (issue[i] && !pg_want[i]) begin
                         sc_busy = 1'b1;
                         sc_pend = scrub_tick;
                         sc_hit  = 1'b0;
@@ -216,24 +224,34 @@ module psw_egress_engine (
                 end
             end
 
-            assign state_d[k*W +: W] = {ptr_n,
-                                        gnt_any, gnt_idx, !rd_want[gnt_idx],
-                                        issued && !pg_scrub, pg_ring,
+            // The kept requests leave out the pre-grant mask. They are only
+            // read at the ring granted, which never holds the pre-grant, and
+            // a separate function lets the arbiter's copy sit by the arbiter.
+            assign state_d[k*W +: W] = {last_n, pg_valid && !issued,
+                                        gnt_any, gnt_idx, gnt_hot, rd_req[k*8 +: 8] & ~is_held,
+                                        issue & pg_want,
                                         issued, pg_ring, pg_scrub,
                                         i1, i2, i3, agents_n};
 
-            assign rd_grant[k*8 +: 8]  = pg_scrub ? 8'd0 : issue;
+            assign rd_grant[k*8 +: 8]  = issue & pg_want;
             assign ret_valid[k*8 +: 8] = returns;
 
             if (k == 0) begin : g_data
                 assign issue0    = issue;
                 assign write0    = write;
                 assign addr0     = addr;
+                assign pg_hot0   = pg_hot;
                 assign pg_ring0  = pg_ring;
                 assign pg_scrub0 = pg_scrub;
                 assign i2_ring0  = i2[3:1];
                 assign i4_valid0 = i4_valid;
                 assign i4_ring0  = i4_ring;
+
+`ifndef SYNTHESIS
+                always @(posedge clk)
+                    if (pg_hot != (pg_valid ? 8'd1 << pg_ring : 8'd0))
+                        $display("ERROR: %m: one-hot pre-grant differs from its index at %0t", $time);
+`endif
             end
         end
     endgenerate
@@ -247,11 +265,22 @@ module psw_egress_engine (
         for (p = 0; p < 8; p = p + 1) begin : g_port
             wire [9:0] scrub_addr = state_q[p*13 + 3 +: 10];
 
+            // The read address is selected by the pre-grant alone, because a
+            // blocked issue leaves port B disabled and a scrub write-back
+            // never falls in a cycle in which its ring holds the pre-grant.
+            wire       pre_granted = pg_hot0[p];
+
             assign b_en[p] = rb_we[p] || issue0[p] || write0[p];
             assign b_we[p] = rb_we[p] || write0[p];
-            assign b_addr[p*10 +: 10]   = rb_we[p]  ? rb_addr[p*10 +: 10] :
-                                          issue0[p] ? addr0[p*10 +: 10] : scrub_addr;
+            assign b_addr[p*10 +: 10]   = rb_we[p]    ? rb_addr[p*10 +: 10] :
+                                          pre_granted ? addr0[p*10 +: 10] : scrub_addr;
             assign b_data[p*128 +: 128] = rb_we[p] ? rb_data[p*128 +: 128] : s2_data;
+
+`ifndef SYNTHESIS
+            always @(posedge clk)
+                if (rst_vote && write0[p] && pre_granted)
+                    $display("ERROR: %m: scrub write-back under a pre-grant at %0t", $time);
+`endif
         end
     endgenerate
 

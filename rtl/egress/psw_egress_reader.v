@@ -42,7 +42,7 @@ module psw_egress_reader (
                      RUN   = 2'd2,
                      DREAD = 2'd3;
 
-    localparam W = 73;
+    localparam W = 76;
 
     // ------------------------------------------------------------------------
     // Data path registers
@@ -104,6 +104,7 @@ module psw_egress_reader (
 
             // current state
             wire [1:0]  st;
+            wire        dly, u_more, u_any;
             wire [9:0]  f_addr;
             wire [6:0]  f_left;
             wire [1:0]  f_rot;
@@ -119,12 +120,13 @@ module psw_egress_reader (
             wire [1:0]  o_cnt, s_cnt;
             wire        o_eof, o_abort, s_eof, s_abort;
 
-            assign {st, f_addr, f_left, f_rot, rel_size, rel_pend, u_idx, u_rot, u_left, u_drop,
+            assign {st, dly, u_more, u_any, f_addr, f_left, f_rot, rel_size, rel_pend, u_idx, u_rot, u_left, u_drop,
                     v0, v1, rp, wp, infl, req, granted, arrives, landed, sabort, shared, carry,
                     s_v, s_cnt, s_eof, s_abort, o_v, o_cnt, o_eof, o_abort} = state_q[k*W +: W];
 
             // next state
             reg [1:0]  st_n;
+            reg        dly_n, u_more_n, u_any_n;
             reg [9:0]  f_addr_n;
             reg [6:0]  f_left_n;
             reg [1:0]  f_rot_n;
@@ -140,7 +142,7 @@ module psw_egress_reader (
             reg [1:0]  o_cnt_n, s_cnt_n;
             reg        o_eof_n, o_abort_n, s_eof_n, s_abort_n;
 
-            assign state_d[k*W +: W] = {st_n, f_addr_n, f_left_n, f_rot_n, rel_size_n, rel_pend_n,
+            assign state_d[k*W +: W] = {st_n, dly_n, u_more_n, u_any_n, f_addr_n, f_left_n, f_rot_n, rel_size_n, rel_pend_n,
                                         u_idx_n, u_rot_n, u_left_n, u_drop_n, v0_n, v1_n, rp_n, wp_n,
                                         infl_n, req_n,
                                         rd_grant[k], ret_valid[k], arrives,
@@ -155,15 +157,18 @@ module psw_egress_reader (
             wire        n_v = rp ? v0 : v1;
 
             // chunk u_idx of the current word; the last chunk of a word with
-            // rotation 0 or 2 takes its tail from the next word
-            wire        more     = (u_left[10:2] != 9'd0);
+            // rotation 0 or 2 takes its tail from the next word. Whether more
+            // than one chunk is left, and whether any byte is, are kept as
+            // flags beside u_left, so that no wide compare precedes a chunk.
+            wire        more     = u_more;
             wire [1:0]  cnt      = more ? 2'd3 : u_left[1:0];
+            wire [10:0] left     = u_left - {9'd0, cnt};
             wire        last     = !more;
             wire        word_end = (u_rot == 2'd0) ? (u_idx == 3'd5) : (u_idx == 3'd4);
             wire        span     = ((u_rot == 2'd0) && (u_idx == 3'd5) && cnt[1]) ||
                                    ((u_rot == 2'd2) && (u_idx == 3'd4) && (cnt == 2'd3));
             wire        run     = (st == RUN);
-            wire        avail   = run && !u_drop && c_v && (!span || n_v) && (u_left != 11'd0);
+            wire        avail   = run && !u_drop && c_v && (!span || n_v) && u_any;
             // The output word has a skid register, so a chunk is made whenever
             // the skid is empty and txf_ready only steers the two registers.
             wire        emit_k  = avail && !s_v;
@@ -171,6 +176,15 @@ module psw_egress_reader (
             wire        drop    = run && u_drop && c_v;
             wire        pop_two = emit_k && last && span;
             wire        pop_k   = drop || (emit_k && !pop_two && (last || word_end));
+
+            // The next request is written from the current state and the
+            // pops, not from the next slot flags, which sit behind the pops.
+            // Slots plus words in flight, plus a word granted now, less the
+            // words popped, must stay below two.
+            wire [2:0]  words   = {2'd0, v0} + {2'd0, v1} + {1'b0, infl} + {2'd0, granted};
+            wire        room    = (words < 3'd2) || (pop_k && words != 3'd3) || pop_two;
+            wire        enter   = (st == DWAIT) && !desc_ded && !desc_abort;
+            wire        stay    = run && !(emit_k && last);
             wire        mark    = sabort || cur_ded || (span && nxt_ded);
 
 
@@ -201,10 +215,21 @@ module psw_egress_reader (
                 assign o_v0   = o_v;
                 assign s_v0   = s_v;
                 assign rd_rot = f_rot;
+
+`ifndef SYNTHESIS
+                always @(posedge clk) begin
+                    if (u_more != (u_left[10:2] != 9'd0) || u_any != (u_left != 11'd0))
+                        $display("ERROR: %m: chunk flags differ from the byte count at %0t", $time);
+                    if (req_n != ((st_n == RUN) && (f_left_n != 7'd0) &&
+                                  ({1'b0, v0_n} + {1'b0, v1_n} + infl_n < 2'd2)))
+                        $display("ERROR: %m: request differs from the next state at %0t", $time);
+                end
+`endif
             end
 
             always @* begin
                 st_n       = st;
+                dly_n      = 1'b0;
                 f_addr_n   = f_addr;
                 f_left_n   = f_left;
                 f_rot_n    = f_rot;
@@ -213,6 +238,8 @@ module psw_egress_reader (
                 u_idx_n    = u_idx;
                 u_rot_n    = u_rot;
                 u_left_n   = u_left;
+                u_more_n   = u_more;
+                u_any_n    = u_any;
                 u_drop_n   = u_drop;
                 sabort_n   = sabort;
                 shared_n   = shared;
@@ -231,8 +258,12 @@ module psw_egress_reader (
                     IDLE:
                         if (desc_ready[k])
                             st_n = DREAD;
-                    DREAD:
-                        st_n = DWAIT;
+                    // two cycles, for the descriptor's registered RAM word
+                    DREAD: begin
+                        dly_n = !dly;
+                        if (dly)
+                            st_n = DWAIT;
+                    end
                     DWAIT:
                         // A descriptor with a double-bit error has no usable
                         // length. The reader stops here rather than return a
@@ -251,6 +282,8 @@ module psw_egress_reader (
                                 u_idx_n  = idx_first(desc_start[3:0]);
                                 u_drop_n = desc_start[3];
                                 u_left_n = desc_len;
+                                u_more_n = (desc_len[10:2] != 9'd0);
+                                u_any_n  = (desc_len != 11'd0);
                                 shared_n = (end_byte != 4'd15);
                                 sabort_n = carry;
                                 st_n     = RUN;
@@ -281,7 +314,9 @@ module psw_egress_reader (
                     u_idx_n   = word_end ? 3'd0 : u_idx + 3'd1;
                     if (word_end)
                         u_rot_n = rot_next(u_rot);
-                    u_left_n  = u_left - {9'd0, cnt};
+                    u_left_n  = left;
+                    u_more_n  = (left[10:2] != 9'd0);
+                    u_any_n   = (left != 11'd0);
                     sabort_n  = mark;
                     if (last) begin
                         st_n = IDLE;
@@ -322,8 +357,9 @@ module psw_egress_reader (
                     if (wp) v1_n = 1'b1; else v0_n = 1'b1;
                     wp_n = !wp;
                 end
-                req_n = (st_n == RUN) && (f_left_n != 7'd0) &&
-                        ({1'b0, v0_n} + {1'b0, v1_n} + infl_n < 2'd2);
+                req_n = (stay || enter) && room &&
+                        (take  ? (f_left != 7'd1) :
+                         enter ? (span_bytes[10:4] != 7'h7f) : (f_left != 7'd0));
             end
         end
     endgenerate
