@@ -631,7 +631,7 @@ rows follow from rules of this specification.
    22nd word to TX_EN                                        tx      12      96.0     measured (f)
    preamble and SFD                                          tx      8       64.0     rule
    first byte through ODDRX1F                                tx      2       16.0     budget
-   total                                                                     9,664.0
+   total                                                                     9,674.8
    ========================================================  ======  ======  =======  ============
 
 The notes of the table are the following:
@@ -657,7 +657,7 @@ The notes of the table are the following:
 (f) ``tb/unit/port_smoke``: 84.2 ns at least from the write of the word that
     meets the start rule to TX_EN, plus one transmit cycle of phase.
 
-The bound is 9.66 us, a margin of 0.34 us (3.4 %) on 10 us. The commits of
+The bound is 9.67 us, a margin of 0.33 us (3.3 %) on 10 us. The commits of
 F and of the frames behind it in the pending queue may take longer than the
 first one, up to 64 cycles with every access stalled, but all of that time is
 spent while the bus still carries the frames ahead of F. The worst case is
@@ -690,11 +690,11 @@ worse of the two cases, in which the failed PLL stops.
    clocks seen running again, resets released                 0.7 us
    frame in reception at the reset lost, then one maximum     24.6 us
    frame received (2 x 1,538 byte times)
-   latency of that frame at full load (section 9.2)           9.66 us
+   latency of that frame at full load (section 9.2)           9.67 us
    total                                                      47.5 us
    =========================================================  ===========
 
-The bound is 47.5 us (47.45 us rounded up) against 1 ms, with cycle counts
+The bound is 47.5 us (47.47 us rounded up) against 1 ms, with cycle counts
 taken at the internal oscillator's nominal 103 MHz. When the failed PLL keeps running, the
 switched clocks show their toggles within about 0.7 us, the fabric domain is
 not reset and forwarding continues about 2.2 us after the loss, with only the
