@@ -279,15 +279,20 @@ colours. No routed run has been recorded yet, so the regions have not been
 checked on the device.
 
 nextpnr packs a flop into the slice of the LUT or carry chain that drives its
-usual input (DI), and the pair must then lie in the flop's region. A shared
-next state drives the flops of all three copies, and a carry chain that
-takes flops along cannot fit into a strip narrower than itself, so the first
-placements of the shared form found no legal placement. The same holds for a
-copy's toggle synchronizer fed by the voter of copy 0. ``flow/direct_inputs.py``
-therefore moves onto their direct input (M), which nextpnr never packs with
-the driver, the flops of all three copies of every ``SHARE`` group and every
-flop of copy *k* that is fed by a voter of another copy or zone, in the
-synthesized netlist before the netlist check.
+usual input (DI), and such a cluster must then lie whole in the flop's
+region. Shared next-state logic would be pulled into copy 0's strip, a carry
+chain that takes flops of two copies along has no legal place, and the
+placers seek a place for a region's cells around where their nets pull them,
+which can be far from the region. With the copies constrained that way, the
+static placer's legalisation did not end in 30 minutes on any attempt.
+``flow/direct_inputs.py`` therefore moves every flop of a copy, and every flop
+fed by a voter, onto its direct input (M) in the synthesized netlist, which
+nextpnr never packs with its driver. ``flow/floorplan.py`` then places each
+copy's voters and flops itself, in its strip and in name order so that each
+register stays together, before the placer runs, and constrains the few
+remaining copy clusters (the power-on counts' carry chains) to their strips
+as whole clusters. It prints the demand and room of every strip and fails
+when a copy cell finds no legal place in its strip.
 
 Routing of one copy can cross another copy's region, because the placement
 regions constrain cells and not wires, and every voter necessarily receives

@@ -4,17 +4,14 @@
 # ============================================================================
 # usage: direct_inputs.py NETLIST.json
 # nextpnr packs a flop into the slice of the LUT or carry chain that drives
-# its usual input (DI), and the pair must then lie in the flop's placement
-# region. A shared next state drives the flops of all three copies, and a
-# carry chain that takes flops along cannot leave a region narrower than
-# itself, so no legal placement exists. On the direct input (M) a flop is
-# never packed with its driver. This moves onto M the flops of every copy of
-# a register with one shared next state (copy 0's module is cloned when
-# registers with a next state per copy use it too), and every other flop of
-# one copy that is fed by the voter of another copy. The netlist is rewritten
-# in place.
+# its usual input (DI), and such a cluster must then lie whole in the flop's
+# placement region. Shared next-state logic and carry chains would be pulled
+# into one copy's region, and a voter would take along the flop it feeds.
+# On the direct input (M) a flop is never packed with its driver, so every
+# flop of a triplicated copy and every flop fed by a voter is moved onto M,
+# and flow/floorplan.py can place each copy's cells in its region one by
+# one. The netlist is rewritten in place.
 
-import copy
 import json
 import re
 import sys
@@ -39,10 +36,6 @@ if len(tops) != 1:
 top = modules[tops[0]]
 
 
-def has_voter(module):
-    return any(c["type"] == "LUT4" for c in modules[module]["cells"].values())
-
-
 def move_to_m(module, only_bits=None):
     moved = 0
     for cell in modules[module]["cells"].values():
@@ -61,73 +54,41 @@ def move_to_m(module, only_bits=None):
     return moved
 
 
-# shared groups: copies 1 and 2 without voters
-groups = {}
-for name, cell in top["cells"].items():
-    match = re.match(r"(.*)\.u_copy([012])$", name)
-    if match and "psw_tmr_copy" in cell["type"]:
-        groups.setdefault(match.group(1), {})[int(match.group(2))] = name
-
-shared = [g for g, copies in groups.items()
-          if len(copies) == 3 and not has_voter(top["cells"][copies[1]]["type"])]
-per_copy_types = {top["cells"][n]["type"] for g, copies in groups.items() if g not in shared
-                  for n in copies.values()}
-
-flops = 0
-edited = set()
-for group in sorted(shared):
-    for k in range(3):
-        cell = top["cells"][groups[group][k]]
-        module = cell["type"]
-        if module in per_copy_types:
-            clone = module + "$direct"
-            if clone not in modules:
-                modules[clone] = copy.deepcopy(modules[module])
-            cell["type"] = module = clone
-        if module not in edited:
-            flops += move_to_m(module)
-            edited.add(module)
-
-# flops of one copy, outside the copy modules, fed by the voter of another
-# copy (the per-copy synchronizers of a toggle from a shared register)
-def zone_of(name):
-    # the unit zones of flow/floorplan.py, where ports 0 and 1, 2 and 3, 4 and
-    # 5, and 6 and 7 share one zone
-    match = re.match(r"u_core\.g_port\[(\d)\]\.", name)
-    if match:
-        return "ports %d" % (int(match.group(1)) // 2)
-    for unit in ("u_core.u_ingress.", "u_core.u_realign.", "u_core.u_egress."):
-        if name.startswith(unit):
-            return unit
-    return "control"
+def move_port(cell):
+    conn = cell["connections"]
+    conn["M"] = conn.pop("DI")
+    directions = cell.get("port_directions", {})
+    if "DI" in directions:
+        directions["M"] = directions.pop("DI")
 
 
-driver = {}
+# flops inside the copy modules
+copy_modules = [m for m in modules if "psw_tmr_copy" in m]
+flops = sum(move_to_m(m) for m in copy_modules)
+
+# flops of the flattened design: a copy's own flops (synchronizers, Gray
+# registers, power-on counts) and flops fed by a voter
+voter_bits = set()
 for name, cell in top["cells"].items():
     if "psw_tmr_copy" in cell["type"]:
-        for bit in cell["connections"]["q"]:
-            driver[bit] = name
-other_flops = 0
+        voter_bits.update(b for b in cell["connections"]["q"] if not isinstance(b, str))
+copy_flops = 0
+fed_flops = 0
 for name, cell in top["cells"].items():
-    match = re.search(r"(?:^|\.)u_copy([012])", name)
-    if cell["type"] != "TRELLIS_FF" or not match or "DI" not in cell["connections"]:
+    if cell["type"] != "TRELLIS_FF" or "DI" not in cell["connections"]:
         continue
-    for bit in cell["connections"]["DI"]:
-        source = driver.get(bit)
-        if source is None:
-            continue
-        source_copy = re.search(r"\.u_copy([012])$", source).group(1)
-        if source_copy != match.group(1) or zone_of(source) != zone_of(name):
-            conn = cell["connections"]
-            conn["M"] = conn.pop("DI")
-            directions = cell.get("port_directions", {})
-            if "DI" in directions:
-                directions["M"] = directions.pop("DI")
-            other_flops += 1
-            break
+    if re.search(r"(?:^|\.)u_copy[012]", name):
+        move_port(cell)
+        copy_flops += 1
+    elif set(cell["connections"]["DI"]) & voter_bits:
+        move_port(cell)
+        fed_flops += 1
 
-if not shared:
-    fail("no register with a shared next state in the netlist")
+shared = [n for n in copy_modules
+          if not any(c["type"] == "LUT4" for c in modules[n]["cells"].values())]
+if not copy_modules:
+    fail("no psw_tmr_copy module in the netlist")
 json.dump(netlist, open(path, "w"))
-print("direct_inputs: %d shared groups, %d flops in %d copy modules and %d other copy "
-      "flops moved to M" % (len(shared), flops, len(edited), other_flops))
+print("direct_inputs: %d flops in %d copy modules (%d without voters), %d other copy flops "
+      "and %d flops fed by a voter moved to M"
+      % (flops, len(copy_modules), len(shared), copy_flops, fed_flops))

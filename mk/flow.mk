@@ -75,10 +75,13 @@ pack: $(FLOW_DIR)/pack.done
 # Place and route, one directory per seed
 # ----------------------------------------------------------------------------
 
+# router2: router1 still had 87,000 of 281,000 arcs to route after an hour on
+# the whole image (runs/pnr_full_2.md)
+
 $(FLOW_DIR)/seed%/routed.done: $(FLOW_DIR)/psw_top.json $(FLOW_DIR)/pack.sha
 	mkdir -p $(@D)
 	PSW_REGIONS=$(@D)/regions.json PSW_PLACEMENT=$(@D)/placement.csv \
-	    $(NEXTPNR) --json $< --lpf $(LPF) --seed $* --placer static \
+	    $(NEXTPNR) --json $< --lpf $(LPF) --seed $* --placer static --router router2 \
 	    --pre-pack flow/clocks.py --pre-place flow/floorplan.py \
 	    --post-route flow/dump_placement.py \
 	    --report $(@D)/report.json --textcfg $(@D)/psw.config \
