@@ -133,51 +133,80 @@ for name, region in region_of.items():
     ctx.constrainCellToRegion(name, region)
 
 # Every copy cell that stands alone (a voter LUT, or a flop on its direct
-# input) is placed here, in its region, in name order so that each register
-# stays together. The placers search for a region's cells around where their
-# nets pull them, which can be far from the region, and at this utilisation
-# their legalisation did not end. Clusters (carry chains) are left to them.
+# input) is placed here, in its region. The placers search for a region's
+# cells around where their nets pull them, which can be far from the region,
+# and at this utilisation their legalisation did not end. Given a placement
+# of the same netlist without regions (PSW_PRIOR, cell,type,x,y), each cell
+# takes the nearest legal place to its spot there; otherwise the cells of a
+# region fill it in name order, so that each register stays together.
+# Clusters (the power-on counts' carry chains) are left to the placer.
 rect = {label: (x0, y0, x1, y1) for label, x0, y0, x1, y1 in regions.values()}
-free = {}
+by_tile = {}
 for bel in ctx.getBels():
     kind = ctx.getBelType(bel)
-    if kind not in ("TRELLIS_COMB", "TRELLIS_FF"):
-        continue
-    loc = ctx.getBelLocation(bel)
-    for label, (x0, y0, x1, y1) in rect.items():
-        if x0 <= loc.x <= x1 and y0 <= loc.y <= y1:
-            free.setdefault((label, kind), []).append((loc.x, loc.y, loc.z, bel))
-for bels in free.values():
+    if kind in ("TRELLIS_COMB", "TRELLIS_FF"):
+        loc = ctx.getBelLocation(bel)
+        by_tile.setdefault((loc.x, loc.y, kind), []).append((loc.z, bel))
+for bels in by_tile.values():
     bels.sort()
+
+prior = {}
+prior_file = os.environ.get("PSW_PRIOR")
+if prior_file:
+    with open(prior_file) as fh:
+        next(fh)
+        for line in fh:
+            name, _, x, y = line.rstrip("\n").rsplit(",", 3)
+            prior[name] = (int(x), int(y))
+
+
+def try_tile(cell, x, y, kind):
+    for _, bel in by_tile.get((x, y, kind), []):
+        if not ctx.checkBelAvail(bel):
+            continue
+        ctx.bindBel(bel, cell, STRENGTH_USER)
+        if ctx.isBelLocationValid(bel, False):
+            return True
+        ctx.unbindBel(bel)
+    return False
+
+
+def place_near(cell, region, kind, spot):
+    x0, y0, x1, y1 = rect[region]
+    cx = min(max(spot[0], x0), x1)
+    cy = min(max(spot[1], y0), y1)
+    for radius in range(max(x1 - x0, y1 - y0) + 1):
+        for x in range(max(cx - radius, x0), min(cx + radius, x1) + 1):
+            for y in range(max(cy - radius, y0), min(cy + radius, y1) + 1):
+                if max(abs(x - cx), abs(y - cy)) == radius and try_tile(cell, x, y, kind):
+                    return True
+    return False
+
 
 placed = 0
 left = 0
+from_prior = 0
 by_region = {}
 for name, region in region_of.items():
     kind = cells[name].type
     if kind in ("TRELLIS_COMB", "TRELLIS_FF") and cluster_of(name) == [name]:
         by_region.setdefault((region, kind), []).append(name)
-for key, names in sorted(by_region.items()):
-    bels = free.get(key, [])
-    start = 0
+for (region, kind), names in sorted(by_region.items()):
+    x0, y0, x1, y1 = rect[region]
     for name in sorted(names):
-        cell = cells[name]
-        for index in range(start, len(bels)):
-            bel = bels[index][3]
-            if not ctx.checkBelAvail(bel):
-                continue
-            ctx.bindBel(bel, cell, STRENGTH_USER)
-            if ctx.isBelLocationValid(bel, False):
-                placed += 1
-                start = index + 1
-                break
-            ctx.unbindBel(bel)
+        spot = prior.get(name)
+        if spot is not None:
+            from_prior += 1
+        else:
+            spot = (x0, y0)
+        if place_near(cells[name], region, kind, spot):
+            placed += 1
         else:
             left += 1
 
 print("floorplan: %d cells in %d regions, %d of them as members of a copy's cluster, "
-      "%d placed here, %d without a legal place in their region"
-      % (len(region_of), len(regions), len(added), placed, left))
+      "%d placed here (%d near their spot in the prior placement), %d without a legal place "
+      "in their region" % (len(region_of), len(regions), len(added), placed, from_prior, left))
 if left:
     raise RuntimeError("floorplan: %d copy cells found no legal place in their region" % left)
 

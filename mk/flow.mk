@@ -11,7 +11,7 @@ LPF       := constraints/psw.lpf
 NEXTPNR   := nextpnr-ecp5 --85k --package CABGA381 --speed 8
 
 SYNTH_INPUTS = $(RTL_LISTS) $(RTL_FILES) $(wildcard rtl/common/*.vh) flow/synth.tcl
-PNR_INPUTS   = $(LPF) flow/clocks.py flow/floorplan.py flow/dump_placement.py
+PNR_INPUTS   = $(LPF) flow/clocks.py flow/floorplan.py flow/dump_placement.py flow/prior_placement.py
 
 .PHONY: synth tmr-check-test timing-check-test pack pnr pnr-seeds bit
 
@@ -78,9 +78,21 @@ pack: $(FLOW_DIR)/pack.done
 # router2: router1 still had 87,000 of 281,000 arcs to route after an hour on
 # the whole image (runs/pnr_full_2.md)
 
-$(FLOW_DIR)/seed%/routed.done: $(FLOW_DIR)/psw_top.json $(FLOW_DIR)/pack.sha
+# A first placement without regions gives every copy cell the spot where its
+# nets pull it, and the floorplan then places it at the nearest legal place
+# in its region.
+$(FLOW_DIR)/seed%/prior.csv: $(FLOW_DIR)/psw_top.json $(FLOW_DIR)/pack.sha flow/prior_placement.py
 	mkdir -p $(@D)
-	PSW_REGIONS=$(@D)/regions.json PSW_PLACEMENT=$(@D)/placement.csv \
+	$(NEXTPNR) --json $< --lpf $(LPF) --seed $* --placer static --pre-pack flow/clocks.py \
+	    --no-route --write $(@D)/prior.json --log $(@D)/prior.log > /dev/null
+	python3 flow/prior_placement.py $(@D)/prior.json $@
+	rm -f $(@D)/prior.json
+
+.PRECIOUS: $(FLOW_DIR)/seed%/prior.csv
+
+$(FLOW_DIR)/seed%/routed.done: $(FLOW_DIR)/psw_top.json $(FLOW_DIR)/pack.sha $(FLOW_DIR)/seed%/prior.csv
+	mkdir -p $(@D)
+	PSW_REGIONS=$(@D)/regions.json PSW_PLACEMENT=$(@D)/placement.csv PSW_PRIOR=$(@D)/prior.csv \
 	    $(NEXTPNR) --json $< --lpf $(LPF) --seed $* --placer static --router router2 \
 	    --pre-pack flow/clocks.py --pre-place flow/floorplan.py \
 	    --post-route flow/dump_placement.py \
