@@ -160,6 +160,13 @@ The following points are stated so that they can be judged:
   as well, and the fault campaign does not flip synchronizer flops.
 - The binary marks that each FIFO copy keeps beside its synchronizer are not
   named ``u_copy<k>`` and are not placed in their copy's region.
+- Every flop of a triplicated copy, and every flop fed by a voter, takes its
+  input on M (``flow/direct_inputs.py``), so none of them shares a slice with
+  the LUT that drives it, and the floorplan script places the copies' cells
+  itself at the nearest legal place in their strip to where a placement
+  without regions put them. The placer cannot move them afterwards. This
+  costs routing delay on every protected register's loop, and every voter
+  input crosses from one strip to the next (about ten columns).
 - The synthesized netlist is not fit for gate-level simulation as it is:
   the flops of copies 1 and 2 of shared registers are moved onto their M
   input (``flow/direct_inputs.py``), which the TRELLIS_FF simulation model

@@ -257,10 +257,10 @@ columns and rows.
    =============  ==========  ========  ==========================================
    Zone           Columns     Rows      Instances
    =============  ==========  ========  ==========================================
-   ports 0 and 1  2 to 19     10 to 30  ``g_port[0].u_port``, ``g_port[1].u_port``
-   ports 2 and 3  2 to 19     52 to 78  ``g_port[2].u_port``, ``g_port[3].u_port``
-   ports 4 and 5  106 to 123  10 to 30  ``g_port[4].u_port``, ``g_port[5].u_port``
-   ports 6 and 7  106 to 123  52 to 78  ``g_port[6].u_port``, ``g_port[7].u_port``
+   ports 0 and 1  2 to 21     2 to 46   ``g_port[0].u_port``, ``g_port[1].u_port``
+   ports 2 and 3  2 to 21     49 to 92  ``g_port[2].u_port``, ``g_port[3].u_port``
+   ports 4 and 5  105 to 124  2 to 46   ``g_port[4].u_port``, ``g_port[5].u_port``
+   ports 6 and 7  105 to 124  49 to 92  ``g_port[6].u_port``, ``g_port[7].u_port``
    ingress        22 to 55    20 to 76  ``u_ingress``
    realigner      56 to 78    30 to 64  ``u_realign``
    egress         79 to 104   20 to 76  ``u_egress``
@@ -270,9 +270,9 @@ columns and rows.
 Two ports share a zone, so copy *k* of both ports sits in one strip, which
 keeps every register's three copies apart. The plain Gray registers and the
 per-copy synchronizers carry ``u_copy<k>`` in their names and are placed with
-their copy. The three power-on copies sit at the top level of ``psw_top``,
-outside every zone of the table, and the floorplan does not yet place them. ``flow/check_regions.py`` runs on
-the routed placement. It fails unless every cell of copy *k* lies inside
+their copy. The three power-on copies sit at the top level of ``psw_top`` and
+take the control zone's strips. ``flow/check_regions.py`` runs on the routed
+placement. It fails unless every cell of copy *k* lies inside
 region *k* of its zone and the three regions of each zone are pairwise at
 least one tile apart, and it draws the placement with the copies in three
 colours. No routed run has been recorded yet, so the regions have not been
@@ -466,7 +466,7 @@ The design does not mask the following upsets:
   requirements do not address and this image does not scrub.
 
 The per-copy distributed RAMs are not under ``u_copy<k>`` instances and are not
-placed in the regions, and neither are the power-on copies. Fault injection
+placed in the regions. Fault injection
 (``tb/fault``, ``make fault-short`` and ``make fault-full``) flips protected
 register bits, reset synchronizer flops and single and double bits in the
 RAMs (``runs/fault_injection.md``).
