@@ -94,14 +94,8 @@ for c in cells:
         outside.append("%s at (%d,%d)" % (name, x, y))
     checked += 1
 
-if checked == 0:
-    fail("no TMR cells found in the placement")
-if outside:
-    for line in outside[:20]:
-        print("  outside: " + line)
-    fail("%d of %d TMR cells outside their regions" % (len(outside), checked))
-
-# picture: grey logic, red/green/blue copies 0/1/2, yellow block RAM
+# picture, drawn before the verdict so that a failed check has one too:
+# grey logic, red/green/blue copies 0/1/2, yellow block RAM
 colours = {0: (230, 60, 60), 1: (60, 190, 60), 2: (70, 110, 240)}
 pixels = [[(255, 255, 255)] * width for _ in range(height)]
 for r in regions:
@@ -120,6 +114,13 @@ for c in cells:
     elif pixels[y][x] == (255, 255, 255) or sum(pixels[y][x]) > 600:
         pixels[y][x] = (150, 150, 150)
 write_png(sys.argv[3], width, height, pixels, 4)
+
+if checked == 0:
+    fail("no TMR cells found in the placement")
+if outside:
+    for line in outside[:20]:
+        print("  outside: " + line)
+    fail("%d of %d TMR cells outside their regions" % (len(outside), checked))
 
 print("check_regions: PASS: %d TMR cells in %d regions of %d zones, regions disjoint"
       % (checked, len(regions), len(zones)))

@@ -64,6 +64,17 @@ for name, cell in ctx.cells:
     zone = next(z for z in ZONES if name.startswith(z[0]))
     region_of[name] = region_for(zone, copy)
 
+out = os.environ.get("PSW_REGIONS")
+if out:
+    with open(out, "w") as fh:
+        json.dump([{"zone": z, "copy": k, "name": r[0], "rect": r[1:]}
+                   for (z, k), r in sorted(regions.items())], fh, indent=1)
+
+# PSW_REGIONS_ONLY: the regions are written for the region check and the
+# picture, but no cell is constrained (a run without regions)
+if os.environ.get("PSW_REGIONS_ONLY"):
+    region_of = {}
+
 # The packer ties a flop to the LUT or carry chain that drives its DI input,
 # and the placers seek a place for such a cluster around its root. A root
 # outside the region of its flop is placed far from that region and is not
@@ -219,9 +230,3 @@ for label, x0, y0, x1, y1 in sorted(regions.values()):
     room = 8 * (x1 - x0 + 1) * (y1 - y0 + 1)
     print("floorplan: %-44s COMB %5d FF %5d of %5d each"
           % (label, demand.get((label, "COMB"), 0), demand.get((label, "FF"), 0), room))
-
-out = os.environ.get("PSW_REGIONS")
-if out:
-    with open(out, "w") as fh:
-        json.dump([{"zone": z, "copy": k, "name": r[0], "rect": r[1:]}
-                   for (z, k), r in sorted(regions.items())], fh, indent=1)

@@ -13,7 +13,7 @@ NEXTPNR   := nextpnr-ecp5 --85k --package CABGA381 --speed 8
 SYNTH_INPUTS = $(RTL_LISTS) $(RTL_FILES) $(wildcard rtl/common/*.vh) flow/synth.tcl
 PNR_INPUTS   = $(LPF) flow/clocks.py flow/floorplan.py flow/dump_placement.py flow/prior_placement.py
 
-.PHONY: synth tmr-check-test timing-check-test pack pnr pnr-seeds bit
+.PHONY: synth tmr-check-test timing-check-test pack pnr pnr-free pnr-seeds bit
 
 # ----------------------------------------------------------------------------
 # Synthesis and netlist check
@@ -108,6 +108,27 @@ pnr: $(FLOW_DIR)/seed$(SEED)/routed.done
 	cat $(FLOW_DIR)/seed$(SEED)/timing_check.txt $(FLOW_DIR)/seed$(SEED)/regions_check.txt
 	grep -q PASS $(FLOW_DIR)/seed$(SEED)/timing_check.txt
 	grep -q PASS $(FLOW_DIR)/seed$(SEED)/regions_check.txt
+
+# The same run without the copies' placement regions. The region floorplan
+# did not route (runs/pnr_full_2.md), so this gives the image's routed timing
+# until it does; its region check fails by design.
+$(FLOW_DIR)/free%/routed.done: $(FLOW_DIR)/psw_top.json $(FLOW_DIR)/pack.sha
+	mkdir -p $(@D)
+	PSW_REGIONS=$(@D)/regions.json PSW_REGIONS_ONLY=1 PSW_PLACEMENT=$(@D)/placement.csv \
+	    $(NEXTPNR) --json $< --lpf $(LPF) --seed $* --placer static --router router2 \
+	    --pre-pack flow/clocks.py --pre-place flow/floorplan.py \
+	    --post-route flow/dump_placement.py \
+	    --report $(@D)/report.json --textcfg $(@D)/psw.config \
+	    --log $(@D)/pnr.log > /dev/null || true
+	python3 flow/check_timing.py $(@D)/pnr.log $(@D)/report.json $(@D)/timing.md \
+	    > $(@D)/timing_check.txt || true
+	python3 flow/check_regions.py $(@D)/regions.json $(@D)/placement.csv \
+	    $(@D)/placement.png > $(@D)/regions_check.txt || true
+	touch $@
+
+pnr-free: $(FLOW_DIR)/free$(SEED)/routed.done
+	cat $(FLOW_DIR)/free$(SEED)/timing_check.txt
+	grep -q PASS $(FLOW_DIR)/free$(SEED)/timing_check.txt
 
 pnr-seeds: $(foreach s,$(SEEDS),$(FLOW_DIR)/seed$(s)/routed.done)
 	for s in $(SEEDS); do echo "seed $$s:"; cat $(FLOW_DIR)/seed$$s/timing_check.txt; done
