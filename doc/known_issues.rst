@@ -27,14 +27,22 @@ The missed targets are given in the next table.
      - Evidence
    * - T1
      - The image fits the LFE5U-85F-8.
-     - Met at packing since commit a4af574: 66,772 logic cells of the 83,640
-       (79 %), after the ingress and egress units and the MAC state machines
-       took a shared next state. The image needed 85,511 (102 %) before.
-     - runs/synth_full_2.md, runs/pnr_full_1.md
+     - Met at packing: 69,656 logic cells of the 83,640 (83 %) at commit
+       57f0896, after the ingress and egress units and the MAC state
+       machines took a shared next state (85,511 and 102 % before). The
+       placement legalises with the copies in their strips, but the logic
+       cells are above the static placer's 70 % density target and the image
+       does not route (T2).
+     - runs/synth_full_2.md, runs/pnr_full_2.md, runs/ci_57f0896.md
    * - T2
-     - Every clock met, hold included, on the full device.
-     - Not run, because the image does not place yet (T1).
-     - runs/pnr_full_1.md
+     - Every clock met, hold included, on the full device, and the three
+       copies in disjoint regions on the routed placement.
+     - Not measured. Routing stalled in every run of this state: with the
+       copies in their strips router2's overuse stayed at about 72,700 wires
+       after six iterations, and without regions at about 19,000 after ten.
+       The placer's estimate of the fabric clock is 41 MHz with regions and
+       63 MHz without, against 93.75 MHz.
+     - runs/pnr_full_2.md
    * - T3
      - Unit LUT counts near the customer's estimates (not a target to pad or
        cut to).
@@ -113,8 +121,9 @@ The parts not built yet are the following:
   specification's section 10 gives its rules and the planned test;
 - the gate-level smoke test on the synthesized netlist, the short four-state
   run in Icarus of the whole core, and line coverage of 90 %;
-- place and route on four seeds with the crossing and region checks, the
-  placement picture and the bitstream, all waiting for T1;
+- a routed place and route on the committed seed and others, with the
+  crossing and region checks, the placement picture and the bitstream, all
+  waiting for T2;
 - full-length top-level runs (make tb-full) and line coverage on the current
   RTL were not run in this state.
 

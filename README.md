@@ -59,7 +59,7 @@ redone when the content of its inputs changes.
 ## Status
 
 Unless a row names another run, the figures come from CI on a fresh clone of
-commit 0e6655a (runs/ci_0e6655a.md). doc/known_issues.rst holds every open
+commit 57f0896 (runs/ci_57f0896.md). doc/known_issues.rst holds every open
 item with its reason.
 
 | Item | Target | State | Evidence |
@@ -73,10 +73,11 @@ item with its reason.
 | Reset synchronizer copy flips | masked | met in every domain | runs/reset_copies.md |
 | RAM single and double flips | masked or reported | met except descriptor RAMs, where the reader stops (listed miss) | runs/fault_injection.md |
 | Internal header flips on the bus | frame aborted, ring space returned | met: 32 of 32 | runs/fault_injection.md |
-| Netlist check of copies and voters | every group in three copies with voters | met: 184 groups, 3,879 bits, 14 reset synchronizers | make synth |
+| Netlist check of copies and voters | every group in three copies with voters | met: 185 groups, 4,024 bits (117 groups voted in every copy, 68 with one shared next state voted in copy 0), 14 reset synchronizers | make synth |
 | Planted-fault table | every fault caught | met: 4 of 4 | make faults |
-| Fit on the LFE5U-85F-8 | image places | open: 85,511 logic cells of 83,640 (102 %); placement did not legalise at e6bc9fe | runs/pnr_full_1.md |
-| Every clock met, hold included, on the full device | all clocks, committed seed and one of three others | not run (no legal placement) | runs/pnr_full_1.md |
+| Fit on the LFE5U-85F-8 | image places | met: 69,656 logic cells of 83,640 (83 %) after packing; placed with and without the copies' regions | runs/synth_full_2.md, runs/pnr_full_2.md |
+| Every clock met, hold included, on the full device | all clocks, committed seed and one of three others | open: placed, but routing stalled in every run (router2 overuse 72,699 wires with regions, 18,962 without); placer estimate of the fabric clock 41 MHz with regions, 63 MHz without | runs/pnr_full_2.md |
+| Three copies in disjoint regions on the routed placement | region check passes | open: copies placed in their strips by the floorplan, not routed | runs/pnr_full_2.md |
 | Realigner out of context | 125 MHz | met: 131.4 to 134.1 MHz | runs/realigner_ooc.md |
 | Port out of context | 166 MHz (125 MHz plus a third) | met on seeds 1 to 4, lowest clock 167.6 MHz; hold not reported | runs/port_ooc.md |
 | Ingress out of context | 125 MHz | open: 98.00 MHz (seed 1), 99.79 MHz (seed 2) | runs/ingress_ooc.md |

@@ -47,3 +47,64 @@ cell at the nearest legal place in its strip to where that placement put it.
 router2 replaced router1 after the hour-long router1 run above.
 
 ## Results
+
+Packing of the merged image (commit 7fb4d83 and later, seed 1):
+
+    Info:          TRELLIS_IO:     110/    365    30%
+    Info:                DCCA:      14/     56    25%
+    Info:              DP16KD:     110/    208    52%
+    Info:             EHXPLLL:       2/      4    50%
+    Info:                DCSC:       1/      2    50%
+    Info:          TRELLIS_FF:   40750/  83640    48%
+    Info:        TRELLIS_COMB:   69656/  83640    83%
+    Info:        TRELLIS_RAMW:     802/  10455     7%
+    Info: ⌁   group COMB pre-spacer utilisation 83.28% (target 70.00%)
+
+Utilisation against the customer's estimates: 69,656 logic cells against
+47,400 LUTs, 110 block RAMs against 116, 14 global clock buffers (DCCA) of 56
+and 15 of 16 primary clock lines as planned (runs/clock_lines.md).
+
+The placer's own timing estimate after placement, before routing, is given
+in the next table for the three kinds of run at seed 1 (MHz), with the
+detailed placer's last wirelength figure.
+
+| Clock             | Target | Strips in name order (7fb4d83) | Near the prior spot (5697a59) | Without regions |
+|-------------------|--------|--------------------------------|-------------------------------|-----------------|
+| clk_fab           | 93.75  | 32.46                          | 41.06                         | 63.26           |
+| clk_tx            | 125    | 70.16                          | 76.48                         | 46.38           |
+| clk_sup           | 125    | 71.91                          | 89.45                         | 95.83           |
+| clk_reg           | 50     | 47.32                          | 50.59                         | 67.48           |
+| rx clocks (8)     | 125    | 81.50 to 109.88                | 100.24 to 117.81              | 112.10 to 159.87 |
+| wirelength        |        | 901,596                        | 738,491                       | 466,946          |
+
+Routing (router2) then stalled in every run. With the copies in their
+strips, overuse fell from 140,645 wires in the first iteration to 72,699 in
+the sixth and then stayed there, at about ten minutes an iteration (seed 1;
+seed 2 alike). Without regions it fell faster, from 58,018 in the second
+iteration to 18,885 in the ninth, and then also stopped falling (18,962 in
+the tenth). No run finished routing in this session, so no routed Fmax, hold
+figure, worst routed path, crossing check, region check on a routed
+placement or bitstream exists yet.
+
+## Decision
+
+The placement legalises now, with the copies in disjoint strips, and the
+image fits at 83 % of the logic cells. It does not route. Two causes are
+visible in the figures: the logic cells are above the static placer's 70 %
+density target, and the strips add long wires on every voter input and
+every shared next state (272,000 more wirelength with the regions than
+without, after detailed placement). The next steps are, in this order:
+
+- take the logic cells below about 70 % (59,000): a shared next state for
+  the control unit and the port FIFOs (about 4,000 cells by the trial of
+  runs/synth_full_2.md), the per-copy distributed RAMs into block RAM, and
+  the remaining per-port logic;
+- narrow the distance between copies: strips of two or three columns
+  interleaved with one free column, instead of one strip a third of the zone
+  wide, which keeps each copy's strip disjoint from the others;
+- then place and route the committed seed and one other, and read the
+  routed timing, hold, crossing and region checks.
+
+The fabric clock estimate of 63 MHz without regions also shows that the
+units' out-of-context margins (ingress 98 MHz, egress 113 MHz) are not
+enough for 93.75 MHz on the full device.
