@@ -40,12 +40,14 @@ doc/known_issues.rst.
 
 | Target | What it does |
 |---|---|
-| lint | Verilator lint of the RTL, pin plan regeneration check |
+| lint | Verilator lint of the RTL, pin plan regeneration check, netlist and timing checks on good and broken inputs |
 | test | unit tests, reference model tests, short top-level testbench, short fault injection |
 | faults | planted-fault table: each fault planted in a copy of the tree must be caught |
-| synth | Yosys synthesis and the TMR netlist check |
+| synth | Yosys synthesis, copy flops onto their direct input, and the TMR netlist check |
 | pack | nextpnr packing for the LFE5U-85F-8, CABGA381 |
-| pnr | place and route with the committed seed, timing, crossing and region checks |
+| pnr | placement without regions, then place and route with the copies in their regions (committed seed), timing, crossing and region checks |
+| pnr-free | the same place and route without the copies' regions, with timing checks and the placement picture |
+| area UNIT=module | logic cells of one unit synthesized alone |
 | pnr-seeds | place and route on four seeds side by side |
 | bit | bitstream (never committed) |
 | model | Murphi protocol models (outside CI) |
