@@ -86,6 +86,17 @@ the tenth). No run finished routing in this session, so no routed Fmax, hold
 figure, worst routed path, crossing check, region check on a routed
 placement or bitstream exists yet.
 
+A placement-only run of seed 1 with the committed flow (commit c235ae0:
+the prior placement of make pnr, then flow/floorplan.py and nextpnr
+--no-route) was checked with flow/check_regions.py, which passed:
+
+    check_regions: PASS: 22224 TMR cells in 39 regions of 13 zones, regions disjoint
+
+runs/pnr_full_2_placement.png is its picture: copies 0, 1 and 2 in red,
+green and blue, their strips in pale shades, other logic grey and block RAM
+yellow. The copy cells are bound to their bels before placement, so routing
+does not move them, but this check has not run on a routed placement.
+
 ## Decision
 
 The placement legalises now, with the copies in disjoint strips, and the
