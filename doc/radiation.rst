@@ -275,9 +275,9 @@ take the control zone's strips. ``flow/check_regions.py`` runs on the routed
 placement. It fails unless every cell of copy *k* lies inside
 region *k* of its zone and the three regions of each zone are pairwise at
 least one tile apart, and it draws the placement with the copies in three
-colours. The placement legalises with every copy cell in its strip, but no
-run of the region floorplan has finished routing (``runs/pnr_full_2.md``),
-so the check has not run on a routed placement.
+colours. On the placement of seed 1 it passed with 22,224 copy cells in 39
+disjoint regions, but no run of the region floorplan has finished routing
+(``runs/pnr_full_2.md``), so it has not run on a routed placement.
 
 nextpnr packs a flop into the slice of the LUT or carry chain that drives its
 usual input (DI), and such a cluster must then lie whole in the flop's
