@@ -38,8 +38,10 @@ The missed targets are given in the next table.
      - Every clock met, hold included, on the full device, and the three
        copies in disjoint regions on the routed placement.
      - Not measured. Routing stalled in every run of this state: with the
-       copies in their strips router2's overuse stayed at about 72,700 wires
-       after six iterations, and without regions at about 19,000 after ten.
+       copies in their strips router2's overuse stayed between about 72,700
+       and 78,400 wires from the sixth to the eighth iteration, and without
+       regions between about 18,900 and 22,300 from the ninth to the
+       fifteenth.
        The placer's estimate of the fabric clock is 41 MHz with regions and
        63 MHz without, against 93.75 MHz.
      - runs/pnr_full_2.md

@@ -78,7 +78,7 @@ item with its reason.
 | Netlist check of copies and voters | every group in three copies with voters | met: 185 groups, 4,024 bits (117 groups voted in every copy, 68 with one shared next state voted in copy 0), 14 reset synchronizers | make synth |
 | Planted-fault table | every fault caught | met: 4 of 4 | make faults |
 | Fit on the LFE5U-85F-8 | image places | met: 69,656 logic cells of 83,640 (83 %) after packing; placed with and without the copies' regions | runs/synth_full_2.md, runs/pnr_full_2.md |
-| Every clock met, hold included, on the full device | all clocks, committed seed and one of three others | open: placed, but routing stalled in every run (router2 overuse 72,699 wires with regions, 18,962 without); placer estimate of the fabric clock 41 MHz with regions, 63 MHz without | runs/pnr_full_2.md |
+| Every clock met, hold included, on the full device | all clocks, committed seed and one of three others | open: placed, but routing stalled in every run (router2 overuse about 72,700 to 78,400 wires with regions, 18,900 to 22,300 without); placer estimate of the fabric clock 41 MHz with regions, 63 MHz without | runs/pnr_full_2.md |
 | Three copies in disjoint regions on the routed placement | region check passes | open: passes on the placement of seed 1 (22,224 copy cells in 39 disjoint regions), which does not route | runs/pnr_full_2.md |
 | Realigner out of context | 125 MHz | met: 131.4 to 134.1 MHz | runs/realigner_ooc.md |
 | Port out of context | 166 MHz (125 MHz plus a third) | met on seeds 1 to 4, lowest clock 167.6 MHz; hold not reported | runs/port_ooc.md |

@@ -5,8 +5,9 @@
 A fresh clone of commit 57f0896 was run with `bash .ci/run` under `env -i`
 with CI=true, an empty HOME and TERM=dumb, as CI runs it. The run took
 12 min 9 s on 15 cores, while three place-and-route runs shared the
-machine, and exited 0. An earlier run at commit 7fb4d83 passed as well, in
-14 min 57 s.
+machine, and exited 0. Runs at commit 7fb4d83 (14 min 57 s) and at commit
+3bc972e (15 min 43 s, after the flow and document changes that followed)
+passed as well, with the same results.
 
 ## Results
 

@@ -79,10 +79,12 @@ detailed placer's last wirelength figure.
 
 Routing (router2) then stalled in every run. With the copies in their
 strips, overuse fell from 140,645 wires in the first iteration to 72,699 in
-the sixth and then stayed there, at about ten minutes an iteration (seed 1;
-seed 2 alike). Without regions it fell faster, from 58,018 in the second
-iteration to 18,885 in the ninth, and then also stopped falling (18,962 in
-the tenth). No run finished routing in this session, so no routed Fmax, hold
+the sixth and rose again to 78,381 in the eighth, at about ten minutes an
+iteration (seed 1; seed 2 alike). Without regions it fell faster, from
+58,018 in the second iteration to 18,885 in the ninth, and rose again to
+22,330 in the fifteenth. A HeAP placement without regions (placer estimate of
+the fabric clock 55.03 MHz) had 57,463 overused wires in its second
+iteration when the runs were stopped. No run finished routing in this session, so no routed Fmax, hold
 figure, worst routed path, crossing check, region check on a routed
 placement or bitstream exists yet.
 
