@@ -13,7 +13,7 @@ Alexandrite Payload Switch: Design Review
 The architecture plan was reviewed against the customer's requirements before
 any design work, by working concrete cases through it and recomputing its
 budgets. Findings R1 to R13 came from that review and S1 to S4 from a second
-review of the fixed plan. Findings C1 and C2 came from runs of the design
+review of the fixed plan. Findings C1 to C3 came from runs of the design
 after the plan, and their fixes change the architecture. Every finding shows a failing case, and the plan was
 fixed for each. The next table lists each finding with its severity, its fix
 and the test or run that covers it. A test or run that does not exist yet is
@@ -307,6 +307,18 @@ is marked *failing*.
        signals that are equal in every copy or voted.
      - Fault run ``reset_flops`` (``make fault-short``), which failed with
        the shared form and passes with the fix.
+   * - C3
+     - Each unit's three copies in three strips of its zone, each a third of
+       the zone wide: every voter input and every shared next state crosses
+       about ten columns, the placed wirelength rises from 467,000 to
+       738,000, and router2's overuse stalls near 72,700 wires.
+     - high
+     - Region *k* is every sixth tile column from column 2 *k*, so the
+       copies' columns interleave with one free column between neighbours,
+       and each copy cell is bound at the nearest place in its region to its
+       spot in a placement without regions.
+     - ``runs/pnr_full_2.md`` (the miss), ``make regions-check-test``, and
+       ``flow/check_regions.py`` in ``make pnr`` (``runs/pnr_full_3.md``).
 
 2 Checks found sound
 ====================

@@ -244,56 +244,57 @@ grants a half that is not pending. They are kept once, without voters.
 3 Placement regions
 ===================
 
-``flow/floorplan.py`` runs in nextpnr before placement. Each unit has a zone,
-a rectangle near its data path, and each zone is split into three vertical
-strips of equal width with one free column between neighbouring strips. Every
-cell under an instance named ``u_copy<k>`` is constrained to strip *k* of its
-unit's zone, which places the triplicated registers, their voters and the
-reset synchronizer copies. The zones are given in the next table in tile
-columns and rows.
+``flow/floorplan.py`` runs in nextpnr before placement. Region *k* is a set
+of whole tile columns, rows 2 to 92, and the columns of the three copies are
+interleaved with a free column between neighbours. Every cell under an
+instance named ``u_copy<k>`` is constrained to region *k*, which places the
+triplicated registers, their voters and the reset synchronizer copies. The
+next table gives the columns of each region.
 
 .. table::
 
-   =============  ==========  ========  ==========================================
-   Zone           Columns     Rows      Instances
-   =============  ==========  ========  ==========================================
-   ports 0 and 1  2 to 21     2 to 46   ``g_port[0].u_port``, ``g_port[1].u_port``
-   ports 2 and 3  2 to 21     49 to 92  ``g_port[2].u_port``, ``g_port[3].u_port``
-   ports 4 and 5  105 to 124  2 to 46   ``g_port[4].u_port``, ``g_port[5].u_port``
-   ports 6 and 7  105 to 124  49 to 92  ``g_port[6].u_port``, ``g_port[7].u_port``
-   ingress        22 to 55    20 to 76  ``u_ingress``
-   realigner      56 to 78    30 to 64  ``u_realign``
-   egress         79 to 104   20 to 76  ``u_egress``
-   control        22 to 104   2 to 19   the rest of ``u_core``
-   =============  ==========  ========  ==========================================
+   ======  ============================  =======
+   Region  Columns                       Count
+   ======  ============================  =======
+   0       6n, from 6 to 120             20
+   1       6n + 2, from 2 to 122         21
+   2       6n + 4, from 4 to 124         21
+   ======  ============================  =======
 
-Two ports share a zone, so copy *k* of both ports sits in one strip, which
-keeps every register's three copies apart. The plain Gray registers and the
+A column of one copy is thus never closer than one free column to a column
+of another copy, and the three copies of a register sit within a few columns
+of each other and of their data path. The plain Gray registers and the
 per-copy synchronizers carry ``u_copy<k>`` in their names and are placed with
-their copy. The three power-on copies sit at the top level of ``psw_top`` and
-take the control zone's strips. ``flow/check_regions.py`` runs on the routed
-placement. It fails unless every cell of copy *k* lies inside
-region *k* of its zone and the three regions of each zone are pairwise at
-least one tile apart, and it draws the placement with the copies in three
-colours. On the placement of seed 1 it passed with 22,224 copy cells in 39
-disjoint regions, but no run of the region floorplan has finished routing
-(``runs/pnr_full_2.md``), so it has not run on a routed placement.
+their copy, and the three power-on copies at the top level of ``psw_top``
+are placed the same way. ``flow/check_regions.py`` runs on the routed
+placement. It fails unless every cell of copy *k* lies inside a rectangle of
+region *k* and no rectangle of one region comes closer than one free tile to
+a rectangle of another, and it draws the placement with the copies in three
+colours. ``make regions-check-test`` shows it refusing nine broken
+placements and region sets.
+
+The regions were at first one strip per copy, a third of a rectangular zone
+per unit wide. Every voter input and every shared next state then crossed
+about ten columns, and routing stalled (``runs/pnr_full_2.md``, design review
+finding C3). Interleaved columns keep the separation of one free tile and
+shorten those wires to a few columns.
 
 nextpnr packs a flop into the slice of the LUT or carry chain that drives its
 usual input (DI), and such a cluster must then lie whole in the flop's
-region. Shared next-state logic would be pulled into copy 0's strip, a carry
-chain that takes flops of two copies along has no legal place, and the
+region. Shared next-state logic would be pulled into copy 0's region, a
+carry chain that takes flops of two copies along has no legal place, and the
 placers seek a place for a region's cells around where their nets pull them,
 which can be far from the region. With the copies constrained that way, the
 static placer's legalisation did not end in 30 minutes on any attempt.
 ``flow/direct_inputs.py`` therefore moves every flop of a copy, and every flop
 fed by a voter, onto its direct input (M) in the synthesized netlist, which
-nextpnr never packs with its driver. ``flow/floorplan.py`` then places each
-copy's voters and flops itself, in its strip and in name order so that each
-register stays together, before the placer runs, and constrains the few
-remaining copy clusters (the power-on counts' carry chains) to their strips
-as whole clusters. It prints the demand and room of every strip and fails
-when a copy cell finds no legal place in its strip.
+nextpnr never packs with its driver. ``make pnr`` first places the netlist
+without regions, and ``flow/floorplan.py`` then binds each copy's voters and
+flops at the nearest legal place in its region to where that placement put
+them, before the placer runs. The few remaining copy clusters (the power-on
+counts' carry chains) are constrained to their regions whole. The script
+prints the demand and room of every region and fails when a copy cell finds
+no legal place in its region or has no place in the prior placement.
 
 Routing of one copy can cross another copy's region, because the placement
 regions constrain cells and not wires, and every voter necessarily receives

@@ -3,9 +3,9 @@
 # check_regions.py  Routed TMR placement check and placement picture
 # ============================================================================
 # usage: check_regions.py REGIONS.json PLACEMENT.csv OUT.png
-# Fails unless every cell of copy k sits in region k of its zone and the
-# regions of each zone are pairwise disjoint with at least one free column or
-# row between them.
+# Fails unless every cell of copy k sits in region k, a set of rectangles,
+# and no rectangle of one copy comes closer than one free tile column or row
+# to a rectangle of another copy.
 
 import csv
 import json
@@ -58,23 +58,30 @@ if len(sys.argv) != 4:
 regions = json.load(open(sys.argv[1]))
 if not regions:
     fail("no regions in " + sys.argv[1])
-by_key = {(r["zone"], r["copy"]): tuple(r["rect"]) for r in regions}
+rects = {}
+for r in regions:
+    if r.get("copy") not in (0, 1, 2) or not r.get("rects"):
+        fail("region without a copy number or rectangles in " + sys.argv[1])
+    rects.setdefault(r["copy"], []).extend(tuple(rect) for rect in r["rects"])
+if sorted(rects) != [0, 1, 2]:
+    fail("regions given for copies %s, not 0, 1 and 2" % sorted(rects))
 
 # disjoint regions
-zones = sorted({r["zone"] for r in regions})
-for zone in zones:
-    rects = [by_key.get((zone, k)) for k in range(3)]
-    if None in rects:
-        fail("zone %s lacks a region" % zone)
-    for i in range(3):
-        for j in range(i + 1, 3):
-            if gap(rects[i], rects[j]) < 1:
-                fail("regions %d and %d of %s are less than one tile apart" % (i, j, zone))
+for i in range(3):
+    for j in range(i + 1, 3):
+        for a in rects[i]:
+            for b in rects[j]:
+                if gap(a, b) < 1:
+                    fail("regions %d and %d are less than one tile apart at %s and %s"
+                         % (i, j, a, b))
 
 # every copy in its region
 cells = list(csv.DictReader(open(sys.argv[2])))
 if not cells:
     fail("no placed cells in " + sys.argv[2])
+for c in cells:
+    if None in c.values() or None in c or not c["x"].isdigit() or not c["y"].isdigit():
+        fail("unparsed placement line: %s" % c)
 checked = 0
 outside = []
 width = max(int(c["x"]) for c in cells) + 1
@@ -84,13 +91,8 @@ for c in cells:
     copy = copy_of(name)
     if copy is None:
         continue
-    zone = max((z for z in zones if name.startswith(z)), key=len, default=None)
-    if zone is None:
-        outside.append(name + " (no zone)")
-        continue
-    x0, y0, x1, y1 = by_key[(zone, copy)]
     x, y = int(c["x"]), int(c["y"])
-    if not (x0 <= x <= x1 and y0 <= y <= y1):
+    if not any(x0 <= x <= x1 and y0 <= y <= y1 for x0, y0, x1, y1 in rects[copy]):
         outside.append("%s at (%d,%d)" % (name, x, y))
     checked += 1
 
@@ -98,12 +100,12 @@ for c in cells:
 # grey logic, red/green/blue copies 0/1/2, yellow block RAM
 colours = {0: (230, 60, 60), 1: (60, 190, 60), 2: (70, 110, 240)}
 pixels = [[(255, 255, 255)] * width for _ in range(height)]
-for r in regions:
-    x0, y0, x1, y1 = r["rect"]
-    shade = tuple(255 - (255 - v) // 5 for v in colours[r["copy"]])
-    for y in range(y0, y1 + 1):
-        for x in range(x0, x1 + 1):
-            pixels[y][x] = shade
+for copy, boxes in rects.items():
+    shade = tuple(255 - (255 - v) // 5 for v in colours[copy])
+    for x0, y0, x1, y1 in boxes:
+        for y in range(y0, min(y1, height - 1) + 1):
+            for x in range(x0, min(x1, width - 1) + 1):
+                pixels[y][x] = shade
 for c in cells:
     x, y = int(c["x"]), int(c["y"])
     copy = copy_of(c["cell"])
@@ -122,5 +124,5 @@ if outside:
         print("  outside: " + line)
     fail("%d of %d TMR cells outside their regions" % (len(outside), checked))
 
-print("check_regions: PASS: %d TMR cells in %d regions of %d zones, regions disjoint"
-      % (checked, len(regions), len(zones)))
+print("check_regions: PASS: %d TMR cells in 3 regions of %d rectangles, regions disjoint"
+      % (checked, sum(len(boxes) for boxes in rects.values())))

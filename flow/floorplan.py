@@ -2,51 +2,42 @@
 # floorplan.py  Disjoint placement regions for the three TMR copies
 # ============================================================================
 # Run by nextpnr before placement. Every cell under a "u_copy<k>" instance
-# goes into region k of its unit's zone. A zone is split into three vertical
-# strips with one empty column between strips, so one strike cannot reach two
-# copies of the same register.
+# goes into region k, a set of whole tile columns interleaved with those of
+# the other two copies and a free column between neighbours, so one strike
+# cannot reach two copies of the same register.
 
 import json
 import os
 import re
 
-# unit zones, tile columns and rows (x0, y0, x1, y1), inclusive; flow/direct_inputs.py
-# holds the same grouping of units into zones
-ZONES = [
-    ("u_core.g_port[0].u_port.",    2,  2,  21, 46),
-    ("u_core.g_port[1].u_port.",    2,  2,  21, 46),
-    ("u_core.g_port[2].u_port.",    2, 49,  21, 92),
-    ("u_core.g_port[3].u_port.",    2, 49,  21, 92),
-    ("u_core.g_port[4].u_port.",  105,  2, 124, 46),
-    ("u_core.g_port[5].u_port.",  105,  2, 124, 46),
-    ("u_core.g_port[6].u_port.",  105, 49, 124, 92),
-    ("u_core.g_port[7].u_port.",  105, 49, 124, 92),
-    ("u_core.u_ingress.", 22, 20,  55, 76),
-    ("u_core.u_realign.", 56, 30,  78, 64),
-    ("u_core.u_egress.",  79, 20, 104, 76),
-    ("u_core.",           22,  2, 104, 19),
-    ("",                  22,  2, 104, 19),
-]
-GAP = 1
+# Copy k owns every tile column x with x % PITCH == 2 * k, so each column of
+# a copy has a free column on either side of it, and the three copies of any
+# register sit within a few columns of one another.
+PITCH = 6
+FIRST = 2
+LAST = 124
+ROWS = (2, 92)
 
+columns = {k: [x for x in range(FIRST, LAST + 1) if x % PITCH == 2 * k] for k in range(3)}
 regions = {}
 
-
-def strip(zone, k):
-    name, x0, y0, x1, y1 = zone
-    width = (x1 - x0 + 1 - 2 * GAP) // 3
-    left = x0 + k * (width + GAP)
-    return left, y0, left + width - 1, y1
+bels_at = {}
+for bel in ctx.getBels():
+    loc = ctx.getBelLocation(bel)
+    bels_at.setdefault((loc.x, loc.y), []).append(bel)
 
 
-def region_for(zone, k):
-    key = (zone[0], k)
-    if key not in regions:
-        label = "tmr%d_%s" % (k, zone[0].strip(".").replace(".", "_"))
-        x0, y0, x1, y1 = strip(zone, k)
-        ctx.createRectangularRegion(label, x0, y0, x1, y1)
-        regions[key] = (label, x0, y0, x1, y1)
-    return regions[key][0]
+def region_for(k):
+    if k not in regions:
+        label = "tmr%d" % k
+        rects = [(x, ROWS[0], x, ROWS[1]) for x in columns[k]]
+        ctx.createRectangularRegion(label, *rects[0])
+        for x0, y0, x1, y1 in rects[1:]:
+            for y in range(y0, y1 + 1):
+                for bel in bels_at.get((x0, y), []):
+                    ctx.addBelToRegion(label, bel)
+        regions[k] = (label, rects)
+    return regions[k][0]
 
 
 def copy_of(name):
@@ -61,14 +52,13 @@ for name, cell in ctx.cells:
     copy = copy_of(name)
     if copy is None:
         continue
-    zone = next(z for z in ZONES if name.startswith(z[0]))
-    region_of[name] = region_for(zone, copy)
+    region_of[name] = region_for(copy)
 
 out = os.environ.get("PSW_REGIONS")
 if out:
     with open(out, "w") as fh:
-        json.dump([{"zone": z, "copy": k, "name": r[0], "rect": r[1:]}
-                   for (z, k), r in sorted(regions.items())], fh, indent=1)
+        json.dump([{"copy": k, "name": label, "rects": rects}
+                   for k, (label, rects) in sorted(regions.items())], fh, indent=1)
 
 # PSW_REGIONS_ONLY: the regions are written for the region check and the
 # picture, but no cell is constrained (a run without regions)
@@ -144,25 +134,25 @@ for name, region in region_of.items():
     ctx.constrainCellToRegion(name, region)
 
 # Every copy cell that stands alone (a voter LUT, or a flop on its direct
-# input) is placed here, in its region. The placers search for a region's
-# cells around where their nets pull them, which can be far from the region,
-# and at this utilisation their legalisation did not end. Given a placement
-# of the same netlist without regions (PSW_PRIOR, cell,type,x,y), each cell
-# takes the nearest legal place to its spot there; otherwise the cells of a
-# region fill it in name order, so that each register stays together.
-# Clusters (the power-on counts' carry chains) are left to the placer.
-rect = {label: (x0, y0, x1, y1) for label, x0, y0, x1, y1 in regions.values()}
+# input) is placed here, in its copy's columns. The placers search for a
+# region's cells around where their nets pull them, which can be far from the
+# region, and at this utilisation their legalisation did not end. Each cell
+# takes the nearest legal place to its spot in a placement of the same
+# netlist without regions (PSW_PRIOR, cell,type,x,y). Clusters (the power-on
+# counts' carry chains) are left to the placer.
 by_tile = {}
-for bel in ctx.getBels():
-    kind = ctx.getBelType(bel)
-    if kind in ("TRELLIS_COMB", "TRELLIS_FF"):
-        loc = ctx.getBelLocation(bel)
-        by_tile.setdefault((loc.x, loc.y, kind), []).append((loc.z, bel))
+for (x, y), bels in bels_at.items():
+    for bel in bels:
+        kind = ctx.getBelType(bel)
+        if kind in ("TRELLIS_COMB", "TRELLIS_FF"):
+            by_tile.setdefault((x, y, kind), []).append((ctx.getBelLocation(bel).z, bel))
 for bels in by_tile.values():
     bels.sort()
 
 prior = {}
 prior_file = os.environ.get("PSW_PRIOR")
+if region_of and not prior_file:
+    raise RuntimeError("floorplan: PSW_PRIOR names no prior placement")
 if prior_file:
     with open(prior_file) as fh:
         next(fh)
@@ -182,13 +172,13 @@ def try_tile(cell, x, y, kind):
     return False
 
 
-def place_near(cell, region, kind, spot):
-    x0, y0, x1, y1 = rect[region]
-    cx = min(max(spot[0], x0), x1)
-    cy = min(max(spot[1], y0), y1)
-    for radius in range(max(x1 - x0, y1 - y0) + 1):
-        for x in range(max(cx - radius, x0), min(cx + radius, x1) + 1):
-            for y in range(max(cy - radius, y0), min(cy + radius, y1) + 1):
+def place_near(cell, k, kind, spot):
+    cx, cy = spot
+    cy = min(max(cy, ROWS[0]), ROWS[1])
+    for radius in range(LAST - FIRST + ROWS[1] - ROWS[0]):
+        xs = [x for x in columns[k] if abs(x - cx) <= radius]
+        for x in xs:
+            for y in range(max(cy - radius, ROWS[0]), min(cy + radius, ROWS[1]) + 1):
                 if max(abs(x - cx), abs(y - cy)) == radius and try_tile(cell, x, y, kind):
                     return True
     return False
@@ -196,28 +186,30 @@ def place_near(cell, region, kind, spot):
 
 placed = 0
 left = 0
-from_prior = 0
-by_region = {}
+moved = 0
+copy_of_region = {label: k for k, (label, _) in regions.items()}
+singles = []
 for name, region in region_of.items():
     kind = cells[name].type
     if kind in ("TRELLIS_COMB", "TRELLIS_FF") and cluster_of(name) == [name]:
-        by_region.setdefault((region, kind), []).append(name)
-for (region, kind), names in sorted(by_region.items()):
-    x0, y0, x1, y1 = rect[region]
-    for name in sorted(names):
-        spot = prior.get(name)
-        if spot is not None:
-            from_prior += 1
-        else:
-            spot = (x0, y0)
-        if place_near(cells[name], region, kind, spot):
-            placed += 1
-        else:
-            left += 1
+        singles.append((region, kind, name))
+missing = [name for _, _, name in singles if name not in prior]
+if missing:
+    raise RuntimeError("floorplan: %d copy cells missing from the prior placement, first %s"
+                       % (len(missing), missing[0]))
+for region, kind, name in sorted(singles):
+    spot = prior[name]
+    if place_near(cells[name], copy_of_region[region], kind, spot):
+        placed += 1
+        loc = ctx.getBelLocation(cells[name].bel)
+        moved += max(abs(loc.x - spot[0]), abs(loc.y - spot[1]))
+    else:
+        left += 1
 
 print("floorplan: %d cells in %d regions, %d of them as members of a copy's cluster, "
-      "%d placed here (%d near their spot in the prior placement), %d without a legal place "
-      "in their region" % (len(region_of), len(regions), len(added), placed, from_prior, left))
+      "%d placed here, mean move %.2f tiles from the prior spot, %d without a legal place "
+      "in their region" % (len(region_of), len(regions), len(added), placed,
+                           moved / max(placed, 1), left))
 if left:
     raise RuntimeError("floorplan: %d copy cells found no legal place in their region" % left)
 
@@ -226,7 +218,7 @@ demand = {}
 for name, region in region_of.items():
     kind = "FF" if cells[name].type == "TRELLIS_FF" else "COMB"
     demand[(region, kind)] = demand.get((region, kind), 0) + 1
-for label, x0, y0, x1, y1 in sorted(regions.values()):
-    room = 8 * (x1 - x0 + 1) * (y1 - y0 + 1)
-    print("floorplan: %-44s COMB %5d FF %5d of %5d each"
+for k, (label, rects) in sorted(regions.items()):
+    room = sum(8 * (x1 - x0 + 1) * (y1 - y0 + 1) for x0, y0, x1, y1 in rects)
+    print("floorplan: %-6s COMB %5d FF %5d of %5d each"
           % (label, demand.get((label, "COMB"), 0), demand.get((label, "FF"), 0), room))

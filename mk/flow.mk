@@ -13,7 +13,7 @@ NEXTPNR   := nextpnr-ecp5 --85k --package CABGA381 --speed 8
 SYNTH_INPUTS = $(RTL_LISTS) $(RTL_FILES) $(wildcard rtl/common/*.vh) flow/synth.tcl
 PNR_INPUTS   = $(LPF) flow/clocks.py flow/floorplan.py flow/dump_placement.py flow/prior_placement.py
 
-.PHONY: synth tmr-check-test timing-check-test pack pnr pnr-free pnr-seeds bit
+.PHONY: synth tmr-check-test timing-check-test regions-check-test pack pnr pnr-free pnr-seeds bit
 
 # ----------------------------------------------------------------------------
 # Synthesis and netlist check
@@ -54,6 +54,12 @@ timing-check-test:
 	python3 flow/test_check_timing.py tests/cases/timing_check $(BUILD)/timing_check
 
 LINT_TARGETS += timing-check-test
+
+# the region check on a small good placement and on broken copies of it
+regions-check-test:
+	python3 flow/test_check_regions.py tests/cases/region_check $(BUILD)/regions_check
+
+LINT_TARGETS += regions-check-test
 
 # ----------------------------------------------------------------------------
 # Packing (CI)
