@@ -222,3 +222,37 @@ for k, (label, rects) in sorted(regions.items()):
     room = sum(8 * (x1 - x0 + 1) * (y1 - y0 + 1) for x0, y0, x1, y1 in rects)
     print("floorplan: %-6s COMB %5d FF %5d of %5d each"
           % (label, demand.get((label, "COMB"), 0), demand.get((label, "FF"), 0), room))
+
+# ----------------------------------------------------------------------------
+# Ring block RAMs
+# ----------------------------------------------------------------------------
+
+# Each ring's eight block RAMs take eight neighbouring sites of one block RAM
+# row, two rings to a row, near their port's side of the die. Left to the
+# placer, all 64 went into the two lowest rows, and the ring, realigner and
+# transmit read wiring there overflowed the routing (runs/pnr_full_3.md).
+RING_SITES = {0: (22, 12), 4: (22, 32), 1: (46, 12), 5: (46, 32),
+              2: (70, 12), 6: (70, 32), 3: (82, 12), 7: (82, 32)}
+
+ram_sites = {}
+for (x, y), bels in bels_at.items():
+    for bel in bels:
+        if ctx.getBelType(bel) == "DP16KD":
+            ram_sites.setdefault(y, []).append((x, bel))
+for sites in ram_sites.values():
+    sites.sort()
+
+ring_rams = 0
+for name, cell in ctx.cells:
+    match = re.match(r"u_core\.u_egress\.g_port\[(\d)\]\.u_ring\.u_ram\.mem\.0\.(\d)$", name)
+    if not match:
+        continue
+    row, first = RING_SITES[int(match.group(1))]
+    _, bel = ram_sites[row][first + int(match.group(2))]
+    if not ctx.checkBelAvail(bel):
+        raise RuntimeError("floorplan: block RAM site of %s is taken" % name)
+    ctx.bindBel(bel, cell, STRENGTH_USER)
+    ring_rams += 1
+print("floorplan: %d ring block RAMs placed" % ring_rams)
+if ring_rams != 64:
+    raise RuntimeError("floorplan: found %d ring block RAMs, not 64" % ring_rams)

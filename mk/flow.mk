@@ -84,13 +84,14 @@ pack: $(FLOW_DIR)/pack.done
 # router2: router1 still had 87,000 of 281,000 arcs to route after an hour on
 # the whole image (runs/pnr_full_2.md)
 
-# A first placement without regions gives every copy cell the spot where its
-# nets pull it, and the floorplan then places it at the nearest legal place
-# in its region.
+# A first placement without regions (but with the ring block RAMs in their
+# sites) gives every copy cell the spot where its nets pull it, and the
+# floorplan then places it at the nearest legal place in its region.
 $(FLOW_DIR)/seed%/prior.csv: $(FLOW_DIR)/psw_top.json $(FLOW_DIR)/pack.sha flow/prior_placement.py
 	mkdir -p $(@D)
-	$(NEXTPNR) --json $< --lpf $(LPF) --seed $* --placer static --pre-pack flow/clocks.py \
-	    --no-route --write $(@D)/prior.json --log $(@D)/prior.log > /dev/null
+	PSW_REGIONS=$(@D)/prior_regions.json PSW_REGIONS_ONLY=1 \
+	    $(NEXTPNR) --json $< --lpf $(LPF) --seed $* --placer static --pre-pack flow/clocks.py \
+	    --pre-place flow/floorplan.py --no-route --write $(@D)/prior.json --log $(@D)/prior.log > /dev/null
 	python3 flow/prior_placement.py $(@D)/prior.json $@
 	rm -f $(@D)/prior.json
 
