@@ -114,7 +114,7 @@ module psw_clk_sup #(
         end
     endgenerate
 
-    psw_tmr_reg #(.W(12)) u_tick (
+    psw_tmr_reg #(.W(12), .SHARE(1)) u_tick (
         .clk (clk_sup), .rst_n (sup_rst_n), .d (tick_d), .q (tick_q));
 
     // ------------------------------------------------------------------------
@@ -147,32 +147,35 @@ module psw_clk_sup #(
                      S_RESUME = 4'd7;
 
     // {state[3:0], timer[10:0], alive_last[2:0], seen_a[2:0], seen_b[2:0],
-    //  sel, started, forced, force, en_a, en_b, clear, fab_hold, tx_hold,
-    //  count[15:0]}
-    localparam W = 49;
+    //  sel, forced, force, en_a, en_b, clear, count[15:0]}
+    localparam W = 46;
 
     wire [3*W-1:0] q;
     wire [3*W-1:0] d;
+
+    // {started, fab_hold, tx_hold}
+    wire [8:0] hold_q;
+    wire [8:0] hold_d;
 
     generate
         for (k = 0; k < 3; k = k + 1) begin : g_seq
             wire [W-1:0] s = q[k*W +: W];
 
-            wire [3:0]  state      = s[48:45];
-            wire [10:0] timer      = s[44:34];
-            wire [2:0]  alive_last = s[33:31];
-            wire [2:0]  seen_a     = s[30:28];
-            wire [2:0]  seen_b     = s[27:25];
-            wire        sel        = s[24];
-            wire        started    = s[23];
-            wire        forced     = s[22];
-            wire        force_mode = s[21];
-            wire        en_a       = s[20];
-            wire        en_b       = s[19];
-            wire        clear      = s[18];
-            wire        fab_h      = s[17];
-            wire        tx_h       = s[16];
+            wire [3:0]  state      = s[45:42];
+            wire [10:0] timer      = s[41:31];
+            wire [2:0]  alive_last = s[30:28];
+            wire [2:0]  seen_a     = s[27:25];
+            wire [2:0]  seen_b     = s[24:22];
+            wire        sel        = s[21];
+            wire        forced     = s[20];
+            wire        force_mode = s[19];
+            wire        en_a       = s[18];
+            wire        en_b       = s[17];
+            wire        clear      = s[16];
             wire [15:0] count      = s[15:0];
+            wire        started    = hold_q[3*k + 2];
+            wire        fab_h      = hold_q[3*k + 1];
+            wire        tx_h       = hold_q[3*k];
             wire        resumed    = at_least(timer, RESUME_TIME);
 
             wire ok_a = present_a[k] && lock_s[0];
@@ -319,9 +322,10 @@ module psw_clk_sup #(
                 end
             end
 
-            assign d[k*W +: W] = {state_d, timer_d, alive_s, seen_a_d, seen_b_d,
-                                  sel_d, started_d, forced_d, force_d, en_a_d,
-                                  en_b_d, clear_d, fab_h_d, tx_h_d, count_d};
+            assign d[k*W +: W]      = {state_d, timer_d, alive_s, seen_a_d, seen_b_d,
+                                       sel_d, forced_d, force_d, en_a_d, en_b_d,
+                                       clear_d, count_d};
+            assign hold_d[3*k +: 3] = {started_d, fab_h_d, tx_h_d};
 
             // Reset requests come straight from the voted copies. A vote
             // cannot glitch while its copies agree.
@@ -336,15 +340,21 @@ module psw_clk_sup #(
     endgenerate
 
     psw_tmr_reg #(.W(W), .INIT({S_INIT, 11'd0, 3'b000, 3'b000, 3'b000, 1'b0,
-                                1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 1'b1, 1'b1,
-                                16'd0})) u_seq (
+                                1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 16'd0}),
+                  .SHARE(1)) u_seq (
         .clk (clk_sup), .rst_n (sup_rst_n), .d (d), .q (q));
 
-    assign dcs_sel       = q[24];
-    assign dcs_force     = q[21];
-    assign txmux_en_a    = q[20];
-    assign txmux_en_b    = q[19];
-    assign txmux_clear   = q[18];
+    // The hold requests feed the asynchronous clears of the reset
+    // synchronizers, copy k into copy k, so they keep a voter and a next
+    // state per copy. A transient in one voter then resets one copy only.
+    psw_tmr_reg #(.W(3), .INIT(3'b011)) u_hold (
+        .clk (clk_sup), .rst_n (sup_rst_n), .d (hold_d), .q (hold_q));
+
+    assign dcs_sel       = q[21];
+    assign dcs_force     = q[19];
+    assign txmux_en_a    = q[18];
+    assign txmux_en_b    = q[17];
+    assign txmux_clear   = q[16];
 
     // ------------------------------------------------------------------------
     // Status
@@ -365,8 +375,8 @@ module psw_clk_sup #(
             sup_status    <= 24'd0;
             failover_gray <= 16'd0;
         end else begin
-            sup_status    <= {rx_running, isolated, 2'b00, q[22], lock_s,
-                              present_b[0], present_a[0], q[24]};
+            sup_status    <= {rx_running, isolated, 2'b00, q[20], lock_s,
+                              present_b[0], present_a[0], q[21]};
             failover_gray <= q[15:0] ^ (q[15:0] >> 1);
         end
 

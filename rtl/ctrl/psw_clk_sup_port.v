@@ -16,8 +16,8 @@ module psw_clk_sup_port #(
     output wire       running
 );
 
-    // {last, gap[2:0], run[6:0], iso}
-    localparam W = 12;
+    // {last, gap[2:0], run[6:0]}
+    localparam W = 11;
 
     localparam [6:0] GAP_LIMIT = GAP_TICKS;
     localparam [6:0] RUN_LIMIT = RUN_UNITS;
@@ -38,25 +38,27 @@ module psw_clk_sup_port #(
 
     wire [3*W-1:0] q;
     wire [3*W-1:0] d;
+    wire [2:0]     iso_q;
+    wire [2:0]     iso_d;
     wire [2:0]     lost;
 
     genvar k;
     generate
         for (k = 0; k < 3; k = k + 1) begin : g_copy
-            wire       last = q[k*W + 11];
-            wire [2:0] gap  = q[k*W + 8 +: 3];
-            wire [6:0] run  = q[k*W + 1 +: 7];
-            wire       iso  = q[k*W];
+            wire       last = q[k*W + 10];
+            wire [2:0] gap  = q[k*W + 7 +: 3];
+            wire [6:0] run  = q[k*W +: 7];
+            wire       iso  = iso_q[k];
             reg  [2:0] gap_d;
             reg  [6:0] run_d;
-            reg        iso_d;
+            reg        iso_next;
 
             assign lost[k] = at_least({4'd0, gap}, GAP_LIMIT);
 
             always @* begin
-                gap_d = gap;
-                run_d = run;
-                iso_d = iso;
+                gap_d    = gap;
+                run_d    = run;
+                iso_next = iso;
 
                 if (alive_s != last)
                     gap_d = 3'd0;
@@ -65,24 +67,30 @@ module psw_clk_sup_port #(
 
                 // the clock must run without a gap for RUN_UNITS whole units
                 if (lost[k]) begin
-                    iso_d = 1'b1;
-                    run_d = 7'd0;
+                    iso_next = 1'b1;
+                    run_d    = 7'd0;
                 end else if (iso && unit[k]) begin
                     if (at_least(run, RUN_LIMIT)) begin
-                        iso_d = 1'b0;
-                        run_d = 7'd0;
+                        iso_next = 1'b0;
+                        run_d    = 7'd0;
                     end else
                         run_d = run + 7'd1;
                 end
             end
 
-            assign d[k*W +: W] = {alive_s, gap_d, run_d, iso_d};
+            assign d[k*W +: W] = {alive_s, gap_d, run_d};
+            assign iso_d[k]    = iso_next;
             assign isolate[k]  = iso;
         end
     endgenerate
 
-    psw_tmr_reg #(.W(W)) u_state (
+    // The isolation flag drives the port's receive reset, one copy per reset
+    // synchronizer, so it keeps a voter and a next state per copy.
+    psw_tmr_reg #(.W(W), .SHARE(1)) u_state (
         .clk (clk), .rst_n (rst_n), .d (d), .q (q));
+
+    psw_tmr_reg #(.W(1)) u_iso (
+        .clk (clk), .rst_n (rst_n), .d (iso_d), .q (iso_q));
 
     assign running = !lost[0];
 

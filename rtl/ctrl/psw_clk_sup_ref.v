@@ -56,7 +56,7 @@ module psw_clk_sup_ref #(
     endgenerate
 
     // starts as lost, so a reference must show itself before it is used
-    psw_tmr_reg #(.W(W), .INIT({1'b0, 7'd127, 7'd0})) u_state (
+    psw_tmr_reg #(.W(W), .INIT({1'b0, 7'd127, 7'd0}), .SHARE(1)) u_state (
         .clk (clk), .rst_n (rst_n), .d (d), .q (q));
 
 endmodule

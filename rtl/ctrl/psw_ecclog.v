@@ -113,7 +113,7 @@ module psw_ecclog (
         end
     endgenerate
 
-    psw_tmr_reg #(.W(11)) u_walk (
+    psw_tmr_reg #(.W(11), .SHARE(1)) u_walk (
         .clk (clk_reg), .rst_n (por_reg_n), .d (state_d), .q (state_q));
 
     wire       busy  = state_q[10];

@@ -41,7 +41,7 @@ module psw_ecclog_src #(
         end
     endgenerate
 
-    psw_tmr_reg #(.W(1)) u_req (.clk (clk), .rst_n (rst_n), .d (req_d), .q (req_q));
+    psw_tmr_reg #(.W(1), .SHARE(1)) u_req (.clk (clk), .rst_n (rst_n), .d (req_d), .q (req_q));
 
     assign req = req_q[0];
 

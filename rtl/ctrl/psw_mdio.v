@@ -163,7 +163,7 @@ module psw_mdio #(
         end
     endgenerate
 
-    psw_tmr_reg #(.W(W)) u_seq (.clk (clk_reg), .rst_n (reg_rst_n), .d (d), .q (q));
+    psw_tmr_reg #(.W(W), .SHARE(1)) u_seq (.clk (clk_reg), .rst_n (reg_rst_n), .d (d), .q (q));
 
     wire [1:0] phase = q[25 +: 2];
     wire [2:0] phy   = q[22 +: 3];

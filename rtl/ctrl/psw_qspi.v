@@ -148,7 +148,7 @@ module psw_qspi (
         end
     endgenerate
 
-    psw_tmr_reg #(.W(SW)) u_state (
+    psw_tmr_reg #(.W(SW), .SHARE(1)) u_state (
         .clk (qspi_sck), .rst_n ({3{cs_clear_n}}), .d (st_d), .q (st_q));
 
     // ------------------------------------------------------------------------

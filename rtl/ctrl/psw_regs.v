@@ -183,7 +183,7 @@ module psw_regs #(
         end
     endgenerate
 
-    psw_tmr_reg #(.W(2)) u_seq (
+    psw_tmr_reg #(.W(2), .SHARE(1)) u_seq (
         .clk (clk_reg), .rst_n (reg_rst_n), .d (seq_d), .q (seq_q));
 
     psw_tmr_reg #(.W(1)) u_wr_ack (
@@ -296,7 +296,7 @@ module psw_regs #(
         end
     endgenerate
 
-    psw_tmr_reg #(.W(3)) u_alarm (
+    psw_tmr_reg #(.W(3), .SHARE(1)) u_alarm (
         .clk (clk_reg), .rst_n (por_reg_n), .d (alarm_d), .q (alarm_q));
 
     always @(posedge clk_reg or negedge por_run)
@@ -409,7 +409,7 @@ module psw_regs #(
         end
     endgenerate
 
-    psw_tmr_reg #(.W(2)) u_tseq (
+    psw_tmr_reg #(.W(2), .SHARE(1)) u_tseq (
         .clk (clk_reg), .rst_n (reg_rst_n), .d (tseq_d), .q (tseq_q));
 
     wire [1:0] tstate   = tseq_q[1:0];
@@ -565,7 +565,7 @@ module psw_regs #(
         end
     endgenerate
 
-    psw_tmr_reg #(.W(2)) u_fseq (
+    psw_tmr_reg #(.W(2), .SHARE(1)) u_fseq (
         .clk (clk_fab), .rst_n (fab_rst_n), .d (fseq_d), .q (fseq_q));
 
     assign tbl_req   = fseq_q[1];

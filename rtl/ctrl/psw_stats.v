@@ -138,7 +138,7 @@ module psw_stats #(
         end
     endgenerate
 
-    psw_tmr_reg #(.W(8)) u_scan (
+    psw_tmr_reg #(.W(8), .SHARE(1)) u_scan (
         .clk (clk_fab), .rst_n (fab_rst_n), .d (scan_d), .q (scan_q));
 
     assign scan_index = scan_q[7:1];
@@ -261,10 +261,10 @@ module psw_stats #(
         end
     endgenerate
 
-    psw_tmr_reg #(.W(SW)) u_eng (
+    psw_tmr_reg #(.W(SW), .SHARE(1)) u_eng (
         .clk (clk_reg), .rst_n (reg_rst_n), .d (eng_d), .q (eng_q));
 
-    psw_tmr_reg #(.W(9), .INIT(9'h100)) u_clear (
+    psw_tmr_reg #(.W(9), .INIT(9'h100), .SHARE(1)) u_clear (
         .clk (clk_reg), .rst_n (por_reg_n), .d (clr_d), .q (clr_q));
 
     wire [1:0] phase     = eng_q[4 +: 2];
