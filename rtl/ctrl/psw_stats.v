@@ -5,16 +5,17 @@
 
 // Pre-counter sizing at the specification's full load. A pass of the scanner
 // moves 128 values, each a four-phase handshake of about 3 register and 3
-// fabric cycles, so under 200 ns, and a pass takes under 26 us. Event
-// counters see at most 11.9 M events/s (egress drops of one port when all
-// eight ports send to it), 310 events per pass, so 10 bits hold 86 us of
-// events. Byte counters see at most 125 MB/s, 3,200 bytes per pass plus one
-// frame, so 16 bits hold 520 us. Both leave room for a register clock that
-// stops during a forced failover (under 15 us).
+// fabric cycles, so under 200 ns, and a pass takes under 26 us. Two takes of
+// one counter are at most a pass and a register clock stop of a forced
+// failover (under 15 us) apart, 41 us. Event counters see at most 11.9 M
+// events/s (egress drops of one port when all eight ports send to it), 488
+// events in 41 us, and 10 bits hold 1,023. Byte counters see at most
+// 125 MB/s, 5,125 bytes in 41 us plus one frame of 1,518 added at once, 6,643
+// in all, and 14 bits hold 16,383 (131 us at line rate).
 
 module psw_stats #(
     parameter EW = 10,
-    parameter BW = 16
+    parameter BW = 14
 ) (
     input  wire         por_n,
 
