@@ -243,7 +243,7 @@ module tb_stats;
         check_all("after a burst in fabric reset");
         $display("info: counter 9 of port 0 reached %0d, bytes of port 0 %0d",
                  expected[9], expected[1]);
-        $display("info: longest scan pass under load %0.2f us, largest delta %0d events (limit 1023), %0d bytes (limit 65535)",
+        $display("info: longest scan pass under load %0.2f us, largest delta %0d events (limit 1023), %0d bytes (limit 16383)",
                  pass_longest / 1000.0, delta_events, delta_bytes);
         if (pass_longest > 26000.0 || pass_longest == 0.0) begin
             errors = errors + 1;
