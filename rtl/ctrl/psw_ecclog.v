@@ -71,7 +71,12 @@ module psw_ecclog (
     wire host_log  = bus_addr[15:8] == 8'h01 && bus_addr[7:2] < 6'd36 && bus_addr[1:0] == 2'b00;
     wire host_last = bus_addr == 16'h0200;
     wire [5:0] host_ram = bus_addr[7:2];
-    wire stall = bus_wr && host_log;
+
+    // A host access to the log takes the walker's cycle: a write clears the
+    // entry and a read uses the walker's read port, so the counters need one
+    // read port only.
+    wire stall_wr = bus_wr && host_log;
+    wire stall    = (bus_wr || bus_rd) && host_log;
 
     // ------------------------------------------------------------------------
     // Walker, one RAM per cycle
@@ -150,7 +155,8 @@ module psw_ecclog (
     // Distributed RAM, outside the block RAM SECDED rule. An upset spoils
     // one diagnostic count.
     reg  [31:0] log [0:35];
-    wire [31:0] entry = log[ram];
+    wire [5:0]  read_ram = stall ? host_ram : ram;
+    wire [31:0] entry    = log[read_ram];
     wire [16:0] sec_sum = {1'b0, entry[15:0]}  + {15'd0, add_sec};
     wire [16:0] ded_sum = {1'b0, entry[31:16]} + {15'd0, add_ded};
     reg  [5:0]  last_ram;
@@ -162,9 +168,9 @@ module psw_ecclog (
     always @(posedge clk_reg)
         if (clearing)
             log[clear_ram] <= 32'd0;
-        else if (stall && reg_run)
+        else if (stall_wr && reg_run)
             log[host_ram] <= 32'd0;
-        else if (busy && reg_run)
+        else if (busy && !stall && reg_run)
             log[ram] <= {ded_sum[16] ? 16'hFFFF : ded_sum[15:0],
                          sec_sum[16] ? 16'hFFFF : sec_sum[15:0]};
 
@@ -204,7 +210,7 @@ module psw_ecclog (
 
             bus_ack <= (bus_rd || bus_wr) && reg_run;
             if (bus_rd)
-                bus_rdata <= host_log  ? log[host_ram] :
+                bus_rdata <= host_log  ? entry :
                              host_last ? {last_valid, 25'd0, last_ram} : 32'd0;
         end
 

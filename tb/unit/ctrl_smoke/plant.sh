@@ -46,4 +46,8 @@ plant stats_wrap tb_stats psw_stats.v \
 plant port_early tb_sup psw_clk_sup_port.v \
     's/if (at_least(run, RUN_LIMIT)) begin/if (at_least(run, RUN_LIMIT - 7'"'"'d8)) begin/'
 
+# walker writes back in a cycle whose read port a host read has taken
+plant log_read tb_ctrl psw_ecclog.v \
+    's/else if (busy \&\& !stall \&\& reg_run)/else if (busy \&\& reg_run)/'
+
 exit $status

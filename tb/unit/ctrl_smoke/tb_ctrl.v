@@ -174,6 +174,8 @@ module tb_ctrl;
     always @(posedge phy_rst_n) t_rst_high = $realtime;
 
     integer n;
+    integer log_reads;
+    reg     log_events_done;
 
     initial begin
         for (i = 0; i < 8; i = i + 1) begin
@@ -224,6 +226,36 @@ module tb_ctrl;
         expect32(value, 300, "STAT[2][0] low");
         read_ok(16'h1000 + 8 * 32 + 4, value);
         expect32(value, 0, "STAT[2][0] high");
+
+        // Log reads share the walker's read port, so reads during a stream of
+        // events must neither lose an event nor write one RAM's count into
+        // another RAM's entry.
+        log_events_done = 1'b0;
+        log_reads       = 0;
+        fork
+            begin
+                for (n = 0; n < 60; n = n + 1) begin
+                    @(posedge clk_fab) ecc_sec[7] <= 1'b1;
+                    @(posedge clk_fab) ecc_sec[7] <= 1'b0;
+                    repeat (38) @(posedge clk_fab);
+                end
+                log_events_done = 1'b1;
+            end
+            while (!log_events_done) begin
+                read_ok(16'h0100 + 4 * 7, value);
+                log_reads = log_reads + 1;
+            end
+        join
+        #2000;
+        read_ok(16'h0100 + 4 * 7, value);
+        expect32(value, 60, "ECC_LOG[7] under reads");
+        for (i = 0; i < 36; i = i + 1)
+            if (i != 7) begin
+                read_ok(16'h0100 + 4 * i, value);
+                expect32(value, 0, "ECC_LOG of a quiet RAM");
+            end
+        $display("info: %0d log reads during 60 events on RAM 7", log_reads);
+        write_ok(16'h0100 + 4 * 7, 32'd0);
 
         // error log: spaced events are counted exactly, a burst saturates
         for (n = 0; n < 40; n = n + 1) begin
