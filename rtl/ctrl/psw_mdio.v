@@ -107,6 +107,22 @@ module psw_mdio #(
     // Power-up sequence, triplicated
     // ------------------------------------------------------------------------
 
+    localparam [18:0] RST_LAST  = RST_CYCLES - 1;
+    localparam [18:0] WAIT_LAST = WAIT_CYCLES - 1;
+
+    // Compares with a constant are written out as logic, because the
+    // synthesis maps a comparison to a carry chain of twice the cost.
+    function at_least;
+        input [18:0] value;
+        input [18:0] limit;
+        integer b;
+        begin
+            at_least = 1'b1;
+            for (b = 0; b < 19; b = b + 1)
+                at_least = limit[b] ? value[b] && at_least : value[b] || at_least;
+        end
+    endfunction
+
     localparam [1:0] P_RESET = 2'd0,
                      P_WAIT  = 2'd1,
                      P_SETUP = 2'd2,
@@ -135,10 +151,10 @@ module psw_mdio #(
                 n = {phase, phy, step, issued, timer + 19'd1};
                 case (phase)
                     P_RESET:
-                        if (timer >= RST_CYCLES - 1)
+                        if (at_least(timer, RST_LAST))
                             n = {P_WAIT, 3'd0, 2'd0, 1'b0, 19'd0};
                     P_WAIT:
-                        if (timer >= WAIT_CYCLES - 1)
+                        if (at_least(timer, WAIT_LAST))
                             n = {P_SETUP, 3'd0, 2'd0, 1'b0, 19'd0};
                     P_SETUP: begin
                         n[18:0] = 19'd0;

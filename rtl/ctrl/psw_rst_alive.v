@@ -14,7 +14,7 @@ module psw_rst_alive (
     // itself is held in reset.
     (* async_reg = "true" *) reg rst_meta;
     (* async_reg = "true" *) reg rst_sync;
-    reg [4:0] count;
+    reg [15:0] ring;
 
     always @(posedge clk or negedge por_n)
         if (!por_n) begin
@@ -25,13 +25,16 @@ module psw_rst_alive (
             rst_sync <= rst_meta;
         end
 
+    // Twisted ring of 16 flops: the last flop is high for 16 cycles and low
+    // for 16, with one inverter and no carry chain. An upset leaves a pattern
+    // with more edges, which the supervisor still sees as a running clock.
     always @(posedge clk or negedge rst_sync)
         if (!rst_sync)
-            count <= 5'd0;
+            ring <= 16'd0;
         else
-            count <= count + 5'd1;
+            ring <= {ring[14:0], ~ring[15]};
 
-    assign alive      = count[4];
+    assign alive      = ring[15];
     assign por_sync_n = rst_sync;
 
 endmodule
