@@ -14,7 +14,7 @@ CTRL_LIB   := $(filter %.v,$(COMMON))
 # need are left open on purpose.
 CTRL_LINT_FLAGS := rtl/ctrl/psw_ctrl.vlt -Wall -Wno-SYNCASYNCNET -Wno-UNUSEDSIGNAL -Wno-PINCONNECTEMPTY -Irtl/common -Irtl/ctrl
 
-.PHONY: ctrl-lint ctrl-smoke ctrl-plant
+.PHONY: ctrl-lint ctrl-smoke ctrl-plant ctrl-sync-check
 
 ctrl-lint:
 	verilator --lint-only $(CTRL_LINT_FLAGS) --top-module psw_rst  $(CTRL_RTL) $(CTRL_LIB)
@@ -43,6 +43,20 @@ ctrl-smoke:
 ctrl-plant:
 	tb/unit/ctrl_smoke/plant.sh $(CTRL_BUILD)
 
+# The groups that feed per-copy synchronizers keep a next state per copy. The
+# check must pass on the RTL and fail with the configuration group shared.
+CTRL_SYNC_PLANT := $(CTRL_BUILD)/sync_plant
+
+ctrl-sync-check:
+	tb/unit/ctrl_smoke/sync_check.sh $(CTRL_BUILD)/sync rtl/ctrl
+	rm -rf $(CTRL_SYNC_PLANT) && mkdir -p $(CTRL_SYNC_PLANT)/rtl
+	cp rtl/ctrl/*.v $(CTRL_SYNC_PLANT)/rtl/
+	sed -i 's/\.INIT(CFG_INIT)) u_cfg/.INIT(CFG_INIT), .SHARE(1)) u_cfg/' $(CTRL_SYNC_PLANT)/rtl/psw_regs.v
+	! cmp -s rtl/ctrl/psw_regs.v $(CTRL_SYNC_PLANT)/rtl/psw_regs.v
+	@if tb/unit/ctrl_smoke/sync_check.sh $(CTRL_SYNC_PLANT) $(CTRL_SYNC_PLANT)/rtl; then \
+	    echo "ctrl-sync-check: shared configuration not caught"; exit 1; \
+	else echo "ctrl-sync-check: shared configuration caught"; fi
+
 LINT_TARGETS += ctrl-lint
 TEST_TARGETS += ctrl-smoke
-FULL_TARGETS += ctrl-plant
+FULL_TARGETS += ctrl-plant ctrl-sync-check
