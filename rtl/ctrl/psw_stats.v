@@ -4,7 +4,7 @@
 `default_nettype none
 
 // Pre-counter sizing at the specification's full load. A pass of the scanner
-// moves 128 values, each a four-phase handshake of about 3 register and 3
+// moves 128 values, each a four-phase handshake of about 3 register and 4
 // fabric cycles, so under 200 ns, and a pass takes under 26 us. Two takes of
 // one counter are at most a pass and a register clock stop of a forced
 // failover (under 15 us) apart, 41 us. Event counters see at most 11.9 M
@@ -120,26 +120,36 @@ module psw_stats #(
     wire          take_ack;
     wire          ack_s;
 
-    // {index[6:0], req}
-    wire [23:0] scan_q;
-    wire [23:0] scan_d;
+    // The flag under the index is registered, and the scanner looks at it one
+    // cycle after the index settles. That keeps the 128-way flag select out of
+    // the scanner's next state and costs one fabric cycle per counter. A
+    // wrong registered flag only starts an addition of zero or leaves a
+    // counter to the next pass, because the flag itself stays set.
+    reg some_held;
+
+    always @(posedge clk_fab)
+        some_held <= pre_some[scan_index];
+
+    // {look, index[6:0], req}
+    wire [26:0] scan_q;
+    wire [26:0] scan_d;
     wire [2:0]  load;
 
     generate
         for (k = 0; k < 3; k = k + 1) begin : g_scan
-            wire [6:0] index = scan_q[k*8 + 1 +: 7];
-            wire       req   = scan_q[k*8];
-            wire       idle  = !req && !ack_s;
-            wire       some  = pre_some[index];
+            wire       look  = scan_q[k*9 + 8];
+            wire [6:0] index = scan_q[k*9 + 1 +: 7];
+            wire       req   = scan_q[k*9];
+            wire       ready = !req && !ack_s && look;
+            wire       step  = (ready && !some_held) || (req && ack_s);
 
-            assign load[k] = idle && some;
-            assign scan_d[k*8 +: 8] = {
-                (idle && !some) || (req && ack_s) ? index + 7'd1 : index,
-                req ? !ack_s : load[k]};
+            assign load[k] = ready && some_held;
+            assign scan_d[k*9 +: 9] = {!step, step ? index + 7'd1 : index,
+                                       req ? !ack_s : load[k]};
         end
     endgenerate
 
-    psw_tmr_reg #(.W(8), .SHARE(1)) u_scan (
+    psw_tmr_reg #(.W(9), .SHARE(1)) u_scan (
         .clk (clk_fab), .rst_n (fab_rst_n), .d (scan_d), .q (scan_q));
 
     assign scan_index = scan_q[7:1];
