@@ -74,9 +74,14 @@ module psw_ecclog (
 
     // A host access to the log takes the walker's cycle: a write clears the
     // entry and a read uses the walker's read port, so the counters need one
-    // read port only.
+    // read port only. The read is taken a cycle after its strobe, from
+    // registers, so the bus address decode stays off the RAM's read address.
+    reg       host_read, host_read_log, host_read_last;
+    reg [5:0] host_read_ram;
+
     wire stall_wr = bus_wr && host_log;
-    wire stall    = (bus_wr || bus_rd) && host_log;
+    wire stall_rd = host_read && host_read_log;
+    wire stall    = stall_wr || stall_rd;
 
     // ------------------------------------------------------------------------
     // Walker, one RAM per cycle
@@ -155,7 +160,7 @@ module psw_ecclog (
     // Distributed RAM, outside the block RAM SECDED rule. An upset spoils
     // one diagnostic count.
     reg  [31:0] log [0:35];
-    wire [5:0]  read_ram = stall ? host_ram : ram;
+    wire [5:0]  read_ram = stall_rd ? host_read_ram : ram;
     wire [31:0] entry    = log[read_ram];
     wire [16:0] sec_sum = {1'b0, entry[15:0]}  + {15'd0, add_sec};
     wire [16:0] ded_sum = {1'b0, entry[31:16]} + {15'd0, add_ded};
@@ -176,15 +181,19 @@ module psw_ecclog (
 
     always @(posedge clk_reg or negedge por_run)
         if (!por_run) begin
-            clearing   <= 1'b1;
-            clear_ram  <= 6'd0;
-            own_sec    <= 2'd0;
-            own_ded    <= 2'd0;
-            last_ram   <= 6'd0;
-            last_valid <= 1'b0;
-            mem_error  <= 1'b0;
-            bus_ack    <= 1'b0;
-            bus_rdata  <= 32'd0;
+            clearing       <= 1'b1;
+            clear_ram      <= 6'd0;
+            own_sec        <= 2'd0;
+            own_ded        <= 2'd0;
+            last_ram       <= 6'd0;
+            last_valid     <= 1'b0;
+            mem_error      <= 1'b0;
+            bus_ack        <= 1'b0;
+            bus_rdata      <= 32'd0;
+            host_read      <= 1'b0;
+            host_read_log  <= 1'b0;
+            host_read_last <= 1'b0;
+            host_read_ram  <= 6'd0;
         end else begin
             if (clearing) begin
                 clear_ram <= clear_ram + 6'd1;
@@ -208,10 +217,17 @@ module psw_ecclog (
                 mem_error  <= 1'b1;
             end
 
-            bus_ack <= (bus_rd || bus_wr) && reg_run;
-            if (bus_rd)
-                bus_rdata <= host_log  ? entry :
-                             host_last ? {last_valid, 25'd0, last_ram} : 32'd0;
+            host_read <= bus_rd && reg_run;
+            if (bus_rd) begin
+                host_read_log  <= host_log;
+                host_read_last <= host_last;
+                host_read_ram  <= host_ram;
+            end
+
+            bus_ack <= (bus_wr || host_read) && reg_run;
+            if (host_read)
+                bus_rdata <= host_read_log  ? entry :
+                             host_read_last ? {last_valid, 25'd0, last_ram} : 32'd0;
         end
 
 endmodule
