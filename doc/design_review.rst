@@ -14,7 +14,7 @@ The architecture plan was reviewed against the customer's requirements before
 any design work, by working concrete cases through it and recomputing its
 budgets. Findings R1 to R13 came from that review and S1 to S4 from a second
 review of the fixed plan. Findings C1 and C2 came from runs of the design
-after the plan, and their fixes change the architecture. Every finding shows a failing case, and the plan was
+after the plan, and their fixes change the architecture, as does C3. Every finding shows a failing case, and the plan was
 fixed for each. The next table lists each finding with its severity, its fix
 and the test or run that covers it. A test or run that does not exist yet is
 marked *not written* or *not run*. The top-level tests named below run on the
@@ -307,6 +307,22 @@ is marked *failing*.
        signals that are equal in every copy or voted.
      - Fault run ``reset_flops`` (``make fault-short``), which failed with
        the shared form and passes with the fix.
+   * - C3
+     - With a shared next state in every group of the control unit, the
+       configuration, the host request and answer toggles and the
+       supervisor's hold requests are one net per group. Synthesis then
+       merges the three synchronizers behind each into one flop (27
+       configuration synchronizer flops become 9), and an upset in that flop
+       reaches the fabric configuration, a host access or a domain reset
+       unvoted.
+     - medium
+     - Those groups (``u_cfg``, ``u_wr_ack``, ``u_rd_ack``, ``u_wr_req``,
+       ``u_rd_req``, the supervisor's ``u_hold`` and each port's ``u_iso``)
+       keep a next state and a voter per copy. The other control groups share
+       their next state (the radiation document, section 2.3).
+     - ``make ctrl-sync-check``, which passes on the RTL and fails on a copy
+       with the configuration shared, ``make ctrl-smoke``, fault injection
+       (``make fault-short``), ``runs/ctrl_area.md``.
 
 2 Checks found sound
 ====================

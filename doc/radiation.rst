@@ -15,11 +15,11 @@ state (state machines, buffer pointers, credits, the commit-order queue, fill
 counts, write pointers, lane state, free-space counters, descriptor FIFO
 pointers, configuration registers, the power-on reset and the reset
 synchronizers) is triplicated, and an upset copy is outvoted and corrected on
-the next clock. In the realigner, the asynchronous FIFOs, the fabric side of
-each port and the control unit, each copy computes its next state from its
-own vote. In the ingress and egress units and the MAC state machines, the
-next state is computed once from the vote of copy 0 and loaded into all three
-copies (section 2.3). The Gray pointers that cross between clocks, and their
+the next clock. In the realigner, the asynchronous FIFOs and the fabric side
+of each port, each copy computes its next state from its own vote. In the
+ingress and egress units, the MAC state machines and most groups of the
+control unit, the next state is computed once from the vote of copy 0 and
+loaded into all three copies (section 2.3). The Gray pointers that cross between clocks, and their
 synchronizers, are kept once per copy and loaded from that copy's vote. Every block RAM carries SECDED, and the resident
 RAMs are scrubbed. Frame bytes in registers are not protected, because no unit
 edits a frame and the received FCS travels with it, so an upset in a data
@@ -126,18 +126,20 @@ the width of one copy.
      - access sequencer, answer toggles, configuration, alarms, table
        handshake on both sides
    * - statistics, error log, MDIO
-     - ``psw_stats``: ``u_scan`` (8), ``u_eng`` (6), ``u_clear`` (9);
+     - ``psw_stats``: ``u_scan`` (9), ``u_eng`` (6), ``u_clear`` (9);
        ``psw_ecclog``: ``u_walk`` (11), ``psw_ecclog_src``: ``u_req`` (1);
        ``psw_mdio``: ``u_seq`` (27)
-     - scanner index and request, engine phase and operation, power-on
+     - scanner index, look and request, engine phase and operation, power-on
        clearing of all 256 words, error log walker and handshakes, MDIO
        sequencer
    * - supervisor
-     - ``psw_clk_sup``: ``u_tick`` (12), ``u_seq`` (49);
+     - ``psw_clk_sup``: ``u_tick`` (12), ``u_seq`` (46), ``u_hold`` (3);
        ``psw_clk_sup_ref``: ``u_state`` (15, one per reference);
-       ``psw_clk_sup_port``: ``u_state`` (12, one per port)
-     - failover sequencer, timers, failover count, reference presence and
-       receive clock watch
+       ``psw_clk_sup_port``: ``u_state`` (11), ``u_iso`` (1), one of each
+       per port
+     - failover sequencer, timers, failover count, hold requests of the
+       domain resets, reference presence, receive clock watch and port
+       isolation
    * - reset synchronizers
      - ``psw_rst_tmr``: ``u_copy0`` to ``u_copy2`` of ``psw_rst_sync`` (2
        flops each), one set per domain: sup, fabric, tx, reg, power-on reg,
@@ -215,7 +217,8 @@ statistics changes above, so its figures are not those of the present RTL.
 The groups with ``SHARE`` set are those of the ingress unit (fill, commit,
 packer, staging scrub agent and forwarding table), the egress unit (queue
 manager, descriptor FIFOs, ring port B engine and transmit readers) and the
-receive and transmit MAC state machines of every port (``u_ctl``). An upset
+receive and transmit MAC state machines of every port (``u_ctl``), with the
+control unit's groups marked shared in the table below. An upset
 flop in these groups is masked as in the other groups: the voter of copy 0
 outvotes it, and the shared next state rewrites it on the next clock. A
 transient in the shared next-state logic or in the voter of copy 0 is loaded
@@ -231,8 +234,66 @@ of each port (``u_fab_state``) therefore stays voted per copy, since it loads
 the per-copy toggle synchronizers. With a shared next state there, a reset of
 copy 0 alone cleared the toggle for all three copies and reported frames that
 were never sent (fault run ``reset_flops``, four extra frames on four ports).
-The realigner, whose copies the requirements place apart across the die, the
-asynchronous FIFOs and the control unit keep a next state per copy.
+The realigner, whose copies the requirements place apart across the die, and
+the asynchronous FIFOs keep a next state per copy.
+
+In the control unit, a group whose three copies feed three synchronizers in
+another clock domain keeps a next state per copy, even where its inputs would
+allow a shared one. With a shared next state the three copies are one net,
+and Yosys merges the synchronizers behind them into one flop (a ``keep``
+attribute does not prevent it), so an upset in that flop would reach the far
+side unvoted. The supervisor's hold requests also drive the asynchronous
+clears of the reset synchronizers, and with a voter per copy a transient in
+one voter resets one copy of a domain, not all three. ``make
+ctrl-sync-check`` fails unless the configuration, request, answer and hold
+synchronizers reach the netlist in three copies, and it fails on a copy of
+the RTL with the configuration shared. The control unit's groups are listed
+in the next table (``runs/ctrl_area.md``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - Groups
+     - Next state
+     - Inputs, or reason for a next state per copy
+   * - ``psw_stats``: ``u_scan``, ``u_eng``, ``u_clear``
+     - shared
+     - handshake synchronizers (one each), pre-counter flags, host and scrub
+       requests, voted register reset
+   * - ``psw_stats``: ``u_take``
+     - per copy
+     - loads copy *k* of the fabric reset into copy *k*
+   * - ``psw_ecclog``: ``u_walk``; ``psw_ecclog_src``: ``u_req``
+     - shared
+     - handshake synchronizers (one each), collector counts, voted register
+       reset
+   * - ``psw_mdio``: ``u_seq``
+     - shared
+     - flags of the frame engine
+   * - ``psw_qspi``: ``u_state``
+     - shared
+     - host pins, ready synchronizer, voted answer toggles
+   * - ``psw_qspi``: ``u_wr_req``, ``u_rd_req``
+     - per copy
+     - copy *k* crosses into the register domain on its own synchronizer
+   * - ``psw_regs``: ``u_seq``, ``u_alarm``, ``u_tseq``, ``u_fseq``
+     - shared
+     - voted request toggles, bus answer, voted register reset, table
+       handshake synchronizers (one each)
+   * - ``psw_regs``: ``u_wr_ack``, ``u_rd_ack``, ``u_cfg``
+     - per copy
+     - copy *k* crosses on its own synchronizer, into the QSPI clock or the
+       fabric clock
+   * - ``psw_clk_sup``: ``u_tick``, ``u_seq``; ``psw_clk_sup_ref``:
+       ``u_state``; ``psw_clk_sup_port``: ``u_state``
+     - shared
+     - the supervisor's input synchronizer (one), voted state of the other
+       supervisor groups
+   * - ``psw_clk_sup``: ``u_hold``; ``psw_clk_sup_port``: ``u_iso``
+     - per copy
+     - copy *k* clears reset synchronizer *k* of its domain and feeds
+       port-down synchronizer *k*
 
 The half-word arbiters of the ingress fill take their requests from plain
 registers (``offer_low``, ``offer_high``, with the last grants in
@@ -431,7 +492,8 @@ The effect of one upset in each class of register is given in the next table.
      - Not protected. The next delta of that counter is wrong by the flipped
        bit's weight, modulo the pre-counter's range, and nothing reports it.
        Later deltas are right, because each is a difference of two readings.
-   * - statistics event flag
+   * - statistics event flag, and the scanner's registered copy of the flag
+       under its index
      - Not protected. A cleared flag delays the counter's events until its
        next event sets the flag again, and a set flag starts an addition of
        zero. No count is lost.

@@ -519,12 +519,14 @@ at the counter's index plus 128, the pre-counter value that the register side
 took last for each counter.
 
 Every event is first counted in a pre-counter in the fabric domain, 10 bits for
-an event counter and 16 bits for a byte counter. The pre-counters run free and
+an event counter and 14 bits for a byte counter. The pre-counters run free and
 are cleared only by power-on reset, so they need no load path and a fabric
 reset loses none of their counts. A 1-bit flag per counter is set by each event
 and cleared when the scanner takes that counter. The scanner steps through the
 128 counters, skips those whose flag is clear, and moves the value of the next
-one into the register domain by a four-phase handshake.
+one into the register domain by a four-phase handshake. It reads the flag of
+a counter from a register one fabric cycle after stepping to it, which keeps
+the 128-way select out of its next state.
 
 The register side adds the difference between the moved value and the
 last-seen word, modulo the pre-counter width, to the total. An addition reads
@@ -537,12 +539,14 @@ word between a scrub read and its write-back. The power-on clear and the scrub
 pass both walk all 256 words.
 
 A move takes under 200 ns, so a pass over the 128 counters takes under 26 us.
-An event counter sees at most 11.9 M events/s (egress_drop of one port when all
-eight ports send to it), 310 per pass, and its 10 bits hold 86 us of events. A
-byte counter sees at most 125 MB/s, 3,200 bytes per pass plus one frame, and
-its 16 bits hold 520 us. The difference is exact while a pre-counter moves by
-less than its range between two takes, which leaves room for a register clock
-that stops for the forced failover (about 12 us, section 9.3). The statistics
+The difference is exact while a pre-counter moves by less than its range
+between two takes. Two takes of one counter are at most a pass and a register
+clock stop of the forced failover (about 12 us, section 9.3, taken as 15 us)
+apart, 41 us. An event counter sees at most 11.9 M events/s (egress_drop of
+one port when all eight ports send to it), 488 events in 41 us, and its 10
+bits hold 1,023. A byte counter sees at most 125 MB/s, 5,125 bytes in 41 us,
+plus one frame of 1,518 bytes that is added at once, 6,643 bytes in all, and
+its 14 bits hold 16,383. The statistics
 unit bench (``make ctrl-smoke``, run record ``runs/ctrl_area.md``) measured a
 longest pass of 23.05 us under full load with running host reads, and largest
 deltas of 750 events and 3,886 bytes. Reading the low word of a counter latches
@@ -755,12 +759,12 @@ compares with the customer's LUTs.
    forwarding table and packer (``psw_ingress``)   5,500     19,500       --
    egress realigner (``psw_realigner``)            9,000     10,950       --
    egress buffers, queue manager (``psw_egress``)  6,700     20,300       --
-   control units (``psw_ctrl``)                    7,800     10,400       8,761
+   control units (``psw_ctrl``)                    7,800     10,400       6,612
    sum of the units                                47,400    86,710
    ==============================================  ========  ===========  ==========
 
 The later figures are from ``runs/port_area.md`` (2,581 cells per port at
-commit da32e88) and ``runs/ctrl_area.md`` (commit 635dd6a), each unit
+commit da32e88) and ``runs/ctrl_area.md`` (commit 581fb51), each unit
 synthesized alone. The realigner's own record (``runs/realigner_ooc.md``, run
 5) gives 10,096 LUT4 and 426 CCU2C, the same size as above. The control units
 hold the register bus, statistics, supervision, scrub pacing and error log,
