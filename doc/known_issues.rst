@@ -50,7 +50,7 @@ The missed targets are given in the next table.
        cut to).
      - Over. Ports, ingress, egress and the realigner are above their
        estimates (table in the specification's LUT budget). The control unit
-       is below its estimate, 6,612 cells against 7,800 at commit 581fb51.
+       is below its estimate, 6,614 cells against 7,800 at commit a1953bd.
      - runs/synth_full_1.md, runs/port_area.md, runs/ctrl_area.md
    * - T4
      - Port out of context a third above 125 MHz (166 MHz).

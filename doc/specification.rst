@@ -548,8 +548,8 @@ bits hold 1,023. A byte counter sees at most 125 MB/s, 5,125 bytes in 41 us,
 plus one frame of 1,518 bytes that is added at once, 6,643 bytes in all, and
 its 14 bits hold 16,383. The statistics
 unit bench (``make ctrl-smoke``, run record ``runs/ctrl_area.md``) measured a
-longest pass of 23.05 us under full load with running host reads, and largest
-deltas of 750 events and 3,886 bytes. Reading the low word of a counter latches
+longest pass of 23.04 us under full load with running host reads, and largest
+deltas of 750 events and 3,805 bytes. Reading the low word of a counter latches
 its high word.
 
 8 Clock, reset and link supervision
@@ -759,12 +759,12 @@ compares with the customer's LUTs.
    forwarding table and packer (``psw_ingress``)   5,500     19,500       --
    egress realigner (``psw_realigner``)            9,000     10,950       --
    egress buffers, queue manager (``psw_egress``)  6,700     20,300       --
-   control units (``psw_ctrl``)                    7,800     10,400       6,612
+   control units (``psw_ctrl``)                    7,800     10,400       6,614
    sum of the units                                47,400    86,710
    ==============================================  ========  ===========  ==========
 
 The later figures are from ``runs/port_area.md`` (2,581 cells per port at
-commit da32e88) and ``runs/ctrl_area.md`` (commit 581fb51), each unit
+commit da32e88) and ``runs/ctrl_area.md`` (commit a1953bd), each unit
 synthesized alone. The realigner's own record (``runs/realigner_ooc.md``, run
 5) gives 10,096 LUT4 and 426 CCU2C, the same size as above. The control units
 hold the register bus, statistics, supervision, scrub pacing and error log,

@@ -199,6 +199,10 @@ The following were run on commit a1953bd and passed:
   `tb_ctrl` (log reads during 60 events on RAM 7) fails on it with 29
   errors.
 - `make ctrl-sync-check`, with the planted shared configuration caught.
+- A copy of `tb_ctrl` that prints every retried host read, at 25 MHz SCK.
+  It printed none, so the log reads, whose answer now comes two register
+  cycles after the strobe instead of one, stay inside the read budget of the
+  interface document (section 4.1).
 - `make lint`, which includes `make tmr-check-test`.
 - `make tb-short TB_JOBS=2`: 24 passed, 0 failed.
 - `make fault-short fault-plant FAULT_JOBS=2`: 7 passed with the listed miss
