@@ -155,6 +155,9 @@ module psw_qspi (
     // Request toggles, cleared by power-on only
     // ------------------------------------------------------------------------
 
+    // Each copy crosses on its own synchronizer, so the toggles keep a next
+    // state per copy.
+
     psw_tmr_reg #(.W(1)) u_wr_req (
         .clk (qspi_sck), .rst_n (por_sck_n), .d (wr_req_d), .q (wr_req_q));
 

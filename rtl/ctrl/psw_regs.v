@@ -186,6 +186,9 @@ module psw_regs #(
     psw_tmr_reg #(.W(2), .SHARE(1)) u_seq (
         .clk (clk_reg), .rst_n (reg_rst_n), .d (seq_d), .q (seq_q));
 
+    // The answer toggles and the configuration keep a next state per copy,
+    // because each copy crosses on its own synchronizer. With one shared
+    // value the synthesis would merge the three synchronizers into one.
     psw_tmr_reg #(.W(1)) u_wr_ack (
         .clk (clk_reg), .rst_n (por_reg_n), .d (wr_ack_d), .q (wr_ack_q));
     psw_tmr_reg #(.W(1)) u_rd_ack (

@@ -66,7 +66,8 @@ module psw_stats #(
     // logic that is held in reset. The gate is cleared by power-on, so it is
     // low at the first fabric clock edge whatever the reset copies hold, and
     // rises one cycle after the fabric reset ends, before any source can
-    // raise its first event.
+    // raise its first event. Copy k loads reset copy k, so the gate keeps a
+    // next state per copy.
     wire [2:0] take_q;
     wire       take = take_q[0];
 
