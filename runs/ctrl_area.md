@@ -223,7 +223,8 @@ sequencer to a wrong state, and the hold requests then follow that state in
 all three copies on the next clock. Their own voters only keep a transient in
 one voter from resetting all three copies at once. The statistics bench
 cannot tell 12-bit byte pre-counters from 14-bit ones, because its largest
-byte delta is 3,886, so that width rests on the arithmetic of section 6.
+byte delta is 3,805 (3,886 before), so that width rests on the arithmetic of
+section 6.
 
 The statistics now take 3,836 of the unit's 6,614 cells. About 1,100 of
 them are the scanner's 128-way value select and about 1,230 the 112 event
