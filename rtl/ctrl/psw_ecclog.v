@@ -71,7 +71,17 @@ module psw_ecclog (
     wire host_log  = bus_addr[15:8] == 8'h01 && bus_addr[7:2] < 6'd36 && bus_addr[1:0] == 2'b00;
     wire host_last = bus_addr == 16'h0200;
     wire [5:0] host_ram = bus_addr[7:2];
-    wire stall = bus_wr && host_log;
+
+    // A host access to the log takes the walker's cycle: a write clears the
+    // entry and a read uses the walker's read port, so the counters need one
+    // read port only. The read is taken a cycle after its strobe, from
+    // registers, so the bus address decode stays off the RAM's read address.
+    reg       host_read, host_read_log, host_read_last;
+    reg [5:0] host_read_ram;
+
+    wire stall_wr = bus_wr && host_log;
+    wire stall_rd = host_read && host_read_log;
+    wire stall    = stall_wr || stall_rd;
 
     // ------------------------------------------------------------------------
     // Walker, one RAM per cycle
@@ -113,7 +123,7 @@ module psw_ecclog (
         end
     endgenerate
 
-    psw_tmr_reg #(.W(11)) u_walk (
+    psw_tmr_reg #(.W(11), .SHARE(1)) u_walk (
         .clk (clk_reg), .rst_n (por_reg_n), .d (state_d), .q (state_q));
 
     wire       busy  = state_q[10];
@@ -150,7 +160,8 @@ module psw_ecclog (
     // Distributed RAM, outside the block RAM SECDED rule. An upset spoils
     // one diagnostic count.
     reg  [31:0] log [0:35];
-    wire [31:0] entry = log[ram];
+    wire [5:0]  read_ram = stall_rd ? host_read_ram : ram;
+    wire [31:0] entry    = log[read_ram];
     wire [16:0] sec_sum = {1'b0, entry[15:0]}  + {15'd0, add_sec};
     wire [16:0] ded_sum = {1'b0, entry[31:16]} + {15'd0, add_ded};
     reg  [5:0]  last_ram;
@@ -162,23 +173,27 @@ module psw_ecclog (
     always @(posedge clk_reg)
         if (clearing)
             log[clear_ram] <= 32'd0;
-        else if (stall && reg_run)
+        else if (stall_wr && reg_run)
             log[host_ram] <= 32'd0;
-        else if (busy && reg_run)
+        else if (busy && !stall && reg_run)
             log[ram] <= {ded_sum[16] ? 16'hFFFF : ded_sum[15:0],
                          sec_sum[16] ? 16'hFFFF : sec_sum[15:0]};
 
     always @(posedge clk_reg or negedge por_run)
         if (!por_run) begin
-            clearing   <= 1'b1;
-            clear_ram  <= 6'd0;
-            own_sec    <= 2'd0;
-            own_ded    <= 2'd0;
-            last_ram   <= 6'd0;
-            last_valid <= 1'b0;
-            mem_error  <= 1'b0;
-            bus_ack    <= 1'b0;
-            bus_rdata  <= 32'd0;
+            clearing       <= 1'b1;
+            clear_ram      <= 6'd0;
+            own_sec        <= 2'd0;
+            own_ded        <= 2'd0;
+            last_ram       <= 6'd0;
+            last_valid     <= 1'b0;
+            mem_error      <= 1'b0;
+            bus_ack        <= 1'b0;
+            bus_rdata      <= 32'd0;
+            host_read      <= 1'b0;
+            host_read_log  <= 1'b0;
+            host_read_last <= 1'b0;
+            host_read_ram  <= 6'd0;
         end else begin
             if (clearing) begin
                 clear_ram <= clear_ram + 6'd1;
@@ -202,10 +217,17 @@ module psw_ecclog (
                 mem_error  <= 1'b1;
             end
 
-            bus_ack <= (bus_rd || bus_wr) && reg_run;
-            if (bus_rd)
-                bus_rdata <= host_log  ? log[host_ram] :
-                             host_last ? {last_valid, 25'd0, last_ram} : 32'd0;
+            host_read <= bus_rd && reg_run;
+            if (bus_rd) begin
+                host_read_log  <= host_log;
+                host_read_last <= host_last;
+                host_read_ram  <= host_ram;
+            end
+
+            bus_ack <= (bus_wr || host_read) && reg_run;
+            if (host_read)
+                bus_rdata <= host_read_log  ? entry :
+                             host_read_last ? {last_valid, 25'd0, last_ram} : 32'd0;
         end
 
 endmodule

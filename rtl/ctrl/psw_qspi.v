@@ -148,12 +148,15 @@ module psw_qspi (
         end
     endgenerate
 
-    psw_tmr_reg #(.W(SW)) u_state (
+    psw_tmr_reg #(.W(SW), .SHARE(1)) u_state (
         .clk (qspi_sck), .rst_n ({3{cs_clear_n}}), .d (st_d), .q (st_q));
 
     // ------------------------------------------------------------------------
     // Request toggles, cleared by power-on only
     // ------------------------------------------------------------------------
+
+    // Each copy crosses on its own synchronizer, so the toggles keep a next
+    // state per copy.
 
     psw_tmr_reg #(.W(1)) u_wr_req (
         .clk (qspi_sck), .rst_n (por_sck_n), .d (wr_req_d), .q (wr_req_q));

@@ -4,17 +4,18 @@
 `default_nettype none
 
 // Pre-counter sizing at the specification's full load. A pass of the scanner
-// moves 128 values, each a four-phase handshake of about 3 register and 3
-// fabric cycles, so under 200 ns, and a pass takes under 26 us. Event
-// counters see at most 11.9 M events/s (egress drops of one port when all
-// eight ports send to it), 310 events per pass, so 10 bits hold 86 us of
-// events. Byte counters see at most 125 MB/s, 3,200 bytes per pass plus one
-// frame, so 16 bits hold 520 us. Both leave room for a register clock that
-// stops during a forced failover (under 15 us).
+// moves 128 values, each a four-phase handshake of about 3 register and 4
+// fabric cycles, so under 200 ns, and a pass takes under 26 us. Two takes of
+// one counter are at most a pass and a register clock stop of a forced
+// failover (under 15 us) apart, 41 us. Event counters see at most 11.9 M
+// events/s (egress drops of one port when all eight ports send to it), 488
+// events in 41 us, and 10 bits hold 1,023. Byte counters see at most
+// 125 MB/s, 5,125 bytes in 41 us plus one frame of 1,518 added at once, 6,643
+// in all, and 14 bits hold 16,383 (131 us at line rate).
 
 module psw_stats #(
     parameter EW = 10,
-    parameter BW = 16
+    parameter BW = 14
 ) (
     input  wire         por_n,
 
@@ -65,7 +66,8 @@ module psw_stats #(
     // logic that is held in reset. The gate is cleared by power-on, so it is
     // low at the first fabric clock edge whatever the reset copies hold, and
     // rises one cycle after the fabric reset ends, before any source can
-    // raise its first event.
+    // raise its first event. Copy k loads reset copy k, so the gate keeps a
+    // next state per copy.
     wire [2:0] take_q;
     wire       take = take_q[0];
 
@@ -119,26 +121,36 @@ module psw_stats #(
     wire          take_ack;
     wire          ack_s;
 
-    // {index[6:0], req}
-    wire [23:0] scan_q;
-    wire [23:0] scan_d;
+    // The flag under the index is registered, and the scanner looks at it one
+    // cycle after the index settles. That keeps the 128-way flag select out of
+    // the scanner's next state and costs one fabric cycle per counter. A
+    // wrong registered flag only starts an addition of zero or leaves a
+    // counter to the next pass, because the flag itself stays set.
+    reg some_held;
+
+    always @(posedge clk_fab)
+        some_held <= pre_some[scan_index];
+
+    // {look, index[6:0], req}
+    wire [26:0] scan_q;
+    wire [26:0] scan_d;
     wire [2:0]  load;
 
     generate
         for (k = 0; k < 3; k = k + 1) begin : g_scan
-            wire [6:0] index = scan_q[k*8 + 1 +: 7];
-            wire       req   = scan_q[k*8];
-            wire       idle  = !req && !ack_s;
-            wire       some  = pre_some[index];
+            wire       look  = scan_q[k*9 + 8];
+            wire [6:0] index = scan_q[k*9 + 1 +: 7];
+            wire       req   = scan_q[k*9];
+            wire       ready = !req && !ack_s && look;
+            wire       step  = (ready && !some_held) || (req && ack_s);
 
-            assign load[k] = idle && some;
-            assign scan_d[k*8 +: 8] = {
-                (idle && !some) || (req && ack_s) ? index + 7'd1 : index,
-                req ? !ack_s : load[k]};
+            assign load[k] = ready && some_held;
+            assign scan_d[k*9 +: 9] = {!step, step ? index + 7'd1 : index,
+                                       req ? !ack_s : load[k]};
         end
     endgenerate
 
-    psw_tmr_reg #(.W(8)) u_scan (
+    psw_tmr_reg #(.W(9), .SHARE(1)) u_scan (
         .clk (clk_fab), .rst_n (fab_rst_n), .d (scan_d), .q (scan_q));
 
     assign scan_index = scan_q[7:1];
@@ -261,10 +273,10 @@ module psw_stats #(
         end
     endgenerate
 
-    psw_tmr_reg #(.W(SW)) u_eng (
+    psw_tmr_reg #(.W(SW), .SHARE(1)) u_eng (
         .clk (clk_reg), .rst_n (reg_rst_n), .d (eng_d), .q (eng_q));
 
-    psw_tmr_reg #(.W(9), .INIT(9'h100)) u_clear (
+    psw_tmr_reg #(.W(9), .INIT(9'h100), .SHARE(1)) u_clear (
         .clk (clk_reg), .rst_n (por_reg_n), .d (clr_d), .q (clr_q));
 
     wire [1:0] phase     = eng_q[4 +: 2];
