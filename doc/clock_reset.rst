@@ -169,9 +169,11 @@ never the state of the other two copies. The asynchronous inputs are the
 power-on reset ``por_n`` and the supervisor's hold request of that domain, one
 copy per synchronizer.
 
-The power-on reset comes from three kept copies of a counter on the supervisor
+The power-on reset comes from three kept copies of a count on the supervisor
 clock (``psw_por``, instances ``u_copy0`` to ``u_copy2`` in ``psw_top``), each
-of which releases its output 513 cycles (about 5 us) after configuration.
+of which releases its output 513 cycles (about 5 us) after configuration. The
+count is a 10-bit XNOR shift register (taps 10 and 7), which starts at zero
+and reaches 10'h1F0 after 512 steps.
 ``por_n`` is the majority of the three, so one upset in a count or its done
 flag can neither reset the image nor clear the configuration.
 

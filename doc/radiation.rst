@@ -352,10 +352,12 @@ fed by a voter, onto its direct input (M) in the synthesized netlist, which
 nextpnr never packs with its driver. ``make pnr`` first places the netlist
 without regions, and ``flow/floorplan.py`` then binds each copy's voters and
 flops at the nearest legal place in its region to where that placement put
-them, before the placer runs. The few remaining copy clusters (the power-on
-counts' carry chains) are constrained to their regions whole. The script
-prints the demand and room of every region and fails when a copy cell finds
-no legal place in its region or has no place in the prior placement.
+them, before the placer runs. A copy cluster that remains (a carry chain
+with its flops) is constrained to its region whole, but a carry chain runs
+across neighbouring tiles of a row and has no legal place in one column, so
+the power-on counts are shift registers and no copy has a carry chain. The
+script prints the demand and room of every region and fails when a copy cell
+finds no legal place in its region or has no place in the prior placement.
 
 Routing of one copy can cross another copy's region, because the placement
 regions constrain cells and not wires, and every voter necessarily receives
