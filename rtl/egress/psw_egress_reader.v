@@ -42,14 +42,14 @@ module psw_egress_reader (
                      RUN   = 2'd2,
                      DREAD = 2'd3;
 
-    localparam W = 76;
+    localparam W = 73;
 
     // ------------------------------------------------------------------------
     // Data path registers
     // ------------------------------------------------------------------------
 
-    reg  [127:0] slot0_data, slot1_data, land_data;
-    reg          slot0_ded, slot1_ded, land_ded;
+    reg  [127:0] cur_word, land_data;
+    reg          cur_word_ded, land_ded;
     wire [127:0] cur_data, nxt_data;
     wire         cur_ded, nxt_ded;
     reg [23:0]  out_data, skid_data;
@@ -93,10 +93,9 @@ module psw_egress_reader (
         .clk (clk), .rst_n (rst_n), .d (state_d), .q (state_q));
 
     wire [2:0] emit;
-    wire       wp0, rp0;
     wire [2:0] idx0;
     wire [1:0] rot0;
-    wire       ret0, drain0, o_v0, s_v0;
+    wire       ret0, move0, drain0, o_v0, s_v0;
 
     genvar k;
     generate
@@ -113,15 +112,15 @@ module psw_egress_reader (
             wire [2:0]  u_idx;
             wire [1:0]  u_rot;
             wire [10:0] u_left;
-            wire        u_drop, v0, v1, rp, wp;
+            wire        u_drop, v0, v1;
             wire [1:0]  infl;
-            wire        req, granted, arrives, landed;
+            wire        req, granted, arrives;
             wire        sabort, shared, carry, o_v, s_v;
             wire [1:0]  o_cnt, s_cnt;
             wire        o_eof, o_abort, s_eof, s_abort;
 
             assign {st, dly, u_more, u_any, f_addr, f_left, f_rot, rel_size, rel_pend, u_idx, u_rot, u_left, u_drop,
-                    v0, v1, rp, wp, infl, req, granted, arrives, landed, sabort, shared, carry,
+                    v0, v1, infl, req, granted, arrives, sabort, shared, carry,
                     s_v, s_cnt, s_eof, s_abort, o_v, o_cnt, o_eof, o_abort} = state_q[k*W +: W];
 
             // next state
@@ -135,7 +134,7 @@ module psw_egress_reader (
             reg [2:0]  u_idx_n;
             reg [1:0]  u_rot_n;
             reg [10:0] u_left_n;
-            reg        u_drop_n, v0_n, v1_n, rp_n, wp_n;
+            reg        u_drop_n, v0_n, v1_n;
             reg [1:0]  infl_n;
             reg        req_n;
             reg        sabort_n, shared_n, carry_n, o_v_n, s_v_n;
@@ -143,18 +142,20 @@ module psw_egress_reader (
             reg        o_eof_n, o_abort_n, s_eof_n, s_abort_n;
 
             assign state_d[k*W +: W] = {st_n, dly_n, u_more_n, u_any_n, f_addr_n, f_left_n, f_rot_n, rel_size_n, rel_pend_n,
-                                        u_idx_n, u_rot_n, u_left_n, u_drop_n, v0_n, v1_n, rp_n, wp_n,
+                                        u_idx_n, u_rot_n, u_left_n, u_drop_n, v0_n, v1_n,
                                         infl_n, req_n,
-                                        rd_grant[k], ret_valid[k], arrives,
+                                        rd_grant[k], ret_valid[k],
                                         sabort_n, shared_n, carry_n,
                                         s_v_n, s_cnt_n, s_eof_n, s_abort_n,
                                         o_v_n, o_cnt_n, o_eof_n, o_abort_n};
 
-            // Two word slots used in turn: the current word is slot rp, and
-            // a word that lands goes to slot wp. Slots plus words in flight
-            // never exceed two, so a landing word always finds its slot empty.
-            wire        c_v = rp ? v1 : v0;
-            wire        n_v = rp ? v0 : v1;
+            // Two word slots in a chain: a returned word lands in the landing
+            // register (v1) and moves on to the current word (v0) when that is
+            // free. Fixed slots keep a select off the 128-bit data. Slots plus
+            // words in flight never exceed two, so the landing register is
+            // always free or moving on when a word arrives.
+            wire        c_v = v0;
+            wire        n_v = v1;
 
             // chunk u_idx of the current word; the last chunk of a word with
             // rotation 0 or 2 takes its tail from the next word. Whether more
@@ -190,10 +191,11 @@ module psw_egress_reader (
 
             // The read request is registered, computed from the next state.
             // A grant of the engine takes effect one cycle after the engine
-            // decided it, and a returned word two cycles after, once landed.
+            // decided it, and a returned word one cycle after, as it lands.
             wire        req_k   = req;
             wire        take    = granted;
-            wire        ret     = landed;
+            wire        ret     = arrives;
+            wire        move    = !pop_two && v1 && (!v0 || pop_k);
 
             // frame set-up from the descriptor
             wire [11:0] span_bytes = {8'd0, desc_start[3:0]} + {1'b0, desc_len} + 12'd7;
@@ -208,9 +210,8 @@ module psw_egress_reader (
             if (k == 0) begin : g_data
                 assign idx0   = u_idx;
                 assign rot0   = u_rot;
-                assign ret0   = landed;
-                assign wp0    = wp;
-                assign rp0    = rp;
+                assign ret0   = arrives;
+                assign move0  = move;
                 assign drain0 = drain;
                 assign o_v0   = o_v;
                 assign s_v0   = s_v;
@@ -223,6 +224,8 @@ module psw_egress_reader (
                     if (req_n != ((st_n == RUN) && (f_left_n != 7'd0) &&
                                   ({1'b0, v0_n} + {1'b0, v1_n} + infl_n < 2'd2)))
                         $display("ERROR: %m: request differs from the next state at %0t", $time);
+                    if (arrives && v1 && !move && !pop_two)
+                        $display("ERROR: %m: word lands on a full landing register at %0t", $time);
                 end
 `endif
             end
@@ -342,21 +345,14 @@ module psw_egress_reader (
                 end
 
                 // word slots
-                v0_n = v0;
-                v1_n = v1;
-                rp_n = rp;
-                wp_n = wp;
-                if (pop_two) begin
-                    v0_n = 1'b0;
+                v0_n = v0 && !pop_k && !pop_two;
+                v1_n = v1 && !pop_two;
+                if (move) begin
+                    v0_n = 1'b1;
                     v1_n = 1'b0;
-                end else if (pop_k) begin
-                    if (rp) v1_n = 1'b0; else v0_n = 1'b0;
-                    rp_n = !rp;
                 end
-                if (ret) begin
-                    if (wp) v1_n = 1'b1; else v0_n = 1'b1;
-                    wp_n = !wp;
-                end
+                if (ret)
+                    v1_n = 1'b1;
                 req_n = (stay || enter) && room &&
                         (take  ? (f_left != 7'd1) :
                          enter ? (span_bytes[10:4] != 7'h7f) : (f_left != 7'd0));
@@ -365,7 +361,7 @@ module psw_egress_reader (
     endgenerate
 
     // ------------------------------------------------------------------------
-    // Word slots and output word, driven by copy 0
+    // Landing register, current word and output word, driven by copy 0
     // ------------------------------------------------------------------------
 
     reg [23:0] chunk;
@@ -383,24 +379,22 @@ module psw_egress_reader (
             chunk[23:16] = nxt_data[127:120];
     end
 
-    // A returned word lands in a register of this reader first, so the slot
+    // A returned word lands in a register of this reader first, so the chunk
     // logic sees no route from the shared engine.
-    assign cur_data = rp0 ? slot1_data : slot0_data;
-    assign nxt_data = rp0 ? slot0_data : slot1_data;
-    assign cur_ded  = rp0 ? slot1_ded  : slot0_ded;
-    assign nxt_ded  = rp0 ? slot0_ded  : slot1_ded;
+    assign cur_data = cur_word;
+    assign nxt_data = land_data;
+    assign cur_ded  = cur_word_ded;
+    assign nxt_ded  = land_ded;
 
     always @(posedge clk) begin
-        land_data <= ret_data;
-        land_ded  <= ret_ded;
-
-        if (ret0 && !wp0) begin
-            slot0_data <= land_data;
-            slot0_ded  <= land_ded;
+        if (ret0) begin
+            land_data <= ret_data;
+            land_ded  <= ret_ded;
         end
-        if (ret0 && wp0) begin
-            slot1_data <= land_data;
-            slot1_ded  <= land_ded;
+
+        if (move0) begin
+            cur_word     <= land_data;
+            cur_word_ded <= land_ded;
         end
 
         if (drain0 || !o_v0)
