@@ -80,8 +80,8 @@ module psw_egress_qm (
 
     wire [2:0]  ack;
     wire [23:0] grant;
-    wire [2:0]  empty;
-    wire [37:0] rec_word [0:2];
+    wire [2:0]   empty;
+    wire [911:0] bank_words;
 
     genvar k, p;
     generate
@@ -144,38 +144,48 @@ module psw_egress_qm (
             assign rd_d[k*8 +: 8] = rd + {7'd0, pop};
             assign count_d[k*8 +: 8] = count + {7'd0, staged} - {7'd0, pop};
 
-            // Record store, one distributed RAM per copy, in eight banks of 16.
-            // The banks are read as an AND-OR under a one-hot bank select,
-            // two LUT levels per bit against three for an 8:1 mux.
-            wire [7:0]  bank_sel = 8'd1 << rd[6:4];
-            (* keep *) wire [151:0] bank_pair;
-
+            // record store, one distributed RAM per copy, in eight banks of 16
             for (p = 0; p < 8; p = p + 1) begin : g_bank
                 reg  [37:0] store [0:15];
-                wire [37:0] word = store[rd[3:0]];
 
                 always @(posedge clk)
                     if (staged && wr[6:4] == p)
                         store[wr[3:0]] <= record;
 
-                if (p % 2 == 1) begin : g_pair
-                    assign bank_pair[(p/2)*38 +: 38] = (word & {38{bank_sel[p]}}) |
-                                                       (g_bank[p-1].word & {38{bank_sel[p-1]}});
-                end
+                assign bank_words[(p*3 + k)*38 +: 38] = store[rd[3:0]];
             end
-
-            assign rec_word[k] = bank_pair[37:0] | bank_pair[75:38] | bank_pair[113:76] |
-                                 bank_pair[151:114];
         end
     endgenerate
 
     // ------------------------------------------------------------------------
-    // Outputs from the voted record and copy 0
+    // Record read
     // ------------------------------------------------------------------------
 
-    wire [37:0] rec_voted;
-    psw_vote3 #(.W(38)) u_rec_vote (
-        .a (rec_word[0]), .b (rec_word[1]), .c (rec_word[2]), .y (rec_voted));
+    // Each bank's three copies are voted and gated by the one-hot bank select
+    // in one LUT per bit, and the eight banks are then ORed. This takes 11
+    // LUTs per bit against 16 for a select per copy and a vote after it.
+    wire [7:0]   bank_sel = 8'd1 << rd_q[6:4];
+    (* keep *) wire [303:0] bank_voted;
+    wire [37:0]  rec_voted;
+
+    generate
+        for (p = 0; p < 8; p = p + 1) begin : g_read
+            wire [37:0] copy0 = bank_words[(p*3)*38 +: 38];
+            wire [37:0] copy1 = bank_words[(p*3 + 1)*38 +: 38];
+            wire [37:0] copy2 = bank_words[(p*3 + 2)*38 +: 38];
+
+            assign bank_voted[p*38 +: 38] = ((copy0 & copy1) | (copy0 & copy2) | (copy1 & copy2)) &
+                                            {38{bank_sel[p]}};
+        end
+    endgenerate
+
+    assign rec_voted = bank_voted[0 +: 38]   | bank_voted[38 +: 38]  | bank_voted[76 +: 38]  |
+                       bank_voted[114 +: 38] | bank_voted[152 +: 38] | bank_voted[190 +: 38] |
+                       bank_voted[228 +: 38] | bank_voted[266 +: 38];
+
+    // ------------------------------------------------------------------------
+    // Outputs from the voted record and copy 0
+    // ------------------------------------------------------------------------
 
     assign rec_valid = !empty[0];
     assign {rec_mask, rec_len, rec_src, rec_seq} = rec_voted;
