@@ -138,6 +138,28 @@ module psw_egress (
         .ecc_ded      (ecc_ded_ring));
 
     // ------------------------------------------------------------------------
+    // Descriptor decoder
+    // ------------------------------------------------------------------------
+
+    wire [287:0] desc_code;
+    wire [7:0]   desc_fresh, desc_loaded, head_abort, head_ded;
+    wire [111:0] head_start;
+    wire [87:0]  head_len;
+
+    psw_egress_desc_dec u_desc_dec (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .code       (desc_code),
+        .fresh      (desc_fresh),
+        .loaded     (desc_loaded),
+        .head_start (head_start),
+        .head_len   (head_len),
+        .head_abort (head_abort),
+        .head_ded   (head_ded),
+        .ecc_sec    (ecc_sec_desc),
+        .ecc_ded    (ecc_ded_desc));
+
+    // ------------------------------------------------------------------------
     // Ports
     // ------------------------------------------------------------------------
 
@@ -145,9 +167,6 @@ module psw_egress (
     generate
         for (p = 0; p < 8; p = p + 1) begin : g_port
             wire [2:0]  desc_ready, desc_pop;
-            wire [13:0] head_start;
-            wire [10:0] head_len;
-            wire        head_abort, head_ded;
             wire [2:0]  req, grant, ret, rel;
             wire [29:0] addr;
             wire [32:0] bytes;
@@ -161,12 +180,8 @@ module psw_egress (
                 .push_abort (desc_abort[p]),
                 .ready      (desc_ready),
                 .pop        (desc_pop),
-                .head_start (head_start),
-                .head_len   (head_len),
-                .head_abort (head_abort),
-                .head_ded   (head_ded),
-                .ecc_sec    (ecc_sec_desc[p]),
-                .ecc_ded    (ecc_ded_desc[p]));
+                .code       (desc_code[p*36 +: 36]),
+                .fresh      (desc_fresh[p]));
 
             psw_egress_ring u_ring (
                 .clk    (clk),
@@ -183,12 +198,13 @@ module psw_egress (
             psw_egress_reader u_reader (
                 .clk        (clk),
                 .rst_n      (rst_n),
-                .desc_ready (desc_ready),
-                .desc_pop   (desc_pop),
-                .desc_start (head_start),
-                .desc_len   (head_len),
-                .desc_abort (head_abort),
-                .desc_ded   (head_ded),
+                .desc_ready  (desc_ready),
+                .desc_pop    (desc_pop),
+                .desc_loaded (desc_loaded[p]),
+                .desc_start  (head_start[p*14 +: 14]),
+                .desc_len    (head_len[p*11 +: 11]),
+                .desc_abort  (head_abort[p]),
+                .desc_ded    (head_ded[p]),
                 .rd_req     (req),
                 .rd_addr    (addr),
                 .rd_rot     (rd_rot[p*2 +: 2]),

@@ -16,13 +16,10 @@ module psw_egress_desc (
     // to the transmit reader, copy k at bit k
     output wire [2:0]  ready,
     input  wire [2:0]  pop,
-    output reg  [13:0] head_start,
-    output reg  [10:0] head_len,
-    output reg         head_abort,
-    output reg         head_ded,
 
-    output reg         ecc_sec,
-    output reg         ecc_ded
+    // raw head word to the shared decoder
+    output reg  [35:0] code,
+    output reg         fresh
 );
 
     wire rst_vote;
@@ -54,8 +51,6 @@ module psw_egress_desc (
     // ------------------------------------------------------------------------
 
     wire [35:0] wcode, rcode;
-    wire [28:0] rdata;
-    wire        sec, ded;
 
     psw_ecc_enc #(.DW(29)) u_enc (
         .data ({3'd0, push_abort, push_len, push_start}), .code (wcode));
@@ -70,38 +65,21 @@ module psw_egress_desc (
         .raddr ({1'b0, rd_q[7:0]}),
         .rdata (rcode));
 
-    // The raw word is registered next to the block RAM and decoded in the
-    // next cycle, because the RAM's clock-to-output alone takes half a cycle.
-    // The head reaches the reader three cycles after the pop.
-    reg [35:0] rcode_q;
+    // The raw word is registered next to the block RAM, because the RAM's
+    // clock-to-output alone takes half a cycle. It is new (fresh) two cycles
+    // after the pop.
+    reg read_done;
 
     always @(posedge clk)
-        rcode_q <= rcode;
-
-    psw_ecc_dec #(.DW(29)) u_dec (
-        .code (rcode_q), .data (rdata), .sec (sec), .ded (ded));
-
-    always @(posedge clk) begin
-        head_start <= rdata[13:0];
-        head_len   <= rdata[24:14];
-        head_abort <= rdata[25];
-        head_ded   <= ded;
-    end
-
-    // ECC events, one per read
-    reg read_done, read_held;
+        code <= rcode;
 
     always @(posedge clk or negedge rst_vote)
         if (!rst_vote) begin
             read_done <= 1'b0;
-            read_held <= 1'b0;
-            ecc_sec   <= 1'b0;
-            ecc_ded   <= 1'b0;
+            fresh     <= 1'b0;
         end else begin
             read_done <= pop[0] && ready[0];
-            read_held <= read_done;
-            ecc_sec   <= read_held && sec;
-            ecc_ded   <= read_held && ded;
+            fresh     <= read_done;
         end
 
 `ifndef SYNTHESIS

@@ -10,6 +10,7 @@ module psw_egress_reader (
     // descriptor FIFO, copy k at bit k
     input  wire [2:0]   desc_ready,
     output wire [2:0]   desc_pop,
+    input  wire         desc_loaded,
     input  wire [13:0]  desc_start,
     input  wire [10:0]  desc_len,
     input  wire         desc_abort,
@@ -42,7 +43,7 @@ module psw_egress_reader (
                      RUN   = 2'd2,
                      DREAD = 2'd3;
 
-    localparam W = 73;
+    localparam W = 74;
 
     // ------------------------------------------------------------------------
     // Data path registers
@@ -102,8 +103,8 @@ module psw_egress_reader (
         for (k = 0; k < 3; k = k + 1) begin : g_copy
 
             // current state
-            wire [1:0]  st;
-            wire        dly, u_more, u_any;
+            wire [1:0]  st, dly;
+            wire        u_more, u_any;
             wire [9:0]  f_addr;
             wire [6:0]  f_left;
             wire [1:0]  f_rot;
@@ -124,8 +125,8 @@ module psw_egress_reader (
                     s_v, s_cnt, s_eof, s_abort, o_v, o_cnt, o_eof, o_abort} = state_q[k*W +: W];
 
             // next state
-            reg [1:0]  st_n;
-            reg        dly_n, u_more_n, u_any_n;
+            reg [1:0]  st_n, dly_n;
+            reg        u_more_n, u_any_n;
             reg [9:0]  f_addr_n;
             reg [6:0]  f_left_n;
             reg [1:0]  f_rot_n;
@@ -232,7 +233,7 @@ module psw_egress_reader (
 
             always @* begin
                 st_n       = st;
-                dly_n      = 1'b0;
+                dly_n      = 2'd0;
                 f_addr_n   = f_addr;
                 f_left_n   = f_left;
                 f_rot_n    = f_rot;
@@ -261,12 +262,13 @@ module psw_egress_reader (
                     IDLE:
                         if (desc_ready[k])
                             st_n = DREAD;
-                    // two cycles, for the descriptor's registered RAM word
-                    DREAD: begin
-                        dly_n = !dly;
-                        if (dly)
+                    // The RAM word is registered two cycles after the pop, and
+                    // a head load from the third cycle on carries it.
+                    DREAD:
+                        if (dly == 2'd2 && desc_loaded)
                             st_n = DWAIT;
-                    end
+                        else
+                            dly_n = (dly == 2'd2) ? 2'd2 : dly + 2'd1;
                     DWAIT:
                         // A descriptor with a double-bit error has no usable
                         // length. The reader stops here rather than return a
