@@ -142,9 +142,8 @@ module psw_egress (
     // ------------------------------------------------------------------------
 
     wire [287:0] desc_code;
-    wire [7:0]   desc_fresh, desc_loaded, head_abort, head_ded;
-    wire [111:0] head_start;
-    wire [87:0]  head_len;
+    wire [7:0]   desc_fresh, desc_loaded;
+    wire [407:0] desc_head;
 
     psw_egress_desc_dec u_desc_dec (
         .clk        (clk),
@@ -152,10 +151,7 @@ module psw_egress (
         .code       (desc_code),
         .fresh      (desc_fresh),
         .loaded     (desc_loaded),
-        .head_start (head_start),
-        .head_len   (head_len),
-        .head_abort (head_abort),
-        .head_ded   (head_ded),
+        .head       (desc_head),
         .ecc_sec    (ecc_sec_desc),
         .ecc_ded    (ecc_ded_desc));
 
@@ -201,10 +197,7 @@ module psw_egress (
                 .desc_ready  (desc_ready),
                 .desc_pop    (desc_pop),
                 .desc_loaded (desc_loaded[p]),
-                .desc_start  (head_start[p*14 +: 14]),
-                .desc_len    (head_len[p*11 +: 11]),
-                .desc_abort  (head_abort[p]),
-                .desc_ded    (head_ded[p]),
+                .desc_head   (desc_head[p*51 +: 51]),
                 .rd_req     (req),
                 .rd_addr    (addr),
                 .rd_rot     (rd_rot[p*2 +: 2]),

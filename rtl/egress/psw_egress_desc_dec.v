@@ -11,12 +11,9 @@ module psw_egress_desc_dec (
     input  wire [287:0] code,
     input  wire [7:0]   fresh,
 
-    // decoded heads, port p at [p*14], [p*11] and bit p
+    // heads with the reader's frame set-up, port p at [p*51]
     output wire [7:0]   loaded,
-    output reg  [111:0] head_start,
-    output reg  [87:0]  head_len,
-    output reg  [7:0]   head_abort,
-    output reg  [7:0]   head_ded,
+    output reg  [407:0] head,
 
     output reg  [7:0]   ecc_sec,
     output reg  [7:0]   ecc_ded
@@ -31,8 +28,9 @@ module psw_egress_desc_dec (
     // ------------------------------------------------------------------------
 
     // The ports take the decoder in turn, one cycle each. A port's word is
-    // selected in its slot and decoded in the next cycle, in which its head
-    // registers load (loaded).
+    // selected in its slot, decoded in the next cycle and turned into the
+    // reader's set-up in the cycle after, in which its head registers load
+    // (loaded).
     wire [8:0] slot_d, slot_q;
 
     psw_tmr_reg #(.W(3), .SHARE(1)) u_slot (
@@ -41,9 +39,10 @@ module psw_egress_desc_dec (
     wire [2:0] slot     = slot_q[2:0];
     wire [7:0] select   = 8'd1 << slot;
     wire [7:0] decoding = 8'd1 << (slot - 3'd1);
+    wire [7:0] storing  = 8'd1 << (slot - 3'd2);
 
     assign slot_d = {3{slot + 3'd1}};
-    assign loaded = decoding;
+    assign loaded = storing;
 
     // ------------------------------------------------------------------------
     // Select and decode
@@ -72,15 +71,59 @@ module psw_egress_desc_dec (
     psw_ecc_dec #(.DW(29)) u_dec (
         .code (dec_code), .data (data), .sec (sec), .ded (ded));
 
+    reg [13:0] start;
+    reg [10:0] len;
+    reg        abort, bad;
+
+    always @(posedge clk) begin
+        start <= data[13:0];
+        len   <= data[24:14];
+        abort <= data[25];
+        bad   <= ded;
+    end
+
+    // ------------------------------------------------------------------------
+    // Frame set-up
+    // ------------------------------------------------------------------------
+
+    // A word is delivered rotated down by its rotation, so that every chunk
+    // of three bytes that starts in it begins at byte 0, 3, 6, 9, 12 or 15.
+    // The first chunk of a word starts at (payload start - word) mod 3.
+    function [1:0] rot_first;
+        input [3:0] offset;
+        case (offset)
+            4'd0, 4'd3, 4'd6, 4'd9, 4'd12, 4'd15: rot_first = 2'd2;
+            4'd1, 4'd4, 4'd7, 4'd10, 4'd13:       rot_first = 2'd0;
+            default:                              rot_first = 2'd1;
+        endcase
+    endfunction
+
+    function [2:0] idx_first;
+        input [3:0] offset;
+        case ({~offset[3], offset[2:0]})
+            4'd0, 4'd1, 4'd2:    idx_first = 3'd0;
+            4'd3, 4'd4, 4'd5:    idx_first = 3'd1;
+            4'd6, 4'd7, 4'd8:    idx_first = 3'd2;
+            4'd9, 4'd10, 4'd11:  idx_first = 3'd3;
+            4'd12, 4'd13, 4'd14: idx_first = 3'd4;
+            default:             idx_first = 3'd5;
+        endcase
+    endfunction
+
+    wire [11:0] span_bytes = {8'd0, start[3:0]} + {1'b0, len} + 12'd7;
+    wire [3:0]  end_byte   = start[3:0] + len[3:0] + 4'd7;
+    wire [10:0] rel_bytes  = len + 11'd8;
+    wire [6:0]  words      = span_bytes[10:4] + 7'd1;
+
+    wire [50:0] setup = {abort, bad, rel_bytes, start[13:4], words, span_bytes[10:4] != 7'h7f,
+                         rot_first(start[3:0]), idx_first(start[3:0]), start[3], len,
+                         len[10:2] != 9'd0, len != 11'd0, end_byte != 4'd15};
+
     integer p;
     always @(posedge clk)
         for (p = 0; p < 8; p = p + 1)
-            if (decoding[p]) begin
-                head_start[p*14 +: 14] <= data[13:0];
-                head_len[p*11 +: 11]   <= data[24:14];
-                head_abort[p]          <= data[25];
-                head_ded[p]            <= ded;
-            end
+            if (storing[p])
+                head[p*51 +: 51] <= setup;
 
     // ------------------------------------------------------------------------
     // ECC events, one per read

@@ -11,10 +11,7 @@ module psw_egress_reader (
     input  wire [2:0]   desc_ready,
     output wire [2:0]   desc_pop,
     input  wire         desc_loaded,
-    input  wire [13:0]  desc_start,
-    input  wire [10:0]  desc_len,
-    input  wire         desc_abort,
-    input  wire         desc_ded,
+    input  wire [50:0]  desc_head,
 
     // ring read engine, copy k at bit k
     output wire [2:0]   rd_req,
@@ -55,29 +52,20 @@ module psw_egress_reader (
     wire         cur_ded, nxt_ded;
     reg [23:0]  out_data, skid_data;
 
-    // A word is delivered rotated down by rd_rot bytes, so that every chunk
-    // of three bytes that starts in it begins at byte 0, 3, 6, 9, 12 or 15.
-    // The first chunk of a word starts at (payload start - word) mod 3.
-    function [1:0] rot_first;
-        input [3:0] offset;
-        case (offset)
-            4'd0, 4'd3, 4'd6, 4'd9, 4'd12, 4'd15: rot_first = 2'd2;
-            4'd1, 4'd4, 4'd7, 4'd10, 4'd13:       rot_first = 2'd0;
-            default:                              rot_first = 2'd1;
-        endcase
-    endfunction
-
-    function [2:0] idx_first;
-        input [3:0] offset;
-        case ({~offset[3], offset[2:0]})
-            4'd0, 4'd1, 4'd2:    idx_first = 3'd0;
-            4'd3, 4'd4, 4'd5:    idx_first = 3'd1;
-            4'd6, 4'd7, 4'd8:    idx_first = 3'd2;
-            4'd9, 4'd10, 4'd11:  idx_first = 3'd3;
-            4'd12, 4'd13, 4'd14: idx_first = 3'd4;
-            default:             idx_first = 3'd5;
-        endcase
-    endfunction
+    // descriptor head and the frame set-up made from it
+    wire        desc_abort  = desc_head[50];
+    wire        desc_ded    = desc_head[49];
+    wire [10:0] desc_rel    = desc_head[38 +: 11];
+    wire [9:0]  desc_addr   = desc_head[28 +: 10];
+    wire [6:0]  desc_words  = desc_head[21 +: 7];
+    wire        desc_multi  = desc_head[20];
+    wire [1:0]  desc_rot    = desc_head[18 +: 2];
+    wire [2:0]  desc_idx    = desc_head[15 +: 3];
+    wire        desc_drop   = desc_head[14];
+    wire [10:0] desc_len    = desc_head[3 +: 11];
+    wire        desc_more   = desc_head[2];
+    wire        desc_any    = desc_head[1];
+    wire        desc_shared = desc_head[0];
 
     function [1:0] rot_next;
         input [1:0] rot;
@@ -198,10 +186,6 @@ module psw_egress_reader (
             wire        ret     = arrives;
             wire        move    = !pop_two && v1 && (!v0 || pop_k);
 
-            // frame set-up from the descriptor
-            wire [11:0] span_bytes = {8'd0, desc_start[3:0]} + {1'b0, desc_len} + 12'd7;
-            wire [3:0]  end_byte   = desc_start[3:0] + desc_len[3:0] + 4'd7;
-
             assign emit[k]     = emit_k;
             assign rd_req[k]   = req_k;
             assign rd_addr[k*10 +: 10] = f_addr;
@@ -263,33 +247,33 @@ module psw_egress_reader (
                         if (desc_ready[k])
                             st_n = DREAD;
                     // The RAM word is registered two cycles after the pop, and
-                    // a head load from the third cycle on carries it.
+                    // a head load from the fourth cycle on carries it.
                     DREAD:
-                        if (dly == 2'd2 && desc_loaded)
+                        if (dly == 2'd3 && desc_loaded)
                             st_n = DWAIT;
                         else
-                            dly_n = (dly == 2'd2) ? 2'd2 : dly + 2'd1;
+                            dly_n = (dly == 2'd3) ? 2'd3 : dly + 2'd1;
                     DWAIT:
                         // A descriptor with a double-bit error has no usable
                         // length. The reader stops here rather than return a
                         // wrong amount of ring space.
                         if (!desc_ded) begin
-                            rel_size_n = desc_len + 11'd8;
+                            rel_size_n = desc_rel;
                             carry_n    = 1'b0;
                             if (desc_abort) begin
                                 rel_pend_n = 1'b1;
                                 st_n       = IDLE;
                             end else begin
-                                f_addr_n = desc_start[13:4];
-                                f_left_n = span_bytes[10:4] + 7'd1;
-                                f_rot_n  = rot_first(desc_start[3:0]);
-                                u_rot_n  = rot_first(desc_start[3:0]);
-                                u_idx_n  = idx_first(desc_start[3:0]);
-                                u_drop_n = desc_start[3];
+                                f_addr_n = desc_addr;
+                                f_left_n = desc_words;
+                                f_rot_n  = desc_rot;
+                                u_rot_n  = desc_rot;
+                                u_idx_n  = desc_idx;
+                                u_drop_n = desc_drop;
                                 u_left_n = desc_len;
-                                u_more_n = (desc_len[10:2] != 9'd0);
-                                u_any_n  = (desc_len != 11'd0);
-                                shared_n = (end_byte != 4'd15);
+                                u_more_n = desc_more;
+                                u_any_n  = desc_any;
+                                shared_n = desc_shared;
                                 sabort_n = carry;
                                 st_n     = RUN;
                             end
@@ -357,7 +341,7 @@ module psw_egress_reader (
                     v1_n = 1'b1;
                 req_n = (stay || enter) && room &&
                         (take  ? (f_left != 7'd1) :
-                         enter ? (span_bytes[10:4] != 7'h7f) : (f_left != 7'd0));
+                         enter ? desc_multi : (f_left != 7'd0));
             end
         end
     endgenerate
