@@ -45,8 +45,13 @@ module psw_egress_engine (
 
     // last, blocked, pre-grant {valid, ring, one-hot ring, reader requests},
     // issued reader read as a one-hot ring, four pipeline tags {valid, ring,
-    // scrub}, eight scrub agents {addr, pending, busy, hit}
-    localparam W = 3 + 1 + 20 + 8 + 4 * 5 + 8 * 13;
+    // scrub}, scrub address and tick, eight scrub steps {pending, busy, hit}
+    localparam W = 3 + 1 + 20 + 8 + 4 * 5 + 11 + 8 * 3;
+
+    // The eight rings are scrubbed at one address in lockstep. A tick starts
+    // a step in every ring, and the address moves on when the last of the
+    // eight steps has written back or found a double-bit error. Each ring
+    // keeps its own step state, so the steps overlap as the read slots allow.
 
     wire rst_vote;
     psw_vote3 #(.W(1)) u_rst_vote (
@@ -121,7 +126,9 @@ module psw_egress_engine (
             wire [4:0]   i2       = s[W-38 -: 5];
             wire [4:0]   i3       = s[W-43 -: 5];
             wire [4:0]   i4       = s[W-48 -: 5];
-            wire [103:0] agents   = s[103:0];
+            wire [9:0]   sc_addr  = s[34:25];
+            wire         sc_tick  = s[24];
+            wire [23:0]  steps    = s[23:0];
 
             // The pre-grant keeps the reader requests it saw, and the kind of
             // read is picked from them here, off the arbiter's path. Ring i
@@ -146,9 +153,9 @@ module psw_egress_engine (
             reg  [3:0]   pick_high, pick_all;
             reg  [2:0]   gnt_idx, last_n;
             reg          gnt_any, issued;
-            reg  [103:0] agents_n;
-            reg  [9:0]   sc_addr;
+            reg  [23:0]  steps_n;
             reg          sc_pend, sc_busy, sc_hit, hit_rd, hit_sc, hit_b;
+            reg          sc_idle, sc_left, sc_done, sc_start;
             integer      i;
 
             always @* begin
@@ -158,7 +165,6 @@ module psw_egress_engine (
                 // RAM returns undefined data on a cross-port collision
                 issued = 1'b0;
                 for (i = 0; i < 8; i = i + 1) begin
-                    sc_addr          = agents[i*13 + 3 +: 10];
                     addr[i*10 +: 10] = pg_want[i] ? rd_addr[k*80 + i*10 +: 10] : sc_addr;
                     hit_rd   = ra_we[i] && (ra_addr[i*10 +: 10] == rd_addr[k*80 + i*10 +: 10]);
                     hit_sc   = ra_we[i] && (ra_addr[i*10 +: 10] == sc_addr);
@@ -172,8 +178,8 @@ module psw_egress_engine (
                 // reader learns of an issue a cycle late, so its request is
                 // masked for two cycles, from one-hot copies of the rings
                 for (i = 0; i < 8; i = i + 1) begin
-                    sc_pend    = agents[i*13 + 2];
-                    sc_busy    = agents[i*13 + 1];
+                    sc_pend    = steps[i*3 + 2];
+                    sc_busy    = steps[i*3 + 1];
                     rd_want[i] = rd_req[k*8 + i] && !pg_hot[i] && !is_held[i];
                     want[i]    = rd_want[i] || (sc_pend && !sc_busy && !pg_hot[i]);
                     elig[i]    = want[i] && !(i3_valid && i3_scrub && i3_ring == i[2:0]);
@@ -191,24 +197,25 @@ module psw_egress_engine (
                                                   elig[i] && (elig & ((8'd1 << i) - 8'd1)) == 8'd0;
                 last_n    = gnt_any ? gnt_idx : blocked ? retry - 3'd1 : last;
 
-                // scrub agents
+                // scrub steps at the common address
+                sc_idle  = 1'b1;
+                sc_left  = 1'b0;
+                sc_done  = 1'b0;
                 for (i = 0; i < 8; i = i + 1) begin
-                    sc_addr = agents[i*13 + 3 +: 10];
-                    sc_pend = agents[i*13 + 2];
-                    sc_busy = agents[i*13 + 1];
-                    sc_hit  = agents[i*13];
+                    sc_pend = steps[i*3 + 2];
+                    sc_busy = steps[i*3 + 1];
+                    sc_hit  = steps[i*3];
                     hit_sc  = ra_we[i] && (ra_addr[i*10 +: 10] == sc_addr);
                     hit_b   = rb_we[i] && (rb_addr[i*10 +: 10] == sc_addr);
+                    sc_idle = sc_idle && !sc_pend && !sc_busy;
 
                     // write back in the data cycle unless a write reached the
                     // word or port B is taken; a double-bit word is kept
                     write[i] = wback[i] && !sc_hit && !hit_sc && !rb_we[i] && !s2_ded;
 
-                    if (scrub_tick)
-                        sc_pend = 1'b1;
                     if (issue[i] && !pg_want[i]) begin
                         sc_busy = 1'b1;
-                        sc_pend = scrub_tick;
+                        sc_pend = 1'b0;
                         sc_hit  = 1'b0;
                     end else if (sc_busy) begin
                         sc_hit = sc_hit || hit_sc || hit_b;
@@ -216,12 +223,20 @@ module psw_egress_engine (
                     if (wback[i]) begin
                         sc_busy = 1'b0;
                         if (write[i] || s2_ded)
-                            sc_addr = sc_addr + 10'd1;
+                            sc_done = 1'b1;
                         else
                             sc_pend = 1'b1;
                     end
-                    agents_n[i*13 +: 13] = {sc_addr, sc_pend, sc_busy, sc_hit};
+                    sc_left = sc_left || sc_pend || sc_busy;
+                    steps_n[i*3 +: 3] = {sc_pend, sc_busy, sc_hit};
                 end
+
+                // A tick is kept until the steps of the last address are
+                // over, then starts one in every ring.
+                sc_start = sc_idle && (sc_tick || scrub_tick);
+                if (sc_start)
+                    for (i = 0; i < 8; i = i + 1)
+                        steps_n[i*3 + 2] = 1'b1;
             end
 
             // The kept requests leave out the pre-grant mask. They are only
@@ -231,7 +246,9 @@ module psw_egress_engine (
                                         gnt_any, gnt_idx, gnt_hot, rd_req[k*8 +: 8] & ~is_held,
                                         issue & pg_want,
                                         issued, pg_ring, pg_scrub,
-                                        i1, i2, i3, agents_n};
+                                        i1, i2, i3,
+                                        sc_done && !sc_left ? sc_addr + 10'd1 : sc_addr,
+                                        !sc_start && (sc_tick || scrub_tick), steps_n};
 
             assign rd_grant[k*8 +: 8]  = issue & pg_want;
             assign ret_valid[k*8 +: 8] = returns;
@@ -263,7 +280,7 @@ module psw_egress_engine (
     genvar p;
     generate
         for (p = 0; p < 8; p = p + 1) begin : g_port
-            wire [9:0] scrub_addr = state_q[p*13 + 3 +: 10];
+            wire [9:0] scrub_addr = state_q[34:25];
 
             // The read address is selected by the pre-grant alone, because a
             // blocked issue leaves port B disabled and a scrub write-back
