@@ -139,10 +139,12 @@ module psw_egress_reader (
                                         o_v_n, o_cnt_n, o_eof_n, o_abort_n};
 
             // Two word slots in a chain: a returned word lands in the landing
-            // register (v1) and moves on to the current word (v0) when that is
-            // free. Fixed slots keep a select off the 128-bit data. Slots plus
-            // words in flight never exceed two, so the landing register is
-            // always free or moving on when a word arrives.
+            // register (v1) and moves on to the current word (v0) in a cycle
+            // in which that is empty. Fixed slots keep a select off the 128-bit
+            // data, and the move is decided from registers alone, because it
+            // enables all 128 flops of the current word. Slots plus words in
+            // flight never exceed two, so the landing register is always free
+            // or moving on when a word arrives.
             wire        c_v = v0;
             wire        n_v = v1;
 
@@ -184,7 +186,7 @@ module psw_egress_reader (
             wire        req_k   = req;
             wire        take    = granted;
             wire        ret     = arrives;
-            wire        move    = !pop_two && v1 && (!v0 || pop_k);
+            wire        move    = v1 && !v0;
 
             assign emit[k]     = emit_k;
             assign rd_req[k]   = req_k;
