@@ -73,7 +73,7 @@ EGRESS_MUTANT := $(EGRESS_DIR)/mutant
 $(EGRESS_MUTANT)/obj/Vtb_egress: $(EGRESS_DIR)/smoke.sha
 	rm -rf $(EGRESS_MUTANT) && mkdir -p $(EGRESS_MUTANT)/rtl
 	cp $(EGRESS_RTL) $(EGRESS_MUTANT)/rtl/
-	sed -i 's/fits     = free_now >= {4\(.\)d0, req_need}/fits     = free_now >= {4\1d0, req_bytes}/' \
+	sed -i 's/(free_now\[10:0\] >= req_need)/(free_now[10:0] >= req_bytes)/' \
 	    $(EGRESS_MUTANT)/rtl/psw_egress_qm.v
 	@if cmp -s rtl/egress/psw_egress_qm.v $(EGRESS_MUTANT)/rtl/psw_egress_qm.v; then \
 	    echo "egress-mutant: admission line not found, no bug planted"; exit 1; fi

@@ -31,18 +31,19 @@ module psw_egress_desc (
     // ------------------------------------------------------------------------
 
     // List 0 holds addresses 0 to 255. The second list of the VLAN release
-    // takes 256 to 511 of the same RAM.
-    wire [3*9-1:0] wr_d, wr_q, rd_d, rd_q;
+    // takes 256 to 511 of the same RAM. A ring holds at most 227 frames, so
+    // 8-bit pointers never see a full list.
+    wire [3*8-1:0] wr_d, wr_q, rd_d, rd_q;
 
-    psw_tmr_reg #(.W(9), .SHARE(1)) u_wr (.clk (clk), .rst_n (rst_n), .d (wr_d), .q (wr_q));
-    psw_tmr_reg #(.W(9), .SHARE(1)) u_rd (.clk (clk), .rst_n (rst_n), .d (rd_d), .q (rd_q));
+    psw_tmr_reg #(.W(8), .SHARE(1)) u_wr (.clk (clk), .rst_n (rst_n), .d (wr_d), .q (wr_q));
+    psw_tmr_reg #(.W(8), .SHARE(1)) u_rd (.clk (clk), .rst_n (rst_n), .d (rd_d), .q (rd_q));
 
     genvar k;
     generate
         for (k = 0; k < 3; k = k + 1) begin : g_copy
-            assign ready[k]      = wr_q[k*9 +: 9] != rd_q[k*9 +: 9];
-            assign wr_d[k*9 +: 9] = wr_q[k*9 +: 9] + {8'd0, push};
-            assign rd_d[k*9 +: 9] = rd_q[k*9 +: 9] + {8'd0, pop[k] && ready[k]};
+            assign ready[k]       = wr_q[k*8 +: 8] != rd_q[k*8 +: 8];
+            assign wr_d[k*8 +: 8] = wr_q[k*8 +: 8] + {7'd0, push};
+            assign rd_d[k*8 +: 8] = rd_q[k*8 +: 8] + {7'd0, pop[k] && ready[k]};
         end
     endgenerate
 
@@ -84,7 +85,7 @@ module psw_egress_desc (
 
 `ifndef SYNTHESIS
     always @(posedge clk)
-        if (rst_vote && push && wr_q[8:0] == {~rd_q[8], rd_q[7:0]})
+        if (rst_vote && push && wr_q[7:0] + 8'd1 == rd_q[7:0])
             $display("ERROR: %m: descriptor FIFO overflow at %0t", $time);
 `endif
 

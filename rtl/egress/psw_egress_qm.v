@@ -115,7 +115,8 @@ module psw_egress_qm (
             // admission rule and free-space update per port
             for (p = 0; p < 8; p = p + 1) begin : g_port
                 wire [14:0] free_now = free_q[k*120 + p*15 +: 15];
-                wire        fits     = free_now >= {4'd0, req_need};
+                // need is at most 1,518 + 24, below 2,048
+                wire        fits     = (free_now[14:11] != 4'd0) || (free_now[10:0] >= req_need);
 
                 // A grant is debited in the cycle after it, together with any
                 // release of that cycle. No request is decided in that cycle,
