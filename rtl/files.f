@@ -25,6 +25,7 @@ rtl/ctrl/psw_rst_tmr.v
 rtl/ctrl/psw_stats.v
 rtl/egress/psw_egress.v
 rtl/egress/psw_egress_desc.v
+rtl/egress/psw_egress_desc_dec.v
 rtl/egress/psw_egress_engine.v
 rtl/egress/psw_egress_qm.v
 rtl/egress/psw_egress_reader.v
