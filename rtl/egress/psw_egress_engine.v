@@ -78,9 +78,9 @@ module psw_egress_engine (
     // ------------------------------------------------------------------------
 
     reg  [143:0] s1_code;
-    reg  [127:0] s2_data;
+    reg  [127:0] s2_data, s2_rot1, s2_rot2;
     reg          s2_sec, s2_ded;
-    reg  [1:0]   rot1, rot2, rot3, rot4;
+    reg  [1:0]   rot1, rot2, rot3;
 
     wire [127:0] dec_data;
     wire [1:0]   dec_sec, dec_ded;
@@ -90,9 +90,11 @@ module psw_egress_engine (
     psw_ecc_dec #(.DW(64)) u_dec1 (
         .code (s1_code[143:72]), .data (dec_data[127:64]), .sec (dec_sec[1]), .ded (dec_ded[1]));
 
-    // words for a reader leave rotated down by its chunk phase
-    assign ret_data = (rot4 == 2'd1) ? {s2_data[7:0],  s2_data[127:8]} :
-                      (rot4 == 2'd2) ? {s2_data[15:0], s2_data[127:16]} : s2_data;
+    // Words for a reader leave rotated down by its chunk phase. The decoded
+    // word is registered in three rotations, each cleared by its synchronous
+    // reset unless it is the one wanted, so one OR per bit selects it. A
+    // scrub read has rotation 0, so s2_data alone holds its word.
+    assign ret_data = s2_data | s2_rot1 | s2_rot2;
     assign ret_ded  = s2_ded;
 
     // ------------------------------------------------------------------------
@@ -328,9 +330,10 @@ module psw_egress_engine (
         rot1    <= rot0;
         rot2    <= rot1;
         rot3    <= rot2;
-        rot4    <= rot3;
         s1_code <= rd_word;
-        s2_data <= dec_data;
+        s2_data <= (rot3 == 2'd0) ? dec_data : 128'd0;
+        s2_rot1 <= (rot3 == 2'd1) ? {dec_data[7:0],  dec_data[127:8]}  : 128'd0;
+        s2_rot2 <= (rot3 == 2'd2) ? {dec_data[15:0], dec_data[127:16]} : 128'd0;
         s2_sec  <= |dec_sec;
         s2_ded  <= |dec_ded;
     end
