@@ -45,13 +45,16 @@ module psw_egress_engine (
 
     // last, blocked, pre-grant {valid, ring, one-hot ring, reader requests},
     // issued reader read as a one-hot ring, four pipeline tags {valid, ring,
-    // scrub}, scrub address and tick, eight scrub steps {pending, busy, hit}
-    localparam W = 3 + 1 + 20 + 8 + 4 * 5 + 11 + 8 * 3;
+    // scrub}, scrub address, tick and walk, eight scrub steps {pending, busy,
+    // hit}
+    localparam W = 3 + 1 + 20 + 8 + 4 * 5 + 12 + 8 * 3;
 
     // The eight rings are scrubbed at one address in lockstep. A tick starts
-    // a step in every ring, and the address moves on when the last of the
-    // eight steps has written back or found a double-bit error. Each ring
-    // keeps its own step state, so the steps overlap as the read slots allow.
+    // a step in every ring (a walk), and the address moves on in the cycle
+    // after the last of the eight steps has written back or found a
+    // double-bit error. Each ring keeps its own step state, so the steps
+    // overlap as the read slots allow. The end of a walk is taken from the
+    // registered step flags, which keeps the arbiter off the address.
 
     wire rst_vote;
     psw_vote3 #(.W(1)) u_rst_vote (
@@ -128,8 +131,9 @@ module psw_egress_engine (
             wire [4:0]   i2       = s[W-38 -: 5];
             wire [4:0]   i3       = s[W-43 -: 5];
             wire [4:0]   i4       = s[W-48 -: 5];
-            wire [9:0]   sc_addr  = s[34:25];
-            wire         sc_tick  = s[24];
+            wire [9:0]   sc_addr  = s[35:26];
+            wire         sc_tick  = s[25];
+            wire         sc_walk  = s[24];
             wire [23:0]  steps    = s[23:0];
 
             // The pre-grant keeps the reader requests it saw, and the kind of
@@ -157,7 +161,7 @@ module psw_egress_engine (
             reg          gnt_any, issued;
             reg  [23:0]  steps_n;
             reg          sc_pend, sc_busy, sc_hit, hit_rd, hit_sc, hit_b;
-            reg          sc_idle, sc_left, sc_done, sc_start;
+            reg          sc_idle, sc_start;
             integer      i;
 
             always @* begin
@@ -201,8 +205,6 @@ module psw_egress_engine (
 
                 // scrub steps at the common address
                 sc_idle  = 1'b1;
-                sc_left  = 1'b0;
-                sc_done  = 1'b0;
                 for (i = 0; i < 8; i = i + 1) begin
                     sc_pend = steps[i*3 + 2];
                     sc_busy = steps[i*3 + 1];
@@ -224,18 +226,15 @@ module psw_egress_engine (
                     end
                     if (wback[i]) begin
                         sc_busy = 1'b0;
-                        if (write[i] || s2_ded)
-                            sc_done = 1'b1;
-                        else
+                        if (!write[i] && !s2_ded)
                             sc_pend = 1'b1;
                     end
-                    sc_left = sc_left || sc_pend || sc_busy;
                     steps_n[i*3 +: 3] = {sc_pend, sc_busy, sc_hit};
                 end
 
-                // A tick is kept until the steps of the last address are
-                // over, then starts one in every ring.
-                sc_start = sc_idle && (sc_tick || scrub_tick);
+                // A tick is kept until the walk of the last address is over,
+                // then starts one in every ring.
+                sc_start = sc_idle && !sc_walk && (sc_tick || scrub_tick);
                 if (sc_start)
                     for (i = 0; i < 8; i = i + 1)
                         steps_n[i*3 + 2] = 1'b1;
@@ -249,8 +248,9 @@ module psw_egress_engine (
                                         issue & pg_want,
                                         issued, pg_ring, pg_scrub,
                                         i1, i2, i3,
-                                        sc_done && !sc_left ? sc_addr + 10'd1 : sc_addr,
-                                        !sc_start && (sc_tick || scrub_tick), steps_n};
+                                        sc_idle && sc_walk ? sc_addr + 10'd1 : sc_addr,
+                                        !sc_start && (sc_tick || scrub_tick),
+                                        sc_start || (sc_walk && !sc_idle), steps_n};
 
             assign rd_grant[k*8 +: 8]  = issue & pg_want;
             assign ret_valid[k*8 +: 8] = returns;
@@ -282,7 +282,7 @@ module psw_egress_engine (
     genvar p;
     generate
         for (p = 0; p < 8; p = p + 1) begin : g_port
-            wire [9:0] scrub_addr = state_q[34:25];
+            wire [9:0] scrub_addr = state_q[35:26];
 
             // The read address is selected by the pre-grant alone, because a
             // blocked issue leaves port B disabled and a scrub write-back
