@@ -162,7 +162,7 @@ module psw_egress (
     genvar p, k;
     generate
         for (p = 0; p < 8; p = p + 1) begin : g_port
-            wire [2:0]  desc_ready, desc_pop;
+            wire [2:0]  desc_ready, desc_idle;
             wire [2:0]  req, grant, ret, rel;
             wire [29:0] addr;
             wire [32:0] bytes;
@@ -175,7 +175,7 @@ module psw_egress (
                 .push_len   (desc_len[p*11 +: 11]),
                 .push_abort (desc_abort[p]),
                 .ready      (desc_ready),
-                .pop        (desc_pop),
+                .idle       (desc_idle),
                 .code       (desc_code[p*36 +: 36]),
                 .fresh      (desc_fresh[p]));
 
@@ -195,7 +195,7 @@ module psw_egress (
                 .clk        (clk),
                 .rst_n      (rst_n),
                 .desc_ready  (desc_ready),
-                .desc_pop    (desc_pop),
+                .desc_idle   (desc_idle),
                 .desc_loaded (desc_loaded[p]),
                 .desc_head   (desc_head[p*51 +: 51]),
                 .rd_req     (req),

@@ -13,9 +13,11 @@ module psw_egress_desc (
     input  wire [10:0] push_len,
     input  wire        push_abort,
 
-    // to the transmit reader, copy k at bit k
+    // to the transmit reader, copy k at bit k; an idle reader takes the
+    // head whenever the list is not empty, decided here so that no path
+    // runs to the reader and back in one cycle
     output wire [2:0]  ready,
-    input  wire [2:0]  pop,
+    input  wire [2:0]  idle,
 
     // raw head word to the shared decoder
     output reg  [35:0] code,
@@ -43,7 +45,7 @@ module psw_egress_desc (
         for (k = 0; k < 3; k = k + 1) begin : g_copy
             assign ready[k]       = wr_q[k*8 +: 8] != rd_q[k*8 +: 8];
             assign wr_d[k*8 +: 8] = wr_q[k*8 +: 8] + {7'd0, push};
-            assign rd_d[k*8 +: 8] = rd_q[k*8 +: 8] + {7'd0, pop[k] && ready[k]};
+            assign rd_d[k*8 +: 8] = rd_q[k*8 +: 8] + {7'd0, idle[k] && ready[k]};
         end
     endgenerate
 
@@ -62,7 +64,7 @@ module psw_egress_desc (
         .waddr ({1'b0, wr_q[7:0]}),
         .wdata (wcode),
         .rclk  (clk),
-        .re    (pop[0] && ready[0]),
+        .re    (idle[0] && ready[0]),
         .raddr ({1'b0, rd_q[7:0]}),
         .rdata (rcode));
 
@@ -79,7 +81,7 @@ module psw_egress_desc (
             read_done <= 1'b0;
             fresh     <= 1'b0;
         end else begin
-            read_done <= pop[0] && ready[0];
+            read_done <= idle[0] && ready[0];
             fresh     <= read_done;
         end
 

@@ -9,7 +9,7 @@ module psw_egress_reader (
 
     // descriptor FIFO, copy k at bit k
     input  wire [2:0]   desc_ready,
-    output wire [2:0]   desc_pop,
+    output wire [2:0]   desc_idle,
     input  wire         desc_loaded,
     input  wire [50:0]  desc_head,
 
@@ -191,7 +191,7 @@ module psw_egress_reader (
             assign emit[k]     = emit_k;
             assign rd_req[k]   = req_k;
             assign rd_addr[k*10 +: 10] = f_addr;
-            assign desc_pop[k] = (st == IDLE) && desc_ready[k];
+            assign desc_idle[k] = (st == IDLE);
             assign rel_valid[k] = rel_pend;
             assign rel_bytes[k*11 +: 11] = rel_size;
             if (k == 0) begin : g_data
