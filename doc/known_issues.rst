@@ -67,14 +67,15 @@ The missed targets are given in the next table.
      - runs/ingress_ooc.md
    * - T6
      - Egress out of context at 125 MHz.
-     - Missed: 113.4 MHz on seed 1 and 118.2 MHz on seed 2 at commit 433a591,
-       21 % above the fabric clock. The worst paths are the read engine's
-       arbiter from the readers' requests to its pre-grant, the ring read
-       across the die after the block RAM's clock-to-output, and the reader's
-       output stage beside the ``txf_ready`` port. A register at each ring's
-       output would remove the second, at the cost of most of the reader's
-       rate margin.
-     - runs/egress_ooc.md
+     - Missed: 114.3 MHz on seed 1 and 117.2 MHz on seed 2 at commit 4fd475b,
+       after the unit's area pass (113.4 and 118.2 MHz at 433a591), 22 %
+       above the fabric clock. The worst paths of 4fd475b on both seeds are
+       the reader's output stage beside the ``txf_ready`` port. The earlier
+       ones were the read engine's arbiter from the readers' requests to its
+       pre-grant and the ring read across the die after the block RAM's
+       clock-to-output. A register at each ring's output would remove the
+       second, at the cost of most of the reader's rate margin.
+     - runs/egress_ooc.md, runs/egress_area.md
    * - T8
      - A double-bit error drops the frame that holds the word, and only that
        frame.

@@ -106,16 +106,20 @@ the width of one copy.
      - free space of the eight rings, admission FIFO pointers and count, the
        admission record staged for the store
    * - descriptor FIFOs, each port
-     - ``u_wr`` (9), ``u_rd`` (9)
+     - ``u_wr`` (8), ``u_rd`` (8)
      - descriptor FIFO pointers
+   * - descriptor decoder
+     - ``u_slot`` (3)
+     - the port whose word takes the shared decoder
    * - ring port B engine
-     - ``u_state`` (135)
+     - ``u_state`` (88)
      - read arbitration pointer, registered read grants, four read pipeline
-       tags, and the address, pending, busy and hit state of the eight ring
-       scrub agents
+       tags, the common scrub address, held tick and walk flag, and the
+       pending, busy and hit state of the eight ring scrub steps
    * - transmit readers, each port
-     - ``u_state`` (70)
-     - reader state, fetch address and count, release, output word state,
+     - ``u_state`` (74)
+     - reader state, descriptor wait, fetch address and count, release,
+       chunk position and byte count, word slot flags, output word state,
        shared-word error flag
    * - QSPI slave
      - ``u_state`` (11), ``u_wr_req`` (1), ``u_rd_req`` (1)
@@ -214,7 +218,8 @@ statistics changes above, so its figures are not those of the present RTL.
 
 The groups with ``SHARE`` set are those of the ingress unit (fill, commit,
 packer, staging scrub agent and forwarding table), the egress unit (queue
-manager, descriptor FIFOs, ring port B engine and transmit readers) and the
+manager, descriptor FIFOs, descriptor decoder, ring port B engine and
+transmit readers) and the
 receive and transmit MAC state machines of every port (``u_ctl``). An upset
 flop in these groups is masked as in the other groups: the voter of copy 0
 outvotes it, and the shared next state rewrites it on the next clock. A
@@ -233,6 +238,11 @@ copy 0 alone cleared the toggle for all three copies and reported frames that
 were never sent (fault run ``reset_flops``, four extra frames on four ports).
 The realigner, whose copies the requirements place apart across the die, the
 asynchronous FIFOs and the control unit keep a next state per copy.
+
+The slot count of the egress descriptor decoder (``u_slot``) loads only its
+own vote plus one, so it is shared. The transmit readers take the head load
+of their port from that vote, and the read engine ends a scrub walk from its
+own voted step flags.
 
 The half-word arbiters of the ingress fill take their requests from plain
 registers (``offer_low``, ``offer_high``, with the last grants in
@@ -320,7 +330,7 @@ the next table.
    forwarding table          16      (72,64)      table pipeline, one set per tick
    staging                   17      2 x (72,64)  port B, one word per tick
    realigner receive buffer  18      (144,135)    none, FIFO
-   rings                     19-26   2 x (72,64)  port B, one word per tick each
+   rings                     19-26   2 x (72,64)  port B, one word per tick each, one address
    descriptor RAMs           27-34   (36,29)      none, FIFO
    statistics                35      (72,64)      engine, one word per scrub tick
    ========================  ======  ===========  ==================================
@@ -427,6 +437,11 @@ The effect of one upset in each class of register is given in the next table.
      - The frame leaves with a bad FCS and is counted in tx_fcs at the
        transmitting port. A header byte fails the realigner's check, and the
        frame is stored with the abort status.
+   * - descriptor head register (egress, per port)
+     - Not protected. The head is reloaded from its SECDED word every eight
+       cycles, so a flip matters only when the reader takes the head within
+       those cycles. The frame is then read with a wrong start or length, or
+       releases a wrong amount of ring space, which is not reported.
    * - statistics pre-counter
      - Not protected. The next delta of that counter is wrong by the flipped
        bit's weight, modulo the pre-counter's range, and nothing reports it.

@@ -352,10 +352,18 @@ Each port has a descriptor FIFO of 256 entries in the lower half of a 512 x 36
 RAM under a (36,29) code. The upper half is kept for the second list of the
 VLAN release. The fewest bytes a frame can take from the ring is 72, and the
 admission rule stops at ``free < 88``, so a ring holds at most
-1 + floor((16,384 - 88)/72) = 227 frames, a margin of 29 descriptors.
-The RAM word is registered before its (36,29) decoder and the decoded head
-again after it, so the head reaches the transmit reader three cycles after
-the pop, and the reader waits two cycles for it.
+1 + floor((16,384 - 88)/72) = 227 frames, a margin of 29 descriptors, so
+8-bit FIFO pointers never meet a full list.
+
+Each port registers its RAM word next to the RAM. The eight ports share one
+(36,29) decoder and take it in turn, one cycle each, under a triplicated
+3-bit slot count. A port's word is selected in its slot, decoded in the next
+cycle, and in the cycle after that the reader's frame set-up is computed from
+it (release size ``len + 8``, first word address, word count, first rotation
+and chunk, and the flags of the first word and the last word). The head
+registers of the port load in that cycle. The reader leaves its wait on the
+first head load from the fourth cycle after its pop, so a descriptor reaches
+it 5 to 12 cycles after the pop.
 
 6.3 Transmit reader
 -------------------
@@ -380,6 +388,12 @@ fabric cycle in rotating order. A port is therefore granted at least one read
 in eight cycles, 187.5 MB/s, against the 125 MB/s it sends. With 64-byte frames
 on every port a reader needs at most six words per 84 byte times, so the eight
 readers use at most 76 % of the read cycles.
+
+A returned word lands in the reader's landing register and moves on to its
+current-word register in a cycle in which that register is empty. The move
+is decided from registered flags alone, because it enables all 128 flops, so
+a reader spends at most seven cycles on a word (six chunks and the move),
+within the eight cycles of its read slot.
 
 6.4 Ring protocol
 -----------------
@@ -447,6 +461,15 @@ would undo the newer data, and the word is never rewritten when it holds a
 double-bit error, which would hide the error under fresh check bits. In both
 cases the agent moves to the next word. It never writes a word in a cycle in
 which the other port reads it.
+
+The agents of the eight rings step at one common address. A tick starts a
+step in every ring, and the address moves on in the cycle after the last of
+the eight steps has written its word back or found a double-bit error. A ring
+step that is abandoned is repeated at the same address. A tick that arrives
+during a walk is held until the walk ends, and at most one tick is held. A
+walk needs eight slots of the shared read path against the 1,023.75 fabric
+cycles between ticks, so the ring pass time in the table below holds while
+every walk ends within one tick period.
 
 The FIFO-type RAMs (receive FIFOs, transmit FIFOs, realigner receive buffer,
 descriptor RAMs) have no agent. Every word of such a RAM is written by traffic
@@ -627,11 +650,11 @@ rows follow from rules of this specification.
    skew of the eight frames' landing in staging              fabric  10      106.7    budget
    seven other frames and F on the bus                       fabric  763     8,138.7  rule
    F's tail beat to its descriptor                           fabric  13      138.7    budget (d)
-   descriptor to the 22nd transmit FIFO word                 fabric  59      629.3    rule (e)
+   descriptor to the 22nd transmit FIFO word                 fabric  68      725.3    rule (e)
    22nd word to TX_EN                                        tx      12      96.0     measured (f)
    preamble and SFD                                          tx      8       64.0     rule
    first byte through ODDRX1F                                tx      2       16.0     budget
-   total                                                                     9,674.8
+   total                                                                     9,770.8
    ========================================================  ======  ======  =======  ============
 
 The notes of the table are the following:
@@ -650,14 +673,15 @@ The notes of the table are the following:
     descriptor follows one cycle after the last write, so the budget is 13.
 (e) ``tb/unit/egress_smoke`` gave 34 cycles at least, unloaded, before the
     descriptor RAM word was registered ahead of its decoder, which adds one
-    cycle. At full load seven other readers can be ahead, so the bound is 9
+    cycle. The shared descriptor decoder adds 2 to 9 cycles (section 6.2).
+    At full load seven other readers can be ahead, so the bound is 18
     cycles to the first word, 7 cycles of waiting, up to six ring words for 64 bytes and the
     header at one read in eight cycles (40) and 3 cycles to write the last
     chunk.
 (f) ``tb/unit/port_smoke``: 84.2 ns at least from the write of the word that
     meets the start rule to TX_EN, plus one transmit cycle of phase.
 
-The bound is 9.67 us, a margin of 0.33 us (3.3 %) on 10 us. The commits of
+The bound is 9.77 us, a margin of 0.23 us (2.3 %) on 10 us. The commits of
 F and of the frames behind it in the pending queue may take longer than the
 first one, up to 64 cycles with every access stalled, but all of that time is
 spent while the bus still carries the frames ahead of F. The worst case is
@@ -754,20 +778,21 @@ compares with the customer's LUTs.
    eight Ethernet ports (``psw_port``)             18,400    25,560       20,648
    forwarding table and packer (``psw_ingress``)   5,500     19,500       --
    egress realigner (``psw_realigner``)            9,000     10,950       --
-   egress buffers, queue manager (``psw_egress``)  6,700     20,300       --
+   egress buffers, queue manager (``psw_egress``)  6,700     20,300       11,791
    control units (``psw_ctrl``)                    7,800     10,400       8,761
    sum of the units                                47,400    86,710
    ==============================================  ========  ===========  ==========
 
 The later figures are from ``runs/port_area.md`` (2,581 cells per port at
 commit da32e88) and ``runs/ctrl_area.md`` (commit 635dd6a), each unit
-synthesized alone. The realigner's own record (``runs/realigner_ooc.md``, run
+synthesized alone, and from ``runs/egress_area.md`` (commit 4fd475b, the
+unit alone). The realigner's own record (``runs/realigner_ooc.md``, run
 5) gives 10,096 LUT4 and 426 CCU2C, the same size as above. The control units
 hold the register bus, statistics, supervision, scrub pacing and error log,
 against the customer's 4,000, 1,000 and most of 2,800, because the scrub agents
 of the table, staging and rings sit in the ingress and egress units. Ingress
-and egress are about three times their estimates, and no later run of either
-is recorded.
+is about three times its estimate, and no later run of it is recorded. The
+egress unit is 1.8 times its estimate.
 
 The image does not fit the device yet. The whole-image run record sets about
 70,000 cells as the size at which place and route can proceed with room, and

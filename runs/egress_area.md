@@ -69,3 +69,146 @@ rewrites:
   the engine's decoder register, admission record read) appears among the
   critical paths of the earlier timing runs of the unit.
 - The whole image was not synthesized again here.
+
+## 5 Second pass, from commit 1784b01
+
+### 5.1 Method
+
+The unit figures come from `make area UNIT=psw_egress` (`flow/area.sh`,
+Yosys `synth_ecp5 -nowidelut -flatten` over the whole RTL list), which counts
+LUT4 + 2 x CCU2C + 4 x TRELLIS_DPR16X4 as logic cells. The module figures come
+from the same Yosys command run on each egress module alone. Timing is
+`flow/ooc.sh` exactly as `make egress-ooc` calls it (nextpnr-ecp5
+`--out-of-context`, 125 MHz), on seeds 1 and 2 side by side. Each RTL step was
+checked with `make egress-lint egress-smoke` before it was committed.
+
+### 5.2 Result
+
+The next table gives the unit before and after.
+
+| Commit | LUT4 | CCU2C | DPR16X4 | FF | DP16KD | Cells | Fmax s1 | Fmax s2 |
+|---|---|---|---|---|---|---|---|---|
+| 1784b01 | 12,022 | 496 | 240 | 9,346 | 72 | 13,974 | 113.37 | 118.20 |
+| 4fd475b | 10,169 | 331 | 240 | 9,406 | 72 | 11,791 | 114.34 | 117.23 |
+
+```
+1784b01: psw_egress  LUT4  12022  CCU2C   496  DPR16X4  240  FF   9346  DP16KD  72  cells  13974
+4fd475b: psw_egress  LUT4  10169  CCU2C   331  DPR16X4  240  FF   9406  DP16KD  72  cells  11791
+4fd475b s1: ERROR: Max frequency for clock 'clk': 114.34 MHz (FAIL at 125.00 MHz)
+4fd475b s2: ERROR: Max frequency for clock 'clk': 117.23 MHz (FAIL at 125.00 MHz)
+```
+
+The unit lost 2,183 logic cells (15.6 %), short of the 2,500 asked for. The
+Fmax figures of 1784b01 are those of its RTL at 433a591 in
+`runs/egress_ooc.md`, not run again here. Packing (TRELLIS_COMB after
+nextpnr) was not run for the unit alone.
+
+Every out-of-context run of this pass is listed in the next table. Cells are
+those of the run's own synthesis, without `-flatten`.
+
+| Commit | LUT4 | CCU2C | Fmax s1 | Fmax s2 | Worst path |
+|---|---|---|---|---|---|
+| 694e340 | 10,931 | 496 | 106.81 | not run | reader pop into the enable of the current-word flops |
+| 6d6ec29 | 10,240 | 331 | 107.87 | 102.63 | arbiter and issue checks into the scrub address (both) |
+| 4b33063 | 10,192 | 331 | 112.26 | 84.79 | reader byte count; descriptor ready, pop and pointer round trip |
+| 4fd475b | 10,169 | 331 | 114.34 | 117.23 | reader output stage beside `txf_ready` (both) |
+
+```
+4b33063 s2: routing 3.06  6.27 Net g_port[2].u_desc.u_ram.re_LUT4_Z_D_LUT4_Z_D[1] (7,43) -> (63,30)
+4b33063 s2: routing 3.40 10.36 Net g_port[2].u_desc.u_ram.re (63,30) -> (6,44)
+4fd475b s1: routing 2.13  8.06 Net g_port[5].u_reader.land_ded_LUT4_A_1_Z[2] (67,50) -> (95,41)
+```
+
+The modules alone are compared in the next table.
+
+| Module | Count | 1784b01 | 4fd475b | Change per unit |
+|---|---|---|---|---|
+| `psw_egress_reader` | 8 | 568 | 399 | -1,352 |
+| `psw_egress_desc` | 8 | 174 | 68 | -848 |
+| `psw_egress_desc_dec` (new) | 1 | -- | 370 | +370 |
+| `psw_egress_engine` | 1 | 3,522 | 3,171 | -351 |
+| `psw_egress_qm` | 1 | 2,538 | 2,333 | -205 |
+| `psw_egress_ring` | 8 | 311 | 311 | 0 |
+
+### 5.3 Changes
+
+Transmit reader (280a6f2, 153f036). The two word slots were used in turn
+behind a 128-bit select of the current and the next word. A returned word now
+lands in the landing register, which is the next-word slot, and moves on to a
+fixed current-word register, so the select is gone. The first form moved the
+word in the cycle of the pop, and that enable of 128 flops was the worst path
+of seed 1 at 694e340 (106.81 MHz). The move is now decided from the slot flags
+alone, which costs one idle cycle per word, within the eight cycles of a
+reader's read slot. The smoke test's slowest full-size frame stayed at 1.97
+bytes per cycle.
+
+Descriptor FIFOs (00da89c, 930cfd0, 6d6ec29, 4fd475b). The eight (36,29)
+decoders became one, which the ports take in turn under a triplicated 3-bit
+slot count. The reader's frame set-up (release size, first word, word count,
+first rotation and chunk, flags) is made once in the stage after the decoder
+instead of in each reader. A descriptor now reaches its reader 2 to 9 cycles
+later, which adds 96 ns to the latency bound (9.77 us, specification section
+9.2). The pointers take 8 bits, since a ring holds at most 227 descriptors.
+With the shared decoder the reader was placed away from its FIFO, and the
+ready, pop and pointer round trip became the worst path of seed 2 at 4b33063
+(84.79 MHz), so the FIFO now decides the pop from the reader's idle state.
+
+Read engine (1355619, eb030fd, 4b33063). The eight ring scrub agents share
+one address and keep only their step flags. The address moves on after the
+last of the eight steps of a walk. Ending the walk from the next-state flags
+put the arbiter on the address increment (6d6ec29, 107.87 and 102.63 MHz), so
+a walk flag now ends it from registered flags. The decoded word for a reader
+is registered in its three rotations, and the synchronous reset of the flops
+clears the two not wanted, so one OR per bit replaces the 3:1 rotation select.
+
+Queue manager (694e340, 6d6ec29). The three copies of each admission record
+bank are voted and gated by the bank select in one LUT per bit before the
+eight banks are ORed. The admission compare takes the low 11 bits of the free
+space, since the need is at most 1,542.
+
+### 5.4 Tried and not kept
+
+The descriptor RAM words were also cleared outside their port's slot by
+synchronous reset, so that the shared decoder could select with an OR. The
+unit gained only 9 cells, and the change was dropped.
+
+### 5.5 What is left
+
+The remaining cells sit in blocks that the rules here do not let shrink:
+
+| Block | Cells | Why it stays |
+|---|---|---|
+| Ring write encoders | 2,488 | four (72,64) encoders per ring, both ports can write in one beat |
+| Port-B data select | about 1,040 | scrub write-back or pending word, 128 bits per ring |
+| Ring word select ahead of the decoder | about 740 | 8:1 of 144 bits; Yosys maps no output reset of the DP16KD |
+| Admission record copies | 960 and about 420 | 240 DPR16X4 and the voted read |
+| Free-space update and compare | about 460 | byte-exact admission for eight rings |
+
+Moving the admission records into one SECDED block RAM would save about
+1,100 cells, but the new RAM needs an ECC event line and a number in the
+error log and in the fault campaign, which are outside the unit. Dropping the
+ring scrub write-back would save about 1,200 cells (the port-B select and
+most of the agent logic), on the same argument that the specification makes
+for the FIFO RAMs, but the architecture and finding R1 keep a scrub agent per
+ring, so that change needs its own review.
+
+### 5.6 Tests
+
+On 4fd475b: `make egress-lint egress-smoke egress-mutant` passed, `make lint`
+passed, `make tb-short TB_JOBS=1` gave 24 passed and 0 failed
+(`latency_worst` probe 3.094 us), and `flow/check_tmr.py` on the unit's
+out-of-context netlist passed with 32 groups and 1,044 protected bits, all
+with a shared next state. `make fault-short fault-plant FAULT_JOBS=2` gave 7
+passed with the listed miss `ram_double_desc` (1,089 register flips and 37
+single RAM flips, all masked) and the three planted faults detected. The same
+runs on 4b33063 gave the same results.
+
+```
+    summary register flips         injected  1089  masked  1089  reported     0  unread    0  failed    0
+    summary RAM single flips       injected    37  masked    37  reported     0  unread    0  failed    0
+known misses, failing as listed: 1 (ram_double_desc)
+```
+
+Not run: hold timing, seeds other than 1 and 2, the whole image, `make model`
+(the ring model scrubs one port, and each ring's step rules are unchanged),
+and the full-length testbench.
