@@ -106,16 +106,20 @@ the width of one copy.
      - free space of the eight rings, admission FIFO pointers and count, the
        admission record staged for the store
    * - descriptor FIFOs, each port
-     - ``u_wr`` (9), ``u_rd`` (9)
+     - ``u_wr`` (8), ``u_rd`` (8)
      - descriptor FIFO pointers
+   * - descriptor decoder
+     - ``u_slot`` (3)
+     - the port whose word takes the shared decoder
    * - ring port B engine
-     - ``u_state`` (135)
+     - ``u_state`` (88)
      - read arbitration pointer, registered read grants, four read pipeline
-       tags, and the address, pending, busy and hit state of the eight ring
-       scrub agents
+       tags, the common scrub address, held tick and walk flag, and the
+       pending, busy and hit state of the eight ring scrub steps
    * - transmit readers, each port
-     - ``u_state`` (70)
-     - reader state, fetch address and count, release, output word state,
+     - ``u_state`` (74)
+     - reader state, descriptor wait, fetch address and count, release,
+       chunk position and byte count, word slot flags, output word state,
        shared-word error flag
    * - QSPI slave
      - ``u_state`` (11), ``u_wr_req`` (1), ``u_rd_req`` (1)
@@ -216,9 +220,10 @@ statistics changes above, so its figures are not those of the present RTL.
 
 The groups with ``SHARE`` set are those of the ingress unit (fill, commit,
 packer, staging scrub agent and forwarding table), the egress unit (queue
-manager, descriptor FIFOs, ring port B engine and transmit readers) and the
-receive and transmit MAC state machines of every port (``u_ctl``), with the
-control unit's groups marked shared in the table below. An upset
+manager, descriptor FIFOs, descriptor decoder, ring port B engine and
+transmit readers) and the receive and transmit MAC state machines of every
+port (``u_ctl``), with the control unit's groups marked shared in the table
+below. An upset
 flop in these groups is masked as in the other groups: the voter of copy 0
 outvotes it, and the shared next state rewrites it on the next clock. A
 transient in the shared next-state logic or in the voter of copy 0 is loaded
@@ -294,6 +299,11 @@ in the next table (``runs/ctrl_area.md``).
      - per copy
      - copy *k* clears reset synchronizer *k* of its domain and feeds
        port-down synchronizer *k*
+
+The slot count of the egress descriptor decoder (``u_slot``) loads only its
+own vote plus one, so it is shared. The transmit readers take the head load
+of their port from that vote, and the read engine ends a scrub walk from its
+own voted step flags.
 
 The half-word arbiters of the ingress fill take their requests from plain
 registers (``offer_low``, ``offer_high``, with the last grants in
@@ -384,7 +394,7 @@ the next table.
    forwarding table          16      (72,64)      table pipeline, one set per tick
    staging                   17      2 x (72,64)  port B, one word per tick
    realigner receive buffer  18      (144,135)    none, FIFO
-   rings                     19-26   2 x (72,64)  port B, one word per tick each
+   rings                     19-26   2 x (72,64)  port B, one word per tick each, one address
    descriptor RAMs           27-34   (36,29)      none, FIFO
    statistics                35      (72,64)      engine, one word per scrub tick
    ========================  ======  ===========  ==================================
@@ -491,6 +501,11 @@ The effect of one upset in each class of register is given in the next table.
      - The frame leaves with a bad FCS and is counted in tx_fcs at the
        transmitting port. A header byte fails the realigner's check, and the
        frame is stored with the abort status.
+   * - descriptor head register (egress, per port)
+     - Not protected. The head is reloaded from its SECDED word every eight
+       cycles, so a flip matters only when the reader takes the head within
+       those cycles. The frame is then read with a wrong start or length, or
+       releases a wrong amount of ring space, which is not reported.
    * - statistics pre-counter
      - Not protected. The next delta of that counter is wrong by the flipped
        bit's weight, modulo the pre-counter's range, and nothing reports it.

@@ -13,16 +13,15 @@ module psw_egress_desc (
     input  wire [10:0] push_len,
     input  wire        push_abort,
 
-    // to the transmit reader, copy k at bit k
+    // to the transmit reader, copy k at bit k; an idle reader takes the
+    // head whenever the list is not empty, decided here so that no path
+    // runs to the reader and back in one cycle
     output wire [2:0]  ready,
-    input  wire [2:0]  pop,
-    output reg  [13:0] head_start,
-    output reg  [10:0] head_len,
-    output reg         head_abort,
-    output reg         head_ded,
+    input  wire [2:0]  idle,
 
-    output reg         ecc_sec,
-    output reg         ecc_ded
+    // raw head word to the shared decoder
+    output reg  [35:0] code,
+    output reg         fresh
 );
 
     wire rst_vote;
@@ -34,18 +33,19 @@ module psw_egress_desc (
     // ------------------------------------------------------------------------
 
     // List 0 holds addresses 0 to 255. The second list of the VLAN release
-    // takes 256 to 511 of the same RAM.
-    wire [3*9-1:0] wr_d, wr_q, rd_d, rd_q;
+    // takes 256 to 511 of the same RAM. A ring holds at most 227 frames, so
+    // 8-bit pointers never see a full list.
+    wire [3*8-1:0] wr_d, wr_q, rd_d, rd_q;
 
-    psw_tmr_reg #(.W(9), .SHARE(1)) u_wr (.clk (clk), .rst_n (rst_n), .d (wr_d), .q (wr_q));
-    psw_tmr_reg #(.W(9), .SHARE(1)) u_rd (.clk (clk), .rst_n (rst_n), .d (rd_d), .q (rd_q));
+    psw_tmr_reg #(.W(8), .SHARE(1)) u_wr (.clk (clk), .rst_n (rst_n), .d (wr_d), .q (wr_q));
+    psw_tmr_reg #(.W(8), .SHARE(1)) u_rd (.clk (clk), .rst_n (rst_n), .d (rd_d), .q (rd_q));
 
     genvar k;
     generate
         for (k = 0; k < 3; k = k + 1) begin : g_copy
-            assign ready[k]      = wr_q[k*9 +: 9] != rd_q[k*9 +: 9];
-            assign wr_d[k*9 +: 9] = wr_q[k*9 +: 9] + {8'd0, push};
-            assign rd_d[k*9 +: 9] = rd_q[k*9 +: 9] + {8'd0, pop[k] && ready[k]};
+            assign ready[k]       = wr_q[k*8 +: 8] != rd_q[k*8 +: 8];
+            assign wr_d[k*8 +: 8] = wr_q[k*8 +: 8] + {7'd0, push};
+            assign rd_d[k*8 +: 8] = rd_q[k*8 +: 8] + {7'd0, idle[k] && ready[k]};
         end
     endgenerate
 
@@ -54,8 +54,6 @@ module psw_egress_desc (
     // ------------------------------------------------------------------------
 
     wire [35:0] wcode, rcode;
-    wire [28:0] rdata;
-    wire        sec, ded;
 
     psw_ecc_enc #(.DW(29)) u_enc (
         .data ({3'd0, push_abort, push_len, push_start}), .code (wcode));
@@ -66,47 +64,30 @@ module psw_egress_desc (
         .waddr ({1'b0, wr_q[7:0]}),
         .wdata (wcode),
         .rclk  (clk),
-        .re    (pop[0] && ready[0]),
+        .re    (idle[0] && ready[0]),
         .raddr ({1'b0, rd_q[7:0]}),
         .rdata (rcode));
 
-    // The raw word is registered next to the block RAM and decoded in the
-    // next cycle, because the RAM's clock-to-output alone takes half a cycle.
-    // The head reaches the reader three cycles after the pop.
-    reg [35:0] rcode_q;
+    // The raw word is registered next to the block RAM, because the RAM's
+    // clock-to-output alone takes half a cycle. It is new (fresh) two cycles
+    // after the pop.
+    reg read_done;
 
     always @(posedge clk)
-        rcode_q <= rcode;
-
-    psw_ecc_dec #(.DW(29)) u_dec (
-        .code (rcode_q), .data (rdata), .sec (sec), .ded (ded));
-
-    always @(posedge clk) begin
-        head_start <= rdata[13:0];
-        head_len   <= rdata[24:14];
-        head_abort <= rdata[25];
-        head_ded   <= ded;
-    end
-
-    // ECC events, one per read
-    reg read_done, read_held;
+        code <= rcode;
 
     always @(posedge clk or negedge rst_vote)
         if (!rst_vote) begin
             read_done <= 1'b0;
-            read_held <= 1'b0;
-            ecc_sec   <= 1'b0;
-            ecc_ded   <= 1'b0;
+            fresh     <= 1'b0;
         end else begin
-            read_done <= pop[0] && ready[0];
-            read_held <= read_done;
-            ecc_sec   <= read_held && sec;
-            ecc_ded   <= read_held && ded;
+            read_done <= idle[0] && ready[0];
+            fresh     <= read_done;
         end
 
 `ifndef SYNTHESIS
     always @(posedge clk)
-        if (rst_vote && push && wr_q[8:0] == {~rd_q[8], rd_q[7:0]})
+        if (rst_vote && push && wr_q[7:0] + 8'd1 == rd_q[7:0])
             $display("ERROR: %m: descriptor FIFO overflow at %0t", $time);
 `endif
 

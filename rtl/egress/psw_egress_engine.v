@@ -45,8 +45,16 @@ module psw_egress_engine (
 
     // last, blocked, pre-grant {valid, ring, one-hot ring, reader requests},
     // issued reader read as a one-hot ring, four pipeline tags {valid, ring,
-    // scrub}, eight scrub agents {addr, pending, busy, hit}
-    localparam W = 3 + 1 + 20 + 8 + 4 * 5 + 8 * 13;
+    // scrub}, scrub address, tick and walk, eight scrub steps {pending, busy,
+    // hit}
+    localparam W = 3 + 1 + 20 + 8 + 4 * 5 + 12 + 8 * 3;
+
+    // The eight rings are scrubbed at one address in lockstep. A tick starts
+    // a step in every ring (a walk), and the address moves on in the cycle
+    // after the last of the eight steps has written back or found a
+    // double-bit error. Each ring keeps its own step state, so the steps
+    // overlap as the read slots allow. The end of a walk is taken from the
+    // registered step flags, which keeps the arbiter off the address.
 
     wire rst_vote;
     psw_vote3 #(.W(1)) u_rst_vote (
@@ -73,9 +81,9 @@ module psw_egress_engine (
     // ------------------------------------------------------------------------
 
     reg  [143:0] s1_code;
-    reg  [127:0] s2_data;
+    reg  [127:0] s2_data, s2_rot1, s2_rot2;
     reg          s2_sec, s2_ded;
-    reg  [1:0]   rot1, rot2, rot3, rot4;
+    reg  [1:0]   rot1, rot2, rot3;
 
     wire [127:0] dec_data;
     wire [1:0]   dec_sec, dec_ded;
@@ -85,9 +93,11 @@ module psw_egress_engine (
     psw_ecc_dec #(.DW(64)) u_dec1 (
         .code (s1_code[143:72]), .data (dec_data[127:64]), .sec (dec_sec[1]), .ded (dec_ded[1]));
 
-    // words for a reader leave rotated down by its chunk phase
-    assign ret_data = (rot4 == 2'd1) ? {s2_data[7:0],  s2_data[127:8]} :
-                      (rot4 == 2'd2) ? {s2_data[15:0], s2_data[127:16]} : s2_data;
+    // Words for a reader leave rotated down by its chunk phase. The decoded
+    // word is registered in three rotations, each cleared by its synchronous
+    // reset unless it is the one wanted, so one OR per bit selects it. A
+    // scrub read has rotation 0, so s2_data alone holds its word.
+    assign ret_data = s2_data | s2_rot1 | s2_rot2;
     assign ret_ded  = s2_ded;
 
     // ------------------------------------------------------------------------
@@ -121,7 +131,10 @@ module psw_egress_engine (
             wire [4:0]   i2       = s[W-38 -: 5];
             wire [4:0]   i3       = s[W-43 -: 5];
             wire [4:0]   i4       = s[W-48 -: 5];
-            wire [103:0] agents   = s[103:0];
+            wire [9:0]   sc_addr  = s[35:26];
+            wire         sc_tick  = s[25];
+            wire         sc_walk  = s[24];
+            wire [23:0]  steps    = s[23:0];
 
             // The pre-grant keeps the reader requests it saw, and the kind of
             // read is picked from them here, off the arbiter's path. Ring i
@@ -146,9 +159,9 @@ module psw_egress_engine (
             reg  [3:0]   pick_high, pick_all;
             reg  [2:0]   gnt_idx, last_n;
             reg          gnt_any, issued;
-            reg  [103:0] agents_n;
-            reg  [9:0]   sc_addr;
+            reg  [23:0]  steps_n;
             reg          sc_pend, sc_busy, sc_hit, hit_rd, hit_sc, hit_b;
+            reg          sc_idle, sc_start;
             integer      i;
 
             always @* begin
@@ -158,7 +171,6 @@ module psw_egress_engine (
                 // RAM returns undefined data on a cross-port collision
                 issued = 1'b0;
                 for (i = 0; i < 8; i = i + 1) begin
-                    sc_addr          = agents[i*13 + 3 +: 10];
                     addr[i*10 +: 10] = pg_want[i] ? rd_addr[k*80 + i*10 +: 10] : sc_addr;
                     hit_rd   = ra_we[i] && (ra_addr[i*10 +: 10] == rd_addr[k*80 + i*10 +: 10]);
                     hit_sc   = ra_we[i] && (ra_addr[i*10 +: 10] == sc_addr);
@@ -172,8 +184,8 @@ module psw_egress_engine (
                 // reader learns of an issue a cycle late, so its request is
                 // masked for two cycles, from one-hot copies of the rings
                 for (i = 0; i < 8; i = i + 1) begin
-                    sc_pend    = agents[i*13 + 2];
-                    sc_busy    = agents[i*13 + 1];
+                    sc_pend    = steps[i*3 + 2];
+                    sc_busy    = steps[i*3 + 1];
                     rd_want[i] = rd_req[k*8 + i] && !pg_hot[i] && !is_held[i];
                     want[i]    = rd_want[i] || (sc_pend && !sc_busy && !pg_hot[i]);
                     elig[i]    = want[i] && !(i3_valid && i3_scrub && i3_ring == i[2:0]);
@@ -191,37 +203,41 @@ module psw_egress_engine (
                                                   elig[i] && (elig & ((8'd1 << i) - 8'd1)) == 8'd0;
                 last_n    = gnt_any ? gnt_idx : blocked ? retry - 3'd1 : last;
 
-                // scrub agents
+                // scrub steps at the common address
+                sc_idle  = 1'b1;
                 for (i = 0; i < 8; i = i + 1) begin
-                    sc_addr = agents[i*13 + 3 +: 10];
-                    sc_pend = agents[i*13 + 2];
-                    sc_busy = agents[i*13 + 1];
-                    sc_hit  = agents[i*13];
+                    sc_pend = steps[i*3 + 2];
+                    sc_busy = steps[i*3 + 1];
+                    sc_hit  = steps[i*3];
                     hit_sc  = ra_we[i] && (ra_addr[i*10 +: 10] == sc_addr);
                     hit_b   = rb_we[i] && (rb_addr[i*10 +: 10] == sc_addr);
+                    sc_idle = sc_idle && !sc_pend && !sc_busy;
 
                     // write back in the data cycle unless a write reached the
                     // word or port B is taken; a double-bit word is kept
                     write[i] = wback[i] && !sc_hit && !hit_sc && !rb_we[i] && !s2_ded;
 
-                    if (scrub_tick)
-                        sc_pend = 1'b1;
                     if (issue[i] && !pg_want[i]) begin
                         sc_busy = 1'b1;
-                        sc_pend = scrub_tick;
+                        sc_pend = 1'b0;
                         sc_hit  = 1'b0;
                     end else if (sc_busy) begin
                         sc_hit = sc_hit || hit_sc || hit_b;
                     end
                     if (wback[i]) begin
                         sc_busy = 1'b0;
-                        if (write[i] || s2_ded)
-                            sc_addr = sc_addr + 10'd1;
-                        else
+                        if (!write[i] && !s2_ded)
                             sc_pend = 1'b1;
                     end
-                    agents_n[i*13 +: 13] = {sc_addr, sc_pend, sc_busy, sc_hit};
+                    steps_n[i*3 +: 3] = {sc_pend, sc_busy, sc_hit};
                 end
+
+                // A tick is kept until the walk of the last address is over,
+                // then starts one in every ring.
+                sc_start = sc_idle && !sc_walk && (sc_tick || scrub_tick);
+                if (sc_start)
+                    for (i = 0; i < 8; i = i + 1)
+                        steps_n[i*3 + 2] = 1'b1;
             end
 
             // The kept requests leave out the pre-grant mask. They are only
@@ -231,7 +247,10 @@ module psw_egress_engine (
                                         gnt_any, gnt_idx, gnt_hot, rd_req[k*8 +: 8] & ~is_held,
                                         issue & pg_want,
                                         issued, pg_ring, pg_scrub,
-                                        i1, i2, i3, agents_n};
+                                        i1, i2, i3,
+                                        sc_idle && sc_walk ? sc_addr + 10'd1 : sc_addr,
+                                        !sc_start && (sc_tick || scrub_tick),
+                                        sc_start || (sc_walk && !sc_idle), steps_n};
 
             assign rd_grant[k*8 +: 8]  = issue & pg_want;
             assign ret_valid[k*8 +: 8] = returns;
@@ -263,7 +282,7 @@ module psw_egress_engine (
     genvar p;
     generate
         for (p = 0; p < 8; p = p + 1) begin : g_port
-            wire [9:0] scrub_addr = state_q[p*13 + 3 +: 10];
+            wire [9:0] scrub_addr = state_q[35:26];
 
             // The read address is selected by the pre-grant alone, because a
             // blocked issue leaves port B disabled and a scrub write-back
@@ -311,9 +330,10 @@ module psw_egress_engine (
         rot1    <= rot0;
         rot2    <= rot1;
         rot3    <= rot2;
-        rot4    <= rot3;
         s1_code <= rd_word;
-        s2_data <= dec_data;
+        s2_data <= (rot3 == 2'd0) ? dec_data : 128'd0;
+        s2_rot1 <= (rot3 == 2'd1) ? {dec_data[7:0],  dec_data[127:8]}  : 128'd0;
+        s2_rot2 <= (rot3 == 2'd2) ? {dec_data[15:0], dec_data[127:16]} : 128'd0;
         s2_sec  <= |dec_sec;
         s2_ded  <= |dec_ded;
     end
