@@ -139,7 +139,6 @@ module psw_mac_rx (
             wire to_overflow = closing && (overflow || pend);
             wire to_end      = closing && !overflow && !pend;
             wire ovf_inc     = to_overflow && !ovf_full;
-            wire ovf_dec     = pend_write && !end_pending;
 
             reg [1:0]  state_d;
             reg [10:0] length_d;
@@ -222,17 +221,30 @@ module psw_mac_rx (
             wire [2:0] end_code_d    = to_end ? code : end_code;
             wire [1:0] end_count_d   = to_end ? held : end_count;
             // The overflow count keeps "above zero" and "at 15" as flags of
-            // its own, and steps from registered values, so that the FIFO's
-            // ready, which arrives late, only selects the step.
-            wire       inc_only      = ovf_inc && !ovf_dec;
-            wire       dec_only      = ovf_dec && !ovf_inc;
-            wire [3:0] ovf_words_d   = !fifo_run ? 4'd0 :
-                                       inc_only  ? ovf_words + 4'd1 :
-                                       dec_only  ? ovf_words - 4'd1 : ovf_words;
-            wire       ovf_any_d     = fifo_run && (inc_only || ovf_words[3:1] != 3'd0 ||
-                                                    (ovf_words[0] && !dec_only));
-            wire       ovf_full_d    = fifo_run && (inc_only ? ovf_words == 4'd14 :
-                                                    !dec_only && ovf_full);
+            // its own. Every overflow field is formed for both values of the
+            // FIFO's ready, which arrives late, and ready only selects. The
+            // steps are logic, not adders, which would become carry chains.
+            wire       dec_ready   = ovf_any && !end_pending;
+            wire       up_ready    = ovf_inc && !dec_ready;
+            wire       down_ready  = dec_ready && !ovf_inc;
+            wire [3:0] words_up    = {ovf_words[3] ^ (&ovf_words[2:0]),
+                                      ovf_words[2] ^ (&ovf_words[1:0]),
+                                      ovf_words[1] ^ ovf_words[0], !ovf_words[0]};
+            wire [3:0] words_down  = {ovf_words[3] ^ !(|ovf_words[2:0]),
+                                      ovf_words[2] ^ !(|ovf_words[1:0]),
+                                      ovf_words[1] ^ !ovf_words[0], !ovf_words[0]};
+
+            wire [3:0] words_idle  = ovf_inc ? words_up : ovf_words;
+            wire [3:0] words_ready = up_ready ? words_up : down_ready ? words_down : ovf_words;
+            wire       any_idle    = ovf_inc || ovf_words != 4'd0;
+            wire       any_ready   = up_ready || ovf_words[3:1] != 3'd0 ||
+                                     (ovf_words[0] && !down_ready);
+            wire       full_idle   = ovf_inc ? ovf_words == 4'd14 : ovf_full;
+            wire       full_ready  = up_ready ? ovf_words == 4'd14 : !down_ready && ovf_full;
+
+            wire [3:0] ovf_words_d = !fifo_run ? 4'd0 : fifo_ready ? words_ready : words_idle;
+            wire       ovf_any_d   = fifo_run && (fifo_ready ? any_ready : any_idle);
+            wire       ovf_full_d  = fifo_run && (fifo_ready ? full_ready : full_idle);
 
             // armed_d is state_d == S_DATA && held_d == 3 && !overflow_d &&
             // !long_d, written out from the present state to keep it shallow
