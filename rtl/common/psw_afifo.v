@@ -37,10 +37,8 @@ module psw_afifo #(
                     (DW <= 57) ? 6 : (DW <= 120) ? 7 : (DW <= 247) ? 8 : 9;
     localparam CW = DW + R + 1;
 
-    // words crossing into the read clock: {req, mark pointer, write pointer}
-    localparam XW = 2 * PW + 1;
-
     localparam [PW-1:0] ZERO = {PW{1'b0}};
+    localparam [PW-1:0] ONE  = {{PW-1{1'b0}}, 1'b1};
     localparam [PW-1:0] HALF = {1'b1, {PW-1{1'b0}}};
 
     function [PW-1:0] to_gray;
@@ -48,29 +46,38 @@ module psw_afifo #(
         to_gray = b ^ (b >> 1);
     endfunction
 
+    // Each bit is a reduction of its own, so that no bit waits for the one
+    // above it.
     function [PW-1:0] to_bin;
         input [PW-1:0] g;
         integer i;
-        begin
-            to_bin[PW-1] = g[PW-1];
-            for (i = PW - 2; i >= 0; i = i - 1)
-                to_bin[i] = to_bin[i+1] ^ g[i];
-        end
+        for (i = 0; i < PW; i = i + 1)
+            to_bin[i] = ^(g >> i);
     endfunction
 
-    // One less, written as logic. As a subtraction it became a carry chain
-    // behind the Gray conversion, the deepest cone of the FIFO.
-    function [PW-1:0] less_one;
+    // One more, written as logic. As an adder it becomes a carry chain,
+    // which LUT mapping treats as a deep box.
+    function [PW-1:0] plus_one;
         input [PW-1:0] b;
         integer i;
-        reg     zero;
-        begin
-            zero = 1'b1;
-            for (i = 0; i < PW; i = i + 1) begin
-                less_one[i] = b[i] ^ zero;
-                zero        = zero && !b[i];
-            end
-        end
+        for (i = 0; i < PW; i = i + 1)
+            plus_one[i] = b[i] ^ ((b & ((1 << i) - 1)) == ((1 << i) - 1));
+    endfunction
+
+    // The small counts step as logic: yosys maps every adder to a carry
+    // chain, which sits in the control cones as a deep box.
+    function [1:0] settle_step;
+        input [1:0] s;
+        settle_step = {s[1] || s[0], s[1] || !s[0]};
+    endfunction
+
+    function [2:0] count_step;
+        input [2:0] c;
+        input       up;
+        input       down;
+        count_step = (up == down) ? c :
+                     up ? {c[2] ^ (c[1] && c[0]), c[1] ^ c[0], !c[0]} :
+                          {c[2] ^ (!c[1] && !c[0]), c[1] ^ !c[0], !c[0]};
     endfunction
 
     // ========================================================================
@@ -84,15 +91,30 @@ module psw_afifo #(
     // jump while it runs. The read pointer may jump under reset, which at
     // worst lets the write side store a word or two that are discarded. Each
     // side waits three cycles after its own reset (settle) until its
-    // synchronizers hold the other side's values, and enters run only when
-    // the first register behind them also shows the other pointer at zero.
-    // That register has taken a synchronized value by then, so the two zero
-    // readings are the other side's, one cycle apart, and the pointer stays
-    // at zero until this side runs.
+    // synchronizers hold the other side's values. It enters run only after
+    // two successive readings of the other pointer at zero (flags zero and
+    // zero_before), and the second is taken only once the side has settled,
+    // so both readings are the other side's. A reading taken while the other
+    // pointer jumps to zero can be torn, two in a row cannot, and the pointer
+    // stays at zero until this side runs.
 
-    wire [3*XW-1:0] w_cross;
-    wire [2:0]      r_ack_all;
-    wire [3*PW-1:0] rgray_q;
+    // ========================================================================
+    // Copies across the clocks
+    // ========================================================================
+    // Each side computes its next state once, from the vote of the other
+    // side's three synchronized words. Only the crossing stays in three
+    // copies: copy k of a side's outgoing register feeds synchronizer k of
+    // the other side. An upset in either lasts a cycle or two and reaches one
+    // input of the vote. The outgoing registers load the same nets in every
+    // copy, so they sit in kept instances that synthesis cannot merge.
+
+    // outgoing words: {req, end-word Gray pointer (MARK only), Gray write
+    // pointer} and {ack, Gray read pointer}
+    localparam XP = PW * (1 + MARK);
+    localparam XW = XP + 1;
+
+    wire [3*XW-1:0]     w_cross;
+    wire [3*(PW+1)-1:0] r_cross;
 
     // ========================================================================
     // Write side
@@ -101,158 +123,140 @@ module psw_afifo #(
     // same cycle as its pointer is published, so the encoder sits behind a
     // register.
 
-    // state: {smark (MARK only), settle[1:0], run, req, full, staged}
-    // pointers: {end-word Gray pointer (MARK only), binary write pointer}
-    localparam WS = 6 + MARK;
-    localparam WP = PW * (1 + MARK);
+    // state: {smark (MARK only), open, zero_before, zero, ack, settle[1:0],
+    // run, req, full, staged}; open is run with ack, kept as a flag so that
+    // ready and run leave one LUT behind the voter
+    // pointers: {end-word Gray pointer (MARK only), binary write pointer
+    // plus one, binary write pointer}
+    // mark: full mark
+    localparam WS = 10 + MARK;
+    localparam WP = PW * (2 + MARK);
 
-    wire [3*WS-1:0] wstate_q, wstate_d;
-    wire [3*WP-1:0] wptr_q, wptr_d;
-    wire [3*PW-1:0] wbin_q, wgray_q, egray_q;
-    wire [PW:0]     w_sync0, w_sync1, w_sync2;
-    wire [2:0]      w_write_k, w_ready_k, w_run_k;
+    wire [3*WS-1:0]   wstate_q;
+    wire [3*WP-1:0]   wptr_q;
+    wire [3*PW-1:0]   wmark_q;
+    wire [WS-1:0]     wstate_d;
+    wire [WP-1:0]     wptr_d;
+    wire [PW-1:0]     wmark_d;
 
-    psw_tmr_reg #(.W(WS)) u_wstate (.clk(wclk), .rst_n(wrst_n), .d(wstate_d), .q(wstate_q));
-    psw_tmr_reg #(.W(WP)) u_wptr   (.clk(wclk), .rst_n(3'b111), .d(wptr_d),   .q(wptr_q));
+    psw_tmr_reg #(.W(WS),   .SHARE(1)) u_wstate (.clk(wclk), .rst_n(wrst_n), .d({3{wstate_d}}), .q(wstate_q));
+    psw_tmr_reg #(.W(WP),   .SHARE(1)) u_wptr   (.clk(wclk), .rst_n(3'b111), .d({3{wptr_d}}),   .q(wptr_q));
+    psw_tmr_reg #(.W(PW),   .SHARE(1)) u_wmark  (.clk(wclk), .rst_n(3'b111), .d({3{wmark_d}}),  .q(wmark_q));
 
-    // Read-side flag and pointer into the write clock, one synchronizer per
-    // copy. The synchronizers are cleared by the voted reset: a pulse of one
-    // reset copy would otherwise show copy 0 a dropped ack, and w_run and
-    // w_ready, which leave from copy 0, would end the frame in progress.
-    wire w_rst_v;
+    // Read-side words into the write clock, one synchronizer per copy. The
+    // synchronizers are cleared by the voted reset: a pulse of one reset copy
+    // would otherwise take one vote input away for the length of the pulse.
+    wire        w_rst_v;
+    wire [PW:0] w_sync0, w_sync1, w_sync2, w_sync;
 
     psw_vote3 #(.W(1)) u_wrst (.a(wrst_n[0]), .b(wrst_n[1]), .c(wrst_n[2]), .y(w_rst_v));
 
-    psw_sync #(.W(PW+1)) u_copy0_rsync (.clk(wclk), .rst_n(w_rst_v),
-        .d({r_ack_all[0], rgray_q[0 +: PW]}),    .q(w_sync0));
-    psw_sync #(.W(PW+1)) u_copy1_rsync (.clk(wclk), .rst_n(w_rst_v),
-        .d({r_ack_all[1], rgray_q[PW +: PW]}),   .q(w_sync1));
-    psw_sync #(.W(PW+1)) u_copy2_rsync (.clk(wclk), .rst_n(w_rst_v),
-        .d({r_ack_all[2], rgray_q[2*PW +: PW]}), .q(w_sync2));
+    psw_sync #(.W(PW+1)) u_copy0_rsync (.clk(wclk), .rst_n(w_rst_v), .d(r_cross[0 +: PW+1]),        .q(w_sync0));
+    psw_sync #(.W(PW+1)) u_copy1_rsync (.clk(wclk), .rst_n(w_rst_v), .d(r_cross[PW+1 +: PW+1]),     .q(w_sync1));
+    psw_sync #(.W(PW+1)) u_copy2_rsync (.clk(wclk), .rst_n(w_rst_v), .d(r_cross[2*(PW+1) +: PW+1]), .q(w_sync2));
 
-    wire [3*(PW+1)-1:0] w_sync = {w_sync2, w_sync1, w_sync0};
+    psw_afifo_vote #(.W(PW+1)) u_rsync_vote (.a(w_sync0), .b(w_sync1), .c(w_sync2), .y(w_sync));
 
-    // Each copy converts the synchronized read pointer into its full mark
-    // (half the pointer range ahead) and the mark less one, both in binary
-    // and one cycle behind the synchronizer. The full flag is then two
-    // equality compares with the voted write pointer and no carry chain.
-    reg [3*PW-1:0] limit, limit_below;
+    wire [PW-1:0] rgray = w_sync[PW-1:0];
 
-    genvar k;
+    // The full mark (half the pointer range ahead of the read pointer) is
+    // kept in binary, one cycle behind the synchronizers. The write pointer
+    // and the one above it are kept side by side, so the full flag is two
+    // equality compares and a write only selects the next pointer.
+    assign wmark_d = to_bin(rgray) ^ HALF;
+
+    // state fields
+    wire          w_open      = wstate_q[9];
+    wire          r_zero_prev = wstate_q[8];
+    wire          r_zero      = wstate_q[7];
+    wire          ack         = wstate_q[6];
+    wire [1:0]    w_settle    = wstate_q[4 +: 2];
+    wire          w_live      = wstate_q[3];
+    wire          req         = wstate_q[2];
+    wire          full        = wstate_q[1];
+    wire          staged      = wstate_q[0];
+    wire          smark       = MARK ? wstate_q[WS-1] : 1'b0;
+    wire [PW-1:0] wbin        = wptr_q[0 +: PW];
+    wire [PW-1:0] wbin_up     = wptr_q[PW +: PW];
+    wire [PW-1:0] egray       = MARK ? wptr_q[WP-PW +: PW] : ZERO;
+    wire [PW-1:0] limit       = wmark_q[0 +: PW];
+
+    wire          ready = w_open && !full && !w_hold;
+    wire          write = w_valid && ready;
+    wire [PW-1:0] wgray = to_gray(wbin);
+
+    reg w_live_d, req_d, clear;
+
+    always @* begin
+        w_live_d = w_live;
+        req_d    = req;
+        clear    = 1'b0;
+        if (w_hold) begin
+            w_live_d = 1'b0;
+            req_d    = 1'b0;
+        end else if (w_live) begin
+            if (!ack) begin
+                w_live_d = 1'b0;
+                req_d    = 1'b0;
+            end
+        end else if (req) begin
+            if (ack && r_zero && r_zero_prev)
+                w_live_d = 1'b1;
+        end else if (w_settle == 2'd3 && !ack) begin
+            req_d = 1'b1;
+            clear = 1'b1;
+        end
+    end
+
+    // Full is raised one word early, so that it may lag one cycle: a write
+    // in the cycle that reaches 511 words still finds room.
+    wire          full_d     = !clear && (wbin == limit || wbin_up == limit);
+    wire [1:0]    w_settle_d = settle_step(w_settle);
+    wire [3:0]    w_zero_d   = {w_live_d && w_sync[PW], r_zero && w_settle == 2'd3, rgray == ZERO,
+                                w_sync[PW]};
+    wire [PW-1:0] wbin_d     = clear ? ZERO : write ? wbin_up : wbin;
+    wire [PW-1:0] wbin_up_d  = clear ? ONE : write ? plus_one(wbin_up) : wbin_up;
+    wire [PW-1:0] egray_d    = clear ? ZERO : (staged && smark) ? wgray : egray;
+
     generate
-        for (k = 0; k < 3; k = k + 1) begin : g_wcopy
-            wire [1:0]    settle = wstate_q[WS*k+4 +: 2];
-            wire          run    = wstate_q[WS*k+3];
-            wire          req    = wstate_q[WS*k+2];
-            wire          full   = wstate_q[WS*k+1];
-            wire          staged = wstate_q[WS*k];
-            wire          smark  = MARK ? wstate_q[WS*k+WS-1] : 1'b0;
-            wire [PW-1:0] wbin   = wptr_q[WP*k +: PW];
-            wire [PW-1:0] egray  = MARK ? wptr_q[WP*k+WP-PW +: PW] : ZERO;
-            wire          ack    = w_sync[(PW+1)*k + PW];
-            wire [PW-1:0] rgray  = w_sync[(PW+1)*k +: PW];
-
-            wire ready = run && ack && !full && !w_hold;
-            wire write = w_valid && ready;
-            wire [PW-1:0] wbin_inc = wbin + 1'b1;
-            wire [PW-1:0] wgray_now = to_gray(wbin);
-
-            reg run_d, req_d, clear;
-            always @* begin
-                run_d = run;
-                req_d = req;
-                clear = 1'b0;
-                if (w_hold) begin
-                    run_d = 1'b0;
-                    req_d = 1'b0;
-                end else if (run) begin
-                    if (!ack) begin
-                        run_d = 1'b0;
-                        req_d = 1'b0;
-                    end
-                end else if (req) begin
-                    if (ack && rgray == ZERO && limit[PW*k +: PW] == HALF)
-                        run_d = 1'b1;
-                end else if (settle == 2'd3 && !ack) begin
-                    req_d = 1'b1;
-                    clear = 1'b1;
-                end
-            end
-
-            wire [PW-1:0] mark = to_bin(rgray) ^ HALF;
-
-            always @(posedge wclk) begin
-                limit[PW*k +: PW]       <= mark;
-                limit_below[PW*k +: PW] <= less_one(mark);
-            end
-
-            // Full is raised one word early, so that it may lag one cycle: a
-            // write in the cycle that reaches 511 words still finds room.
-            wire full_d = !clear && (wbin == limit[PW*k +: PW] ||
-                                     wbin == limit_below[PW*k +: PW]);
-
-            wire [PW-1:0] wbin_d  = clear ? ZERO : write ? wbin_inc : wbin;
-            wire [PW-1:0] egray_d = clear ? ZERO : (staged && smark) ? wgray_now : egray;
-
-            if (MARK) begin : g_mark
-                assign wstate_d[WS*k +: WS] = {write && w_mark,
-                                               (settle == 2'd3) ? 2'd3 : settle + 2'd1,
-                                               run_d, req_d, full_d, write};
-                assign wptr_d[WP*k +: WP]   = {egray_d, wbin_d};
-            end else begin : g_no_mark
-                assign wstate_d[WS*k +: WS] = {(settle == 2'd3) ? 2'd3 : settle + 2'd1,
-                                               run_d, req_d, full_d, write};
-                assign wptr_d[WP*k +: WP]   = wbin_d;
-            end
-
-            // The Gray pointer is a plain register per copy, loaded from the
-            // copy's own vote. It has no feedback, so an upset is gone after
-            // one cycle and the read-side copy that saw it is outvoted.
-            if (k == 0) begin : u_copy0_wgray
-                reg [PW-1:0] q;
-                always @(posedge wclk) q <= wgray_now;
-                assign wgray_q[0 +: PW] = q;
-            end else if (k == 1) begin : u_copy1_wgray
-                reg [PW-1:0] q;
-                always @(posedge wclk) q <= wgray_now;
-                assign wgray_q[PW +: PW] = q;
-            end else begin : u_copy2_wgray
-                reg [PW-1:0] q;
-                always @(posedge wclk) q <= wgray_now;
-                assign wgray_q[2*PW +: PW] = q;
-            end
-
-            // The end-word pointer leaves from a plain register per copy too.
-            // It jumps a whole frame at each end word, so a sample in that
-            // cycle can be a value that never existed. That is safe because
-            // the read side only tests it for inequality with its consumed
-            // pointer, which the new value never equals, so a torn sample at
-            // worst delays a start by a cycle, and its jump to zero at a
-            // restart is made before the read side runs, as for wgray.
-            if (k == 0) begin : u_copy0_egray
-                reg [PW-1:0] q;
-                always @(posedge wclk) q <= egray;
-                assign egray_q[0 +: PW] = q;
-            end else if (k == 1) begin : u_copy1_egray
-                reg [PW-1:0] q;
-                always @(posedge wclk) q <= egray;
-                assign egray_q[PW +: PW] = q;
-            end else begin : u_copy2_egray
-                reg [PW-1:0] q;
-                always @(posedge wclk) q <= egray;
-                assign egray_q[2*PW +: PW] = q;
-            end
-
-            assign wbin_q[PW*k +: PW] = wbin;
-            assign w_cross[XW*k +: XW] = {req, egray_q[PW*k +: PW], wgray_q[PW*k +: PW]};
-            assign w_ready_k[k] = ready;
-            assign w_write_k[k] = write;
-            assign w_run_k[k]   = run && ack && !w_hold;
+        if (MARK) begin : g_mark
+            assign wstate_d = {write && w_mark, w_zero_d, w_settle_d, w_live_d, req_d, full_d,
+                               write};
+            assign wptr_d   = {egray_d, wbin_up_d, wbin_d};
+        end else begin : g_no_mark
+            assign wstate_d = {w_zero_d, w_settle_d, w_live_d, req_d, full_d, write};
+            assign wptr_d   = {wbin_up_d, wbin_d};
         end
     endgenerate
 
-    assign w_ready = w_ready_k[0];
-    assign w_run   = w_run_k[0];
+    assign w_ready = ready;
+    assign w_run   = w_open && !w_hold;
+
+    // The Gray pointers leave one cycle after the binary pointer and have no
+    // reset, as the write pointers. The request flag leaves with them and is
+    // cleared by the voted reset. The end-word pointer jumps a whole frame
+    // at each end word, so a sample in that cycle can be a value that never
+    // existed. That is safe because the read side only tests it for
+    // inequality with its consumed pointer, which the new value never
+    // equals, so a torn sample at worst delays a start by a cycle, and its
+    // jump to zero at a restart is made before the read side runs, as for
+    // the write pointer.
+    wire [XP-1:0] w_out;
+
+    generate
+        if (MARK) begin : g_out_mark
+            assign w_out = {egray, wgray};
+        end else begin : g_out
+            assign w_out = wgray;
+        end
+    endgenerate
+
+    psw_afifo_cross #(.W(XP)) u_copy0_wcross (.clk(wclk), .rst(!w_rst_v), .flag_d(req),
+        .ptr_d(w_out), .flag(w_cross[XP]),        .ptr(w_cross[0 +: XP]));
+    psw_afifo_cross #(.W(XP)) u_copy1_wcross (.clk(wclk), .rst(!w_rst_v), .flag_d(req),
+        .ptr_d(w_out), .flag(w_cross[XW+XP]),     .ptr(w_cross[XW +: XP]));
+    psw_afifo_cross #(.W(XP)) u_copy2_wcross (.clk(wclk), .rst(!w_rst_v), .flag_d(req),
+        .ptr_d(w_out), .flag(w_cross[2*XW+XP]),   .ptr(w_cross[2*XW +: XP]));
 
     // ------------------------------------------------------------------------
     // Staged write
@@ -265,7 +269,7 @@ module psw_afifo #(
     // loaded every cycle: only a staged write stores them
     always @(posedge wclk) begin
         staged_data <= w_data;
-        waddr       <= wbin_q[AW-1:0];
+        waddr       <= wbin[AW-1:0];
     end
 
     // The coder and decoder keep their own hierarchy, so that synthesis maps
@@ -283,24 +287,29 @@ module psw_afifo #(
     // slots form a ring with a head and a tail index, so a pop moves an
     // index and no data.
 
-    // state: {settle[1:0], run, flight[FL-1:0], filled, avail, count[2:0],
-    // head[1:0], tail[1:0], binary read pointer};
-    // avail is count above zero and filled says that the RAM holds unread
-    // words, both kept as flags to keep the pop and read decisions short
+    // state: {valid, open, zero_before, zero, req, settle[1:0], run,
+    // flight[FL-1:0], filled, avail, count[2:0], head[1:0], tail[1:0], binary
+    // read pointer plus one, binary read pointer}
+    // mark: binary write pointer
+    // Open is run with req and valid is open with avail, so that the
+    // consumer takes both straight from the voter. Avail is count above zero
+    // and filled says that the RAM holds unread words, both kept as flags to
+    // keep the pop and read decisions short.
     localparam FL = 2 + SPLIT;
-    localparam RS = 12 + FL + PW;
+    localparam RS = 17 + FL + 2 * PW;
 
-    wire [3*RS-1:0] rstate_q, rstate_d;
-    wire [3*PW-1:0] rbin_q;
-    wire [XW-1:0]   r_sync0, r_sync1, r_sync2;
-    wire [2:0]      r_live_k, r_pop_k, r_read_k;
+    wire [3*RS-1:0] rstate_q;
+    wire [3*PW-1:0] rmark_q;
+    wire [RS-1:0]   rstate_d;
+    wire [PW-1:0]   rmark_d;
 
-    psw_tmr_reg #(.W(RS)) u_rstate (.clk(rclk), .rst_n(rrst_n), .d(rstate_d), .q(rstate_q));
+    psw_tmr_reg #(.W(RS),   .SHARE(1)) u_rstate (.clk(rclk), .rst_n(rrst_n), .d({3{rstate_d}}), .q(rstate_q));
+    psw_tmr_reg #(.W(PW),   .SHARE(1)) u_rmark  (.clk(rclk), .rst_n(3'b111), .d({3{rmark_d}}),  .q(rmark_q));
 
-    // Write-side flag and pointers into the read clock, one synchronizer per
-    // copy, cleared by the voted reset for the same reason as on the write
-    // side (r_valid and r_run leave from copy 0).
-    wire r_rst_v;
+    // Write-side words into the read clock, one synchronizer per copy,
+    // cleared by the voted reset as on the write side.
+    wire          r_rst_v;
+    wire [XW-1:0] r_sync0, r_sync1, r_sync2, r_sync;
 
     psw_vote3 #(.W(1)) u_rrst (.a(rrst_n[0]), .b(rrst_n[1]), .c(rrst_n[2]), .y(r_rst_v));
 
@@ -308,111 +317,112 @@ module psw_afifo #(
     psw_sync #(.W(XW)) u_copy1_wsync (.clk(rclk), .rst_n(r_rst_v), .d(w_cross[XW +: XW]),   .q(r_sync1));
     psw_sync #(.W(XW)) u_copy2_wsync (.clk(rclk), .rst_n(r_rst_v), .d(w_cross[2*XW +: XW]), .q(r_sync2));
 
-    wire [3*XW-1:0] r_sync = {r_sync2, r_sync1, r_sync0};
+    psw_afifo_vote #(.W(XW)) u_wsync_vote (.a(r_sync0), .b(r_sync1), .c(r_sync2), .y(r_sync));
 
-    // As on the write side, each copy keeps the write pointer and the one
-    // below it in binary, one cycle behind its synchronizer.
-    reg [3*PW-1:0] written, written_below;
+    wire [PW-1:0] w_gray = r_sync[0 +: PW];
+    wire [PW-1:0] w_egray;
 
     generate
-        for (k = 0; k < 3; k = k + 1) begin : g_rcopy
-            wire [1:0]    settle  = rstate_q[RS*k+PW+FL+10 +: 2];
-            wire          run     = rstate_q[RS*k+PW+FL+9];
-            wire [FL-1:0] flight  = rstate_q[RS*k+PW+9 +: FL];
-            wire          filled  = rstate_q[RS*k+PW+8];
-            wire          avail   = rstate_q[RS*k+PW+7];
-            wire [2:0]    count   = rstate_q[RS*k+PW+4 +: 3];
-            wire [1:0]    head    = rstate_q[RS*k+PW+2 +: 2];
-            wire [1:0]    tail    = rstate_q[RS*k+PW +: 2];
-            wire [PW-1:0] rbin    = rstate_q[RS*k +: PW];
-            wire          middle  = SPLIT ? flight[1] : 1'b0;
-            wire [2:0]    ahead   = {2'd0, flight[0]} + {2'd0, flight[FL-1]} + {2'd0, middle};
-            wire          req     = r_sync[XW*k + 2*PW];
-            wire [PW-1:0] egray   = r_sync[XW*k + PW +: PW];
-            wire [PW-1:0] wgray   = r_sync[XW*k +: PW];
-
-            wire live = run && req && !r_hold;
-            wire pop  = r_pop && live && avail;
-            wire read = live && filled && count + ahead < 3'd4;
-            wire [PW-1:0] rbin_inc  = rbin + 1'b1;
-            wire [PW-1:0] rgray_now = to_gray(rbin);
-            wire [PW-1:0] wbin_now  = to_bin(wgray);
-
-            always @(posedge rclk) begin
-                written[PW*k +: PW]       <= wbin_now;
-                written_below[PW*k +: PW] <= less_one(wbin_now);
-            end
-
-            reg run_d;
-            always @* begin
-                run_d = run;
-                if (r_hold)
-                    run_d = 1'b0;
-                else if (run)
-                    run_d = req;
-                else if (settle == 2'd3 && req && wgray == ZERO && egray == ZERO &&
-                         written[PW*k +: PW] == ZERO)
-                    run_d = 1'b1;
-            end
-
-            wire stay = run && run_d;
-            wire [2:0] count_d = stay ? count - pop + flight[FL-1] : 3'd0;
-            wire filled_d = stay && (read ? rbin != written_below[PW*k +: PW] :
-                                            rbin != written[PW*k +: PW]);
-
-            assign rstate_d[RS*k +: RS] = {(settle == 2'd3) ? 2'd3 : settle + 2'd1, run_d,
-                                           {FL{stay}} & {flight[FL-2:0], read},
-                                           filled_d, count_d != 3'd0, count_d,
-                                           stay ? head + {1'b0, pop} : 2'd0,
-                                           stay ? tail + {1'b0, flight[FL-1]} : 2'd0,
-                                           !stay ? ZERO : read ? rbin_inc : rbin};
-
-            // Gray pointer to the write side, as there a plain register per
-            // copy from the copy's own vote, cleared by the voted reset
-            if (k == 0) begin : u_copy0_rgray
-                reg [PW-1:0] q;
-                always @(posedge rclk or negedge r_rst_v)
-                    if (!r_rst_v) q <= ZERO;
-                    else          q <= rgray_now;
-                assign rgray_q[0 +: PW] = q;
-            end else if (k == 1) begin : u_copy1_rgray
-                reg [PW-1:0] q;
-                always @(posedge rclk or negedge r_rst_v)
-                    if (!r_rst_v) q <= ZERO;
-                    else          q <= rgray_now;
-                assign rgray_q[PW +: PW] = q;
-            end else begin : u_copy2_rgray
-                reg [PW-1:0] q;
-                always @(posedge rclk or negedge r_rst_v)
-                    if (!r_rst_v) q <= ZERO;
-                    else          q <= rgray_now;
-                assign rgray_q[2*PW +: PW] = q;
-            end
-
-            assign rbin_q[PW*k +: PW] = rbin;
-
-            assign r_ack_all[k] = run;
-            assign r_live_k[k]  = live;
-            assign r_pop_k[k]   = pop;
-            assign r_read_k[k]  = read;
+        if (MARK) begin : g_in_mark
+            assign w_egray = r_sync[XP-PW +: PW];
+        end else begin : g_in
+            assign w_egray = ZERO;
         end
     endgenerate
+
+    // As on the write side, the write pointer is kept in binary, one cycle
+    // behind the synchronizers, and the read pointer beside the one above it.
+    assign rmark_d = to_bin(w_gray);
+
+    // state fields
+    wire          valid         = rstate_q[2*PW+FL+16];
+    wire          open          = rstate_q[2*PW+FL+15];
+    wire          w_zero_prev   = rstate_q[2*PW+FL+14];
+    wire          w_zero        = rstate_q[2*PW+FL+13];
+    wire          w_req         = rstate_q[2*PW+FL+12];
+    wire [1:0]    r_settle      = rstate_q[2*PW+FL+10 +: 2];
+    wire          r_live        = rstate_q[2*PW+FL+9];
+    wire [FL-1:0] flight        = rstate_q[2*PW+9 +: FL];
+    wire          filled        = rstate_q[2*PW+8];
+    wire          avail         = rstate_q[2*PW+7];
+    wire [2:0]    count         = rstate_q[2*PW+4 +: 3];
+    wire [1:0]    head          = rstate_q[2*PW+2 +: 2];
+    wire [1:0]    tail          = rstate_q[2*PW +: 2];
+    wire [PW-1:0] rbin_up       = rstate_q[PW +: PW];
+    wire [PW-1:0] rbin          = rstate_q[0 +: PW];
+    wire [PW-1:0] written       = rmark_q[0 +: PW];
+    wire          land          = flight[FL-1];
+    wire          middle        = SPLIT ? flight[1] : 1'b0;
+    wire [2:0]    flying        = {middle, flight[0], land};
+    wire [1:0]    ahead         = {(flying[0] && flying[1]) || (flying[0] && flying[2]) ||
+                                   (flying[1] && flying[2]), ^flying};
+
+    wire live = open && !r_hold;
+    wire pop  = r_pop && valid && !r_hold;
+    // a read needs a free slot for every word in flight (count + ahead < 4)
+    wire room = (count == 3'd0) || (count == 3'd1 && !(&flying)) ||
+                (count == 3'd2 && ahead[1] == 1'b0) || (count == 3'd3 && !(|flying));
+    wire read = live && filled && room;
+
+    reg r_live_d;
+
+    always @* begin
+        r_live_d = r_live;
+        if (r_hold)
+            r_live_d = 1'b0;
+        else if (r_live)
+            r_live_d = w_req;
+        else if (r_settle == 2'd3 && w_req && w_zero && w_zero_prev)
+            r_live_d = 1'b1;
+    end
+
+    // The state is kept only while the side is live. The pop comes late from
+    // the consumer, so the slot count and head are formed for both cases and
+    // the pop only selects.
+    wire [2:0] count_kept = live ? count_step(count, land, 1'b0) : 3'd0;
+    wire [2:0] count_less = count_step(count, land, 1'b1);
+    wire [1:0] head_kept  = live ? head : 2'd0;
+    wire [2:0] count_d    = pop ? count_less : count_kept;
+    wire       open_d     = r_live_d && r_sync[XP];
+    wire       avail_d    = pop ? count_less != 3'd0 : count_kept != 3'd0;
+    wire       valid_d    = pop ? open_d && count_less != 3'd0 : open_d && count_kept != 3'd0;
+    wire [1:0] head_d     = pop ? {head[1] ^ head[0], !head[0]} : head_kept;
+    wire       filled_d   = live && (read ? rbin_up != written : rbin != written);
+
+    assign rstate_d = {valid_d, open_d, w_zero && r_settle == 2'd3,
+                       w_gray == ZERO && w_egray == ZERO, r_sync[XP],
+                       settle_step(r_settle), r_live_d,
+                       {FL{live}} & {flight[FL-2:0], read},
+                       filled_d, avail_d, count_d, head_d,
+                       live ? {tail[1] ^ (tail[0] && land), tail[0] ^ land} : 2'd0,
+                       !live ? ONE : read ? plus_one(rbin_up) : rbin_up,
+                       !live ? ZERO : read ? rbin_up : rbin};
+
+    // The run flag and the Gray read pointer leave one cycle behind the
+    // state and are cleared by the voted reset.
+    wire [PW-1:0] rgray_out = to_gray(rbin);
+
+    psw_afifo_cross #(.W(PW), .RESET_PTR(1)) u_copy0_rcross (.clk(rclk), .rst(!r_rst_v),
+        .flag_d(r_live), .ptr_d(rgray_out), .flag(r_cross[PW]), .ptr(r_cross[0 +: PW]));
+    psw_afifo_cross #(.W(PW), .RESET_PTR(1)) u_copy1_rcross (.clk(rclk), .rst(!r_rst_v),
+        .flag_d(r_live), .ptr_d(rgray_out), .flag(r_cross[PW+1+PW]), .ptr(r_cross[PW+1 +: PW]));
+    psw_afifo_cross #(.W(PW), .RESET_PTR(1)) u_copy2_rcross (.clk(rclk), .rst(!r_rst_v),
+        .flag_d(r_live), .ptr_d(rgray_out), .flag(r_cross[2*(PW+1)+PW]), .ptr(r_cross[2*(PW+1) +: PW]));
 
     // ------------------------------------------------------------------------
     // Storage
     // ------------------------------------------------------------------------
 
     wire [CW-1:0] ram_q;
-    wire [PW-1:0] rbin0 = rbin_q[PW-1:0];
 
     psw_ram_sdp #(.AW(AW), .DW(CW)) u_ram (
         .wclk  (wclk),
-        .we    (wstate_q[0]),
+        .we    (staged),
         .waddr (waddr),
         .wdata (w_code),
         .rclk  (rclk),
-        .re    (r_read_k[0]),
-        .raddr (rbin0[AW-1:0]),
+        .re    (read),
+        .raddr (rbin[AW-1:0]),
         .rdata (ram_q));
 
     // ------------------------------------------------------------------------
@@ -421,12 +431,6 @@ module psw_afifo #(
 
     wire [DW-1:0] dec_data;
     wire          dec_sec, dec_ded;
-    wire [2:0]    count0  = rstate_q[PW+4 +: 3];
-    wire [FL-1:0] flight0 = rstate_q[PW+9 +: FL];
-    wire          avail0  = rstate_q[PW+7];
-    wire [1:0]    head0   = rstate_q[PW+2 +: 2];
-    wire [1:0]    tail0   = rstate_q[PW +: 2];
-    wire          land    = flight0[FL-1];
     wire [DW+1:0] landing;
     reg  [CW-1:0] raw;
     reg  [DW:0]   slot [0:3];
@@ -459,47 +463,111 @@ module psw_afifo #(
 
     always @(posedge rclk)
         if (land)
-            slot[tail0] <= landing[DW:0];
+            slot[tail] <= landing[DW:0];
 
     always @(posedge rclk or negedge r_rst_v)
         if (!r_rst_v) begin
             r_sec <= 1'b0;
             r_ded <= 1'b0;
         end else begin
-            r_sec <= land && r_live_k[0] && landing[DW+1];
-            r_ded <= land && r_live_k[0] && landing[DW];
+            r_sec <= land && live && landing[DW+1];
+            r_ded <= land && live && landing[DW];
         end
 
-    assign r_valid = r_live_k[0] && avail0;
-    assign r_data  = slot[head0][DW-1:0];
-    assign r_bad   = slot[head0][DW];
-    assign r_run   = r_live_k[0];
+    assign r_valid = valid && !r_hold;
+    assign r_data  = slot[head][DW-1:0];
+    assign r_bad   = slot[head][DW];
+    assign r_run   = live;
 
     // ------------------------------------------------------------------------
     // Level and mark outlook
     // ------------------------------------------------------------------------
     // Both are two cycles behind the pointers, which is harmless to a
-    // consumer that looks at them only between frames.
+    // consumer that looks at them only between frames. The end-word pointer
+    // is compared in Gray code, which needs no conversion.
 
-    wire          middle0 = SPLIT ? flight0[1] : 1'b0;
-    wire [PW-1:0] taken   = {{PW-3{1'b0}}, count0} + {{PW-1{1'b0}}, flight0[0]} +
-                            {{PW-1{1'b0}}, flight0[FL-1]} + {{PW-1{1'b0}}, middle0};
-    reg  [PW-1:0] wbin_s, ebin_s, consumed;
+    wire [PW-1:0] taken = {{PW-3{1'b0}}, count} + {{PW-2{1'b0}}, ahead};
+    reg  [PW-1:0] egray_s, consumed;
 
     always @(posedge rclk or negedge r_rst_v)
         if (!r_rst_v) begin
-            wbin_s       <= {PW{1'b0}};
-            ebin_s       <= {PW{1'b0}};
+            egray_s      <= {PW{1'b0}};
             consumed     <= {PW{1'b0}};
             r_fill       <= {PW{1'b0}};
             r_mark_ahead <= 1'b0;
         end else begin
-            wbin_s       <= to_bin(r_sync0[PW-1:0]);
-            ebin_s       <= to_bin(r_sync0[PW +: PW]);
-            consumed     <= rbin0 - taken;
-            r_fill       <= r_live_k[0] ? wbin_s - consumed : {PW{1'b0}};
-            r_mark_ahead <= r_live_k[0] && MARK != 0 && ebin_s != consumed;
+            egray_s      <= w_egray;
+            consumed     <= rbin - taken;
+            r_fill       <= live ? written - consumed : {PW{1'b0}};
+            r_mark_ahead <= live && MARK != 0 && egray_s != to_gray(consumed);
         end
+
+endmodule
+
+// ============================================================================
+// Vote of the synchronized copies
+// ============================================================================
+// Kept apart like the voters of the triplicated registers. LUT mapping then
+// sees every cone of the FIFO start behind a voter, so that no cone behind
+// the synchronizers looks a level deeper than the rest and relaxes them all.
+
+(* keep_hierarchy *)
+module psw_afifo_vote #(
+    parameter W = 1
+) (
+    input  wire [W-1:0] a,
+    input  wire [W-1:0] b,
+    input  wire [W-1:0] c,
+    output wire [W-1:0] y
+);
+
+    assign y = (a & b) | (a & c) | (b & c);
+
+endmodule
+
+// ============================================================================
+// Outgoing register of one copy
+// ============================================================================
+// keep_hierarchy keeps the three copies apart, because they load the same
+// nets. The reset is active high, so that it takes no inverter in every
+// copy. It clears the flag, and the pointer only with RESET_PTR, because the
+// write pointers must never jump while the read side runs.
+
+(* keep_hierarchy *)
+module psw_afifo_cross #(
+    parameter W         = 10,
+    parameter RESET_PTR = 0
+) (
+    input  wire         clk,
+    input  wire         rst,
+    input  wire         flag_d,
+    input  wire [W-1:0] ptr_d,
+    output reg          flag,
+    output wire [W-1:0] ptr
+);
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            flag <= 1'b0;
+        else
+            flag <= flag_d;
+
+    generate
+        if (RESET_PTR) begin : g_reset
+            reg [W-1:0] q;
+            always @(posedge clk or posedge rst)
+                if (rst)
+                    q <= {W{1'b0}};
+                else
+                    q <= ptr_d;
+            assign ptr = q;
+        end else begin : g_free
+            reg [W-1:0] q;
+            always @(posedge clk)
+                q <= ptr_d;
+            assign ptr = q;
+        end
+    endgenerate
 
 endmodule
 

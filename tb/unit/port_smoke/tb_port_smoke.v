@@ -522,6 +522,28 @@ module tb_port_smoke;
                             (tx_ctl[25:23] == 3'd3 && tx_ctl[22:19] == 4'd11)))
             fail("transmit: last count flag out of step");
 
+    // FIFO pointer logic: the Gray conversion and the step by one against
+    // plain arithmetic
+    task check_pointer_logic;
+        integer g, j;
+        reg [9:0] gray, binary;
+        begin
+            for (g = 0; g < 1024; g = g + 1) begin
+                gray = g;
+                binary[9] = gray[9];
+                for (j = 8; j >= 0; j = j - 1)
+                    binary[j] = binary[j+1] ^ gray[j];
+                if (dut.u_rxfifo.to_bin(gray) !== binary ||
+                    dut.u_rxfifo.plus_one(gray) !== gray + 10'd1) begin
+                    $display("  %h: binary %h, expected %h; plus one %h", gray,
+                             dut.u_rxfifo.to_bin(gray), binary, dut.u_rxfifo.plus_one(gray));
+                    fail("FIFO pointer logic");
+                    g = 1024;
+                end
+            end
+        end
+    endtask
+
     // ========================================================================
     // Reset helpers
     // ========================================================================
@@ -614,6 +636,7 @@ module tb_port_smoke;
               ecc_ded_rxf, ecc_sec_txf, ecc_ded_txf, tx_d, tx_ctl_r, tx_ctl_f,
               rx_alive} === 1'bx)
             fail("unknown output after reset");
+        check_pointer_logic;
 
         // --------------------------------------------------------------------
         // Receive checks
@@ -675,11 +698,11 @@ module tb_port_smoke;
         sec0 = rx_sec;
         ded0 = rx_ded;
         rx_stall = 1'b1;
-        ptr = dut.u_rxfifo.wbin_q[9:0];
+        ptr = dut.u_rxfifo.wbin;
         rx_frame(UNICAST, 100, 0, 0);
         repeat (20) @(posedge clk_fab);
         dut.u_rxfifo.u_ram.mem[(ptr + 5) % 512] = dut.u_rxfifo.u_ram.mem[(ptr + 5) % 512] ^ 35'h1000;
-        ptr = dut.u_rxfifo.wbin_q[9:0];
+        ptr = dut.u_rxfifo.wbin;
         build(UNICAST, 100, 0);
         rx_expect(7);
         rx_send(7, 0, -1, 12);
@@ -689,7 +712,7 @@ module tb_port_smoke;
         build(UNICAST, 90, 0);
         rx_send(7, 0, -1, 12);
         repeat (20) @(posedge clk_fab);
-        last_ptr = dut.u_rxfifo.wbin_q[9:0];
+        last_ptr = dut.u_rxfifo.wbin;
         dut.u_rxfifo.u_ram.mem[(last_ptr + 511) % 512] =
             dut.u_rxfifo.u_ram.mem[(last_ptr + 511) % 512] ^ 35'h4_0000_0001;
         build(UNICAST, 64, 0);
@@ -798,7 +821,7 @@ module tb_port_smoke;
         $display("transmit: single and double bit errors in the FIFO");
         sec0 = tx_sec;
         ded0 = tx_ded;
-        ptr = dut.u_txfifo.wbin_q[9:0];
+        ptr = dut.u_txfifo.wbin;
         build(UNICAST, 1518, 0);
         tx_expect(400, 0, 0);
         tx_exp_hit[tx_exp_n - 1] = 400;
