@@ -504,6 +504,9 @@ module psw_afifo #(
 
 endmodule
 
+// The kept helpers below belong to this FIFO alone and stay in its file.
+/* verilator lint_off DECLFILENAME */
+
 // ============================================================================
 // Vote of the synchronized copies
 // ============================================================================
@@ -570,5 +573,7 @@ module psw_afifo_cross #(
     endgenerate
 
 endmodule
+
+/* verilator lint_on DECLFILENAME */
 
 `default_nettype wire
