@@ -60,8 +60,10 @@ with its synchronizer. *Per copy* means that each of the three copies of a
 triplicated signal crosses through a two-flop synchronizer of its own
 (``psw_sync`` instances ``u_copy<k>_...``) and feeds the matching copy on the
 receiving side, whose state the voters keep in step. *Gray* is a Gray-coded
-pointer, sent from a plain register per copy that is loaded from that copy's
-voted binary pointer in every cycle. *Toggle* is a level that changes once per
+pointer, sent from a plain register per copy that is loaded from the voted
+binary pointer in every cycle. In the port FIFOs the flag leaves from the same
+register, and the receiving side votes the three synchronized copies once
+before its shared next state uses them. *Toggle* is a level that changes once per
 event, through the flops given. *Quasi-static* data are held unchanged from
 before their toggle or request is launched until it has been answered, and are
 sampled only after the synchronized toggle has been seen.
@@ -75,17 +77,20 @@ sampled only after the synchronized toggle has been seen.
      - Synchronizer
    * - rx[p] to fabric
      - receive FIFO write pointer, write-side request flag
-     - Gray and flag, per copy. Words through the block RAM.
+     - Gray and flag, per copy, voted behind the synchronizers. Words
+       through the block RAM.
    * - fabric to rx[p]
      - receive FIFO read pointer, read-side run flag
-     - Gray and flag, per copy.
+     - Gray and flag, per copy, voted behind the synchronizers.
    * - fabric to tx
      - transmit FIFO write pointer and end-word pointer, request flag
-     - Gray and flag, per copy. Words through the block RAM.
+     - Gray and flag, per copy, voted behind the synchronizers. Words
+       through the block RAM.
    * - tx to fabric
      - transmit FIFO read pointer and run flag, frame report toggle and
        report word
-     - Gray and flag, per copy. Report toggle per copy and one more
+     - Gray and flag, per copy, voted behind the synchronizers. Report
+       toggle per copy and one more
        triplicated stage, report word quasi-static (held for a whole frame,
        at least 84 byte times)
    * - reg to fabric

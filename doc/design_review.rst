@@ -13,7 +13,7 @@ Alexandrite Payload Switch: Design Review
 The architecture plan was reviewed against the customer's requirements before
 any design work, by working concrete cases through it and recomputing its
 budgets. Findings R1 to R13 came from that review and S1 to S4 from a second
-review of the fixed plan. Findings C1 and C2 came from runs of the design
+review of the fixed plan. Findings C1 to C3 came from runs of the design
 after the plan, and their fixes change the architecture. Every finding shows a failing case, and the plan was
 fixed for each. The next table lists each finding with its severity, its fix
 and the test or run that covers it. A test or run that does not exist yet is
@@ -307,6 +307,23 @@ is marked *failing*.
        signals that are equal in every copy or voted.
      - Fault run ``reset_flops`` (``make fault-short``), which failed with
        the shared form and passes with the fix.
+   * - C3
+     - The image packs to 69,656 logic cells and does not route. In each
+       port the two asynchronous FIFOs computed every flag and pointer once
+       per copy (about 1,000 of the port's 2,378 cells). Sharing that next
+       state naively would feed all three copies from copy 0's
+       synchronizers, so one upset or reset pulse of that copy would reach
+       every copy.
+     - high
+     - Each FIFO side votes the three synchronized copies of the other
+       side's words once and computes a shared next state from that vote
+       (``SHARE``). The outgoing Gray pointers and flags stay in three kept
+       registers and the synchronizers in three copies. The port falls to
+       1,535 cells.
+     - ``make port-smoke`` (single reset copies of every domain in
+       mid-frame, pointer logic against plain arithmetic), fault runs
+       ``regs_sample`` and ``reset_flops`` (``make fault-short``),
+       ``flow/check_tmr.py`` on the port netlist, ``runs/port_area.md``.
 
 2 Checks found sound
 ====================

@@ -53,10 +53,13 @@ The missed targets are given in the next table.
      - runs/synth_full_1.md, runs/port_area.md, runs/ctrl_area.md
    * - T4
      - Port out of context a third above 125 MHz (166 MHz).
-     - Met on seeds 1 to 4 at commit a3a96e6, lowest clock 167.6 MHz (seed 4,
-       clk_tx). Stays listed until hold is reported and the port has been
-       placed in its regions of the full device.
-     - runs/port_ooc.md
+     - Missed on seeds 2 and 3 at commit d86cefd (161.1 and 162.8 MHz,
+       clk_fab), met on seeds 1 and 4 (170.2 and 169.7 MHz). Commit a3a96e6
+       met it on seeds 1 to 4 at 2,367 cells, before the shared next state in
+       the FIFOs cut the port to 1,525 cells. Stays listed until it is met
+       again, hold is reported and the port has been placed in its regions
+       of the full device.
+     - runs/port_ooc.md, runs/port_area.md
    * - T5
      - Ingress out of context at 125 MHz.
      - Missed: 98.00 MHz on seed 1 and 99.79 MHz on seed 2 at commit abefea4,
@@ -144,18 +147,20 @@ The following points are stated so that they can be judged:
   select inputs carry the same level.
 - The gate flops of the transmit and register clock multiplexers are single
   flops. A flip of one drops or delays one clock pulse of that domain.
-- The port's Gray pointer registers are plain per-copy registers loaded from
-  each copy's voted pointer, without a voter of their own, and are outvoted
-  at the far side of the crossing.
+- The port FIFOs' outgoing Gray pointer registers are plain per-copy
+  registers loaded from the shared vote, without a voter of their own, and
+  are outvoted at the far side of the crossing. The far side votes the three
+  synchronized copies once, and a transient in that vote reaches all three
+  copies of the FIFO state, as in every shared next state.
 - After a double-bit error in a beat that ends a frame before byte 15, the
   realigner waits for the next beat's head marker. If no further beat arrives,
   that frame's descriptor is held back until one does.
 - Routing of one TMR copy can cross another copy's region, and LUT RAM copies
   are not constrained to regions.
 - Upsets of the FPGA's configuration memory are outside this design.
-- The flops of the asynchronous FIFOs' per-copy synchronizers are not in the
-  fault-injection list. A flip of copy 0's run synchronizer bit can still
-  drop that FIFO's run flag for one cycle (runs/reset_copies.md).
+- The flops of the asynchronous FIFOs' per-copy synchronizers and outgoing
+  registers are not in the fault-injection list. Their three copies are
+  voted before use, so one flip is outvoted, but this was not injected.
 - Hold is judged by nextpnr-ecp5 alone. It prints its hold line only when
   it finds violations, so ``flow/check_timing.py`` takes the absence of that
   line after the final timing report as zero. Its hold analysis adds no
@@ -163,14 +168,6 @@ The following points are stated so that they can be judged:
   analysis exists in the flow. Two small designs built to have hold
   violations across derived clocks out of context gave no hold report, so the
   check has not been seen to catch a real hold miss.
-- The flags of each port's FIFOs that the MAC state machines see (valid,
-  filled, full) come from copy 0 of the FIFO and its own synchronizers, and
-  the MAC state machines compute one shared next state from them. An upset in
-  a synchronizer flop of copy 0 can therefore abort a frame. This predates
-  the shared next state, since the MACs took those flags from copy 0 before
-  as well, and the fault campaign does not flip synchronizer flops.
-- The binary marks that each FIFO copy keeps beside its synchronizer are not
-  named ``u_copy<k>`` and are not placed in their copy's region.
 - Every flop of a triplicated copy, and every flop fed by a voter, takes its
   input on M (``flow/direct_inputs.py``), so none of them shares a slice with
   the LUT that drives it, and the floorplan script places the copies' cells

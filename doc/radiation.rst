@@ -15,12 +15,13 @@ state (state machines, buffer pointers, credits, the commit-order queue, fill
 counts, write pointers, lane state, free-space counters, descriptor FIFO
 pointers, configuration registers, the power-on reset and the reset
 synchronizers) is triplicated, and an upset copy is outvoted and corrected on
-the next clock. In the realigner, the asynchronous FIFOs, the fabric side of
-each port and the control unit, each copy computes its next state from its
-own vote. In the ingress and egress units and the MAC state machines, the
-next state is computed once from the vote of copy 0 and loaded into all three
-copies (section 2.3). The Gray pointers that cross between clocks, and their
-synchronizers, are kept once per copy and loaded from that copy's vote. Every block RAM carries SECDED, and the resident
+the next clock. In the realigner, the fabric side of each port and the
+control unit, each copy computes its next state from its own vote. In the
+ingress and egress units, the asynchronous FIFOs and the MAC state machines,
+the next state is computed once from the vote of copy 0 and loaded into all
+three copies (section 2.3). The Gray pointers that cross between clocks, and
+their synchronizers, are kept once per copy, and the receiving side votes the
+three synchronized copies before it uses them. Every block RAM carries SECDED, and the resident
 RAMs are scrubbed. Frame bytes in registers are not protected, because no unit
 edits a frame and the received FCS travels with it, so an upset in a data
 register yields a frame that its receiver rejects, and the transmit MAC counts
@@ -53,12 +54,17 @@ the width of one copy.
      - Instance (bits per copy)
      - Content
    * - receive FIFO, each port (``psw_afifo``)
-     - ``u_wstate`` (6), ``u_wptr`` (10), ``u_rstate`` (24)
-     - write state (settle, run, request, full, staged write), binary write
-       pointer, read state (settle, run, reads in flight, filled, output slot
-       count, head and tail, binary read pointer)
+     - ``u_wstate`` (10), ``u_wptr`` (20), ``u_wmark`` (10), ``u_rstate``
+       (39), ``u_rmark`` (10)
+     - write state (settle, run, request, full, staged write, acknowledge
+       seen, read pointer seen at zero twice, open), binary write pointer and
+       the one above it, full mark, read state (settle, run, request seen,
+       write pointer seen at zero twice, open, valid, reads in flight,
+       filled, output slot count, head and tail, binary read pointer and the
+       one above it), binary write pointer as seen by the read side
    * - transmit FIFO, each port (``psw_afifo``)
-     - ``u_wstate`` (7), ``u_wptr`` (20), ``u_rstate`` (25)
+     - ``u_wstate`` (11), ``u_wptr`` (30), ``u_wmark`` (10), ``u_rstate``
+       (40), ``u_rmark`` (10)
      - as the receive FIFO, with the end-word mark, the Gray end-word
        pointer and a third read stage
    * - MAC, each port
@@ -151,7 +157,11 @@ Some per-copy registers carry protected values without a voter of their own,
 as listed in the next table. Each is loaded from copy *k* of its source, or
 feeds copy *k* of its destination, and none of them feeds itself. An upset in
 one of them therefore lasts one or two cycles and reaches only copy *k* on the
-far side, whose voters outvote it.
+far side, whose voters outvote it. In the asynchronous FIFOs the far side
+votes the three synchronized copies bitwise (``psw_afifo_vote``) before it
+uses them. Each copy samples a Gray pointer that differs from the others by
+at most one step, so the vote is the old or the new value, and an upset in one
+copy is outvoted.
 
 .. list-table::
    :header-rows: 1
@@ -160,14 +170,16 @@ far side, whose voters outvote it.
    * - Instance (bits per copy)
      - Content
      - Loaded from
-   * - ``u_copy<k>_wgray`` (10), ``u_copy<k>_rgray`` (10), in every
+   * - ``u_copy<k>_wcross`` (11, 21 in the transmit FIFO),
+       ``u_copy<k>_rcross`` (11), kept ``psw_afifo_cross``, in every
        ``psw_afifo``
-     - Gray write and read pointers that cross to the other clock
-     - the copy's voted binary pointer, every cycle
-   * - ``u_copy<k>_rsync`` (11), ``u_copy<k>_wsync`` (21), two-flop
-       ``psw_sync``, in every ``psw_afifo``
-     - the other side's run flag and Gray pointers (with the end-word
-       pointer in the transmit FIFO)
+     - Gray write pointer and request flag (with the Gray end-word pointer in
+       the transmit FIFO), Gray read pointer and run flag, which cross to the
+       other clock
+     - the shared vote of the side's state, every cycle
+   * - ``u_copy<k>_rsync`` (11), ``u_copy<k>_wsync`` (11, 21 in the
+       transmit FIFO), two-flop ``psw_sync``, in every ``psw_afifo``
+     - the other side's outgoing words
      - copy *k* of the other side
    * - ``psw_port.u_copy<k>_toggle`` (1), two-flop ``psw_sync``
      - frame report toggle of the transmit MAC
@@ -197,7 +209,7 @@ copies of two flops each. Groups whose copies share a next-state net (a
 register that captures an outside signal feeds all three copies from one net)
 or have a constant next-state bit (a bit that never changes) are counted and
 reported, not refused. The check does not count the per-copy distributed RAMs,
-the plain Gray registers and ``psw_sync`` synchronizers of section 2.1, or the
+the outgoing FIFO registers and ``psw_sync`` synchronizers of section 2.1, or the
 three ``psw_por`` copies, which are kept by their attributes but not checked.
 ``make tmr-check-test`` (part of ``make lint``) runs the check on a small
 netlist with one group of each kind, and on six broken copies of it (a lost
@@ -214,8 +226,9 @@ statistics changes above, so its figures are not those of the present RTL.
 
 The groups with ``SHARE`` set are those of the ingress unit (fill, commit,
 packer, staging scrub agent and forwarding table), the egress unit (queue
-manager, descriptor FIFOs, ring port B engine and transmit readers) and the
-receive and transmit MAC state machines of every port (``u_ctl``). An upset
+manager, descriptor FIFOs, ring port B engine and transmit readers), the
+receive and transmit MAC state machines of every port (``u_ctl``) and the
+asynchronous FIFOs of every port. An upset
 flop in these groups is masked as in the other groups: the voter of copy 0
 outvotes it, and the shared next state rewrites it on the next clock. A
 transient in the shared next-state logic or in the voter of copy 0 is loaded
@@ -231,8 +244,35 @@ of each port (``u_fab_state``) therefore stays voted per copy, since it loads
 the per-copy toggle synchronizers. With a shared next state there, a reset of
 copy 0 alone cleared the toggle for all three copies and reported frames that
 were never sent (fault run ``reset_flops``, four extra frames on four ports).
-The realigner, whose copies the requirements place apart across the die, the
-asynchronous FIFOs and the control unit keep a next state per copy.
+The realigner, whose copies the requirements place apart across the die, and
+the control unit keep a next state per copy.
+
+The shared groups of each asynchronous FIFO, and the signals that their next
+state loads, are given in the next table. No group loads a synchronizer
+output of one copy alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Group
+     - Loads
+   * - ``u_wstate``, ``u_wptr``
+     - the votes of the write side's own groups, the write request of the
+       port (equal in all copies) and the vote of the three synchronized
+       read-side words
+   * - ``u_wmark``
+     - the vote of the three synchronized read pointers, every cycle
+   * - ``u_rstate``
+     - the votes of the read side's own groups, the pop and hold of the port
+       and the vote of the three synchronized write-side words
+   * - ``u_rmark``
+     - the vote of the three synchronized write pointers, every cycle
+
+The synchronizers are cleared by the voted reset of their side, so a reset of
+one copy of either side changes no vote input. A transient in the vote of the
+synchronized words is loaded by all three copies, as a transient in any
+shared next state is.
 
 The half-word arbiters of the ingress fill take their requests from plain
 registers (``offer_low``, ``offer_high``, with the last grants in
@@ -268,7 +308,7 @@ columns and rows.
    =============  ==========  ========  ==========================================
 
 Two ports share a zone, so copy *k* of both ports sits in one strip, which
-keeps every register's three copies apart. The plain Gray registers and the
+keeps every register's three copies apart. The outgoing FIFO registers and the
 per-copy synchronizers carry ``u_copy<k>`` in their names and are placed with
 their copy. The three power-on copies sit at the top level of ``psw_top`` and
 take the control zone's strips. ``flow/check_regions.py`` runs on the routed
@@ -417,11 +457,10 @@ The effect of one upset in each class of register is given in the next table.
    * - configuration register
      - Masked, and each copy crosses into the fabric domain on its own
        synchronizer before the vote.
-   * - plain Gray register or per-copy synchronizer flop
-     - Copy *k* on the receiving side sees a wrong pointer or flag for up to
-       two cycles. Its next state is outvoted by the other two copies, and the
-       Gray register is reloaded from its copy's vote on the next clock.
-       Masked.
+   * - outgoing FIFO register or per-copy synchronizer flop
+     - Copy *k* of the synchronized word is wrong for up to two cycles. The
+       vote of the three synchronized copies outvotes it, and the outgoing
+       register is reloaded from the shared vote on the next clock. Masked.
    * - frame data register (bus, receive buffer output, rotators, partial
        words, FIFO output slots)
      - The frame leaves with a bad FCS and is counted in tx_fcs at the

@@ -105,9 +105,10 @@ counted nowhere.
 
 The receive FIFO is one 512 x 36 block RAM holding 35-bit (35,28) SECDED words,
 written at the receive clock and read at the fabric clock. Its binary pointers
-are triplicated. Each copy drives a plain Gray register of its own, loaded from
-that copy's vote, which crosses in a two-flop synchronizer of its own and feeds
-the same copy on the other side (the clock and reset plan, section 2). The four
+are triplicated, and each side computes one shared next state from its own
+vote. Each copy drives a plain Gray register of its own, loaded from that
+vote, which crosses in a two-flop synchronizer of its own, and the other side
+votes the three synchronized copies (the clock and reset plan, section 2). The four
 output slots are distributed RAM. The fabric side pops one word, three bytes,
 per cycle, which is 281 MB/s against the 125 MB/s that arrive, so in normal
 operation it holds only the words of the staging arbitration wait (at most
@@ -751,7 +752,7 @@ compares with the customer's LUTs.
    Unit (RTL)                                      Customer  Whole-image  Later unit
                                                    estimate  run          run
    ==============================================  ========  ===========  ==========
-   eight Ethernet ports (``psw_port``)             18,400    25,560       20,648
+   eight Ethernet ports (``psw_port``)             18,400    25,560       12,200
    forwarding table and packer (``psw_ingress``)   5,500     19,500       --
    egress realigner (``psw_realigner``)            9,000     10,950       --
    egress buffers, queue manager (``psw_egress``)  6,700     20,300       --
@@ -759,8 +760,8 @@ compares with the customer's LUTs.
    sum of the units                                47,400    86,710
    ==============================================  ========  ===========  ==========
 
-The later figures are from ``runs/port_area.md`` (2,581 cells per port at
-commit da32e88) and ``runs/ctrl_area.md`` (commit 635dd6a), each unit
+The later figures are from ``runs/port_area.md`` (1,525 cells per port at
+commit d86cefd) and ``runs/ctrl_area.md`` (commit 635dd6a), each unit
 synthesized alone. The realigner's own record (``runs/realigner_ooc.md``, run
 5) gives 10,096 LUT4 and 426 CCU2C, the same size as above. The control units
 hold the register bus, statistics, supervision, scrub pacing and error log,
