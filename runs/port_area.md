@@ -101,3 +101,154 @@ the files of the previous commit, which already gave 2,607 cells for the port.
 
 `port-lint`, `port-smoke` and the netlist check (155 protected bits in 9
 groups) passed. `port-ooc` was not run for this change.
+
+## 6 Shared next state in the FIFOs
+
+### 6.1 Cause
+
+At commit 1784b01 the port was 2,378 cells (`make area UNIT=psw_port`), and
+the image packed to 69,656 logic cells of 83,640 and did not route. The two
+asynchronous FIFOs were 1,879 of the port's cells. Each copy of each FIFO side
+computed its own flags, pointers and marks from its own vote and its own
+synchronizers, and each copy converted its synchronized Gray pointer to
+binary and formed the mark below it. The MAC state machines already shared
+one next state.
+
+A shared next state fed from copy 0's synchronizers alone would let one upset
+or reset pulse of that copy reach all three copies, which is what failed on
+the fabric side of the port (design review C2).
+
+### 6.2 Fix
+
+Each FIFO side now votes the three synchronized copies of the other side's
+words once (`psw_afifo_vote`) and computes one shared next state from that
+vote and its own vote. The groups are `u_wstate`, `u_wptr`, `u_wmark`,
+`u_rstate` and `u_rmark`, all with `SHARE` set. The crossing keeps three
+copies. The Gray pointers and the request or run flag leave from three kept
+registers (`u_copy<k>_wcross`, `u_copy<k>_rcross`) into one synchronizer per
+copy. The registers must be kept, because all three load the same nets and
+Yosys merged them otherwise (seen on a small test design, where `keep` on the
+register did not stop the merge). The synchronizers stay cleared by the voted
+reset, so a reset of one copy changes no vote input.
+
+The vote is safe for a Gray pointer: the three copies sample values that
+differ by at most one step, so the bitwise majority is the old or the new
+value, and an upset in one copy is outvoted.
+
+The marks that each copy kept in plain registers beside its synchronizer
+(`limit`, `written` and the values below them) are now triplicated state.
+The first synthesis of the shared form left the port at 1,531 cells but
+missed 166 MHz (lowest clock 151.5 MHz on seed 1 and 161.0 MHz on seed 2).
+The worst paths were the Gray conversion behind the vote, the MACs' paths
+through the FIFO's ready and valid flags, and the increment and compare
+chains. The following changes were made before the commit:
+
+- The vote of the synchronized copies sits in a kept module, so LUT mapping
+  does not see every cone behind the synchronizers one level deeper than
+  the rest and relax all others to that depth (ABC's mapped delay for the
+  port fell from 3,053 to 2,845, the figure of commit 1784b01).
+- The write and read pointers are kept beside the pointer one above them, so
+  a write or read only selects the next pointer and the full and filled
+  flags compare two registered values. The marks below are gone.
+- The acknowledge and request flags are registered behind the vote. The
+  flags `open` (run with the other side's flag) and `valid` (open with a
+  word in the slots) are kept as state, so the MACs take them from the
+  voter.
+- Two successive readings of the other pointer at zero before a side runs
+  are two state flags, the second taken only once the side has settled.
+- The slot count, head and availability are formed for both values of the
+  pop, which arrives late from the transmit MAC, and the small counts step
+  as logic instead of carry chains.
+- In `psw_mac_rx` the overflow count fields are formed for both values of
+  the FIFO's ready. The new next state was proved equal to the old one with
+  Yosys (`equiv_make`, `equiv_simple -seq 2`, `equiv_induct`: 1,626 of 1,626
+  equivalence cells proven), and the check failed on a copy with one step
+  bit changed.
+
+Both the request and acknowledge flags now cross one write or read cycle
+later than before, behind the outgoing register, and the acknowledge and
+request are seen one cycle later again behind the vote. This only delays the
+start after a reset or hold.
+
+### 6.3 Results
+
+The next table gives the port before and after, from `make area
+UNIT=psw_port` (Yosys 0.69, `synth_ecp5 -nowidelut -flatten`), and the packed
+cells from nextpnr-ecp5 0.11 in `make port-ooc`.
+
+| Commit  | LUT4  | CCU2C | DPR16X4 | FF    | DP16KD | Cells | TRELLIS_COMB |
+|---------|-------|-------|---------|-------|--------|-------|--------------|
+| 1784b01 | 2,140 | 87    | 16      | 1,702 | 2      | 2,378 | 2,473        |
+| d86cefd | 1,405 | 28    | 16      | 1,758 | 2      | 1,525 | 1,584        |
+
+The port is 853 cells smaller in the area count and 889 packed cells smaller
+(seed 1 for 1784b01, seed 4 for d86cefd), about 7,100 for the image. The
+units alone (same flow, each FIFO with the port's parameters) give the
+split:
+
+| Unit                | Cells before | Cells after |
+|---------------------|--------------|-------------|
+| psw_mac_rx          | 241          | 247         |
+| psw_mac_tx          | 254          | 254         |
+| psw_afifo, receive  | 883          | 485         |
+| psw_afifo, transmit | 996          | 535         |
+
+The netlist check passed on the port with 257 protected bits in 13 groups,
+12 of them with one shared next state (159 bits in 9 groups before).
+
+`make port-ooc` at 166 MHz on all three clocks gave the following:
+
+| Seed | rx_clk MHz | clk_fab MHz | clk_tx MHz | Result |
+|------|------------|-------------|------------|--------|
+| 1    | 180.25     | 171.14      | 170.21     | met    |
+| 2    | 176.12     | 161.13      | 168.52     | missed |
+| 3    | 184.60     | 162.76      | 173.70     | missed |
+| 4    | 173.94     | 172.35      | 169.69     | met    |
+
+The misses are on the fabric clock. On seed 2 the worst path runs from the
+receive FIFO's read state through the read decision into the pointer above
+the read pointer, and on seed 3 from the raw RAM register through the SECDED
+decoder into the receive FIFO's output slots, a path that is unchanged:
+
+    clk-to-q  0.40 Source u_rxfifo.u_rstate.u_copy1.own_TRELLIS_FF_Q_34.Q
+    ...
+    setup     6.21 Source u_rxfifo.u_rstate.u_copy0.own_TRELLIS_FF_Q_16.M
+
+    clk-to-q  0.40 Source u_rxfifo.raw_TRELLIS_FF_Q_13.Q
+    ...
+    setup     6.14 Source u_rxfifo.slot.0.0$DPRAM_COMB1.WD
+
+### 6.4 Tests
+
+`make port-lint`, `make port-smoke` and `make lint` passed at d86cefd. `make
+tb-short TB_JOBS=2` passed 24 of 24 on ed1318d, which differs from d86cefd only
+in a lint waiver comment. `make fault-short fault-plant FAULT_JOBS=2` passed 7
+runs with the listed miss `ram_double_desc`, with 1,275 register flips and 84
+reset flop flips all masked, and detected all three plants. The smoke bench's
+new check of the Gray conversion and the step by one was seen to fail on a
+copy with a wrong mask.
+
+### 6.5 Not met and not checked
+
+166 MHz is missed on seeds 2 and 3 (2.9 % and 2.0 % short), where commit
+a3a96e6 met it on seeds 1 to 4. The receive and transmit clocks stay at least
+34 % above 125 MHz and the fabric clock 71 % above 93.75 MHz. Four further
+variants were tried on top of the committed form and not kept, each given
+with its lowest clock:
+
+| Variant                                        | Seed 1 | Seed 2 | Seed 3 |
+|------------------------------------------------|--------|--------|--------|
+| marks compared in Gray code                    | 149.3  | 157.4  | 163.2  |
+| slot space flag for the read decision          | --     | 154.8  | 168.3  |
+| space flag, full compares in kept modules      | 162.7  | 155.4  | 161.4  |
+| compares, conversion and step in kept modules  | 152.5  | 158.4  | 159.1  |
+
+The last one was also 67 cells larger. The worst path moved on every change
+by up to 10 % with the same logic depth, and about three quarters of it is
+routing. Hold was not reported by this flow.
+
+The fault campaign does not flip the outgoing registers or the synchronizer
+flops, so the vote behind the synchronizers was not tested by injection. The
+smoke bench pulses single reset copies of every domain in mid-frame. The
+region check was not run, because it needs a routed full design, and the
+image was not synthesized again here.

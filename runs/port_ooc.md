@@ -231,3 +231,10 @@ plain per-copy registers like the Gray registers, but their names carry no
 `u_copy<k>`, so the floorplan does not place them in their copy's region.
 The Gray marks that they replace had the same limitation. The area above the
 port's estimate (section 3 of the port area run record) was not addressed.
+
+## 6 After the shared next state in the FIFOs
+
+At commit d86cefd, with the port cut to 1,525 cells, `make port-ooc` met
+166 MHz on seeds 1 and 4 and missed it on seeds 2 and 3 (161.13 and
+162.76 MHz, clk_fab). The figures per clock and the worst paths are in
+section 6 of the port area run record.
