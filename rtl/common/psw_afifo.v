@@ -105,8 +105,7 @@ module psw_afifo #(
     // side's three synchronized words. Only the crossing stays in three
     // copies: copy k of a side's outgoing register feeds synchronizer k of
     // the other side. An upset in either lasts a cycle or two and reaches one
-    // input of the vote. The outgoing registers load the same nets in every
-    // copy, so they sit in kept instances that synthesis cannot merge.
+    // input of the vote.
 
     // outgoing words: {req, end-word Gray pointer (MARK only), Gray write
     // pointer} and {ack, Gray read pointer}
@@ -251,12 +250,42 @@ module psw_afifo #(
         end
     endgenerate
 
-    psw_afifo_cross #(.W(XP)) u_copy0_wcross (.clk(wclk), .rst(!w_rst_v), .flag_d(req),
-        .ptr_d(w_out), .flag(w_cross[XP]),        .ptr(w_cross[0 +: XP]));
-    psw_afifo_cross #(.W(XP)) u_copy1_wcross (.clk(wclk), .rst(!w_rst_v), .flag_d(req),
-        .ptr_d(w_out), .flag(w_cross[XW+XP]),     .ptr(w_cross[XW +: XP]));
-    psw_afifo_cross #(.W(XP)) u_copy2_wcross (.clk(wclk), .rst(!w_rst_v), .flag_d(req),
-        .ptr_d(w_out), .flag(w_cross[2*XW+XP]),   .ptr(w_cross[2*XW +: XP]));
+    // The copies load the same nets, so every register is kept: merged, the
+    // three synchronizers behind it would merge as well.
+    genvar k;
+
+    generate
+        for (k = 0; k < 3; k = k + 1) begin : g_wcross
+            if (k == 0) begin : u_copy0_wcross
+                (* keep *) reg          flag;
+                (* keep *) reg [XP-1:0] ptr;
+                (* keep *) always @(posedge wclk or negedge w_rst_v)
+                    if (!w_rst_v) flag <= 1'b0;
+                    else          flag <= req;
+                (* keep *) always @(posedge wclk)
+                    ptr <= w_out;
+                assign w_cross[0 +: XW] = {flag, ptr};
+            end else if (k == 1) begin : u_copy1_wcross
+                (* keep *) reg          flag;
+                (* keep *) reg [XP-1:0] ptr;
+                (* keep *) always @(posedge wclk or negedge w_rst_v)
+                    if (!w_rst_v) flag <= 1'b0;
+                    else          flag <= req;
+                (* keep *) always @(posedge wclk)
+                    ptr <= w_out;
+                assign w_cross[XW +: XW] = {flag, ptr};
+            end else begin : u_copy2_wcross
+                (* keep *) reg          flag;
+                (* keep *) reg [XP-1:0] ptr;
+                (* keep *) always @(posedge wclk or negedge w_rst_v)
+                    if (!w_rst_v) flag <= 1'b0;
+                    else          flag <= req;
+                (* keep *) always @(posedge wclk)
+                    ptr <= w_out;
+                assign w_cross[2*XW +: XW] = {flag, ptr};
+            end
+        end
+    endgenerate
 
     // ------------------------------------------------------------------------
     // Staged write
@@ -402,12 +431,29 @@ module psw_afifo #(
     // state and are cleared by the voted reset.
     wire [PW-1:0] rgray_out = to_gray(rbin);
 
-    psw_afifo_cross #(.W(PW), .RESET_PTR(1)) u_copy0_rcross (.clk(rclk), .rst(!r_rst_v),
-        .flag_d(r_live), .ptr_d(rgray_out), .flag(r_cross[PW]), .ptr(r_cross[0 +: PW]));
-    psw_afifo_cross #(.W(PW), .RESET_PTR(1)) u_copy1_rcross (.clk(rclk), .rst(!r_rst_v),
-        .flag_d(r_live), .ptr_d(rgray_out), .flag(r_cross[PW+1+PW]), .ptr(r_cross[PW+1 +: PW]));
-    psw_afifo_cross #(.W(PW), .RESET_PTR(1)) u_copy2_rcross (.clk(rclk), .rst(!r_rst_v),
-        .flag_d(r_live), .ptr_d(rgray_out), .flag(r_cross[2*(PW+1)+PW]), .ptr(r_cross[2*(PW+1) +: PW]));
+    generate
+        for (k = 0; k < 3; k = k + 1) begin : g_rcross
+            if (k == 0) begin : u_copy0_rcross
+                (* keep *) reg [PW:0] word;
+                (* keep *) always @(posedge rclk or negedge r_rst_v)
+                    if (!r_rst_v) word <= {PW+1{1'b0}};
+                    else          word <= {r_live, rgray_out};
+                assign r_cross[0 +: PW+1] = word;
+            end else if (k == 1) begin : u_copy1_rcross
+                (* keep *) reg [PW:0] word;
+                (* keep *) always @(posedge rclk or negedge r_rst_v)
+                    if (!r_rst_v) word <= {PW+1{1'b0}};
+                    else          word <= {r_live, rgray_out};
+                assign r_cross[PW+1 +: PW+1] = word;
+            end else begin : u_copy2_rcross
+                (* keep *) reg [PW:0] word;
+                (* keep *) always @(posedge rclk or negedge r_rst_v)
+                    if (!r_rst_v) word <= {PW+1{1'b0}};
+                    else          word <= {r_live, rgray_out};
+                assign r_cross[2*(PW+1) +: PW+1] = word;
+            end
+        end
+    endgenerate
 
     // ------------------------------------------------------------------------
     // Storage
@@ -504,7 +550,7 @@ module psw_afifo #(
 
 endmodule
 
-// The kept helpers below belong to this FIFO alone and stay in its file.
+// The kept helper below belongs to this FIFO alone and stays in its file.
 /* verilator lint_off DECLFILENAME */
 
 // ============================================================================
@@ -525,52 +571,6 @@ module psw_afifo_vote #(
 );
 
     assign y = (a & b) | (a & c) | (b & c);
-
-endmodule
-
-// ============================================================================
-// Outgoing register of one copy
-// ============================================================================
-// keep_hierarchy keeps the three copies apart, because they load the same
-// nets. The reset is active high, so that it takes no inverter in every
-// copy. It clears the flag, and the pointer only with RESET_PTR, because the
-// write pointers must never jump while the read side runs.
-
-(* keep_hierarchy *)
-module psw_afifo_cross #(
-    parameter W         = 10,
-    parameter RESET_PTR = 0
-) (
-    input  wire         clk,
-    input  wire         rst,
-    input  wire         flag_d,
-    input  wire [W-1:0] ptr_d,
-    output reg          flag,
-    output wire [W-1:0] ptr
-);
-
-    always @(posedge clk or posedge rst)
-        if (rst)
-            flag <= 1'b0;
-        else
-            flag <= flag_d;
-
-    generate
-        if (RESET_PTR) begin : g_reset
-            reg [W-1:0] q;
-            always @(posedge clk or posedge rst)
-                if (rst)
-                    q <= {W{1'b0}};
-                else
-                    q <= ptr_d;
-            assign ptr = q;
-        end else begin : g_free
-            reg [W-1:0] q;
-            always @(posedge clk)
-                q <= ptr_d;
-            assign ptr = q;
-        end
-    endgenerate
 
 endmodule
 
