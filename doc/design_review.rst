@@ -319,7 +319,7 @@ is marked *failing*.
        side's words once and computes a shared next state from that vote
        (``SHARE``). The outgoing Gray pointers and flags stay in three kept
        registers and the synchronizers in three copies. The port falls to
-       1,535 cells.
+       1,525 cells.
      - ``make port-smoke`` (single reset copies of every domain in
        mid-frame, pointer logic against plain arithmetic), fault runs
        ``regs_sample`` and ``reset_flops`` (``make fault-short``),

@@ -53,12 +53,13 @@ The missed targets are given in the next table.
      - runs/synth_full_1.md, runs/port_area.md, runs/ctrl_area.md
    * - T4
      - Port out of context a third above 125 MHz (166 MHz).
-     - Missed on seeds 2 and 3 at commit d86cefd (161.1 and 162.8 MHz,
-       clk_fab), met on seeds 1 and 4 (170.2 and 169.7 MHz). Commit a3a96e6
-       met it on seeds 1 to 4 at 2,367 cells, before the shared next state in
-       the FIFOs cut the port to 1,525 cells. Stays listed until it is met
-       again, hold is reported and the port has been placed in its regions
-       of the full device.
+     - Missed on seeds 1 to 4 at commit 656be3e, lowest clock 154.3 MHz
+       (seed 4, clk_tx), and on seeds 2 and 3 at commit d86cefd (161.1 and
+       162.8 MHz, clk_fab). Commit a3a96e6 met it on seeds 1 to 4 at 2,367
+       cells, before the shared next state in the FIFOs cut the port to
+       1,525 cells. Every clock stays at least 23 % above its own frequency.
+       Stays listed until it is met again, hold is reported and the port has
+       been placed in its regions of the full device.
      - runs/port_ooc.md, runs/port_area.md
    * - T5
      - Ingress out of context at 125 MHz.

@@ -171,7 +171,7 @@ copy is outvoted.
      - Content
      - Loaded from
    * - ``u_copy<k>_wcross`` (11, 21 in the transmit FIFO),
-       ``u_copy<k>_rcross`` (11), kept ``psw_afifo_cross``, in every
+       ``u_copy<k>_rcross`` (11), registers with ``keep``, in every
        ``psw_afifo``
      - Gray write pointer and request flag (with the Gray end-word pointer in
        the transmit FIFO), Gray read pointer and run flag, which cross to the

@@ -81,7 +81,7 @@ item with its reason.
 | Every clock met, hold included, on the full device | all clocks, committed seed and one of three others | open: placed, but routing stalled in every run (router2 overuse about 72,700 to 78,400 wires with regions, 18,900 to 22,300 without); placer estimate of the fabric clock 41 MHz with regions, 63 MHz without | runs/pnr_full_2.md |
 | Three copies in disjoint regions on the routed placement | region check passes | open: passes on the placement of seed 1 (22,224 copy cells in 39 disjoint regions), which does not route | runs/pnr_full_2.md |
 | Realigner out of context | 125 MHz | met: 131.4 to 134.1 MHz | runs/realigner_ooc.md |
-| Port out of context | 166 MHz (125 MHz plus a third) | missed on seeds 2 and 3 (161.1 and 162.8 MHz), met on seeds 1 and 4; hold not reported | runs/port_area.md |
+| Port out of context | 166 MHz (125 MHz plus a third) | missed on seeds 1 to 4, lowest clock 154.3 MHz; hold not reported | runs/port_area.md |
 | Ingress out of context | 125 MHz | open: 98.00 MHz (seed 1), 99.79 MHz (seed 2) | runs/ingress_ooc.md |
 | Egress out of context | 125 MHz | open: 113.4 MHz (seed 1), 118.2 MHz (seed 2) | runs/egress_ooc.md |
 | Latency, last byte in to first byte out, idle port, full load | 10 us | met: 9.133 us over 300 probes at full length (derived bound 9.67 us) | runs/tb_full_0e6655a.md |

@@ -124,12 +124,15 @@ Each FIFO side now votes the three synchronized copies of the other side's
 words once (`psw_afifo_vote`) and computes one shared next state from that
 vote and its own vote. The groups are `u_wstate`, `u_wptr`, `u_wmark`,
 `u_rstate` and `u_rmark`, all with `SHARE` set. The crossing keeps three
-copies. The Gray pointers and the request or run flag leave from three kept
+copies. The Gray pointers and the request or run flag leave from three
 registers (`u_copy<k>_wcross`, `u_copy<k>_rcross`) into one synchronizer per
-copy. The registers must be kept, because all three load the same nets and
-Yosys merged them otherwise (seen on a small test design, where `keep` on the
-register did not stop the merge). The synchronizers stay cleared by the voted
-reset, so a reset of one copy changes no vote input.
+copy. All three load the same nets, and Yosys merged them on a small test
+design unless the `always` block itself carried `keep` (the attribute on the
+register alone did not stop the merge), so every such block carries it. The
+registers stay in the flattened netlist under their `u_copy<k>` names, where
+the floorplan and `flow/direct_inputs.py` find them as they found the plain
+Gray registers before. The synchronizers stay cleared by the voted reset, so
+a reset of one copy changes no vote input.
 
 The vote is safe for a Gray pointer: the three copies sample values that
 differ by at most one step, so the bitwise majority is the old or the new
@@ -180,9 +183,12 @@ cells from nextpnr-ecp5 0.11 in `make port-ooc`.
 |---------|-------|-------|---------|-------|--------|-------|--------------|
 | 1784b01 | 2,140 | 87    | 16      | 1,702 | 2      | 2,378 | 2,473        |
 | d86cefd | 1,405 | 28    | 16      | 1,758 | 2      | 1,525 | 1,584        |
+| 656be3e | 1,405 | 28    | 16      | 1,758 | 2      | 1,525 | 1,577        |
 
-The port is 853 cells smaller in the area count and 889 packed cells smaller
-(seed 1 for 1784b01, seed 4 for d86cefd), about 7,100 for the image. The
+The port is 853 cells smaller in the area count and about 890 packed cells
+smaller (seed 1 for 1784b01, seed 4 for the others), about 7,100 for the
+image. Commit 656be3e moves the outgoing registers out of a kept module into
+plain flops with `keep` (section 6.2), with the same cells. The
 units alone (same flow, each FIFO with the port's parameters) give the
 split:
 
@@ -198,17 +204,24 @@ The netlist check passed on the port with 257 protected bits in 13 groups,
 
 `make port-ooc` at 166 MHz on all three clocks gave the following:
 
-| Seed | rx_clk MHz | clk_fab MHz | clk_tx MHz | Result |
-|------|------------|-------------|------------|--------|
-| 1    | 180.25     | 171.14      | 170.21     | met    |
-| 2    | 176.12     | 161.13      | 168.52     | missed |
-| 3    | 184.60     | 162.76      | 173.70     | missed |
-| 4    | 173.94     | 172.35      | 169.69     | met    |
+| Commit  | Seed | rx_clk MHz | clk_fab MHz | clk_tx MHz | Result |
+|---------|------|------------|-------------|------------|--------|
+| 1784b01 | 1    | 188.22     | 182.05      | 177.68     | met    |
+| d86cefd | 1    | 180.25     | 171.14      | 170.21     | met    |
+| d86cefd | 2    | 176.12     | 161.13      | 168.52     | missed |
+| d86cefd | 3    | 184.60     | 162.76      | 173.70     | missed |
+| d86cefd | 4    | 173.94     | 172.35      | 169.69     | met    |
+| 656be3e | 1    | 168.21     | 161.92      | 168.86     | missed |
+| 656be3e | 2    | 182.68     | 162.36      | 169.32     | missed |
+| 656be3e | 3    | 179.79     | 171.85      | 159.21     | missed |
+| 656be3e | 4    | 181.39     | 174.31      | 154.34     | missed |
 
-The misses are on the fabric clock. On seed 2 the worst path runs from the
-receive FIFO's read state through the read decision into the pointer above
-the read pointer, and on seed 3 from the raw RAM register through the SECDED
-decoder into the receive FIFO's output slots, a path that is unchanged:
+The same three kinds of path are worst in both commits. The receive FIFO's
+read state runs through the read decision into the pointer above the read
+pointer (fabric clock), the raw RAM register runs through the SECDED decoder
+into the receive FIFO's output slots (fabric clock, a path that is
+unchanged), and the transmit MAC's state runs through its fetch request into
+the FIFO's valid flag or into its own length (transmit clock):
 
     clk-to-q  0.40 Source u_rxfifo.u_rstate.u_copy1.own_TRELLIS_FF_Q_34.Q
     ...
@@ -218,23 +231,34 @@ decoder into the receive FIFO's output slots, a path that is unchanged:
     ...
     setup     6.14 Source u_rxfifo.slot.0.0$DPRAM_COMB1.WD
 
+    clk-to-q  0.40 Source u_mac_tx.u_ctl.u_copy0.own_TRELLIS_FF_Q_16.Q
+    ...
+    setup     6.48 Source u_txfifo.u_rstate.u_copy1.own_TRELLIS_FF_Q_36.M
+
 ### 6.4 Tests
 
-`make port-lint`, `make port-smoke` and `make lint` passed at d86cefd. `make
-tb-short TB_JOBS=2` passed 24 of 24 on ed1318d, which differs from d86cefd only
-in a lint waiver comment. `make fault-short fault-plant FAULT_JOBS=2` passed 7
-runs with the listed miss `ram_double_desc`, with 1,275 register flips and 84
-reset flop flips all masked, and detected all three plants. The smoke bench's
+At d86cefd, `make port-lint`, `make port-smoke` and `make lint` passed, `make
+tb-short TB_JOBS=2` passed 24 of 24 (on ed1318d, which differs only in a lint
+waiver comment), and `make fault-short fault-plant FAULT_JOBS=2` passed 7 runs
+with the listed miss `ram_double_desc`, with 1,275 register flips and 84 reset
+flop flips all masked, and detected all three plants. At 656be3e the same
+targets were run again, with the results given in section 6.6. The smoke bench's
 new check of the Gray conversion and the step by one was seen to fail on a
 copy with a wrong mask.
 
 ### 6.5 Not met and not checked
 
-166 MHz is missed on seeds 2 and 3 (2.9 % and 2.0 % short), where commit
-a3a96e6 met it on seeds 1 to 4. The receive and transmit clocks stay at least
-34 % above 125 MHz and the fabric clock 71 % above 93.75 MHz. Four further
-variants were tried on top of the committed form and not kept, each given
-with its lowest clock:
+At 656be3e 166 MHz is missed on all four seeds (the lowest clock 7.0 % short
+on seed 4), and at d86cefd on seeds 2 and 3. Commit a3a96e6, whose port RTL
+is that of 1784b01, met it on seeds 1 to 4. The receive and transmit clocks
+stay at least 23 % above 125 MHz and the fabric clock 71 % above 93.75 MHz.
+Commit 656be3e is kept although it came out worse out of context, because in
+the whole-image flow its outgoing registers are moved onto their direct
+inputs and placed in their copy's strip like every other copy flop, while
+the kept module of d86cefd hid them from `flow/direct_inputs.py`, so they
+could have been packed with the shared Gray conversion across two strips.
+Four further variants were tried on top of d86cefd and not kept, each given
+with its lowest clock in MHz:
 
 | Variant                                        | Seed 1 | Seed 2 | Seed 3 |
 |------------------------------------------------|--------|--------|--------|
@@ -252,3 +276,11 @@ flops, so the vote behind the synchronizers was not tested by injection. The
 smoke bench pulses single reset copies of every domain in mid-frame. The
 region check was not run, because it needs a routed full design, and the
 image was not synthesized again here.
+
+### 6.6 Tests at 656be3e
+
+`make port-lint`, `make port-smoke`, `make lint` and `make tb-short TB_JOBS=2`
+(24 of 24) passed. `make fault-short fault-plant FAULT_JOBS=3` passed 7 runs
+with the listed miss `ram_double_desc`, 1,275 register flips and 84 reset flop
+flips all masked, and detected all three plants. The netlist check passed on
+the port with 257 protected bits in 13 groups.

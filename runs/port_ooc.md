@@ -234,7 +234,8 @@ port's estimate (section 3 of the port area run record) was not addressed.
 
 ## 6 After the shared next state in the FIFOs
 
-At commit d86cefd, with the port cut to 1,525 cells, `make port-ooc` met
-166 MHz on seeds 1 and 4 and missed it on seeds 2 and 3 (161.13 and
-162.76 MHz, clk_fab). The figures per clock and the worst paths are in
-section 6 of the port area run record.
+With the port cut to 1,525 cells, `make port-ooc` missed 166 MHz on seeds 1
+to 4 at commit 656be3e (lowest clock 154.34 MHz, seed 4, clk_tx), and on
+seeds 2 and 3 at commit d86cefd (161.13 and 162.76 MHz, clk_fab). The
+figures per clock and the worst paths are in section 6 of the port area run
+record.
