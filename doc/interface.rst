@@ -283,8 +283,8 @@ The side effects and rules of the registers are listed in the next table.
        while busy is ignored. Op 3 invalidates the one entry at the index.
        After a read, TABLE_DATA holds the entry once busy is clear.
    * - TABLE_DATA_LO, TABLE_DATA_HI
-     - Writes while TABLE_CMD is busy are ignored. Bits [63:55] are not stored
-       and read as 0.
+     - Writes while TABLE_CMD is busy are ignored. Bits [63:55] are held in
+       the register as written and ignored by the table.
    * - SCRUB_CTRL
      - Clearing bit 0 stops the scrub ticks of every agent.
    * - SCRUB_PASSES

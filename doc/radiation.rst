@@ -156,7 +156,8 @@ the width of one copy.
        rx0 to rx7, and the QSPI power-on reset
      - reset copy *k* of the domain
 
-The list holds every ``psw_tmr_reg`` instance of the RTL at commit 65a6f42.
+The list was taken from the RTL at commit 65a6f42. The later shared groups and
+the groups kept per copy are given in section 2.3.
 The netlist check reports the protected bits per unit of each synthesis run.
 
 Some per-copy registers carry protected values without a voter of their own,
