@@ -161,6 +161,12 @@ The following points are stated so that they can be judged:
 - Routing of one TMR copy can cross another copy's region, and LUT RAM copies
   are not constrained to regions.
 - Upsets of the FPGA's configuration memory are outside this design.
+- The egress descriptor head register of each port is a single register. It
+  is reloaded from its SECDED word every eight cycles, but a flip within
+  those cycles, before the reader takes the head, sends the frame with a
+  wrong start or length or releases a wrong amount of ring space, and
+  nothing reports it. This is a single upset that is neither masked nor
+  reported, and the fault-injection list does not hold this register.
 - The flops of the asynchronous FIFOs' per-copy synchronizers and outgoing
   registers are not in the fault-injection list. Their three copies are
   voted before use, so one flip is outvoted, but this was not injected.
@@ -174,10 +180,10 @@ The following points are stated so that they can be judged:
 - Every flop of a triplicated copy, and every flop fed by a voter, takes its
   input on M (``flow/direct_inputs.py``), so none of them shares a slice with
   the LUT that drives it, and the floorplan script places the copies' cells
-  itself at the nearest legal place in their strip to where a placement
+  itself at the nearest legal place in their region to where a placement
   without regions put them. The placer cannot move them afterwards. This
   costs routing delay on every protected register's loop, and every voter
-  input crosses from one strip to the next (about ten columns).
+  input crosses a few columns to the next copy's column.
 - The synthesized netlist is not fit for gate-level simulation as it is:
   the flops of copies 1 and 2 of shared registers are moved onto their M
   input (``flow/direct_inputs.py``), which the TRELLIS_FF simulation model
