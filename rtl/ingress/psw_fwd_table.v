@@ -290,7 +290,7 @@ module psw_fwd_table (
     // of stage I, so the set is read during R and held in registers for D.
     // A candidate that stalls reads in vain. An access never issues while its
     // set is in W, so an issued read never meets a write of its own set.
-    reg  [47:0]  key_r, key_d, key_c, key_w;
+    reg  [47:0]  key_r, key_d, key_c;
     wire         write_w;
     wire [287:0] code_r;
     wire [287:0] code_w;
@@ -304,7 +304,6 @@ module psw_fwd_table (
     always @(posedge clk) begin
         key_d  <= key_r;
         key_c  <= key_d;
-        key_w  <= key_c;
         code_d <= code_r;
     end
 
@@ -323,9 +322,11 @@ module psw_fwd_table (
     wire [27:0]  syndrome;
     wire [3:0]   odd;
     reg  [255:0] raw_c;
+    reg  [31:0]  check_c;
     reg  [27:0]  syndrome_c;
     reg  [3:0]   sec_c, ded_c;
     wire [255:0] dec_c;
+    wire [31:0]  fix_check;
 
     genvar v, b;
     generate
@@ -341,6 +342,7 @@ module psw_fwd_table (
 
             always @(posedge clk) begin
                 raw_c[v*64 +: 64]   <= raw;
+                check_c[v*8 +: 8]   <= code_d[v*72 + 64 +: 8];
                 syndrome_c[v*7 +: 7] <= syndrome[v*7 +: 7];
                 sec_c[v]            <= odd[v];
                 ded_c[v]            <= !odd[v] && syndrome[v*7 +: 7] != 7'd0;
@@ -351,6 +353,11 @@ module psw_fwd_table (
                 assign dec_c[v*64 + b] = raw_c[v*64 + b] ^
                                          (sec_c[v] && syndrome_c[v*7 +: 7] == POSITION[6:0]);
             end
+            for (b = 0; b < 7; b = b + 1) begin : g_fix_check
+                assign fix_check[v*8 + b] = check_c[v*8 + b] ^
+                                            (sec_c[v] && syndrome_c[v*7 +: 7] == (7'd1 << b));
+            end
+            assign fix_check[v*8 + 7] = check_c[v*8 + 7] ^ (sec_c[v] && syndrome_c[v*7 +: 7] == 7'd0);
         end
     endgenerate
 
@@ -397,15 +404,19 @@ module psw_fwd_table (
         victim = first_free != 4'd0 ? first_free : oldest;
     end
 
+    // The old code of a way is its read code with the one flipped bit
+    // corrected. A way with a double-bit error has no old code and is
+    // written as zero, an invalid entry, unless it is replaced.
     generate
         for (v = 0; v < 4; v = v + 1) begin : g_base
-            psw_ecc_enc #(.DW(64)) u_enc_base (
-                .data (dec_c[v*64 +: 64]), .code (base_code[v*72 +: 72]));
+            assign base_code[v*72 +: 72] = ded_c[v] ? 72'd0
+                                                    : {fix_check[v*8 +: 8], dec_c[v*64 +: 64]};
         end
     endgenerate
 
     reg  [255:0] way_w;
     reg  [287:0] base_code_w;
+    reg  [63:0]  insert_w;          // a learned entry or the host's
     reg  [31:0]  port_w;            // each way's port, one-hot
     reg  [3:0]   ded_w, hit, valid_w, victim_w;
     reg          fix_w;
@@ -424,6 +435,8 @@ module psw_fwd_table (
         valid_w     <= usable;
         hit         <= first_hit;
         victim_w    <= victim;
+        insert_w    <= c0[4:2] == K_WRITE ? tbl_wdata
+                                          : {9'd0, 2'd0, 1'b0, 1'b1, c0[18:16], key_c};
     end
 
     always @(posedge clk or negedge rst_ok)
@@ -453,10 +466,8 @@ module psw_fwd_table (
     wire [7:0]  hit_mask = (port_w[7:0]   & {8{hit[0]}}) | (port_w[15:8]  & {8{hit[1]}}) |
                            (port_w[23:16] & {8{hit[2]}}) | (port_w[31:24] & {8{hit[3]}});
 
-    wire [63:0] new_entry = {9'd0, 2'd0, 1'b0, 1'b1, src_w, key_w};
-    wire [71:0] new_code, host_code;
-    psw_ecc_enc #(.DW(64)) u_enc_new  (.data (new_entry), .code (new_code));
-    psw_ecc_enc #(.DW(64)) u_enc_host (.data (tbl_wdata), .code (host_code));
+    wire [71:0] insert_code;
+    psw_ecc_enc #(.DW(64)) u_enc_insert (.data (insert_w), .code (insert_code));
 
     reg  [3:0]  changed;
 
@@ -479,13 +490,13 @@ module psw_fwd_table (
                                 static_,
                                 base[51] && !clear,
                                 move ? src_w : base[50:48]};
-            wire [63:0] delta = {9'd0, field ^ base[54:48], 48'd0};
+            wire [63:0] delta = {9'd0, ded_w[v] ? 7'd0 : field ^ base[54:48], 48'd0};
 
             wire [71:0] delta_code;
             psw_ecc_enc #(.DW(64)) u_enc_delta (.data (delta), .code (delta_code));
 
-            assign code_w[v*72 +: 72] = fresh   ? new_code  :
-                                        host_wr ? host_code : base_code_w[v*72 +: 72] ^ delta_code;
+            assign code_w[v*72 +: 72] = (fresh || host_wr) ? insert_code
+                                                           : base_code_w[v*72 +: 72] ^ delta_code;
 
             always @* begin
                 upd[v*64 +: 64] = {base[63:55], field, base[47:0]};

@@ -57,7 +57,8 @@ module psw_ingress_fill (
     wire [23:0] pop_c, take_c, push_c, cap_high_c, cap_low_c, clear_low_c;
     wire [23:0] grant_low_c, grant_high_c, req_low_c, req_high_c;
     wire [8*4-1:0]  position_0;
-    wire [8*7-1:0]  low_word_0, high_word_0;
+    wire [8*7-1:0]  word_next_0;
+    wire [7:0]      high_back_0;
     wire [8*16-1:0] event_0;
     wire [23:0]     closes_low_c, closes_high_c;
     wire [2:0]      low_index, high_index;
@@ -109,7 +110,8 @@ module psw_ingress_fill (
 
             for (p = 0; p < 8; p = p + 1) begin : g_port
                 wire [3:0]  pos;
-                wire [6:0]  lw, hw;
+                wire [6:0]  wn;
+                wire        hb;
                 wire [15:0] ev;
 
                 psw_ingress_fill_ctl u_ctl (
@@ -137,14 +139,14 @@ module psw_ingress_fill (
                     .capture_low  (cap_low_c[k*8 + p]),
                     .clear_low    (clear_low_c[k*8 + p]),
                     .position     (pos),
-                    .low_word     (lw),
-                    .high_word    (hw),
+                    .word_next    (wn),
+                    .high_back    (hb),
                     .event_code   (ev));
 
                 if (k == 0) begin : g_zero
                     assign position_0[p*4 +: 4]   = pos;
-                    assign low_word_0[p*7 +: 7]   = lw;
-                    assign high_word_0[p*7 +: 7]  = hw;
+                    assign word_next_0[p*7 +: 7]  = wn;
+                    assign high_back_0[p]         = hb;
                     assign event_0[p*16 +: 16]    = ev;
                 end
             end
@@ -272,6 +274,7 @@ module psw_ingress_fill (
     reg         gl_valid, gh_valid;
     reg  [2:0]  gl_port, gh_port;
     reg  [6:0]  gl_word, gh_word;
+    reg         gh_back;
     reg         gl_capture, gh_capture;
     reg  [7:0]  capture_low_pend, capture_high_pend;
 
@@ -296,15 +299,20 @@ module psw_ingress_fill (
             capture_high_pend <= cap_high_c[7:0] | (capture_high_pend & ~grant_high_c[7:0]);
         end
 
-    // word addresses through one-hot multiplexers, straight from the grants
+    // Word addresses go through one-hot multiplexers, straight from the
+    // grants. The port's next word is taken, and the step back to the word
+    // being filled is made behind the register, once for all ports.
     reg [6:0] low_word_g, high_word_g;
+    reg       high_back_g;
     integer   g;
     always @* begin
         low_word_g  = 7'd0;
         high_word_g = 7'd0;
+        high_back_g = 1'b0;
         for (g = 0; g < 8; g = g + 1) begin
-            low_word_g  = low_word_g  | (low_word_0[g*7 +: 7]  & {7{grant_low_c[g]}});
-            high_word_g = high_word_g | (high_word_0[g*7 +: 7] & {7{grant_high_c[g]}});
+            low_word_g  = low_word_g  | (word_next_0[g*7 +: 7] & {7{grant_low_c[g]}});
+            high_word_g = high_word_g | (word_next_0[g*7 +: 7] & {7{grant_high_c[g]}});
+            high_back_g = high_back_g | (high_back_0[g] && grant_high_c[g]);
         end
     end
 
@@ -316,9 +324,10 @@ module psw_ingress_fill (
         gl_word <= low_word_g;
         gh_port <= high_index;
         gh_word <= high_word_g;
-        wl_addr <= {gl_port, gl_word};
+        gh_back <= high_back_g;
+        wl_addr <= {gl_port, gl_word - 7'd1};
         wl_data <= low_half;
-        wh_addr <= {gh_port, gh_word};
+        wh_addr <= {gh_port, gh_word - 7'd1 - {6'd0, gh_back}};
         wh_data <= high_half;
     end
 

@@ -30,8 +30,8 @@ module psw_ingress_fill_ctl (
     output reg         capture_low,
     output reg         clear_low,
     output wire [3:0]  position,
-    output wire [6:0]  low_word,
-    output wire [6:0]  high_word,
+    output wire [6:0]  word_next,
+    output wire        high_back,
     output reg  [15:0] event_code
 );
 
@@ -84,8 +84,8 @@ module psw_ingress_fill_ctl (
     assign closes_high = st == DONE &&  last_high;
 
     assign position  = pos;
-    assign low_word  = next_word[6:0] - 7'd1;
-    assign high_word = next_word[6:0] - 7'd1 - {6'd0, high_prev};
+    assign word_next = next_word[6:0];
+    assign high_back = high_prev;
 
     // A bad end is popped whenever the port is up and not waiting for its
     // commit, so its event does not wait for the pop decision.

@@ -28,6 +28,25 @@ module psw_ingress_staging (
     output reg           ecc_ded
 );
 
+    localparam DW = 64;
+    `include "psw_ecc_func.vh"
+
+    // parity and check bits of a code word, its one flipped bit corrected
+    function [7:0] fixed_check;
+        input [71:0] code;
+        reg   [6:0]  syndrome;
+        reg          odd;
+        integer      j;
+        begin
+            odd = ^code;
+            for (j = 0; j < 7; j = j + 1)
+                syndrome[j] = code[64 + j] ^ (^(code[63:0] & ecc_mask(j)));
+            for (j = 0; j < 7; j = j + 1)
+                fixed_check[j] = code[64 + j] ^ (odd && syndrome == (7'd1 << j));
+            fixed_check[7] = code[71] ^ (odd && syndrome == 7'd0);
+        end
+    endfunction
+
     wire rst_ok;
     psw_vote3 #(.W(1)) u_rst_vote (.a(rst_n[0]), .b(rst_n[1]), .c(rst_n[2]), .y(rst_ok));
 
@@ -110,8 +129,7 @@ module psw_ingress_staging (
     psw_ecc_enc #(.DW(64)) u_enc_low  (.data (wl_data), .code (wl_code));
     psw_ecc_enc #(.DW(64)) u_enc_high (.data (wh_data), .code (wh_code));
 
-    reg  [127:0] fix_data;          // corrected word for the write-back
-    wire [71:0]  fix_low, fix_high;
+    reg  [143:0] fix_code;          // corrected word for the write-back
     wire [71:0]  out_low, out_high;
     wire         en_b   = rd_en || scrub_read || scrub_write;
     wire [9:0]   addr_b = rd_en ? rd_addr : scrub_addr;
@@ -120,13 +138,13 @@ module psw_ingress_staging (
         .clk_a (clk), .en_a (wl_valid), .we_a (wl_valid), .addr_a (wl_addr),
         .din_a (wl_code), .dout_a (),
         .clk_b (clk), .en_b (en_b), .we_b (scrub_write), .addr_b (addr_b),
-        .din_b (fix_low), .dout_b (out_low));
+        .din_b (fix_code[71:0]), .dout_b (out_low));
 
     psw_ram_tdp #(.AW(10), .DW(72)) u_ram_high (
         .clk_a (clk), .en_a (wh_valid), .we_a (wh_valid), .addr_a (wh_addr),
         .din_a (wh_code), .dout_a (),
         .clk_b (clk), .en_b (en_b), .we_b (scrub_write), .addr_b (addr_b),
-        .din_b (fix_high), .dout_b (out_high));
+        .din_b (fix_code[143:72]), .dout_b (out_high));
 
     // ------------------------------------------------------------------------
     // Read pipeline: RAM output register, then decode
@@ -162,14 +180,12 @@ module psw_ingress_staging (
     assign rd_ded    = ded_low || ded_high;
     assign scrub_ded = rd_ded;
 
-    // The corrected word is held as data and encoded on its way into the
-    // RAM, so the decoder and the encoder never sit in one cycle.
+    // The write-back is the read code with its one flipped bit corrected,
+    // check bits included, so no encoder is needed. A double-bit error is
+    // never written back.
     always @(posedge clk)
         if (scrub_phase == SC_DECODE)
-            fix_data <= {dec_high, dec_low};
-
-    psw_ecc_enc #(.DW(64)) u_fix_low  (.data (fix_data[63:0]),   .code (fix_low));
-    psw_ecc_enc #(.DW(64)) u_fix_high (.data (fix_data[127:64]), .code (fix_high));
+            fix_code <= {fixed_check(out_q[143:72]), dec_high, fixed_check(out_q[71:0]), dec_low};
 
     always @(posedge clk or negedge rst_ok)
         if (!rst_ok) begin
