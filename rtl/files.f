@@ -36,6 +36,7 @@ rtl/ingress/psw_ingress_fill.v
 rtl/ingress/psw_ingress_fill_ctl.v
 rtl/ingress/psw_ingress_lutram.v
 rtl/ingress/psw_ingress_packer.v
+rtl/ingress/psw_ingress_queue_ram.v
 rtl/ingress/psw_ingress_rr.v
 rtl/ingress/psw_ingress_staging.v
 rtl/port/psw_mac_rx.v

@@ -173,43 +173,64 @@ module psw_ingress_commit (
     // ------------------------------------------------------------------------
     // Commit-order queue and sequence numbers
     // ------------------------------------------------------------------------
+    // The queue is one block RAM per copy. An entry is written a cycle
+    // after its result and read through the RAM's register and a second
+    // one, so it is held back from the packer for three cycles after its
+    // write pointer step. The read address is the next read pointer, and the
+    // packer fetches no entry in the two cycles after a pop.
     wire [3*2*QW-1:0] cq_ptr_d, cq_ptr_q;
-    wire [3*23-1:0]   cq_out;
+    wire [8:0]        recent_d, recent_q;
+    wire [3*29-1:0]   cq_code;
+    wire [28:0]       cq_voted;
+    wire [22:0]       cq_entry;
 
     generate
         for (k = 0; k < 3; k = k + 1) begin : g_queue
-            wire [QW-1:0] wr = cq_ptr_q[k*2*QW +: QW];
-            wire [QW-1:0] rd = cq_ptr_q[k*2*QW+QW +: QW];
-            wire [QW-1:0] used = wr - rd;
-            wire [2:0]    src = res_src[k*3 +: 3];
+            wire [QW-1:0] wr     = cq_ptr_q[k*2*QW +: QW];
+            wire [QW-1:0] rd     = cq_ptr_q[k*2*QW+QW +: QW];
+            wire [QW-1:0] used   = wr - rd;
+            wire [2:0]    src    = res_src[k*3 +: 3];
+            wire [2:0]    recent = recent_q[k*3 +: 3];
+            wire [QW-1:0] rd_d   = cq_pop[k] ? rd + 1'b1 : rd;
 
             // an empty mask is stored with the entry, so the packer need not
-            // decode it behind the queue's read multiplexer
-            psw_ingress_lutram #(.AW(QW-1), .DW(23)) u_ram (
-                .clk (clk), .we (res_valid[k]), .waddr (wr[QW-2:0]),
+            // decode it behind the queue's read
+            psw_ingress_queue_ram u_ram (
+                .clk (clk), .rst_n (rst_n[k]),
+                .we (res_valid[k]), .waddr (wr[QW-2:0]),
                 .wdata ({res_mask == 8'd0, src, res_len[k*11 +: 11], res_mask}),
-                .raddr (rd[QW-2:0]), .rdata (cq_out[k*23 +: 23]));
+                .raddr (rd_d[QW-2:0]), .rcode (cq_code[k*29 +: 29]));
 
-            psw_vote3 #(.W(23)) u_vote (
-                .a (cq_out[22:0]), .b (cq_out[45:23]), .c (cq_out[68:46]),
-                .y (cq_head[k*23 +: 23]));
+            assign cq_head[k*23 +: 23] = cq_entry;
 
-            assign cq_valid[k] = wr != rd;
+            // entries written in the last three cycles are not yet readable
+            assign cq_valid[k] = used > {7'd0, {1'b0, recent[0]} + {1'b0, recent[1]} + {1'b0, recent[2]}};
 
             // room for every access still in the table pipeline, registered
             assign room_d[k] = used < 9'd246;
 
             // the late pop and write select between ready increments
-            assign cq_ptr_d[k*2*QW +: 2*QW] = {cq_pop[k]    ? rd + 1'b1 : rd,
-                                               res_valid[k] ? wr + 1'b1 : wr};
+            assign cq_ptr_d[k*2*QW +: 2*QW] = {rd_d, res_valid[k] ? wr + 1'b1 : wr};
+            assign recent_d[k*3 +: 3]       = {recent[1:0], res_valid[k]};
         end
     endgenerate
+
+    // The three copies' code words are voted, then corrected. An error
+    // confined to one copy is outvoted, so the decoder's flags are not reported.
+    psw_vote3 #(.W(29)) u_vote (
+        .a (cq_code[28:0]), .b (cq_code[57:29]), .c (cq_code[86:58]), .y (cq_voted));
+
+    psw_ecc_dec #(.DW(23)) u_dec (
+        .code (cq_voted), .data (cq_entry), .sec (), .ded ());
 
     psw_tmr_reg #(.W(1), .INIT(1'b1), .SHARE(1)) u_room (
         .clk (clk), .rst_n (rst_n), .d (room_d), .q (room));
 
     psw_tmr_reg #(.W(2*QW), .INIT({2*QW{1'b0}}), .SHARE(1)) u_cq_ptr (
         .clk (clk), .rst_n (rst_n), .d (cq_ptr_d), .q (cq_ptr_q));
+
+    psw_tmr_reg #(.W(3), .INIT(3'd0), .SHARE(1)) u_cq_recent (
+        .clk (clk), .rst_n (rst_n), .d (recent_d), .q (recent_q));
 
     // ------------------------------------------------------------------------
     // Commit event and statistics

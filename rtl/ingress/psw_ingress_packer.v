@@ -60,7 +60,8 @@ module psw_ingress_packer (
     // queue head: [90] valid, [93:91] port, [104:94] len, [112:105] mask,
     //             [113] mask empty, [114] popped in the last cycle
     // next grant: [115] not empty
-    localparam SW = 116;
+    // queue read:  [116] popped two cycles ago
+    localparam SW = 117;
 
     wire [3*SW-1:0]  st_d, st_q;
     wire [3*64-1:0]  rp_d, rp_q;
@@ -105,6 +106,7 @@ module psw_ingress_packer (
             wire        hd_empty   = s[113];
             wire        popped     = s[114];
             wire        nx_some    = s[115];
+            wire        popped_2   = s[116];
 
             // front end: the queue head is fetched into registers, then one
             // admission at a time, one frame waiting to start
@@ -114,8 +116,9 @@ module psw_ingress_packer (
             wire acked     = fe_req && adm_ack;
             wire taken     = filtered || acked;
             // The queue pointer moves a cycle after the fetch, from a
-            // register, so no fetch is made in that cycle.
-            wire fetch     = (!hd_valid || taken) && cq_valid[k] && !popped;
+            // register, and the queue's block RAM shows the new head two
+            // cycles after that, so no fetch is made in those two cycles.
+            wire fetch     = (!hd_valid || taken) && cq_valid[k] && !popped && !popped_2;
             assign cq_pop[k] = popped;
 
             // reader
@@ -164,6 +167,7 @@ module psw_ingress_packer (
             wire [22:0] head = cq_head[k*23 +: 23];
 
             assign st_d[k*SW +: SW] = {
+                popped,
                 taken ? !filtered && adm_granted != 8'd0 : nx_some,
                 fetch,
                 fetch ? head[22] : hd_empty,
@@ -186,12 +190,15 @@ module psw_ingress_packer (
             // a skip never meets an issue, so one adder per pointer serves both
             wire [7:0] step = skip ? {1'b0, words} : 8'd1;
 
+            // only the head's port counts, so one incrementer serves all eight
+            wire [15:0] seq_next = seq_q[k*128 + hd_port*16 +: 16] + 16'd1;
+
             for (p = 0; p < 8; p = p + 1) begin : g_port
                 wire [7:0]  rp   = rp_q[k*64 + p*8 +: 8];
                 wire [15:0] sq   = seq_q[k*128 + p*16 +: 16];
                 wire        move = (issue && ip == p) || (skip && nx_port == p);
                 assign rp_d[k*64 + p*8 +: 8] = move ? rp + step : rp;
-                assign seq_d[k*128 + p*16 +: 16] = (taken && hd_port == p) ? sq + 16'd1 : sq;
+                assign seq_d[k*128 + p*16 +: 16] = (taken && hd_port == p) ? seq_next : sq;
             end
         end
     endgenerate
