@@ -718,8 +718,10 @@ module tb_ingress_smoke;
         $display("phase 7: table errors");
         begin
             bit [63:0] e;
-            bit [71:0] clean_word;
-            int w, set;
+            bit [71:0] clean_word, clean6, clean7;
+            bit [143:0] stage_clean [3];
+            int w, set, w6, set6, w7, set7;
+            int stage_addr [3];
             for (int p = 0; p < 8; p++) send(p, 80, 48'hFFFF_FFFF_FFFF, station(p, 0));
 
             // single-bit error: corrected on the lookup
@@ -737,15 +739,43 @@ module tb_ingress_smoke;
             host(0, set_of(station(4, 0)) * 4 + w, 64'd0, e);
             if (e[51]) fail("entry with a double-bit error still valid");
 
-            // the scrub agent corrects an entry nobody looks up
+            // the scrub agent corrects entries nobody looks up, in a data
+            // bit, a check bit and the parity bit
             find_way(station(5, 0), w, e);
             set = set_of(station(5, 0));
             clean_word = table_word(set, w);
             table_flip(set, w, 20, -1);
+            find_way(station(6, 0), w6, e);
+            set6 = set_of(station(6, 0));
+            clean6 = table_word(set6, w6);
+            table_flip(set6, w6, 66, -1);
+            find_way(station(7, 0), w7, e);
+            set7 = set_of(station(7, 0));
+            clean7 = table_word(set7, w7);
+            table_flip(set7, w7, 71, -1);
             scrub_period = 4;
             repeat (2600) @(posedge clk);
             scrub_period = 40;
             if (table_word(set, w) != clean_word) fail("table scrub did not correct an entry");
+            if (table_word(set6, w6) != clean6) fail("table scrub did not correct a check bit");
+            if (table_word(set7, w7) != clean7) fail("table scrub did not correct the parity bit");
+
+            // the staging scrub agent writes back the corrected code word
+            for (int i = 0; i < 3; i++) begin
+                stage_addr[i] = 7*128 + 40 + i;
+                stage_clean[i] = {dut.u_staging.u_ram_high.mem[stage_addr[i]],
+                                  dut.u_staging.u_ram_low.mem[stage_addr[i]]};
+            end
+            flip_stage(stage_addr[0], 33, -1);
+            flip_stage(stage_addr[1], 72 + 68, -1);
+            flip_stage(stage_addr[2], 71, -1);
+            scrub_period = 4;
+            repeat (9000) @(posedge clk);
+            scrub_period = 40;
+            for (int i = 0; i < 3; i++)
+                if ({dut.u_staging.u_ram_high.mem[stage_addr[i]],
+                     dut.u_staging.u_ram_low.mem[stage_addr[i]]} != stage_clean[i])
+                    fail($sformatf("staging scrub did not correct word %0d", stage_addr[i]));
         end
 
         // phase 8: ageing
