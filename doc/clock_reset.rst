@@ -312,7 +312,7 @@ only by power-on reset, so no failover loses configuration.
        for 103 cycles (1 us). When the clocks run, both resets are released and
        the count advances. The register domain only pauses. The force is
        repeated every 10 us until the clocks run.
-     - about 13.2 us from the loss, forwarding within 47.5 us
+     - about 13.2 us from the loss, forwarding within 47.6 us
        (the specification, section 9.3)
 
 The testbench covers the two loss cases and power-up with either reference

@@ -171,7 +171,7 @@ is marked *failing*.
      - medium
      - Staging words are freed one by one as the packer reads them, and the
        fill waits for free words rather than dropping the frame. The
-       specification derives the bound (9.67 us).
+       specification derives the bound (9.71 us).
      - ``tb/top/tb_tests.cpp`` test ``latency_worst`` (fails above 10 us). The
        full-length run in Verilator measured 9.133 us over 300 probes
        (``runs/tb_full_0e6655a.md``).
@@ -307,6 +307,21 @@ is marked *failing*.
        signals that are equal in every copy or voted.
      - Fault run ``reset_flops`` (``make fault-short``), which failed with
        the shared form and passes with the fix.
+   * - C3
+     - The commit-order queue moves from distributed RAM into one block RAM
+       per copy, read through two registers. A lookup result written in one
+       cycle and fetched by the packer in the next two reads the old word, and
+       a fetch in the two cycles after a pop takes the popped head again. In
+       both cases a wrong frame is admitted (length 0 and an empty mask in the
+       first).
+     - high
+     - An entry is held back from the packer for three cycles after its
+       write pointer step (``u_cq_recent``), and the packer fetches no entry
+       in the two cycles after a pop. The added three cycles of latency are
+       in the specification's bound.
+     - ``tb/unit/ingress_smoke`` (``make ingress-smoke``). Seed 1 fails with
+       a hold of two cycles, seed 7 fails without the hold after a pop, and
+       seeds 1 to 8 pass with the fix.
 
 2 Checks found sound
 ====================

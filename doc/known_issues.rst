@@ -59,12 +59,13 @@ The missed targets are given in the next table.
      - runs/port_ooc.md
    * - T5
      - Ingress out of context at 125 MHz.
-     - Missed: 98.00 MHz on seed 1 and 99.79 MHz on seed 2 at commit abefea4,
-       above the 93.75 MHz fabric clock but 21.6 % short. About four fifths
-       of each worst path is routing. The last ones run from the voted state
-       of the fill's pop decision, the table's issue decision and the packer's
-       front end back into that state, ten to twelve LUT levels after mapping.
-     - runs/ingress_ooc.md
+     - Missed: 97.87 MHz on seed 1 and 102.79 MHz on seed 2 at commit
+       24ce4b2 (98.00 and 99.79 MHz at abefea4), above the 93.75 MHz fabric
+       clock but 21.7 % short on seed 1. About four fifths of each worst path
+       is routing. The worst paths run from the packer's start decision into
+       the staging read address, and from the fill's registered source
+       address through the table hash into the pending address RAM.
+     - runs/ingress_ooc.md, runs/ingress_area.md
    * - T6
      - Egress out of context at 125 MHz.
      - Missed: 113.4 MHz on seed 1 and 118.2 MHz on seed 2 at commit 433a591,
@@ -152,6 +153,11 @@ The following points are stated so that they can be judged:
   that frame's descriptor is held back until one does.
 - Routing of one TMR copy can cross another copy's region, and LUT RAM copies
   are not constrained to regions.
+- The commit-order queue's three block RAMs (one per copy) have no scrub
+  agent and no ECC_LOG number. Their decoder follows the vote of the three
+  copies, so its flags are left unconnected, and the fault campaign does not
+  flip bits in them, because it finds only ``psw_ram_sdp`` and
+  ``psw_ram_tdp`` instances and needs an ECC_LOG number for each.
 - Upsets of the FPGA's configuration memory are outside this design.
 - The flops of the asynchronous FIFOs' per-copy synchronizers are not in the
   fault-injection list. A flip of copy 0's run synchronizer bit can still

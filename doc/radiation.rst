@@ -40,8 +40,8 @@ the vote that copy *k* sees. With the parameter ``SHARE`` set, copy 0 alone
 holds a voter, all three copies load the next state of copy 0, and all three
 outputs carry the vote of copy 0, so that synthesis merges the user logic of
 copies 1 and 2 into that of copy 0.
-Queues whose entries must survive an upset keep one distributed RAM per copy
-and vote on the read (commit-order queue, pending commits, admission records).
+Queues whose entries must survive an upset keep one RAM per copy and vote on
+the read (commit-order queue, pending commits, admission records).
 The protected registers of the RTL are listed by unit in the next table, with
 the width of one copy.
 
@@ -72,11 +72,14 @@ the width of one copy.
      - staging write pointers and state per port, half-word arbiters, pending
        commit push
    * - ingress commit
-     - ``u_pend_ptr`` (8), ``u_room`` (1), ``u_cq_ptr`` (18), ``u_seq``
-       (128), and the queue entries in one distributed RAM per copy
-     - pending commit and commit-order queue pointers, sequence numbers
+     - ``u_pend_ptr`` (8), ``u_head`` (15), ``u_taken`` (8), ``u_room`` (1),
+       ``u_cq_ptr`` (18), ``u_cq_recent`` (3), the pending commits in one
+       distributed RAM per copy, and the commit-order queue entries in one
+       SECDED block RAM per copy (``g_queue[k].u_ram``)
+     - pending commit and commit-order queue pointers, the oldest pending
+       commit, lookups handed back to the fill, queue writes not yet readable
    * - packer
-     - ``u_state`` (116), ``u_rp`` (64), ``u_seq`` (128)
+     - ``u_state`` (117), ``u_rp`` (64), ``u_seq`` (128)
      - admission front end, credits, read and packing state, staging read
        pointers, header sequence numbers
    * - staging
@@ -241,6 +244,12 @@ state. A pick is granted only if the voted state still requests it, so an
 upset in these registers can delay one staging write by a cycle but never
 grants a half that is not pending. They are kept once, without voters.
 
+The commit unit's ``u_cq_recent`` (3 bits) marks the commit-order queue
+writes of the last three cycles, which the packer may not read yet because the
+queue's block RAM is read through two registers. It shares its next state,
+because it loads only the forwarding table's result valid, which comes from
+the table's shared stage state, and its own voted bits.
+
 3 Placement regions
 ===================
 
@@ -319,6 +328,7 @@ the next table.
    transmit FIFOs            8-15    (35,28)      none, FIFO
    forwarding table          16      (72,64)      table pipeline, one set per tick
    staging                   17      2 x (72,64)  port B, one word per tick
+   commit-order queue        --      (29,23)      none, FIFO, three copies
    realigner receive buffer  18      (144,135)    none, FIFO
    rings                     19-26   2 x (72,64)  port B, one word per tick each
    descriptor RAMs           27-34   (36,29)      none, FIFO
@@ -332,7 +342,9 @@ holds data is read within the time its FIFO takes to drain (at most about
 131 us). This is how the requirement that a scrubber rewrites every word at
 least once per 100 ms is interpreted for them. Read literally, the requirement
 is not met for a FIFO word that traffic does not reach, which is never read
-either.
+either. The commit-order queue is kept the same way. A committed frame leaves
+the queue within the wait of the specification, section 9.2 (about 8.2 us),
+and at full load traffic rewrites all 256 words in less than 0.4 ms.
 
 An agent's step is abandoned when a functional write reaches its word between
 the read and the write-back, and a word with a double-bit error is never
@@ -367,6 +379,10 @@ raises the memory alarm.
    * - forwarding table
      - The entry is invalidated, so a lookup of its address floods and the
        address is learned again from its next frame.
+   * - commit-order queue
+     - The three copies' code words are voted bit by bit before the decoder,
+       so an error of any weight in one copy is outvoted and not reported.
+       The queue has no ECC_LOG number and is not in the fault campaign.
    * - staging
      - The frame's tail beat carries ``bus_abort``. The frame is still written
        to its rings with the abort status and released unsent (rx_ecc at the
@@ -414,6 +430,11 @@ The effect of one upset in each class of register is given in the next table.
      - Masked by the vote on the read, and rewritten when the entry is next
        used. Two upsets in different copies of one entry before it is reused
        are not masked.
+   * - entry of the commit-order queue (one block RAM per copy)
+     - Masked by the bitwise vote of the three code words, whatever the
+       number of flipped bits in one copy. Two upsets of the same bit in two
+       copies leave one flipped bit after the vote, which the decoder
+       corrects.
    * - configuration register
      - Masked, and each copy crosses into the fabric domain on its own
        synchronizer before the vote.
@@ -466,8 +487,8 @@ The design does not mask the following upsets:
 - upsets of the device's configuration memory, which the customer's
   requirements do not address and this image does not scrub.
 
-The per-copy distributed RAMs are not under ``u_copy<k>`` instances and are not
-placed in the regions. Fault injection
+The per-copy distributed RAMs and the commit-order queue's block RAMs are not
+under ``u_copy<k>`` instances and are not placed in the regions. Fault injection
 (``tb/fault``, ``make fault-short`` and ``make fault-full``) flips protected
 register bits, reset synchronizer flops and single and double bits in the
 RAMs (``runs/fault_injection.md``).

@@ -170,6 +170,12 @@ enters the commit-order queue. The commit-order queue holds 256 frames. A
 minimum frame takes 5 staging words, so a port holds at most 25 committed
 frames and the eight ports at most 200, a margin of 56.
 
+Each copy of the queue is one 256 x 29 block RAM under a (29,23) code, with
+the empty-mask flag, source, length and mask in the 23 data bits. An entry is
+written in the cycle after its lookup result and read through the RAM's
+output register and one more, so the packer can take it from the fourth
+cycle after the result. The three code words are voted before the decoder.
+
 The sequence number of each port counts its commits from 0 after a fabric
 reset, modulo 65,536. A frame whose lookup mask is empty is counted in
 rx_filtered and freed from staging without an admission request.
@@ -257,8 +263,9 @@ next table.
 
 The packer serves the commit-order queue oldest first, and ties within one
 cycle follow a rotating port order. The head is copied into registers and the
-queue's read pointer moves in the next cycle, so at most one frame leaves the
-queue in two cycles. For the frame at the head it requests
+queue's read pointer moves in the next cycle. The next head leaves the block
+RAM two cycles after that, so at most one frame leaves the queue in three
+cycles. For the frame at the head it requests
 admission from the queue manager with its length, mask, source and sequence
 number. The queue manager grants port *p* when ``len + 8 + 16 <= free[p]``.
 Every ring starts with ``free[p] = 16384``, a grant subtracts ``len + 8`` in the
@@ -623,7 +630,7 @@ rows follow from rules of this specification.
    ========================================================  ======  ======  =======  ============
    last byte at the pins to the end word at the fabric side  rx      --      144.0    measured (a)
    end word to the commit of the first frame                 fabric  19      202.7    budget (b)
-   commit to the first beat on an idle bus                   fabric  13      138.7    measured (c)
+   commit to the first beat on an idle bus                   fabric  16      170.7    measured (c)
    skew of the eight frames' landing in staging              fabric  10      106.7    budget
    seven other frames and F on the bus                       fabric  763     8,138.7  rule
    F's tail beat to its descriptor                           fabric  13      138.7    budget (d)
@@ -631,7 +638,7 @@ rows follow from rules of this specification.
    22nd word to TX_EN                                        tx      12      96.0     measured (f)
    preamble and SFD                                          tx      8       64.0     rule
    first byte through ODDRX1F                                tx      2       16.0     budget
-   total                                                                     9,674.8
+   total                                                                     9,706.8
    ========================================================  ======  ======  =======  ============
 
 The notes of the table are the following:
@@ -643,7 +650,9 @@ The notes of the table are the following:
     the commit event with the stand-in forwarding table. The budget adds the
     five table stages and one stall.
 (c) ``tb/unit/ingress_smoke``: 11 to 13 cycles from a commit on an idle bus to
-    its head beat, with the bench's queue manager model.
+    its head beat, with the bench's queue manager model, measured before the
+    commit-order queue moved into block RAM. The three cycles that the queue
+    holds an entry back (section 4.2) are added by count, not measured.
 (d) ``tb/unit/realign_exhaustive`` measures 11 cycles from the tail beat to
     the last ring write at every frame end, and 12 when the tail beat held a
     double-bit error and waits for the next beat's head marker. The
@@ -657,7 +666,7 @@ The notes of the table are the following:
 (f) ``tb/unit/port_smoke``: 84.2 ns at least from the write of the word that
     meets the start rule to TX_EN, plus one transmit cycle of phase.
 
-The bound is 9.67 us, a margin of 0.33 us (3.3 %) on 10 us. The commits of
+The bound is 9.71 us, a margin of 0.29 us (2.9 %) on 10 us. The commits of
 F and of the frames behind it in the pending queue may take longer than the
 first one, up to 64 cycles with every access stalled, but all of that time is
 spent while the bus still carries the frames ahead of F. The worst case is
@@ -690,11 +699,11 @@ worse of the two cases, in which the failed PLL stops.
    clocks seen running again, resets released                 0.7 us
    frame in reception at the reset lost, then one maximum     24.6 us
    frame received (2 x 1,538 byte times)
-   latency of that frame at full load (section 9.2)           9.67 us
-   total                                                      47.5 us
+   latency of that frame at full load (section 9.2)           9.71 us
+   total                                                      47.6 us
    =========================================================  ===========
 
-The bound is 47.5 us (47.47 us rounded up) against 1 ms, with cycle counts
+The bound is 47.6 us (47.51 us rounded up) against 1 ms, with cycle counts
 taken at the internal oscillator's nominal 103 MHz. When the failed PLL keeps running, the
 switched clocks show their toggles within about 0.7 us, the fabric domain is
 not reset and forwarding continues about 2.2 us after the loss, with only the
@@ -716,18 +725,22 @@ codes are given in the next table.
    transmit FIFO                8         512 x 36         (35,28)    8
    forwarding table             1         512 x 288        (72,64)    8
    staging                      1         1K x 144         (72,64)    8
+   commit-order queue           3         256 x 29         (29,23)    3
    realigner receive buffer     1         512 x 144        (144,135)  4
    egress ring                  8         1K x 144         (72,64)    64
    descriptor RAM               8         512 x 36         (36,29)    8
    statistics                   1         256 x 72         (72,64)    2
-   total                                                              110
+   total                                                              113
    ===========================  ========  ===============  =========  ======
 
 The statistics need two blocks of the eight that the requirements give that
 unit, because totals and last-seen values together (256 words) still fit the
-depth of one 512 x 36 block, so the design uses 110 of the 116 budgeted. The 144-bit rings and staging
-run in true dual-port mode, where a block is 1K x 18, and the 36-bit and
-288-bit RAMs in simple dual-port mode, where a block is 512 x 36.
+depth of one 512 x 36 block. The commit-order queue takes three blocks that
+the unit table does not give, one per copy, in place of about 1,900 logic
+cells of distributed RAM (``runs/ingress_area.md``). The design uses 113 of
+the 116 budgeted. The 144-bit rings and staging
+run in true dual-port mode, where a block is 1K x 18, and the 29-bit, 36-bit
+and 288-bit RAMs in simple dual-port mode, where a block is 512 x 36.
 
 9.5 Logic
 ---------
@@ -752,7 +765,7 @@ compares with the customer's LUTs.
                                                    estimate  run          run
    ==============================================  ========  ===========  ==========
    eight Ethernet ports (``psw_port``)             18,400    25,560       20,648
-   forwarding table and packer (``psw_ingress``)   5,500     19,500       --
+   forwarding table and packer (``psw_ingress``)   5,500     19,500       10,844
    egress realigner (``psw_realigner``)            9,000     10,950       --
    egress buffers, queue manager (``psw_egress``)  6,700     20,300       --
    control units (``psw_ctrl``)                    7,800     10,400       8,761
@@ -765,9 +778,10 @@ synthesized alone. The realigner's own record (``runs/realigner_ooc.md``, run
 5) gives 10,096 LUT4 and 426 CCU2C, the same size as above. The control units
 hold the register bus, statistics, supervision, scrub pacing and error log,
 against the customer's 4,000, 1,000 and most of 2,800, because the scrub agents
-of the table, staging and rings sit in the ingress and egress units. Ingress
-and egress are about three times their estimates, and no later run of either
-is recorded.
+of the table, staging and rings sit in the ingress and egress units. The
+ingress figure is the TRELLIS_COMB count of its out-of-context run at commit
+24ce4b2 (``runs/ingress_area.md``), about twice its estimate. Egress is about
+three times its estimate, and no later run of it is recorded.
 
 The image does not fit the device yet. The whole-image run record sets about
 70,000 cells as the size at which place and route can proceed with room, and
@@ -818,7 +832,7 @@ next table. Where they disagree, the external figure is kept.
                                                       preamble and gap, and the real worst is 0.992 GB/s
    47,400 LUTs and the unit table                     consistent, the rows sum to 47,400
    47,400 LUTs and the device                         56.7 % of 83,640
-   116 block RAMs and the unit table                  consistent, the rows sum to 116, and 110 are used
+   116 block RAMs and the unit table                  consistent, the rows sum to 116, and 113 are used
    ten full-size frames and 16 KB                     consistent, 15,276 of 16,384 bytes with slack
    about 110 pins                                     96 RGMII, 3 MDIO and PHY reset, 6 QSPI,
                                                       2 references, 3 alarms: 110

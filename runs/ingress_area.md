@@ -91,3 +91,107 @@ on the protection or the sizing rather than a local change.
 
       frames: 41 good and 0 bad in, 41 committed, 39 admitted, 0 egress drops, 153 out (78891 bytes), 0 lost in reset windows
       ERROR counter rx_crc of port 0 reads 1, model 0
+
+## 6 Second cut, from commit 1784b01
+
+### 6.1 Runs
+
+The cell counts come from `make area UNIT=psw_ingress` (`flow/area.sh`,
+Yosys 0.69 `synth_ecp5 -nowidelut -flatten`), which counts LUT4 plus twice
+CCU2C plus four times TRELLIS_DPR16X4. The submodule rows come from
+`flow/area.sh <module>` on the files of `mk/ingress.mk`. The packed logic
+cells (TRELLIS_COMB) and Fmax come from `flow/ooc.sh`, the script behind
+`make ingress-ooc` (125 MHz, `--placer static`), run with seeds 1 and 2 side
+by side into separate directories. The "before" OOC run used a clean export
+of 1784b01, seed 1. Its seed 2 figure is from run 28 of `runs/ingress_ooc.md`
+(abefea4), whose ingress RTL is the same as that of 1784b01.
+
+The unit is given at each commit in the next table.
+
+| Commit  | LUT4   | CCU2C | DPR16X4 | FF    | DP16KD | Cells (area.sh) | TRELLIS_COMB (OOC) | Fmax seed 1 | Fmax seed 2 |
+|---------|-------:|------:|--------:|------:|-------:|----------------:|-------------------:|------------:|------------:|
+| 1784b01 | 11,067 | 382   | 353     | 6,660 | 16     | 13,243          | 14,249             | 98.00       | 99.79       |
+| 14a013a | 10,470 | 267   | 353     | 6,981 | 16     | 12,416          | not run            | not run     | not run     |
+| 24ce4b2 | 9,611  | 271   | 65      | 7,176 | 19     | 10,413          | 10,844             | 97.87       | 102.79      |
+
+The unit lost 2,830 cells by the area count and 3,405 packed logic cells.
+The OOC flow, which does not flatten, counts 11,037 and 9,666 LUT4. The
+submodules, each synthesized alone, are given in the next table. The commit
+row contains the table.
+
+| Module               | 1784b01 cells | 24ce4b2 cells |
+|----------------------|--------------:|--------------:|
+| psw_ingress_fill     | 4,446         | 4,391         |
+| psw_ingress_commit   | 6,046         | 3,674         |
+| psw_fwd_table        | 3,064         | 2,624         |
+| psw_ingress_packer   | 2,048         | 1,924         |
+| psw_ingress_staging  | 723           | 572           |
+
+### 6.2 Cause and fix
+
+The commit-order queue was three 256 x 23 distributed RAMs, one per copy,
+288 DPR16X4 and a 16-to-1 read multiplexer per bit and copy, about 1,900
+cells in all. Each copy is now one DP16KD (256 x 29, a (29,23) code) with its
+own write register, so an upset in one copy's write stage spoils only that
+copy. The three code words are voted bit by bit and then decoded. The RAM is
+read through its own register and one more, so an entry is held back for
+three cycles after its write pointer step (`u_cq_recent`, three shared bits)
+and the packer fetches no entry in the two cycles after a pop. This adds
+three fabric cycles to the commit-to-bus latency, which the specification's
+bound now carries (9.71 us). The queue is a FIFO-type RAM in the sense of the
+radiation document and has no scrub agent. The ingress unit now takes 19
+block RAMs and the image 113 of the 116 budgeted.
+
+The staging scrub agent and the table re-encoded corrected data for every
+write-back (two and four 64-bit encoders). Both now write the read code with
+its one flipped bit corrected, check and parity bits included, which needs a
+compare per check bit instead of an encoder. A table way with a double-bit
+error is written as zero, which is an invalid entry with a valid code. The
+table's learned entry and host entry share one encoder, loaded from C. The
+table gained 304 flops, because its old-code register no longer equals the
+data register and Yosys no longer merges them. Dropping that register and
+zeroing in W instead saved the flops but cost 118 LUT4 and was not kept.
+
+The fill stepped each port's next word back by one for the low and the high
+half (16 seven-bit subtractors), and the packer had eight 16-bit sequence
+incrementers. The fill now muxes the next word through the one-hot grant and
+steps back once behind the grant register, and the packer increments only the
+head port's sequence number.
+
+### 6.3 Why it is safe
+
+The queue keeps three copies, each with its own RAM, write register and
+address, and the vote masks any error confined to one copy. Its pointers and
+the new hold-back bits are shared groups that load only the table's result
+valid and their own voted bits. The write-back changes produce the same code
+word as before for every word with no error or one flipped bit. The ingress
+smoke bench found both hazards of the queue's read pipeline: seed 1 failed
+with a hold-back of two cycles (an entry admitted with length 0 and an empty
+mask), and seed 7 failed without the hold after a pop (admissions that did
+not match the committed frames). Two new checks in the bench scrub a flipped check bit and a flipped
+parity bit in the table and in staging, and both failed on a copy of the RTL
+that left check bits uncorrected.
+
+### 6.4 Tests
+
+At 24ce4b2 (the RTL of the branch head) these passed: `make ingress-lint`,
+`make ingress-smoke` and the bench on seeds 1 to 8 (with the bench of
+6402547), `make lint` including `tmr-check-test`, `make tb-short TB_JOBS=1`
+(24 passed, 0 failed), and `make fault-short fault-plant FAULT_JOBS=2` (7
+passed with the listed miss ram_double_desc, and the three plants detected).
+
+### 6.5 Not checked
+
+- The ingress RTL was not synthesized inside the whole image, and `make synth`
+  and `make pack` were not run, so the image's 113 block RAMs and its logic
+  cells are not measured. The README still gives 110 block RAMs from the last
+  packing run.
+- Only seeds 1 and 2 were placed and routed, and only setup at one clock was
+  read. The worst path of seed 1 runs from the packer's start decision into
+  the staging read address, and that of seed 2 from the fill's source address
+  register through the table hash into the pending address RAM. This cut
+  changed neither.
+- The commit-to-bus latency of the specification, row (c), adds the three
+  cycles by count. It was not measured again.
+- The queue's RAMs are not in the fault campaign, and their regions are not
+  in the floorplan (the known issues, section 4).

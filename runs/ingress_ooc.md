@@ -269,3 +269,27 @@ ram_double_desc, three plants detected) passed, and `make model` passed with
 every counterexample as expected. Seeds 3 and 4, hold time, the unit inside
 the whole design and the TMR placement regions, which the out-of-context
 runs leave out, were not checked.
+
+## 6 After the second area cut (commit 24ce4b2)
+
+`flow/ooc.sh` with the files of `mk/ingress.mk` gave the figures in the next
+table on seeds 1 and 2, run side by side. The first row repeats the
+before-figures, seed 1 from a clean export of 1784b01 and seed 2 from run 28.
+
+| Commit  | LUT4   | CCU2C | FF    | DP16KD | TRELLIS_COMB | Fmax seed 1 (MHz) | Fmax seed 2 (MHz) |
+|---------|-------:|------:|------:|-------:|-------------:|------------------:|------------------:|
+| 1784b01 | 11,037 | 382   | 6,660 | 16     | 14,249       | 98.00             | 99.79             |
+| 24ce4b2 | 9,666  | 271   | 7,176 | 19     | 10,844       | 97.87             | 102.79            |
+
+The worst paths did not move into the changed logic:
+
+    seed 1  clk-to-q  0.40   0.40 Source u_packer.u_state.u_copy1.own_TRELLIS_FF_Q_115.Q
+            setup     0.20  10.22 Source u_staging.u_ram_high.mem.0.3.ADA5
+            1.86 ns logic, 8.36 ns routing
+    seed 2  clk-to-q  0.40   0.40 Source u_fill.sa_q_TRELLIS_FF_Q_33.Q
+            setup     0.00   9.73 Source u_commit.u_pend_mac.mem.0.0$DPRAM_COMB3.WD
+            2.19 ns logic, 7.53 ns routing
+
+The two seeds differ by 5 %, which is within the spread of earlier runs, so
+the cut neither gained nor lost timing that these two runs can show. Seeds 3
+and 4 and hold were not checked.
