@@ -454,7 +454,7 @@ module psw_fwd_table (
     // Stage W: decide and write back
     // ------------------------------------------------------------------------
     // The code is linear, so a way whose port, valid or age field changes is
-    // written as its old code, encoded in C, plus the code of the change.
+    // written as its old code, corrected in C, plus the code of the change.
     // Only a replaced entry is encoded whole, and both of its values are
     // known early.
     wire [2:0]  kind_w  = w0[4:2];

@@ -138,7 +138,7 @@ module psw_ingress (
         .ev_commit_len    (ev_commit_len),
         .ev_commit_mask   (ev_commit_mask));
 
-    wire         rd_en, rd_valid, rd_ded;
+    wire         rd_en, rd_idle, rd_valid, rd_ded;
     wire [9:0]   rd_addr;
     wire [127:0] rd_data;
     wire [7:0]   ecc_event;
@@ -154,6 +154,7 @@ module psw_ingress (
         .wh_data    (wh_data),
         .rd_en      (rd_en),
         .rd_addr    (rd_addr),
+        .rd_idle    (rd_idle),
         .rd_valid   (rd_valid),
         .rd_data    (rd_data),
         .rd_ded     (rd_ded),
@@ -176,6 +177,7 @@ module psw_ingress (
         .adm_granted     (adm_granted),
         .rd_en           (rd_en),
         .rd_addr         (rd_addr),
+        .rd_idle         (rd_idle),
         .rd_valid        (rd_valid),
         .rd_data         (rd_data),
         .rd_ded          (rd_ded),

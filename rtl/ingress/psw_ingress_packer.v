@@ -25,6 +25,7 @@ module psw_ingress_packer (
     // staging read port
     output wire          rd_en,
     output wire [9:0]    rd_addr,
+    output wire          rd_idle,       // no read now and none can start
     input  wire          rd_valid,
     input  wire [127:0]  rd_data,
     input  wire          rd_ded,
@@ -60,7 +61,7 @@ module psw_ingress_packer (
     // queue head: [90] valid, [93:91] port, [104:94] len, [112:105] mask,
     //             [113] mask empty, [114] popped in the last cycle
     // next grant: [115] not empty
-    // queue read:  [116] popped two cycles ago
+    // queue read: [116] popped two cycles ago, head settling
     localparam SW = 117;
 
     wire [3*SW-1:0]  st_d, st_q;
@@ -106,7 +107,7 @@ module psw_ingress_packer (
             wire        hd_empty   = s[113];
             wire        popped     = s[114];
             wire        nx_some    = s[115];
-            wire        popped_2   = s[116];
+            wire        settling   = s[116];
 
             // front end: the queue head is fetched into registers, then one
             // admission at a time, one frame waiting to start
@@ -118,7 +119,7 @@ module psw_ingress_packer (
             // The queue pointer moves a cycle after the fetch, from a
             // register, and the queue's block RAM shows the new head two
             // cycles after that, so no fetch is made in those two cycles.
-            wire fetch     = (!hd_valid || taken) && cq_valid[k] && !popped && !popped_2;
+            wire fetch     = (!hd_valid || taken) && cq_valid[k] && !popped && !settling;
             assign cq_pop[k] = popped;
 
             // reader
@@ -226,6 +227,7 @@ module psw_ingress_packer (
     // ------------------------------------------------------------------------
     assign rd_en   = issue_0;
     assign rd_addr = {issue_port_0, rp_q[issue_port_0*8 +: 7]};
+    assign rd_idle = !st_q[24] && !st_q[1];
 
     reg  [15:0] nx_seq;
     reg  [63:0] header_next, header;

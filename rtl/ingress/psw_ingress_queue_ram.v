@@ -40,7 +40,7 @@ module psw_ingress_queue_ram (
     reg [28:0] read_code;
 
 `ifndef SYNTHESIS
-    // cleared for simulation; the queue never reads an unwritten entry
+    // cleared for simulation only, because the queue never reads an unwritten entry
     integer i;
     initial
         for (i = 0; i < 256; i = i + 1)

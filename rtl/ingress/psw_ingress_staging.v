@@ -18,6 +18,7 @@ module psw_ingress_staging (
     // packer reads, port B; data two cycles after the request
     input  wire          rd_en,
     input  wire [9:0]    rd_addr,
+    input  wire          rd_idle,
     output wire          rd_valid,
     output wire [127:0]  rd_data,
     output wire          rd_ded,
@@ -79,7 +80,7 @@ module psw_ingress_staging (
                         if (scrub_tick)
                             phase_d = SC_READ;
                     SC_READ:
-                        if (!rd_en && !hit) begin
+                        if (rd_idle && !hit) begin
                             phase_d   = SC_WAIT;
                             abandon_d = 1'b0;
                         end
@@ -93,7 +94,7 @@ module psw_ingress_staging (
                             phase_d = SC_WRITE;
                         end
                     SC_WRITE:
-                        if (!rd_en) begin
+                        if (rd_idle) begin
                             phase_d = SC_IDLE;
                             addr_d  = addr + 10'd1;
                         end
@@ -115,11 +116,11 @@ module psw_ingress_staging (
     wire       scrub_hit     = (wl_valid && wl_addr == scrub_addr) ||
                                (wh_valid && wh_addr == scrub_addr);
     // no read of a word that port A writes in the same cycle
-    wire       scrub_read    = scrub_phase == SC_READ && !rd_en && !scrub_hit;
+    wire       scrub_read    = scrub_phase == SC_READ && rd_idle && !scrub_hit;
 
     // Write back only if no fill write touched the word from the read up to
     // and including this cycle, so newer frame data is never overwritten.
-    wire       scrub_write   = scrub_phase == SC_WRITE && !rd_en &&
+    wire       scrub_write   = scrub_phase == SC_WRITE && rd_idle &&
                                !scrub_abandon && !scrub_hit;
 
     // ------------------------------------------------------------------------
@@ -131,8 +132,11 @@ module psw_ingress_staging (
 
     reg  [143:0] fix_code;          // corrected word for the write-back
     wire [71:0]  out_low, out_high;
-    wire         en_b   = rd_en || scrub_read || scrub_write;
-    wire [9:0]   addr_b = rd_en ? rd_addr : scrub_addr;
+    // The agent takes port B only while the packer is idle and cannot start
+    // a read, so the address select does not wait for the packer's start.
+    wire         scrub_turn = (scrub_phase == SC_READ || scrub_phase == SC_WRITE) && rd_idle;
+    wire         en_b       = rd_en || scrub_read || scrub_write;
+    wire [9:0]   addr_b     = scrub_turn ? scrub_addr : rd_addr;
 
     psw_ram_tdp #(.AW(10), .DW(72)) u_ram_low (
         .clk_a (clk), .en_a (wl_valid), .we_a (wl_valid), .addr_a (wl_addr),

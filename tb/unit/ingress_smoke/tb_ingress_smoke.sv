@@ -559,6 +559,14 @@ module tb_ingress_smoke;
             fail("staging high half: port collision");
     end
 
+    // the staging scrub agent holds port B only while the packer cannot read
+    int scrub_turns = 0;
+    always @(posedge clk)
+        if (rst_n == 3'b111 && dut.u_staging.scrub_turn) begin
+            scrub_turns++;
+            if (dut.rd_en) fail("staging scrub turn in a cycle with a packer read");
+        end
+
     int sec_seen = 0, ded_seen = 0;
     always @(posedge clk) begin
         if (ecc_sec_stg) sec_seen++;
