@@ -59,12 +59,12 @@ The missed targets are given in the next table.
      - runs/port_ooc.md
    * - T5
      - Ingress out of context at 125 MHz.
-     - Missed: 97.87 MHz on seed 1 and 102.79 MHz on seed 2 at commit
-       24ce4b2 (98.00 and 99.79 MHz at abefea4), above the 93.75 MHz fabric
-       clock but 21.7 % short on seed 1. About four fifths of each worst path
-       is routing. The worst paths run from the packer's start decision into
-       the staging read address, and from the fill's registered source
-       address through the table hash into the pending address RAM.
+     - Missed: 96.53 to 104.45 MHz on seeds 1 to 4 at commit d63dfe6
+       (93.34 to 103.06 MHz at 1784b01), above the 93.75 MHz fabric clock
+       but 22.8 % short on the lowest seed. About four fifths of each worst
+       path is routing. The worst paths run from the fill's voted port state
+       through its pop decision back into that state, and from the packer's
+       read state into the staging read address.
      - runs/ingress_ooc.md, runs/ingress_area.md
    * - T6
      - Egress out of context at 125 MHz.

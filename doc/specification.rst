@@ -143,8 +143,10 @@ maximum frame. Port A takes the fill writes of the eight ports, one 8-byte half
 per cycle and half, in rotating order. The arbiters see each port's request
 from a register, one cycle after the state that raises it, and grant a pick
 only if the port still requests, so a half waits at most nine cycles. Port B takes the packer's reads and the
-scrub steps. A word is freed as soon as the packer has read it, not when the
-whole frame has left.
+scrub steps. The scrub agent uses port B only in a cycle in which the packer
+neither reads nor holds an admitted frame that could start, so its address
+select does not wait for the packer's start decision. A word is freed as soon
+as the packer has read it, not when the whole frame has left.
 
 When a port's area has no free word, its fill waits and the bytes stay in the
 receive FIFO. It never drops a frame for lack of staging space while the
@@ -486,8 +488,11 @@ One hundred milliseconds hold 100 ms / 10.92 us = 9,157 whole ticks, and a pass
 takes at most 1,024 steps, so a RAM meets the requirement while at least as
 many ticks as it has steps find a free slot. The last column is 1 - steps /
 9,157. A tick is lost only when the port that the agent uses stays busy from
-one tick to the next. The staging read port is busy only while the bus is busy,
-at most 66.1 % of the time at line rate. The eight ring agents take their reads
+one tick to the next. The staging agent waits for a cycle in which the packer
+neither reads nor holds an admitted frame. At line rate the bus is idle at
+least a third of the time, and an admitted frame waits to start only for a
+few cycles after its admission or while credits are short, so most of those
+cycles are free. The eight ring agents take their reads
 through the readers' shared read path (section 6.3), each after its own reader,
 and that path is busy at most 76 % of the time, so at least a quarter of the
 cycles of every tick interval are free on average. The table's pipeline issues
@@ -765,7 +770,7 @@ compares with the customer's LUTs.
                                                    estimate  run          run
    ==============================================  ========  ===========  ==========
    eight Ethernet ports (``psw_port``)             18,400    25,560       20,648
-   forwarding table and packer (``psw_ingress``)   5,500     19,500       10,844
+   forwarding table and packer (``psw_ingress``)   5,500     19,500       10,727
    egress realigner (``psw_realigner``)            9,000     10,950       --
    egress buffers, queue manager (``psw_egress``)  6,700     20,300       --
    control units (``psw_ctrl``)                    7,800     10,400       8,761
@@ -780,7 +785,7 @@ hold the register bus, statistics, supervision, scrub pacing and error log,
 against the customer's 4,000, 1,000 and most of 2,800, because the scrub agents
 of the table, staging and rings sit in the ingress and egress units. The
 ingress figure is the TRELLIS_COMB count of its out-of-context run at commit
-24ce4b2 (``runs/ingress_area.md``), about twice its estimate. Egress is about
+d63dfe6 (``runs/ingress_area.md``), about twice its estimate. Egress is about
 three times its estimate, and no later run of it is recorded.
 
 The image does not fit the device yet. The whole-image run record sets about

@@ -82,11 +82,11 @@ item with its reason.
 | Three copies in disjoint regions on the routed placement | region check passes | open: passes on the placement of seed 1 (22,224 copy cells in 39 disjoint regions), which does not route | runs/pnr_full_2.md |
 | Realigner out of context | 125 MHz | met: 131.4 to 134.1 MHz | runs/realigner_ooc.md |
 | Port out of context | 166 MHz (125 MHz plus a third) | met on seeds 1 to 4, lowest clock 167.6 MHz; hold not reported | runs/port_ooc.md |
-| Ingress out of context | 125 MHz | open: 98.00 MHz (seed 1), 99.79 MHz (seed 2) | runs/ingress_ooc.md |
+| Ingress out of context | 125 MHz | open: 96.53 to 104.45 MHz on seeds 1 to 4 | runs/ingress_ooc.md |
 | Egress out of context | 125 MHz | open: 113.4 MHz (seed 1), 118.2 MHz (seed 2) | runs/egress_ooc.md |
 | Latency, last byte in to first byte out, idle port, full load | 10 us | met: 9.133 us over 300 probes at full length (derived bound 9.71 us) | runs/tb_full_0e6655a.md |
 | Failover | 1 ms | derived 47.6 us; reference-loss tests pass | doc/specification.rst section 9.3 |
 | Scrub | every resident word per 100 ms | derived 11.18 ms per pass for 1,024-word RAMs | doc/specification.rst section 7.1 |
-| Block RAMs | 116 estimated | 110 | make pack |
+| Block RAMs | 116 estimated | 113 | make pack |
 | Primary clock lines | 16 | 15 planned | runs/clock_lines.md |
 | VLAN release | second queue per port | not built; rules specified | doc/specification.rst section 10 |

@@ -101,21 +101,19 @@ Yosys 0.69 `synth_ecp5 -nowidelut -flatten`), which counts LUT4 plus twice
 CCU2C plus four times TRELLIS_DPR16X4. The submodule rows come from
 `flow/area.sh <module>` on the files of `mk/ingress.mk`. The packed logic
 cells (TRELLIS_COMB) and Fmax come from `flow/ooc.sh`, the script behind
-`make ingress-ooc` (125 MHz, `--placer static`), run with seeds 1 and 2 side
-by side into separate directories. The "before" OOC run used a clean export
-of 1784b01, seed 1. Its seed 2 figure is from run 28 of `runs/ingress_ooc.md`
-(abefea4), whose ingress RTL is the same as that of 1784b01.
+`make ingress-ooc` (125 MHz, `--placer static`), run two seeds at a time into
+separate directories. The "before" OOC runs used a clean export of 1784b01.
 
 The unit is given at each commit in the next table.
 
-| Commit  | LUT4   | CCU2C | DPR16X4 | FF    | DP16KD | Cells (area.sh) | TRELLIS_COMB (OOC) | Fmax seed 1 | Fmax seed 2 |
-|---------|-------:|------:|--------:|------:|-------:|----------------:|-------------------:|------------:|------------:|
-| 1784b01 | 11,067 | 382   | 353     | 6,660 | 16     | 13,243          | 14,249             | 98.00       | 99.79       |
-| 14a013a | 10,470 | 267   | 353     | 6,981 | 16     | 12,416          | not run            | not run     | not run     |
-| 24ce4b2 | 9,611  | 271   | 65      | 7,176 | 19     | 10,413          | 10,844             | 97.87       | 102.79      |
+| Commit  | LUT4   | CCU2C | DPR16X4 | FF    | DP16KD | Cells (area.sh) | TRELLIS_COMB (OOC) |
+|---------|-------:|------:|--------:|------:|-------:|----------------:|-------------------:|
+| 1784b01 | 11,067 | 382   | 353     | 6,660 | 16     | 13,243          | 14,249             |
+| 14a013a | 10,470 | 267   | 353     | 6,981 | 16     | 12,416          | not run            |
+| 24ce4b2 | 9,611  | 271   | 65      | 7,176 | 19     | 10,413          | 10,844             |
+| d63dfe6 | 9,628  | 271   | 65      | 7,176 | 19     | 10,430          | 10,727             |
 
-The unit lost 2,830 cells by the area count and 3,405 packed logic cells.
-The OOC flow, which does not flatten, counts 11,037 and 9,666 LUT4. The
+The unit lost 2,813 cells by the area count and 3,522 packed logic cells. The
 submodules, each synthesized alone, are given in the next table. The commit
 row contains the table.
 
@@ -126,6 +124,41 @@ row contains the table.
 | psw_fwd_table        | 3,064         | 2,624         |
 | psw_ingress_packer   | 2,048         | 1,924         |
 | psw_ingress_staging  | 723           | 572           |
+
+`make synth pack` at 70f63bf (the RTL of 24ce4b2) packed the whole image
+into 66,144 TRELLIS_COMB and 113 DP16KD, against 69,656 and 110 at 57f0896,
+whose RTL is that of 1784b01 (the known issues, T1). Its netlist check
+passed:
+
+    check_tmr: PASS: 186 groups, 4028 protected bits in 3 copies, 117 groups
+    voted in every copy and 69 in copy 0; 14 reset synchronizers in three copies
+    check_capacity: PASS: every resource within the device
+
+The out-of-context Fmax of each seed is given in the next table, in MHz.
+
+| Commit  | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Lowest |
+|---------|-------:|-------:|-------:|-------:|-------:|
+| 1784b01 | 98.00  | 99.79  | 93.34  | 103.06 | 93.34  |
+| 24ce4b2 | 97.87  | 102.79 | 87.47  | 103.23 | 87.47  |
+| d63dfe6 | 102.01 | 97.58  | 96.53  | 104.45 | 96.53  |
+
+Seed 2 of 1784b01 is run 28 of `runs/ingress_ooc.md` (abefea4, the same
+ingress RTL). The worst path of 24ce4b2 on seeds 1 and 3 ran from the
+packer's start decision through the read pointer multiplexer and the scrub
+address select into the staging RAM's address, 9.6 of its 11.4 ns routing on
+seed 3:
+
+    clk-to-q  0.40   0.40 Source u_packer.u_state.u_copy0.own_TRELLIS_FF_Q_89.Q
+    logic     0.18   4.08 Source u_packer.g_copy[0].issue_LUT4_Z.F
+    setup     0.20  11.43 Source u_staging.u_ram_high.mem.0.3.ADA6
+    1.86 ns logic, 9.57 ns routing
+
+That path was there before the cut. It became the worst on seed 3 because
+the placement changed, so d63dfe6 shortens it (section 6.2). At d63dfe6 the
+worst paths of seeds 2 to 4 are the fill's pop decision into its own port
+state, as before the cut, and that of seed 1 runs from the packer's read
+state into the staging address in 9.80 ns. The lowest seed rose from 93.34 to
+96.53 MHz and the mean of the four from 98.55 to 100.14 MHz.
 
 ### 6.2 Cause and fix
 
@@ -158,6 +191,13 @@ incrementers. The fill now muxes the next word through the one-hot grant and
 steps back once behind the grant register, and the packer increments only the
 head port's sequence number.
 
+The staging scrub agent took port B in any cycle without a packer read, so
+the address select waited for the packer's start decision. In d63dfe6 it
+takes port B only while the packer neither reads nor holds an admitted frame
+(`rd_idle`, from voted packer state), and the select follows that signal.
+The agent's slots at line rate are discussed in the specification, section
+7.1.
+
 ### 6.3 Why it is safe
 
 The queue keeps three copies, each with its own RAM, write register and
@@ -168,29 +208,26 @@ word as before for every word with no error or one flipped bit. The ingress
 smoke bench found both hazards of the queue's read pipeline: seed 1 failed
 with a hold-back of two cycles (an entry admitted with length 0 and an empty
 mask), and seed 7 failed without the hold after a pop (admissions that did
-not match the committed frames). Two new checks in the bench scrub a flipped check bit and a flipped
-parity bit in the table and in staging, and both failed on a copy of the RTL
-that left check bits uncorrected.
+not match the committed frames). Two new checks in the bench scrub a flipped
+check bit and a flipped parity bit in the table and in staging, and both
+failed on a copy of the RTL that left check bits uncorrected. A third checks
+in every cycle that a staging scrub turn never meets a packer read, and it
+failed on a copy whose idle signal ignored a waiting frame.
 
 ### 6.4 Tests
 
-At 24ce4b2 (the RTL of the branch head) these passed: `make ingress-lint`,
-`make ingress-smoke` and the bench on seeds 1 to 8 (with the bench of
-6402547), `make lint` including `tmr-check-test`, `make tb-short TB_JOBS=1`
-(24 passed, 0 failed), and `make fault-short fault-plant FAULT_JOBS=2` (7
-passed with the listed miss ram_double_desc, and the three plants detected).
+At d63dfe6 these passed: `make ingress-lint`, `make ingress-smoke` and the
+bench on seeds 1 to 8, `make lint` including `tmr-check-test`, `make tb-short
+TB_JOBS=1` (24 passed, 0 failed), and `make fault-short fault-plant
+FAULT_JOBS=1` (7 passed with the listed miss ram_double_desc, and the three
+plants detected). The same set passed at 24ce4b2 (fault runs with
+`FAULT_JOBS=2`).
 
 ### 6.5 Not checked
 
-- The ingress RTL was not synthesized inside the whole image, and `make synth`
-  and `make pack` were not run, so the image's 113 block RAMs and its logic
-  cells are not measured. The README still gives 110 block RAMs from the last
-  packing run.
-- Only seeds 1 and 2 were placed and routed, and only setup at one clock was
-  read. The worst path of seed 1 runs from the packer's start decision into
-  the staging read address, and that of seed 2 from the fill's source address
-  register through the table hash into the pending address RAM. This cut
-  changed neither.
+- `make synth pack` was run at 70f63bf, not again at d63dfe6, whose change
+  is the staging scrub's slot rule.
+- Only setup at one clock was read in the OOC runs, and hold was not checked.
 - The commit-to-bus latency of the specification, row (c), adds the three
   cycles by count. It was not measured again.
 - The queue's RAMs are not in the fault campaign, and their regions are not

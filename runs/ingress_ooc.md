@@ -270,26 +270,39 @@ every counterexample as expected. Seeds 3 and 4, hold time, the unit inside
 the whole design and the TMR placement regions, which the out-of-context
 runs leave out, were not checked.
 
-## 6 After the second area cut (commit 24ce4b2)
+## 6 After the second area cut
 
-`flow/ooc.sh` with the files of `mk/ingress.mk` gave the figures in the next
-table on seeds 1 and 2, run side by side. The first row repeats the
-before-figures, seed 1 from a clean export of 1784b01 and seed 2 from run 28.
+`flow/ooc.sh` with the files of `mk/ingress.mk` was run on seeds 1 to 4, two
+at a time, on a clean export of 1784b01 and on the branch at 24ce4b2 and
+d63dfe6. Seed 2 of 1784b01 is run 28 (abefea4, the same ingress RTL). The
+figures are given in the next table, Fmax in MHz.
 
-| Commit  | LUT4   | CCU2C | FF    | DP16KD | TRELLIS_COMB | Fmax seed 1 (MHz) | Fmax seed 2 (MHz) |
-|---------|-------:|------:|------:|-------:|-------------:|------------------:|------------------:|
-| 1784b01 | 11,037 | 382   | 6,660 | 16     | 14,249       | 98.00             | 99.79             |
-| 24ce4b2 | 9,666  | 271   | 7,176 | 19     | 10,844       | 97.87             | 102.79            |
+| Commit  | LUT4   | CCU2C | FF    | DP16KD | TRELLIS_COMB | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---------|-------:|------:|------:|-------:|-------------:|-------:|-------:|-------:|-------:|
+| 1784b01 | 11,037 | 382   | 6,660 | 16     | 14,249       | 98.00  | 99.79  | 93.34  | 103.06 |
+| 24ce4b2 | 9,666  | 271   | 7,176 | 19     | 10,844       | 97.87  | 102.79 | 87.47  | 103.23 |
+| d63dfe6 | 9,549  | 271   | 7,176 | 19     | 10,727       | 102.01 | 97.58  | 96.53  | 104.45 |
 
-The worst paths did not move into the changed logic:
+At 24ce4b2 the worst path of seeds 1 and 3 ran from the packer's start
+decision through the read pointer multiplexer and the scrub address select
+into the staging RAM's address pins, eight BRAMs spread over the die:
 
-    seed 1  clk-to-q  0.40   0.40 Source u_packer.u_state.u_copy1.own_TRELLIS_FF_Q_115.Q
-            setup     0.20  10.22 Source u_staging.u_ram_high.mem.0.3.ADA5
-            1.86 ns logic, 8.36 ns routing
-    seed 2  clk-to-q  0.40   0.40 Source u_fill.sa_q_TRELLIS_FF_Q_33.Q
-            setup     0.00   9.73 Source u_commit.u_pend_mac.mem.0.0$DPRAM_COMB3.WD
-            2.19 ns logic, 7.53 ns routing
+    clk-to-q  0.40   0.40 Source u_packer.u_state.u_copy0.own_TRELLIS_FF_Q_89.Q
+    setup     0.20  11.43 Source u_staging.u_ram_high.mem.0.3.ADA6
+    1.86 ns logic, 9.57 ns routing
 
-The two seeds differ by 5 %, which is within the spread of earlier runs, so
-the cut neither gained nor lost timing that these two runs can show. Seeds 3
-and 4 and hold were not checked.
+The path predates the cut. d63dfe6 gives port B to the scrub agent only while
+the packer is idle, so the address select no longer follows the start
+decision. The worst paths of seeds 2 to 4 are then the fill's pop decision
+into its port state again, and seed 1 keeps a shorter staging address path:
+
+    seed 1  clk-to-q  0.40   0.40 Source u_packer.u_state.u_copy0.own_TRELLIS_FF_Q_24.Q
+            setup     0.20   9.80 Source u_staging.u_ram_low.mem.0.3.ADA4
+            1.86 ns logic, 7.95 ns routing
+    seed 3  clk-to-q  0.40   0.40 Source u_fill.g_state[0].u_state.u_copy2.own_TRELLIS_FF_Q_24.Q
+            setup     0.00  10.36 Source u_fill.g_state[0].u_state.u_copy0.own_TRELLIS_FF_Q_32.M
+            2.38 ns logic, 7.99 ns routing
+
+The lowest of the four seeds went from 93.34 to 96.53 MHz and their mean from
+98.55 to 100.14 MHz. The target of 125 MHz is still missed by 22.8 % on the
+lowest seed. Hold was not checked.
