@@ -126,9 +126,9 @@ row contains the table.
 | psw_ingress_staging  | 723           | 572           |
 
 `make synth pack` at 70f63bf (the RTL of 24ce4b2) packed the whole image
-into 66,144 TRELLIS_COMB and 113 DP16KD, against 69,656 and 110 at 57f0896,
-whose RTL is that of 1784b01 (the known issues, T1). Its netlist check
-passed:
+into 66,144 TRELLIS_COMB and 113 DP16KD, and at fda6dc8 (the RTL of d63dfe6)
+into 66,146 and 113, against 69,656 and 110 at 57f0896, whose RTL is that of
+1784b01 (the known issues, T1). The netlist check passed both times:
 
     check_tmr: PASS: 186 groups, 4028 protected bits in 3 copies, 117 groups
     voted in every copy and 69 in copy 0; 14 reset synchronizers in three copies
@@ -225,8 +225,6 @@ plants detected). The same set passed at 24ce4b2 (fault runs with
 
 ### 6.5 Not checked
 
-- `make synth pack` was run at 70f63bf, not again at d63dfe6, whose change
-  is the staging scrub's slot rule.
 - Only setup at one clock was read in the OOC runs, and hold was not checked.
 - The commit-to-bus latency of the specification, row (c), adds the three
   cycles by count. It was not measured again.
