@@ -13,7 +13,7 @@ Alexandrite Payload Switch: Design Review
 The architecture plan was reviewed against the customer's requirements before
 any design work, by working concrete cases through it and recomputing its
 budgets. Findings R1 to R13 came from that review and S1 to S4 from a second
-review of the fixed plan. Findings C1 to C5 came from runs of the design
+review of the fixed plan. Findings C1 to C6 came from runs of the design
 after the plan, and their fixes change the architecture. Every finding shows a failing case, and the plan was
 fixed for each. The next table lists each finding with its severity, its fix
 and the test or run that covers it. A test or run that does not exist yet is
@@ -171,7 +171,7 @@ is marked *failing*.
      - medium
      - Staging words are freed one by one as the packer reads them, and the
        fill waits for free words rather than dropping the frame. The
-       specification derives the bound (9.67 us).
+       specification derives the bound (9.80 us).
      - ``tb/top/tb_tests.cpp`` test ``latency_worst`` (fails above 10 us). The
        full-length run in Verilator measured 9.133 us over 300 probes
        (``runs/tb_full_0e6655a.md``).
@@ -352,6 +352,21 @@ is marked *failing*.
        mid-frame, pointer logic against plain arithmetic), fault runs
        ``regs_sample`` and ``reset_flops`` (``make fault-short``),
        ``flow/check_tmr.py`` on the port netlist, ``runs/port_area.md``.
+   * - C6
+     - The commit-order queue moves from distributed RAM into one block RAM
+       per copy, read through two registers. A lookup result written in one
+       cycle and fetched by the packer in the next two reads the old word, and
+       a fetch in the two cycles after a pop takes the popped head again. In
+       both cases a wrong frame is admitted (length 0 and an empty mask in the
+       first).
+     - high
+     - An entry is held back from the packer for three cycles after its
+       write pointer step (``u_cq_recent``), and the packer fetches no entry
+       in the two cycles after a pop. The added three cycles of latency are
+       in the specification's bound.
+     - ``tb/unit/ingress_smoke`` (``make ingress-smoke``). Seed 1 fails with
+       a hold of two cycles, seed 7 fails without the hold after a pop, and
+       seeds 1 to 8 pass with the fix.
 
 2 Checks found sound
 ====================

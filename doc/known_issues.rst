@@ -64,12 +64,13 @@ The missed targets are given in the next table.
      - runs/port_ooc.md, runs/port_area.md
    * - T5
      - Ingress out of context at 125 MHz.
-     - Missed: 98.00 MHz on seed 1 and 99.79 MHz on seed 2 at commit abefea4,
-       above the 93.75 MHz fabric clock but 21.6 % short. About four fifths
-       of each worst path is routing. The last ones run from the voted state
-       of the fill's pop decision, the table's issue decision and the packer's
-       front end back into that state, ten to twelve LUT levels after mapping.
-     - runs/ingress_ooc.md
+     - Missed: 96.53 to 104.45 MHz on seeds 1 to 4 at commit d63dfe6
+       (93.34 to 103.06 MHz at 1784b01), above the 93.75 MHz fabric clock
+       but 22.8 % short on the lowest seed. About four fifths of each worst
+       path is routing. The worst paths run from the fill's voted port state
+       through its pop decision back into that state, and from the packer's
+       read state into the staging read address.
+     - runs/ingress_ooc.md, runs/ingress_area.md
    * - T6
      - Egress out of context at 125 MHz.
      - Missed: 114.3 MHz on seed 1 and 117.2 MHz on seed 2 at commit 4fd475b,
@@ -160,6 +161,11 @@ The following points are stated so that they can be judged:
   that frame's descriptor is held back until one does.
 - Routing of one TMR copy can cross another copy's region, and LUT RAM copies
   are not constrained to regions.
+- The commit-order queue's three block RAMs (one per copy) have no scrub
+  agent and no ECC_LOG number. Their decoder follows the vote of the three
+  copies, so its flags are left unconnected, and the fault campaign does not
+  flip bits in them, because it finds only ``psw_ram_sdp`` and
+  ``psw_ram_tdp`` instances and needs an ECC_LOG number for each.
 - Upsets of the FPGA's configuration memory are outside this design.
 - The egress descriptor head register of each port is a single register. It
   is reloaded from its SECDED word every eight cycles, but a flip within

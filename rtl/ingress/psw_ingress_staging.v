@@ -18,6 +18,7 @@ module psw_ingress_staging (
     // packer reads, port B; data two cycles after the request
     input  wire          rd_en,
     input  wire [9:0]    rd_addr,
+    input  wire          rd_idle,
     output wire          rd_valid,
     output wire [127:0]  rd_data,
     output wire          rd_ded,
@@ -27,6 +28,25 @@ module psw_ingress_staging (
     output reg           ecc_sec,
     output reg           ecc_ded
 );
+
+    localparam DW = 64;
+    `include "psw_ecc_func.vh"
+
+    // parity and check bits of a code word, its one flipped bit corrected
+    function [7:0] fixed_check;
+        input [71:0] code;
+        reg   [6:0]  syndrome;
+        reg          odd;
+        integer      j;
+        begin
+            odd = ^code;
+            for (j = 0; j < 7; j = j + 1)
+                syndrome[j] = code[64 + j] ^ (^(code[63:0] & ecc_mask(j)));
+            for (j = 0; j < 7; j = j + 1)
+                fixed_check[j] = code[64 + j] ^ (odd && syndrome == (7'd1 << j));
+            fixed_check[7] = code[71] ^ (odd && syndrome == 7'd0);
+        end
+    endfunction
 
     wire rst_ok;
     psw_vote3 #(.W(1)) u_rst_vote (.a(rst_n[0]), .b(rst_n[1]), .c(rst_n[2]), .y(rst_ok));
@@ -60,7 +80,7 @@ module psw_ingress_staging (
                         if (scrub_tick)
                             phase_d = SC_READ;
                     SC_READ:
-                        if (!rd_en && !hit) begin
+                        if (rd_idle && !hit) begin
                             phase_d   = SC_WAIT;
                             abandon_d = 1'b0;
                         end
@@ -74,7 +94,7 @@ module psw_ingress_staging (
                             phase_d = SC_WRITE;
                         end
                     SC_WRITE:
-                        if (!rd_en) begin
+                        if (rd_idle) begin
                             phase_d = SC_IDLE;
                             addr_d  = addr + 10'd1;
                         end
@@ -96,11 +116,11 @@ module psw_ingress_staging (
     wire       scrub_hit     = (wl_valid && wl_addr == scrub_addr) ||
                                (wh_valid && wh_addr == scrub_addr);
     // no read of a word that port A writes in the same cycle
-    wire       scrub_read    = scrub_phase == SC_READ && !rd_en && !scrub_hit;
+    wire       scrub_read    = scrub_phase == SC_READ && rd_idle && !scrub_hit;
 
     // Write back only if no fill write touched the word from the read up to
     // and including this cycle, so newer frame data is never overwritten.
-    wire       scrub_write   = scrub_phase == SC_WRITE && !rd_en &&
+    wire       scrub_write   = scrub_phase == SC_WRITE && rd_idle &&
                                !scrub_abandon && !scrub_hit;
 
     // ------------------------------------------------------------------------
@@ -110,23 +130,25 @@ module psw_ingress_staging (
     psw_ecc_enc #(.DW(64)) u_enc_low  (.data (wl_data), .code (wl_code));
     psw_ecc_enc #(.DW(64)) u_enc_high (.data (wh_data), .code (wh_code));
 
-    reg  [127:0] fix_data;          // corrected word for the write-back
-    wire [71:0]  fix_low, fix_high;
+    reg  [143:0] fix_code;          // corrected word for the write-back
     wire [71:0]  out_low, out_high;
-    wire         en_b   = rd_en || scrub_read || scrub_write;
-    wire [9:0]   addr_b = rd_en ? rd_addr : scrub_addr;
+    // The agent takes port B only while the packer is idle and cannot start
+    // a read, so the address select does not wait for the packer's start.
+    wire         scrub_turn = (scrub_phase == SC_READ || scrub_phase == SC_WRITE) && rd_idle;
+    wire         en_b       = rd_en || scrub_read || scrub_write;
+    wire [9:0]   addr_b     = scrub_turn ? scrub_addr : rd_addr;
 
     psw_ram_tdp #(.AW(10), .DW(72)) u_ram_low (
         .clk_a (clk), .en_a (wl_valid), .we_a (wl_valid), .addr_a (wl_addr),
         .din_a (wl_code), .dout_a (),
         .clk_b (clk), .en_b (en_b), .we_b (scrub_write), .addr_b (addr_b),
-        .din_b (fix_low), .dout_b (out_low));
+        .din_b (fix_code[71:0]), .dout_b (out_low));
 
     psw_ram_tdp #(.AW(10), .DW(72)) u_ram_high (
         .clk_a (clk), .en_a (wh_valid), .we_a (wh_valid), .addr_a (wh_addr),
         .din_a (wh_code), .dout_a (),
         .clk_b (clk), .en_b (en_b), .we_b (scrub_write), .addr_b (addr_b),
-        .din_b (fix_high), .dout_b (out_high));
+        .din_b (fix_code[143:72]), .dout_b (out_high));
 
     // ------------------------------------------------------------------------
     // Read pipeline: RAM output register, then decode
@@ -162,14 +184,12 @@ module psw_ingress_staging (
     assign rd_ded    = ded_low || ded_high;
     assign scrub_ded = rd_ded;
 
-    // The corrected word is held as data and encoded on its way into the
-    // RAM, so the decoder and the encoder never sit in one cycle.
+    // The write-back is the read code with its one flipped bit corrected,
+    // check bits included, so no encoder is needed. A double-bit error is
+    // never written back.
     always @(posedge clk)
         if (scrub_phase == SC_DECODE)
-            fix_data <= {dec_high, dec_low};
-
-    psw_ecc_enc #(.DW(64)) u_fix_low  (.data (fix_data[63:0]),   .code (fix_low));
-    psw_ecc_enc #(.DW(64)) u_fix_high (.data (fix_data[127:64]), .code (fix_high));
+            fix_code <= {fixed_check(out_q[143:72]), dec_high, fixed_check(out_q[71:0]), dec_low};
 
     always @(posedge clk or negedge rst_ok)
         if (!rst_ok) begin
