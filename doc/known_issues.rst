@@ -167,12 +167,13 @@ The following points are stated so that they can be judged:
   flip bits in them, because it finds only ``psw_ram_sdp`` and
   ``psw_ram_tdp`` instances and needs an ECC_LOG number for each.
 - Upsets of the FPGA's configuration memory are outside this design.
-- The egress descriptor head register of each port is a single register. It
-  is reloaded from its SECDED word every eight cycles, but a flip within
-  those cycles, before the reader takes the head, sends the frame with a
-  wrong start or length or releases a wrong amount of ring space, and
-  nothing reports it. This is a single upset that is neither masked nor
-  reported, and the fault-injection list does not hold this register.
+- The egress descriptor decoder's pipeline registers (the picked code word,
+  and the start, length and flags after decoding) are single registers. A
+  flip in the code word is corrected by its SECDED decoder. A flip in the
+  decoded fields in the one cycle before the head loads reaches the
+  triplicated head, so the frame is sent with a wrong start or length or
+  releases a wrong amount of ring space, and nothing reports it. The head
+  itself is triplicated (``u_head``, shared next state).
 - The flops of the asynchronous FIFOs' per-copy synchronizers and outgoing
   registers are not in the fault-injection list. Their three copies are
   voted before use, so one flip is outvoted, but this was not injected.

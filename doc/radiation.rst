@@ -118,8 +118,9 @@ the width of one copy.
      - ``u_wr`` (8), ``u_rd`` (8)
      - descriptor FIFO pointers
    * - descriptor decoder
-     - ``u_slot`` (3)
-     - the port whose word takes the shared decoder
+     - ``u_slot`` (3), ``g_head[p].u_head`` (51 each)
+     - the port whose word takes the shared decoder, and each port's head
+       descriptor with the reader's frame set-up
    * - ring port B engine
      - ``u_state`` (88)
      - read arbitration pointer, registered read grants, four read pipeline
@@ -317,7 +318,8 @@ in the next table (``runs/ctrl_area.md``).
        port-down synchronizer *k*
 
 The slot count of the egress descriptor decoder (``u_slot``) loads only its
-own vote plus one, so it is shared. The transmit readers take the head load
+own vote plus one, so it is shared. Each port's head (``u_head``) loads the
+decoded set-up in its slot and its own vote otherwise. The transmit readers take the head load
 of their port from that vote, and the read engine ends a scrub walk from its
 own voted step flags.
 
@@ -561,11 +563,13 @@ The effect of one upset in each class of register is given in the next table.
      - The frame leaves with a bad FCS and is counted in tx_fcs at the
        transmitting port. A header byte fails the realigner's check, and the
        frame is stored with the abort status.
-   * - descriptor head register (egress, per port)
-     - Not protected. The head is reloaded from its SECDED word every eight
-       cycles, so a flip matters only when the reader takes the head within
-       those cycles. The frame is then read with a wrong start or length, or
-       releases a wrong amount of ring space, which is not reported.
+   * - descriptor decoder pipeline register (picked code word, decoded
+       start, length and flags)
+     - Not protected. A flip in the code word is corrected by the decoder. A
+       flip in a decoded field in the cycle before the head loads is loaded
+       into all three head copies. The frame is then read with a wrong start
+       or length, or releases a wrong amount of ring space, which is not
+       reported.
    * - statistics pre-counter
      - Not protected. The next delta of that counter is wrong by the flipped
        bit's weight, modulo the pre-counter's range, and nothing reports it.

@@ -13,7 +13,7 @@ module psw_egress_desc_dec (
 
     // heads with the reader's frame set-up, port p at [p*51]
     output wire [7:0]   loaded,
-    output reg  [407:0] head,
+    output wire [407:0] head,
 
     output reg  [7:0]   ecc_sec,
     output reg  [7:0]   ecc_ded
@@ -119,11 +119,20 @@ module psw_egress_desc_dec (
                          rot_first(start[3:0]), idx_first(start[3:0]), start[3], len,
                          len[10:2] != 9'd0, len != 11'd0, end_byte != 4'd15};
 
-    integer p;
-    always @(posedge clk)
-        for (p = 0; p < 8; p = p + 1)
-            if (storing[p])
-                head[p*51 +: 51] <= setup;
+    // The head feeds the reader's frame state and its ring space release,
+    // so it is triplicated like that state, not kept as a data register.
+    genvar p;
+    generate
+        for (p = 0; p < 8; p = p + 1) begin : g_head
+            wire [3*51-1:0] head_q;
+            wire [50:0]     head_next = storing[p] ? setup : head_q[0 +: 51];
+
+            psw_tmr_reg #(.W(51), .SHARE(1)) u_head (
+                .clk (clk), .rst_n (rst_n), .d ({3{head_next}}), .q (head_q));
+
+            assign head[p*51 +: 51] = head_q[0 +: 51];
+        end
+    endgenerate
 
     // ------------------------------------------------------------------------
     // ECC events, one per read
