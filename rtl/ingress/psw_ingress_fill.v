@@ -316,10 +316,28 @@ module psw_ingress_fill (
         end
     end
 
-    wire [63:0] low_half  = asm_low[gl_port];
-    wire [63:0] high_half = asm_high[gh_port];
+    // The halves are selected by AND-OR from registered one-hot selects, in
+    // pairs of ports. Each pair's gates can then sit near its two assembly
+    // registers and only four terms meet per bit, which spreads the wiring
+    // that an 8:1 multiplexer of 1,024 bits packed into one spot.
+    reg  [7:0]   gl_sel, gh_sel;
+    (* keep *) wire [255:0] low_pair, high_pair;
+
+    generate
+        for (p = 0; p < 4; p = p + 1) begin : g_pair
+            assign low_pair[p*64 +: 64]  = (asm_low[2*p]    & {64{gl_sel[2*p]}}) |
+                                           (asm_low[2*p+1]  & {64{gl_sel[2*p+1]}});
+            assign high_pair[p*64 +: 64] = (asm_high[2*p]   & {64{gh_sel[2*p]}}) |
+                                           (asm_high[2*p+1] & {64{gh_sel[2*p+1]}});
+        end
+    endgenerate
+
+    wire [63:0] low_half  = low_pair[0 +: 64]  | low_pair[64 +: 64]  | low_pair[128 +: 64]  | low_pair[192 +: 64];
+    wire [63:0] high_half = high_pair[0 +: 64] | high_pair[64 +: 64] | high_pair[128 +: 64] | high_pair[192 +: 64];
 
     always @(posedge clk) begin
+        gl_sel  <= 8'd1 << low_index;
+        gh_sel  <= 8'd1 << high_index;
         gl_port <= low_index;
         gl_word <= low_word_g;
         gh_port <= high_index;
