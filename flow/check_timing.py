@@ -34,6 +34,9 @@ periods = {}
 for clock, figures in sorted(report["fmax"].items()):
     achieved = figures["achieved"]
     target = figures["constraint"]
+    # nextpnr times a clock without a constraint at 12 MHz
+    if abs(target - 12.0) < 1e-6:
+        fail("clock %s has no constraint (nextpnr's default of 12 MHz)" % clock)
     periods[clock] = 1000.0 / target
     verdict = "met" if achieved >= target else "MISSED"
     if achieved < target:

@@ -26,6 +26,11 @@ def run(name, log, report):
     return result.returncode, (result.stdout + result.stderr).strip().splitlines()[-1]
 
 
+def unconstrained_clock(report):
+    report["fmax"]["clk_tx"]["constraint"] = 12.0
+    return report
+
+
 def slow_clock(report):
     report["fmax"]["clk_tx"]["achieved"] = 120.0
     return report
@@ -41,6 +46,7 @@ broken = [
     ("slow_crossing", good_log.replace("3.20 ns", "9.10 ns"), good_report),
     ("odd_crossing", good_log.replace("3.20 ns", "3.20 ps"), good_report),
     ("no_fmax", good_log, {"utilization": good_report["utilization"]}),
+    ("unconstrained", good_log, unconstrained_clock(json.loads(json.dumps(good_report)))),
 ]
 
 code, line = run("good", good_log, good_report)

@@ -12,6 +12,7 @@ NEXTPNR   := nextpnr-ecp5 --85k --package CABGA381 --speed 8
 
 SYNTH_INPUTS = $(RTL_LISTS) $(RTL_FILES) $(wildcard rtl/common/*.vh) flow/synth.tcl
 PNR_INPUTS   = $(LPF) flow/clocks.py flow/floorplan.py flow/dump_placement.py flow/prior_placement.py
+ROUTE_INPUTS = flow/route_clocks.py
 
 .PHONY: synth tmr-check-test timing-check-test regions-check-test pack pnr pnr-free pnr-seeds bit
 
@@ -81,9 +82,6 @@ pack: $(FLOW_DIR)/pack.done
 # Place and route, one directory per seed
 # ----------------------------------------------------------------------------
 
-# router2: router1 still had 87,000 of 281,000 arcs to route after an hour on
-# the whole image (runs/pnr_full_2.md)
-
 # A first placement without regions (but with the ring block RAMs in their
 # sites) gives every copy cell the spot where its nets pull it, and the
 # floorplan then places it at the nearest legal place in its region.
@@ -97,12 +95,24 @@ $(FLOW_DIR)/seed%/prior.csv: $(FLOW_DIR)/psw_top.json $(FLOW_DIR)/pack.sha flow/
 
 .PRECIOUS: $(FLOW_DIR)/seed%/prior.csv
 
-$(FLOW_DIR)/seed%/routed.done: $(FLOW_DIR)/psw_top.json $(FLOW_DIR)/pack.sha $(FLOW_DIR)/seed%/prior.csv
+# Placement and routing run as two steps, so the same placement can be
+# routed again.
+$(FLOW_DIR)/seed%/placed.json: $(FLOW_DIR)/psw_top.json $(FLOW_DIR)/pack.sha $(FLOW_DIR)/seed%/prior.csv
 	mkdir -p $(@D)
-	PSW_REGIONS=$(@D)/regions.json PSW_PLACEMENT=$(@D)/placement.csv PSW_PRIOR=$(@D)/prior.csv \
-	    $(NEXTPNR) --json $< --lpf $(LPF) --seed $* --placer static --router router2 \
+	PSW_REGIONS=$(@D)/regions.json PSW_PRIOR=$(@D)/prior.csv \
+	    $(NEXTPNR) --json $< --lpf $(LPF) --seed $* --placer static \
 	    --pre-pack flow/clocks.py --pre-place flow/floorplan.py \
-	    --post-route flow/dump_placement.py \
+	    --no-route --write $@.tmp --log $(@D)/place.log > /dev/null
+	mv $@.tmp $@
+
+.PRECIOUS: $(FLOW_DIR)/seed%/placed.json
+
+# router1: router2 left a few thousand overused wires in every run and then
+# diverged, where router1 finished the same placement (runs/pnr_full_3.md)
+$(FLOW_DIR)/seed%/routed.done: $(FLOW_DIR)/seed%/placed.json $(ROUTE_INPUTS)
+	PSW_PLACEMENT=$(@D)/placement.csv \
+	    $(NEXTPNR) --json $< --lpf $(LPF) --seed $* --no-place --router router1 \
+	    --pre-route flow/route_clocks.py --post-route flow/dump_placement.py \
 	    --report $(@D)/report.json --textcfg $(@D)/psw.config \
 	    --log $(@D)/pnr.log > /dev/null || true
 	python3 flow/check_timing.py $(@D)/pnr.log $(@D)/report.json $(@D)/timing.md \
@@ -116,15 +126,20 @@ pnr: $(FLOW_DIR)/seed$(SEED)/routed.done
 	grep -q PASS $(FLOW_DIR)/seed$(SEED)/timing_check.txt
 	grep -q PASS $(FLOW_DIR)/seed$(SEED)/regions_check.txt
 
-# The same run without the copies' placement regions. The region floorplan
-# did not route (runs/pnr_full_2.md), so this gives the image's routed timing
-# until it does; its region check fails by design.
-$(FLOW_DIR)/free%/routed.done: $(FLOW_DIR)/psw_top.json $(FLOW_DIR)/pack.sha
+# The same place and route without the copies' placement regions, for
+# comparison; its region check fails by design.
+$(FLOW_DIR)/free%/placed.json: $(FLOW_DIR)/psw_top.json $(FLOW_DIR)/pack.sha
 	mkdir -p $(@D)
-	PSW_REGIONS=$(@D)/regions.json PSW_REGIONS_ONLY=1 PSW_PLACEMENT=$(@D)/placement.csv \
-	    $(NEXTPNR) --json $< --lpf $(LPF) --seed $* --placer static --router router2 \
+	PSW_REGIONS=$(@D)/regions.json PSW_REGIONS_ONLY=1 \
+	    $(NEXTPNR) --json $< --lpf $(LPF) --seed $* --placer static \
 	    --pre-pack flow/clocks.py --pre-place flow/floorplan.py \
-	    --post-route flow/dump_placement.py \
+	    --no-route --write $@.tmp --log $(@D)/place.log > /dev/null
+	mv $@.tmp $@
+
+$(FLOW_DIR)/free%/routed.done: $(FLOW_DIR)/free%/placed.json $(ROUTE_INPUTS)
+	PSW_PLACEMENT=$(@D)/placement.csv \
+	    $(NEXTPNR) --json $< --lpf $(LPF) --seed $* --no-place --router router1 \
+	    --pre-route flow/route_clocks.py --post-route flow/dump_placement.py \
 	    --report $(@D)/report.json --textcfg $(@D)/psw.config \
 	    --log $(@D)/pnr.log > /dev/null || true
 	python3 flow/check_timing.py $(@D)/pnr.log $(@D)/report.json $(@D)/timing.md \
