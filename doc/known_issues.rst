@@ -27,31 +27,36 @@ The missed targets are given in the next table.
      - Evidence
    * - T1
      - The image fits the LFE5U-85F-8.
-     - Met at packing: 69,656 logic cells of the 83,640 (83 %) at commit
-       57f0896, after the ingress and egress units and the MAC state
-       machines took a shared next state (85,511 and 102 % before). The
-       placement legalises with the copies in their strips, but the logic
-       cells are above the static placer's 70 % density target and the image
-       does not route (T2).
-     - runs/synth_full_2.md, runs/pnr_full_2.md, runs/ci_57f0896.md
+     - Met at packing: 55,026 logic cells of the 83,640 (65 %) at commit
+       be8406e, after the shared next state of the control unit and the
+       port FIFOs and the area passes of the units (69,656 and 83 % at
+       1784b01). The placement legalises with the copies in their columns.
+     - runs/pnr_full_3.md, runs/synth_full_2.md
    * - T2
      - Every clock met, hold included, on the full device, and the three
        copies in disjoint regions on the routed placement.
-     - Not measured. Routing stalled in every run of this state: with the
-       copies in their strips router2's overuse stayed between about 72,700
-       and 78,400 wires from the sixth to the eighth iteration, and without
-       regions between about 18,900 and 22,300 from the ninth to the
-       fifteenth.
-       The placer's estimate of the fabric clock is 41 MHz with regions and
-       63 MHz without, against 93.75 MHz.
-     - runs/pnr_full_2.md
+     - Missed. Routed once, commit 04ce2e7, seed 1 (router1 on the
+       written placement): clk_fab 69.58 MHz against 93.75, clk_tx 94.04
+       against 125, clk_sup 72.41 against 125, rgmii_rxc[1] 123.59 and
+       rgmii_rxc[3] 110.16 against 125; clk_reg, qspi_sck and the other
+       six receive clocks met. No hold violation reported. Crossings from
+       clk_fab and clk_tx into clk_reg and from clk_sup into the receive
+       clocks exceed the shorter clock period. Every worst path is three
+       quarters routing between copy columns. The region check passed on
+       that placement (25,717 copy cells). The route step ran without the
+       receive, QSPI and PLL output constraints, which the committed flow
+       now sets (flow/route_clocks.py). Other seeds not routed.
+     - runs/pnr_full_3.md
    * - T3
      - Unit LUT counts near the customer's estimates (not a target to pad or
        cut to).
-     - Over. Ports, ingress, egress and the realigner are above their
-       estimates (table in the specification's LUT budget). The control unit
-       is below its estimate, 6,614 cells against 7,800 at commit a1953bd.
-     - runs/synth_full_1.md, runs/port_area.md, runs/ctrl_area.md
+     - Over for ingress (10,727 packed cells against 5,500), egress (11,791
+       cells against 6,700) and the realigner (about 10,950 against 9,000).
+       The eight ports (about 12,200 against 18,400) and the control unit
+       (6,614 against 7,800) are below. The specification's LUT budget holds
+       the table with the run of each figure.
+     - runs/port_area.md, runs/ctrl_area.md, runs/ingress_area.md,
+       runs/egress_area.md
    * - T4
      - Port out of context a third above 125 MHz (166 MHz).
      - Missed on seeds 1 to 4 at commit 656be3e, lowest clock 154.3 MHz
@@ -130,9 +135,8 @@ The parts not built yet are the following:
   specification's section 10 gives its rules and the planned test;
 - the gate-level smoke test on the synthesized netlist, the short four-state
   run in Icarus of the whole core, and line coverage of 90 %;
-- a routed place and route on the committed seed and others, with the
-  crossing and region checks, the placement picture and the bitstream, all
-  waiting for T2;
+- place and route of seeds 2 to 4 with the committed two-step flow, and the
+  bitstream;
 - full-length top-level runs (make tb-full) and line coverage on the current
   RTL were not run in this state.
 

@@ -45,8 +45,8 @@ doc/known_issues.rst.
 | faults | planted-fault table: each fault planted in a copy of the tree must be caught |
 | synth | Yosys synthesis, copy flops onto their direct input, and the TMR netlist check |
 | pack | nextpnr packing for the LFE5U-85F-8, CABGA381 |
-| pnr | placement without regions, then place and route with the copies in their regions (committed seed), timing, crossing and region checks |
-| pnr-free | the same place and route without the copies' regions, with timing checks and the placement picture |
+| pnr | placement without regions, then placement with the copies in their regions, written out and routed by router1 in a second step (committed seed), timing, crossing and region checks |
+| pnr-free | the same two steps without the copies' regions, with timing checks and the placement picture |
 | area UNIT=module | logic cells of one unit synthesized alone |
 | pnr-seeds | place and route on four seeds side by side |
 | bit | bitstream (never committed) |
@@ -61,7 +61,7 @@ redone when the content of its inputs changes.
 ## Status
 
 Unless a row names another run, the figures come from CI on a fresh clone of
-commit 57f0896 (runs/ci_57f0896.md). doc/known_issues.rst holds every open
+commit be8406e (runs/ci_be8406e.md). doc/known_issues.rst holds every open
 item with its reason.
 
 | Item | Target | State | Evidence |
@@ -75,15 +75,15 @@ item with its reason.
 | Reset synchronizer copy flips | masked | met in every domain | runs/reset_copies.md |
 | RAM single and double flips | masked or reported | met except descriptor RAMs, where the reader stops (listed miss) | runs/fault_injection.md |
 | Internal header flips on the bus | frame aborted, ring space returned | met: 32 of 32 | runs/fault_injection.md |
-| Netlist check of copies and voters | every group in three copies with voters | met: 185 groups, 4,024 bits (117 groups voted in every copy, 68 with one shared next state voted in copy 0), 14 reset synchronizers | make synth |
+| Netlist check of copies and voters | every group in three copies with voters | met: 236 groups, 5,124 bits (54 groups voted in every copy, 182 with one shared next state voted in copy 0), 14 reset synchronizers | make synth |
 | Planted-fault table | every fault caught | met: 4 of 4 | make faults |
-| Fit on the LFE5U-85F-8 | image places | met: 69,656 logic cells of 83,640 (83 %) after packing; placed with and without the copies' regions | runs/synth_full_2.md, runs/pnr_full_2.md |
-| Every clock met, hold included, on the full device | all clocks, committed seed and one of three others | open: placed, but routing stalled in every run (router2 overuse about 72,700 to 78,400 wires with regions, 18,900 to 22,300 without); placer estimate of the fabric clock 41 MHz with regions, 63 MHz without | runs/pnr_full_2.md |
-| Three copies in disjoint regions on the routed placement | region check passes | open: passes on the placement of seed 1 (22,224 copy cells in 39 disjoint regions), which does not route | runs/pnr_full_2.md |
+| Fit on the LFE5U-85F-8 | image places and routes | met: 55,026 logic cells of 83,640 (65 %) after packing, 46,006 LUT4 against the 47,400 estimate; placed and routed with the copies in their regions (commit 04ce2e7, seed 1) | runs/pnr_full_3.md |
+| Every clock met, hold included, on the full device | all clocks, committed seed and one of three others | missed: routed at 04ce2e7, seed 1: clk_fab 69.58 MHz (93.75), clk_tx 94.04 (125), clk_sup 72.41 (125), rgmii_rxc[1] 123.59 and [3] 110.16 (125), the rest met; no hold violation reported; several crossings over their bound; other seeds not routed | runs/pnr_full_3.md |
+| Three copies in disjoint regions on the routed placement | region check passes | met: 25,717 copy cells in 3 disjoint regions of interleaved columns (04ce2e7, seed 1) | runs/pnr_full_3.md |
 | Realigner out of context | 125 MHz | met: 131.4 to 134.1 MHz | runs/realigner_ooc.md |
 | Port out of context | 166 MHz (125 MHz plus a third) | missed on seeds 1 to 4, lowest clock 154.3 MHz; hold not reported | runs/port_area.md |
 | Ingress out of context | 125 MHz | open: 96.53 to 104.45 MHz on seeds 1 to 4 | runs/ingress_ooc.md |
-| Egress out of context | 125 MHz | open: 113.4 MHz (seed 1), 118.2 MHz (seed 2) | runs/egress_ooc.md |
+| Egress out of context | 125 MHz | open: 114.3 MHz (seed 1), 117.2 MHz (seed 2) at 4fd475b | runs/egress_area.md |
 | Latency, last byte in to first byte out, idle port, full load | 10 us | met: 9.133 us over 300 probes at full length (derived bound 9.80 us) | runs/tb_full_0e6655a.md |
 | Failover | 1 ms | derived 47.6 us; reference-loss tests pass | doc/specification.rst section 9.3 |
 | Scrub | every resident word per 100 ms | derived 11.18 ms per pass for 1,024-word RAMs | doc/specification.rst section 7.1 |
