@@ -171,6 +171,15 @@ The following points are stated so that they can be judged:
   flip bits in them, because it finds only ``psw_ram_sdp`` and
   ``psw_ram_tdp`` instances and needs an ECC_LOG number for each.
 - Upsets of the FPGA's configuration memory are outside this design.
+- The staging scrub agent now takes its RAM port only while the packer is
+  idle. The specification argues that a scrub pass still ends within
+  100 ms at full load, but this was not measured.
+- The statistics byte pre-counters are 14 bits wide by the arithmetic of the
+  specification (6,643 bytes between two takes). The largest byte delta
+  seen by the testbenches is 3,805, so no test reaches the width.
+- The ring scrub agent repeats an abandoned step, while the specification's
+  scrub section says the step moves to the next word. The documents give the
+  ring's behaviour as built, and the 100 ms bound holds either way.
 - The egress descriptor decoder's pipeline registers (the picked code word,
   and the start, length and flags after decoding) are single registers. A
   flip in the code word is corrected by its SECDED decoder. A flip in the
