@@ -177,9 +177,6 @@ The following points are stated so that they can be judged:
 - The statistics byte pre-counters are 14 bits wide by the arithmetic of the
   specification (6,643 bytes between two takes). The largest byte delta
   seen by the testbenches is 3,805, so no test reaches the width.
-- The ring scrub agent repeats an abandoned step, while the specification's
-  scrub section says the step moves to the next word. The documents give the
-  ring's behaviour as built, and the 100 ms bound holds either way.
 - The egress descriptor decoder's pipeline registers (the picked code word,
   and the start, length and flags after decoding) are single registers. A
   flip in the code word is corrected by its SECDED decoder. A flip in the
