@@ -189,11 +189,15 @@ The following points are stated so that they can be judged:
   voted before use, so one flip is outvoted, but this was not injected.
 - Hold is judged by nextpnr-ecp5 alone. It prints its hold line only when
   it finds violations, so ``flow/check_timing.py`` takes the absence of that
-  line after the final timing report as zero. Its hold analysis adds no
-  clock-tree skew between launch and capture flops, and no independent hold
-  analysis exists in the flow. Two small designs built to have hold
-  violations across derived clocks out of context gave no hold report, so the
-  check has not been seen to catch a real hold miss.
+  line after the final timing report as zero. No independent hold analysis
+  exists in the flow. Two small designs built to have hold violations across
+  derived clocks out of context gave no hold report. On the whole image
+  (commit be8406e, seed 1) it reported one hold violation of 0.44 ns in the
+  register clock multiplexer, from ``u_regmux.gate_a`` to the
+  synchronizer of ``gate_b``, with 1.11 ns of skew on the fabric-routed
+  ``clk_reg_a`` net. So the analysis does include the skew of a clock routed
+  in the fabric, but whether it models the skew of the global clock tree was
+  not established.
 - Every flop of a triplicated copy, and every flop fed by a voter, takes its
   input on M (``flow/direct_inputs.py``), so none of them shares a slice with
   the LUT that drives it, and the floorplan script places the copies' cells
