@@ -35,17 +35,16 @@ The missed targets are given in the next table.
    * - T2
      - Every clock met, hold included, on the full device, and the three
        copies in disjoint regions on the routed placement.
-     - Missed. Routed once, commit 04ce2e7, seed 1 (router1 on the
-       written placement): clk_fab 69.58 MHz against 93.75, clk_tx 94.04
-       against 125, clk_sup 72.41 against 125, rgmii_rxc[1] 123.59 and
-       rgmii_rxc[3] 110.16 against 125; clk_reg, qspi_sck and the other
-       six receive clocks met. No hold violation reported. Crossings from
-       clk_fab and clk_tx into clk_reg and from clk_sup into the receive
-       clocks exceed the shorter clock period. Every worst path is three
-       quarters routing between copy columns. The region check passed on
-       that placement (25,717 copy cells). The route step ran without the
-       receive, QSPI and PLL output constraints, which the committed flow
-       now sets (flow/route_clocks.py). Other seeds not routed.
+     - Missed. Routed with the committed flow at commit be8406e, seed 1:
+       clk_fab 67.97 MHz against 93.75, clk_tx 87.77 against 125, clk_sup
+       76.03 against 125, rgmii_rxc[2], [3] and [5] at 118.62, 114.05 and
+       118.41 against 125; clk_reg, qspi_sck and the other five receive
+       clocks met. No hold violation reported. Seven crossings (clk_sup into
+       four receive clocks and clk_fab, clk_fab and clk_tx into clk_reg)
+       exceed the shorter clock period. Every worst path is three quarters
+       routing between copy columns. The region check passed on the routed
+       placement (25,717 copy cells). A first route of 04ce2e7 gave clk_fab
+       69.58 MHz. Other seeds not routed.
      - runs/pnr_full_3.md
    * - T3
      - Unit LUT counts near the customer's estimates (not a target to pad or

@@ -86,8 +86,8 @@ for line in log.splitlines():
 
 util = report["utilization"]
 lines = ["| Clock | Target MHz | Achieved MHz | Result |", "|---|---|---|---|"] + rows
-lines += ["", "Hold violations reported by nextpnr: %d (its hold analysis leaves out "
-          "clock-tree skew)" % hold_count, "",
+lines += ["", "Hold violations reported by nextpnr: %d (nextpnr's own analysis, no "
+          "independent check)" % hold_count, "",
           "| Crossing | Routed max delay ns | Bound ns | Result |", "|---|---|---|---|"]
 for source, dest, delay, bound, verdict in crossings:
     lines.append("| %s -> %s | %.2f | %s | %s |"

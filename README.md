@@ -77,9 +77,9 @@ item with its reason.
 | Internal header flips on the bus | frame aborted, ring space returned | met: 32 of 32 | runs/fault_injection.md |
 | Netlist check of copies and voters | every group in three copies with voters | met: 236 groups, 5,124 bits (54 groups voted in every copy, 182 with one shared next state voted in copy 0), 14 reset synchronizers | make synth |
 | Planted-fault table | every fault caught | met: 4 of 4 | make faults |
-| Fit on the LFE5U-85F-8 | image places and routes | met: 55,026 logic cells of 83,640 (65 %) after packing, 46,006 LUT4 against the 47,400 estimate; placed and routed with the copies in their regions (commit 04ce2e7, seed 1) | runs/pnr_full_3.md |
-| Every clock met, hold included, on the full device | all clocks, committed seed and one of three others | missed: routed at 04ce2e7, seed 1: clk_fab 69.58 MHz (93.75), clk_tx 94.04 (125), clk_sup 72.41 (125), rgmii_rxc[1] 123.59 and [3] 110.16 (125), the rest met; no hold violation reported; several crossings over their bound; other seeds not routed | runs/pnr_full_3.md |
-| Three copies in disjoint regions on the routed placement | region check passes | met: 25,717 copy cells in 3 disjoint regions of interleaved columns (04ce2e7, seed 1) | runs/pnr_full_3.md |
+| Fit on the LFE5U-85F-8 | image places and routes | met: 55,026 logic cells of 83,640 (65 %) after packing, 46,006 LUT4 against the 47,400 estimate; placed and routed with the copies in their regions (be8406e, seed 1) | runs/pnr_full_3.md |
+| Every clock met, hold included, on the full device | all clocks, committed seed and one of three others | missed: routed at be8406e, seed 1: clk_fab 67.97 MHz (93.75), clk_tx 87.77 (125), clk_sup 76.03 (125), rgmii_rxc[2], [3], [5] 114.05 to 118.62 (125), the rest met; no hold violation reported; seven crossings over their bound; other seeds not routed | runs/pnr_full_3.md |
+| Three copies in disjoint regions on the routed placement | region check passes | met: 25,717 copy cells in 3 disjoint regions of interleaved columns (be8406e and 04ce2e7, seed 1) | runs/pnr_full_3.md |
 | Realigner out of context | 125 MHz | met: 131.4 to 134.1 MHz | runs/realigner_ooc.md |
 | Port out of context | 166 MHz (125 MHz plus a third) | missed on seeds 1 to 4, lowest clock 154.3 MHz; hold not reported | runs/port_area.md |
 | Ingress out of context | 125 MHz | open: 96.53 to 104.45 MHz on seeds 1 to 4 | runs/ingress_ooc.md |

@@ -167,24 +167,76 @@ does not move cells) and passed:
 
     check_regions: PASS: 25717 TMR cells in 3 regions of 62 rectangles, regions disjoint
 
-runs/pnr_full_3_placement.png is its picture: copies 0, 1 and 2 in red,
-green and blue, their columns in pale shades, other logic grey and block
-RAM yellow.
+Its picture looks like that of the be8406e run below (copies 0, 1 and 2 in
+red, green and blue, their columns in pale shades, other logic grey and
+block RAM yellow).
 
 Run time on this machine, one core each: the placement without regions 16
 min, the placement with regions 18 min, routing 61 min (router1), about 95
 minutes in all. No bitstream was packed from this run.
 
+## Routed result, commit be8406e, seed 1, committed flow
+
+The netlist of be8406e was placed and routed with the two steps of make pnr
+(commit 4a63778), run by hand with the same commands: the placement without
+regions of make pnr (prior.csv), the placement with regions written out, and
+router1 with flow/route_clocks.py. Routing completed (`Router1 time
+2678.44s`), and this run carries every clock constraint, so its figures
+replace those above where they differ. check_timing failed as expected and
+check_regions passed:
+
+    check_timing: FAIL: 13 timing problems
+    check_regions: PASS: 25717 TMR cells in 3 regions of 62 rectangles, regions disjoint
+
+Routed Fmax against the targets:
+
+| Clock                  | Target (MHz) | Routed Fmax (MHz) | State  |
+|------------------------|--------------|-------------------|--------|
+| clk_fab                | 93.75        | 67.97             | missed |
+| clk_tx                 | 125          | 87.77             | missed |
+| clk_sup (oscillator)   | 125          | 76.03             | missed |
+| clk_reg                | 50           | 70.16             | met    |
+| qspi_sck               | 25           | 90.27             | met    |
+| rgmii_rxc[0] to [7]    | 125          | 136.61, 143.99, 118.62, 114.05, 148.72, 118.41, 127.65, 132.64 | [2], [3], [5] missed |
+
+The worst paths are of the same kind as in the run above:
+
+    clk_fab  14.71 ns: g_port[2].u_port.u_rxfifo.u_rstate.u_copy0 -> u_rstate.u_copy0,
+             3.10 ns logic, 11.62 ns routing
+    clk_tx   11.39 ns: g_port[0].u_port.u_mac_tx.u_ctl.u_copy0 -> u_txfifo.u_rstate.u_copy1,
+             2.02 ns logic, 9.38 ns routing
+    clk_sup  13.15 ns: u_ctrl.u_sup.u_ref_a.u_state.u_copy0 -> u_sup.u_seq.u_copy1,
+             2.38 ns logic, 10.78 ns routing
+
+No hold violation was reported. Seven crossings exceed the shorter of their
+two clock periods (from timing.md of flow/check_timing.py):
+
+| Crossing                        | Routed max delay (ns) | Bound (ns) |
+|---------------------------------|-----------------------|------------|
+| clk_sup -> rgmii_rxc[0] to [3]  | 8.70 to 9.05          | 8.00       |
+| clk_sup -> clk_fab              | 8.32                  | 8.00       |
+| clk_fab -> clk_reg              | 10.70                 | 10.67      |
+| clk_tx -> clk_reg               | 8.44                  | 8.00       |
+
+runs/pnr_full_3_placement.png is the picture of this placement. The same
+placement routed earlier without the receive, QSPI and PLL output
+constraints (router1, 3,550 s) gave clk_fab 66.06 MHz, clk_tx 87.15 MHz and
+one hold violation of 0.44 ns in the register clock multiplexer
+(`u_regmux.gate_a` to the synchronizer of `gate_b`, with 1.11 ns of skew on
+the fabric-routed `clk_reg_a`), which the constrained route did not
+repeat. Placement took 17 minutes and routing 45 minutes, after the
+placement without regions (16 minutes).
+
 ## Decision
 
 The whole image now places with the three copies in disjoint interleaved
-columns and routes, and the region check passes on the routed placement. It
-does not meet timing. The fabric clock reaches 69.58 MHz of 93.75, the
-transmit clock 94.04 of 125 and the supervisor clock 72.41 of 125, two of
-the eight receive clocks miss 125 MHz, and several clock crossings exceed
-their bound. Every worst path is mostly routing between copy columns, on a
-shared next state that loads all three copies' flops through their M
-inputs. The next steps are, in this order:
+columns and routes (04ce2e7 and be8406e, seed 1), and the region check
+passes on the routed placement. It does not meet timing. On be8406e the
+fabric clock reaches 67.97 MHz of 93.75, the transmit clock 87.77 of 125 and
+the supervisor clock 76.03 of 125, three of the eight receive clocks miss
+125 MHz, and seven clock crossings exceed their bound. Every worst path is
+mostly routing between copy columns, on a shared next state that loads all
+three copies' flops through their M inputs. The next steps are, in this order:
 
 - route every seed with the committed two-step flow and its clock
   constraints (make pnr-seeds), and read the worst paths of each clock;
@@ -199,14 +251,17 @@ inputs. The next steps are, in this order:
 
 ## Not run or not checked
 
-- The route step of the recorded run had no constraint on the receive
-  clocks, the QSPI clock and the PLL outputs (above). Routes of the same
-  placements with the commands of the committed route step, on 04ce2e7 and be8406e seed 1,
-  were started in this session and had not finished when this record was
-  written.
+- The first routed run (04ce2e7) had no constraint on the receive clocks,
+  the QSPI clock and the PLL outputs. The same placement routed with the
+  committed route step had not finished when this record was written. The
+  be8406e run above has every constraint.
 - Seeds 2 to 4 were not routed. router2 runs of seed 2 diverged (table).
 - No bitstream was packed, and nothing ran on hardware.
 - Hold is nextpnr's own analysis, without clock-tree skew (known issues).
-- The netlist of be8406e (the fill in port pairs) was placed and routed with
-  router2 only, which diverged on seed 2 (13,011 overused wires at the 25th
-  iteration) and was stopped on seed 1 at 4,784 (25th iteration).
+- router2 on the be8406e netlist diverged on seed 2 (13,011 overused wires
+  at the 25th iteration) and was stopped on seed 1 at 4,784 (25th
+  iteration). Whether the fill change helped routing is therefore not
+  shown, since router1 also routed the netlist without it.
+- make pnr was not run through make for seed 1 in this session. Its two
+  steps were run by hand with the recipe's commands, and seed 2 of be8406e
+  was started through make and had not finished.
