@@ -61,7 +61,7 @@ redone when the content of its inputs changes.
 ## Status
 
 Unless a row names another run, the figures come from CI on a fresh clone of
-commit 345f9b9 (runs/ci_345f9b9.md); only documents changed after it. doc/known_issues.rst holds every open
+commit 345f9b9 (runs/ci_345f9b9.md). Only documents, run records and one message line of flow/check_timing.py (its test passed) changed after it. doc/known_issues.rst holds every open
 item with its reason.
 
 | Item | Target | State | Evidence |
