@@ -172,7 +172,7 @@ red, green and blue, their columns in pale shades, other logic grey and
 block RAM yellow).
 
 Run time on this machine, one core each: the placement without regions 16
-min, the placement with regions 18 min, routing 61 min (router1), about 95
+min, the placement with regions 11 min, routing 61 min (router1), about 90
 minutes in all. No bitstream was packed from this run.
 
 ## Routed result, commit be8406e, seed 1, committed flow
@@ -224,8 +224,8 @@ constraints (router1, 3,550 s) gave clk_fab 66.06 MHz, clk_tx 87.15 MHz and
 one hold violation of 0.44 ns in the register clock multiplexer
 (`u_regmux.gate_a` to the synchronizer of `gate_b`, with 1.11 ns of skew on
 the fabric-routed `clk_reg_a`), which the constrained route did not
-repeat. Placement took 17 minutes and routing 45 minutes, after the
-placement without regions (16 minutes).
+repeat. Placement took 10 minutes and routing 45 minutes, after the
+placement without regions (14 minutes).
 
 ## Decision
 
