@@ -252,9 +252,11 @@ three copies' flops through their M inputs. The next steps are, in this order:
 ## Not run or not checked
 
 - The first routed run (04ce2e7) had no constraint on the receive clocks,
-  the QSPI clock and the PLL outputs. The same placement routed with the
-  committed route step had not finished when this record was written. The
-  be8406e run above has every constraint.
+  the QSPI clock and the PLL outputs. The same placement was routed again
+  with the committed route step (router1, 3,001 s): clk_fab 69.98 MHz,
+  clk_tx 92.94, clk_sup 74.92, rgmii_rxc[0], [1] and [3] at 124.50, 122.88
+  and 110.44, the other clocks met, no hold violation, 12 problems in
+  check_timing, and check_regions passed.
 - Seeds 2 to 4 were not routed. router2 runs of seed 2 diverged (table).
 - No bitstream was packed, and nothing ran on hardware.
 - Hold is nextpnr's own analysis, without clock-tree skew (known issues).
