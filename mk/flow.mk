@@ -28,9 +28,12 @@ $(FLOW_DIR)/synth_raw.json: $(FLOW_DIR)/synth.sha
 	    yosys -q -l $(FLOW_DIR)/synth.log -c flow/synth.tcl
 	mv $@.tmp $@
 
+$(FLOW_DIR)/tmr.sha: FORCE
+	@$(STAMP) $@ flow/direct_inputs.py flow/check_tmr.py
+
 # copies 1 and 2 of shared registers onto the flops' direct input, then the
 # netlist check
-$(FLOW_DIR)/psw_top.json: $(FLOW_DIR)/synth_raw.json flow/direct_inputs.py flow/check_tmr.py
+$(FLOW_DIR)/psw_top.json: $(FLOW_DIR)/synth_raw.json $(FLOW_DIR)/tmr.sha
 	cp $< $@.tmp
 	python3 flow/direct_inputs.py $@.tmp
 	python3 flow/check_tmr.py $@.tmp $(FLOW_DIR)/tmr_report.txt
@@ -69,6 +72,9 @@ LINT_TARGETS += regions-check-test
 $(FLOW_DIR)/pack.sha: FORCE
 	@$(STAMP) $@ $(PNR_INPUTS)
 
+$(FLOW_DIR)/route.sha: FORCE
+	@$(STAMP) $@ $(ROUTE_INPUTS)
+
 $(FLOW_DIR)/pack.done: $(FLOW_DIR)/psw_top.json $(FLOW_DIR)/pack.sha
 	$(NEXTPNR) --json $< --lpf $(LPF) --pre-pack flow/clocks.py --pack-only \
 	    --log $(FLOW_DIR)/pack.log > /dev/null
@@ -85,7 +91,7 @@ pack: $(FLOW_DIR)/pack.done
 # A first placement without regions (but with the ring block RAMs in their
 # sites) gives every copy cell the spot where its nets pull it, and the
 # floorplan then places it at the nearest legal place in its region.
-$(FLOW_DIR)/seed%/prior.csv: $(FLOW_DIR)/psw_top.json $(FLOW_DIR)/pack.sha flow/prior_placement.py
+$(FLOW_DIR)/seed%/prior.csv: $(FLOW_DIR)/psw_top.json $(FLOW_DIR)/pack.sha
 	mkdir -p $(@D)
 	PSW_REGIONS=$(@D)/prior_regions.json PSW_REGIONS_ONLY=1 \
 	    $(NEXTPNR) --json $< --lpf $(LPF) --seed $* --placer static --pre-pack flow/clocks.py \
@@ -109,11 +115,11 @@ $(FLOW_DIR)/seed%/placed.json: $(FLOW_DIR)/psw_top.json $(FLOW_DIR)/pack.sha $(F
 
 # router1: router2 left a few thousand overused wires in every run and then
 # diverged, where router1 finished the same placement (runs/pnr_full_3.md)
-$(FLOW_DIR)/seed%/routed.done: $(FLOW_DIR)/seed%/placed.json $(ROUTE_INPUTS)
+$(FLOW_DIR)/seed%/routed.done: $(FLOW_DIR)/seed%/placed.json $(FLOW_DIR)/route.sha
 	PSW_PLACEMENT=$(@D)/placement.csv \
 	    $(NEXTPNR) --json $< --lpf $(LPF) --seed $* --no-place --router router1 \
 	    --pre-route flow/route_clocks.py --post-route flow/dump_placement.py \
-	    --report $(@D)/report.json --textcfg $(@D)/psw.config \
+	    --report $(@D)/report.json --detailed-timing-report --textcfg $(@D)/psw.config \
 	    --log $(@D)/pnr.log > /dev/null || true
 	python3 flow/check_timing.py $(@D)/pnr.log $(@D)/report.json $(@D)/timing.md \
 	    > $(@D)/timing_check.txt || true
@@ -136,11 +142,11 @@ $(FLOW_DIR)/free%/placed.json: $(FLOW_DIR)/psw_top.json $(FLOW_DIR)/pack.sha
 	    --no-route --write $@.tmp --log $(@D)/place.log > /dev/null
 	mv $@.tmp $@
 
-$(FLOW_DIR)/free%/routed.done: $(FLOW_DIR)/free%/placed.json $(ROUTE_INPUTS)
+$(FLOW_DIR)/free%/routed.done: $(FLOW_DIR)/free%/placed.json $(FLOW_DIR)/route.sha
 	PSW_PLACEMENT=$(@D)/placement.csv \
 	    $(NEXTPNR) --json $< --lpf $(LPF) --seed $* --no-place --router router1 \
 	    --pre-route flow/route_clocks.py --post-route flow/dump_placement.py \
-	    --report $(@D)/report.json --textcfg $(@D)/psw.config \
+	    --report $(@D)/report.json --detailed-timing-report --textcfg $(@D)/psw.config \
 	    --log $(@D)/pnr.log > /dev/null || true
 	python3 flow/check_timing.py $(@D)/pnr.log $(@D)/report.json $(@D)/timing.md \
 	    > $(@D)/timing_check.txt || true
