@@ -14,7 +14,7 @@ SYNTH_INPUTS = $(RTL_LISTS) $(RTL_FILES) $(wildcard rtl/common/*.vh) flow/synth.
 PNR_INPUTS   = $(LPF) flow/clocks.py flow/floorplan.py flow/dump_placement.py flow/prior_placement.py
 ROUTE_INPUTS = flow/route_clocks.py
 
-.PHONY: synth tmr-check-test timing-check-test regions-check-test pack pnr pnr-free pnr-seeds bit
+.PHONY: synth tmr-check-test timing-check-test regions-check-test pack pnr pnr-free pnr-seeds paths bit
 
 # ----------------------------------------------------------------------------
 # Synthesis and netlist check
@@ -119,7 +119,7 @@ $(FLOW_DIR)/seed%/routed.done: $(FLOW_DIR)/seed%/placed.json $(FLOW_DIR)/route.s
 	PSW_PLACEMENT=$(@D)/placement.csv \
 	    $(NEXTPNR) --json $< --lpf $(LPF) --seed $* --no-place --router router1 \
 	    --pre-route flow/route_clocks.py --post-route flow/dump_placement.py \
-	    --report $(@D)/report.json --detailed-timing-report --textcfg $(@D)/psw.config \
+	    --report $(@D)/report.json --detailed-timing-report --write $(@D)/routed.json --textcfg $(@D)/psw.config \
 	    --log $(@D)/pnr.log > /dev/null || true
 	python3 flow/check_timing.py $(@D)/pnr.log $(@D)/report.json $(@D)/timing.md \
 	    > $(@D)/timing_check.txt || true
@@ -146,7 +146,7 @@ $(FLOW_DIR)/free%/routed.done: $(FLOW_DIR)/free%/placed.json $(FLOW_DIR)/route.s
 	PSW_PLACEMENT=$(@D)/placement.csv \
 	    $(NEXTPNR) --json $< --lpf $(LPF) --seed $* --no-place --router router1 \
 	    --pre-route flow/route_clocks.py --post-route flow/dump_placement.py \
-	    --report $(@D)/report.json --detailed-timing-report --textcfg $(@D)/psw.config \
+	    --report $(@D)/report.json --detailed-timing-report --write $(@D)/routed.json --textcfg $(@D)/psw.config \
 	    --log $(@D)/pnr.log > /dev/null || true
 	python3 flow/check_timing.py $(@D)/pnr.log $(@D)/report.json $(@D)/timing.md \
 	    > $(@D)/timing_check.txt || true
@@ -160,6 +160,16 @@ pnr-free: $(FLOW_DIR)/free$(SEED)/routed.done
 
 pnr-seeds: $(foreach s,$(SEEDS),$(FLOW_DIR)/seed$(s)/routed.done)
 	for s in $(SEEDS); do echo "seed $$s:"; cat $(FLOW_DIR)/seed$$s/timing_check.txt; done
+
+# the 20 worst routed paths of every clock, with their copy columns:
+# make paths RUN=seed1 (or free1)
+RUN ?= seed$(SEED)
+
+paths:
+	PSW_PATHS=$(FLOW_DIR)/$(RUN)/paths.md \
+	    $(NEXTPNR) --json $(FLOW_DIR)/$(RUN)/routed.json --lpf $(LPF) --no-place --no-route \
+	    --run flow/worst_paths.py --log $(FLOW_DIR)/$(RUN)/paths.log > /dev/null
+	head -n 40 $(FLOW_DIR)/$(RUN)/paths.md
 
 bit: pnr
 	ecppack --compress $(FLOW_DIR)/seed$(SEED)/psw.config $(FLOW_DIR)/psw_top.bit
