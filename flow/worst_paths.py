@@ -16,6 +16,9 @@ import re
 N_PATHS = int(os.environ.get("PSW_PATHS_N", "20"))
 OUT = os.environ.get("PSW_PATHS")
 WANT = [c for c in os.environ.get("PSW_PATHS_CLOCKS", "").split(",") if c]
+# PSW_PATHS_ESTIMATE=1 accepts a placed netlist and takes nextpnr's delay
+# estimate for every unrouted net
+ESTIMATE = os.environ.get("PSW_PATHS_ESTIMATE") == "1"
 
 # copy k owns the tile columns x % 6 == 2k (flow/floorplan.py)
 PITCH = 6
@@ -143,25 +146,27 @@ for name, cell in cells.items():
 unrouted = set()
 
 
+# routed delay of every net to each of its users, read once
+user_delay = {}
+for net_name, net in ctx.nets:
+    if net.driver.cell is None:
+        continue
+    routed = len(net.wires) > 0
+    for user in net.users:
+        user_delay[(user.cell.name, user.port)] = (net, ns(ctx.getNetinfoRouteDelay(net, user)), routed)
+
+
 def input_arrival(name, port):
-    cell = cells[name]
-    net = net_of(cell, port)
-    if net is None or net.driver.cell is None:
+    got = user_delay.get((name, port))
+    if got is None:
         return None
+    net, wire, routed = got
     source = (net.driver.cell.name, net.driver.port)
     if source not in arrival:
         return None
-    base, clock = arrival[source]
-    user = None
-    for candidate in net.users:
-        if candidate.cell.name == name and candidate.port == port:
-            user = candidate
-            break
-    if user is None:
-        return None
-    if len(net.wires) == 0:
+    if not routed:
         unrouted.add(net.name)
-    wire = ns(ctx.getNetinfoRouteDelay(net, user))
+    base, clock = arrival[source]
     return (base + wire, clock, source, net.name, wire)
 
 
@@ -237,8 +242,9 @@ for name, port, clock in endpoints:
 
 lines = []
 lines.append("# Worst routed paths\n")
-lines.append("Arrival times propagated by flow/worst_paths.py from the routed net delays; "
-             "%d combinational cells in loops were left out.\n" % loops)
+lines.append("Arrival times propagated by flow/worst_paths.py from the %s net delays; "
+             "%d combinational cells in loops were left out.\n"
+             % ("estimated" if unrouted else "routed", loops))
 lines.append("| Launch clock | Capture clock | Endpoints | Worst (ns) |")
 lines.append("|---|---|---|---|")
 for (launch, capture), items in sorted(results.items()):
@@ -295,7 +301,7 @@ for (launch, capture), items in sorted(results.items()):
     lines.append("")
     lines.extend(details)
 
-if unrouted:
+if unrouted and not ESTIMATE:
     raise RuntimeError("worst_paths: %d nets on timed paths are not routed, first %s"
                        % (len(unrouted), sorted(unrouted)[0]))
 if not results:
