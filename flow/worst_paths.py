@@ -307,6 +307,20 @@ if unrouted and not ESTIMATE:
 if not results:
     raise RuntimeError("worst_paths: no timed path found")
 
+# every crossing endpoint, with its start point, for the crossing table
+lines.append("## Crossings\n")
+lines.append("| Launch clock | Capture clock | Delay (ns) | Levels | Start | End |")
+lines.append("|---|---|---|---|---|---|")
+for (launch, capture), items in sorted(results.items()):
+    if launch == capture:
+        continue
+    for total, name, port in items:
+        steps = trace(name, port)
+        levels = sum(1 for s in steps if s[0] == "comb")
+        lines.append("| %s | %s | %.2f | %d | %s | %s |"
+                     % (launch, capture, total, levels, steps[0][1], name + "." + port))
+lines.append("")
+
 text = "\n".join(lines) + "\n"
 if OUT:
     with open(OUT, "w") as fh:
