@@ -160,6 +160,9 @@ module psw_top (
     wire [63:0] rx_d;
     wire [7:0]  rx_ctl_r, rx_ctl_f;
 
+    // The PHYs send RXC edge-aligned with its data (their receive clock delay
+    // off). The primary clock network's insertion delay places the capture
+    // edge inside the data eye, so the data pins have no delay element.
     genvar p, b;
     generate
         for (p = 0; p < 8; p = p + 1) begin : g_rx
@@ -182,7 +185,11 @@ module psw_top (
     wire [63:0] tx_d;
     wire [7:0]  tx_ctl_r, tx_ctl_f;
 
-    // The PHYs add the RGMII clock delay, so TXC leaves edge-aligned.
+    // TXC leaves 76 delay taps (about 1.9 ns) after its data, which centres
+    // the PHY's sampling edges in the data eye. The PHYs' own transmit clock
+    // delay must be off.
+    localparam TXC_DELAY_TAPS = 76;
+
     generate
         for (p = 0; p < 8; p = p + 1) begin : g_tx
             for (b = 0; b < 4; b = b + 1) begin : g_bit
@@ -196,9 +203,14 @@ module psw_top (
                 .SCLK (clk_tx), .RST (1'b0),
                 .D0 (tx_ctl_r[p]), .D1 (tx_ctl_f[p]), .Q (rgmii_tx_ctl[p]));
 
+            wire txc_early;
+
             ODDRX1F u_oddr_clk (
                 .SCLK (clk_tx), .RST (1'b0),
-                .D0 (1'b1), .D1 (1'b0), .Q (rgmii_txc[p]));
+                .D0 (1'b1), .D1 (1'b0), .Q (txc_early));
+
+            DELAYG #(.DEL_MODE ("USER_DEFINED"), .DEL_VALUE (TXC_DELAY_TAPS)) u_delay_clk (
+                .A (txc_early), .Z (rgmii_txc[p]));
         end
     endgenerate
 
