@@ -161,19 +161,30 @@ module psw_top (
     wire [7:0]  rx_ctl_r, rx_ctl_f;
 
     // The PHYs send RXC edge-aligned with its data (their receive clock delay
-    // off). The primary clock network's insertion delay places the capture
-    // edge inside the data eye, so the data pins have no delay element.
+    // off), and the primary clock network's insertion delay moves the capture
+    // edge into the data eye. Six delay taps on the data centre the capture
+    // edge in the range of that insertion.
+    localparam RX_DELAY_TAPS = 6;
+
     genvar p, b;
     generate
         for (p = 0; p < 8; p = p + 1) begin : g_rx
+            wire [4:0] rx_late;
+
             for (b = 0; b < 4; b = b + 1) begin : g_bit
+                DELAYG #(.DEL_MODE ("USER_DEFINED"), .DEL_VALUE (RX_DELAY_TAPS)) u_delay (
+                    .A (rgmii_rxd[4*p + b]), .Z (rx_late[b]));
+
                 IDDRX1F u_iddr (
-                    .D (rgmii_rxd[4*p + b]), .SCLK (rgmii_rxc[p]), .RST (1'b0),
+                    .D (rx_late[b]), .SCLK (rgmii_rxc[p]), .RST (1'b0),
                     .Q0 (rx_d[8*p + b]), .Q1 (rx_d[8*p + 4 + b]));
             end
 
+            DELAYG #(.DEL_MODE ("USER_DEFINED"), .DEL_VALUE (RX_DELAY_TAPS)) u_delay_ctl (
+                .A (rgmii_rx_ctl[p]), .Z (rx_late[4]));
+
             IDDRX1F u_iddr_ctl (
-                .D (rgmii_rx_ctl[p]), .SCLK (rgmii_rxc[p]), .RST (1'b0),
+                .D (rx_late[4]), .SCLK (rgmii_rxc[p]), .RST (1'b0),
                 .Q0 (rx_ctl_r[p]), .Q1 (rx_ctl_f[p]));
         end
     endgenerate
