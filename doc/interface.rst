@@ -36,7 +36,7 @@ the device database together with the LPF.
    rgmii_rxc[7:0]     in     LVCMOS25  7, 6, 2, 3  table below         --            PHY receive clocks, on PCLK pins
    rgmii_rx_ctl[7:0]  in     LVCMOS25  7, 6, 2, 3  pin plan            rgmii_rxc[p]  RX_DV rising, RX_DV xor RX_ER falling
    rgmii_rxd[31:0]    in     LVCMOS25  7, 6, 2, 3  pin plan            rgmii_rxc[p]  bits 3:0 rising, 7:4 falling
-   rgmii_txc[7:0]     out    LVCMOS25  7, 6, 2, 3  table below         clk_tx        transmit clock, edge-aligned
+   rgmii_txc[7:0]     out    LVCMOS25  7, 6, 2, 3  table below         clk_tx        transmit clock, 76 delay taps late
    rgmii_tx_ctl[7:0]  out    LVCMOS25  7, 6, 2, 3  pin plan            clk_tx        TX_EN rising, TX_EN xor TX_ER falling
    rgmii_txd[31:0]    out    LVCMOS25  7, 6, 2, 3  pin plan            clk_tx        bits 3:0 rising, 7:4 falling
    mdc                out    LVCMOS25  6           L4                  clk_reg       management clock, 2.5 MHz
@@ -77,10 +77,11 @@ oscillator and has no pin.
 ------------
 
 Each port follows RGMII at 1 Gb/s: 125 MHz, four data lines and one control
-line per direction, both clock edges used. The PHYs must be configured to add
-the RGMII clock delay in both directions, because the receive data are
-captured by IDDRX1F cells on the unshifted receive clock and the transmit
-clock leaves edge-aligned with its data. Receive bytes are taken between
+line per direction, both clock edges used. The PHYs must run with their
+internal RGMII clock delays off in both directions, set by their strapping
+pins. The receive data pass six delay taps and are captured by IDDRX1F cells
+on the receive clock after its primary network, and the transmit clock leaves
+76 delay taps (about 1.9 ns) after its data. Receive bytes are taken between
 RX_DV rising and falling, the preamble and SFD are removed, and a frame with
 RX_ER anywhere is counted in rx_phy_error. While a port's transmit domain is in
 reset, its TX_EN and TX_ER are low. Only 1 Gb/s full duplex is supported.
@@ -93,33 +94,8 @@ affected byte, and its last four bytes carry the inverted FCS.
 3.2 Timing budget
 -----------------
 
-The interface timing rests on figures that are not checked by the tools,
-because nextpnr does not time paths to and from the pins. Assumed figures are
-marked (a) in the next table.
-
-.. table::
-
-   =======================================================  ===========
-   Quantity                                                 Value
-   =======================================================  ===========
-   bit time per edge at 125 MHz                             4.0 ns
-   receive data valid before and after each RXC edge at     1.0 ns (a)
-   the pins, PHY delay on
-   receive clock insertion to the IDDRX1F, less the data    not checked
-   input path
-   transmit clock delay added by the PHY                    1.5 to 2.5 ns (a)
-   skew between TXC and its data at the pins                0.5 ns (a)
-   transmit setup at the PHY, delay less skew               1.0 ns
-   transmit hold at the PHY, 4.0 ns less delay and skew     1.0 ns
-   PHY setup and hold requirement                           1.0 ns (a)
-   =======================================================  ===========
-
-The transmit side meets the PHY's 1.0 ns with no margin at the assumed limits,
-so the board's PHY delay setting and pin skew must be confirmed. The receive
-side holds only if the receive clock reaches the IDDRX1F cells no
-more than about 1 ns later than the data, less the cells' own setup and hold.
-The place-and-route record must report that difference for every port, and a
-static input delay on the data pins is the remedy if it is larger.
+The receive and transmit budgets, with every assumed figure marked, are in
+the I/O timing document, sections 3 and 4.
 
 4 Host register bus
 ===================
@@ -183,22 +159,8 @@ the MDIO registers was answered on its first attempt.
 4.2 Timing budget
 -----------------
 
-The figures of the host and of the board are assumed and marked (a) in the
-next table.
-
-.. table::
-
-   =======================================================  ===========
-   Quantity                                                 Value
-   =======================================================  ===========
-   SCK period, at most 25 MHz                               40 ns
-   chip select low to first SCK rising edge                 10 ns (a)
-   chip select high between transfers                       20 ns (a)
-   slave output: SCK insertion, clock to out, output        11 ns (a)
-   buffer and board after the falling edge
-   host setup on the rising edge                            5 ns (a)
-   margin of slave output, 20 ns less the two above         4 ns
-   =======================================================  ===========
+The budget of the host bus at 25 MHz, with every assumed figure marked, is in
+the I/O timing document, section 5.
 
 5 Register map
 ==============
@@ -311,8 +273,10 @@ The side effects and rules of the registers are listed in the next table.
 The MDIO master sends IEEE 802.3 clause 22 frames with a 32-bit preamble. MDC
 is the register clock divided by 20, 2.5 MHz with 200 ns high and low, which is
 the clause's limit. The master changes mdio on the falling edge of MDC and
-samples read data on the rising edge, 400 ns after the rising edge on which the
-PHY starts to drive, against the 300 ns that a PHY may take. A write of
+takes read data on the rising edge, from a two-flop synchronizer, so the value
+taken stood on the pin 360 ns after the rising edge on which the PHY starts to
+drive, against the 300 ns that a PHY may take (budget in the I/O timing
+document, section 6). A write of
 MDIO_CMD starts a read or a write of one PHY register while busy is clear, and
 MDIO_DATA holds the read value once busy is clear again.
 

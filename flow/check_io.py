@@ -44,6 +44,7 @@ SCK_PERIOD       = 40.0
 HOST_SETUP       = 5.0
 HOST_CLOCK_OUT   = 8.0      # host data after its falling SCK edge, at most
 CS_HIGH_MIN      = 20.0
+CS_TO_SCK_MIN    = 10.0     # chip select low to the first rising SCK edge
 
 # IEEE 802.3, clause 22.3.4
 MDC_HIGH_MIN     = 160.0
@@ -277,8 +278,14 @@ def qspi(routed, cells, budget):
     budget.add("qspi", "host data hold at slave flop", half + pad33[0] + input_min - sck_max,
                flop_hold, "host holds until its next falling edge")
 
-    # chip select high clears the slave's drivers through the flops' LSR
+    # chip select low must release the transfer state before the first edge
+    lsr_setup, _ = cell_check(cells, "SLOGICB", "LSR")
     cs_route = routed.report_delay("qspi_cs_n$TRELLIS_IO_IN", "LSR")[1]
+    removal = pad33[1] + cs_route + lsr_setup
+    budget.add("qspi", "state released before first SCK edge", CS_TO_SCK_MIN + sck_min - removal,
+               0.0, "chip select to flops released %.3f" % removal)
+
+    # chip select high clears the slave's drivers through the flops' LSR
     release = BOARD_FLIGHT + pad33[1] + cs_route + ASYNC_CLEAR + \
         (enable_path - clock_q[1]) + tri33[1]
     budget.add("qspi", "lines released within chip select high", CS_HIGH_MIN - release, 0.0,

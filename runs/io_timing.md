@@ -1,0 +1,87 @@
+# I/O timing budgets: run record
+
+## 1 Runs
+
+`make io-timing` synthesizes `psw_top` with the stand-in core
+`tests/cases/io_timing/psw_core_io.v` (the real `psw_qspi` and `psw_mdio`, one
+register per RGMII bit), places it with nextpnr-ecp5 0.11 (`--85k --package
+CABGA381 --speed 8 --placer static`, the committed LPF and `flow/clocks.py`)
+and routes the written placement with router1, `flow/route_clocks.py` and the
+post-route dump `flow/io_delays.py`. `flow/check_io.py` then builds every
+budget of the I/O timing document from the dump, the `--report` with
+`--detailed-timing-report` and the Trellis cell timing of speed grade 8. Each
+run takes about 50 s on one core.
+
+| Run | Commit | Seeds | psw_top I/O cells | Result |
+|---|---|---|---|---|
+| 1 | psw_top of 92d996a, stand-in of 26166cd | 1 | TXC edge-aligned, no data delay | check FAIL: TX setup -1.334 ns margin with the PHY delay off |
+| 2 | 127cb74 | 1 | TXC DELAYG 76 taps | check PASS, RX hold margin +0.003 ns |
+| 3 | 26166cd | 1, 2, 3 | TXC 76 taps, RX data 6 taps | check PASS on all three, smallest margin +0.091 ns (TX) |
+
+## 2 Cause and fix
+
+The first route stopped in router1 with `Assertion failure: it->second.pip !=
+PipId()` (router1.cc:445), with the default router and with router1, in one
+step and in two. Replacing the DCS by a wire removed it, and so did giving the
+stand-in's fabric clock a 32-bit counter instead of two flops. The stand-in
+keeps the counter, and its comment says why. The full image does not hit this.
+
+The post-route dump shows a routed delay of 0.000 ns at every sink of every
+clock net driven by a DCC, including the IOLOGIC clock pins of all RGMII
+ports, and 0.250 ns from each PCLK pad to its DCC:
+
+    $glbnet$rgmii_rxc[0]$TRELLIS_IO_IN  rgmii_rxd[0]$tr_io$IOL  CLK  0.0
+    rgmii_rxc[0]$TRELLIS_IO_IN          $gbuf$rgmii_rxc[0]...   CLKI 0.25
+    clk_tx                              rgmii_txc[0]$tr_io$IOL  CLK  0.0
+
+Walking the routed wires shows why: the global router binds the primary
+network's wires without timing, and the Trellis interconnect timing has no
+class for them. The primary clock insertion is therefore an assumed figure
+(1.0 to 2.5 ns), and the receive budget rests on it.
+
+Run 1 gave the transmit budget of the old design. With the PHY's transmit
+delay off, TXC and its data leave 0.234 ns apart at most, and the PHY's 1.0 ns
+setup fails by 1.334 ns. With the PHY delay on (1.5 to 2.5 ns, the interface
+document's earlier assumption), the same skews leave setup at 1.166 ns and hold
+at 0.966 ns, a hold miss of 0.034 ns. TXC now passes a DELAYG of 76 taps in its
+IOLOGIC, and the PHY delay is off. nextpnr packs it as `DELAY.OUTDEL ENABLED`,
+`DEL_VALUE 1001100`, in all eight TXC IOLOGICs, and ecppack packs the test top.
+
+Run 2 left the receive hold margin at 0.003 ns, because the capture edge sat
+1.200 to 2.800 ns after the pin edge against an eye of 0.600 to 3.000 ns. A
+DELAYG of 6 taps on every receive data and control pin moves the capture edge
+to 1.013 to 2.688 ns, and nextpnr packs it into the 40 receive IOLOGICs
+(`DEL_VALUE 0000110`).
+
+## 3 Figures
+
+The smallest margin of each kind over the eight ports, before and after, is
+given below in ns. The RGMII figures are the same on seeds 1 to 3 because no
+fabric route enters them.
+
+| Check | Run 1 | Run 3, seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|
+| RGMII rx setup | +0.295 | +0.107 | +0.107 | +0.107 |
+| RGMII rx hold | +0.003 | +0.115 | +0.115 | +0.115 |
+| RGMII tx setup | -1.334 | +0.091 | +0.091 | +0.091 |
+| RGMII tx hold | +2.466 | +0.091 | +0.091 | +0.091 |
+| QSPI read data at host | +4.929 | +4.942 | +4.925 | +4.930 |
+| QSPI first status nibble | +4.264 | +4.113 | +4.751 | +4.083 |
+| QSPI host data setup | +8.078 | +8.449 | +7.793 | +8.290 |
+| QSPI state released before first SCK edge | +8.262 | +7.883 | +7.850 | +7.905 |
+| QSPI lines released | +8.757 | +8.227 | +8.832 | +8.219 |
+| MDIO setup and hold at PHY | +189.666 | +189.675 | +189.464 | +189.532 |
+| MDIO read sampling | +45.160 | +45.287 | +45.442 | +44.826 |
+
+The check was seen to fail on five broken inputs (`make io-timing-test`): TXC
+of port 3 without its output delay, port 6's data with 40 taps, the receive
+clock net of port 5 removed, a report without detailed net timing, and an MDC
+divider of 14.
+
+## 4 Not run
+
+No figure was measured on a board. The primary network insertion, the DELAYG
+step and tolerance and the PHY straps are assumed and must be measured on the
+first board. The full image was not run through `check_io.py`, because its
+route writes no post-route delay dump. The budgets cover speed grade 8 at the
+Trellis cell timing's single corner.
