@@ -195,8 +195,10 @@ The following points are stated so that they can be judged:
   register clock multiplexer, from ``u_regmux.gate_a`` to the
   synchronizer of ``gate_b``, with 1.11 ns of skew on the fabric-routed
   ``clk_reg_a`` net. So the analysis does include the skew of a clock routed
-  in the fabric, but whether it models the skew of the global clock tree was
-  not established.
+  in the fabric. It does not model the global clock tree: on the routed I/O
+  test top every sink of a clock net driven by a DCC has a routed delay of
+  0.000 ns (``runs/io_timing.md``), so skew and insertion of the primary
+  network are absent from every nextpnr figure of the project.
 - Every flop of a triplicated copy, and every flop fed by a voter, takes its
   input on M (``flow/direct_inputs.py``), so none of them shares a slice with
   the LUT that drives it, and the floorplan script places the copies' cells
@@ -208,6 +210,17 @@ The following points are stated so that they can be judged:
   the flops of copies 1 and 2 of shared registers are moved onto their M
   input (``flow/direct_inputs.py``), which the TRELLIS_FF simulation model
   ignores.
-- RGMII receive timing (clock insertion against data) is not checked by any
-  tool, and RGMII transmit timing has no margin at the assumed PHY figures
-  (the interface document's timing budget).
+- The RGMII budgets are positive only at assumed figures (I/O timing
+  document, section 7). The receive margins of +0.107 and +0.115 ns rest on a
+  primary clock insertion of 1.0 to 2.5 ns, which no tool gives, and the
+  transmit margins of +0.091 ns on a delay step of 25 ps within 25 %. Both
+  delay values (6 receive taps, 76 transmit taps) must be checked against a
+  board measurement, and a receive insertion outside the assumed range needs
+  a new receive tap value or a trained DELAYF. The PHYs must be strapped with
+  both internal clock delays off, because the MDIO set-up does not write the
+  vendor registers that hold them.
+- MDC is the register clock divided by 20, 2.5 MHz, which is exactly the
+  400 ns minimum period of IEEE 802.3 clause 22. A reference oscillator that
+  runs fast shortens the period below the limit (399.96 ns at +100 ppm). The
+  high and low times keep 40 ns over their 160 ns minimum. A divider of 22
+  (``MDC_HALF_CYCLES`` of 11) would restore a margin.
