@@ -246,19 +246,25 @@ is given in the next table, in ns, for the worst of seeds 1 to 3.
    ==========================================  =========  =========  =========
    Check                                       Available  Required   Margin
    ==========================================  =========  =========  =========
-   MDC high and low time                       200        160        +40
-   MDC period                                  400        400        0
-   MDIO setup at the PHY                       199.464    10         +189.464
-   MDIO hold at the PHY                        199.464    10         +189.464
-   PHY output delay allowed by the sampling    344.826    300        +44.826
+   MDC high and low time                       199.980    160        +39.980
+   MDC period                                  399.960    400        -0.040
+   MDIO setup at the PHY                       199.444    10         +189.444
+   MDIO hold at the PHY                        199.444    10         +189.444
+   PHY output delay allowed by the sampling    344.790    300        +44.790
    ==========================================  =========  =========  =========
 
 The last line is the time from a rising MDC edge at the register to the
 sampling of the read bit (360 ns), less the MDC output path (primary network
 (a), flop, routed net, LVCMOS25 output, board (a)) and the MDIO input path
 (board (a), pad, routed net to the synchronizer). The PHY may take 300 ns
-(IEEE 802.3, clause 22.3.4). MDC runs exactly at the clause's limit of
-2.5 MHz.
+(IEEE 802.3, clause 22.3.4). Every line is taken with the references 100 ppm
+fast (a).
+
+The MDC period misses the clause's 400 ns by 0.04 ns, because the divider of
+20 gives exactly 400 ns at a nominal reference. The line is a known miss
+(``tests/cases/io_known_misses.txt``). A divider of 22 (``MDC_HALF_CYCLES`` of
+11 in ``psw_ctrl``) gives 439.96 ns, and that change lies outside the I/O
+cells.
 
 7 Assumed figures
 =================
@@ -275,6 +281,7 @@ constant of ``flow/check_io.py``.
    PHY input setup and hold                  1.0 ns      RGMII, version 2.0, section 3.3 (TsetupR,
                                                          TholdR)
    receive clock duty cycle                  45 % min    RGMII, version 2.0, section 3.3 (Duty_G)
+   reference frequency                       +-100 ppm   oscillator, as 1000BASE-T needs
    MDC high, low, period                     160, 160,   IEEE 802.3, clause 22.3.4
                                              400 ns
    MDIO setup and hold at the PHY            10 ns       IEEE 802.3, clause 22.3.4
@@ -300,8 +307,9 @@ and the budget keeps the 1.0 ns of the RGMII specification.
 8 Runs
 ======
 
-The figures come from ``make io-timing`` at commit 26166cd on seeds 1, 2 and
-3, all placed and routed with router1 and checked with ``check_io.py``
+The figures come from ``make io-timing`` on seeds 1, 2 and 3, placed and
+routed with router1 at commit 26166cd, whose I/O cells are those of this
+document, and checked with the ``check_io.py`` of commit 10f7e1b and later
 (record in ``runs/io_timing.md``). Nothing of the interfaces was measured on a
 board. The primary network insertion, the delay element's step and tolerance
 and the PHY straps must be confirmed on the first board, and the two delay

@@ -119,6 +119,13 @@ table.
        clock runs, which hardware does not do. The rest is not traced, so a
        design cause is not excluded.
      - runs/power_up_counters.md
+   * - make io-timing, line "mdio: MDC period"
+       (tests/cases/io_known_misses.txt)
+     - MDC is the register clock divided by 20, exactly the 400 ns minimum
+       period of IEEE 802.3 clause 22 at a nominal reference, and 399.96 ns
+       with the references 100 ppm fast. A divider of 22 (``MDC_HALF_CYCLES``
+       of 11 in ``psw_ctrl``) gives 439.96 ns.
+     - runs/io_timing.md
    * - ref_loss_stopped, seeds 102 and 107 (fixed)
      - Reference B was selected at power-up when its presence detector came
        up one cycle before A's. Reference B is now taken only after 10 us
@@ -219,8 +226,3 @@ The following points are stated so that they can be judged:
   a new receive tap value or a trained DELAYF. The PHYs must be strapped with
   both internal clock delays off, because the MDIO set-up does not write the
   vendor registers that hold them.
-- MDC is the register clock divided by 20, 2.5 MHz, which is exactly the
-  400 ns minimum period of IEEE 802.3 clause 22. A reference oscillator that
-  runs fast shortens the period below the limit (399.96 ns at +100 ppm). The
-  high and low times keep 40 ns over their 160 ns minimum. A divider of 22
-  (``MDC_HALF_CYCLES`` of 11) would restore a margin.

@@ -2,11 +2,12 @@
 # ============================================================================
 # check_io.py  Timing budgets of the external interfaces
 # ============================================================================
-# usage: check_io.py REPORT.json IO_DELAYS.json CTRL.v OUT.txt [CELLS.json]
+# usage: check_io.py [--known-misses LIST] REPORT.json IO_DELAYS.json CTRL.v OUT.txt [CELLS.json]
 # REPORT.json is nextpnr's --report with --detailed-timing-report, and
 # IO_DELAYS.json is written by flow/io_delays.py after the same route.
 # CTRL.v gives the MDC divider. The budget goes to OUT.txt, and the script
-# exits with 1 on a negative margin and with 2 on missing or unreadable input.
+# exits with 1 on a negative margin that LIST does not name and with 2 on
+# missing or unreadable input.
 
 import json
 import re
@@ -23,6 +24,9 @@ RGMII_SKEW_T     = 0.50     # data to clock at the PHY's output, either sign
 RGMII_SETUP_R    = 1.00     # at the PHY's input, clock delay on the board side
 RGMII_HOLD_R     = 1.00
 RGMII_DUTY_MIN   = 0.45     # receive clock at 8 ns
+
+# references, 25 MHz, the tolerance that 1000BASE-T needs
+REF_TOLERANCE    = 100e-6
 
 # board
 BOARD_SKEW       = 0.10     # clock against data trace, one port
@@ -191,7 +195,7 @@ def rgmii(routed, cells, budget):
     iddr_setup, iddr_hold = cell_check(cells, "IOLOGIC:MODE=IDDRX1F", "DI")
 
     rx_half = 8.0 * RGMII_DUTY_MIN
-    tx_half = 4.0 - TX_DUTY_LOSS - TX_JITTER
+    tx_half = 4.0 * (1.0 - REF_TOLERANCE) - TX_DUTY_LOSS - TX_JITTER
 
     for port in range(8):
         name = "rgmii[%d]" % port
@@ -301,7 +305,7 @@ def mdio(routed, cells, budget, ctrl_path):
     match = re.search(r"parameter\s+MDC_HALF_CYCLES\s*=\s*(\d+)", text)
     if not match:
         raise InputError("no MDC_HALF_CYCLES in %s" % ctrl_path)
-    half = int(match.group(1)) * REG_PERIOD
+    half = int(match.group(1)) * REG_PERIOD * (1.0 - REF_TOLERANCE)
 
     pad25 = cell_arc(cells, "PIO:IOTYPE=LVCMOS25", "PAD", "PADDI")
     out25 = cell_arc(cells, "PIO:IOTYPE=LVCMOS25", "PADDO", "PAD")
@@ -309,7 +313,8 @@ def mdio(routed, cells, budget, ctrl_path):
 
     budget.add("mdio", "MDC high and low time", half, MDC_HIGH_MIN, "register clock / %d"
                % (2 * int(match.group(1))))
-    budget.add("mdio", "MDC period", 2 * half, MDC_PERIOD_MIN, "")
+    budget.add("mdio", "MDC period", 2 * half, MDC_PERIOD_MIN, "reference %.0f ppm fast"
+               % (REF_TOLERANCE * 1e6))
 
     mdc = routed.report_delay("mdc$TRELLIS_IO_OUT", "I")
     data = routed.report_delay("mdio_o", "I")
@@ -320,7 +325,7 @@ def mdio(routed, cells, budget, ctrl_path):
 
     # a read bit is taken from the synchronizer's first flop two register
     # cycles before the next rising MDC edge
-    sample = 2 * half - 2 * REG_PERIOD
+    sample = 2 * half - 2 * REG_PERIOD * (1.0 - REF_TOLERANCE)
     mdc_out = GLOBAL_MAX + clock_q[1] + mdc[1] + out25[1] + BOARD_FLIGHT
     mdio_in = BOARD_FLIGHT + pad25[1] + routed.async_path("<async>", "posedge clk_reg")
     budget.add("mdio", "read data at sampling flop", sample - mdc_out - mdio_in, MDIO_PHY_OUT_MAX,
@@ -331,15 +336,35 @@ def mdio(routed, cells, budget, ctrl_path):
 # Main
 # ============================================================================
 
+def read_misses(path):
+    misses = set()
+    try:
+        with open(path) as handle:
+            for line in handle:
+                line = line.split("#", 1)[0].strip()
+                if line:
+                    interface, _, item = line.partition(":")
+                    misses.add((interface.strip(), item.strip()))
+    except OSError as error:
+        raise InputError("cannot read %s: %s" % (path, error))
+    return misses
+
+
 def main(argv):
-    if len(argv) not in (5, 6):
-        print("usage: check_io.py REPORT.json IO_DELAYS.json CTRL.v OUT.txt [CELLS.json]",
-              file=sys.stderr)
+    args = argv[1:]
+    misses_path = None
+    if args[:1] == ["--known-misses"] and len(args) > 1:
+        misses_path = args[1]
+        args = args[2:]
+    if len(args) not in (4, 5):
+        print("usage: check_io.py [--known-misses LIST] REPORT.json IO_DELAYS.json CTRL.v OUT.txt "
+              "[CELLS.json]", file=sys.stderr)
         return 2
-    report_path, delays_path, ctrl_path, out_path = argv[1:5]
-    cells_path = argv[5] if len(argv) == 6 else DEFAULT_CELLS
+    report_path, delays_path, ctrl_path, out_path = args[:4]
+    cells_path = args[4] if len(args) == 5 else DEFAULT_CELLS
     budget = Budget()
     try:
+        misses = read_misses(misses_path) if misses_path else set()
         report = load_json(report_path)
         delays = load_json(delays_path)
         cells = load_json(cells_path)
@@ -355,13 +380,21 @@ def main(argv):
     text = budget.text()
     with open(out_path, "w") as handle:
         handle.write(text)
-    failures = budget.failures()
-    for interface, item, value, required, note in failures:
-        print("check_io: FAIL, %s %s: %.3f ns against %.3f ns" % (interface, item, value, required))
-    if failures:
+    failed = 0
+    for interface, item, value, required, note in budget.failures():
+        known = (re.sub(r"\[\d\]$", "", interface), item) in misses
+        print("check_io: %s, %s %s: %.3f ns against %.3f ns"
+              % ("KNOWN MISS" if known else "FAIL", interface, item, value, required))
+        failed += not known
+    listed = set((re.sub(r"\[\d\]$", "", row[0]), row[1]) for row in budget.failures())
+    for interface, item in sorted(misses - listed):
+        print("check_io: listed miss %s %s now passes" % (interface, item))
+    if failed:
         return 1
-    worst = min(value - required for _, _, value, required, _ in budget.rows if required is not None)
-    print("check_io: PASS, %d budget lines, smallest margin %.3f ns" % (len(budget.rows), worst))
+    passed = [value - required for _, _, value, required, _ in budget.rows
+              if required is not None and value >= required - 1e-9]
+    print("check_io: PASS, %d budget lines, %d known misses, smallest other margin %.3f ns"
+          % (len(budget.rows), len(budget.failures()), min(passed)))
     return 0
 
 

@@ -2,7 +2,7 @@
 # ============================================================================
 # test_check_io.py  check_io.py on a good route and broken copies
 # ============================================================================
-# usage: test_check_io.py REPORT.json IO_DELAYS.json CTRL.v WORKDIR
+# usage: test_check_io.py REPORT.json IO_DELAYS.json CTRL.v MISSES WORKDIR
 
 import copy
 import json
@@ -13,10 +13,12 @@ import sys
 HERE = os.path.dirname(os.path.abspath(__file__))
 
 
-def run(report, delays, ctrl, work, name):
+def run(report, delays, ctrl, misses, work, name):
     out = os.path.join(work, name + ".txt")
-    result = subprocess.run([sys.executable, os.path.join(HERE, "check_io.py"), report, delays,
-                             ctrl, out], capture_output=True, text=True)
+    command = [sys.executable, os.path.join(HERE, "check_io.py")]
+    if misses:
+        command += ["--known-misses", misses]
+    result = subprocess.run(command + [report, delays, ctrl, out], capture_output=True, text=True)
     return result.returncode, result.stdout + result.stderr
 
 
@@ -28,10 +30,11 @@ def write(work, name, data):
 
 
 def main(argv):
-    if len(argv) != 5:
-        print("usage: test_check_io.py REPORT.json IO_DELAYS.json CTRL.v WORKDIR", file=sys.stderr)
+    if len(argv) != 6:
+        print("usage: test_check_io.py REPORT.json IO_DELAYS.json CTRL.v MISSES WORKDIR",
+              file=sys.stderr)
         return 2
-    report_path, delays_path, ctrl_path, work = argv[1:]
+    report_path, delays_path, ctrl_path, misses_path, work = argv[1:]
     os.makedirs(work, exist_ok=True)
     with open(report_path) as handle:
         report = json.load(handle)
@@ -79,17 +82,21 @@ def main(argv):
         handle.write(ctrl.replace("MDC_HALF_CYCLES = 10", "MDC_HALF_CYCLES = 7"))
     cases.append(("mdc_fast", report_path, delays_path, path, 1, "MDC high and low time"))
 
+    # the known-miss list left out
+    cases.append(("no_misses", report_path, delays_path, ctrl_path, 1, "FAIL, mdio MDC period"))
+
     # ------------------------------------------------------------------------
     # Runs
     # ------------------------------------------------------------------------
 
     failed = 0
-    code, text = run(report_path, delays_path, ctrl_path, work, "good")
+    code, text = run(report_path, delays_path, ctrl_path, misses_path, work, "good")
     if code != 0 or "PASS" not in text:
         print("test_check_io: FAIL, good route refused: %s" % text.strip())
         failed += 1
     for name, report_case, delays_case, ctrl_case, expect, message in cases:
-        code, text = run(report_case, delays_case, ctrl_case, work, name)
+        misses = None if name == "no_misses" else misses_path
+        code, text = run(report_case, delays_case, ctrl_case, misses, work, name)
         if code != expect or message not in text:
             print("test_check_io: FAIL, %s gave exit %d: %s" % (name, code, text.strip()))
             failed += 1

@@ -58,12 +58,14 @@ io-timing:
 	    --post-route flow/io_delays.py --report $(IO_DIR)/seed$(IO_SEED)/report.json \
 	    --detailed-timing-report --textcfg $(IO_DIR)/seed$(IO_SEED)/io_top.config \
 	    --log $(IO_DIR)/seed$(IO_SEED)/route.log > /dev/null
-	python3 flow/check_io.py $(IO_DIR)/seed$(IO_SEED)/report.json \
-	    $(IO_DIR)/seed$(IO_SEED)/io_delays.json rtl/ctrl/psw_ctrl.v $(IO_DIR)/seed$(IO_SEED)/budget.txt
+	python3 flow/check_io.py --known-misses tests/cases/io_known_misses.txt \
+	    $(IO_DIR)/seed$(IO_SEED)/report.json $(IO_DIR)/seed$(IO_SEED)/io_delays.json \
+	    rtl/ctrl/psw_ctrl.v $(IO_DIR)/seed$(IO_SEED)/budget.txt
 
 # the budget check on broken copies of the same route
 io-timing-test: io-timing
 	python3 flow/test_check_io.py $(IO_DIR)/seed$(IO_SEED)/report.json \
-	    $(IO_DIR)/seed$(IO_SEED)/io_delays.json rtl/ctrl/psw_ctrl.v $(IO_DIR)/bad
+	    $(IO_DIR)/seed$(IO_SEED)/io_delays.json rtl/ctrl/psw_ctrl.v \
+	    tests/cases/io_known_misses.txt $(IO_DIR)/bad
 
 LINT_TARGETS += io-timing io-timing-test

@@ -16,7 +16,7 @@ run takes about 50 s on one core.
 |---|---|---|---|---|
 | 1 | psw_top of 92d996a, stand-in of 26166cd | 1 | TXC edge-aligned, no data delay | check FAIL: TX setup -1.334 ns margin with the PHY delay off |
 | 2 | 127cb74 | 1 | TXC DELAYG 76 taps | check PASS, RX hold margin +0.003 ns |
-| 3 | 26166cd | 1, 2, 3 | TXC 76 taps, RX data 6 taps | check PASS on all three, smallest margin +0.091 ns (TX) |
+| 3 | 26166cd | 1, 2, 3 | TXC 76 taps, RX data 6 taps | check PASS on all three with one known miss (MDC period), smallest other margin +0.091 ns (TX) |
 
 ## 2 Cause and fix
 
@@ -70,13 +70,21 @@ fabric route enters them.
 | QSPI host data setup | +8.078 | +8.449 | +7.793 | +8.290 |
 | QSPI state released before first SCK edge | +8.262 | +7.883 | +7.850 | +7.905 |
 | QSPI lines released | +8.757 | +8.227 | +8.832 | +8.219 |
-| MDIO setup and hold at PHY | +189.666 | +189.675 | +189.464 | +189.532 |
-| MDIO read sampling | +45.160 | +45.287 | +45.442 | +44.826 |
+| MDC high and low time | +39.980 | +39.980 | +39.980 | +39.980 |
+| MDC period (known miss) | -0.040 | -0.040 | -0.040 | -0.040 |
+| MDIO setup and hold at PHY | +189.646 | +189.655 | +189.444 | +189.512 |
+| MDIO read sampling | +45.124 | +45.251 | +45.406 | +44.790 |
 
-The check was seen to fail on five broken inputs (`make io-timing-test`): TXC
+Every line is taken with the references 100 ppm fast. That leaves the MDC
+period at 399.96 ns against the 400 ns of IEEE 802.3 clause 22, so the line
+is listed in `tests/cases/io_known_misses.txt` and reported as a known miss.
+The divider sits in `psw_ctrl` (`MDC_HALF_CYCLES`), outside the I/O cells, and
+was not changed.
+
+The check was seen to fail on six broken inputs (`make io-timing-test`): TXC
 of port 3 without its output delay, port 6's data with 40 taps, the receive
-clock net of port 5 removed, a report without detailed net timing, and an MDC
-divider of 14.
+clock net of port 5 removed, a report without detailed net timing, an MDC
+divider of 14, and the known-miss list left out.
 
 ## 4 Not run
 
