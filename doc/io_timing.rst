@@ -123,7 +123,8 @@ The margins are given in the next table.
 
 The spread of the capture edge is 1.675 ns against an eye of 2.400 ns, and
 1.5 ns of that spread is the assumed range of the primary network's insertion.
-The 6 data taps place the capture edge in the middle of the eye for that range.
+The 6 data taps place the capture edge in the middle of the eye for that range,
+and any value from 0 to 9 taps keeps both margins positive.
 If the insertion of the device lies outside 1.0 to 2.5 ns, the delay value
 must be set again from a board measurement (known issues, section 3).
 
@@ -182,8 +183,8 @@ Before this change TXC left edge-aligned and the PHYs were to add their
 transmit clock delay of 1.5 to 2.5 ns (a). With the same skews the setup time
 was 1.166 ns and the hold time 0.966 ns, a hold margin of -0.034 ns, and with
 the PHY delay off the setup margin is -1.334 ns (``check_io.py`` on the earlier
-``psw_top``). The tap value 76 is the centre of the window in which both
-margins are positive, so the margins are equal.
+``psw_top``). Both margins are positive from 72 to 78 taps, and 76 taps is
+the value at which they are equal.
 
 5 Host bus
 ==========

@@ -51,13 +51,13 @@ io-timing:
 	    synth_ecp5 -top psw_top -nowidelut -json $(IO_DIR)/seed$(IO_SEED)/io_top.json"
 	$(IO_NEXTPNR) --json $(IO_DIR)/seed$(IO_SEED)/io_top.json --lpf $(PINPLAN_LPF) \
 	    --seed $(IO_SEED) --placer static --pre-pack flow/clocks.py --no-route \
-	    --write $(IO_DIR)/seed$(IO_SEED)/placed.json --log $(IO_DIR)/seed$(IO_SEED)/place.log > /dev/null
+	    --write $(IO_DIR)/seed$(IO_SEED)/placed.json --log $(IO_DIR)/seed$(IO_SEED)/place.log --quiet
 	PSW_IO_DELAYS=$(IO_DIR)/seed$(IO_SEED)/io_delays.json \
 	    $(IO_NEXTPNR) --json $(IO_DIR)/seed$(IO_SEED)/placed.json --lpf $(PINPLAN_LPF) \
 	    --seed $(IO_SEED) --no-place --router router1 --pre-route flow/route_clocks.py \
 	    --post-route flow/io_delays.py --report $(IO_DIR)/seed$(IO_SEED)/report.json \
 	    --detailed-timing-report --textcfg $(IO_DIR)/seed$(IO_SEED)/io_top.config \
-	    --log $(IO_DIR)/seed$(IO_SEED)/route.log > /dev/null
+	    --log $(IO_DIR)/seed$(IO_SEED)/route.log --quiet
 	python3 flow/check_io.py --known-misses tests/cases/io_known_misses.txt \
 	    $(IO_DIR)/seed$(IO_SEED)/report.json $(IO_DIR)/seed$(IO_SEED)/io_delays.json \
 	    rtl/ctrl/psw_ctrl.v $(IO_DIR)/seed$(IO_SEED)/budget.txt
