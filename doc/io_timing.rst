@@ -32,7 +32,7 @@ and first fabric register. ``flow/io_delays.py`` writes the routed delay of
 every I/O net after routing, and ``flow/check_io.py`` computes every budget
 line below from it, from nextpnr's report and from the Trellis cell timing. The
 check fails on a negative margin and on any missing net, report section or
-delay setting. ``make io-timing-test`` shows it refusing five broken inputs.
+delay setting. ``make io-timing-test`` shows it refusing six broken inputs.
 
 Note that nextpnr and the Trellis database carry no delay for the primary
 clock network. Every sink of a clock net driven by a DCC has a routed delay of
@@ -100,7 +100,7 @@ for all eight ports and on seeds 1 to 3.
    DCC to each IDDRX1F                               0.000            routed
    primary network insertion                         1.0 to 2.5       (a)
    data delay, 6 taps of 25 ps                       0.113 to 0.188   (a)
-   capture edge after the pin edge                   1.013 to 2.688   sum
+   capture edge after the pin edge                   1.012 to 2.688   sum
    receive clock high or low time, 45 % of 8 ns      3.6              (a)
    data to clock skew at the PHY (TskewT)            0.5              (a)
    clock to data skew on the board                   0.1              (a)
@@ -124,9 +124,8 @@ The margins are given in the next table.
 The spread of the capture edge is 1.675 ns against an eye of 2.400 ns, and
 1.5 ns of that spread is the assumed range of the primary network's insertion.
 The 6 data taps place the capture edge in the middle of the eye for that range,
-and any value from 0 to 9 taps keeps both margins positive.
-If the insertion of the device lies outside 1.0 to 2.5 ns, the delay value
-must be set again from a board measurement (known issues, section 3).
+and any value from 0 to 9 taps keeps both margins positive. If the insertion of the device lies outside 1.0 to 2.5 ns, the delay value
+must be set again from a board measurement (known issues, section 4).
 
 4 RGMII transmit
 ================
@@ -197,8 +196,9 @@ edge. The slave drives its status and read data from flops on the falling edge
 through the BB buffers of the data pins, and chip select high clears those
 flops asynchronously, which releases the lines. Chip select low must also
 release the cleared transfer state before the first rising SCK edge. SCK
-enters on PCLKT1_0 and a primary clock line. The budget at 25 MHz (half period 20 ns) is given in the
-next table for the worst of seeds 1 to 3, in ns.
+enters on PCLKT1_0 and a primary clock line. The budget at 25 MHz (half
+period 20 ns) is given in the next table for the worst of seeds 1 to 3, in
+ns.
 
 .. table::
 
@@ -310,7 +310,7 @@ and the budget keeps the 1.0 ns of the RGMII specification.
 
 The figures come from ``make io-timing`` on seeds 1, 2 and 3, placed and
 routed with router1 at commit 26166cd, whose I/O cells are those of this
-document, and checked with the ``check_io.py`` of commit 10f7e1b and later
+document, and checked with the ``check_io.py`` of commit f587fb3
 (record in ``runs/io_timing.md``). Nothing of the interfaces was measured on a
 board. The primary network insertion, the delay element's step and tolerance
 and the PHY straps must be confirmed on the first board, and the two delay

@@ -50,7 +50,7 @@ IOLOGIC, and the PHY delay is off. nextpnr packs it as `DELAY.OUTDEL ENABLED`,
 Run 2 left the receive hold margin at 0.003 ns, because the capture edge sat
 1.200 to 2.800 ns after the pin edge against an eye of 0.600 to 3.000 ns. A
 DELAYG of 6 taps on every receive data and control pin moves the capture edge
-to 1.013 to 2.688 ns, and nextpnr packs it into the 40 receive IOLOGICs
+to 1.012 to 2.688 ns, and nextpnr packs it into the 40 receive IOLOGICs
 (`DEL_VALUE 0000110`).
 
 ## 3 Figures
