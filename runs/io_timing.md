@@ -86,7 +86,25 @@ of port 3 without its output delay, port 6's data with 40 taps, the receive
 clock net of port 5 removed, a report without detailed net timing, an MDC
 divider of 14, and the known-miss list left out.
 
-## 4 Not run
+## 4 Support of the delay element and the whole image
+
+nextpnr's ECP5 packer moves a DELAYG that drives an output pin into that
+pin's IOLOGIC and sets `DELAY.OUTDEL ENABLED` and `DELAY.DEL_VALUE`, and one
+that feeds an IDDRX1F from an input pin into its IOLOGIC with `DEL_VALUE`
+alone. The Trellis tile database holds `DELAY.OUTDEL`, `DELAY.DEL_VALUE` and
+`DELAY.WAIT_FOR_EDGE` for the IOLOGICs of the side banks (tile type PICL0 and
+the others). The routed configuration of the test top carries `DEL_VALUE
+1001100` in the eight TXC IOLOGICs and `0000110` in the 40 receive IOLOGICs,
+and ecppack packed it.
+
+The whole image was synthesized and packed with the new I/O cells (RTL of
+505efe3): the TMR netlist check and the capacity check passed, and the
+netlist holds 48 DELAYG, 40 IDDRX1F and 48 ODDRX1F. nextpnr's packer placed
+every DELAYG in the IOLOGIC of its pin. `make tb-short` passed 24 of 24 (its
+testbench starts at `psw_core`, so it does not contain these cells), and
+`make lint` passed with `io-timing` and `io-timing-test` in it (f587fb3).
+
+## 5 Not run
 
 No figure was measured on a board. The primary network insertion, the DELAYG
 step and tolerance and the PHY straps are assumed and must be measured on the
