@@ -315,5 +315,14 @@ document, and checked with the ``check_io.py`` of commit f587fb3
 board. The primary network insertion, the delay element's step and tolerance
 and the PHY straps must be confirmed on the first board, and the two delay
 values set again from that measurement if needed. The full image's route
-writes no post-route delay dump, so the check runs on the test top only. The
-I/O cells and the primary network are the same in both.
+writes no post-route delay dump, so the RGMII lines are checked on the test
+top only. The I/O cells and the primary network are the same in both. The
+QSPI and MDIO lines were also taken from the report of a routed whole image
+(seed 1, built from the main line before the delay elements of this document),
+where their fabric routes differ. Every line stayed positive there, with
++5.089 ns as the smallest QSPI margin and +40.440 ns for the MDIO read
+sampling, against +44.790 ns on the test top.
+
+Repeated runs of one seed gave the same RGMII lines but QSPI and MDIO lines
+that differ by up to 0.5 ns, because nextpnr's routes of the test top are not
+repeatable from run to run. The tables give the worst of the recorded runs.

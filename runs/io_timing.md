@@ -104,7 +104,29 @@ every DELAYG in the IOLOGIC of its pin. `make tb-short` passed 24 of 24 (its
 testbench starts at `psw_core`, so it does not contain these cells), and
 `make lint` passed with `io-timing` and `io-timing-test` in it (f587fb3).
 
-## 5 Not run
+## 5 Whole image and repeatability
+
+The same check was run with the report of a routed whole image (seed 1,
+router1, built from the main line before this change, so without the delay
+elements) in place of the test top's report. Only the QSPI and MDIO lines take
+figures from that report. Its routes are longer on the management pins and
+shorter on the host pins:
+
+| Net | Test top, seed 1 | Whole image, seed 1 |
+|---|---|---|
+| qspi_io_o[3] to its buffer | 2.750 ns | 1.620 ns |
+| mdc flop to its buffer | 4.327 ns | 6.449 ns |
+| mdio pin to its synchronizer | 2.911 ns | 5.538 ns |
+
+Every line stayed positive: the smallest QSPI margin was +5.089 ns (first
+status nibble) and the MDIO read sampling margin +40.440 ns.
+
+A second run of seed 1 after later commits, with the same RTL, gave QSPI and
+MDIO lines up to 0.5 ns different from the first (host data setup +7.975
+against +8.449 ns) and identical RGMII lines. The routes of the test top are
+not repeatable between runs, and the document gives the worst recorded value.
+
+## 6 Not run
 
 No figure was measured on a board. The primary network insertion, the DELAYG
 step and tolerance and the PHY straps are assumed and must be measured on the
