@@ -36,7 +36,7 @@ LINT_TARGETS += pinplan-check pinplan-bad
 # master, placed and routed at the pins of the LPF
 IO_DIR     := $(BUILD)/io_timing
 IO_SEED    ?= 1
-IO_NEXTPNR := nextpnr-ecp5 --85k --package CABGA381 --speed 8
+IO_NEXTPNR := nextpnr-ecp5 --85k --package CABGA381 --speed 8 --threads 1
 IO_SOURCES := rtl/top/psw_top.v rtl/top/psw_clkmux.v rtl/top/psw_por.v \
               tests/cases/io_timing/psw_core_io.v rtl/ctrl/psw_qspi.v rtl/ctrl/psw_mdio.v \
               rtl/ctrl/psw_rst_tmr.v rtl/ctrl/psw_rst_sync.v rtl/common/psw_sync.v \
