@@ -205,12 +205,12 @@ ns.
    ==========================================  =========  =========  =========
    Check                                       Available  Required   Margin
    ==========================================  =========  =========  =========
-   read data at the host before its edge       9.925      5.0 (a)    +4.925
+   read data at the host before its edge       9.930      5.0 (a)    +4.930
    first status nibble at the host             9.083      5.0 (a)    +4.083
-   host data setup at the slave's flop         7.793      0          +7.793
-   host data hold at the slave's flop          19.265     0.231      +19.034
-   state released before the first SCK edge    7.850      0          +7.850
-   lines released within chip select high      8.219      0          +8.219
+   host data setup at the slave's flop         7.747      0          +7.747
+   host data hold at the slave's flop          19.267     0.231      +19.036
+   state released before the first SCK edge    7.695      0          +7.695
+   lines released within chip select high      8.034      0          +8.034
    ==========================================  =========  =========  =========
 
 The slave's output time is the SCK pad (0.921 to 0.970 ns), the PCLK route
@@ -249,8 +249,8 @@ is given in the next table, in ns, for the worst of seeds 1 to 3.
    ==========================================  =========  =========  =========
    MDC high and low time                       199.980    160        +39.980
    MDC period                                  399.960    400        -0.040
-   MDIO setup at the PHY                       199.444    10         +189.444
-   MDIO hold at the PHY                        199.444    10         +189.444
+   MDIO setup at the PHY                       199.294    10         +189.294
+   MDIO hold at the PHY                        199.294    10         +189.294
    PHY output delay allowed by the sampling    344.790    300        +44.790
    ==========================================  =========  =========  =========
 
@@ -308,10 +308,9 @@ and the budget keeps the 1.0 ns of the RGMII specification.
 8 Runs
 ======
 
-The figures come from ``make io-timing`` on seeds 1, 2 and 3, placed and
-routed with router1 at commit 26166cd, whose I/O cells are those of this
-document, and checked with the ``check_io.py`` of commit f587fb3
-(record in ``runs/io_timing.md``). Nothing of the interfaces was measured on a
+The figures come from ``make io-timing`` on seeds 1, 2 and 3 at commit
+221dc16, placed and routed with router1 on one thread (record in
+``runs/io_timing.md``). Nothing of the interfaces was measured on a
 board. The primary network insertion, the delay element's step and tolerance
 and the PHY straps must be confirmed on the first board, and the two delay
 values set again from that measurement if needed. The full image's route
@@ -323,6 +322,6 @@ where their fabric routes differ. Every line stayed positive there, with
 +5.089 ns as the smallest QSPI margin and +40.440 ns for the MDIO read
 sampling, against +44.790 ns on the test top.
 
-Repeated runs of one seed gave the same RGMII lines but QSPI and MDIO lines
-that differ by up to 0.5 ns, because nextpnr's routes of the test top are not
-repeatable from run to run. The tables give the worst of the recorded runs.
+With several threads, repeated runs of one seed gave the same RGMII lines
+but QSPI and MDIO lines up to 0.6 ns apart. nextpnr therefore runs on one
+thread, and two runs of seed 1 then gave identical placements and budgets.

@@ -91,5 +91,5 @@ item with its reason.
 | Scrub | every resident word per 100 ms | derived 11.18 ms per pass for 1,024-word RAMs | doc/specification.rst section 7.1 |
 | Block RAMs | 116 estimated | 113 | make pack |
 | Primary clock lines | 16 | 15 planned | runs/clock_lines.md |
-| External interface timing | every budget positive, assumed figures marked | missed by one line: MDC period 399.96 ns against 400 ns with the references 100 ppm fast (listed miss); every other line positive on seeds 1 to 3 of the I/O test top (26166cd), smallest +0.091 ns (RGMII transmit), at assumed primary clock insertion and delay taps; nothing measured on a board | runs/io_timing.md |
+| External interface timing | every budget positive, assumed figures marked | missed by one line: MDC period 399.96 ns against 400 ns with the references 100 ppm fast (listed miss); every other line positive on seeds 1 to 3 of the I/O test top (221dc16), smallest +0.091 ns (RGMII transmit), at assumed primary clock insertion and delay taps; nothing measured on a board | runs/io_timing.md |
 | VLAN release | second queue per port | not built; rules specified | doc/specification.rst section 10 |

@@ -16,7 +16,8 @@ run takes about 50 s on one core.
 |---|---|---|---|---|
 | 1 | psw_top of 92d996a, stand-in of 26166cd | 1 | TXC edge-aligned, no data delay | check FAIL: TX setup -1.334 ns margin with the PHY delay off |
 | 2 | 127cb74 | 1 | TXC DELAYG 76 taps | check PASS, RX hold margin +0.003 ns |
-| 3 | 26166cd | 1, 2, 3 | TXC 76 taps, RX data 6 taps | check PASS on all three with one known miss (MDC period), smallest other margin +0.091 ns (TX) |
+| 3 | 26166cd | 1, 2, 3 | TXC 76 taps, RX data 6 taps | check PASS on all three, smallest margin +0.091 ns (TX) |
+| 4 | 221dc16, nextpnr on one thread | 1, 2, 3 | as run 3 | check PASS on all three with one known miss (MDC period, references 100 ppm fast, since f587fb3), smallest other margin +0.091 ns (TX) |
 
 ## 2 Cause and fix
 
@@ -55,25 +56,26 @@ to 1.012 to 2.688 ns, and nextpnr packs it into the 40 receive IOLOGICs
 
 ## 3 Figures
 
-The smallest margin of each kind over the eight ports, before and after, is
-given below in ns. The RGMII figures are the same on seeds 1 to 3 because no
-fabric route enters them.
+The smallest margin of each kind over the eight ports, before (run 1, budget
+of f587fb3) and after (run 4), is given below in ns. The RGMII figures are the
+same on seeds 1 to 3 because no fabric route enters them.
 
-| Check | Run 1 | Run 3, seed 1 | Seed 2 | Seed 3 |
+| Check | Run 1 | Run 4, seed 1 | Seed 2 | Seed 3 |
 |---|---|---|---|---|
 | RGMII rx setup | +0.295 | +0.107 | +0.107 | +0.107 |
 | RGMII rx hold | +0.003 | +0.115 | +0.115 | +0.115 |
 | RGMII tx setup | -1.334 | +0.091 | +0.091 | +0.091 |
 | RGMII tx hold | +2.466 | +0.091 | +0.091 | +0.091 |
-| QSPI read data at host | +4.929 | +4.942 | +4.925 | +4.930 |
-| QSPI first status nibble | +4.264 | +4.113 | +4.751 | +4.083 |
-| QSPI host data setup | +8.078 | +8.449 | +7.793 | +8.290 |
-| QSPI state released before first SCK edge | +8.262 | +7.883 | +7.850 | +7.905 |
-| QSPI lines released | +8.757 | +8.227 | +8.832 | +8.219 |
+| QSPI read data at host | +4.929 | +4.942 | +4.942 | +4.930 |
+| QSPI first status nibble | +4.264 | +4.108 | +4.751 | +4.083 |
+| QSPI host data setup | +8.078 | +7.986 | +7.747 | +8.307 |
+| QSPI host data hold | +19.047 | +19.036 | +19.040 | +19.059 |
+| QSPI state released before first SCK edge | +8.262 | +7.695 | +8.241 | +8.096 |
+| QSPI lines released | +8.757 | +8.034 | +9.223 | +8.410 |
 | MDC high and low time | +39.980 | +39.980 | +39.980 | +39.980 |
 | MDC period (known miss) | -0.040 | -0.040 | -0.040 | -0.040 |
-| MDIO setup and hold at PHY | +189.646 | +189.655 | +189.444 | +189.512 |
-| MDIO read sampling | +45.124 | +45.251 | +45.406 | +44.790 |
+| MDIO setup and hold at PHY | +189.646 | +189.465 | +189.294 | +189.512 |
+| MDIO read sampling | +45.124 | +45.339 | +45.406 | +44.790 |
 
 Every line is taken with the references 100 ppm fast. That leaves the MDC
 period at 399.96 ns against the 400 ns of IEEE 802.3 clause 22, so the line
@@ -122,9 +124,11 @@ Every line stayed positive: the smallest QSPI margin was +5.089 ns (first
 status nibble) and the MDIO read sampling margin +40.440 ns.
 
 A second run of seed 1 after later commits, with the same RTL, gave QSPI and
-MDIO lines up to 0.5 ns different from the first (host data setup +7.975
-against +8.449 ns) and identical RGMII lines. The routes of the test top are
-not repeatable between runs, and the document gives the worst recorded value.
+MDIO lines up to 0.6 ns different from run 3 (host data setup +7.975 against
++8.449 ns) and identical RGMII lines. nextpnr ran on several threads. With
+`--threads 1` two runs of seed 1 gave identical placements (same checksum of
+the written placement) and budgets, so `make io-timing` now runs nextpnr on one
+thread (221dc16), and run 4 was made that way.
 
 ## 6 Not run
 
