@@ -99,6 +99,7 @@ class Routed:
         if "detailed_net_timings" not in report or "critical_paths" not in report:
             raise InputError("report has no detailed net timing (run nextpnr with --detailed-timing-report)")
         self.report_nets = {net["net"]: net for net in report["detailed_net_timings"]}
+        self.critical = report["critical_paths"]
         self.nets = {net["net"]: net for net in delays.get("nets", [])}
         self.cells = delays.get("cells", {})
         if not self.nets or not self.cells:
@@ -132,13 +133,10 @@ class Routed:
         return self.cells[name]
 
     def async_path(self, source, sink):
-        for path in self.report_critical():
+        for path in self.critical:
             if path["from"] == source and path["to"] == sink:
                 return sum(step["delay"] for step in path["path"])
         raise InputError("no %s -> %s path in the timing report" % (source, sink))
-
-    def report_critical(self):
-        return self.critical
 
 
 def del_value(cell):
@@ -233,10 +231,10 @@ def rgmii(routed, cells, budget):
         for data in data_cells:
             if delay_taps(routed.iologic(data)) != 0:
                 raise InputError("%s has an output delay" % data)
-        arrival = routed.sink_delays("clk_tx", r"rgmii_(txc|txd|tx_ctl)\[\d+\]\$tr_io\$IOL", "CLK")
-        clk_tx = {sink["cell"]: sink["delay"] for sink in routed.net("clk_tx")["sinks"]}
+        clk_tx = {sink["cell"]: sink["delay"] for sink in routed.net("clk_tx")["sinks"]
+                  if sink["port"] == "CLK"}
         group = [clk_tx.get(cell + "$tr_io$IOL") for cell in data_cells + ["rgmii_txc[%d]" % port]]
-        if None in group or not arrival:
+        if None in group:
             raise InputError("clk_tx does not reach every transmit IOLOGIC of port %d" % port)
         skew = (max(group) - min(group)) + GLOBAL_SKEW + (oddr[1] - oddr[0]) + \
                (out25[1] - out25[0]) + OUTPUT_MISMATCH
@@ -369,7 +367,6 @@ def main(argv):
         delays = load_json(delays_path)
         cells = load_json(cells_path)
         routed = Routed(report, delays)
-        routed.critical = report["critical_paths"]
         rgmii(routed, cells, budget)
         qspi(routed, cells, budget)
         mdio(routed, cells, budget, ctrl_path)

@@ -104,7 +104,7 @@ The whole image was synthesized and packed with the new I/O cells (RTL of
 netlist holds 48 DELAYG, 40 IDDRX1F and 48 ODDRX1F. nextpnr's packer placed
 every DELAYG in the IOLOGIC of its pin. `make tb-short` passed 24 of 24 (its
 testbench starts at `psw_core`, so it does not contain these cells), and
-`make lint` passed with `io-timing` and `io-timing-test` in it (f587fb3).
+`make lint` passed with `io-timing` and `io-timing-test` in it (f587fb3 and again at a5472ab).
 
 ## 5 Whole image and repeatability
 
