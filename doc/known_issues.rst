@@ -119,6 +119,13 @@ table.
        clock runs, which hardware does not do. The rest is not traced, so a
        design cause is not excluded.
      - runs/power_up_counters.md
+   * - make io-timing, line "mdio: MDC period"
+       (tests/cases/io_known_misses.txt)
+     - MDC is the register clock divided by 20, exactly the 400 ns minimum
+       period of IEEE 802.3 clause 22 at a nominal reference, and 399.96 ns
+       with the references 100 ppm fast. A divider of 22 (``MDC_HALF_CYCLES``
+       of 11 in ``psw_ctrl``) gives 439.96 ns.
+     - runs/io_timing.md
    * - ref_loss_stopped, seeds 102 and 107 (fixed)
      - Reference B was selected at power-up when its presence detector came
        up one cycle before A's. Reference B is now taken only after 10 us
@@ -195,8 +202,10 @@ The following points are stated so that they can be judged:
   register clock multiplexer, from ``u_regmux.gate_a`` to the
   synchronizer of ``gate_b``, with 1.11 ns of skew on the fabric-routed
   ``clk_reg_a`` net. So the analysis does include the skew of a clock routed
-  in the fabric, but whether it models the skew of the global clock tree was
-  not established.
+  in the fabric. It does not model the global clock tree: on the routed I/O
+  test top every sink of a clock net driven by a DCC has a routed delay of
+  0.000 ns (``runs/io_timing.md``), so skew and insertion of the primary
+  network are absent from every nextpnr figure of the project.
 - Every flop of a triplicated copy, and every flop fed by a voter, takes its
   input on M (``flow/direct_inputs.py``), so none of them shares a slice with
   the LUT that drives it, and the floorplan script places the copies' cells
@@ -208,6 +217,12 @@ The following points are stated so that they can be judged:
   the flops of copies 1 and 2 of shared registers are moved onto their M
   input (``flow/direct_inputs.py``), which the TRELLIS_FF simulation model
   ignores.
-- RGMII receive timing (clock insertion against data) is not checked by any
-  tool, and RGMII transmit timing has no margin at the assumed PHY figures
-  (the interface document's timing budget).
+- The RGMII budgets are positive only at assumed figures (I/O timing
+  document, section 7). The receive margins of +0.107 and +0.115 ns rest on a
+  primary clock insertion of 1.0 to 2.5 ns, which no tool gives, and the
+  transmit margins of +0.091 ns on a delay step of 25 ps within 25 %. Both
+  delay values (6 receive taps, 76 transmit taps) must be checked against a
+  board measurement, and a receive insertion outside the assumed range needs
+  a new receive tap value or a trained DELAYF. The PHYs must be strapped with
+  both internal clock delays off, because the MDIO set-up does not write the
+  vendor registers that hold them.
