@@ -198,6 +198,11 @@ module psw_core #(
     genvar p;
     generate
         for (p = 0; p < 8; p = p + 1) begin : g_port
+            wire [2:0] port_fab_rst_n, port_tx_rst_n;
+
+            psw_rst_local u_fab_rst (.clk (clk_fab), .rst_in_n (fab_rst_n), .rst_n (port_fab_rst_n));
+            psw_rst_local u_tx_rst  (.clk (clk_tx),  .rst_in_n (tx_rst_n),  .rst_n (port_tx_rst_n));
+
             psw_port u_port (
                 .rx_clk        (rx_clk[p]),
                 .rx_rst_n      (rx_rst_n[3*p +: 3]),
@@ -206,7 +211,7 @@ module psw_core #(
                 .rx_ctl_f      (rx_ctl_f[p]),
                 .rx_alive      (rx_alive[p]),
                 .clk_fab       (clk_fab),
-                .fab_rst_n     (fab_rst_n),
+                .fab_rst_n     (port_fab_rst_n),
                 .port_down     (port_down[p]),
                 .rxf_valid     (rxf_valid[p]),
                 .rxf_data      (rxf_data[24*p +: 24]),
@@ -228,7 +233,7 @@ module psw_core #(
                 .ecc_sec_rxf   (ecc_sec[p]),
                 .ecc_ded_rxf   (ecc_ded[p]),
                 .clk_tx        (clk_tx),
-                .tx_rst_n      (tx_rst_n),
+                .tx_rst_n      (port_tx_rst_n),
                 .tx_d          (tx_d[8*p +: 8]),
                 .tx_ctl_r      (tx_ctl_r[p]),
                 .tx_ctl_f      (tx_ctl_f[p]),
@@ -241,9 +246,13 @@ module psw_core #(
     // Ingress: staging, forwarding, packer
     // ------------------------------------------------------------------------
 
+    wire [2:0] ingress_rst_n;
+
+    psw_rst_local u_ingress_rst (.clk (clk_fab), .rst_in_n (fab_rst_n), .rst_n (ingress_rst_n));
+
     psw_ingress u_ingress (
         .clk              (clk_fab),
-        .rst_n            (fab_rst_n),
+        .rst_n            (ingress_rst_n),
         .rxf_valid        (rxf_valid),
         .rxf_data         (rxf_data),
         .rxf_count        (rxf_count),
@@ -293,9 +302,13 @@ module psw_core #(
     // Egress realigner
     // ------------------------------------------------------------------------
 
+    wire [2:0] realign_rst_n;
+
+    psw_rst_local u_realign_rst (.clk (clk_fab), .rst_in_n (fab_rst_n), .rst_n (realign_rst_n));
+
     psw_realigner u_realign (
         .clk             (clk_fab),
-        .rst_n           (fab_rst_n),
+        .rst_n           (realign_rst_n),
         .bus_valid       (bus_valid),
         .bus_head        (bus_head),
         .bus_tail        (bus_tail),
@@ -327,9 +340,13 @@ module psw_core #(
     // Egress: queue manager, rings, transmit readers
     // ------------------------------------------------------------------------
 
+    wire [2:0] egress_rst_n;
+
+    psw_rst_local u_egress_rst (.clk (clk_fab), .rst_in_n (fab_rst_n), .rst_n (egress_rst_n));
+
     psw_egress u_egress (
         .clk              (clk_fab),
-        .rst_n            (fab_rst_n),
+        .rst_n            (egress_rst_n),
         .scrub_tick       (scrub_tick),
         .adm_req          (adm_req),
         .adm_len          (adm_len),
