@@ -17,6 +17,8 @@ module psw_afifo #(
     input  wire          w_mark,
     output wire          w_ready,
     output wire          w_run,
+    output wire          w_ready_next,
+    output wire          w_run_next,
 
     input  wire          rclk,
     input  wire [2:0]    rrst_n,
@@ -64,21 +66,13 @@ module psw_afifo #(
             plus_one[i] = b[i] ^ ((b & ((1 << i) - 1)) == ((1 << i) - 1));
     endfunction
 
-    // The small counts step as logic: yosys maps every adder to a carry
+    // The settle count steps as logic: yosys maps every adder to a carry
     // chain, which sits in the control cones as a deep box.
     function [1:0] settle_step;
         input [1:0] s;
         settle_step = {s[1] || s[0], s[1] || !s[0]};
     endfunction
 
-    function [2:0] count_step;
-        input [2:0] c;
-        input       up;
-        input       down;
-        count_step = (up == down) ? c :
-                     up ? {c[2] ^ (c[1] && c[0]), c[1] ^ c[0], !c[0]} :
-                          {c[2] ^ (!c[1] && !c[0]), c[1] ^ !c[0], !c[0]};
-    endfunction
 
     // ========================================================================
     // Handshake between the sides
@@ -209,10 +203,10 @@ module psw_afifo #(
 
     // Full is raised one word early, so that it may lag one cycle: a write
     // in the cycle that reaches 511 words still finds room.
+    wire          w_open_d   = w_live_d && w_sync[PW];
     wire          full_d     = !clear && (wbin == limit || wbin_up == limit);
     wire [1:0]    w_settle_d = settle_step(w_settle);
-    wire [3:0]    w_zero_d   = {w_live_d && w_sync[PW], r_zero && w_settle == 2'd3, rgray == ZERO,
-                                w_sync[PW]};
+    wire [3:0]    w_zero_d   = {w_open_d, r_zero && w_settle == 2'd3, rgray == ZERO, w_sync[PW]};
     wire [PW-1:0] wbin_d     = clear ? ZERO : write ? wbin_up : wbin;
     wire [PW-1:0] wbin_up_d  = clear ? ONE : write ? plus_one(wbin_up) : wbin_up;
     wire [PW-1:0] egray_d    = clear ? ZERO : (staged && smark) ? wgray : egray;
@@ -230,6 +224,11 @@ module psw_afifo #(
 
     assign w_ready = ready;
     assign w_run   = w_open && !w_hold;
+
+    // Ready and run of the next cycle, for a registered copy at the user's
+    // side. They hold only while w_hold stays low.
+    assign w_ready_next = w_open_d && !full_d;
+    assign w_run_next   = w_open_d;
 
     // The Gray pointers leave one cycle after the binary pointer and have no
     // reset, as the write pointers. The request flag leaves with them and is
@@ -316,16 +315,19 @@ module psw_afifo #(
     // slots form a ring with a head and a tail index, so a pop moves an
     // index and no data.
 
-    // state: {valid, open, zero_before, zero, req, settle[1:0], run,
-    // flight[FL-1:0], filled, avail, count[2:0], head[1:0], tail[1:0], binary
+    // state: {taken[3:0], valid, open, zero_before, zero, req, settle[1:0],
+    // run, flight[FL-1:0], filled, level[3:0], head[1:0], tail[1:0], binary
     // read pointer plus one, binary read pointer}
     // mark: binary write pointer
-    // Open is run with req and valid is open with avail, so that the
-    // consumer takes both straight from the voter. Avail is count above zero
-    // and filled says that the RAM holds unread words, both kept as flags to
-    // keep the pop and read decisions short.
+    // Open is run with req and valid is open with a word in the slots, so
+    // that the consumer takes both straight from the voter. The slot count
+    // is a thermometer (level[i] is more than i words), so that a landing or
+    // a pop shifts it by one and every bit of the next count is a select
+    // between two neighbours. Taken is the same kind of count over the words
+    // in the slots and in flight, so a read needs only its top bit. Filled
+    // says that the RAM holds unread words.
     localparam FL = 2 + SPLIT;
-    localparam RS = 17 + FL + 2 * PW;
+    localparam RS = 21 + FL + 2 * PW;
 
     wire [3*RS-1:0] rstate_q;
     wire [3*PW-1:0] rmark_q;
@@ -364,6 +366,7 @@ module psw_afifo #(
     assign rmark_d = to_bin(w_gray);
 
     // state fields
+    wire [3:0]    taken         = rstate_q[2*PW+FL+17 +: 4];
     wire          valid         = rstate_q[2*PW+FL+16];
     wire          open          = rstate_q[2*PW+FL+15];
     wire          w_zero_prev   = rstate_q[2*PW+FL+14];
@@ -373,25 +376,18 @@ module psw_afifo #(
     wire          r_live        = rstate_q[2*PW+FL+9];
     wire [FL-1:0] flight        = rstate_q[2*PW+9 +: FL];
     wire          filled        = rstate_q[2*PW+8];
-    wire          avail         = rstate_q[2*PW+7];
-    wire [2:0]    count         = rstate_q[2*PW+4 +: 3];
+    wire [3:0]    level         = rstate_q[2*PW+4 +: 4];
     wire [1:0]    head          = rstate_q[2*PW+2 +: 2];
     wire [1:0]    tail          = rstate_q[2*PW +: 2];
     wire [PW-1:0] rbin_up       = rstate_q[PW +: PW];
     wire [PW-1:0] rbin          = rstate_q[0 +: PW];
     wire [PW-1:0] written       = rmark_q[0 +: PW];
     wire          land          = flight[FL-1];
-    wire          middle        = SPLIT ? flight[1] : 1'b0;
-    wire [2:0]    flying        = {middle, flight[0], land};
-    wire [1:0]    ahead         = {(flying[0] && flying[1]) || (flying[0] && flying[2]) ||
-                                   (flying[1] && flying[2]), ^flying};
 
     wire live = open && !r_hold;
     wire pop  = r_pop && valid && !r_hold;
-    // a read needs a free slot for every word in flight (count + ahead < 4)
-    wire room = (count == 3'd0) || (count == 3'd1 && !(&flying)) ||
-                (count == 3'd2 && ahead[1] == 1'b0) || (count == 3'd3 && !(|flying));
-    wire read = live && filled && room;
+    // a read needs a free slot for every word in flight
+    wire read = live && filled && !taken[3];
 
     reg r_live_d;
 
@@ -406,23 +402,27 @@ module psw_afifo #(
     end
 
     // The state is kept only while the side is live. The pop comes late from
-    // the consumer, so the slot count and head are formed for both cases and
-    // the pop only selects.
-    wire [2:0] count_kept = live ? count_step(count, land, 1'b0) : 3'd0;
-    wire [2:0] count_less = count_step(count, land, 1'b1);
+    // the consumer, so the level, head and valid flag are formed for both
+    // cases and the pop only selects. A pop implies live.
+    wire [3:0] level_kept = live ? (land ? {level[2:0], 1'b1} : level) : 4'd0;
+    wire [3:0] level_less = land ? level : {1'b0, level[3:1]};
     wire [1:0] head_kept  = live ? head : 2'd0;
-    wire [2:0] count_d    = pop ? count_less : count_kept;
+    wire [3:0] level_d    = pop ? level_less : level_kept;
     wire       open_d     = r_live_d && r_sync[XP];
-    wire       avail_d    = pop ? count_less != 3'd0 : count_kept != 3'd0;
-    wire       valid_d    = pop ? open_d && count_less != 3'd0 : open_d && count_kept != 3'd0;
+    wire       valid_kept = open_d && level_kept[0];
+    wire       valid_less = open_d && level_less[0];
+    wire       valid_d    = pop ? valid_less : valid_kept;
+    wire [3:0] taken_kept = live ? (read ? {taken[2:0], 1'b1} : taken) : 4'd0;
+    wire [3:0] taken_less = read ? taken : {1'b0, taken[3:1]};
+    wire [3:0] taken_d    = pop ? taken_less : taken_kept;
     wire [1:0] head_d     = pop ? {head[1] ^ head[0], !head[0]} : head_kept;
     wire       filled_d   = live && (read ? rbin_up != written : rbin != written);
 
-    assign rstate_d = {valid_d, open_d, w_zero && r_settle == 2'd3,
+    assign rstate_d = {taken_d, valid_d, open_d, w_zero && r_settle == 2'd3,
                        w_gray == ZERO && w_egray == ZERO, r_sync[XP],
                        settle_step(r_settle), r_live_d,
                        {FL{live}} & {flight[FL-2:0], read},
-                       filled_d, avail_d, count_d, head_d,
+                       filled_d, level_d, head_d,
                        live ? {tail[1] ^ (tail[0] && land), tail[0] ^ land} : 2'd0,
                        !live ? ONE : read ? plus_one(rbin_up) : rbin_up,
                        !live ? ZERO : read ? rbin_up : rbin};
@@ -532,7 +532,8 @@ module psw_afifo #(
     // consumer that looks at them only between frames. The end-word pointer
     // is compared in Gray code, which needs no conversion.
 
-    wire [PW-1:0] taken = {{PW-3{1'b0}}, count} + {{PW-2{1'b0}}, ahead};
+    wire [2:0]    behind = {taken[3], taken[1] && !taken[3],
+                            (taken[0] && !taken[1]) || (taken[2] && !taken[3])};
     reg  [PW-1:0] egray_s, consumed;
 
     always @(posedge rclk or negedge r_rst_v)
@@ -543,7 +544,7 @@ module psw_afifo #(
             r_mark_ahead <= 1'b0;
         end else begin
             egray_s      <= w_egray;
-            consumed     <= rbin - taken;
+            consumed     <= rbin - {{PW-3{1'b0}}, behind};
             r_fill       <= live ? written - consumed : {PW{1'b0}};
             r_mark_ahead <= live && MARK != 0 && egray_s != to_gray(consumed);
         end

@@ -44,8 +44,11 @@ module psw_mac_rx (
     // Input register and alive flag
     // ========================================================================
 
+    // The byte compares are registered with the byte, so that the framing
+    // and the reserved address match start from flops.
     reg [7:0] data;
-    reg       dv, er;
+    reg       dv, er, sfd, pre;
+    reg [5:0] da_byte_ok;
     reg [3:0] alive_count;
 
     always @(posedge clk or negedge rst_v)
@@ -53,12 +56,19 @@ module psw_mac_rx (
             data        <= 8'd0;
             dv          <= 1'b0;
             er          <= 1'b0;
+            sfd         <= 1'b0;
+            pre         <= 1'b0;
+            da_byte_ok  <= 6'd0;
             alive_count <= 4'd0;
             rx_alive    <= 1'b0;
         end else begin
             data        <= rx_d;
             dv          <= rx_ctl_r;
             er          <= rx_ctl_r ^ rx_ctl_f;
+            sfd         <= rx_d == 8'hD5;
+            pre         <= rx_d == 8'h55;
+            da_byte_ok  <= {rx_d[7:4] == 4'h0, rx_d == 8'h00, rx_d == 8'h00,
+                            rx_d == 8'hC2, rx_d == 8'h80, rx_d == 8'h01};
             alive_count <= alive_count + 4'd1;
             if (alive_count == 4'd15)
                 rx_alive <= !rx_alive;
@@ -85,9 +95,6 @@ module psw_mac_rx (
     psw_tmr_reg #(.W(SW), .SHARE(1)) u_ctl (.clk(clk), .rst_n(rst_n), .d(ctl_d), .q(ctl_q));
 
     reg crc_ok;
-
-    wire [5:0] da_byte_ok = {data[7:4] == 4'h0, data == 8'h00, data == 8'h00,
-                             data == 8'hC2, data == 8'h80, data == 8'h01};
 
     genvar k;
     generate
@@ -136,9 +143,7 @@ module psw_mac_rx (
                 !crc_ok           ? ST_CRC      :
                 reserved          ? ST_RESERVED : ST_GOOD;
 
-            wire to_overflow = closing && (overflow || pend);
             wire to_end      = closing && !overflow && !pend;
-            wire ovf_inc     = to_overflow && !ovf_full;
 
             reg [1:0]  state_d;
             reg [10:0] length_d;
@@ -164,10 +169,10 @@ module psw_mac_rx (
                     S_IDLE: begin
                         phy_d = dv && er;
                         if (dv) begin
-                            if (data == 8'hD5) begin
+                            if (sfd) begin
                                 state_d = S_DATA;
                                 start   = 1'b1;
-                            end else if (data == 8'h55)
+                            end else if (pre)
                                 state_d = S_PRE;
                             else
                                 state_d = S_WAIT;
@@ -179,10 +184,10 @@ module psw_mac_rx (
                             state_d = S_IDLE;
                         else begin
                             phy_d = phy || er;
-                            if (data == 8'hD5) begin
+                            if (sfd) begin
                                 state_d = S_DATA;
                                 start   = 1'b1;
-                            end else if (data != 8'h55)
+                            end else if (!pre)
                                 state_d = S_WAIT;
                         end
 
@@ -221,26 +226,30 @@ module psw_mac_rx (
             wire [2:0] end_code_d    = to_end ? code : end_code;
             wire [1:0] end_count_d   = to_end ? held : end_count;
             // The overflow count keeps "above zero" and "at 15" as flags of
-            // its own. Every overflow field is formed for both values of the
-            // FIFO's ready, which arrives late, and ready only selects. The
-            // steps are logic, not adders, which would become carry chains.
-            wire       dec_ready   = ovf_any && !end_pending;
-            wire       up_ready    = ovf_inc && !dec_ready;
-            wire       down_ready  = dec_ready && !ovf_inc;
+            // its own. Its next value is formed for both values of the FIFO's
+            // ready, which arrives late, and ready only selects. Grow and
+            // drain come straight from state, so a step is two selects deep.
+            // The steps are logic, not adders, which would become carry
+            // chains.
+            wire       grow        = (overflow || pend) && !ovf_full;
+            wire       ovf_inc     = closing && grow;
+            wire       drain       = ovf_any && !end_pending;
             wire [3:0] words_up    = {ovf_words[3] ^ (&ovf_words[2:0]),
                                       ovf_words[2] ^ (&ovf_words[1:0]),
                                       ovf_words[1] ^ ovf_words[0], !ovf_words[0]};
             wire [3:0] words_down  = {ovf_words[3] ^ !(|ovf_words[2:0]),
                                       ovf_words[2] ^ !(|ovf_words[1:0]),
                                       ovf_words[1] ^ !ovf_words[0], !ovf_words[0]};
+            wire [3:0] words_hold  = drain ? ovf_words : words_up;
+            wire [3:0] words_fall  = drain ? words_down : ovf_words;
+            wire       at_14       = ovf_words == 4'd14;
 
             wire [3:0] words_idle  = ovf_inc ? words_up : ovf_words;
-            wire [3:0] words_ready = up_ready ? words_up : down_ready ? words_down : ovf_words;
-            wire       any_idle    = ovf_inc || ovf_words != 4'd0;
-            wire       any_ready   = up_ready || ovf_words[3:1] != 3'd0 ||
-                                     (ovf_words[0] && !down_ready);
-            wire       full_idle   = ovf_inc ? ovf_words == 4'd14 : ovf_full;
-            wire       full_ready  = up_ready ? ovf_words == 4'd14 : !down_ready && ovf_full;
+            wire [3:0] words_ready = ovf_inc ? words_hold : words_fall;
+            wire       any_idle    = ovf_inc || ovf_any;
+            wire       any_ready   = ovf_inc || (drain ? ovf_words[3:1] != 3'd0 : ovf_any);
+            wire       full_idle   = ovf_inc ? at_14 : ovf_full;
+            wire       full_ready  = ovf_inc ? (drain ? ovf_full : at_14) : !drain && ovf_full;
 
             wire [3:0] ovf_words_d = !fifo_run ? 4'd0 : fifo_ready ? words_ready : words_idle;
             wire       ovf_any_d   = fifo_run && (fifo_ready ? any_ready : any_idle);

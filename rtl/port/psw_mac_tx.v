@@ -73,10 +73,10 @@ module psw_mac_tx (
     // ========================================================================
     // Triplicated control
     // ========================================================================
-    // {count_last, state, count, index, length, abort, fin2, fin1, toggle,
-    //  cur, next}
+    // {cut, count_last, state, count, index, length, abort, fin2, fin1,
+    //  toggle, cur, next}
 
-    localparam SW = 27;
+    localparam SW = 28;
 
     wire [3*SW-1:0] ctl_q, ctl_d;
     wire [2:0]      push0;
@@ -95,6 +95,7 @@ module psw_mac_tx (
         for (k = 0; k < 3; k = k + 1) begin : g_copy
             wire [SW-1:0] q = ctl_q[SW*k +: SW];
 
+            wire        cut        = q[27];
             wire        count_last = q[26];
             wire [2:0]  state      = q[25:23];
             wire [3:0]  count      = q[22:19];
@@ -108,9 +109,6 @@ module psw_mac_tx (
             wire        next_valid = q[0];
 
             wire start = fifo_run && (fifo_fill >= START_WORDS || fifo_mark);
-
-            // runaway frame: cut at 1,536 bytes
-            wire cut = length[10:9] == 2'b11;
 
             wire want = ((state == T_PRE || state == T_DATA) && !cut && !next_valid &&
                          !(cur_valid && cur_eof)) || (state == T_SKIP && !cur_valid);
@@ -228,7 +226,11 @@ module psw_mac_tx (
             wire count_last_d = (state == T_PRE && count == 4'd6) ||
                                 (state == T_GAP && count == 4'd10);
 
-            assign ctl_d[SW*k +: SW] = {count_last_d, state_d, count_d, index_d, length_d,
+            // A runaway frame is cut at 1,536 bytes. The flag is kept beside
+            // the length, so the fetch request does not wait for its compare.
+            wire cut_d = length_d[10:9] == 2'b11;
+
+            assign ctl_d[SW*k +: SW] = {cut_d, count_last_d, state_d, count_d, index_d, length_d,
                                         abort_d, fin1, fin1_d, toggle ^ fin2,
                                         cur_valid_d, next_valid_d};
 

@@ -28,7 +28,7 @@ module psw_port (
     input  wire [1:0]  txf_count,
     input  wire        txf_eof,
     input  wire        txf_abort,
-    output wire        txf_ready,
+    output reg         txf_ready,
     output reg         stat_tx_frame,
     output reg         stat_tx_abort,
     output reg         stat_tx_fcs,
@@ -84,6 +84,8 @@ module psw_port (
         .w_mark       (1'b0),
         .w_ready      (mac_ready),
         .w_run        (mac_run),
+        .w_ready_next (),
+        .w_run_next   (),
         .rclk         (clk_fab),
         .rrst_n       (fab_rst_n),
         .r_hold       (port_down),
@@ -157,9 +159,10 @@ module psw_port (
     // that frame is taken and dropped, so that the MAC restarts on a frame
     // boundary.
 
-    wire        tw_ready, tw_run;
+    wire        tw_ready_next, tw_run_next;
+    wire        tw_run;
     wire [5:0]  tw_state_q, tw_state_d;
-    wire        tw_skip0 = tw_state_q[1];
+    wire        tw_skip0  = tw_state_q[1];
     wire        tw_accept = txf_valid && txf_ready;
 
     generate
@@ -171,7 +174,16 @@ module psw_port (
         end
     endgenerate
 
-    assign txf_ready = tw_skip0 ? tw_run : tw_ready;
+    // Ready leaves the port from a flop, loaded with the next cycle's ready
+    // of the FIFO or, while skipping, its run flag. The egress is far away,
+    // so no logic may follow it. A write also needs the FIFO's own voted
+    // ready, so an upset of this flop loses at most the one word that the
+    // egress offered in that cycle.
+    always @(posedge clk_fab or negedge fab_rst_v)
+        if (!fab_rst_v)
+            txf_ready <= 1'b0;
+        else
+            txf_ready <= tw_state_d[1] ? tw_run_next : tw_ready_next;
 
     // ========================================================================
     // Transmit FIFO and MAC transmit
@@ -187,11 +199,13 @@ module psw_port (
         .wclk         (clk_fab),
         .wrst_n       (fab_rst_n),
         .w_hold       (1'b0),
-        .w_valid      (txf_valid && !tw_skip0),
+        .w_valid      (tw_accept && !tw_skip0),
         .w_data       ({txf_abort, txf_eof, txf_count, txf_data}),
         .w_mark       (txf_eof),
-        .w_ready      (tw_ready),
+        .w_ready      (),
         .w_run        (tw_run),
+        .w_ready_next (tw_ready_next),
+        .w_run_next   (tw_run_next),
         .rclk         (clk_tx),
         .rrst_n       (tx_rst_n),
         .r_hold       (1'b0),

@@ -514,13 +514,16 @@ module tb_port_smoke;
             fail("receive: overflow flags out of step");
     end
 
-    // transmit MAC: the last preamble and gap byte flag
-    wire [26:0] tx_ctl = dut.u_mac_tx.ctl_q[26:0];
+    // transmit MAC: the last preamble and gap byte flag, and the cut flag
+    wire [27:0] tx_ctl = dut.u_mac_tx.ctl_q[27:0];
 
-    always @(posedge clk_tx)
+    always @(posedge clk_tx) begin
         if (tx_ctl[26] !== ((tx_ctl[25:23] == 3'd1 && tx_ctl[22:19] == 4'd7) ||
                             (tx_ctl[25:23] == 3'd3 && tx_ctl[22:19] == 4'd11)))
             fail("transmit: last count flag out of step");
+        if (tx_ctl[27] !== (tx_ctl[16:15] == 2'b11))
+            fail("transmit: cut flag out of step");
+    end
 
     // FIFO pointer logic: the Gray conversion and the step by one against
     // plain arithmetic
