@@ -116,13 +116,13 @@ module psw_afifo #(
     // same cycle as its pointer is published, so the encoder sits behind a
     // register.
 
-    // state: {smark (MARK only), open, zero_before, zero, ack, settle[1:0],
-    // run, req, full, staged}; open is run with ack, kept as a flag so that
-    // ready and run leave one LUT behind the voter
+    // state: {smark (MARK only), full above, open, zero_before, zero, ack,
+    // settle[1:0], run, req, full, staged}; open is run with ack, kept as a
+    // flag so that ready and run leave one LUT behind the voter
     // pointers: {end-word Gray pointer (MARK only), binary write pointer
     // plus one, binary write pointer}
     // mark: full mark
-    localparam WS = 10 + MARK;
+    localparam WS = 11 + MARK;
     localparam WP = PW * (2 + MARK);
 
     wire [3*WS-1:0]   wstate_q;
@@ -154,11 +154,13 @@ module psw_afifo #(
 
     // The full mark (half the pointer range ahead of the read pointer) is
     // kept in binary, one cycle behind the synchronizers. The write pointer
-    // and the one above it are kept side by side, so the full flag is two
-    // equality compares and a write only selects the next pointer.
+    // and the one above it are kept side by side, so a write only selects
+    // the next pointer. Each of them is compared with the mark into a flag
+    // of its own, which keeps either compare one level short of a joint one.
     assign wmark_d = to_bin(rgray) ^ HALF;
 
     // state fields
+    wire          full_up     = wstate_q[10];
     wire          w_open      = wstate_q[9];
     wire          r_zero_prev = wstate_q[8];
     wire          r_zero      = wstate_q[7];
@@ -174,7 +176,7 @@ module psw_afifo #(
     wire [PW-1:0] egray       = MARK ? wptr_q[WP-PW +: PW] : ZERO;
     wire [PW-1:0] limit       = wmark_q[0 +: PW];
 
-    wire          ready = w_open && !full && !w_hold;
+    wire          ready = w_open && !full && !full_up && !w_hold;
     wire          write = w_valid && ready;
     wire [PW-1:0] wgray = to_gray(wbin);
 
@@ -201,23 +203,29 @@ module psw_afifo #(
         end
     end
 
+    // The step of each pointer is a kept net, so that the late write or
+    // read decision enters its pointer only in the last select. Mapped
+    // together, the decision is folded into the step and pays its depth.
+    (* keep *) wire [PW-1:0] wbin_step = plus_one(wbin_up);
+
     // Full is raised one word early, so that it may lag one cycle: a write
     // in the cycle that reaches 511 words still finds room.
     wire          w_open_d   = w_live_d && w_sync[PW];
-    wire          full_d     = !clear && (wbin == limit || wbin_up == limit);
+    wire          full_d     = !clear && wbin == limit;
+    wire          full_up_d  = !clear && wbin_up == limit;
     wire [1:0]    w_settle_d = settle_step(w_settle);
     wire [3:0]    w_zero_d   = {w_open_d, r_zero && w_settle == 2'd3, rgray == ZERO, w_sync[PW]};
     wire [PW-1:0] wbin_d     = clear ? ZERO : write ? wbin_up : wbin;
-    wire [PW-1:0] wbin_up_d  = clear ? ONE : write ? plus_one(wbin_up) : wbin_up;
+    wire [PW-1:0] wbin_up_d  = clear ? ONE : write ? wbin_step : wbin_up;
     wire [PW-1:0] egray_d    = clear ? ZERO : (staged && smark) ? wgray : egray;
 
     generate
         if (MARK) begin : g_mark
-            assign wstate_d = {write && w_mark, w_zero_d, w_settle_d, w_live_d, req_d, full_d,
-                               write};
+            assign wstate_d = {write && w_mark, full_up_d, w_zero_d, w_settle_d, w_live_d, req_d,
+                               full_d, write};
             assign wptr_d   = {egray_d, wbin_up_d, wbin_d};
         end else begin : g_no_mark
-            assign wstate_d = {w_zero_d, w_settle_d, w_live_d, req_d, full_d, write};
+            assign wstate_d = {full_up_d, w_zero_d, w_settle_d, w_live_d, req_d, full_d, write};
             assign wptr_d   = {wbin_up_d, wbin_d};
         end
     endgenerate
@@ -227,7 +235,7 @@ module psw_afifo #(
 
     // Ready and run of the next cycle, for a registered copy at the user's
     // side. They hold only while w_hold stays low.
-    assign w_ready_next = w_open_d && !full_d;
+    assign w_ready_next = w_open_d && !full_d && !full_up_d;
     assign w_run_next   = w_open_d;
 
     // The Gray pointers leave one cycle after the binary pointer and have no
@@ -407,6 +415,8 @@ module psw_afifo #(
     wire [3:0] level_kept = live ? (land ? {level[2:0], 1'b1} : level) : 4'd0;
     wire [3:0] level_less = land ? level : {1'b0, level[3:1]};
     wire [1:0] head_kept  = live ? head : 2'd0;
+
+    (* keep *) wire [PW-1:0] rbin_step = plus_one(rbin_up);
     wire [3:0] level_d    = pop ? level_less : level_kept;
     wire       open_d     = r_live_d && r_sync[XP];
     wire       valid_kept = open_d && level_kept[0];
@@ -424,7 +434,7 @@ module psw_afifo #(
                        {FL{live}} & {flight[FL-2:0], read},
                        filled_d, level_d, head_d,
                        live ? {tail[1] ^ (tail[0] && land), tail[0] ^ land} : 2'd0,
-                       !live ? ONE : read ? plus_one(rbin_up) : rbin_up,
+                       !live ? ONE : read ? rbin_step : rbin_up,
                        !live ? ZERO : read ? rbin_up : rbin};
 
     // The run flag and the Gray read pointer leave one cycle behind the

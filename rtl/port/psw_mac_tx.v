@@ -228,7 +228,11 @@ module psw_mac_tx (
 
             // A runaway frame is cut at 1,536 bytes. The flag is kept beside
             // the length, so the fetch request does not wait for its compare.
-            wire cut_d = length_d[10:9] == 2'b11;
+            // It is set from the present length, because the length steps
+            // only in data before the cut, by one (a byte or a filler).
+            wire step  = state == T_DATA && !cut && (cur_valid || fifo_run);
+            wire cut_d = state != T_IDLE &&
+                         (cut || (step && length[10:9] == 2'b10 && &length[8:0]));
 
             assign ctl_d[SW*k +: SW] = {cut_d, count_last_d, state_d, count_d, index_d, length_d,
                                         abort_d, fin1, fin1_d, toggle ^ fin2,

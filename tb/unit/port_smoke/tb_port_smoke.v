@@ -525,6 +525,40 @@ module tb_port_smoke;
             fail("transmit: cut flag out of step");
     end
 
+    // FIFO slot counts: thermometers, the words in flight, the valid flag
+    function integer ones;
+        input [3:0] bits;
+        ones = bits[0] + bits[1] + bits[2] + bits[3];
+    endfunction
+
+    function thermometer;
+        input [3:0] bits;
+        thermometer = bits == 4'b0000 || bits == 4'b0001 || bits == 4'b0011 ||
+                      bits == 4'b0111 || bits == 4'b1111;
+    endfunction
+
+    always @(posedge clk_fab)
+        if (!thermometer(dut.u_rxfifo.level) || !thermometer(dut.u_rxfifo.taken) ||
+            ones(dut.u_rxfifo.taken) != ones(dut.u_rxfifo.level) + ones(dut.u_rxfifo.flight) ||
+            dut.u_rxfifo.valid !== (dut.u_rxfifo.open && dut.u_rxfifo.level[0]))
+            fail("receive FIFO: slot count out of step");
+
+    always @(posedge clk_tx)
+        if (!thermometer(dut.u_txfifo.level) || !thermometer(dut.u_txfifo.taken) ||
+            ones(dut.u_txfifo.taken) != ones(dut.u_txfifo.level) + ones(dut.u_txfifo.flight) ||
+            dut.u_txfifo.valid !== (dut.u_txfifo.open && dut.u_txfifo.level[0]))
+            fail("transmit FIFO: slot count out of step");
+
+    // txf_ready against the FIFO state that it was registered for
+    integer tx_full_seen = 0;
+
+    always @(posedge clk_fab) begin
+        if (dut.txf_ready !== (dut.tw_skip0 ? dut.tw_run : dut.u_txfifo.ready))
+            fail("txf_ready out of step with the transmit FIFO");
+        if (dut.u_txfifo.w_open && !dut.u_txfifo.ready)
+            tx_full_seen = 1;
+    end
+
     // FIFO pointer logic: the Gray conversion and the step by one against
     // plain arithmetic
     task check_pointer_logic;
@@ -798,6 +832,16 @@ module tb_port_smoke;
         tx_frame(64, 0, 21);
         tx_frame(64, 0, -1);
         wait_tx_idle;
+
+        // written at three bytes per fabric cycle, so the FIFO fills
+        $display("transmit: full FIFO");
+        tx_full_seen = 0;
+        tx_frame(1518, 0, -1);
+        tx_frame(1518, 0, -1);
+        tx_frame(1518, 0, -1);
+        wait_tx_idle;
+        if (!tx_full_seen)
+            fail("transmit: the FIFO never filled");
 
         $display("transmit: underrun");
         build(UNICAST, 300, 0);
