@@ -210,14 +210,16 @@ module psw_afifo #(
 
     // Full is raised one word early, so that it may lag one cycle: a write
     // in the cycle that reaches 511 words still finds room.
-    wire          w_open_d   = w_live_d && w_sync[PW];
-    wire          full_d     = !clear && wbin == limit;
-    wire          full_up_d  = !clear && wbin_up == limit;
-    wire [1:0]    w_settle_d = settle_step(w_settle);
-    wire [3:0]    w_zero_d   = {w_open_d, r_zero && w_settle == 2'd3, rgray == ZERO, w_sync[PW]};
-    wire [PW-1:0] wbin_d     = clear ? ZERO : write ? wbin_up : wbin;
-    wire [PW-1:0] wbin_up_d  = clear ? ONE : write ? wbin_step : wbin_up;
-    wire [PW-1:0] egray_d    = clear ? ZERO : (staged && smark) ? wgray : egray;
+    wire          w_open_d    = w_live_d && w_sync[PW];
+    wire          full_hit    = wbin == limit;
+    wire          full_up_hit = wbin_up == limit;
+    wire          full_d      = !clear && full_hit;
+    wire          full_up_d   = !clear && full_up_hit;
+    wire [1:0]    w_settle_d  = settle_step(w_settle);
+    wire [3:0]    w_zero_d    = {w_open_d, r_zero && w_settle == 2'd3, rgray == ZERO, w_sync[PW]};
+    wire [PW-1:0] wbin_d      = clear ? ZERO : write ? wbin_up : wbin;
+    wire [PW-1:0] wbin_up_d   = clear ? ONE : write ? wbin_step : wbin_up;
+    wire [PW-1:0] egray_d     = clear ? ZERO : (staged && smark) ? wgray : egray;
 
     generate
         if (MARK) begin : g_mark
@@ -234,8 +236,9 @@ module psw_afifo #(
     assign w_run   = w_open && !w_hold;
 
     // Ready and run of the next cycle, for a registered copy at the user's
-    // side. They hold only while w_hold stays low.
-    assign w_ready_next = w_open_d && !full_d && !full_up_d;
+    // side. They hold only while w_hold stays low. A clear is made only
+    // while the side is closed, so ready does not wait for it.
+    assign w_ready_next = w_open_d && !full_hit && !full_up_hit;
     assign w_run_next   = w_open_d;
 
     // The Gray pointers leave one cycle after the binary pointer and have no

@@ -131,6 +131,10 @@ module psw_mac_rx (
             wire da_match = length[10:3] != 8'd0 || length[2:1] == 2'b11 ||
                             da_byte_ok[length[2:0]];
 
+            // The minimum is a power of two, so "shorter" is a test of the
+            // upper length bits. As a compare it becomes a carry chain.
+            wire runt = (length & ~(MIN_LEN - 11'd1)) == 11'd0;
+
             // The end word is decided in the cycle after the last byte, when
             // the CRC compare has been registered. A frame that ends while an
             // older end word still waits has had every data word refused, so
@@ -138,7 +142,7 @@ module psw_mac_rx (
             wire [2:0] code =
                 overflow          ? ST_OVERFLOW :
                 phy               ? ST_PHY      :
-                length < MIN_LEN  ? ST_RUNT     :
+                runt              ? ST_RUNT     :
                 long              ? ST_OVERSIZE :
                 !crc_ok           ? ST_CRC      :
                 reserved          ? ST_RESERVED : ST_GOOD;
