@@ -58,13 +58,14 @@ The missed targets are given in the next table.
        runs/egress_area.md
    * - T4
      - Port out of context a third above 125 MHz (166 MHz).
-     - Missed on seeds 1 to 4 at commit 656be3e, lowest clock 154.3 MHz
-       (seed 4, clk_tx), and on seeds 2 and 3 at commit d86cefd (161.1 and
-       162.8 MHz, clk_fab). Commit a3a96e6 met it on seeds 1 to 4 at 2,367
-       cells, before the shared next state in the FIFOs cut the port to
-       1,525 cells. Every clock stays at least 23 % above its own frequency.
-       Stays listed until it is met again, hold is reported and the port has
-       been placed in its regions of the full device.
+     - Met on seeds 1 to 4 at commit 62057de, lowest clock 169.35 MHz
+       (seed 4, clk_fab), with no hold violation reported by nextpnr, after
+       look-ahead flags in both FIFOs and MACs and a registered
+       ``txf_ready``. At 656be3e it was missed on every seed (lowest
+       154.3 MHz). The margin is 2.0 % on the lowest seed, and about three
+       quarters of each worst path is routing. Stays listed until the port
+       has been placed and timed in its regions of the full device, which
+       these runs do not do.
      - runs/port_ooc.md, runs/port_area.md
    * - T5
      - Ingress out of context at 125 MHz.

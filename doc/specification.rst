@@ -115,6 +115,11 @@ operation it holds only the words of the staging arbitration wait (at most
 nine cycles, four words). Its depth of 1,536 bytes is sized for the staging
 wait of section 4.1.
 
+A word moves to the ingress in a cycle in which ``rxf_valid`` and ``rxf_pop``
+are both high, and a pop without a valid word is ignored. The port's ``rxf``
+outputs come from the FIFO's voted state and output slots and never depend on
+``rxf_pop`` of the same cycle, so the ingress can drive the pop from a flop.
+
 3.3 Transmit FIFO and MAC transmit
 ----------------------------------
 
@@ -129,6 +134,17 @@ word with the abort flag, or with a double-bit error, makes the MAC send every
 following byte of the frame with TX_ER and invert the FCS. The MAC checks the FCS of every frame it sends and
 counts a mismatch in tx_fcs. The FIFO holds 1,536 bytes, more than a maximum
 frame (1,518 bytes, 506 words).
+
+``txf_ready`` is the output of a flop in the port with no logic after it. The
+flop is loaded with the FIFO's ready for the next cycle, formed from this
+cycle's state and write, or, while the rest of a frame is dropped after a
+transmit reset, with the FIFO's run flag. The FIFO therefore takes a word in
+every cycle in which ``txf_ready`` is high, and a word moves in a cycle in
+which ``txf_valid`` and ``txf_ready`` are both high. A write into the FIFO
+also needs the FIFO's own voted ready. An upset of the flop can therefore lose
+only the word offered in that cycle, and its frame leaves with a wrong FCS,
+counted in tx_fcs. When the lost word is an end word, that frame and the next
+leave as one.
 
 4 Ingress
 =========

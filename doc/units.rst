@@ -202,6 +202,27 @@ FIFO underrun in mid-frame sends TX_ER to the end of the frame with the FCS
 inverted. A frame that reaches 1,536 bytes is cut, and its remaining words are
 read and dropped up to its end word, one word every two transmit cycles.
 
+The ports sit beside their pins and the ingress and egress near the middle of
+the die, so the handshakes between them are registered at one end. The next
+table gives the rule of each handshake signal. A word moves in a cycle in
+which its valid and its pop or ready are both high.
+
+.. table::
+
+   ==============  ===============  ==============================================
+   Signal          Driven by        Timing
+   ==============  ===============  ==============================================
+   ``rxf_valid``   port             from FIFO state, independent of ``rxf_pop``
+                                    in the same cycle
+   ``rxf_pop``     ingress          a flop, independent of ``rxf_valid`` in the
+                                    same cycle; a pop without valid is ignored
+   ``txf_valid``   egress           independent of ``txf_ready`` in the same
+                                    cycle
+   ``txf_ready``   port             a flop, loaded with the FIFO's ready (or run
+                                    flag while a cut frame is dropped) for the
+                                    next cycle
+   ==============  ===============  ==============================================
+
 4 Fabric bus and internal header
 ================================
 

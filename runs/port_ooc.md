@@ -239,3 +239,114 @@ to 4 at commit 656be3e (lowest clock 154.34 MHz, seed 4, clk_tx), and on
 seeds 2 and 3 at commit d86cefd (161.13 and 162.76 MHz, clk_fab). The
 figures per clock and the worst paths are in section 6 of the port area run
 record.
+
+## 7 Look-ahead in the FIFOs and MACs, registered txf_ready
+
+### 7.1 Runs
+
+`make port-ooc` was run on seeds 1 to 4, three at a time, with the flow of
+section 1 (Yosys 0.69, nextpnr-ecp5 0.11.1, `--placer static`, 166 MHz on all
+three clocks). The start is the port RTL of 656be3e, run again on 92d996a with
+the same figures as section 6 of the port area run record. Commit 878d405 was
+run on every seed, and the figures of d62adca and 62057de are from copies of
+the tree identical to those commits in their RTL.
+
+### 7.2 Cause
+
+At the start the worst paths of every seed were six or seven LUTs behind a
+voter, about three quarters routing (seed 4, clk_tx, 154.34 MHz):
+
+    clk-to-q  0.40  0.40 u_mac_tx.u_ctl.u_copy0.own_TRELLIS_FF_Q_16.Q
+    logic     0.18  3.56 u_mac_tx.g_copy[0].want_LUT4_Z.F
+    routing   0.57  4.13 tq_pop (70,55) -> (69,53)
+    logic     0.18  5.55 u_txfifo.valid_d_LUT4_Z.F
+    setup     0.00  6.48 u_txfifo.u_rstate.u_copy1.own_TRELLIS_FF_Q_36.M
+
+The transmit MAC's fetch request took three LUTs from the voted length, and
+the FIFO then formed its slot count, its "above zero" flag and its valid flag
+in series behind the pop. On the fabric side of the receive FIFO the count
+and flag chain was the same, and the receive clock ran from the FIFO's run
+flag through the MAC's write decision into the step of the write pointer.
+Behind all of these sits ABC's habit, given in section 5.2: every cone is
+relaxed to the depth of the deepest one. Mapping the units alone put the
+deepest cones in the receive MAC, its overflow count (six LUTs behind the
+voter and the FIFO's ready) and its SFD compare feeding the state, the length
+and the long flag.
+
+### 7.3 Fix
+
+- The FIFO read side keeps its slot count as a four-bit thermometer, and a
+  second thermometer (`taken`) counts the words in the slots and in flight.
+  A landing or a pop shifts a thermometer by one, so every next bit is a
+  select of two neighbours, and the read decision needs only the top bit of
+  `taken`. The next level and valid flag are formed for both values of the
+  pop, which only selects.
+- The write side compares the write pointer and the one above it with the
+  full mark into two flags, so each is one compare deep, and the pointer
+  steps are kept nets, so the write and read decisions enter their pointers
+  in the last select.
+- `txf_ready` leaves from a flop, loaded with the FIFO's next ready
+  (`w_ready_next`) or, while the rest of a frame is skipped after a transmit
+  reset, its next run flag. The next ready does not wait for the restart
+  clear, which is made only while the side is closed. A write also needs the
+  FIFO's voted ready, so an upset of the flop loses at most one offered word.
+- The transmit MAC keeps the cut at 1,536 bytes as a state bit, set from the
+  present length, so its fetch request is two LUTs from the voter.
+- The receive MAC registers its SFD, preamble and reserved-address byte
+  compares with the byte, tests a runt on the upper length bits instead of a
+  carry-chain compare, and forms its overflow count from two state terms
+  (grow and drain) and the late ready.
+
+No cycle was added on the path of a frame. The mapped delay that ABC reported
+for the port fell from 2,845 to 2,711 (2,612 before the kept pointer steps,
+which cost 38 LUT4 and gave 3.5 MHz on the lowest seed).
+
+The new overflow count was compared with the old one in a short script over
+all 16 counts, with their two flags, and every value of the five inputs (512
+cases, no difference). The smoke bench now checks
+both thermometers of each FIFO against the slot count and the reads in
+flight, the valid flag, the cut flag against the length, and `txf_ready`
+against the FIFO state that it was loaded for, and it writes three
+1,518-byte frames back to back, so the transmit FIFO fills. Each check was
+seen to fail on a broken copy of the RTL: the level or `taken` not shifted on
+a pop (slot count out of step), a ready that ignores the full flags (txf_ready
+out of step) and a missing `full_up` flag (frame length wrong).
+
+### 7.4 Results
+
+The next table gives the lowest clock of each seed. The cells are LUT4 +
+2 x CCU2C + 4 x TRELLIS_DPR16X4 from the run's own synthesis.
+
+| Commit  | LUT4  | CCU2C | FF    | Cells | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Result |
+|---------|-------|-------|-------|-------|--------|--------|--------|--------|--------|
+| 656be3e | 1,399 | 28    | 1,758 | 1,519 | 161.92 | 162.36 | 159.21 | 154.34 | missed |
+| 878d405 | 1,408 | 28    | 1,793 | 1,528 | 171.88 | 167.73 | 160.62 | 164.45 | missed |
+| d62adca | 1,429 | 28    | 1,799 | 1,549 | 171.29 | 182.28 | 180.86 | 176.62 | met    |
+| 62057de | 1,432 | 26    | 1,799 | 1,548 | 173.13 | 176.46 | 176.18 | 169.35 | met    |
+
+At 62057de every clock meets 166 MHz on every seed, the lowest with 2.0 % to
+spare:
+
+| Seed | rx_clk MHz | clk_fab MHz | clk_tx MHz |
+|------|------------|-------------|------------|
+| 1    | 190.80     | 173.13      | 178.19     |
+| 2    | 179.15     | 177.12      | 176.46     |
+| 3    | 187.20     | 176.18      | 177.12     |
+| 4    | 196.04     | 169.35      | 174.58     |
+
+No seed reported a hold violation. nextpnr prints its hold line only when
+there are violations, and each log holds the critical path reports after
+routing, the test that `flow/check_timing.py` applies. The worst path of seed
+4 runs from the receive FIFO's voted valid flag through the pop into the next
+level and valid flag (5.91 ns). The decoder path into the output slots of
+the receive FIFO is unchanged and was the worst fabric path of one run
+between 878d405 and d62adca (seed 3, 6.04 ns).
+
+### 7.5 Not run and limits
+
+Hold is nextpnr's own analysis. The placement in the copies' regions of the
+full device was not part of these runs. The decoder of the receive FIFO
+is five LUTs behind the raw register and has the least margin left that
+does not pass a voter. The port grew by 29 cells and 41 flops
+(1.9 %), which adds to the excess over the port's area estimate. The upset of
+the `txf_ready` flop is not part of the fault campaign.
