@@ -342,11 +342,25 @@ level and valid flag (5.91 ns). The decoder path into the output slots of
 the receive FIFO is unchanged and was the worst fabric path of one run
 between 878d405 and d62adca (seed 3, 6.04 ns).
 
-### 7.5 Not run and limits
+`make area UNIT=psw_port` gives 1,550 cells at 62057de (1,434 LUT4, 26
+CCU2C, 16 TRELLIS_DPR16X4, 1,799 flops), 25 more than the 1,525 of 656be3e.
+The netlist check (`flow/check_tmr.py` on the out-of-context netlist) passed
+with 268 protected bits in 13 groups, 11 more than at 656be3e: one full flag
+per FIFO write side, the four bits of `taken` per FIFO read side and the cut
+flag of the transmit MAC.
+
+### 7.6 Tests
+
+At 62057de `make port-lint`, `make port-smoke` and `make lint` passed, `make tb-short
+TB_JOBS=2` passed 24 of 24, and `make fault-short FAULT_JOBS=2` passed 7 runs
+with the listed miss `ram_double_desc`, 1,365 register flips and 84 reset
+flop flips all masked.
+
+### 7.7 Not run and limits
 
 Hold is nextpnr's own analysis. The placement in the copies' regions of the
 full device was not part of these runs. The decoder of the receive FIFO
 is five LUTs behind the raw register and has the least margin left that
-does not pass a voter. The port grew by 29 cells and 41 flops
-(1.9 %), which adds to the excess over the port's area estimate. The upset of
+does not pass a voter. The port grew by 25 cells and 41 flops,
+which adds to the excess over the port's area estimate. The upset of
 the `txf_ready` flop is not part of the fault campaign.
