@@ -326,9 +326,10 @@ module psw_afifo #(
     // slots form a ring with a head and a tail index, so a pop moves an
     // index and no data.
 
-    // state: {taken[3:0], valid, open, zero_before, zero, req, settle[1:0],
-    // run, flight[FL-1:0], filled, level[3:0], head[1:0], tail[1:0], binary
-    // read pointer plus one, binary read pointer}
+    // state: {filled after a read, taken[3:0], valid, open, zero_before,
+    // zero, req, settle[1:0], run, flight[FL-1:0], filled without a read,
+    // level[3:0], head[1:0], tail[1:0], binary read pointer plus one, binary
+    // read pointer}
     // mark: binary write pointer
     // Open is run with req and valid is open with a word in the slots, so
     // that the consumer takes both straight from the voter. The slot count
@@ -336,9 +337,11 @@ module psw_afifo #(
     // a pop shifts it by one and every bit of the next count is a select
     // between two neighbours. Taken is the same kind of count over the words
     // in the slots and in flight, so a read needs only its top bit. Filled
-    // says that the RAM holds unread words.
+    // says that the RAM holds unread words. It is compared for both values
+    // of the read into two flags, and the read, one cycle later the first
+    // flight bit, selects.
     localparam FL = 2 + SPLIT;
-    localparam RS = 21 + FL + 2 * PW;
+    localparam RS = 22 + FL + 2 * PW;
 
     wire [3*RS-1:0] rstate_q;
     wire [3*PW-1:0] rmark_q;
@@ -377,6 +380,7 @@ module psw_afifo #(
     assign rmark_d = to_bin(w_gray);
 
     // state fields
+    wire          filled_step   = rstate_q[2*PW+FL+21];
     wire [3:0]    taken         = rstate_q[2*PW+FL+17 +: 4];
     wire          valid         = rstate_q[2*PW+FL+16];
     wire          open          = rstate_q[2*PW+FL+15];
@@ -386,7 +390,7 @@ module psw_afifo #(
     wire [1:0]    r_settle      = rstate_q[2*PW+FL+10 +: 2];
     wire          r_live        = rstate_q[2*PW+FL+9];
     wire [FL-1:0] flight        = rstate_q[2*PW+9 +: FL];
-    wire          filled        = rstate_q[2*PW+8];
+    wire          filled_hold   = rstate_q[2*PW+8];
     wire [3:0]    level         = rstate_q[2*PW+4 +: 4];
     wire [1:0]    head          = rstate_q[2*PW+2 +: 2];
     wire [1:0]    tail          = rstate_q[2*PW +: 2];
@@ -394,6 +398,7 @@ module psw_afifo #(
     wire [PW-1:0] rbin          = rstate_q[0 +: PW];
     wire [PW-1:0] written       = rmark_q[0 +: PW];
     wire          land          = flight[FL-1];
+    wire          filled        = flight[0] ? filled_step : filled_hold;
 
     wire live = open && !r_hold;
     wire pop  = r_pop && valid && !r_hold;
@@ -429,13 +434,14 @@ module psw_afifo #(
     wire [3:0] taken_less = read ? taken : {1'b0, taken[3:1]};
     wire [3:0] taken_d    = pop ? taken_less : taken_kept;
     wire [1:0] head_d     = pop ? {head[1] ^ head[0], !head[0]} : head_kept;
-    wire       filled_d   = live && (read ? rbin_up != written : rbin != written);
+    wire       hold_d     = live && rbin != written;
+    wire       step_d     = live && rbin_up != written;
 
-    assign rstate_d = {taken_d, valid_d, open_d, w_zero && r_settle == 2'd3,
+    assign rstate_d = {step_d, taken_d, valid_d, open_d, w_zero && r_settle == 2'd3,
                        w_gray == ZERO && w_egray == ZERO, r_sync[XP],
                        settle_step(r_settle), r_live_d,
                        {FL{live}} & {flight[FL-2:0], read},
-                       filled_d, level_d, head_d,
+                       hold_d, level_d, head_d,
                        live ? {tail[1] ^ (tail[0] && land), tail[0] ^ land} : 2'd0,
                        !live ? ONE : read ? rbin_step : rbin_up,
                        !live ? ZERO : read ? rbin_up : rbin};

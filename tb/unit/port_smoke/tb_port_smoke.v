@@ -549,6 +549,28 @@ module tb_port_smoke;
             dut.u_txfifo.valid !== (dut.u_txfifo.open && dut.u_txfifo.level[0]))
             fail("transmit FIFO: slot count out of step");
 
+    // filled flag: unread words behind the read pointer, against the mark
+    // of the cycle before, outside the side's resets (the reset clears the
+    // flag at once)
+    reg       rx_live_before = 1'b0, tx_live_before = 1'b0;
+    reg [9:0] rx_written_before = 10'd0, tx_written_before = 10'd0;
+
+    always @(posedge clk_fab) begin
+        if (&fab_rst_n &&
+            dut.u_rxfifo.filled !== (rx_live_before && dut.u_rxfifo.rbin != rx_written_before))
+            fail("receive FIFO: filled flag out of step");
+        rx_live_before    <= dut.u_rxfifo.live;
+        rx_written_before <= dut.u_rxfifo.written;
+    end
+
+    always @(posedge clk_tx) begin
+        if (&tx_rst_n &&
+            dut.u_txfifo.filled !== (tx_live_before && dut.u_txfifo.rbin != tx_written_before))
+            fail("transmit FIFO: filled flag out of step");
+        tx_live_before    <= dut.u_txfifo.live;
+        tx_written_before <= dut.u_txfifo.written;
+    end
+
     // txf_ready against the FIFO state that it was registered for
     integer tx_full_seen = 0;
 
