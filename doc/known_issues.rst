@@ -58,11 +58,11 @@ The missed targets are given in the next table.
        runs/egress_area.md
    * - T4
      - Port out of context a third above 125 MHz (166 MHz).
-     - Met on seeds 1 to 4 at commit 62057de, lowest clock 169.35 MHz
-       (seed 4, clk_fab), with no hold violation reported by nextpnr, after
+     - Met on seeds 1 to 4 at commit ae3645b, lowest clock 169.41 MHz
+       (seed 1, clk_fab), with no hold violation reported by nextpnr, after
        look-ahead flags in both FIFOs and MACs and a registered
        ``txf_ready``. At 656be3e it was missed on every seed (lowest
-       154.3 MHz). The margin is 2.0 % on the lowest seed, and about three
+       154.3 MHz). The margin is 2.1 % on the lowest seed, and about three
        quarters of each worst path is routing. Stays listed until the port
        has been placed and timed in its regions of the full device, which
        these runs do not do.

@@ -247,9 +247,9 @@ record.
 `make port-ooc` was run on seeds 1 to 4, three at a time, with the flow of
 section 1 (Yosys 0.69, nextpnr-ecp5 0.11.1, `--placer static`, 166 MHz on all
 three clocks). The start is the port RTL of 656be3e, run again on 92d996a with
-the same figures as section 6 of the port area run record. Commit 878d405 was
-run on every seed, and the figures of d62adca and 62057de are from copies of
-the tree identical to those commits in their RTL.
+the same figures as section 6 of the port area run record. Every commit of the
+table below was run on every seed, each from a copy of the tree identical to
+the commit in its RTL.
 
 ### 7.2 Cause
 
@@ -284,7 +284,9 @@ and the long flag.
 - The write side compares the write pointer and the one above it with the
   full mark into two flags, so each is one compare deep, and the pointer
   steps are kept nets, so the write and read decisions enter their pointers
-  in the last select.
+  in the last select. The read side's filled flag is compared for both
+  values of the read into two flags, and the first flight bit, which is the
+  read one cycle later, selects.
 - `txf_ready` leaves from a flop, loaded with the FIFO's next ready
   (`w_ready_next`) or, while the rest of a frame is skipped after a transmit
   reset, its next run flag. The next ready does not wait for the restart
@@ -323,44 +325,87 @@ The next table gives the lowest clock of each seed. The cells are LUT4 +
 | 878d405 | 1,408 | 28    | 1,793 | 1,528 | 171.88 | 167.73 | 160.62 | 164.45 | missed |
 | d62adca | 1,429 | 28    | 1,799 | 1,549 | 171.29 | 182.28 | 180.86 | 176.62 | met    |
 | 62057de | 1,432 | 26    | 1,799 | 1,548 | 173.13 | 176.46 | 176.18 | 169.35 | met    |
+| ae3645b | 1,439 | 26    | 1,805 | 1,555 | 169.41 | 177.27 | 173.52 | 172.92 | met    |
 
-At 62057de every clock meets 166 MHz on every seed, the lowest with 2.0 % to
+At ae3645b every clock meets 166 MHz on every seed, the lowest with 2.1 % to
 spare:
 
 | Seed | rx_clk MHz | clk_fab MHz | clk_tx MHz |
 |------|------------|-------------|------------|
-| 1    | 190.80     | 173.13      | 178.19     |
-| 2    | 179.15     | 177.12      | 176.46     |
-| 3    | 187.20     | 176.18      | 177.12     |
-| 4    | 196.04     | 169.35      | 174.58     |
+| 1    | 184.60     | 169.41      | 188.57     |
+| 2    | 178.48     | 179.15      | 177.27     |
+| 3    | 186.57     | 180.64      | 173.52     |
+| 4    | 184.98     | 172.92      | 188.79     |
 
-No seed reported a hold violation. nextpnr prints its hold line only when
-there are violations, and each log holds the critical path reports after
-routing, the test that `flow/check_timing.py` applies. The worst path of seed
-4 runs from the receive FIFO's voted valid flag through the pop into the next
-level and valid flag (5.91 ns). The decoder path into the output slots of
+Kept nets for the pop's two candidates of the level, `taken` and valid flag
+were also tried on top of ae3645b and not kept: 20 more LUT4, and clk_tx fell
+to 164.10 and 163.48 MHz on seeds 1 and 2.
+
+No seed reported a hold violation at 62057de or ae3645b. nextpnr prints its
+hold line only when there are violations, and each log holds the critical
+path reports after routing, the test that `flow/check_timing.py` applies. The
+worst path of ae3645b, seed 1, runs from the receive frame's voted cut flag
+through the pop into the next level and valid flag of the receive FIFO:
+
+    clk-to-q  0.40  0.40 Source u_fab_state.u_copy0.own_TRELLIS_FF_Q_6.Q
+    logic     0.18  2.39 Source rxf_pop_LUT4_A.F
+    logic     0.18  4.42 Source u_rxfifo.level_d_LUT4_Z.F
+    logic     0.18  5.33 Source u_rxfifo.valid_d_LUT4_Z.F
+    setup     0.00  5.90 Source u_rxfifo.u_rstate.u_copy1.own_TRELLIS_FF_Q_35.M
+
+The decoder path into the output slots of
 the receive FIFO is unchanged and was the worst fabric path of one run
 between 878d405 and d62adca (seed 3, 6.04 ns).
 
-`make area UNIT=psw_port` gives 1,550 cells at 62057de (1,434 LUT4, 26
-CCU2C, 16 TRELLIS_DPR16X4, 1,799 flops), 25 more than the 1,525 of 656be3e.
-The netlist check (`flow/check_tmr.py` on the out-of-context netlist) passed
-with 268 protected bits in 13 groups, 11 more than at 656be3e: one full flag
-per FIFO write side, the four bits of `taken` per FIFO read side and the cut
-flag of the transmit MAC.
+`make area UNIT=psw_port` gives 1,555 cells at ae3645b (1,439 LUT4, 26
+CCU2C, 16 TRELLIS_DPR16X4, 1,805 flops), 30 more than the 1,525 of 656be3e
+(1,550 at 62057de). The netlist check (`flow/check_tmr.py` on the
+out-of-context netlist) passed with 270 protected bits in 13 groups, 13 more
+than at 656be3e: two full flags per FIFO write side, the four bits of
+`taken` and a second filled flag per FIFO read side, and the cut flag of the
+transmit MAC.
 
 ### 7.6 Tests
 
-At 62057de `make port-lint`, `make port-smoke` and `make lint` passed, `make tb-short
-TB_JOBS=2` passed 24 of 24, and `make fault-short FAULT_JOBS=2` passed 7 runs
-with the listed miss `ram_double_desc`, 1,365 register flips and 84 reset
-flop flips all masked.
+At 62057de and again at ae3645b, `make port-lint`, `make port-smoke` and
+`make lint` passed, `make tb-short TB_JOBS=2` passed 24 of 24, and `make
+fault-short FAULT_JOBS=2` passed 7 runs with the listed miss
+`ram_double_desc`, 1,365 register flips and 84 reset flop flips all masked.
 
-### 7.7 Not run and limits
+### 7.7 Port alone in its copies' columns
 
-Hold is nextpnr's own analysis. The placement in the copies' regions of the
-full device was not part of these runs. The decoder of the receive FIFO
+To see the effect of the copy regions without the whole image, the
+out-of-context netlists of three commits were placed and routed by hand
+with the steps of `make pnr`: `flow/direct_inputs.py` on the netlist, a
+placement without regions, then the placement with the copies in their
+columns from that prior placement, and routing, `--out-of-context` at 166
+MHz. The floorplan was a copy of `flow/floorplan.py` without its placement of
+the egress ring block RAMs, which the port does not have. This is not a
+committed flow and was run once per seed. The next table gives its figures.
+
+| Commit  | Seed | rx_clk MHz | clk_fab MHz | clk_tx MHz |
+|---------|------|------------|-------------|------------|
+| 656be3e | 1    | 153.54     | 152.60      | 151.03     |
+| 656be3e | 2    | 152.02     | 152.07      | 157.26     |
+| 62057de | 1    | 172.98     | 152.07      | 167.03     |
+| 62057de | 2    | 177.81     | 152.28      | 153.92     |
+| ae3645b | 1    | 168.12     | 166.97      | 159.26     |
+| ae3645b | 2    | 166.14     | 164.04      | 156.37     |
+
+At 62057de the fabric clock was limited by the filled flag's compare behind
+the read, which ae3645b removed. In the columns the lowest clock rose from
+151.0 to 159.3 MHz on seed 1 and from 152.0 to 156.4 MHz on seed 2, and
+166 MHz is still missed. The worst paths at ae3645b are the transmit MAC's
+fetch request into the transmit FIFO's `taken` count (seed 1, 6.28 ns) and
+the Gray-to-binary conversion of the synchronized write pointer into the
+read mark (seed 2, 6.39 ns), each five LUTs or fewer behind a voter and
+mapped one or two levels deeper than its logic needs.
+
+### 7.8 Not run and limits
+
+Hold is nextpnr's own analysis. The runs of section 7.7 place the port alone,
+without the rest of the image around it. The decoder of the receive FIFO
 is five LUTs behind the raw register and has the least margin left that
-does not pass a voter. The port grew by 25 cells and 41 flops,
+does not pass a voter. The port grew by 30 cells and 47 flops,
 which adds to the excess over the port's area estimate. The upset of
 the `txf_ready` flop is not part of the fault campaign.
