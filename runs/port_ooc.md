@@ -300,19 +300,21 @@ and the long flag.
   (grow and drain) and the late ready.
 
 No cycle was added on the path of a frame. The mapped delay that ABC reported
-for the port fell from 2,845 to 2,711 (2,612 before the kept pointer steps,
-which cost 38 LUT4 and gave 3.5 MHz on the lowest seed).
+for the port fell from 2,845 at 656be3e to 2,612 at ae3645b. The kept pointer
+steps cost 38 LUT4 and gave 3.4 MHz on the lowest seed against a run without
+them.
 
 The new overflow count was compared with the old one in a short script over
 all 16 counts, with their two flags, and every value of the five inputs (512
-cases, no difference). The smoke bench now checks
-both thermometers of each FIFO against the slot count and the reads in
-flight, the valid flag, the cut flag against the length, and `txf_ready`
-against the FIFO state that it was loaded for, and it writes three
-1,518-byte frames back to back, so the transmit FIFO fills. Each check was
-seen to fail on a broken copy of the RTL: the level or `taken` not shifted on
-a pop (slot count out of step), a ready that ignores the full flags (txf_ready
-out of step) and a missing `full_up` flag (frame length wrong).
+cases, no difference). The smoke bench now checks both thermometers of each
+FIFO against the slot count and the reads in flight, the valid flag, the
+filled flag against the mark of the cycle before, the cut flag against the
+length, and `txf_ready` against the FIFO state that it was loaded for. It
+also writes three 1,518-byte frames back to back, so the transmit FIFO fills.
+Each check was seen to fail on a broken copy of the RTL: the level or `taken`
+not shifted on a pop (slot count out of step), the filled flag without its
+read select, a ready that ignores the full flags (txf_ready out of step) and a
+missing `full_up` flag (frame length wrong).
 
 ### 7.4 Results
 
@@ -353,9 +355,9 @@ through the pop into the next level and valid flag of the receive FIFO:
     logic     0.18  5.33 Source u_rxfifo.valid_d_LUT4_Z.F
     setup     0.00  5.90 Source u_rxfifo.u_rstate.u_copy1.own_TRELLIS_FF_Q_35.M
 
-The decoder path into the output slots of
-the receive FIFO is unchanged and was the worst fabric path of one run
-between 878d405 and d62adca (seed 3, 6.04 ns).
+The decoder path into the output slots of the receive FIFO is unchanged and
+was the worst fabric path of one run between 878d405 and d62adca (seed 3,
+6.04 ns).
 
 `make area UNIT=psw_port` gives 1,555 cells at ae3645b (1,439 LUT4, 26
 CCU2C, 16 TRELLIS_DPR16X4, 1,805 flops), 30 more than the 1,525 of 656be3e
@@ -365,14 +367,14 @@ than at 656be3e: two full flags per FIFO write side, the four bits of
 `taken` and a second filled flag per FIFO read side, and the cut flag of the
 transmit MAC.
 
-### 7.6 Tests
+### 7.5 Tests
 
 At 62057de and again at ae3645b, `make port-lint`, `make port-smoke` and
 `make lint` passed, `make tb-short TB_JOBS=2` passed 24 of 24, and `make
 fault-short FAULT_JOBS=2` passed 7 runs with the listed miss
 `ram_double_desc`, 1,365 register flips and 84 reset flop flips all masked.
 
-### 7.7 Port alone in its copies' columns
+### 7.6 Port alone in its copies' columns
 
 To see the effect of the copy regions without the whole image, the
 out-of-context netlists of three commits were placed and routed by hand
@@ -401,11 +403,11 @@ the Gray-to-binary conversion of the synchronized write pointer into the
 read mark (seed 2, 6.39 ns), each five LUTs or fewer behind a voter and
 mapped one or two levels deeper than its logic needs.
 
-### 7.8 Not run and limits
+### 7.7 Not run and limits
 
-Hold is nextpnr's own analysis. The runs of section 7.7 place the port alone,
-without the rest of the image around it. The decoder of the receive FIFO
-is five LUTs behind the raw register and has the least margin left that
-does not pass a voter. The port grew by 30 cells and 47 flops,
-which adds to the excess over the port's area estimate. The upset of
-the `txf_ready` flop is not part of the fault campaign.
+Hold is nextpnr's own analysis. The runs of section 7.6 place the port alone,
+without the rest of the image around it. The decoder of the receive FIFO is
+five LUTs behind the raw register and has the least margin left that does
+not pass a voter. The port grew by 30 cells and 47 flops, which adds to the
+excess over the port's area estimate. The upset of the `txf_ready` flop is
+not part of the fault campaign.
