@@ -373,6 +373,8 @@ At 62057de and again at ae3645b, `make port-lint`, `make port-smoke` and
 `make lint` passed, `make tb-short TB_JOBS=2` passed 24 of 24, and `make
 fault-short FAULT_JOBS=2` passed 7 runs with the listed miss
 `ram_double_desc`, 1,365 register flips and 84 reset flop flips all masked.
+At ae3645b `make fault-plant FAULT_JOBS=2` detected all three plants. The
+planted-fault table (`make faults`) was not run.
 
 ### 7.6 Port alone in its copies' columns
 
