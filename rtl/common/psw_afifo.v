@@ -17,6 +17,8 @@ module psw_afifo #(
     input  wire          w_mark,
     output wire          w_ready,
     output wire          w_run,
+    output wire          w_ready_next,
+    output wire          w_run_next,
 
     input  wire          rclk,
     input  wire [2:0]    rrst_n,
@@ -64,21 +66,13 @@ module psw_afifo #(
             plus_one[i] = b[i] ^ ((b & ((1 << i) - 1)) == ((1 << i) - 1));
     endfunction
 
-    // The small counts step as logic: yosys maps every adder to a carry
+    // The settle count steps as logic: yosys maps every adder to a carry
     // chain, which sits in the control cones as a deep box.
     function [1:0] settle_step;
         input [1:0] s;
         settle_step = {s[1] || s[0], s[1] || !s[0]};
     endfunction
 
-    function [2:0] count_step;
-        input [2:0] c;
-        input       up;
-        input       down;
-        count_step = (up == down) ? c :
-                     up ? {c[2] ^ (c[1] && c[0]), c[1] ^ c[0], !c[0]} :
-                          {c[2] ^ (!c[1] && !c[0]), c[1] ^ !c[0], !c[0]};
-    endfunction
 
     // ========================================================================
     // Handshake between the sides
@@ -122,13 +116,13 @@ module psw_afifo #(
     // same cycle as its pointer is published, so the encoder sits behind a
     // register.
 
-    // state: {smark (MARK only), open, zero_before, zero, ack, settle[1:0],
-    // run, req, full, staged}; open is run with ack, kept as a flag so that
-    // ready and run leave one LUT behind the voter
+    // state: {smark (MARK only), full above, open, zero_before, zero, ack,
+    // settle[1:0], run, req, full, staged}; open is run with ack, kept as a
+    // flag so that ready and run leave one LUT behind the voter
     // pointers: {end-word Gray pointer (MARK only), binary write pointer
     // plus one, binary write pointer}
     // mark: full mark
-    localparam WS = 10 + MARK;
+    localparam WS = 11 + MARK;
     localparam WP = PW * (2 + MARK);
 
     wire [3*WS-1:0]   wstate_q;
@@ -160,11 +154,13 @@ module psw_afifo #(
 
     // The full mark (half the pointer range ahead of the read pointer) is
     // kept in binary, one cycle behind the synchronizers. The write pointer
-    // and the one above it are kept side by side, so the full flag is two
-    // equality compares and a write only selects the next pointer.
+    // and the one above it are kept side by side, so a write only selects
+    // the next pointer. Each of them is compared with the mark into a flag
+    // of its own, which keeps either compare one level short of a joint one.
     assign wmark_d = to_bin(rgray) ^ HALF;
 
     // state fields
+    wire          full_up     = wstate_q[10];
     wire          w_open      = wstate_q[9];
     wire          r_zero_prev = wstate_q[8];
     wire          r_zero      = wstate_q[7];
@@ -180,7 +176,7 @@ module psw_afifo #(
     wire [PW-1:0] egray       = MARK ? wptr_q[WP-PW +: PW] : ZERO;
     wire [PW-1:0] limit       = wmark_q[0 +: PW];
 
-    wire          ready = w_open && !full && !w_hold;
+    wire          ready = w_open && !full && !full_up && !w_hold;
     wire          write = w_valid && ready;
     wire [PW-1:0] wgray = to_gray(wbin);
 
@@ -207,29 +203,43 @@ module psw_afifo #(
         end
     end
 
+    // The step of each pointer is a kept net, so that the late write or
+    // read decision enters its pointer only in the last select. Mapped
+    // together, the decision is folded into the step and pays its depth.
+    (* keep *) wire [PW-1:0] wbin_step = plus_one(wbin_up);
+
     // Full is raised one word early, so that it may lag one cycle: a write
     // in the cycle that reaches 511 words still finds room.
-    wire          full_d     = !clear && (wbin == limit || wbin_up == limit);
-    wire [1:0]    w_settle_d = settle_step(w_settle);
-    wire [3:0]    w_zero_d   = {w_live_d && w_sync[PW], r_zero && w_settle == 2'd3, rgray == ZERO,
-                                w_sync[PW]};
-    wire [PW-1:0] wbin_d     = clear ? ZERO : write ? wbin_up : wbin;
-    wire [PW-1:0] wbin_up_d  = clear ? ONE : write ? plus_one(wbin_up) : wbin_up;
-    wire [PW-1:0] egray_d    = clear ? ZERO : (staged && smark) ? wgray : egray;
+    wire          w_open_d    = w_live_d && w_sync[PW];
+    wire          full_hit    = wbin == limit;
+    wire          full_up_hit = wbin_up == limit;
+    wire          full_d      = !clear && full_hit;
+    wire          full_up_d   = !clear && full_up_hit;
+    wire [1:0]    w_settle_d  = settle_step(w_settle);
+    wire [3:0]    w_zero_d    = {w_open_d, r_zero && w_settle == 2'd3, rgray == ZERO, w_sync[PW]};
+    wire [PW-1:0] wbin_d      = clear ? ZERO : write ? wbin_up : wbin;
+    wire [PW-1:0] wbin_up_d   = clear ? ONE : write ? wbin_step : wbin_up;
+    wire [PW-1:0] egray_d     = clear ? ZERO : (staged && smark) ? wgray : egray;
 
     generate
         if (MARK) begin : g_mark
-            assign wstate_d = {write && w_mark, w_zero_d, w_settle_d, w_live_d, req_d, full_d,
-                               write};
+            assign wstate_d = {write && w_mark, full_up_d, w_zero_d, w_settle_d, w_live_d, req_d,
+                               full_d, write};
             assign wptr_d   = {egray_d, wbin_up_d, wbin_d};
         end else begin : g_no_mark
-            assign wstate_d = {w_zero_d, w_settle_d, w_live_d, req_d, full_d, write};
+            assign wstate_d = {full_up_d, w_zero_d, w_settle_d, w_live_d, req_d, full_d, write};
             assign wptr_d   = {wbin_up_d, wbin_d};
         end
     endgenerate
 
     assign w_ready = ready;
     assign w_run   = w_open && !w_hold;
+
+    // Ready and run of the next cycle, for a registered copy at the user's
+    // side. They hold only while w_hold stays low. A clear is made only
+    // while the side is closed, so ready does not wait for it.
+    assign w_ready_next = w_open_d && !full_hit && !full_up_hit;
+    assign w_run_next   = w_open_d;
 
     // The Gray pointers leave one cycle after the binary pointer and have no
     // reset, as the write pointers. The request flag leaves with them and is
@@ -316,16 +326,22 @@ module psw_afifo #(
     // slots form a ring with a head and a tail index, so a pop moves an
     // index and no data.
 
-    // state: {valid, open, zero_before, zero, req, settle[1:0], run,
-    // flight[FL-1:0], filled, avail, count[2:0], head[1:0], tail[1:0], binary
-    // read pointer plus one, binary read pointer}
+    // state: {filled after a read, taken[3:0], valid, open, zero_before,
+    // zero, req, settle[1:0], run, flight[FL-1:0], filled without a read,
+    // level[3:0], head[1:0], tail[1:0], binary read pointer plus one, binary
+    // read pointer}
     // mark: binary write pointer
-    // Open is run with req and valid is open with avail, so that the
-    // consumer takes both straight from the voter. Avail is count above zero
-    // and filled says that the RAM holds unread words, both kept as flags to
-    // keep the pop and read decisions short.
+    // Open is run with req and valid is open with a word in the slots, so
+    // that the consumer takes both straight from the voter. The slot count
+    // is a thermometer (level[i] is more than i words), so that a landing or
+    // a pop shifts it by one and every bit of the next count is a select
+    // between two neighbours. Taken is the same kind of count over the words
+    // in the slots and in flight, so a read needs only its top bit. Filled
+    // says that the RAM holds unread words. It is compared for both values
+    // of the read into two flags, and the read, one cycle later the first
+    // flight bit, selects.
     localparam FL = 2 + SPLIT;
-    localparam RS = 17 + FL + 2 * PW;
+    localparam RS = 22 + FL + 2 * PW;
 
     wire [3*RS-1:0] rstate_q;
     wire [3*PW-1:0] rmark_q;
@@ -364,6 +380,8 @@ module psw_afifo #(
     assign rmark_d = to_bin(w_gray);
 
     // state fields
+    wire          filled_step   = rstate_q[2*PW+FL+21];
+    wire [3:0]    taken         = rstate_q[2*PW+FL+17 +: 4];
     wire          valid         = rstate_q[2*PW+FL+16];
     wire          open          = rstate_q[2*PW+FL+15];
     wire          w_zero_prev   = rstate_q[2*PW+FL+14];
@@ -372,26 +390,20 @@ module psw_afifo #(
     wire [1:0]    r_settle      = rstate_q[2*PW+FL+10 +: 2];
     wire          r_live        = rstate_q[2*PW+FL+9];
     wire [FL-1:0] flight        = rstate_q[2*PW+9 +: FL];
-    wire          filled        = rstate_q[2*PW+8];
-    wire          avail         = rstate_q[2*PW+7];
-    wire [2:0]    count         = rstate_q[2*PW+4 +: 3];
+    wire          filled_hold   = rstate_q[2*PW+8];
+    wire [3:0]    level         = rstate_q[2*PW+4 +: 4];
     wire [1:0]    head          = rstate_q[2*PW+2 +: 2];
     wire [1:0]    tail          = rstate_q[2*PW +: 2];
     wire [PW-1:0] rbin_up       = rstate_q[PW +: PW];
     wire [PW-1:0] rbin          = rstate_q[0 +: PW];
     wire [PW-1:0] written       = rmark_q[0 +: PW];
     wire          land          = flight[FL-1];
-    wire          middle        = SPLIT ? flight[1] : 1'b0;
-    wire [2:0]    flying        = {middle, flight[0], land};
-    wire [1:0]    ahead         = {(flying[0] && flying[1]) || (flying[0] && flying[2]) ||
-                                   (flying[1] && flying[2]), ^flying};
+    wire          filled        = flight[0] ? filled_step : filled_hold;
 
     wire live = open && !r_hold;
     wire pop  = r_pop && valid && !r_hold;
-    // a read needs a free slot for every word in flight (count + ahead < 4)
-    wire room = (count == 3'd0) || (count == 3'd1 && !(&flying)) ||
-                (count == 3'd2 && ahead[1] == 1'b0) || (count == 3'd3 && !(|flying));
-    wire read = live && filled && room;
+    // a read needs a free slot for every word in flight
+    wire read = live && filled && !taken[3];
 
     reg r_live_d;
 
@@ -406,25 +418,32 @@ module psw_afifo #(
     end
 
     // The state is kept only while the side is live. The pop comes late from
-    // the consumer, so the slot count and head are formed for both cases and
-    // the pop only selects.
-    wire [2:0] count_kept = live ? count_step(count, land, 1'b0) : 3'd0;
-    wire [2:0] count_less = count_step(count, land, 1'b1);
+    // the consumer, so the level, head and valid flag are formed for both
+    // cases and the pop only selects. A pop implies live.
+    wire [3:0] level_kept = live ? (land ? {level[2:0], 1'b1} : level) : 4'd0;
+    wire [3:0] level_less = land ? level : {1'b0, level[3:1]};
     wire [1:0] head_kept  = live ? head : 2'd0;
-    wire [2:0] count_d    = pop ? count_less : count_kept;
-    wire       open_d     = r_live_d && r_sync[XP];
-    wire       avail_d    = pop ? count_less != 3'd0 : count_kept != 3'd0;
-    wire       valid_d    = pop ? open_d && count_less != 3'd0 : open_d && count_kept != 3'd0;
-    wire [1:0] head_d     = pop ? {head[1] ^ head[0], !head[0]} : head_kept;
-    wire       filled_d   = live && (read ? rbin_up != written : rbin != written);
 
-    assign rstate_d = {valid_d, open_d, w_zero && r_settle == 2'd3,
+    (* keep *) wire [PW-1:0] rbin_step = plus_one(rbin_up);
+    wire [3:0] level_d    = pop ? level_less : level_kept;
+    wire       open_d     = r_live_d && r_sync[XP];
+    wire       valid_kept = open_d && level_kept[0];
+    wire       valid_less = open_d && level_less[0];
+    wire       valid_d    = pop ? valid_less : valid_kept;
+    wire [3:0] taken_kept = live ? (read ? {taken[2:0], 1'b1} : taken) : 4'd0;
+    wire [3:0] taken_less = read ? taken : {1'b0, taken[3:1]};
+    wire [3:0] taken_d    = pop ? taken_less : taken_kept;
+    wire [1:0] head_d     = pop ? {head[1] ^ head[0], !head[0]} : head_kept;
+    wire       hold_d     = live && rbin != written;
+    wire       step_d     = live && rbin_up != written;
+
+    assign rstate_d = {step_d, taken_d, valid_d, open_d, w_zero && r_settle == 2'd3,
                        w_gray == ZERO && w_egray == ZERO, r_sync[XP],
                        settle_step(r_settle), r_live_d,
                        {FL{live}} & {flight[FL-2:0], read},
-                       filled_d, avail_d, count_d, head_d,
+                       hold_d, level_d, head_d,
                        live ? {tail[1] ^ (tail[0] && land), tail[0] ^ land} : 2'd0,
-                       !live ? ONE : read ? plus_one(rbin_up) : rbin_up,
+                       !live ? ONE : read ? rbin_step : rbin_up,
                        !live ? ZERO : read ? rbin_up : rbin};
 
     // The run flag and the Gray read pointer leave one cycle behind the
@@ -532,7 +551,8 @@ module psw_afifo #(
     // consumer that looks at them only between frames. The end-word pointer
     // is compared in Gray code, which needs no conversion.
 
-    wire [PW-1:0] taken = {{PW-3{1'b0}}, count} + {{PW-2{1'b0}}, ahead};
+    wire [2:0]    behind = {taken[3], taken[1] && !taken[3],
+                            (taken[0] && !taken[1]) || (taken[2] && !taken[3])};
     reg  [PW-1:0] egray_s, consumed;
 
     always @(posedge rclk or negedge r_rst_v)
@@ -543,7 +563,7 @@ module psw_afifo #(
             r_mark_ahead <= 1'b0;
         end else begin
             egray_s      <= w_egray;
-            consumed     <= rbin - taken;
+            consumed     <= rbin - {{PW-3{1'b0}}, behind};
             r_fill       <= live ? written - consumed : {PW{1'b0}};
             r_mark_ahead <= live && MARK != 0 && egray_s != to_gray(consumed);
         end

@@ -514,13 +514,72 @@ module tb_port_smoke;
             fail("receive: overflow flags out of step");
     end
 
-    // transmit MAC: the last preamble and gap byte flag
-    wire [26:0] tx_ctl = dut.u_mac_tx.ctl_q[26:0];
+    // transmit MAC: the last preamble and gap byte flag, and the cut flag
+    wire [27:0] tx_ctl = dut.u_mac_tx.ctl_q[27:0];
 
-    always @(posedge clk_tx)
+    always @(posedge clk_tx) begin
         if (tx_ctl[26] !== ((tx_ctl[25:23] == 3'd1 && tx_ctl[22:19] == 4'd7) ||
                             (tx_ctl[25:23] == 3'd3 && tx_ctl[22:19] == 4'd11)))
             fail("transmit: last count flag out of step");
+        if (tx_ctl[27] !== (tx_ctl[16:15] == 2'b11))
+            fail("transmit: cut flag out of step");
+    end
+
+    // FIFO slot counts: thermometers, the words in flight, the valid flag
+    function integer ones;
+        input [3:0] bits;
+        ones = bits[0] + bits[1] + bits[2] + bits[3];
+    endfunction
+
+    function thermometer;
+        input [3:0] bits;
+        thermometer = bits == 4'b0000 || bits == 4'b0001 || bits == 4'b0011 ||
+                      bits == 4'b0111 || bits == 4'b1111;
+    endfunction
+
+    always @(posedge clk_fab)
+        if (!thermometer(dut.u_rxfifo.level) || !thermometer(dut.u_rxfifo.taken) ||
+            ones(dut.u_rxfifo.taken) != ones(dut.u_rxfifo.level) + ones(dut.u_rxfifo.flight) ||
+            dut.u_rxfifo.valid !== (dut.u_rxfifo.open && dut.u_rxfifo.level[0]))
+            fail("receive FIFO: slot count out of step");
+
+    always @(posedge clk_tx)
+        if (!thermometer(dut.u_txfifo.level) || !thermometer(dut.u_txfifo.taken) ||
+            ones(dut.u_txfifo.taken) != ones(dut.u_txfifo.level) + ones(dut.u_txfifo.flight) ||
+            dut.u_txfifo.valid !== (dut.u_txfifo.open && dut.u_txfifo.level[0]))
+            fail("transmit FIFO: slot count out of step");
+
+    // filled flag: unread words behind the read pointer, against the mark
+    // of the cycle before, outside the side's resets (the reset clears the
+    // flag at once)
+    reg       rx_live_before = 1'b0, tx_live_before = 1'b0;
+    reg [9:0] rx_written_before = 10'd0, tx_written_before = 10'd0;
+
+    always @(posedge clk_fab) begin
+        if (&fab_rst_n &&
+            dut.u_rxfifo.filled !== (rx_live_before && dut.u_rxfifo.rbin != rx_written_before))
+            fail("receive FIFO: filled flag out of step");
+        rx_live_before    <= dut.u_rxfifo.live;
+        rx_written_before <= dut.u_rxfifo.written;
+    end
+
+    always @(posedge clk_tx) begin
+        if (&tx_rst_n &&
+            dut.u_txfifo.filled !== (tx_live_before && dut.u_txfifo.rbin != tx_written_before))
+            fail("transmit FIFO: filled flag out of step");
+        tx_live_before    <= dut.u_txfifo.live;
+        tx_written_before <= dut.u_txfifo.written;
+    end
+
+    // txf_ready against the FIFO state that it was registered for
+    integer tx_full_seen = 0;
+
+    always @(posedge clk_fab) begin
+        if (dut.txf_ready !== (dut.tw_skip0 ? dut.tw_run : dut.u_txfifo.ready))
+            fail("txf_ready out of step with the transmit FIFO");
+        if (dut.u_txfifo.w_open && !dut.u_txfifo.ready)
+            tx_full_seen = 1;
+    end
 
     // FIFO pointer logic: the Gray conversion and the step by one against
     // plain arithmetic
@@ -795,6 +854,16 @@ module tb_port_smoke;
         tx_frame(64, 0, 21);
         tx_frame(64, 0, -1);
         wait_tx_idle;
+
+        // written at three bytes per fabric cycle, so the FIFO fills
+        $display("transmit: full FIFO");
+        tx_full_seen = 0;
+        tx_frame(1518, 0, -1);
+        tx_frame(1518, 0, -1);
+        tx_frame(1518, 0, -1);
+        wait_tx_idle;
+        if (!tx_full_seen)
+            fail("transmit: the FIFO never filled");
 
         $display("transmit: underrun");
         build(UNICAST, 300, 0);

@@ -239,3 +239,177 @@ to 4 at commit 656be3e (lowest clock 154.34 MHz, seed 4, clk_tx), and on
 seeds 2 and 3 at commit d86cefd (161.13 and 162.76 MHz, clk_fab). The
 figures per clock and the worst paths are in section 6 of the port area run
 record.
+
+## 7 Look-ahead in the FIFOs and MACs, registered txf_ready
+
+### 7.1 Runs
+
+`make port-ooc` was run on seeds 1 to 4, three at a time, with the flow of
+section 1 (Yosys 0.69, nextpnr-ecp5 0.11.1, `--placer static`, 166 MHz on all
+three clocks). The start is the port RTL of 656be3e, run again on 92d996a with
+the same figures as section 6 of the port area run record. Every commit of the
+table below was run on every seed, each from a copy of the tree identical to
+the commit in its RTL.
+
+### 7.2 Cause
+
+At the start the worst paths of every seed were six or seven LUTs behind a
+voter, about three quarters routing (seed 4, clk_tx, 154.34 MHz):
+
+    clk-to-q  0.40  0.40 u_mac_tx.u_ctl.u_copy0.own_TRELLIS_FF_Q_16.Q
+    logic     0.18  3.56 u_mac_tx.g_copy[0].want_LUT4_Z.F
+    routing   0.57  4.13 tq_pop (70,55) -> (69,53)
+    logic     0.18  5.55 u_txfifo.valid_d_LUT4_Z.F
+    setup     0.00  6.48 u_txfifo.u_rstate.u_copy1.own_TRELLIS_FF_Q_36.M
+
+The transmit MAC's fetch request took three LUTs from the voted length, and
+the FIFO then formed its slot count, its "above zero" flag and its valid flag
+in series behind the pop. On the fabric side of the receive FIFO the count
+and flag chain was the same, and the receive clock ran from the FIFO's run
+flag through the MAC's write decision into the step of the write pointer.
+Behind all of these sits ABC's habit, given in section 5.2: every cone is
+relaxed to the depth of the deepest one. Mapping the units alone put the
+deepest cones in the receive MAC, its overflow count (six LUTs behind the
+voter and the FIFO's ready) and its SFD compare feeding the state, the length
+and the long flag.
+
+### 7.3 Fix
+
+- The FIFO read side keeps its slot count as a four-bit thermometer, and a
+  second thermometer (`taken`) counts the words in the slots and in flight.
+  A landing or a pop shifts a thermometer by one, so every next bit is a
+  select of two neighbours, and the read decision needs only the top bit of
+  `taken`. The next level and valid flag are formed for both values of the
+  pop, which only selects.
+- The write side compares the write pointer and the one above it with the
+  full mark into two flags, so each is one compare deep, and the pointer
+  steps are kept nets, so the write and read decisions enter their pointers
+  in the last select. The read side's filled flag is compared for both
+  values of the read into two flags, and the first flight bit, which is the
+  read one cycle later, selects.
+- `txf_ready` leaves from a flop, loaded with the FIFO's next ready
+  (`w_ready_next`) or, while the rest of a frame is skipped after a transmit
+  reset, its next run flag. The next ready does not wait for the restart
+  clear, which is made only while the side is closed. A write also needs the
+  FIFO's voted ready, so an upset of the flop loses at most one offered word.
+- The transmit MAC keeps the cut at 1,536 bytes as a state bit, set from the
+  present length, so its fetch request is two LUTs from the voter.
+- The receive MAC registers its SFD, preamble and reserved-address byte
+  compares with the byte, tests a runt on the upper length bits instead of a
+  carry-chain compare, and forms its overflow count from two state terms
+  (grow and drain) and the late ready.
+
+No cycle was added on the path of a frame. The mapped delay that ABC reported
+for the port fell from 2,845 at 656be3e to 2,612 at ae3645b. The kept pointer
+steps cost 38 LUT4 and gave 3.4 MHz on the lowest seed against a run without
+them.
+
+The new overflow count was compared with the old one in a short script over
+all 16 counts, with their two flags, and every value of the five inputs (512
+cases, no difference). The smoke bench now checks both thermometers of each
+FIFO against the slot count and the reads in flight, the valid flag, the
+filled flag against the mark of the cycle before, the cut flag against the
+length, and `txf_ready` against the FIFO state that it was loaded for. It
+also writes three 1,518-byte frames back to back, so the transmit FIFO fills.
+Each check was seen to fail on a broken copy of the RTL: the level or `taken`
+not shifted on a pop (slot count out of step), the filled flag without its
+read select, a ready that ignores the full flags (txf_ready out of step) and a
+missing `full_up` flag (frame length wrong).
+
+### 7.4 Results
+
+The next table gives the lowest clock of each seed. The cells are LUT4 +
+2 x CCU2C + 4 x TRELLIS_DPR16X4 from the run's own synthesis.
+
+| Commit  | LUT4  | CCU2C | FF    | Cells | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Result |
+|---------|-------|-------|-------|-------|--------|--------|--------|--------|--------|
+| 656be3e | 1,399 | 28    | 1,758 | 1,519 | 161.92 | 162.36 | 159.21 | 154.34 | missed |
+| 878d405 | 1,408 | 28    | 1,793 | 1,528 | 171.88 | 167.73 | 160.62 | 164.45 | missed |
+| d62adca | 1,429 | 28    | 1,799 | 1,549 | 171.29 | 182.28 | 180.86 | 176.62 | met    |
+| 62057de | 1,432 | 26    | 1,799 | 1,548 | 173.13 | 176.46 | 176.18 | 169.35 | met    |
+| ae3645b | 1,439 | 26    | 1,805 | 1,555 | 169.41 | 177.27 | 173.52 | 172.92 | met    |
+
+At ae3645b every clock meets 166 MHz on every seed, the lowest with 2.1 % to
+spare:
+
+| Seed | rx_clk MHz | clk_fab MHz | clk_tx MHz |
+|------|------------|-------------|------------|
+| 1    | 184.60     | 169.41      | 188.57     |
+| 2    | 178.48     | 179.15      | 177.27     |
+| 3    | 186.57     | 180.64      | 173.52     |
+| 4    | 184.98     | 172.92      | 188.79     |
+
+Kept nets for the pop's two candidates of the level, `taken` and valid flag
+were also tried on top of ae3645b and not kept: 20 more LUT4, and clk_tx fell
+to 164.10 and 163.48 MHz on seeds 1 and 2.
+
+No seed reported a hold violation at 62057de or ae3645b. nextpnr prints its
+hold line only when there are violations, and each log holds the critical
+path reports after routing, the test that `flow/check_timing.py` applies. The
+worst path of ae3645b, seed 1, runs from the receive frame's voted cut flag
+through the pop into the next level and valid flag of the receive FIFO:
+
+    clk-to-q  0.40  0.40 Source u_fab_state.u_copy0.own_TRELLIS_FF_Q_6.Q
+    logic     0.18  2.39 Source rxf_pop_LUT4_A.F
+    logic     0.18  4.42 Source u_rxfifo.level_d_LUT4_Z.F
+    logic     0.18  5.33 Source u_rxfifo.valid_d_LUT4_Z.F
+    setup     0.00  5.90 Source u_rxfifo.u_rstate.u_copy1.own_TRELLIS_FF_Q_35.M
+
+The decoder path into the output slots of the receive FIFO is unchanged and
+was the worst fabric path of one run between 878d405 and d62adca (seed 3,
+6.04 ns).
+
+`make area UNIT=psw_port` gives 1,555 cells at ae3645b (1,439 LUT4, 26
+CCU2C, 16 TRELLIS_DPR16X4, 1,805 flops), 30 more than the 1,525 of 656be3e
+(1,550 at 62057de). The netlist check (`flow/check_tmr.py` on the
+out-of-context netlist) passed with 270 protected bits in 13 groups, 13 more
+than at 656be3e: two full flags per FIFO write side, the four bits of
+`taken` and a second filled flag per FIFO read side, and the cut flag of the
+transmit MAC.
+
+### 7.5 Tests
+
+At 62057de and again at ae3645b, `make port-lint`, `make port-smoke` and
+`make lint` passed, `make tb-short TB_JOBS=2` passed 24 of 24, and `make
+fault-short FAULT_JOBS=2` passed 7 runs with the listed miss
+`ram_double_desc`, 1,365 register flips and 84 reset flop flips all masked.
+At ae3645b `make fault-plant FAULT_JOBS=2` detected all three plants. The
+planted-fault table (`make faults`) was not run.
+
+### 7.6 Port alone in its copies' columns
+
+To see the effect of the copy regions without the whole image, the
+out-of-context netlists of three commits were placed and routed by hand
+with the steps of `make pnr`: `flow/direct_inputs.py` on the netlist, a
+placement without regions, then the placement with the copies in their
+columns from that prior placement, and routing, `--out-of-context` at 166
+MHz. The floorplan was a copy of `flow/floorplan.py` without its placement of
+the egress ring block RAMs, which the port does not have. This is not a
+committed flow and was run once per seed. The next table gives its figures.
+
+| Commit  | Seed | rx_clk MHz | clk_fab MHz | clk_tx MHz |
+|---------|------|------------|-------------|------------|
+| 656be3e | 1    | 153.54     | 152.60      | 151.03     |
+| 656be3e | 2    | 152.02     | 152.07      | 157.26     |
+| 62057de | 1    | 172.98     | 152.07      | 167.03     |
+| 62057de | 2    | 177.81     | 152.28      | 153.92     |
+| ae3645b | 1    | 168.12     | 166.97      | 159.26     |
+| ae3645b | 2    | 166.14     | 164.04      | 156.37     |
+
+At 62057de the fabric clock was limited by the filled flag's compare behind
+the read, which ae3645b removed. In the columns the lowest clock rose from
+151.0 to 159.3 MHz on seed 1 and from 152.0 to 156.4 MHz on seed 2, and
+166 MHz is still missed. The worst paths at ae3645b are the transmit MAC's
+fetch request into the transmit FIFO's `taken` count (seed 1, 6.28 ns) and
+the Gray-to-binary conversion of the synchronized write pointer into the
+read mark (seed 2, 6.39 ns), each five LUTs or fewer behind a voter and
+mapped one or two levels deeper than its logic needs.
+
+### 7.7 Not run and limits
+
+Hold is nextpnr's own analysis. The runs of section 7.6 place the port alone,
+without the rest of the image around it. The decoder of the receive FIFO is
+five LUTs behind the raw register and has the least margin left that does
+not pass a voter. The port grew by 30 cells and 47 flops, which adds to the
+excess over the port's area estimate. The upset of the `txf_ready` flop is
+not part of the fault campaign.
