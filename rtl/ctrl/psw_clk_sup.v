@@ -65,19 +65,16 @@ module psw_clk_sup #(
     // Input synchronizers
     // ------------------------------------------------------------------------
 
-    wire [14:0] in_s;
+    // The references and receive flags are sampled inside their own monitors.
+    wire [4:0] in_s;
 
-    psw_sync #(.W(15)) u_in_sync (
+    psw_sync #(.W(5)) u_in_sync (
         .clk (clk_sup), .rst_n (1'b1),
-        .d   ({rx_alive, reg_alive, tx_alive, fab_alive, pll_lock_b, pll_lock_a,
-               ref_b, ref_a}),
+        .d   ({reg_alive, tx_alive, fab_alive, pll_lock_b, pll_lock_a}),
         .q   (in_s));
 
-    wire       ref_a_s   = in_s[0];
-    wire       ref_b_s   = in_s[1];
-    wire [1:0] lock_s    = in_s[3:2];
-    wire [2:0] alive_s   = in_s[6:4];
-    wire [7:0] rx_alive_s = in_s[14:7];
+    wire [1:0] lock_s  = in_s[1:0];
+    wire [2:0] alive_s = in_s[4:2];
 
     // ------------------------------------------------------------------------
     // Reference presence
@@ -86,35 +83,57 @@ module psw_clk_sup #(
     wire [2:0] present_a, present_b;
 
     psw_clk_sup_ref #(.LOSS_CYCLES (LOSS_CYCLES), .PRESENT_CYCLES (PRESENT_CYCLES)) u_ref_a (
-        .clk (clk_sup), .rst_n (sup_rst_n), .ref_s (ref_a_s), .present (present_a));
+        .clk (clk_sup), .rst_n (sup_rst_n), .ref_in (ref_a), .present (present_a));
 
     psw_clk_sup_ref #(.LOSS_CYCLES (LOSS_CYCLES), .PRESENT_CYCLES (PRESENT_CYCLES)) u_ref_b (
-        .clk (clk_sup), .rst_n (sup_rst_n), .ref_s (ref_b_s), .present (present_b));
+        .clk (clk_sup), .rst_n (sup_rst_n), .ref_in (ref_b), .present (present_b));
+
+    // Presence and lock are registered once more on their way to the
+    // sequencer, which breaks the long nets from the monitors at the
+    // reference pins.
+    // {ok_a, ok_b, present_a, present_b}
+    wire [11:0] ref_q;
+    wire [11:0] ref_d;
+
+    genvar k, p;
+    generate
+        for (k = 0; k < 3; k = k + 1) begin : g_ref
+            assign ref_d[4*k +: 4] = {present_a[k] && lock_s[0], present_b[k] && lock_s[1],
+                                      present_a[k], present_b[k]};
+        end
+    endgenerate
+
+    psw_tmr_reg #(.W(4), .SHARE(1)) u_ref (
+        .clk (clk_sup), .rst_n (sup_rst_n), .d (ref_d), .q (ref_q));
 
     // ------------------------------------------------------------------------
     // Receive clock ticks
     // ------------------------------------------------------------------------
 
-    // {tick_count[4:0], unit_count[6:0]}
-    wire [35:0] tick_q;
-    wire [35:0] tick_d;
+    // {tick_count[4:0], unit_count[6:0], tick, unit}
+    // The tick and unit flags are registered, so they leave the counter as
+    // a flop and its voter on their way to the eight port monitors.
+    wire [41:0] tick_q;
+    wire [41:0] tick_d;
     wire [2:0]  tick, unit;
 
-    genvar k, p;
     generate
         for (k = 0; k < 3; k = k + 1) begin : g_tick
-            wire [4:0] cycles = tick_q[k*12 + 7 +: 5];
-            wire [6:0] ticks  = tick_q[k*12 +: 7];
+            wire [4:0] cycles = tick_q[k*14 + 9 +: 5];
+            wire [6:0] ticks  = tick_q[k*14 + 2 +: 7];
+            wire       tick_next = at_least({6'd0, cycles}, TICK_LAST);
+            wire       unit_next = tick_next && at_least({4'd0, ticks}, UNIT_LAST);
 
-            assign tick[k] = at_least({6'd0, cycles}, TICK_LAST);
-            assign unit[k] = tick[k] && at_least({4'd0, ticks}, UNIT_LAST);
+            assign tick[k] = tick_q[k*14 + 1];
+            assign unit[k] = tick_q[k*14];
 
-            assign tick_d[k*12 +: 12] = {tick[k] ? 5'd0 : cycles + 5'd1,
-                                         !tick[k] ? ticks : unit[k] ? 7'd0 : ticks + 7'd1};
+            assign tick_d[k*14 +: 14] = {tick_next ? 5'd0 : cycles + 5'd1,
+                                         !tick_next ? ticks : unit_next ? 7'd0 : ticks + 7'd1,
+                                         tick_next, unit_next};
         end
     endgenerate
 
-    psw_tmr_reg #(.W(12), .SHARE(1)) u_tick (
+    psw_tmr_reg #(.W(14), .SHARE(1)) u_tick (
         .clk (clk_sup), .rst_n (sup_rst_n), .d (tick_d), .q (tick_q));
 
     // ------------------------------------------------------------------------
@@ -123,13 +142,15 @@ module psw_clk_sup #(
 
     wire [23:0] isolate;
     wire [7:0]  rx_running;
+    wire [2:0]  reg_held;
 
     generate
         for (p = 0; p < 8; p = p + 1) begin : g_port
             psw_clk_sup_port #(.GAP_TICKS (RX_GAP_TICKS), .RUN_UNITS (RX_RUN_UNITS)) u_port (
-                .clk (clk_sup), .rst_n (sup_rst_n), .alive_s (rx_alive_s[p]),
-                .tick (tick), .unit (unit),
-                .isolate (isolate[3*p +: 3]), .running (rx_running[p]));
+                .clk (clk_sup), .rst_n (sup_rst_n), .alive (rx_alive[p]),
+                .tick (tick), .unit (unit), .held (reg_held),
+                .isolate (isolate[3*p +: 3]), .hold (rx_hold[3*p +: 3]),
+                .running (rx_running[p]));
         end
     endgenerate
 
@@ -146,21 +167,29 @@ module psw_clk_sup #(
                      S_FORCE  = 4'd6,
                      S_RESUME = 4'd7;
 
-    // {state[3:0], timer[10:0], alive_last[2:0], seen_a[2:0], seen_b[2:0],
+    // {resumed, gap_done, force_done, state[3:0], timer[10:0],
+    //  alive_last[2:0], seen_a[2:0], seen_b[2:0],
     //  sel, forced, force, en_a, en_b, clear, count[15:0]}
-    localparam W = 46;
+    // The timer compares are registered flags, cleared with the timer, so
+    // they mean "at least the limit a cycle ago". The timer stops once the
+    // longest limit is reached, which keeps every flag set.
+    localparam W = 49;
 
     wire [3*W-1:0] q;
     wire [3*W-1:0] d;
 
-    // {started, fab_hold, tx_hold}
+    // {reg_hold, fab_hold, tx_hold} per copy: votes and own flops
     wire [8:0] hold_q;
+    wire [8:0] hold_own;
     wire [8:0] hold_d;
 
     generate
         for (k = 0; k < 3; k = k + 1) begin : g_seq
             wire [W-1:0] s = q[k*W +: W];
 
+            wire        resumed    = s[48];
+            wire        gap_done   = s[47];
+            wire        force_done = s[46];
             wire [3:0]  state      = s[45:42];
             wire [10:0] timer      = s[41:31];
             wire [2:0]  alive_last = s[30:28];
@@ -173,14 +202,13 @@ module psw_clk_sup #(
             wire        en_b       = s[17];
             wire        clear      = s[16];
             wire [15:0] count      = s[15:0];
-            wire        started    = hold_q[3*k + 2];
+            wire        reg_h      = hold_q[3*k + 2];
             wire        fab_h      = hold_q[3*k + 1];
             wire        tx_h       = hold_q[3*k];
-            wire        resumed    = at_least(timer, RESUME_TIME);
 
-            wire ok_a = present_a[k] && lock_s[0];
-            wire ok_b = present_b[k] && lock_s[1];
-            wire ok_active = sel ? present_b[k] : present_a[k];
+            wire ok_a      = ref_q[4*k + 3];
+            wire ok_b      = ref_q[4*k + 2];
+            wire ok_active = sel ? ref_q[4*k] : ref_q[4*k + 1];
             wire ok_other  = sel ? ok_a : ok_b;
 
             // two toggles of every switched clock since the count was cleared
@@ -188,20 +216,18 @@ module psw_clk_sup #(
             wire       all_alive = &seen_b;
 
             reg [3:0]  state_d;
-            reg [10:0] timer_d;
             reg [2:0]  seen_a_d, seen_b_d;
-            reg        sel_d, started_d, forced_d, force_d, en_a_d, en_b_d;
+            reg        sel_d, reg_h_d, forced_d, force_d, en_a_d, en_b_d;
             reg        clear_d, fab_h_d, tx_h_d;
             reg [15:0] count_d;
             reg        restart;
 
             always @* begin
                 state_d   = state;
-                timer_d   = (timer == 11'h7FF) ? timer : timer + 11'd1;
                 seen_a_d  = seen_a | toggled;
                 seen_b_d  = seen_b | (seen_a & toggled);
                 sel_d     = sel;
-                started_d = started;
+                reg_h_d   = reg_h;
                 forced_d  = forced;
                 force_d   = force_mode;
                 en_a_d    = en_a;
@@ -248,10 +274,10 @@ module psw_clk_sup #(
                                 force_d  = 1'b1;
                                 forced_d = 1'b1;
                             end
-                            started_d = 1'b1;
-                            fab_h_d   = 1'b0;
-                            tx_h_d    = 1'b0;
-                            state_d   = S_RUN;
+                            reg_h_d = 1'b0;
+                            fab_h_d = 1'b0;
+                            tx_h_d  = 1'b0;
+                            state_d = S_RUN;
                         end
 
                     S_RUN:
@@ -267,7 +293,7 @@ module psw_clk_sup #(
 
                     // old multiplexer gate drops while its clock still runs
                     S_DROP:
-                        if (at_least(timer, GAP_TIME)) begin
+                        if (gap_done) begin
                             en_a_d  = !sel;
                             en_b_d  = sel;
                             state_d = S_SWITCH;
@@ -294,7 +320,7 @@ module psw_clk_sup #(
                         forced_d = 1'b1;
                         fab_h_d  = 1'b1;
                         tx_h_d   = 1'b1;
-                        if (at_least(timer, FORCE_TIME)) begin
+                        if (force_done) begin
                             clear_d = 1'b0;
                             state_d = S_RESUME;
                             restart = 1'b1;
@@ -316,39 +342,52 @@ module psw_clk_sup #(
                 endcase
 
                 if (restart) begin
-                    timer_d  = 11'd0;
                     seen_a_d = 3'b000;
                     seen_b_d = 3'b000;
                 end
             end
 
-            assign d[k*W +: W]      = {state_d, timer_d, alive_s, seen_a_d, seen_b_d,
+            wire [10:0] timer_d = restart ? 11'd0 : resumed ? timer : timer + 11'd1;
+            wire [2:0]  flags_d = restart ? 3'b000 :
+                                  {at_least(timer, RESUME_TIME), at_least(timer, GAP_TIME),
+                                   at_least(timer, FORCE_TIME)};
+
+            assign d[k*W +: W]      = {flags_d, state_d, timer_d, alive_s, seen_a_d, seen_b_d,
                                        sel_d, forced_d, force_d, en_a_d, en_b_d,
                                        clear_d, count_d};
-            assign hold_d[3*k +: 3] = {started_d, fab_h_d, tx_h_d};
-
-            // Reset requests come straight from the voted copies. A vote
-            // cannot glitch while its copies agree.
-            assign fab_hold[k] = fab_h;
-            assign tx_hold[k]  = tx_h;
-            assign reg_hold[k] = !started;
-
-            for (p = 0; p < 8; p = p + 1) begin : g_rx
-                assign rx_hold[3*p + k] = !started || isolate[3*p + k];
-            end
+            assign hold_d[3*k +: 3] = {reg_h_d, fab_h_d, tx_h_d};
         end
     endgenerate
 
-    psw_tmr_reg #(.W(W), .INIT({S_INIT, 11'd0, 3'b000, 3'b000, 3'b000, 1'b0,
+    psw_tmr_reg #(.W(W), .INIT({3'b000, S_INIT, 11'd0, 3'b000, 3'b000, 3'b000, 1'b0,
                                 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 16'd0}),
                   .SHARE(1)) u_seq (
         .clk (clk_sup), .rst_n (sup_rst_n), .d (d), .q (q));
 
     // The hold requests feed the asynchronous clears of the reset
     // synchronizers, copy k into copy k, so they keep a voter and a next
-    // state per copy. A transient in one voter then resets one copy only.
-    psw_tmr_reg #(.W(3), .INIT(3'b011)) u_hold (
-        .clk (clk_sup), .rst_n (sup_rst_n), .d (hold_d), .q (hold_q));
+    // state per copy, and each synchronizer takes its copy's own flop.
+    psw_tmr_copy #(.W(3), .INIT(3'b111)) u_copy0 (
+        .clk (clk_sup), .rst (!sup_rst_n[0]), .d (hold_d[2:0]),
+        .other_a (hold_own[5:3]), .other_b (hold_own[8:6]),
+        .own (hold_own[2:0]), .q (hold_q[2:0]));
+    psw_tmr_copy #(.W(3), .INIT(3'b111)) u_copy1 (
+        .clk (clk_sup), .rst (!sup_rst_n[1]), .d (hold_d[5:3]),
+        .other_a (hold_own[2:0]), .other_b (hold_own[8:6]),
+        .own (hold_own[5:3]), .q (hold_q[5:3]));
+    psw_tmr_copy #(.W(3), .INIT(3'b111)) u_copy2 (
+        .clk (clk_sup), .rst (!sup_rst_n[2]), .d (hold_d[8:6]),
+        .other_a (hold_own[2:0]), .other_b (hold_own[5:3]),
+        .own (hold_own[8:6]), .q (hold_q[8:6]));
+
+    generate
+        for (k = 0; k < 3; k = k + 1) begin : g_hold
+            assign reg_hold[k] = hold_own[3*k + 2];
+            assign fab_hold[k] = hold_own[3*k + 1];
+            assign tx_hold[k]  = hold_own[3*k];
+            assign reg_held[k] = hold_q[3*k + 2];
+        end
+    endgenerate
 
     assign dcs_sel       = q[21];
     assign dcs_force     = q[19];

@@ -9,10 +9,12 @@ module psw_clk_sup_port #(
 ) (
     input  wire       clk,
     input  wire [2:0] rst_n,
-    input  wire       alive_s,
+    input  wire       alive,
     input  wire [2:0] tick,
     input  wire [2:0] unit,
+    input  wire [2:0] held,
     output wire [2:0] isolate,
+    output wire [2:0] hold,
     output wire       running
 );
 
@@ -35,12 +37,34 @@ module psw_clk_sup_port #(
         end
     endfunction
 
+    // ------------------------------------------------------------------------
+    // Local samples
+    // ------------------------------------------------------------------------
+
+    // The activity flag and the shared tick are registered here, so the
+    // monitor can sit next to its port and only flop-to-flop nets run to
+    // the sequencer and the tick counter.
+    wire alive_s;
+
+    psw_sync #(.W(1)) u_sync (.clk (clk), .rst_n (1'b1), .d (alive), .q (alive_s));
+
+    wire [5:0] time_q;
+    wire [2:0] tick_l, unit_l;
+
+    psw_tmr_reg #(.W(2)) u_time (
+        .clk (clk), .rst_n (rst_n),
+        .d   ({tick[2], unit[2], tick[1], unit[1], tick[0], unit[0]}), .q (time_q));
+
+    // ------------------------------------------------------------------------
+    // Gap and run counts
+    // ------------------------------------------------------------------------
 
     wire [3*W-1:0] q;
     wire [3*W-1:0] d;
     wire [2:0]     iso_q;
     wire [2:0]     iso_d;
     wire [2:0]     lost;
+    wire [2:0]     hold_d;
 
     genvar k;
     generate
@@ -53,7 +77,9 @@ module psw_clk_sup_port #(
             reg  [6:0] run_d;
             reg        iso_next;
 
-            assign lost[k] = at_least({4'd0, gap}, GAP_LIMIT);
+            assign tick_l[k] = time_q[2*k + 1];
+            assign unit_l[k] = time_q[2*k];
+            assign lost[k]   = at_least({4'd0, gap}, GAP_LIMIT);
 
             always @* begin
                 gap_d    = gap;
@@ -62,14 +88,14 @@ module psw_clk_sup_port #(
 
                 if (alive_s != last)
                     gap_d = 3'd0;
-                else if (tick[k] && !lost[k])
+                else if (tick_l[k] && !lost[k])
                     gap_d = gap + 3'd1;
 
                 // the clock must run without a gap for RUN_UNITS whole units
                 if (lost[k]) begin
                     iso_next = 1'b1;
                     run_d    = 7'd0;
-                end else if (iso && unit[k]) begin
+                end else if (iso && unit_l[k]) begin
                     if (at_least(run, RUN_LIMIT)) begin
                         iso_next = 1'b0;
                         run_d    = 7'd0;
@@ -80,17 +106,35 @@ module psw_clk_sup_port #(
 
             assign d[k*W +: W] = {alive_s, gap_d, run_d};
             assign iso_d[k]    = iso_next;
+            assign hold_d[k]   = held[k] || iso;
             assign isolate[k]  = iso;
         end
     endgenerate
 
-    // The isolation flag drives the port's receive reset, one copy per reset
-    // synchronizer, so it keeps a voter and a next state per copy.
     psw_tmr_reg #(.W(W), .SHARE(1)) u_state (
         .clk (clk), .rst_n (rst_n), .d (d), .q (q));
 
+    // The isolation flag keeps a voter and a next state per copy.
     psw_tmr_reg #(.W(1)) u_iso (
         .clk (clk), .rst_n (rst_n), .d (iso_d), .q (iso_q));
+
+    // ------------------------------------------------------------------------
+    // Receive reset request
+    // ------------------------------------------------------------------------
+
+    // Copy k's own flop drives the port's reset synchronizer k with nothing
+    // in between. A flip resets one copy of the port for a few cycles, which
+    // its voters restore, and the flop is rewritten on the next cycle. The
+    // next state does not depend on the register, so its votes are not used.
+    psw_tmr_copy #(.W(1), .INIT(1'b1)) u_copy0 (
+        .clk (clk), .rst (!rst_n[0]), .d (hold_d[0]),
+        .other_a (hold[1]), .other_b (hold[2]), .own (hold[0]), .q ());
+    psw_tmr_copy #(.W(1), .INIT(1'b1)) u_copy1 (
+        .clk (clk), .rst (!rst_n[1]), .d (hold_d[1]),
+        .other_a (hold[0]), .other_b (hold[2]), .own (hold[1]), .q ());
+    psw_tmr_copy #(.W(1), .INIT(1'b1)) u_copy2 (
+        .clk (clk), .rst (!rst_n[2]), .d (hold_d[2]),
+        .other_a (hold[0]), .other_b (hold[1]), .own (hold[2]), .q ());
 
     assign running = !lost[0];
 

@@ -9,12 +9,12 @@ module psw_clk_sup_ref #(
 ) (
     input  wire       clk,
     input  wire [2:0] rst_n,
-    input  wire       ref_s,
+    input  wire       ref_in,
     output wire [2:0] present
 );
 
-    // {last, gap[6:0], good[6:0]}
-    localparam W = 15;
+    // {present, last, gap[6:0], good[6:0]}
+    localparam W = 16;
 
     localparam [6:0] LOSS_LIMIT    = LOSS_CYCLES;
     localparam [6:0] PRESENT_LIMIT = PRESENT_CYCLES;
@@ -32,6 +32,10 @@ module psw_clk_sup_ref #(
         end
     endfunction
 
+    // reference sampled as data, next to its detector
+    wire ref_s;
+
+    psw_sync #(.W(1)) u_sync (.clk (clk), .rst_n (1'b1), .d (ref_in), .q (ref_s));
 
     wire [3*W-1:0] q;
     wire [3*W-1:0] d;
@@ -50,13 +54,14 @@ module psw_clk_sup_ref #(
             wire [6:0] good_d = lost ? 7'd0 :
                                 good_full ? good : good + 7'd1;
 
-            assign d[k*W +: W] = {ref_s, gap_d, good_d};
-            assign present[k]  = !lost && good_full;
+            // registered, so the sequencer sees a flop and its voter
+            assign d[k*W +: W] = {!lost && good_full, ref_s, gap_d, good_d};
+            assign present[k]  = q[k*W + 15];
         end
     endgenerate
 
     // starts as lost, so a reference must show itself before it is used
-    psw_tmr_reg #(.W(W), .INIT({1'b0, 7'd127, 7'd0}), .SHARE(1)) u_state (
+    psw_tmr_reg #(.W(W), .INIT({1'b0, 1'b0, 7'd127, 7'd0}), .SHARE(1)) u_state (
         .clk (clk), .rst_n (rst_n), .d (d), .q (q));
 
 endmodule

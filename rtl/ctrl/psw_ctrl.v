@@ -17,7 +17,7 @@ module psw_ctrl #(
     input  wire         clk_tx,
     input  wire         clk_reg,
     input  wire [7:0]   clk_rx,
-    input  wire         por_n,
+    input  wire [2:0]   por_n,
 
     // reference supervision and clock selection
     input  wire         ref_a,
@@ -80,6 +80,7 @@ module psw_ctrl #(
     wire [2:0]  fab_hold, tx_hold, reg_hold;
     wire [23:0] rx_hold;
     wire        fab_alive, tx_alive, reg_alive, fab_por_n;
+    wire [2:0]  fab_por_tmr_n;
     wire [7:0]  rx_alive;
     wire [23:0] sup_status;
     wire [15:0] failover_gray;
@@ -91,7 +92,8 @@ module psw_ctrl #(
         .sup_rst_n (sup_rst_n), .fab_rst_n (fab_rst_n), .tx_rst_n (tx_rst_n),
         .reg_rst_n (reg_rst_n), .por_reg_n (por_reg_n), .rx_rst_n (rx_rst_n),
         .fab_alive (fab_alive), .tx_alive (tx_alive), .reg_alive (reg_alive),
-        .rx_alive (rx_alive), .fab_por_n (fab_por_n), .port_down (port_down));
+        .rx_alive (rx_alive), .fab_por_n (fab_por_n), .fab_por_tmr_n (fab_por_tmr_n),
+        .port_down (port_down));
 
     psw_clk_sup #(.RX_RUN_UNITS (RX_RUN_UNITS)) u_sup (
         .clk_sup (clk_sup), .sup_rst_n (sup_rst_n),
@@ -155,7 +157,8 @@ module psw_ctrl #(
     wire [31:0] stats_word, ecclog_word, mdio_word;
 
     psw_stats u_stats (
-        .por_n (por_n), .clk_fab (clk_fab), .fab_rst_n (fab_rst_n), .stat_event (stat_event),
+        .clk_fab (clk_fab), .fab_rst_n (fab_rst_n), .fab_por_n (fab_por_tmr_n),
+        .stat_event (stat_event),
         .stat_rx_len (stat_rx_len), .stat_tx_len (stat_tx_len),
         .clk_reg (clk_reg), .reg_rst_n (reg_rst_n), .por_reg_n (por_reg_n),
         .scrub_step (scrub_step),

@@ -131,6 +131,26 @@ module psw_ecclog (
     wire       t_fab = state_q[3];
     wire       t_tx  = state_q[2];
 
+    // Snapshots are copied into this domain when the walker takes them, so
+    // each crossing ends on a register of its own and the walker's select
+    // works from registers of this clock.
+    wire start_fab = reg_run && !busy && req_s[1] && !state_q[1];
+    wire start_tx  = reg_run && !busy && req_s[0] && !state_q[0];
+
+    reg [53:0] fab_sec_held, fab_ded_held;
+    reg [15:0] tx_sec_held, tx_ded_held;
+
+    always @(posedge clk_reg) begin
+        if (start_fab) begin
+            fab_sec_held <= fab_snap_sec;
+            fab_ded_held <= fab_snap_ded;
+        end
+        if (start_tx) begin
+            tx_sec_held <= tx_snap_sec;
+            tx_ded_held <= tx_snap_ded;
+        end
+    end
+
     // counts for the RAM under the walker
     reg [1:0] add_sec, add_ded;
     wire [5:0] fab_slot = (ram < 6'd8) ? ram : ram - 6'd8;
@@ -144,12 +164,12 @@ module psw_ecclog (
             add_ded = own_ded;
         end else if (ram >= 6'd8 && ram <= 6'd15) begin
             if (t_tx) begin
-                add_sec = tx_snap_sec[{tx_slot[2:0], 1'b0} +: 2];
-                add_ded = tx_snap_ded[{tx_slot[2:0], 1'b0} +: 2];
+                add_sec = tx_sec_held[{tx_slot[2:0], 1'b0} +: 2];
+                add_ded = tx_ded_held[{tx_slot[2:0], 1'b0} +: 2];
             end
         end else if (t_fab) begin
-            add_sec = fab_snap_sec[{fab_slot[4:0], 1'b0} +: 2];
-            add_ded = fab_snap_ded[{fab_slot[4:0], 1'b0} +: 2];
+            add_sec = fab_sec_held[{fab_slot[4:0], 1'b0} +: 2];
+            add_ded = fab_ded_held[{fab_slot[4:0], 1'b0} +: 2];
         end
     end
 

@@ -4,7 +4,7 @@
 `default_nettype none
 
 module psw_qspi (
-    input  wire        por_n,
+    input  wire [2:0]  por_n,
 
     input  wire        qspi_sck,
     input  wire        qspi_cs_n,
@@ -34,7 +34,7 @@ module psw_qspi (
     // select, which is what keeps a write raised right after its last bit.
     wire [2:0] por_sck_n;
 
-    psw_rst_tmr u_por (.clk (qspi_sck), .arst_n ({3{por_n}}), .rst_n (por_sck_n));
+    psw_rst_tmr u_por (.clk (qspi_sck), .por_n (por_n), .hold (3'b000), .rst_n (por_sck_n));
 
     // ------------------------------------------------------------------------
     // Answers from the register domain

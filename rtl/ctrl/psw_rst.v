@@ -4,7 +4,7 @@
 `default_nettype none
 
 module psw_rst (
-    input  wire        por_n,
+    input  wire [2:0]  por_n,
 
     input  wire        clk_sup,
     input  wire        clk_fab,
@@ -30,6 +30,7 @@ module psw_rst (
     output wire        reg_alive,
     output wire [7:0]  rx_alive,
     output wire        fab_por_n,
+    output wire [2:0]  fab_por_tmr_n,
 
     output wire [7:0]  port_down
 );
@@ -38,28 +39,32 @@ module psw_rst (
     // Domain resets
     // ------------------------------------------------------------------------
 
-    // The hold requests come from the supervisor's voters. A majority vote
-    // cannot glitch while a single input changes, and all three copies of a
-    // request change in the same direction, so the requests can feed the
-    // asynchronous clears directly.
-    psw_rst_tmr u_sup (.clk (clk_sup), .arst_n ({3{por_n}}),           .rst_n (sup_rst_n));
-    psw_rst_tmr u_fab (.clk (clk_fab), .arst_n ({3{por_n}} & ~fab_hold), .rst_n (fab_rst_n));
-    psw_rst_tmr u_tx  (.clk (clk_tx),  .arst_n ({3{por_n}} & ~tx_hold),  .rst_n (tx_rst_n));
-    psw_rst_tmr u_reg (.clk (clk_reg), .arst_n ({3{por_n}} & ~reg_hold), .rst_n (reg_rst_n));
+    // The hold requests are the supervisor's own copy flops, copy k into
+    // synchronizer k. A flip of one resets one copy, which the voters of the
+    // domain restore.
+    psw_rst_tmr u_sup (.clk (clk_sup), .por_n (por_n), .hold (3'b000),   .rst_n (sup_rst_n));
+    psw_rst_tmr u_fab (.clk (clk_fab), .por_n (por_n), .hold (fab_hold), .rst_n (fab_rst_n));
+    psw_rst_tmr u_tx  (.clk (clk_tx),  .por_n (por_n), .hold (tx_hold),  .rst_n (tx_rst_n));
+    psw_rst_tmr u_reg (.clk (clk_reg), .por_n (por_n), .hold (reg_hold), .rst_n (reg_rst_n));
 
     // Configuration reset. The supervisor raises reg_hold only before the
     // first clock selection, so this copy differs from reg_rst_n only in
     // what it clears.
-    psw_rst_tmr u_por_reg (.clk (clk_reg), .arst_n ({3{por_n}} & ~reg_hold),
+    psw_rst_tmr u_por_reg (.clk (clk_reg), .por_n (por_n), .hold (reg_hold),
                            .rst_n (por_reg_n));
+
+    // power-on alone, for fabric state that outlives a fabric reset
+    psw_rst_tmr u_por_fab (.clk (clk_fab), .por_n (por_n), .hold (3'b000),
+                           .rst_n (fab_por_tmr_n));
 
     genvar p;
     generate
         for (p = 0; p < 8; p = p + 1) begin : g_rx
             psw_rst_tmr u_rx (
-                .clk    (clk_rx[p]),
-                .arst_n ({3{por_n}} & ~rx_hold[3*p +: 3]),
-                .rst_n  (rx_rst_n[3*p +: 3]));
+                .clk   (clk_rx[p]),
+                .por_n (por_n),
+                .hold  (rx_hold[3*p +: 3]),
+                .rst_n (rx_rst_n[3*p +: 3]));
         end
     endgenerate
 

@@ -3,21 +3,26 @@
 // ============================================================================
 `default_nettype none
 
+(* keep_hierarchy *)
 module psw_rst_alive (
-    input  wire clk,
-    input  wire por_n,
-    output wire alive,
-    output wire por_sync_n
+    input  wire       clk,
+    input  wire [2:0] por_n,
+    output wire       alive,
+    output wire       por_sync_n
 );
 
     // Reset by power-on only, so the flag keeps running while the domain
-    // itself is held in reset.
+    // itself is held in reset. The vote sits inside the kept module, next to
+    // the flops it clears.
+    wire por_ok = (por_n[0] & por_n[1]) | (por_n[0] & por_n[2]) | (por_n[1] & por_n[2]);
+    wire clear  = !por_ok;
+
     (* async_reg = "true" *) reg rst_meta;
     (* async_reg = "true" *) reg rst_sync;
     reg [15:0] ring;
 
-    always @(posedge clk or negedge por_n)
-        if (!por_n) begin
+    always @(posedge clk or posedge clear)
+        if (clear) begin
             rst_meta <= 1'b0;
             rst_sync <= 1'b0;
         end else begin

@@ -5,14 +5,15 @@
 
 module psw_rst_tmr (
     input  wire       clk,
-    input  wire [2:0] arst_n,
+    input  wire [2:0] por_n,
+    input  wire [2:0] hold,
     output wire [2:0] rst_n
 );
 
     // Copy k sits in region k with copy k of the registers it resets.
-    psw_rst_sync u_copy0 (.clk (clk), .arst_n (arst_n[0]), .rst_n (rst_n[0]));
-    psw_rst_sync u_copy1 (.clk (clk), .arst_n (arst_n[1]), .rst_n (rst_n[1]));
-    psw_rst_sync u_copy2 (.clk (clk), .arst_n (arst_n[2]), .rst_n (rst_n[2]));
+    psw_rst_sync u_copy0 (.clk (clk), .por_n (por_n), .hold (hold[0]), .rst_n (rst_n[0]));
+    psw_rst_sync u_copy1 (.clk (clk), .por_n (por_n), .hold (hold[1]), .rst_n (rst_n[1]));
+    psw_rst_sync u_copy2 (.clk (clk), .por_n (por_n), .hold (hold[2]), .rst_n (rst_n[2]));
 
 endmodule
 

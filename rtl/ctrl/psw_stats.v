@@ -17,11 +17,10 @@ module psw_stats #(
     parameter EW = 10,
     parameter BW = 14
 ) (
-    input  wire         por_n,
-
     // fabric domain
     input  wire         clk_fab,
     input  wire [2:0]   fab_rst_n,
+    input  wire [2:0]   fab_por_n,
     input  wire [127:0] stat_event,
     input  wire [87:0]  stat_rx_len,
     input  wire [87:0]  stat_tx_len,
@@ -67,12 +66,17 @@ module psw_stats #(
     // low at the first fabric clock edge whatever the reset copies hold, and
     // rises one cycle after the fabric reset ends, before any source can
     // raise its first event. Copy k loads reset copy k, so the gate keeps a
-    // next state per copy.
+    // next state per copy. The power-on reset comes through the fabric
+    // domain's own synchronizers.
     wire [2:0] take_q;
     wire       take = take_q[0];
+    wire       pre_run;
 
     psw_tmr_reg #(.W(1)) u_take (
-        .clk (clk_fab), .rst_n ({3{por_n}}), .d (fab_rst_n), .q (take_q));
+        .clk (clk_fab), .rst_n (fab_por_n), .d (fab_rst_n), .q (take_q));
+
+    psw_vote3 #(.W(1)) u_vote_pre (
+        .a (fab_por_n[0]), .b (fab_por_n[1]), .c (fab_por_n[2]), .y (pre_run));
 
     genvar i, k;
     generate
@@ -95,8 +99,8 @@ module psw_stats #(
             reg           some;
 
             // cleared by power-on only
-            always @(posedge clk_fab or negedge por_n)
-                if (!por_n) begin
+            always @(posedge clk_fab or negedge pre_run)
+                if (!pre_run) begin
                     count <= {PW{1'b0}};
                     some  <= 1'b0;
                 end else begin

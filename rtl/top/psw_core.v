@@ -11,7 +11,7 @@ module psw_core #(
     parameter PHY_WAIT_CYCLES = 250000
 ) (
     input  wire         clk_sup,
-    input  wire         por_n,
+    input  wire [2:0]   por_n,
     input  wire         ref_a,
     input  wire         ref_b,
     input  wire         pll_lock_a,

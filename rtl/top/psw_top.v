@@ -34,17 +34,13 @@ module psw_top (
     // 310 MHz / 3, about 103 MHz
     OSCG #(.DIV(3)) u_osc (.OSC(clk_sup));
 
-    // Three counts and a vote, so one upset in a count or its flag cannot
-    // reset the image or clear its configuration.
+    // Three counts, voted inside every reset synchronizer, so one upset in a
+    // count or its flag cannot reset the image or clear its configuration.
     wire [2:0] por_copy;
-    wire       por_n;
 
     psw_por u_copy0 (.clk (clk_sup), .por_n (por_copy[0]));
     psw_por u_copy1 (.clk (clk_sup), .por_n (por_copy[1]));
     psw_por u_copy2 (.clk (clk_sup), .por_n (por_copy[2]));
-
-    assign por_n = (por_copy[0] & por_copy[1]) | (por_copy[0] & por_copy[2]) |
-                   (por_copy[1] & por_copy[2]);
 
     // ------------------------------------------------------------------------
     // PLLs, one per reference
@@ -225,7 +221,7 @@ module psw_top (
 
     psw_core u_core (
         .clk_sup     (clk_sup),
-        .por_n       (por_n),
+        .por_n       (por_copy),
         .ref_a       (ref_a),
         .ref_b       (ref_b),
         .pll_lock_a  (pll_lock_a),

@@ -65,7 +65,7 @@ module tb_top (
 
     psw_core u_core (
         .clk_sup          (clk_sup),
-        .por_n            (por_n),
+        .por_n            ({3{por_n}}),
         .ref_a            (ref_a),
         .ref_b            (ref_b),
         .pll_lock_a       (pll_lock_a),

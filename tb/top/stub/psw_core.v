@@ -6,7 +6,7 @@
 
 module psw_core (
     input  wire         clk_sup,
-    input  wire         por_n,
+    input  wire [2:0]   por_n,
     input  wire         ref_a,
     input  wire         ref_b,
     input  wire         pll_lock_a,
@@ -61,16 +61,16 @@ module psw_core (
     reg [1:0] fab_sync, tx_sync, reg_sync, sup_sync, por_reg_sync;
     reg [1:0] tx_hold;
 
-    always @(posedge clk_sup or negedge por_n)
-        if (!por_n) sup_sync <= 2'b00; else sup_sync <= {sup_sync[0], 1'b1};
-    always @(posedge clk_fab or negedge por_n)
-        if (!por_n) fab_sync <= 2'b00; else fab_sync <= {fab_sync[0], 1'b1};
-    always @(posedge clk_tx or negedge por_n)
-        if (!por_n) tx_sync <= 2'b00; else tx_sync <= {tx_sync[0], !tx_hold[1]};
-    always @(posedge clk_reg or negedge por_n)
-        if (!por_n) reg_sync <= 2'b00; else reg_sync <= {reg_sync[0], 1'b1};
-    always @(posedge clk_reg or negedge por_n)
-        if (!por_n) por_reg_sync <= 2'b00; else por_reg_sync <= {por_reg_sync[0], 1'b1};
+    always @(posedge clk_sup or negedge por_n[0])
+        if (!por_n[0]) sup_sync <= 2'b00; else sup_sync <= {sup_sync[0], 1'b1};
+    always @(posedge clk_fab or negedge por_n[0])
+        if (!por_n[0]) fab_sync <= 2'b00; else fab_sync <= {fab_sync[0], 1'b1};
+    always @(posedge clk_tx or negedge por_n[0])
+        if (!por_n[0]) tx_sync <= 2'b00; else tx_sync <= {tx_sync[0], !tx_hold[1]};
+    always @(posedge clk_reg or negedge por_n[0])
+        if (!por_n[0]) reg_sync <= 2'b00; else reg_sync <= {reg_sync[0], 1'b1};
+    always @(posedge clk_reg or negedge por_n[0])
+        if (!por_n[0]) por_reg_sync <= 2'b00; else por_reg_sync <= {por_reg_sync[0], 1'b1};
 
     wire [2:0]  sup_rst_n = {3{sup_sync[1]}};
     wire [2:0]  fab_rst_n = {3{fab_sync[1]}};
@@ -87,14 +87,14 @@ module psw_core (
             reg [1:0] sync;
             reg [3:0] div;
             reg       flag;
-            wire      hold_n = por_n & ~isolated[p];
+            wire      hold_n = por_n[0] & ~isolated[p];
             always @(posedge rx_clk[p] or negedge hold_n)
                 if (!hold_n) sync <= 2'b00; else sync <= {sync[0], 1'b1};
             assign rx_rst_n[3*p +: 3] = {3{sync[1]}};
 
             // activity flag, toggled every 16 receive cycles
-            always @(posedge rx_clk[p] or negedge por_n)
-                if (!por_n) begin
+            always @(posedge rx_clk[p] or negedge por_n[0])
+                if (!por_n[0]) begin
                     div  <= 4'd0;
                     flag <= 1'b0;
                 end else begin
@@ -231,7 +231,7 @@ module psw_core (
     generate
         for (p = 0; p < 8; p = p + 1) begin : g_rx
             psw_stub_rx u_rx (
-                .por_rst_n  (por_n),
+                .por_rst_n  (por_n[0]),
                 .rx_clk     (rx_clk[p]),
                 .rx_rst_n   (rx_rst_n[3*p]),
                 .rx_d       (rx_d[8*p +: 8]),
@@ -325,7 +325,7 @@ module psw_core (
             wr_data          <= 128'd0;
             wr_ports         <= 8'd0;
             // table and statistics are kept through a fabric reset alone
-            if (!por_n) begin
+            if (!por_n[0]) begin
                 table_valid <= 64'd0;
                 table_next  <= 6'd0;
                 for (i = 0; i < 128; i = i + 1)
@@ -599,8 +599,8 @@ module psw_core (
     end
 
     // the completed write is held outside the chip-select clear
-    always @(posedge qspi_sck or negedge por_n) begin
-        if (!por_n) begin
+    always @(posedge qspi_sck or negedge por_n[0]) begin
+        if (!por_n[0]) begin
             wr_tgl    <= 1'b0;
             wr_addr_q <= 16'd0;
             wr_data_q <= 32'd0;

@@ -67,7 +67,7 @@ module tb_ctrl;
         .PHY_RST_CYCLES (500), .PHY_WAIT_CYCLES (100), .MDC_HALF_CYCLES (MDC_HALF)
     ) u_ctrl (
         .clk_sup (clk_sup), .clk_fab (clk_fab), .clk_tx (clk_tx), .clk_reg (clk_reg),
-        .clk_rx (clk_rx), .por_n (por_n),
+        .clk_rx (clk_rx), .por_n ({3{por_n}}),
         .ref_a (ref_a), .ref_b (ref_b), .pll_lock_a (1'b1), .pll_lock_b (1'b1),
         .dcs_sel (), .dcs_force (), .txmux_en_a (), .txmux_en_b (), .txmux_clear (),
         .fab_rst_n (fab_rst_n), .tx_rst_n (tx_rst_n), .reg_rst_n (reg_rst_n),

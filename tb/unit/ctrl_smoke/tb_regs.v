@@ -22,9 +22,9 @@ module tb_regs;
     wire [2:0] reg_rst_n, por_reg_n, fab_rst_n;
     wire       fab_por_n;
 
-    psw_rst_tmr u_reg_rst (.clk (clk_reg), .arst_n ({3{por_n & ~reg_rst_h}}), .rst_n (reg_rst_n));
-    psw_rst_tmr u_por_rst (.clk (clk_reg), .arst_n ({3{por_n}}),              .rst_n (por_reg_n));
-    psw_rst_tmr u_fab_rst (.clk (clk_fab), .arst_n ({3{por_n & ~fab_rst_h}}), .rst_n (fab_rst_n));
+    psw_rst_tmr u_reg_rst (.clk (clk_reg), .por_n ({3{por_n}}), .hold ({3{reg_rst_h}}), .rst_n (reg_rst_n));
+    psw_rst_tmr u_por_rst (.clk (clk_reg), .por_n ({3{por_n}}), .hold (3'b000),         .rst_n (por_reg_n));
+    psw_rst_tmr u_fab_rst (.clk (clk_fab), .por_n ({3{por_n}}), .hold ({3{fab_rst_h}}), .rst_n (fab_rst_n));
     assign fab_por_n = por_n;
 
     // ------------------------------------------------------------------------
@@ -51,7 +51,7 @@ module tb_regs;
     wire        reg_ready;
 
     psw_qspi u_qspi (
-        .por_n (por_n), .qspi_sck (qspi_sck), .qspi_cs_n (qspi_cs_n),
+        .por_n ({3{por_n}}), .qspi_sck (qspi_sck), .qspi_cs_n (qspi_cs_n),
         .qspi_io_i (qspi_io_i), .qspi_io_o (qspi_io_o), .qspi_io_oe (qspi_io_oe),
         .wr_req (wr_req), .wr_addr (wr_addr), .wr_data (wr_data),
         .rd_req (rd_req), .rd_addr (rd_addr), .wr_ack (wr_ack), .rd_ack (rd_ack),

@@ -13,12 +13,13 @@ module tb_stats;
 
     reg por_n    = 1'b0;
     reg fab_hold = 1'b0;
-    wire [2:0] reg_rst_n, por_reg_n, fab_rst_n;
+    wire [2:0] reg_rst_n, por_reg_n, fab_rst_n, fab_por_n;
 
-    psw_rst_tmr u_reg_rst (.clk (clk_reg), .arst_n ({3{por_n}}), .rst_n (reg_rst_n));
-    psw_rst_tmr u_por_rst (.clk (clk_reg), .arst_n ({3{por_n}}), .rst_n (por_reg_n));
-    psw_rst_tmr u_fab_rst (.clk (clk_fab), .arst_n ({3{por_n && !fab_hold}}),
+    psw_rst_tmr u_reg_rst (.clk (clk_reg), .por_n ({3{por_n}}), .hold (3'b000), .rst_n (reg_rst_n));
+    psw_rst_tmr u_por_rst (.clk (clk_reg), .por_n ({3{por_n}}), .hold (3'b000), .rst_n (por_reg_n));
+    psw_rst_tmr u_fab_rst (.clk (clk_fab), .por_n ({3{por_n}}), .hold ({3{fab_hold}}),
                            .rst_n (fab_rst_n));
+    psw_rst_tmr u_fab_por (.clk (clk_fab), .por_n ({3{por_n}}), .hold (3'b000), .rst_n (fab_por_n));
 
     reg  [127:0] stat_event  = 128'd0;
     reg  [87:0]  stat_rx_len = 88'd0;
@@ -32,7 +33,7 @@ module tb_stats;
     wire         ecc_sec, ecc_ded;
 
     psw_stats u_stats (
-        .por_n (por_n), .clk_fab (clk_fab), .fab_rst_n (fab_rst_n), .stat_event (stat_event),
+        .clk_fab (clk_fab), .fab_rst_n (fab_rst_n), .fab_por_n (fab_por_n), .stat_event (stat_event),
         .stat_rx_len (stat_rx_len), .stat_tx_len (stat_tx_len),
         .clk_reg (clk_reg), .reg_rst_n (reg_rst_n), .por_reg_n (por_reg_n),
         .scrub_step (scrub_step), .bus_rd (bus_rd), .bus_wr (bus_wr),

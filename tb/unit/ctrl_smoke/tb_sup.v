@@ -66,13 +66,14 @@ module tb_sup;
     wire [15:0] failover_gray;
 
     psw_rst u_rst (
-        .por_n (por_n), .clk_sup (clk_sup), .clk_fab (clk_fab), .clk_tx (clk_tx),
+        .por_n ({3{por_n}}), .clk_sup (clk_sup), .clk_fab (clk_fab), .clk_tx (clk_tx),
         .clk_reg (clk_reg), .clk_rx (clk_rx),
         .fab_hold (fab_hold), .tx_hold (tx_hold), .reg_hold (reg_hold), .rx_hold (rx_hold),
         .sup_rst_n (sup_rst_n), .fab_rst_n (fab_rst_n), .tx_rst_n (tx_rst_n),
         .reg_rst_n (reg_rst_n), .por_reg_n (por_reg_n), .rx_rst_n (rx_rst_n),
         .fab_alive (fab_alive), .tx_alive (tx_alive), .reg_alive (reg_alive),
-        .rx_alive (rx_alive), .port_down (port_down), .fab_por_n ());
+        .rx_alive (rx_alive), .port_down (port_down), .fab_por_n (),
+        .fab_por_tmr_n ());
 
     psw_clk_sup u_sup (
         .clk_sup (clk_sup), .sup_rst_n (sup_rst_n),
