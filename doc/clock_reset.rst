@@ -45,12 +45,28 @@ fails unless every clock of the table is constrained once, at its frequency.
 DCS0 runs in glitchless mode (``DCSMODE "POS"``) with both select inputs tied
 to ``dcs_sel``, so 0 selects PLL A and 1 PLL B. ``dcs_force`` switches it to
 non-glitchless mode for the forced path of section 4. Each fabric multiplexer
-has two gate flops per input, clocked on the falling edge of that input, and
-an input's gate opens only while the other's is shut, so the output never
-carries a short pulse. The gates are cleared asynchronously by
-``txmux_clear``, which is the only way to shut the gate of a stopped clock. The
-register multiplexer follows ``dcs_sel`` and the transmit multiplexer follows
-``txmux_en_a`` and ``txmux_en_b``.
+has two flops per input. The first samples the input's enable, interlocked
+with the other input's gate, on the rising edge of that input, and the second
+is the gate, loaded from the first on the falling edge. An input's gate
+therefore opens only while the other's is shut and only while its own clock
+is low, so the output never carries a short pulse. The gates are cleared
+asynchronously by ``txmux_clear``, which is the only way to shut the gate of a
+stopped clock. The register multiplexer follows ``dcs_sel`` and the transmit
+multiplexer follows ``txmux_en_a`` and ``txmux_en_b``.
+
+The register clock inputs (``clk_reg_a``, ``clk_reg_b``) reach the gate flops
+through general routing, because all primary clock lines are taken. A routed
+run of be8406e without every clock constraint showed 1.11 ns of skew on
+``clk_reg_a`` between two flops of one gate chain and a hold violation of
+0.44 ns, when both flops were clocked on the same falling edge. With the first
+flop on the rising edge, the path between the two flops has half a period of
+hold and setup margin (10 ns on the register clock, 4 ns on the transmit
+clock), which exceeds that skew several times over. The remaining exposure is
+the gate net against the clock net at the multiplexer LUT. A gate that falls
+before its clock falls at the LUT would shorten the last pulse, so the skew
+between the gate flop's clock pin and the LUT's clock input must stay below
+the gate flop's clock-to-output delay plus its net. No tool run checks this,
+and it is listed in the known issues.
 
 2 Crossings
 ===========
@@ -113,9 +129,14 @@ sampled only after the synchronized toggle has been seen.
      - Four-phase handshake, two flops each way. Value and index
        quasi-static.
    * - fabric, tx to reg
-     - corrected and uncorrectable events of every RAM
-     - counted on the RAM's side and moved like the statistics deltas, so no
-       event is lost to the crossing
+     - error log request, snapshot of the pending corrected and
+       uncorrectable counts of every RAM
+     - Request level, two flops. Snapshot quasi-static, copied into register
+       domain registers when the walker takes the synchronized request, and
+       read from there. No event is lost to the crossing.
+   * - reg to fabric, tx
+     - error log acknowledge
+     - Level, two flops.
    * - qspi to reg
      - write and read request toggles, address and write data
      - Toggle, each of three copies through two flops, then voted. Address
@@ -129,17 +150,23 @@ sampled only after the synchronized toggle has been seen.
        synchronizer keeps it coherent.
    * - sup to fabric
      - port isolation
-     - each copy through two flops, voted
+     - Each copy's own hold flop through two flops, voted.
    * - sup to every domain
-     - reset holds
-     - asynchronous assertion, release through the domain's three reset
-       synchronizers (section 3)
+     - power-on reset and reset holds
+     - Asynchronous assertion. The three power-on copies and the hold copy
+       of the synchronizer meet in one LUT inside each synchronizer copy,
+       which drives the clears of its two flops (section 3).
+   * - sup to tx_a, tx_b, reg_a, reg_b
+     - multiplexer enables
+     - The first flop of each gate chain, on the rising edge of its input
+       clock (section 1).
    * - every switched and receive clock to sup
      - activity flags (toggle every 16 cycles)
-     - two flops
+     - Two flops. A receive clock's flag is sampled inside that port's
+       monitor.
    * - pins to sup
      - ref_a, ref_b (as data), PLL lock outputs
-     - two flops
+     - Two flops. Each reference is sampled inside its own monitor.
    * - pin to reg
      - MDIO read data
      - two flops, sampled a whole MDC half period after it changes
@@ -147,15 +174,46 @@ sampled only after the synchronized toggle has been seen.
      - chip select
      - asynchronous clear of the transfer state, by design (section 3.3)
 
-Each crossing is bounded in the routed design by ``flow/check_timing.py``. It
+Every crossing leaves a flop and ends on the first flop of its synchronizer,
+on the clear of a reset synchronizer, or (quasi-static data) on a register of
+the receiving domain that is loaded only after the synchronized toggle or
+level has been seen. Logic sits between the two only where a triplicated
+source is voted (a SHARE group's request or answer level, the multiplexer
+enables) or where a reset synchronizer combines its inputs. What each kind of
+crossing needs of its routed delay is given in the next table.
+
+.. table::
+
+   ==========================  ====================================================
+   Kind                        Rule on the routed delay
+   ==========================  ====================================================
+   Gray pointer                The skew between the bits of a pointer stays below
+                               one period of the faster clock, so the sampled
+                               value is the old or the new pointer.
+   Single-bit toggle or level  No bound is needed for correctness. Each cycle of
+                               delay adds one receiving cycle to the latencies
+                               of this plan, which assume less than one period
+                               of the faster clock.
+   Quasi-static data           The data settle at the receiving register before
+                               it is loaded. That is at least two receiving
+                               periods after the toggle or level launched with
+                               them, which must first pass two synchronizer
+                               flops. A delay below the shorter of the two
+                               periods meets this with a period to spare.
+   Asynchronous reset          Assertion is immediate and needs no bound. Release
+                               may be sampled in either of two cycles by each
+                               copy, which the voters absorb. A delay below one
+                               period of the domain clock keeps the three copies
+                               of a domain within one cycle of each other.
+   ==========================  ====================================================
+
+``flow/check_timing.py`` applies the strictest of these to every crossing. It
 reads every ``Max delay`` crossing line of the nextpnr log and fails when the
-routed delay of a crossing exceeds the shorter of its two clock periods. For a
-Gray pointer this keeps the skew between its bits below one period of the
-receiving clock, so the synchronized value is the old or the new pointer. For
-quasi-static data it guarantees arrival before the synchronized toggle, which
-takes at least two receiving cycles. Paths from pins and asynchronous resets
-are listed without a bound. Until a routed run is recorded in runs/, no
-crossing has been checked.
+routed delay of a crossing exceeds the shorter of its two clock periods.
+Because the shortest delay of any path is not negative, this bounds the skew
+of a Gray pointer as well. Paths from pins and to pins are listed without a
+bound. The crossings of be8406e (seed 1) are recorded in ``runs/pnr_full_3.md``
+and the changes made for them in ``runs/ctrl_timing.md``.
 
 3 Resets
 ========
@@ -171,16 +229,25 @@ triplicated register and is placed in region *k* with it, and logic that is
 not triplicated is reset by the majority of the three. One upset in one
 synchronizer flop therefore clears one copy, which the voters restore, and
 never the state of the other two copies. The asynchronous inputs are the
-power-on reset ``por_n`` and the supervisor's hold request of that domain, one
-copy per synchronizer.
+three power-on copies (``por_n[2:0]``) and the supervisor's hold request of
+that domain, one copy per synchronizer. Each synchronizer copy is a kept
+module with one LUT that votes the power-on copies and adds its hold request,
+so the clear of its two flops is driven from flops of the supervisor clock
+through that one LUT, placed with the copy. The hold request of copy *k* is
+the supervisor's own copy-*k* flop, not a vote. A flip of that flop resets one
+copy of the domain for a few cycles, and the flop is rewritten from the votes
+on the next supervisor cycle. State that only power-on may clear is reset in
+the fabric domain by its own three synchronizers (``u_por_fab``) and in the
+register domain by ``por_reg_n``, so no flop outside the supervisor domain is
+cleared by the power-on copies directly.
 
 The power-on reset comes from three kept copies of a count on the supervisor
 clock (``psw_por``, instances ``u_copy0`` to ``u_copy2`` in ``psw_top``), each
 of which releases its output 513 cycles (about 5 us) after configuration. The
 count is a 10-bit XNOR shift register (taps 10 and 7), which starts at zero
 and reaches 10'h1F0 after 512 steps.
-``por_n`` is the majority of the three, so one upset in a count or its done
-flag can neither reset the image nor clear the configuration.
+Every synchronizer takes the majority of the three, so one upset in a count
+or its done flag can neither reset the image nor clear the configuration.
 
 3.2 Reset of each domain alone
 ------------------------------
@@ -269,13 +336,36 @@ resets in mid-traffic are not yet shown to meet this section.
 
 The supervisor (``psw_clk_sup``) runs on the internal oscillator and samples
 both references, both lock outputs and the activity flags of the fabric,
-transmit, register and eight receive clocks. A reference is present after 103
-cycles (1.0 us) with edges and lost after 103 cycles without a rising edge. A
-switched clock counts as running after two toggles of its activity flag, at
-most 32 of its own cycles. A receive clock with no toggle for four ticks of
-26 cycles (1.0 us) isolates its port, and the port returns once its clock has
-run without a gap for 64 units of 1,664 cycles (1.03 ms). The sequencer state,
-its timers and the failover count are triplicated.
+transmit, register and eight receive clocks. Each reference is sampled by two
+flops inside its own presence monitor (``u_ref_a``, ``u_ref_b``), and each
+receive flag inside the monitor of its port (``g_port[p].u_port``), so every
+monitor can sit next to the pins or the port it watches. Only registered,
+voted flags travel between the monitors, the shared tick counter and the
+sequencer. A monitor registers its result, and presence and lock pass one
+more triplicated register (``u_ref``) before the sequencer uses them. The
+tick counter registers its tick and unit flags, and each port monitor
+registers them again on arrival. The sequencer's timer limits are registered
+flags as well, cleared together with the timer, so each limit is reached one
+cycle after the timer passes it.
+
+A reference is present after 103 cycles with edges and lost after 103 cycles
+without a sampled rising edge. The two registers on the way to the sequencer
+add two cycles, so a loss reaches the sequencer 105 cycles (1.02 us) after the
+last edge. A switched clock counts as running after two toggles of its
+activity flag, at most 32 of its own cycles. A receive clock whose flag shows
+no toggle for four ticks of 26 cycles isolates its port. The reset of the port
+is asserted at most 108 cycles (1.05 us) after the clock stops, which is four
+ticks and four registers (the two synchronizer flops, the isolation flag and
+the hold flop). The port returns once its clock has run without a gap for 64
+units of 1,664 cycles (1.03 ms). The sequencer state, its timers, the
+failover count, the monitors and the flags between them are triplicated.
+
+At the slowest oscillator (15 % slow, 87.8 MHz) the loss reaches the sequencer after
+1.20 us and a stopped receive clock isolates its port within 1.23 us. A
+25 MHz reference stays high and low for at least 18 ns each (45 % to 55 %
+duty, assumed), longer than the 11.4 ns period of that slowest clock, so every
+rising edge is sampled and no phase is missed. The divider of the oscillator
+is kept at 3.
 
 4.2 Sequences
 -------------
@@ -306,20 +396,20 @@ only by power-on reset, so no failover loses configuration.
    * - loss, PLL still running
      - The DCS and the register multiplexer follow ``dcs_sel`` to the other
        PLL while the failed one still runs. The transmit domain is held in
-       reset, both transmit gates are shut, and after 52 cycles (0.5 us) the
+       reset, both transmit gates are shut, and after 53 cycles (0.5 us) the
        new gate is opened. When the three switched clocks run, the transmit
        reset is released and the failover count advances. The fabric domain is
        not reset.
      - about 2.2 us from the loss
    * - loss, PLL stopped
-     - As above, but the switched clocks do not run within 1,033 cycles
+     - As above, but the switched clocks do not run within 1,034 cycles
        (10 us). The supervisor then clears both multiplexers' gates, which
        also stops the register clock cleanly, forces the DCS across in
        non-glitchless mode and holds the fabric and transmit domains in reset
-       for 103 cycles (1 us). When the clocks run, both resets are released and
+       for 104 cycles (1 us). When the clocks run, both resets are released and
        the count advances. The register domain only pauses. The force is
        repeated every 10 us until the clocks run.
-     - about 13.2 us from the loss, forwarding within 47.6 us
+     - about 13.3 us from the loss, forwarding within 47.7 us
        (the specification, section 9.3)
 
 The testbench covers the two loss cases and power-up with either reference
@@ -338,8 +428,8 @@ to stay within timing for that time, which no run can show. No PLL relock is
 on the failover path, because the lock time is not specified tightly enough to
 budget.
 
-The gate flops of the transmit and register multiplexers (``psw_clkmux``) are
-single. A flip of one drops or delays one clock pulse of the transmit or
+The gate flops of the transmit and register multiplexers (``psw_clkmux``) and
+the flops that sample their enables are single. A flip of one drops or delays one clock pulse of the transmit or
 register domain, in all three copies at once, and a flip that opens the gate
 of the unselected PLL can also add a short pulse (the radiation document,
 sections 5 and 6).

@@ -90,20 +90,30 @@ module psw_clk_sup #(
 
     // Presence and lock are registered once more on their way to the
     // sequencer, which breaks the long nets from the monitors at the
-    // reference pins.
-    // {ok_a, ok_b, present_a, present_b}
-    wire [11:0] ref_q;
-    wire [11:0] ref_d;
+    // reference pins. The switch request uses the selection of the cycle
+    // before, which is safe because the selection changes only on the way
+    // out of the running state, and that state is not entered again for at
+    // least 53 cycles.
+    // {ok_a, ok_b, switch}
+    localparam W = 51;
+
+    wire [3*W-1:0] q;
+    wire [8:0]     ref_q;
+    wire [8:0]     ref_d;
 
     genvar k, p;
     generate
         for (k = 0; k < 3; k = k + 1) begin : g_ref
-            assign ref_d[4*k +: 4] = {present_a[k] && lock_s[0], present_b[k] && lock_s[1],
-                                      present_a[k], present_b[k]};
+            wire ok_a = present_a[k] && lock_s[0];
+            wire ok_b = present_b[k] && lock_s[1];
+            wire sel  = q[k*W + 21];
+
+            assign ref_d[3*k +: 3] = {ok_a, ok_b,
+                                      sel ? !present_b[k] && ok_a : !present_a[k] && ok_b};
         end
     endgenerate
 
-    psw_tmr_reg #(.W(4), .SHARE(1)) u_ref (
+    psw_tmr_reg #(.W(3), .SHARE(1)) u_ref (
         .clk (clk_sup), .rst_n (sup_rst_n), .d (ref_d), .q (ref_q));
 
     // ------------------------------------------------------------------------
@@ -167,15 +177,13 @@ module psw_clk_sup #(
                      S_FORCE  = 4'd6,
                      S_RESUME = 4'd7;
 
-    // {resumed, gap_done, force_done, state[3:0], timer[10:0],
-    //  alive_last[2:0], seen_a[2:0], seen_b[2:0],
+    // {count_up, all_alive, resumed, gap_done, force_done, state[3:0],
+    //  timer[10:0], alive_last[2:0], seen_a[2:0], seen_b[2:0],
     //  sel, forced, force, en_a, en_b, clear, count[15:0]}
     // The timer compares are registered flags, cleared with the timer, so
     // they mean "at least the limit a cycle ago". The timer stops once the
-    // longest limit is reached, which keeps every flag set.
-    localparam W = 49;
-
-    wire [3*W-1:0] q;
+    // longest limit is reached, which keeps every flag set. The clock
+    // activity summary and the count increment are registered too.
     wire [3*W-1:0] d;
 
     // {reg_hold, fab_hold, tx_hold} per copy: votes and own flops
@@ -187,6 +195,8 @@ module psw_clk_sup #(
         for (k = 0; k < 3; k = k + 1) begin : g_seq
             wire [W-1:0] s = q[k*W +: W];
 
+            wire        count_up   = s[50];
+            wire        all_alive  = s[49];
             wire        resumed    = s[48];
             wire        gap_done   = s[47];
             wire        force_done = s[46];
@@ -206,20 +216,18 @@ module psw_clk_sup #(
             wire        fab_h      = hold_q[3*k + 1];
             wire        tx_h       = hold_q[3*k];
 
-            wire ok_a      = ref_q[4*k + 3];
-            wire ok_b      = ref_q[4*k + 2];
-            wire ok_active = sel ? ref_q[4*k] : ref_q[4*k + 1];
-            wire ok_other  = sel ? ok_a : ok_b;
+            wire ok_a       = ref_q[3*k + 2];
+            wire ok_b       = ref_q[3*k + 1];
+            wire switch_req = ref_q[3*k];
 
             // two toggles of every switched clock since the count was cleared
-            wire [2:0] toggled   = alive_s ^ alive_last;
-            wire       all_alive = &seen_b;
+            wire [2:0] toggled = alive_s ^ alive_last;
 
             reg [3:0]  state_d;
             reg [2:0]  seen_a_d, seen_b_d;
             reg        sel_d, reg_h_d, forced_d, force_d, en_a_d, en_b_d;
             reg        clear_d, fab_h_d, tx_h_d;
-            reg [15:0] count_d;
+            reg        count_up_d;
             reg        restart;
 
             always @* begin
@@ -235,8 +243,8 @@ module psw_clk_sup #(
                 clear_d   = clear;
                 fab_h_d   = fab_h;
                 tx_h_d    = tx_h;
-                count_d   = count;
-                restart   = 1'b0;
+                count_up_d = 1'b0;
+                restart    = 1'b0;
 
                 case (state)
                     // Power-up: nothing runs, so the DCS may switch freely.
@@ -281,7 +289,7 @@ module psw_clk_sup #(
                         end
 
                     S_RUN:
-                        if (!ok_active && ok_other) begin
+                        if (switch_req) begin
                             sel_d   = !sel;
                             en_a_d  = 1'b0;
                             en_b_d  = 1'b0;
@@ -304,7 +312,7 @@ module psw_clk_sup #(
                         if (all_alive) begin
                             fab_h_d = 1'b0;
                             tx_h_d  = 1'b0;
-                            count_d = count + 16'd1;
+                            count_up_d = 1'b1;
                             state_d = S_RUN;
                         end else if (resumed) begin
                             state_d = S_FORCE;
@@ -331,7 +339,7 @@ module psw_clk_sup #(
                         if (all_alive) begin
                             fab_h_d = 1'b0;
                             tx_h_d  = 1'b0;
-                            count_d = count + 16'd1;
+                            count_up_d = 1'b1;
                             state_d = S_RUN;
                         end else if (resumed) begin
                             state_d = S_FORCE;
@@ -351,15 +359,17 @@ module psw_clk_sup #(
             wire [2:0]  flags_d = restart ? 3'b000 :
                                   {at_least(timer, RESUME_TIME), at_least(timer, GAP_TIME),
                                    at_least(timer, FORCE_TIME)};
+            wire [15:0] count_d = count + {15'd0, count_up};
 
-            assign d[k*W +: W]      = {flags_d, state_d, timer_d, alive_s, seen_a_d, seen_b_d,
+            assign d[k*W +: W]      = {count_up_d, &seen_b_d, flags_d, state_d, timer_d,
+                                       alive_s, seen_a_d, seen_b_d,
                                        sel_d, forced_d, force_d, en_a_d, en_b_d,
                                        clear_d, count_d};
             assign hold_d[3*k +: 3] = {reg_h_d, fab_h_d, tx_h_d};
         end
     endgenerate
 
-    psw_tmr_reg #(.W(W), .INIT({3'b000, S_INIT, 11'd0, 3'b000, 3'b000, 3'b000, 1'b0,
+    psw_tmr_reg #(.W(W), .INIT({5'b00000, S_INIT, 11'd0, 3'b000, 3'b000, 3'b000, 1'b0,
                                 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 16'd0}),
                   .SHARE(1)) u_seq (
         .clk (clk_sup), .rst_n (sup_rst_n), .d (d), .q (q));
