@@ -95,7 +95,7 @@ module psw_clk_sup #(
     // out of the running state, and that state is not entered again for at
     // least 53 cycles.
     // {ok_a, ok_b, switch}
-    localparam W = 51;
+    localparam W = 52;
 
     wire [3*W-1:0] q;
     wire [8:0]     ref_q;
@@ -177,13 +177,16 @@ module psw_clk_sup #(
                      S_FORCE  = 4'd6,
                      S_RESUME = 4'd7;
 
-    // {count_up, all_alive, resumed, gap_done, force_done, state[3:0],
+    // {fresh, count_up, all_alive, resumed, gap_done, force_done, state[3:0],
     //  timer[10:0], alive_last[2:0], seen_a[2:0], seen_b[2:0],
     //  sel, forced, force, en_a, en_b, clear, count[15:0]}
-    // The timer compares are registered flags, cleared with the timer, so
-    // they mean "at least the limit a cycle ago". The timer stops once the
-    // longest limit is reached, which keeps every flag set. The clock
-    // activity summary and the count increment are registered too.
+    // A restart of the timer is registered as fresh and clears the timer,
+    // the toggle counts and the flags a cycle later, so the state decode
+    // does not feed those clears. The flags are ignored while fresh is set,
+    // because they still describe the previous state then. The timer
+    // compares are registered flags, and the timer stops once the longest
+    // limit is reached, which keeps every flag set. The clock activity
+    // summary and the count increment are registered too.
     wire [3*W-1:0] d;
 
     // {reg_hold, fab_hold, tx_hold} per copy: votes and own flops
@@ -195,11 +198,12 @@ module psw_clk_sup #(
         for (k = 0; k < 3; k = k + 1) begin : g_seq
             wire [W-1:0] s = q[k*W +: W];
 
+            wire        fresh      = s[51];
             wire        count_up   = s[50];
-            wire        all_alive  = s[49];
-            wire        resumed    = s[48];
-            wire        gap_done   = s[47];
-            wire        force_done = s[46];
+            wire        all_alive  = s[49] && !fresh;
+            wire        resumed    = s[48] && !fresh;
+            wire        gap_done   = s[47] && !fresh;
+            wire        force_done = s[46] && !fresh;
             wire [3:0]  state      = s[45:42];
             wire [10:0] timer      = s[41:31];
             wire [2:0]  alive_last = s[30:28];
@@ -232,8 +236,8 @@ module psw_clk_sup #(
 
             always @* begin
                 state_d   = state;
-                seen_a_d  = seen_a | toggled;
-                seen_b_d  = seen_b | (seen_a & toggled);
+                seen_a_d  = fresh ? 3'b000 : seen_a | toggled;
+                seen_b_d  = fresh ? 3'b000 : seen_b | (seen_a & toggled);
                 sel_d     = sel;
                 reg_h_d   = reg_h;
                 forced_d  = forced;
@@ -348,20 +352,15 @@ module psw_clk_sup #(
 
                     default: state_d = S_INIT;
                 endcase
-
-                if (restart) begin
-                    seen_a_d = 3'b000;
-                    seen_b_d = 3'b000;
-                end
             end
 
-            wire [10:0] timer_d = restart ? 11'd0 : resumed ? timer : timer + 11'd1;
-            wire [2:0]  flags_d = restart ? 3'b000 :
+            wire [10:0] timer_d = fresh ? 11'd0 : s[48] ? timer : timer + 11'd1;
+            wire [2:0]  flags_d = fresh ? 3'b000 :
                                   {at_least(timer, RESUME_TIME), at_least(timer, GAP_TIME),
                                    at_least(timer, FORCE_TIME)};
             wire [15:0] count_d = count + {15'd0, count_up};
 
-            assign d[k*W +: W]      = {count_up_d, &seen_b_d, flags_d, state_d, timer_d,
+            assign d[k*W +: W]      = {restart, count_up_d, &seen_b_d, flags_d, state_d, timer_d,
                                        alive_s, seen_a_d, seen_b_d,
                                        sel_d, forced_d, force_d, en_a_d, en_b_d,
                                        clear_d, count_d};
@@ -369,7 +368,7 @@ module psw_clk_sup #(
         end
     endgenerate
 
-    psw_tmr_reg #(.W(W), .INIT({5'b00000, S_INIT, 11'd0, 3'b000, 3'b000, 3'b000, 1'b0,
+    psw_tmr_reg #(.W(W), .INIT({6'b000000, S_INIT, 11'd0, 3'b000, 3'b000, 3'b000, 1'b0,
                                 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 16'd0}),
                   .SHARE(1)) u_seq (
         .clk (clk_sup), .rst_n (sup_rst_n), .d (d), .q (q));
