@@ -345,8 +345,8 @@ sequencer. A monitor registers its result, and presence and lock pass one
 more triplicated register (``u_ref``) before the sequencer uses them. The
 tick counter registers its tick and unit flags, and each port monitor
 registers them again on arrival. The sequencer's timer limits are registered
-flags as well, cleared together with the timer, so each limit is reached one
-cycle after the timer passes it.
+flags as well, and a restart of the timer is registered and takes effect one
+cycle later, so each timed step lasts two cycles longer than its limit.
 
 A reference is present after 103 cycles with edges and lost after 103 cycles
 without a sampled rising edge. The two registers on the way to the sequencer
@@ -396,17 +396,17 @@ only by power-on reset, so no failover loses configuration.
    * - loss, PLL still running
      - The DCS and the register multiplexer follow ``dcs_sel`` to the other
        PLL while the failed one still runs. The transmit domain is held in
-       reset, both transmit gates are shut, and after 53 cycles (0.5 us) the
+       reset, both transmit gates are shut, and after 54 cycles (0.5 us) the
        new gate is opened. When the three switched clocks run, the transmit
        reset is released and the failover count advances. The fabric domain is
        not reset.
      - about 2.2 us from the loss
    * - loss, PLL stopped
-     - As above, but the switched clocks do not run within 1,034 cycles
+     - As above, but the switched clocks do not run within 1,035 cycles
        (10 us). The supervisor then clears both multiplexers' gates, which
        also stops the register clock cleanly, forces the DCS across in
        non-glitchless mode and holds the fabric and transmit domains in reset
-       for 104 cycles (1 us). When the clocks run, both resets are released and
+       for 105 cycles (1 us). When the clocks run, both resets are released and
        the count advances. The register domain only pauses. The force is
        repeated every 10 us until the clocks run.
      - about 13.3 us from the loss, forwarding within 47.7 us

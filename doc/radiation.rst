@@ -198,7 +198,7 @@ copy is outvoted.
 
 The power-on reset is kept in three copies of ``psw_por`` (``psw_top``
 instances ``u_copy0`` to ``u_copy2``, a 10-bit count and a done flag each), and
-``por_n`` is their majority. Each copy releases 513 supervisor cycles after
+every reset synchronizer copy takes their majority in its own LUT. Each copy releases 513 supervisor cycles after
 configuration. A flipped done flag is set again in the next cycle, and a count
 whose top bit is cleared counts up again while its done flag stays set, so one
 upset can neither reset the image nor clear its configuration.
@@ -265,8 +265,9 @@ allow a shared one. With a shared next state the three copies are one net,
 and Yosys merges the synchronizers behind them into one flop (a ``keep``
 attribute does not prevent it), so an upset in that flop would reach the far
 side unvoted. The supervisor's hold requests also drive the asynchronous
-clears of the reset synchronizers, and with a voter per copy a transient in
-one voter resets one copy of a domain, not all three. ``make
+clears of the reset synchronizers. Each synchronizer copy takes the own flop
+of its hold copy, so an upset in one hold flop, or a transient in one voter
+that feeds it, resets one copy of a domain, not all three. ``make
 ctrl-sync-check`` fails unless the configuration, request, answer and hold
 synchronizers reach the netlist in three copies, and it fails on a copy of
 the RTL with the configuration shared. The control unit's groups are listed

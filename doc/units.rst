@@ -99,7 +99,7 @@ at the single-data-rate boundary of the DDR cells.
    psw_core port           Dir     Clock        Function
    ======================  ======  ===========  ======================================
    clk_sup                 in      --           supervisor clock, internal oscillator
-   por_n                   in      async        power-on reset from the top level
+   por_n[2:0]              in      clk_sup      power-on copies from the top level
    ref_a, ref_b            in      async        25 MHz references, sampled on clk_sup
    pll_lock_a, pll_lock_b  in      async        PLL lock outputs
    clk_fab                 in      --           fabric clock, DCS0 output

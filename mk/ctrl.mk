@@ -57,6 +57,38 @@ ctrl-sync-check:
 	    echo "ctrl-sync-check: shared configuration not caught"; exit 1; \
 	else echo "ctrl-sync-check: shared configuration caught"; fi
 
+# ----------------------------------------------------------------------------
+# Out of context, seeds 1 to 4, three at a time
+# ----------------------------------------------------------------------------
+
+# Every clock is constrained at the supervisor's 166 MHz (125 MHz plus a
+# third), so only clk_sup is judged here. The other clocks' figures are
+# recorded in each seed's summary.
+CTRL_OOC      := $(CTRL_BUILD)/ooc
+CTRL_OOC_JOBS ?= 3
+
+.PHONY: ctrl-ooc ctrl-ooc-check
+
+ctrl-ooc:
+	@mkdir -p $(CTRL_OOC)
+	printf '%s\n' 1 2 3 4 | xargs -P $(CTRL_OOC_JOBS) -I{} sh -c \
+	    'flow/ooc.sh psw_ctrl "$(CTRL_RTL) $(CTRL_LIB)" 166 {} $(CTRL_OOC)/seed{} > $(CTRL_OOC)/seed{}.txt 2>&1 || true'
+	$(MAKE) --no-print-directory ctrl-ooc-check
+
+# each seed needs a finished log, no hold violation and clk_sup at 166 MHz
+ctrl-ooc-check:
+	@set -e; for s in 1 2 3 4; do \
+	    grep -q "Program finished normally" $(CTRL_OOC)/seed$$s/pnr.log || { echo "ctrl-ooc: seed $$s did not finish"; exit 1; } ; \
+	    sed -n '/Routing complete/,$$p' $(CTRL_OOC)/seed$$s/pnr.log | grep -q "Critical path report" || \
+	        { echo "ctrl-ooc: seed $$s has no timing report after routing"; exit 1; } ; \
+	    ! grep -q "Hold/min time violations" $(CTRL_OOC)/seed$$s/pnr.log || { echo "ctrl-ooc: seed $$s has hold violations"; exit 1; } ; \
+	    f=$(CTRL_OOC)/seed$$s/fmax.txt; \
+	    grep -q '^clk_sup ' $$f || { echo "ctrl-ooc: seed $$s has no clk_sup figure"; exit 1; } ; \
+	    awk -v s=$$s '$$1 == "clk_sup" { print "ctrl-ooc: seed " s " clk_sup " $$2 " MHz"; exit !($$2 >= 166) }' $$f ; \
+	done
+
+FULL_TARGETS += ctrl-ooc
+
 LINT_TARGETS += ctrl-lint
 TEST_TARGETS += ctrl-smoke
 FULL_TARGETS += ctrl-plant ctrl-sync-check

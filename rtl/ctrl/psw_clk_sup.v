@@ -93,7 +93,7 @@ module psw_clk_sup #(
     // reference pins. The switch request uses the selection of the cycle
     // before, which is safe because the selection changes only on the way
     // out of the running state, and that state is not entered again for at
-    // least 53 cycles.
+    // least 54 cycles.
     // {ok_a, ok_b, switch}
     localparam W = 52;
 
