@@ -103,6 +103,19 @@ module psw_regs #(
     wire [5:0] req_sync;
     wire       wr_req_s, rd_req_s;
 
+    // The address and data are held by the QSPI side from before their
+    // request toggle until it is answered. They are registered here on every
+    // cycle, so each crossing ends on a flop, and the registered copy has
+    // settled by the time the toggle has passed its two flops.
+    reg [15:0] wr_addr_held, rd_addr_held;
+    reg [31:0] wr_data_held;
+
+    always @(posedge clk_reg) begin
+        wr_addr_held <= wr_addr;
+        wr_data_held <= wr_data;
+        rd_addr_held <= rd_addr;
+    end
+
     psw_sync #(.W(6)) u_req_sync (
         .clk (clk_reg), .rst_n (por_run), .d ({rd_req, wr_req}), .q (req_sync));
 
@@ -144,14 +157,14 @@ module psw_regs #(
                 case (state_q)
                     S_IDLE:
                         if (wr_pend) begin
-                            if (is_sub(wr_addr))
+                            if (is_sub(wr_addr_held))
                                 state_d = S_SUB_WR;
                             else begin
                                 wr_own  = 1'b1;
                                 wr_done = 1'b1;
                             end
                         end else if (rd_pend) begin
-                            if (is_sub(rd_addr))
+                            if (is_sub(rd_addr_held))
                                 state_d = S_SUB_RD;
                             else begin
                                 rd_own  = 1'b1;
@@ -209,8 +222,8 @@ module psw_regs #(
             bus_rd <= (state_now == S_IDLE) && (seq_d[1:0] == S_SUB_RD);
         end
 
-    assign bus_addr  = (state_now == S_SUB_WR) ? wr_addr : rd_addr;
-    assign bus_wdata = wr_data;
+    assign bus_addr  = (state_now == S_SUB_WR) ? wr_addr_held : rd_addr_held;
+    assign bus_wdata = wr_data_held;
 
     // ------------------------------------------------------------------------
     // Configuration, triplicated, cleared by power-on only
@@ -231,12 +244,12 @@ module psw_regs #(
             always @* begin
                 d = q;
                 if (own_wr[k])
-                    case (wr_addr)
-                        A_PORT_ENABLE: d[7:0]   = wr_data[7:0];
-                        A_SWITCH_CTRL: d[8]     = wr_data[0];
-                        A_AGE_TIME:    d[24:9]  = wr_data[15:0];
-                        A_ALARM_MASK:  d[27:25] = wr_data[2:0];
-                        A_SCRUB_CTRL:  d[28]    = wr_data[0];
+                    case (wr_addr_held)
+                        A_PORT_ENABLE: d[7:0]   = wr_data_held[7:0];
+                        A_SWITCH_CTRL: d[8]     = wr_data_held[0];
+                        A_AGE_TIME:    d[24:9]  = wr_data_held[15:0];
+                        A_ALARM_MASK:  d[27:25] = wr_data_held[2:0];
+                        A_SCRUB_CTRL:  d[28]    = wr_data_held[0];
                         default:       d        = q;
                     endcase
             end
@@ -291,7 +304,7 @@ module psw_regs #(
     generate
         for (k = 0; k < 3; k = k + 1) begin : g_alarm
             wire [2:0] q = alarm_q[3*k +: 3];
-            wire [2:0] clear = (own_wr[k] && wr_addr == A_ALARM) ? wr_data[2:0] : 3'b000;
+            wire [2:0] clear = (own_wr[k] && wr_addr_held == A_ALARM) ? wr_data_held[2:0] : 3'b000;
             wire [2:0] set   = {iso_any, ref_lost | switched, mem_error} &
                                {3{reg_run}};
 
@@ -396,7 +409,7 @@ module psw_regs #(
         for (k = 0; k < 3; k = k + 1) begin : g_tseq
             wire [1:0] q = tseq_q[2*k +: 2];
             reg  [1:0] d;
-            wire       start = own_wr[k] && wr_addr == A_TABLE_CMD &&
+            wire       start = own_wr[k] && wr_addr_held == A_TABLE_CMD &&
                                q == T_IDLE && !tbl_done_s;
 
             always @*
@@ -425,13 +438,13 @@ module psw_regs #(
             tbl_data_r  <= 64'd0;
         end else begin
             if (tbl_start[0]) begin
-                tbl_op_r    <= wr_data[1:0];
-                tbl_index_r <= wr_data[12:2];
+                tbl_op_r    <= wr_data_held[1:0];
+                tbl_index_r <= wr_data_held[12:2];
             end
-            if (own_wr[0] && !tbl_busy && wr_addr == A_TABLE_LO)
-                tbl_data_r[31:0] <= wr_data;
-            if (own_wr[0] && !tbl_busy && wr_addr == A_TABLE_HI)
-                tbl_data_r[63:32] <= wr_data;
+            if (own_wr[0] && !tbl_busy && wr_addr_held == A_TABLE_LO)
+                tbl_data_r[31:0] <= wr_data_held;
+            if (own_wr[0] && !tbl_busy && wr_addr_held == A_TABLE_HI)
+                tbl_data_r[63:32] <= wr_data_held;
             if (tstate == T_REQ && tbl_done_s && tbl_op_r == 2'd0)
                 tbl_data_r <= tbl_rdata_fab;
         end
@@ -465,7 +478,7 @@ module psw_regs #(
     reg [31:0] own_rdata;
 
     always @* begin
-        case (rd_addr)
+        case (rd_addr_held)
             A_ID:           own_rdata = ID_VALUE;
             A_STATUS:       own_rdata = {8'd0, status_s};
             A_ALARM:        own_rdata = {29'd0, alarm_q[2:0]};
