@@ -152,8 +152,25 @@ The following points are stated so that they can be judged:
   each DCS input takes a primary clock line (runs/clock_lines.md). The DCS
   select encoding is taken as decoding 00 and 11 to CLK0 and CLK1, since both
   select inputs carry the same level.
-- The gate flops of the transmit and register clock multiplexers are single
-  flops. A flip of one drops or delays one clock pulse of that domain.
+- The gate flops of the transmit and register clock multiplexers, and the
+  flops that sample their enables, are single flops. A flip of one drops or
+  delays one clock pulse of that domain.
+- The register clock multiplexer's inputs reach its flops and its LUT through
+  general routing. The half period between a gate's two flops covers their
+  skew, but the gate must also change after its clock has fallen at the
+  multiplexer LUT, so the skew from the gate flop's clock pin to the LUT's
+  clock input must stay below the gate flop's clock-to-output delay and net.
+  No run checks this (the clock and reset plan, section 1).
+- Where a crossing leaves a group with one shared next state (the error log
+  request and acknowledge, the multiplexer enables), the crossing starts at
+  the voter LUT in copy 0 rather than at a flop.
+- The receive hold flops of each port monitor (``g_port[p].u_port.u_copy<k>``)
+  load a next state that does not depend on their own value, so their
+  voters have no load and are removed after the netlist check.
+- ``make ctrl-ooc`` constrains every clock of the control unit at 166 MHz,
+  because ``flow/ooc.sh`` takes one frequency. Only clk_sup is judged there,
+  and the register, fabric and QSPI figures of that run are far above their
+  own clocks' targets but not a third above them in every case.
 - The port FIFOs' outgoing Gray pointer registers are plain per-copy
   registers loaded from the shared vote, without a voter of their own, and
   are outvoted at the far side of the crossing. The far side votes the three

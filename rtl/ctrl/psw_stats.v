@@ -195,6 +195,18 @@ module psw_stats #(
     psw_sync #(.W(1)) u_req_sync (
         .clk (clk_reg), .rst_n (1'b1), .d (scan_q[0]), .q (req_s));
 
+    // The held index and value are registered here on every cycle, so their
+    // crossing ends on a flop. They are held from before the request rises
+    // until it is answered, and the copy has settled by the time the request
+    // has passed its two flops.
+    reg [6:0]    take_index;
+    reg [BW-1:0] take_value;
+
+    always @(posedge clk_reg) begin
+        take_index <= hold_index;
+        take_value <= hold_value;
+    end
+
     // ------------------------------------------------------------------------
     // Engine
     // ------------------------------------------------------------------------
@@ -412,9 +424,9 @@ module psw_stats #(
                 end else if (host_pend)
                     ram_raddr <= {1'b0, host_index};
                 else if (start_add) begin
-                    ram_raddr <= {1'b1, hold_index};
-                    op_addr   <= {1'b0, hold_index};
-                    op_value  <= hold_value;
+                    ram_raddr <= {1'b1, take_index};
+                    op_addr   <= {1'b0, take_index};
+                    op_value  <= take_value;
                 end else if (scrub_pend) begin
                     ram_raddr   <= scrub_index;
                     op_addr     <= scrub_index;
