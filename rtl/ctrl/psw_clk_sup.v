@@ -189,9 +189,8 @@ module psw_clk_sup #(
     // summary and the count increment are registered too.
     wire [3*W-1:0] d;
 
-    // {reg_hold, fab_hold, tx_hold} per copy: votes and own flops
+    // {reg_hold, fab_hold, tx_hold} per copy
     wire [8:0] hold_q;
-    wire [8:0] hold_own;
     wire [8:0] hold_d;
 
     generate
@@ -375,25 +374,16 @@ module psw_clk_sup #(
 
     // The hold requests feed the asynchronous clears of the reset
     // synchronizers, copy k into copy k, so they keep a voter and a next
-    // state per copy, and each synchronizer takes its copy's own flop.
-    psw_tmr_copy #(.W(3), .INIT(3'b111)) u_copy0 (
-        .clk (clk_sup), .rst (!sup_rst_n[0]), .d (hold_d[2:0]),
-        .other_a (hold_own[5:3]), .other_b (hold_own[8:6]),
-        .own (hold_own[2:0]), .q (hold_q[2:0]));
-    psw_tmr_copy #(.W(3), .INIT(3'b111)) u_copy1 (
-        .clk (clk_sup), .rst (!sup_rst_n[1]), .d (hold_d[5:3]),
-        .other_a (hold_own[2:0]), .other_b (hold_own[8:6]),
-        .own (hold_own[5:3]), .q (hold_q[5:3]));
-    psw_tmr_copy #(.W(3), .INIT(3'b111)) u_copy2 (
-        .clk (clk_sup), .rst (!sup_rst_n[2]), .d (hold_d[8:6]),
-        .other_a (hold_own[2:0]), .other_b (hold_own[5:3]),
-        .own (hold_own[8:6]), .q (hold_q[8:6]));
+    // state per copy, and each synchronizer takes its copy's vote. A flip of
+    // one copy then changes no request.
+    psw_tmr_reg #(.W(3), .INIT(3'b111)) u_hold (
+        .clk (clk_sup), .rst_n (sup_rst_n), .d (hold_d), .q (hold_q));
 
     generate
         for (k = 0; k < 3; k = k + 1) begin : g_hold
-            assign reg_hold[k] = hold_own[3*k + 2];
-            assign fab_hold[k] = hold_own[3*k + 1];
-            assign tx_hold[k]  = hold_own[3*k];
+            assign reg_hold[k] = hold_q[3*k + 2];
+            assign fab_hold[k] = hold_q[3*k + 1];
+            assign tx_hold[k]  = hold_q[3*k];
             assign reg_held[k] = hold_q[3*k + 2];
         end
     endgenerate

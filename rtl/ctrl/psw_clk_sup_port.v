@@ -122,19 +122,12 @@ module psw_clk_sup_port #(
     // Receive reset request
     // ------------------------------------------------------------------------
 
-    // Copy k's own flop drives the port's reset synchronizer k with nothing
-    // in between. A flip resets one copy of the port for a few cycles, which
-    // its voters restore, and the flop is rewritten on the next cycle. The
-    // next state does not depend on the register, so its votes are not used.
-    psw_tmr_copy #(.W(1), .INIT(1'b1)) u_copy0 (
-        .clk (clk), .rst (!rst_n[0]), .d (hold_d[0]),
-        .other_a (hold[1]), .other_b (hold[2]), .own (hold[0]), .q ());
-    psw_tmr_copy #(.W(1), .INIT(1'b1)) u_copy1 (
-        .clk (clk), .rst (!rst_n[1]), .d (hold_d[1]),
-        .other_a (hold[0]), .other_b (hold[2]), .own (hold[1]), .q ());
-    psw_tmr_copy #(.W(1), .INIT(1'b1)) u_copy2 (
-        .clk (clk), .rst (!rst_n[2]), .d (hold_d[2]),
-        .other_a (hold[0]), .other_b (hold[1]), .own (hold[2]), .q ());
+    // Each copy keeps a voter, and copy k's vote drives the port's reset
+    // synchronizer k. With the own flop there instead, a flip reset one
+    // copy of the receive domain for a few cycles, and the fault campaign
+    // showed frames lost to it.
+    psw_tmr_reg #(.W(1), .INIT(1'b1)) u_hold (
+        .clk (clk), .rst_n (rst_n), .d (hold_d), .q (hold));
 
     assign running = !lost[0];
 
