@@ -150,7 +150,7 @@ sampled only after the synchronized toggle has been seen.
        synchronizer keeps it coherent.
    * - sup to fabric
      - port isolation
-     - Each copy's own hold flop through two flops, voted.
+     - Each copy's hold vote through two flops, voted again.
    * - sup to every domain
      - power-on reset and reset holds
      - Asynchronous assertion. The three power-on copies and the hold copy
@@ -179,7 +179,8 @@ on the clear of a reset synchronizer, or (quasi-static data) on a register of
 the receiving domain that is loaded only after the synchronized toggle or
 level has been seen. Logic sits between the two only where a triplicated
 source is voted (a SHARE group's request or answer level, the multiplexer
-enables) or where a reset synchronizer combines its inputs. What each kind of
+enables, the supervisor's hold requests) or where a reset synchronizer
+combines its inputs. What each kind of
 crossing needs of its routed delay is given in the next table.
 
 .. table::
@@ -232,11 +233,13 @@ never the state of the other two copies. The asynchronous inputs are the
 three power-on copies (``por_n[2:0]``) and the supervisor's hold request of
 that domain, one copy per synchronizer. Each synchronizer copy is a kept
 module with one LUT that votes the power-on copies and adds its hold request,
-so the clear of its two flops is driven from flops of the supervisor clock
-through that one LUT, placed with the copy. The hold request of copy *k* is
-the supervisor's own copy-*k* flop, not a vote. A flip of that flop resets one
-copy of the domain for a few cycles, and the flop is rewritten from the votes
-on the next supervisor cycle. State that only power-on may clear is reset in
+so the power-on copies reach the clear of its two flops through that one
+LUT, placed with the copy. The hold request of copy *k* is the vote of the
+supervisor's copy-*k* hold register, so a flip of one hold flop changes no
+request. Taking the copy's own flop instead removed that voter from the
+crossing, but one flip then reset one copy of a receive domain for a few
+cycles, and the fault campaign lost frames to it (``runs/ctrl_timing.md``).
+State that only power-on may clear is reset in
 the fabric domain by its own three synchronizers (``u_por_fab``) and in the
 register domain by ``por_reg_n``, so no flop outside the supervisor domain is
 cleared by the power-on copies directly.
@@ -324,9 +327,8 @@ domain is in reset. The testbench resets each domain alone in mid-traffic and
 accesses the switch in the first cycle after each reset (``tb/top/tb_tests.cpp``,
 tests ``reset_fabric``, ``reset_tx``, ``reset_reg`` and ``reset_rx``, and the
 reset sweep of ``tb/unit/ctrl_smoke/tb_regs.v``). The four top-level tests run
-on the integrated core. ``reset_fabric`` and ``reset_rx`` are known misses
-(``tests/cases/tb_known_misses.txt``) and fail, so the fabric and receive
-resets in mid-traffic are not yet shown to meet this section.
+on the integrated core, and all four passed in ``make tb-short`` at commit
+945484b.
 
 4 Reference failover
 ====================
@@ -415,9 +417,8 @@ only by power-on reset, so no failover loses configuration.
 The testbench covers the two loss cases and power-up with either reference
 absent (``tb/top/tb_tests.cpp``, tests ``ref_loss_running``,
 ``ref_loss_stopped``, ``power_up_no_ref_a`` and ``power_up_no_ref_b``, and
-``tb/unit/ctrl_smoke/tb_sup.v``). ``ref_loss_stopped`` is a known miss and
-fails, because traffic does not drain within 320 us after the forced switch,
-so the stopped-PLL case has not been shown to forward within 1 ms.
+``tb/unit/ctrl_smoke/tb_sup.v``). All four passed in ``make tb-short`` at
+commit 945484b.
 
 4.3 Limitations
 ---------------

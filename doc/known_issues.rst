@@ -161,12 +161,18 @@ The following points are stated so that they can be judged:
   multiplexer LUT, so the skew from the gate flop's clock pin to the LUT's
   clock input must stay below the gate flop's clock-to-output delay and net.
   No run checks this (the clock and reset plan, section 1).
-- Where a crossing leaves a group with one shared next state (the error log
-  request and acknowledge, the multiplexer enables), the crossing starts at
-  the voter LUT in copy 0 rather than at a flop.
-- The receive hold flops of each port monitor (``g_port[p].u_port.u_copy<k>``)
-  load a next state that does not depend on their own value, so their
-  voters have no load and are removed after the netlist check.
+- Where a crossing leaves a triplicated group (the error log request and
+  acknowledge, the multiplexer enables, the supervisor's hold requests), it
+  starts at a voter LUT rather than at a flop.
+- A reset of one copy of a receive domain that lasts a few receive cycles is
+  not always masked. With the supervisor's receive hold requests taken from
+  each copy's own flop (commit 945484b), one flip of such a flop cleared one
+  reset copy for about one supervisor cycle and two receive cycles, and
+  ``regs_sample`` (seed 41) lost frames on ports 3, 5 and 6. A flip of a
+  reset synchronizer flop, which clears one copy for one or two cycles, was
+  masked in every sampled case. The cause inside the receive domain is not
+  traced. The hold requests are voted again, so no single flip reaches a
+  clear for longer than a synchronizer flop does.
 - ``make ctrl-ooc`` constrains every clock of the control unit at 166 MHz,
   because ``flow/ooc.sh`` takes one frequency. Only clk_sup is judged there,
   and the register, fabric and QSPI figures of that run are far above their

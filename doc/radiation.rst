@@ -265,9 +265,8 @@ allow a shared one. With a shared next state the three copies are one net,
 and Yosys merges the synchronizers behind them into one flop (a ``keep``
 attribute does not prevent it), so an upset in that flop would reach the far
 side unvoted. The supervisor's hold requests also drive the asynchronous
-clears of the reset synchronizers. Each synchronizer copy takes the own flop
-of its hold copy, so an upset in one hold flop, or a transient in one voter
-that feeds it, resets one copy of a domain, not all three. ``make
+clears of the reset synchronizers, and with a voter per copy a transient in
+one voter resets one copy of a domain, not all three. ``make
 ctrl-sync-check`` fails unless the configuration, request, answer and hold
 synchronizers reach the netlist in three copies, and it fails on a copy of
 the RTL with the configuration shared. The control unit's groups are listed
