@@ -95,7 +95,7 @@ module psw_clk_sup #(
     // out of the running state, and that state is not entered again for at
     // least 54 cycles.
     // {ok_a, ok_b, switch}
-    localparam W = 52;
+    localparam W = 51;
 
     wire [3*W-1:0] q;
     wire [8:0]     ref_q;
@@ -168,16 +168,18 @@ module psw_clk_sup #(
     // Failover sequencer
     // ------------------------------------------------------------------------
 
-    localparam [3:0] S_INIT   = 4'd0,
-                     S_START  = 4'd1,
-                     S_MODE   = 4'd2,
-                     S_RUN    = 4'd3,
-                     S_DROP   = 4'd4,
-                     S_SWITCH = 4'd5,
-                     S_FORCE  = 4'd6,
-                     S_RESUME = 4'd7;
+    // eight states in three bits, so every code is a state and the decode
+    // has no spare input
+    localparam [2:0] S_INIT   = 3'd0,
+                     S_START  = 3'd1,
+                     S_MODE   = 3'd2,
+                     S_RUN    = 3'd3,
+                     S_DROP   = 3'd4,
+                     S_SWITCH = 3'd5,
+                     S_FORCE  = 3'd6,
+                     S_RESUME = 3'd7;
 
-    // {fresh, count_up, all_alive, resumed, gap_done, force_done, state[3:0],
+    // {fresh, count_up, all_alive, resumed, gap_done, force_done, state[2:0],
     //  timer[10:0], alive_last[2:0], seen_a[2:0], seen_b[2:0],
     //  sel, forced, force, en_a, en_b, clear, count[15:0]}
     // A restart of the timer is registered as fresh and clears the timer,
@@ -197,13 +199,13 @@ module psw_clk_sup #(
         for (k = 0; k < 3; k = k + 1) begin : g_seq
             wire [W-1:0] s = q[k*W +: W];
 
-            wire        fresh      = s[51];
-            wire        count_up   = s[50];
-            wire        all_alive  = s[49] && !fresh;
-            wire        resumed    = s[48] && !fresh;
-            wire        gap_done   = s[47] && !fresh;
-            wire        force_done = s[46] && !fresh;
-            wire [3:0]  state      = s[45:42];
+            wire        fresh      = s[50];
+            wire        count_up   = s[49];
+            wire        all_alive  = s[48] && !fresh;
+            wire        resumed    = s[47] && !fresh;
+            wire        gap_done   = s[46] && !fresh;
+            wire        force_done = s[45] && !fresh;
+            wire [2:0]  state      = s[44:42];
             wire [10:0] timer      = s[41:31];
             wire [2:0]  alive_last = s[30:28];
             wire [2:0]  seen_a     = s[27:25];
@@ -226,7 +228,7 @@ module psw_clk_sup #(
             // two toggles of every switched clock since the count was cleared
             wire [2:0] toggled = alive_s ^ alive_last;
 
-            reg [3:0]  state_d;
+            reg [2:0]  state_d;
             reg [2:0]  seen_a_d, seen_b_d;
             reg        sel_d, reg_h_d, forced_d, force_d, en_a_d, en_b_d;
             reg        clear_d, fab_h_d, tx_h_d;
@@ -349,11 +351,10 @@ module psw_clk_sup #(
                             restart = 1'b1;
                         end
 
-                    default: state_d = S_INIT;
                 endcase
             end
 
-            wire [10:0] timer_d = fresh ? 11'd0 : s[48] ? timer : timer + 11'd1;
+            wire [10:0] timer_d = fresh ? 11'd0 : s[47] ? timer : timer + 11'd1;
             wire [2:0]  flags_d = fresh ? 3'b000 :
                                   {at_least(timer, RESUME_TIME), at_least(timer, GAP_TIME),
                                    at_least(timer, FORCE_TIME)};

@@ -61,7 +61,7 @@ redone when the content of its inputs changes.
 ## Status
 
 Unless a row names another run, the figures come from CI on a fresh clone of
-commit 345f9b9 (runs/ci_345f9b9.md). Only documents, run records and one message line of flow/check_timing.py (its test passed) changed after it. doc/known_issues.rst holds every open
+commit 345f9b9 (runs/ci_345f9b9.md). After it, one message line of flow/check_timing.py (its test passed) and the control unit's RTL changed. With the control changes (runs/ctrl_timing.md), ctrl-lint, ctrl-smoke, ctrl-sync-check, tb-short (24 of 24) and fault-short (7 of 7, one known miss) passed at feb94e9. doc/known_issues.rst holds every open
 item with its reason.
 
 | Item | Target | State | Evidence |
@@ -75,7 +75,7 @@ item with its reason.
 | Reset synchronizer copy flips | masked | met in every domain | runs/reset_copies.md |
 | RAM single and double flips | masked or reported | met except descriptor RAMs, where the reader stops (listed miss) | runs/fault_injection.md |
 | Internal header flips on the bus | frame aborted, ring space returned | met: 32 of 32 | runs/fault_injection.md |
-| Netlist check of copies and voters | every group in three copies with voters | met: 236 groups, 5,124 bits (54 groups voted in every copy, 182 with one shared next state voted in copy 0), 14 reset synchronizers | make synth |
+| Netlist check of copies and voters | every group in three copies with voters | met: 253 groups, 5,161 bits (70 groups voted in every copy, 183 with one shared next state voted in copy 0), 15 reset synchronizers (945484b) | make synth |
 | Planted-fault table | every fault caught | met: 4 of 4 | make faults |
 | Fit on the LFE5U-85F-8 | image places and routes | met: 55,026 logic cells of 83,640 (65 %) after packing, 46,006 LUT4 against the 47,400 estimate; placed and routed with the copies in their regions (be8406e, seed 1) | runs/pnr_full_3.md |
 | Every clock met, hold included, on the full device | all clocks, committed seed and one of three others | missed: routed at be8406e, seed 1: clk_fab 67.97 MHz (93.75), clk_tx 87.77 (125), clk_sup 76.03 (125), rgmii_rxc[2], [3], [5] 114.05 to 118.62 (125), the rest met; no hold violation reported; seven crossings over their bound; other seeds not routed | runs/pnr_full_3.md |
@@ -84,8 +84,9 @@ item with its reason.
 | Port out of context | 166 MHz (125 MHz plus a third) | missed on seeds 1 to 4, lowest clock 154.3 MHz; hold not reported | runs/port_area.md |
 | Ingress out of context | 125 MHz | open: 96.53 to 104.45 MHz on seeds 1 to 4 | runs/ingress_ooc.md |
 | Egress out of context | 125 MHz | open: 114.3 MHz (seed 1), 117.2 MHz (seed 2) at 4fd475b | runs/egress_area.md |
+| Control unit out of context | clk_sup at 166 MHz (125 MHz plus a third), hold reported | CTRL_OOC_ROW | runs/ctrl_timing.md |
 | Latency, last byte in to first byte out, idle port, full load | 10 us | met: 9.133 us over 300 probes at full length (derived bound 9.80 us) | runs/tb_full_0e6655a.md |
-| Failover | 1 ms | derived 47.6 us; reference-loss tests pass | doc/specification.rst section 9.3 |
+| Failover | 1 ms | derived 47.7 us, 49.9 us at the slowest oscillator; reference-loss tests pass | doc/specification.rst section 9.3 |
 | Scrub | every resident word per 100 ms | derived 11.18 ms per pass for 1,024-word RAMs | doc/specification.rst section 7.1 |
 | Block RAMs | 116 estimated | 113 | make pack |
 | Primary clock lines | 16 | 15 planned | runs/clock_lines.md |
