@@ -160,8 +160,31 @@ The following points are stated so that they can be judged:
   each DCS input takes a primary clock line (runs/clock_lines.md). The DCS
   select encoding is taken as decoding 00 and 11 to CLK0 and CLK1, since both
   select inputs carry the same level.
-- The gate flops of the transmit and register clock multiplexers are single
-  flops. A flip of one drops or delays one clock pulse of that domain.
+- The gate flops of the transmit and register clock multiplexers, and the
+  flops that sample their enables, are single flops. A flip of one drops or
+  delays one clock pulse of that domain.
+- The register clock multiplexer's inputs reach its flops and its LUT through
+  general routing. The half period between a gate's two flops covers their
+  skew, but the gate must also change after its clock has fallen at the
+  multiplexer LUT, so the skew from the gate flop's clock pin to the LUT's
+  clock input must stay below the gate flop's clock-to-output delay and net.
+  No run checks this (the clock and reset plan, section 1).
+- Where a crossing leaves a triplicated group (the error log request and
+  acknowledge, the multiplexer enables, the supervisor's hold requests), it
+  starts at a voter LUT rather than at a flop.
+- A reset of one copy of a receive domain that lasts a few receive cycles is
+  not always masked. With the supervisor's receive hold requests taken from
+  each copy's own flop (commit 945484b), one flip of such a flop cleared one
+  reset copy for about one supervisor cycle and two receive cycles, and
+  ``regs_sample`` (seed 41) lost frames on ports 3, 5 and 6. A flip of a
+  reset synchronizer flop, which clears one copy for one or two cycles, was
+  masked in every sampled case. The cause inside the receive domain is not
+  traced. The hold requests are voted again, so no single flip reaches a
+  clear for longer than a synchronizer flop does.
+- ``make ctrl-ooc`` constrains every clock of the control unit at 166 MHz,
+  because ``flow/ooc.sh`` takes one frequency. Only clk_sup is judged there,
+  and the register, fabric and QSPI figures of that run are far above their
+  own clocks' targets but not a third above them in every case.
 - The port FIFOs' outgoing Gray pointer registers are plain per-copy
   registers loaded from the shared vote, without a voter of their own, and
   are outvoted at the far side of the crossing. The far side votes the three

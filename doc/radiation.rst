@@ -198,7 +198,7 @@ copy is outvoted.
 
 The power-on reset is kept in three copies of ``psw_por`` (``psw_top``
 instances ``u_copy0`` to ``u_copy2``, a 10-bit count and a done flag each), and
-``por_n`` is their majority. Each copy releases 513 supervisor cycles after
+every reset synchronizer copy takes their majority in its own LUT. Each copy releases 513 supervisor cycles after
 configuration. A flipped done flag is set again in the next cycle, and a count
 whose top bit is cleared counts up again while its done flag stays set, so one
 upset can neither reset the image nor clear its configuration.
