@@ -35,6 +35,7 @@ rtl/ingress/psw_ingress.v
 rtl/ingress/psw_ingress_commit.v
 rtl/ingress/psw_ingress_fill.v
 rtl/ingress/psw_ingress_fill_ctl.v
+rtl/ingress/psw_ingress_input.v
 rtl/ingress/psw_ingress_lutram.v
 rtl/ingress/psw_ingress_packer.v
 rtl/ingress/psw_ingress_queue_ram.v

@@ -42,10 +42,36 @@ module psw_ingress_fill (
     output reg  [127:0]  stat_event
 );
 
-    localparam SW = 34;
+    localparam SW = 35;
 
     wire rst_ok;
     psw_vote3 #(.W(1)) u_rst_vote (.a(rst_n[0]), .b(rst_n[1]), .c(rst_n[2]), .y(rst_ok));
+
+    // ------------------------------------------------------------------------
+    // Input buffers
+    // ------------------------------------------------------------------------
+    // Each port's words wait in a buffer of two, so that the pop is a flop
+    // and the fill's decision reads only registers of this unit.
+    wire [7:0]   head_valid;
+    wire [247:0] head;                  // port p at [p*31 +: 31]
+    wire [7:0]   consume_0;
+
+    genvar k, p;
+    generate
+        for (p = 0; p < 8; p = p + 1) begin : g_input
+            psw_ingress_input u_input (
+                .clk        (clk),
+                .rst_n      (rst_n),
+                .rxf_valid  (rxf_valid[p]),
+                .rxf_word   ({rxf_code[p*3 +: 3], rxf_bad[p], rxf_eof[p], rxf_count[p*2 +: 2],
+                              rxf_data[p*24 +: 24]}),
+                .rxf_pop    (rxf_pop[p]),
+                .port_down  (port_down[p]),
+                .take       (consume_0[p]),
+                .head_valid (head_valid[p]),
+                .head       (head[p*31 +: 31]));
+        end
+    endgenerate
 
     // ------------------------------------------------------------------------
     // Triplicated control
@@ -54,7 +80,7 @@ module psw_ingress_fill (
     wire [20:0]       arb_d, arb_q;       // copy k: [2:0] low pointer, [5:3] high, [6] odd cycle
     wire [68:0]       push_d, push_q;     // copy k: [7:0] port one-hot, then [8] valid, [11:9] port, [22:12] len
 
-    wire [23:0] pop_c, take_c, push_c, cap_high_c, cap_low_c, clear_low_c;
+    wire [23:0] consume_c, take_c, push_c, cap_high_c, cap_low_c, clear_low_c;
     wire [23:0] grant_low_c, grant_high_c, req_low_c, req_high_c;
     wire [8*4-1:0]  position_0;
     wire [8*7-1:0]  word_next_0;
@@ -72,7 +98,6 @@ module psw_ingress_fill (
     reg  [7:0]      offer_low, offer_high, picked_low, picked_high;
     wire [7:0]      offer_low_d, offer_high_d;
 
-    genvar k, p;
     generate
         for (k = 0; k < 3; k = k + 1) begin : g_copy
             // One frame end per cycle: last low halves are granted in even
@@ -117,18 +142,18 @@ module psw_ingress_fill (
                 psw_ingress_fill_ctl u_ctl (
                     .q            (port_q[(k*8+p)*SW +: SW]),
                     .d            (port_d[(k*8+p)*SW +: SW]),
-                    .rxf_valid    (rxf_valid[p]),
-                    .rxf_count    (rxf_count[p*2 +: 2]),
-                    .rxf_eof      (rxf_eof[p]),
-                    .rxf_bad      (rxf_bad[p]),
-                    .rxf_code     (rxf_code[p*3 +: 3]),
+                    .rxf_valid    (head_valid[p]),
+                    .rxf_count    (head[p*31+24 +: 2]),
+                    .rxf_eof      (head[p*31+26]),
+                    .rxf_bad      (head[p*31+27]),
+                    .rxf_code     (head[p*31+28 +: 3]),
                     .port_down    (port_down[p]),
                     .port_enable  (cfg_port_enable[p]),
                     .read_ptr     (read_ptr[k*64 + p*8 +: 8]),
                     .grant_low    (grant_low_c[k*8 + p]),
                     .grant_high   (grant_high_c[k*8 + p]),
                     .commit_taken (commit_taken[k*8 + p]),
-                    .pop          (pop_c[k*8 + p]),
+                    .consume      (consume_c[k*8 + p]),
                     .take         (take_c[k*8 + p]),
                     .req_low      (req_low_c[k*8 + p]),
                     .req_high     (req_high_c[k*8 + p]),
@@ -182,7 +207,7 @@ module psw_ingress_fill (
 
     generate
         for (p = 0; p < 8; p = p + 1) begin : g_state
-            psw_tmr_reg #(.W(SW), .INIT({SW{1'b0}}), .SHARE(1)) u_state (
+            psw_tmr_reg #(.W(SW), .INIT({1'b1, {SW-1{1'b0}}}), .SHARE(1)) u_state (
                 .clk (clk), .rst_n (rst_n),
                 .d ({port_d[(16+p)*SW +: SW], port_d[(8+p)*SW +: SW], port_d[p*SW +: SW]}),
                 .q ({port_q[(16+p)*SW +: SW], port_q[(8+p)*SW +: SW], port_q[p*SW +: SW]}));
@@ -192,7 +217,7 @@ module psw_ingress_fill (
     psw_tmr_reg #(.W(7),  .INIT(7'd0), .SHARE(1))  u_arb  (.clk (clk), .rst_n (rst_n), .d (arb_d),  .q (arb_q));
     psw_tmr_reg #(.W(23), .INIT(23'd0), .SHARE(1)) u_push (.clk (clk), .rst_n (rst_n), .d (push_d), .q (push_q));
 
-    assign rxf_pop = pop_c[7:0];
+    assign consume_0 = consume_c[7:0];
 
     always @(posedge clk or negedge rst_ok)
         if (!rst_ok) begin
@@ -213,8 +238,8 @@ module psw_ingress_fill (
     reg  [63:0] asm_low  [0:7];
     reg  [63:0] asm_high [0:7];
 
-    // The assembly registers are written one cycle after the pop, from
-    // registered copies of its decisions and bytes. A completed half is
+    // The assembly registers are written one cycle after a word is taken,
+    // from registered copies of its decisions and bytes. A completed half is
     // granted at the earliest in that cycle and read in the next one.
     generate
         for (p = 0; p < 8; p = p + 1) begin : g_asm
@@ -237,8 +262,8 @@ module psw_ingress_fill (
 
             always @(posedge clk) begin
                 pos <= position_0[p*4 +: 4];
-                cnt <= rxf_count[p*2 +: 2];
-                in  <= rxf_data[p*24 +: 24];
+                cnt <= head[p*31+24 +: 2];
+                in  <= head[p*31 +: 24];
             end
 
             // each byte lane takes input byte (lane - pos) mod 8
@@ -270,7 +295,7 @@ module psw_ingress_fill (
     // Half-word writes: grant, data, RAM
     // ------------------------------------------------------------------------
     // The granted half is read from its assembly register in the cycle after
-    // the grant. A pop can change that half only at the end of the next cycle.
+    // the grant. A taken word can change that half only at the end of the next cycle.
     reg         gl_valid, gh_valid;
     reg  [2:0]  gl_port, gh_port;
     reg  [6:0]  gl_word, gh_word;

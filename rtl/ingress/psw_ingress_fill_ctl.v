@@ -4,8 +4,8 @@
 `default_nettype none
 
 module psw_ingress_fill_ctl (
-    input  wire [33:0] q,
-    output reg  [33:0] d,
+    input  wire [34:0] q,
+    output reg  [34:0] d,
 
     input  wire        rxf_valid,
     input  wire [1:0]  rxf_count,
@@ -19,7 +19,7 @@ module psw_ingress_fill_ctl (
     input  wire        grant_high,
     input  wire        commit_taken,
 
-    output wire        pop,
+    output wire        consume,
     output reg         take,
     output wire        req_low,
     output wire        req_high,
@@ -47,6 +47,7 @@ module psw_ingress_fill_ctl (
     wire        last_high  = q[31];
     wire        high_prev  = q[32];
     wire        busy       = q[33];
+    wire        room       = q[34];
 
     // position of the next byte in the word
     wire        start  = st == IDLE;
@@ -55,7 +56,7 @@ module psw_ingress_fill_ctl (
     wire [10:0] length = base + {9'd0, rxf_count};
 
     // Where the word's bytes land, written out instead of through pos + count
-    // to keep adders out of the pop decision. end_7 and end_15 mean that the
+    // to keep adders out of the consume decision. end_7 and end_15 mean that the
     // last byte reaches position 7 or 15, past_7 and past_15 that it goes beyond.
     wire c2     = rxf_count[1];
     wire c3     = rxf_count == 2'd3;
@@ -71,7 +72,6 @@ module psw_ingress_fill_ctl (
     wire wrap          = past_15;
     wire alloc         = start || pos == 4'd0 || wrap;
     wire ends_high     = pos[3] ? !past_15 : past_7;
-    wire room          = next_word[6:0] != read_ptr[6:0] || next_word[7] == read_ptr[7];
     wire bad_end       = rxf_eof && rxf_bad;
     wire blocked       = (touch_low && pend_low) || (touch_high && pend_high);
 
@@ -87,8 +87,8 @@ module psw_ingress_fill_ctl (
     assign word_next = next_word[6:0];
     assign high_back = high_prev;
 
-    // A bad end is popped whenever the port is up and not waiting for its
-    // commit, so its event does not wait for the pop decision.
+    // A bad end is consumed whenever the port is up and not waiting for its
+    // commit, so its event does not wait for the consume decision.
     wire drop = rxf_valid && bad_end && !port_down && st != DONE;
 
     always @* begin
@@ -104,21 +104,31 @@ module psw_ingress_fill_ctl (
     // ------------------------------------------------------------------------
     // Next state
     // ------------------------------------------------------------------------
-    // The next state is prepared for each outcome of the cycle (no pop, a
-    // dropped port, a bad end, a taken word), and the pop decision, which
+    // The next state is prepared for each outcome of the cycle (no word, a
+    // dropped port, a bad end, a taken word), and the consume decision, which
     // is the latest signal, selects among them last. A port whose area is
     // full waits, and its bytes stay in the receive FIFO.
     wire moving = rxf_valid && !port_down && st != DONE &&
                   (bad_end || (!blocked && (room || !alloc)));
 
-    assign pop = moving || (rxf_valid && port_down);
+    assign consume = moving;
+
+    // Room for one more word is registered with the state, for each candidate
+    // of the next word pointer against this cycle's read pointer. The packer
+    // only moves its pointer forward, so the flag may lag a freed word by one
+    // cycle but never shows room that is not there.
+    wire room_hold  = next_word[6:0] != read_ptr[6:0] || next_word[7] == read_ptr[7];
+    wire [7:0] next_step = next_word + 8'd1;
+    wire room_step  = next_step[6:0] != read_ptr[6:0] || next_step[7] == read_ptr[7];
+    wire room_first = first_word[6:0] != read_ptr[6:0] || first_word[7] == read_ptr[7];
+    wire room_back  = st == RECV ? room_first : room_hold;
 
     reg [7:0]  hold_first, hold_next;
     reg [1:0]  hold_st;
     reg        hold_busy;
-    reg [33:0] hold, down, drop_d, take_d;
+    reg [34:0] hold, down, drop_d, take_d;
 
-    // no pop: grants and the write of the last half
+    // no word: grants and the write of the last half
     always @* begin
         hold_first = first_word;
         hold_next  = next_word;
@@ -130,7 +140,7 @@ module psw_ingress_fill_ctl (
             hold_busy = 1'b1;
             push      = 1'b1;
         end
-        hold = {hold_busy, high_prev, last_high, pend_high && !grant_high,
+        hold = {room_hold, hold_busy, high_prev, last_high, pend_high && !grant_high,
                 pend_low && !grant_low, hold_st, count, hold_next, hold_first};
     end
 
@@ -139,6 +149,8 @@ module psw_ingress_fill_ctl (
         down   = hold;
         drop_d = hold;
         drop_d[28:27] = IDLE;
+        down[34]      = room_back;
+        drop_d[34]    = room_back;
         if (st == RECV) begin
             down[15:8]    = first_word;
             down[28:27]   = IDLE;
@@ -151,7 +163,7 @@ module psw_ingress_fill_ctl (
     // a word taken
     reg [7:0]  take_first, take_next;
     reg [1:0]  take_st;
-    reg        take_low, take_high, take_last, take_prev;
+    reg        take_low, take_high, take_last, take_prev, take_room;
 
     always @* begin
         take_first = first_word;
@@ -161,6 +173,7 @@ module psw_ingress_fill_ctl (
         take_high  = pend_high && !grant_high;
         take_last  = last_high;
         take_prev  = high_prev;
+        take_room  = room_hold;
 
         // The header slot is written with zeros at the start, so that an
         // upset left there by an older frame cannot persist.
@@ -168,8 +181,10 @@ module psw_ingress_fill_ctl (
             take_first = next_word;
             take_low   = 1'b1;
         end
-        if (alloc)
-            take_next = next_word + 8'd1;
+        if (alloc) begin
+            take_next = next_step;
+            take_room = room_step;
+        end
         if (alloc && !start)
             take_prev = 1'b1;
         if (complete_high) begin
@@ -182,6 +197,7 @@ module psw_ingress_fill_ctl (
         if (rxf_eof) begin
             if (!port_enable) begin
                 take_next = start ? next_word : first_word;
+                take_room = start ? room_hold : room_first;
                 take_low  = 1'b0;
                 take_high = 1'b0;
                 take_st   = IDLE;
@@ -197,7 +213,7 @@ module psw_ingress_fill_ctl (
             end
         end
 
-        take_d = {hold_busy, take_prev, take_last, take_high, take_low,
+        take_d = {take_room, hold_busy, take_prev, take_last, take_high, take_low,
                   take_st, length, take_next, take_first};
     end
 

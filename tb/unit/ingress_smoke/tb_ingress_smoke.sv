@@ -129,6 +129,21 @@ module tb_ingress_smoke;
     int  gap_rate [8];            // percent of idle cycles
     int  completed [8][$];        // good frames whose end word was taken
 
+    // Words popped and not yet consumed by the fill, in the order popped:
+    // {kind, id, eof, bad, count, data}, kind 0 inside a frame, 1 good end,
+    // 2 bad end. A port going down discards them.
+    typedef struct { int kind; int id; bit eof; bit bad; bit [1:0] count; bit [23:0] data; } word_t;
+    word_t inq [8][$];
+    int  in_peak [8];
+    longint consumed = 0;
+
+    // One word per cycle: on these ports, which present a word in every
+    // cycle, the fill must find a word at its input in every cycle in which
+    // it is inside a frame.
+    bit     rate_check [8];
+    int     rate_gaps = 0, rate_words = 0;
+    int     spurious = 0;
+
     // expected event counts, port x counter
     longint exp_count [8][16];
     longint got_count [8][16];
@@ -208,23 +223,62 @@ module tb_ingress_smoke;
         cycle++;
         if (rst_n == 3'b111) begin
 
+            for (int p = 0; p < 8; p++)
+                if (rate_check[p] && dut.u_fill.port_q[p*35 + 27 +: 2] == 2'd1) begin
+                    rate_words++;
+                    if (!dut.u_fill.head_valid[p]) rate_gaps++;
+                end
+
+            // input buffers: words consumed by the fill at this edge, which
+            // must leave in the order popped, each once
+            for (int p = 0; p < 8; p++)
+                if (dut.u_fill.consume_0[p]) begin
+                    automatic bit [30:0] h = dut.u_fill.head[p*31 +: 31];
+                    if (inq[p].size() == 0)
+                        fail($sformatf("port %0d: word consumed that was never popped", p));
+                    else begin
+                        automatic word_t w = inq[p].pop_front();
+                        consumed++;
+                        if (h[26] != w.eof || h[27] != w.bad || h[25:24] != w.count ||
+                            h[23:0] != w.data)
+                            fail($sformatf("port %0d: consumed word %07x of frame %0d, popped %07x",
+                                           p, h, w.id, {w.bad, w.eof, w.count, w.data}));
+                        if (w.kind == 2)
+                            exp_count[p][f_code[w.id] == 0 ? 8 : f_code[w.id] + 1]++;
+                        // frames of a disabled port are not committed
+                        if (w.kind == 1 && cfg_port_enable[p])
+                            completed[p].push_back(w.id);
+                    end
+                end
+            for (int p = 0; p < 8; p++)
+                if (port_down[p]) inq[p].delete();
+
             // receive FIFOs: words taken at this edge
             for (int p = 0; p < 8; p++)
                 if (rxf_valid[p] && rxf_pop[p]) begin
                     automatic int id = cur[p];
+                    automatic word_t w;
+                    w.id = id;
+                    w.eof = rxf_eof[p];
+                    w.bad = rxf_bad[p];
+                    w.count = rxf_count[p*2 +: 2];
+                    w.data = rxf_data[p*24 +: 24];
                     if (pos[p] >= f_cut[id]) begin
                         // bad end word
                         cur[p] = -1;
-                        if (!port_down[p])
-                            exp_count[p][f_code[id] == 0 ? 8 : f_code[id] + 1]++;
+                        w.kind = 2;
                     end else begin
+                        w.kind = 0;
                         pos[p] += (f_cut[id] - pos[p] < 3) ? f_cut[id] - pos[p] : 3;
                         if (pos[p] >= f_cut[id] && !f_bad[id]) begin
                             cur[p] = -1;
-                            // frames of an isolated or disabled port are not committed
-                            if (!port_down[p] && cfg_port_enable[p])
-                                completed[p].push_back(id);
+                            w.kind = 1;
                         end
+                    end
+                    // an isolated port's words are discarded at the input
+                    if (!port_down[p]) begin
+                        inq[p].push_back(w);
+                        if (inq[p].size() > in_peak[p]) in_peak[p] = inq[p].size();
                     end
                 end
 
@@ -524,7 +578,7 @@ module tb_ingress_smoke;
     function automatic bit idle();
         bit busy = 0;
         for (int p = 0; p < 8; p++)
-            if (txq[p].size() || cur[p] >= 0 || completed[p].size()) busy = 1;
+            if (txq[p].size() || cur[p] >= 0 || completed[p].size() || inq[p].size()) busy = 1;
         return !busy && commit_q.size() == 0 && admit_q.size() == 0 && !in_frame && qm_state == 0;
     endfunction
 
@@ -810,6 +864,54 @@ module tb_ingress_smoke;
                 fail($sformatf("station of port %0d did not move to port %0d", from, to));
         end
 
+        // phase 10: one word per cycle through the input buffers, two ports
+        // at a time with no gaps
+        $display("phase 10: input rate");
+        for (int p = 0; p < 8; p += 2) begin
+            automatic int q = p + 1;
+            gap_rate[p] = 0;
+            gap_rate[q] = 0;
+            rate_check[p] = 1;
+            rate_check[q] = 1;
+            for (int i = 0; i < 4; i++) begin
+                automatic int len = i == 0 ? 1518 : i == 1 ? 64 : i == 2 ? 1000 : 65;
+                txq[p].push_back(new_frame(p, len, station(q, 0), station(p, 0), 0, 0));
+                txq[q].push_back(new_frame(q, len, station(p, 0), station(q, 0), 0, 0));
+            end
+            wait_idle(50000);
+            rate_check[p] = 0;
+            rate_check[q] = 0;
+        end
+        if (rate_words < 1000)
+            fail($sformatf("only %0d cycles inside a frame checked for the input rate", rate_words));
+        if (rate_gaps != 0)
+            fail($sformatf("the fill found no word in %0d of %0d cycles inside a frame", rate_gaps, rate_words));
+
+        // phase 11: an upset of the pop flop while the buffer is full pops
+        // a word that was not asked for, which must land in the third slot
+        $display("phase 11: unasked pop");
+        qm_stall = 1;
+        gap_rate[2] = 0;
+        for (int n = 0; n < 4; n++)
+            txq[2].push_back(new_frame(2, 1000 + n, station(3, 0), station(2, 0), 0, 0));
+        begin
+            int n = 0, full = 0;
+            while (full < 20 && n < 20000) begin
+                @(posedge clk);
+                #1;
+                full = dut.u_fill.g_input[2].u_input.used == 3'b011 && rxf_valid[2] ? full + 1 : 0;
+                n++;
+            end
+            #1;
+            dut.u_fill.g_input[2].u_input.u_copy0.r[0] = 1'b1;
+            @(posedge clk);
+            #1;
+            if (dut.u_fill.g_input[2].u_input.used == 3'b111) spurious++;
+        end
+        qm_stall = 0;
+        wait_idle(200000);
+        if (spurious == 0) fail("the unasked pop did not reach the third slot");
+
         // ------------------------------------------------------------------------
         // Final checks
         // ------------------------------------------------------------------------
@@ -831,6 +933,12 @@ module tb_ingress_smoke;
                  max_used, sec_seen, ded_seen);
         $display("table: %0d stalled issue cycles, %0d of a lookup behind a learn in R, %0d stall checks",
                  table_stalls, learn_stalls, stall_checks);
+        begin
+            int peak = 0;
+            for (int p = 0; p < 8; p++) if (in_peak[p] > peak) peak = in_peak[p];
+            $display("input: %0d words consumed, %0d cycles checked at one word per cycle, peak %0d words buffered",
+                     consumed, rate_words, peak);
+        end
         if (stall_checks == 0) fail("no table stall was checked");
         if (errors == 0) $display("ingress_smoke: 1 passed, 0 failed");
         else             $display("ingress_smoke: 0 passed, 1 failed (%0d errors)", errors);
