@@ -42,7 +42,7 @@ module psw_ingress_fill (
     output reg  [127:0]  stat_event
 );
 
-    localparam SW = 35;
+    localparam SW = 43;
 
     wire rst_ok;
     psw_vote3 #(.W(1)) u_rst_vote (.a(rst_n[0]), .b(rst_n[1]), .c(rst_n[2]), .y(rst_ok));
@@ -207,7 +207,7 @@ module psw_ingress_fill (
 
     generate
         for (p = 0; p < 8; p = p + 1) begin : g_state
-            psw_tmr_reg #(.W(SW), .INIT({1'b1, {SW-1{1'b0}}}), .SHARE(1)) u_state (
+            psw_tmr_reg #(.W(SW), .INIT({4'b1111, 4'b1000, 1'b1, 34'd0}), .SHARE(1)) u_state (
                 .clk (clk), .rst_n (rst_n),
                 .d ({port_d[(16+p)*SW +: SW], port_d[(8+p)*SW +: SW], port_d[p*SW +: SW]}),
                 .q ({port_q[(16+p)*SW +: SW], port_q[(8+p)*SW +: SW], port_q[p*SW +: SW]}));

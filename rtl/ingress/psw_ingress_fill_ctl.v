@@ -4,8 +4,8 @@
 `default_nettype none
 
 module psw_ingress_fill_ctl (
-    input  wire [34:0] q,
-    output reg  [34:0] d,
+    input  wire [42:0] q,
+    output reg  [42:0] d,
 
     input  wire        rxf_valid,
     input  wire [1:0]  rxf_count,
@@ -48,16 +48,16 @@ module psw_ingress_fill_ctl (
     wire        high_prev  = q[32];
     wire        busy       = q[33];
     wire        room       = q[34];
+    wire [3:0]  pos        = q[38:35];      // position of the next byte, 8 outside a frame
+    wire [3:0]  go         = q[42:39];      // a word of count c may be taken
 
-    // position of the next byte in the word
     wire        start  = st == IDLE;
     wire [10:0] base   = start ? 11'd0 : count;
-    wire [3:0]  pos    = {~base[3], base[2:0]};
     wire [10:0] length = base + {9'd0, rxf_count};
 
-    // Where the word's bytes land, written out instead of through pos + count
-    // to keep adders out of the consume decision. end_7 and end_15 mean that the
-    // last byte reaches position 7 or 15, past_7 and past_15 that it goes beyond.
+    // Where the word's bytes land, written out instead of through pos + count.
+    // end_7 and end_15 mean that the last byte reaches position 7 or 15,
+    // past_7 and past_15 that it goes beyond.
     wire c2     = rxf_count[1];
     wire c3     = rxf_count == 2'd3;
     wire past_15 = (pos == 4'd15 && c2) || (pos == 4'd14 && c3);
@@ -65,16 +65,12 @@ module psw_ingress_fill_ctl (
     wire past_7  = (pos == 4'd7 && c2) || (pos == 4'd6 && c3);
     wire end_7   = past_7 || (pos == 4'd7) || (pos == 4'd6 && c2) || (pos == 4'd5 && c3);
 
-    wire touch_low     = !pos[3] || past_15;
-    wire touch_high    = pos[3] || past_7;
     wire complete_low  = end_7;
     wire complete_high = end_15;
     wire wrap          = past_15;
     wire alloc         = start || pos == 4'd0 || wrap;
     wire ends_high     = pos[3] ? !past_15 : past_7;
     wire bad_end       = rxf_eof && rxf_bad;
-    wire blocked       = (touch_low && pend_low) || (touch_high && pend_high);
-
 
     // the last half waits for the other half and for the previous commit
     assign req_low  = pend_low  && !(st == DONE && !last_high && (pend_high || busy));
@@ -108,10 +104,29 @@ module psw_ingress_fill_ctl (
     // dropped port, a bad end, a taken word), and the consume decision, which
     // is the latest signal, selects among them last. A port whose area is
     // full waits, and its bytes stay in the receive FIFO.
-    wire moving = rxf_valid && !port_down && st != DONE &&
-                  (bad_end || (!blocked && (room || !alloc)));
+    //
+    // Whether a word can be taken is decided a cycle ahead, for each word
+    // count, from each outcome's next state, and kept in go. The flags
+    // ignore this cycle's grants and count a half granted now as still
+    // pending, and they treat a frame end granted now as still waiting, so
+    // they can hold a word back one cycle but never take one that the full
+    // rule would refuse.
+    wire moving = rxf_valid && !port_down && (bad_end ? st != DONE : go[rxf_count]);
 
     assign consume = moving;
+
+    function ok_for;
+        input [3:0] at;
+        input       low_busy, high_busy, free, first;
+        input [1:0] n;
+        reg         over_15, over_7;
+        begin
+            over_15 = (at == 4'd15 && n[1]) || (at == 4'd14 && n == 2'd3);
+            over_7  = (at == 4'd7 && n[1])  || (at == 4'd6 && n == 2'd3);
+            ok_for  = !(((!at[3] || over_15) && low_busy) || ((at[3] || over_7) && high_busy)) &&
+                      (free || !(first || at == 4'd0 || over_15));
+        end
+    endfunction
 
     // Room for one more word is registered with the state, for each candidate
     // of the next word pointer against this cycle's read pointer. The packer
@@ -126,7 +141,9 @@ module psw_ingress_fill_ctl (
     reg [7:0]  hold_first, hold_next;
     reg [1:0]  hold_st;
     reg        hold_busy;
-    reg [34:0] hold, down, drop_d, take_d;
+    reg [42:0] hold, down, drop_d, take_d;
+    reg [3:0]  go_hold, go_down, go_drop, go_take;
+    integer    n;
 
     // no word: grants and the write of the last half
     always @* begin
@@ -140,21 +157,35 @@ module psw_ingress_fill_ctl (
             hold_busy = 1'b1;
             push      = 1'b1;
         end
-        hold = {room_hold, hold_busy, high_prev, last_high, pend_high && !grant_high,
+        for (n = 0; n < 4; n = n + 1)
+            go_hold[n] = st != DONE && ok_for(pos, pend_low, pend_high, room_hold, start, n[1:0]);
+        hold = {go_hold, pos, room_hold, hold_busy, high_prev, last_high, pend_high && !grant_high,
                 pend_low && !grant_low, hold_st, count, hold_next, hold_first};
     end
 
     // a port going down or a bad end drops the frame in reception
     always @* begin
+        for (n = 0; n < 4; n = n + 1)
+            go_drop[n] = ok_for(4'd8, pend_low, pend_high, room_hold, 1'b1, n[1:0]);
+        go_down = go_hold;
+        if (st == RECV) begin
+            go_down = {4{room_first}};
+            go_drop = {4{room_first}};
+        end
+
         down   = hold;
         drop_d = hold;
         drop_d[28:27] = IDLE;
         down[34]      = room_back;
         drop_d[34]    = room_back;
+        drop_d[38:35] = 4'd8;
+        down[42:39]   = go_down;
+        drop_d[42:39] = go_drop;
         if (st == RECV) begin
             down[15:8]    = first_word;
             down[28:27]   = IDLE;
             down[30:29]   = 2'b00;
+            down[38:35]   = 4'd8;
             drop_d[15:8]  = first_word;
             drop_d[30:29] = 2'b00;
         end
@@ -213,7 +244,15 @@ module psw_ingress_fill_ctl (
             end
         end
 
-        take_d = {take_room, hold_busy, take_prev, take_last, take_high, take_low,
+        // Inside the frame the position moves by the word's count, and the
+        // halves that this word completes count as pending for the next one.
+        for (n = 0; n < 4; n = n + 1)
+            go_take[n] = !rxf_eof && ok_for(pos + {2'b00, rxf_count}, pend_low || start || complete_low,
+                                            pend_high || complete_high, take_room, 1'b0, n[1:0]);
+        if (rxf_eof && !port_enable)
+            go_take = {4{take_room}};
+
+        take_d = {go_take, rxf_eof ? 4'd8 : pos + {2'b00, rxf_count}, take_room, hold_busy, take_prev, take_last, take_high, take_low,
                   take_st, length, take_next, take_first};
     end
 

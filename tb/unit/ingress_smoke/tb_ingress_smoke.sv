@@ -224,7 +224,7 @@ module tb_ingress_smoke;
         if (rst_n == 3'b111) begin
 
             for (int p = 0; p < 8; p++)
-                if (rate_check[p] && dut.u_fill.port_q[p*35 + 27 +: 2] == 2'd1) begin
+                if (rate_check[p] && dut.u_fill.port_q[p*43 + 27 +: 2] == 2'd1) begin
                     rate_words++;
                     if (!dut.u_fill.head_valid[p]) rate_gaps++;
                 end
@@ -621,6 +621,34 @@ module tb_ingress_smoke;
             if (dut.rd_en) fail("staging scrub turn in a cycle with a packer read");
         end
 
+    // The fill decides a cycle ahead whether a word can be taken. Its flags
+    // must never allow a word that the full rule refuses: the half that the
+    // word touches still pending, or no free word when one is needed.
+    int go_checks = 0, go_late = 0;
+    always @(posedge clk)
+        if (rst_n == 3'b111)
+            for (int p = 0; p < 8; p++) begin
+                automatic bit [42:0] q  = dut.u_fill.port_q[p*43 +: 43];
+                automatic bit [7:0]  rp = dut.u_fill.read_ptr[p*8 +: 8];
+                automatic bit [1:0]  st = q[28:27];
+                automatic bit [3:0]  at = q[38:35];
+                automatic bit [3:0]  base = st == 2'd0 ? 4'd0 : q[19:16];
+                automatic bit        free = !(q[14:8] == rp[6:0] && q[15] != rp[7]);
+                if (st != 2'd3 && at != {~base[3], base[2:0]})
+                    fail($sformatf("port %0d: fill position %0d, count gives %0d", p, at, {~base[3], base[2:0]}));
+                for (int n = 0; n < 4; n++) begin
+                    automatic bit over_15 = (at == 15 && n >= 2) || (at == 14 && n == 3);
+                    automatic bit over_7  = (at == 7 && n >= 2)  || (at == 6 && n == 3);
+                    automatic bit ok = st != 2'd3 &&
+                        !(((!at[3] || over_15) && q[29]) || ((at[3] || over_7) && q[30])) &&
+                        (free || !(st == 2'd0 || at == 0 || over_15));
+                    go_checks++;
+                    if (q[39 + n] && !ok)
+                        fail($sformatf("port %0d: fill may take a word of %0d bytes that the rule refuses", p, n));
+                    if (!q[39 + n] && ok) go_late++;
+                end
+            end
+
     int sec_seen = 0, ded_seen = 0;
     always @(posedge clk) begin
         if (ecc_sec_stg) sec_seen++;
@@ -940,6 +968,7 @@ module tb_ingress_smoke;
                      consumed, rate_words, peak);
         end
         if (stall_checks == 0) fail("no table stall was checked");
+        $display("fill: %0d decision flags checked, %0d held back a cycle", go_checks, go_late);
         if (errors == 0) $display("ingress_smoke: 1 passed, 0 failed");
         else             $display("ingress_smoke: 0 passed, 1 failed (%0d errors)", errors);
         $finish;
