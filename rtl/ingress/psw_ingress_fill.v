@@ -90,12 +90,18 @@ module psw_ingress_fill (
     wire [2:0]      low_index, high_index;
     wire [2:0]      push_first;
 
-    // Requests are offered to the arbiters a cycle early, from registers, and
-    // each pick is granted only if its port still requests now. A pick
-    // that no longer requests wastes its arbiter for one cycle, and an upset
-    // in these registers can delay a grant by a cycle but never grant a half
+    // Each arbiter picks a cycle early, from what this cycle's state requests
+    // in the next cycle and the next pointer, and the pick is registered as
+    // an index. It is granted only if its port still requests then. A port
+    // picked in this cycle is left out of the next pick, because its half may
+    // be granted now and still show as requested. A pick that no longer
+    // requests wastes its arbiter for one cycle, and an upset in the pick
+    // registers can delay a grant or shift the pointer but never grant a half
     // that is not pending, so they are kept once and without voters.
-    reg  [7:0]      offer_low, offer_high, picked_low, picked_high;
+    reg             pick_any_low, pick_any_high;
+    reg  [2:0]      pick_index_low, pick_index_high;
+    wire [7:0]      pick_low  = {7'd0, pick_any_low}  << pick_index_low;
+    wire [7:0]      pick_high = {7'd0, pick_any_high} << pick_index_high;
     wire [7:0]      offer_low_d, offer_high_d;
 
     generate
@@ -105,28 +111,15 @@ module psw_ingress_fill (
             wire        odd = arb_q[k*7+6];
             wire [7:0]  rl  = req_low_c[k*8 +: 8]  & ~(closes_low_c[k*8 +: 8]  & {8{odd}});
             wire [7:0]  rh  = req_high_c[k*8 +: 8] & ~(closes_high_c[k*8 +: 8] & {8{!odd}});
-            wire [7:0]  pick_low, pick_high;
-            wire [2:0]  il, ih;
-            wire        al, ah;
-
-            psw_ingress_rr u_arb_low (
-                .req (offer_low & ~picked_low), .ptr (arb_q[k*7 +: 3]),
-                .grant (pick_low), .index (il), .any (al));
-            psw_ingress_rr u_arb_high (
-                .req (offer_high & ~picked_high), .ptr (arb_q[k*7+3 +: 3]),
-                .grant (pick_high), .index (ih), .any (ah));
 
             assign grant_low_c[k*8 +: 8]  = pick_low & rl;
             assign grant_high_c[k*8 +: 8] = pick_high & rh;
 
             assign arb_d[k*7 +: 7] = {!odd,
-                                      ah ? ih + 3'd1 : arb_q[k*7+3 +: 3],
-                                      al ? il + 3'd1 : arb_q[k*7 +: 3]};
+                                      pick_any_high ? pick_index_high + 3'd1 : arb_q[k*7+3 +: 3],
+                                      pick_any_low  ? pick_index_low  + 3'd1 : arb_q[k*7 +: 3]};
 
-            if (k == 0) begin : g_index
-                assign low_index  = il;
-                assign high_index = ih;
-
+            if (k == 0) begin : g_offer
                 // what this cycle's state requests in the next cycle, in
                 // which odd is inverted
                 assign offer_low_d  = req_low_c[7:0]  & ~(closes_low_c[7:0]  & {8{!odd}});
@@ -219,17 +212,31 @@ module psw_ingress_fill (
 
     assign consume_0 = consume_c[7:0];
 
+    // next cycle's picks
+    wire [2:0] next_index_low, next_index_high;
+    wire       next_any_low, next_any_high;
+
+    psw_ingress_rr u_arb_low (
+        .req (offer_low_d & ~pick_low), .ptr (arb_d[2:0]),
+        .grant (), .index (next_index_low), .any (next_any_low));
+    psw_ingress_rr u_arb_high (
+        .req (offer_high_d & ~pick_high), .ptr (arb_d[5:3]),
+        .grant (), .index (next_index_high), .any (next_any_high));
+
+    assign low_index  = pick_index_low;
+    assign high_index = pick_index_high;
+
     always @(posedge clk or negedge rst_ok)
         if (!rst_ok) begin
-            offer_low   <= 8'd0;
-            offer_high  <= 8'd0;
-            picked_low  <= 8'd0;
-            picked_high <= 8'd0;
+            pick_any_low    <= 1'b0;
+            pick_any_high   <= 1'b0;
+            pick_index_low  <= 3'd0;
+            pick_index_high <= 3'd0;
         end else begin
-            offer_low   <= offer_low_d;
-            offer_high  <= offer_high_d;
-            picked_low  <= grant_low_c[7:0];
-            picked_high <= grant_high_c[7:0];
+            pick_any_low    <= next_any_low;
+            pick_any_high   <= next_any_high;
+            pick_index_low  <= next_index_low;
+            pick_index_high <= next_index_high;
         end
 
     // ------------------------------------------------------------------------

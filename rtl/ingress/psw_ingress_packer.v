@@ -62,7 +62,8 @@ module psw_ingress_packer (
     //             [113] mask empty, [114] popped in the last cycle
     // next grant: [115] not empty
     // queue read: [116] popped two cycles ago, head settling
-    localparam SW = 117;
+    // read address: [126:117] port and word of this cycle's read, if any
+    localparam SW = 127;
 
     wire [3*SW-1:0]  st_d, st_q;
     wire [3*64-1:0]  rp_d, rp_q;
@@ -73,7 +74,6 @@ module psw_ingress_packer (
 
     wire [2:0]  start_c, emit_c, flush_c;
     wire        taken_0;
-    wire [2:0]  issue_port_0;
     wire        issue_0;
 
     genvar k, p;
@@ -108,6 +108,7 @@ module psw_ingress_packer (
             wire        popped     = s[114];
             wire        nx_some    = s[115];
             wire        settling   = s[116];
+            wire [9:0]  ra         = s[126:117];
 
             // front end: the queue head is fetched into registers, then one
             // admission at a time, one frame waiting to start
@@ -136,10 +137,19 @@ module psw_ingress_packer (
             wire [3:0]  nb       = nx_len[3:0] + 4'd8;
             wire        is_last  = start ? words == 7'd1 : rd_left == 7'd1;
             wire [9:0]  s1_d     = {ip, rd_active ? s1[6:3] : nb, is_last, start, issue};
+            wire        active_d = start ? words != 7'd1 : (rd_active && rd_left != 7'd1);
+
+            // The staging address of the next cycle's read is made in this
+            // cycle. A frame being read takes the next word, and a frame that
+            // may start takes its port's pointer, which a read of that port in
+            // this cycle moves on by one. A frame can start only a cycle after
+            // it became the next one, so its port is already settled here.
+            wire [6:0]  nx_ptr   = rp_q[k*64 + nx_port*8 +: 7];
+            wire        bump     = issue && ip == nx_port;
+            wire [9:0]  ra_d     = active_d ? {ip, ra[6:0] + 7'd1} : {nx_port, nx_ptr + {6'd0, bump}};
             assign start_c[k] = start;
 
             if (k == 0) begin : g_zero
-                assign issue_port_0 = ip;
                 assign issue_0      = issue;
                 assign taken_0      = taken;
             end
@@ -168,6 +178,7 @@ module psw_ingress_packer (
             wire [22:0] head = cq_head[k*23 +: 23];
 
             assign st_d[k*SW +: SW] = {
+                ra_d,
                 popped,
                 taken ? !filtered && adm_granted != 8'd0 : nx_some,
                 fetch,
@@ -181,7 +192,7 @@ module psw_ingress_packer (
                 credits_d,
                 start ? words - 7'd1 : (rd_active ? rd_left - 7'd1 : rd_left),
                 start ? nx_port : rd_port,
-                start ? words != 7'd1 : (rd_active && rd_left != 7'd1),
+                active_d,
                 taken ? (filtered ? 8'd0 : adm_granted) : nx_grant,
                 taken ? hd_len  : nx_len,
                 taken ? hd_port : nx_port,
@@ -191,15 +202,12 @@ module psw_ingress_packer (
             // a skip never meets an issue, so one adder per pointer serves both
             wire [7:0] step = skip ? {1'b0, words} : 8'd1;
 
-            // only the head's port counts, so one incrementer serves all eight
-            wire [15:0] seq_next = seq_q[k*128 + hd_port*16 +: 16] + 16'd1;
-
             for (p = 0; p < 8; p = p + 1) begin : g_port
                 wire [7:0]  rp   = rp_q[k*64 + p*8 +: 8];
                 wire [15:0] sq   = seq_q[k*128 + p*16 +: 16];
                 wire        move = (issue && ip == p) || (skip && nx_port == p);
                 assign rp_d[k*64 + p*8 +: 8] = move ? rp + step : rp;
-                assign seq_d[k*128 + p*16 +: 16] = (taken && hd_port == p) ? seq_next : sq;
+                assign seq_d[k*128 + p*16 +: 16] = (taken && hd_port == p) ? sq + 16'd1 : sq;
             end
         end
     endgenerate
@@ -226,7 +234,7 @@ module psw_ingress_packer (
     // Staging read and header
     // ------------------------------------------------------------------------
     assign rd_en   = issue_0;
-    assign rd_addr = {issue_port_0, rp_q[issue_port_0*8 +: 7]};
+    assign rd_addr = st_q[126:117];
     assign rd_idle = !st_q[24] && !st_q[1];
 
     reg  [15:0] nx_seq;

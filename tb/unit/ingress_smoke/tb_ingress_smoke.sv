@@ -649,6 +649,18 @@ module tb_ingress_smoke;
                 end
             end
 
+    // The packer's staging read address is made a cycle ahead and must be
+    // the read pointer of the port it reads in every cycle with a read.
+    int addr_checks = 0;
+    always @(posedge clk)
+        if (rst_n == 3'b111 && dut.rd_en) begin
+            automatic bit [2:0] ip = dut.u_packer.st_q[24] ? dut.u_packer.st_q[27:25] : dut.u_packer.st_q[4:2];
+            automatic bit [9:0] want = {ip, dut.u_packer.rp_q[ip*8 +: 7]};
+            addr_checks++;
+            if (dut.rd_addr != want)
+                fail($sformatf("staging read address %03x, pointer of port %0d gives %03x", dut.rd_addr, ip, want));
+        end
+
     int sec_seen = 0, ded_seen = 0;
     always @(posedge clk) begin
         if (ecc_sec_stg) sec_seen++;
@@ -968,7 +980,9 @@ module tb_ingress_smoke;
                      consumed, rate_words, peak);
         end
         if (stall_checks == 0) fail("no table stall was checked");
-        $display("fill: %0d decision flags checked, %0d held back a cycle", go_checks, go_late);
+        $display("fill: %0d decision flags checked, %0d held back a cycle; packer: %0d read addresses checked",
+                 go_checks, go_late, addr_checks);
+        if (addr_checks == 0) fail("no staging read address was checked");
         if (errors == 0) $display("ingress_smoke: 1 passed, 0 failed");
         else             $display("ingress_smoke: 0 passed, 1 failed (%0d errors)", errors);
         $finish;
