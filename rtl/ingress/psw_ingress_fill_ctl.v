@@ -115,6 +115,20 @@ module psw_ingress_fill_ctl (
 
     assign consume = moving;
 
+    // position after a word, in gates, so that it joins the LUT logic of the
+    // flags instead of a carry chain in front of it
+    function [3:0] advance;
+        input [3:0] at;
+        input [1:0] n;
+        reg         carry_1, carry_2;
+        begin
+            carry_1 = at[0] & n[0];
+            carry_2 = (at[1] & n[1]) | (at[1] & carry_1) | (n[1] & carry_1);
+            advance = {at[3] ^ (at[2] & carry_2), at[2] ^ carry_2, at[1] ^ n[1] ^ carry_1,
+                       at[0] ^ n[0]};
+        end
+    endfunction
+
     function ok_for;
         input [3:0] at;
         input       low_busy, high_busy, free, first;
@@ -247,12 +261,12 @@ module psw_ingress_fill_ctl (
         // Inside the frame the position moves by the word's count, and the
         // halves that this word completes count as pending for the next one.
         for (n = 0; n < 4; n = n + 1)
-            go_take[n] = !rxf_eof && ok_for(pos + {2'b00, rxf_count}, pend_low || start || complete_low,
+            go_take[n] = !rxf_eof && ok_for(advance(pos, rxf_count), pend_low || start || complete_low,
                                             pend_high || complete_high, take_room, 1'b0, n[1:0]);
         if (rxf_eof && !port_enable)
             go_take = {4{take_room}};
 
-        take_d = {go_take, rxf_eof ? 4'd8 : pos + {2'b00, rxf_count}, take_room, hold_busy, take_prev, take_last, take_high, take_low,
+        take_d = {go_take, rxf_eof ? 4'd8 : {~length[3], length[2:0]}, take_room, hold_busy, take_prev, take_last, take_high, take_low,
                   take_st, length, take_next, take_first};
     end
 

@@ -137,6 +137,10 @@ module tb_ingress_smoke;
     int  in_peak [8];
     longint consumed = 0;
 
+    // cycles from a good end word's pop to its frame's commit
+    longint end_pop [MAXF];
+    longint commit_min = 1 << 30, commit_max = 0;
+
     // One word per cycle: on these ports, which present a word in every
     // cycle, the fill must find a word at its input in every cycle in which
     // it is inside a frame.
@@ -273,6 +277,7 @@ module tb_ingress_smoke;
                         if (pos[p] >= f_cut[id] && !f_bad[id]) begin
                             cur[p] = -1;
                             w.kind = 1;
+                            end_pop[id] = cycle;
                         end
                     end
                     // an isolated port's words are discarded at the input
@@ -311,6 +316,8 @@ module tb_ingress_smoke;
                                        id, p, da_of(id), ev_commit_mask, m));
                     if (!da_of(id)[40] && tb_table.exists(da_of(id))) learned_hits++;
                     else floods++;
+                    if (cycle - end_pop[id] < commit_min) commit_min = cycle - end_pop[id];
+                    if (cycle - end_pop[id] > commit_max) commit_max = cycle - end_pop[id];
                     exp_seq[p]++;
                     exp_count[p][0]++;
                     exp_count[p][1]++;
@@ -978,6 +985,8 @@ module tb_ingress_smoke;
             for (int p = 0; p < 8; p++) if (in_peak[p] > peak) peak = in_peak[p];
             $display("input: %0d words consumed, %0d cycles checked at one word per cycle, peak %0d words buffered",
                      consumed, rate_words, peak);
+            $display("commit: %0d to %0d cycles from a good end word's pop to its commit event",
+                     commit_min, commit_max);
         end
         if (stall_checks == 0) fail("no table stall was checked");
         $display("fill: %0d decision flags checked, %0d held back a cycle; packer: %0d read addresses checked",
