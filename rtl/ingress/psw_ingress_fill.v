@@ -142,7 +142,7 @@ module psw_ingress_fill (
                     .rxf_code     (head[p*31+28 +: 3]),
                     .port_down    (port_down[p]),
                     .port_enable  (cfg_port_enable[p]),
-                    .read_ptr     (read_ptr[k*64 + p*8 +: 8]),
+                    .read_ptr     (seen_ptr[k*64 + p*8 +: 8]),
                     .grant_low    (grant_low_c[k*8 + p]),
                     .grant_high   (grant_high_c[k*8 + p]),
                     .commit_taken (commit_taken[k*8 + p]),
@@ -206,6 +206,15 @@ module psw_ingress_fill (
                 .q ({port_q[(16+p)*SW +: SW], port_q[(8+p)*SW +: SW], port_q[p*SW +: SW]}));
         end
     endgenerate
+
+    // The packer's read pointers are registered here before the room checks,
+    // which keeps the packer's voters and the route from it out of the fill's
+    // next state. The copy lags by a cycle, and the pointers only move on, so
+    // the room it shows is never more than there is.
+    wire [191:0] seen_ptr;
+
+    psw_tmr_reg #(.W(64), .INIT(64'd0), .SHARE(1)) u_seen (
+        .clk (clk), .rst_n (rst_n), .d (read_ptr), .q (seen_ptr));
 
     psw_tmr_reg #(.W(7),  .INIT(7'd0), .SHARE(1))  u_arb  (.clk (clk), .rst_n (rst_n), .d (arb_d),  .q (arb_q));
     psw_tmr_reg #(.W(23), .INIT(23'd0), .SHARE(1)) u_push (.clk (clk), .rst_n (rst_n), .d (push_d), .q (push_q));

@@ -143,9 +143,9 @@ module psw_ingress_fill_ctl (
     endfunction
 
     // Room for one more word is registered with the state, for each candidate
-    // of the next word pointer against this cycle's read pointer. The packer
-    // only moves its pointer forward, so the flag may lag a freed word by one
-    // cycle but never shows room that is not there.
+    // of the next word pointer against the read pointer. The packer only
+    // moves its pointer forward, so the flag may lag a freed word but never
+    // shows room that is not there.
     wire room_hold  = next_word[6:0] != read_ptr[6:0] || next_word[7] == read_ptr[7];
     wire [7:0] next_step = next_word + 8'd1;
     wire room_step  = next_step[6:0] != read_ptr[6:0] || next_step[7] == read_ptr[7];
