@@ -116,8 +116,17 @@ module psw_ingress_commit (
         .clk (clk), .rst_n (rst_n), .d (looked), .q (commit_taken));
 
     // addresses and their table sets, hashed on the way in
-    wire [31:0] da_crc = crc32_mac(push_da);
-    wire [31:0] sa_crc = crc32_mac(push_sa);
+    wire [8:0] da_crc, sa_crc;
+
+    genvar j;
+    generate
+        for (j = 0; j < 9; j = j + 1) begin : g_hash
+            localparam [47:0] COLUMN = crc32_column(j);
+            localparam [31:0] ZERO   = crc32_mac(48'd0);
+            assign da_crc[j] = ^(push_da & COLUMN) ^ ZERO[j];
+            assign sa_crc[j] = ^(push_sa & COLUMN) ^ ZERO[j];
+        end
+    endgenerate
 
     psw_ingress_lutram #(.AW(PW-1), .DW(114)) u_pend_mac (
         .clk (clk), .we (push[0]), .waddr (pend_ptr_q[PW-2:0]),

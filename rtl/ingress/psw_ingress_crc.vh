@@ -35,3 +35,32 @@ function [31:0] crc32_mac;
         crc32_mac = ~c;
     end
 endfunction
+
+// Input bits that reach bit j of each CRC. The CRCs are linear, so each bit
+// is written as one XOR of its input bits, which maps into a balanced tree
+// rather than the chain of the serial form.
+function [47:0] crc16_column;
+    input integer j;
+    integer k;
+    reg [15:0] zero, one;
+    begin
+        zero = crc16_header(48'd0);
+        for (k = 0; k < 48; k = k + 1) begin
+            one = crc16_header(48'd1 << k);
+            crc16_column[k] = one[j] ^ zero[j];
+        end
+    end
+endfunction
+
+function [47:0] crc32_column;
+    input integer j;
+    integer k;
+    reg [31:0] zero, one;
+    begin
+        zero = crc32_mac(48'd0);
+        for (k = 0; k < 48; k = k + 1) begin
+            one = crc32_mac(48'd1 << k);
+            crc32_column[k] = one[j] ^ zero[j];
+        end
+    end
+endfunction

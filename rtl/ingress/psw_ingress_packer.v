@@ -244,7 +244,15 @@ module psw_ingress_packer (
     wire [7:0]  nx_grant0 = st_q[23:16];
     wire [47:0] fields    = {nx_seq[7:0], nx_seq[15:8], nx_len0[7:0], 5'd0, nx_len0[10:8],
                              5'd0, nx_port0, nx_grant0};
-    wire [15:0] crc       = crc16_header(fields);
+    wire [15:0] crc;
+
+    generate
+        for (p = 0; p < 16; p = p + 1) begin : g_crc
+            localparam [47:0] COLUMN = crc16_column(p);
+            localparam [15:0] ZERO   = crc16_header(48'd0);
+            assign crc[p] = ^(fields & COLUMN) ^ ZERO[p];
+        end
+    endgenerate
 
     // The header is encoded every cycle and taken at the start. The fields
     // are settled from the cycle after the admission, and a frame starts two
