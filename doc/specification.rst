@@ -141,13 +141,32 @@ Staging is one 1K x 144 RAM in true dual-port mode, two 1K x 72 halves under
 A frame is stored from byte 8 of its first word, so bytes 0 to 7 are the header
 slot that the packer fills, and it takes ``ceil((len+8)/16)`` words, 96 for a
 maximum frame. Port A takes the fill writes of the eight ports, one 8-byte half
-per cycle and half, in rotating order. The arbiters see each port's request
-from a register, one cycle after the state that raises it, and grant a pick
-only if the port still requests, so a half waits at most nine cycles. Port B takes the packer's reads and the
-scrub steps. The scrub agent uses port B only in a cycle in which the packer
-neither reads nor holds an admitted frame that could start, so its address
-select does not wait for the packer's start decision. A word is freed as soon
-as the packer has read it, not when the whole frame has left.
+per cycle and half, in rotating order. Each arbiter picks a cycle ahead, from
+what the state requests in the next cycle, and registers its pick. A pick is
+granted only if the port still requests, and a port picked in one cycle is left
+out of the next pick, so a half waits at most nine cycles. Port B takes the
+packer's reads and the scrub steps. The scrub agent uses port B only in a cycle
+in which the packer neither reads nor holds an admitted frame that could start,
+so its address select does not wait for the packer's start decision. A word is
+freed as soon as the packer has read it, not when the whole frame has left.
+
+Each port's words reach the fill through an input buffer of two words and a
+spare slot. The receive FIFO's ``rxf_pop`` is a flop of the ingress with no
+logic after it, and it does not depend on ``rxf_valid`` of the same cycle. A
+pop is asked for when the words held after the cycle, counting the word that
+the current pop may bring, leave a slot free, so two slots carry one word per
+cycle. The fill takes only the buffer's head word, at the earliest one cycle
+after it left the receive FIFO. Whether the head word may be taken is decided a
+cycle ahead for every word count. The decision counts a half granted in that
+cycle as still pending and a frame end written in that cycle as still waiting,
+so it can hold a word back for one cycle but never takes one that the rules of
+this section refuse. The buffer's slot flags and pop are triplicated and its
+words are held once. The spare slot takes the word that an upset pop flop
+brings unasked, and a pop withheld by an upset stores nothing, so no word is
+lost or taken twice. While a port is isolated its buffer is emptied, the words
+that still arrive are discarded and the pop is held high, so the receive FIFO's
+contents and the partial frame in staging are discarded as the clock and reset
+plan (section 3) states. A fabric reset empties every buffer.
 
 When a port's area has no free word, its fill waits and the bytes stay in the
 receive FIFO. It never drops a frame for lack of staging space while the
@@ -622,6 +641,9 @@ Each buffer's depth is set against its worst-case occupancy in the next table.
    Buffer                     Depth        Worst case   Derivation
    =========================  ===========  ===========  =================================
    receive FIFO               512 words    146 words    staging wait of section 4.1
+   ingress input buffer       3 words      2 words      one word per cycle behind a
+                                                        registered pop, and a spare
+                                                        for an upset pop (section 4.1)
    staging, per port          128 words    96 + 32      maximum frame and the next one's
                                                         first 504 bytes (section 4.1)
    pending commits            8            8            one per port
@@ -662,7 +684,7 @@ rows follow from rules of this specification.
    Step                                                      Clock   Cycles  ns       Source
    ========================================================  ======  ======  =======  ============
    last byte at the pins to the end word at the fabric side  rx      --      144.0    measured (a)
-   end word to the commit of the first frame                 fabric  19      202.7    budget (b)
+   end word to the commit of the first frame                 fabric  21      224.0    budget (b)
    commit to the first beat on an idle bus                   fabric  16      170.7    measured (c)
    skew of the eight frames' landing in staging              fabric  10      106.7    budget
    seven other frames and F on the bus                       fabric  763     8,138.7  rule
@@ -671,7 +693,7 @@ rows follow from rules of this specification.
    22nd word to TX_EN                                        tx      12      96.0     measured (f)
    preamble and SFD                                          tx      8       64.0     rule
    first byte through ODDRX1F                                tx      2       16.0     budget
-   total                                                                     9,802.8
+   total                                                                     9,824.1
    ========================================================  ======  ======  =======  ============
 
 The notes of the table are the following:
@@ -681,7 +703,13 @@ The notes of the table are the following:
     drifting clocks, plus the IDDRX1F cycle and one fabric cycle of phase.
 (b) ``tb/unit/ingress_smoke`` gave 6 to 14 cycles from the end word's pop to
     the commit event with the stand-in forwarding table. The budget adds the
-    five table stages and one stall.
+    five table stages and one stall, one cycle for the ingress input buffer,
+    from which the fill takes the end word at the earliest one cycle after its
+    pop, and one cycle for the fill's decision made a cycle ahead, which can
+    hold the end word back once (section 4.1). With the input buffer and the
+    forwarding table in place, the bench measures 12 to 30 cycles from the end
+    word's pop to the commit event (seed 1), the upper figure with commits of
+    other ports ahead of it in the pending queue.
 (c) ``tb/unit/ingress_smoke``: 11 to 13 cycles from a commit on an idle bus to
     its head beat, with the bench's queue manager model, measured before the
     commit-order queue moved into block RAM. The three cycles that the queue
@@ -700,7 +728,7 @@ The notes of the table are the following:
 (f) ``tb/unit/port_smoke``: 84.2 ns at least from the write of the word that
     meets the start rule to TX_EN, plus one transmit cycle of phase.
 
-The bound is 9.80 us, a margin of 0.20 us (2.0 %) on 10 us. The commits of
+The bound is 9.82 us, a margin of 0.18 us (1.8 %) on 10 us. The commits of
 F and of the frames behind it in the pending queue may take longer than the
 first one, up to 64 cycles with every access stalled, but all of that time is
 spent while the bus still carries the frames ahead of F. The worst case is
@@ -733,7 +761,7 @@ worse of the two cases, in which the failed PLL stops.
    clocks seen running again, resets released                 0.7 us
    frame in reception at the reset lost, then one maximum     24.6 us
    frame received (2 x 1,538 byte times)
-   latency of that frame at full load (section 9.2)           9.80 us
+   latency of that frame at full load (section 9.2)           9.82 us
    total                                                      47.6 us
    =========================================================  ===========
 

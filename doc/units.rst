@@ -251,7 +251,11 @@ port, from 0 after a fabric reset, modulo 65,536.
 
 ``psw_ingress`` drains the eight receive FIFOs into staging, checks each
 frame's end word, commits good frames, looks up and learns in commit order,
-requests admission and packs admitted frames onto the bus. Staging is a
+requests admission and packs admitted frames onto the bus. Each port's
+``rxf_pop`` is the output of a flop with no logic after it, and a word moves
+in a cycle in which ``rxf_valid`` and ``rxf_pop`` are both high. A pop without
+a valid word takes nothing. The ingress holds up to two words per port in an
+input buffer, so a port can move one word per cycle. Staging is a
 1K x 144 RAM, 128 words per port, used as a circular FIFO per port. A frame is
 stored from byte 8 of a word, so bytes 0 to 7 of its first word are the
 header slot, which the packer fills. A frame and its slot take
