@@ -42,10 +42,36 @@ module psw_ingress_fill (
     output reg  [127:0]  stat_event
 );
 
-    localparam SW = 34;
+    localparam SW = 43;
 
     wire rst_ok;
     psw_vote3 #(.W(1)) u_rst_vote (.a(rst_n[0]), .b(rst_n[1]), .c(rst_n[2]), .y(rst_ok));
+
+    // ------------------------------------------------------------------------
+    // Input buffers
+    // ------------------------------------------------------------------------
+    // Each port's words wait in a buffer of two, so that the pop is a flop
+    // and the fill's decision reads only registers of this unit.
+    wire [7:0]   head_valid;
+    wire [247:0] head;                  // port p at [p*31 +: 31]
+    wire [7:0]   consume_0;
+
+    genvar k, p;
+    generate
+        for (p = 0; p < 8; p = p + 1) begin : g_input
+            psw_ingress_input u_input (
+                .clk        (clk),
+                .rst_n      (rst_n),
+                .rxf_valid  (rxf_valid[p]),
+                .rxf_word   ({rxf_code[p*3 +: 3], rxf_bad[p], rxf_eof[p], rxf_count[p*2 +: 2],
+                              rxf_data[p*24 +: 24]}),
+                .rxf_pop    (rxf_pop[p]),
+                .port_down  (port_down[p]),
+                .take       (consume_0[p]),
+                .head_valid (head_valid[p]),
+                .head       (head[p*31 +: 31]));
+        end
+    endgenerate
 
     // ------------------------------------------------------------------------
     // Triplicated control
@@ -54,7 +80,7 @@ module psw_ingress_fill (
     wire [20:0]       arb_d, arb_q;       // copy k: [2:0] low pointer, [5:3] high, [6] odd cycle
     wire [68:0]       push_d, push_q;     // copy k: [7:0] port one-hot, then [8] valid, [11:9] port, [22:12] len
 
-    wire [23:0] pop_c, take_c, push_c, cap_high_c, cap_low_c, clear_low_c;
+    wire [23:0] consume_c, take_c, push_c, cap_high_c, cap_low_c, clear_low_c;
     wire [23:0] grant_low_c, grant_high_c, req_low_c, req_high_c;
     wire [8*4-1:0]  position_0;
     wire [8*7-1:0]  word_next_0;
@@ -64,15 +90,20 @@ module psw_ingress_fill (
     wire [2:0]      low_index, high_index;
     wire [2:0]      push_first;
 
-    // Requests are offered to the arbiters a cycle early, from registers, and
-    // each pick is granted only if its port still requests now. A pick
-    // that no longer requests wastes its arbiter for one cycle, and an upset
-    // in these registers can delay a grant by a cycle but never grant a half
+    // Each arbiter picks a cycle early, from what this cycle's state requests
+    // in the next cycle and the next pointer, and the pick is registered as
+    // an index. It is granted only if its port still requests then. A port
+    // picked in this cycle is left out of the next pick, because its half may
+    // be granted now and still show as requested. A pick that no longer
+    // requests wastes its arbiter for one cycle, and an upset in the pick
+    // registers can delay a grant or shift the pointer but never grant a half
     // that is not pending, so they are kept once and without voters.
-    reg  [7:0]      offer_low, offer_high, picked_low, picked_high;
+    reg             pick_any_low, pick_any_high;
+    reg  [2:0]      pick_index_low, pick_index_high;
+    wire [7:0]      pick_low  = {7'd0, pick_any_low}  << pick_index_low;
+    wire [7:0]      pick_high = {7'd0, pick_any_high} << pick_index_high;
     wire [7:0]      offer_low_d, offer_high_d;
 
-    genvar k, p;
     generate
         for (k = 0; k < 3; k = k + 1) begin : g_copy
             // One frame end per cycle: last low halves are granted in even
@@ -80,28 +111,15 @@ module psw_ingress_fill (
             wire        odd = arb_q[k*7+6];
             wire [7:0]  rl  = req_low_c[k*8 +: 8]  & ~(closes_low_c[k*8 +: 8]  & {8{odd}});
             wire [7:0]  rh  = req_high_c[k*8 +: 8] & ~(closes_high_c[k*8 +: 8] & {8{!odd}});
-            wire [7:0]  pick_low, pick_high;
-            wire [2:0]  il, ih;
-            wire        al, ah;
-
-            psw_ingress_rr u_arb_low (
-                .req (offer_low & ~picked_low), .ptr (arb_q[k*7 +: 3]),
-                .grant (pick_low), .index (il), .any (al));
-            psw_ingress_rr u_arb_high (
-                .req (offer_high & ~picked_high), .ptr (arb_q[k*7+3 +: 3]),
-                .grant (pick_high), .index (ih), .any (ah));
 
             assign grant_low_c[k*8 +: 8]  = pick_low & rl;
             assign grant_high_c[k*8 +: 8] = pick_high & rh;
 
             assign arb_d[k*7 +: 7] = {!odd,
-                                      ah ? ih + 3'd1 : arb_q[k*7+3 +: 3],
-                                      al ? il + 3'd1 : arb_q[k*7 +: 3]};
+                                      pick_any_high ? pick_index_high + 3'd1 : arb_q[k*7+3 +: 3],
+                                      pick_any_low  ? pick_index_low  + 3'd1 : arb_q[k*7 +: 3]};
 
-            if (k == 0) begin : g_index
-                assign low_index  = il;
-                assign high_index = ih;
-
+            if (k == 0) begin : g_offer
                 // what this cycle's state requests in the next cycle, in
                 // which odd is inverted
                 assign offer_low_d  = req_low_c[7:0]  & ~(closes_low_c[7:0]  & {8{!odd}});
@@ -117,18 +135,18 @@ module psw_ingress_fill (
                 psw_ingress_fill_ctl u_ctl (
                     .q            (port_q[(k*8+p)*SW +: SW]),
                     .d            (port_d[(k*8+p)*SW +: SW]),
-                    .rxf_valid    (rxf_valid[p]),
-                    .rxf_count    (rxf_count[p*2 +: 2]),
-                    .rxf_eof      (rxf_eof[p]),
-                    .rxf_bad      (rxf_bad[p]),
-                    .rxf_code     (rxf_code[p*3 +: 3]),
+                    .rxf_valid    (head_valid[p]),
+                    .rxf_count    (head[p*31+24 +: 2]),
+                    .rxf_eof      (head[p*31+26]),
+                    .rxf_bad      (head[p*31+27]),
+                    .rxf_code     (head[p*31+28 +: 3]),
                     .port_down    (port_down[p]),
                     .port_enable  (cfg_port_enable[p]),
-                    .read_ptr     (read_ptr[k*64 + p*8 +: 8]),
+                    .read_ptr     (seen_ptr[k*64 + p*8 +: 8]),
                     .grant_low    (grant_low_c[k*8 + p]),
                     .grant_high   (grant_high_c[k*8 + p]),
                     .commit_taken (commit_taken[k*8 + p]),
-                    .pop          (pop_c[k*8 + p]),
+                    .consume      (consume_c[k*8 + p]),
                     .take         (take_c[k*8 + p]),
                     .req_low      (req_low_c[k*8 + p]),
                     .req_high     (req_high_c[k*8 + p]),
@@ -182,29 +200,52 @@ module psw_ingress_fill (
 
     generate
         for (p = 0; p < 8; p = p + 1) begin : g_state
-            psw_tmr_reg #(.W(SW), .INIT({SW{1'b0}}), .SHARE(1)) u_state (
+            psw_tmr_reg #(.W(SW), .INIT({4'b1111, 4'b1000, 1'b1, 34'd0}), .SHARE(1)) u_state (
                 .clk (clk), .rst_n (rst_n),
                 .d ({port_d[(16+p)*SW +: SW], port_d[(8+p)*SW +: SW], port_d[p*SW +: SW]}),
                 .q ({port_q[(16+p)*SW +: SW], port_q[(8+p)*SW +: SW], port_q[p*SW +: SW]}));
         end
     endgenerate
 
+    // The packer's read pointers are registered here before the room checks,
+    // which keeps the packer's voters and the route from it out of the fill's
+    // next state. The copy lags by a cycle, and the pointers only move on, so
+    // the room it shows is never more than there is.
+    wire [191:0] seen_ptr;
+
+    psw_tmr_reg #(.W(64), .INIT(64'd0), .SHARE(1)) u_seen (
+        .clk (clk), .rst_n (rst_n), .d (read_ptr), .q (seen_ptr));
+
     psw_tmr_reg #(.W(7),  .INIT(7'd0), .SHARE(1))  u_arb  (.clk (clk), .rst_n (rst_n), .d (arb_d),  .q (arb_q));
     psw_tmr_reg #(.W(23), .INIT(23'd0), .SHARE(1)) u_push (.clk (clk), .rst_n (rst_n), .d (push_d), .q (push_q));
 
-    assign rxf_pop = pop_c[7:0];
+    assign consume_0 = consume_c[7:0];
+
+    // next cycle's picks
+    wire [2:0] next_index_low, next_index_high;
+    wire       next_any_low, next_any_high;
+
+    psw_ingress_rr u_arb_low (
+        .req (offer_low_d & ~pick_low), .ptr (arb_d[2:0]),
+        .grant (), .index (next_index_low), .any (next_any_low));
+    psw_ingress_rr u_arb_high (
+        .req (offer_high_d & ~pick_high), .ptr (arb_d[5:3]),
+        .grant (), .index (next_index_high), .any (next_any_high));
+
+    assign low_index  = pick_index_low;
+    assign high_index = pick_index_high;
 
     always @(posedge clk or negedge rst_ok)
         if (!rst_ok) begin
-            offer_low   <= 8'd0;
-            offer_high  <= 8'd0;
-            picked_low  <= 8'd0;
-            picked_high <= 8'd0;
+            pick_any_low    <= 1'b0;
+            pick_any_high   <= 1'b0;
+            pick_index_low  <= 3'd0;
+            pick_index_high <= 3'd0;
         end else begin
-            offer_low   <= offer_low_d;
-            offer_high  <= offer_high_d;
-            picked_low  <= grant_low_c[7:0];
-            picked_high <= grant_high_c[7:0];
+            pick_any_low    <= next_any_low;
+            pick_any_high   <= next_any_high;
+            pick_index_low  <= next_index_low;
+            pick_index_high <= next_index_high;
         end
 
     // ------------------------------------------------------------------------
@@ -213,8 +254,8 @@ module psw_ingress_fill (
     reg  [63:0] asm_low  [0:7];
     reg  [63:0] asm_high [0:7];
 
-    // The assembly registers are written one cycle after the pop, from
-    // registered copies of its decisions and bytes. A completed half is
+    // The assembly registers are written one cycle after a word is taken,
+    // from registered copies of its decisions and bytes. A completed half is
     // granted at the earliest in that cycle and read in the next one.
     generate
         for (p = 0; p < 8; p = p + 1) begin : g_asm
@@ -237,8 +278,8 @@ module psw_ingress_fill (
 
             always @(posedge clk) begin
                 pos <= position_0[p*4 +: 4];
-                cnt <= rxf_count[p*2 +: 2];
-                in  <= rxf_data[p*24 +: 24];
+                cnt <= head[p*31+24 +: 2];
+                in  <= head[p*31 +: 24];
             end
 
             // each byte lane takes input byte (lane - pos) mod 8
@@ -270,7 +311,7 @@ module psw_ingress_fill (
     // Half-word writes: grant, data, RAM
     // ------------------------------------------------------------------------
     // The granted half is read from its assembly register in the cycle after
-    // the grant. A pop can change that half only at the end of the next cycle.
+    // the grant. A taken word can change that half only at the end of the next cycle.
     reg         gl_valid, gh_valid;
     reg  [2:0]  gl_port, gh_port;
     reg  [6:0]  gl_word, gh_word;
