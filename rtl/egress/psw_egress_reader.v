@@ -81,10 +81,9 @@ module psw_egress_reader (
     psw_tmr_reg #(.W(W), .SHARE(1)) u_state (
         .clk (clk), .rst_n (rst_n), .d (state_d), .q (state_q));
 
-    wire [2:0] emit;
     wire [2:0] idx0;
     wire [1:0] rot0;
-    wire       ret0, move0, drain0, o_v0, s_v0;
+    wire       ret0, move0, o_v0, s_v0;
 
     genvar k;
     generate
@@ -126,17 +125,14 @@ module psw_egress_reader (
             reg        u_drop_n, v0_n, v1_n;
             reg [1:0]  infl_n;
             reg        req_n;
-            reg        sabort_n, shared_n, carry_n, o_v_n, s_v_n;
-            reg [1:0]  o_cnt_n, s_cnt_n;
-            reg        o_eof_n, o_abort_n, s_eof_n, s_abort_n;
+            reg        sabort_n, shared_n, carry_n;
 
             assign state_d[k*W +: W] = {st_n, dly_n, u_more_n, u_any_n, f_addr_n, f_left_n, f_rot_n, rel_size_n, rel_pend_n,
                                         u_idx_n, u_rot_n, u_left_n, u_drop_n, v0_n, v1_n,
                                         infl_n, req_n,
                                         rd_grant[k], ret_valid[k],
                                         sabort_n, shared_n, carry_n,
-                                        s_v_n, s_cnt_n, s_eof_n, s_abort_n,
-                                        o_v_n, o_cnt_n, o_eof_n, o_abort_n};
+                                        out_next};
 
             // Two word slots in a chain: a returned word lands in the landing
             // register (v1) and moves on to the current word (v0) in a cycle
@@ -164,7 +160,6 @@ module psw_egress_reader (
             // The output word has a skid register, so a chunk is made whenever
             // the skid is empty and txf_ready only steers the two registers.
             wire        emit_k  = avail && !s_v;
-            wire        drain   = o_v && txf_ready;
             wire        drop    = run && u_drop && c_v;
             wire        pop_two = emit_k && last && span;
             wire        pop_k   = drop || (emit_k && !pop_two && (last || word_end));
@@ -179,6 +174,18 @@ module psw_egress_reader (
             wire        stay    = run && !(emit_k && last);
             wire        mark    = sabort || cur_ded || (span && nxt_ded);
 
+            // Both outcomes of the output stage are made from registers, and
+            // txf_ready, which comes over a long net from the port, only
+            // selects between them in the last LUT ahead of the flops. An
+            // empty skid takes every new chunk, so it needs no txf_ready.
+            wire [3:0]  fresh     = {cnt, last, mark};
+            wire [3:0]  queued    = s_v ? {s_cnt, s_eof, s_abort} : fresh;
+            wire        filled    = s_v || emit_k;
+            (* keep *) wire [5:0] out_ready = {1'b0, filled, queued};
+            (* keep *) wire [5:0] out_wait  = {o_v && filled, o_v || filled,
+                                               o_v ? {o_cnt, o_eof, o_abort} : queued};
+            wire [5:0]  out_sel   = txf_ready ? out_ready : out_wait;
+            wire [9:0]  out_next  = {out_sel[5], queued, out_sel[4:0]};
 
             // The read request is registered, computed from the next state.
             // A grant of the engine takes effect one cycle after the engine
@@ -188,7 +195,6 @@ module psw_egress_reader (
             wire        ret     = arrives;
             wire        move    = v1 && !v0;
 
-            assign emit[k]     = emit_k;
             assign rd_req[k]   = req_k;
             assign rd_addr[k*10 +: 10] = f_addr;
             assign desc_idle[k] = (st == IDLE);
@@ -199,7 +205,6 @@ module psw_egress_reader (
                 assign rot0   = u_rot;
                 assign ret0   = arrives;
                 assign move0  = move;
-                assign drain0 = drain;
                 assign o_v0   = o_v;
                 assign s_v0   = s_v;
                 assign rd_rot = f_rot;
@@ -234,14 +239,6 @@ module psw_egress_reader (
                 sabort_n   = sabort;
                 shared_n   = shared;
                 carry_n    = carry;
-                o_v_n      = o_v;
-                o_cnt_n    = o_cnt;
-                o_eof_n    = o_eof;
-                o_abort_n  = o_abort;
-                s_v_n      = s_v;
-                s_cnt_n    = s_cnt;
-                s_eof_n    = s_eof;
-                s_abort_n  = s_abort;
 
                 // descriptor
                 case (st)
@@ -318,20 +315,6 @@ module psw_egress_reader (
                     end
                 end
 
-                // output word and skid
-                if (drain || !o_v) begin
-                    o_v_n     = s_v || emit_k;
-                    o_cnt_n   = s_v ? s_cnt   : cnt;
-                    o_eof_n   = s_v ? s_eof   : last;
-                    o_abort_n = s_v ? s_abort : mark;
-                    s_v_n     = 1'b0;
-                end else if (emit_k) begin
-                    s_v_n     = 1'b1;
-                    s_cnt_n   = cnt;
-                    s_eof_n   = last;
-                    s_abort_n = mark;
-                end
-
                 // word slots
                 v0_n = v0 && !pop_k && !pop_two;
                 v1_n = v1 && !pop_two;
@@ -353,6 +336,9 @@ module psw_egress_reader (
     // ------------------------------------------------------------------------
 
     reg [23:0] chunk;
+
+    (* keep *) wire [23:0] data_ready = s_v0 ? skid_data : chunk;
+    (* keep *) wire [23:0] data_wait  = o_v0 ? out_data : data_ready;
 
     always @* begin
         case (idx0)
@@ -385,10 +371,10 @@ module psw_egress_reader (
             cur_word_ded <= land_ded;
         end
 
-        if (drain0 || !o_v0)
-            out_data <= s_v0 ? skid_data : chunk;
-        else if (emit[0])
+        if (!s_v0)
             skid_data <= chunk;
+
+        out_data <= txf_ready ? data_ready : data_wait;
     end
 
     assign txf_valid = state_q[4];
