@@ -64,17 +64,21 @@ module psw_egress_desc (
         .waddr ({1'b0, wr_q[7:0]}),
         .wdata (wcode),
         .rclk  (clk),
-        .re    (idle[0] && ready[0]),
+        .re    (1'b1),
         .raddr ({1'b0, rd_q[7:0]}),
         .rdata (rcode));
 
-    // The raw word is registered next to the block RAM, because the RAM's
-    // clock-to-output alone takes half a cycle. It is new (fresh) two cycles
-    // after the pop.
+    // The RAM reads the head address in every cycle, so the pop reaches
+    // only the pointer and read_done, not the RAM's enable, which may sit
+    // across the die. The word is registered next to the RAM in the cycle
+    // after the pop, because the RAM's clock-to-output alone takes half a
+    // cycle, and it is new (fresh) two cycles after the pop. An empty list
+    // reads the word being written, which is never taken.
     reg read_done;
 
     always @(posedge clk)
-        code <= rcode;
+        if (read_done)
+            code <= rcode;
 
     always @(posedge clk or negedge rst_vote)
         if (!rst_vote) begin

@@ -88,10 +88,47 @@ module psw_egress_engine (
     wire [127:0] dec_data;
     wire [1:0]   dec_sec, dec_ded;
 
-    psw_ecc_dec #(.DW(64)) u_dec0 (
-        .code (s1_code[71:0]), .data (dec_data[63:0]), .sec (dec_sec[0]), .ded (dec_ded[0]));
-    psw_ecc_dec #(.DW(64)) u_dec1 (
-        .code (s1_code[143:72]), .data (dec_data[127:64]), .sec (dec_sec[1]), .ded (dec_ded[1]));
+    // two (72,64) decoders, low half at [71:0]
+    // The syndrome, the parity and the two halves of the position compare
+    // are kept as nets, so that the correction of a bit is one LUT behind
+    // them. Left to itself, synthesis shares the XOR trees into eight
+    // levels, the worst path of the unit at 125 MHz.
+    localparam DW = 64;
+    localparam R  = 7;
+    `include "psw_ecc_func.vh"
+
+    genvar h, j, b;
+    generate
+        for (h = 0; h < 2; h = h + 1) begin : g_dec
+            wire [71:0] code = s1_code[h*72 +: 72];
+            wire [63:0] raw  = code[63:0];
+
+            (* keep *) wire [R-1:0] syndrome;
+            (* keep *) wire         odd;
+            (* keep *) wire [15:0]  low_hit;
+            (* keep *) wire [7:0]   high_hit;
+
+            assign odd = ^code;
+            for (j = 0; j < R; j = j + 1) begin : g_syn
+                localparam [DW-1:0] MASK = ecc_mask(j);
+                assign syndrome[j] = code[DW + j] ^ (^(raw & MASK));
+            end
+            for (j = 0; j < 16; j = j + 1) begin : g_low
+                assign low_hit[j] = (syndrome[3:0] == j);
+            end
+            for (j = 0; j < 8; j = j + 1) begin : g_high
+                assign high_hit[j] = (syndrome[6:4] == j);
+            end
+            for (b = 0; b < DW; b = b + 1) begin : g_fix
+                localparam [31:0] POSITION = ecc_pos(b);
+                assign dec_data[h*64 + b] = raw[b] ^ (odd && low_hit[POSITION[3:0]] && high_hit[POSITION[6:4]]);
+            end
+
+            // an odd weight is one flip, an even weight with a syndrome two
+            assign dec_sec[h] = odd;
+            assign dec_ded[h] = !odd && (syndrome != {R{1'b0}});
+        end
+    endgenerate
 
     // Words for a reader leave rotated down by its chunk phase. The decoded
     // word is registered in three rotations, each cleared by its synchronous
