@@ -126,6 +126,7 @@ module psw_egress_reader (
             reg [1:0]  infl_n;
             reg        req_n;
             reg        sabort_n, shared_n, carry_n;
+            wire [9:0] out_next;
 
             assign state_d[k*W +: W] = {st_n, dly_n, u_more_n, u_any_n, f_addr_n, f_left_n, f_rot_n, rel_size_n, rel_pend_n,
                                         u_idx_n, u_rot_n, u_left_n, u_drop_n, v0_n, v1_n,
@@ -185,7 +186,7 @@ module psw_egress_reader (
             (* keep *) wire [5:0] out_wait  = {o_v && filled, o_v || filled,
                                                o_v ? {o_cnt, o_eof, o_abort} : queued};
             wire [5:0]  out_sel   = txf_ready ? out_ready : out_wait;
-            wire [9:0]  out_next  = {out_sel[5], queued, out_sel[4:0]};
+            assign out_next = {out_sel[5], queued, out_sel[4:0]};
 
             // The read request is registered, computed from the next state.
             // A grant of the engine takes effect one cycle after the engine
