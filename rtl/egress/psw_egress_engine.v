@@ -40,14 +40,14 @@ module psw_egress_engine (
     // the realigner writes arriving in that cycle, which reach the RAM one
     // cycle later together with the read. An issue blocked there is dropped
     // and its ring is served first next time. A read issued in cycle u
-    // returns its decoded word in cycle u+4. Grants and returns leave a cycle
+    // returns its decoded word in cycle u+5. Grants and returns leave a cycle
     // early and are registered in the readers, which sit next to their rings.
 
     // last, blocked, pre-grant {valid, ring, one-hot ring, reader requests},
-    // issued reader read as a one-hot ring, four pipeline tags {valid, ring,
+    // issued reader read as a one-hot ring, five pipeline tags {valid, ring,
     // scrub}, scrub address, tick and walk, eight scrub steps {pending, busy,
     // hit}
-    localparam W = 3 + 1 + 20 + 8 + 4 * 5 + 12 + 8 * 3;
+    localparam W = 3 + 1 + 20 + 8 + 5 * 5 + 12 + 8 * 3;
 
     // The eight rings are scrubbed at one address in lockstep. A tick starts
     // a step in every ring (a walk), and the address moves on in the cycle
@@ -83,7 +83,7 @@ module psw_egress_engine (
     reg  [143:0] s1_code;
     reg  [127:0] s2_data, s2_rot1, s2_rot2;
     reg          s2_sec, s2_ded;
-    reg  [1:0]   rot1, rot2, rot3;
+    reg  [1:0]   rot1, rot2, rot3, rot4;
 
     wire [127:0] dec_data;
     wire [1:0]   dec_sec, dec_ded;
@@ -149,8 +149,8 @@ module psw_egress_engine (
 
     wire [7:0]  issue0, write0, pg_hot0;
     wire [79:0] addr0;
-    wire [2:0]  pg_ring0, i2_ring0, i4_ring0;
-    wire        pg_scrub0, i4_valid0;
+    wire [2:0]  pg_ring0, i3_ring0, i5_ring0;
+    wire        pg_scrub0, i5_valid0;
 
     genvar k;
     generate
@@ -168,6 +168,7 @@ module psw_egress_engine (
             wire [4:0]   i2       = s[W-38 -: 5];
             wire [4:0]   i3       = s[W-43 -: 5];
             wire [4:0]   i4       = s[W-48 -: 5];
+            wire [4:0]   i5       = s[W-53 -: 5];
             wire [9:0]   sc_addr  = s[35:26];
             wire         sc_tick  = s[25];
             wire         sc_walk  = s[24];
@@ -183,12 +184,12 @@ module psw_egress_engine (
             wire         pg_scrub = !pg_want[pg_ring];
             wire [2:0]   retry    = i1[3:1];
 
-            wire         i3_valid = i3[4];
-            wire [2:0]   i3_ring  = i3[3:1];
-            wire         i3_scrub = i3[0];
             wire         i4_valid = i4[4];
             wire [2:0]   i4_ring  = i4[3:1];
             wire         i4_scrub = i4[0];
+            wire         i5_valid = i5[4];
+            wire [2:0]   i5_ring  = i5[3:1];
+            wire         i5_scrub = i5[0];
 
             reg  [7:0]   issue, wback, write, returns, rd_want, want, elig, above;
             reg  [7:0]   high, gnt_hot;
@@ -213,8 +214,8 @@ module psw_egress_engine (
                     hit_sc   = ra_we[i] && (ra_addr[i*10 +: 10] == sc_addr);
                     issue[i] = pg_hot[i] && !rb_we[i] && !(pg_want[i] ? hit_rd : hit_sc);
                     issued   = issued || issue[i];
-                    wback[i]   = i4_valid && i4_scrub && (i4_ring == i[2:0]);
-                    returns[i] = i3_valid && !i3_scrub && (i3_ring == i[2:0]);
+                    wback[i]   = i5_valid && i5_scrub && (i5_ring == i[2:0]);
+                    returns[i] = i4_valid && !i4_scrub && (i4_ring == i[2:0]);
                 end
 
                 // pre-grant for the next cycle among registered requests; a
@@ -225,7 +226,7 @@ module psw_egress_engine (
                     sc_busy    = steps[i*3 + 1];
                     rd_want[i] = rd_req[k*8 + i] && !pg_hot[i] && !is_held[i];
                     want[i]    = rd_want[i] || (sc_pend && !sc_busy && !pg_hot[i]);
-                    elig[i]    = want[i] && !(i3_valid && i3_scrub && i3_ring == i[2:0]);
+                    elig[i]    = want[i] && !(i4_valid && i4_scrub && i4_ring == i[2:0]);
                     above[i]   = blocked ? (i[2:0] >= retry) : (i[2:0] > last);
                 end
 
@@ -284,7 +285,7 @@ module psw_egress_engine (
                                         gnt_any, gnt_idx, gnt_hot, rd_req[k*8 +: 8] & ~is_held,
                                         issue & pg_want,
                                         issued, pg_ring, pg_scrub,
-                                        i1, i2, i3,
+                                        i1, i2, i3, i4,
                                         sc_idle && sc_walk ? sc_addr + 10'd1 : sc_addr,
                                         !sc_start && (sc_tick || scrub_tick),
                                         sc_start || (sc_walk && !sc_idle), steps_n};
@@ -299,9 +300,9 @@ module psw_egress_engine (
                 assign pg_hot0   = pg_hot;
                 assign pg_ring0  = pg_ring;
                 assign pg_scrub0 = pg_scrub;
-                assign i2_ring0  = i2[3:1];
-                assign i4_valid0 = i4_valid;
-                assign i4_ring0  = i4_ring;
+                assign i3_ring0  = i3[3:1];
+                assign i5_valid0 = i5_valid;
+                assign i5_ring0  = i5_ring;
 
 `ifndef SYNTHESIS
                 always @(posedge clk)
@@ -349,7 +350,7 @@ module psw_egress_engine (
 
     // The ring select is decoded to one bit per ring and applied as an
     // AND-OR, which takes two LUT levels per bit against three for an 8:1 mux.
-    wire [7:0]   rd_sel = 8'd1 << i2_ring0;
+    wire [7:0]   rd_sel = 8'd1 << i3_ring0;
     (* keep *) wire [575:0] rd_pair;
     wire [143:0] rd_word;
 
@@ -367,10 +368,11 @@ module psw_egress_engine (
         rot1    <= rot0;
         rot2    <= rot1;
         rot3    <= rot2;
+        rot4    <= rot3;
         s1_code <= rd_word;
-        s2_data <= (rot3 == 2'd0) ? dec_data : 128'd0;
-        s2_rot1 <= (rot3 == 2'd1) ? {dec_data[7:0],  dec_data[127:8]}  : 128'd0;
-        s2_rot2 <= (rot3 == 2'd2) ? {dec_data[15:0], dec_data[127:16]} : 128'd0;
+        s2_data <= (rot4 == 2'd0) ? dec_data : 128'd0;
+        s2_rot1 <= (rot4 == 2'd1) ? {dec_data[7:0],  dec_data[127:8]}  : 128'd0;
+        s2_rot2 <= (rot4 == 2'd2) ? {dec_data[15:0], dec_data[127:16]} : 128'd0;
         s2_sec  <= |dec_sec;
         s2_ded  <= |dec_ded;
     end
@@ -380,8 +382,8 @@ module psw_egress_engine (
             ecc_sec <= 8'd0;
             ecc_ded <= 8'd0;
         end else begin
-            ecc_sec <= (i4_valid0 && s2_sec) ? (8'd1 << i4_ring0) : 8'd0;
-            ecc_ded <= (i4_valid0 && s2_ded) ? (8'd1 << i4_ring0) : 8'd0;
+            ecc_sec <= (i5_valid0 && s2_sec) ? (8'd1 << i5_ring0) : 8'd0;
+            ecc_ded <= (i5_valid0 && s2_ded) ? (8'd1 << i5_ring0) : 8'd0;
         end
 
 endmodule

@@ -17,7 +17,7 @@ module psw_egress_ring (
     input  wire         b_we,
     input  wire [9:0]   b_addr,
     input  wire [127:0] b_data,
-    output wire [143:0] b_dout
+    output reg  [143:0] b_dout
 );
 
     // two (72,64) codes per word, low half at [71:0]
@@ -37,6 +37,7 @@ module psw_egress_ring (
     reg         a_we_r, b_en_r, b_we_r;
     reg [9:0]   a_addr_r, b_addr_r;
     reg [143:0] a_code_r, b_code_r;
+    wire [143:0] b_dout_ram;
 
     always @(posedge clk or negedge rst_vote)
         if (!rst_vote) begin
@@ -68,7 +69,12 @@ module psw_egress_ring (
         .we_b   (b_we_r),
         .addr_b (b_addr_r),
         .din_b  (b_code_r),
-        .dout_b (b_dout));
+        .dout_b (b_dout_ram));
+
+    // The read word is registered next to the RAM as well, so the route to
+    // the shared engine does not follow the RAM's 4.1 ns clock-to-output.
+    always @(posedge clk)
+        b_dout <= b_dout_ram;
 
 endmodule
 
