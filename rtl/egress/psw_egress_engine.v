@@ -60,6 +60,7 @@ module psw_egress_engine (
     psw_vote3 #(.W(1)) u_rst_vote (
         .a (rst_n[0]), .b (rst_n[1]), .c (rst_n[2]), .y (rst_vote));
 
+`ifndef SYNTHESIS
     // lowest set bit of a request vector
     function [3:0] first_set;
         input [7:0] v;
@@ -75,6 +76,7 @@ module psw_egress_engine (
             default:     first_set = 4'b0000;
         endcase
     endfunction
+`endif
 
     // ------------------------------------------------------------------------
     // Read data path
@@ -152,7 +154,7 @@ module psw_egress_engine (
     wire [2:0]  pg_ring0, i3_ring0, i5_ring0;
     wire        pg_scrub0, i5_valid0;
 
-    genvar k;
+    genvar k, r, t;
     generate
         for (k = 0; k < 3; k = k + 1) begin : g_copy
             wire [W-1:0] s = state_q[k*W +: W];
@@ -191,10 +193,39 @@ module psw_egress_engine (
             wire [2:0]   i5_ring  = i5[3:1];
             wire         i5_scrub = i5[0];
 
-            reg  [7:0]   issue, wback, write, returns, rd_want, want, elig, above;
-            reg  [7:0]   high, gnt_hot;
+            // Pre-grant among registered requests. A reader learns of an
+            // issue a cycle late, so its request is masked for two cycles,
+            // from one-hot copies of the rings. The rotation starts above the
+            // last ring granted, or at a ring whose issue was blocked last
+            // cycle. Every ring's eligibility and the pairwise order are kept
+            // as nets, so a request from a reader, which arrives over a long
+            // route, passes three LUTs to its grant bit.
+            (* keep *) wire [7:0]  elig;
+            (* keep *) wire [63:0] ahead;   // ring j goes ahead of ring i at [i*8 + j]
+            wire [7:0]             above;
+
+            for (r = 0; r < 8; r = r + 1) begin : g_ring
+                assign elig[r]  = ((rd_req[k*8 + r] && !is_held[r]) || (steps[r*3 + 2] && !steps[r*3 + 1])) &&
+                                  !pg_hot[r] && !(i4_valid && i4_scrub && i4_ring == r);
+                if (r == 0) begin : g_first
+                    assign above[r] = blocked && retry == 3'd0;
+                end else begin : g_rest
+                    assign above[r] = blocked ? (r >= retry) : (r > last);
+                end
+                for (t = 0; t < 8; t = t + 1) begin : g_order
+                    if (t < r) begin : g_low
+                        assign ahead[r*8 + t] = above[t] || !above[r];
+                    end else if (t > r) begin : g_high
+                        assign ahead[r*8 + t] = above[t] && !above[r];
+                    end else begin : g_self
+                        assign ahead[r*8 + t] = 1'b0;
+                    end
+                end
+            end
+
+            reg  [7:0]   issue, wback, write, returns;
+            reg  [7:0]   gnt_hot;
             reg  [79:0]  addr;
-            reg  [3:0]   pick_high, pick_all;
             reg  [2:0]   gnt_idx, last_n;
             reg          gnt_any, issued;
             reg  [23:0]  steps_n;
@@ -218,28 +249,12 @@ module psw_egress_engine (
                     returns[i] = i4_valid && !i4_scrub && (i4_ring == i[2:0]);
                 end
 
-                // pre-grant for the next cycle among registered requests; a
-                // reader learns of an issue a cycle late, so its request is
-                // masked for two cycles, from one-hot copies of the rings
-                for (i = 0; i < 8; i = i + 1) begin
-                    sc_pend    = steps[i*3 + 2];
-                    sc_busy    = steps[i*3 + 1];
-                    rd_want[i] = rd_req[k*8 + i] && !pg_hot[i] && !is_held[i];
-                    want[i]    = rd_want[i] || (sc_pend && !sc_busy && !pg_hot[i]);
-                    elig[i]    = want[i] && !(i4_valid && i4_scrub && i4_ring == i[2:0]);
-                    above[i]   = blocked ? (i[2:0] >= retry) : (i[2:0] > last);
-                end
-
-                // rotating priority, as an index and as a one-hot vector
-                pick_high = first_set(elig & above);
-                pick_all  = first_set(elig);
-                gnt_any   = pick_all[3];
-                gnt_idx   = pick_high[3] ? pick_high[2:0] : pick_all[2:0];
-                high      = elig & above;
+                // pre-grant for the next cycle, one-hot, and its index
+                gnt_any = elig != 8'd0;
                 for (i = 0; i < 8; i = i + 1)
-                    gnt_hot[i] = (high != 8'd0) ? high[i] && (high & ((8'd1 << i) - 8'd1)) == 8'd0 :
-                                                  elig[i] && (elig & ((8'd1 << i) - 8'd1)) == 8'd0;
-                last_n    = gnt_any ? gnt_idx : blocked ? retry - 3'd1 : last;
+                    gnt_hot[i] = elig[i] && (elig & ahead[i*8 +: 8]) == 8'd0;
+                gnt_idx = {|(gnt_hot & 8'hf0), |(gnt_hot & 8'hcc), |(gnt_hot & 8'haa)};
+                last_n  = gnt_any ? gnt_idx : blocked ? retry - 3'd1 : last;
 
                 // scrub steps at the common address
                 sc_idle  = 1'b1;
@@ -305,9 +320,19 @@ module psw_egress_engine (
                 assign i5_ring0  = i5_ring;
 
 `ifndef SYNTHESIS
-                always @(posedge clk)
+                // reference grant: lowest eligible ring above the start, else
+                // lowest eligible ring
+                wire [7:0] high = elig & above;
+                wire [3:0] pick_high = first_set(high);
+                wire [3:0] pick_all  = first_set(elig);
+                wire [2:0] pick      = pick_high[3] ? pick_high[2:0] : pick_all[2:0];
+
+                always @(posedge clk) begin
                     if (pg_hot != (pg_valid ? 8'd1 << pg_ring : 8'd0))
                         $display("ERROR: %m: one-hot pre-grant differs from its index at %0t", $time);
+                    if (rst_vote && gnt_hot != (pick_all[3] ? 8'd1 << pick : 8'd0))
+                        $display("ERROR: %m: pre-grant differs from the rotating order at %0t", $time);
+                end
 `endif
             end
         end
