@@ -303,9 +303,10 @@ module psw_egress_reader (
                     u_idx_n   = word_end ? 3'd0 : u_idx + 3'd1;
                     if (word_end)
                         u_rot_n = rot_next(u_rot);
+                    // flags of left taken from u_left, beside the subtract
                     u_left_n  = left;
-                    u_more_n  = (left[10:2] != 9'd0);
-                    u_any_n   = (left != 11'd0);
+                    u_more_n  = more && (u_left[10:3] != 8'd0 || u_left[2:0] == 3'd7);
+                    u_any_n   = more;
                     sabort_n  = mark;
                     if (last) begin
                         st_n = IDLE;
