@@ -91,8 +91,22 @@ egress-mutant: $(EGRESS_MUTANT)/obj/Vtb_egress
 # Out-of-context synthesis and timing
 # ----------------------------------------------------------------------------
 
+# Seeds run side by side, at most EGRESS_OOC_JOBS at a time. Every seed must
+# meet 125 MHz with no hold violation in nextpnr's report.
+EGRESS_OOC_SEEDS ?= 1 2 3 4
+EGRESS_OOC_JOBS  ?= 3
+
 egress-ooc:
-	flow/ooc.sh psw_egress "$(EGRESS_LIB) $(EGRESS_RTL)" 125 1 $(EGRESS_DIR)/ooc
+	@mkdir -p $(EGRESS_DIR)/ooc
+	printf '%s\n' $(EGRESS_OOC_SEEDS) | xargs -P $(EGRESS_OOC_JOBS) -I{} sh -c \
+	    'flow/ooc.sh psw_egress "$(EGRESS_LIB) $(EGRESS_RTL)" 125 {} $(EGRESS_DIR)/ooc/seed{} \
+	         > $(EGRESS_DIR)/ooc/seed{}.txt 2>&1' || true
+	@rc=0; for s in $(EGRESS_OOC_SEEDS); do \
+	    d=$(EGRESS_DIR)/ooc/seed$$s; \
+	    cat $(EGRESS_DIR)/ooc/seed$$s.txt; \
+	    python3 flow/check_timing.py $$d/pnr.log $$d/report.json $$d/timing.md || rc=1; \
+	    grep '^Hold' $$d/timing.md || rc=1; \
+	done; exit $$rc
 
 LINT_TARGETS += egress-lint
 TEST_TARGETS += egress-smoke
