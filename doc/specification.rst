@@ -399,6 +399,13 @@ in eight cycles, 187.5 MB/s, against the 125 MB/s it sends. With 64-byte frames
 on every port a reader needs at most six words per 84 byte times, so the eight
 readers use at most 76 % of the read cycles.
 
+A read is chosen among the rings one cycle before it is issued. The word is
+registered next to its block RAM, because the RAM's clock-to-output takes
+4.1 ns of the cycle, then selected among the eight rings into a register of
+the engine, decoded and rotated into a third register, and registered in the
+reader. A word whose read is issued in cycle u is therefore in the reader's
+landing register in cycle u+6.
+
 A returned word lands in the reader's landing register and moves on to its
 current-word register in a cycle in which that register is empty. The move
 is decided from registered flags alone, because it enables all 128 flops, so
@@ -667,11 +674,11 @@ rows follow from rules of this specification.
    skew of the eight frames' landing in staging              fabric  10      106.7    budget
    seven other frames and F on the bus                       fabric  763     8,138.7  rule
    F's tail beat to its descriptor                           fabric  13      138.7    budget (d)
-   descriptor to the 22nd transmit FIFO word                 fabric  68      725.3    rule (e)
+   descriptor to the 22nd transmit FIFO word                 fabric  69      736.0    rule (e)
    22nd word to TX_EN                                        tx      12      96.0     measured (f)
    preamble and SFD                                          tx      8       64.0     rule
    first byte through ODDRX1F                                tx      2       16.0     budget
-   total                                                                     9,802.8
+   total                                                                     9,813.5
    ========================================================  ======  ======  =======  ============
 
 The notes of the table are the following:
@@ -692,15 +699,16 @@ The notes of the table are the following:
     descriptor follows one cycle after the last write, so the budget is 13.
 (e) ``tb/unit/egress_smoke`` gave 34 cycles at least, unloaded, before the
     descriptor RAM word was registered ahead of its decoder, which adds one
-    cycle. The shared descriptor decoder adds 2 to 9 cycles (section 6.2).
-    At full load seven other readers can be ahead, so the bound is 18
+    cycle. The shared descriptor decoder adds 2 to 9 cycles (section 6.2),
+    and the register at each ring's read port one more (section 6.3).
+    At full load seven other readers can be ahead, so the bound is 19
     cycles to the first word, 7 cycles of waiting, up to six ring words for 64 bytes and the
     header at one read in eight cycles (40) and 3 cycles to write the last
     chunk.
 (f) ``tb/unit/port_smoke``: 84.2 ns at least from the write of the word that
     meets the start rule to TX_EN, plus one transmit cycle of phase.
 
-The bound is 9.80 us, a margin of 0.20 us (2.0 %) on 10 us. The commits of
+The bound is 9.81 us, a margin of 0.19 us (1.9 %) on 10 us. The commits of
 F and of the frames behind it in the pending queue may take longer than the
 first one, up to 64 cycles with every access stalled, but all of that time is
 spent while the bus still carries the frames ahead of F. The worst case is
@@ -733,7 +741,7 @@ worse of the two cases, in which the failed PLL stops.
    clocks seen running again, resets released                 0.7 us
    frame in reception at the reset lost, then one maximum     24.6 us
    frame received (2 x 1,538 byte times)
-   latency of that frame at full load (section 9.2)           9.80 us
+   latency of that frame at full load (section 9.2)           9.81 us
    total                                                      47.6 us
    =========================================================  ===========
 
