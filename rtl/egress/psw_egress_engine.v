@@ -43,11 +43,13 @@ module psw_egress_engine (
     // returns its decoded word in cycle u+5. Grants and returns leave a cycle
     // early and are registered in the readers, which sit next to their rings.
 
-    // last, blocked, pre-grant {valid, ring, one-hot ring, reader requests},
+    // rings above the last granted and at or above the last pre-granted as
+    // thermometers, blocked, pre-grant {valid, ring, one-hot ring, reader
+    // requests},
     // issued reader read as a one-hot ring, five pipeline tags {valid, ring,
     // scrub}, scrub address, tick and walk, eight scrub steps {pending, busy,
     // hit}
-    localparam W = 3 + 1 + 20 + 8 + 5 * 5 + 12 + 8 * 3;
+    localparam W = 16 + 1 + 20 + 8 + 5 * 5 + 12 + 8 * 3;
 
     // The eight rings are scrubbed at one address in lockstep. A tick starts
     // a step in every ring (a walk), and the address moves on in the cycle
@@ -145,8 +147,8 @@ module psw_egress_engine (
 
     wire [3*W-1:0] state_d, state_q;
 
-    // last starts at 7, so the first rotation starts at ring 0
-    psw_tmr_reg #(.W(W), .INIT({3'd7, {(W-3){1'b0}}}), .SHARE(1)) u_state (
+    // no ring above the last at reset, so the first rotation starts at ring 0
+    psw_tmr_reg #(.W(W), .SHARE(1)) u_state (
         .clk (clk), .rst_n (rst_n), .d (state_d), .q (state_q));
 
     wire [7:0]  issue0, write0, pg_hot0;
@@ -159,18 +161,19 @@ module psw_egress_engine (
         for (k = 0; k < 3; k = k + 1) begin : g_copy
             wire [W-1:0] s = state_q[k*W +: W];
 
-            wire [2:0]   last     = s[W-1 -: 3];
-            wire         blocked  = s[W-4];
-            wire         pg_valid = s[W-5];
-            wire [2:0]   pg_ring  = s[W-6 -: 3];
-            wire [7:0]   pg_hot   = s[W-9 -: 8];
-            wire [7:0]   pg_want  = s[W-17 -: 8];
-            wire [7:0]   is_held  = s[W-25 -: 8];
-            wire [4:0]   i1       = s[W-33 -: 5];
-            wire [4:0]   i2       = s[W-38 -: 5];
-            wire [4:0]   i3       = s[W-43 -: 5];
-            wire [4:0]   i4       = s[W-48 -: 5];
-            wire [4:0]   i5       = s[W-53 -: 5];
+            wire [7:0]   last_th  = s[W-1 -: 8];
+            wire [7:0]   retry_th = s[W-9 -: 8];
+            wire         blocked  = s[W-17];
+            wire         pg_valid = s[W-18];
+            wire [2:0]   pg_ring  = s[W-19 -: 3];
+            wire [7:0]   pg_hot   = s[W-22 -: 8];
+            wire [7:0]   pg_want  = s[W-30 -: 8];
+            wire [7:0]   is_held  = s[W-38 -: 8];
+            wire [4:0]   i1       = s[W-46 -: 5];
+            wire [4:0]   i2       = s[W-51 -: 5];
+            wire [4:0]   i3       = s[W-56 -: 5];
+            wire [4:0]   i4       = s[W-61 -: 5];
+            wire [4:0]   i5       = s[W-66 -: 5];
             wire [9:0]   sc_addr  = s[35:26];
             wire         sc_tick  = s[25];
             wire         sc_walk  = s[24];
@@ -179,12 +182,8 @@ module psw_egress_engine (
             // The pre-grant keeps the reader requests it saw, and the kind of
             // read is picked from them here, off the arbiter's path. Ring i
             // matters only when it holds the pre-grant, so its own request
-            // bit stands for the kind of read in the per-ring logic. The
-            // rotation starts after the last ring granted, or at a ring whose
-            // issue was blocked last cycle, so neither the issue check nor an
-            // increment of the grant feeds the pointer.
+            // bit stands for the kind of read in the per-ring logic.
             wire         pg_scrub = !pg_want[pg_ring];
-            wire [2:0]   retry    = i1[3:1];
 
             wire         i4_valid = i4[4];
             wire [2:0]   i4_ring  = i4[3:1];
@@ -197,21 +196,19 @@ module psw_egress_engine (
             // issue a cycle late, so its request is masked for two cycles,
             // from one-hot copies of the rings. The rotation starts above the
             // last ring granted, or at a ring whose issue was blocked last
-            // cycle. Every ring's eligibility and the pairwise order are kept
-            // as nets, so a request from a reader, which arrives over a long
-            // route, passes three LUTs to its grant bit.
+            // cycle. Both starts are kept as thermometers, so that neither
+            // the issue check nor an index compare precedes the order. Every
+            // ring's eligibility and the pairwise order are kept as nets, so
+            // a request from a reader, which arrives over a long route,
+            // passes three LUTs to its grant bit.
             (* keep *) wire [7:0]  elig;
+            (* keep *) wire [7:0]  above;
             (* keep *) wire [63:0] ahead;   // ring j goes ahead of ring i at [i*8 + j]
-            wire [7:0]             above;
 
             for (r = 0; r < 8; r = r + 1) begin : g_ring
                 assign elig[r]  = ((rd_req[k*8 + r] && !is_held[r]) || (steps[r*3 + 2] && !steps[r*3 + 1])) &&
                                   !pg_hot[r] && !(i4_valid && i4_scrub && i4_ring == r);
-                if (r == 0) begin : g_first
-                    assign above[r] = blocked && retry == 3'd0;
-                end else begin : g_rest
-                    assign above[r] = blocked ? (r >= retry) : (r > last);
-                end
+                assign above[r] = blocked ? retry_th[r] : last_th[r];
                 for (t = 0; t < 8; t = t + 1) begin : g_order
                     if (t < r) begin : g_low
                         assign ahead[r*8 + t] = above[t] || !above[r];
@@ -226,7 +223,9 @@ module psw_egress_engine (
             reg  [7:0]   issue, wback, write, returns;
             reg  [7:0]   gnt_hot;
             reg  [79:0]  addr;
-            reg  [2:0]   gnt_idx, last_n;
+            reg  [7:0]   last_th_n, retry_th_n;
+            reg  [2:0]   gnt_idx;
+            reg          high_any, lower_high, lower_all;
             reg          gnt_any, issued;
             reg  [23:0]  steps_n;
             reg          sc_pend, sc_busy, sc_hit, hit_rd, hit_sc, hit_b;
@@ -254,7 +253,16 @@ module psw_egress_engine (
                 for (i = 0; i < 8; i = i + 1)
                     gnt_hot[i] = elig[i] && (elig & ahead[i*8 +: 8]) == 8'd0;
                 gnt_idx = {|(gnt_hot & 8'hf0), |(gnt_hot & 8'hcc), |(gnt_hot & 8'haa)};
-                last_n  = gnt_any ? gnt_idx : blocked ? retry - 3'd1 : last;
+
+                // next starts: above the grant, which lies above an eligible
+                // ring below i of the same half; or unchanged without a grant
+                high_any = (elig & above) != 8'd0;
+                for (i = 0; i < 8; i = i + 1) begin
+                    lower_high    = (elig & above & ((8'd1 << i) - 8'd1)) != 8'd0;
+                    lower_all     = (elig & ((8'd1 << i) - 8'd1)) != 8'd0;
+                    last_th_n[i]  = high_any ? lower_high : gnt_any ? lower_all : above[i];
+                    retry_th_n[i] = (i[2:0] >= pg_ring);
+                end
 
                 // scrub steps at the common address
                 sc_idle  = 1'b1;
@@ -296,7 +304,7 @@ module psw_egress_engine (
             // The kept requests leave out the pre-grant mask. They are only
             // read at the ring granted, which never holds the pre-grant, and
             // a separate function lets the arbiter's copy sit by the arbiter.
-            assign state_d[k*W +: W] = {last_n, pg_valid && !issued,
+            assign state_d[k*W +: W] = {last_th_n, retry_th_n, pg_valid && !issued,
                                         gnt_any, gnt_idx, gnt_hot, rd_req[k*8 +: 8] & ~is_held,
                                         issue & pg_want,
                                         issued, pg_ring, pg_scrub,
@@ -327,7 +335,21 @@ module psw_egress_engine (
                 wire [3:0] pick_all  = first_set(elig);
                 wire [2:0] pick      = pick_high[3] ? pick_high[2:0] : pick_all[2:0];
 
+                // the rotation as an index of the last ring granted
+                reg  [2:0] last_ref;
+                wire [2:0] retry = i1[3:1];
+                integer    n;
+
+                always @(posedge clk or negedge rst_vote)
+                    if (!rst_vote)
+                        last_ref <= 3'd7;
+                    else
+                        last_ref <= pick_all[3] ? pick : blocked ? retry - 3'd1 : last_ref;
+
                 always @(posedge clk) begin
+                    for (n = 0; n < 8; n = n + 1)
+                        if (rst_vote && above[n] != (blocked ? (n[2:0] >= retry) : (n[2:0] > last_ref)))
+                            $display("ERROR: %m: rotation start differs from the last grant at %0t", $time);
                     if (pg_hot != (pg_valid ? 8'd1 << pg_ring : 8'd0))
                         $display("ERROR: %m: one-hot pre-grant differs from its index at %0t", $time);
                     if (rst_vote && gnt_hot != (pick_all[3] ? 8'd1 << pick : 8'd0))
