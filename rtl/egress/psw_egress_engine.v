@@ -201,14 +201,18 @@ module psw_egress_engine (
             // ring's eligibility and the pairwise order are kept as nets, so
             // a request from a reader, which arrives over a long route,
             // passes three LUTs to its grant bit.
-            (* keep *) wire [7:0]  elig;
+            (* keep *) wire [7:0]  read_ok, scrub_ok, elig;
             (* keep *) wire [7:0]  above;
             (* keep *) wire [63:0] ahead;   // ring j goes ahead of ring i at [i*8 + j]
+            (* keep *) wire [31:0] clear;   // no ring ahead of ring i in group q at [i*4 + q]
 
             for (r = 0; r < 8; r = r + 1) begin : g_ring
-                assign elig[r]  = ((rd_req[k*8 + r] && !is_held[r]) || (steps[r*3 + 2] && !steps[r*3 + 1])) &&
-                                  !pg_hot[r] && !(i4_valid && i4_scrub && i4_ring == r);
-                assign above[r] = blocked ? retry_th[r] : last_th[r];
+                wire writing = i4_valid && i4_scrub && i4_ring == r;
+
+                assign read_ok[r]  = !is_held[r] && !pg_hot[r] && !writing;
+                assign scrub_ok[r] = steps[r*3 + 2] && !steps[r*3 + 1] && !pg_hot[r] && !writing;
+                assign elig[r]     = (rd_req[k*8 + r] && read_ok[r]) || scrub_ok[r];
+                assign above[r]    = blocked ? retry_th[r] : last_th[r];
                 for (t = 0; t < 8; t = t + 1) begin : g_order
                     if (t < r) begin : g_low
                         assign ahead[r*8 + t] = above[t] || !above[r];
@@ -216,6 +220,17 @@ module psw_egress_engine (
                         assign ahead[r*8 + t] = above[t] && !above[r];
                     end else begin : g_self
                         assign ahead[r*8 + t] = 1'b0;
+                    end
+                end
+
+                // the seven other rings in groups of two, the last with ring r
+                for (t = 0; t < 4; t = t + 1) begin : g_group
+                    localparam A = (r + 2*t + 1) % 8;
+                    localparam B = (r + 2*t + 2) % 8;
+                    if (t < 3) begin : g_two
+                        assign clear[r*4 + t] = !(elig[A] && ahead[r*8 + A]) && !(elig[B] && ahead[r*8 + B]);
+                    end else begin : g_own
+                        assign clear[r*4 + t] = !(elig[A] && ahead[r*8 + A]) && elig[r];
                     end
                 end
             end
@@ -251,7 +266,7 @@ module psw_egress_engine (
                 // pre-grant for the next cycle, one-hot, and its index
                 gnt_any = elig != 8'd0;
                 for (i = 0; i < 8; i = i + 1)
-                    gnt_hot[i] = elig[i] && (elig & ahead[i*8 +: 8]) == 8'd0;
+                    gnt_hot[i] = &clear[i*4 +: 4];
                 gnt_idx = {|(gnt_hot & 8'hf0), |(gnt_hot & 8'hcc), |(gnt_hot & 8'haa)};
 
                 // next starts: above the grant, which lies above an eligible
