@@ -43,13 +43,13 @@ module psw_egress_engine (
     // returns its decoded word in cycle u+5. Grants and returns leave a cycle
     // early and are registered in the readers, which sit next to their rings.
 
-    // ring whose scrub write-back is next as a one-hot vector, rings above
-    // the last granted and at or above the last pre-granted as thermometers, blocked, pre-grant {valid, ring, one-hot ring, reader
+    // rings above the last granted and at or above the last pre-granted as
+    // thermometers, blocked, pre-grant {valid, ring, one-hot ring, reader
     // requests},
     // issued reader read as a one-hot ring, five pipeline tags {valid, ring,
     // scrub}, scrub address, tick and walk, eight scrub steps {pending, busy,
     // hit}
-    localparam W = 8 + 16 + 1 + 20 + 8 + 5 * 5 + 12 + 8 * 3;
+    localparam W = 16 + 1 + 20 + 8 + 5 * 5 + 12 + 8 * 3;
 
     // The eight rings are scrubbed at one address in lockstep. A tick starts
     // a step in every ring (a walk), and the address moves on in the cycle
@@ -101,23 +101,6 @@ module psw_egress_engine (
     localparam R  = 7;
     `include "psw_ecc_func.vh"
 
-    // the bits of group g of four among the set bits of a mask
-    function [71:0] take_group;
-        input [71:0] take;
-        input integer g;
-        integer n, q;
-        begin
-            take_group = 72'd0;
-            n = 0;
-            for (q = 0; q < 72; q = q + 1)
-                if (take[q]) begin
-                    if (n / 4 == g)
-                        take_group[q] = 1'b1;
-                    n = n + 1;
-                end
-        end
-    endfunction
-
     genvar h, j, b;
     generate
         for (h = 0; h < 2; h = h + 1) begin : g_dec
@@ -129,32 +112,10 @@ module psw_egress_engine (
             (* keep *) wire [15:0]  low_hit;
             (* keep *) wire [7:0]   high_hit;
 
-            // overall parity in three kept levels of four-input XORs
-            (* keep *) wire [17:0] odd_a;
-            (* keep *) wire [4:0]  odd_b;
-
-            for (j = 0; j < 18; j = j + 1) begin : g_odd_a
-                assign odd_a[j] = ^code[j*4 +: 4];
-            end
-            for (j = 0; j < 5; j = j + 1) begin : g_odd_b
-                assign odd_b[j] = ^odd_a[j*4 +: ((j == 4) ? 2 : 4)];
-            end
-            assign odd = ^odd_b;
-
-            // each syndrome bit in two kept levels of four-input XORs
+            assign odd = ^code;
             for (j = 0; j < R; j = j + 1) begin : g_syn
                 localparam [DW-1:0] MASK = ecc_mask(j);
-                localparam [71:0]   TAKE = {{(R+1){1'b0}}, MASK} | (72'd1 << (DW + j));
-                (* keep *) wire [11:0] part_a;
-                (* keep *) wire [2:0]  part_b;
-
-                for (b = 0; b < 12; b = b + 1) begin : g_a
-                    assign part_a[b] = ^(code & take_group(TAKE, b));
-                end
-                assign part_b[0] = ^part_a[3:0];
-                assign part_b[1] = ^part_a[7:4];
-                assign part_b[2] = ^part_a[11:8];
-                assign syndrome[j] = ^part_b;
+                assign syndrome[j] = code[DW + j] ^ (^(raw & MASK));
             end
             for (j = 0; j < 16; j = j + 1) begin : g_low
                 assign low_hit[j] = (syndrome[3:0] == j);
@@ -200,20 +161,19 @@ module psw_egress_engine (
         for (k = 0; k < 3; k = k + 1) begin : g_copy
             wire [W-1:0] s = state_q[k*W +: W];
 
-            wire [7:0]   wb_hot   = s[W-1 -: 8];
-            wire [7:0]   last_th  = s[W-9 -: 8];
-            wire [7:0]   retry_th = s[W-17 -: 8];
-            wire         blocked  = s[W-25];
-            wire         pg_valid = s[W-26];
-            wire [2:0]   pg_ring  = s[W-27 -: 3];
-            wire [7:0]   pg_hot   = s[W-30 -: 8];
-            wire [7:0]   pg_want  = s[W-38 -: 8];
-            wire [7:0]   is_held  = s[W-46 -: 8];
-            wire [4:0]   i1       = s[W-54 -: 5];
-            wire [4:0]   i2       = s[W-59 -: 5];
-            wire [4:0]   i3       = s[W-64 -: 5];
-            wire [4:0]   i4       = s[W-69 -: 5];
-            wire [4:0]   i5       = s[W-74 -: 5];
+            wire [7:0]   last_th  = s[W-1 -: 8];
+            wire [7:0]   retry_th = s[W-9 -: 8];
+            wire         blocked  = s[W-17];
+            wire         pg_valid = s[W-18];
+            wire [2:0]   pg_ring  = s[W-19 -: 3];
+            wire [7:0]   pg_hot   = s[W-22 -: 8];
+            wire [7:0]   pg_want  = s[W-30 -: 8];
+            wire [7:0]   is_held  = s[W-38 -: 8];
+            wire [4:0]   i1       = s[W-46 -: 5];
+            wire [4:0]   i2       = s[W-51 -: 5];
+            wire [4:0]   i3       = s[W-56 -: 5];
+            wire [4:0]   i4       = s[W-61 -: 5];
+            wire [4:0]   i5       = s[W-66 -: 5];
             wire [9:0]   sc_addr  = s[35:26];
             wire         sc_tick  = s[25];
             wire         sc_walk  = s[24];
@@ -225,9 +185,6 @@ module psw_egress_engine (
             // bit stands for the kind of read in the per-ring logic.
             wire         pg_scrub = !pg_want[pg_ring];
 
-            wire         i3_valid = i3[4];
-            wire [2:0]   i3_ring  = i3[3:1];
-            wire         i3_scrub = i3[0];
             wire         i4_valid = i4[4];
             wire [2:0]   i4_ring  = i4[3:1];
             wire         i4_scrub = i4[0];
@@ -244,16 +201,14 @@ module psw_egress_engine (
             // ring's eligibility and the pairwise order are kept as nets, so
             // a request from a reader, which arrives over a long route,
             // passes three LUTs to its grant bit.
-            (* keep *) wire [7:0]  read_ok, scrub_ok, elig;
+            (* keep *) wire [7:0]  elig;
             (* keep *) wire [7:0]  above;
             (* keep *) wire [63:0] ahead;   // ring j goes ahead of ring i at [i*8 + j]
-            (* keep *) wire [31:0] clear;   // no ring ahead of ring i in group q at [i*4 + q]
 
             for (r = 0; r < 8; r = r + 1) begin : g_ring
-                assign read_ok[r]  = !is_held[r] && !pg_hot[r] && !wb_hot[r];
-                assign scrub_ok[r] = steps[r*3 + 2] && !steps[r*3 + 1] && !pg_hot[r] && !wb_hot[r];
-                assign elig[r]     = (rd_req[k*8 + r] && read_ok[r]) || scrub_ok[r];
-                assign above[r]    = blocked ? retry_th[r] : last_th[r];
+                assign elig[r]  = ((rd_req[k*8 + r] && !is_held[r]) || (steps[r*3 + 2] && !steps[r*3 + 1])) &&
+                                  !pg_hot[r] && !(i4_valid && i4_scrub && i4_ring == r);
+                assign above[r] = blocked ? retry_th[r] : last_th[r];
                 for (t = 0; t < 8; t = t + 1) begin : g_order
                     if (t < r) begin : g_low
                         assign ahead[r*8 + t] = above[t] || !above[r];
@@ -263,40 +218,14 @@ module psw_egress_engine (
                         assign ahead[r*8 + t] = 1'b0;
                     end
                 end
-
-                // the seven other rings in groups of two, the last with ring r
-                for (t = 0; t < 4; t = t + 1) begin : g_group
-                    localparam A = (r + 2*t + 1) % 8;
-                    localparam B = (r + 2*t + 2) % 8;
-                    if (t < 3) begin : g_two
-                        assign clear[r*4 + t] = !(elig[A] && ahead[r*8 + A]) && !(elig[B] && ahead[r*8 + B]);
-                    end else begin : g_own
-                        assign clear[r*4 + t] = !(elig[A] && ahead[r*8 + A]) && elig[r];
-                    end
-                end
-            end
-
-            // The next start lies above the grant, which is above an
-            // eligible ring below i in the upper part of the rotation, or,
-            // with none eligible there, above any eligible ring below i. It
-            // is unchanged without a grant. The terms are kept, so the start
-            // is two LUTs behind them.
-            (* keep *) wire [7:0] lower_high, lower_all, from_low;
-            (* keep *) wire       no_high, no_grant;
-
-            assign no_high  = (elig & above) == 8'd0;
-            assign no_grant = elig == 8'd0;
-            for (r = 0; r < 8; r = r + 1) begin : g_start
-                assign lower_high[r] = (elig & above & ((8'd1 << r) - 8'd1)) != 8'd0;
-                assign lower_all[r]  = (elig & ((8'd1 << r) - 8'd1)) != 8'd0;
-                assign from_low[r]   = no_grant ? above[r] : lower_all[r];
             end
 
             reg  [7:0]   issue, wback, write, returns;
             reg  [7:0]   gnt_hot;
             reg  [79:0]  addr;
-            reg  [7:0]   last_th_n, retry_th_n, wb_hot_n;
+            reg  [7:0]   last_th_n, retry_th_n;
             reg  [2:0]   gnt_idx;
+            reg          high_any, lower_high, lower_all;
             reg          gnt_any, issued;
             reg  [23:0]  steps_n;
             reg          sc_pend, sc_busy, sc_hit, hit_rd, hit_sc, hit_b;
@@ -322,13 +251,17 @@ module psw_egress_engine (
                 // pre-grant for the next cycle, one-hot, and its index
                 gnt_any = elig != 8'd0;
                 for (i = 0; i < 8; i = i + 1)
-                    gnt_hot[i] = &clear[i*4 +: 4];
+                    gnt_hot[i] = elig[i] && (elig & ahead[i*8 +: 8]) == 8'd0;
                 gnt_idx = {|(gnt_hot & 8'hf0), |(gnt_hot & 8'hcc), |(gnt_hot & 8'haa)};
 
+                // next starts: above the grant, which lies above an eligible
+                // ring below i of the same half; or unchanged without a grant
+                high_any = (elig & above) != 8'd0;
                 for (i = 0; i < 8; i = i + 1) begin
-                    last_th_n[i]  = lower_high[i] || (no_high && from_low[i]);
+                    lower_high    = (elig & above & ((8'd1 << i) - 8'd1)) != 8'd0;
+                    lower_all     = (elig & ((8'd1 << i) - 8'd1)) != 8'd0;
+                    last_th_n[i]  = high_any ? lower_high : gnt_any ? lower_all : above[i];
                     retry_th_n[i] = (i[2:0] >= pg_ring);
-                    wb_hot_n[i]   = i3_valid && i3_scrub && i3_ring == i[2:0];
                 end
 
                 // scrub steps at the common address
@@ -371,7 +304,7 @@ module psw_egress_engine (
             // The kept requests leave out the pre-grant mask. They are only
             // read at the ring granted, which never holds the pre-grant, and
             // a separate function lets the arbiter's copy sit by the arbiter.
-            assign state_d[k*W +: W] = {wb_hot_n, last_th_n, retry_th_n, pg_valid && !issued,
+            assign state_d[k*W +: W] = {last_th_n, retry_th_n, pg_valid && !issued,
                                         gnt_any, gnt_idx, gnt_hot, rd_req[k*8 +: 8] & ~is_held,
                                         issue & pg_want,
                                         issued, pg_ring, pg_scrub,

@@ -154,16 +154,13 @@ module psw_egress_reader (
             wire [10:0] left     = u_left - {9'd0, cnt};
             wire        last     = !more;
             wire        word_end = (u_rot == 2'd0) ? (u_idx == 3'd5) : (u_idx == 3'd4);
-            wire        run      = (st == RUN);
-
+            wire        span     = ((u_rot == 2'd0) && (u_idx == 3'd5) && cnt[1]) ||
+                                   ((u_rot == 2'd2) && (u_idx == 3'd4) && (cnt == 2'd3));
+            wire        run     = (st == RUN);
+            wire        avail   = run && !u_drop && c_v && (!span || n_v) && u_any;
             // The output word has a skid register, so a chunk is made whenever
             // the skid is empty and txf_ready only steers the two registers.
-            // The span and the rest of the emit condition are kept apart, so
-            // that the emit decision is one LUT behind both.
-            (* keep *) wire span  = ((u_rot == 2'd0) && (u_idx == 3'd5) && cnt[1]) ||
-                                    ((u_rot == 2'd2) && (u_idx == 3'd4) && (cnt == 2'd3));
-            (* keep *) wire clear_to_emit = run && !u_drop && c_v && u_any && !s_v;
-            (* keep *) wire emit_k = clear_to_emit && (!span || n_v);
+            wire        emit_k  = avail && !s_v;
             wire        drop    = run && u_drop && c_v;
             wire        pop_two = emit_k && last && span;
             wire        pop_k   = drop || (emit_k && !pop_two && (last || word_end));
@@ -173,7 +170,9 @@ module psw_egress_reader (
             // Slots plus words in flight, plus a word granted now, less the
             // words popped, must stay below two.
             wire [2:0]  words   = {2'd0, v0} + {2'd0, v1} + {1'b0, infl} + {2'd0, granted};
+            wire        room    = (words < 3'd2) || (pop_k && words != 3'd3) || pop_two;
             wire        enter   = (st == DWAIT) && !desc_ded && !desc_abort;
+            wire        stay    = run && !(emit_k && last);
             wire        mark    = sabort || cur_ded || (span && nxt_ded);
 
             // Both outcomes of the output stage are made from registers, and
@@ -196,15 +195,6 @@ module psw_egress_reader (
             wire        take    = granted;
             wire        ret     = arrives;
             wire        move    = v1 && !v0;
-
-            // The request is made for both outcomes of the emit decision,
-            // which is the deepest input, and the decision selects last. A
-            // frame's last chunk ends the request. Otherwise a chunk pops a
-            // word only at a word end, and a cycle without a chunk only when
-            // it drops a header-only word.
-            wire        asked    = take ? (f_left != 7'd1) : enter ? desc_multi : (f_left != 7'd0);
-            (* keep *) wire req_emit = !last && ((words < 3'd2) || (word_end && words != 3'd3)) && asked;
-            (* keep *) wire req_wait = (run || enter) && ((words < 3'd2) || (drop && words != 3'd3)) && asked;
 
             assign rd_req[k]   = req_k;
             assign rd_addr[k*10 +: 10] = f_addr;
@@ -336,7 +326,9 @@ module psw_egress_reader (
                 end
                 if (ret)
                     v1_n = 1'b1;
-                req_n = emit_k ? req_emit : req_wait;
+                req_n = (stay || enter) && room &&
+                        (take  ? (f_left != 7'd1) :
+                         enter ? desc_multi : (f_left != 7'd0));
             end
         end
     endgenerate
