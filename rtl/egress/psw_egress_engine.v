@@ -40,14 +40,16 @@ module psw_egress_engine (
     // the realigner writes arriving in that cycle, which reach the RAM one
     // cycle later together with the read. An issue blocked there is dropped
     // and its ring is served first next time. A read issued in cycle u
-    // returns its decoded word in cycle u+4. Grants and returns leave a cycle
+    // returns its decoded word in cycle u+5. Grants and returns leave a cycle
     // early and are registered in the readers, which sit next to their rings.
 
-    // last, blocked, pre-grant {valid, ring, one-hot ring, reader requests},
-    // issued reader read as a one-hot ring, four pipeline tags {valid, ring,
+    // rings above the last granted and at or above the last pre-granted as
+    // thermometers, blocked, pre-grant {valid, ring, one-hot ring, reader
+    // requests},
+    // issued reader read as a one-hot ring, five pipeline tags {valid, ring,
     // scrub}, scrub address, tick and walk, eight scrub steps {pending, busy,
     // hit}
-    localparam W = 3 + 1 + 20 + 8 + 4 * 5 + 12 + 8 * 3;
+    localparam W = 16 + 1 + 20 + 8 + 5 * 5 + 12 + 8 * 3;
 
     // The eight rings are scrubbed at one address in lockstep. A tick starts
     // a step in every ring (a walk), and the address moves on in the cycle
@@ -60,6 +62,7 @@ module psw_egress_engine (
     psw_vote3 #(.W(1)) u_rst_vote (
         .a (rst_n[0]), .b (rst_n[1]), .c (rst_n[2]), .y (rst_vote));
 
+`ifndef SYNTHESIS
     // lowest set bit of a request vector
     function [3:0] first_set;
         input [7:0] v;
@@ -75,6 +78,7 @@ module psw_egress_engine (
             default:     first_set = 4'b0000;
         endcase
     endfunction
+`endif
 
     // ------------------------------------------------------------------------
     // Read data path
@@ -83,15 +87,52 @@ module psw_egress_engine (
     reg  [143:0] s1_code;
     reg  [127:0] s2_data, s2_rot1, s2_rot2;
     reg          s2_sec, s2_ded;
-    reg  [1:0]   rot1, rot2, rot3;
+    reg  [1:0]   rot1, rot2, rot3, rot4;
 
     wire [127:0] dec_data;
     wire [1:0]   dec_sec, dec_ded;
 
-    psw_ecc_dec #(.DW(64)) u_dec0 (
-        .code (s1_code[71:0]), .data (dec_data[63:0]), .sec (dec_sec[0]), .ded (dec_ded[0]));
-    psw_ecc_dec #(.DW(64)) u_dec1 (
-        .code (s1_code[143:72]), .data (dec_data[127:64]), .sec (dec_sec[1]), .ded (dec_ded[1]));
+    // two (72,64) decoders, low half at [71:0]
+    // The syndrome, the parity and the two halves of the position compare
+    // are kept as nets, so that the correction of a bit is one LUT behind
+    // them. Left to itself, synthesis shares the XOR trees into eight
+    // levels, the worst path of the unit at 125 MHz.
+    localparam DW = 64;
+    localparam R  = 7;
+    `include "psw_ecc_func.vh"
+
+    genvar h, j, b;
+    generate
+        for (h = 0; h < 2; h = h + 1) begin : g_dec
+            wire [71:0] code = s1_code[h*72 +: 72];
+            wire [63:0] raw  = code[63:0];
+
+            (* keep *) wire [R-1:0] syndrome;
+            (* keep *) wire         odd;
+            (* keep *) wire [15:0]  low_hit;
+            (* keep *) wire [7:0]   high_hit;
+
+            assign odd = ^code;
+            for (j = 0; j < R; j = j + 1) begin : g_syn
+                localparam [DW-1:0] MASK = ecc_mask(j);
+                assign syndrome[j] = code[DW + j] ^ (^(raw & MASK));
+            end
+            for (j = 0; j < 16; j = j + 1) begin : g_low
+                assign low_hit[j] = (syndrome[3:0] == j);
+            end
+            for (j = 0; j < 8; j = j + 1) begin : g_high
+                assign high_hit[j] = (syndrome[6:4] == j);
+            end
+            for (b = 0; b < DW; b = b + 1) begin : g_fix
+                localparam [31:0] POSITION = ecc_pos(b);
+                assign dec_data[h*64 + b] = raw[b] ^ (odd && low_hit[POSITION[3:0]] && high_hit[POSITION[6:4]]);
+            end
+
+            // an odd weight is one flip, an even weight with a syndrome two
+            assign dec_sec[h] = odd;
+            assign dec_ded[h] = !odd && (syndrome != {R{1'b0}});
+        end
+    endgenerate
 
     // Words for a reader leave rotated down by its chunk phase. The decoded
     // word is registered in three rotations, each cleared by its synchronous
@@ -106,31 +147,33 @@ module psw_egress_engine (
 
     wire [3*W-1:0] state_d, state_q;
 
-    // last starts at 7, so the first rotation starts at ring 0
-    psw_tmr_reg #(.W(W), .INIT({3'd7, {(W-3){1'b0}}}), .SHARE(1)) u_state (
+    // no ring above the last at reset, so the first rotation starts at ring 0
+    psw_tmr_reg #(.W(W), .SHARE(1)) u_state (
         .clk (clk), .rst_n (rst_n), .d (state_d), .q (state_q));
 
     wire [7:0]  issue0, write0, pg_hot0;
     wire [79:0] addr0;
-    wire [2:0]  pg_ring0, i2_ring0, i4_ring0;
-    wire        pg_scrub0, i4_valid0;
+    wire [2:0]  pg_ring0, i3_ring0, i5_ring0;
+    wire        pg_scrub0, i5_valid0;
 
-    genvar k;
+    genvar k, r, t;
     generate
         for (k = 0; k < 3; k = k + 1) begin : g_copy
             wire [W-1:0] s = state_q[k*W +: W];
 
-            wire [2:0]   last     = s[W-1 -: 3];
-            wire         blocked  = s[W-4];
-            wire         pg_valid = s[W-5];
-            wire [2:0]   pg_ring  = s[W-6 -: 3];
-            wire [7:0]   pg_hot   = s[W-9 -: 8];
-            wire [7:0]   pg_want  = s[W-17 -: 8];
-            wire [7:0]   is_held  = s[W-25 -: 8];
-            wire [4:0]   i1       = s[W-33 -: 5];
-            wire [4:0]   i2       = s[W-38 -: 5];
-            wire [4:0]   i3       = s[W-43 -: 5];
-            wire [4:0]   i4       = s[W-48 -: 5];
+            wire [7:0]   last_th  = s[W-1 -: 8];
+            wire [7:0]   retry_th = s[W-9 -: 8];
+            wire         blocked  = s[W-17];
+            wire         pg_valid = s[W-18];
+            wire [2:0]   pg_ring  = s[W-19 -: 3];
+            wire [7:0]   pg_hot   = s[W-22 -: 8];
+            wire [7:0]   pg_want  = s[W-30 -: 8];
+            wire [7:0]   is_held  = s[W-38 -: 8];
+            wire [4:0]   i1       = s[W-46 -: 5];
+            wire [4:0]   i2       = s[W-51 -: 5];
+            wire [4:0]   i3       = s[W-56 -: 5];
+            wire [4:0]   i4       = s[W-61 -: 5];
+            wire [4:0]   i5       = s[W-66 -: 5];
             wire [9:0]   sc_addr  = s[35:26];
             wire         sc_tick  = s[25];
             wire         sc_walk  = s[24];
@@ -139,25 +182,50 @@ module psw_egress_engine (
             // The pre-grant keeps the reader requests it saw, and the kind of
             // read is picked from them here, off the arbiter's path. Ring i
             // matters only when it holds the pre-grant, so its own request
-            // bit stands for the kind of read in the per-ring logic. The
-            // rotation starts after the last ring granted, or at a ring whose
-            // issue was blocked last cycle, so neither the issue check nor an
-            // increment of the grant feeds the pointer.
+            // bit stands for the kind of read in the per-ring logic.
             wire         pg_scrub = !pg_want[pg_ring];
-            wire [2:0]   retry    = i1[3:1];
 
-            wire         i3_valid = i3[4];
-            wire [2:0]   i3_ring  = i3[3:1];
-            wire         i3_scrub = i3[0];
             wire         i4_valid = i4[4];
             wire [2:0]   i4_ring  = i4[3:1];
             wire         i4_scrub = i4[0];
+            wire         i5_valid = i5[4];
+            wire [2:0]   i5_ring  = i5[3:1];
+            wire         i5_scrub = i5[0];
 
-            reg  [7:0]   issue, wback, write, returns, rd_want, want, elig, above;
-            reg  [7:0]   high, gnt_hot;
+            // Pre-grant among registered requests. A reader learns of an
+            // issue a cycle late, so its request is masked for two cycles,
+            // from one-hot copies of the rings. The rotation starts above the
+            // last ring granted, or at a ring whose issue was blocked last
+            // cycle. Both starts are kept as thermometers, so that neither
+            // the issue check nor an index compare precedes the order. Every
+            // ring's eligibility and the pairwise order are kept as nets, so
+            // a request from a reader, which arrives over a long route,
+            // passes three LUTs to its grant bit.
+            (* keep *) wire [7:0]  elig;
+            (* keep *) wire [7:0]  above;
+            (* keep *) wire [63:0] ahead;   // ring j goes ahead of ring i at [i*8 + j]
+
+            for (r = 0; r < 8; r = r + 1) begin : g_ring
+                assign elig[r]  = ((rd_req[k*8 + r] && !is_held[r]) || (steps[r*3 + 2] && !steps[r*3 + 1])) &&
+                                  !pg_hot[r] && !(i4_valid && i4_scrub && i4_ring == r);
+                assign above[r] = blocked ? retry_th[r] : last_th[r];
+                for (t = 0; t < 8; t = t + 1) begin : g_order
+                    if (t < r) begin : g_low
+                        assign ahead[r*8 + t] = above[t] || !above[r];
+                    end else if (t > r) begin : g_high
+                        assign ahead[r*8 + t] = above[t] && !above[r];
+                    end else begin : g_self
+                        assign ahead[r*8 + t] = 1'b0;
+                    end
+                end
+            end
+
+            reg  [7:0]   issue, wback, write, returns;
+            reg  [7:0]   gnt_hot;
             reg  [79:0]  addr;
-            reg  [3:0]   pick_high, pick_all;
-            reg  [2:0]   gnt_idx, last_n;
+            reg  [7:0]   last_th_n, retry_th_n;
+            reg  [2:0]   gnt_idx;
+            reg          high_any, lower_high, lower_all;
             reg          gnt_any, issued;
             reg  [23:0]  steps_n;
             reg          sc_pend, sc_busy, sc_hit, hit_rd, hit_sc, hit_b;
@@ -176,32 +244,25 @@ module psw_egress_engine (
                     hit_sc   = ra_we[i] && (ra_addr[i*10 +: 10] == sc_addr);
                     issue[i] = pg_hot[i] && !rb_we[i] && !(pg_want[i] ? hit_rd : hit_sc);
                     issued   = issued || issue[i];
-                    wback[i]   = i4_valid && i4_scrub && (i4_ring == i[2:0]);
-                    returns[i] = i3_valid && !i3_scrub && (i3_ring == i[2:0]);
+                    wback[i]   = i5_valid && i5_scrub && (i5_ring == i[2:0]);
+                    returns[i] = i4_valid && !i4_scrub && (i4_ring == i[2:0]);
                 end
 
-                // pre-grant for the next cycle among registered requests; a
-                // reader learns of an issue a cycle late, so its request is
-                // masked for two cycles, from one-hot copies of the rings
-                for (i = 0; i < 8; i = i + 1) begin
-                    sc_pend    = steps[i*3 + 2];
-                    sc_busy    = steps[i*3 + 1];
-                    rd_want[i] = rd_req[k*8 + i] && !pg_hot[i] && !is_held[i];
-                    want[i]    = rd_want[i] || (sc_pend && !sc_busy && !pg_hot[i]);
-                    elig[i]    = want[i] && !(i3_valid && i3_scrub && i3_ring == i[2:0]);
-                    above[i]   = blocked ? (i[2:0] >= retry) : (i[2:0] > last);
-                end
-
-                // rotating priority, as an index and as a one-hot vector
-                pick_high = first_set(elig & above);
-                pick_all  = first_set(elig);
-                gnt_any   = pick_all[3];
-                gnt_idx   = pick_high[3] ? pick_high[2:0] : pick_all[2:0];
-                high      = elig & above;
+                // pre-grant for the next cycle, one-hot, and its index
+                gnt_any = elig != 8'd0;
                 for (i = 0; i < 8; i = i + 1)
-                    gnt_hot[i] = (high != 8'd0) ? high[i] && (high & ((8'd1 << i) - 8'd1)) == 8'd0 :
-                                                  elig[i] && (elig & ((8'd1 << i) - 8'd1)) == 8'd0;
-                last_n    = gnt_any ? gnt_idx : blocked ? retry - 3'd1 : last;
+                    gnt_hot[i] = elig[i] && (elig & ahead[i*8 +: 8]) == 8'd0;
+                gnt_idx = {|(gnt_hot & 8'hf0), |(gnt_hot & 8'hcc), |(gnt_hot & 8'haa)};
+
+                // next starts: above the grant, which lies above an eligible
+                // ring below i of the same half; or unchanged without a grant
+                high_any = (elig & above) != 8'd0;
+                for (i = 0; i < 8; i = i + 1) begin
+                    lower_high    = (elig & above & ((8'd1 << i) - 8'd1)) != 8'd0;
+                    lower_all     = (elig & ((8'd1 << i) - 8'd1)) != 8'd0;
+                    last_th_n[i]  = high_any ? lower_high : gnt_any ? lower_all : above[i];
+                    retry_th_n[i] = (i[2:0] >= pg_ring);
+                end
 
                 // scrub steps at the common address
                 sc_idle  = 1'b1;
@@ -243,11 +304,11 @@ module psw_egress_engine (
             // The kept requests leave out the pre-grant mask. They are only
             // read at the ring granted, which never holds the pre-grant, and
             // a separate function lets the arbiter's copy sit by the arbiter.
-            assign state_d[k*W +: W] = {last_n, pg_valid && !issued,
+            assign state_d[k*W +: W] = {last_th_n, retry_th_n, pg_valid && !issued,
                                         gnt_any, gnt_idx, gnt_hot, rd_req[k*8 +: 8] & ~is_held,
                                         issue & pg_want,
                                         issued, pg_ring, pg_scrub,
-                                        i1, i2, i3,
+                                        i1, i2, i3, i4,
                                         sc_idle && sc_walk ? sc_addr + 10'd1 : sc_addr,
                                         !sc_start && (sc_tick || scrub_tick),
                                         sc_start || (sc_walk && !sc_idle), steps_n};
@@ -262,14 +323,38 @@ module psw_egress_engine (
                 assign pg_hot0   = pg_hot;
                 assign pg_ring0  = pg_ring;
                 assign pg_scrub0 = pg_scrub;
-                assign i2_ring0  = i2[3:1];
-                assign i4_valid0 = i4_valid;
-                assign i4_ring0  = i4_ring;
+                assign i3_ring0  = i3[3:1];
+                assign i5_valid0 = i5_valid;
+                assign i5_ring0  = i5_ring;
 
 `ifndef SYNTHESIS
-                always @(posedge clk)
+                // reference grant: lowest eligible ring above the start, else
+                // lowest eligible ring
+                wire [7:0] high = elig & above;
+                wire [3:0] pick_high = first_set(high);
+                wire [3:0] pick_all  = first_set(elig);
+                wire [2:0] pick      = pick_high[3] ? pick_high[2:0] : pick_all[2:0];
+
+                // the rotation as an index of the last ring granted
+                reg  [2:0] last_ref;
+                wire [2:0] retry = i1[3:1];
+                integer    n;
+
+                always @(posedge clk or negedge rst_vote)
+                    if (!rst_vote)
+                        last_ref <= 3'd7;
+                    else
+                        last_ref <= pick_all[3] ? pick : blocked ? retry - 3'd1 : last_ref;
+
+                always @(posedge clk) begin
+                    for (n = 0; n < 8; n = n + 1)
+                        if (rst_vote && above[n] != (blocked ? (n[2:0] >= retry) : (n[2:0] > last_ref)))
+                            $display("ERROR: %m: rotation start differs from the last grant at %0t", $time);
                     if (pg_hot != (pg_valid ? 8'd1 << pg_ring : 8'd0))
                         $display("ERROR: %m: one-hot pre-grant differs from its index at %0t", $time);
+                    if (rst_vote && gnt_hot != (pick_all[3] ? 8'd1 << pick : 8'd0))
+                        $display("ERROR: %m: pre-grant differs from the rotating order at %0t", $time);
+                end
 `endif
             end
         end
@@ -312,7 +397,7 @@ module psw_egress_engine (
 
     // The ring select is decoded to one bit per ring and applied as an
     // AND-OR, which takes two LUT levels per bit against three for an 8:1 mux.
-    wire [7:0]   rd_sel = 8'd1 << i2_ring0;
+    wire [7:0]   rd_sel = 8'd1 << i3_ring0;
     (* keep *) wire [575:0] rd_pair;
     wire [143:0] rd_word;
 
@@ -330,10 +415,11 @@ module psw_egress_engine (
         rot1    <= rot0;
         rot2    <= rot1;
         rot3    <= rot2;
+        rot4    <= rot3;
         s1_code <= rd_word;
-        s2_data <= (rot3 == 2'd0) ? dec_data : 128'd0;
-        s2_rot1 <= (rot3 == 2'd1) ? {dec_data[7:0],  dec_data[127:8]}  : 128'd0;
-        s2_rot2 <= (rot3 == 2'd2) ? {dec_data[15:0], dec_data[127:16]} : 128'd0;
+        s2_data <= (rot4 == 2'd0) ? dec_data : 128'd0;
+        s2_rot1 <= (rot4 == 2'd1) ? {dec_data[7:0],  dec_data[127:8]}  : 128'd0;
+        s2_rot2 <= (rot4 == 2'd2) ? {dec_data[15:0], dec_data[127:16]} : 128'd0;
         s2_sec  <= |dec_sec;
         s2_ded  <= |dec_ded;
     end
@@ -343,8 +429,8 @@ module psw_egress_engine (
             ecc_sec <= 8'd0;
             ecc_ded <= 8'd0;
         end else begin
-            ecc_sec <= (i4_valid0 && s2_sec) ? (8'd1 << i4_ring0) : 8'd0;
-            ecc_ded <= (i4_valid0 && s2_ded) ? (8'd1 << i4_ring0) : 8'd0;
+            ecc_sec <= (i5_valid0 && s2_sec) ? (8'd1 << i5_ring0) : 8'd0;
+            ecc_ded <= (i5_valid0 && s2_ded) ? (8'd1 << i5_ring0) : 8'd0;
         end
 
 endmodule
