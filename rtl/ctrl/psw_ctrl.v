@@ -95,6 +95,16 @@ module psw_ctrl #(
         .rx_alive (rx_alive), .fab_por_n (fab_por_n), .fab_por_tmr_n (fab_por_tmr_n),
         .port_down (port_down));
 
+    // Each fabric and transmit user takes its reset through a stage of its
+    // own, as the units outside do, so every part of a domain leaves reset
+    // in the same cycle.
+    wire [2:0]  sup_fab_rst_n, stats_fab_rst_n, log_fab_rst_n, log_tx_rst_n;
+
+    psw_rst_local u_sup_fab_rst   (.clk (clk_fab), .rst_in_n (fab_rst_n), .rst_n (sup_fab_rst_n));
+    psw_rst_local u_stats_fab_rst (.clk (clk_fab), .rst_in_n (fab_rst_n), .rst_n (stats_fab_rst_n));
+    psw_rst_local u_log_fab_rst   (.clk (clk_fab), .rst_in_n (fab_rst_n), .rst_n (log_fab_rst_n));
+    psw_rst_local u_log_tx_rst    (.clk (clk_tx),  .rst_in_n (tx_rst_n),  .rst_n (log_tx_rst_n));
+
     psw_clk_sup #(.RX_RUN_UNITS (RX_RUN_UNITS)) u_sup (
         .clk_sup (clk_sup), .sup_rst_n (sup_rst_n),
         .ref_a (ref_a), .ref_b (ref_b), .pll_lock_a (pll_lock_a), .pll_lock_b (pll_lock_b),
@@ -142,7 +152,7 @@ module psw_ctrl #(
         .bus_rdata (stats_rdata | ecclog_rdata | mdio_rdata),
         .sup_status (sup_status), .failover_gray (failover_gray),
         .mem_error (mem_error), .alarm_n (alarm_n), .scrub_step (scrub_step),
-        .clk_fab (clk_fab), .fab_rst_n (fab_rst_n), .fab_por_n (fab_por_n),
+        .clk_fab (clk_fab), .fab_rst_n (sup_fab_rst_n), .fab_por_n (fab_por_n),
         .cfg_port_enable (cfg_port_enable), .cfg_learn_enable (cfg_learn_enable),
         .age_tick (age_tick), .scrub_tick (scrub_tick), .tbl_scrub_pass (tbl_scrub_pass),
         .tbl_req (tbl_req), .tbl_op (tbl_op), .tbl_index (tbl_index),
@@ -157,7 +167,7 @@ module psw_ctrl #(
     wire [31:0] stats_word, ecclog_word, mdio_word;
 
     psw_stats u_stats (
-        .clk_fab (clk_fab), .fab_rst_n (fab_rst_n), .fab_por_n (fab_por_tmr_n),
+        .clk_fab (clk_fab), .fab_rst_n (stats_fab_rst_n), .fab_por_n (fab_por_tmr_n),
         .stat_event (stat_event),
         .stat_rx_len (stat_rx_len), .stat_tx_len (stat_tx_len),
         .clk_reg (clk_reg), .reg_rst_n (reg_rst_n), .por_reg_n (por_reg_n),
@@ -167,7 +177,7 @@ module psw_ctrl #(
         .ecc_sec (stats_sec), .ecc_ded (stats_ded));
 
     psw_ecclog u_ecclog (
-        .clk_fab (clk_fab), .fab_rst_n (fab_rst_n), .clk_tx (clk_tx), .tx_rst_n (tx_rst_n),
+        .clk_fab (clk_fab), .fab_rst_n (log_fab_rst_n), .clk_tx (clk_tx), .tx_rst_n (log_tx_rst_n),
         .clk_reg (clk_reg), .reg_rst_n (reg_rst_n), .por_reg_n (por_reg_n),
         .ecc_sec ({stats_sec, ecc_sec[34:0]}), .ecc_ded ({stats_ded, ecc_ded[34:0]}),
         .bus_rd (bus_rd && ecclog_sel), .bus_wr (bus_wr && ecclog_sel),
