@@ -27,7 +27,10 @@ module psw_rst_stage (
     output wire rst_n
 );
 
-    (* keep *) reg stage;
+    // Flops come out of configuration cleared. The initial value says so
+    // for simulation, where a reset that is low from time zero gives no
+    // edge to clear the stage.
+    (* keep *) reg stage = 1'b0;
 
     always @(posedge clk or negedge rst_in_n)
         if (!rst_in_n)
