@@ -27,10 +27,7 @@ module psw_rst_stage (
     output wire rst_n
 );
 
-    // Flops come out of configuration cleared. The initial value says so
-    // for simulation, where a reset that is low from time zero gives no
-    // edge to clear the stage.
-    (* keep *) reg stage = 1'b0;
+    (* keep *) reg stage;
 
     always @(posedge clk or negedge rst_in_n)
         if (!rst_in_n)
@@ -38,7 +35,17 @@ module psw_rst_stage (
         else
             stage <= 1'b1;
 
+    // In the device the clear is a level, so the stage is low whenever its
+    // input is. A simulator clears it only on an edge, so its model starts
+    // the stage high and passes the input through, and a unit then sees the
+    // same reset edges as it would without the stage.
+`ifdef SYNTHESIS
     assign rst_n = stage;
+`else
+    initial stage = 1'b1;
+
+    assign rst_n = stage & rst_in_n;
+`endif
 
 endmodule
 
