@@ -39,7 +39,7 @@ the device database together with the LPF.
    rgmii_txc[7:0]     out    LVCMOS25  7, 6, 2, 3  table below         clk_tx        transmit clock, 76 delay taps late
    rgmii_tx_ctl[7:0]  out    LVCMOS25  7, 6, 2, 3  pin plan            clk_tx        TX_EN rising, TX_EN xor TX_ER falling
    rgmii_txd[31:0]    out    LVCMOS25  7, 6, 2, 3  pin plan            clk_tx        bits 3:0 rising, 7:4 falling
-   mdc                out    LVCMOS25  6           L4                  clk_reg       management clock, 2.5 MHz
+   mdc                out    LVCMOS25  6           L4                  clk_reg       management clock, 2.27 MHz
    mdio               inout  LVCMOS25  6           L5                  mdc           management data, pulled up on the board
    phy_rst_n          out    LVCMOS25  6           M5                  clk_reg       reset of all eight PHYs, active low
    qspi_sck           in     LVCMOS33  1           B12                 --            host clock up to 25 MHz, PCLKT1_0
@@ -271,11 +271,11 @@ The side effects and rules of the registers are listed in the next table.
 ================
 
 The MDIO master sends IEEE 802.3 clause 22 frames with a 32-bit preamble. MDC
-is the register clock divided by 20, 2.5 MHz with 200 ns high and low, which is
-the clause's limit. The master changes mdio on the falling edge of MDC and
-takes read data on the rising edge, from a two-flop synchronizer, so the value
-taken stood on the pin 360 ns after the rising edge on which the PHY starts to
-drive, against the 300 ns that a PHY may take (budget in the I/O timing
+is the register clock divided by 22, 2.27 MHz with 220 ns high and low, above
+the clause's 400 ns period with the references fast. The master changes mdio on
+the falling edge of MDC and takes read data on the rising edge, from a two-flop
+synchronizer, so the value taken stood on the pin 400 ns after the rising edge
+on which the PHY starts to drive, against the 300 ns that a PHY may take (budget in the I/O timing
 document, section 6). A write of
 MDIO_CMD starts a read or a write of one PHY register while busy is clear, and
 MDIO_DATA holds the read value once busy is clear again.

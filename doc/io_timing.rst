@@ -236,36 +236,32 @@ document, section 4.1). No change to ``psw_qspi`` is needed.
 6 PHY management
 ================
 
-MDC is the register clock divided by 20, and MDIO changes on the register
+MDC is the register clock divided by 22, and MDIO changes on the register
 clock edge on which MDC falls. A read bit is taken on the edge on which MDC
 rises, from the second flop of a two-flop synchronizer, so the value that is
 used stood at the first flop two register cycles (40 ns) earlier. The budget
-is given in the next table, in ns, for the worst of seeds 1 to 3.
+is given in the next table, in ns, from seed 1 of ``make io-timing`` at the
+commit that set the divider of 22 (the divider of 20 before it gave an MDC
+period of 399.96 ns with the references fast, 0.04 ns short of the clause).
 
 .. table::
 
    ==========================================  =========  =========  =========
    Check                                       Available  Required   Margin
    ==========================================  =========  =========  =========
-   MDC high and low time                       199.980    160        +39.980
-   MDC period                                  399.960    400        -0.040
-   MDIO setup at the PHY                       199.294    10         +189.294
-   MDIO hold at the PHY                        199.294    10         +189.294
-   PHY output delay allowed by the sampling    344.790    300        +44.790
+   MDC high and low time                       219.978    160        +59.978
+   MDC period                                  439.956    400        +39.956
+   MDIO setup at the PHY                       219.578    10         +209.578
+   MDIO hold at the PHY                        219.578    10         +209.578
+   PHY output delay allowed by the sampling    384.594    300        +84.594
    ==========================================  =========  =========  =========
 
 The last line is the time from a rising MDC edge at the register to the
-sampling of the read bit (360 ns), less the MDC output path (primary network
+sampling of the read bit (400 ns), less the MDC output path (primary network
 (a), flop, routed net, LVCMOS25 output, board (a)) and the MDIO input path
 (board (a), pad, routed net to the synchronizer). The PHY may take 300 ns
 (IEEE 802.3, clause 22.3.4). Every line is taken with the references 100 ppm
 fast (a).
-
-The MDC period misses the clause's 400 ns by 0.04 ns, because the divider of
-20 gives exactly 400 ns at a nominal reference. The line is a known miss
-(``tests/cases/io_known_misses.txt``). A divider of 22 (``MDC_HALF_CYCLES`` of
-11 in ``psw_ctrl``) gives 439.96 ns, and that change lies outside the I/O
-cells.
 
 7 Assumed figures
 =================

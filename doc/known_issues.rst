@@ -120,13 +120,6 @@ table.
        clock runs, which hardware does not do. The rest is not traced, so a
        design cause is not excluded.
      - runs/power_up_counters.md
-   * - make io-timing, line "mdio: MDC period"
-       (tests/cases/io_known_misses.txt)
-     - MDC is the register clock divided by 20, exactly the 400 ns minimum
-       period of IEEE 802.3 clause 22 at a nominal reference, and 399.96 ns
-       with the references 100 ppm fast. A divider of 22 (``MDC_HALF_CYCLES``
-       of 11 in ``psw_ctrl``) gives 439.96 ns.
-     - runs/io_timing.md
    * - ref_loss_stopped, seeds 102 and 107 (fixed)
      - Reference B was selected at power-up when its presence detector came
        up one cycle before A's. Reference B is now taken only after 10 us

@@ -116,7 +116,7 @@ at the single-data-rate boundary of the DDR cells.
    tx_d[63:0]              out     clk_tx       byte p, low nibble on rising edge
    tx_ctl_r[7:0]           out     clk_tx       TX_EN
    tx_ctl_f[7:0]           out     clk_tx       TX_EN xor TX_ER
-   mdc                     out     clk_reg      MDIO clock, 2.5 MHz
+   mdc                     out     clk_reg      MDIO clock, 2.27 MHz
    mdio_o, mdio_oe         out     clk_reg      MDIO data out and enable
    mdio_i                  in      async        MDIO data in
    phy_rst_n               out     clk_reg      PHY reset

@@ -79,11 +79,14 @@ def main(argv):
     # MDC divided by 14, 140 ns high
     path = os.path.join(work, "ctrl_fast_mdc.v")
     with open(path, "w") as handle:
-        handle.write(ctrl.replace("MDC_HALF_CYCLES = 10", "MDC_HALF_CYCLES = 7"))
+        handle.write(ctrl.replace("MDC_HALF_CYCLES = 11", "MDC_HALF_CYCLES = 7"))
     cases.append(("mdc_fast", report_path, delays_path, path, 1, "MDC high and low time"))
 
-    # the known-miss list left out
-    cases.append(("no_misses", report_path, delays_path, ctrl_path, 1, "FAIL, mdio MDC period"))
+    # MDC divided by 20, 400 ns only at a nominal reference
+    path = os.path.join(work, "ctrl_mdc_20.v")
+    with open(path, "w") as handle:
+        handle.write(ctrl.replace("MDC_HALF_CYCLES = 11", "MDC_HALF_CYCLES = 10"))
+    cases.append(("mdc_20", report_path, delays_path, path, 1, "mdio MDC period"))
 
     # ------------------------------------------------------------------------
     # Runs
@@ -95,8 +98,7 @@ def main(argv):
         print("test_check_io: FAIL, good route refused: %s" % text.strip())
         failed += 1
     for name, report_case, delays_case, ctrl_case, expect, message in cases:
-        misses = None if name == "no_misses" else misses_path
-        code, text = run(report_case, delays_case, ctrl_case, misses, work, name)
+        code, text = run(report_case, delays_case, ctrl_case, misses_path, work, name)
         if code != expect or message not in text:
             print("test_check_io: FAIL, %s gave exit %d: %s" % (name, code, text.strip()))
             failed += 1

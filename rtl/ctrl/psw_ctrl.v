@@ -9,7 +9,7 @@ module psw_ctrl #(
     parameter RX_RUN_UNITS  = 63,
     parameter PHY_RST_CYCLES  = 500000,
     parameter PHY_WAIT_CYCLES = 250000,
-    parameter MDC_HALF_CYCLES = 10
+    parameter MDC_HALF_CYCLES = 11
 ) (
     // clocks and power-on reset
     input  wire         clk_sup,

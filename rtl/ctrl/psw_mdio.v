@@ -6,7 +6,7 @@
 module psw_mdio #(
     parameter RST_CYCLES  = 500000,
     parameter WAIT_CYCLES = 250000,
-    parameter HALF_CYCLES = 10
+    parameter HALF_CYCLES = 11
 ) (
     input  wire        clk_reg,
     input  wire [2:0]  reg_rst_n,
@@ -38,9 +38,9 @@ module psw_mdio #(
     // Frame engine
     // ------------------------------------------------------------------------
 
-    // MDC is high and low for HALF_CYCLES each (2.5 MHz). The frame changes
-    // MDIO after the falling edge and reads it just before the rising edge,
-    // 400 ns after the PHY's last possible change less the synchronizer.
+    // MDC is high and low for HALF_CYCLES each (2.27 MHz, 440 ns, above the
+    // 400 ns minimum of clause 22 with the references fast). The frame changes
+    // MDIO after the falling edge and reads it just before the rising edge.
     reg        start;
     reg        start_read;
     reg [4:0]  start_phy, start_reg;

@@ -88,6 +88,12 @@ of port 3 without its output delay, port 6's data with 40 taps, the receive
 clock net of port 5 removed, a report without detailed net timing, an MDC
 divider of 14, and the known-miss list left out.
 
+Later the divider was set to 22 (`MDC_HALF_CYCLES` of 11), and `make
+io-timing` on seed 1 then gave an MDC period of 439.956 ns (+39.956 ns), MDC
+high and low 219.978 ns and the read sampling +84.594 ns, with no known miss
+left. The known-miss case of `make io-timing-test` became an MDC divider of 20
+without a list entry, which the check refuses (7 cases, all refused).
+
 ## 4 Support of the delay element and the whole image
 
 nextpnr's ECP5 packer moves a DELAYG that drives an output pin into that
