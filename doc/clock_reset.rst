@@ -328,7 +328,7 @@ accesses the switch in the first cycle after each reset (``tb/top/tb_tests.cpp``
 tests ``reset_fabric``, ``reset_tx``, ``reset_reg`` and ``reset_rx``, and the
 reset sweep of ``tb/unit/ctrl_smoke/tb_regs.v``). The four top-level tests run
 on the integrated core, and all four passed in ``make tb-short`` at commit
-945484b.
+7824a81.
 
 4 Reference failover
 ====================
@@ -418,7 +418,7 @@ The testbench covers the two loss cases and power-up with either reference
 absent (``tb/top/tb_tests.cpp``, tests ``ref_loss_running``,
 ``ref_loss_stopped``, ``power_up_no_ref_a`` and ``power_up_no_ref_b``, and
 ``tb/unit/ctrl_smoke/tb_sup.v``). All four passed in ``make tb-short`` at
-commit 945484b.
+commit 7824a81.
 
 4.3 Limitations
 ---------------

@@ -93,6 +93,15 @@ The missed targets are given in the next table.
        descriptor, so that port sends nothing more until a fabric reset. Met
        for every other RAM.
      - runs/fault_injection.md
+   * - T9
+     - Control unit out of context with clk_sup a third above 125 MHz
+       (166 MHz), hold reported, on seeds 1 to 4.
+     - Missed on seed 2 at commit 7824a81 (164.26 MHz). Seeds 1, 3 and 4
+       reached 184.26, 180.31 and 173.37 MHz, and no seed reported a hold
+       violation. The worst path is the vote of the sequencer's state into its
+       own next state, six LUT levels of which five decode the state and its
+       registered conditions.
+     - runs/ctrl_timing.md
 
 2 Failing tests
 ===============

@@ -61,7 +61,7 @@ redone when the content of its inputs changes.
 ## Status
 
 Unless a row names another run, the figures come from CI on a fresh clone of
-commit 345f9b9 (runs/ci_345f9b9.md). After it, one message line of flow/check_timing.py (its test passed) and the control unit's RTL changed. With the control changes (runs/ctrl_timing.md), ctrl-lint, ctrl-smoke, ctrl-sync-check, tb-short (24 of 24) and fault-short (7 of 7, one known miss) passed at feb94e9. doc/known_issues.rst holds every open
+commit 345f9b9 (runs/ci_345f9b9.md). After it, one message line of flow/check_timing.py (its test passed) and the control unit's RTL changed. With the control changes (runs/ctrl_timing.md), ctrl-lint, ctrl-smoke, ctrl-sync-check, tb-short (24 of 24) and fault-short (7 of 7, one known miss) passed at 7824a81. doc/known_issues.rst holds every open
 item with its reason.
 
 | Item | Target | State | Evidence |
@@ -84,7 +84,7 @@ item with its reason.
 | Port out of context | 166 MHz (125 MHz plus a third) | missed on seeds 1 to 4, lowest clock 154.3 MHz; hold not reported | runs/port_area.md |
 | Ingress out of context | 125 MHz | open: 96.53 to 104.45 MHz on seeds 1 to 4 | runs/ingress_ooc.md |
 | Egress out of context | 125 MHz | open: 114.3 MHz (seed 1), 117.2 MHz (seed 2) at 4fd475b | runs/egress_area.md |
-| Control unit out of context | clk_sup at 166 MHz (125 MHz plus a third), hold reported | CTRL_OOC_ROW | runs/ctrl_timing.md |
+| Control unit out of context | clk_sup at 166 MHz (125 MHz plus a third), hold reported | missed on one seed: 184.26, 164.26, 180.31, 173.37 MHz on seeds 1 to 4 at 7824a81, no hold violation (110.02 MHz before, seed 1) | runs/ctrl_timing.md |
 | Latency, last byte in to first byte out, idle port, full load | 10 us | met: 9.133 us over 300 probes at full length (derived bound 9.80 us) | runs/tb_full_0e6655a.md |
 | Failover | 1 ms | derived 47.7 us, 49.9 us at the slowest oscillator; reference-loss tests pass | doc/specification.rst section 9.3 |
 | Scrub | every resident word per 100 ms | derived 11.18 ms per pass for 1,024-word RAMs | doc/specification.rst section 7.1 |
