@@ -21,7 +21,8 @@ On the routed image (be8406e, seed 1, runs/pnr_full_3.md) clk_sup reached
 76.03 MHz. Its worst path ran from the voter of reference A's presence
 monitor through the monitor's compare, across the die into the sequencer's
 shared next state and out to copy 1 of the sequencer, nine LUTs and
-10.78 ns of routing:
+10.78 ns of routing. The earlier route of the same placement, without every
+clock constraint, shows its two longest nets:
 
     routing  2.34  8.01 Net u_sup.present_a[0] (29,4) -> (83,5)
     routing  2.38 13.32 Net u_sup.d[40] (78,9) -> (110,24)
@@ -56,13 +57,13 @@ The tick counter registers its tick and unit flags, and each port monitor
 registers them again. The sequencer's timer limits, the activity summary and
 the failover count increment are registered flags, and the restart of the
 timer is registered and clears the timer, toggle counts and flags a cycle
-later. The worst supervisor path out of context is now the vote of the
-sequencer state into its hold requests, six LUTs:
+later. At 7f86f6d the worst supervisor path out of context was the vote of
+the sequencer state into its hold requests, six LUTs:
 
     clk-to-q  0.40  0.40 Source u_sup.u_seq.u_copy2.own_TRELLIS_FF_Q_45.Q
     logic     0.18  5.64 Source u_sup.g_seq[0].tx_h_d_LUT4_Z.F
     setup     0.00  5.76 Source u_sup.u_copy0.own_TRELLIS_FF_Q_1.DI
-    1.48 ns logic, 4.29 ns routing   (seed 4, 173.55 MHz)
+    1.48 ns logic, 4.29 ns routing   (7f86f6d, seed 4, 173.55 MHz)
 
 The added registers lengthen the failover by eight supervisor cycles. The
 bound is now 47.7 us (49.9 us at the slowest oscillator) against 1 ms, and a
@@ -74,7 +75,12 @@ Resets. `psw_core` and `psw_ctrl` take the three power-on copies
 (`por_n[2:0]`). Every reset synchronizer copy is a kept module whose one LUT
 votes them and adds its hold request, which is the vote of the supervisor's
 hold register for that copy. The activity flag modules are kept too and vote
-the copies themselves.
+the copies themselves. The statistics pre-counters and their take gate,
+which only power-on clears, now use the fabric domain's own power-on
+synchronizers (`u_por_fab`), so no flop outside the supervisor domain takes
+the power-on copies directly. This changes the boundary of `psw_core`, so
+`tb/top/tb_top.v` drives the three copies from its one `por_n`, and the stub
+core takes them as well.
 
 At commit 945484b the hold requests were taken from each copy's own flop,
 which removed the voter from those crossings. `make fault-short` then failed
@@ -90,12 +96,7 @@ at 52.9 us. The tick stage (`+unit=u_time`) and the isolation flags
 (`+unit=u_iso`) passed alone. One such flip cleared one reset copy of a
 receive domain for a supervisor cycle and two receive cycles, longer than a
 flip of a synchronizer flop does. The hold requests are voted again
-(feb94e9), and `regs_sample` then masked all 1,443 flips. The statistics pre-counters and their take gate,
-which only power-on clears, now use the fabric domain's own power-on
-synchronizers (`u_por_fab`), so no flop outside the supervisor domain takes
-the power-on copies directly. This changes the boundary of `psw_core`, so
-`tb/top/tb_top.v` drives the three copies from its one `por_n`, and the stub
-core takes them as well.
+(feb94e9), and `regs_sample` then masked all 1,443 flips.
 
 Quasi-static data. The error log copies its snapshots into register-domain
 registers when the walker takes the synchronized request. The register file
