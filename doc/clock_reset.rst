@@ -362,12 +362,12 @@ the hold flop). The port returns once its clock has run without a gap for 64
 units of 1,664 cycles (1.03 ms). The sequencer state, its timers, the
 failover count, the monitors and the flags between them are triplicated.
 
-At the slowest oscillator (15 % slow, 87.8 MHz) the loss reaches the sequencer after
-1.20 us and a stopped receive clock isolates its port within 1.23 us. A
-25 MHz reference stays high and low for at least 18 ns each (45 % to 55 %
-duty, assumed), longer than the 11.4 ns period of that slowest clock, so every
-rising edge is sampled and no phase is missed. The divider of the oscillator
-is kept at 3.
+At the slowest oscillator (15 % slow, 87.8 MHz) the loss reaches the
+sequencer after 1.20 us and a stopped receive clock isolates its port within
+1.23 us. A 25 MHz reference stays high and low for at least 18 ns each (45 %
+to 55 % duty, assumed), longer than the 11.4 ns period of that slowest clock,
+so every rising edge is sampled and no phase is missed. The divider of the
+oscillator is kept at 3.
 
 4.2 Sequences
 -------------
