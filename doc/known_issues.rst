@@ -41,11 +41,17 @@ The missed targets are given in the next table.
        118.41 against 125; clk_reg, qspi_sck and the other five receive
        clocks met. No hold violation reported. Seven crossings (clk_sup into
        four receive clocks and clk_fab, clk_fab and clk_tx into clk_reg)
-       exceed the shorter clock period. Every worst path is three quarters
+       exceeded the shorter clock period. Every worst path is three quarters
        routing between copy columns. The region check passed on the routed
        placement (25,717 copy cells). A first route of 04ce2e7 gave clk_fab
-       69.58 MHz. Other seeds not routed.
-     - runs/pnr_full_3.md
+       69.58 MHz. After the control unit's changes (945484b, seed 1):
+       clk_sup 118.02 MHz, clk_fab 72.14, clk_tx 80.13, rgmii_rxc[2] and
+       [3] at 114.42 and 118.01, no hold violation, every one of 60 bounded
+       crossings within its bound, region check passed (25,922 copy cells).
+       The worst clk_sup path runs between a port monitor's copy-0 flop,
+       fixed by the floorplan, and its logic 25 rows away. Other seeds not
+       routed, and the final commit not routed.
+     - runs/pnr_full_3.md, runs/ctrl_timing.md
    * - T3
      - Unit LUT counts near the customer's estimates (not a target to pad or
        cut to).

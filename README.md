@@ -78,7 +78,7 @@ item with its reason.
 | Netlist check of copies and voters | every group in three copies with voters | met: 253 groups, 5,161 bits (70 groups voted in every copy, 183 with one shared next state voted in copy 0), 15 reset synchronizers (945484b) | make synth |
 | Planted-fault table | every fault caught | met: 4 of 4 | make faults |
 | Fit on the LFE5U-85F-8 | image places and routes | met: 55,026 logic cells of 83,640 (65 %) after packing, 46,006 LUT4 against the 47,400 estimate; placed and routed with the copies in their regions (be8406e, seed 1) | runs/pnr_full_3.md |
-| Every clock met, hold included, on the full device | all clocks, committed seed and one of three others | missed: routed at be8406e, seed 1: clk_fab 67.97 MHz (93.75), clk_tx 87.77 (125), clk_sup 76.03 (125), rgmii_rxc[2], [3], [5] 114.05 to 118.62 (125), the rest met; no hold violation reported; seven crossings over their bound; other seeds not routed | runs/pnr_full_3.md |
+| Every clock met, hold included, on the full device | all clocks, committed seed and one of three others | missed: routed at 945484b, seed 1: clk_fab 72.14 MHz (93.75), clk_tx 80.13 (125), clk_sup 118.02 (125), rgmii_rxc[2], [3] 114.42 and 118.01 (125), the rest met; no hold violation reported; every crossing within its bound (seven over at be8406e); other seeds and the final commit not routed | runs/ctrl_timing.md, runs/pnr_full_3.md |
 | Three copies in disjoint regions on the routed placement | region check passes | met: 25,717 copy cells in 3 disjoint regions of interleaved columns (be8406e and 04ce2e7, seed 1) | runs/pnr_full_3.md |
 | Realigner out of context | 125 MHz | met: 131.4 to 134.1 MHz | runs/realigner_ooc.md |
 | Port out of context | 166 MHz (125 MHz plus a third) | missed on seeds 1 to 4, lowest clock 154.3 MHz; hold not reported | runs/port_area.md |

@@ -171,7 +171,52 @@ LUT and clear, for example:
 (7f86f6d, seed 1, before the hold requests were voted again, which adds the
 voter LUT to this path.)
 
-FULL_RESULTS
+The full image at commit 945484b was synthesized, placed and routed on seed 1
+with `make pnr` (the committed two-step flow with the copies in their
+regions, router1, every clock constrained). This commit still took the hold
+requests from each copy's own flop and had the four-bit state. The routed
+figures are given in the next table.
+
+| Item | be8406e, seed 1 (runs/pnr_full_3.md) | 945484b, seed 1 |
+|------|------|------|
+| clk_sup (125 MHz) | 76.03 MHz | 118.02 MHz, missed |
+| clk_fab (93.75 MHz) | 67.97 MHz | 72.14 MHz, missed |
+| clk_tx (125 MHz) | 87.77 MHz | 80.13 MHz, missed |
+| clk_reg (50 MHz) | met | 69.33 MHz |
+| rgmii_rxc missed | [2], [3], [5] | [2] 114.42, [3] 118.01 MHz |
+| hold violations | 0 | 0 |
+| crossings over their bound | 7 | 0 of 60 bounded |
+| clk_sup -> rgmii_rxc[0] to [7] | 8.70 to 9.05 ns (bound 8) | 2.78 to 5.52 ns |
+| clk_sup -> clk_fab | 8.32 ns (bound 8) | 4.34 ns |
+| clk_fab -> clk_reg | 10.70 ns (bound 10.67) | 2.06 ns |
+| clk_tx -> clk_reg | 8.44 ns (bound 8) | 2.63 ns |
+| qspi_sck -> clk_reg | 8.49 ns (bound 20) | 3.92 ns |
+| region check | passed, 25,717 copy cells | passed, 25,922 copy cells |
+
+`flow/check_timing.py` failed on five clocks and nothing else:
+
+    clock $glbnet$clk_sup at 118.02 MHz, target 125.00 MHz
+    clock clk_fab at 72.14 MHz, target 93.76 MHz
+    clock clk_tx at 80.13 MHz, target 125.00 MHz
+    check_timing: FAIL: 5 timing problems
+
+The supervisor's worst path is now inside one port monitor. Copy 0 of port
+5's monitor state was placed by the floorplan at (84,27), while its next-state
+logic sits at (102,2) near the port, and the two nets between them take
+5.14 ns of the 8.47 ns:
+
+    routing  2.71  3.11 Net g_port[5].u_port.u_state.own0[5] (84,27) -> (102,2)
+    routing  2.43  8.47 Net g_port[5].u_port.d[4] (103,4) -> (84,27)
+    1.29 ns logic, 7.18 ns routing
+
+The logic of the path is four LUTs. The floorplan fixes every copy cell at
+the nearest legal place in its region to its spot in the placement without
+regions, and the placer cannot move it afterwards (known issues, section 4),
+so this is a placement matter rather than a logic depth. The transmit and
+fabric clocks, whose worst paths are in the port and ingress units, were not
+part of this work. Their worst paths are in the port unit (the receive FIFO
+state of port 3 and the transmit MAC of port 0), and their figures moved with
+the new placement.
 
 ## 5 Not run or not checked
 
