@@ -213,10 +213,14 @@ The logic of the path is four LUTs. The floorplan fixes every copy cell at
 the nearest legal place in its region to its spot in the placement without
 regions, and the placer cannot move it afterwards (known issues, section 4),
 so this is a placement matter rather than a logic depth. The transmit and
-fabric clocks, whose worst paths are in the port and ingress units, were not
-part of this work. Their worst paths are in the port unit (the receive FIFO
-state of port 3 and the transmit MAC of port 0), and their figures moved with
-the new placement.
+fabric clocks were not part of this work. Their worst paths are in the port
+unit (the receive FIFO state of port 3 and the transmit MAC of port 0), and
+their figures moved with the new placement.
+
+At 7824a81, `ctrl-lint`, `ctrl-smoke`, `ctrl-plant` (five plants caught),
+`ctrl-sync-check`, `lint-rtl`, `tb-short` (24 of 24) and `fault-short` (7 of
+7, with the descriptor RAMs' listed miss; `regs_sample` masked 1,443 of
+1,443 flips) passed.
 
 ## 5 Not run or not checked
 
@@ -228,7 +232,7 @@ the new placement.
   their own targets in every case (clk_fab 101 to 109 MHz against 125).
 - The multiplexer LUT's clock input against its gate flop's clock pin is not
   checked by any run (the clock and reset plan, section 1).
-- `tb-short` and `fault-short` were run at 7824a81 (section 4). `tb-full`,
-  `fault-full` and the other units' out-of-context runs were not run.
+- `tb-full`, `fault-full` and the other units' out-of-context runs were not
+  run after these changes.
 - The qspi to reg crossing had 8.49 ns of logic on be8406e against its 20 ns
   bound and was not over. It now ends on a register as well.
