@@ -94,12 +94,13 @@ module psw_clk_sup #(
     // before, which is safe because the selection changes only on the way
     // out of the running state, and that state is not entered again for at
     // least 54 cycles.
-    // {ok_a, ok_b, switch}
     localparam W = 51;
 
     wire [3*W-1:0] q;
-    wire [8:0]     ref_q;
-    wire [8:0]     ref_d;
+
+    // {ok_a, ok_b, switch}
+    wire [8:0] ref_q;
+    wire [8:0] ref_d;
 
     genvar k, p;
     generate
