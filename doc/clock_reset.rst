@@ -328,7 +328,7 @@ accesses the switch in the first cycle after each reset (``tb/top/tb_tests.cpp``
 tests ``reset_fabric``, ``reset_tx``, ``reset_reg`` and ``reset_rx``, and the
 reset sweep of ``tb/unit/ctrl_smoke/tb_regs.v``). The four top-level tests run
 on the integrated core, and all four passed in ``make tb-short`` at commit
-945484b.
+7824a81.
 
 4 Reference failover
 ====================
@@ -362,12 +362,12 @@ the hold flop). The port returns once its clock has run without a gap for 64
 units of 1,664 cycles (1.03 ms). The sequencer state, its timers, the
 failover count, the monitors and the flags between them are triplicated.
 
-At the slowest oscillator (15 % slow, 87.8 MHz) the loss reaches the sequencer after
-1.20 us and a stopped receive clock isolates its port within 1.23 us. A
-25 MHz reference stays high and low for at least 18 ns each (45 % to 55 %
-duty, assumed), longer than the 11.4 ns period of that slowest clock, so every
-rising edge is sampled and no phase is missed. The divider of the oscillator
-is kept at 3.
+At the slowest oscillator (15 % slow, 87.8 MHz) the loss reaches the
+sequencer after 1.20 us and a stopped receive clock isolates its port within
+1.23 us. A 25 MHz reference stays high and low for at least 18 ns each (45 %
+to 55 % duty, assumed), longer than the 11.4 ns period of that slowest clock,
+so every rising edge is sampled and no phase is missed. The divider of the
+oscillator is kept at 3.
 
 4.2 Sequences
 -------------
@@ -418,7 +418,7 @@ The testbench covers the two loss cases and power-up with either reference
 absent (``tb/top/tb_tests.cpp``, tests ``ref_loss_running``,
 ``ref_loss_stopped``, ``power_up_no_ref_a`` and ``power_up_no_ref_b``, and
 ``tb/unit/ctrl_smoke/tb_sup.v``). All four passed in ``make tb-short`` at
-commit 945484b.
+commit 7824a81.
 
 4.3 Limitations
 ---------------
