@@ -14,7 +14,8 @@ module psw_fwd_table (
     input  wire [47:0]   lk_da,
     input  wire [47:0]   lk_sa,
     input  wire [8:0]    lk_da_set,
-    input  wire [8:0]    lk_da_set_next,
+    input  wire [8:0]    lk_da_set_fetch,   // set of the entry behind the head
+    input  wire          lk_fetch,          // that entry becomes the head
     input  wire [8:0]    lk_sa_set,
     input  wire [2:0]    room,
     output wire [2:0]    lk_take,
@@ -215,10 +216,18 @@ module psw_fwd_table (
             // and without its step
             wire [9*9-1:0] watch = {scrub_set + 9'd1, scrub_set, age_set + 9'd1, age_set,
                                     flush_set + 9'd1, flush_set, tbl_index[10:2],
-                                    lk_da_set_next, learn_pend ? learn_set : lk_sa_set};
+                                    lk_da_set, learn_pend ? learn_set : lk_sa_set};
             for (w = 0; w < 9; w = w + 1) begin : g_watch
-                assign busy_d[k*BW + 2*w +: 2] = {set == watch[w*9 +: 9],
-                                                   ahead(s[0 +: 3*PW], watch[w*9 +: 9])};
+                if (w == 1) begin : g_head
+                    // The next head is compared both ways, and the commit
+                    // unit's fetch, which comes late, selects.
+                    wire [1:0] keep  = {set == lk_da_set, ahead(s[0 +: 3*PW], lk_da_set)};
+                    wire [1:0] moved = {set == lk_da_set_fetch, ahead(s[0 +: 3*PW], lk_da_set_fetch)};
+                    assign busy_d[k*BW + 2*w +: 2] = lk_fetch ? moved : keep;
+                end else begin : g_set
+                    assign busy_d[k*BW + 2*w +: 2] = {set == watch[w*9 +: 9],
+                                                       ahead(s[0 +: 3*PW], watch[w*9 +: 9])};
+                end
             end
             assign busy_d[k*BW + 18 +: 3] = {took_scrub, took_age, took_host && host_flush};
             if (k == 0) begin : g_read
