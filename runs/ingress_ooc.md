@@ -306,3 +306,91 @@ into its port state again, and seed 1 keeps a shorter staging address path:
 The lowest of the four seeds went from 93.34 to 96.53 MHz and their mean from
 98.55 to 100.14 MHz. The target of 125 MHz is still missed by 22.8 % on the
 lowest seed. Hold was not checked.
+
+## 7 Registered receive FIFO pop and decisions made ahead
+
+### 7.1 Cause
+
+On the whole image (be8406e, seed 1) the worst fabric path ran from a port's
+receive FIFO read state through the FIFO's output slots and into the fill's
+pop decision, 30 columns away, and back into the FIFO, 14.7 ns. Out of
+context the same decision was the limit of the unit. At 92d996a (the fill of
+be8406e) the worst path of seed 2 ran from the voted port state through the
+position, the pop decision and the arbiters' request logic back into the
+state, ten LUTs deep:
+
+    clk-to-q  0.40   0.40 Source u_fill.g_state[3].u_state.u_copy0.own_TRELLIS_FF_Q_28.Q
+    logic     0.18   1.92 Source u_fill.g_copy[0].g_port[3].pos_LUT4_Z_D_LUT4_Z.F
+    logic     0.18   5.74 Source u_fill.offer_low_d_LUT4_Z_6_C_..._LUT4_Z.F
+    setup     0.00   9.82 Source u_fill.g_state[3].u_state.u_copy1.own_TRELLIS_FF_Q_26.M
+    2.38 ns logic, 7.45 ns routing
+
+### 7.2 Fix
+
+The changes, in the order in which they were timed, were these:
+
+| Run | Commit  | Change |
+|-----|---------|--------|
+| 29  | d389c78 | input buffer of two words and a spare per port, `rxf_pop` from the flop of copy 0 of a triplicated group, room flag registered with the port state |
+| 30  | 467f312 | whether a word may be taken decided a cycle ahead for each word count, position kept in the port state |
+| 31  | 4c50e55 | staging read address made a cycle ahead, arbiters pick a cycle ahead into registered indices, one sequence incrementer per port |
+| 32  | a1072d0 | packer read pointers copied into a triplicated register before the room checks, input buffer next state selected last by the take |
+| 33  | 405c1b3 | header CRC-16 and address hash as one XOR per output bit |
+
+Run 29 alone was slower (95.17 MHz, seed 1), because the fill's pop decision
+now ran on into the buffer's pop flop:
+
+    clk-to-q  0.40   0.40 Source u_fill.g_state[3].u_state.u_copy1.own_TRELLIS_FF_Q_24.Q
+    logic     0.18   9.89 Source u_fill.g_input[3].u_input.next_LUT4_Z.F
+    setup     0.00  10.51 Source u_fill.g_input[3].u_input.u_copy0.own_TRELLIS_FF_Q.M
+
+Run 30 took the decision out of that path. The fill keeps, for each word count
+0 to 3, a flag that says whether such a word may be taken, made in the cycle
+before from each outcome's next state and selected by the outcome. The flags
+count a half granted in that cycle as still pending, so they can hold a word
+back one cycle (1.2 % of the flag checks in the smoke bench, seed 1) but never allow
+one that the full rule refuses. The consume decision is then a select of
+registered flags by the head word's count.
+
+The worst paths of run 33 are no longer in the fill. Seeds 1 and 2 end in the
+forwarding table's busy compares, behind the commit unit's pending fetch on
+seed 2, where a 2.46 ns route crosses the die:
+
+    seed 2  clk-to-q  0.40   0.40 Source u_commit.u_pend_ptr.u_copy1.own_TRELLIS_FF_Q_5.Q
+            routing   2.46   4.67 Net u_commit.g_pend[0].fetch_LUT4_Z_D[2] (84,54) -> (55,37)
+            setup     0.00  10.23 Source u_commit.u_table.u_busy.u_copy0.own_TRELLIS_FF_Q.M
+            2.19 ns logic, 8.03 ns routing
+
+### 7.3 Results
+
+`flow/ooc.sh` with the files of `mk/ingress.mk` was run at 125 MHz on an
+export of each commit, at most three seeds side by side. Fmax is in MHz.
+
+| Run | Commit  | LUT4   | CCU2C | FF    | DP16KD | TRELLIS_COMB | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|-----|---------|-------:|------:|------:|-------:|-------------:|-------:|-------:|-------:|-------:|
+| --  | 92d996a | 9,609  | 271   | 7,192 | 19     | 10,787       | 103.37 | 101.79 | 101.85 | 102.73 |
+| 29  | d389c78 | 10,344 | 271   | 8,056 | 19     | --           | 95.17  | --     | --     | --     |
+| 30  | 467f312 | 10,738 | 271   | 8,248 | 19     | --           | 101.51 | 101.71 | --     | --     |
+| 31  | 4c50e55 | 10,769 | 335   | 8,254 | 19     | --           | 108.48 | 108.91 | 112.82 | --     |
+| 32  | a1072d0 | 10,886 | 335   | 8,446 | 19     | --           | 112.16 | 111.69 | 110.69 | --     |
+| 33  | 405c1b3 | 10,666 | 335   | 8,446 | 19     | 12,008       | 112.28 | 97.76  | 112.89 | 108.62 |
+
+Hold was judged as `flow/check_timing.py` judges it: every log of the table
+has the critical path reports after routing and no `Hold/min time
+violations` line, which nextpnr prints only when it finds a violation. Run 33
+passes `flow/check_tmr.py` on its netlist (run 32 gave 31 groups and 1,033
+protected bits, with the eight `u_input` groups). The unit grew by 1,057 LUT4
+(11 %), 64 CCU2C and 1,254 FF, most of them the 744 word flops of the input
+buffers, their 96 flag flops and the 192 flops of the copied read pointers.
+
+### 7.4 Not met and not checked
+
+125 MHz is missed on every seed, by 9.7 % on the best seed and by 21.8 % on
+seed 2 of run 33. The 93.75 MHz fabric clock is met out of context on every
+seed timed. The remaining paths are the forwarding table's busy compares, the
+table's write-back encoding in stage W, the packer's admission front end from
+`adm_ack` and the staging scrub agent, each eight to ten LUTs after the
+mapper's area recovery, with about four fifths routing. The change in the
+receive FIFO's timing on the whole image, where the loop of section 7.1 was
+worst, was not routed. Seed 4 was run only for the first and last rows, and
+the rows between were not run on every seed.
