@@ -48,14 +48,14 @@ module psw_ingress_input (
     // ------------------------------------------------------------------------
     // A pop is asked for only if the slots in use after this cycle, counting
     // the word that this cycle's pop may bring, leave one free. It does not
-    // wait for rxf_valid, so two slots carry one word per cycle.
-    // Both outcomes of the fill's take are formed first and the take selects
-    // last, because it is the latest signal.
-    wire [2:0] left      = take ? {1'b0, used[2:1]} : used;
-    wire [2:0] kept      = in ? {used[1:0], 1'b1} : used;
-    wire [2:0] moved     = in ? {used[2:1], 1'b1} : {1'b0, used[2:1]};
-    wire       pop_kept  = !(rxf_pop ? used[0] : used[1]);
-    wire       pop_moved = !(rxf_pop ? used[1] : used[2]);
+    // wait for rxf_valid, so two slots carry one word per cycle. Both
+    // outcomes of the fill's take are formed first, and the take, which is
+    // the latest signal, selects last.
+    wire [2:0] left       = take ? {1'b0, used[2:1]} : used;
+    wire [2:0] kept       = in ? {used[1:0], 1'b1} : used;
+    wire [2:0] moved      = in ? {used[2:1], 1'b1} : {1'b0, used[2:1]};
+    wire       pop_kept   = !(rxf_pop ? used[0] : used[1]);
+    wire       pop_moved  = !(rxf_pop ? used[1] : used[2]);
     wire [3:0] next_kept  = {kept, pop_kept};
     wire [3:0] next_moved = {moved, pop_moved};
 
