@@ -50,8 +50,8 @@ module psw_ingress_fill (
     // ------------------------------------------------------------------------
     // Input buffers
     // ------------------------------------------------------------------------
-    // Each port's words wait in a buffer of two, so that the pop is a flop
-    // and the fill's decision reads only registers of this unit.
+    // Each port's words wait in a buffer of two and a spare, so that the pop
+    // is a flop and the fill's decision reads only registers of this unit.
     wire [7:0]   head_valid;
     wire [247:0] head;                  // port p at [p*31 +: 31]
     wire [7:0]   consume_0;
