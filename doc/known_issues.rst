@@ -68,12 +68,16 @@ The missed targets are given in the next table.
      - runs/port_ooc.md, runs/port_area.md
    * - T5
      - Ingress out of context at 125 MHz.
-     - Missed: 96.53 to 104.45 MHz on seeds 1 to 4 at commit d63dfe6
-       (93.34 to 103.06 MHz at 1784b01), above the 93.75 MHz fabric clock
-       but 22.8 % short on the lowest seed. About four fifths of each worst
-       path is routing. The worst paths run from the fill's voted port state
-       through its pop decision back into that state, and from the packer's
-       read state into the staging read address.
+     - Missed: 107.90 to 112.01 MHz on seeds 1 to 4 at commit dd8adbf
+       (101.79 to 103.37 MHz at 92d996a), above the 93.75 MHz fabric clock
+       but 13.7 % short on the lowest seed. The receive FIFO pop is a flop
+       of the ingress behind a two-word input buffer, and the fill's take,
+       the arbiters' picks and the staging read address are decided a cycle
+       ahead, so the fill and the packer's read address are off the worst
+       paths. Those are now the forwarding table's write data in stage W,
+       the packer's admission front end, the staging scrub agent and the
+       table's busy compares, eight to ten LUTs after the mapper's area
+       recovery, with about four fifths routing.
      - runs/ingress_ooc.md, runs/ingress_area.md
    * - T6
      - Egress out of context at 125 MHz.

@@ -336,6 +336,7 @@ The changes, in the order in which they were timed, were these:
 | 31  | 4c50e55 | staging read address made a cycle ahead, arbiters pick a cycle ahead into registered indices, one sequence incrementer per port |
 | 32  | a1072d0 | packer read pointers copied into a triplicated register before the room checks, input buffer next state selected last by the take |
 | 33  | 405c1b3 | header CRC-16 and address hash as one XOR per output bit |
+| 34  | dd8adbf | table compares the next head's set with and without the pending fetch, and the fetch selects last |
 
 Run 29 alone was slower (95.17 MHz, seed 1), because the fill's pop decision
 now ran on into the buffer's pop flop:
@@ -348,18 +349,47 @@ Run 30 took the decision out of that path. The fill keeps, for each word count
 0 to 3, a flag that says whether such a word may be taken, made in the cycle
 before from each outcome's next state and selected by the outcome. The flags
 count a half granted in that cycle as still pending, so they can hold a word
-back one cycle (1.2 % of the flag checks in the smoke bench, seed 1) but never allow
-one that the full rule refuses. The consume decision is then a select of
-registered flags by the head word's count.
+back one cycle (1.2 % of the flag checks in the smoke bench, seed 1) but
+never allow one that the full rule refuses. The consume decision is then a
+select of registered flags by the head word's count.
 
-The worst paths of run 33 are no longer in the fill. Seeds 1 and 2 end in the
-forwarding table's busy compares, behind the commit unit's pending fetch on
-seed 2, where a 2.46 ns route crosses the die:
+Four checks were added to the ingress smoke bench: every word the fill
+consumes is compared with the word popped, in order; a port that presents a
+word in every cycle must never leave the fill without a word inside a frame
+(phase 10); a pop flop forced high with a full buffer must land its word in
+the spare slot and lose nothing (phase 11); and in every cycle the fill's
+flags and the packer's read address made ahead are compared with the full
+rule and with the pointer of the port read. Each was seen to fail on a broken
+copy of the RTL: a pop rule that keeps one word (7,040 of 14,080 cycles
+without a word), a spare slot that never loads (a consumed word differs from
+its pop, and the frame is short by three bytes), a room flag forced true, and
+a read address without the step of a read of the same port.
+
+From run 32 on, the worst paths are no longer in the fill. Run 32 ended in
+the address hash on two seeds, which the serial CRC form had mapped eight LUTs
+deep, and run 33 cut it. Seeds 1 and 2 of run 33 then ended in the forwarding
+table's busy compares, on seed 2 behind the commit unit's pending fetch,
+where a 2.46 ns route crosses the die:
 
     seed 2  clk-to-q  0.40   0.40 Source u_commit.u_pend_ptr.u_copy1.own_TRELLIS_FF_Q_5.Q
             routing   2.46   4.67 Net u_commit.g_pend[0].fetch_LUT4_Z_D[2] (84,54) -> (55,37)
             setup     0.00  10.23 Source u_commit.u_table.u_busy.u_copy0.own_TRELLIS_FF_Q.M
             2.19 ns logic, 8.03 ns routing
+
+Run 34 compares the next head's set both ways and lets the fetch select, and
+seed 2 went from 97.76 to 109.93 MHz. Its worst paths are the table's write
+data in stage W (seed 1), the packer's admission front end (seeds 2 and 4)
+and the staging scrub agent into the RAM's enables (seed 3):
+
+    seed 1  clk-to-q  0.40   0.40 Source u_commit.u_table.u_state.u_copy2.own_TRELLIS_FF_Q_91.Q
+            setup     0.13   8.93 Source u_commit.u_table.u_ram.mem.0.1.DIB14
+            2.14 ns logic, 6.78 ns routing
+    seed 2  clk-to-q  0.40   0.40 Source u_packer.u_state.u_copy2.own_TRELLIS_FF_Q_126.Q
+            setup     0.00   9.10 Source u_packer.u_state.u_copy0.own_TRELLIS_FF_Q_91.M
+            1.65 ns logic, 7.44 ns routing
+    seed 3  clk-to-q  0.40   0.40 Source u_staging.u_scrub.u_copy1.own_TRELLIS_FF_Q_12.Q
+            setup     0.16   9.27 Source u_staging.u_ram_high.mem.0.3.CEA
+            2.17 ns logic, 7.09 ns routing
 
 ### 7.3 Results
 
@@ -374,23 +404,31 @@ export of each commit, at most three seeds side by side. Fmax is in MHz.
 | 31  | 4c50e55 | 10,769 | 335   | 8,254 | 19     | --           | 108.48 | 108.91 | 112.82 | --     |
 | 32  | a1072d0 | 10,886 | 335   | 8,446 | 19     | --           | 112.16 | 111.69 | 110.69 | --     |
 | 33  | 405c1b3 | 10,666 | 335   | 8,446 | 19     | 12,008       | 112.28 | 97.76  | 112.89 | 108.62 |
+| 34  | dd8adbf | 10,717 | 335   | 8,446 | 19     | 12,059       | 112.01 | 109.93 | 107.90 | 108.73 |
 
 Hold was judged as `flow/check_timing.py` judges it: every log of the table
 has the critical path reports after routing and no `Hold/min time
-violations` line, which nextpnr prints only when it finds a violation. Run 33
-passes `flow/check_tmr.py` on its netlist (run 32 gave 31 groups and 1,033
-protected bits, with the eight `u_input` groups). The unit grew by 1,057 LUT4
-(11 %), 64 CCU2C and 1,254 FF, most of them the 744 word flops of the input
-buffers, their 96 flag flops and the 192 flops of the copied read pointers.
+violations` line, which nextpnr prints only when it finds a violation. The
+netlists of runs 32 and 34 pass `flow/check_tmr.py` with 31 groups and 1,033
+protected bits, the eight `u_input` groups and `u_seen` among them. From
+92d996a to run 34 the unit grew by 1,108 LUT4 (11.5 %), 64 CCU2C and 1,254
+FF, most of them the 744 word flops of the input buffers, their 96 flag flops
+and the 192 flops of the copied read pointers.
 
 ### 7.4 Not met and not checked
 
-125 MHz is missed on every seed, by 9.7 % on the best seed and by 21.8 % on
-seed 2 of run 33. The 93.75 MHz fabric clock is met out of context on every
-seed timed. The remaining paths are the forwarding table's busy compares, the
-table's write-back encoding in stage W, the packer's admission front end from
-`adm_ack` and the staging scrub agent, each eight to ten LUTs after the
-mapper's area recovery, with about four fifths routing. The change in the
-receive FIFO's timing on the whole image, where the loop of section 7.1 was
-worst, was not routed. Seed 4 was run only for the first and last rows, and
-the rows between were not run on every seed.
+At dd8adbf the unit reaches 107.90 to 112.01 MHz on seeds 1 to 4, against
+101.79 to 103.37 MHz at 92d996a. 125 MHz is missed on every seed, by 13.7 %
+on the lowest. The 93.75 MHz fabric clock is met out of context on every
+seed timed. The remaining paths are the forwarding table's write data in
+stage W, the packer's admission front end, the staging scrub agent and the
+table's busy compares, each eight to ten LUTs after the mapper's area
+recovery, with about four fifths routing. The whole image was not routed, so
+the effect on the receive FIFO loop of section 7.1 is not measured. Seed 4
+was run only for 92d996a, 405c1b3 and dd8adbf, and the rows between them not
+on every seed. The commits after dd8adbf change only comments and documents.
+`make ingress-lint`, `make ingress-smoke`, `make tb-short` (24 passed) and
+`make fault-short` (7 passed with the listed miss ram_double_desc) passed at
+405c1b3 and again at d5442e8. The fault-injection enumeration lists 245
+groups and 5,302 bits per copy, the fill's 19 groups and 470 bits among them.
+`make fault-full`, the planted-fault table and the model runs were not run.
