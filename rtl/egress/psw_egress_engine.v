@@ -95,8 +95,8 @@ module psw_egress_engine (
     // two (72,64) decoders, low half at [71:0]
     // The syndrome, the parity and the two halves of the position compare
     // are kept as nets, so that the correction of a bit is one LUT behind
-    // them. Left to itself, synthesis shares the XOR trees into eight
-    // levels, the worst path of the unit at 125 MHz.
+    // them. The common decoder was mapped in eight levels here. ABC9 still
+    // shares the XOR trees of the syndrome bits, up to five levels deep.
     localparam DW = 64;
     localparam R  = 7;
     `include "psw_ecc_func.vh"
@@ -197,10 +197,9 @@ module psw_egress_engine (
             // from one-hot copies of the rings. The rotation starts above the
             // last ring granted, or at a ring whose issue was blocked last
             // cycle. Both starts are kept as thermometers, so that neither
-            // the issue check nor an index compare precedes the order. Every
-            // ring's eligibility and the pairwise order are kept as nets, so
-            // a request from a reader, which arrives over a long route,
-            // passes three LUTs to its grant bit.
+            // the issue check nor an index compare precedes the order, which
+            // is ready while the readers' requests are still on their long
+            // routes.
             (* keep *) wire [7:0]  elig;
             (* keep *) wire [7:0]  above;
             (* keep *) wire [63:0] ahead;   // ring j goes ahead of ring i at [i*8 + j]
