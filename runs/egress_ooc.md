@@ -254,3 +254,116 @@ detected) all passed.
 Not run: seeds other than 1 and 2, hold timing, the integrated design,
 `make model` (the admission order and the messages of the ring model are
 unchanged, so the model was not edited), and the full-length testbench.
+
+## 8 Timing closure pass
+
+The runs of this section start from the egress RTL of commit 04ce2e7 (the
+tree at 92d996a). Every run used `flow/ooc.sh` with the arguments that
+`make egress-ooc` passes, on a snapshot of the RTL at the named commit, with
+at most three seeds side by side. Hold was read from nextpnr's report with
+`flow/check_timing.py`, which found no hold violation in any run of this
+section. Each RTL change passed `make egress-lint egress-smoke` before its
+run. The RTL that is kept (7f8c592) is that of e3388d1 with two comments
+reworded. `make egress-ooc` now runs seeds 1 to 4, at most three at a time,
+and passes only if every seed meets 125 MHz and `flow/check_timing.py`
+passes on it.
+
+### 8.1 Causes and fixes
+
+The reader's output stage combined its emit decision with `txf_ready`, so the
+enables of the output word and the skid waited on the port's long net. The
+reader now computes the next output state for both values of `txf_ready`
+from registers, and `txf_ready` selects between them in the last LUT ahead of
+the flops (kept nets hold the split). The skid loads every new chunk while it
+is empty, so its enable never sees `txf_ready`. No run of this section has a
+worst path through `txf_ready`.
+
+The baseline runs showed three other causes. The descriptor FIFO's pop ran
+from the pointers to the RAM's read enable, placed across the die, and back
+to the read pointer (seed 1, 81.21 MHz). The RAM now reads the head address
+in every cycle, and its word register loads in the cycle after a pop, which
+keeps the old timing. The ring word decoder was mapped in eight LUT levels
+(seed 2). It is now written in the engine with kept syndrome, parity and
+position-compare nets. The ring read crossed the die after the block RAM's
+4.1 ns clock-to-output (seed 3, 3.89 ns of routing). The read word is now
+registered next to each RAM, which adds one cycle to a read. The smoke
+test's slowest full-size frame with every reader busy stayed at 1.97 bytes
+per cycle (1.33 needed), and the latency bound grows by one cycle to 9.81 us
+(specification section 9.2).
+
+The read engine's arbiter took about seven LUT levels from a reader's
+request to its pre-grant and rotation pointer. The pairwise order of the
+rings is now made from two thermometers held in registers (rings above the
+last grant, and at or above a blocked pre-grant), so no index compare
+precedes it, and each grant bit clears the eligible rings that go ahead of
+it. Simulation checks compare the grant with the former first-set pick and
+the start with the former index rotation, and each fired on a planted error.
+The reader's chunk flags of the next byte count are taken from the current
+count beside the subtract.
+
+```
+base s1: routing 3.54 10.89 Net g_port[5].u_desc.u_ram.re (72,40) -> (2,43)
+base s2: routing 1.26  8.81 Net u_engine.dec_data[111] (58,55) -> (57,45)
+base s3: clk-to-q 4.10 4.10 Source g_port[7].u_ring.u_ram.mem.0.4.DOA11
+base s3: routing 3.89  7.99 Net b_dout[1091] (114,46) -> (61,45)
+r3 s4:   routing 1.14  2.89 Net rd_req[11] (77,27) -> (77,44)
+r3 s4:   routing 1.76  8.44 Net u_engine.state_d[98] (71,43) -> (77,21)
+```
+
+### 8.2 Runs
+
+The next table gives each run. Cells are those of the run's own synthesis,
+and the frequencies are in MHz.
+
+| Run | Commit | Change | LUT4 | FF | s1 | s2 | s3 | s4 | Worst path |
+|---|---|---|---|---|---|---|---|---|---|
+| base | 92d996a | start | 11,076 | 10,246 | 81.21 | 113.52 | 110.29 | not run | descriptor pop round trip; ring decoder; ring read after the RAM |
+| r1 | 1290956 | output stage, decoder, descriptor read | 11,132 | 10,246 | 110.33 | 112.41 | not run | not run | arbiter; reader byte-count flags |
+| r2 | ca2f408 | ring read register, order nets, count flags | 11,210 | 11,415 | 105.43 | 119.32 | 116.81 | not run | arbiter start and index; issue check |
+| r3 | e3388d1 | start thermometers (seed 4 at e216571, the same RTL) | 11,229 | 11,454 | 118.43 | 118.96 | 121.08 | 118.51 | reader request; arbiter (both ends on a copy flop far from its logic) |
+| r4 | 678934e | grant groups, request by emit outcome | 11,278 | 11,454 | 115.75 | 117.70 | 111.73 | stopped | ring decoder syndrome; arbiter start |
+| r5 | 38d8edb | XOR levels kept, start from lower terms | 11,329 | 11,478 | 102.86 | stopped | stopped | not run | arbiter through the grant groups |
+
+The runs r4 and r5 kept more intermediate nets to force a shallow structure.
+ABC9 keeps such nets but rebuilds the logic behind them, so the groups of r4
+came out two and three LUTs deep, and the runs fell. Their RTL was reverted
+(e216571), and r3 is the state kept. Two runs of r4 and r5 were stopped to
+stay within three cores.
+
+### 8.3 Result and open items
+
+125 MHz is missed on every seed by 0.26 to 0.44 ns: 118.43, 118.96, 121.08 and
+118.51 MHz on seeds 1 to 4, 26 % above the 93.75 MHz fabric clock, with no
+hold violation reported. The unit grew by 153 LUT4 and 1,208 flip-flops over
+the baseline, 1,152 of them the registers at the ring read ports.
+
+```
+r3 s1: ERROR: Max frequency for clock 'clk': 118.43 MHz (FAIL at 125.00 MHz)
+r3 s4: ERROR: Max frequency for clock 'clk': 118.51 MHz (FAIL at 125.00 MHz)
+r3 s4: Hold violations reported by nextpnr: 0 (nextpnr's own analysis, no independent check)
+```
+
+The worst paths of r3 are the arbiter, from a reader's voted request through
+the pre-grant into the rotation thermometer, and the reader's request from
+its chunk state. About four fifths of each is routing, and each ends on one
+copy of a triplicated register placed 5 to 22 rows from the logic that feeds
+it (0.8 to 1.8 ns). The issue check (realigner write address against
+the read address, then the OR over the rings) was the worst path of r2 on
+seed 2 and stays about seven levels deep.
+
+With the RTL of e216571, `make egress-lint egress-smoke` passed (1,844
+frames out, 1,107 port drops, 75,683 cycles, slowest full-size frame 1.97
+bytes per cycle; the counts before the ring read register were 1,926, 1,022
+and 74,583, since a read now takes one cycle more and ring space comes back
+later under the bench's paced load),
+`make tb-short TB_JOBS=2` gave 24 passed and 0 failed (`latency_worst` probe
+3.166 us, `oversubscribed` 28 egress drops matched frame for frame), and
+`make fault-short FAULT_JOBS=2` gave 7 passed with the listed miss
+`ram_double_desc` (1,365 register flips and 37 single RAM flips, all masked).
+The planted decoder error (a wrong position compare) failed the smoke test.
+
+Not run: the integrated image with the floorplan of the rings, `make
+fault-plant`, `make model` (the ring model's rules are unchanged; its scrub
+read-to-write-back window is not counted in cycles), and the full-length
+testbench. `make egress-ooc` itself was started at 678934e and stopped; its
+seeds were run through the same script on snapshots as above.
