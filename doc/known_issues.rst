@@ -77,14 +77,17 @@ The missed targets are given in the next table.
      - runs/ingress_ooc.md, runs/ingress_area.md
    * - T6
      - Egress out of context at 125 MHz.
-     - Missed: 114.3 MHz on seed 1 and 117.2 MHz on seed 2 at commit 4fd475b,
-       after the unit's area pass (113.4 and 118.2 MHz at 433a591), 22 %
-       above the fabric clock. The worst paths of 4fd475b on both seeds are
-       the reader's output stage beside the ``txf_ready`` port. The earlier
-       ones were the read engine's arbiter from the readers' requests to its
-       pre-grant and the ring read across the die after the block RAM's
-       clock-to-output. A register at each ring's output would remove the
-       second, at the cost of most of the reader's rate margin.
+     - Missed: 118.43, 118.96, 121.08 and 118.51 MHz on seeds 1 to 4 with
+       the RTL of commit e3388d1 (kept at 7f8c592), 26 % above the fabric
+       clock and 0.26 to 0.44 ns short of 125 MHz, with no hold violation
+       reported. The reader's output stage, the descriptor pop, the ring
+       decoder and the ring read after the block RAM no longer limit it. The
+       worst paths are the read engine's arbiter, from a reader's request to
+       the pre-grant and rotation start, and the reader's read request, each
+       about four fifths routing and ending on a copy of a triplicated
+       register placed away from its logic. The issue check is next. The
+       register at each ring's read port costs one cycle of latency (bound
+       9.81 us).
      - runs/egress_ooc.md, runs/egress_area.md
    * - T8
      - A double-bit error drops the frame that holds the word, and only that
