@@ -357,9 +357,10 @@ reading the ring.
 Each reader drives its ``txf_*`` outputs from registers (the control bits
 through their voters), and a word moves in a cycle in which ``txf_valid`` and
 ``txf_ready`` are both high. ``txf_ready`` comes from a flop in the port over
-a long route, so the reader computes the next state of its output word and
-skid register for both values of it, and ``txf_ready`` selects between them
-in the last LUT ahead of the flops. No ``txf_*`` output depends on
+a long route, so the reader computes the next state of its output word for
+both values of it, and ``txf_ready`` selects between them in the last LUT
+ahead of the flops. The skid register takes every new chunk while it is
+empty and never sees ``txf_ready``. No ``txf_*`` output depends on
 ``txf_ready`` in the same cycle.
 
 7 Statistics, error log and scrub pacing
