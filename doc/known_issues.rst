@@ -63,9 +63,12 @@ The missed targets are given in the next table.
        look-ahead flags in both FIFOs and MACs and a registered
        ``txf_ready``. At 656be3e it was missed on every seed (lowest
        154.3 MHz). The margin is 2.1 % on the lowest seed, and about three
-       quarters of each worst path is routing. Stays listed until the port
-       has been placed and timed in its regions of the full device, which
-       these runs do not do.
+       quarters of each worst path is routing. Placed alone in its copies'
+       columns by hand, it still misses (lowest 159.3 MHz on seed 1). In the
+       whole image at 62057de (seed 1) every receive clock met 125 MHz and
+       clk_tx reached 93.01 MHz, limited inside the transmit MAC. Stays
+       listed until the port meets its clocks in the regions of the full
+       device.
      - runs/port_ooc.md, runs/port_area.md
    * - T5
      - Ingress out of context at 125 MHz.

@@ -405,10 +405,34 @@ the Gray-to-binary conversion of the synchronized write pointer into the
 read mark (seed 2, 6.39 ns), each five LUTs or fewer behind a voter and
 mapped one or two levels deeper than its logic needs.
 
-### 7.7 Not run and limits
+### 7.7 Whole image at 62057de
+
+`make pnr` (committed flow, seed 1, copies in their regions) was run once on
+commit 62057de, whose ingress and egress are those of be8406e. The region
+check passed (26,069 copy cells in 3 disjoint regions) and nextpnr reported
+no hold violation. The next table compares the clocks of the port with the
+be8406e run of the pnr_full_3 run record.
+
+| Clock                  | Target MHz | be8406e MHz      | 62057de MHz       |
+|------------------------|------------|------------------|-------------------|
+| rgmii_rxc, lowest port | 125        | 114.05 (port 3)  | 130.94 (port 3)   |
+| clk_tx                 | 125        | 87.77            | 93.01             |
+| clk_fab                | 93.75      | 67.97            | 62.99             |
+
+Every receive clock now meets 125 MHz (130.94 to 159.62 MHz). clk_tx is
+still missed. Its worst path no longer crosses into the transmit FIFO but
+stays in the transmit MAC of port 2, from its voted state through the buffer
+flags into the length step, 1.48 ns logic and 9.28 ns routing (10.75 ns).
+The worst clk_fab path is the round trip that the boundary rule of the unit
+interface removes: receive FIFO head and slot read, the ingress fill's pop
+decision 30 columns away, and back into the FIFO's level (15.88 ns), with
+the ingress of be8406e, which does not register `rxf_pop` yet.
+
+### 7.8 Not run and limits
 
 Hold is nextpnr's own analysis. The runs of section 7.6 place the port alone,
-without the rest of the image around it. The decoder of the receive FIFO is
+without the rest of the image around it, and the whole image was routed on
+one seed at 62057de, not at ae3645b. The decoder of the receive FIFO is
 five LUTs behind the raw register and has the least margin left that does
 not pass a voter. The port grew by 30 cells and 47 flops, which adds to the
 excess over the port's area estimate. The upset of the `txf_ready` flop is
