@@ -197,8 +197,29 @@ missing = [name for _, _, name in singles if name not in prior]
 if missing:
     raise RuntimeError("floorplan: %d copy cells missing from the prior placement, first %s"
                        % (len(missing), missing[0]))
+# Each pair of ports has its pins in one band of rows at one edge of the die.
+# A port's copy cells are placed within a block of columns beside that band,
+# so its MACs and FIFOs, which the placer gathers around their copies, sit by
+# their I/O cells, and the long nets to the middle of the die are the
+# registered signals of the unit interface. Left to the prior placement, a
+# transmit FIFO went to the middle of the die and its MAC read it across 60
+# to 90 tiles (runs/pnr_full_4.md).
+PORT_BANDS = {0: ("L", 14, 44), 1: ("L", 14, 44), 2: ("L", 47, 89), 3: ("L", 47, 89),
+              4: ("R", 14, 44), 5: ("R", 14, 44), 6: ("R", 47, 89), 7: ("R", 47, 89)}
+PORT_COLUMNS = 24
+
+
+def port_spot(name, spot):
+    match = re.match(r"u_core\.g_port\[(\d)\]\.", name)
+    if not match:
+        return spot
+    side, y0, y1 = PORT_BANDS[int(match.group(1))]
+    x0, x1 = (FIRST, PORT_COLUMNS) if side == "L" else (LAST - PORT_COLUMNS + 1, LAST)
+    return (min(max(spot[0], x0), x1), min(max(spot[1], y0), y1))
+
+
 for region, kind, name in sorted(singles):
-    spot = prior[name]
+    spot = port_spot(name, prior[name])
     if place_near(cells[name], copy_of_region[region], kind, spot):
         placed += 1
         loc = ctx.getBelLocation(cells[name].bel)
