@@ -171,7 +171,7 @@ is marked *failing*.
      - medium
      - Staging words are freed one by one as the packer reads them, and the
        fill waits for free words rather than dropping the frame. The
-       specification derives the bound (9.80 us).
+       specification derives the bound (9.83 us).
      - ``tb/top/tb_tests.cpp`` test ``latency_worst`` (fails above 10 us). The
        full-length run in Verilator measured 9.133 us over 300 probes
        (``runs/tb_full_0e6655a.md``).

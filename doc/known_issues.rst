@@ -101,7 +101,7 @@ The missed targets are given in the next table.
        about four fifths routing and ending on a copy of a triplicated
        register placed away from its logic. The issue check is next. The
        register at each ring's read port costs one cycle of latency (bound
-       9.81 us).
+       9.83 us with the ingress input buffer's cycles).
      - runs/egress_ooc.md, runs/egress_area.md
    * - T8
      - A double-bit error drops the frame that holds the word, and only that
