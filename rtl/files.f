@@ -7,6 +7,7 @@ rtl/common/psw_ram_sdp.v
 rtl/common/psw_ram_tdp.v
 rtl/common/psw_sync.v
 rtl/common/psw_rst_local.v
+rtl/common/psw_rst_stage.v
 rtl/common/psw_tmr_copy.v
 rtl/common/psw_tmr_reg.v
 rtl/common/psw_vote3.v
