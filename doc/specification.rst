@@ -111,14 +111,20 @@ vote, which crosses in a two-flop synchronizer of its own, and the other side
 votes the three synchronized copies (the clock and reset plan, section 2). The four
 output slots are distributed RAM. The fabric side pops one word, three bytes,
 per cycle, which is 281 MB/s against the 125 MB/s that arrive, so in normal
-operation it holds only the words of the staging arbitration wait (at most
-nine cycles, four words). Its depth of 1,536 bytes is sized for the staging
-wait of section 4.1.
+operation it holds only the few words that arrive while the port's staging
+halves wait for their writes. Its depth of 1,536 bytes is sized for the
+staging wait of section 4.1.
 
 A word moves to the ingress in a cycle in which ``rxf_valid`` and ``rxf_pop``
-are both high, and a pop without a valid word is ignored. The port's ``rxf``
-outputs come from the FIFO's voted state and output slots and never depend on
-``rxf_pop`` of the same cycle, so the ingress can drive the pop from a flop.
+are both high. Neither signal depends on the other in the same cycle.
+``rxf_valid`` and the word are formed from the FIFO's voted state, its output
+slots and the port's flags for a cut frame and an uncorrectable word.
+``rxf_pop`` is the pop flop of copy 0 of the ingress input buffer's control
+(section 4.1), with no logic between the flop and the port. The ingress
+therefore asks for a word before it sees whether one is presented, and a pop
+in a cycle in which ``rxf_valid`` is low moves nothing and changes no state of
+the port. The signals and their timing are listed in the unit interface
+chapter, section 3.
 
 3.3 Transmit FIFO and MAC transmit
 ----------------------------------
