@@ -54,29 +54,35 @@ the width of one copy.
      - Instance (bits per copy)
      - Content
    * - receive FIFO, each port (``psw_afifo``)
-     - ``u_wstate`` (10), ``u_wptr`` (20), ``u_wmark`` (10), ``u_rstate``
-       (39), ``u_rmark`` (10)
-     - write state (settle, run, request, full, staged write, acknowledge
-       seen, read pointer seen at zero twice, open), binary write pointer and
-       the one above it, full mark, read state (settle, run, request seen,
-       write pointer seen at zero twice, open, valid, reads in flight,
-       filled, output slot count, head and tail, binary read pointer and the
-       one above it), binary write pointer as seen by the read side
+     - ``u_wstate`` (11), ``u_wptr`` (20), ``u_wmark`` (10), ``u_rstate``
+       (44), ``u_rmark`` (10)
+     - write state (settle, run, request, full and full above, staged
+       write, acknowledge seen, read pointer seen at zero twice, open),
+       binary write pointer and the one above it, full mark, read state
+       (settle, run, request seen, write pointer seen at zero twice, open,
+       valid, reads in flight, words in the slots and in flight, filled with
+       and without a read, output slot count, head and tail, binary read
+       pointer and the one above it), binary write pointer as seen by the
+       read side
    * - transmit FIFO, each port (``psw_afifo``)
-     - ``u_wstate`` (11), ``u_wptr`` (30), ``u_wmark`` (10), ``u_rstate``
-       (40), ``u_rmark`` (10)
+     - ``u_wstate`` (12), ``u_wptr`` (30), ``u_wmark`` (10), ``u_rstate``
+       (45), ``u_rmark`` (10)
      - as the receive FIFO, with the end-word mark, the Gray end-word
        pointer and a third read stage
    * - MAC, each port
-     - ``psw_mac_rx.u_ctl`` (33), ``psw_mac_tx.u_ctl`` (27),
+     - ``psw_mac_rx.u_ctl`` (33), ``psw_mac_tx.u_ctl`` (28),
        ``psw_port.u_fab_state`` (7)
-     - receive and transmit state machines, lengths and pending end words;
+     - receive and transmit state machines, lengths, cut flag and pending
+       end words;
        fabric-side transmit FIFO write state, uncorrectable word seen, frame
        report toggle seen and late, receive frame open and cut
    * - ingress fill
-     - ``u_state`` (34, one per port), ``u_arb`` (7), ``u_push`` (23)
-     - staging write pointers and state per port, half-word arbiters, pending
-       commit push
+     - ``g_state[p].u_state`` (43), ``g_input[p].u_input`` (4), one of each
+       per port; ``u_seen`` (64), ``u_arb`` (7), ``u_push`` (23)
+     - staging write pointers, state, byte position and take flags per port,
+       input buffer pop and slot flags per port, the packer's read pointers
+       as seen by the room checks, half-word arbiter pointers and cycle
+       parity, pending commit push
    * - ingress commit
      - ``u_pend_ptr`` (8), ``u_head`` (15), ``u_taken`` (8), ``u_room`` (1),
        ``u_cq_ptr`` (18), ``u_cq_recent`` (3), the pending commits in one
@@ -85,9 +91,9 @@ the width of one copy.
      - pending commit and commit-order queue pointers, the oldest pending
        commit, lookups handed back to the fill, queue writes not yet readable
    * - packer
-     - ``u_state`` (117), ``u_rp`` (64), ``u_seq`` (128)
-     - admission front end, credits, read and packing state, staging read
-       pointers, header sequence numbers
+     - ``u_state`` (127), ``u_rp`` (64), ``u_seq`` (128)
+     - admission front end, credits, read and packing state, staging address
+       of the next read, staging read pointers, header sequence numbers
    * - staging
      - ``u_scrub`` (14)
      - scrub agent address and phase
@@ -110,10 +116,11 @@ the width of one copy.
        header check, and each port's beat byte counts, fill and word pointer
    * - queue manager
      - ``u_free`` (120), ``u_wr`` (8), ``u_rd`` (8), ``u_count`` (8),
-       ``u_stage`` (39), and the admission records in one distributed RAM per
-       copy
+       ``u_req`` (50), ``u_stage`` (39), and the admission records in one
+       distributed RAM per copy
      - free space of the eight rings, admission FIFO pointers and count, the
-       admission record staged for the store
+       registered admission request, the admission record staged for the
+       store
    * - descriptor FIFOs, each port
      - ``u_wr`` (8), ``u_rd`` (8)
      - descriptor FIFO pointers
@@ -122,8 +129,9 @@ the width of one copy.
      - the port whose word takes the shared decoder, and each port's head
        descriptor with the reader's frame set-up
    * - ring port B engine
-     - ``u_state`` (88)
-     - read arbitration pointer, registered read grants, four read pipeline
+     - ``u_state`` (106)
+     - rotation starts after the last grant and pre-grant (thermometers),
+       blocked flag, registered pre-grant, issued read, five read pipeline
        tags, the common scrub address, held tick and walk flag, and the
        pending, busy and hit state of the eight ring scrub steps
    * - transmit readers, each port
@@ -140,29 +148,33 @@ the width of one copy.
      - access sequencer, answer toggles, configuration, alarms, table
        handshake on both sides
    * - statistics, error log, MDIO
-     - ``psw_stats``: ``u_scan`` (9), ``u_eng`` (6), ``u_clear`` (9);
-       ``psw_ecclog``: ``u_walk`` (11), ``psw_ecclog_src``: ``u_req`` (1);
+     - ``psw_stats``: ``u_scan`` (9), ``u_eng`` (6), ``u_clear`` (9),
+       ``u_take`` (1); ``psw_ecclog``: ``u_walk`` (11); ``psw_ecclog_src``:
+       ``u_req`` (1, one each in the fabric and transmit domains);
        ``psw_mdio``: ``u_seq`` (27)
      - scanner index, look and request, engine phase and operation, power-on
-       clearing of all 256 words, error log walker and handshakes, MDIO
-       sequencer
+       clearing of all 256 words, fabric reset seen by the take, error log
+       walker and handshakes, MDIO sequencer
    * - supervisor
-     - ``psw_clk_sup``: ``u_tick`` (12), ``u_seq`` (46), ``u_hold`` (3);
-       ``psw_clk_sup_ref``: ``u_state`` (15, one per reference);
-       ``psw_clk_sup_port``: ``u_state`` (11), ``u_iso`` (1), one of each
-       per port
-     - failover sequencer, timers, failover count, hold requests of the
-       domain resets, reference presence, receive clock watch and port
-       isolation
+     - ``psw_clk_sup``: ``u_ref`` (3), ``u_tick`` (14), ``u_seq`` (51),
+       ``u_hold`` (3); ``psw_clk_sup_ref``: ``u_state`` (16, one per
+       reference); ``psw_clk_sup_port``: ``u_time`` (2), ``u_state`` (11),
+       ``u_iso`` (1), ``u_hold`` (1), one of each per port
+     - reference flags and switch request, tick counter with registered tick
+       and unit flags, failover sequencer (state, timer and its registered
+       limit flags, restart, activity summary, count increment, failover
+       count), hold requests of the fabric, transmit and register resets,
+       registered reference presence, each port's copy of the tick flags,
+       receive clock watch, isolation and receive reset hold
    * - reset synchronizers
      - ``psw_rst_tmr``: ``u_copy0`` to ``u_copy2`` of ``psw_rst_sync`` (2
        flops each), one set per domain: sup, fabric, tx, reg, power-on reg,
-       rx0 to rx7, and the QSPI power-on reset
+       power-on fabric, rx0 to rx7, and the QSPI power-on reset (15 sets)
      - reset copy *k* of the domain
 
-The list was taken from the RTL at commit 65a6f42. The later shared groups and
-the groups kept per copy are given in section 2.3.
-The netlist check reports the protected bits per unit of each synthesis run.
+The names and widths in the table are those of the netlist of commit d8e139e
+(section 2.2). The groups with a shared next state and the groups kept per
+copy are given in section 2.3.
 
 Some per-copy registers carry protected values without a voter of their own,
 as listed in the next table. Each is loaded from copy *k* of its source, or
