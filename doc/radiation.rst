@@ -207,10 +207,54 @@ copy is outvoted.
    * - ``psw_port.u_copy<k>_toggle`` (1), two-flop ``psw_sync``
      - frame report toggle of the transmit MAC
      - copy *k* of the transmit MAC
+   * - ``psw_rst_local``: ``u_copy<k>`` (1), one ``psw_rst_stage`` flop per
+       copy, in each port (fabric and transmit), the ingress, the realigner,
+       the egress, and the supervisor's fabric side, the statistics and the
+       error log (fabric and transmit), 23 stages
+     - reset copy *k* of the unit
+     - a constant one, cleared asynchronously by copy *k* of the domain
+       reset
+
+A few registers of the ports and the ingress are kept once, or are read
+from one copy without its vote. Each is loaded every cycle from voted or
+shared state, and the effect of an upset is bounded as given in the next
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Register
+     - Use
+     - Effect of one upset
+   * - ``txf_ready`` of every ``psw_port``, one flop, cleared by the voted
+       fabric reset
+     - ready of the transmit FIFO to the egress, loaded with the FIFO's next
+       ready or, while a cut frame is dropped, its run flag
+     - A write also needs the FIFO's own voted ready, so at most the one
+       word offered in that cycle is lost (specification, section 3.3). A
+       cleared flop delays the word by a cycle.
+   * - bit 0 of ``u_input.u_copy0`` in the ingress fill, one per port
+     - ``rxf_pop``, taken from the flop of copy 0 and not from the vote
+     - The slot count follows the same flop, so a word popped unasked is
+       stored in the spare slot and a withheld pop stores nothing. No word
+       is lost or taken twice, and the flop is loaded afresh from the voted
+       slot flags on the next clock.
+   * - ``pick_any_low``, ``pick_index_low``, ``pick_any_high``,
+       ``pick_index_high`` of the ingress fill
+     - registered picks of the two half-word arbiters
+     - A grant can be delayed by a cycle or the arbiter's pointer moved, but
+       a half that is not pending is never granted (section 2.3).
 
 The power-on reset is kept in three copies of ``psw_por`` (``psw_top``
-instances ``u_copy0`` to ``u_copy2``, a 10-bit count and a done flag each), and
-every reset synchronizer copy takes their majority in its own LUT. Each copy releases 513 supervisor cycles after
+instances ``u_copy0`` to ``u_copy2``, a 10-bit count and a done flag each).
+Every reset synchronizer copy forms its clear in one LUT inside its kept
+hierarchy, from the majority of the three power-on copies and its own hold
+request. The hold request of copy *k* is the vote that copy *k* of the
+supervisor's ``u_hold`` (fabric, transmit and register domains) or of the
+port monitor's ``u_hold`` (receive domains) sees, so a flip of one hold flop
+is outvoted and changes no request. The supervisor, power-on and QSPI
+synchronizers have no hold request. Each copy releases 513 supervisor cycles after
 configuration. A flipped done flag is set again in the next cycle, and a count
 whose top bit is cleared counts up again while its done flag stays set, so one
 upset can neither reset the image nor clear its configuration.
@@ -232,17 +276,35 @@ copies of two flops each. Groups whose copies share a next-state net (a
 register that captures an outside signal feeds all three copies from one net)
 or have a constant next-state bit (a bit that never changes) are counted and
 reported, not refused. The check does not count the per-copy distributed RAMs,
-the outgoing FIFO registers and ``psw_sync`` synchronizers of section 2.1, or the
-three ``psw_por`` copies, which are kept by their attributes but not checked.
+the outgoing FIFO registers and ``psw_sync`` synchronizers of section 2.1, the
+local reset stages or the three ``psw_por`` copies, which are kept by their
+attributes but not checked, nor the registers kept once.
 ``make tmr-check-test`` (part of ``make lint``) runs the check on a small
 netlist with one group of each kind, and on six broken copies of it (a lost
 voter, copy, flop or hierarchy, split next-state nets of a shared group, and
 a voter fed by its own copy), each of which must be refused.
 
-On the first netlist of the whole image (``runs/synth_full_1.md``) the check
-passed with 261 triplicated groups, 3,902 protected bits and 14 reset
-synchronizer groups in three copies. That netlist predates the port and
-statistics changes above, so its figures are not those of the present RTL.
+On the netlist of commit d8e139e (``make synth``, Yosys 0.69) the check
+passed with 262 triplicated groups, 5,460 protected bits per copy and 15
+reset synchronizer sets in three copies. Of the groups, 192 (4,879 bits)
+share one next state voted in copy 0 and 70 vote in every copy. It reported
+one group with a constant next-state bit (``u_egress.u_engine.u_state``) and
+eight whose copies share a next-state net (``u_time`` of each port monitor of
+the supervisor, which loads the flags of the shared tick counter). The
+protected bits of each unit in that report are given in the next table.
+
+.. table::
+
+   =======================================  ======  ==========
+   Unit                                     Groups  Bits
+   =======================================  ======  ==========
+   ports (MACs, FIFOs, fabric side), 8      104     2,160
+   ingress (fill, commit, packer, staging)  31      1,033
+   realigner                                31      456
+   egress                                   40      1,470
+   control                                  56      341
+   total                                    262     5,460
+   =======================================  ======  ==========
 
 2.3 Shared next state
 ---------------------
