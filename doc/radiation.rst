@@ -13,9 +13,9 @@ Alexandrite Payload Switch: Radiation Tolerance
 Three mechanisms protect the flight image against single upsets. Control
 state (state machines, buffer pointers, credits, the commit-order queue, fill
 counts, write pointers, lane state, free-space counters, descriptor FIFO
-pointers, configuration registers, the power-on reset and the reset
-synchronizers) is triplicated, and an upset copy is outvoted and corrected on
-the next clock. In the realigner and the fabric side of each port, each copy
+pointers, configuration registers, the power-on reset, the reset
+synchronizers and the units' local reset stages) is triplicated, and an upset
+copy is outvoted and corrected on the next clock. In the realigner and the fabric side of each port, each copy
 computes its next state from its own vote. In the ingress and egress units,
 the asynchronous FIFOs, the MAC state machines and most groups of the
 control unit, the next state is computed once from the vote of copy 0 and
@@ -381,15 +381,23 @@ in the next table (``runs/ctrl_area.md``).
      - per copy
      - copy *k* crosses on its own synchronizer, into the QSPI clock or the
        fabric clock
-   * - ``psw_clk_sup``: ``u_tick``, ``u_seq``; ``psw_clk_sup_ref``:
-       ``u_state``; ``psw_clk_sup_port``: ``u_state``
+   * - ``psw_clk_sup``: ``u_ref``, ``u_tick``, ``u_seq``;
+       ``psw_clk_sup_ref``: ``u_state``; ``psw_clk_sup_port``: ``u_state``
      - shared
-     - the supervisor's input synchronizer (one), voted state of the other
-       supervisor groups
-   * - ``psw_clk_sup``: ``u_hold``; ``psw_clk_sup_port``: ``u_iso``
+     - the supervisor's input synchronizers (one each), voted state of the
+       other supervisor groups
+   * - ``psw_clk_sup``: ``u_hold``; ``psw_clk_sup_port``: ``u_hold``
      - per copy
-     - copy *k* clears reset synchronizer *k* of its domain and feeds
-       port-down synchronizer *k*
+     - the vote of copy *k* clears reset synchronizer *k* of its domain
+   * - ``psw_clk_sup_port``: ``u_iso``
+     - per copy
+     - copy *k* feeds port-down synchronizer *k* and the receive hold of
+       copy *k*
+   * - ``psw_clk_sup_port``: ``u_time``
+     - per copy
+     - copy *k* of the tick and unit flags, registered beside the port's
+       monitor. They come from the shared tick counter, so the three copies
+       load one net, which the netlist check reports (section 2.2).
 
 The slot count of the egress descriptor decoder (``u_slot``) loads only its
 own vote plus one, so it is shared. Each port's head (``u_head``) loads the
@@ -424,12 +432,15 @@ one copy of either side changes no vote input. A transient in the vote of the
 synchronized words is loaded by all three copies, as a transient in any
 shared next state is.
 
-The half-word arbiters of the ingress fill take their requests from plain
-registers (``offer_low``, ``offer_high``, with the last grants in
-``picked_low`` and ``picked_high``), loaded every cycle from the voted port
-state. A pick is granted only if the voted state still requests it, so an
-upset in these registers can delay one staging write by a cycle but never
-grants a half that is not pending. They are kept once, without voters.
+The half-word arbiters of the ingress fill pick a cycle ahead, and each
+registers its pick as a flag and a port index (``pick_any_low`` and
+``pick_index_low``, and the same for the high half). The picks are formed
+every cycle from what the voted port state requests in the next cycle and
+from the next arbiter pointer. A pick is granted only if the voted state
+still requests that half in the cycle of the grant. An upset in these
+registers can therefore delay one staging write by a cycle or move the
+arbiter's pointer, but never grants a half that is not pending. They are
+kept once, without voters, and are cleared by the voted reset.
 
 The commit unit's ``u_cq_recent`` (3 bits) marks the commit-order queue
 writes of the last three cycles, which the packer may not read yet because the
@@ -444,8 +455,8 @@ the table's shared stage state, and its own voted bits.
 of whole tile columns, rows 2 to 92, and the columns of the three copies are
 interleaved with a free column between neighbours. Every cell under an
 instance named ``u_copy<k>`` is constrained to region *k*, which places the
-triplicated registers, their voters and the reset synchronizer copies. The
-next table gives the columns of each region.
+triplicated registers, their voters, the reset synchronizer copies and the
+local reset stages. The next table gives the columns of each region.
 
 .. table::
 
@@ -613,11 +624,21 @@ The effect of one upset in each class of register is given in the next table.
    * - triplicated register
      - Masked. The voters outvote the upset copy, and it is rewritten with the
        voted value on the next clock.
-   * - reset synchronizer flop
-     - Copy *k* of the domain's reset pulses, which resets copy *k* of every
-       protected register of the domain. The other two copies restore it on
-       the first clock after the pulse, and logic reset by the majority does
-       not see it. Masked.
+   * - reset synchronizer flop or local reset stage flop
+     - Copy *k* of the domain's or unit's reset pulses, which resets copy *k*
+       of every protected register it clears. The other two copies restore
+       it on the first clock after the pulse, and logic reset by the
+       majority does not see it. Masked.
+   * - pop flop of an ingress input buffer (copy 0, drives ``rxf_pop``)
+     - A word popped unasked waits in the spare slot, and a withheld pop
+       moves nothing. Masked.
+   * - pick registers of the fill's half-word arbiters
+     - A staging write can be delayed by a cycle. No data is changed.
+   * - ``txf_ready`` flop of a port
+     - Not protected. A set flop loses the word that the egress offers in
+       that cycle, and the frame leaves with a bad FCS, counted in tx_fcs.
+       When the lost word is an end word, that frame and the next leave as
+       one. A cleared flop delays the word by a cycle.
    * - entry of a triplicated distributed RAM
      - Masked by the vote on the read, and rewritten when the entry is next
        used. Two upsets in different copies of one entry before it is reused
@@ -679,6 +700,8 @@ The design does not mask the following upsets:
   (``psw_clkmux``, single flops), which drops or delays one clock pulse of
   that domain in all three copies, and can add a short pulse;
 - the held host commands and the statistics pre-counters of section 5;
+- an upset in a port's ``txf_ready`` flop, which can lose one word of a
+  transmitted frame (section 5);
 - strikes on routing shared by two copies, and on any hard block (PLL, DCS,
   DCCA, OSCG, I/O cells);
 - a transient in the shared next-state logic of a ``SHARE`` group, or in
@@ -690,4 +713,7 @@ The per-copy distributed RAMs and the commit-order queue's block RAMs are not
 under ``u_copy<k>`` instances and are not placed in the regions. Fault injection
 (``tb/fault``, ``make fault-short`` and ``make fault-full``) flips protected
 register bits, reset synchronizer flops and single and double bits in the
-RAMs (``runs/fault_injection.md``).
+RAMs (``runs/fault_injection.md``). It finds its targets by the names of the
+copy registers, so it does not flip the local reset stages, the ``txf_ready``
+flops or the fill's pick registers, whose effects above follow from the RTL
+and were not injected.
