@@ -13,9 +13,9 @@ Alexandrite Payload Switch: Radiation Tolerance
 Three mechanisms protect the flight image against single upsets. Control
 state (state machines, buffer pointers, credits, the commit-order queue, fill
 counts, write pointers, lane state, free-space counters, descriptor FIFO
-pointers, configuration registers, the power-on reset and the reset
-synchronizers) is triplicated, and an upset copy is outvoted and corrected on
-the next clock. In the realigner and the fabric side of each port, each copy
+pointers, configuration registers, the power-on reset, the reset
+synchronizers and the units' local reset stages) is triplicated, and an upset
+copy is outvoted and corrected on the next clock. In the realigner and the fabric side of each port, each copy
 computes its next state from its own vote. In the ingress and egress units,
 the asynchronous FIFOs, the MAC state machines and most groups of the
 control unit, the next state is computed once from the vote of copy 0 and
@@ -54,29 +54,35 @@ the width of one copy.
      - Instance (bits per copy)
      - Content
    * - receive FIFO, each port (``psw_afifo``)
-     - ``u_wstate`` (10), ``u_wptr`` (20), ``u_wmark`` (10), ``u_rstate``
-       (39), ``u_rmark`` (10)
-     - write state (settle, run, request, full, staged write, acknowledge
-       seen, read pointer seen at zero twice, open), binary write pointer and
-       the one above it, full mark, read state (settle, run, request seen,
-       write pointer seen at zero twice, open, valid, reads in flight,
-       filled, output slot count, head and tail, binary read pointer and the
-       one above it), binary write pointer as seen by the read side
+     - ``u_wstate`` (11), ``u_wptr`` (20), ``u_wmark`` (10), ``u_rstate``
+       (44), ``u_rmark`` (10)
+     - write state (settle, run, request, full and full above, staged
+       write, acknowledge seen, read pointer seen at zero twice, open),
+       binary write pointer and the one above it, full mark, read state
+       (settle, run, request seen, write pointer seen at zero twice, open,
+       valid, reads in flight, words in the slots and in flight, filled with
+       and without a read, output slot count, head and tail, binary read
+       pointer and the one above it), binary write pointer as seen by the
+       read side
    * - transmit FIFO, each port (``psw_afifo``)
-     - ``u_wstate`` (11), ``u_wptr`` (30), ``u_wmark`` (10), ``u_rstate``
-       (40), ``u_rmark`` (10)
+     - ``u_wstate`` (12), ``u_wptr`` (30), ``u_wmark`` (10), ``u_rstate``
+       (45), ``u_rmark`` (10)
      - as the receive FIFO, with the end-word mark, the Gray end-word
        pointer and a third read stage
    * - MAC, each port
-     - ``psw_mac_rx.u_ctl`` (33), ``psw_mac_tx.u_ctl`` (27),
+     - ``psw_mac_rx.u_ctl`` (33), ``psw_mac_tx.u_ctl`` (28),
        ``psw_port.u_fab_state`` (7)
-     - receive and transmit state machines, lengths and pending end words;
+     - receive and transmit state machines, lengths, cut flag and pending
+       end words;
        fabric-side transmit FIFO write state, uncorrectable word seen, frame
        report toggle seen and late, receive frame open and cut
    * - ingress fill
-     - ``u_state`` (34, one per port), ``u_arb`` (7), ``u_push`` (23)
-     - staging write pointers and state per port, half-word arbiters, pending
-       commit push
+     - ``g_state[p].u_state`` (43), ``g_input[p].u_input`` (4), one of each
+       per port; ``u_seen`` (64), ``u_arb`` (7), ``u_push`` (23)
+     - staging write pointers, state, byte position and take flags per port,
+       input buffer pop and slot flags per port, the packer's read pointers
+       as seen by the room checks, half-word arbiter pointers and cycle
+       parity, pending commit push
    * - ingress commit
      - ``u_pend_ptr`` (8), ``u_head`` (15), ``u_taken`` (8), ``u_room`` (1),
        ``u_cq_ptr`` (18), ``u_cq_recent`` (3), the pending commits in one
@@ -85,9 +91,9 @@ the width of one copy.
      - pending commit and commit-order queue pointers, the oldest pending
        commit, lookups handed back to the fill, queue writes not yet readable
    * - packer
-     - ``u_state`` (117), ``u_rp`` (64), ``u_seq`` (128)
-     - admission front end, credits, read and packing state, staging read
-       pointers, header sequence numbers
+     - ``u_state`` (127), ``u_rp`` (64), ``u_seq`` (128)
+     - admission front end, credits, read and packing state, staging address
+       of the next read, staging read pointers, header sequence numbers
    * - staging
      - ``u_scrub`` (14)
      - scrub agent address and phase
@@ -110,10 +116,11 @@ the width of one copy.
        header check, and each port's beat byte counts, fill and word pointer
    * - queue manager
      - ``u_free`` (120), ``u_wr`` (8), ``u_rd`` (8), ``u_count`` (8),
-       ``u_stage`` (39), and the admission records in one distributed RAM per
-       copy
+       ``u_req`` (50), ``u_stage`` (39), and the admission records in one
+       distributed RAM per copy
      - free space of the eight rings, admission FIFO pointers and count, the
-       admission record staged for the store
+       registered admission request, the admission record staged for the
+       store
    * - descriptor FIFOs, each port
      - ``u_wr`` (8), ``u_rd`` (8)
      - descriptor FIFO pointers
@@ -122,8 +129,9 @@ the width of one copy.
      - the port whose word takes the shared decoder, and each port's head
        descriptor with the reader's frame set-up
    * - ring port B engine
-     - ``u_state`` (88)
-     - read arbitration pointer, registered read grants, four read pipeline
+     - ``u_state`` (106)
+     - rotation starts after the last grant and pre-grant (thermometers),
+       blocked flag, registered pre-grant, issued read, five read pipeline
        tags, the common scrub address, held tick and walk flag, and the
        pending, busy and hit state of the eight ring scrub steps
    * - transmit readers, each port
@@ -140,29 +148,33 @@ the width of one copy.
      - access sequencer, answer toggles, configuration, alarms, table
        handshake on both sides
    * - statistics, error log, MDIO
-     - ``psw_stats``: ``u_scan`` (9), ``u_eng`` (6), ``u_clear`` (9);
-       ``psw_ecclog``: ``u_walk`` (11), ``psw_ecclog_src``: ``u_req`` (1);
+     - ``psw_stats``: ``u_scan`` (9), ``u_eng`` (6), ``u_clear`` (9),
+       ``u_take`` (1); ``psw_ecclog``: ``u_walk`` (11); ``psw_ecclog_src``:
+       ``u_req`` (1, one each in the fabric and transmit domains);
        ``psw_mdio``: ``u_seq`` (27)
      - scanner index, look and request, engine phase and operation, power-on
-       clearing of all 256 words, error log walker and handshakes, MDIO
-       sequencer
+       clearing of all 256 words, fabric reset seen by the take, error log
+       walker and handshakes, MDIO sequencer
    * - supervisor
-     - ``psw_clk_sup``: ``u_tick`` (12), ``u_seq`` (46), ``u_hold`` (3);
-       ``psw_clk_sup_ref``: ``u_state`` (15, one per reference);
-       ``psw_clk_sup_port``: ``u_state`` (11), ``u_iso`` (1), one of each
-       per port
-     - failover sequencer, timers, failover count, hold requests of the
-       domain resets, reference presence, receive clock watch and port
-       isolation
+     - ``psw_clk_sup``: ``u_ref`` (3), ``u_tick`` (14), ``u_seq`` (51),
+       ``u_hold`` (3); ``psw_clk_sup_ref``: ``u_state`` (16, one per
+       reference); ``psw_clk_sup_port``: ``u_time`` (2), ``u_state`` (11),
+       ``u_iso`` (1), ``u_hold`` (1), one of each per port
+     - reference flags and switch request, tick counter with registered tick
+       and unit flags, failover sequencer (state, timer and its registered
+       limit flags, restart, activity summary, count increment, failover
+       count), hold requests of the fabric, transmit and register resets,
+       registered reference presence, each port's copy of the tick flags,
+       receive clock watch, isolation and receive reset hold
    * - reset synchronizers
      - ``psw_rst_tmr``: ``u_copy0`` to ``u_copy2`` of ``psw_rst_sync`` (2
        flops each), one set per domain: sup, fabric, tx, reg, power-on reg,
-       rx0 to rx7, and the QSPI power-on reset
+       power-on fabric, rx0 to rx7, and the QSPI power-on reset (15 sets)
      - reset copy *k* of the domain
 
-The list was taken from the RTL at commit 65a6f42. The later shared groups and
-the groups kept per copy are given in section 2.3.
-The netlist check reports the protected bits per unit of each synthesis run.
+The names and widths in the table are those of the netlist of commit d8e139e
+(section 2.2). The groups with a shared next state and the groups kept per
+copy are given in section 2.3.
 
 Some per-copy registers carry protected values without a voter of their own,
 as listed in the next table. Each is loaded from copy *k* of its source, or
@@ -195,10 +207,54 @@ copy is outvoted.
    * - ``psw_port.u_copy<k>_toggle`` (1), two-flop ``psw_sync``
      - frame report toggle of the transmit MAC
      - copy *k* of the transmit MAC
+   * - ``psw_rst_local``: ``u_copy<k>`` (1), one ``psw_rst_stage`` flop per
+       copy, in each port (fabric and transmit), the ingress, the realigner,
+       the egress, and the supervisor's fabric side, the statistics and the
+       error log (fabric and transmit), 23 stages
+     - reset copy *k* of the unit
+     - a constant one, cleared asynchronously by copy *k* of the domain
+       reset
+
+A few registers of the ports and the ingress are kept once, or are read
+from one copy without its vote. Each is loaded every cycle from voted or
+shared state, and the effect of an upset is bounded as given in the next
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Register
+     - Use
+     - Effect of one upset
+   * - ``txf_ready`` of every ``psw_port``, one flop, cleared by the voted
+       fabric reset
+     - ready of the transmit FIFO to the egress, loaded with the FIFO's next
+       ready or, while a cut frame is dropped, its run flag
+     - A write also needs the FIFO's own voted ready, so at most the one
+       word offered in that cycle is lost (specification, section 3.3). A
+       cleared flop delays the word by a cycle.
+   * - bit 0 of ``u_input.u_copy0`` in the ingress fill, one per port
+     - ``rxf_pop``, taken from the flop of copy 0 and not from the vote
+     - The slot count follows the same flop, so a word popped unasked is
+       stored in the spare slot and a withheld pop stores nothing. No word
+       is lost or taken twice, and the flop is loaded afresh from the voted
+       slot flags on the next clock.
+   * - ``pick_any_low``, ``pick_index_low``, ``pick_any_high``,
+       ``pick_index_high`` of the ingress fill
+     - registered picks of the two half-word arbiters
+     - A grant can be delayed by a cycle or the arbiter's pointer moved, but
+       a half that is not pending is never granted (section 2.3).
 
 The power-on reset is kept in three copies of ``psw_por`` (``psw_top``
-instances ``u_copy0`` to ``u_copy2``, a 10-bit count and a done flag each), and
-every reset synchronizer copy takes their majority in its own LUT. Each copy releases 513 supervisor cycles after
+instances ``u_copy0`` to ``u_copy2``, a 10-bit count and a done flag each).
+Every reset synchronizer copy forms its clear in one LUT inside its kept
+hierarchy, from the majority of the three power-on copies and its own hold
+request. The hold request of copy *k* is the vote that copy *k* of the
+supervisor's ``u_hold`` (fabric, transmit and register domains) or of the
+port monitor's ``u_hold`` (receive domains) sees, so a flip of one hold flop
+is outvoted and changes no request. The supervisor, power-on and QSPI
+synchronizers have no hold request. Each copy releases 513 supervisor cycles after
 configuration. A flipped done flag is set again in the next cycle, and a count
 whose top bit is cleared counts up again while its done flag stays set, so one
 upset can neither reset the image nor clear its configuration.
@@ -220,17 +276,35 @@ copies of two flops each. Groups whose copies share a next-state net (a
 register that captures an outside signal feeds all three copies from one net)
 or have a constant next-state bit (a bit that never changes) are counted and
 reported, not refused. The check does not count the per-copy distributed RAMs,
-the outgoing FIFO registers and ``psw_sync`` synchronizers of section 2.1, or the
-three ``psw_por`` copies, which are kept by their attributes but not checked.
+the outgoing FIFO registers and ``psw_sync`` synchronizers of section 2.1, the
+local reset stages or the three ``psw_por`` copies, which are kept by their
+attributes but not checked, nor the registers kept once.
 ``make tmr-check-test`` (part of ``make lint``) runs the check on a small
 netlist with one group of each kind, and on six broken copies of it (a lost
 voter, copy, flop or hierarchy, split next-state nets of a shared group, and
 a voter fed by its own copy), each of which must be refused.
 
-On the first netlist of the whole image (``runs/synth_full_1.md``) the check
-passed with 261 triplicated groups, 3,902 protected bits and 14 reset
-synchronizer groups in three copies. That netlist predates the port and
-statistics changes above, so its figures are not those of the present RTL.
+On the netlist of commit d8e139e (``make synth``, Yosys 0.69) the check
+passed with 262 triplicated groups, 5,460 protected bits per copy and 15
+reset synchronizer sets in three copies. Of the groups, 192 (4,879 bits)
+share one next state voted in copy 0 and 70 vote in every copy. It reported
+one group with a constant next-state bit (``u_egress.u_engine.u_state``) and
+eight whose copies share a next-state net (``u_time`` of each port monitor of
+the supervisor, which loads the flags of the shared tick counter). The
+protected bits of each unit in that report are given in the next table.
+
+.. table::
+
+   =======================================  ======  ==========
+   Unit                                     Groups  Bits
+   =======================================  ======  ==========
+   ports (MACs, FIFOs, fabric side), 8      104     2,160
+   ingress (fill, commit, packer, staging)  31      1,033
+   realigner                                31      456
+   egress                                   40      1,470
+   control                                  56      341
+   total                                    262     5,460
+   =======================================  ======  ==========
 
 2.3 Shared next state
 ---------------------
@@ -307,15 +381,23 @@ in the next table (``runs/ctrl_area.md``).
      - per copy
      - copy *k* crosses on its own synchronizer, into the QSPI clock or the
        fabric clock
-   * - ``psw_clk_sup``: ``u_tick``, ``u_seq``; ``psw_clk_sup_ref``:
-       ``u_state``; ``psw_clk_sup_port``: ``u_state``
+   * - ``psw_clk_sup``: ``u_ref``, ``u_tick``, ``u_seq``;
+       ``psw_clk_sup_ref``: ``u_state``; ``psw_clk_sup_port``: ``u_state``
      - shared
-     - the supervisor's input synchronizer (one), voted state of the other
-       supervisor groups
-   * - ``psw_clk_sup``: ``u_hold``; ``psw_clk_sup_port``: ``u_iso``
+     - the supervisor's input synchronizers (one each), voted state of the
+       other supervisor groups
+   * - ``psw_clk_sup``: ``u_hold``; ``psw_clk_sup_port``: ``u_hold``
      - per copy
-     - copy *k* clears reset synchronizer *k* of its domain and feeds
-       port-down synchronizer *k*
+     - the vote of copy *k* clears reset synchronizer *k* of its domain
+   * - ``psw_clk_sup_port``: ``u_iso``
+     - per copy
+     - copy *k* feeds port-down synchronizer *k* and the receive hold of
+       copy *k*
+   * - ``psw_clk_sup_port``: ``u_time``
+     - per copy
+     - copy *k* of the tick and unit flags, registered beside the port's
+       monitor. They come from the shared tick counter, so the three copies
+       load one net, which the netlist check reports (section 2.2).
 
 The slot count of the egress descriptor decoder (``u_slot``) loads only its
 own vote plus one, so it is shared. Each port's head (``u_head``) loads the
@@ -350,12 +432,15 @@ one copy of either side changes no vote input. A transient in the vote of the
 synchronized words is loaded by all three copies, as a transient in any
 shared next state is.
 
-The half-word arbiters of the ingress fill take their requests from plain
-registers (``offer_low``, ``offer_high``, with the last grants in
-``picked_low`` and ``picked_high``), loaded every cycle from the voted port
-state. A pick is granted only if the voted state still requests it, so an
-upset in these registers can delay one staging write by a cycle but never
-grants a half that is not pending. They are kept once, without voters.
+The half-word arbiters of the ingress fill pick a cycle ahead, and each
+registers its pick as a flag and a port index (``pick_any_low`` and
+``pick_index_low``, and the same for the high half). The picks are formed
+every cycle from what the voted port state requests in the next cycle and
+from the next arbiter pointer. A pick is granted only if the voted state
+still requests that half in the cycle of the grant. An upset in these
+registers can therefore delay one staging write by a cycle or move the
+arbiter's pointer, but never grants a half that is not pending. They are
+kept once, without voters, and are cleared by the voted reset.
 
 The commit unit's ``u_cq_recent`` (3 bits) marks the commit-order queue
 writes of the last three cycles, which the packer may not read yet because the
@@ -370,8 +455,8 @@ the table's shared stage state, and its own voted bits.
 of whole tile columns, rows 2 to 92, and the columns of the three copies are
 interleaved with a free column between neighbours. Every cell under an
 instance named ``u_copy<k>`` is constrained to region *k*, which places the
-triplicated registers, their voters and the reset synchronizer copies. The
-next table gives the columns of each region.
+triplicated registers, their voters, the reset synchronizer copies and the
+local reset stages. The next table gives the columns of each region.
 
 .. table::
 
@@ -539,11 +624,21 @@ The effect of one upset in each class of register is given in the next table.
    * - triplicated register
      - Masked. The voters outvote the upset copy, and it is rewritten with the
        voted value on the next clock.
-   * - reset synchronizer flop
-     - Copy *k* of the domain's reset pulses, which resets copy *k* of every
-       protected register of the domain. The other two copies restore it on
-       the first clock after the pulse, and logic reset by the majority does
-       not see it. Masked.
+   * - reset synchronizer flop or local reset stage flop
+     - Copy *k* of the domain's or unit's reset pulses, which resets copy *k*
+       of every protected register it clears. The other two copies restore
+       it on the first clock after the pulse, and logic reset by the
+       majority does not see it. Masked.
+   * - pop flop of an ingress input buffer (copy 0, drives ``rxf_pop``)
+     - A word popped unasked waits in the spare slot, and a withheld pop
+       moves nothing. Masked.
+   * - pick registers of the fill's half-word arbiters
+     - A staging write can be delayed by a cycle. No data is changed.
+   * - ``txf_ready`` flop of a port
+     - Not protected. A set flop loses the word that the egress offers in
+       that cycle, and the frame leaves with a bad FCS, counted in tx_fcs.
+       When the lost word is an end word, that frame and the next leave as
+       one. A cleared flop delays the word by a cycle.
    * - entry of a triplicated distributed RAM
      - Masked by the vote on the read, and rewritten when the entry is next
        used. Two upsets in different copies of one entry before it is reused
@@ -605,6 +700,8 @@ The design does not mask the following upsets:
   (``psw_clkmux``, single flops), which drops or delays one clock pulse of
   that domain in all three copies, and can add a short pulse;
 - the held host commands and the statistics pre-counters of section 5;
+- an upset in a port's ``txf_ready`` flop, which can lose one word of a
+  transmitted frame (section 5);
 - strikes on routing shared by two copies, and on any hard block (PLL, DCS,
   DCCA, OSCG, I/O cells);
 - a transient in the shared next-state logic of a ``SHARE`` group, or in
@@ -616,4 +713,7 @@ The per-copy distributed RAMs and the commit-order queue's block RAMs are not
 under ``u_copy<k>`` instances and are not placed in the regions. Fault injection
 (``tb/fault``, ``make fault-short`` and ``make fault-full``) flips protected
 register bits, reset synchronizer flops and single and double bits in the
-RAMs (``runs/fault_injection.md``).
+RAMs (``runs/fault_injection.md``). It finds its targets by the names of the
+copy registers, so it does not flip the local reset stages, the ``txf_ready``
+flops or the fill's pick registers, whose effects above follow from the RTL
+and were not injected.
