@@ -14,9 +14,12 @@ The architecture plan was reviewed against the customer's requirements before
 any design work, by working concrete cases through it and recomputing its
 budgets. Findings R1 to R13 came from that review and S1 to S4 from a second
 review of the fixed plan. Findings C1 to C6 came from runs of the design
-after the plan, and their fixes change the architecture. Every finding shows a failing case, and the plan was
-fixed for each. The next table lists each finding with its severity, its fix
-and the test or run that covers it. A test or run that does not exist yet is
+after the plan, and their fixes change the architecture. Findings D1 and D2
+came from a review of the timing-closure changes (registered unit boundaries,
+local reset stages, the supervisor pipeline, the ring read register and the
+RGMII delays). Every finding shows a failing case. The plan was fixed for each
+finding except those whose fix is marked open. The next table lists each
+finding with its severity, its fix and the test or run that covers it. A test or run that does not exist yet is
 marked *not written* or *not run*. The top-level tests named below run on the
 integrated core in the short list of the testbench (``tests/cases/tb_short.txt``,
 24 tests). A test listed as a known miss (``tests/cases/tb_known_misses.txt``)
@@ -367,6 +370,37 @@ is marked *failing*.
      - ``tb/unit/ingress_smoke`` (``make ingress-smoke``). Seed 1 fails with
        a hold of two cycles, seed 7 fails without the hold after a pop, and
        seeds 1 to 8 pass with the fix.
+   * - D1
+     - A port has a queue of maximum frames. Its reader fills the transmit
+       FIFO faster than the MAC drains it, so the FIFO fills to 511 words
+       and then takes a word only when the MAC has freed one (the buffer
+       table of the specification gives 506 words at most). An upset raises
+       the port's single ``txf_ready`` flop in a cycle in which the FIFO is
+       full and ``txf_valid`` is high. The reader counts the word as taken
+       and the FIFO refuses it, so the frame leaves three bytes short with a
+       wrong FCS, and a lost end word sends that frame and the next as one. Before the flop, ready came
+       from the voted FIFO state. The radiation document does not list it.
+     - medium
+     - Open. Lower ``txf_ready`` one word before the FIFO's own ready, so
+       that one of the 512 words stays spare and stores a word offered under
+       a raised flop, as the spare slot of the ingress input buffer does.
+       List the flop in the radiation document.
+     - Not written. ``tb/fault`` has no target on ``txf_ready``. Planned
+       case: one flip of the flop with the FIFO full and a word offered,
+       checking that every frame is sent whole.
+   * - D2
+     - A reference stops. The failover table counts 105 supervisor cycles
+       from its last edge to the sequencer, 103 cycles and two registers. The
+       edge first passes the two synchronizer flops inside the presence
+       monitor, so the loss reaches the sequencer 107 to 108 cycles after the
+       edge at the pin (1.04 us).
+     - low
+     - Open. Count the synchronizer in the specification, section 9.3, and
+       the clock and reset plan, section 4.1. The failover bound grows by
+       about 0.02 us and stays near 50 us against 1 ms.
+     - ``tb/unit/ctrl_smoke/tb_sup.v`` and the top-level tests
+       ``ref_loss_running`` and ``ref_loss_stopped`` run the sequence but do
+       not measure this count.
 
 2 Checks found sound
 ====================
