@@ -351,9 +351,9 @@ flags as well, and a restart of the timer is registered and takes effect one
 cycle later, so each timed step lasts two cycles longer than its limit.
 
 A reference is present after 103 cycles with edges and lost after 103 cycles
-without a sampled rising edge. The two registers on the way to the sequencer
-add two cycles, so a loss reaches the sequencer 105 cycles (1.02 us) after the
-last edge. A switched clock counts as running after two toggles of its
+without a sampled rising edge. The monitor's two synchronizer flops and the
+two registers on the way to the sequencer add four cycles, so a loss reaches
+the sequencer 107 to 108 cycles (1.05 us) after the last edge at the pin. A switched clock counts as running after two toggles of its
 activity flag, at most 32 of its own cycles. A receive clock whose flag shows
 no toggle for four ticks of 26 cycles isolates its port. The reset of the port
 is asserted at most 108 cycles (1.05 us) after the clock stops, which is four

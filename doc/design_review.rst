@@ -381,13 +381,13 @@ is marked *failing*.
        wrong FCS, and a lost end word sends that frame and the next as one. Before the flop, ready came
        from the voted FIFO state. The radiation document does not list it.
      - medium
-     - Open. Lower ``txf_ready`` one word before the FIFO's own ready, so
-       that one of the 512 words stays spare and stores a word offered under
-       a raised flop, as the spare slot of the ingress input buffer does.
-       List the flop in the radiation document.
-     - Not written. ``tb/fault`` has no target on ``txf_ready``. Planned
-       case: one flip of the flop with the FIFO full and a word offered,
-       checking that every frame is sent whole.
+     - Fixed. The FIFO's next ready for the flop (``w_ready_next``) keeps
+       one word more free than its own voted ready, so a word offered under
+       a raised flop is stored. The radiation document lists the flop.
+     - The port smoke bench checks in every cycle that ``txf_ready`` is
+       never high while the FIFO refuses and is low only at the spare word;
+       it failed on a planted next ready without the full compares.
+       ``tb/fault`` has no target on the flop, so no flip was injected.
    * - D2
      - A reference stops. The failover table counts 105 supervisor cycles
        from its last edge to the sequencer, 103 cycles and two registers. The
@@ -395,9 +395,10 @@ is marked *failing*.
        monitor, so the loss reaches the sequencer 107 to 108 cycles after the
        edge at the pin (1.04 us).
      - low
-     - Open. Count the synchronizer in the specification, section 9.3, and
-       the clock and reset plan, section 4.1. The failover bound grows by
-       about 0.02 us and stays near 50 us against 1 ms.
+     - Fixed in the documents: the specification, section 9.3, and the
+       clock and reset plan, section 4.1, count the synchronizer (108
+       cycles, 1.05 us). The failover bound stays 47.7 us, 49.9 us at the
+       slowest oscillator, against 1 ms.
      - ``tb/unit/ctrl_smoke/tb_sup.v`` and the top-level tests
        ``ref_loss_running`` and ``ref_loss_stopped`` run the sequence but do
        not measure this count.

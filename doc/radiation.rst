@@ -231,9 +231,9 @@ table.
        fabric reset
      - ready of the transmit FIFO to the egress, loaded with the FIFO's next
        ready or, while a cut frame is dropped, its run flag
-     - A write also needs the FIFO's own voted ready, so at most the one
-       word offered in that cycle is lost (specification, section 3.3). A
-       cleared flop delays the word by a cycle.
+     - A write also needs the FIFO's own voted ready, and the flop's ready
+       keeps one more word free than that, so a set flop still finds room
+       and no word is lost. A cleared flop delays the word by a cycle.
    * - bit 0 of ``u_input.u_copy0`` in the ingress fill, one per port
      - ``rxf_pop``, taken from the flop of copy 0 and not from the vote
      - The slot count follows the same flop, so a word popped unasked is
@@ -635,10 +635,10 @@ The effect of one upset in each class of register is given in the next table.
    * - pick registers of the fill's half-word arbiters
      - A staging write can be delayed by a cycle. No data is changed.
    * - ``txf_ready`` flop of a port
-     - Not protected. A set flop loses the word that the egress offers in
-       that cycle, and the frame leaves with a bad FCS, counted in tx_fcs.
-       When the lost word is an end word, that frame and the next leave as
-       one. A cleared flop delays the word by a cycle.
+     - Masked. The flop's ready keeps one word more free in the transmit
+       FIFO than the FIFO's own voted ready, so a word offered under a set
+       flop is stored in that word. A cleared flop delays the word by a
+       cycle.
    * - entry of a triplicated distributed RAM
      - Masked by the vote on the read, and rewritten when the entry is next
        used. Two upsets in different copies of one entry before it is reused
@@ -700,8 +700,6 @@ The design does not mask the following upsets:
   (``psw_clkmux``, single flops), which drops or delays one clock pulse of
   that domain in all three copies, and can add a short pulse;
 - the held host commands and the statistics pre-counters of section 5;
-- an upset in a port's ``txf_ready`` flop, which can lose one word of a
-  transmitted frame (section 5);
 - strikes on routing shared by two copies, and on any hard block (PLL, DCS,
   DCCA, OSCG, I/O cells);
 - a transient in the shared next-state logic of a ``SHARE`` group, or in

@@ -781,8 +781,8 @@ worse of the two cases, in which the failed PLL stops.
    =========================================================  ===========
    Step                                                       Time
    =========================================================  ===========
-   no reference edge for 103 supervisor cycles, two           1.02 us
-   registers to the sequencer (105 cycles)
+   no reference edge for 103 supervisor cycles, two           1.05 us
+   synchronizer flops and two registers (108 cycles)
    DCS0 and register multiplexer switched, transmit domain    0.52 us
    held in reset, old transmit gate given 54 cycles to drop
    switched clocks watched for two activity toggles each      10.02 us
@@ -798,7 +798,7 @@ worse of the two cases, in which the failed PLL stops.
 
 The bound is 47.7 us against 1 ms, with cycle counts
 taken at the internal oscillator's nominal 103 MHz. At the slowest oscillator
-(15 % slow) the 1,299 supervisor cycles take 14.8 us and the bound is 49.9 us. When the failed PLL keeps running, the
+(15 % slow) the 1,302 supervisor cycles take 14.8 us and the bound is 49.9 us. When the failed PLL keeps running, the
 switched clocks show their toggles within about 0.7 us, the fabric domain is
 not reset and forwarding continues about 2.2 us after the loss, with only the
 frames in the transmit FIFOs lost to the transmit reset. No PLL relock is on the path. Configuration registers are cleared

@@ -237,8 +237,11 @@ module psw_afifo #(
 
     // Ready and run of the next cycle, for a registered copy at the user's
     // side. They hold only while w_hold stays low. A clear is made only
-    // while the side is closed, so ready does not wait for it.
-    assign w_ready_next = w_open_d && !full_hit && !full_up_hit;
+    // while the side is closed, so ready does not wait for it. The copy is a
+    // single flop, so its ready keeps one more word free than the FIFO's
+    // own: a flop upset high then still finds room, and no offered word is
+    // refused.
+    assign w_ready_next = w_open_d && !full_hit && !full_up_hit && wbin_step != limit;
     assign w_run_next   = w_open_d;
 
     // The Gray pointers leave one cycle after the binary pointer and have no

@@ -39,9 +39,8 @@ module psw_rst (
     // Domain resets
     // ------------------------------------------------------------------------
 
-    // The hold requests are the supervisor's own copy flops, copy k into
-    // synchronizer k. A flip of one resets one copy, which the voters of the
-    // domain restore.
+    // Hold request k is copy k's vote of the supervisor's hold register and
+    // feeds synchronizer k, so a flip of one hold copy changes no request.
     psw_rst_tmr u_sup (.clk (clk_sup), .por_n (por_n), .hold (3'b000),   .rst_n (sup_rst_n));
     psw_rst_tmr u_fab (.clk (clk_fab), .por_n (por_n), .hold (fab_hold), .rst_n (fab_rst_n));
     psw_rst_tmr u_tx  (.clk (clk_tx),  .por_n (por_n), .hold (tx_hold),  .rst_n (tx_rst_n));

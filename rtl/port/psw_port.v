@@ -177,8 +177,8 @@ module psw_port (
     // Ready leaves the port from a flop, loaded with the next cycle's ready
     // of the FIFO or, while skipping, its run flag. The egress is far away,
     // so no logic may follow it. A write also needs the FIFO's own voted
-    // ready, so an upset of this flop loses at most the one word that the
-    // egress offered in that cycle.
+    // ready, and the flop's ready keeps one word more free than that, so an
+    // upset of the flop finds room and loses no word.
     always @(posedge clk_fab or negedge fab_rst_v)
         if (!fab_rst_v)
             txf_ready <= 1'b0;

@@ -571,13 +571,25 @@ module tb_port_smoke;
         tx_written_before <= dut.u_txfifo.written;
     end
 
-    // txf_ready against the FIFO state that it was registered for
+    // txf_ready against the FIFO state that it was registered for: never
+    // high while the FIFO refuses, and low while the FIFO takes words only
+    // at its spare word
     integer tx_full_seen = 0;
+    reg     tx_spare_before = 1'b0;
 
     always @(posedge clk_fab) begin
-        if (dut.txf_ready !== (dut.tw_skip0 ? dut.tw_run : dut.u_txfifo.ready))
+        if (dut.tw_skip0) begin
+            if (dut.txf_ready !== dut.tw_run)
+                fail("txf_ready out of step with the transmit FIFO");
+        end else if (dut.txf_ready && !dut.u_txfifo.ready) begin
+            fail("txf_ready high while the transmit FIFO refuses");
+        end else if (!dut.txf_ready && dut.u_txfifo.ready && !tx_spare_before) begin
             fail("txf_ready out of step with the transmit FIFO");
-        if (dut.u_txfifo.w_open && !dut.u_txfifo.ready)
+        end
+        tx_spare_before <= dut.u_txfifo.wbin_step == dut.u_txfifo.limit ||
+                           dut.u_txfifo.wbin_up == dut.u_txfifo.limit ||
+                           dut.u_txfifo.wbin == dut.u_txfifo.limit;
+        if (dut.u_txfifo.w_open && dut.u_txfifo.ready && !dut.txf_ready)
             tx_full_seen = 1;
     end
 
