@@ -27,31 +27,32 @@ The missed targets are given in the next table.
      - Evidence
    * - T1
      - The image fits the LFE5U-85F-8.
-     - Met at packing: 55,026 logic cells of the 83,640 (65 %) at commit
-       be8406e, after the shared next state of the control unit and the
-       port FIFOs and the area passes of the units (69,656 and 83 % at
-       1784b01). The placement legalises with the copies in their columns.
-     - runs/pnr_full_3.md, runs/synth_full_2.md
+     - Met at packing: 56,931 logic cells of the 83,640 (68 %) and 45,972
+       flops at commit 81319b5 (55,026 and 65 % at be8406e, 69,656 and 83 %
+       at 1784b01), 47,817 LUT4 after synthesis against the estimate of
+       47,400. The placement legalises with the copies in their columns.
+     - runs/ci_81319b5.md, runs/pnr_full_4.md, runs/synth_full_2.md
    * - T2
      - Every clock met, hold included, on the full device, and the three
        copies in disjoint regions on the routed placement.
-     - Missed. Routed with the committed flow at commit be8406e, seed 1:
-       clk_fab 67.97 MHz against 93.75, clk_tx 87.77 against 125, clk_sup
-       76.03 against 125, rgmii_rxc[2], [3] and [5] at 118.62, 114.05 and
-       118.41 against 125; clk_reg, qspi_sck and the other five receive
-       clocks met. No hold violation reported. Seven crossings (clk_sup into
-       four receive clocks and clk_fab, clk_fab and clk_tx into clk_reg)
-       exceeded the shorter clock period. Every worst path is three quarters
-       routing between copy columns. The region check passed on the routed
-       placement (25,717 copy cells). A first route of 04ce2e7 gave clk_fab
-       69.58 MHz. After the control unit's changes (945484b, seed 1):
-       clk_sup 118.02 MHz, clk_fab 72.14, clk_tx 80.13, rgmii_rxc[2] and
-       [3] at 114.42 and 118.01, no hold violation, every one of 60 bounded
-       crossings within its bound, region check passed (25,922 copy cells).
-       The worst clk_sup path runs between a port monitor's copy-0 flop,
-       fixed by the floorplan, and its logic 25 rows away. Other seeds not
-       routed, and the final commit not routed.
-     - runs/pnr_full_3.md, runs/ctrl_timing.md
+     - Missed for clk_fab and clk_tx after three attempts, and listed with
+       their best figures. At commit d8e139e with the copies in their
+       regions: clk_fab 77.79, 74.66 and 79.25 MHz on seeds 1 to 3 against
+       93.75 (best 15 % short), clk_tx 109.58, 101.28 and 108.94 against 125
+       (best 12 % short); seed 4 was still routing. clk_sup, clk_reg,
+       qspi_sck and the eight receive clocks met on seeds 1 and 3; on seed 2
+       clk_sup (123.89) and rgmii_rxc[1] (124.84) missed by less than 1 %. No
+       hold violation was reported, every crossing was within its bound, and
+       the region check passed on every routed seed (27,256 copy cells). clk_fab is limited by the
+       egress: a transmit reader's state into the read engine's arbitration
+       and the queue manager's read state into its free-space count, 12 to
+       14 LUT levels and four fifths routing across the block RAM rows.
+       clk_tx is limited inside each port by the transmit MAC's control into
+       the transmit FIFO's read state, 8 to 10 LUT levels through the shared
+       next state. Without regions clk_fab reached 77.10 and clk_tx 102.61,
+       so the regions no longer cost these clocks. At be8406e they were
+       67.93 and 86.26 MHz.
+     - runs/pnr_full_4.md, runs/pnr_full_3.md
    * - T3
      - Unit LUT counts near the customer's estimates (not a target to pad or
        cut to).
@@ -160,10 +161,12 @@ The parts not built yet are the following:
   specification's section 10 gives its rules and the planned test;
 - the gate-level smoke test on the synthesized netlist, the short four-state
   run in Icarus of the whole core, and line coverage of 90 %;
-- place and route of seeds 2 to 4 with the committed two-step flow, and the
-  bitstream;
-- full-length top-level runs (make tb-full) and line coverage on the current
-  RTL were not run in this state.
+- a bitstream from a placement that meets timing; the seed-1 configuration
+  of d8e139e packs with ecppack, but make bit refuses it because timing is
+  missed (T2);
+- line coverage and the full fault list (make tb-coverage, make fault-full)
+  on the current RTL; the full-length testbench ran at 96a91b1
+  (runs/tb_full_96a91b1.md).
 
 4 Interpretations and weaknesses
 ================================
@@ -268,3 +271,15 @@ The following points are stated so that they can be judged:
   a new receive tap value or a trained DELAYF. The PHYs must be strapped with
   both internal clock delays off, because the MDIO set-up does not write the
   vendor registers that hold them.
+- The fault campaign picks its targets by the names of the copy registers,
+  so it does not flip the local reset stages, the port's ``txf_ready`` flop,
+  the ingress input buffer's pop flop or the fill's pick registers. Their
+  upset effects in the radiation document come from reading the RTL, and the
+  spare word that masks a ``txf_ready`` upset is checked by the port smoke
+  bench, not by injection.
+- The worst-path listing (``flow/worst_paths.py``) propagates arrival times
+  with cell delays typed in from nextpnr's reports for this device and speed.
+  Its worst path of every clock matched nextpnr's to 0.01 ns on every run of
+  runs/pnr_full_4.md, but paths other than the worst are not cross-checked.
+- The port blocks of the floorplan were chosen from the placement estimate
+  of one seed (runs/pnr_full_4.md, section 2).

@@ -1,0 +1,125 @@
+..
+   ===========================================================================
+   floorplan.rst  Placement of the units, copies and block RAMs on the die
+   ===========================================================================
+
+#####################################
+Alexandrite Payload Switch: Floorplan
+#####################################
+
+1 Design
+========
+
+The image is placed on the LFE5U-85F (126 tile columns, 95 rows) by
+nextpnr-ecp5 with ``flow/floorplan.py`` run before placement. The script
+fixes three things and leaves the rest to the timing-driven placer: the
+columns of the three copies of every triplicated register, the sites of the
+64 egress ring block RAMs, and the block beside its pins in which each
+port's copy cells are placed. The pins themselves are fixed by the pin and
+bank plan (doc/pinout.rst): ports 0 to 3 on the left edge, ports 4 to 7 on
+the right, the references, host and alarms on the top edge.
+
+The placer puts the units where their nets pull them. In the placement of
+commit d8e139e, seed 1, the middle 80 % of each unit's cells lay as given in
+the next table (tile columns from the left, rows from the top).
+
+.. table::
+
+   ==========  =========  =========
+   Unit        Columns    Rows
+   ==========  =========  =========
+   ports 0-3   3 to 28    3 to 91
+   ports 4-7   96 to 123  7 to 87
+   ingress     17 to 72   9 to 49
+   realigner   18 to 100  36 to 88
+   egress      43 to 95   45 to 88
+   control     54 to 113  3 to 38
+   ==========  =========  =========
+
+2 Copy regions
+==============
+
+Region *k* is every tile column *x* with *x* mod 6 = 2 *k*, rows 2 to 92, so
+the three copies' columns interleave with one free column between
+neighbours. Every cell under an instance named ``u_copy<k>`` is constrained
+to region *k* (doc/radiation.rst, section 3). The placement runs twice. A
+first placement without the regions gives each copy cell the spot where its
+nets pull it, and the second binds every copy cell at the nearest legal
+place in its region to that spot, before the placer places the rest of the
+netlist around them. The columns of each region are given in the next table.
+
+.. table::
+
+   ======  ============================  =======
+   Region  Columns                       Count
+   ======  ============================  =======
+   0       6n, from 6 to 120             20
+   1       6n + 2, from 2 to 122         21
+   2       6n + 4, from 4 to 124         21
+   ======  ============================  =======
+
+Constraining the copy cells to their regions and leaving them to the placer
+was tried three times and never legalised in reasonable time, and binding
+the copies of one register in the three columns of one column triple made
+every clock slower (runs/pnr_full_3.md, runs/pnr_full_4.md section 1).
+
+3 Port blocks
+=============
+
+The pins of two ports share one band of rows at one edge. Each port's copy
+cells are bound within a block of 24 columns beside its band, at the nearest
+legal place in their region to their first-placement spot moved into the
+block. The MACs, FIFOs and other logic of the port gather around them, so
+the nets that cross the die to the ingress and egress are the registered
+signals of the unit interface (doc/units.rst, section 3). The blocks are
+given in the next table.
+
+.. table::
+
+   =====  =====  ==========  ==========
+   Ports  Edge   Columns     Rows
+   =====  =====  ==========  ==========
+   0, 1   left   2 to 24     14 to 44
+   2, 3   left   2 to 24     47 to 89
+   4, 5   right  101 to 124  14 to 44
+   6, 7   right  101 to 124  47 to 89
+   =====  =====  ==========  ==========
+
+The same blocks given as region constraints on all of a port's cells did not
+legalise in 25 minutes (runs/pnr_full_4.md, section 2).
+
+4 Block RAM sites
+=================
+
+Each egress ring's eight block RAMs take eight neighbouring sites of one
+block RAM row, two rings to a row. Left to the placer, all 64 went into the
+two lowest rows and the ring, realigner and transmit read wiring there
+overflowed the routing (runs/pnr_full_3.md). The sites are given in the next
+table, as the row of block RAM tiles and the index of the first of the
+ring's eight sites in that row, counted from the left.
+
+.. table::
+
+   ====  ====  ===========
+   Ring  Row   First site
+   ====  ====  ===========
+   0     22    12
+   4     22    32
+   1     46    12
+   5     46    32
+   2     70    12
+   6     70    32
+   3     82    12
+   7     82    32
+   ====  ====  ===========
+
+The other 49 block RAMs (forwarding table, staging, commit queue, realigner,
+descriptors, statistics, error log) are placed by the placer.
+
+5 Clock resources
+=================
+
+The receive clocks enter on PCLK pins, the references on the input pins of
+PLL A and PLL B, and the fabric clock leaves DCS0; the clock lines are
+planned in runs/clock_lines.md. The placement of PLLs, DCS and DCCs follows
+from these pins and is not constrained by the floorplan.

@@ -65,13 +65,17 @@ redone when the content of its inputs changes.
 ## Status
 
 Unless a row names another run, the figures come from CI on a fresh clone of
-commit 345f9b9 (runs/ci_345f9b9.md). After it, one message line of flow/check_timing.py (its test passed) and the control unit's RTL changed. With the control changes (runs/ctrl_timing.md), ctrl-lint, ctrl-smoke, ctrl-sync-check, tb-short (24 of 24) and fault-short (7 of 7, one known miss) passed at 7824a81. doc/known_issues.rst holds every open
-item with its reason.
+commit 81319b5 (runs/ci_81319b5.md) and the place and route of commit d8e139e
+(runs/pnr_full_4.md); 81319b5 differs from d8e139e by one module moved into
+a file of its own and by documents. After it, commit
+96a91b1 gave the port's txf_ready a spare FIFO word, and tb-short, fault-short
+and tb-full passed on it; later commits change documents and run records
+only. doc/known_issues.rst holds every open item with its reason.
 
 | Item | Target | State | Evidence |
 |---|---|---|---|
 | Top-level testbench, short list | every frame and drop matched on all eight ports, resets, reference loss | met: 24 of 24 | make tb-short |
-| Top-level testbench, full length | stated rates at full length | 25 of 25 pass (latency_worst after its probe gap fix); line rate met with 64-byte frames (8.005 Gb/s, 11.91 Mframes/s) | runs/tb_full_0e6655a.md |
+| Top-level testbench, full length | stated rates at full length | met: 25 of 25 at 96a91b1; line rate with 64-byte frames 8.005 Gb/s, 11.91 Mframes/s | runs/tb_full_96a91b1.md |
 | Reference model unit tests | CRC-32, CRC-16, hash and rule vectors | met: 29 of 29 | make refmodel-test |
 | Realigner, every fill, tail offset and lane combination (R6) | all pass | met: 14,601 cases | make realign-exhaustive |
 | Protocol models (ring, forwarding pipeline) | no error, no deadlock; broken variants give counterexamples | met | runs/model_ring.md, runs/model_fwd.md |
@@ -79,20 +83,20 @@ item with its reason.
 | Reset synchronizer copy flips | masked | met in every domain | runs/reset_copies.md |
 | RAM single and double flips | masked or reported | met except descriptor RAMs, where the reader stops (listed miss) | runs/fault_injection.md |
 | Internal header flips on the bus | frame aborted, ring space returned | met: 32 of 32 | runs/fault_injection.md |
-| Netlist check of copies and voters | every group in three copies with voters | met: 253 groups, 5,161 bits (70 groups voted in every copy, 183 with one shared next state voted in copy 0), 15 reset synchronizers (945484b) | make synth |
+| Netlist check of copies and voters | every group in three copies with voters | met: 262 groups, 5,460 bits (70 groups voted in every copy, 192 with one shared next state voted in copy 0), 15 reset synchronizers, 23 local reset stages (81319b5) | runs/ci_81319b5.md |
 | Planted-fault table | every fault caught | met: 4 of 4 | make faults |
-| Fit on the LFE5U-85F-8 | image places and routes | met: 55,026 logic cells of 83,640 (65 %) after packing, 46,006 LUT4 against the 47,400 estimate; placed and routed with the copies in their regions (be8406e, seed 1) | runs/pnr_full_3.md |
-| Every clock met, hold included, on the full device | all clocks, committed seed and one of three others | missed: routed at 945484b, seed 1: clk_fab 72.14 MHz (93.75), clk_tx 80.13 (125), clk_sup 118.02 (125), rgmii_rxc[2], [3] 114.42 and 118.01 (125), the rest met; no hold violation reported; every crossing within its bound (seven over at be8406e); other seeds and the final commit not routed | runs/ctrl_timing.md, runs/pnr_full_3.md |
-| Three copies in disjoint regions on the routed placement | region check passes | met: 25,717 copy cells in 3 disjoint regions of interleaved columns (be8406e and 04ce2e7, seed 1) | runs/pnr_full_3.md |
+| Fit on the LFE5U-85F-8 | image places and routes | met: 56,931 logic cells of 83,640 (68 %) after packing, 47,817 LUT4 against the 47,400 estimate; placed and routed with the copies in their regions on four seeds (d8e139e) | runs/pnr_full_4.md |
+| Every clock met, hold included, on the full device | all clocks, committed seed and one of three others | missed after three attempts: at d8e139e, seeds 1 to 3, clk_fab 77.79, 74.66, 79.25 MHz (93.75) and clk_tx 109.58, 101.28, 108.94 (125), seed 4 still routing; clk_sup, clk_reg, qspi_sck and the eight receive clocks met on seeds 1 and 3 (seed 2: clk_sup 123.89, rgmii_rxc[1] 124.84); no hold violation; every crossing within its bound | runs/pnr_full_4.md |
+| Three copies in disjoint regions on the routed placement | region check passes | met: 27,256 copy cells in 3 disjoint regions of interleaved columns on every routed seed (d8e139e) | runs/pnr_full_4.md |
 | Realigner out of context | 125 MHz | met: 131.4 to 134.1 MHz | runs/realigner_ooc.md |
-| Port out of context | 166 MHz (125 MHz plus a third) | missed on seeds 1 to 4, lowest clock 154.3 MHz; hold not reported | runs/port_area.md |
-| Ingress out of context | 125 MHz | open: 96.53 to 104.45 MHz on seeds 1 to 4 | runs/ingress_ooc.md |
-| Egress out of context | 125 MHz | open: 114.3 MHz (seed 1), 117.2 MHz (seed 2) at 4fd475b | runs/egress_area.md |
+| Port out of context | 166 MHz (125 MHz plus a third), hold reported | met: 169.41 to 177.27 MHz on seeds 1 to 4 (ae3645b), no hold violation | runs/port_ooc.md |
+| Ingress out of context | 125 MHz | missed: 107.90 to 112.01 MHz on seeds 1 to 4 (dd8adbf) | runs/ingress_ooc.md |
+| Egress out of context | 125 MHz | missed: 118.43 to 121.08 MHz on seeds 1 to 4 (e3388d1 RTL) | runs/egress_ooc.md |
 | Control unit out of context | clk_sup at 166 MHz (125 MHz plus a third), hold reported | missed on one seed: 184.26, 164.26, 180.31, 173.37 MHz on seeds 1 to 4 at 7824a81, no hold violation (110.02 MHz before, seed 1) | runs/ctrl_timing.md |
-| Latency, last byte in to first byte out, idle port, full load | 10 us | met: 9.133 us over 300 probes at full length (derived bound 9.80 us) | runs/tb_full_0e6655a.md |
+| Latency, last byte in to first byte out, idle port, full load | 10 us | met: 9.366 us over 300 probes at full length (96a91b1), derived bound 9.83 us | runs/tb_full_96a91b1.md |
 | Failover | 1 ms | derived 47.7 us, 49.9 us at the slowest oscillator; reference-loss tests pass | doc/specification.rst section 9.3 |
 | Scrub | every resident word per 100 ms | derived 11.18 ms per pass for 1,024-word RAMs | doc/specification.rst section 7.1 |
 | Block RAMs | 116 estimated | 113 | make pack |
 | Primary clock lines | 16 | 15 planned | runs/clock_lines.md |
-| External interface timing | every budget positive, assumed figures marked | missed by one line: MDC period 399.96 ns against 400 ns with the references 100 ppm fast (listed miss); every other line positive on seeds 1 to 3 of the I/O test top (221dc16), smallest +0.091 ns (RGMII transmit), at assumed primary clock insertion and delay taps; nothing measured on a board | runs/io_timing.md |
+| External interface timing | every budget positive, assumed figures marked | met at assumed figures: every line positive on the I/O test top, smallest +0.091 ns (RGMII transmit, TXC through 76 delay taps), MDC 439.96 ns (divider 22); primary clock insertion and delay taps assumed, nothing measured on a board | runs/io_timing.md, doc/io_timing.rst |
 | VLAN release | second queue per port | not built; rules specified | doc/specification.rst section 10 |
