@@ -136,9 +136,9 @@ nothing else. The worst clk_fab paths (12.08 ns) are now the egress read
 engine's state through its arbitration back into itself and from a reader's
 state into it (12 LUT levels, 78 % routing, hops up to 62 tiles, since the
 engine reads the rings in four block RAM rows across the die). The worst
-clk_tx paths (9.48 ns) are port 2's transmit MAC: one LUT of its length step
-sat at (44,56), pulled towards the statistics in the middle, while the MAC's
-flops and pins are at column 4, so the path crossed the die twice.
+clk_tx paths (9.48 ns) are port 2's transmit MAC: one LUT that feeds both its
+length step and its output byte sat at (44,56), while the MAC's flops and
+pins are at columns 4 and 5, so the path crossed half the die and back.
 
 The same netlist with the copies in their regions placed with an estimate of
 clk_fab 65.83, clk_tx 77.21 and clk_sup 98.42 MHz on seed 1 and a wirelength
@@ -146,8 +146,8 @@ of 667,138, and router1 still had 124,805 arcs to route after 90 minutes, when
 it was stopped. Binding each port's copy cells within a block of
 24 columns beside its pins' rows (flow/floorplan.py) raised the clk_tx
 estimate to 89.66 MHz and cut the wirelength to 651,418, with clk_fab at 63.83
-against 65.83. The same blocks as region constraints on all of a port's cells did not
-legalise: the static placer's strict legalisation had not ended after 25
+against 65.83. The same blocks as region constraints on all of a port's
+cells did not legalise: the static placer's strict legalisation had not ended after 25
 minutes, and HeAP was still in its analytical placement after 20, and both
 were stopped. The binding was kept for the runs of section 3.
 
