@@ -175,8 +175,21 @@ The region check passed on every routed placement with 27,256 copy cells:
 
     check_regions: PASS: 27256 TMR cells in 3 regions of 62 rectangles, regions disjoint
 
-Every one of the 60 bounded crossings is within its bound on seed 1; the
-tightest is clk_sup into clk_reg, 5.53 ns against 8 ns. The receive clocks,
+Every one of the 60 bounded crossings is within its bound on seed 1 (the
+bound is the shorter period of the two clocks, the strictest of the rules of
+the clock and reset plan). The five tightest, from timing.md of
+flow/check_timing.py:
+
+| Crossing                   | Routed max delay (ns) | Bound (ns) |
+|----------------------------|-----------------------|------------|
+| clk_sup -> clk_reg         | 5.53                  | 8.00       |
+| clk_sup -> rgmii_rxc[4]    | 5.28                  | 8.00       |
+| clk_reg -> clk_fab         | 6.38                  | 10.67      |
+| clk_sup -> clk_fab         | 4.63                  | 8.00       |
+| clk_sup -> rgmii_rxc[7]    | 4.47                  | 8.00       |
+
+`make paths` lists every crossing endpoint with its start point, so each
+can be matched to its row of the crossing table. The receive clocks,
 the supervisor, the register and host clocks meet on seeds 1 and 3; on seed 2
 clk_sup and rgmii_rxc[1] miss by 0.9 % and 0.1 %. clk_fab and clk_tx miss on
 every seed. Their 20 worst paths on seed 1:
