@@ -478,9 +478,9 @@ placement. It fails unless every cell of copy *k* lies inside a rectangle of
 region *k* and no rectangle of one region comes closer than one free tile to
 a rectangle of another, and it draws the placement with the copies in three
 colours. ``make regions-check-test`` shows it refusing nine broken
-placements and region sets. On the routed placement of commit 04ce2e7, seed
-1, it passed with 25,717 copy cells in 62 column rectangles
-(``runs/pnr_full_3.md``).
+placements and region sets. On the routed placements of commit d8e139e,
+seeds 1 to 3, it passed with 27,256 copy cells in 62 column rectangles
+(``runs/pnr_full_4.md``).
 
 The regions were at first one strip per copy, a third of a rectangular zone
 per unit wide. Every voter input and every shared next state then crossed
