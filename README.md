@@ -68,9 +68,9 @@ Unless a row names another run, the figures come from CI on a fresh clone of
 commit 81319b5 (runs/ci_81319b5.md) and the place and route of commit d8e139e
 (runs/pnr_full_4.md); 81319b5 differs from d8e139e by one module moved into
 a file of its own and by documents. After it, commit
-96a91b1 gave the port's txf_ready a spare FIFO word, and tb-short, fault-short
-and tb-full passed on it; later commits change documents and run records
-only. doc/known_issues.rst holds every open item with its reason.
+96a91b1 gave the port's txf_ready a spare FIFO word; CI passed on a82610f,
+which holds it (runs/ci_81319b5.md), and tb-full on 96a91b1; later commits
+change documents and run records only. doc/known_issues.rst holds every open item with its reason.
 
 | Item | Target | State | Evidence |
 |---|---|---|---|

@@ -39,11 +39,17 @@ takes four probes, and the same RTL with the fabric's local reset stages
 removed gave 3.254 us, so the figure moves with the alignment of the probes
 to the traffic; the full-length run is the measure.
 
+## Run at a82610f
+
+A second fresh clone, of commit a82610f, ran the same way in 13 min 46 s
+(826 s) and exited 0. It holds the spare word of the port's `txf_ready`
+(96a91b1) and documents. Its figures equal those above, except the packed
+logic cells, 56,996 of 83,640 (68 %), 65 more for the spare word's compare in
+each port and its effect on packing, and the short probe latency, 5.252 us.
+
 ## Not covered
 
 Place and route and its timing, crossing and region checks are outside CI
 (runs/pnr_full_4.md). The control unit's synchronizer check (`make
-ctrl-sync-check`) is a full-size target and did not run here. Commit 96a91b1
-after this run changed the port's `txf_ready` (a spare FIFO word) and
-documents; tb-short (24 of 24) and fault-short (7 passed, the listed miss)
-passed on it in the working tree, and CI was not run on it.
+ctrl-sync-check`) is a full-size target and did not run here. The place and route of runs/pnr_full_4.md used the netlist of d8e139e,
+before the spare word.
