@@ -210,6 +210,10 @@ every seed. Their 20 worst paths on seed 1:
   state and the three copies' flops on their direct input, with hops of 12
   to 38 tiles inside the port's block.
 
+Seeds 2 and 3 have the same worst paths: the read engine's state at 13.39
+and 12.62 ns, and a transmit MAC's control into its FIFO's read state at 9.87
+and 9.18 ns, each about four fifths routing.
+
     Info: Max frequency for clock 'clk_fab': 77.79 MHz (FAIL at 93.76 MHz)
     Info: Max frequency for clock 'clk_tx': 109.58 MHz (FAIL at 125.00 MHz)
 
