@@ -39,7 +39,7 @@ The missed targets are given in the next table.
        their best figures. At commit d8e139e with the copies in their
        regions: clk_fab 77.79, 74.66 and 79.25 MHz on seeds 1 to 3 against
        93.75 (best 15 % short), clk_tx 109.58, 101.28 and 108.94 against 125
-       (best 12 % short); seed 4 was still routing. clk_sup, clk_reg,
+       (best 12 % short); seed 4 did not finish routing. clk_sup, clk_reg,
        qspi_sck and the eight receive clocks met on seeds 1 and 3; on seed 2
        clk_sup (123.89) and rgmii_rxc[1] (124.84) missed by less than 1 %. No
        hold violation was reported, every crossing was within its bound, and

@@ -86,7 +86,7 @@ change documents and run records only. doc/known_issues.rst holds every open ite
 | Netlist check of copies and voters | every group in three copies with voters | met: 262 groups, 5,460 bits (70 groups voted in every copy, 192 with one shared next state voted in copy 0), 15 reset synchronizers, 23 local reset stages (81319b5) | runs/ci_81319b5.md |
 | Planted-fault table | every fault caught | met: 4 of 4 | make faults |
 | Fit on the LFE5U-85F-8 | image places and routes | met: 56,931 logic cells of 83,640 (68 %) after packing, 47,817 LUT4 against the 47,400 estimate; placed and routed with the copies in their regions on four seeds (d8e139e) | runs/pnr_full_4.md |
-| Every clock met, hold included, on the full device | all clocks, committed seed and one of three others | missed after three attempts: at d8e139e, seeds 1 to 3, clk_fab 77.79, 74.66, 79.25 MHz (93.75) and clk_tx 109.58, 101.28, 108.94 (125), seed 4 still routing; clk_sup, clk_reg, qspi_sck and the eight receive clocks met on seeds 1 and 3 (seed 2: clk_sup 123.89, rgmii_rxc[1] 124.84); no hold violation; every crossing within its bound | runs/pnr_full_4.md |
+| Every clock met, hold included, on the full device | all clocks, committed seed and one of three others | missed after three attempts: at d8e139e, seeds 1 to 3, clk_fab 77.79, 74.66, 79.25 MHz (93.75) and clk_tx 109.58, 101.28, 108.94 (125), seed 4 not finished routing; clk_sup, clk_reg, qspi_sck and the eight receive clocks met on seeds 1 and 3 (seed 2: clk_sup 123.89, rgmii_rxc[1] 124.84); no hold violation; every crossing within its bound | runs/pnr_full_4.md |
 | Three copies in disjoint regions on the routed placement | region check passes | met: 27,256 copy cells in 3 disjoint regions of interleaved columns on every routed seed (d8e139e) | runs/pnr_full_4.md |
 | Realigner out of context | 125 MHz | met: 131.4 to 134.1 MHz | runs/realigner_ooc.md |
 | Port out of context | 166 MHz (125 MHz plus a third), hold reported | met: 169.41 to 177.27 MHz on seeds 1 to 4 (ae3645b), no hold violation | runs/port_ooc.md |

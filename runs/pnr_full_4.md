@@ -157,19 +157,19 @@ Commit d8e139e holds every change of section 2 and the port blocks. `make
 pnr-seeds pnr-free` ran seeds 1 to 4 with the regions and seed 1 without
 them, side by side (56,931 logic cells, 68 %). Routed Fmax in MHz:
 
-| Clock        | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Seed 1, free | be8406e seed 1 |
-|--------------|--------|--------|--------|--------|--------|--------------|----------------|
-| clk_fab      | 93.75  | 77.79  | 74.66  | 79.25  | routing | 77.10     | 67.93          |
-| clk_tx       | 125    | 109.58 | 101.28 | 108.94 | routing | 102.61     | 86.26          |
-| clk_sup      | 125    | 135.04 | 123.89 | 129.28 | -- | 180.93    | 73.39          |
-| clk_reg      | 50     | 65.94  | 68.57  | 61.89  | -- | 68.79     | 70.48          |
-| qspi_sck     | 25     | 86.60  | 85.48  | 85.34  | -- | 84.72    | 90.76          |
-| rgmii_rxc, lowest of 8 | 125 | 130.33 | 124.84 ([1]) | 127.10 | -- | 145.94 | 109.91 |
-| crossings over bound   |     | 0      | 0      | 0      | -- | 0      | 6              |
-| hold violations        |     | 0      | 0      | 0      | -- | 0      | 0              |
-| region check           |     | pass   | pass   | pass   | --ION | (fails by design) | pass |
-| router1 time (s)       |     | 3,181  | 3,396  | 3,311  | -- | 1,603  | 2,532          |
-| placed wirelength      |     | 633,734 | 627,783 | 631,291 | -- | 448,890 | 564,279      |
+| Clock                  | Target | Seed 1  | Seed 2       | Seed 3  | Seed 4   | Seed 1, free      | be8406e seed 1 |
+|------------------------|--------|---------|--------------|---------|----------|-------------------|----------------|
+| clk_fab                | 93.75  | 77.79   | 74.66        | 79.25   | --       | 77.10             | 67.93          |
+| clk_tx                 | 125    | 109.58  | 101.28       | 108.94  | --       | 102.61            | 86.26          |
+| clk_sup                | 125    | 135.04  | 123.89       | 129.28  | --       | 180.93            | 73.39          |
+| clk_reg                | 50     | 65.94   | 68.57        | 61.89   | --       | 68.79             | 70.48          |
+| qspi_sck               | 25     | 86.60   | 85.48        | 85.34   | --       | 84.72             | 90.76          |
+| rgmii_rxc, lowest of 8 | 125    | 130.33  | 124.84 ([1]) | 127.10  | --       | 145.94            | 109.91         |
+| crossings over bound   |        | 0       | 0            | 0       | --       | 0                 | 6              |
+| hold violations        |        | 0       | 0            | 0       | --       | 0                 | 0              |
+| region check           |        | pass    | pass         | pass    | --       | (fails by design) | pass           |
+| router1 time (s)       |        | 3,181   | 3,396        | 3,311   | not done | 1,603             | 2,532          |
+| placed wirelength      |        | 633,734 | 627,783      | 631,291 | 662,889  | 448,890           | 564,279        |
 
 The region check passed on every routed placement with 27,256 copy cells:
 
@@ -238,7 +238,10 @@ next state per copy in the copy's own columns.
 
 ## Not run or not checked
 
-- Seed 4 was still routing when this record was written (router1 with 52,549 arcs left after 3,647 s).
+- Seed 4 did not finish routing before this record was written: router1
+  had 20,421 arcs left after 6,445 s, against about 3,300 s for seeds 1 to 3,
+  with more rip-ups per arc as it went on. Its column of the table is empty,
+  and the requirement of all four seeds reported is not met for it.
 - Hold is nextpnr's own analysis, without clock-tree skew (known issues).
 - No bitstream was loaded into a device, and nothing ran on hardware.
 - The placement of bb051c7 with regions was not routed to the end (section
