@@ -31,7 +31,10 @@ full: $(FULL_TARGETS)
 
 model: $(MODEL_TARGETS)
 
-release: full
+# every full-length run of a clean checkout, with a summary in
+# build/release/summary.md
+release:
+	BUILD=$(BUILD) flow/release.sh
 
 clean:
 	rm -rf $(BUILD)/*

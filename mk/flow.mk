@@ -114,9 +114,13 @@ $(FLOW_DIR)/seed%/placed.json: $(FLOW_DIR)/psw_top.json $(FLOW_DIR)/pack.sha $(F
 .PRECIOUS: $(FLOW_DIR)/seed%/placed.json
 
 # router1: router2 left a few thousand overused wires in every run and then
-# diverged, where router1 finished the same placement (runs/pnr_full_3.md)
+# diverged, where router1 finished the same placement (runs/pnr_full_3.md).
+# A route past ROUTE_TIMEOUT seconds is stopped, and its timing check then
+# fails for want of a final report.
+ROUTE_TIMEOUT ?= 5400
+
 $(FLOW_DIR)/seed%/routed.done: $(FLOW_DIR)/seed%/placed.json $(FLOW_DIR)/route.sha
-	PSW_PLACEMENT=$(@D)/placement.csv \
+	PSW_PLACEMENT=$(@D)/placement.csv timeout $(ROUTE_TIMEOUT) \
 	    $(NEXTPNR) --json $< --lpf $(LPF) --seed $* --no-place --router router1 \
 	    --pre-route flow/route_clocks.py --post-route flow/dump_placement.py \
 	    --report $(@D)/report.json --detailed-timing-report --write $(@D)/routed.json --textcfg $(@D)/psw.config \
@@ -143,7 +147,7 @@ $(FLOW_DIR)/free%/placed.json: $(FLOW_DIR)/psw_top.json $(FLOW_DIR)/pack.sha
 	mv $@.tmp $@
 
 $(FLOW_DIR)/free%/routed.done: $(FLOW_DIR)/free%/placed.json $(FLOW_DIR)/route.sha
-	PSW_PLACEMENT=$(@D)/placement.csv \
+	PSW_PLACEMENT=$(@D)/placement.csv timeout $(ROUTE_TIMEOUT) \
 	    $(NEXTPNR) --json $< --lpf $(LPF) --seed $* --no-place --router router1 \
 	    --pre-route flow/route_clocks.py --post-route flow/dump_placement.py \
 	    --report $(@D)/report.json --detailed-timing-report --write $(@D)/routed.json --textcfg $(@D)/psw.config \

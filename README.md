@@ -57,7 +57,7 @@ doc/known_issues.rst.
 | full | full-length runs outside CI (tb-full, tb-coverage, fault-full, out-of-context timing, pnr-seeds) |
 | pinplan | regenerate the LPF and doc/pinout.rst from the device database |
 | io-timing | place and route psw_top with a pin-side stand-in core and check every interface budget (flow/check_io.py) |
-| release | full, from a clean checkout |
+| release | every full-length target of a clean checkout side by side (flow/release.sh), one log per target and a summary in build/release/summary.md |
 
 build/ holds every output. It may be a link to a cache folder; each stage is
 redone when the content of its inputs changes.
