@@ -35,10 +35,21 @@ ingress-smoke: $(INGRESS_BUILD)/smoke/tb
 	@grep -q '^ingress_smoke: 1 passed, 0 failed' $(INGRESS_BUILD)/smoke.log || \
 	    { echo "ingress-smoke: failed"; exit 1; }
 
-# Out-of-context timing at 125 MHz, a third above the fabric clock.
+# Out-of-context timing at 125 MHz, a third above the fabric clock, on
+# four seeds, three at a time, with nextpnr's hold line read on each.
+INGRESS_OOC_SEEDS ?= 1 2 3 4
+
 ingress-ooc:
-	flow/ooc.sh psw_ingress "$(INGRESS_RTL)" 125 $(INGRESS_SEED) $(INGRESS_BUILD)/ooc
-	cat $(INGRESS_BUILD)/ooc/summary.txt
+	@mkdir -p $(INGRESS_BUILD)/ooc
+	printf '%s\n' $(INGRESS_OOC_SEEDS) | xargs -P 3 -I{} sh -c \
+	    'flow/ooc.sh psw_ingress "$(INGRESS_RTL)" 125 {} $(INGRESS_BUILD)/ooc/seed{} \
+	         > $(INGRESS_BUILD)/ooc/seed{}.txt 2>&1' || true
+	@rc=0; for s in $(INGRESS_OOC_SEEDS); do \
+	    d=$(INGRESS_BUILD)/ooc/seed$$s; \
+	    cat $(INGRESS_BUILD)/ooc/seed$$s.txt; \
+	    python3 flow/check_timing.py $$d/pnr.log $$d/report.json $$d/timing.md || rc=1; \
+	    grep '^Hold' $$d/timing.md || rc=1; \
+	done; exit $$rc
 
 LINT_TARGETS += ingress-lint
 TEST_TARGETS += ingress-smoke
