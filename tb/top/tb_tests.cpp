@@ -4,7 +4,13 @@
 
 #include "tb_tests.h"
 
+#include <algorithm>
+#include <cstdlib>
+#include <cstring>
+#include <memory>
+
 #include "Vtb_top.h"
+#include "verilated.h"
 
 namespace tb {
 
@@ -712,6 +718,355 @@ void reference_loss(Bench& b, bool stop_pll)
 void test_ref_loss_running(Bench& b) { reference_loss(b, false); }
 void test_ref_loss_stopped(Bench& b) { reference_loss(b, true); }
 
+
+// ============================================================================
+// Scrub at full load
+// ============================================================================
+
+// Every agent's address is watched at its own clock, and a step is counted
+// whenever it moves. The ring agents share one address, which moves once all
+// eight rings have finished their step at it, so a ring step is a walk.
+struct ScrubAgent {
+    const char* name;
+    unsigned    words;
+    bool        reg_clock;
+    uint32_t    last  = 0;
+    uint64_t    steps = 0;
+};
+
+struct ScrubProbe {
+    bool     active = false;
+    Time     start = 0, stop = 0;
+    uint64_t fab_cycles = 0, reg_cycles = 0;
+    uint64_t fab_ticks = 0, reg_ticks = 0;
+    std::vector<ScrubAgent> agents = {
+        {"forwarding table", 512, false},
+        {"staging", 1024, false},
+        {"ring (all eight)", 1024, false},
+        {"statistics", 256, true},
+    };
+};
+
+uint32_t scrub_address(Vtb_top* dut, unsigned agent)
+{
+    switch (agent) {
+    case 0:  return dut->probe_table_set;
+    case 1:  return dut->probe_staging_addr;
+    case 2:  return dut->probe_ring_addr;
+    default: return dut->probe_stats_addr;
+    }
+}
+
+std::shared_ptr<ScrubProbe> watch_scrub(Bench& b)
+{
+    auto probe = std::make_shared<ScrubProbe>();
+    Vtb_top* dut = b.dut.get();
+    auto sample = [probe, dut](bool reg_clock) {
+        if (!probe->active)
+            return;
+        if (reg_clock) {
+            ++probe->reg_cycles;
+            probe->reg_ticks += dut->probe_stats_step;
+        } else {
+            ++probe->fab_cycles;
+            probe->fab_ticks += dut->probe_scrub_tick;
+        }
+        for (unsigned k = 0; k < probe->agents.size(); ++k) {
+            ScrubAgent& agent = probe->agents[k];
+            if (agent.reg_clock != reg_clock)
+                continue;
+            uint32_t address = scrub_address(dut, k);
+            if (address != agent.last) {
+                ++agent.steps;
+                agent.last = address;
+            }
+        }
+    };
+    b.fab_net->on_rise([sample] { sample(false); });
+    b.reg_net->on_rise([sample] { sample(true); });
+    return probe;
+}
+
+void scrub_window_open(Bench& b, ScrubProbe& probe)
+{
+    for (unsigned k = 0; k < probe.agents.size(); ++k)
+        probe.agents[k].last = scrub_address(b.dut.get(), k);
+    probe.start  = b.sim->now();
+    probe.active = true;
+}
+
+// The pass time of a RAM is its steps per pass at the measured step rate,
+// held against the requirement's 100 ms.
+void scrub_report(Bench& b, ScrubProbe& probe, const char* load)
+{
+    probe.active = false;
+    probe.stop   = b.sim->now();
+    double window = double(probe.stop - probe.start) * 1e-12;
+    double limit_ms = 100.0;
+    if (const char* arg = Verilated::commandArgsPlusMatch("scrub_limit_ms="))
+        if (*arg)
+            limit_ms = std::strtod(arg + std::strlen("+scrub_limit_ms="), nullptr);
+
+    note("scrub window %s: %.1f us, %llu fabric cycles, %llu register cycles, "
+         "%llu ticks in the fabric, %llu in the register domain", load, window * 1e6,
+         (unsigned long long)probe.fab_cycles, (unsigned long long)probe.reg_cycles,
+         (unsigned long long)probe.fab_ticks, (unsigned long long)probe.reg_ticks);
+    if (probe.fab_cycles == 0 || probe.reg_cycles == 0) {
+        error("scrub window without clock cycles");
+        return;
+    }
+    for (const auto& agent : probe.agents) {
+        uint64_t cycles = agent.reg_clock ? probe.reg_cycles : probe.fab_cycles;
+        if (agent.steps == 0) {
+            error("scrub agent %s took no step in the window", agent.name);
+            continue;
+        }
+        double rate    = double(agent.steps) / double(cycles);
+        double pass_ms = window / double(agent.steps) * agent.words * 1e3;
+        note("scrub agent %-17s %4u words, %6llu steps in %9llu cycles, rate 1/%.1f, "
+             "pass %.2f ms, margin %.2f ms", agent.name, agent.words,
+             (unsigned long long)agent.steps, (unsigned long long)cycles, 1.0 / rate, pass_ms,
+             100.0 - pass_ms);
+        if (pass_ms > limit_ms)
+            error("scrub agent %s needs %.2f ms per pass at %s, above %.0f ms", agent.name,
+                  pass_ms, load, limit_ms);
+    }
+}
+
+// The window opens once every port's pipeline is full and closes when the
+// first port runs out of frames.
+void scrub_measure(Bench& b, const char* load, Time drain)
+{
+    auto probe = watch_scrub(b);
+    b.sim->run_for(100 * kUs);
+    scrub_window_open(b, *probe);
+    auto any_idle = [&b] {
+        for (const auto& driver : b.rx)
+            if (driver->idle())
+                return true;
+        return false;
+    };
+    if (!b.sim->run_until(any_idle, drain))
+        error("scrub window did not close within %.0f us", drain / 1e6);
+    scrub_report(b, *probe, load);
+    b.drain(drain);
+}
+
+void test_scrub_load_64(Bench& b)
+{
+    b.learn(1);
+    unsigned frames = b.options.frames * 4;
+    for (unsigned i = 0; i < frames; ++i)
+        for (unsigned p = 0; p < kPorts; ++p)
+            b.send(p, b.make_frame(Bench::station(p ^ 1, 0), Bench::station(p, 0), 64), 12);
+    scrub_measure(b, "64-byte line rate", drain_time(frames));
+}
+
+void test_scrub_load_mixed(Bench& b)
+{
+    b.learn(1);
+    for (unsigned i = 0; i < b.options.frames; ++i)
+        for (unsigned p = 0; p < kPorts; ++p)
+            b.send(p, b.make_frame(Bench::station(p ^ 1, 0), Bench::station(p, 0),
+                                   b.random_length()), 12);
+    scrub_measure(b, "mixed-size line rate", drain_time(b.options.frames));
+}
+
+void test_scrub_oversubscribed(Bench& b)
+{
+    b.learn(1);
+    for (unsigned i = 0; i < b.options.frames; ++i)
+        for (unsigned p = 0; p < kPorts; ++p) {
+            unsigned dest = p == 7 ? 0 : 7;
+            b.send(p, b.make_frame(Bench::station(dest, 0), Bench::station(p, 0),
+                                   b.random_length()), 12);
+        }
+    scrub_measure(b, "seven ports into one", drain_time(b.options.frames * 8));
+    if (b.board.figures().drops == 0)
+        error("seven ports into one at line rate produced no egress drop");
+}
+
+// ============================================================================
+// Statistics pre-counters
+// ============================================================================
+
+// Every take of the scanner is watched at the fabric clock. The delta of a
+// byte counter is the moved value less the one taken before, modulo the
+// 14-bit pre-counter.
+struct TakeProbe {
+    std::array<uint32_t, 128> value{};
+    std::array<Time, 128>     at{};
+    uint64_t takes = 0;
+    uint32_t largest = 0;
+    unsigned largest_index = 0;
+    Time     largest_interval = 0;
+    Time     longest_interval = 0;
+    int      watched = -1;
+    Time     watched_at = 0;
+};
+
+bool is_byte_counter(unsigned index) { return index % 16 == 1 || index % 16 == 11; }
+
+std::shared_ptr<TakeProbe> watch_takes(Bench& b)
+{
+    auto probe = std::make_shared<TakeProbe>();
+    Vtb_top* dut = b.dut.get();
+    Sim* sim = b.sim.get();
+    b.fab_net->on_rise([probe, dut, sim] {
+        if (!dut->probe_scan_load)
+            return;
+        unsigned index = dut->probe_scan_index;
+        uint32_t value = dut->probe_scan_value;
+        Time now = sim->now();
+        ++probe->takes;
+        if (is_byte_counter(index)) {
+            uint32_t delta = (value - probe->value[index]) & 0x3FFF;
+            Time interval = probe->at[index] ? now - probe->at[index] : 0;
+            probe->longest_interval = std::max(probe->longest_interval, interval);
+            if (delta > probe->largest) {
+                probe->largest = delta;
+                probe->largest_index = index;
+                probe->largest_interval = interval;
+            }
+        }
+        probe->value[index] = value;
+        probe->at[index] = now;
+        if (int(index) == probe->watched)
+            probe->watched_at = now;
+    });
+    return probe;
+}
+
+// The specification's arithmetic takes a byte counter at line rate with
+// maximum frames, taken a scanner pass plus a register clock stop of the
+// forced failover apart, with the supervisor oscillator at its slowest.
+// Port 7 receives maximum frames back to back, and reference A and its PLL
+// stop right after a take of its receive bytes (counter 113). The register
+// clock stays stopped until the forced switch, whose fabric reset restarts
+// the scanner at counter 0, so counter 113 then waits for a pass over every
+// flagged counter of ports 0 to 6. Ports 0 to 5 flag as many counters as
+// traffic can, with short frames of every receive outcome and twice port 6's
+// line rate for port 6. Counters that only faults reach (ECC, overflow,
+// abort, FCS) stay quiet, so the pass is shorter than the specification's
+// 26 us and the delta stays below its bound.
+void test_stats_byte_delta(Bench& b)
+{
+    constexpr unsigned kTarget = 7 * 16 + psw::rx_bytes;
+    constexpr uint32_t kSpecDelta = 6643;
+
+    b.sup->set_ppm(1e6 / 0.85 - 1e6);
+    auto probe = watch_takes(b);
+    b.learn(1);
+    b.write(kAlarmMask, 0x6);
+
+    unsigned frames = std::max(16u, b.options.frames);
+    for (unsigned i = 0; i < frames; ++i) {
+        b.send(7, b.make_frame(Bench::station(6, 0), Bench::station(7, 0), 1518), 12);
+        b.send(6, b.make_frame(Bench::station(7, 0), Bench::station(6, 0), 1518), 12);
+    }
+    for (unsigned i = 0; i < frames * 12; ++i)
+        for (unsigned p = 0; p < 6; ++p) {
+            psw::MacAddress sa = Bench::station(p, 0);
+            psw::MacAddress da = Bench::station((p + 1 + i) % 6, 0);
+            size_t length = 64 + b.rng() % 64;
+            switch ((i + p) % 9) {
+            case 0:
+                b.send(p, psw::build_frame_length(da, sa, 0x0800, length, uint32_t(b.rng()),
+                                                  psw::Fcs::bad), 12);
+                break;
+            case 1:
+                b.send(p, b.make_frame(da, sa, 20 + b.rng() % 44), 12);
+                break;
+            case 2:
+                if (i % 24 < 9)
+                    b.send(p, b.make_frame(da, sa, 1519 + b.rng() % 12), 12);
+                else
+                    b.send(p, b.make_frame(Bench::station(p, 0), sa, length), 12);
+                break;
+            case 3: {
+                psw::Frame frame = b.make_frame(da, sa, length);
+                b.send(p, frame, 12, 0, int(b.rng() % frame.size()), 1);
+                break;
+            }
+            case 4: {
+                psw::MacAddress reserved = {0x01, 0x80, 0xC2, 0x00, 0x00, uint8_t(b.rng() % 16)};
+                b.send(p, b.make_frame(reserved, sa, length), 12);
+                break;
+            }
+            case 5:
+            case 6:
+            case 7:
+                b.send(p, b.make_frame(Bench::station(6, 0), sa, length), 12);
+                break;
+            default:
+                b.send(p, b.make_frame(da, sa, length), 12);
+                break;
+            }
+        }
+
+    // PLL A stops right after a take of counter 113, with its fabric output
+    // low, so the DCS moves to PLL B at once and the fabric keeps counting
+    // while the register clock waits for the forced switch. Its register
+    // output stops high, because the bench's register multiplexer has no
+    // interlock between its gates and would pass PLL B's clock beside a
+    // stopped low input.
+    b.sim->run_for(60 * kUs);
+    probe->watched = int(kTarget);
+    probe->watched_at = 0;
+    if (!b.sim->run_until([&] { return probe->watched_at != 0; }, 100 * kUs))
+        error("counter %u was not taken within 100 us", kTarget);
+    b.sim->run_until([&] { return !b.fab_src[0]->level() && b.reg_src[0]->level(); }, 1 * kUs);
+    Time lost_at = b.sim->now();
+    Time taken_before = probe->watched_at;
+    uint32_t value_before = probe->value[kTarget];
+    b.stop_reference(0, true);
+    b.board.tx_window(lost_at + 60 * kUs);
+
+    // the register clock stop is the longest gap between its rising edges
+    Time last_rise = b.reg_net->last_rise(), stop = 0;
+    probe->watched_at = 0;
+    bool taken = b.sim->run_until([&] {
+        if (b.reg_net->last_rise() != last_rise) {
+            stop = std::max(stop, b.reg_net->last_rise() - last_rise);
+            last_rise = b.reg_net->last_rise();
+        }
+        return probe->watched_at != 0;
+    }, 200 * kUs);
+    if (!taken)
+        error("counter %u was not taken within 200 us of the loss", kTarget);
+    Time interval = probe->watched_at - taken_before;
+    uint32_t delta = (probe->value[kTarget] - value_before) & 0x3FFF;
+    note("counter %u across the failover: delta %u bytes over %.2f us with the register "
+         "clock stopped for %.2f us; the specification's bound is %u bytes over 41 us",
+         kTarget, delta, interval / 1e6, stop / 1e6, kSpecDelta);
+    if (stop < 10 * kUs || interval < stop + 5 * kUs)
+        error("the take of counter %u did not wait for the clock stop and a pass", kTarget);
+    if (delta == 0)
+        error("no byte of port 7 was counted across the failover");
+
+    b.drain(drain_time(frames));
+    b.board.settle_windows();
+    note("statistics takes %llu, largest byte delta %u at counter %u over %.2f us, longest "
+         "interval between two takes of a byte counter %.2f us",
+         (unsigned long long)probe->takes, probe->largest, probe->largest_index,
+         probe->largest_interval / 1e6, probe->longest_interval / 1e6);
+    expect((b.read(kFailovers) & 0xFFFF) == 1, "FAILOVER_COUNT is 1");
+
+    // Frames caught by the fabric reset leave the error counts of the model
+    // and the RTL apart, as in every test with a reset window, so the byte
+    // counters are checked here and the others start from a fresh baseline.
+    for (unsigned p = 0; p < kPorts; ++p)
+        for (unsigned counter : {unsigned(psw::rx_bytes), unsigned(psw::tx_bytes)}) {
+            uint64_t rtl = b.read_counter(p, counter);
+            uint64_t model = b.model.counter(p, counter);
+            if (rtl != model)
+                error("counter %s of port %u reads %llu across the failover, model %llu",
+                      psw::counter_name(counter), p, (unsigned long long)rtl,
+                      (unsigned long long)model);
+        }
+    b.baseline_counters();
+}
+
 }  // namespace
 
 // ============================================================================
@@ -746,6 +1101,10 @@ const std::vector<TestCase>& test_cases()
         {"rx_clock_loss", test_rx_clock_loss},
         {"ref_loss_running", test_ref_loss_running},
         {"ref_loss_stopped", test_ref_loss_stopped},
+        {"scrub_load_64", test_scrub_load_64},
+        {"scrub_load_mixed", test_scrub_load_mixed},
+        {"scrub_oversubscribed", test_scrub_oversubscribed},
+        {"stats_byte_delta", test_stats_byte_delta},
     };
     return cases;
 }

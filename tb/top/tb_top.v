@@ -57,6 +57,16 @@ module tb_top (
     output wire         fab_held,
     output wire         tx_held,
 
+    output wire         probe_scrub_tick,
+    output wire [8:0]   probe_table_set,
+    output wire [9:0]   probe_staging_addr,
+    output wire [9:0]   probe_ring_addr,
+    output wire         probe_stats_step,
+    output wire [7:0]   probe_stats_addr,
+    output wire         probe_scan_load,
+    output wire [6:0]   probe_scan_index,
+    output wire [13:0]  probe_scan_value,
+
     input  wire         force_fab_rst,
     input  wire         force_tx_rst,
     input  wire         force_reg_rst,
@@ -121,6 +131,27 @@ module tb_top (
     assign tx_held  = (!u_core.tx_rst_n[0] && !u_core.tx_rst_n[1]) ||
                       (!u_core.tx_rst_n[0] && !u_core.tx_rst_n[2]) ||
                       (!u_core.tx_rst_n[1] && !u_core.tx_rst_n[2]);
+
+    // Scrub agents and statistics scanner, copy 0 of each
+    // The probes read the RTL's own state: the agents' addresses (the table's
+    // scrub set sits at bits 146 to 154 of its issue state) and the scanner's
+    // take of a pre-counter value. The stand-in core of the planted run has
+    // none of them, so they read zero there.
+`ifndef STUB_PLANT_DROP
+    assign probe_scrub_tick   = u_core.scrub_tick;
+    assign probe_table_set    = u_core.u_ingress.u_commit.u_table.st_q[154:146];
+    assign probe_staging_addr = u_core.u_ingress.u_staging.scrub_q[9:0];
+    assign probe_ring_addr    = u_core.u_egress.u_engine.state_q[35:26];
+    assign probe_stats_step   = u_core.u_ctrl.scrub_step;
+    assign probe_stats_addr   = u_core.u_ctrl.u_stats.scrub_index;
+    assign probe_scan_load    = u_core.u_ctrl.u_stats.scan_load;
+    assign probe_scan_index   = u_core.u_ctrl.u_stats.scan_index;
+    assign probe_scan_value   = u_core.u_ctrl.u_stats.scan_value;
+`else
+    assign {probe_scrub_tick, probe_table_set, probe_staging_addr, probe_ring_addr,
+            probe_stats_step, probe_stats_addr, probe_scan_load, probe_scan_index,
+            probe_scan_value} = 61'd0;
+`endif
 
     // Domain resets alone
     // psw_core has no reset input but por_n, so the reset nets named in the
