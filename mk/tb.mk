@@ -73,13 +73,20 @@ tb-full:
 	  --known-misses tests/cases/tb_known_misses.txt \
 	  tests/cases/tb_full.txt $(TB_DIR)/logs/full $(TB_ARGS)
 
+# The short list and the PHY set-up of the full list, which no short test
+# reaches. The report fails below TB_COVERAGE_MIN percent of the RTL's lines.
+TB_COVERAGE_MIN ?= 90
+
 tb-coverage:
 	-@$(MAKE) --no-print-directory $(TB_DIR)/cov/Vtb_top
 	rm -rf $(TB_DIR)/cov/data
 	python3 $(TB_TOP)/run_tests.py --jobs $(TB_JOBS) --coverage-dir $(TB_DIR)/cov/data \
 	  $(TB_DIR)/cov/Vtb_top tests/cases/tb_short.txt $(TB_DIR)/logs/coverage $(TB_ARGS) || true
-	python3 $(TB_TOP)/coverage_report.py --filelist $(TB_FILELIST) --minimum 90 \
-	  $(TB_DIR)/cov/data
+	python3 $(TB_TOP)/run_tests.py --jobs $(TB_JOBS) --coverage-dir $(TB_DIR)/cov/data \
+	  --only mdio_setup $(TB_DIR)/cov/Vtb_top tests/cases/tb_full.txt $(TB_DIR)/logs/coverage \
+	  $(TB_ARGS) || true
+	python3 $(TB_TOP)/coverage_report.py --filelist $(TB_FILELIST) --minimum $(TB_COVERAGE_MIN) \
+	  --uncovered $(TB_DIR)/cov/uncovered.txt $(TB_DIR)/cov/data
 
 # The harness must fail on the planted fault, so this target passes only
 # when the run fails.
