@@ -27,10 +27,17 @@ constexpr uint16_t kFailovers   = 0x0010;
 constexpr uint16_t kPortEnable  = 0x0020;
 constexpr uint16_t kSwitchCtrl  = 0x0024;
 constexpr uint16_t kAgeTime     = 0x0028;
+constexpr uint16_t kTableCmd    = 0x0030;
+constexpr uint16_t kTableLow    = 0x0034;
+constexpr uint16_t kTableHigh   = 0x0038;
 constexpr uint16_t kScrubCtrl   = 0x0040;
+constexpr uint16_t kScrubPasses = 0x0044;
 constexpr uint16_t kMdioCmd     = 0x0050;
 constexpr uint16_t kMdioData    = 0x0054;
 constexpr uint16_t kMdioStatus  = 0x0058;
+constexpr uint16_t kEccLog      = 0x0100;
+constexpr uint16_t kEccLast     = 0x0200;
+constexpr uint16_t kStat        = 0x1000;
 
 constexpr unsigned kProbeTag = 1;
 
@@ -720,6 +727,148 @@ void test_ref_loss_stopped(Bench& b) { reference_loss(b, true); }
 
 
 // ============================================================================
+// Host access
+// ============================================================================
+
+bool table_idle(Bench& b)
+{
+    bool idle = b.sim->run_until([&] { return !(b.read(kTableCmd) & 0x80000000u); }, 200 * kUs);
+    if (!idle)
+        error("TABLE_CMD stays busy");
+    return idle;
+}
+
+void table_command(Bench& b, unsigned op, unsigned index)
+{
+    b.write(kTableCmd, op | index << 2);
+    table_idle(b);
+}
+
+uint64_t table_read(Bench& b, unsigned index)
+{
+    table_command(b, 0, index);
+    uint64_t low = b.read(kTableLow);
+    return uint64_t(b.read(kTableHigh)) << 32 | low;
+}
+
+void expect_table(Bench& b, unsigned index, const char* what)
+{
+    uint64_t rtl = table_read(b, index) & ((1ull << 55) - 1);
+    uint64_t model = b.model.table_read(index);
+    if (rtl != model)
+        error("%s: table entry %u reads 0x%014llX, model 0x%014llX", what, index,
+              (unsigned long long)rtl, (unsigned long long)model);
+}
+
+// Register functions that no traffic test reaches: host table access,
+// learning and scrub enables, the error log and writes to read-only ranges.
+void test_host_access(Bench& b)
+{
+    b.learn(2);
+
+    // a static entry written by the host, read back and used
+    psw::MacAddress fixed = {0x02, 0x77, 0x00, 0x00, 0x00, 0x05};
+    psw::TableEntry entry;
+    entry.address   = psw::mac_to_u64(fixed);
+    entry.port      = 5;
+    entry.valid     = true;
+    entry.is_static = true;
+    unsigned index = psw::table_index(psw::set_index(fixed), 3);
+    uint64_t word = entry.pack();
+    b.write(kTableLow, uint32_t(word));
+    b.write(kTableHigh, uint32_t(word >> 32) | 0xFF800000u);
+    table_command(b, 1, index);
+    b.model.table_write(index, word);
+    expect_table(b, index, "after a host write");
+    expect((b.read(kTableHigh) & 0xFF800000u) == 0xFF800000u, "TABLE_DATA_HI keeps bits 63:55");
+    for (unsigned p : {0u, 2u, 7u})
+        b.send(p, b.make_frame(fixed, Bench::station(p, 0), b.random_length()), 12);
+    b.drain(drain_time(2));
+
+    // the learned entry of a station, read through the host
+    psw::MacAddress known = Bench::station(3, 1);
+    unsigned known_set = psw::set_index(known);
+    for (unsigned way = 0; way < psw::kWays; ++way)
+        expect_table(b, psw::table_index(known_set, way), "a learned set");
+
+    // learning off: a new station is not learned, so frames to it flood
+    b.write(kSwitchCtrl, 0);
+    b.model.set_learning(false);
+    b.sim->run_for(1 * kUs);
+    psw::MacAddress quiet = Bench::station(1, 7);
+    b.send(1, b.make_frame(Bench::station(4, 0), quiet, 200), 12);
+    b.drain(drain_time(1));
+    b.send(4, b.make_frame(quiet, Bench::station(4, 0), 300), 12);
+    b.drain(drain_time(1));
+    b.write(kSwitchCtrl, 1);
+    b.model.set_learning(true);
+    b.sim->run_for(1 * kUs);
+    expect((b.read(kSwitchCtrl) & 1) == 1, "SWITCH_CTRL reads back 1");
+
+    // invalidate the static entry, then flush every dynamic one
+    table_command(b, 3, index);
+    b.model.table_invalidate(index);
+    expect_table(b, index, "after an invalidate");
+    table_command(b, 2, 0);
+    b.model.table_flush_dynamic();
+    for (unsigned way = 0; way < psw::kWays; ++way)
+        expect_table(b, psw::table_index(known_set, way), "after a flush");
+
+    // The bench starts the RAMs with Verilator's random values, where block
+    // RAM is zero after configuration, so scrub and table reads find
+    // uncorrectable words in words that traffic has not written yet. The
+    // flush has rewritten every set of the table, so its log entry is cleared
+    // here and must stay clear.
+    constexpr uint16_t kTableLog = kEccLog + 4 * 16;
+    b.write(kTableLog, 1);
+    if (uint32_t value = b.read(kTableLog))
+        error("ECC_LOG[16] reads 0x%08X after a clearing write", value);
+    for (unsigned p = 0; p < kPorts; ++p)
+        b.send(p, b.make_frame(p == 5 ? Bench::station(2, 0) : fixed, Bench::station(p, 1),
+                               b.random_length()), 12);
+    b.drain(drain_time(2));
+
+    // SCRUB_CTRL at 0 stops every agent, and at 1 they go on
+    auto addresses = [&b] {
+        return std::array<uint32_t, 4>{b.dut->probe_table_set, b.dut->probe_staging_addr,
+                                       b.dut->probe_ring_addr, b.dut->probe_stats_addr};
+    };
+    b.write(kScrubCtrl, 0);
+    b.sim->run_for(15 * kUs);
+    auto stopped = addresses();
+    b.sim->run_for(60 * kUs);
+    if (addresses() != stopped)
+        error("a scrub agent moved with SCRUB_CTRL at 0");
+    expect((b.read(kScrubCtrl) & 1) == 0, "SCRUB_CTRL reads back 0");
+    b.write(kScrubCtrl, 1);
+    b.sim->run_for(60 * kUs);
+    auto moved = addresses();
+    for (unsigned k = 0; k < moved.size(); ++k)
+        if (moved[k] == stopped[k])
+            error("scrub agent %u did not move within 60 us of SCRUB_CTRL at 1", k);
+
+    // one table pass takes 5.59 ms, so few can have ended since power-up
+    uint32_t passes = b.read(kScrubPasses);
+    if (passes > uint32_t(b.sim->now() / (5 * kMs)))
+        error("SCRUB_PASSES reads %u after %.1f us", passes, b.sim->now() / 1e6);
+
+    // no table error since the clear, and every other entry readable
+    if (uint32_t value = b.read(kTableLog))
+        error("ECC_LOG[16] reads 0x%08X without an upset", value);
+    for (unsigned ram = 0; ram < 36; ++ram)
+        b.read(uint16_t(kEccLog + 4 * ram));
+    uint32_t last = b.read(kEccLast);
+    if ((last & 0x80000000u) && (last & 0x3F) > 35)
+        error("ECC_LAST names RAM %u, which does not exist", last & 0x3F);
+
+    // read-only registers ignore writes; the counters are checked at the end
+    b.write(uint16_t(kStat + 8 * (16 * 2 + psw::rx_frames)), 0x12345678);
+    b.write(kScrubPasses, 0xFFFFFFFFu);
+    expect(b.read(kScrubPasses) == passes || b.read(kScrubPasses) == passes + 1,
+           "SCRUB_PASSES ignores a write");
+}
+
+// ============================================================================
 // Scrub at full load
 // ============================================================================
 
@@ -1105,6 +1254,7 @@ const std::vector<TestCase>& test_cases()
         {"scrub_load_mixed", test_scrub_load_mixed},
         {"scrub_oversubscribed", test_scrub_oversubscribed},
         {"stats_byte_delta", test_stats_byte_delta},
+        {"host_access", test_host_access},
     };
     return cases;
 }
