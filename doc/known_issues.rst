@@ -222,12 +222,39 @@ The following points are stated so that they can be judged:
   flip bits in them, because it finds only ``psw_ram_sdp`` and
   ``psw_ram_tdp`` instances and needs an ECC_LOG number for each.
 - Upsets of the FPGA's configuration memory are outside this design.
-- The staging scrub agent now takes its RAM port only while the packer is
-  idle. The specification argues that a scrub pass still ends within
-  100 ms at full load, but this was not measured.
+- The staging scrub agent takes its RAM port only while the packer is idle.
+  At line rate on every port (64-byte and mixed frames) and with seven ports
+  sending into one, every scrub tick became a step in every agent, and a
+  pass took 5.59 ms in the table, 11.19 ms in staging and each ring and
+  2.80 ms in the statistics RAM against 100 ms (runs/scrub_load.md, commit
+  a21e31c, seeds 121 to 123). One seed was run per load, and host table
+  accesses and age sweeps, which go ahead of the table's scrub step, were not
+  part of the load. The top-level bench starts the RAMs with Verilator's
+  random values, where block RAM is zero after configuration, so scrub and
+  table reads of words that traffic has not yet written log uncorrectable
+  errors (ECC_LOG[16] and [17]) and raise the memory alarm. No traffic test
+  reads the error log or that alarm, and ``host_access`` checks the table's
+  entry only after a flush.
 - The statistics byte pre-counters are 14 bits wide by the arithmetic of the
-  specification (6,643 bytes between two takes). The largest byte delta
-  seen by the testbenches is 3,805, so no test reaches the width.
+  specification (6,643 bytes between two takes), and no test reaches that
+  delta. ``stats_byte_delta`` builds the case at the top level: port 7
+  receives maximum frames back to back, and reference A and its PLL stop
+  right after a take of its receive bytes with the supervisor oscillator
+  15 % slow. At commit c4f3364 (seeds 33 and 124) the register clock
+  stopped for 14.9 us, and the next take came 25.1 to 25.2 us after the last
+  one with a delta of 1,518 bytes, because the fabric reset of the forced
+  switch loses the frame then in reception. The pass after the reset is
+  shorter than the 26 us allowed, since the ECC, overflow, abort and FCS
+  counters count only faults and their flags stay clear. The largest byte
+  delta in the test was 2,317 bytes (transmit bytes of port 6, seed 33),
+  below the 3,805 of the statistics unit bench. Counted bytes are frame
+  bytes, at most 1,518 of every 1,538 byte times, so even 41 us between
+  takes would hold about 6,576 bytes, and 6,643 is a bound rather than a
+  reachable value. Every receive and transmit byte counter read exactly as
+  the model across the failover. The test stops PLL A while its register
+  output is high, because the bench's register multiplexer has no interlock
+  between its two gates and passes PLL B's clock at once beside an input
+  stopped low, which the RTL's multiplexer does not do.
 - The egress descriptor decoder's pipeline registers (the picked code word,
   and the start, length and flags after decoding) are single registers. A
   flip in the code word is corrected by its SECDED decoder. A flip in the
