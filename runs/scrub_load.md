@@ -18,7 +18,7 @@ above 100 ms.
 The tests ran with `python3 tb/top/run_tests.py --jobs 3 --only
 scrub_load_64,scrub_load_mixed,scrub_oversubscribed` on
 `tests/cases/tb_full.txt` at commit a21e31c (RTL of 595418b), seeds 121, 122
-and 123, with clocks within 100 ppm. Each took 190 to 390 s of wall time,
+and 123, with clocks within 100 ppm. Each took 170 to 390 s of wall time,
 depending on the machine's load, and a first run on the same test code gave
 the same figures.
 
