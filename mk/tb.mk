@@ -15,7 +15,7 @@ TB_ARGS     ?=
 TB_DEFINES  ?=
 
 TB_VFLAGS := --cc --exe --build -j $(TB_JOBS) --top-module tb_top -Wno-fatal -Wno-lint -Wno-style \
-             --x-assign unique --x-initial unique $(TB_DEFINES) \
+             --x-assign unique --x-initial unique --x-initial-edge $(TB_DEFINES) \
              -CFLAGS "-O2 -std=c++17 -I$(abspath $(TB_TOP)) -I$(abspath model/ref)" \
              -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2"
 

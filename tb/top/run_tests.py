@@ -26,12 +26,29 @@ def parse_list(path):
     return tests
 
 
+# A line with +verilator+seed+N starts every flop without an initial value
+# at a random value drawn from that seed. Every other line starts them at
+# zero, as configuration leaves the device.
+def start_seed(args):
+    for arg in args:
+        if arg.startswith("+verilator+seed+"):
+            return arg[len("+verilator+seed+"):]
+    return None
+
+
+def label(name, args):
+    seed = start_seed(args)
+    return name if seed is None else f"{name}.start{seed}"
+
+
 def run_one(binary, logdir, name, timeout, args, extra, coverage_dir):
-    log = os.path.join(logdir, name + ".log")
-    command = [binary, "+test=" + name, "+verilator+rand+reset+2"] + args + extra
+    initial = "+verilator+rand+reset+" + ("0" if start_seed(args + extra) is None else "2")
+    run = label(name, args)
+    log = os.path.join(logdir, run + ".log")
+    command = [binary, "+test=" + name, initial] + args + extra
     env = dict(os.environ)
     if coverage_dir:
-        env["TB_COVERAGE_FILE"] = os.path.join(coverage_dir, name + ".dat")
+        env["TB_COVERAGE_FILE"] = os.path.join(coverage_dir, run + ".dat")
     start = time.time()
     with open(log, "w") as out:
         out.write(" ".join(command) + "\n")
@@ -51,7 +68,7 @@ def run_one(binary, logdir, name, timeout, args, extra, coverage_dir):
     passed = code == 0 and bool(lines) and lines[-1].startswith("PASS " + name)
     if not passed and reason is None:
         reason = f"exit code {code}" if code != 0 else "no PASS line"
-    return name, passed, reason, seconds, lines
+    return run, passed, reason, seconds, lines
 
 
 def main():
@@ -69,7 +86,10 @@ def main():
     tests = parse_list(options.testlist)
     if options.only:
         wanted = options.only.split(",")
-        tests = [t for t in tests if t[0] in wanted]
+        tests = [t for t in tests if t[0] in wanted or label(t[0], t[2]) in wanted]
+    labels = [label(t[0], t[2]) for t in tests]
+    if len(set(labels)) != len(labels):
+        sys.exit(f"{options.testlist}: a test appears twice with the same start")
     os.makedirs(options.logdir, exist_ok=True)
     if options.coverage_dir:
         os.makedirs(options.coverage_dir, exist_ok=True)
@@ -93,8 +113,8 @@ def main():
     except OSError:
         binary = None
     if not binary or not os.access(binary, os.X_OK):
-        for name, _, _ in tests:
-            print(f"FAIL {name} (testbench binary {options.binary} missing)")
+        for name, _, args in tests:
+            print(f"FAIL {label(name, args)} (testbench binary {options.binary} missing)")
         failed = len(tests) or 1
     else:
         with concurrent.futures.ThreadPoolExecutor(options.jobs) as pool:

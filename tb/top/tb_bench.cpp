@@ -169,9 +169,22 @@ void Bench::fabric_reset_watch()
 
 bool Bench::power_up()
 {
-    // por_n starts high and falls at 10 ns, because an asynchronous reset
-    // that is low from time 0 gives Verilator no edge to act on
-    dut->por_n = 1;
+    // Configuration ends with every flop at its configured value and the
+    // power-on count at zero, so por_n is low from time 0. Every input,
+    // clocks included, is driven before the first evaluation: the testbench
+    // is built with --x-initial-edge, so a reset that is asserted then acts
+    // at once, and a clock that started high would lose its first edge.
+    dut->por_n = 0;
+    dut->clk_sup = 0;
+    dut->clk_fab = 0;
+    dut->clk_reg = 0;
+    dut->clk_tx = 0;
+    dut->rx_clk = 0;
+    dut->ref_a = 0;
+    dut->ref_b = 0;
+    dut->rx_d = 0;
+    dut->rx_ctl_r = 0;
+    dut->rx_ctl_f = 0;
     dut->pll_lock_a = 0;
     dut->pll_lock_b = 0;
     dut->qspi_cs_n = 0;
@@ -196,7 +209,6 @@ bool Bench::power_up()
     for (auto* clock : rx_clock)
         clock->start(0);
 
-    sim->at(10 * kNs, [this] { dut->por_n = 0; sim->dirty(); });
     // chip select rises once during power-on reset, as a host leaving reset does
     sim->at(100 * kNs, [this] { dut->qspi_cs_n = 1; sim->dirty(); });
     sim->at(1 * kUs, [this] {
@@ -211,11 +223,8 @@ bool Bench::power_up()
         for (auto& monitor : tx)
             monitor->arm(true);
     });
-    // Verilator acts on an asynchronous reset only at an edge, so with the
-    // register clock stopped the alarm flops keep their random start values
-    // and this check needs both references.
     sim->at(1500 * kNs, [this] {
-        if (options.absent_reference < 0 && dut->alarm_n != 7)
+        if (dut->alarm_n != 7)
             error("alarm lines 0x%X during power-on reset, expected all high", dut->alarm_n);
     });
     sim->run_for(3 * kUs);

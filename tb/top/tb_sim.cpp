@@ -230,6 +230,8 @@ bool Sim::step()
         action();
     }
 
+    // the RTL's own checks print $time, so it follows the scheduler
+    dut_->contextp()->time(uint64_t(now_));
     for (int pass = 0; dirty_ && pass < 4; ++pass) {
         dirty_ = false;
         dut_->eval();
