@@ -25,6 +25,15 @@ module psw_ram_tdp #(
     (* no_rw_check *)
     reg [DW-1:0] mem [0:(1<<AW)-1];
 
+`ifndef SYNTHESIS
+    // Configuration loads every block RAM with zeros, so the model starts
+    // there even when the testbench draws random start values for the flops.
+    integer i;
+    initial
+        for (i = 0; i < (1<<AW); i = i + 1)
+            mem[i] = {DW{1'b0}};
+`endif
+
     always @(posedge clk_a)
         if (en_a) begin
             if (we_a)
