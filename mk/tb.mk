@@ -22,7 +22,7 @@ TB_VFLAGS := --cc --exe --build -j $(TB_JOBS) --top-module tb_top -Wno-fatal -Wn
 TB_INPUTS = $(TB_FILELIST) $(TB_RTL) $(TB_TOP)/tb_top.v $(TB_CPP) $(TB_HDR) $(TB_MODEL) \
             model/ref/psw_model.h mk/tb.mk
 
-.PHONY: tb-build tb-short tb-full tb-coverage tb-plant
+.PHONY: tb-build tb-short tb-full tb-power-up tb-coverage tb-plant
 
 # ----------------------------------------------------------------------------
 # Builds
@@ -72,6 +72,17 @@ tb-full:
 	python3 $(TB_TOP)/run_tests.py --jobs $(TB_JOBS) $(TB_DIR)/obj/Vtb_top \
 	  --known-misses tests/cases/tb_known_misses.txt \
 	  tests/cases/tb_full.txt $(TB_DIR)/logs/full $(TB_ARGS)
+
+# the power-up tests from random flop values, start seeds 1 to 8 of the
+# full list
+TB_STARTS := $(foreach test,power_up power_up_no_ref_a power_up_no_ref_b,\
+               $(foreach seed,1 2 3 4 5 6 7 8,$(test).start$(seed)))
+
+tb-power-up:
+	-@$(MAKE) --no-print-directory $(TB_DIR)/obj/Vtb_top
+	python3 $(TB_TOP)/run_tests.py --jobs $(TB_JOBS) --only $(shell echo $(TB_STARTS) | tr ' ' ,) \
+	  --known-misses tests/cases/tb_known_misses.txt \
+	  tests/cases/tb_full.txt $(TB_DIR)/logs/power_up $(TB_ARGS)
 
 tb-coverage:
 	-@$(MAKE) --no-print-directory $(TB_DIR)/cov/Vtb_top
