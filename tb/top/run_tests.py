@@ -135,7 +135,11 @@ def main():
                 else:
                     failed += 1
                     print(f"FAIL {name} ({reason}, {seconds:.1f} s)")
-                    for line in [l for l in lines if "ERROR" in l][:12]:
+                    # the testbench's own errors first, then the RTL's checks
+                    errors = [l for l in lines if "ERROR" in l]
+                    errors = ([l for l in errors if not l.startswith("ERROR:")] +
+                              [l for l in errors if l.startswith("ERROR:")])
+                    for line in errors[:12]:
                         print("    " + line.strip())
                 for line in figures:
                     print("    " + line)
