@@ -80,8 +80,8 @@ TB_STARTS := $(foreach test,power_up power_up_no_ref_a power_up_no_ref_b,\
 
 tb-power-up:
 	-@$(MAKE) --no-print-directory $(TB_DIR)/obj/Vtb_top
-	python3 $(TB_TOP)/run_tests.py --jobs $(TB_JOBS) --only $(shell echo $(TB_STARTS) | tr ' ' ,) \
-	  --known-misses tests/cases/tb_known_misses.txt \
+	python3 $(TB_TOP)/run_tests.py --jobs $(TB_JOBS) $(TB_DIR)/obj/Vtb_top \
+	  --only $(shell echo $(TB_STARTS) | tr ' ' ,) --known-misses tests/cases/tb_known_misses.txt \
 	  tests/cases/tb_full.txt $(TB_DIR)/logs/power_up $(TB_ARGS)
 
 tb-coverage:
