@@ -330,6 +330,47 @@ reset sweep of ``tb/unit/ctrl_smoke/tb_regs.v``). The four top-level tests run
 on the integrated core, and all four passed in ``make tb-short`` at commit
 7824a81.
 
+3.4 Power-up state
+------------------
+
+Configuration ends with every flop at its configured value and every block
+RAM at zero. The configured value of a flop is its reset value where it
+has an asynchronous or synchronous set or reset, otherwise its initial
+value in the RTL, otherwise zero. Zero is a valid code word of every SECDED
+code of the design, so a scrub or read of a word never written reports
+nothing. The three power-on counts start at zero (section 3.1), so every
+domain is held in reset from the end of configuration until its own
+synchronizers release it, whether its clock runs or not. Apart from the
+power-on counts, no flop that a reset leaves alone may decide the state
+after power-up.
+
+The testbench starts the core in one of the two ways given in the next
+table. A test line that names a Verilator start seed (``+verilator+seed+N``)
+runs from a random start, every other line from the device start.
+
+.. table::
+
+   ==========  ==================================  ==========  ======================
+   Start       Flops without an initial value      Block RAM   Lines
+   ==========  ==================================  ==========  ======================
+   device      zero                                zero        every other line
+   random      random, drawn from the start seed   zero        power-up tests, seeds
+                                                               1 to 8 (full list) and
+                                                               2 (short list)
+   ==========  ==================================  ==========  ======================
+
+In both, every input is driven low or idle before the first evaluation and
+``por_n`` is low from time 0. The testbench is built with
+``--x-initial-edge``, so every reset that is asserted at time 0 acts at once
+as the level clear does in the device, and a flop without a reset loads its
+input once at that evaluation as the first clock edge would. Only the
+resets bring up a random start, so it shows that no flop outside them
+matters at power-up. Flops that synthesis maps with a synchronous set (281
+at commit 638cadb, each loaded before use) start at 1 in the device and at
+0 in the testbench until their first clock edge. The three power-up tests
+passed on all eight start seeds at commit 2f8b19f
+(``runs/power_up_counters.md``).
+
 4 Reference failover
 ====================
 

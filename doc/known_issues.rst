@@ -126,9 +126,9 @@ The missed targets are given in the next table.
 
 Failing tests stay in their lists and are reported as known misses by the
 test runner (tests/cases/tb_known_misses.txt, now empty). The short
-top-level list passed 24 of 24 at commit fac69c3 (runs/reset_tests.md). One
-failure is seen outside the lists, on extra seeds, and is given in the next
-table.
+top-level list passed 25 of 25 at commit 2f8b19f (runs/power_up_counters.md).
+The failures seen outside the lists, on extra seeds, are given in the next
+table. Both are fixed.
 
 .. list-table::
    :header-rows: 1
@@ -138,13 +138,15 @@ table.
      - Failure
      - Where it shows
    * - power_up, power_up_no_ref_a and power_up_no_ref_b with Verilator start
-       seeds 2 to 8 (+verilator+seed)
-     - TX_ER without TX_EN at 13 us, missing frames and receive ECC and ring
-       abort counts after power-up. One cause was traced (runs/power_up_counters.md):
-       a stopped domain whose reset copies start low never sees a reset edge
-       in Verilator, so its flops keep their random start values until the
-       clock runs, which hardware does not do. The rest is not traced, so a
-       design cause is not excluded.
+       seeds 1 to 8 (fixed)
+     - 23 of the 24 runs failed at commit 595418b, with TX_ER without TX_EN
+       after power-up, missing frames and receive ECC and ring abort counts.
+       All three causes were in the testbench: clock inputs and transmit pins
+       left at their random start, events of a stopped fabric domain, and
+       random block RAM words. The testbench now starts as configuration
+       leaves the device, and a random start draws flop values only. All 24
+       runs pass at commit 2f8b19f and are in the full list. No design cause
+       was found.
      - runs/power_up_counters.md
    * - ref_loss_stopped, seeds 102 and 107 (fixed)
      - Reference B was selected at power-up when its presence detector came
@@ -283,3 +285,11 @@ The following points are stated so that they can be judged:
   runs/pnr_full_4.md, but paths other than the worst are not cross-checked.
 - The port blocks of the floorplan were chosen from the placement estimate
   of one seed (runs/pnr_full_4.md, section 2).
+- The packer checks both halves of every staging word it reads, also a half
+  that holds no byte of the frame. An uncorrectable upset in the unused half
+  of a frame's last word aborts that frame and counts a ring abort on its
+  ports (runs/power_up_counters.md, section 4).
+- The RTL's own checks (``$display`` lines with "ERROR:") are printed but
+  not counted by the top-level testbench, so one that fires does not fail
+  a test. A random start makes the egress checks print once at the first
+  evaluation, from the random state before the resets load.

@@ -74,7 +74,7 @@ change documents and run records only. doc/known_issues.rst holds every open ite
 
 | Item | Target | State | Evidence |
 |---|---|---|---|
-| Top-level testbench, short list | every frame and drop matched on all eight ports, resets, reference loss | met: 24 of 24 | make tb-short |
+| Top-level testbench, short list | every frame and drop matched on all eight ports, resets, reference loss, power-up from a random start | met: 25 of 25 at 2f8b19f | make tb-short |
 | Top-level testbench, full length | stated rates at full length | met: 25 of 25 at 96a91b1; line rate with 64-byte frames 8.005 Gb/s, 11.91 Mframes/s | runs/tb_full_96a91b1.md |
 | Reference model unit tests | CRC-32, CRC-16, hash and rule vectors | met: 29 of 29 | make refmodel-test |
 | Realigner, every fill, tail offset and lane combination (R6) | all pass | met: 14,601 cases | make realign-exhaustive |
