@@ -205,6 +205,7 @@ given in the next table.
 | `make tb-plant`                                  | 2f8b19f | planted frame loss detected  |
 | port, ingress, egress and realigner smoke tests  | 2f8b19f | all pass                     |
 | `make fault-short`                               | 36842a3 | 7 passed, `ram_double_desc` failing as its known miss |
+| `make fault-plant`                               | 72a76ca | 3 of 3 planted faults caught |
 | `make ctrl-smoke` (Icarus)                       | 36842a3 | 4 of 4                       |
 | `make synth`, netlist check                      | 638cadb | 262 groups, 5,460 bits, 15 reset synchronizers |
 | planted: transmit pin flops without reset, `power_up` | 638cadb | zero start PASS, start seeds 1 to 8 FAIL |
