@@ -15,14 +15,14 @@ TB_ARGS     ?=
 TB_DEFINES  ?=
 
 TB_VFLAGS := --cc --exe --build -j $(TB_JOBS) --top-module tb_top -Wno-fatal -Wno-lint -Wno-style \
-             --x-assign unique --x-initial unique $(TB_DEFINES) \
+             --x-assign unique --x-initial unique --x-initial-edge $(TB_DEFINES) \
              -CFLAGS "-O2 -std=c++17 -I$(abspath $(TB_TOP)) -I$(abspath model/ref)" \
              -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2"
 
 TB_INPUTS = $(TB_FILELIST) $(TB_RTL) $(TB_TOP)/tb_top.v $(TB_CPP) $(TB_HDR) $(TB_MODEL) \
             model/ref/psw_model.h mk/tb.mk
 
-.PHONY: tb-build tb-short tb-full tb-coverage tb-plant
+.PHONY: tb-build tb-short tb-full tb-power-up tb-coverage tb-plant
 
 # ----------------------------------------------------------------------------
 # Builds
@@ -72,6 +72,17 @@ tb-full:
 	python3 $(TB_TOP)/run_tests.py --jobs $(TB_JOBS) $(TB_DIR)/obj/Vtb_top \
 	  --known-misses tests/cases/tb_known_misses.txt \
 	  tests/cases/tb_full.txt $(TB_DIR)/logs/full $(TB_ARGS)
+
+# the power-up tests from random flop values, start seeds 1 to 8 of the
+# full list
+TB_STARTS := $(foreach test,power_up power_up_no_ref_a power_up_no_ref_b,\
+               $(foreach seed,1 2 3 4 5 6 7 8,$(test).start$(seed)))
+
+tb-power-up:
+	-@$(MAKE) --no-print-directory $(TB_DIR)/obj/Vtb_top
+	python3 $(TB_TOP)/run_tests.py --jobs $(TB_JOBS) $(TB_DIR)/obj/Vtb_top \
+	  --only $(shell echo $(TB_STARTS) | tr ' ' ,) --known-misses tests/cases/tb_known_misses.txt \
+	  tests/cases/tb_full.txt $(TB_DIR)/logs/power_up $(TB_ARGS)
 
 # The short list and the PHY set-up of the full list, which no short test
 # reaches. The report fails below TB_COVERAGE_MIN percent of the RTL's lines.
