@@ -92,3 +92,37 @@ FULL_TARGETS += ctrl-ooc
 LINT_TARGETS += ctrl-lint
 TEST_TARGETS += ctrl-smoke
 FULL_TARGETS += ctrl-plant ctrl-sync-check
+
+# ----------------------------------------------------------------------------
+# Statistics pre-counters at the worst take interval
+# ----------------------------------------------------------------------------
+
+# The planted run holds the register clock until the byte counter moves past
+# its 14-bit range, so the read-back of counter 1 must be wrong.
+STATS_DELTA_VVP := $(CTRL_BUILD)/tb_stats_delta.vvp
+
+.PHONY: ctrl-stats-delta ctrl-stats-delta-plant
+
+$(STATS_DELTA_VVP): $(CTRL_TB)/tb_stats_delta.v $(CTRL_TB)/tb_models.v rtl/top/psw_clkmux.v $(CTRL_RTL) $(CTRL_LIB)
+	@mkdir -p $(CTRL_BUILD)
+	iverilog -g2005 -Wall -Wno-timescale -o $@ -I rtl/common -I $(CTRL_TB) $^
+
+ctrl-stats-delta: $(STATS_DELTA_VVP)
+	timeout 120 vvp -n $< > $(CTRL_BUILD)/tb_stats_delta.log 2>&1 || \
+	    { tail -20 $(CTRL_BUILD)/tb_stats_delta.log; echo "ctrl-stats-delta: bench did not finish"; exit 1; }
+	@grep '^FAIL\|^info' $(CTRL_BUILD)/tb_stats_delta.log || true
+	@grep -q '^PASS tb_stats_delta' $(CTRL_BUILD)/tb_stats_delta.log || { echo "ctrl-stats-delta: failed"; exit 1; }
+	@echo "ctrl-stats-delta: passed"
+
+ctrl-stats-delta-plant: $(STATS_DELTA_VVP)
+	timeout 120 vvp -n $< +past_range > $(CTRL_BUILD)/tb_stats_delta_plant.log 2>&1 || \
+	    { tail -20 $(CTRL_BUILD)/tb_stats_delta_plant.log; echo "ctrl-stats-delta-plant: bench did not finish"; exit 1; }
+	@grep '^FAIL\|^info' $(CTRL_BUILD)/tb_stats_delta_plant.log || true
+	@! grep -q '^PASS tb_stats_delta' $(CTRL_BUILD)/tb_stats_delta_plant.log || \
+	    { echo "ctrl-stats-delta-plant: delta past the range not caught"; exit 1; }
+	@grep -q '^FAIL counter 1 reads' $(CTRL_BUILD)/tb_stats_delta_plant.log || \
+	    { echo "ctrl-stats-delta-plant: bench failed, but not on the byte counter"; exit 1; }
+	@echo "ctrl-stats-delta-plant: delta past the range caught"
+
+TEST_TARGETS += ctrl-stats-delta
+FULL_TARGETS += ctrl-stats-delta-plant
