@@ -237,26 +237,31 @@ The following points are stated so that they can be judged:
   errors (ECC_LOG[16] and [17]) and raise the memory alarm. No traffic test
   reads the error log or that alarm, and ``host_access`` checks the table's
   entry only after a flush.
-- The statistics byte pre-counters are 14 bits wide by the arithmetic of the
-  specification (6,643 bytes between two takes), and no test reaches that
-  delta. ``stats_byte_delta`` builds the case at the top level: port 7
-  receives maximum frames back to back, and reference A and its PLL stop
-  right after a take of its receive bytes with the supervisor oscillator
-  15 % slow. At commit c4f3364 (seeds 33 and 124) the register clock
-  stopped for 14.9 us, and the next take came 25.1 to 25.2 us after the last
-  one with a delta of 1,518 bytes, because the fabric reset of the forced
-  switch loses the frame then in reception. The pass after the reset is
-  shorter than the 26 us allowed, since the ECC, overflow, abort and FCS
-  counters count only faults and their flags stay clear. The largest byte
-  delta in the test was 2,317 bytes (transmit bytes of port 6, seed 33),
-  below the 3,805 of the statistics unit bench. Counted bytes are frame
-  bytes, at most 1,518 of every 1,538 byte times, so even 41 us between
-  takes would hold about 6,576 bytes, and 6,643 is a bound rather than a
-  reachable value. Every receive and transmit byte counter read exactly as
-  the model across the failover. The test stops PLL A while its register
-  output is high, because the bench's register multiplexer has no interlock
-  between its two gates and passes PLL B's clock at once beside an input
-  stopped low, which the RTL's multiplexer does not do.
+- The statistics pre-counters are sized by the arithmetic of the
+  specification (6,643 bytes and 488 events between two takes 41 us apart).
+  The unit bench ``tb_stats_delta`` (``make ctrl-stats-delta``,
+  runs/stats_delta.md, commit 09a83ea) drives ``psw_stats`` alone at
+  125 MB/s on one byte counter and 11.9 M events/s on one event counter with
+  every counter busy, stops the register clock right after a take and adds
+  a 1,518-byte frame ahead of the next take. The pass of the RTL under that
+  load is 20.48 us, so the stop was lengthened to 21.02 us to keep the takes
+  41.49 us apart. The deltas reached 6,702 bytes and 493 events, and every
+  counter read exactly. A planted run with the takes 125 us apart moved the
+  byte counter by 17,134 and read it 16,384 short. The rates themselves are
+  taken from the specification and not shown to be the worst the units can
+  produce. At the top level, ``stats_byte_delta`` (port 7 at maximum frames,
+  reference A and its PLL stopped right after a take, supervisor oscillator
+  15 % slow, commit c4f3364, seeds 33 and 124) gave a register clock stop of
+  14.9 us and takes 25.1 to 25.2 us apart with a delta of 1,518 bytes,
+  because the fabric reset of the forced switch loses the frame then in
+  reception. Its largest byte delta was 2,317 bytes (transmit bytes of
+  port 6, seed 33), and every byte counter read exactly as the model. Counted
+  bytes are frame bytes, at most 1,518 of every 1,538 byte times, so 41 us
+  of real traffic holds about 6,576 bytes. The top-level test stops PLL A
+  while its register output is high, because the bench's register
+  multiplexer has no interlock between its two gates and passes PLL B's
+  clock at once beside an input stopped low, which the RTL's multiplexer
+  does not do.
 - The egress descriptor decoder's pipeline registers (the picked code word,
   and the start, length and flags after decoding) are single registers. A
   flip in the code word is corrected by its SECDED decoder. A flip in the
