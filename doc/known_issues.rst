@@ -321,7 +321,10 @@ The following points are stated so that they can be judged:
   that holds no byte of the frame. An uncorrectable upset in the unused half
   of a frame's last word aborts that frame and counts a ring abort on its
   ports (runs/power_up_counters.md, section 4).
-- The RTL's own checks (``$display`` lines with "ERROR:") are printed but
-  not counted by the top-level testbench, so one that fires does not fail
-  a test. A random start makes the egress checks print once at the first
-  evaluation, from the random state before the resets load.
+- The RTL's own checks (``$display`` lines with "ERROR:") fail a top-level
+  test in ``tb/top/run_tests.py``, except in a run from random flop values
+  at or before 1,000 ps. There the egress checks print once at the first
+  evaluation, from the random state before the resets load, so a check that
+  fires in that first nanosecond for another reason is not caught. The
+  fault campaign does not count these lines, because an injected copy can
+  make a check print while the vote masks the flip.

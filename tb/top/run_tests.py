@@ -6,10 +6,15 @@
 import argparse
 import concurrent.futures
 import os
+import re
 import shutil
 import subprocess
 import sys
 import time
+
+
+RTL_TIME = re.compile(r" at (\d+)$")
+RTL_EARLY_PS = 1000
 
 
 def parse_list(path):
@@ -68,6 +73,15 @@ def run_one(binary, logdir, name, timeout, args, extra, coverage_dir):
     passed = code == 0 and bool(lines) and lines[-1].startswith("PASS " + name)
     if not passed and reason is None:
         reason = f"exit code {code}" if code != 0 else "no PASS line"
+
+    # The RTL's own checks print ERROR lines. In a run from random flop
+    # values they can fire at the first evaluation, before any reset acts,
+    # so only those are let through.
+    early = RTL_EARLY_PS if start_seed(args + extra) is not None else -1
+    checks = [l for l in lines if l.startswith("ERROR:")]
+    late = [l for l in checks if not (RTL_TIME.search(l) and int(RTL_TIME.search(l).group(1)) <= early)]
+    if passed and late:
+        passed, reason = False, f"{len(late)} RTL check messages"
     return run, passed, reason, seconds, lines
 
 
