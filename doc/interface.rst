@@ -22,53 +22,33 @@ outcome wherever two requests can meet on one address or resource (section 8).
 
 The top-level ports of ``psw_top`` are listed in the next table. Vectors
 indexed by port carry port *p* at bit *p*, and the 4-bit RGMII data of port
-*p* at bits ``[4p+3:4p]``. The pin of every RGMII control and data bit is
+*p* at bits ``[4p+3:4p]``. The pin, bank and DQS group of every port bit are
 given in the pin and bank plan (the pinout document), which is generated from
 the device database together with the LPF.
 
 .. table::
 
-   =================  =====  ========  ==========  ==================  ============  =======================================
-   Port               Dir    Standard  Bank        Pin                 Clock         Function
-   =================  =====  ========  ==========  ==================  ============  =======================================
-   ref_a              in     LVCMOS33  0           A6                  --            25 MHz reference of PLL A
-   ref_b              in     LVCMOS33  1           A19                 --            25 MHz reference of PLL B
-   rgmii_rxc[7:0]     in     LVCMOS25  7, 6, 2, 3  table below         --            PHY receive clocks, on PCLK pins
-   rgmii_rx_ctl[7:0]  in     LVCMOS25  7, 6, 2, 3  pin plan            rgmii_rxc[p]  RX_DV rising, RX_DV xor RX_ER falling
-   rgmii_rxd[31:0]    in     LVCMOS25  7, 6, 2, 3  pin plan            rgmii_rxc[p]  bits 3:0 rising, 7:4 falling
-   rgmii_txc[7:0]     out    LVCMOS25  7, 6, 2, 3  table below         clk_tx        transmit clock, 76 delay taps late
-   rgmii_tx_ctl[7:0]  out    LVCMOS25  7, 6, 2, 3  pin plan            clk_tx        TX_EN rising, TX_EN xor TX_ER falling
-   rgmii_txd[31:0]    out    LVCMOS25  7, 6, 2, 3  pin plan            clk_tx        bits 3:0 rising, 7:4 falling
-   mdc                out    LVCMOS25  6           L4                  clk_reg       management clock, 2.27 MHz
-   mdio               inout  LVCMOS25  6           L5                  mdc           management data, pulled up on the board
-   phy_rst_n          out    LVCMOS25  6           M5                  clk_reg       reset of all eight PHYs, active low
-   qspi_sck           in     LVCMOS33  1           B12                 --            host clock up to 25 MHz, PCLKT1_0
-   qspi_cs_n          in     LVCMOS33  1           D11                 async         host chip select, active low
-   qspi_io[3:0]       inout  LVCMOS33  1           A12, E12, D12, E11  qspi_sck      host data, bits 3 to 0
-   alarm_n[2:0]       out    LVCMOS33  0           E7, D6, E6          clk_reg       alarms 2 to 0, active low (section 7)
-   =================  =====  ========  ==========  ==================  ============  =======================================
+   =================  =====  ========  ============  =======================================
+   Port               Dir    Standard  Clock         Function
+   =================  =====  ========  ============  =======================================
+   ref_a              in     LVCMOS33  --            25 MHz reference of PLL A
+   ref_b              in     LVCMOS33  --            25 MHz reference of PLL B
+   rgmii_rxc[7:0]     in     LVCMOS25  --            PHY receive clocks, on PCLK pins
+   rgmii_rx_ctl[7:0]  in     LVCMOS25  rgmii_rxc[p]  RX_DV rising, RX_DV xor RX_ER falling
+   rgmii_rxd[31:0]    in     LVCMOS25  rgmii_rxc[p]  bits 3:0 rising, 7:4 falling
+   rgmii_txc[7:0]     out    LVCMOS25  clk_tx        transmit clock, 76 delay taps late
+   rgmii_tx_ctl[7:0]  out    LVCMOS25  clk_tx        TX_EN rising, TX_EN xor TX_ER falling
+   rgmii_txd[31:0]    out    LVCMOS25  clk_tx        bits 3:0 rising, 7:4 falling
+   mdc                out    LVCMOS25  clk_reg       management clock, 2.27 MHz
+   mdio               inout  LVCMOS25  mdc           management data, pulled up on the board
+   phy_rst_n          out    LVCMOS25  clk_reg       reset of all eight PHYs, active low
+   qspi_sck           in     LVCMOS33  --            host clock up to 25 MHz
+   qspi_cs_n          in     LVCMOS33  async         host chip select, active low
+   qspi_io[3:0]       inout  LVCMOS33  qspi_sck      host data
+   alarm_n[2:0]       out    LVCMOS33  clk_reg       alarms 2 to 0, active low (section 7)
+   =================  =====  ========  ============  =======================================
 
-The receive and transmit clock pins of each port are given in the next table.
-The six receive pins of a port share the DQS group of its receive clock pin,
-and its six transmit pins share another DQS group of the same bank.
-
-.. table::
-
-   ====  ====  =======  =========  =======
-   Port  Bank  RXC pin  Clock pin  TXC pin
-   ====  ====  =======  =========  =======
-   0     7     F2       PCLKT7_0   F4
-   1     7     G3       PCLKT7_1   C3
-   2     6     H2       PCLKT6_0   M4
-   3     6     G2       PCLKT6_1   L3
-   4     2     J20      PCLKT2_0   H18
-   5     2     J19      PCLKT2_1   G16
-   6     3     L19      PCLKT3_0   N19
-   7     3     L20      PCLKT3_1   T20
-   ====  ====  =======  =========  =======
-
-Bank 8 is left to configuration. The supervisor clock comes from the internal
-oscillator and has no pin.
+The supervisor clock comes from the internal oscillator and has no pin.
 
 3 RGMII
 =======
@@ -166,48 +146,51 @@ the I/O timing document, section 5.
 ==============
 
 Every register is 32 bits wide at a byte address that is a multiple of 4. An
-access to an address that is not listed reads 0 and ignores writes.
-Configuration registers are triplicated and cleared only by power-on reset.
-The registers are listed in the next table.
+access to an address that is not listed reads 0 and ignores writes, and a
+write to a read-only register is ignored. Field bits that are not listed read
+0. The registers are listed in the next table, where *Reset* is the value
+after power-on and *Cleared by* names the resets that restore it: *power-on*
+only, or *reg*, which is power-on and every register-domain reset.
 
 .. table::
 
-   =======  =================  ======  ==========  ==============================================
-   Address  Name               Access  Reset       Fields
-   =======  =================  ======  ==========  ==============================================
-   0x0000   ID                 RO      0x50535701  fixed identifier
-   0x0004   STATUS             RO      --          [0] active reference (0 A, 1 B), [1] ref_a present,
-                                                   [2] ref_b present, [3] PLL A lock, [4] PLL B lock,
-                                                   [5] forced switch since power-on, [15:8] port isolated,
-                                                   [23:16] receive clock running
-   0x0008   ALARM              RW1C    0           [0] uncorrectable memory error, [1] reference lost,
-                                                   [2] port isolated; alarm_n[i] is low while bit i and
-                                                   its mask bit are set
-   0x000C   ALARM_MASK         RW      0x7         [2:0] enable of each alarm line
-   0x0010   FAILOVER_COUNT     RO      0           [15:0] reference switches since power-on
-   0x0020   PORT_ENABLE        RW      0xFF        [7:0] port may receive and be a destination
-   0x0024   SWITCH_CTRL        RW      0x1         [0] learning enable
-   0x0028   AGE_TIME           RW      300         [15:0] ageing time in seconds, 0 disables ageing
-   0x0030   TABLE_CMD          RW      0           write starts: [1:0] op (0 read, 1 write,
-                                                   2 flush dynamic entries, 3 invalidate),
-                                                   [12:2] index (set in [12:4], way in [3:2]);
-                                                   [31] busy (RO)
-   0x0034   TABLE_DATA_LO      RW      0           entry bits [31:0]
-   0x0038   TABLE_DATA_HI      RW      0           entry bits [63:32]
-   0x0040   SCRUB_CTRL         RW      0x1         [0] scrub enable
-   0x0044   SCRUB_PASSES       RO      0           [31:0] completed passes over the table RAM
-   0x0050   MDIO_CMD           RW      0           write starts: [30] read, [25:21] PHY address,
-                                                   [20:16] register, [15:0] write data; [31] busy (RO)
-   0x0054   MDIO_DATA          RO      0           [15:0] last read data
-   0x0058   MDIO_STATUS        RO      0           [0] power-up PHY set-up done
-   0x0100   ECC_LOG[r]         RW      0           r = 0 to 35 at 0x0100 + 4r: [15:0] corrected,
-                                                   [31:16] uncorrectable, both saturating;
-                                                   any write clears
-   0x0200   ECC_LAST           RO      0           [5:0] RAM of the last uncorrectable error, [31] valid
-   0x1000   STAT[p][c]         RO      0           64-bit counter at 0x1000 + 8(16p + c): low word
-                                                   at +0, high word at +4; reading the low word
-                                                   latches the high word
-   =======  =================  ======  ==========  ==============================================
+   =======  =================  ======  ==========  ==========  ==============================================
+   Address  Name               Access  Reset       Cleared by  Fields
+   =======  =================  ======  ==========  ==========  ==============================================
+   0x0000   ID                 RO      0x50535701  --          fixed identifier
+   0x0004   STATUS             RO      --          --          [0] active reference (0 A, 1 B), [1] ref_a present,
+                                                               [2] ref_b present, [3] PLL A lock, [4] PLL B lock,
+                                                               [5] DCS forced since power-on, [15:8] port isolated,
+                                                               [23:16] receive clock running
+   0x0008   ALARM              RW1C    0           power-on    [0] memory, [1] reference, [2] port (section 7)
+   0x000C   ALARM_MASK         RW      0x7         power-on    [2:0] enable of each alarm line
+   0x0010   FAILOVER_COUNT     RO      0           power-on    [15:0] reference switches since power-on
+   0x0020   PORT_ENABLE        RW      0xFF        power-on    [7:0] port may receive and be a destination
+   0x0024   SWITCH_CTRL        RW      0x1         power-on    [0] learning enable
+   0x0028   AGE_TIME           RW      300         power-on    [15:0] ageing time in seconds, 0 disables ageing
+   0x0030   TABLE_CMD          RW      0           reg         [1:0] op (0 read, 1 write, 2 flush dynamic
+                                                               entries, 3 invalidate), [12:2] index (set in
+                                                               [12:4], way in [3:2]), [31] busy (RO)
+   0x0034   TABLE_DATA_LO      RW      0           reg         entry bits [31:0]
+   0x0038   TABLE_DATA_HI      RW      0           reg         entry bits [63:32]
+   0x0040   SCRUB_CTRL         RW      0x1         power-on    [0] scrub enable
+   0x0044   SCRUB_PASSES       RO      0           power-on    [31:0] completed passes over the table RAM
+   0x0050   MDIO_CMD           RW      0x80000000  reg         [30] read, [25:21] PHY address, [20:16] register,
+                                                               [15:0] write data, [31] busy (RO)
+   0x0054   MDIO_DATA          RO      0           reg         [15:0] last read data
+   0x0058   MDIO_STATUS        RO      0           reg         [0] power-up PHY set-up done
+   0x0100   ECC_LOG[r]         RW      0           power-on    r = 0 to 35 at 0x0100 + 4r: [15:0] corrected,
+                                                               [31:16] uncorrectable, both saturating
+   0x0200   ECC_LAST           RO      0           power-on    [5:0] RAM of the last uncorrectable error,
+                                                               [31] valid
+   0x1000   STAT[p][c]         RO      0           power-on    64-bit counter at 0x1000 + 8(16p + c): low word
+                                                               at +0, high word at +4
+   =======  =================  ======  ==========  ==========  ==============================================
+
+The layout of a forwarding-table entry is given in the unit interface chapter,
+section 5, and the rules of every table access in the specification, section
+4.3. The RAM number *r* of ECC_LOG is that of the unit interface chapter,
+section 7.
 
 5.1 Register behaviour
 ----------------------
@@ -222,10 +205,13 @@ The side effects and rules of the registers are listed in the next table.
      - Behaviour
    * - STATUS
      - Supervisor levels synchronized into the register domain, up to three
-       register cycles late.
+       register cycles late. Bit 5 is set when the DCS is switched in its
+       non-glitchless mode, at a forced failover or at a power-up whose clocks
+       stop during the mode change.
    * - ALARM
-     - A bit is set while its cause is present (section 7). A write of 1
-       clears it, and a cause still present sets it again in the next cycle.
+     - A bit is set in every cycle in which its cause is present (section 7)
+       and stays set until it is cleared. A write of 1 clears it unless its
+       cause is present in the same cycle.
    * - FAILOVER_COUNT
      - Counts switches of either kind and wraps at 65,536.
    * - PORT_ENABLE
@@ -242,30 +228,113 @@ The side effects and rules of the registers are listed in the next table.
        refresh. The value 0 stops ageing.
    * - TABLE_CMD
      - A write starts the operation only while busy is clear, and a write
-       while busy is ignored. Op 3 invalidates the one entry at the index.
-       After a read, TABLE_DATA holds the entry once busy is clear.
+       while busy is ignored. A read returns the op and index of the last
+       operation started. Op 0 loads the entry at the index into TABLE_DATA.
+       Op 1 stores TABLE_DATA at the index as it stands, valid, static and age
+       bits included, and the table does not check that the address belongs
+       to the set, so an entry stored in another set is never found by a
+       lookup. Op 2 clears the valid bit of every dynamic entry of all 512
+       sets and ignores the index. Op 3 clears the valid bit of the one entry
+       at the index, static or not. Ops 2 and 3 leave the other fields, so a
+       later read returns them. Busy clears once the operation has left the
+       table pipeline and its answer has crossed back.
    * - TABLE_DATA_LO, TABLE_DATA_HI
-     - Writes while TABLE_CMD is busy are ignored. Bits [63:55] are held in
-       the register as written and ignored by the table.
+     - Writes while TABLE_CMD is busy are ignored. Op 0 loads both words when
+       it completes, and the other ops leave them as written. Bits [63:55] of
+       a stored entry are kept with it and returned by later reads, and they
+       have no effect on forwarding. A learned entry has them at 0. A read of
+       a way with a double-bit error returns its bits as read with the valid
+       bit at 0, and every access that finds such a way rewrites it as an
+       all-zero invalid entry.
    * - SCRUB_CTRL
      - Clearing bit 0 stops the scrub ticks of every agent.
    * - SCRUB_PASSES
      - Counts completed scrub passes over the forwarding table.
    * - MDIO_CMD
      - A write starts one management frame only while busy is clear
-       (section 6).
+       (section 6). Busy is set from every reset until the power-up set-up is
+       done. A read returns the fields of the last frame started, including
+       the frames of the set-up.
+   * - MDIO_DATA
+     - The data of the last read frame, including the reads of the set-up.
    * - ECC_LOG[r]
-     - Counts of RAM *r*, numbered as in the unit interface chapter, section 7.
-       An event in the cycle of a clearing write is counted after the clear.
+     - A RAM reports one corrected or one uncorrectable event per read of a
+       word (of a set, for the forwarding table), whichever of its code words
+       was in error. The log takes the events in rounds, one RAM per register
+       cycle. The fabric and transmit domains hold their events until the
+       next round in 2-bit counts per RAM that saturate at 3, so a RAM that
+       reports more than three events of one kind between two rounds is
+       logged with three. The statistics RAM (r = 35) is held the same way in
+       the register domain. A round takes 36 register cycles and one more for
+       every host access to ECC_LOG or ECC_LAST in it. Each half saturates at
+       65,535. A write of any value to a listed address clears both halves, and
+       writes to 0x0190 to 0x01FC are ignored. A fabric or transmit reset
+       discards the events of its domain that the log has not yet taken, and
+       a register-domain reset pauses the log while the events are held.
    * - ECC_LAST
-     - Written on every uncorrectable error and never cleared.
+     - Written whenever the log adds an uncorrectable count, so among the RAMs
+       of one round the highest number is kept. It is never cleared after
+       power-on.
    * - STAT[p][c]
-     - Counters run from power-on and are never cleared. One latch serves all
-       counters, so the high word must be read right after its own low word.
-       A high word read without that returns the stored high word. A fabric
-       reset loses no count. A register-domain reset between the two RAM
-       writes of an addition loses the events of that one addition, and so
-       does a double-bit error in the counter's last-seen word.
+     - Counters run from power-on and are never cleared, and writes are
+       ignored. Reading the low word of a counter latches its high word, and
+       one latch serves all counters. A read of the high word of the counter
+       whose low word was read last returns the latched word, on every repeat,
+       and a read of any other high word returns the high word stored at the
+       time of the read. An event reaches its counter within one pass of the
+       statistics scanner and one addition while the register clock runs
+       (under 26 us, the specification, section 7.4). A fabric reset loses no
+       count. A register-domain reset between the two RAM writes of an
+       addition loses the events of that one addition, and so does a
+       double-bit error in the counter's last-seen word. A total with a
+       double-bit error restarts from 0 at its next addition, and a read
+       returns it as stored. Reads in the 256 register cycles after power-on,
+       while the counter RAM is cleared, are answered after the clear.
+       Addresses 0x1400 to 0x1FFC read 0.
+
+5.2 Statistics counters
+-----------------------
+
+Every port has the sixteen counters of the next table. The byte counters
+count the frame bytes including the FCS. No frame that a reset discards
+(the clock and reset plan, section 3.2) is counted.
+
+.. table::
+
+   ===  ============  ============================================================
+   c    Name          Counts, and when
+   ===  ============  ============================================================
+   0    rx_frames     good frames received on port *p*, at their commit, those
+                      with an empty mask included
+   1    rx_bytes      the bytes of the frames of rx_frames
+   2    rx_crc        frames with a wrong FCS, when their end word is taken from
+                      the receive FIFO
+   3    rx_runt       frames under 64 bytes, likewise
+   4    rx_oversize   frames over 1,518 bytes, likewise
+   5    rx_reserved   frames to 01-80-C2-00-00-00 to 01-80-C2-00-00-0F, likewise
+   6    rx_overflow   frames cut by a full receive FIFO, likewise
+   7    rx_phy_error  frames with RX_ER, likewise
+   8    rx_ecc        frames with an uncorrectable receive FIFO word, likewise,
+                      and committed frames with an uncorrectable staging word,
+                      when the packer reaches their last word
+   9    egress_drop   frames in whose lookup mask port *p* was not granted for
+                      lack of ring space, at the admission
+   10   tx_frames     frames sent on port *p* without TX_ER, when the transmit
+                      MAC's report of the frame reaches the fabric domain
+   11   tx_bytes      the bytes of the frames of tx_frames
+   12   tx_abort      frames sent with TX_ER (abort mark, underrun, a frame cut
+                      at 1,536 bytes), at the report
+   13   tx_fcs        frames of tx_frames whose FCS did not match their bytes on
+                      transmit, at the report
+   14   rx_filtered   frames of rx_frames whose mask was empty, at their commit
+   15   ring_abort    frames that the realigner stored for port *p* with the
+                      abort status, when their descriptor is published
+   ===  ============  ============================================================
+
+A frame with one uncorrectable staging word is counted in rx_frames and
+rx_ecc of its source and in ring_abort of every admitted destination, and it
+is not sent. When one received frame has several faults, one code is counted,
+in the order of the unit interface chapter, section 3.
 
 6 PHY management
 ================
@@ -303,15 +372,24 @@ bit are given in the next table.
    ====  ===========  ==========================================================
    Bit   Alarm        Set while
    ====  ===========  ==========================================================
-   0     memory       an uncorrectable error is reported by any RAM
-   1     reference    either reference is absent, and once after every switch
-   2     port         any port is isolated for a stopped receive clock
+   0     memory       the error log adds an uncorrectable count to ECC_LOG of any
+                      RAM (one cycle per addition)
+   1     reference    STATUS bit 1 or 2 is clear (a reference is absent), and for
+                      one cycle after each change of FAILOVER_COUNT
+   2     port         any bit of STATUS[15:8] is set (a port is isolated for a
+                      stopped receive clock)
    ====  ===========  ==========================================================
 
-A cause reaches its ALARM bit within four register cycles and the line one
-cycle later. The lines are high from power-on until the register domain runs.
-ALARM and ALARM_MASK are cleared only by power-on reset, so a register-domain
-reset alone leaves the lines as they were.
+Bits 1 and 2 are set within four register cycles of a change of the
+supervisor's status, and bit 0 in the register cycle after ECC_LOG shows the
+count. From the handshake of the error log (``psw_ecclog``), an uncorrectable
+read in the fabric or transmit domain is added to ECC_LOG within 170 register
+cycles (3.4 us), and every host access to the log in that time adds one
+cycle. This bound is derived from the RTL and no run has measured it. Each
+line follows its bit one register cycle later. The lines are high from
+power-on until the register domain runs. ALARM and ALARM_MASK are cleared
+only by power-on reset, so a register-domain reset alone leaves the lines as
+they were.
 
 8 Ordering and contention
 =========================
@@ -356,8 +434,10 @@ so.
    * - Scrub step against functional writes
      - The step is abandoned when any functional write reaches the word between
        its read and its write-back, and the agent moves on (the word was just
-       rewritten). A word with a double-bit error is never written back. An
-       agent never writes a word in a cycle in which the other port reads it.
+       rewritten). A word with a double-bit error is never written back,
+       except in the forwarding table, where the way is rewritten as an
+       invalid entry (section 5.1). An agent never writes a word in a cycle in
+       which the other port reads it.
        Table and statistics scrub steps are ordered with the other accesses of
        their pipeline and never need to be abandoned.
    * - Transmit reads and a frame still being written
@@ -380,11 +460,21 @@ so.
    * - Two writes in quick succession
      - The second is accepted only if the first has been applied (write_done in
        its status byte). Otherwise it is discarded and the host repeats it.
+   * - A read behind a write that is not yet applied
+     - The register domain serves a waiting write before a waiting read, so
+       a read accepted while the previous write is pending returns the value
+       after that write.
+   * - Host read of a counter during a statistics addition
+     - The counter RAM serves one operation at a time, in the order power-on
+       clear, host read, addition, scrub step. A read returns the total before
+       or after an addition, never a partial one, and waits at most one
+       addition (5 register cycles).
    * - A read while an earlier read is unanswered
      - The new read is not issued and shows read_valid at 0. The host repeats
        it.
    * - Clearing write and a new event on ALARM or ECC_LOG
-     - The event wins: the bit stays set, the count restarts at 1.
+     - The event wins. The ALARM bit stays set, and the ECC_LOG entry restarts
+       from the events added in the cycle after the clear.
    * - Two counters read interleaved
      - The high-word latch holds the last low word's counter only. Reading the
        low words of two counters before their high words returns the second
