@@ -395,30 +395,28 @@ Every counter is 64 bits and per port. Counter *c* of port *p* has index
 ``p*16 + c``. Fabric-domain units raise one-cycle events on
 ``stat_event[128]`` (index as above) and give byte counts on
 ``stat_rx_len[8*11]`` and ``stat_tx_len[8*11]`` with the events of counters 1
-and 11.
+and 11. The unit that raises each event is given in the next table. What each
+counter counts, and when, is given in the interface document, section 5.2.
 
 .. table::
 
-   ===  ================  ===================================================
-   c    Name              Counts
-   ===  ================  ===================================================
-   0    rx_frames         good frames committed
-   1    rx_bytes          their bytes including FCS
-   2    rx_crc            status code 1
-   3    rx_runt           status code 2
-   4    rx_oversize       status code 3
-   5    rx_reserved       status code 4
-   6    rx_overflow       status code 5
-   7    rx_phy_error      status code 6
-   8    rx_ecc            status code 7, and double-bit errors in staging
-   9    egress_drop       frames for this port not admitted for lack of space
-   10   tx_frames         frames sent without abort
-   11   tx_bytes          their bytes including FCS
-   12   tx_abort          frames ended with TX_ER (ring or FIFO error, underrun)
-   13   tx_fcs            frames sent whose FCS did not match on transmit
-   14   rx_filtered       good frames whose lookup mask was empty
-   15   ring_abort        frames stored with abort status by the realigner
-   ===  ================  ===================================================
+   =====  ============  ===================================================
+   c      Name          Raised by
+   =====  ============  ===================================================
+   0      rx_frames     ``psw_ingress_commit``, with the lookup result
+   1      rx_bytes      ``psw_ingress_commit``, length on ``stat_rx_len``
+   2-7    rx_crc to     ``psw_ingress_fill``, end word with status code
+          rx_phy_error  1 to 6
+   8      rx_ecc        ``psw_ingress_fill`` (status code 7) and
+                        ``psw_ingress_packer`` (staging)
+   9      egress_drop   ``psw_egress_qm``, in the ``adm_ack`` cycle
+   10     tx_frames     ``psw_port``, ``stat_tx_frame``
+   11     tx_bytes      ``psw_port``, ``stat_tx_frame`` with ``stat_tx_len``
+   12     tx_abort      ``psw_port``, ``stat_tx_abort``
+   13     tx_fcs        ``psw_port``, ``stat_tx_fcs``
+   14     rx_filtered   ``psw_ingress_commit``, empty lookup mask
+   15     ring_abort    ``psw_realigner``, ``stat_ring_abort``
+   =====  ============  ===================================================
 
 Every RAM reports corrected and uncorrectable reads with one-cycle pulses
 ``ecc_sec[r]`` and ``ecc_ded[r]`` in its own clock domain, with the RAM
@@ -449,30 +447,32 @@ four sweeps.
 8 Register bus
 ==============
 
-The host reaches the register map through a quad SPI slave (mode 0). Every
-phase uses all four data lines, most significant nibble first. The host
-drives on the falling edge of SCK and the slave samples on the rising edge.
-The slave drives on the falling edge.
+The QSPI slave (``psw_qspi``, host clock) passes each access to the register
+map (``psw_regs``, register clock) as a request toggle with its held words,
+and ``psw_regs`` serves its own registers and passes the others to three
+subordinates over one bus in the register domain. The signals of both
+boundaries are given in the next table.
 
 .. table::
 
-   ========  ======  ==========================================================
-   Phase     Cycles  Content
-   ========  ======  ==========================================================
-   command   2       0x02 write, 0x0B read, any other value ends the transfer
-   address   4       16-bit byte address of a 32-bit register
-   dummy     8       slave drives the status byte in cycles 6 and 7
-   data      8       32 bits, driven by the host (write) or slave (read)
-   ========  ======  ==========================================================
+   ==================  =====  =============  =============================================
+   Signal              Width  Driven by      Meaning
+   ==================  =====  =============  =============================================
+   wr_req, rd_req      3, 3   psw_qspi       request toggles, one per copy
+   wr_addr, wr_data    16,32  psw_qspi       write address and data, held until answered
+   rd_addr             16     psw_qspi       read address, held until answered
+   wr_ack, rd_ack      3, 3   psw_regs       answer toggles, one per copy
+   rd_data             32     psw_regs       read data, held until the next read
+   reg_ready           1      psw_regs       register domain out of reset
+   bus_rd, bus_wr      1, 1   psw_regs       one-cycle strobe to a subordinate
+   bus_addr            16     psw_regs       byte address
+   bus_wdata           32     psw_regs       write data
+   bus_ack             1      subordinate    one cycle, ORed over the subordinates
+   bus_rdata           32     subordinate    valid with bus_ack, 0 otherwise
+   ==================  =====  =============  =============================================
 
-The status byte is ``{4'b1010, 1'b0, write_done, read_valid, ready}``:
-``ready`` says that the register domain was out of reset when the address was
-taken, ``read_valid`` that the data phase of this read holds register data,
-and ``write_done`` that the previous write has been applied. A write is taken
-only after its eighth data nibble. Raising chip select earlier discards it.
-Raising chip select after it never discards it, because the completed write's
-address, data and request are held outside the chip-select clear until the
-register domain has taken them.
-
-Register addresses, fields, reset values and side effects are listed in the
-interface document.
+The subordinates are selected by address: ``psw_mdio`` at 0x0050 to 0x005F,
+``psw_ecclog`` at 0x0100 to 0x01FF and 0x0200 to 0x020F, and ``psw_stats`` at
+0x1000 to 0x1FFF. Each answers every strobe that selects it, an unlisted
+address with 0. The transfer format, the status byte and the register map are
+given in the interface document, sections 4 and 5.
