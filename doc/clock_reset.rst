@@ -72,130 +72,182 @@ and it is listed in the known issues.
 ===========
 
 Every signal that crosses between clock domains is listed in the next table,
-with its synchronizer. *Per copy* means that each of the three copies of a
-triplicated signal crosses through a two-flop synchronizer of its own
-(``psw_sync`` instances ``u_copy<k>_...``) and feeds the matching copy on the
-receiving side, whose state the voters keep in step. *Gray* is a Gray-coded
-pointer, sent from a plain register per copy that is loaded from the voted
-binary pointer in every cycle. In the port FIFOs the flag leaves from the same
+with its synchronizer and the rule that its routed delay must meet. *Per
+copy* means that each of the three copies of a triplicated signal crosses
+through a two-flop synchronizer of its own (``psw_sync`` instances
+``u_copy<k>_...``) and feeds the matching copy on the receiving side, whose
+state the voters keep in step. *Gray* is a Gray-coded pointer, sent from a
+plain register per copy that is loaded from the voted binary pointer in every
+cycle. In the port FIFOs (``psw_afifo``) the flag leaves from the same
 register, and the receiving side votes the three synchronized copies once
-before its shared next state uses them. *Toggle* is a level that changes once per
-event, through the flops given. *Quasi-static* data are held unchanged from
-before their toggle or request is launched until it has been answered, and are
-sampled only after the synchronized toggle has been seen.
+before its shared next state uses them. *Toggle* is a level that changes once
+per event, and *level* one that is held until it is answered. *Quasi-static*
+data are held unchanged from before their toggle or level is launched until
+it has been answered, and are used only after the synchronized toggle or
+level has been seen. The rules of the last column are those of the second
+table of this section.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 34 48
+   :widths: 14 26 44 16
 
    * - From, to
      - Signals
      - Synchronizer
+     - Rule
    * - rx[p] to fabric
      - receive FIFO write pointer, write-side request flag
-     - Gray and flag, per copy, voted behind the synchronizers. Words
-       through the block RAM.
+     - ``u_rxfifo``: Gray and flag, per copy (``u_copy<k>_wsync``), voted
+       behind the synchronizers. Words through the block RAM.
+     - Gray, level
    * - fabric to rx[p]
      - receive FIFO read pointer, read-side run flag
-     - Gray and flag, per copy, voted behind the synchronizers.
+     - ``u_rxfifo``: Gray and flag, per copy (``u_copy<k>_rsync``), voted
+       behind the synchronizers.
+     - Gray, level
    * - fabric to tx
      - transmit FIFO write pointer and end-word pointer, request flag
-     - Gray and flag, per copy, voted behind the synchronizers. Words
-       through the block RAM.
+     - ``u_txfifo``: Gray and flag, per copy (``u_copy<k>_wsync``), voted
+       behind the synchronizers. Words through the block RAM.
+     - Gray, level
    * - tx to fabric
      - transmit FIFO read pointer and run flag, frame report toggle and
        report word
-     - Gray and flag, per copy, voted behind the synchronizers. Report
-       toggle per copy and one more
-       triplicated stage, report word quasi-static (held for a whole frame,
-       at least 84 byte times)
+     - ``u_txfifo``: Gray and flag, per copy (``u_copy<k>_rsync``), voted
+       behind the synchronizers. Report toggle per copy
+       (``u_copy<k>_toggle``) and one more triplicated stage
+       (``u_fab_state``). Report word quasi-static, held for a whole frame
+       (at least 84 byte times) and loaded on the report event.
+     - Gray, toggle, quasi-static
    * - reg to fabric
      - PORT_ENABLE and learning enable
-     - Quasi-static. Each copy of the configuration passes its own two-flop
-       synchronizer and is then voted.
+     - ``u_cfg_sync``: each copy of the configuration through two flops of
+       its own, then voted (``u_vote_cfg``). The bits of one write may arrive
+       one fabric cycle apart.
+     - level
    * - reg to fabric
      - scrub and age ticks
-     - toggle, two flops, edge detector cleared by power-on only
+     - ``u_tick_sync``: two flops, edge detector cleared by power-on only
+     - toggle
    * - reg to fabric
      - table request, operation, index and write data
-     - Four-phase request level, two flops. Operation and data
-       quasi-static.
+     - ``u_tbl_req_sync``: four-phase request level, two flops. Operation,
+       index and data quasi-static, read by the forwarding table's issue
+       logic.
+     - level, quasi-static
    * - fabric to reg
      - table done, table read data, table scrub pass
-     - Done level, two flops. Read data quasi-static. Pass toggle, two
-       flops.
+     - ``u_tbl_done_sync``: done level, two flops. Read data quasi-static,
+       loaded into TABLE_DATA when done is seen. ``u_pass_sync``: pass
+       toggle, two flops.
+     - level, quasi-static, toggle
    * - fabric to reg
      - statistics pre-counter values
-     - Four-phase handshake, two flops each way. Value and index
-       quasi-static.
+     - ``psw_stats``: four-phase handshake, ``u_req_sync`` and ``u_ack_sync``,
+       two flops each way. Value and index quasi-static, registered in the
+       register domain in every cycle.
+     - level, quasi-static
    * - fabric, tx to reg
      - error log request, snapshot of the pending corrected and
        uncorrectable counts of every RAM
-     - Request level, two flops. Snapshot quasi-static, copied into register
-       domain registers when the walker takes the synchronized request, and
-       read from there. No event is lost to the crossing.
+     - ``psw_ecclog`` ``u_req_sync``: request level, two flops. Snapshot
+       quasi-static, copied into register-domain registers when the walker
+       takes the synchronized request, and read from there.
+     - level, quasi-static
    * - reg to fabric, tx
      - error log acknowledge
-     - Level, two flops.
+     - ``psw_ecclog_src`` ``u_ack_sync`` in ``u_fab`` and ``u_tx``: level,
+       two flops
+     - level
    * - qspi to reg
      - write and read request toggles, address and write data
-     - Toggle, each of three copies through two flops, then voted. Address
-       and data quasi-static until answered.
+     - ``psw_regs`` ``u_req_sync``: each of three copies of each toggle through
+       two flops, then voted. Address and data quasi-static until answered,
+       registered in the register domain in every cycle.
+     - toggle, quasi-static
    * - reg to qspi
      - answer toggles, ready, read data
-     - Toggle and ready, two flops, voted. Read data quasi-static.
+     - ``psw_qspi`` ``u_answer_sync``: each of three copies of each answer
+       toggle through two flops, then voted. Ready through two flops. Read
+       data quasi-static, driven out only after the answer has been seen.
+     - toggle, level, quasi-static
    * - sup to reg
      - STATUS levels, failover count
-     - Two flops per bit. The count is Gray coded, so a bitwise
-       synchronizer keeps it coherent.
+     - ``u_status_sync`` and ``u_failover_sync``: two flops per bit. The
+       count is Gray coded, so a bitwise synchronizer keeps it coherent.
+     - level, Gray
    * - sup to fabric
      - port isolation
-     - Each copy's hold vote through two flops, voted again.
+     - ``psw_rst`` ``u_hold_sync``: each copy's hold vote through two flops,
+       voted again.
+     - level
    * - sup to every domain
      - power-on reset and reset holds
-     - Asynchronous assertion. The three power-on copies and the hold copy
-       of the synchronizer meet in one LUT inside each synchronizer copy,
-       which drives the clears of its two flops (section 3).
+     - ``psw_rst_tmr``: three ``psw_rst_sync`` copies per domain (section
+       3.1). Each clock's activity flag (``psw_rst_alive``) has one more
+       two-flop power-on synchronizer of its own. The fabric one
+       (``fab_por_n``) also clears the tick edge detectors, the table pass
+       toggle and the table request synchronizer of ``psw_regs``.
+     - asynchronous reset
    * - sup to tx_a, tx_b, reg_a, reg_b
      - multiplexer enables
-     - The first flop of each gate chain, on the rising edge of its input
-       clock (section 1).
+     - ``psw_clkmux``: the first flop of each gate chain (``sync_a``,
+       ``sync_b``), on the rising edge of its input clock (section 1)
+     - level
+   * - tx_a and tx_b, reg_a and reg_b, each way
+     - the other input's gate, as the interlock of each gate chain
+     - ``psw_clkmux``: the same first flop, then the gate flop half a period
+       later
+     - level
    * - every switched and receive clock to sup
      - activity flags (toggle every 16 cycles)
-     - Two flops. A receive clock's flag is sampled inside that port's
-       monitor.
+     - Two flops (``psw_clk_sup`` ``u_in_sync``). A receive clock's flag is
+       sampled inside that port's monitor (``psw_clk_sup_port`` ``u_sync``).
+     - toggle
    * - pins to sup
      - ref_a, ref_b (as data), PLL lock outputs
-     - Two flops. Each reference is sampled inside its own monitor.
+     - Two flops. Each reference is sampled inside its own monitor
+       (``psw_clk_sup_ref`` ``u_sync``), the lock outputs by ``u_in_sync``.
+     - pin
    * - pin to reg
      - MDIO read data
-     - two flops, sampled a whole MDC half period after it changes
+     - ``psw_mdio`` ``u_in_sync``: two flops, sampled a whole MDC half period
+       after it changes
+     - pin
    * - pin to qspi
      - chip select
      - asynchronous clear of the transfer state, by design (section 3.3)
+     - pin
 
-Every crossing leaves a flop and ends on the first flop of its synchronizer,
-on the clear of a reset synchronizer, or (quasi-static data) on a register of
-the receiving domain that is loaded only after the synchronized toggle or
-level has been seen. Logic sits between the two only where a triplicated
-source is voted (a SHARE group's request or answer level, the multiplexer
-enables, the supervisor's hold requests) or where a reset synchronizer
-combines its inputs. What each kind of
-crossing needs of its routed delay is given in the next table.
+Every crossing leaves a flop or the voter of a triplicated group and ends on
+the first flop of its synchronizer, on the clear of a reset synchronizer, or
+(quasi-static data) on a register or logic of the receiving domain whose value
+is used only after the synchronized toggle or level has been seen. Some of
+these registers are loaded in every cycle (the host request words, the
+statistics value and index) and others only after the toggle or level (the
+table read data, the error log snapshot, the transmit report word). The
+table's operation, index and write data enter the forwarding table's issue
+logic without a register, because the host's index is set before its request
+crosses and held until done. A crossing leaves a voter where a triplicated
+source is voted (a SHARE group's request or answer level, the configuration,
+the multiplexer enables, the supervisor's hold requests), and logic sits on
+the receiving side before the first flop only in the table's issue logic and
+where a reset synchronizer combines its inputs. What each kind of crossing
+needs of its routed delay is given in the next table.
 
 .. table::
 
    ==========================  ====================================================
-   Kind                        Rule on the routed delay
+   Rule                        Requirement on the routed delay
    ==========================  ====================================================
-   Gray pointer                The skew between the bits of a pointer stays below
+   Gray                        The skew between the bits of a pointer stays below
                                one period of the faster clock, so the sampled
                                value is the old or the new pointer.
-   Single-bit toggle or level  No bound is needed for correctness. Each cycle of
+   Toggle, level               No bound is needed for correctness. Each cycle of
                                delay adds one receiving cycle to the latencies
                                of this plan, which assume less than one period
                                of the faster clock.
-   Quasi-static data           The data settle at the receiving register before
+   Quasi-static                The data settle at the receiving register before
                                it is loaded. That is at least two receiving
                                periods after the toggle or level launched with
                                them, which must first pass two synchronizer
@@ -206,6 +258,8 @@ crossing needs of its routed delay is given in the next table.
                                copy, which the voters absorb. A delay below one
                                period of the domain clock keeps the three copies
                                of a domain within one cycle of each other.
+   Pin                         No bound inside the image. The pin's own budget is
+                               in the I/O timing document.
    ==========================  ====================================================
 
 ``flow/check_timing.py`` applies the strictest of these to every crossing. It
@@ -213,8 +267,10 @@ reads every ``Max delay`` crossing line of the nextpnr log and fails when the
 routed delay of a crossing exceeds the shorter of its two clock periods.
 Because the shortest delay of any path is not negative, this bounds the skew
 of a Gray pointer as well. Paths from pins and to pins are listed without a
-bound. The crossings of be8406e (seed 1) are recorded in ``runs/pnr_full_3.md``
-and the changes made for them in ``runs/ctrl_timing.md``.
+bound. On the routed placement of commit d8e139e every one of the 60 bounded
+crossings of seed 1 was within its bound, and none was over on seeds 2 and 3
+(``runs/pnr_full_4.md``). The changes made for the crossings of be8406e are
+recorded in ``runs/ctrl_timing.md``.
 
 3 Resets
 ========
