@@ -19,11 +19,14 @@ came from a review of the timing-closure changes (registered unit boundaries,
 local reset stages, the supervisor pipeline, the ring read register and the
 RGMII delays). Every finding shows a failing case. The plan was fixed for each
 finding except those whose fix is marked open. The next table lists each
-finding with its severity, its fix and the test or run that covers it. A test or run that does not exist yet is
-marked *not written* or *not run*. The top-level tests named below run on the
-integrated core in the short list of the testbench (``tests/cases/tb_short.txt``,
-24 tests). A test listed as a known miss (``tests/cases/tb_known_misses.txt``)
-is marked *failing*.
+finding with its severity, its fix and the test or run that covers it. A test
+or run that does not exist yet is marked *not written* or *not run*. The
+top-level tests named below run on the integrated core in the short list of
+the testbench (``tests/cases/tb_short.txt``, 26 tests, all passed at commit
+a21e31c in ``runs/coverage.md``), unless the full-length list
+(``tests/cases/tb_full.txt``) is named. A test listed as a known miss
+(``tests/cases/tb_known_misses.txt``, empty at present) would be marked
+*failing*.
 
 .. list-table::
    :header-rows: 1
@@ -48,8 +51,11 @@ is marked *failing*.
        ``tests/cases/model_ring_scrub.txt``,
        ``tb/unit/egress_smoke/tb_egress.sv`` phase 1 and
        ``tb/unit/ingress_smoke/tb_ingress_smoke.sv`` (scrub steps under
-       traffic, every frame checked). The directed test that lands a write in
-       every cycle of the window, per RAM type: not written.
+       traffic, every frame checked), ``tb/unit/egress_smoke/tb_egress.sv``
+       phase 6 (a port A and a port B write 1 to 5 cycles after a ring scrub
+       read, each checked in the ring). The directed test of the staging
+       window: not written. The table and statistics agents are ordered in
+       their pipelines and need none.
    * - R2
      - Reference A fails and PLL A stops. The forced fallback resets the
        register domain, which clears the configuration, and the transmit
@@ -62,8 +68,8 @@ is marked *failing*.
        reference with a locked PLL before it releases any reset.
      - ``tb/top/tb_tests.cpp`` tests ``ref_loss_running``,
        ``ref_loss_stopped`` (configuration read back, first forwarded frame
-       within 1 ms; failing, traffic does not drain after the forced switch),
-       ``power_up_no_ref_a`` and ``power_up_no_ref_b``,
+       within 1 ms), ``power_up_no_ref_a`` and ``power_up_no_ref_b``, also
+       at full length (``runs/tb_full_96a91b1.md``),
        ``tb/unit/ctrl_smoke/tb_sup.v`` (power-up without ref_a, loss with the
        PLL free-running and stopped).
    * - R3
@@ -78,8 +84,12 @@ is marked *failing*.
        scrubbed.
      - ``tb/unit/egress_smoke/tb_egress.sv`` phase 4 (errors at head, middle
        and in shared words), ``tb/unit/port_smoke/tb_port_smoke.v`` (abort
-       mark to TX_ER and FCS). Top-level injection with the wire check: not
-       written.
+       mark to TX_ER and FCS), fault run ``ram_double`` (``make fault-short``
+       and ``make fault-full``: double flips in ring words of the integrated
+       core, every frame sent with TX_ER checked for a bad FCS and every drop
+       against the model, ``runs/fault_injection.md``). Top-level injection
+       placed at the head, middle and tail of a frame and in a shared word:
+       not written.
    * - R4
      - An upset in a stored sideband bit adds port 6 to the mask of a frame
        admitted only for port 4. Port 6 sends the frame with a good FCS and,
@@ -92,8 +102,10 @@ is marked *failing*.
        realign-exhaustive``, header and marker faults: each bad frame is
        aborted with ring_abort counted and the next frames are not),
        ``tb/unit/realign_smoke/tb_realign_smoke.v``. Upset injection in every
-       lane state register by fault injection (``tb/fault``, ``make
-       fault-short`` and ``make fault-full``): not yet run.
+       bit of every copy of the realigner's triplicated state, lane state
+       included, by fault run ``regs_realign`` of ``make fault-full``: 1,368
+       flips, all masked, on the RTL of 85245b9 (``runs/fault_injection.md``),
+       and sampled by ``regs_sample`` of ``make fault-short``.
    * - R5
      - A slave reset released on SCK edges takes the first two edges of the
        host's first transfer, which in quad mode hold the whole command, so
@@ -176,8 +188,10 @@ is marked *failing*.
        fill waits for free words rather than dropping the frame. The
        specification derives the bound (9.83 us).
      - ``tb/top/tb_tests.cpp`` test ``latency_worst`` (fails above 10 us). The
-       full-length run in Verilator measured 9.133 us over 300 probes
-       (``runs/tb_full_0e6655a.md``).
+       full-length run in Verilator measured 9.366 us over 300 probes at
+       commit 96a91b1 against the derived 9.83 us
+       (``runs/tb_full_96a91b1.md``, 9.133 us at 0e6655a in
+       ``runs/tb_full_0e6655a.md``).
    * - R11
      - A station moves from port 2 to port 5. Its learn reads the set one
        cycle after commit and writes three cycles later, and a lookup for the
@@ -216,8 +230,10 @@ is marked *failing*.
      - medium
      - Frames to 01-80-C2-00-00-00 to 01-80-C2-00-00-0F are discarded at
        receive and counted, and the PHYs are set not to advertise pause.
-     - ``tb/top/tb_tests.cpp`` tests ``reserved`` and ``mdio_setup`` (PHY
-       register 4, in the full-length list only: not run),
+     - ``tb/top/tb_tests.cpp`` tests ``reserved`` and ``mdio_setup`` (pause
+       bits of PHY register 4 cleared on every PHY, in the full-length list,
+       passed in ``runs/tb_full_96a91b1.md`` and in the coverage run of
+       ``runs/coverage.md``),
        ``model/ref/psw_model_test.cpp`` test ``reserved_pause_discarded``.
    * - S1
      - A frame whose header fails its check in the realigner, after an upset
@@ -265,7 +281,8 @@ is marked *failing*.
      - ``flow/check_tmr.py`` (three kept copies of every reset
        synchronizer, run by ``make synth``), passed on the first whole
        netlist with 14 reset synchronizer groups (``runs/synth_full_1.md``,
-       which predates the power-on copies). Fault injection of every reset
+       which predates the power-on copies) and with 15 at commit 81319b5
+       (``runs/ci_81319b5.md``). Fault injection of every reset
        synchronizer flop (``tb/fault``, ``make fault-short`` and ``make
        fault-full``): run; every flip masked after the asynchronous FIFOs
        were made to clear their per-copy synchronizers by the vote
@@ -384,9 +401,10 @@ is marked *failing*.
      - Fixed. The FIFO's next ready for the flop (``w_ready_next``) keeps
        one word more free than its own voted ready, so a word offered under
        a raised flop is stored. The radiation document lists the flop.
-     - The port smoke bench checks in every cycle that ``txf_ready`` is
-       never high while the FIFO refuses and is low only at the spare word;
-       it failed on a planted next ready without the full compares.
+     - ``tb/unit/port_smoke/tb_port_smoke.v`` (``make port-smoke``) checks
+       in every cycle that ``txf_ready`` is never high while the FIFO refuses
+       and is low only at the spare word, and it failed on a planted next
+       ready without the full compares.
        ``tb/fault`` has no target on the flop, so no flip was injected.
    * - D2
      - A reference stops. The failover table counts 105 supervisor cycles
