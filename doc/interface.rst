@@ -205,9 +205,10 @@ The side effects and rules of the registers are listed in the next table.
      - Behaviour
    * - STATUS
      - Supervisor levels synchronized into the register domain, up to three
-       register cycles late. Bit 5 is set when the DCS is switched in its
-       non-glitchless mode, at a forced failover or at a power-up whose clocks
-       stop during the mode change.
+       register cycles late. Bit 5 is set once the supervisor has forced the
+       DCS across in its non-glitchless mode, at a failover with the PLL
+       stopped or at a power-up whose clocks do not run after the return to
+       glitchless mode.
    * - ALARM
      - A bit is set in every cycle in which its cause is present (section 7)
        and stays set until it is cleared. A write of 1 clears it unless its
@@ -266,11 +267,12 @@ The side effects and rules of the registers are listed in the next table.
        reports more than three events of one kind between two rounds is
        logged with three. The statistics RAM (r = 35) is held the same way in
        the register domain. A round takes 36 register cycles and one more for
-       every host access to ECC_LOG or ECC_LAST in it. Each half saturates at
+       every host access to ECC_LOG in it. Each half saturates at
        65,535. A write of any value to a listed address clears both halves, and
        writes to 0x0190 to 0x01FC are ignored. A fabric or transmit reset
        discards the events of its domain that the log has not yet taken, and
-       a register-domain reset pauses the log while the events are held.
+       a register-domain reset pauses the log while the events wait in the
+       saturating counts.
    * - ECC_LAST
      - Written whenever the log adds an uncorrectable count, so among the RAMs
        of one round the highest number is kept. It is never cleared after
@@ -288,8 +290,9 @@ The side effects and rules of the registers are listed in the next table.
        addition loses the events of that one addition, and so does a
        double-bit error in the counter's last-seen word. A total with a
        double-bit error restarts from 0 at its next addition, and a read
-       returns it as stored. Reads in the 256 register cycles after power-on,
-       while the counter RAM is cleared, are answered after the clear.
+       returns it as stored. Reads in the first 256 register cycles after the
+       register domain starts, while the counter RAM is cleared, are answered
+       after the clear.
        Addresses 0x1400 to 0x1FFC read 0.
 
 5.2 Statistics counters
@@ -384,7 +387,7 @@ Bits 1 and 2 are set within four register cycles of a change of the
 supervisor's status, and bit 0 in the register cycle after ECC_LOG shows the
 count. From the handshake of the error log (``psw_ecclog``), an uncorrectable
 read in the fabric or transmit domain is added to ECC_LOG within 170 register
-cycles (3.4 us), and every host access to the log in that time adds one
+cycles (3.4 us), and every host access to ECC_LOG in that time adds one
 cycle. This bound is derived from the RTL and no run has measured it. Each
 line follows its bit one register cycle later. The lines are high from
 power-on until the register domain runs. ALARM and ALARM_MASK are cleared
