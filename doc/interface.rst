@@ -134,7 +134,9 @@ acknowledgement. A unit that answers later makes every read of it at 25 MHz
 return read_valid at 0, and the host must then lower SCK. In a run of the
 control smoke bench (``tb/unit/ctrl_smoke/tb_ctrl.v``) at 25 MHz, instrumented
 to count retries, every read of ``psw_regs``, the statistics, the error log and
-the MDIO registers was answered on its first attempt.
+the MDIO registers was answered on its first attempt (``runs/ctrl_area.md``).
+A statistics read that meets an addition in progress waits up to five more
+register cycles and can then need a repeat.
 
 4.2 Timing budget
 -----------------
