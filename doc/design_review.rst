@@ -104,7 +104,8 @@ a21e31c in ``runs/coverage.md``), unless the full-length list
        ``tb/unit/realign_smoke/tb_realign_smoke.v``. Upset injection in every
        bit of every copy of the realigner's triplicated state, lane state
        included, by fault run ``regs_realign`` of ``make fault-full``: 1,368
-       flips, all masked, on the RTL of 85245b9 (``runs/fault_injection.md``),
+       flips, all masked, on the working tree of commit 85245b9 and not on
+       the current RTL (``runs/fault_injection.md``),
        and sampled by ``regs_sample`` of ``make fault-short``.
    * - R5
      - A slave reset released on SCK edges takes the first two edges of the
