@@ -297,7 +297,7 @@ is the first bit sent. Each way is a 64-bit entry under a (72,64) code.
    [51]      valid
    [52]      static (never aged or replaced by learning)
    [54:53]   age
-   [63:55]   0
+   [63:55]   0 when learned, as written by the host
    ========  ========================================
 
 Admission is a handshake with the queue manager in ``psw_egress``. The request
