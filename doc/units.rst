@@ -128,7 +128,7 @@ at the single-data-rate boundary of the DDR cells.
    ======================  ======  ===========  ======================================
 
 For the testbench only, ``psw_core`` also brings out the fabric events that
-the reference model takes (section 5 and 6), one fabric cycle each, left
+the reference model takes (sections 5 and 6), one fabric cycle each, left
 unconnected in ``psw_top``: ``ev_commit_valid``, ``ev_commit_port[2:0]``,
 ``ev_commit_seq[15:0]``, ``ev_commit_len[10:0]``, ``ev_commit_mask[7:0]``,
 ``ev_admit_valid``, ``ev_admit_src[2:0]``, ``ev_admit_seq[15:0]``,
@@ -138,7 +138,7 @@ and ``ev_release_bytes[87:0]``.
 Reset nets generated inside ``psw_core`` by ``psw_rst``: ``fab_rst_n[2:0]``,
 ``tx_rst_n[2:0]``, ``reg_rst_n[2:0]``, ``por_reg_n[2:0]`` (power-on only,
 register domain, clears configuration), ``rx_rst_n[24]`` (three per port) and
-``qspi`` (cleared by chip select, see section 8).
+``qspi`` (cleared by chip select, see the interface document, section 4.1).
 
 3 Receive port to fabric
 ========================
