@@ -261,17 +261,17 @@ The side effects and rules of the registers are listed in the next table.
    * - MDIO_DATA
      - The data of the last read frame, including the reads of the set-up.
    * - ECC_LOG[r]
-     - A RAM reports one corrected or one uncorrectable event per read of a
-       word (of a set, for the forwarding table), whichever of its code words
-       was in error. The log takes the events in rounds, one RAM per register
+     - A RAM reports at most one corrected and one uncorrectable event per
+       read of a word (of a set, for the forwarding table), whichever of its
+       code words was in error. The log takes the events in rounds, one RAM per register
        cycle. The fabric and transmit domains hold their events until the
        next round in 2-bit counts per RAM that saturate at 3, so a RAM that
        reports more than three events of one kind between two rounds is
        logged with three. The statistics RAM (r = 35) is held the same way in
        the register domain. A round takes 36 register cycles and one more for
-       every host access to ECC_LOG in it. Each half saturates at
-       65,535. A write of any value to a listed address clears both halves, and
-       writes to 0x0190 to 0x01FC are ignored. A fabric or transmit reset
+       every host access to ECC_LOG in it. Each half saturates at 65,535. A
+       write of any value to a listed address clears both halves, and writes
+       to 0x0190 to 0x01FC are ignored. A fabric or transmit reset
        discards the events of its domain that the log has not yet taken, and
        a register-domain reset pauses the log while the events wait in the
        saturating counts.
@@ -294,8 +294,7 @@ The side effects and rules of the registers are listed in the next table.
        double-bit error restarts from 0 at its next addition, and a read
        returns it as stored. Reads in the first 256 register cycles after the
        register domain starts, while the counter RAM is cleared, are answered
-       after the clear.
-       Addresses 0x1400 to 0x1FFC read 0.
+       after the clear. Addresses 0x1400 to 0x1FFC read 0.
 
 5.2 Statistics counters
 -----------------------
