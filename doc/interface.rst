@@ -300,8 +300,9 @@ The side effects and rules of the registers are listed in the next table.
 -----------------------
 
 Every port has the sixteen counters of the next table. The byte counters
-count the frame bytes including the FCS. No frame that a reset discards
-(the clock and reset plan, section 3.2) is counted.
+count the frame bytes including the FCS. A reset adds no count for the frames
+that it discards (the clock and reset plan, section 3.2), so a frame committed
+before a fabric reset stays in rx_frames and is counted nowhere at egress.
 
 .. table::
 
