@@ -328,3 +328,17 @@ The following points are stated so that they can be judged:
   fires in that first nanosecond for another reason is not caught. The
   fault campaign does not count these lines, because an injected copy can
   make a check print while the vote masks the flip.
+- The register unit's fabric-side tick logic in ``psw_regs`` (the age and
+  scrub tick synchronizer and edge detectors, the scrub pass toggle and the
+  table request synchronizer) is made of single flops on a single power-on
+  synchronizer (``fab_por_n``), not of copies. One upset can add or drop
+  one age or scrub step or one count of SCRUB_PASSES, or repeat the last
+  table operation, which every operation allows. An added age step can
+  expire the dynamic entries of one set up to a quarter of AGE_TIME early,
+  and their stations are then flooded until they are learned again. These
+  flops are not in the netlist check's groups and are not injected.
+- ECC_LOG takes the sources' events in rounds through a handshake, so a
+  burst of events from one RAM faster than a round is undercounted, and
+  events not yet taken are lost when a fabric or transmit reset clears
+  their source. ECC_LAST keeps the highest RAM number of a round (the
+  interface document, ECC_LOG).

@@ -295,9 +295,11 @@ next table.
      - Read, write, flush of the dynamic entries, invalidation of one entry
        (the interface document, TABLE_CMD).
    * - scrub step
-     - One set per step. The set is read, corrected and written back unless a
-       double-bit error was found. An entry with a double-bit error is
-       invalidated.
+     - One set per step. The set is read, corrected and written back. An
+       entry with a double-bit error is written back as an all-zero entry,
+       which is invalid and has valid check bits, so its station is learned
+       again. Any other access that finds an error in its set writes the set
+       back in the same way.
    * - invalidation
      - Only the valid bit is cleared, so a host read still returns the old
        address, port and age.
@@ -654,7 +656,7 @@ failover sequence are given in the clock and reset plan.
 
 The power-up set-up of the PHYs through MDIO clears the pause advertisement in
 register 4 of PHY addresses 0 to 7 and restarts auto-negotiation (the interface
-document, section 5).
+document, section 6).
 
 9 Budgets and margins
 =====================
