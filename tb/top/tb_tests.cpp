@@ -418,6 +418,64 @@ void test_port_disable(Bench& b)
     }
 }
 
+// One frame of each receive outcome the bench can make, cycling by round.
+void send_outcome(Bench& b, unsigned port, unsigned kind)
+{
+    psw::MacAddress da = Bench::station(other_port(b, port), 0);
+    psw::MacAddress sa = Bench::station(port, 0);
+    switch (kind % 7) {
+    case 0:
+        b.send(port, b.make_frame(da, sa, b.random_length()), 20);
+        break;
+    case 1:
+        b.send(port, psw::build_frame_length(da, sa, 0x0800, b.random_length(),
+                                             uint32_t(b.rng()), psw::Fcs::bad), 20);
+        break;
+    case 2:
+        b.send(port, b.make_frame(da, sa, 20 + b.rng() % 44), 20);
+        break;
+    case 3:
+        b.send(port, b.make_frame(da, sa, 1 + b.rng() % 12), 20);
+        break;
+    case 4:
+        b.send(port, b.make_frame(da, sa, 1519 + b.rng() % 300), 20);
+        break;
+    case 5: {
+        psw::Frame frame = b.make_frame(da, sa, b.random_length());
+        int at = int(b.rng() % frame.size());
+        b.send(port, frame, 20, 0, at, 1 + int(b.rng() % 3));
+        break;
+    }
+    default: {
+        psw::MacAddress reserved = {0x01, 0x80, 0xC2, 0x00, 0x00, uint8_t(b.rng() % 16)};
+        b.send(port, b.make_frame(reserved, sa, b.random_length()), 20);
+        break;
+    }
+    }
+}
+
+// Every outcome goes into disabled and enabled ports, and all counters are
+// compared after each mask, so that a count made on a disabled port is
+// caught in the phase that made it.
+void test_port_disable_errors(Bench& b)
+{
+    b.learn(1);
+    unsigned rounds = std::max(2u, b.options.frames / 4);
+    for (uint8_t mask : {uint8_t(0xA5), uint8_t(0x5A), uint8_t(0xFF)}) {
+        b.set_port_enable(mask);
+        for (unsigned round = 0; round < rounds; ++round)
+            for (unsigned kind = 0; kind < 7; ++kind)
+                for (unsigned p = 0; p < kPorts; ++p)
+                    send_outcome(b, p, kind + round + p);
+        b.drain(drain_time(rounds * 7));
+
+        // counts reach the counter RAM within one scanner pass
+        b.sim->run_for(30 * kUs);
+        if (!b.check_counters())
+            error("counters differ after traffic with PORT_ENABLE 0x%02X", mask);
+    }
+}
+
 void test_counters(Bench& b)
 {
     b.learn(2);
@@ -1239,6 +1297,7 @@ const std::vector<TestCase>& test_cases()
         {"reserved", test_reserved},
         {"station_move", test_station_move},
         {"port_disable", test_port_disable},
+        {"port_disable_errors", test_port_disable_errors},
         {"counters", test_counters},
         {"reset_fabric", test_reset_fabric},
         {"reset_tx", test_reset_tx},
