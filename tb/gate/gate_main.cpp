@@ -33,13 +33,31 @@ const char* const kOutputs[] = {
 };
 constexpr unsigned kOutputCount = sizeof(kOutputs) / sizeof(kOutputs[0]);
 
+constexpr uint32_t kResetNets = 0xFu << 15;
+
 struct Compare {
-    bool     armed = false;
+    bool     resets_armed = false;
+    bool     outputs_armed = false;
+    tb::Time released = 0;
     uint64_t evaluations = 0;
     uint64_t mismatches = 0;
-    uint32_t seen = 0;
     bool     forced = false;
+    uint64_t count[kOutputCount] = {};
+    tb::Time first[kOutputCount] = {};
+    tb::Time last[kOutputCount] = {};
+    uint64_t early[kOutputCount] = {};
+    tb::Time early_last[kOutputCount] = {};
 };
+
+// the RTL's narrow outputs in the order of gate_narrow
+uint32_t rtl_narrow(Vtb_top* dut)
+{
+    return uint32_t(dut->dcs_sel) | uint32_t(dut->dcs_force) << 1 | uint32_t(dut->txmux_en_a) << 2 |
+           uint32_t(dut->txmux_en_b) << 3 | uint32_t(dut->txmux_clear) << 4 | uint32_t(dut->mdc) << 5 |
+           uint32_t(dut->mdio_o) << 6 | uint32_t(dut->mdio_oe) << 7 | uint32_t(dut->phy_rst_n) << 8 |
+           uint32_t(dut->qspi_io_o) << 9 | uint32_t(dut->qspi_io_oe) << 13 |
+           uint32_t(dut->alarm_n) << 14;
+}
 
 }  // namespace
 
@@ -73,27 +91,46 @@ int main(int argc, char** argv)
     {
         tb::Bench bench(options);
 
-        // Compared from the fall of por_n: before it, flops that the netlist
-        // sets at configuration and the RTL leaves at zero may differ.
+        // The domain resets are compared from the fall of por_n, the other
+        // outputs from the release of every reset copy. During power-on reset
+        // a flop that the netlist sets at configuration starts at zero in the
+        // RTL, and Verilator gives it no reset edge while its reset starts low.
         bench.sim->watch([&] {
             Vtb_top* dut = bench.dut.get();
-            if (!compare.armed && !dut->por_n)
-                compare.armed = true;
-            if (!compare.armed)
+            tb::Time now = bench.sim->now();
+            if (!compare.resets_armed && !dut->por_n)
+                compare.resets_armed = true;
+            if (!compare.resets_armed)
                 return;
+            if (!compare.outputs_armed && dut->rtl_released) {
+                compare.outputs_armed = true;
+                compare.released = now;
+            }
             ++compare.evaluations;
             if (dut->gate_forced)
                 compare.forced = true;
             uint32_t diff = dut->gate_diff;
             if (!diff)
                 return;
-            ++compare.mismatches;
-            for (unsigned k = 0; k < kOutputCount; ++k)
-                if ((diff >> k) & 1u && !((compare.seen >> k) & 1u)) {
-                    tb::error("gate: %s differs from the RTL at %.3f us", kOutputs[k],
-                              bench.sim->now() / 1e6);
-                    compare.seen |= 1u << k;
+            uint32_t judged = compare.outputs_armed ? diff : diff & kResetNets;
+            for (unsigned k = 0; k < kOutputCount; ++k) {
+                if (!((diff >> k) & 1u))
+                    continue;
+                if (!((judged >> k) & 1u)) {
+                    ++compare.early[k];
+                    compare.early_last[k] = now;
+                    continue;
                 }
+                if (compare.count[k]++ == 0) {
+                    compare.first[k] = now;
+                    tb::error("gate: %s differs from the RTL at %.3f us (narrow outputs RTL 0x%05X, "
+                              "gate 0x%05X)", kOutputs[k], now / 1e6, rtl_narrow(dut),
+                              unsigned(dut->gate_narrow));
+                }
+                compare.last[k] = now;
+            }
+            if (judged)
+                ++compare.mismatches;
         });
 
         if (bench.power_up()) {
@@ -104,16 +141,27 @@ int main(int argc, char** argv)
             bench.check_counters();
         }
         bench.report_figures();
-        std::printf("gate: %llu evaluations compared, %llu with a difference, to %.1f us\n",
-                    (unsigned long long)compare.evaluations,
-                    (unsigned long long)compare.mismatches, bench.sim->now() / 1e6);
+        std::printf("gate: %llu evaluations compared to %.1f us, every output from %.3f us, "
+                    "%llu with a difference\n",
+                    (unsigned long long)compare.evaluations, bench.sim->now() / 1e6,
+                    compare.released / 1e6, (unsigned long long)compare.mismatches);
+        for (unsigned k = 0; k < kOutputCount; ++k) {
+            if (compare.early[k])
+                std::printf("gate: %s differed in %llu evaluations during power-on reset, last at "
+                            "%.3f us (not judged)\n", kOutputs[k],
+                            (unsigned long long)compare.early[k], compare.early_last[k] / 1e6);
+            if (compare.count[k])
+                std::printf("gate: %s differed in %llu evaluations from %.3f to %.3f us\n",
+                            kOutputs[k], (unsigned long long)compare.count[k],
+                            compare.first[k] / 1e6, compare.last[k] / 1e6);
+        }
         bench.dut->final();
     }
 
     if (compare.forced)
         tb::error("gate: the test forced a domain reset, which the gate core cannot follow");
-    if (compare.evaluations == 0)
-        tb::error("gate: nothing compared");
+    if (!compare.outputs_armed)
+        tb::error("gate: the RTL never released every reset copy, so the outputs were not compared");
 
     bool pass = tb::error_count() == 0;
     std::printf("%s gate %s (%u errors)\n", pass ? "PASS" : "FAIL", options.test.c_str(),

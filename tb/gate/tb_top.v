@@ -63,7 +63,9 @@ module tb_top (
     input  wire [7:0]   force_rx_rst,
 
     output wire [18:0]  gate_diff,
-    output wire         gate_forced
+    output wire [16:0]  gate_narrow,
+    output wire         gate_forced,
+    output wire         rtl_released
 );
 
     // ------------------------------------------------------------------------
@@ -128,6 +130,9 @@ module tb_top (
     // The gate core has no net to force, so a test that forces a domain reset
     // is refused rather than compared.
     assign gate_forced = force_fab_rst | force_tx_rst | force_reg_rst | (|force_rx_rst);
+
+    // every copy of every domain reset released in the RTL
+    assign rtl_released = &{u_core.fab_rst_n, u_core.tx_rst_n, u_core.reg_rst_n, u_core.rx_rst_n};
 
     // ------------------------------------------------------------------------
     // Synthesized core
@@ -206,6 +211,10 @@ module tb_top (
         g_txmux_en_a  != txmux_en_a,
         g_dcs_force   != dcs_force,
         g_dcs_sel     != dcs_sel};
+
+    // the gate core's narrow outputs, for the mismatch report
+    assign gate_narrow = {g_alarm_n, !g_qspi_io_t, g_qspi_io_o, g_phy_rst_n, !g_mdio_t, g_mdio_o,
+                          g_mdc, g_txmux_clear, g_txmux_en_b, g_txmux_en_a, g_dcs_force, g_dcs_sel};
 
 endmodule
 
