@@ -159,8 +159,7 @@ The parts not built yet are the following:
 
 - the VLAN release (second queue per port and the low-priority reserve); the
   specification's section 10 gives its rules and the planned test;
-- the gate-level smoke test on the synthesized netlist, the short four-state
-  run in Icarus of the whole core, and line coverage of 90 %;
+- line coverage of 90 %;
 - a bitstream from a placement that meets timing; the seed-1 configuration
   of d8e139e packs with ecppack, but make bit refuses it because timing is
   missed (T2);
