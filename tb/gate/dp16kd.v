@@ -1,10 +1,6 @@
 // ============================================================================
 // dp16kd.v  DP16KD block RAM model for the gate-level smoke test
 // ============================================================================
-// Yosys ships DP16KD as a black box. This model covers the modes that its
-// block RAM mapping writes (both ports of one width, or the 36-bit pseudo
-// dual port, output register off, chip selects at 0b000) and stops the
-// simulation on any other setting, so an unmodelled mode cannot pass.
 
 `default_nettype none
 
@@ -71,6 +67,10 @@ module DP16KD (
     // ------------------------------------------------------------------------
     // Supported settings
     // ------------------------------------------------------------------------
+
+    // Yosys ships DP16KD as a black box. The model covers what its block RAM
+    // mapping writes and stops on any other setting, so that an unmodelled
+    // mode cannot pass.
 
     localparam WIDE = DATA_WIDTH_A == 36;
     localparam WIDTH_OK = WIDE ? (DATA_WIDTH_B == 36) :
