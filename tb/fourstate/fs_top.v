@@ -29,7 +29,7 @@ module fs_top;
     reg clk_tx  = 1'b0;
     reg [7:0] rx_clk = 8'd0;
 
-    // half periods in ps; the receive clocks run a few ppm apart
+    // half periods in ps, the receive clocks up to 250 ppm apart
     always #4839 clk_sup = !clk_sup;
     always #20000 ref_a = !ref_a;
     initial #7000 forever #20001 ref_b = !ref_b;
