@@ -6,7 +6,7 @@
 bench tb/fourstate/fs_top.v in four-state simulation. Every flop without an
 initial value starts at x. The bench drives the clocks (supervisor 103.3 MHz,
 references 25 MHz, fabric 93.75 MHz, register 50 MHz, transmit and the eight
-receive clocks 125 MHz with a few ppm between them) and the three power-on
+receive clocks 125 MHz, up to 250 ppm apart) and the three power-on
 copies, which are low from time 0 and rise at 2 us. Both PLL locks rise at
 1 us. The QSPI host is idle, MDIO reads high and the PHY reset is never
 released in the 90 us of the run, because its count is 4.8 ms.
@@ -24,9 +24,10 @@ checks are armed. The run fails on any x or z, on a wrong frame count, on a
 reset not released by 30 us, and on any `ERROR` line from the RTL's own
 simulation checks.
 
-The run on the RTL of commit 595418b (bench at commit 1f3544b) took 1 min
-37 s of wall time with compilation (about 13 s), while other jobs loaded the
-machine.
+The run on the RTL of commit 595418b with the bench of commit 100492f took
+1 min 34 s of wall time with compilation (about 13 s), while other jobs
+loaded the machine. The bench of commit 1f3544b, which differs in a comment,
+gave the same lines.
 
     FOURSTATE: every reset copy released at 4330000 ps, checks armed
     FOURSTATE: port 0 sent 2 frames
