@@ -45,7 +45,7 @@ no meaning otherwise.
 |---|---|---|---|
 | psw_core outputs | dcs_sel, dcs_force, txmux_en_a, txmux_en_b, txmux_clear, tx_d, tx_ctl_r, tx_ctl_f, mdc, mdio_o, mdio_oe, phy_rst_n, qspi_io_o, qspi_io_oe, alarm_n | 97 | always |
 | Testbench event taps | ev_commit_valid, ev_admit_valid, ev_release_valid | 10 | always |
-| Event tap fields | ev_commit_port, _seq, _len, _mask; ev_admit_src, _seq, _mask, _granted | 73 | while the tap's valid is set |
+| Event tap fields | ev_commit_port, _seq, _len, _mask, ev_admit_src, _seq, _mask, _granted | 73 | while the tap's valid is set |
 | Release byte counts | ev_release_bytes | 88 | 11 bits of a port while its valid bit is set |
 | Domain resets | fab_rst_n, tx_rst_n, reg_rst_n, por_reg_n, rx_rst_n | 36 | always |
 | Supervisor and configuration | port_down, cfg_port_enable, cfg_learn_enable, age_tick, scrub_tick, rx_alive | 27 | always |
@@ -63,9 +63,10 @@ addresses and data, descriptor fields, table data) are not checked.
 
 ## 3 Planted x
 
-`make four-state-plant` builds the bench with `FS_PLANT`, which writes x into
-the delay-line register `line0` of port 2's transmit MAC 1 us after the checks
-are armed, as a flop without reset would hold. The run must fail, and it does:
+`make four-state-plant` (bench of commit 1f3544b) builds the bench with
+`FS_PLANT`, which writes x into the delay-line register `line0` of port 2's
+transmit MAC 1 us after the checks are armed, as a flop without reset would
+hold. The run must fail, and it does:
 
     FOURSTATE: planted x in port 2's transmit delay line at 5437400 ps
     FOURSTATE: 5469301 ps: tx_d has unknown bits: ...xx0000
@@ -78,7 +79,7 @@ are armed, as a flop without reset would hold. The run must fail, and it does:
 
 Icarus stops on one construct of the RTL. In rtl/ingress/psw_ingress_fill.v
 the net `seen_ptr` is used in the per-port generate block (line 145) and
-declared after it (line 214). Verilog requires the declaration first;
+declared after it (line 214). Verilog requires the declaration first, while
 Verilator and Yosys accept the order. tb/fourstate/fs_sources.py writes a copy
 of the file with the declaration moved ahead of the first generate block and
 compiles that copy. The RTL itself is not changed.
