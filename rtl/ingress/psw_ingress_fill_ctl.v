@@ -84,12 +84,13 @@ module psw_ingress_fill_ctl (
     assign high_back = high_prev;
 
     // A bad end is consumed whenever the port is up and not waiting for its
-    // commit, so its event does not wait for the consume decision.
+    // commit, so its event does not wait for the consume decision. On a
+    // disabled port it is consumed and counted nowhere.
     wire drop = rxf_valid && bad_end && !port_down && st != DONE;
 
     always @* begin
         event_code = 16'd0;
-        if (drop) begin
+        if (drop && port_enable) begin
             if (rxf_code == 3'd0)
                 event_code[8] = 1'b1;
             else
