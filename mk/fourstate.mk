@@ -16,12 +16,13 @@ FS_INC   := -I rtl/common -I rtl/ingress -I rtl/egress -I rtl/realign -I rtl/por
 
 $(FS_DIR)/inputs.stamp: FORCE
 	@mkdir -p $(FS_DIR)
-	@$(STAMP) $@ $(FS_LIST) $(FS_RTL) $(FS_TB)/fs_top.v $(FS_TB)/fs_sources.py mk/fourstate.mk
+	@$(STAMP) $@ $(FS_LIST) $(FS_RTL) $(FS_TB)/fs_top.v mk/fourstate.mk
 
 # build <dir> <extra iverilog flags>
 define fs_build
 	rm -rf $(1) && mkdir -p $(1)
-	python3 $(FS_TB)/fs_sources.py $(FS_LIST) $(1)/src
+	mkdir -p $(1)/src
+	sed -e 's/#.*//' -e '/^[[:space:]]*$$$$/d' $(FS_LIST) > $(1)/src/files.f
 	iverilog -g2012 -Wall -Wno-timescale -Wno-portbind -Wno-implicit-dimensions -Wno-sensitivity-entire-array \
 	    $(2) -s fs_top -o $(1)/fs.vvp $(FS_INC) -c $(1)/src/files.f $(FS_TB)/fs_top.v \
 	    > $(1)/build.log 2>&1 || { cat $(1)/build.log; rm -f $(1)/fs.vvp; exit 1; }

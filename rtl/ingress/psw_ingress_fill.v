@@ -56,6 +56,8 @@ module psw_ingress_fill (
     wire [247:0] head;                  // port p at [p*31 +: 31]
     wire [7:0]   consume_0;
 
+    wire [191:0] seen_ptr;
+
     genvar k, p;
     generate
         for (p = 0; p < 8; p = p + 1) begin : g_input
@@ -211,8 +213,6 @@ module psw_ingress_fill (
     // which keeps the packer's voters and the route from it out of the fill's
     // next state. The copy lags by a cycle, and the pointers only move on, so
     // the room it shows is never more than there is.
-    wire [191:0] seen_ptr;
-
     psw_tmr_reg #(.W(64), .INIT(64'd0), .SHARE(1)) u_seen (
         .clk (clk), .rst_n (rst_n), .d (read_ptr), .q (seen_ptr));
 

@@ -77,18 +77,16 @@ hold. The run must fail, and it does:
 
 ## 4 What Icarus could not take, and what was changed for the run
 
-Icarus stops on one construct of the RTL. In rtl/ingress/psw_ingress_fill.v
-the net `seen_ptr` is used in the per-port generate block (line 145) and
-declared after it (line 214). Verilog requires the declaration first, while
-Verilator and Yosys accept the order. tb/fourstate/fs_sources.py writes a copy
-of the file with the declaration moved ahead of the first generate block and
-compiles that copy. The RTL itself is not changed.
+Icarus stopped on one construct of the RTL of 595418b. In
+rtl/ingress/psw_ingress_fill.v the net `seen_ptr` was used in the per-port
+generate block and declared after it, which Verilog does not allow and
+Verilator and Yosys accept. The first runs compiled an edited copy. The RTL
+now declares it first, and the run compiles the RTL files unchanged.
 
-The same script gives the block RAM models (`psw_ram_sdp`, `psw_ram_tdp`)
-an initial loop that sets every word to zero, as the device's block RAMs hold
-their INITVAL (zero) after configuration. `psw_ingress_lutram` and
-`psw_ingress_queue_ram` already clear their arrays in simulation. Both edits
-must match exactly once, or the build stops.
+The block RAM models (`psw_ram_sdp`, `psw_ram_tdp`) set every word to zero
+in simulation, as the device's block RAMs hold their INITVAL (zero) after
+configuration. `psw_ingress_lutram` and `psw_ingress_queue_ram` clear their
+arrays in the same way.
 
 A first run with the block RAM arrays left at x showed x on `ecc_sec` and
 `ecc_ded` from 15.32 us, when the scrub agents read words never written, and
