@@ -79,7 +79,7 @@ module psw_ctrl #(
     wire [2:0]  sup_rst_n;
     wire [2:0]  fab_hold, tx_hold, reg_hold;
     wire [23:0] rx_hold;
-    wire        fab_alive, tx_alive, reg_alive, fab_por_n;
+    wire        fab_alive, tx_alive, reg_alive;
     wire [2:0]  fab_por_tmr_n;
     wire [7:0]  rx_alive;
     wire [23:0] sup_status;
@@ -92,7 +92,7 @@ module psw_ctrl #(
         .sup_rst_n (sup_rst_n), .fab_rst_n (fab_rst_n), .tx_rst_n (tx_rst_n),
         .reg_rst_n (reg_rst_n), .por_reg_n (por_reg_n), .rx_rst_n (rx_rst_n),
         .fab_alive (fab_alive), .tx_alive (tx_alive), .reg_alive (reg_alive),
-        .rx_alive (rx_alive), .fab_por_n (fab_por_n), .fab_por_tmr_n (fab_por_tmr_n),
+        .rx_alive (rx_alive), .fab_por_n (), .fab_por_tmr_n (fab_por_tmr_n),
         .port_down (port_down));
 
     // Each fabric and transmit user takes its reset through a stage of its
@@ -152,7 +152,7 @@ module psw_ctrl #(
         .bus_rdata (stats_rdata | ecclog_rdata | mdio_rdata),
         .sup_status (sup_status), .failover_gray (failover_gray),
         .mem_error (mem_error), .alarm_n (alarm_n), .scrub_step (scrub_step),
-        .clk_fab (clk_fab), .fab_rst_n (sup_fab_rst_n), .fab_por_n (fab_por_n),
+        .clk_fab (clk_fab), .fab_rst_n (sup_fab_rst_n), .fab_por_n (fab_por_tmr_n),
         .cfg_port_enable (cfg_port_enable), .cfg_learn_enable (cfg_learn_enable),
         .age_tick (age_tick), .scrub_tick (scrub_tick), .tbl_scrub_pass (tbl_scrub_pass),
         .tbl_req (tbl_req), .tbl_op (tbl_op), .tbl_index (tbl_index),

@@ -23,8 +23,8 @@ module psw_regs #(
     output reg         reg_ready,
 
     // subordinate register bus
-    output reg         bus_rd,
-    output reg         bus_wr,
+    output wire        bus_rd,
+    output wire        bus_wr,
     output wire [15:0] bus_addr,
     output wire [31:0] bus_wdata,
     input  wire        bus_ack,
@@ -36,16 +36,16 @@ module psw_regs #(
 
     input  wire        mem_error,
     output reg  [2:0]  alarm_n,
-    output reg         scrub_step,
+    output wire        scrub_step,
 
     // fabric domain
     input  wire        clk_fab,
     input  wire [2:0]  fab_rst_n,
-    input  wire        fab_por_n,
+    input  wire [2:0]  fab_por_n,
     output wire [7:0]  cfg_port_enable,
     output wire        cfg_learn_enable,
-    output reg         age_tick,
-    output reg         scrub_tick,
+    output wire        age_tick,
+    output wire        scrub_tick,
     input  wire        tbl_scrub_pass,
     output wire        tbl_req,
     output wire [1:0]  tbl_op,
@@ -212,15 +212,17 @@ module psw_regs #(
 
     // subordinate strobes, one cycle on entry to the wait states
     wire [1:0] state_now = seq_q[1:0];
+    wire [1:0] strobe_d  = {(state_now == S_IDLE) && (seq_d[1:0] == S_SUB_WR),
+                            (state_now == S_IDLE) && (seq_d[1:0] == S_SUB_RD)};
+    wire [5:0] strobe_q;
 
-    always @(posedge clk_reg or negedge reg_run)
-        if (!reg_run) begin
-            bus_rd <= 1'b0;
-            bus_wr <= 1'b0;
-        end else begin
-            bus_wr <= (state_now == S_IDLE) && (seq_d[1:0] == S_SUB_WR);
-            bus_rd <= (state_now == S_IDLE) && (seq_d[1:0] == S_SUB_RD);
-        end
+    // A lost write or read strobe would leave the sequencer waiting for an
+    // answer that never comes, so the strobes are triplicated as well.
+    psw_tmr_reg #(.W(2), .SHARE(1)) u_strobe (
+        .clk (clk_reg), .rst_n (reg_rst_n), .d ({3{strobe_d}}), .q (strobe_q));
+
+    assign bus_wr = strobe_q[1];
+    assign bus_rd = strobe_q[0];
 
     assign bus_addr  = (state_now == S_SUB_WR) ? wr_addr_held : rd_addr_held;
     assign bus_wdata = wr_data_held;
@@ -346,46 +348,51 @@ module psw_regs #(
         end
     endfunction
 
-    reg [9:0]  scrub_count;
-    reg        scrub_toggle;
-    reg [23:0] age_prescale;
-    reg [15:0] age_count;
-    reg        age_toggle;
+    // {scrub_step, scrub_count[9:0], age_prescale[23:0], age_count[15:0]}
+    wire [152:0] pace_q;
+    wire [5:0]   toggle_q;
+    wire [9:0]   scrub_count  = pace_q[49:40];
+    wire [23:0]  age_prescale = pace_q[39:16];
+    wire [15:0]  age_count    = pace_q[15:0];
+    reg  [50:0]  pace_d;
+    reg          scrub_wrap, age_wrap;
+
+    assign scrub_step = pace_q[50];
 
     // Counters compare with >= so that an upset beyond the limit costs one
     // period at most.
-    always @(posedge clk_reg or negedge reg_run)
-        if (!reg_run) begin
-            scrub_count  <= 10'd0;
-            scrub_step   <= 1'b0;
-            scrub_toggle <= 1'b0;
-            age_prescale <= 24'd0;
-            age_count    <= 16'd0;
-            age_toggle   <= 1'b0;
-        end else begin
-            scrub_step <= 1'b0;
-            if (!scrub_en)
-                scrub_count <= 10'd0;
-            else if (at_least({14'd0, scrub_count}, SCRUB_LAST)) begin
-                scrub_count  <= 10'd0;
-                scrub_step   <= 1'b1;
-                scrub_toggle <= ~scrub_toggle;
-            end else
-                scrub_count <= scrub_count + 10'd1;
+    always @* begin
+        pace_d     = {1'b0, scrub_count + 10'd1, age_prescale + 24'd1, age_count};
+        scrub_wrap = 1'b0;
+        age_wrap   = 1'b0;
 
-            if (age_time == 16'd0) begin
-                age_prescale <= 24'd0;
-                age_count    <= 16'd0;
-            end else if (at_least(age_prescale, AGE_LAST)) begin
-                age_prescale <= 24'd0;
-                if (age_count >= age_time - 16'd1) begin
-                    age_count  <= 16'd0;
-                    age_toggle <= ~age_toggle;
-                end else
-                    age_count <= age_count + 16'd1;
-            end else
-                age_prescale <= age_prescale + 24'd1;
+        if (!scrub_en)
+            pace_d[49:40] = 10'd0;
+        else if (at_least({14'd0, scrub_count}, SCRUB_LAST)) begin
+            pace_d[50:40] = {1'b1, 10'd0};
+            scrub_wrap    = 1'b1;
         end
+
+        if (age_time == 16'd0)
+            pace_d[39:0] = 40'd0;
+        else if (at_least(age_prescale, AGE_LAST)) begin
+            pace_d[39:16] = 24'd0;
+            if (age_count >= age_time - 16'd1) begin
+                pace_d[15:0] = 16'd0;
+                age_wrap     = 1'b1;
+            end else
+                pace_d[15:0] = age_count + 16'd1;
+        end
+    end
+
+    psw_tmr_reg #(.W(51), .SHARE(1)) u_pace (
+        .clk (clk_reg), .rst_n (reg_rst_n), .d ({3{pace_d}}), .q (pace_q));
+
+    // {age_toggle, scrub_toggle}, a next state per copy, because each copy
+    // crosses into the fabric domain on its own synchronizer
+    psw_tmr_reg #(.W(2)) u_toggle (
+        .clk (clk_reg), .rst_n (reg_rst_n),
+        .d   (toggle_q ^ {3{age_wrap, scrub_wrap}}), .q (toggle_q));
 
     // ------------------------------------------------------------------------
     // Table access, register side
@@ -399,7 +406,8 @@ module psw_regs #(
     reg  [10:0] tbl_index_r;
     reg  [63:0] tbl_data_r;
     reg  [63:0] tbl_rdata_fab;
-    wire        tbl_done_s;
+    wire [2:0]  tbl_done_s;
+    wire        tbl_done;
 
     wire [5:0] tseq_q;
     wire [5:0] tseq_d;
@@ -410,13 +418,13 @@ module psw_regs #(
             wire [1:0] q = tseq_q[2*k +: 2];
             reg  [1:0] d;
             wire       start = own_wr[k] && wr_addr_held == A_TABLE_CMD &&
-                               q == T_IDLE && !tbl_done_s;
+                               q == T_IDLE && !tbl_done;
 
             always @*
                 case (q)
                     T_IDLE:  d = start ? T_REQ : T_IDLE;
-                    T_REQ:   d = tbl_done_s ? T_DROP : T_REQ;
-                    T_DROP:  d = tbl_done_s ? T_DROP : T_IDLE;
+                    T_REQ:   d = tbl_done ? T_DROP : T_REQ;
+                    T_DROP:  d = tbl_done ? T_DROP : T_IDLE;
                     default: d = T_IDLE;
                 endcase
 
@@ -425,11 +433,13 @@ module psw_regs #(
         end
     endgenerate
 
-    psw_tmr_reg #(.W(2), .SHARE(1)) u_tseq (
+    // Copy k raises request level k into the fabric domain, so the
+    // sequencer keeps a next state per copy.
+    psw_tmr_reg #(.W(2)) u_tseq (
         .clk (clk_reg), .rst_n (reg_rst_n), .d (tseq_d), .q (tseq_q));
 
     wire [1:0] tstate   = tseq_q[1:0];
-    wire       tbl_busy = (tstate != T_IDLE) || tbl_done_s;
+    wire       tbl_busy = (tstate != T_IDLE) || tbl_done;
 
     always @(posedge clk_reg or negedge reg_run)
         if (!reg_run) begin
@@ -445,7 +455,7 @@ module psw_regs #(
                 tbl_data_r[31:0] <= wr_data_held;
             if (own_wr[0] && !tbl_busy && wr_addr_held == A_TABLE_HI)
                 tbl_data_r[63:32] <= wr_data_held;
-            if (tstate == T_REQ && tbl_done_s && tbl_op_r == 2'd0)
+            if (tstate == T_REQ && tbl_done && tbl_op_r == 2'd0)
                 tbl_data_r <= tbl_rdata_fab;
         end
 
@@ -453,23 +463,34 @@ module psw_regs #(
     // Table scrub passes
     // ------------------------------------------------------------------------
 
-    reg        pass_toggle_fab;
-    wire       pass_toggle_s;
-    reg        pass_last;
-    reg [31:0] scrub_passes;
+    wire [2:0]  pass_toggle_fab;
+    wire [2:0]  pass_toggle_s;
+    wire [5:0]  pass_q;
+    wire [95:0] passes_q;
+    wire [31:0] scrub_passes = passes_q[31:0];
 
-    psw_sync #(.W(1)) u_pass_sync (
-        .clk (clk_reg), .rst_n (por_run), .d (pass_toggle_fab), .q (pass_toggle_s));
+    psw_sync #(.W(1)) u_copy0_pass_sync (
+        .clk (clk_reg), .rst_n (por_reg_n[0]), .d (pass_toggle_fab[0]), .q (pass_toggle_s[0]));
+    psw_sync #(.W(1)) u_copy1_pass_sync (
+        .clk (clk_reg), .rst_n (por_reg_n[1]), .d (pass_toggle_fab[1]), .q (pass_toggle_s[1]));
+    psw_sync #(.W(1)) u_copy2_pass_sync (
+        .clk (clk_reg), .rst_n (por_reg_n[2]), .d (pass_toggle_fab[2]), .q (pass_toggle_s[2]));
 
-    always @(posedge clk_reg or negedge por_run)
-        if (!por_run) begin
-            pass_last    <= 1'b0;
-            scrub_passes <= 32'd0;
-        end else begin
-            pass_last <= pass_toggle_s;
-            if (pass_toggle_s != pass_last)
-                scrub_passes <= scrub_passes + 32'd1;
+    // {step, last}, copy k edge-detects synchronizer k against its own vote
+    wire [5:0] pass_d;
+
+    generate
+        for (k = 0; k < 3; k = k + 1) begin : g_pass
+            assign pass_d[2*k +: 2] = {pass_toggle_s[k] != pass_q[2*k], pass_toggle_s[k]};
         end
+    endgenerate
+
+    psw_tmr_reg #(.W(2)) u_pass (
+        .clk (clk_reg), .rst_n (por_reg_n), .d (pass_d), .q (pass_q));
+
+    psw_tmr_reg #(.W(32), .SHARE(1)) u_passes (
+        .clk (clk_reg), .rst_n (por_reg_n),
+        .d   ({3{scrub_passes + {31'd0, pass_q[1]}}}), .q (passes_q));
 
     // ------------------------------------------------------------------------
     // Read multiplexer
@@ -529,31 +550,41 @@ module psw_regs #(
     // Ticks
     // ------------------------------------------------------------------------
 
-    // The edge detectors are cleared by power-on only, so a fabric reset
-    // neither adds nor loses a tick.
-    wire [1:0] tick_s;
-    reg  [1:0] tick_last;
+    // Every copy of a toggle crosses on its own synchronizer, and copy k
+    // compares synchronizer k with its own vote of the last value. A copy
+    // that samples an edge a cycle before or after the other two is
+    // outvoted, so the tick still lasts one cycle. The tick state is cleared
+    // by power-on only, so a fabric reset neither adds nor loses a tick.
+    wire [5:0]  tick_s;
+    wire [11:0] tick_q;
+    wire [11:0] tick_d;
 
-    psw_sync #(.W(2)) u_tick_sync (
-        .clk (clk_fab), .rst_n (fab_por_n), .d ({age_toggle, scrub_toggle}),
-        .q   (tick_s));
+    psw_sync #(.W(2)) u_copy0_tick_sync (
+        .clk (clk_fab), .rst_n (fab_por_n[0]), .d (toggle_q[1:0]), .q (tick_s[1:0]));
+    psw_sync #(.W(2)) u_copy1_tick_sync (
+        .clk (clk_fab), .rst_n (fab_por_n[1]), .d (toggle_q[3:2]), .q (tick_s[3:2]));
+    psw_sync #(.W(2)) u_copy2_tick_sync (
+        .clk (clk_fab), .rst_n (fab_por_n[2]), .d (toggle_q[5:4]), .q (tick_s[5:4]));
 
-    always @(posedge clk_fab or negedge fab_por_n)
-        if (!fab_por_n) begin
-            tick_last  <= 2'b00;
-            age_tick   <= 1'b0;
-            scrub_tick <= 1'b0;
-        end else begin
-            tick_last  <= tick_s;
-            scrub_tick <= tick_s[0] != tick_last[0];
-            age_tick   <= tick_s[1] != tick_last[1];
+    // {age_tick, scrub_tick, last[1:0]}
+    generate
+        for (k = 0; k < 3; k = k + 1) begin : g_tick
+            wire [1:0] now  = tick_s[2*k +: 2];
+            wire [1:0] last = tick_q[4*k +: 2];
+
+            assign tick_d[4*k +: 4] = {now ^ last, now};
         end
+    endgenerate
 
-    always @(posedge clk_fab or negedge fab_por_n)
-        if (!fab_por_n)
-            pass_toggle_fab <= 1'b0;
-        else if (tbl_scrub_pass)
-            pass_toggle_fab <= ~pass_toggle_fab;
+    psw_tmr_reg #(.W(4)) u_tick (
+        .clk (clk_fab), .rst_n (fab_por_n), .d (tick_d), .q (tick_q));
+
+    assign age_tick   = tick_q[3];
+    assign scrub_tick = tick_q[2];
+
+    psw_tmr_reg #(.W(1)) u_pass_toggle (
+        .clk (clk_fab), .rst_n (fab_por_n),
+        .d   (pass_toggle_fab ^ {3{tbl_scrub_pass}}), .q (pass_toggle_fab));
 
     // ------------------------------------------------------------------------
     // Table access, fabric side
@@ -561,27 +592,35 @@ module psw_regs #(
 
     // Four-phase: the request level stays up until done is seen, and done
     // stays up until the request drops. A fabric reset in the middle repeats
-    // the operation, and every operation can be repeated without harm.
-    wire       tbl_req_s;
+    // the operation, and every operation can be repeated without harm. Each
+    // level crosses once per copy and is voted behind the synchronizers.
+    wire [2:0] tbl_req_s;
+    wire       tbl_req_vote;
     wire [5:0] fseq_q;
     wire [5:0] fseq_d;
-    wire       tbl_req_level = (tstate == T_REQ);
 
-    psw_sync #(.W(1)) u_tbl_req_sync (
-        .clk (clk_fab), .rst_n (fab_por_n), .d (tbl_req_level), .q (tbl_req_s));
+    psw_sync #(.W(1)) u_copy0_tbl_req_sync (
+        .clk (clk_fab), .rst_n (fab_por_n[0]), .d (tseq_q[1:0] == T_REQ), .q (tbl_req_s[0]));
+    psw_sync #(.W(1)) u_copy1_tbl_req_sync (
+        .clk (clk_fab), .rst_n (fab_por_n[1]), .d (tseq_q[3:2] == T_REQ), .q (tbl_req_s[1]));
+    psw_sync #(.W(1)) u_copy2_tbl_req_sync (
+        .clk (clk_fab), .rst_n (fab_por_n[2]), .d (tseq_q[5:4] == T_REQ), .q (tbl_req_s[2]));
 
-    // {busy, done}
+    psw_vote3 #(.W(1)) u_vote_tbl_req (
+        .a (tbl_req_s[0]), .b (tbl_req_s[1]), .c (tbl_req_s[2]), .y (tbl_req_vote));
+
+    // {busy, done}, a next state per copy for the done synchronizers
     generate
         for (k = 0; k < 3; k = k + 1) begin : g_fseq
             wire busy_q = fseq_q[2*k + 1];
             wire done_q = fseq_q[2*k];
 
-            assign fseq_d[2*k + 1] = busy_q ? !tbl_ack : (tbl_req_s && !done_q);
-            assign fseq_d[2*k]     = busy_q ? tbl_ack  : (done_q && tbl_req_s);
+            assign fseq_d[2*k + 1] = busy_q ? !tbl_ack : (tbl_req_vote && !done_q);
+            assign fseq_d[2*k]     = busy_q ? tbl_ack  : (done_q && tbl_req_vote);
         end
     endgenerate
 
-    psw_tmr_reg #(.W(2), .SHARE(1)) u_fseq (
+    psw_tmr_reg #(.W(2)) u_fseq (
         .clk (clk_fab), .rst_n (fab_rst_n), .d (fseq_d), .q (fseq_q));
 
     assign tbl_req   = fseq_q[1];
@@ -593,8 +632,15 @@ module psw_regs #(
         if (fseq_q[1] && tbl_ack)
             tbl_rdata_fab <= tbl_rdata;
 
-    psw_sync #(.W(1)) u_tbl_done_sync (
-        .clk (clk_reg), .rst_n (por_run), .d (fseq_q[0]), .q (tbl_done_s));
+    psw_sync #(.W(1)) u_copy0_tbl_done_sync (
+        .clk (clk_reg), .rst_n (por_reg_n[0]), .d (fseq_q[0]), .q (tbl_done_s[0]));
+    psw_sync #(.W(1)) u_copy1_tbl_done_sync (
+        .clk (clk_reg), .rst_n (por_reg_n[1]), .d (fseq_q[2]), .q (tbl_done_s[1]));
+    psw_sync #(.W(1)) u_copy2_tbl_done_sync (
+        .clk (clk_reg), .rst_n (por_reg_n[2]), .d (fseq_q[4]), .q (tbl_done_s[2]));
+
+    psw_vote3 #(.W(1)) u_vote_tbl_done (
+        .a (tbl_done_s[0]), .b (tbl_done_s[1]), .c (tbl_done_s[2]), .y (tbl_done));
 
 endmodule
 

@@ -19,13 +19,12 @@ module tb_regs;
     reg reg_rst_h = 1'b1;
     reg fab_rst_h = 1'b1;
 
-    wire [2:0] reg_rst_n, por_reg_n, fab_rst_n;
-    wire       fab_por_n;
+    wire [2:0] reg_rst_n, por_reg_n, fab_rst_n, fab_por_n;
 
     psw_rst_tmr u_reg_rst (.clk (clk_reg), .por_n ({3{por_n}}), .hold ({3{reg_rst_h}}), .rst_n (reg_rst_n));
     psw_rst_tmr u_por_rst (.clk (clk_reg), .por_n ({3{por_n}}), .hold (3'b000),         .rst_n (por_reg_n));
     psw_rst_tmr u_fab_rst (.clk (clk_fab), .por_n ({3{por_n}}), .hold ({3{fab_rst_h}}), .rst_n (fab_rst_n));
-    assign fab_por_n = por_n;
+    psw_rst_tmr u_fab_por (.clk (clk_fab), .por_n ({3{por_n}}), .hold (3'b000),         .rst_n (fab_por_n));
 
     // ------------------------------------------------------------------------
     // Host
