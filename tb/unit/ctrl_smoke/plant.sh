@@ -50,4 +50,12 @@ plant port_early tb_sup psw_clk_sup_port.v \
 plant log_read tb_ctrl psw_ecclog.v \
     's/else if (busy \&\& !stall \&\& reg_run)/else if (busy \&\& reg_run)/'
 
+# scrub and age ticks cleared by the fabric reset instead of power-on
+plant tick_reset tb_regs psw_regs.v \
+    '/u_tick (/{n;s/\.rst_n (fab_por_n)/.rst_n (fab_rst_n)/}'
+
+# table pass toggle cleared by the fabric reset instead of power-on
+plant pass_reset tb_regs psw_regs.v \
+    '/u_pass_toggle (/{n;s/\.rst_n (fab_por_n)/.rst_n (fab_rst_n)/}'
+
 exit $status

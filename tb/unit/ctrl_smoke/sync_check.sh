@@ -20,5 +20,9 @@ yosys -q -l "$out/sync_check.log" -p "
   select -assert-count 6  w:u_regs.u_req_sync.meta %ci1:+TRELLIS_FF[Q] t:TRELLIS_FF %i
   select -assert-count 7  w:u_qspi.u_answer_sync.meta %ci1:+TRELLIS_FF[Q] t:TRELLIS_FF %i
   select -assert-count 24 w:u_rst.u_hold_sync.meta %ci1:+TRELLIS_FF[Q] t:TRELLIS_FF %i
+  select -assert-count 6  w:u_regs.u_copy*_tick_sync.meta %ci1:+TRELLIS_FF[Q] t:TRELLIS_FF %i
+  select -assert-count 3  w:u_regs.u_copy*_pass_sync.meta %ci1:+TRELLIS_FF[Q] t:TRELLIS_FF %i
+  select -assert-count 3  w:u_regs.u_copy*_tbl_req_sync.meta %ci1:+TRELLIS_FF[Q] t:TRELLIS_FF %i
+  select -assert-count 3  w:u_regs.u_copy*_tbl_done_sync.meta %ci1:+TRELLIS_FF[Q] t:TRELLIS_FF %i
 " > /dev/null 2>&1 || { grep -i "error\|assert" "$out/sync_check.log" | tail -3; echo "sync_check: FAIL"; exit 1; }
-echo "sync_check: PASS, configuration, request, answer and hold synchronizers in three copies"
+echo "sync_check: PASS, configuration, request, answer, hold, tick, pass and table synchronizers in three copies"

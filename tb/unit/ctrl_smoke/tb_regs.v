@@ -259,6 +259,7 @@ module tb_regs;
         #1000;
         check_read(16'h0034, 32'h76543210, "table read low");
         check_read(16'h0038, 32'hFEDCBA98, "table read high");
+        expect32(table_ops, 2, "table operations issued");
 
         // every cut of a write is discarded and leaves the slave usable
         for (cut = 0; cut < 22; cut = cut + 1) begin
@@ -349,6 +350,34 @@ module tb_regs;
         #200 fab_rst_h = 1'b0;
         repeat (4) @(posedge clk_fab);
         expect32({23'd0, cfg_learn_enable, cfg_port_enable}, 32'h022, "fabric configuration after reset");
+
+        // table scrub passes, one of them during a fabric reset
+        check_read(16'h0044, 32'd0, "SCRUB_PASSES reset");
+        repeat (2) begin
+            @(posedge clk_fab) tbl_scrub_pass <= 1'b1;
+            @(posedge clk_fab) tbl_scrub_pass <= 1'b0;
+            repeat (20) @(posedge clk_fab);
+        end
+        fab_rst_h = 1'b1;
+        @(posedge clk_fab) tbl_scrub_pass <= 1'b1;
+        @(posedge clk_fab) tbl_scrub_pass <= 1'b0;
+        #200 fab_rst_h = 1'b0;
+        #400;
+        check_read(16'h0044, 32'd3, "SCRUB_PASSES");
+
+        // a fabric reset between two scrub ticks neither adds nor drops one
+        @(posedge scrub_tick) t_first = $realtime;
+        #3000 fab_rst_h = 1'b1;
+        #200 fab_rst_h = 1'b0;
+        ticks = tick_count;
+        repeat (2) @(posedge scrub_tick);
+        t_last = $realtime;
+        repeat (2) @(posedge clk_fab);
+        if ((t_last - t_first) / 2.0 < 10900.0 || (t_last - t_first) / 2.0 > 10940.0) begin
+            errors = errors + 1;
+            $display("FAIL scrub tick period across a fabric reset %0f ns", (t_last - t_first) / 2.0);
+        end
+        expect32(tick_count - ticks, 2, "scrub ticks after a fabric reset");
 
         if (errors == 0)
             $display("PASS tb_regs");
