@@ -328,15 +328,19 @@ The following points are stated so that they can be judged:
   fires in that first nanosecond for another reason is not caught. The
   fault campaign does not count these lines, because an injected copy can
   make a check print while the vote masks the flip.
-- The register unit's fabric-side tick logic in ``psw_regs`` (the age and
-  scrub tick synchronizer and edge detectors, the scrub pass toggle and the
-  table request synchronizer) is made of single flops on a single power-on
-  synchronizer (``fab_por_n``), not of copies. One upset can add or drop
-  one age or scrub step or one count of SCRUB_PASSES, or repeat the last
-  table operation, which every operation allows. An added age step can
-  expire the dynamic entries of one set up to a quarter of AGE_TIME early,
-  and their stations are then flooded until they are learned again. These
-  flops are not in the netlist check's groups and are not injected.
+- The register unit's tick, table handshake and scrub pass logic is
+  triplicated, and each toggle or level crosses once per copy on the
+  triplicated power-on resets of its receiving domain. A few register-side
+  flops of ``psw_regs`` stay single, because each is loaded every cycle from
+  voted state: ``reg_ready``, ``failover_last``, ``alarm_n`` and the read
+  answer ``rd_data``, besides the held table command and data. The status
+  and failover count synchronizers (``u_status_sync``, ``u_failover_sync``)
+  are one flop pair per bit. A flip of ``failover_last`` or of one of those
+  synchronizer flops can set the reference or isolation bit of ALARM, which
+  stays set until the host clears it (the radiation document, section 5).
+  Its per-copy synchronizers are not in the fault campaign's list,
+  which finds only the copies of triplicated registers and the reset
+  synchronizers by name.
 - ECC_LOG takes the sources' events in rounds through a handshake, so a
   burst of events from one RAM faster than a round is undercounted, and
   events not yet taken are lost when a fabric or transmit reset clears

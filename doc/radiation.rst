@@ -143,10 +143,14 @@ the width of one copy.
      - ``u_state`` (11), ``u_wr_req`` (1), ``u_rd_req`` (1)
      - transfer state, request toggles
    * - register map
-     - ``u_seq`` (2), ``u_wr_ack`` (1), ``u_rd_ack`` (1), ``u_cfg`` (29),
-       ``u_alarm`` (3), ``u_tseq`` (2), ``u_fseq`` (2)
-     - access sequencer, answer toggles, configuration, alarms, table
-       handshake on both sides
+     - ``u_seq`` (2), ``u_strobe`` (2), ``u_wr_ack`` (1), ``u_rd_ack`` (1),
+       ``u_cfg`` (29), ``u_alarm`` (3), ``u_pace`` (51), ``u_toggle`` (2),
+       ``u_tseq`` (2), ``u_fseq`` (2), ``u_tick`` (4), ``u_pass_toggle`` (1),
+       ``u_pass`` (2), ``u_passes`` (32)
+     - access sequencer and subordinate strobes, answer toggles,
+       configuration, alarms, scrub and age counters and their toggles,
+       table handshake on both sides, fabric-side tick detectors, table
+       scrub pass toggle and its edge detector, SCRUB_PASSES
    * - statistics, error log, MDIO
      - ``psw_stats``: ``u_scan`` (9), ``u_eng`` (6), ``u_clear`` (9),
        ``u_take`` (1); ``psw_ecclog``: ``u_walk`` (11); ``psw_ecclog_src``:
@@ -173,7 +177,8 @@ the width of one copy.
      - reset copy *k* of the domain
 
 The names and widths in the table are those of the netlist of commit d8e139e
-(section 2.2). The groups with a shared next state and the groups kept per
+(section 2.2), except in the register map's row, which is that of commit
+5b9dc35. The groups with a shared next state and the groups kept per
 copy are given in section 2.3.
 
 Some per-copy registers carry protected values without a voter of their own,
@@ -207,6 +212,14 @@ copy is outvoted.
    * - ``psw_port.u_copy<k>_toggle`` (1), two-flop ``psw_sync``
      - frame report toggle of the transmit MAC
      - copy *k* of the transmit MAC
+   * - ``psw_regs``: ``u_copy<k>_tick_sync`` (2), ``u_copy<k>_tbl_req_sync``
+       (1), ``u_copy<k>_tbl_done_sync`` (1), ``u_copy<k>_pass_sync`` (1),
+       two-flop ``psw_sync``, cleared by copy *k* of the fabric or register
+       power-on reset
+     - scrub and age toggles, table request and done levels, table scrub
+       pass toggle
+     - copy *k* of ``u_toggle``, ``u_tseq``, ``u_fseq`` and
+       ``u_pass_toggle``
    * - ``psw_rst_local``: ``u_copy<k>`` (1), one ``psw_rst_stage`` flop per
        copy, in each port (fabric and transmit), the ingress, the realigner,
        the egress, and the supervisor's fabric side, the statistics and the
@@ -306,6 +319,16 @@ protected bits of each unit in that report are given in the next table.
    total                                    262     5,460
    =======================================  ======  ==========
 
+The register unit's tick, pacing, strobe and table logic was triplicated
+after that run. On the netlist of commit 5b9dc35 (``make synth``, Yosys
+0.69) the check passed with 269 groups and 5,554 protected bits per copy.
+Of the groups, 193 (4,960 bits) share one next state and 76 vote in every
+copy, and the control unit holds 63 groups and 435 bits, 134 of them in the
+register map. The groups with a constant or shared next-state net were
+the same nine as before. In ``make fault-short`` on the same commit,
+``regs_sample`` (seed 41) flipped 1,536 register bits, 75 of them in the
+register map's 14 groups, and every flip was masked.
+
 2.3 Shared next state
 ---------------------
 
@@ -341,9 +364,9 @@ attribute does not prevent it), so an upset in that flop would reach the far
 side unvoted. The supervisor's hold requests also drive the asynchronous
 clears of the reset synchronizers, and with a voter per copy a transient in
 one voter resets one copy of a domain, not all three. ``make
-ctrl-sync-check`` fails unless the configuration, request, answer and hold
-synchronizers reach the netlist in three copies, and it fails on a copy of
-the RTL with the configuration shared. The control unit's groups are listed
+ctrl-sync-check`` fails unless the configuration, request, answer, hold,
+tick, table and scrub pass synchronizers reach the netlist in three copies,
+and it fails on a copy of the RTL with the configuration shared. The control unit's groups are listed
 in the next table (``runs/ctrl_area.md``).
 
 .. list-table::
@@ -373,14 +396,22 @@ in the next table (``runs/ctrl_area.md``).
    * - ``psw_qspi``: ``u_wr_req``, ``u_rd_req``
      - per copy
      - copy *k* crosses into the register domain on its own synchronizer
-   * - ``psw_regs``: ``u_seq``, ``u_alarm``, ``u_tseq``, ``u_fseq``
+   * - ``psw_regs``: ``u_seq``, ``u_strobe``, ``u_alarm``, ``u_pace``,
+       ``u_passes``
      - shared
-     - voted request toggles, bus answer, voted register reset, table
-       handshake synchronizers (one each)
-   * - ``psw_regs``: ``u_wr_ack``, ``u_rd_ack``, ``u_cfg``
+     - voted request toggles, bus answer, configuration, voted register
+       reset, voted pass step
+   * - ``psw_regs``: ``u_wr_ack``, ``u_rd_ack``, ``u_cfg``, ``u_toggle``,
+       ``u_tseq``, ``u_fseq``, ``u_pass_toggle``
      - per copy
-     - copy *k* crosses on its own synchronizer, into the QSPI clock or the
-       fabric clock
+     - copy *k* crosses on its own synchronizer, into the QSPI clock, the
+       fabric clock or the register clock. The table sequencers load the
+       vote of the three synchronized levels of the other side.
+   * - ``psw_regs``: ``u_tick``, ``u_pass``
+     - per copy
+     - copy *k* compares synchronizer *k* with its own vote of the last
+       value, so a copy that samples an edge a cycle early or late is
+       outvoted and the tick or step still lasts one cycle
    * - ``psw_clk_sup``: ``u_ref``, ``u_tick``, ``u_seq``;
        ``psw_clk_sup_ref``: ``u_state``; ``psw_clk_sup_port``: ``u_state``
      - shared
@@ -680,6 +711,15 @@ The effect of one upset in each class of register is given in the next table.
        index and data)
      - Not protected. An upset in the few hundred nanoseconds between the
        host's write and its execution applies a different write.
+   * - register unit flop loaded every cycle from voted state
+       (``reg_ready``, ``failover_last``, ``alarm_n``, ``rd_data``), and the
+       status and failover count synchronizers of the register domain
+     - Not protected. A flip of ``reg_ready`` refuses the host access whose
+       address phase ends in that cycle. A flip of ``failover_last`` or of a
+       status or count synchronizer flop can set the reference or isolation
+       bit of ALARM, which stays set until the host clears it. A flip of
+       ``alarm_n`` drives one alarm pin wrong for one register cycle, and a
+       flip of ``rd_data`` corrupts one read answer.
    * - power-on count or done flag (``psw_por``)
      - Masked by the vote of the three copies (section 2.1).
    * - clock multiplexer gate flop (``psw_clkmux``)
@@ -699,7 +739,8 @@ The design does not mask the following upsets:
 - an upset in a gate flop of the transmit or register clock multiplexer
   (``psw_clkmux``, single flops), which drops or delays one clock pulse of
   that domain in all three copies, and can add a short pulse;
-- the held host commands and the statistics pre-counters of section 5;
+- the held host commands, the statistics pre-counters and the register
+  unit's single flops of section 5;
 - strikes on routing shared by two copies, and on any hard block (PLL, DCS,
   DCCA, OSCG, I/O cells);
 - a transient in the shared next-state logic of a ``SHARE`` group, or in
