@@ -127,19 +127,23 @@ table of this section.
      - level
    * - reg to fabric
      - scrub and age ticks
-     - ``u_tick_sync``: two flops, edge detector cleared by power-on only
+     - ``u_copy<k>_tick_sync``: each copy's toggles through two flops of
+       its own, an edge detector per copy (``u_tick``) that compares with
+       the vote of the last values, cleared by power-on only
      - toggle
    * - reg to fabric
      - table request, operation, index and write data
-     - ``u_tbl_req_sync``: four-phase request level, two flops. Operation,
+     - ``u_copy<k>_tbl_req_sync``: each copy's four-phase request level
+       through two flops of its own, voted before ``u_fseq``. Operation,
        index and data quasi-static, read by the forwarding table's issue
        logic.
      - level, quasi-static
    * - fabric to reg
      - table done, table read data, table scrub pass
-     - ``u_tbl_done_sync``: done level, two flops. Read data quasi-static,
-       loaded into TABLE_DATA when done is seen. ``u_pass_sync``: pass
-       toggle, two flops.
+     - ``u_copy<k>_tbl_done_sync``: each copy's done level through two
+       flops of its own, voted. Read data quasi-static, loaded into
+       TABLE_DATA when done is seen. ``u_copy<k>_pass_sync``: each copy's
+       pass toggle through two flops, an edge detector per copy.
      - level, quasi-static, toggle
    * - fabric to reg
      - statistics pre-counter values
@@ -185,9 +189,9 @@ table of this section.
      - power-on reset and reset holds
      - ``psw_rst_tmr``: three ``psw_rst_sync`` copies per domain (section
        3.1). Each clock's activity flag (``psw_rst_alive``) has one more
-       two-flop power-on synchronizer of its own. The fabric one
-       (``fab_por_n``) also clears the tick edge detectors, the table pass
-       toggle and the table request synchronizer of ``psw_regs``.
+       two-flop power-on synchronizer of its own. The tick, pass and table
+       handshake copies of ``psw_regs`` are cleared by the fabric domain's
+       triplicated power-on copies (``u_por_fab``), copy *k* by copy *k*.
      - asynchronous reset
    * - sup to tx_a, tx_b, reg_a, reg_b
      - multiplexer enables
