@@ -143,7 +143,7 @@ module psw_egress (
 
     wire [287:0] desc_code;
     wire [7:0]   desc_fresh, desc_loaded;
-    wire [407:0] desc_head;
+    wire [431:0] desc_head;
 
     psw_egress_desc_dec u_desc_dec (
         .clk        (clk),
@@ -163,6 +163,7 @@ module psw_egress (
     generate
         for (p = 0; p < 8; p = p + 1) begin : g_port
             wire [2:0]  desc_ready, desc_idle;
+            wire [41:0] desc_tail;
             wire [2:0]  req, grant, ret, rel;
             wire [29:0] addr;
             wire [32:0] bytes;
@@ -176,6 +177,7 @@ module psw_egress (
                 .push_abort (desc_abort[p]),
                 .ready      (desc_ready),
                 .idle       (desc_idle),
+                .tail       (desc_tail),
                 .code       (desc_code[p*36 +: 36]),
                 .fresh      (desc_fresh[p]));
 
@@ -197,7 +199,8 @@ module psw_egress (
                 .desc_ready  (desc_ready),
                 .desc_idle   (desc_idle),
                 .desc_loaded (desc_loaded[p]),
-                .desc_head   (desc_head[p*51 +: 51]),
+                .desc_head   (desc_head[p*54 +: 54]),
+                .desc_tail   (desc_tail),
                 .rd_req     (req),
                 .rd_addr    (addr),
                 .rd_rot     (rd_rot[p*2 +: 2]),

@@ -19,6 +19,9 @@ module psw_egress_desc (
     output wire [2:0]  ready,
     input  wire [2:0]  idle,
 
+    // stream byte after the last frame pushed, copy k at [k*14]
+    output wire [41:0] tail,
+
     // raw head word to the shared decoder
     output reg  [35:0] code,
     output reg         fresh
@@ -40,9 +43,16 @@ module psw_egress_desc (
     psw_tmr_reg #(.W(8), .SHARE(1)) u_wr (.clk (clk), .rst_n (rst_n), .d (wr_d), .q (wr_q));
     psw_tmr_reg #(.W(8), .SHARE(1)) u_rd (.clk (clk), .rst_n (rst_n), .d (rd_d), .q (rd_q));
 
+    // The tail changes in the same cycle as the write pointer, so a reader
+    // that finds the list empty finds the end of the last frame in it.
+    wire [3*14-1:0] tail_d;
+
+    psw_tmr_reg #(.W(14), .SHARE(1)) u_tail (.clk (clk), .rst_n (rst_n), .d (tail_d), .q (tail));
+
     genvar k;
     generate
         for (k = 0; k < 3; k = k + 1) begin : g_copy
+            assign tail_d[k*14 +: 14] = push ? push_start + {3'd0, push_len} + 14'd8 : tail[k*14 +: 14];
             assign ready[k]       = wr_q[k*8 +: 8] != rd_q[k*8 +: 8];
             assign wr_d[k*8 +: 8] = wr_q[k*8 +: 8] + {7'd0, push};
             assign rd_d[k*8 +: 8] = rd_q[k*8 +: 8] + {7'd0, idle[k] && ready[k]};

@@ -11,9 +11,9 @@ module psw_egress_desc_dec (
     input  wire [287:0] code,
     input  wire [7:0]   fresh,
 
-    // heads with the reader's frame set-up, port p at [p*51]
+    // heads with the reader's frame set-up, port p at [p*54]
     output wire [7:0]   loaded,
-    output wire [407:0] head,
+    output wire [431:0] head,
 
     output reg  [7:0]   ecc_sec,
     output reg  [7:0]   ecc_ded
@@ -61,26 +61,28 @@ module psw_egress_desc_dec (
 
     assign picked = pair[0 +: 36] | pair[36 +: 36] | pair[72 +: 36] | pair[108 +: 36];
 
-    reg  [35:0] dec_code;
-    wire [28:0] data;
-    wire        sec, ded;
+    // The picked word and the decoded fields are triplicated with one
+    // shared next state. A flip in either one loads into all three head
+    // copies a cycle later, with no check left to find it.
+    wire [3*36-1:0] code_q;
+    wire [3*27-1:0] field_q;
+    wire [35:0]     dec_code = code_q[0 +: 36];
+    wire [28:0]     data;
+    wire            sec, ded;
 
-    always @(posedge clk)
-        dec_code <= picked;
+    psw_tmr_reg #(.W(36), .SHARE(1)) u_code (
+        .clk (clk), .rst_n (rst_n), .d ({3{picked}}), .q (code_q));
 
     psw_ecc_dec #(.DW(29)) u_dec (
         .code (dec_code), .data (data), .sec (sec), .ded (ded));
 
-    reg [13:0] start;
-    reg [10:0] len;
-    reg        abort, bad;
+    psw_tmr_reg #(.W(27), .SHARE(1)) u_field (
+        .clk (clk), .rst_n (rst_n), .d ({3{ded, data[25:0]}}), .q (field_q));
 
-    always @(posedge clk) begin
-        start <= data[13:0];
-        len   <= data[24:14];
-        abort <= data[25];
-        bad   <= ded;
-    end
+    wire [13:0] start = field_q[13:0];
+    wire [10:0] len   = field_q[24:14];
+    wire        abort = field_q[25];
+    wire        bad   = field_q[26];
 
     // ------------------------------------------------------------------------
     // Frame set-up
@@ -115,7 +117,7 @@ module psw_egress_desc_dec (
     wire [10:0] rel_bytes  = len + 11'd8;
     wire [6:0]  words      = span_bytes[10:4] + 7'd1;
 
-    wire [50:0] setup = {abort, bad, rel_bytes, start[13:4], words, span_bytes[10:4] != 7'h7f,
+    wire [53:0] setup = {start[2:0], abort, bad, rel_bytes, start[13:4], words, span_bytes[10:4] != 7'h7f,
                          rot_first(start[3:0]), idx_first(start[3:0]), start[3], len,
                          len[10:2] != 9'd0, len != 11'd0, end_byte != 4'd15};
 
@@ -124,13 +126,13 @@ module psw_egress_desc_dec (
     genvar p;
     generate
         for (p = 0; p < 8; p = p + 1) begin : g_head
-            wire [3*51-1:0] head_q;
-            wire [50:0]     head_next = storing[p] ? setup : head_q[0 +: 51];
+            wire [3*54-1:0] head_q;
+            wire [53:0]     head_next = storing[p] ? setup : head_q[0 +: 54];
 
-            psw_tmr_reg #(.W(51), .SHARE(1)) u_head (
+            psw_tmr_reg #(.W(54), .SHARE(1)) u_head (
                 .clk (clk), .rst_n (rst_n), .d ({3{head_next}}), .q (head_q));
 
-            assign head[p*51 +: 51] = head_q[0 +: 51];
+            assign head[p*54 +: 54] = head_q[0 +: 54];
         end
     endgenerate
 

@@ -11,7 +11,8 @@ module psw_egress_reader (
     input  wire [2:0]   desc_ready,
     output wire [2:0]   desc_idle,
     input  wire         desc_loaded,
-    input  wire [50:0]  desc_head,
+    input  wire [53:0]  desc_head,
+    input  wire [41:0]  desc_tail,
 
     // ring read engine, copy k at bit k
     output wire [2:0]   rd_req,
@@ -66,6 +67,7 @@ module psw_egress_reader (
     wire        desc_more   = desc_head[2];
     wire        desc_any    = desc_head[1];
     wire        desc_shared = desc_head[0];
+    wire [13:0] desc_start  = {desc_addr, desc_drop, desc_head[51 +: 3]};
 
     function [1:0] rot_next;
         input [1:0] rot;
@@ -80,6 +82,14 @@ module psw_egress_reader (
 
     psw_tmr_reg #(.W(W), .SHARE(1)) u_state (
         .clk (clk), .rst_n (rst_n), .d (state_d), .q (state_q));
+
+    // Stream position: the ring byte where the frame after the last good
+    // descriptor starts, and whether frames with unreadable descriptors
+    // have been skipped since (lost).
+    wire [3*15-1:0] stream_d, stream_q;
+
+    psw_tmr_reg #(.W(15), .SHARE(1)) u_stream (
+        .clk (clk), .rst_n (rst_n), .d (stream_d), .q (stream_q));
 
     wire [2:0] idx0;
     wire [1:0] rot0;
@@ -106,10 +116,13 @@ module psw_egress_reader (
             wire        sabort, shared, carry, o_v, s_v;
             wire [1:0]  o_cnt, s_cnt;
             wire        o_eof, o_abort, s_eof, s_abort;
+            wire        lost;
+            wire [13:0] pos;
 
             assign {st, dly, u_more, u_any, f_addr, f_left, f_rot, rel_size, rel_pend, u_idx, u_rot, u_left, u_drop,
                     v0, v1, infl, req, granted, arrives, sabort, shared, carry,
                     s_v, s_cnt, s_eof, s_abort, o_v, o_cnt, o_eof, o_abort} = state_q[k*W +: W];
+            assign {lost, pos} = stream_q[k*15 +: 15];
 
             // next state
             reg [1:0]  st_n, dly_n;
@@ -126,6 +139,8 @@ module psw_egress_reader (
             reg [1:0]  infl_n;
             reg        req_n;
             reg        sabort_n, shared_n, carry_n;
+            reg        lost_n;
+            reg [13:0] pos_n;
             wire [9:0] out_next;
 
             assign state_d[k*W +: W] = {st_n, dly_n, u_more_n, u_any_n, f_addr_n, f_left_n, f_rot_n, rel_size_n, rel_pend_n,
@@ -134,6 +149,16 @@ module psw_egress_reader (
                                         rd_grant[k], ret_valid[k],
                                         sabort_n, shared_n, carry_n,
                                         out_next};
+            assign stream_d[k*15 +: 15] = {lost_n, pos_n};
+
+            // Space of skipped frames is returned up to the start of the
+            // next good descriptor, or up to the list's tail once the list
+            // is empty, at most 1,024 bytes per cycle because a release
+            // carries 11 bits.
+            wire [13:0] target  = (st == IDLE) ? desc_tail[k*14 +: 14] : desc_start;
+            wire [13:0] behind  = target - pos;
+            wire        settle  = lost && ((st == IDLE && !desc_ready[k]) || (st == DWAIT && !desc_ded));
+            wire        partial = behind[13:11] != 3'd0 || (behind[10] && behind[9:0] != 10'd0);
 
             // Two word slots in a chain: a returned word lands in the landing
             // register (v1) and moves on to the current word (v0) in a cycle
@@ -171,7 +196,7 @@ module psw_egress_reader (
             // words popped, must stay below two.
             wire [2:0]  words   = {2'd0, v0} + {2'd0, v1} + {1'b0, infl} + {2'd0, granted};
             wire        room    = (words < 3'd2) || (pop_k && words != 3'd3) || pop_two;
-            wire        enter   = (st == DWAIT) && !desc_ded && !desc_abort;
+            wire        enter   = (st == DWAIT) && !desc_ded && !desc_abort && !lost;
             wire        stay    = run && !(emit_k && last);
             wire        mark    = sabort || cur_ded || (span && nxt_ded);
 
@@ -219,6 +244,9 @@ module psw_egress_reader (
                         $display("ERROR: %m: request differs from the next state at %0t", $time);
                     if (arrives && v1 && !move && !pop_two)
                         $display("ERROR: %m: word lands on a full landing register at %0t", $time);
+                    if (st == DWAIT && !desc_ded && !lost && desc_start != pos)
+                        $display("ERROR: %m: descriptor starts at %0d, stream at %0d at %0t",
+                                 desc_start, pos, $time);
                 end
 `endif
             end
@@ -240,6 +268,8 @@ module psw_egress_reader (
                 sabort_n   = sabort;
                 shared_n   = shared;
                 carry_n    = carry;
+                lost_n     = lost;
+                pos_n      = pos;
 
                 // descriptor
                 case (st)
@@ -253,13 +283,18 @@ module psw_egress_reader (
                             st_n = DWAIT;
                         else
                             dly_n = (dly == 2'd3) ? 2'd3 : dly + 2'd1;
+                    // A descriptor with a double-bit error has no usable
+                    // start or length, so its frame is skipped and its space
+                    // returned later from the stream position.
                     DWAIT:
-                        // A descriptor with a double-bit error has no usable
-                        // length. The reader stops here rather than return a
-                        // wrong amount of ring space.
-                        if (!desc_ded) begin
+                        if (desc_ded) begin
+                            lost_n  = 1'b1;
+                            carry_n = 1'b0;
+                            st_n    = IDLE;
+                        end else if (!lost) begin
                             rel_size_n = desc_rel;
                             carry_n    = 1'b0;
+                            pos_n      = desc_start + {3'd0, desc_rel};
                             if (desc_abort) begin
                                 rel_pend_n = 1'b1;
                                 st_n       = IDLE;
@@ -280,6 +315,14 @@ module psw_egress_reader (
                         end
                     default: ;
                 endcase
+
+                // skipped frames
+                if (settle) begin
+                    rel_pend_n = behind != 14'd0;
+                    rel_size_n = partial ? 11'd1024 : behind[10:0];
+                    pos_n      = partial ? pos + 14'd1024 : target;
+                    lost_n     = partial;
+                end
 
                 // fetch
                 if (take) begin

@@ -89,6 +89,8 @@ module tb_egress;
     int      f_seq   [MAXF];
     longint  f_start [8][MAXF];     // linear stream byte of header byte 0
     int      f_mark  [8][MAXF];     // expected first aborted byte, -1 none
+    int      f_desc  [8][MAXF];     // descriptor number in the port's list
+    bit      f_lost  [8][MAXF];     // descriptor unreadable, frame skipped
 
     int      nadm = 0;
     int      rec_q [$];
@@ -105,6 +107,10 @@ module tb_egress;
     int      sec_ring [8], ded_ring [8];
     int      sec_desc = 0, ded_desc = 0;
     bit      abort_rate_on = 1'b1;
+    bit      abort_next = 1'b0;
+    int      desc_count [8];
+    int      lost_part  [8];
+    int      lost_pieces = 0;
 
     function automatic byte frame_byte(int id, int k);
         if (k == 0) return byte'(f_grant[id]);
@@ -131,7 +137,7 @@ module tb_egress;
     int         req_age = 0;
 
     task automatic ingress_edge();
-        int want, bytes, id;
+        int want, bytes, id, left, piece;
 
         // statistics of the previous admission
         if (stat_egress_drop !== drop_expect)
@@ -169,9 +175,10 @@ module tb_egress;
             f_grant[id] = want;
             f_src[id]   = adm_src;
             f_seq[id]   = adm_seq;
-            f_abort[id] = abort_rate_on && ($urandom_range(0, 19) == 0);
+            f_abort[id] = abort_next || (abort_rate_on && ($urandom_range(0, 19) == 0));
             for (int p = 0; p < 8; p++) begin
                 f_mark[p][id] = -1;
+                f_lost[p][id] = 1'b0;
                 if (want[p]) begin
                     free_model[p] -= adm_len + 8;
                     f_start[p][id] = alloc_ptr[p];
@@ -195,7 +202,33 @@ module tb_egress;
                 bytes = ev_release_bytes[p*11 +: 11];
                 if (rel_q[p].size() == 0) begin
                     fail($sformatf("port %0d: release of %0d bytes with nothing stored", p, bytes));
+                end else if (f_lost[p][rel_q[p][0]]) begin
+                    // skipped frames come back in pieces of at most 1,024 bytes
+                    // that need not end at a frame boundary
+                    lost_pieces++;
+                    if (bytes == 0 || bytes > 1024)
+                        fail($sformatf("port %0d: release of %0d bytes for skipped frames", p, bytes));
+                    left = bytes;
+                    while (left > 0 && rel_q[p].size() != 0 && f_lost[p][rel_q[p][0]]) begin
+                        id    = rel_q[p][0];
+                        piece = f_len[id] + 8 - lost_part[p];
+                        if (piece > left)
+                            piece = left;
+                        lost_part[p] += piece;
+                        left         -= piece;
+                        if (lost_part[p] == f_len[id] + 8) begin
+                            void'(rel_q[p].pop_front());
+                            lost_part[p] = 0;
+                        end
+                    end
+                    if (left != 0)
+                        fail($sformatf("port %0d: release of %0d bytes runs %0d bytes past the skipped frames",
+                                       p, bytes, left));
+                    free_model[p] += bytes;
                 end else begin
+                    if (lost_part[p] != 0)
+                        fail($sformatf("port %0d: frame released with %0d bytes of a skipped frame returned",
+                                       p, lost_part[p]));
                     id = rel_q[p].pop_front();
                     if (bytes != f_len[id] + 8)
                         fail($sformatf("port %0d: release of %0d bytes for frame %0d of %0d",
@@ -291,6 +324,8 @@ module tb_egress;
                 desc_start[p*14 +: 14]   <= 14'(f_start[p][id] % RING_BYTES);
                 desc_len[p*11 +: 11]     <= 11'(f_len[id]);
                 desc_abort[p]            <= f_abort[id];
+                f_desc[p][id]             = desc_count[p];
+                desc_count[p]++;
                 publish[p] = -1;
             end
 
@@ -508,6 +543,33 @@ module tb_egress;
         endcase
     endtask
 
+    task automatic flip_desc(int p, int n, logic [35:0] bits);
+        int a = n % 256;
+        case (p)
+            0: dut.g_port[0].u_desc.u_ram.mem[a] = dut.g_port[0].u_desc.u_ram.mem[a] ^ bits;
+            1: dut.g_port[1].u_desc.u_ram.mem[a] = dut.g_port[1].u_desc.u_ram.mem[a] ^ bits;
+            2: dut.g_port[2].u_desc.u_ram.mem[a] = dut.g_port[2].u_desc.u_ram.mem[a] ^ bits;
+            3: dut.g_port[3].u_desc.u_ram.mem[a] = dut.g_port[3].u_desc.u_ram.mem[a] ^ bits;
+            4: dut.g_port[4].u_desc.u_ram.mem[a] = dut.g_port[4].u_desc.u_ram.mem[a] ^ bits;
+            5: dut.g_port[5].u_desc.u_ram.mem[a] = dut.g_port[5].u_desc.u_ram.mem[a] ^ bits;
+            6: dut.g_port[6].u_desc.u_ram.mem[a] = dut.g_port[6].u_desc.u_ram.mem[a] ^ bits;
+            default: dut.g_port[7].u_desc.u_ram.mem[a] = dut.g_port[7].u_desc.u_ram.mem[a] ^ bits;
+        endcase
+    endtask
+
+    // A double-bit error in the descriptor of frame id: the frame is not
+    // sent and its space comes back with the next good descriptor or when
+    // the list runs empty.
+    task automatic lose_desc(int p, int id, logic [35:0] bits);
+        flip_desc(p, f_desc[p][id], bits);
+        f_lost[p][id] = 1'b1;
+        for (int i = 0; i < tx_q[p].size(); i++)
+            if (tx_q[p][i] == id) begin
+                tx_q[p].delete(i);
+                break;
+            end
+    endtask
+
     // Expected abort marks of a double-bit error in linear word w of port p:
     // every frame with a byte in the word, from the chunk of its first
     // payload byte in the word.
@@ -594,6 +656,7 @@ module tb_egress;
         logic [143:0] clean [4];
         logic [143:0] clean6;
         int sec_before, ded_before, kept_ded = 0;
+        int first, pieces_before, frames_before;
 
         if (!$value$plusargs("seed=%d", seed_arg))
             seed_arg = 1;
@@ -609,6 +672,8 @@ module tb_egress;
             ready_percent[p] = 70;
             sec_ring[p]      = 0;
             ded_ring[p]      = 0;
+            desc_count[p]    = 0;
+            lost_part[p]     = 0;
         end
 
         repeat (4) @(posedge clk);
@@ -798,13 +863,72 @@ module tb_egress;
         if (probe_ded != 0)
             fail("phase 8: shared word not rewritten by the next frame");
 
+        // 9: double-bit errors in descriptors of port 1, single, back to back
+        // beside abort descriptors, on an abort descriptor and on the last one
+        // before the list runs empty
+        $display("phase 9: descriptor upsets");
+        ready_percent[1] = 0;
+        abort_rate_on = 1'b0;
+        sec_before = sec_desc;
+        ded_before = ded_desc;
+        pieces_before = lost_pieces;
+        admit(1200, 8'h02);
+        first = nadm;
+        admit(300, 8'h02);                      // +0 lost
+        admit(200, 8'h02);                      // +1 single-bit error, sent
+        admit(1400, 8'h02);                     // +2 lost
+        admit(1400, 8'h02);                     // +3 lost
+        abort_next = 1'b1;
+        admit(150, 8'h02);                      // +4 abort
+        abort_next = 1'b0;
+        admit(400, 8'h02);                      // +5 lost
+        abort_next = 1'b1;
+        admit(120, 8'h02);                      // +6 abort
+        abort_next = 1'b0;
+        admit(250, 8'h02);                      // +7
+        abort_next = 1'b1;
+        admit(90, 8'h02);                       // +8 abort, lost
+        abort_next = 1'b0;
+        admit(180, 8'h02);                      // +9
+        admit(500, 8'h02);                      // +10 lost, last in the list
+        wait_idle(5000);
+        repeat (20) @(posedge clk);
+        lose_desc(1, first, 36'h3 << 4);
+        flip_desc(1, f_desc[1][first + 1], 36'h1 << 20);
+        lose_desc(1, first + 2, (36'h1 << 15) | (36'h1 << 30));
+        lose_desc(1, first + 3, 36'h5);
+        lose_desc(1, first + 5, 36'h3 << 33);
+        lose_desc(1, first + 8, 36'h9 << 10);
+        lose_desc(1, first + 10, 36'h3 << 24);
+        frames_before = frames_out;
+        ready_percent[1] = 70;
+        drain(100000);
+        check_idle("phase 9");
+        if (frames_out - frames_before != 4)
+            fail($sformatf("phase 9: %0d frames sent, expected 4", frames_out - frames_before));
+        if (ded_desc - ded_before != 6 || sec_desc - sec_before != 1)
+            fail($sformatf("phase 9: %0d uncorrectable and %0d corrected descriptor reads, expected 6 and 1",
+                           ded_desc - ded_before, sec_desc - sec_before));
+        // 308, then 1,408 + 1,408 as 1,024, 1,024, 768, then 408, 98 and 508
+        if (lost_pieces - pieces_before != 7)
+            fail($sformatf("phase 9: %0d releases of skipped frames, expected 7",
+                           lost_pieces - pieces_before));
+        // the port goes on from the stream position it recovered
+        admit(100, 8'h02);
+        admit(700, 8'h02);
+        drain(100000);
+        check_idle("phase 9, after");
+        if (frames_out - frames_before != 6)
+            fail("phase 9: frames after the upsets not sent");
+
         // summary
         for (int p = 0; p < 8; p++)
             if (tx_q[p].size() != 0 || rel_q[p].size() != 0)
                 fail($sformatf("port %0d: %0d frames not sent, %0d not released",
                                p, tx_q[p].size(), rel_q[p].size()));
-        if (ded_desc != 0 || sec_desc != 0)
-            fail("descriptor RAM error reported");
+        if (ded_desc != 6 || sec_desc != 1)
+            fail($sformatf("%0d uncorrectable and %0d corrected descriptor reads, expected 6 and 1",
+                           ded_desc, sec_desc));
         $display("admitted %0d, frames out %0d, marked %0d, port drops %0d, full-FIFO stalls %0d, cycles %0d",
                  nadm, frames_out, frames_marked, drops, full_stalls, cycle);
         $display("slowest full-size frame %0.2f bytes per cycle", rate_min);
