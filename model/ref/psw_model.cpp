@@ -684,6 +684,26 @@ bool SwitchModel::release(unsigned port, unsigned bytes)
         return fail(port_text(port) + ": release of " + std::to_string(bytes) +
                     " bytes with no frame outstanding");
 
+    if (outstanding_[port].front().lost) {
+        free_[port] += bytes;
+        unsigned left = bytes;
+        while (left && !outstanding_[port].empty() && outstanding_[port].front().lost) {
+            Outstanding& skipped = outstanding_[port].front();
+            unsigned piece = std::min(left, skipped.bytes - skipped.returned);
+            skipped.returned += piece;
+            left -= piece;
+            if (skipped.returned == skipped.bytes)
+                outstanding_[port].pop_front();
+        }
+        if (bytes == 0 || bytes > kSkipPiece)
+            return fail(port_text(port) + ": release of " + std::to_string(bytes) +
+                        " bytes for skipped frames, pieces are 1 to " + std::to_string(kSkipPiece));
+        if (left)
+            return fail(port_text(port) + ": release of " + std::to_string(bytes) + " bytes runs " +
+                        std::to_string(left) + " bytes past the skipped frames");
+        return true;
+    }
+
     Outstanding oldest = outstanding_[port].front();
     outstanding_[port].pop_front();
     free_[port] += oldest.bytes;
@@ -691,6 +711,29 @@ bool SwitchModel::release(unsigned port, unsigned bytes)
         return fail(port_text(port) + ": release of " + std::to_string(bytes) + " bytes, " +
                     frame_text(oldest.source, oldest.sequence) + " holds " +
                     std::to_string(oldest.bytes));
+    return true;
+}
+
+// ----------------------------------------------------------------------------
+// Descriptor lost
+// ----------------------------------------------------------------------------
+
+bool SwitchModel::descriptor_lost(unsigned port)
+{
+    if (port >= kPorts)
+        return fail("descriptor error on " + port_text(port) + " out of range");
+    auto& held = outstanding_[port];
+    auto found = std::find_if(held.begin(), held.end(), [](const Outstanding& o) { return !o.lost; });
+    if (found == held.end())
+        return fail(port_text(port) + ": descriptor error with no frame outstanding");
+    found->lost = true;
+
+    auto& queue = expected_tx_[port];
+    auto sent = std::find_if(queue.begin(), queue.end(), [&](const Expected& e) {
+        return e.source == found->source && e.sequence == found->sequence;
+    });
+    if (sent != queue.end())
+        queue.erase(sent);
     return true;
 }
 
@@ -847,7 +890,10 @@ const Frame* SwitchModel::next_tx(unsigned port) const
 
 unsigned SwitchModel::next_release(unsigned port) const
 {
-    return port < kPorts && !outstanding_[port].empty() ? outstanding_[port].front().bytes : 0;
+    if (port >= kPorts || outstanding_[port].empty())
+        return 0;
+    const Outstanding& oldest = outstanding_[port].front();
+    return oldest.lost ? std::min(oldest.bytes - oldest.returned, kSkipPiece) : oldest.bytes;
 }
 
 bool SwitchModel::finish()

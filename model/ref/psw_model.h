@@ -27,6 +27,7 @@ constexpr unsigned kMaxFrame      = 1518;
 constexpr unsigned kHeaderBytes   = 8;
 constexpr unsigned kSlackBytes    = 16;
 constexpr unsigned kRingBytes     = 16384;
+constexpr unsigned kSkipPiece     = 1024;
 constexpr unsigned kAgeMax        = 3;
 constexpr uint16_t kAgeTimeReset  = 300;
 constexpr uint8_t  kPortEnableReset = 0xFF;
@@ -240,6 +241,14 @@ public:
     // releases len + 8 bytes.
     bool frame_aborted(unsigned source, uint16_t sequence, bool staging_fault);
 
+    // A double-bit error in a descriptor RAM word of the port (ECC_LOG
+    // event of RAM 27 + port): the oldest frame whose descriptor the reader
+    // has not yet taken is not sent, whether or not it was aborted, and no
+    // port counter moves. Its len + 8 bytes come back with later release
+    // events of at most kSkipPiece bytes each, which may span several
+    // skipped frames and end inside one, before the next frame's release.
+    bool descriptor_lost(unsigned port);
+
     // A frame seen on a transmit port. tx_er_seen matches it as aborted, in
     // which case only the length is compared, and the bytes before
     // first_error_byte if that is given.
@@ -260,7 +269,8 @@ public:
     std::size_t pending_tx(unsigned port) const;
 
     // Head of a port's transmit queue and release queue: nullptr and 0 when
-    // empty.
+    // empty. For a skipped frame the release is the rest of that frame, at
+    // most kSkipPiece bytes.
     const Frame* next_tx(unsigned port) const;
     unsigned     next_release(unsigned port) const;
 
@@ -291,6 +301,8 @@ private:
         unsigned source;
         uint16_t sequence;
         unsigned bytes;
+        bool     lost     = false;
+        unsigned returned = 0;
     };
 
     uint8_t lookup(unsigned source, const MacAddress& da) const;

@@ -740,6 +740,53 @@ void test_ring_abort()
     expect(model.finish(), "leftovers");
 }
 
+// Double-bit errors in the descriptors of one frame and of two frames in a
+// row, and in the descriptor of an aborted frame. The skipped space comes
+// back in pieces that cross frame boundaries.
+void test_descriptor_lost()
+{
+    SwitchModel model;
+    MacAddress d = station(145), s = station(146);
+    place(model, d, 2);
+    std::vector<Frame> frames;
+    const unsigned lengths[] = {100, 1400, 1400, 200, 300, 150};
+    for (unsigned i = 0; i < 6; ++i) {
+        frames.push_back(frame_of(d, s, lengths[i], i + 1));
+        deliver_admit(model, 0, frames.back());
+    }
+    expect(model.frame_aborted(0, 4, false), "abort of the fifth frame refused");
+
+    expect(model.tx(2, frames[0], false), "first frame refused");
+    expect(model.release(2, 108), "first release refused");
+    expect(model.descriptor_lost(2), "second descriptor");
+    expect(model.descriptor_lost(2), "third descriptor");
+    expect_equal(model.next_release(2), 1024u, "first piece");
+    expect(model.release(2, 1024), "piece of 1,024 refused");
+    expect(model.release(2, 1024), "piece across frames refused");
+    expect(model.release(2, 768), "last piece refused");
+    expect(model.tx(2, frames[3], false), "frame after the skipped ones refused");
+    expect(model.release(2, 208), "release of the fourth frame refused");
+    expect(model.descriptor_lost(2), "descriptor of the aborted frame");
+    expect(model.release(2, 308), "aborted frame's space refused");
+    expect(model.release(2, 158), "last release refused");
+    expect(model.tx(2, frames[5], false), "last frame refused");
+    expect(model.errors().empty(), "model error: " + (model.errors().empty() ? "" : model.errors().front()));
+    expect_equal(model.counter(2, tx_frames), 3u, "tx_frames");
+    expect_equal(model.counter(2, ring_abort), 1u, "ring_abort");
+    expect_equal(model.counter(2, tx_abort), 0u, "tx_abort");
+    expect(model.finish(), "leftovers");
+
+    // a piece above 1,024 bytes, or one that runs into a good frame
+    SwitchModel other;
+    place(other, d, 2);
+    deliver_admit(other, 0, frame_of(d, s, 1400, 7));
+    deliver_admit(other, 0, frame_of(d, s, 100, 8));
+    other.descriptor_lost(2);
+    expect(!other.release(2, 1025), "piece of 1,025 bytes accepted");
+    expect(!other.release(2, 600), "piece past the skipped frame accepted");
+    expect(!other.descriptor_lost(5), "descriptor error with nothing outstanding accepted");
+}
+
 void test_sequence_numbers()
 {
     SwitchModel model;
@@ -824,6 +871,7 @@ const Test tests[] = {
     {"egress_missing_frame",       test_egress_missing_frame},
     {"tx_abort",                   test_tx_abort},
     {"ring_abort",                 test_ring_abort},
+    {"descriptor_lost",            test_descriptor_lost},
     {"sequence_numbers",           test_sequence_numbers},
     {"commit_checked",             test_commit_checked},
     {"finish_reports_leftovers",   test_finish_reports_leftovers},

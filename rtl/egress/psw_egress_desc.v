@@ -24,7 +24,7 @@ module psw_egress_desc (
 
     // raw head word to the shared decoder
     output reg  [35:0] code,
-    output reg         fresh
+    output wire        fresh
 );
 
     wire rst_vote;
@@ -84,20 +84,20 @@ module psw_egress_desc (
     // after the pop, because the RAM's clock-to-output alone takes half a
     // cycle, and it is new (fresh) two cycles after the pop. An empty list
     // reads the word being written, which is never taken.
-    reg read_done;
+    // A lost load of the word would hand the previous descriptor to the
+    // reader again with a good code, so the load flag is triplicated too.
+    wire [5:0] read_d, read_q;
+    wire       read_done = read_q[0];
+
+    psw_tmr_reg #(.W(2), .SHARE(1)) u_read (.clk (clk), .rst_n (rst_n), .d (read_d), .q (read_q));
+
+    assign read_d = {3{read_done, idle[0] && ready[0]}};
 
     always @(posedge clk)
         if (read_done)
             code <= rcode;
 
-    always @(posedge clk or negedge rst_vote)
-        if (!rst_vote) begin
-            read_done <= 1'b0;
-            fresh     <= 1'b0;
-        end else begin
-            read_done <= idle[0] && ready[0];
-            fresh     <= read_done;
-        end
+    assign fresh = read_q[1];
 
 `ifndef SYNTHESIS
     always @(posedge clk)

@@ -381,6 +381,9 @@ void Harness::fabric_edge()
                 continue;
             sec[r] += (sec_bits >> r) & 1;
             ded[r] += (ded_bits >> r) & 1;
+            // an unreadable descriptor skips its frame
+            if (r >= 27 && ((ded_bits >> r) & 1))
+                b.model.descriptor_lost(r - 27);
         }
 
     for (int ram : fabric_rams_)
