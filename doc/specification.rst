@@ -410,11 +410,28 @@ Each port registers its RAM word next to the RAM. The eight ports share one
 (36,29) decoder and take it in turn, one cycle each, under a triplicated
 3-bit slot count. A port's word is selected in its slot, decoded in the next
 cycle, and in the cycle after that the reader's frame set-up is computed from
-it (release size ``len + 8``, first word address, word count, first rotation
-and chunk, and the flags of the first word and the last word). The head
-registers of the port load in that cycle. The reader leaves its wait on the
-first head load from the fourth cycle after its pop, so a descriptor reaches
-it 5 to 12 cycles after the pop.
+it (release size ``len + 8``, start, first word address, word count, first
+rotation and chunk, and the flags of the first word and the last word). The
+head registers of the port load in that cycle. The reader leaves its wait on
+the first head load from the fourth cycle after its pop, so a descriptor
+reaches it 5 to 12 cycles after the pop.
+
+Every register between the RAM and the reader is either covered by the code
+or triplicated. The word registered next to the RAM is still a code word, so
+one flip in it is corrected by the decoder and reported as a corrected read
+of that descriptor RAM. The flag that loads it, the picked word ahead of the
+decoder and the decoded start, length, abort and error flags are triplicated
+with one shared next state voted in copy 0 (``u_read``, ``u_code``,
+``u_field``), like the head. A flip in any of them would otherwise reach all
+three head copies unchecked, or hand the previous descriptor to the reader a
+second time. Decoding late from check bits carried to the head was not
+chosen, because the decoder and the set-up adders would then share one
+cycle, whereas a voter adds one LUT level to each of two stages.
+
+Each FIFO also keeps its tail, the ring byte after the last frame pushed
+(``push_start + push_len + 8``), triplicated as ``u_tail`` and updated in the
+cycle in which the write pointer moves. It is computed from the realigner's
+descriptor ahead of the RAM, so it does not depend on the RAM's contents.
 
 6.3 Transmit reader
 -------------------
@@ -422,17 +439,13 @@ it 5 to 12 cycles after the pop.
 The transmit reader of each port takes the next descriptor, reads the frame's
 words with a two-stage SECDED decode, skips the 8 header bytes and writes the
 bytes into the transmit FIFO, three per word. A descriptor with the abort
-status is released without reading the ring. A descriptor with a double-bit
-error has no usable length or start, so the reader keeps its own stream
-position (where the next frame must start, triplicated), skips the frame
-unsent and, when the next good descriptor arrives, releases the bytes from its
-stream position to that descriptor's start, which is exactly ``len + 8`` of
-every skipped frame. The port never stops on such an error.
-A double-bit error in a ring word is passed into the transmit FIFO as an abort
-mark from that word on. A word that holds the end of one frame and the start
-of the next carries the mark into both frames. The reader returns ``len + 8``
-bytes to ``free[p]`` after the frame's last word has been read (the release
-event).
+status is released without reading the ring. A double-bit error in a ring
+word is passed into the transmit FIFO as an abort mark from that word on. A
+word that holds the end of one frame and the start of the next carries the
+mark into both frames. The reader returns ``len + 8`` bytes to ``free[p]``
+after the frame's last word has been read (the release event). A descriptor
+with a double-bit error is handled as section 6.3.1 gives, and the port never
+stops on it.
 
 The readers share one ring read and decode path, which grants one read per
 fabric cycle in rotating order. A port is therefore granted at least one read
@@ -452,6 +465,58 @@ current-word register in a cycle in which that register is empty. The move
 is decided from registered flags alone, because it enables all 128 flops, so
 a reader spends at most seven cycles on a word (six chunks and the move),
 within the eight cycles of its read slot.
+
+6.3.1 Descriptor with a double-bit error
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A descriptor with a double-bit error has no usable start, length or abort
+status. The reader therefore keeps its own stream position ``pos``, the ring
+byte at which the frame after the last good descriptor starts, triplicated
+with one shared next state (``u_stream``, with the flag ``lost``). It is 0
+after a fabric reset, like the realigner's write position, and it is set to
+``start + len + 8`` whenever the reader takes a good descriptor, with or
+without the abort status. For such a descriptor ``start`` equals ``pos``,
+and a simulation-only check in the reader prints an error when they differ.
+
+A descriptor read with a double-bit error is handled by the following rules:
+
+- The frame of that descriptor, and only that frame, is not sent, whether it
+  was a good frame or one stored with the abort status. The reader sets
+  ``lost``, clears the shared-word abort flag that the frame would have
+  taken, returns to idle and pops the next descriptor. Nothing is released
+  yet.
+- The drop is counted once, as an uncorrectable read of the port's
+  descriptor RAM (RAM 27 + p) in ECC_LOG, with ECC_LAST and the memory alarm
+  set. No port counter moves for it. A frame that the realigner had stored
+  with the abort status has already counted ring_abort.
+- While ``lost`` is set and the reader holds the next descriptor with a good
+  code (abort status or not), it first returns ``(start - pos) mod 16,384``
+  bytes, which is exactly ``len + 8`` of every frame skipped since the last
+  good descriptor, and then handles that descriptor as usual.
+- While ``lost`` is set, the reader is idle and its list is empty, it returns
+  ``(tail - pos) mod 16,384`` bytes in the same way. The space of a skipped
+  frame therefore comes back as soon as the port has nothing else to send,
+  however long the next frame takes to arrive, and a double-bit error in the
+  last descriptor before the ring drains leaves the ring empty with
+  ``free[p]`` at 16,384. A frame whose ring writes have started but whose
+  descriptor is not yet pushed lies beyond the tail and is not touched.
+- Descriptors with double-bit errors in a row are each skipped and counted,
+  and one return covers all of their frames. The amount can exceed the 11
+  bits of a release, so it is returned in releases of at most 1,024 bytes,
+  one per cycle, and ``pos`` advances with each. A return takes at most 16
+  cycles, plus one when it is a multiple of 1,024, and lies on the path of a
+  frame only after an error.
+- An abort descriptor ahead of a skipped frame is released as usual and moves
+  ``pos`` past its frame. An abort descriptor after skipped frames first
+  returns their space and then its own ``len + 8``.
+
+Releases stay in admission order, and the releases of a port add up to the
+``len + 8`` of its admitted frames, so the free-space invariant of section 6.4
+holds with a skipped frame counted as unreleased until the release that
+passes its last byte. The reference model applies the same rule
+(``descriptor_lost()``), and phase 9 of ``tb/unit/egress_smoke`` checks each
+case above on port 1, release by release. The ring protocol model of section
+6.4 contains no descriptor errors.
 
 6.4 Ring protocol
 -----------------
