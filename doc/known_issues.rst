@@ -107,9 +107,13 @@ The missed targets are given in the next table.
    * - T8
      - A double-bit error drops the frame that holds the word, and only that
        frame.
-     - Missed for the descriptor RAMs: the transmit reader stops at the bad
-       descriptor, so that port sends nothing more until a fabric reset. Met
-       for every other RAM.
+          - Met for every RAM by the short list and by the descriptor lines of
+       the full list (ram_double_desc, ram_single_desc). The transmit reader
+       used to stop at a descriptor with a double-bit error, so that port
+       sent nothing more until a fabric reset. It now skips that frame and
+       returns its space from its own stream position (specification,
+       section 6.3.1). The entry stays open until the whole full list has
+       run on this RTL.
      - runs/fault_injection.md
    * - T9
      - Control unit out of context with clk_sup a third above 125 MHz
@@ -228,13 +232,17 @@ The following points are stated so that they can be judged:
 - The statistics byte pre-counters are 14 bits wide by the arithmetic of the
   specification (6,643 bytes between two takes). The largest byte delta
   seen by the testbenches is 3,805, so no test reaches the width.
-- The egress descriptor decoder's pipeline registers (the picked code word,
-  and the start, length and flags after decoding) are single registers. A
-  flip in the code word is corrected by its SECDED decoder. A flip in the
-  decoded fields in the one cycle before the head loads reaches the
-  triplicated head, so the frame is sent with a wrong start or length or
-  releases a wrong amount of ring space, and nothing reports it. The head
-  itself is triplicated (``u_head``, shared next state).
+- A frame skipped for a double-bit error in its descriptor is counted only
+  as an uncorrectable read of that port's descriptor RAM in ECC_LOG. No port
+  counter shows it, and ECC_LAST keeps only the last RAM, so two such errors
+  on different ports before the host reads the log are not told apart.
+- The egress descriptor decoder's pipeline registers and the descriptor
+  FIFO's load flag are triplicated, but the decoder's ECC event flags
+  (``unreported``, ``dec_fresh``, ``ecc_sec``, ``ecc_ded``) are single
+  registers. A flip loses or adds one ECC_LOG report of a descriptor RAM and
+  changes no frame. The fault bench takes the model's descriptor drops from
+  that report, so such a flip would fail the bench, but the campaign does not
+  flip these registers.
 - The flops of the asynchronous FIFOs' per-copy synchronizers and outgoing
   registers are not in the fault-injection list. Their three copies are
   voted before use, so one flip is outvoted, but this was not injected.

@@ -121,24 +121,28 @@ the width of one copy.
      - free space of the eight rings, admission FIFO pointers and count, the
        registered admission request, the admission record staged for the
        store
-   * - descriptor FIFOs, each port
-     - ``u_wr`` (8), ``u_rd`` (8)
-     - descriptor FIFO pointers
+      * - descriptor FIFOs, each port
+     - ``u_wr`` (8), ``u_rd`` (8), ``u_tail`` (14), ``u_read`` (2)
+     - descriptor FIFO pointers, the ring byte after the last frame pushed,
+       the load flag of the registered RAM word and its delayed copy
    * - descriptor decoder
-     - ``u_slot`` (3), ``g_head[p].u_head`` (51 each)
-     - the port whose word takes the shared decoder, and each port's head
-       descriptor with the reader's frame set-up
+     - ``u_slot`` (3), ``u_code`` (36), ``u_field`` (27),
+       ``g_head[p].u_head`` (54 each)
+     - the port whose word takes the shared decoder, the picked code word,
+       the decoded start, length, abort and error flags, and each port's
+       head descriptor with the reader's frame set-up
    * - ring port B engine
      - ``u_state`` (106)
      - rotation starts after the last grant and pre-grant (thermometers),
        blocked flag, registered pre-grant, issued read, five read pipeline
        tags, the common scrub address, held tick and walk flag, and the
        pending, busy and hit state of the eight ring scrub steps
-   * - transmit readers, each port
-     - ``u_state`` (74)
+      * - transmit readers, each port
+     - ``u_state`` (74), ``u_stream`` (15)
      - reader state, descriptor wait, fetch address and count, release,
        chunk position and byte count, word slot flags, output word state,
-       shared-word error flag
+       shared-word error flag, stream position and the flag of skipped
+       frames
    * - QSPI slave
      - ``u_state`` (11), ``u_wr_req`` (1), ``u_rd_req`` (1)
      - transfer state, request toggles
@@ -400,8 +404,12 @@ in the next table (``runs/ctrl_area.md``).
        load one net, which the netlist check reports (section 2.2).
 
 The slot count of the egress descriptor decoder (``u_slot``) loads only its
-own vote plus one, so it is shared. Each port's head (``u_head``) loads the
-decoded set-up in its slot and its own vote otherwise. The transmit readers take the head load
+own vote plus one, so it is shared. The picked word (``u_code``) loads the
+single code register of the port in its slot, and the decoded fields
+(``u_field``) load the decoder's output from the vote of ``u_code``. Each
+port's head (``u_head``) loads the decoded set-up in its slot and its own
+vote otherwise. The descriptor FIFO's ``u_tail`` loads the realigner's
+registered descriptor, and ``u_read`` loads the pop of copy 0. The transmit readers take the head load
 of their port from that vote, and the read engine ends a scrub walk from its
 own voted step flags.
 
@@ -598,10 +606,13 @@ raises the memory alarm.
      - The reader puts an abort mark into the transmit FIFO from that word on,
        and the frame ends with TX_ER and an inverted FCS (tx_abort). A word
        shared by two frames aborts both. Its space is released as usual.
-   * - descriptor RAM
-     - The descriptor's length cannot be trusted. The frame is not sent, and
-       its space is released from the reader's own stream position up to the
-       start of the next good descriptor, which is exactly ``len + 8``.
+      * - descriptor RAM
+     - The descriptor's start and length cannot be trusted. That frame is not
+       sent and is counted once in ECC_LOG. Its space is released from the
+       reader's own stream position up to the start of the next good
+       descriptor, or up to the FIFO's tail once the list is empty, which is
+       exactly ``len + 8`` of every skipped frame, in releases of at most
+       1,024 bytes (specification, section 6.3.1).
    * - statistics, total
      - The counter's value is lost. It is reported, and the next addition
        writes the delta alone with fresh check bits.
@@ -660,13 +671,19 @@ The effect of one upset in each class of register is given in the next table.
      - The frame leaves with a bad FCS and is counted in tx_fcs at the
        transmitting port. A header byte fails the realigner's check, and the
        frame is stored with the abort status.
+      * - descriptor word registered next to its RAM
+     - Corrected by the decoder and reported as a corrected read of that
+       descriptor RAM. If the word already holds a single-bit error, the pair
+       is a double-bit error and the frame is skipped and counted as above.
    * - descriptor decoder pipeline register (picked code word, decoded
-       start, length and flags)
-     - Not protected. A flip in the code word is corrected by the decoder. A
-       flip in a decoded field in the cycle before the head loads is loaded
-       into all three head copies. The frame is then read with a wrong start
-       or length, or releases a wrong amount of ring space, which is not
-       reported.
+       start, length and flags) and the FIFO's load flag
+     - Masked. These are triplicated groups (``u_code``, ``u_field``,
+       ``u_read``).
+   * - descriptor decoder ECC event flags (``unreported``, ``dec_fresh``,
+       ``ecc_sec``, ``ecc_ded``)
+     - Not protected. A flip loses or adds one ECC_LOG report of a
+       descriptor RAM. The reader takes the error from the decoded flag, so
+       no frame is affected.
    * - statistics pre-counter
      - Not protected. The next delta of that counter is wrong by the flipped
        bit's weight, modulo the pre-counter's range, and nothing reports it.

@@ -29,6 +29,7 @@ The testbench drives the model with the calls in the next table.
 | `admit(src, seq, requested, granted)` | admission event (`adm_ack`) | grants from its own free space, counts egress_drop, queues the frame per granted port |
 | `release(port, bytes)` | release event | checks against the oldest admitted frame of the port, adds to free space |
 | `frame_aborted(src, seq, staging)` | fault planted in staging or the realigner | counts ring_abort per granted port (and rx_ecc at the source for staging), removes the frame from transmission, keeps its release |
+| `descriptor_lost(port)` | uncorrectable read of the port's descriptor RAM (ECC event of RAM 27 + port) | removes the oldest frame whose descriptor the reader has not taken from transmission, aborted or not, counts nothing, and takes its space back from later releases |
 | `tx(port, frame, tx_er, first_error_byte)` | frame seen on a transmit port | matches the head of the port's queue, counts tx_frames, tx_bytes, tx_abort, tx_fcs |
 | `age_set(set)`, `age_sweep()` | the RTL's sweep steps | ages one set or every set |
 | `finish()` | end of test | reports every frame still waiting and any free space not returned |
@@ -61,6 +62,7 @@ be changed together with the model.
 | TABLE_CMD op 3 | `table_invalidate()` for one entry and `table_invalidate_all()` for the whole table are both provided, because the register map does not say which |
 | Admission of a frame whose lookup mask is empty | not expected, and accepted when requested and granted are both 0 |
 | Time-driven ageing | one sweep every AGE_TIME / 4 unless `set_sweep_interval_ns()` says otherwise |
+| Space of a frame skipped for its descriptor | comes back in releases of 1 to 1,024 bytes, which may cover several skipped frames and end inside one, all before the release of the next frame that was not skipped; `next_release()` gives the rest of the skipped frame, at most 1,024 bytes |
 | Fabric reset | sequence numbers restart at 0, free space returns to 16,384 bytes, and every frame waiting for commit, admission, release or transmission is dropped, while the table, configuration and counters remain |
 
 Admission is checked only per source port, in sequence order. The global
