@@ -107,7 +107,7 @@ The missed targets are given in the next table.
    * - T8
      - A double-bit error drops the frame that holds the word, and only that
        frame.
-          - Met for every RAM by the short list and by the descriptor lines of
+     - Met for every RAM by the short list and by the descriptor lines of
        the full list (ram_double_desc, ram_single_desc). The transmit reader
        used to stop at a descriptor with a double-bit error, so that port
        sent nothing more until a fabric reset. It now skips that frame and

@@ -121,7 +121,7 @@ the width of one copy.
      - free space of the eight rings, admission FIFO pointers and count, the
        registered admission request, the admission record staged for the
        store
-      * - descriptor FIFOs, each port
+   * - descriptor FIFOs, each port
      - ``u_wr`` (8), ``u_rd`` (8), ``u_tail`` (14), ``u_read`` (2)
      - descriptor FIFO pointers, the ring byte after the last frame pushed,
        the load flag of the registered RAM word and its delayed copy
@@ -137,7 +137,7 @@ the width of one copy.
        blocked flag, registered pre-grant, issued read, five read pipeline
        tags, the common scrub address, held tick and walk flag, and the
        pending, busy and hit state of the eight ring scrub steps
-      * - transmit readers, each port
+   * - transmit readers, each port
      - ``u_state`` (74), ``u_stream`` (15)
      - reader state, descriptor wait, fetch address and count, release,
        chunk position and byte count, word slot flags, output word state,
@@ -606,7 +606,7 @@ raises the memory alarm.
      - The reader puts an abort mark into the transmit FIFO from that word on,
        and the frame ends with TX_ER and an inverted FCS (tx_abort). A word
        shared by two frames aborts both. Its space is released as usual.
-      * - descriptor RAM
+   * - descriptor RAM
      - The descriptor's start and length cannot be trusted. That frame is not
        sent and is counted once in ECC_LOG. Its space is released from the
        reader's own stream position up to the start of the next good
@@ -671,7 +671,7 @@ The effect of one upset in each class of register is given in the next table.
      - The frame leaves with a bad FCS and is counted in tx_fcs at the
        transmitting port. A header byte fails the realigner's check, and the
        frame is stored with the abort status.
-      * - descriptor word registered next to its RAM
+   * - descriptor word registered next to its RAM
      - Corrected by the decoder and reported as a corrected read of that
        descriptor RAM. If the word already holds a single-bit error, the pair
        is a double-bit error and the frame is skipped and counted as above.

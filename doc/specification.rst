@@ -819,7 +819,9 @@ The notes of the table are the following:
     At full load seven other readers can be ahead, so the bound is 19
     cycles to the first word, 7 cycles of waiting, up to six ring words for 64 bytes and the
     header at one read in eight cycles (40) and 3 cycles to write the last
-    chunk.
+    chunk. The decoder's triplicated registers add no cycle, because they
+    take the place of single registers in the same stages, and the return
+    of skipped space (section 6.3.1) follows only a descriptor error.
 (f) ``tb/unit/port_smoke``: 84.2 ns at least from the write of the word that
     meets the start rule to TX_EN, plus one transmit cycle of phase.
 
