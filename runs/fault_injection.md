@@ -39,7 +39,9 @@ frame dropped with status 7 is given to `rx_lost()`. A table entry is given to
 before the commit that the access serves. A descriptor with the abort status
 names the frame through the admission order of its port, and the frame is
 given to `frame_aborted()`, as a staging fault when the flip was in staging.
-Every frame sent with TX_ER must carry a bad FCS.
+An uncorrectable read of a descriptor RAM is given to `descriptor_lost()`
+in the fabric cycle of its `ecc_ded` pulse (section 7). Every frame sent
+with TX_ER must carry a bad FCS.
 
 A header flip inverts one bit of the 8-byte internal header in `bus_data` for
 the one fabric cycle in which the head beat is taken by the realigner. The
@@ -112,7 +114,7 @@ The three reset findings below were fixed after this campaign: the
 asynchronous FIFOs clear their per-copy synchronizers by the vote of the
 reset copies, and the queue manager acknowledges on the voted reset. The
 reruns are recorded in runs/reset_copies.md (every reset flop flip masked).
-The descriptor finding is still open.
+The descriptor finding was closed later (section 7).
 
 A flip of a reset synchronizer flop of the transmit domain is not masked.
 `u_ctrl.u_rst.u_tx.u_copy0` bit 1 flipped at fabric cycle 6,297 (67.179 us,
@@ -181,3 +183,64 @@ the campaign fails. It ended `3 passed, 0 failed` in 1 min 30 s.
   failure each and say nothing of the flips after it.
 - The top-level tests did not yet pass on this core at the time of the runs,
   so the scoreboard's checks cover the traffic mix of section 1 only.
+
+## 7 Descriptor double-bit errors
+
+The descriptor finding of section 4 had one cause in the RTL. The transmit
+reader waited in its descriptor state for as long as the head's error flag
+was set, because a descriptor with a double-bit error has no usable length
+and the reader kept no position of its own from which to return the frame's
+space. The decoder reloads each port's head every eight cycles from the same
+registered word, so the flag never cleared and the port stopped until a
+fabric reset. The specification already gave a stream position to the
+reader, but it had not been built.
+
+The reader now keeps the stream position and a flag of skipped frames
+(`u_stream`), each descriptor FIFO its tail (`u_tail`), and the head carries
+the full start (specification, section 6.3.1). A descriptor with a
+double-bit error skips its frame, and the space comes back up to the next
+good descriptor's start, or up to the tail once the list is empty, in
+releases of at most 1,024 bytes. The reference model got
+`descriptor_lost()`, and the fault bench calls it on every uncorrectable
+descriptor read. The same commits triplicated the decoder's picked word and
+decoded fields (`u_code`, `u_field`) and the FIFO's load flag (`u_read`).
+
+The runs below used `+verilator+rand+reset+0`. The before column is the
+build of commit 595418b, the after column that of commit e2aab70 (RTL,
+model and bench as at 93fe059).
+
+| Run | Before (595418b) | After (e2aab70) |
+|---|---|---|
+| ram_double_desc, short list, seed 47, 1 per RAM | 8 injected, 8 reported, failed 1: traffic did not drain, 5 to 18 frames never sent on every port | 8 injected, 8 reported, 0 failed, 32.1 s |
+| ram_double_desc, full list, seed 69, 3 per RAM | not run | 24 injected, 24 reported, 0 failed, 41.3 s |
+| ram_single_desc, full list, seed 72, 4 per RAM (new line) | not run | 32 injected, 32 masked, 0 failed, 42.6 s |
+| regs_egress, full list, seed 64, every bit of every egress copy | 3,093 at 85245b9 | 5,415 injected, 5,415 masked, 35.3 s |
+| make fault-short | 7 passed, ram_double_desc a known miss | 8 passed, 0 failed, 1 min 51 s (1,653 register flips) |
+| make tb-short | 24 of 24 | 24 of 24, 2 min 31 s |
+
+```
+before: [766.339 us] ERROR traffic did not drain within 600 us
+before: [766.339 us] ERROR model: port 1: 18 frames never sent, first frame 5/4
+after:  summary RAM double flips  injected 24  masked 0  reported 24  unread 0  failed 0
+```
+
+The enumeration found 288 groups and 5,795 bits per copy, against 262 and
+5,460 before. The 26 new groups are `u_code` (36 bits), `u_field` (27), and
+per port `u_tail` (14), `u_read` (2) and `u_stream` (15), and each head grew
+from 51 to 54 bits. The bench found them by their copy names, so it needed
+no change for that.
+
+The bench's counters check at the end of every run found no port counter
+moved by a skipped frame, as the specification gives, and ECC_LOG rose by
+exactly one uncorrectable read per skipped frame. Phase 9 of
+`tb/unit/egress_smoke` covers the cases that random injection does not reach
+on purpose: a single error, two in a row with 2,816 bytes returned as 1,024,
+1,024 and 768, an abort descriptor before and after a skipped frame, an
+error on an abort descriptor and one on the last descriptor before the list
+runs empty. It failed on the RTL of 595418b (traffic did not drain, port 1
+free space 11,306) and on a planted stream position 16 bytes ahead, where
+the reader's simulation check reported every descriptor.
+
+Not run: the rest of the full list on this RTL, random start values, and
+double flips in two descriptors of one port within one list (the smoke test
+covers that case by hand). The ring protocol model has no descriptor errors.
