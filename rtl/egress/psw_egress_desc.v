@@ -83,9 +83,9 @@ module psw_egress_desc (
     // across the die. The word is registered next to the RAM in the cycle
     // after the pop, because the RAM's clock-to-output alone takes half a
     // cycle, and it is new (fresh) two cycles after the pop. An empty list
-    // reads the word being written, which is never taken.
-    // A lost load of the word would hand the previous descriptor to the
-    // reader again with a good code, so the load flag is triplicated too.
+    // reads the word being written, which is never taken. The load flag is
+    // triplicated, because a lost load would hand the previous descriptor
+    // to the reader again with a good code.
     wire [5:0] read_d, read_q;
     wire       read_done = read_q[0];
 

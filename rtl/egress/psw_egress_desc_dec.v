@@ -61,9 +61,9 @@ module psw_egress_desc_dec (
 
     assign picked = pair[0 +: 36] | pair[36 +: 36] | pair[72 +: 36] | pair[108 +: 36];
 
-    // The picked word and the decoded fields are triplicated with one
-    // shared next state. A flip in either one loads into all three head
-    // copies a cycle later, with no check left to find it.
+    // The picked word and the decoded fields are triplicated, because a
+    // flip in a single register here would load into all three head copies
+    // with no check left to find it.
     wire [3*36-1:0] code_q;
     wire [3*27-1:0] field_q;
     wire [35:0]     dec_code = code_q[0 +: 36];

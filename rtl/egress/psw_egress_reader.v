@@ -83,9 +83,7 @@ module psw_egress_reader (
     psw_tmr_reg #(.W(W), .SHARE(1)) u_state (
         .clk (clk), .rst_n (rst_n), .d (state_d), .q (state_q));
 
-    // Stream position: the ring byte where the frame after the last good
-    // descriptor starts, and whether frames with unreadable descriptors
-    // have been skipped since (lost).
+    // stream position after the last good descriptor, and skipped frames
     wire [3*15-1:0] stream_d, stream_q;
 
     psw_tmr_reg #(.W(15), .SHARE(1)) u_stream (
