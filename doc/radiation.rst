@@ -288,10 +288,12 @@ netlist with one group of each kind, and on six broken copies of it (a lost
 voter, copy, flop or hierarchy, split next-state nets of a shared group, and
 a voter fed by its own copy), each of which must be refused.
 
-On the netlist of commit d8e139e (``make synth``, Yosys 0.69) the check
-passed with 262 triplicated groups, 5,460 protected bits per copy and 15
-reset synchronizer sets in three copies. Of the groups, 192 (4,879 bits)
-share one next state voted in copy 0 and 70 vote in every copy. It reported
+On the netlist of the RTL of commit e2aab70 (``make synth``, Yosys 0.69) the check
+passed with 288 triplicated groups, 5,795 protected bits per copy and 15
+reset synchronizer sets in three copies. Of the groups, 218 (5,214 bits)
+share one next state voted in copy 0 and 70 vote in every copy. The egress
+descriptor groups of section 2.2 account for the 26 groups and 335 bits
+added since commit d8e139e (262 groups, 5,460 bits). It reported
 one group with a constant next-state bit (``u_egress.u_engine.u_state``) and
 eight whose copies share a next-state net (``u_time`` of each port monitor of
 the supervisor, which loads the flags of the shared tick counter). The
@@ -305,9 +307,9 @@ protected bits of each unit in that report are given in the next table.
    ports (MACs, FIFOs, fabric side), 8      104     2,160
    ingress (fill, commit, packer, staging)  31      1,033
    realigner                                31      456
-   egress                                   40      1,470
+   egress                                   66      1,805
    control                                  56      341
-   total                                    262     5,460
+   total                                    288     5,795
    =======================================  ======  ==========
 
 2.3 Shared next state
