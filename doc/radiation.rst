@@ -288,16 +288,16 @@ netlist with one group of each kind, and on six broken copies of it (a lost
 voter, copy, flop or hierarchy, split next-state nets of a shared group, and
 a voter fed by its own copy), each of which must be refused.
 
-On the netlist of the RTL of commit e2aab70 (``make synth``, Yosys 0.69) the check
-passed with 288 triplicated groups, 5,795 protected bits per copy and 15
-reset synchronizer sets in three copies. Of the groups, 218 (5,214 bits)
-share one next state voted in copy 0 and 70 vote in every copy. The egress
-descriptor groups of section 2.2 account for the 26 groups and 335 bits
-added since commit d8e139e (262 groups, 5,460 bits). It reported
-one group with a constant next-state bit (``u_egress.u_engine.u_state``) and
-eight whose copies share a next-state net (``u_time`` of each port monitor of
-the supervisor, which loads the flags of the shared tick counter). The
-protected bits of each unit in that report are given in the next table.
+On the netlist of the RTL of commit e2aab70 (``make synth``, Yosys 0.69) the
+check passed with 288 triplicated groups, 5,795 protected bits per copy and 15
+reset synchronizer sets in three copies. Of the groups, 218 (5,214 bits) share
+one next state voted in copy 0 and 70 vote in every copy. The egress
+descriptor groups of section 2.2 account for the 26 groups and 335 bits added
+since commit d8e139e (262 groups, 5,460 bits). It reported one group with a
+constant next-state bit (``u_egress.u_engine.u_state``) and eight whose copies
+share a next-state net (``u_time`` of each port monitor of the supervisor,
+which loads the flags of the shared tick counter). The protected bits of each
+unit in that report are given in the next table.
 
 .. table::
 
