@@ -84,9 +84,9 @@ module psw_egress_reader (
         .clk (clk), .rst_n (rst_n), .d (state_d), .q (state_q));
 
     // stream position after the last good descriptor, and skipped frames
-    wire [3*15-1:0] stream_d, stream_q;
+    wire [3*28-1:0] stream_d, stream_q;
 
-    psw_tmr_reg #(.W(15), .SHARE(1)) u_stream (
+    psw_tmr_reg #(.W(28), .SHARE(1)) u_stream (
         .clk (clk), .rst_n (rst_n), .d (stream_d), .q (stream_q));
 
     wire [2:0] idx0;
@@ -114,13 +114,14 @@ module psw_egress_reader (
             wire        sabort, shared, carry, o_v, s_v;
             wire [1:0]  o_cnt, s_cnt;
             wire        o_eof, o_abort, s_eof, s_abort;
-            wire        lost;
+            wire        lost, measured, gap_big;
+            wire [10:0] gap;
             wire [13:0] pos;
 
             assign {st, dly, u_more, u_any, f_addr, f_left, f_rot, rel_size, rel_pend, u_idx, u_rot, u_left, u_drop,
                     v0, v1, infl, req, granted, arrives, sabort, shared, carry,
                     s_v, s_cnt, s_eof, s_abort, o_v, o_cnt, o_eof, o_abort} = state_q[k*W +: W];
-            assign {lost, pos} = stream_q[k*15 +: 15];
+            assign {lost, measured, gap_big, gap, pos} = stream_q[k*28 +: 28];
 
             // next state
             reg [1:0]  st_n, dly_n;
@@ -147,16 +148,22 @@ module psw_egress_reader (
                                         rd_grant[k], ret_valid[k],
                                         sabort_n, shared_n, carry_n,
                                         out_next};
-            assign stream_d[k*15 +: 15] = {lost_n, pos_n};
-
             // Space of skipped frames is returned up to the start of the
             // next good descriptor, or up to the list's tail once the list
-            // is empty, at most 1,024 bytes per cycle because a release
-            // carries 11 bits.
+            // is empty, at most 1,024 bytes at a time because a release
+            // carries 11 bits. The distance is registered in one cycle and
+            // released in the next, which keeps the subtract off the release
+            // registers. The target cannot move in between, because a push
+            // to an empty list raises desc_ready and a head in DWAIT stays.
             wire [13:0] target  = (st == IDLE) ? desc_tail[k*14 +: 14] : desc_start;
             wire [13:0] behind  = target - pos;
             wire        settle  = lost && ((st == IDLE && !desc_ready[k]) || (st == DWAIT && !desc_ded));
-            wire        partial = behind[13:11] != 3'd0 || (behind[10] && behind[9:0] != 10'd0);
+            wire        measure = settle && !measured;
+            wire        give    = settle && measured;
+
+            assign stream_d[k*28 +: 28] = {lost_n, measure,
+                                           behind[13:11] != 3'd0 || (behind[10] && behind[9:0] != 10'd0),
+                                           behind[10:0], pos_n};
 
             // Two word slots in a chain: a returned word lands in the landing
             // register (v1) and moves on to the current word (v0) in a cycle
@@ -315,11 +322,11 @@ module psw_egress_reader (
                 endcase
 
                 // skipped frames
-                if (settle) begin
-                    rel_pend_n = behind != 14'd0;
-                    rel_size_n = partial ? 11'd1024 : behind[10:0];
-                    pos_n      = partial ? pos + 14'd1024 : target;
-                    lost_n     = partial;
+                if (give) begin
+                    rel_pend_n = gap_big || gap != 11'd0;
+                    rel_size_n = gap_big ? 11'd1024 : gap;
+                    pos_n      = gap_big ? pos + 14'd1024 : target;
+                    lost_n     = gap_big;
                 end
 
                 // fetch
