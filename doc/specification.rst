@@ -503,9 +503,11 @@ A descriptor read with a double-bit error is handled by the following rules:
 - Descriptors with double-bit errors in a row are each skipped and counted,
   and one return covers all of their frames. The amount can exceed the 11
   bits of a release, so it is returned in releases of at most 1,024 bytes,
-  one per cycle, and ``pos`` advances with each. A return takes at most 16
-  cycles, plus one when it is a multiple of 1,024, and lies on the path of a
-  frame only after an error.
+  and ``pos`` advances with each. The distance to the target is registered
+  in the cycle before each release, which keeps the subtraction off the
+  release registers, so a release follows every second cycle. A return of
+  at most 16,383 bytes takes at most 16 releases in 32 cycles, and it lies
+  on the path of a frame only after an error.
 - An abort descriptor ahead of a skipped frame is released as usual and moves
   ``pos`` past its frame. An abort descriptor after skipped frames first
   returns their space and then its own ``len + 8``.
