@@ -138,11 +138,11 @@ the width of one copy.
        tags, the common scrub address, held tick and walk flag, and the
        pending, busy and hit state of the eight ring scrub steps
    * - transmit readers, each port
-     - ``u_state`` (74), ``u_stream`` (15)
+     - ``u_state`` (74), ``u_stream`` (28)
      - reader state, descriptor wait, fetch address and count, release,
        chunk position and byte count, word slot flags, output word state,
-       shared-word error flag, stream position and the flag of skipped
-       frames
+       shared-word error flag, stream position, the flag of skipped frames
+       and the registered distance to their end
    * - QSPI slave
      - ``u_state`` (11), ``u_wr_req`` (1), ``u_rd_req`` (1)
      - transfer state, request toggles

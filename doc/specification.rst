@@ -472,11 +472,12 @@ within the eight cycles of its read slot.
 A descriptor with a double-bit error has no usable start, length or abort
 status. The reader therefore keeps its own stream position ``pos``, the ring
 byte at which the frame after the last good descriptor starts, triplicated
-with one shared next state (``u_stream``, with the flag ``lost``). It is 0
-after a fabric reset, like the realigner's write position, and it is set to
-``start + len + 8`` whenever the reader takes a good descriptor, with or
-without the abort status. For such a descriptor ``start`` equals ``pos``,
-and a simulation-only check in the reader prints an error when they differ.
+with one shared next state (``u_stream``, with the flag ``lost`` and the
+registered distance of the return below). It is 0 after a fabric reset, like
+the realigner's write position, and it is set to ``start + len + 8`` whenever
+the reader takes a good descriptor, with or without the abort status. For such
+a descriptor ``start`` equals ``pos``, and a simulation-only check in the
+reader prints an error when they differ.
 
 A descriptor read with a double-bit error is handled by the following rules:
 
