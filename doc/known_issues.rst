@@ -102,8 +102,10 @@ The missed targets are given in the next table.
        about four fifths routing and ending on a copy of a triplicated
        register placed away from its logic. The issue check is next. The
        register at each ring's read port costs one cycle of latency (bound
-       9.83 us with the ingress input buffer's cycles).
-     - runs/egress_ooc.md, runs/egress_area.md
+       9.83 us with the ingress input buffer's cycles). With the descriptor
+       error handling of commit 83f2760 the unit has 1,420 LUT4 more, and
+       seeds 1 and 2 reached 114.21 and 113.46 MHz with the same worst path.
+     - runs/egress_ooc.md, runs/egress_area.md, runs/fault_injection.md
    * - T8
      - A double-bit error drops the frame that holds the word, and only that
        frame.

@@ -241,6 +241,37 @@ runs empty. It failed on the RTL of 595418b (traffic did not drain, port 1
 free space 11,306) and on a planted stream position 16 bytes ahead, where
 the reader's simulation check reported every descriptor.
 
+### 7.1 Cost
+
+The egress unit was run out of context (`flow/ooc.sh`, 125 MHz, as
+`make egress-ooc` calls it) before and after. The first version computed the
+distance to the skipped frames' end and released it in the same cycle, and
+that subtract became the worst path of seed 1 (reader state vote, list-empty
+test, 14-bit subtract, piece select, release size, 9.24 ns). Commit 83f2760
+registers the distance one cycle before each release, so a piece of 1,024
+bytes now takes two cycles.
+
+| Run | RTL | LUT4 | CCU2C | FF | Seed 1 (MHz) | Seed 2 (MHz) | Worst path |
+|---|---|---|---|---|---|---|---|
+| base | 595418b | 11,229 | 331 | 11,454 | 118.43 | 118.96 (e3388d1, same unit size) | reader state into its own copy |
+| first | e2aab70 | 12,531 | 499 | 12,378 | 108.19 | stopped | reader's skipped-space subtract into the release size |
+| kept | 83f2760 | 12,649 | 499 | 12,690 | 114.21 | 113.46 | engine arbitration from a reader's request (as before the change) |
+
+```
+kept s1: ERROR: Max frequency for clock 'clk': 114.21 MHz (FAIL at 125.00 MHz)
+kept s2: ERROR: Max frequency for clock 'clk': 113.46 MHz (FAIL at 125.00 MHz)
+kept s1: 1.84 ns logic, 6.92 ns routing (g_port[5].u_reader.u_state -> u_engine.u_state)
+```
+
+The unit grew by 1,420 LUT4, 168 CCU2C and 1,236 flip-flops. Both seeds
+stay 21 % above the 93.75 MHz fabric clock and miss 125 MHz, as before, by
+1.0 to 1.2 ns instead of 0.3 to 0.4 ns. The worst path of both seeds is the
+read engine's arbitration, which is unchanged, so the loss comes from the
+larger placement, not from a new path. Seeds 3 and 4 were not run. The
+whole image synthesized from the RTL of e2aab70 (`make synth`) had 49,150
+LUT4, 2,354 CCU2C, 46,896 flip-flops and 113 DP16KD. No whole-image
+synthesis of 595418b was run for comparison.
+
 Not run: the rest of the full list on this RTL, random start values, and
 double flips in two descriptors of one port within one list (the smoke test
 covers that case by hand). The ring protocol model has no descriptor errors.
