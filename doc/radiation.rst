@@ -288,11 +288,11 @@ netlist with one group of each kind, and on six broken copies of it (a lost
 voter, copy, flop or hierarchy, split next-state nets of a shared group, and
 a voter fed by its own copy), each of which must be refused.
 
-On the netlist of the RTL of commit e2aab70 (``make synth``, Yosys 0.69) the
-check passed with 288 triplicated groups, 5,795 protected bits per copy and 15
-reset synchronizer sets in three copies. Of the groups, 218 (5,214 bits) share
+On the netlist of the RTL of commit 83f2760 (``make synth``, Yosys 0.69) the
+check passed with 288 triplicated groups, 5,899 protected bits per copy and 15
+reset synchronizer sets in three copies. Of the groups, 218 (5,318 bits) share
 one next state voted in copy 0 and 70 vote in every copy. The egress
-descriptor groups of section 2.2 account for the 26 groups and 335 bits added
+descriptor groups of section 2.2 account for the 26 groups and 439 bits added
 since commit d8e139e (262 groups, 5,460 bits). It reported one group with a
 constant next-state bit (``u_egress.u_engine.u_state``) and eight whose copies
 share a next-state net (``u_time`` of each port monitor of the supervisor,
@@ -307,9 +307,9 @@ unit in that report are given in the next table.
    ports (MACs, FIFOs, fabric side), 8      104     2,160
    ingress (fill, commit, packer, staging)  31      1,033
    realigner                                31      456
-   egress                                   66      1,805
+   egress                                   66      1,909
    control                                  56      341
-   total                                    288     5,795
+   total                                    288     5,899
    =======================================  ======  ==========
 
 2.3 Shared next state

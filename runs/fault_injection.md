@@ -206,17 +206,18 @@ descriptor read. The same commits triplicated the decoder's picked word and
 decoded fields (`u_code`, `u_field`) and the FIFO's load flag (`u_read`).
 
 The runs below used `+verilator+rand+reset+0`. The before column is the
-build of commit 595418b, the after column that of commit e2aab70 (RTL,
-model and bench as at 93fe059).
+build of commit 595418b, the after column that of commit 83f2760 (the
+reader as kept, section 7.1). The same runs also passed on e2aab70, whose
+reader released in the cycle of its subtract.
 
-| Run | Before (595418b) | After (e2aab70) |
+| Run | Before (595418b) | After (83f2760) |
 |---|---|---|
-| ram_double_desc, short list, seed 47, 1 per RAM | 8 injected, 8 reported, failed 1: traffic did not drain, 5 to 18 frames never sent on every port | 8 injected, 8 reported, 0 failed, 32.1 s |
-| ram_double_desc, full list, seed 69, 3 per RAM | not run | 24 injected, 24 reported, 0 failed, 41.3 s |
-| ram_single_desc, full list, seed 72, 4 per RAM (new line) | not run | 32 injected, 32 masked, 0 failed, 42.6 s |
-| regs_egress, full list, seed 64, every bit of every egress copy | 3,093 at 85245b9 | 5,415 injected, 5,415 masked, 35.3 s |
-| make fault-short | 7 passed, ram_double_desc a known miss | 8 passed, 0 failed, 1 min 51 s (1,653 register flips) |
-| make tb-short | 24 of 24 | 24 of 24, 2 min 31 s |
+| ram_double_desc, short list, seed 47, 1 per RAM | 8 injected, 8 reported, failed 1: traffic did not drain, 5 to 18 frames never sent on every port | 8 injected, 8 reported, 0 failed, 44.8 s |
+| ram_double_desc, full list, seed 69, 3 per RAM | not run | 24 injected, 24 reported, 0 failed, 49.1 s |
+| ram_single_desc, full list, seed 72, 4 per RAM (new line) | not run | 32 injected, 32 masked, 0 failed, 48.3 s |
+| regs_egress, full list, seed 64, every bit of every egress copy | 3,093 at 85245b9 | 5,727 injected, 5,727 masked, 36.7 s |
+| make fault-short | 7 passed, ram_double_desc a known miss | 8 passed, 0 failed, 2 min 33 s (1,653 register flips) |
+| make tb-short | 24 of 24 | 24 of 24, 3 min 15 s with its build |
 
 ```
 before: [766.339 us] ERROR traffic did not drain within 600 us
@@ -224,17 +225,17 @@ before: [766.339 us] ERROR model: port 1: 18 frames never sent, first frame 5/4
 after:  summary RAM double flips  injected 24  masked 0  reported 24  unread 0  failed 0
 ```
 
-The enumeration found 288 groups and 5,795 bits per copy, against 262 and
+The enumeration found 288 groups and 5,899 bits per copy, against 262 and
 5,460 before. The 26 new groups are `u_code` (36 bits), `u_field` (27), and
-per port `u_tail` (14), `u_read` (2) and `u_stream` (15), and each head grew
+per port `u_tail` (14), `u_read` (2) and `u_stream` (28), and each head grew
 from 51 to 54 bits. The bench found them by their copy names, so it needed
 no change for that.
 
 The bench's counters check at the end of every run found no port counter
 moved by a skipped frame, as the specification gives, and ECC_LOG rose by
 exactly one uncorrectable read per skipped frame. Phase 9 of
-`tb/unit/egress_smoke` covers the cases that random injection does not reach
-on purpose: a single error, two in a row with 2,816 bytes returned as 1,024,
+`tb/unit/egress_smoke` (seeds 1 to 3 passed) covers on purpose the cases
+that random injection does not reach: a single error, two in a row with 2,816 bytes returned as 1,024,
 1,024 and 768, an abort descriptor before and after a skipped frame, an
 error on an abort descriptor and one on the last descriptor before the list
 runs empty. It failed on the RTL of 595418b (traffic did not drain, port 1
@@ -265,12 +266,15 @@ kept s1: 1.84 ns logic, 6.92 ns routing (g_port[5].u_reader.u_state -> u_engine.
 
 The unit grew by 1,420 LUT4, 168 CCU2C and 1,236 flip-flops. Both seeds
 stay 21 % above the 93.75 MHz fabric clock and miss 125 MHz, as before, by
-1.0 to 1.2 ns instead of 0.3 to 0.4 ns. The worst path of both seeds is the
-read engine's arbitration, which is unchanged, so the loss comes from the
-larger placement, not from a new path. Seeds 3 and 4 were not run. The
-whole image synthesized from the RTL of e2aab70 (`make synth`) had 49,150
-LUT4, 2,354 CCU2C, 46,896 flip-flops and 113 DP16KD. No whole-image
-synthesis of 595418b was run for comparison.
+0.76 and 0.81 ns instead of 0.41 and 0.44 ns. The worst path of both seeds
+is the read engine's arbitration, whose logic did not change, which points
+at the larger placement rather than a new path. Only the worst path of each
+seed was read, and seeds 3 and 4 were not run. The
+whole image synthesized from the RTL of 83f2760 (`make synth`, 11 min 6 s)
+had 49,337 LUT4, 2,354 CCU2C, 47,208 flip-flops and 113 DP16KD, and the
+netlist check passed with 288 groups and 5,899 bits (218 groups shared, 70
+voted in every copy, 15 reset synchronizers). No whole-image synthesis of
+595418b was run for comparison.
 
 Not run: the rest of the full list on this RTL, random start values, and
 double flips in two descriptors of one port within one list (the smoke test
