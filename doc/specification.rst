@@ -518,8 +518,10 @@ Releases stay in admission order, and the releases of a port add up to the
 holds with a skipped frame counted as unreleased until the release that
 passes its last byte. The reference model applies the same rule
 (``descriptor_lost()``), and phase 9 of ``tb/unit/egress_smoke`` checks each
-case above on port 1, release by release. The ring protocol model of section
-6.4 contains no descriptor errors.
+case above on port 1, release by release. The fault campaign's runs
+``ram_double_desc`` inject double-bit errors into the descriptor RAM of every
+port under traffic (``runs/fault_injection.md``, section 7). The ring
+protocol model of section 6.4 contains no descriptor errors.
 
 6.4 Ring protocol
 -----------------
