@@ -84,9 +84,9 @@ module psw_egress_reader (
         .clk (clk), .rst_n (rst_n), .d (state_d), .q (state_q));
 
     // stream position after the last good descriptor, and skipped frames
-    wire [3*30-1:0] stream_d, stream_q;
+    wire [3*28-1:0] stream_d, stream_q;
 
-    psw_tmr_reg #(.W(30), .SHARE(1)) u_stream (
+    psw_tmr_reg #(.W(28), .SHARE(1)) u_stream (
         .clk (clk), .rst_n (rst_n), .d (stream_d), .q (stream_q));
 
     wire [2:0] idx0;
@@ -114,13 +114,14 @@ module psw_egress_reader (
             wire        sabort, shared, carry, o_v, s_v;
             wire [1:0]  o_cnt, s_cnt;
             wire        o_eof, o_abort, s_eof, s_abort;
-            wire        lost, measured;
-            wire [13:0] gap, pos;
+            wire        lost, measured, gap_big;
+            wire [10:0] gap;
+            wire [13:0] pos;
 
             assign {st, dly, u_more, u_any, f_addr, f_left, f_rot, rel_size, rel_pend, u_idx, u_rot, u_left, u_drop,
                     v0, v1, infl, req, granted, arrives, sabort, shared, carry,
                     s_v, s_cnt, s_eof, s_abort, o_v, o_cnt, o_eof, o_abort} = state_q[k*W +: W];
-            assign {lost, measured, gap, pos} = stream_q[k*30 +: 30];
+            assign {lost, measured, gap_big, gap, pos} = stream_q[k*28 +: 28];
 
             // next state
             reg [1:0]  st_n, dly_n;
@@ -159,9 +160,10 @@ module psw_egress_reader (
             wire        settle  = lost && ((st == IDLE && !desc_ready[k]) || (st == DWAIT && !desc_ded));
             wire        measure = settle && !measured;
             wire        give    = settle && measured;
-            wire        gap_big = gap[13:11] != 3'd0 || (gap[10] && gap[9:0] != 10'd0);
 
-            assign stream_d[k*30 +: 30] = {lost_n, measure, behind, pos_n};
+            assign stream_d[k*28 +: 28] = {lost_n, measure,
+                                           behind[13:11] != 3'd0 || (behind[10] && behind[9:0] != 10'd0),
+                                           behind[10:0], pos_n};
 
             // Two word slots in a chain: a returned word lands in the landing
             // register (v1) and moves on to the current word (v0) in a cycle
@@ -321,8 +323,8 @@ module psw_egress_reader (
 
                 // skipped frames
                 if (give) begin
-                    rel_pend_n = gap != 14'd0;
-                    rel_size_n = gap_big ? 11'd1024 : gap[10:0];
+                    rel_pend_n = gap_big || gap != 11'd0;
+                    rel_size_n = gap_big ? 11'd1024 : gap;
                     pos_n      = gap_big ? pos + 14'd1024 : target;
                     lost_n     = gap_big;
                 end
