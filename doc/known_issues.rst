@@ -104,7 +104,9 @@ The missed targets are given in the next table.
        register at each ring's read port costs one cycle of latency (bound
        9.83 us with the ingress input buffer's cycles). With the descriptor
        error handling of commit 83f2760 the unit has 1,420 LUT4 more, and
-       seeds 1 and 2 reached 114.21 and 113.46 MHz with the same worst path.
+       seeds 1, 2 and 4 reached 114.21, 113.46 and 113.57 MHz. The worst
+       path of seed 4 is the reader's registered distance to the end of
+       skipped frames, level with the arbitration.
      - runs/egress_ooc.md, runs/egress_area.md, runs/fault_injection.md
    * - T8
      - A double-bit error drops the frame that holds the word, and only that
