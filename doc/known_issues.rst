@@ -104,9 +104,11 @@ The missed targets are given in the next table.
        register at each ring's read port costs one cycle of latency (bound
        9.83 us with the ingress input buffer's cycles). With the descriptor
        error handling of commit 83f2760 the unit has 1,420 LUT4 more, and
-       seeds 1, 2 and 4 reached 114.21, 113.46 and 113.57 MHz. The worst
-       path of seed 4 is the reader's registered distance to the end of
-       skipped frames, level with the arbitration.
+       seeds 1 to 4 reached 114.21, 113.46, 102.79 and 113.57 MHz. The
+       worst paths of seeds 3 and 4 are new: the descriptor FIFO's
+       not-empty compare routed into the reader's return of skipped space,
+       and that return's registered distance. Registering the not-empty flag
+       in the FIFO is the next step and was not run.
      - runs/egress_ooc.md, runs/egress_area.md, runs/fault_injection.md
    * - T8
      - A double-bit error drops the frame that holds the word, and only that

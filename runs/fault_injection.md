@@ -252,37 +252,48 @@ test, 14-bit subtract, piece select, release size, 9.24 ns). Commit 83f2760
 registers the distance one cycle before each release, so a piece of 1,024
 bytes now takes two cycles.
 
-| Run | RTL | LUT4 | CCU2C | FF | Seed 1 | Seed 2 | Seed 4 | Worst path |
-|---|---|---|---|---|---|---|---|---|
-| base | 595418b | 11,229 | 331 | 11,454 | 118.43 | 118.96 (e3388d1) | 118.51 (e216571) | reader state into its own copy |
-| first | e2aab70 | 12,531 | 499 | 12,378 | 108.19 | stopped | not run | reader's skipped-space subtract into the release size |
-| kept | 83f2760 | 12,649 | 499 | 12,690 | 114.21 | 113.46 | 113.57 | s1, s2: engine arbitration from a reader's request; s4: the reader's distance subtract and compare into `u_stream` |
-| tried | aa5db4a | 12,639 | 499 | 12,738 | 96.17 | not run | 105.01 | s1: descriptor FIFO pop, routed 35 columns away and back into the read pointer; s4: FIFO write pointer through its not-empty compare into `u_stream` (9.52 ns) |
+| Run | RTL | LUT4 | CCU2C | FF | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Worst path |
+|---|---|---|---|---|---|---|---|---|---|
+| base | 595418b | 11,229 | 331 | 11,454 | 118.43 | 118.96 (e3388d1) | 121.08 (e3388d1) | 118.51 (e216571) | reader state into its own copy |
+| first | e2aab70 | 12,531 | 499 | 12,378 | 108.19 | stopped | not run | not run | reader's skipped-space subtract into the release size |
+| kept | 83f2760 | 12,649 | 499 | 12,690 | 114.21 | 113.46 | 102.79 | 113.57 | s1, s2: engine arbitration from a reader's request; s3: FIFO read pointer through its not-empty compare into the reader's `u_stream`; s4: the reader's distance subtract and compare into `u_stream` |
+| tried | aa5db4a | 12,639 | 499 | 12,738 | 96.17 | not run | not run | 105.01 | s1: descriptor FIFO pop, routed 35 columns away and back into the read pointer; s4: FIFO write pointer through its not-empty compare into `u_stream` (9.52 ns) |
 
-The base figures of seeds 2 and 4 come from runs/egress_ooc.md, on RTL of
-the same unit size. Frequencies are in MHz.
+The base figures of seeds 2 to 4 come from runs/egress_ooc.md, on RTL of
+the same unit size. Frequencies are in MHz, and no seed reported a hold
+violation.
 
 ```
 kept s1: ERROR: Max frequency for clock 'clk': 114.21 MHz (FAIL at 125.00 MHz)
 kept s2: ERROR: Max frequency for clock 'clk': 113.46 MHz (FAIL at 125.00 MHz)
+kept s3: ERROR: Max frequency for clock 'clk': 102.79 MHz (FAIL at 125.00 MHz)
 kept s1: 1.84 ns logic, 6.92 ns routing (g_port[5].u_reader.u_state -> u_engine.u_state)
 ```
 
-The unit grew by 1,420 LUT4, 168 CCU2C and 1,236 flip-flops. The three
-seeds stay 21 % above the 93.75 MHz fabric clock and miss 125 MHz, as
+The unit grew by 1,420 LUT4, 168 CCU2C and 1,236 flip-flops. Seeds 1, 2
+and 4 stay 21 % above the 93.75 MHz fabric clock and miss 125 MHz, as
 before, by 0.76 to 0.81 ns instead of 0.41 to 0.44 ns. On seeds 1 and 2 the
 worst path is the read engine's arbitration, whose logic did not change. On
 seed 4 it is the reader's registered distance (state vote, target select,
 14-bit subtract, piece compare, 8.81 ns), level with the arbitration of the
 other seeds. Commit aa5db4a registered the whole distance to take the
-compare off that path, and its seed 1 fell to 96.17 MHz on the descriptor
-FIFO's pop (pointer vote, list-not-empty compare, pop, read pointer
-increment, 7.93 of 10.40 ns routing), which the change did not touch, and
-its seed 4 to 105.01 MHz on the FIFO's not-empty compare into the reader's
-`u_stream`. It was reverted (11f56ed), and the RTL is that of 83f2760. Only the worst path of
-each seed was read, and seed 3 was not finished. The
-whole image synthesized from the RTL of 83f2760 (`make synth`, 11 min 6 s)
-had 49,337 LUT4, 2,354 CCU2C, 47,208 flip-flops and 113 DP16KD, and the
+compare off that path. Its seed 1 fell to 96.17 MHz on the descriptor FIFO's
+pop (pointer vote, not-empty compare, pop, read pointer increment, 7.93 of
+10.40 ns routing), which the change did not touch, and its seed 4 to 105.01
+MHz on the FIFO's not-empty compare into the reader's `u_stream`. It was
+reverted (11f56ed), and the RTL is that of 83f2760.
+
+Seed 3 of 83f2760, run last, fell to 102.79 MHz, 9.6 % above the fabric
+clock, on a path that the change added: the descriptor FIFO's read pointer
+vote and not-empty compare, routed from the FIFO to the reader, into the
+list-empty test of the return and the reader's `lost` (9.73 ns, 8.07 ns of
+it routing). The same compare limits both seeds of aa5db4a. Making the
+not-empty flag a register of the FIFO, computed from the next pointers,
+would take the compare off these paths. That was not done or run. Only the
+worst path of each seed was read.
+
+The whole image synthesized from the RTL of 83f2760 (`make synth`, 11 min
+6 s) had 49,337 LUT4, 2,354 CCU2C, 47,208 flip-flops and 113 DP16KD, and the
 netlist check passed with 288 groups and 5,899 bits (218 groups shared, 70
 voted in every copy, 15 reset synchronizers). No whole-image synthesis of
 595418b was run for comparison.
