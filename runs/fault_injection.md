@@ -39,7 +39,9 @@ frame dropped with status 7 is given to `rx_lost()`. A table entry is given to
 before the commit that the access serves. A descriptor with the abort status
 names the frame through the admission order of its port, and the frame is
 given to `frame_aborted()`, as a staging fault when the flip was in staging.
-Every frame sent with TX_ER must carry a bad FCS.
+An uncorrectable read of a descriptor RAM is given to `descriptor_lost()`
+in the fabric cycle of its `ecc_ded` pulse (section 7). Every frame sent
+with TX_ER must carry a bad FCS.
 
 A header flip inverts one bit of the 8-byte internal header in `bus_data` for
 the one fabric cycle in which the head beat is taken by the realigner. The
@@ -112,7 +114,7 @@ The three reset findings below were fixed after this campaign: the
 asynchronous FIFOs clear their per-copy synchronizers by the vote of the
 reset copies, and the queue manager acknowledges on the voted reset. The
 reruns are recorded in runs/reset_copies.md (every reset flop flip masked).
-The descriptor finding is still open.
+The descriptor finding was closed later (section 7).
 
 A flip of a reset synchronizer flop of the transmit domain is not masked.
 `u_ctrl.u_rst.u_tx.u_copy0` bit 1 flipped at fabric cycle 6,297 (67.179 us,
@@ -181,3 +183,121 @@ the campaign fails. It ended `3 passed, 0 failed` in 1 min 30 s.
   failure each and say nothing of the flips after it.
 - The top-level tests did not yet pass on this core at the time of the runs,
   so the scoreboard's checks cover the traffic mix of section 1 only.
+
+## 7 Descriptor double-bit errors
+
+The descriptor finding of section 4 had one cause in the RTL. The transmit
+reader waited in its descriptor state for as long as the head's error flag
+was set, because a descriptor with a double-bit error has no usable length
+and the reader kept no position of its own from which to return the frame's
+space. The decoder reloads each port's head every eight cycles from the same
+registered word, so the flag never cleared and the port stopped until a
+fabric reset. The specification already gave a stream position to the
+reader, but it had not been built.
+
+The reader now keeps the stream position and a flag of skipped frames
+(`u_stream`), each descriptor FIFO its tail (`u_tail`), and the head carries
+the full start (specification, section 6.3.1). A descriptor with a
+double-bit error skips its frame, and the space comes back up to the next
+good descriptor's start, or up to the tail once the list is empty, in
+releases of at most 1,024 bytes. The reference model got
+`descriptor_lost()`, and the fault bench calls it on every uncorrectable
+descriptor read. The same commits triplicated the decoder's picked word and
+decoded fields (`u_code`, `u_field`) and the FIFO's load flag (`u_read`).
+
+The runs below used `+verilator+rand+reset+0`. The before column is the
+build of commit 595418b, the after column that of commit 83f2760 (the
+reader as kept, section 7.1). The same runs also passed on e2aab70, whose
+reader released in the cycle of its subtract.
+
+| Run | Before (595418b) | After (83f2760) |
+|---|---|---|
+| ram_double_desc, short list, seed 47, 1 per RAM | 8 injected, 8 reported, failed 1: traffic did not drain, 5 to 18 frames never sent on every port | 8 injected, 8 reported, 0 failed, 44.8 s |
+| ram_double_desc, full list, seed 69, 3 per RAM | not run | 24 injected, 24 reported, 0 failed, 49.1 s |
+| ram_single_desc, full list, seed 72, 4 per RAM (new line) | not run | 32 injected, 32 masked, 0 failed, 48.3 s |
+| regs_egress, full list, seed 64, every bit of every egress copy | 3,093 at 85245b9 | 5,727 injected, 5,727 masked, 36.7 s |
+| make fault-short | 7 passed, ram_double_desc a known miss | 8 passed, 0 failed, 2 min 33 s (1,653 register flips) |
+| make tb-short | 24 of 24 | 24 of 24, 3 min 15 s with its build |
+
+```
+before: [766.339 us] ERROR traffic did not drain within 600 us
+before: [766.339 us] ERROR model: port 1: 18 frames never sent, first frame 5/4
+after:  summary RAM double flips  injected 24  masked 0  reported 24  unread 0  failed 0
+```
+
+The enumeration found 288 groups and 5,899 bits per copy, against 262 and
+5,460 before. The 26 new groups are `u_code` (36 bits), `u_field` (27), and
+per port `u_tail` (14), `u_read` (2) and `u_stream` (28), and each head grew
+from 51 to 54 bits. The bench found them by their copy names, so it needed
+no change for that.
+
+The bench's counters check at the end of every run found no port counter
+moved by a skipped frame, as the specification gives, and ECC_LOG rose by
+exactly one uncorrectable read per skipped frame. Phase 9 of
+`tb/unit/egress_smoke` (seeds 1 to 3 passed) covers on purpose the cases
+that random injection does not reach: a single error, two in a row with 2,816 bytes returned as 1,024,
+1,024 and 768, an abort descriptor before and after a skipped frame, an
+error on an abort descriptor and one on the last descriptor before the list
+runs empty. It failed on the RTL of 595418b (traffic did not drain, port 1
+free space 11,306) and on a planted stream position 16 bytes ahead, where
+the reader's simulation check reported every descriptor.
+
+### 7.1 Cost
+
+The egress unit was run out of context (`flow/ooc.sh`, 125 MHz, as
+`make egress-ooc` calls it) before and after. The first version computed the
+distance to the skipped frames' end and released it in the same cycle, and
+that subtract became the worst path of seed 1 (reader state vote, list-empty
+test, 14-bit subtract, piece select, release size, 9.24 ns). Commit 83f2760
+registers the distance one cycle before each release, so a piece of 1,024
+bytes now takes two cycles.
+
+| Run | RTL | LUT4 | CCU2C | FF | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Worst path |
+|---|---|---|---|---|---|---|---|---|---|
+| base | 595418b | 11,229 | 331 | 11,454 | 118.43 | 118.96 (e3388d1) | 121.08 (e3388d1) | 118.51 (e216571) | reader state into its own copy |
+| first | e2aab70 | 12,531 | 499 | 12,378 | 108.19 | stopped | not run | not run | reader's skipped-space subtract into the release size |
+| kept | 83f2760 | 12,649 | 499 | 12,690 | 114.21 | 113.46 | 102.79 | 113.57 | s1, s2: engine arbitration from a reader's request; s3: FIFO read pointer through its not-empty compare into the reader's `u_stream`; s4: the reader's distance subtract and compare into `u_stream` |
+| tried | aa5db4a | 12,639 | 499 | 12,738 | 96.17 | not run | not run | 105.01 | s1: descriptor FIFO pop, routed 35 columns away and back into the read pointer; s4: FIFO write pointer through its not-empty compare into `u_stream` (9.52 ns) |
+
+The base figures of seeds 2 to 4 come from runs/egress_ooc.md, on RTL of
+the same unit size. Frequencies are in MHz, and no seed reported a hold
+violation.
+
+```
+kept s1: ERROR: Max frequency for clock 'clk': 114.21 MHz (FAIL at 125.00 MHz)
+kept s2: ERROR: Max frequency for clock 'clk': 113.46 MHz (FAIL at 125.00 MHz)
+kept s3: ERROR: Max frequency for clock 'clk': 102.79 MHz (FAIL at 125.00 MHz)
+kept s1: 1.84 ns logic, 6.92 ns routing (g_port[5].u_reader.u_state -> u_engine.u_state)
+```
+
+The unit grew by 1,420 LUT4, 168 CCU2C and 1,236 flip-flops. Seeds 1, 2
+and 4 stay 21 % above the 93.75 MHz fabric clock and miss 125 MHz, as
+before, by 0.76 to 0.81 ns instead of 0.41 to 0.44 ns. On seeds 1 and 2 the
+worst path is the read engine's arbitration, whose logic did not change. On
+seed 4 it is the reader's registered distance (state vote, target select,
+14-bit subtract, piece compare, 8.81 ns), level with the arbitration of the
+other seeds. Commit aa5db4a registered the whole distance to take the
+compare off that path. Its seed 1 fell to 96.17 MHz on the descriptor FIFO's
+pop (pointer vote, not-empty compare, pop, read pointer increment, 7.93 of
+10.40 ns routing), which the change did not touch, and its seed 4 to 105.01
+MHz on the FIFO's not-empty compare into the reader's `u_stream`. It was
+reverted (11f56ed), and the RTL is that of 83f2760.
+
+Seed 3 of 83f2760, run last, fell to 102.79 MHz, 9.6 % above the fabric
+clock, on a path that the change added: the descriptor FIFO's read pointer
+vote and not-empty compare, routed from the FIFO to the reader, into the
+list-empty test of the return and the reader's `lost` (9.73 ns, 8.07 ns of
+it routing). The same compare limits both seeds of aa5db4a. Making the
+not-empty flag a register of the FIFO, computed from the next pointers,
+would take the compare off these paths. That was not done or run. Only the
+worst path of each seed was read.
+
+The whole image synthesized from the RTL of 83f2760 (`make synth`, 11 min
+6 s) had 49,337 LUT4, 2,354 CCU2C, 47,208 flip-flops and 113 DP16KD, and the
+netlist check passed with 288 groups and 5,899 bits (218 groups shared, 70
+voted in every copy, 15 reset synchronizers). No whole-image synthesis of
+595418b was run for comparison.
+
+Not run: the rest of the full list on this RTL, random start values, and
+double flips in two descriptors of one port within one list (the smoke test
+covers that case by hand). The ring protocol model has no descriptor errors.
