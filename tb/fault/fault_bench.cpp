@@ -63,6 +63,9 @@ Harness::Harness(tb::Bench& bench, Targets& targets) : b(bench), t(targets), rng
     stats_sec_  = net(".u_stats", "ecc_sec");
     stats_ded_  = net(".u_stats", "ecc_ded");
     free_       = t.find_group("u_egress.u_qm.u_free");
+    cq_ptr_     = t.find_group("u_ingress.u_commit.u_cq_ptr");
+    cq_pop_     = net(".u_commit", "cq_pop");
+    cq_head_    = net(".u_commit", "cq_head");
 
     rx_rams_.fill(-1);
     for (size_t i = 0; i < t.rams.size(); ++i) {
@@ -363,6 +366,128 @@ void Harness::check_writes(int ram_index)
 }
 
 // ============================================================================
+// Held flops
+// ============================================================================
+
+void Harness::hold_bit(uint8_t* data, unsigned bit, uint64_t cycles)
+{
+    if (!holding())
+        holds_.clear();
+    Hold hold;
+    hold.data  = data;
+    hold.bit   = bit;
+    hold.value = get_bit(data, bit);
+    hold.until = fabric_cycle() + cycles;
+    holds_.push_back(hold);
+}
+
+// ============================================================================
+// Commit-order queue
+// ============================================================================
+
+void Harness::queue_arm(unsigned copy, unsigned count, unsigned positions, bool planted)
+{
+    queue_covered.clear();
+    queue_arm_.active    = positions > 0 && copy < t.queues.size();
+    queue_arm_.copy      = copy;
+    queue_arm_.count     = count;
+    queue_arm_.positions = positions;
+    queue_arm_.planted   = planted;
+}
+
+unsigned Harness::queue_outstanding() const
+{
+    unsigned open = 0;
+    for (const auto& shot : queue_shots)
+        open += !shot.read && !shot.unread;
+    return open;
+}
+
+// Values are those of the cycle that ends at this edge. A write seen here
+// lands during this edge's evaluation, and a pop seen here takes the head
+// that cq_head shows now.
+void Harness::queue_edge()
+{
+    if (t.queues.size() != 3 || !cq_ptr_ || !cq_pop_ || !cq_head_)
+        return;
+
+    // pops: the voted read pointer is the entry taken
+    if (*cq_pop_ & 1) {
+        unsigned rd = 0;
+        for (unsigned bit = 9; bit < 18; ++bit) {
+            unsigned votes = 0;
+            for (unsigned k = 0; k < 3; ++k)
+                votes += get_bit(cq_ptr_->copy[k], bit);
+            rd |= unsigned(votes >= 2) << (bit - 9);
+        }
+        unsigned address = rd & 0xFF;
+        uint32_t head = uint32_t(get_value(cq_head_, 23));
+        for (auto& shot : queue_shots) {
+            if (shot.address != address || shot.read || shot.unread)
+                continue;
+            const QueueRam& queue = t.queues[shot.copy];
+            if (std::memcmp(queue.word(address), shot.planted.data(), queue.stride) != 0) {
+                shot.unread = true;
+                continue;
+            }
+            shot.read = true;
+            if (head != shot.data) {
+                shot.wrong = true;
+                error("commit-order queue copy %u word %u: the packer took 0x%06X, 0x%06X was written",
+                      shot.copy, address, head, shot.data);
+            }
+        }
+    }
+
+    // writes: a shot still open on the word is rewritten unread
+    const QueueRam& queue = t.queues[queue_arm_.copy];
+    int address = queue.writing();
+    if (address < 0)
+        return;
+    for (auto& shot : queue_shots)
+        if (shot.address == unsigned(address) && !shot.read && !shot.unread)
+            shot.unread = true;
+    if (queue_arm_.active && !queue_covered.count(unsigned(address)))
+        b.sim->at(b.sim->now() + 1, [this, address] { queue_plant(unsigned(address)); });
+}
+
+void Harness::queue_plant(unsigned address)
+{
+    if (!queue_arm_.active || queue_covered.count(address))
+        return;
+    const QueueRam& queue = t.queues[queue_arm_.copy];
+    uint8_t* word = queue.word(address);
+
+    QueueShot shot;
+    shot.copy    = queue_arm_.copy;
+    shot.address = address;
+    shot.data    = uint32_t(get_value(word, 23));
+    shot.when    = b.sim->now();
+    shot.cycle   = fabric_cycle();
+
+    // the planted run flips data bits only, so the decoder cannot mend them
+    unsigned span = queue_arm_.planted ? 23 : queue.width;
+    while (shot.bits.size() < queue_arm_.count) {
+        unsigned bit = unsigned(rng() % span);
+        if (std::find(shot.bits.begin(), shot.bits.end(), bit) == shot.bits.end())
+            shot.bits.push_back(bit);
+    }
+    for (unsigned bit : shot.bits)
+        flip_bit(word, bit);
+    if (queue_arm_.planted) {
+        uint8_t* other = t.queues[(queue_arm_.copy + 1) % 3].word(address);
+        for (unsigned bit : shot.bits)
+            flip_bit(other, bit);
+    }
+    shot.planted.assign(word, word + queue.stride);
+    queue_shots.push_back(shot);
+    queue_covered.insert(address);
+    if (queue_covered.size() >= queue_arm_.positions)
+        queue_arm_.active = false;
+    b.sim->dirty();
+}
+
+// ============================================================================
 // Taps
 // ============================================================================
 
@@ -385,6 +510,20 @@ void Harness::fabric_edge()
 
     for (int ram : fabric_rams_)
         check_writes(ram);
+    queue_edge();
+
+    if (holding()) {
+        std::vector<Hold> holds = holds_;
+        b.sim->at(b.sim->now() + 1, [this, holds] {
+            for (const Hold& hold : holds)
+                if (get_bit(hold.data, hold.bit) != hold.value) {
+                    flip_bit(hold.data, hold.bit);
+                    b.sim->dirty();
+                }
+        });
+    } else {
+        holds_.clear();
+    }
 
     if (dut->ev_commit_valid)
         on_commit(dut->ev_commit_port, dut->ev_commit_seq, dut->ev_commit_len, dut->ev_commit_mask);

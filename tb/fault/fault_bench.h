@@ -120,6 +120,33 @@ public:
     bool header_corrupted() const { return header_done_; }
     std::string header_note;
 
+    // Flops held at their present value for some fabric cycles, for the
+    // planted runs of the per-copy and single flops.
+    void hold_bit(uint8_t* data, unsigned bit, uint64_t cycles);
+    bool holding() const { return !holds_.empty() && fabric_cycle() < holds_.front().until; }
+
+    // Commit-order queue: every write of one copy's RAM gets its own flip
+    // until the given number of addresses is covered. A shot is judged when
+    // the packer pops its entry, whose decoded head must equal the entry as
+    // written. planted: the same bits are flipped in the next copy as well.
+    struct QueueShot {
+        unsigned copy = 0;
+        unsigned address = 0;
+        std::vector<unsigned> bits;
+        uint32_t data = 0;              // entry as written, before the flip
+        std::vector<uint8_t> planted;   // word right after the flip
+        Time     when = 0;
+        uint64_t cycle = 0;
+        bool     read = false;
+        bool     unread = false;        // rewritten or restored before the pop
+        bool     wrong = false;
+    };
+    void queue_arm(unsigned copy, unsigned count, unsigned positions, bool planted);
+    bool queue_armed() const { return queue_arm_.active; }
+    unsigned queue_outstanding() const;
+    std::vector<QueueShot> queue_shots;
+    std::set<unsigned>     queue_covered;
+
     // egress free space of port p, voted from the queue manager's copies
     unsigned free_space(unsigned port) const;
 
@@ -155,6 +182,8 @@ private:
     void on_commit(unsigned port, uint16_t sequence, unsigned length, uint8_t mask);
     void on_descriptor(unsigned port, bool abort);
     void on_tx(unsigned port, const tb::TxFrame& frame);
+    void queue_edge();
+    void queue_plant(unsigned address);
 
     const uint8_t* net(const char* scope_suffix, const char* name, unsigned* width = nullptr);
 
@@ -190,6 +219,26 @@ private:
     uint8_t*       bus_data_ = nullptr;
     bool           ded_seen_fwd_ = false;
     std::vector<int> fabric_rams_, tx_rams_, reg_rams_;
+
+    struct Hold {
+        uint8_t* data = nullptr;
+        unsigned bit = 0;
+        bool     value = false;
+        uint64_t until = 0;
+    };
+    std::vector<Hold> holds_;
+
+    struct QueueArm {
+        bool     active = false;
+        unsigned copy = 0;
+        unsigned count = 1;
+        unsigned positions = 0;
+        bool     planted = false;
+    };
+    QueueArm       queue_arm_;
+    const Group*   cq_ptr_ = nullptr;
+    const uint8_t* cq_pop_ = nullptr;
+    const uint8_t* cq_head_ = nullptr;
     std::array<int, tb::kPorts> rx_rams_{};
 };
 

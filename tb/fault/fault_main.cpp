@@ -35,6 +35,8 @@ struct Config {
     int      copy = -1;
     unsigned per_ram = 3;
     unsigned headers = 8;
+    unsigned count = 1;         // bits per queue injection
+    unsigned positions = 256;   // queue addresses per copy
     bool     plant = false;
     bool     verbose = false;
 };
@@ -62,10 +64,12 @@ bool enumerate(const Targets& t)
     std::map<std::string, Unit> units;
     unsigned resets = 0;
     for (const auto& g : t.groups) {
-        if (g.reset) {
+        if (g.kind == Kind::reset) {
             ++resets;
             continue;
         }
+        if (g.kind != Kind::regs)
+            continue;
         ++units[g.unit].groups;
         units[g.unit].bits += g.width;
     }
@@ -76,11 +80,28 @@ bool enumerate(const Targets& t)
         std::printf("  %-34s %7u %9u\n", u.first.c_str(), u.second.groups, u.second.bits);
         groups += u.second.groups;
     }
-    std::printf("  %-34s %7u %9u\n", "total", groups, t.bits_per_copy(false));
-    std::printf("  reset synchronizer groups %u, flops per copy %u\n", resets, t.bits_per_copy(true));
+    std::printf("  %-34s %7u %9u\n", "total", groups, t.bits_per_copy(Kind::regs));
+    std::printf("  reset synchronizer groups %u, flops per copy %u\n", resets, t.bits_per_copy(Kind::reset));
     for (const auto& g : t.groups)
-        if (g.reset)
+        if (g.kind == Kind::reset)
             std::printf("    %s\n", g.name.c_str());
+
+    // flops outside psw_tmr_copy and psw_rst_sync
+    std::printf("  %-8s %7s %9s %7s  (flops of all copies)\n", "class", "groups", "bits/copy", "flops");
+    for (Kind kind : {Kind::stage, Kind::sync, Kind::cross, Kind::queue, Kind::single}) {
+        unsigned count = 0, flops = 0;
+        for (const auto& g : t.groups)
+            if (g.kind == kind) {
+                ++count;
+                flops += g.width * g.copies;
+            }
+        std::printf("  %-8s %7u %9u %7u\n", kind_name(kind), count, t.bits_per_copy(kind), flops);
+        if (!count)
+            error("enumeration found no %s flops", kind_name(kind));
+    }
+    for (const auto& g : t.groups)
+        if (g.kind != Kind::regs && g.kind != Kind::reset)
+            std::printf("    %-6s %-56s %3u x %u\n", kind_name(g.kind), g.name.c_str(), g.width, g.copies);
 
     std::printf("  %-44s %4s %6s %6s\n", "RAM", "r", "words", "bits");
     std::array<unsigned, kRams> per_number{};
@@ -97,6 +118,18 @@ bool enumerate(const Targets& t)
     for (unsigned r = 0; r < kRams; ++r)
         if (!per_number[r])
             error("no RAM instance found for ECC_LOG number %u", r);
+
+    // the commit-order queue has no ECC_LOG number and is found apart
+    for (const auto& queue : t.queues) {
+        std::printf("  %-44s copy %u %6u %6u\n", queue.name.c_str(), queue.copy, queue.words, queue.width);
+        if (!queue.write || !queue.write_addr)
+            error("%s: write stage not public", queue.name.c_str());
+    }
+    if (t.queues.size() != 3 || t.queues[0].copy != 0 || t.queues[1].copy != 1 || t.queues[2].copy != 2)
+        error("commit-order queue: %zu copies found, 3 expected", t.queues.size());
+    if (!t.find_group("u_ingress.u_commit.u_cq_ptr"))
+        error("commit-order queue pointers u_ingress.u_commit.u_cq_ptr not found");
+
     if (groups == 0 || resets == 0 || t.rams.empty())
         error("enumeration found %u register groups, %u reset groups, %zu RAMs", groups, resets,
               t.rams.size());
@@ -119,6 +152,20 @@ struct Done {
     Flip     flip;
 };
 
+// +kind takes a comma-separated list of classes
+bool in_list(const std::string& list, const std::string& item)
+{
+    size_t start = 0;
+    for (;;) {
+        size_t comma = list.find(',', start);
+        if (list.compare(start, comma == std::string::npos ? std::string::npos : comma - start, item) == 0)
+            return true;
+        if (comma == std::string::npos)
+            return false;
+        start = comma + 1;
+    }
+}
+
 std::vector<Flip> register_targets(const Targets& t, const Config& config)
 {
     std::vector<Flip> flips;
@@ -128,9 +175,10 @@ std::vector<Flip> register_targets(const Targets& t, const Config& config)
             continue;
         if (config.unit_prefix && g.name.rfind(config.unit, 0) != 0)
             continue;
-        if ((config.kind == "regs" && g.reset) || (config.kind == "reset" && !g.reset))
+        if (config.kind.empty() ? g.kind != Kind::regs && g.kind != Kind::reset
+                                : !in_list(config.kind, kind_name(g.kind)))
             continue;
-        for (unsigned k = 0; k < 3; ++k) {
+        for (unsigned k = 0; k < g.copies; ++k) {
             if (config.copy >= 0 && int(k) != config.copy)
                 continue;
             if (g.reset || !sample) {
@@ -166,22 +214,27 @@ void print_flip(const char* what, const Done& d)
 // A flop of a reset synchronizer asserts reset copy k at once. Evaluating the
 // model right after the flip, with no clock edge, shows whether any other
 // copy was cleared with it.
-bool reset_flip(Harness& h, const Flip& flip, unsigned& copies_cleared)
+// A planted run flips the same flop of the next copy as well and leaves the
+// verdict to the scoreboard.
+bool reset_flip(Harness& h, const Flip& flip, unsigned& copies_cleared, bool planted)
 {
     std::vector<std::vector<uint8_t>> before;
     for (const auto& g : h.t.groups)
-        for (unsigned k = 0; k < 3; ++k)
-            before.emplace_back(g.copy[k], g.copy[k] + (g.width + 7) / 8);
+        if (g.kind == Kind::regs)
+            for (unsigned k = 0; k < 3; ++k)
+                before.emplace_back(g.copy[k], g.copy[k] + (g.width + 7) / 8);
 
     flip_bit(flip.group->copy[flip.copy], flip.bit);
+    if (planted)
+        flip_bit(flip.group->copy[(flip.copy + 1) % 3], flip.bit);
     h.b.dut->eval();
 
     bool ok = true;
     copies_cleared = 0;
     size_t n = 0;
     for (const auto& g : h.t.groups)
-        for (unsigned k = 0; k < 3; ++k, ++n) {
-            if (g.reset)
+        for (unsigned k = 0; k < 3 && g.kind == Kind::regs; ++k, ++n) {
+            if (planted)
                 continue;
             bool same = equal_bits(before[n].data(), g.copy[k], g.width);
             if (k == flip.copy)
@@ -234,18 +287,29 @@ void run_registers(Harness& h, const Config& config, Tally& tally, Tally& resets
 
         ++target.injected;
         bool ok = true;
-        if (flip.group->reset && flip.bit == 1) {
+        // bit 1 of a synchronizer chain and a local stage are the reset copy itself
+        Kind kind = flip.group->kind;
+        if ((kind == Kind::reset && flip.bit == 1) || kind == Kind::stage) {
             unsigned cleared = 0;
-            ok = reset_flip(h, flip, cleared);
+            ok = reset_flip(h, flip, cleared, config.plant && kind == Kind::stage);
             if (config.verbose)
                 note("reset copy %u cleared %u register copies", flip.copy, cleared);
         } else {
             flip_bit(flip.group->copy[flip.copy], flip.bit);
             b.sim->dirty();
         }
-        if (config.plant && !flip.group->reset) {
+        if (config.plant && !flip.group->reset && flip.group->copies == 3) {
             flip_bit(flip.group->copy[(flip.copy + 1) % 3], flip.bit);
             b.sim->dirty();
+        }
+        // Flops that are loaded afresh every cycle, or kept once, would drop
+        // a planted flip at once, so their planted flips are held for 2,000
+        // fabric cycles.
+        if (config.plant && !flip.group->reset && kind != Kind::regs) {
+            h.hold_bit(flip.group->copy[flip.copy], flip.bit, 2000);
+            if (flip.group->copies == 3)
+                h.hold_bit(flip.group->copy[(flip.copy + 1) % 3], flip.bit, 2000);
+            b.sim->run_until([&h] { return !h.holding(); }, 100 * kUs);
         }
 
         const Group* group = flip.group;
@@ -702,6 +766,80 @@ void run_headers(Harness& h, const Config& config, Tally& tally)
     }
 }
 
+// ============================================================================
+// Commit-order queue
+// ============================================================================
+
+// Every write of the chosen copy is flipped until each of the queue's
+// addresses has been hit once, with the traffic running, and each flipped
+// entry is judged when the packer pops it.
+void run_queue(Harness& h, const Config& config, Tally& tally)
+{
+    tb::Bench& b = h.b;
+    if (h.t.queues.size() != 3 || !h.t.find_group("u_ingress.u_commit.u_cq_ptr")) {
+        error("commit-order queue: %zu copies or its pointers not found", h.t.queues.size());
+        ++tally.failed;
+        return;
+    }
+    h.start_traffic(0.5, 2);
+    b.sim->run_for(30 * kUs);
+    unsigned errors = tb::error_count();
+
+    for (unsigned copy = 0; copy < 3; ++copy) {
+        if (config.copy >= 0 && int(copy) != config.copy)
+            continue;
+        size_t first = h.queue_shots.size();
+        h.queue_arm(copy, config.count, config.positions, config.plant);
+        bool covered = b.sim->run_until([&h] { return !h.queue_armed(); }, 10 * kMs);
+        bool judged = b.sim->run_until([&h] { return h.queue_outstanding() == 0; }, 1 * kMs);
+        if (!covered)
+            error("commit-order queue copy %u: %zu of %u addresses written in 10 ms", copy,
+                  h.queue_covered.size(), config.positions);
+        if (!judged)
+            error("commit-order queue copy %u: %u flipped entries not popped within 1 ms", copy,
+                  h.queue_outstanding());
+        h.queue_arm(copy, 0, 0, false);
+
+        unsigned read = 0, unread = 0, wrong = 0;
+        for (size_t i = first; i < h.queue_shots.size(); ++i) {
+            const auto& shot = h.queue_shots[i];
+            read += shot.read;
+            unread += shot.unread;
+            wrong += shot.wrong;
+            if (config.verbose || shot.wrong)
+                std::printf("    copy %u word %3u bits %s: %s at cycle %llu, %.3f us\n", shot.copy,
+                            shot.address,
+                            (std::to_string(shot.bits[0]) +
+                             (shot.bits.size() > 1 ? "," + std::to_string(shot.bits[1]) : "")).c_str(),
+                            shot.wrong ? "WRONG" : shot.read ? "popped, entry as written"
+                                                 : shot.unread ? "rewritten unread" : "not popped",
+                            (unsigned long long)shot.cycle, shot.when / 1e6);
+        }
+        unsigned shots = unsigned(h.queue_shots.size() - first);
+        std::printf("    %-44s copy %u: %u flips, %u addresses, %u popped, %u unread, %u wrong\n",
+                    h.t.queues[copy].name.c_str(), copy, shots, unsigned(h.queue_covered.size()), read,
+                    unread, wrong);
+        tally.injected += shots;
+        tally.masked += read - wrong;
+        tally.unread += unread;
+        tally.failed += wrong;
+        if (!covered || !judged)
+            ++tally.failed;
+        if (read == 0) {
+            error("commit-order queue copy %u: no flipped entry was popped", copy);
+            ++tally.failed;
+        }
+        if (tb::error_count() != errors)
+            break;
+    }
+
+    h.drain(600 * kUs);
+    if (tb::error_count() != errors && tally.failed == 0) {
+        error("errors after the queue flips, while the traffic drained");
+        ++tally.failed;
+    }
+}
+
 }  // namespace
 
 // ============================================================================
@@ -734,12 +872,31 @@ int main(int argc, char** argv)
         config.per_ram = unsigned(std::atoi(value.c_str()));
     if (plus_arg(argc, argv, "headers", value))
         config.headers = unsigned(std::atoi(value.c_str()));
+    if (plus_arg(argc, argv, "count", value))
+        config.count = unsigned(std::atoi(value.c_str()));
+    if (plus_arg(argc, argv, "positions", value))
+        config.positions = unsigned(std::atoi(value.c_str()));
     config.plant   = plus_arg(argc, argv, "plant", value) && value == "1";
     config.verbose = plus_arg(argc, argv, "verbose", value) && value == "1";
     options.test   = config.test;
 
     const char* known[] = {"enumerate", "regs_sample", "regs_full", "ram_single", "ram_double",
-                           "bus_header"};
+                           "bus_header", "queue"};
+    for (size_t start = 0; !config.kind.empty() && start <= config.kind.size();) {
+        size_t comma = config.kind.find(',', start);
+        std::string item = config.kind.substr(start, comma == std::string::npos ? std::string::npos : comma - start);
+        Kind kind;
+        if (!kind_from(item, kind)) {
+            std::printf("FAIL %s (no such flop class %s)\n", config.test.c_str(), item.c_str());
+            return 1;
+        }
+        start = comma == std::string::npos ? config.kind.size() + 1 : comma + 1;
+    }
+    if (config.test == "queue" && (config.count < 1 || config.count > 2 || config.positions < 1 ||
+                                   config.positions > 256)) {
+        std::printf("FAIL queue (count %u, positions %u)\n", config.count, config.positions);
+        return 1;
+    }
     if (std::find_if(std::begin(known), std::end(known),
                      [&](const char* name) { return config.test == name; }) == std::end(known)) {
         std::printf("FAIL %s (no such test)\n", config.test.c_str());
@@ -766,10 +923,17 @@ int main(int argc, char** argv)
             if (bench.power_up()) {
                 bench.learn(2);
                 if (config.test == "regs_sample" || config.test == "regs_full") {
-                    Tally regs{"register flips"}, resets{"reset flop flips"};
+                    bool plain = config.kind.empty() || config.kind == "regs" || config.kind == "reset";
+                    bool stages = in_list(config.kind, "stage");
+                    Tally regs{plain ? "register flips" : "flop flips"};
+                    Tally resets{stages ? "reset and stage flips" : "reset flop flips"};
                     run_registers(harness, config, regs, resets);
                     tallies.push_back(regs);
                     tallies.push_back(resets);
+                } else if (config.test == "queue") {
+                    Tally tally{config.count == 2 ? "queue double flips" : "queue single flips"};
+                    run_queue(harness, config, tally);
+                    tallies.push_back(tally);
                 } else if (config.test == "ram_single") {
                     Tally tally{"RAM single flips"};
                     run_rams(harness, config, 1, tally);

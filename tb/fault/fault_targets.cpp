@@ -157,29 +157,97 @@ void Targets::scan()
 
         const VerilatedVar* r     = find_var(scope, "r");
         const VerilatedVar* chain = find_var(scope, "chain");
+        const VerilatedVar* stage = find_var(scope, "stage");
         const VerilatedVar* mem   = find_var(scope, "mem");
 
-        if (r || chain) {
-            const VerilatedVar* var = r ? r : chain;
-            size_t dot = path.rfind('.');
-            std::string leaf = path.substr(dot + 1);
-            if (leaf.size() != 7 || leaf.rfind("u_copy", 0) != 0)
-                continue;
-            unsigned copy = unsigned(leaf[6] - '0');
-            if (copy > 2)
-                continue;
-            std::string name = path.substr(0, dot);
+        size_t dot = path.rfind('.');
+        std::string leaf = dot == std::string::npos ? path : path.substr(dot + 1);
+        std::string parent = dot == std::string::npos ? std::string() : path.substr(0, dot);
+        int leaf_copy = -1;
+        std::string leaf_rest;
+        if (leaf.size() >= 7 && leaf.rfind("u_copy", 0) == 0 && leaf[6] >= '0' && leaf[6] <= '2') {
+            leaf_copy = leaf[6] - '0';
+            leaf_rest = leaf.substr(7);
+        }
+
+        auto add = [&](const std::string& name, Kind kind, unsigned copy, unsigned copies,
+                       const VerilatedVar* var) {
             auto found = index.find(name);
             if (found == index.end()) {
                 Group group;
-                group.name  = name;
-                group.unit  = unit_of(name);
-                group.reset = chain != nullptr;
-                group.width = var->entBits();
+                group.name   = name;
+                group.unit   = unit_of(name);
+                group.kind   = kind;
+                group.reset  = kind == Kind::reset || kind == Kind::stage;
+                group.copies = copies;
+                group.width  = var->entBits();
                 found = index.emplace(name, groups.size()).first;
                 groups.push_back(group);
             }
             groups[found->second].copy[copy] = static_cast<uint8_t*>(var->datap());
+        };
+
+        // triplicated registers, reset synchronizers, local reset stages
+        if ((r || chain || stage) && leaf_copy >= 0 && leaf_rest.empty()) {
+            const VerilatedVar* var = r ? r : chain ? chain : stage;
+            add(parent, r ? Kind::regs : chain ? Kind::reset : Kind::stage, unsigned(leaf_copy), 3, var);
+        }
+
+        // Synchronizers: one per copy where the instance is u_copy<k>_<name>,
+        // otherwise one instance whose bits hold the copies side by side.
+        const VerilatedVar* meta = find_var(scope, "meta");
+        const VerilatedVar* sync = find_var(scope, "sync");
+        if (meta && sync) {
+            bool per_copy = leaf_copy >= 0 && leaf_rest.size() > 1 && leaf_rest[0] == '_';
+            std::string base = per_copy ? parent + "." + leaf_rest.substr(1) : path;
+            unsigned copy = per_copy ? unsigned(leaf_copy) : 0;
+            add(base + ".meta", Kind::sync, copy, per_copy ? 3 : 1, meta);
+            add(base + ".sync", Kind::sync, copy, per_copy ? 3 : 1, sync);
+        }
+
+        // outgoing Gray registers of the FIFOs, in g_wcross[k].u_copy<k>_wcross
+        if (leaf_copy >= 0 && leaf_rest.size() > 1 && leaf_rest[0] == '_') {
+            std::string base = parent;
+            size_t cut = base.rfind('.');
+            if (cut != std::string::npos && base.compare(cut + 1, 2, "g_") == 0)
+                base = base.substr(0, cut);
+            base += "." + leaf_rest.substr(1);
+            for (const char* name : {"flag", "ptr", "word"})
+                if (const VerilatedVar* var = find_var(scope, name))
+                    add(base + "." + name, Kind::cross, unsigned(leaf_copy), 3, var);
+        }
+
+        // flops kept once
+        for (const char* name : {"txf_ready", "pick_any_low", "pick_index_low", "pick_any_high",
+                                 "pick_index_high"})
+            if (const VerilatedVar* var = find_var(scope, name))
+                add(path + "." + name, Kind::single, 0, 1, var);
+
+        // commit-order queue, one RAM and write and read stages per copy
+        const VerilatedVar* entries = find_var(scope, "entries");
+        if (entries && entries->udims() == 1) {
+            int copy = index_after(path, "g_queue[");
+            std::string base = path;
+            size_t at = base.find("g_queue[");
+            if (at != std::string::npos)
+                base.replace(at, base.find(']', at) + 1 - at, "g_queue");
+            if (copy >= 0 && copy < 3) {
+                QueueRam queue;
+                queue.name   = path;
+                queue.copy   = unsigned(copy);
+                queue.words  = unsigned(entries->unpackedRanges()[0].elements());
+                queue.width  = entries->entBits();
+                queue.stride = entries->entSize();
+                queue.base   = static_cast<uint8_t*>(entries->datap());
+                const VerilatedVar* write = find_var(scope, "write");
+                const VerilatedVar* addr  = find_var(scope, "write_addr");
+                queue.write      = write ? static_cast<const uint8_t*>(write->datap()) : nullptr;
+                queue.write_addr = addr ? static_cast<const uint8_t*>(addr->datap()) : nullptr;
+                queues.push_back(queue);
+                for (const char* name : {"write", "write_addr", "write_data", "read_code", "rcode"})
+                    if (const VerilatedVar* var = find_var(scope, name))
+                        add(base + "." + name, Kind::queue, unsigned(copy), 3, var);
+            }
         }
 
         if (mem && mem->udims() == 1) {
@@ -212,12 +280,17 @@ void Targets::scan()
         }
     }
 
-    // a group needs all three copies
+    // a group needs all its copies
     groups.erase(std::remove_if(groups.begin(), groups.end(),
                                 [](const Group& g) {
-                                    return !g.copy[0] || !g.copy[1] || !g.copy[2] || !g.width;
+                                    for (unsigned k = 0; k < g.copies; ++k)
+                                        if (!g.copy[k])
+                                            return true;
+                                    return !g.width;
                                 }),
                  groups.end());
+    std::sort(queues.begin(), queues.end(),
+              [](const QueueRam& a, const QueueRam& b) { return a.copy < b.copy; });
     std::sort(groups.begin(), groups.end(),
               [](const Group& a, const Group& b) { return a.name < b.name; });
     std::sort(rams.begin(), rams.end(), [](const Ram& a, const Ram& b) {
@@ -233,13 +306,38 @@ const Group* Targets::find_group(const std::string& name) const
     return nullptr;
 }
 
-unsigned Targets::bits_per_copy(bool reset) const
+unsigned Targets::bits_per_copy(Kind kind) const
 {
     unsigned bits = 0;
     for (const auto& group : groups)
-        if (group.reset == reset)
+        if (group.kind == kind)
             bits += group.width;
     return bits;
+}
+
+const char* kind_name(Kind kind)
+{
+    switch (kind) {
+    case Kind::regs:   return "regs";
+    case Kind::reset:  return "reset";
+    case Kind::stage:  return "stage";
+    case Kind::sync:   return "sync";
+    case Kind::cross:  return "cross";
+    case Kind::queue:  return "queue";
+    case Kind::single: return "single";
+    }
+    return "?";
+}
+
+bool kind_from(const std::string& text, Kind& kind)
+{
+    for (Kind k : {Kind::regs, Kind::reset, Kind::stage, Kind::sync, Kind::cross, Kind::queue,
+                   Kind::single})
+        if (text == kind_name(k)) {
+            kind = k;
+            return true;
+        }
+    return false;
 }
 
 }  // namespace fault
