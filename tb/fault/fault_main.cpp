@@ -965,7 +965,11 @@ int main(int argc, char** argv)
         injected += tally.injected;
     }
     bool pass = tb::error_count() == 0 && failed == 0 && (injected > 0 || config.test == "enumerate");
-    if (config.plant) {
+    // a planted run that injected nothing has shown nothing
+    if (config.plant && injected == 0) {
+        std::printf("planted fault not injected\n");
+        pass = false;
+    } else if (config.plant) {
         std::printf("planted fault %s\n", pass ? "NOT detected" : "detected");
         pass = !pass;
     }
