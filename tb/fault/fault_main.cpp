@@ -37,6 +37,7 @@ struct Config {
     unsigned headers = 8;
     unsigned count = 1;         // bits per queue injection
     unsigned positions = 256;   // queue addresses per copy
+    unsigned repeat = 1;        // passes over the register list
     bool     plant = false;
     bool     verbose = false;
 };
@@ -144,6 +145,7 @@ struct Flip {
     const Group* group;
     unsigned copy;
     unsigned bit;
+    int      from = -1;         // value the bit must hold when it is flipped
 };
 
 struct Done {
@@ -181,7 +183,12 @@ std::vector<Flip> register_targets(const Targets& t, const Config& config)
         for (unsigned k = 0; k < g.copies; ++k) {
             if (config.copy >= 0 && int(k) != config.copy)
                 continue;
-            if (g.reset || !sample) {
+            // a flop kept once is flipped from each of its two values
+            if (g.kind == Kind::single) {
+                for (unsigned bit = 0; bit < g.width; ++bit)
+                    for (int from = 0; from < 2; ++from)
+                        flips.push_back({&g, k, bit, from});
+            } else if (g.reset || !sample) {
                 for (unsigned bit = 0; bit < g.width; ++bit)
                     flips.push_back({&g, k, bit});
             } else {
@@ -191,7 +198,10 @@ std::vector<Flip> register_targets(const Targets& t, const Config& config)
             }
         }
     }
-    return flips;
+    std::vector<Flip> all;
+    for (unsigned n = 0; n < std::max(1u, config.repeat); ++n)
+        all.insert(all.end(), flips.begin(), flips.end());
+    return all;
 }
 
 bool all_agree(const Targets& t, std::string* first = nullptr)
@@ -278,6 +288,16 @@ void run_registers(Harness& h, const Config& config, Tally& tally, Tally& resets
     Time period = fabric_period(b);
     for (const Flip& flip : flips) {
         Tally& target = flip.group->reset ? resets : tally;
+        if (flip.from >= 0) {
+            const uint8_t* data = flip.group->copy[flip.copy];
+            unsigned bit = flip.bit;
+            int from = flip.from;
+            if (!b.sim->run_until([data, bit, from] { return int(get_bit(data, bit)) == from; }, 50 * kUs)) {
+                ++target.unread;
+                note("%s bit %u never read %d in 50 us, not flipped", flip.group->name.c_str(), bit, from);
+                continue;
+            }
+        }
         Done done{b.sim->now(), h.fabric_cycle(), flip};
         recent.push_back(done);
         while (recent.size() > 1 && recent.front().when < done.when - 60 * kUs)
@@ -874,6 +894,8 @@ int main(int argc, char** argv)
         config.headers = unsigned(std::atoi(value.c_str()));
     if (plus_arg(argc, argv, "count", value))
         config.count = unsigned(std::atoi(value.c_str()));
+    if (plus_arg(argc, argv, "repeat", value))
+        config.repeat = unsigned(std::atoi(value.c_str()));
     if (plus_arg(argc, argv, "positions", value))
         config.positions = unsigned(std::atoi(value.c_str()));
     config.plant   = plus_arg(argc, argv, "plant", value) && value == "1";
