@@ -38,6 +38,7 @@ struct Config {
     unsigned count = 1;         // bits per queue injection
     unsigned positions = 256;   // queue addresses per copy
     unsigned repeat = 1;        // passes over the register list
+    double   load = 0.5;        // offered load of each port in the register runs
     bool     plant = false;
     bool     verbose = false;
 };
@@ -271,7 +272,7 @@ void run_registers(Harness& h, const Config& config, Tally& tally, Tally& resets
     }
     note("%zu register flips planned", flips.size());
 
-    h.start_traffic(0.5, 2);
+    h.start_traffic(config.load, 2);
     h.keep_sck_running(true);
     b.sim->run_for(30 * kUs);
 
@@ -292,9 +293,9 @@ void run_registers(Harness& h, const Config& config, Tally& tally, Tally& resets
             const uint8_t* data = flip.group->copy[flip.copy];
             unsigned bit = flip.bit;
             int from = flip.from;
-            if (!b.sim->run_until([data, bit, from] { return int(get_bit(data, bit)) == from; }, 50 * kUs)) {
+            if (!b.sim->run_until([data, bit, from] { return int(get_bit(data, bit)) == from; }, 200 * kUs)) {
                 ++target.unread;
-                note("%s bit %u never read %d in 50 us, not flipped", flip.group->name.c_str(), bit, from);
+                note("%s bit %u never read %d in 200 us, not flipped", flip.group->name.c_str(), bit, from);
                 continue;
             }
         }
@@ -894,6 +895,8 @@ int main(int argc, char** argv)
         config.headers = unsigned(std::atoi(value.c_str()));
     if (plus_arg(argc, argv, "count", value))
         config.count = unsigned(std::atoi(value.c_str()));
+    if (plus_arg(argc, argv, "load", value))
+        config.load = std::atof(value.c_str());
     if (plus_arg(argc, argv, "repeat", value))
         config.repeat = unsigned(std::atoi(value.c_str()));
     if (plus_arg(argc, argv, "positions", value))
