@@ -819,6 +819,7 @@ void run_queue(Harness& h, const Config& config, Tally& tally)
         if (!judged)
             error("commit-order queue copy %u: %u flipped entries not popped within 1 ms", copy,
                   h.queue_outstanding());
+        unsigned addresses = unsigned(h.queue_covered.size());
         h.queue_arm(copy, 0, 0, false);
 
         unsigned read = 0, unread = 0, wrong = 0;
@@ -838,7 +839,7 @@ void run_queue(Harness& h, const Config& config, Tally& tally)
         }
         unsigned shots = unsigned(h.queue_shots.size() - first);
         std::printf("    %-44s copy %u: %u flips, %u addresses, %u popped, %u unread, %u wrong\n",
-                    h.t.queues[copy].name.c_str(), copy, shots, unsigned(h.queue_covered.size()), read,
+                    h.t.queues[copy].name.c_str(), copy, shots, addresses, read,
                     unread, wrong);
         tally.injected += shots;
         tally.masked += read - wrong;
