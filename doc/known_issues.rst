@@ -125,9 +125,9 @@ The missed targets are given in the next table.
 ===============
 
 Failing tests stay in their lists and are reported as known misses by the
-test runner (tests/cases/tb_known_misses.txt, now empty). The short
-top-level list passed 24 of 24 at commit fac69c3 (runs/reset_tests.md). One
-failure is seen outside the lists, on extra seeds, and is given in the next
+test runner (tests/cases/tb_known_misses.txt, now empty, and
+tests/cases/fault_known_misses.txt). The short top-level list passed 24 of 24
+at commit fac69c3 (runs/reset_tests.md). The failures are given in the next
 table.
 
 .. list-table::
@@ -146,6 +146,17 @@ table.
        clock runs, which hardware does not do. The rest is not traced, so a
        design cause is not excluded.
      - runs/power_up_counters.md
+   * - single_flops of the full fault list (seed 77, nine tenths load),
+       a known miss in tests/cases/fault_known_misses.txt
+     - After 555 flips of the flops kept once, a frame left port 2 with a
+       wrong byte (145.3 us). The eight ``txf_ready`` flops alone, each
+       flipped from 0 and from 1 twenty times, let three frames leave ports
+       0 and 3 with wrong bytes, so an upset of ``txf_ready`` is not always
+       masked as the radiation document states. The same flips on port 0
+       alone or port 3 alone (40 each), 320 flips of the fill's picks and
+       480 flips of the control unit's status synchronizers at the same load
+       and seed passed. The cause is not traced.
+     - runs/fault_injection.md, section 7
    * - ref_loss_stopped, seeds 102 and 107 (fixed)
      - Reference B was selected at power-up when its presence detector came
        up one cycle before A's. Reference B is now taken only after 10 us
@@ -164,8 +175,12 @@ The parts not built yet are the following:
 - a bitstream from a placement that meets timing; the seed-1 configuration
   of d8e139e packs with ecppack, but make bit refuses it because timing is
   missed (T2);
-- line coverage and the full fault list (make tb-coverage, make fault-full)
-  on the current RTL; the full-length testbench ran at 96a91b1
+- line coverage (make tb-coverage) on the current RTL, and the lines of the
+  full fault list (make fault-full) that flip triplicated registers, reset
+  synchronizers and RAM words; the full list's lines for the local reset
+  stages, synchronizers, outgoing FIFO registers, flops kept once and the
+  commit-order queue ran on the RTL of 595418b (runs/fault_injection.md,
+  section 7), and the full-length testbench ran at 96a91b1
   (runs/tb_full_96a91b1.md).
 
 4 Interpretations and weaknesses
@@ -176,7 +191,13 @@ The following points are stated so that they can be judged:
 - FIFO-type RAMs (receive and transmit FIFOs, realigner receive buffer,
   descriptor FIFOs) have no scrub agent. Each of their words is rewritten by
   traffic before it is read again, so an upset in an idle word is never read,
-  but an idle port's FIFO words are not rewritten every 100 ms.
+  but an idle port's FIFO words are not rewritten every 100 ms. The
+  commit-order queue's three block RAMs have no scrub agent and no ECC_LOG
+  number either (radiation document, section 4.1). Traffic rewrites their
+  256 words within 0.4 ms at full load, and the vote of the three copies
+  ahead of the decoder outvotes any error confined to one copy, so the
+  decoder's flags are left unconnected. The specification's list of FIFO-type
+  RAMs (section 7.1) does not name the queue.
 - The register clock is switched in the fabric, not by a second DCS, because
   each DCS input takes a primary clock line (runs/clock_lines.md). The DCS
   select encoding is taken as decoding 00 and 11 to CLK0 and CLK1, since both
@@ -216,11 +237,6 @@ The following points are stated so that they can be judged:
   that frame's descriptor is held back until one does.
 - Routing of one TMR copy can cross another copy's region, and LUT RAM copies
   are not constrained to regions.
-- The commit-order queue's three block RAMs (one per copy) have no scrub
-  agent and no ECC_LOG number. Their decoder follows the vote of the three
-  copies, so its flags are left unconnected, and the fault campaign does not
-  flip bits in them, because it finds only ``psw_ram_sdp`` and
-  ``psw_ram_tdp`` instances and needs an ECC_LOG number for each.
 - Upsets of the FPGA's configuration memory are outside this design.
 - The staging scrub agent now takes its RAM port only while the packer is
   idle. The specification argues that a scrub pass still ends within
@@ -235,9 +251,6 @@ The following points are stated so that they can be judged:
   triplicated head, so the frame is sent with a wrong start or length or
   releases a wrong amount of ring space, and nothing reports it. The head
   itself is triplicated (``u_head``, shared next state).
-- The flops of the asynchronous FIFOs' per-copy synchronizers and outgoing
-  registers are not in the fault-injection list. Their three copies are
-  voted before use, so one flip is outvoted, but this was not injected.
 - Hold is judged by nextpnr-ecp5 alone. It prints its hold line only when
   it finds violations, so ``flow/check_timing.py`` takes the absence of that
   line after the final timing report as zero. No independent hold analysis
@@ -271,12 +284,24 @@ The following points are stated so that they can be judged:
   a new receive tap value or a trained DELAYF. The PHYs must be strapped with
   both internal clock delays off, because the MDIO set-up does not write the
   vendor registers that hold them.
-- The fault campaign picks its targets by the names of the copy registers,
-  so it does not flip the local reset stages, the port's ``txf_ready`` flop,
-  the ingress input buffer's pop flop or the fill's pick registers. Their
-  upset effects in the radiation document come from reading the RTL, and the
-  spare word that masks a ``txf_ready`` upset is checked by the port smoke
-  bench, not by injection.
+- The lookup addresses of a committed frame are kept once and without a
+  code: the fill's ``da_q`` and ``sa_q``, the commit unit's pending address
+  RAM ``u_pend_mac`` (eight entries of 114 bits, one distributed RAM) and its
+  output register ``head_mac``. The frame itself stays intact in staging, so
+  an upset there between a frame's end and its lookup does not show in the
+  FCS. A flipped destination bit sends the frame to the wrong ports or floods
+  it, and a flipped source bit or set learns a wrong entry, and nothing
+  reports either. The fault campaign does not flip these flops. This was
+  found by reading the RTL.
+- The fault campaign flips a flop only in the cycle it chooses and with the
+  traffic of its runs (half load with mixed destinations, nine tenths for
+  the flops kept once). A flop kept once (``txf_ready``, the fill's picks)
+  is flipped from each of its values, and a flip of ``txf_ready`` from 0
+  falls in a cycle in which the transmit FIFO has no room by the flop's own
+  margin, but the campaign does not count the flips in which the egress
+  offered a word in that cycle. At half load the ``txf_ready`` of ports 1
+  and 2 did not read 0 within 200 us in the short list (seed 50), so those
+  two were flipped from 1 only.
 - The worst-path listing (``flow/worst_paths.py``) propagates arrival times
   with cell delays typed in from nextpnr's reports for this device and speed.
   Its worst path of every clock matched nextpnr's to 0.01 ns on every run of

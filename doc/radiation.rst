@@ -545,9 +545,24 @@ holds data is read within the time its FIFO takes to drain (at most about
 131 us). This is how the requirement that a scrubber rewrites every word at
 least once per 100 ms is interpreted for them. Read literally, the requirement
 is not met for a FIFO word that traffic does not reach, which is never read
-either. The commit-order queue is kept the same way. A committed frame leaves
-the queue within the wait of the specification, section 9.2 (about 8.2 us),
-and at full load traffic rewrites all 256 words in less than 0.4 ms.
+either.
+
+The commit-order queue has no scrub agent and no ECC_LOG number. Its three
+RAMs are used as one FIFO: each entry is written in all three copies in the
+cycle after its lookup result, the packer takes it only while it is the head,
+and its address is written again only after 255 later commits. A word that
+holds no entry is therefore rewritten before it is read again, and an entry
+leaves the queue within the wait of the specification, section 9.2 (about
+8.2 us). At full load the eight ports commit at least 650,000 frames per
+second, so traffic rewrites all 256 words of every copy within 0.4 ms, which
+meets the 100 ms rule as written. The three code words are voted bit by bit
+ahead of the one decoder, so any number of flipped bits in one copy is
+outvoted, and one bit flipped in the same position of two copies is still
+corrected. A result that the error log could count needs upsets in two copies
+of one entry during its few microseconds in the queue, so the decoder's flags
+are left unconnected and the queue takes no ECC_LOG number. The argument was
+checked by injection (section 7): single and double flips at every address
+of each copy, with traffic running, were all outvoted at the packer.
 
 An agent's step is abandoned when a functional write reaches its word between
 the read and the write-back, and a word with a double-bit error is never
@@ -585,7 +600,7 @@ raises the memory alarm.
    * - commit-order queue
      - The three copies' code words are voted bit by bit before the decoder,
        so an error of any weight in one copy is outvoted and not reported.
-       The queue has no ECC_LOG number and is not in the fault campaign.
+       The queue has no ECC_LOG number (section 4.1).
    * - staging
      - The frame's tail beat carries ``bus_abort``. The frame is still written
        to its rings with the abort status and released unsent (rx_ecc at the
@@ -708,10 +723,95 @@ The design does not mask the following upsets:
   requirements do not address and this image does not scrub.
 
 The per-copy distributed RAMs and the commit-order queue's block RAMs are not
-under ``u_copy<k>`` instances and are not placed in the regions. Fault injection
-(``tb/fault``, ``make fault-short`` and ``make fault-full``) flips protected
-register bits, reset synchronizer flops and single and double bits in the
-RAMs (``runs/fault_injection.md``). It finds its targets by the names of the
-copy registers, so it does not flip the local reset stages, the ``txf_ready``
-flops or the fill's pick registers, whose effects above follow from the RTL
-and were not injected.
+under ``u_copy<k>`` instances and are not placed in the regions.
+
+7 Fault injection
+=================
+
+The fault campaign (``tb/fault``, ``make fault-short``, ``make fault-full``
+and ``make fault-plant``) runs the integrated core in Verilator with mixed
+traffic on all eight ports and checks every frame, commit, admission and
+counter against the reference model (``runs/fault_injection.md``). It finds
+its targets in the simulation model by module and register name. The
+enumeration fails when a class, an ECC_LOG number or a queue copy is missing,
+but a renamed register within a class that still has others drops out of the
+list unnoticed. The classes are given in the next table with the flips made
+on the RTL of commit 595418b. For the first three rows these are the samples
+of the short list, because their full-list lines were last run on earlier
+RTL, and the other rows give the full list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 22 20 22
+
+   * - Class
+     - Instances
+     - Flips
+     - Result
+   * - triplicated register bit (``psw_tmr_copy``), every bit of every copy
+     - 262 groups, 5,460 bits per copy
+     - 1,497 sampled at 595418b
+     - masked
+   * - reset synchronizer flop (``psw_rst_sync``), both flops of every copy
+     - 15 sets
+     - 90 at 595418b
+     - masked
+   * - RAM word of the 36 ECC_LOG numbers, single and double flips
+     - 37 RAMs
+     - 37 and 37 at 595418b
+     - corrected or reported, except the descriptor RAMs (known issues, T8)
+   * - local reset stage (``psw_rst_stage``), every copy
+     - 23 stages
+     - 69
+     - masked
+   * - synchronizer flop (``psw_sync``): per copy in every FIFO and port
+       toggle, packed copies in the control unit
+     - 80 groups in three copies, 27 control instances
+     - 2,640 and 262
+     - masked
+   * - outgoing Gray register of a FIFO (``u_copy<k>_wcross``,
+       ``u_copy<k>_rcross``)
+     - 48 groups in three copies
+     - 1,296
+     - masked
+   * - commit-order queue write and read stage (``write``, ``write_addr``,
+       ``write_data``, ``read_code``, ``rcode``)
+     - 5 groups in three copies
+     - 270
+     - masked
+   * - flop kept once (``txf_ready`` of each port, the fill's four pick
+       registers), each bit flipped from 0 and from 1, 20 times at nine
+       tenths load
+     - 12 registers, 16 bits
+     - 555 of 640
+     - one failure: flips of ``txf_ready`` let frames leave with wrong bytes
+       (known issues, section 2)
+   * - commit-order queue entry, single and double flips at every one of the
+       256 addresses of each copy
+     - 3 RAMs of 256 x 29
+     - 768 and 768
+     - masked, each entry decoded as written at its pop
+
+A flip of a reset flop or a local stage asserts copy *k* of its reset at once,
+and the campaign shows that no copy of another index changed before any
+clock edge and that every group agrees again within 60 us. A flop kept once
+is flipped from 0 and from 1, each time in a cycle in which it holds that
+value, so that both directions of the upset are made. Every class has a planted
+run that the campaign must fail: the same flop flipped in two copies and held
+for 2,000 fabric cycles (synchronizers, outgoing registers, queue stages), a
+local stage cleared in two copies, a flop kept once held at its flipped value
+for 2,000 cycles, and two data bits flipped alike in two copies of a queue
+entry.
+
+The campaign does not flip the following:
+
+- the three power-on copies (``psw_por``), which are outside ``psw_core``;
+- entries of the per-copy distributed RAMs (pending commits, admission
+  records);
+- the lookup addresses of a committed frame, which are kept once (the fill's
+  ``da_q`` and ``sa_q``, the commit unit's ``u_pend_mac`` and ``head_mac``);
+- the registers kept once of section 5 that are not protected (descriptor
+  decoder pipeline, statistics pre-counters and event flags, held host
+  commands, clock multiplexer gates) and frame data registers;
+- combinational nets, so a transient in a shared next state or a voter is not
+  modelled.
