@@ -181,3 +181,166 @@ the campaign fails. It ended `3 passed, 0 failed` in 1 min 30 s.
   failure each and say nothing of the flips after it.
 - The top-level tests did not yet pass on this core at the time of the runs,
   so the scoreboard's checks cover the traffic mix of section 1 only.
+
+## 7 Flops outside the copy registers and the commit-order queue
+
+### 7.1 Method
+
+The testbench of commits 21da54b to 3730e23 adds five flop classes and the
+commit-order queue to the campaign, on the RTL of commit 595418b. `tb/fault/fault.vlt`
+makes their flops public, and the enumeration finds them by module and
+register name and fails when a class is empty or the queue does not have
+three copies.
+
+| Class | Found as | Groups | Bits per copy | Flops |
+|---|---|---|---|---|
+| stage | `stage` of every `psw_rst_stage` (`u_copy<k>` of each `psw_rst_local`) | 23 | 23 | 69 |
+| sync | `meta` and `sync` of every `psw_sync`: `u_copy<k>_rsync`, `u_copy<k>_wsync` and the port's `u_copy<k>_toggle` in three copies, the control unit's 27 instances once with their copies packed | 134 | 1,142 | 2,902 |
+| cross | `flag`, `ptr` and `word` of `u_copy<k>_wcross` and `u_copy<k>_rcross` in every `psw_afifo` | 48 | 432 | 1,296 |
+| queue | `write`, `write_addr`, `write_data`, `read_code`, `rcode` of `g_queue[k].u_ram` | 5 | 90 | 270 |
+| single | `txf_ready` of each `psw_port`, `pick_any_low`, `pick_index_low`, `pick_any_high`, `pick_index_high` of the fill | 12 | 16 | 16 |
+
+The flops of a class are flipped as the register bits are (section 1). A
+stage flip clears copy *k* of its unit at once, and as with the reset
+synchronizers the model is evaluated with no clock edge to show that no
+register copy of another index changed, and every group must agree again
+within 60 us. A flop kept once is flipped from 0 and from 1, each time in a
+cycle in which it holds that value, and is skipped when it does not take the
+value within 200 us. The input buffer's pop flop is bit 0 of
+`g_input[p].u_input.u_copy0`, a `psw_tmr_copy` register, so the register
+runs already flip it (regs_sample flips bit 0 of every copy).
+
+The queue run (`+test=queue`) waits for a write in the chosen copy's RAM and
+flips one or two of the 29 bits of the word just written, at every write
+until each of the 256 addresses has been hit once, then does the same in the
+next copy. Each flipped entry is judged in the cycle in which the packer pops
+it: the RAM word must still hold the flip, and the decoded head `cq_head`
+must equal the entry as written. The scoreboard then checks every admission
+and transmitted frame. A word written again before its pop would be counted
+unread. Because the three copies write each address in the same cycle, a
+later copy's flip lands on a word that the earlier copy has just rewritten,
+so no entry ever holds flips in two copies.
+
+### 7.2 Results
+
+The short list (`make fault-short`) at commit ae206dc ended
+`10 passed, 0 failed` with the known miss ram_double_desc, in 2 min 57 s on
+three cores. Its older runs masked 1,497 register flips and 90 reset flop
+flips, corrected 37 single RAM errors and reported 37 double errors, of which
+the eight in the descriptor RAMs still stopped their readers. Its three new
+runs are given in the next table. In flops_sample the `txf_ready` of ports 1 and 2 did not read 0
+within 200 us, so those two were flipped from 1 only.
+
+| Run | Seed | Injected | Masked | Not reached | Failed | Wall time |
+|---|---|---|---|---|---|---|
+| flops_sample, first and last bit of every group and copy, stages and flops kept once in full | 50 | 801 + 69 stages | 801 + 69 | 2 | 0 | 70 s |
+| queue_single, 32 addresses per copy | 48 | 96 | 96 | 0 | 0 | 47 s |
+| queue_double, 32 addresses per copy | 49 | 96 | 96 | 0 | 0 | 40 s |
+
+The new lines of the full list (`tb/fault/fault_full.txt`, stage_all to
+queue_double) were run alone with `+verilator+rand+reset+0`, single_flops at
+commit ae206dc and the others at f54b210, whose testbench differs only in
+the flops kept once. The other lines of the full list were not run on this
+RTL.
+
+| Run | Seed | Injected | Masked | Not reached | Failed | Wall time |
+|---|---|---|---|---|---|---|
+| stage_all | 72 | 69 | 69 | 0 | 0 | 28 s |
+| sync_ports, every bit of every copy | 73 | 2,640 | 2,640 | 0 | 0 | 31 s |
+| sync_ctrl, every bit | 74 | 262 | 262 | 0 | 0 | 24 s |
+| cross_ports, every bit of every copy | 75 | 1,296 | 1,296 | 0 | 0 | 26 s |
+| queue_regs, every bit of every copy | 76 | 270 | 270 | 0 | 0 | 24 s |
+| single_flops, 16 bits from 0 and from 1, 20 times, nine tenths load | 77 | 555 of 640 | 554 | 0 | 1 | 31 s |
+| queue_single, 256 addresses per copy | 78 | 768 | 768 | 0 | 0 | 149 s |
+| queue_double, 256 addresses per copy | 79 | 768 | 768 | 0 | 0 | 155 s |
+
+Every flip was masked except in single_flops. The queue runs report for each
+copy (queue_double):
+
+```
+u_ingress.u_commit.g_queue[0].u_ram          copy 0: 256 flips, 0 addresses, 256 popped, 0 unread, 0 wrong
+u_ingress.u_commit.g_queue[1].u_ram          copy 1: 256 flips, 0 addresses, 256 popped, 0 unread, 0 wrong
+u_ingress.u_commit.g_queue[2].u_ram          copy 2: 256 flips, 0 addresses, 256 popped, 0 unread, 0 wrong
+summary queue double flips     injected   768  masked   768  reported     0  unread    0  failed    0
+```
+
+The address count printed 0 because the testbench cleared it before the
+print (fixed in 3730e23). The run fails unless each copy has been flipped at
+256 different addresses within 10 ms, so all 256 were covered.
+
+single_flops stopped at its first error, after 555 flips:
+
+```
+[     145.337 us] ERROR model: port 2: tx of 1510 bytes does not match frame 7/4, which differs at byte 54 (0x55, expected 0x4c)
+```
+
+A rerun with the `txf_ready` flops alone (`+unit=txf_ready`, same seed and
+load, 320 flips) failed as well, with three frames:
+
+```
+[     79.220 us] ERROR model: port 0: tx of 870 bytes does not match frame 2/4, which differs at byte 171 (0xa2, expected 0xbf)
+[     86.476 us] ERROR model: port 0: tx of 887 bytes does not match frame 4/8, which differs at byte 282 (0xe6, expected 0x6d)
+[     91.965 us] ERROR model: port 3: tx of 1510 bytes does not match frame 2/3, which differs at byte 306 (0x4e, expected 0x3d)
+```
+
+Port 0 alone and port 3 alone (40 flips each), the fill's picks alone (320
+flips) and 480 flips of the control unit's status synchronizers at the same
+load and seed all passed, so neither the picks nor the load alone cause the
+errors. The frames leave with bytes changed inside them, which points at a transmit
+FIFO word lost or taken twice. Which flip and which direction caused it, and
+whether the FCS of those frames was bad, was not traced. The run is listed as
+a known miss (tests/cases/fault_known_misses.txt) and in
+doc/known_issues.rst, section 2.
+
+Before this testbench the campaign flipped none of these flops and no bit of
+the queue, as the next table shows.
+
+| Class | Before, full list | After, full list |
+|---|---|---|
+| local reset stages | not flipped | 69 flips, masked |
+| synchronizer flops | not flipped | 2,902 flips, masked |
+| outgoing FIFO registers | not flipped | 1,296 flips, masked |
+| queue write and read stages | not flipped | 270 flips, masked |
+| flops kept once | not flipped | 555 flips, one failure (section 7.2) |
+| commit-order queue entries | not flipped | 768 single and 768 double flips, each popped as written |
+
+### 7.3 Checks seen to fail
+
+`make fault-plant` now holds nine planted runs, each of which passes only
+when the campaign fails, and a planted run that injects nothing fails. At
+commit 3730e23 it ended `9 passed, 0 failed`, the runs taking 23 to 84 s
+each on three cores. The first error of each run is given in the next table.
+
+| Run | Planted fault | First error |
+|---|---|---|
+| plant_regs | the same bit flipped in two copies of `u_ingress.u_packer.u_seq` | `admit of frame 0/2 that is not waiting for admission` |
+| plant_ram | a ring word turned into a valid codeword with wrong data | `tx of 102 bytes does not match frame 7/21` |
+| plant_header | head beat marked but left intact | `frame not stored with abort status` |
+| plant_stage | the ingress stage cleared in two copies | `commit of sequence 0 is 33 bytes ... (a frame was lost or reordered)` |
+| plant_sync | a bit of the receive FIFO's write-pointer synchronizer flipped in two copies and held for 2,000 fabric cycles | `commit of sequence 3 is 342 bytes ... (a frame was lost or reordered)` |
+| plant_cross | a bit of the transmit FIFO's outgoing registers flipped in two copies and held | `tx of 189 bytes does not match frame 3/3` |
+| plant_queue_regs | a bit of the queue's `write_data` flipped in two copies and held | `admit of frame 5/4: requested 0xde, lookup gave 0xdf` |
+| plant_single | `txf_ready` of a port held at its flipped value for 2,000 cycles | `tx of 937 bytes does not match frame 5/12` |
+| plant_queue | two data bits flipped alike in copies 0 and 1 of eight queue entries | `commit-order queue copy 0 word 33: the packer took 0x22A98A, 0x22A902 was written` |
+
+plant_regs had been passing on an error of the testbench and not of the
+design: its target `u_ingress.u_commit.u_seq` no longer exists, so the run
+stopped at `no register bit matches unit` before any flip. It now flips
+`u_ingress.u_packer.u_seq`, the header sequence numbers.
+
+### 7.4 Not covered
+
+- The flips fall at moments chosen by the run at half load (the flops kept
+  once at nine tenths), not at the moments in which each flop matters most.
+- single_flops stopped at its first error, so 85 of its 640 flips were not
+  made.
+  For `txf_ready` a flip from 0 falls where the transmit FIFO has no room by
+  the flop's margin, but the runs do not count the flips in which the egress
+  offered a word in that cycle.
+- The lookup addresses of a committed frame (`da_q`, `sa_q`, `u_pend_mac`,
+  `head_mac`) are kept once without a code and are not flipped; an upset
+  there misdirects a frame or learns a wrong entry (doc/known_issues.rst).
+- The per-copy distributed RAMs (pending commits, admission records) are
+  still not flipped.
+- The full list's lines for triplicated registers, reset synchronizers and RAM
+  words were not run on this RTL, only their samples in the short list.
