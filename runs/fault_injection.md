@@ -332,11 +332,11 @@ stopped at `no register bit matches unit` before any flip. It now flips
 
 - The flips fall at moments chosen by the run at half load (the flops kept
   once at nine tenths), not at the moments in which each flop matters most.
-- single_flops stopped at its first error, so 85 of its 640 flips were not
-  made.
   For `txf_ready` a flip from 0 falls where the transmit FIFO has no room by
   the flop's margin, but the runs do not count the flips in which the egress
   offered a word in that cycle.
+- single_flops stopped at its first error, so 85 of its 640 flips were not
+  made, and the cause of its failure was not traced.
 - The lookup addresses of a committed frame (`da_q`, `sa_q`, `u_pend_mac`,
   `head_mac`) are kept once without a code and are not flipped; an upset
   there misdirects a frame or learns a wrong entry (doc/known_issues.rst).
