@@ -5,7 +5,9 @@
 # usage: check_regions.py REGIONS.json PLACEMENT.csv OUT.png
 # Fails unless every cell of copy k sits in region k, a set of rectangles,
 # and no rectangle of one copy comes closer than one free tile column or row
-# to a rectangle of another copy.
+# to a rectangle of another copy. The cells of the distributed RAMs held once
+# per copy are counted per copy, and the three counts must be equal and not
+# zero.
 
 import csv
 import json
@@ -20,7 +22,24 @@ def fail(message):
     sys.exit(1)
 
 
+# distributed RAM copies outside a u_copy<k> instance, as in flow/floorplan.py
+LUTRAM_COPIES = (r"(?:^|\.)u_copy([012])\.",
+                 r"\.u_commit\.g_pend\[([012])\]\.u_ram\.",
+                 r"\.u_qm\.g_copy\[([012])\]\.g_bank\[\d\]\.")
+LUTRAM_PART = re.compile(r"\$(DPRAM_COMB[0-3]|RAMW_BLOCK[01]|RAMW_SLICE)$")
+
+
+def lutram_copy(name):
+    for pattern in LUTRAM_COPIES:
+        match = re.search(pattern, name)
+        if match:
+            return int(match.group(1))
+    return None
+
+
 def copy_of(name):
+    if LUTRAM_PART.search(name):
+        return lutram_copy(name)
     match = re.search(r"(?:^|\.)u_copy([012])", name)
     return int(match.group(1)) if match else None
 
@@ -84,11 +103,18 @@ for c in cells:
         fail("unparsed placement line: %s" % c)
 checked = 0
 outside = []
+lutram_cells = [0, 0, 0]
+other_lutram_cells = 0
 width = max(int(c["x"]) for c in cells) + 1
 height = max(int(c["y"]) for c in cells) + 1
 for c in cells:
     name = c["cell"]
     copy = copy_of(name)
+    if LUTRAM_PART.search(name):
+        if copy is None:
+            other_lutram_cells += 1
+        else:
+            lutram_cells[copy] += 1
     if copy is None:
         continue
     x, y = int(c["x"]), int(c["y"])
@@ -119,10 +145,15 @@ write_png(sys.argv[3], width, height, pixels, 4)
 
 if checked == 0:
     fail("no TMR cells found in the placement")
+if min(lutram_cells) == 0 or len(set(lutram_cells)) != 1:
+    fail("distributed RAM copy cells per copy %s, not three equal counts"
+         % "/".join(str(n) for n in lutram_cells))
 if outside:
     for line in outside[:20]:
         print("  outside: " + line)
     fail("%d of %d TMR cells outside their regions" % (len(outside), checked))
 
-print("check_regions: PASS: %d TMR cells in 3 regions of %d rectangles, regions disjoint"
-      % (checked, sum(len(boxes) for boxes in rects.values())))
+print("check_regions: PASS: %d TMR cells in 3 regions of %d rectangles, regions disjoint; "
+      "%d of them distributed RAM cells, %d per copy (%d other distributed RAM cells)"
+      % (checked, sum(len(boxes) for boxes in rects.values()), sum(lutram_cells),
+         lutram_cells[0], other_lutram_cells))

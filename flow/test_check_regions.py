@@ -42,16 +42,31 @@ broken = [
     ("no_copy2", good_regions[:2], good_cells),
     ("no_rects", [dict(r, rects=[]) for r in good_regions], good_cells),
     ("no_cells", good_regions, "cell,type,x,y\n"),
-    ("no_copies", good_regions, "\n".join(l for l in good_cells.splitlines() if "u_copy" not in l)),
+    ("no_copies", good_regions, "\n".join(l for l in good_cells.splitlines()
+                                         if not any(t in l for t in ("u_copy", "g_pend", "g_copy")))),
     ("unparsed", good_regions, good_cells.replace(",8,9", ",8,nine")),
+    ("lutram_outside", good_regions,
+     good_cells.replace("g_pend[1].u_ram.mem.0.0$DPRAM_COMB2,TRELLIS_COMB,4,5",
+                        "g_pend[1].u_ram.mem.0.0$DPRAM_COMB2,TRELLIS_COMB,5,5")),
+    ("lutram_other", good_regions,
+     good_cells.replace("g_copy[2].g_bank[3].store.0.1$RAMW_SLICE,TRELLIS_RAMW,12,7",
+                        "g_copy[2].g_bank[3].store.0.1$RAMW_SLICE,TRELLIS_RAMW,10,7")),
+    ("lutram_no_copy2", good_regions,
+     "\n".join(l for l in good_cells.splitlines() if "g_pend[2]" not in l)),
+    ("no_lutram", good_regions,
+     "\n".join(l for l in good_cells.splitlines() if "g_pend" not in l and "g_copy" not in l)),
 ]
+for name, regions, cells in broken:
+    if regions == good_regions and cells == good_cells:
+        print("test_check_regions: FAIL: broken case %s is the good placement" % name)
+        sys.exit(1)
 
 code, line = run("good", good_regions, good_cells)
 print("good placement: " + line)
 failed = code != 0
 for name, regions, cells in broken:
     code, line = run(name, regions, cells)
-    print("%-15s %s" % (name + ":", line))
+    print("%-17s %s" % (name + ":", line))
     failed |= code == 0
 
 if failed:
