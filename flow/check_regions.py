@@ -24,8 +24,8 @@ def fail(message):
 
 # distributed RAM copies outside a u_copy<k> instance, as in flow/floorplan.py
 LUTRAM_COPIES = (r"(?:^|\.)u_copy([012])\.",
-                 r"\.u_commit\.g_pend\[([012])\]\.u_ram\.",
-                 r"\.u_qm\.g_copy\[([012])\]\.g_bank\[\d\]\.")
+                 r"(?:^|\.)u_commit\.g_pend\[([012])\]\.u_ram\.",
+                 r"(?:^|\.)u_qm\.g_copy\[([012])\]\.g_bank\[\d\]\.")
 LUTRAM_PART = re.compile(r"\$(DPRAM_COMB[0-3]|RAMW_BLOCK[01]|RAMW_SLICE)$")
 
 

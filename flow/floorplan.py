@@ -45,10 +45,36 @@ def copy_of(name):
     return int(match.group(1)) if match else None
 
 
+# Distributed RAMs held once per copy. Those outside a u_copy<k> instance
+# are named by the index of their generate loop.
+LUTRAM_COPIES = (r"(?:^|\.)u_copy([012])\.",
+                 r"(?:^|\.)u_commit\.g_pend\[([012])\]\.u_ram\.",
+                 r"(?:^|\.)u_qm\.g_copy\[([012])\]\.g_bank\[\d\]\.")
+LUTRAM_PART = re.compile(r"(.*)\$(DPRAM_COMB[0-3]|RAMW_BLOCK[01]|RAMW_SLICE)$")
+
+
+def lutram_of(name):
+    part = LUTRAM_PART.match(name)
+    if not part:
+        return None
+    for pattern in LUTRAM_COPIES:
+        match = re.search(pattern, name)
+        if match:
+            return int(match.group(1)), part.group(1), part.group(2)
+    return None
+
+
 region_of = {}
+lutrams = {}
 cells = {}
 for name, cell in ctx.cells:
     cells[name] = cell
+    lutram = lutram_of(name)
+    if lutram:
+        copy, base, part = lutram
+        lutrams.setdefault(base, (copy, {}))[1][part] = name
+        region_for(copy)
+        continue
     copy = copy_of(name)
     if copy is None:
         continue
@@ -64,6 +90,7 @@ if out:
 # picture, but no cell is constrained (a run without regions)
 if os.environ.get("PSW_REGIONS_ONLY"):
     region_of = {}
+    lutrams = {}
 
 # The packer ties a flop to the LUT or carry chain that drives its DI input,
 # and the placers seek a place for such a cluster around its root. A root
@@ -161,6 +188,12 @@ if prior_file:
             prior[name] = (int(x), int(y))
 
 
+bel_at = {}
+for bel in ctx.getBels():
+    loc = ctx.getBelLocation(bel)
+    bel_at[(loc.x, loc.y, loc.z)] = bel
+
+
 def try_tile(cell, x, y, kind):
     for _, bel in by_tile.get((x, y, kind), []):
         if not ctx.checkBelAvail(bel):
@@ -172,17 +205,66 @@ def try_tile(cell, x, y, kind):
     return False
 
 
-def place_near(cell, k, kind, spot):
+def place_near(k, spot, attempt):
     cx, cy = spot
     cy = min(max(cy, ROWS[0]), ROWS[1])
     for radius in range(LAST - FIRST + ROWS[1] - ROWS[0]):
         xs = [x for x in columns[k] if abs(x - cx) <= radius]
         for x in xs:
             for y in range(max(cy - radius, ROWS[0]), min(cy + radius, ROWS[1]) + 1):
-                if max(abs(x - cx), abs(y - cy)) == radius and try_tile(cell, x, y, kind):
+                if max(abs(x - cx), abs(y - cy)) == radius and attempt(x, y):
                     return True
     return False
 
+
+# The packer turns each DPR16X4 into seven cells that share one tile at
+# fixed places: four RAM LUTs in slices A and B, and the write port (RAMW)
+# with two placeholder LUTs in slice C. The z of each below is the slice
+# half times four plus the kind of bel (0 LUT, 2 RAMW). A distributed RAM
+# is bound whole, or not at all.
+LUTRAM_Z = {"DPRAM_COMB0": 0, "DPRAM_COMB1": 4, "DPRAM_COMB2": 8, "DPRAM_COMB3": 12,
+            "RAMW_BLOCK0": 16, "RAMW_BLOCK1": 20, "RAMW_SLICE": 18}
+
+
+def try_lutram(parts, x, y):
+    bels = [(bel_at.get((x, y, LUTRAM_Z[part])), name) for part, name in sorted(parts.items())]
+    if any(bel is None or not ctx.checkBelAvail(bel) for bel, _ in bels):
+        return False
+    for bel, name in bels:
+        ctx.bindBel(bel, cells[name], STRENGTH_USER)
+    if all(ctx.isBelLocationValid(bel, False) for bel, _ in bels):
+        return True
+    for bel, _ in bels:
+        ctx.unbindBel(bel)
+    return False
+
+
+# distributed RAM copies, each at the nearest tile of its copy's columns to
+# its spot in the prior placement, before the single cells fill the columns
+incomplete = [base for base, (_, parts) in lutrams.items() if sorted(parts) != sorted(LUTRAM_Z)]
+if incomplete:
+    raise RuntimeError("floorplan: %d distributed RAMs without all seven cells, first %s"
+                       % (len(incomplete), incomplete[0]))
+missing = [base for base, (_, parts) in lutrams.items() if parts["DPRAM_COMB0"] not in prior]
+if missing:
+    raise RuntimeError("floorplan: %d distributed RAM copies missing from the prior placement, "
+                       "first %s" % (len(missing), missing[0]))
+lutram_placed = 0
+lutram_moved = 0
+for base, (copy, parts) in sorted(lutrams.items()):
+    spot = prior[parts["DPRAM_COMB0"]]
+    if not place_near(copy, spot, lambda x, y: try_lutram(parts, x, y)):
+        raise RuntimeError("floorplan: distributed RAM %s found no free tile in region %d"
+                           % (base, copy))
+    loc = ctx.getBelLocation(cells[parts["DPRAM_COMB0"]].bel)
+    lutram_moved += max(abs(loc.x - spot[0]), abs(loc.y - spot[1]))
+    lutram_placed += 1
+    for name in parts.values():
+        region_of[name] = region_for(copy)
+        ctx.constrainCellToRegion(name, region_of[name])
+print("floorplan: %d distributed RAM copies (%d cells) bound in their regions, mean move %.2f "
+      "tiles from the prior spot" % (lutram_placed, 7 * lutram_placed,
+                                     lutram_moved / max(lutram_placed, 1)))
 
 placed = 0
 left = 0
@@ -191,7 +273,7 @@ copy_of_region = {label: k for k, (label, _) in regions.items()}
 singles = []
 for name, region in region_of.items():
     kind = cells[name].type
-    if kind in ("TRELLIS_COMB", "TRELLIS_FF") and cluster_of(name) == [name]:
+    if kind in ("TRELLIS_COMB", "TRELLIS_FF") and cells[name].bel is None and cluster_of(name) == [name]:
         singles.append((region, kind, name))
 missing = [name for _, _, name in singles if name not in prior]
 if missing:
@@ -220,7 +302,8 @@ def port_spot(name, spot):
 
 for region, kind, name in sorted(singles):
     spot = port_spot(name, prior[name])
-    if place_near(cells[name], copy_of_region[region], kind, spot):
+    if place_near(copy_of_region[region], spot,
+                  lambda x, y: try_tile(cells[name], x, y, kind)):
         placed += 1
         loc = ctx.getBelLocation(cells[name].bel)
         moved += max(abs(loc.x - spot[0]), abs(loc.y - spot[1]))
@@ -237,8 +320,9 @@ if left:
 # demand against the logic cells and flops of each region (8 of each per tile)
 demand = {}
 for name, region in region_of.items():
-    kind = "FF" if cells[name].type == "TRELLIS_FF" else "COMB"
-    demand[(region, kind)] = demand.get((region, kind), 0) + 1
+    kind = {"TRELLIS_FF": "FF", "TRELLIS_COMB": "COMB"}.get(cells[name].type)
+    if kind:
+        demand[(region, kind)] = demand.get((region, kind), 0) + 1
 for k, (label, rects) in sorted(regions.items()):
     room = sum(8 * (x1 - x0 + 1) * (y1 - y0 + 1) for x0, y0, x1, y1 in rects)
     print("floorplan: %-6s COMB %5d FF %5d of %5d each"
