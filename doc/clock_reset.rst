@@ -45,14 +45,52 @@ fails unless every clock of the table is constrained once, at its frequency.
 DCS0 runs in glitchless mode (``DCSMODE "POS"``) with both select inputs tied
 to ``dcs_sel``, so 0 selects PLL A and 1 PLL B. ``dcs_force`` switches it to
 non-glitchless mode for the forced path of section 4. Each fabric multiplexer
-has two flops per input. The first samples the input's enable, interlocked
-with the other input's gate, on the rising edge of that input, and the second
-is the gate, loaded from the first on the falling edge. An input's gate
-therefore opens only while the other's is shut and only while its own clock
-is low, so the output never carries a short pulse. The gates are cleared
-asynchronously by ``txmux_clear``, which is the only way to shut the gate of a
-stopped clock. The register multiplexer follows ``dcs_sel`` and the transmit
-multiplexer follows ``txmux_en_a`` and ``txmux_en_b``.
+has two flops per input, and each flop is held in three copies
+(``u_copy0`` to ``u_copy2`` of ``psw_clkmux_copy``). The first flop samples
+the input's enable, interlocked with the vote of the other input's gates, on
+the rising edge of that input, and the second is the gate, loaded from the
+vote of the three first flops on the falling edge. An input's gate therefore
+opens only while the other's is shut and only while its own clock is low, so
+the output never carries a short pulse. Each input's clock and its three
+gates meet in one LUT, which passes the clock while at least two gates are
+open, and a second LUT joins the two inputs ahead of the DCCA. The gates are
+cleared asynchronously by ``txmux_clear``, which is the only way to shut the
+gate of a stopped clock. The register multiplexer follows ``dcs_sel`` and the
+transmit multiplexer follows ``txmux_en_a`` and ``txmux_en_b``.
+
+A flipped flop is outvoted wherever it is read and is loaded again from the
+vote on its next edge, so it neither drops, shortens nor adds an output
+pulse. This rests on a LUT output that holds while one input changes without
+changing the function's value, which is the same property the gating of the
+clock input already relies on. ``flow/check_tmr.py`` fails unless each
+multiplexer reaches the netlist as three kept copies whose voters read the
+other two, and each input's gating LUT computes the clock AND the majority of
+its three gates. The unit bench ``tb/unit/clkmux`` (``make clkmux-test``,
+part of ``make test``) runs a multiplexer with upsets beside one without.
+Each trial clears both, selects input A, switches to B and back, and flips
+one flop of the first at a time that steps by 9.871 ns through the trial, so
+the flips fall at every phase of both clocks and during both switches. Every
+output edge must match the multiplexer without upsets, every high phase must
+be half a period of one input and every low phase at least the shorter half
+period. The results at commit f278a70 are given in the next table, with the
+former single-flop multiplexer run on the same bench.
+
+.. table::
+
+   ====================  ===========  =====  =====  ==============  ======
+   Clock pair (ns)       Multiplexer  Flops  Flips  Output pulses   Errors
+   ====================  ===========  =====  =====  ==============  ======
+   8.000 and 8.130       triplicated  12     720    50,649          0
+   8.000 and 8.130       single flop  4      240    16,884          568
+   20.000 and 20.100     triplicated  12     720    19,042          0
+   20.000 and 20.100     single flop  4      240    6,347           487
+   ====================  ===========  =====  =====  ==============  ======
+
+On the transmit clocks a single flop disturbed the output in 30 to 56 of its
+60 trials, by a lost, an added or a merged pulse, and ``make clkmux-test``
+fails unless the single-flop multiplexer fails the bench. The bench is a zero-delay simulation, so it
+does not show the hazard of a gate that changes while its clock input is in
+transition at the LUT.
 
 The register clock inputs (``clk_reg_a``, ``clk_reg_b``) reach the gate flops
 through general routing, because all primary clock lines are taken. A routed
@@ -62,11 +100,13 @@ run of be8406e without every clock constraint showed 1.11 ns of skew on
 flop on the rising edge, the path between the two flops has half a period of
 hold and setup margin (10 ns on the register clock, 4 ns on the transmit
 clock), which exceeds that skew several times over. The remaining exposure is
-the gate net against the clock net at the multiplexer LUT. A gate that falls
-before its clock falls at the LUT would shorten the last pulse, so the skew
-between the gate flop's clock pin and the LUT's clock input must stay below
-the gate flop's clock-to-output delay plus its net. No tool run checks this,
-and it is listed in the known issues.
+the gate nets against the clock net at the multiplexer LUT. A vote of the
+gates that falls before its clock falls at the LUT would shorten the last
+pulse, so the skew between the gate flops' clock pins and the LUT's clock
+input must stay below the gate flops' clock-to-output delay plus their nets.
+The three gate copies sit in three columns (doc/floorplan.rst), so their nets
+to the LUT differ in length. No tool run checks this, and it is listed in the
+known issues.
 
 2 Crossings
 ===========
@@ -158,8 +198,12 @@ sampled only after the synchronized toggle has been seen.
        which drives the clears of its two flops (section 3).
    * - sup to tx_a, tx_b, reg_a, reg_b
      - multiplexer enables
-     - The first flop of each gate chain, on the rising edge of its input
-       clock (section 1).
+     - The first flop of each gate chain, in each of its three copies, on
+       the rising edge of its input clock (section 1).
+   * - tx_a to tx_b, reg_a to reg_b, and back
+     - the other input's gates (interlock)
+     - The vote of the three gates into the first flop of each copy, as
+       the enables.
    * - every switched and receive clock to sup
      - activity flags (toggle every 16 cycles)
      - Two flops. A receive clock's flag is sampled inside that port's
@@ -429,8 +473,9 @@ to stay within timing for that time, which no run can show. No PLL relock is
 on the failover path, because the lock time is not specified tightly enough to
 budget.
 
-The gate flops of the transmit and register multiplexers (``psw_clkmux``) and
-the flops that sample their enables are single. A flip of one drops or delays one clock pulse of the transmit or
-register domain, in all three copies at once, and a flip that opens the gate
-of the unselected PLL can also add a short pulse (the radiation document,
+The flops of the transmit and register multiplexers (``psw_clkmux``) are
+triplicated, so one flip is masked (section 1). Two flips in different copies
+of one flop within a clock cycle, and a transient in a gating or joining LUT
+or on the DCCA's input, still drop, shorten or add a pulse of the transmit or
+register domain in all three copies at once (the radiation document,
 sections 5 and 6).

@@ -181,15 +181,21 @@ The following points are stated so that they can be judged:
   each DCS input takes a primary clock line (runs/clock_lines.md). The DCS
   select encoding is taken as decoding 00 and 11 to CLK0 and CLK1, since both
   select inputs carry the same level.
-- The gate flops of the transmit and register clock multiplexers, and the
-  flops that sample their enables, are single flops. A flip of one drops or
-  delays one clock pulse of that domain.
+- The transmit and register clock multiplexers hold each flop in three
+  copies, and each input's clock is gated in one LUT by the vote of its
+  three gates. A flip of one flop is masked in the unit bench
+  (``make clkmux-test``), which is a zero-delay simulation. That a LUT's
+  output holds while one input changes without changing its value is taken
+  from the LUT's structure, not shown by a run. Two flips in different copies
+  of one flop within a clock cycle, and a transient in the gating or joining
+  LUT, still drop, shorten or add one pulse of that domain.
 - The register clock multiplexer's inputs reach its flops and its LUT through
   general routing. The half period between a gate's two flops covers their
   skew, but the gate must also change after its clock has fallen at the
   multiplexer LUT, so the skew from the gate flop's clock pin to the LUT's
   clock input must stay below the gate flop's clock-to-output delay and net.
-  No run checks this (the clock and reset plan, section 1).
+  With three gate copies in three columns, this holds for each of their
+  nets. No run checks this (the clock and reset plan, section 1).
 - Where a crossing leaves a triplicated group (the error log request and
   acknowledge, the multiplexer enables, the supervisor's hold requests), it
   starts at a voter LUT rather than at a flop.

@@ -171,6 +171,12 @@ the width of one copy.
        flops each), one set per domain: sup, fabric, tx, reg, power-on reg,
        power-on fabric, rx0 to rx7, and the QSPI power-on reset (15 sets)
      - reset copy *k* of the domain
+   * - clock multiplexers
+     - ``psw_clkmux`` (``u_txmux``, ``u_regmux``): ``u_copy0`` to
+       ``u_copy2`` of ``psw_clkmux_copy`` (4 flops each)
+     - request and gate of each input, each copy loading the vote of the
+       three, gates voted in each input's clock LUT (the clock and reset
+       plan, section 1)
 
 The names and widths in the table are those of the netlist of commit d8e139e
 (section 2.2). The groups with a shared next state and the groups kept per
@@ -279,10 +285,20 @@ reported, not refused. The check does not count the per-copy distributed RAMs,
 the outgoing FIFO registers and ``psw_sync`` synchronizers of section 2.1, the
 local reset stages or the three ``psw_por`` copies, which are kept by their
 attributes but not checked, nor the registers kept once.
+Each clock multiplexer must reach the netlist as three kept copies of four
+flops whose voters read the other two copies, each input's three gates must
+meet its clock in one LUT whose function is the clock AND their majority,
+and the two gated clocks must be joined in one LUT that alone drives the
+DCCA. A DCCA fed by any other LUT is refused, and the image must hold two
+such multiplexers.
 ``make tmr-check-test`` (part of ``make lint``) runs the check on a small
 netlist with one group of each kind, and on six broken copies of it (a lost
 voter, copy, flop or hierarchy, split next-state nets of a shared group, and
-a voter fed by its own copy), each of which must be refused.
+a voter fed by its own copy), each of which must be refused. It also
+synthesizes a counter on a multiplexed clock, which must pass, the same with
+the former single-flop multiplexer, and five broken copies of it (a lost
+copy or flop, a voter fed by its own copy, a gate LUT that reads one copy
+twice, and one gated by a single copy), which must be refused.
 
 On the netlist of commit d8e139e (``make synth``, Yosys 0.69) the check
 passed with 262 triplicated groups, 5,460 protected bits per copy and 15
@@ -682,12 +698,10 @@ The effect of one upset in each class of register is given in the next table.
        host's write and its execution applies a different write.
    * - power-on count or done flag (``psw_por``)
      - Masked by the vote of the three copies (section 2.1).
-   * - clock multiplexer gate flop (``psw_clkmux``)
-     - Not protected. A flip in a gate of the selected PLL drops or delays one
-       clock pulse of the transmit or register domain, which reaches all
-       three copies of that domain. A flip that opens a gate of the other PLL
-       lets its clock through for up to one of its cycles, which can add a
-       short pulse, and the selected gate then drops one pulse.
+   * - clock multiplexer request or gate flop (``psw_clkmux``)
+     - Masked. The flipped copy is outvoted in the gating LUT and in the
+       other copies' voters, and it is loaded from the vote on its next edge
+       (the clock and reset plan, section 1, ``make clkmux-test``).
 
 6 Limitations
 =============
@@ -696,9 +710,10 @@ The design does not mask the following upsets:
 
 - two upsets in different copies of one register within one clock cycle,
   or in two copies of one distributed RAM entry before it is reused;
-- an upset in a gate flop of the transmit or register clock multiplexer
-  (``psw_clkmux``, single flops), which drops or delays one clock pulse of
-  that domain in all three copies, and can add a short pulse;
+- two upsets in different copies of one transmit or register clock
+  multiplexer flop within one clock cycle, or a transient in its gating or
+  joining LUT, which drops, shortens or adds one clock pulse of that domain
+  in all three copies;
 - the held host commands and the statistics pre-counters of section 5;
 - strikes on routing shared by two copies, and on any hard block (PLL, DCS,
   DCCA, OSCG, I/O cells);
