@@ -58,6 +58,22 @@ netlist around them. The columns of each region are given in the next table.
    2       6n + 4, from 4 to 124         21
    ======  ============================  =======
 
+The distributed RAMs held once per copy are copy cells as well: any under a
+``u_copy<k>`` instance, the pending commits of the commit queue
+(``u_commit.g_pend[k]``) and the record banks of the egress queue manager
+(``u_qm.g_copy[k]``), 84 DPR16X4 per copy. nextpnr-ecp5 packs a DPR16X4
+into seven cells that must share one tile: four RAM LUTs in slices A and B,
+and the write port (RAMW) with two reserved LUTs in slice C. A tile
+therefore holds one distributed RAM, and its slice D is left to other logic.
+Each RAM is bound whole at the nearest tile of its copy's columns whose
+slices A to C are free, measured from its first-placement spot, before the
+single copy cells are bound. The distributed RAMs kept once (the FIFO output
+slots, the realigner queue, the error log and the ingress address stores)
+are placed by the placer. On a placement of commit 595418b, seed 1, the
+RAMs moved 1.83 tiles on average from their first-placement spots, and the
+region check passed with 1,764 RAM cells, 588 per copy, among 29,020 copy
+cells (runs/lutram_regions.md).
+
 Constraining the copy cells to their regions and leaving them to the placer
 was tried three times and never legalised in reasonable time, and binding
 the copies of one register in the three columns of one column triple made

@@ -220,8 +220,16 @@ The following points are stated so that they can be judged:
 - After a double-bit error in a beat that ends a frame before byte 15, the
   realigner waits for the next beat's head marker. If no further beat arrives,
   that frame's descriptor is held back until one does.
-- Routing of one TMR copy can cross another copy's region, and LUT RAM copies
-  are not constrained to regions.
+- Routing of one TMR copy can cross another copy's region. The distributed
+  RAM copies are bound in their copies' columns, and the region check passed
+  on a placement of 595418b with them (runs/lutram_regions.md), but no
+  placement with them has been routed, and the region check of every routed
+  run in the records predates them.
+- The floorplan and the region check find the distributed RAM copies outside
+  ``u_copy<k>`` instances by the names of two generate loops
+  (``u_commit.g_pend[k]``, ``u_qm.g_copy[k]``). A new per-copy RAM under
+  another name is neither bound nor counted as a copy. The check refuses
+  unequal or zero counts of the listed RAMs, but cannot see an unlisted one.
 - The commit-order queue's three block RAMs (one per copy) have no scrub
   agent and no ECC_LOG number. Their decoder follows the vote of the three
   copies, so its flags are left unconnected, and the fault campaign does not

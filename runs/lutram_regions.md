@@ -1,0 +1,82 @@
+# Distributed RAM copies in their regions: run record
+
+## 1 Runs
+
+Yosys 0.69 (`make synth`, flow/synth.tcl) on the RTL of commit 595418b, and
+nextpnr-ecp5 0.11.1 on the LFE5U-85F-8, CABGA381, seed 1, with the two
+placement steps of `make pnr` run by hand (the same commands, stopped after
+placement): a static placement without the copies' regions (prior), then the
+static placement with the copies bound in their columns. Both second
+placements used the same netlist and the same prior placement. "Before" ran
+flow/floorplan.py of 595418b, "after" the floorplan of commit c6dbf53. Each
+placement was written out, dumped to cell,type,x,y with
+flow/prior_placement.py (the columns flow/dump_placement.py writes after
+routing) and checked with flow/check_regions.py of commit 77083d8. Neither
+placement was routed.
+
+## 2 Cause and fix
+
+The floorplan constrained every cell under a `u_copy<k>` instance. The
+distributed RAMs that are held once per copy sit in generate loops instead:
+the pending commits of the commit queue (`u_commit.g_pend[k].u_ram`, 4
+DPR16X4 per copy) and the record banks of the egress queue manager
+(`u_qm.g_copy[k].g_bank[p].store`, 80 per copy). Their 252 DPR16X4 went
+wherever the placer put them, and the region check did not count them.
+
+nextpnr-ecp5 packs a DPR16X4 into seven cells with fixed places in one tile:
+`$DPRAM_COMB0` to `3` on the LUTs of slices A and B, `$RAMW_BLOCK0` and `1`
+on the LUTs of slice C, and `$RAMW_SLICE` on the RAMW bel of slice C. The
+floorplan now finds these cells by name (the two loops above, or any RAM
+under `u_copy<k>`), and binds each RAM whole at the nearest tile of its
+copy's columns whose seven places are free and legal, measured from the
+prior spot of `$DPRAM_COMB0`. The RAMs are bound before the single copy
+cells, so whole tiles are still free. The region check counts the seven
+cells of every such RAM as copy cells of its copy, and also fails unless the
+three copies have the same nonzero count of them. `make regions-check-test`
+showed it refusing a RAM cell moved out of its column, one moved into
+another copy's column, a copy without its RAMs and a placement without any.
+
+The floorplan printed for the second placement:
+
+    floorplan: 252 distributed RAM copies (1764 cells) bound in their regions, mean move 1.83 tiles from the prior spot
+    floorplan: 29043 cells in 3 regions, 23 of them as members of a copy's cluster, 27227 placed here, mean move 3.77 tiles from the prior spot, 0 without a legal place in their region
+
+The region check on the two placements:
+
+    before: check_regions: FAIL: 1470 of 29020 TMR cells outside their regions
+    after:  check_regions: PASS: 29020 TMR cells in 3 regions of 62 rectangles, regions disjoint; 1764 of them distributed RAM cells, 588 per copy (1666 other distributed RAM cells)
+
+Before, 210 of the 252 RAMs lay outside their copy's columns. The 1,666
+other distributed RAM cells are the RAMs kept once (FIFO output slots,
+realigner queue, error log, ingress address stores).
+
+## 3 Placement estimates
+
+nextpnr's estimate after placement, in MHz, against the estimate of the
+port blocks on seed 1 in runs/pnr_full_4.md (section 2, netlist bb051c7
+with the floorplan of d8e139e):
+
+| Clock                  | Target | d8e139e floorplan, bb051c7 | Before, 595418b | After, 595418b |
+|------------------------|--------|----------------------------|-----------------|----------------|
+| clk_fab                | 93.75  | 63.83                      | 62.38           | 62.66          |
+| clk_tx                 | 125    | 89.66                      | 88.68           | 86.30          |
+| clk_sup                | 125    | --                         | 100.94          | 103.47         |
+| clk_reg                | 50     | --                         | 59.09           | 63.52          |
+| rgmii_rxc, lowest of 8 | 125    | --                         | 101.45 ([1])    | 97.82 ([3])    |
+| placed wirelength      |        | 651,418                    | 640,618         | 642,262        |
+
+The record of d8e139e gives only clk_fab, clk_tx and the wirelength for that
+estimate. Binding the RAMs moved clk_fab and clk_tx by +0.4 % and -2.7 % and
+the wirelength by +0.3 %. The placement logs do not name the paths behind
+these estimates, so the change is not traced to a path. On the routed seeds
+of d8e139e the worst clk_tx paths lay inside the ports, which hold no
+distributed RAM copy.
+
+## 4 Not run or not checked
+
+- Neither placement was routed, so there are no routed figures, no crossing
+  check and no region check on a routed placement. The check ran on the
+  placement, which routing does not move.
+- One seed only.
+- The netlist is that of 595418b. The triplicated clock multiplexer of
+  commit f278a70 adds copy cells, and its placement is given in section 5.
