@@ -72,11 +72,52 @@ these estimates, so the change is not traced to a path. On the routed seeds
 of d8e139e the worst clk_tx paths lay inside the ports, which hold no
 distributed RAM copy.
 
-## 4 Not run or not checked
+## 4 Triplicated clock multiplexers, commit f278a70
 
-- Neither placement was routed, so there are no routed figures, no crossing
+The netlist of f278a70 (the same RTL with both clock multiplexers in three
+copies) passed the netlist check with two multiplexers, which the netlist of
+595418b fails with the check of commit 04fe407:
+
+    check_tmr: PASS: 262 groups, 5460 protected bits in 3 copies, 70 groups voted in every copy and 192 in copy 0; 15 reset synchronizers and 2 clock multiplexers in three copies
+    check_tmr: FAIL: 0 triplicated clock multiplexers in the image, not 2
+
+It was placed the same way on seed 1, with its own prior placement, and the
+region check passed on it with the 48 multiplexer copy cells in their
+columns:
+
+    floorplan: 252 distributed RAM copies (1764 cells) bound in their regions, mean move 1.86 tiles from the prior spot
+    check_regions: PASS: 29068 TMR cells in 3 regions of 62 rectangles, regions disjoint; 1764 of them distributed RAM cells, 588 per copy (1666 other distributed RAM cells)
+
+The multiplexer flops were not bound by the floorplan but placed by the
+placer inside their regions, because each is packed with the voter LUT that
+drives it. The estimates after placement are given in the next table.
+
+| Clock                  | Target | Prior, 595418b | Prior, f278a70 | After, 595418b | After, f278a70 |
+|------------------------|--------|----------------|----------------|----------------|----------------|
+| clk_fab                | 93.75  | 62.15          | 62.05          | 62.66          | 55.66          |
+| clk_tx                 | 125    | 74.37          | 73.72          | 86.30          | 81.06          |
+| clk_sup                | 125    | 130.17         | 135.65         | 103.47         | 102.16         |
+| clk_reg                | 50     | 66.94          | 65.56          | 63.52          | 53.95          |
+| clk_tx_a and _b, lower | 125    | 345.07         | 418.41         | 274.57         | 222.32         |
+| clk_reg_a and _b, lower| 50     | 360.49         | 418.41         | 274.57         | 210.70         |
+| placed wirelength      |        | 440,933        | 440,039        | 642,262        | 632,760        |
+
+The multiplexer input clocks carry the request-to-gate paths, from a rising
+to a falling edge, and meet their half periods in every estimate. The
+prior placements of the two netlists are within 1 % of each other, but the
+placement with regions of f278a70 estimates clk_fab 11 % and clk_reg 15 %
+below that of 595418b. The logic of both domains is unchanged, and the
+register clock only passes one more LUT ahead of its DCCA. The cause was not
+traced.
+
+## 5 Not run or not checked
+
+- None of the placements was routed, so there are no routed figures, no crossing
   check and no region check on a routed placement. The check ran on the
   placement, which routing does not move.
 - One seed only.
-- The netlist is that of 595418b. The triplicated clock multiplexer of
-  commit f278a70 adds copy cells, and its placement is given in section 5.
+- The netlist of sections 2 and 3 is that of 595418b. The triplicated clock
+  multiplexer of commit f278a70 adds copy cells, and its placement is given
+  in section 4.
+- The spread of the estimates between placements was not measured on more
+  seeds, so the drop of section 4 is not traced to a cause.
