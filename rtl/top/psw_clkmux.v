@@ -3,9 +3,12 @@
 // ============================================================================
 `default_nettype none
 
+// With six flops on each input clock, nextpnr would promote the input
+// clocks to primary clock lines, of which the plan has none spare. noglobal
+// keeps them on general routing, as with the former two flops.
 module psw_clkmux (
-    input  wire clk_a,
-    input  wire clk_b,
+    (* noglobal *) input wire clk_a,
+    (* noglobal *) input wire clk_b,
     input  wire en_a,
     input  wire en_b,
     input  wire clear,
