@@ -56,7 +56,10 @@ gates meet in one LUT, which passes the clock while at least two gates are
 open, and a second LUT joins the two inputs ahead of the DCCA. The gates are
 cleared asynchronously by ``txmux_clear``, which is the only way to shut the
 gate of a stopped clock. The register multiplexer follows ``dcs_sel`` and the
-transmit multiplexer follows ``txmux_en_a`` and ``txmux_en_b``.
+transmit multiplexer follows ``txmux_en_a`` and ``txmux_en_b``. The
+multiplexer's clock inputs carry ``noglobal``, because nextpnr promotes a net
+with five or more clock loads to a primary clock line, and the three copies
+give each input six (runs/lutram_regions.md).
 
 A flipped flop is outvoted wherever it is read and is loaded again from the
 vote on its next edge, so it neither drops, shortens nor adds an output

@@ -188,7 +188,12 @@ The following points are stated so that they can be judged:
   output holds while one input changes without changing its value is taken
   from the LUT's structure, not shown by a run. Two flips in different copies
   of one flop within a clock cycle, and a transient in the gating or joining
-  LUT, still drop, shorten or add one pulse of that domain.
+  LUT, still drop, shorten or add one pulse of that domain. The whole image
+  with the triplicated multiplexers was routed once (seed 1), before their
+  clock inputs were marked ``noglobal``. nextpnr had then put three
+  multiplexer input clocks on primary lines without their constraints, and
+  the timing check failed. The image has not been placed again with the
+  attribute (runs/lutram_regions.md).
 - The register clock multiplexer's inputs reach its flops and its LUT through
   general routing. The half period between a gate's two flops covers their
   skew, but the gate must also change after its clock has fallen at the

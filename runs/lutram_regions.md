@@ -110,6 +110,25 @@ below that of 595418b. The logic of both domains is unchanged, and the
 register clock only passes one more LUT ahead of its DCCA. The cause was not
 traced.
 
+The placement of f278a70 was then routed by router1 with every clock
+constraint (flow/route_clocks.py), in 4,045 s. The region check passed on
+the routed placement with the same 29,068 copy cells, and routing gave
+clk_fab 72.36, clk_tx 109.52, clk_sup 124.69 and clk_reg 67.49 MHz. The
+timing check failed:
+
+    check_timing: FAIL: clock $glbnet$clk_reg_a has no constraint (nextpnr's default of 12 MHz)
+
+With six flops on each multiplexer input clock, nextpnr promoted clk_tx_a,
+clk_tx_b and clk_reg_a to primary clock lines (it promotes a net with five
+or more clock loads), which the clock line plan does not provide for, and
+the constraints that flow/route_clocks.py sets on the input nets did not
+reach the promoted nets. Commit e74fd59 marks the multiplexer's clock inputs
+``noglobal``. On a small netlist with the
+multiplexer (tests/cases/tmr_check/tmr_mux.v under a top with a DCCA) the
+two inputs were promoted without the attribute and not with it. The whole
+image was not placed or routed again with it. The routing of the 595418b
+placement was stopped with 12,873 arcs left after 4,135 s.
+
 ## 5 Not run or not checked
 
 - None of the placements was routed, so there are no routed figures, no crossing
