@@ -123,9 +123,10 @@ clk_tx_b and clk_reg_a to primary clock lines (it promotes a net with five
 or more clock loads), which the clock line plan does not provide for, and
 the constraints that flow/route_clocks.py sets on the input nets did not
 reach the promoted nets. Commit e74fd59 marks the multiplexer's clock inputs
-``noglobal``. On a small netlist with the
-multiplexer (tests/cases/tmr_check/tmr_mux.v under a top with a DCCA) the
-two inputs were promoted without the attribute and not with it. The whole
+``noglobal``. On a small netlist with the multiplexer (tests/cases/tmr_check/tmr_mux.v under a top with a DCCA) the
+two inputs were promoted without the attribute and not with it, and on the
+I/O test top of `make io-timing` (psw_top with its stand-in core) no
+multiplexer input clock was promoted and the budget check passed. The whole
 image was not placed or routed again with it. The routing of the 595418b
 placement was stopped with 12,873 arcs left after 4,135 s.
 
