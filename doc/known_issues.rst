@@ -212,15 +212,26 @@ The following points are stated so that they can be judged:
   each DCS input takes a primary clock line (runs/clock_lines.md). The DCS
   select encoding is taken as decoding 00 and 11 to CLK0 and CLK1, since both
   select inputs carry the same level.
-- The gate flops of the transmit and register clock multiplexers, and the
-  flops that sample their enables, are single flops. A flip of one drops or
-  delays one clock pulse of that domain.
+- The transmit and register clock multiplexers hold each flop in three
+  copies, and each input's clock is gated in one LUT by the vote of its
+  three gates. A flip of one flop is masked in the unit bench
+  (``make clkmux-test``), which is a zero-delay simulation. That a LUT's
+  output holds while one input changes without changing its value is taken
+  from the LUT's structure, not shown by a run. Two flips in different copies
+  of one flop within a clock cycle, and a transient in the gating or joining
+  LUT, still drop, shorten or add one pulse of that domain. The whole image
+  with the triplicated multiplexers was routed once (seed 1), before their
+  clock inputs were marked ``noglobal``. nextpnr had then put three
+  multiplexer input clocks on primary lines without their constraints, and
+  the timing check failed. The image has not been placed again with the
+  attribute (runs/lutram_regions.md).
 - The register clock multiplexer's inputs reach its flops and its LUT through
   general routing. The half period between a gate's two flops covers their
   skew, but the gate must also change after its clock has fallen at the
   multiplexer LUT, so the skew from the gate flop's clock pin to the LUT's
   clock input must stay below the gate flop's clock-to-output delay and net.
-  No run checks this (the clock and reset plan, section 1).
+  With three gate copies in three columns, this holds for each of their
+  nets. No run checks this (the clock and reset plan, section 1).
 - Where a crossing leaves a triplicated group (the error log request and
   acknowledge, the multiplexer enables, the supervisor's hold requests), it
   starts at a voter LUT rather than at a flop.
@@ -245,8 +256,16 @@ The following points are stated so that they can be judged:
 - After a double-bit error in a beat that ends a frame before byte 15, the
   realigner waits for the next beat's head marker. If no further beat arrives,
   that frame's descriptor is held back until one does.
-- Routing of one TMR copy can cross another copy's region, and LUT RAM copies
-  are not constrained to regions.
+- Routing of one TMR copy can cross another copy's region. The distributed
+  RAM copies are bound in their copies' columns, and the region check passed
+  on a placement of 595418b with them (runs/lutram_regions.md), but no
+  placement with them has been routed, and the region check of every routed
+  run in the records predates them.
+- The floorplan and the region check find the distributed RAM copies outside
+  ``u_copy<k>`` instances by the names of two generate loops
+  (``u_commit.g_pend[k]``, ``u_qm.g_copy[k]``). A new per-copy RAM under
+  another name is neither bound nor counted as a copy. The check refuses
+  unequal or zero counts of the listed RAMs, but cannot see an unlisted one.
 - Upsets of the FPGA's configuration memory are outside this design.
 - The staging scrub agent takes its RAM port only while the packer is idle.
   At line rate on every port (64-byte and mixed frames) and with seven ports
