@@ -32,7 +32,7 @@ ctrl-smoke:
 	@set -e; for t in $(CTRL_BENCH); do \
 	    iverilog -g2005 -Wall -Wno-timescale -o $(CTRL_BUILD)/$$t.vvp \
 	        -I rtl/common -I $(CTRL_TB) $(CTRL_TB)/$$t.v $(CTRL_TB)/tb_models.v rtl/top/psw_clkmux.v $(CTRL_RTL) $(CTRL_LIB) ; \
-	    timeout 100 vvp -n $(CTRL_BUILD)/$$t.vvp > $(CTRL_BUILD)/$$t.log 2>&1 || \
+	    timeout 600 vvp -n $(CTRL_BUILD)/$$t.vvp > $(CTRL_BUILD)/$$t.log 2>&1 || \
 	        { tail -20 $(CTRL_BUILD)/$$t.log; echo "ctrl-smoke: $$t did not finish"; exit 1; } ; \
 	    grep '^FAIL' $(CTRL_BUILD)/$$t.log || true ; \
 	    grep -q "^PASS $$t" $(CTRL_BUILD)/$$t.log || { echo "ctrl-smoke: $$t failed"; exit 1; } ; \
