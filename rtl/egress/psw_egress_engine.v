@@ -43,13 +43,16 @@ module psw_egress_engine (
     // returns its decoded word in cycle u+5. Grants and returns leave a cycle
     // early and are registered in the readers, which sit next to their rings.
 
-    // rings above the last granted and at or above the last pre-granted as
+    // Arbiter, fully triplicated: requests taken from the readers, rings
+    // above the last granted and at or above the last pre-granted as
     // thermometers, blocked, pre-grant {valid, ring, one-hot ring, reader
-    // requests},
-    // issued reader read as a one-hot ring, five pipeline tags {valid, ring,
-    // scrub}, scrub address, tick and walk, eight scrub steps {pending, busy,
-    // hit}
-    localparam W = 16 + 1 + 20 + 8 + 5 * 5 + 12 + 8 * 3;
+    // requests}, reader reads issued last cycle
+    localparam WA = 8 + 16 + 1 + 20 + 8;
+
+    // read pipeline: five tags {valid, ring, scrub}, scrub write-back of the
+    // next cycle as a one-hot ring, scrub address, tick and walk, eight scrub
+    // steps {pending, busy, hit}
+    localparam W = 5 * 5 + 8 + 12 + 8 * 3;
 
     // The eight rings are scrubbed at one address in lockstep. A tick starts
     // a step in every ring (a walk), and the address moves on in the cycle
@@ -145,9 +148,17 @@ module psw_egress_engine (
     // Triplicated control
     // ------------------------------------------------------------------------
 
-    wire [3*W-1:0] state_d, state_q;
+    wire [3*WA-1:0] arb_d, arb_q;
+    wire [3*W-1:0]  state_d, state_q;
 
-    // no ring above the last at reset, so the first rotation starts at ring 0
+    // The arbiter's next state goes to every flop of its group, and a shared
+    // next state would have to reach all three copies' columns on the die.
+    // Each copy therefore computes its own, from its own vote.
+    // No ring is above the last at reset, so the first rotation starts at
+    // ring 0.
+    psw_tmr_reg #(.W(WA), .SHARE(0)) u_arb (
+        .clk (clk), .rst_n (rst_n), .d (arb_d), .q (arb_q));
+
     psw_tmr_reg #(.W(W), .SHARE(1)) u_state (
         .clk (clk), .rst_n (rst_n), .d (state_d), .q (state_q));
 
@@ -159,21 +170,25 @@ module psw_egress_engine (
     genvar k, r, t;
     generate
         for (k = 0; k < 3; k = k + 1) begin : g_copy
-            wire [W-1:0] s = state_q[k*W +: W];
+            wire [WA-1:0] a = arb_q[k*WA +: WA];
+            wire [W-1:0]  s = state_q[k*W +: W];
 
-            wire [7:0]   last_th  = s[W-1 -: 8];
-            wire [7:0]   retry_th = s[W-9 -: 8];
-            wire         blocked  = s[W-17];
-            wire         pg_valid = s[W-18];
-            wire [2:0]   pg_ring  = s[W-19 -: 3];
-            wire [7:0]   pg_hot   = s[W-22 -: 8];
-            wire [7:0]   pg_want  = s[W-30 -: 8];
-            wire [7:0]   is_held  = s[W-38 -: 8];
-            wire [4:0]   i1       = s[W-46 -: 5];
-            wire [4:0]   i2       = s[W-51 -: 5];
-            wire [4:0]   i3       = s[W-56 -: 5];
-            wire [4:0]   i4       = s[W-61 -: 5];
-            wire [4:0]   i5       = s[W-66 -: 5];
+            wire [7:0]   req_q    = a[WA-1 -: 8];
+            wire [7:0]   last_th  = a[WA-9 -: 8];
+            wire [7:0]   retry_th = a[WA-17 -: 8];
+            wire         blocked  = a[WA-25];
+            wire         pg_valid = a[WA-26];
+            wire [2:0]   pg_ring  = a[WA-27 -: 3];
+            wire [7:0]   pg_hot   = a[WA-30 -: 8];
+            wire [7:0]   pg_want  = a[WA-38 -: 8];
+            wire [7:0]   held     = a[WA-46 -: 8];
+
+            wire [4:0]   i1       = s[W-1 -: 5];
+            wire [4:0]   i2       = s[W-6 -: 5];
+            wire [4:0]   i3       = s[W-11 -: 5];
+            wire [4:0]   i4       = s[W-16 -: 5];
+            wire [4:0]   i5       = s[W-21 -: 5];
+            wire [7:0]   wb_hot   = s[W-26 -: 8];
             wire [9:0]   sc_addr  = s[35:26];
             wire         sc_tick  = s[25];
             wire         sc_walk  = s[24];
@@ -185,6 +200,9 @@ module psw_egress_engine (
             // bit stands for the kind of read in the per-ring logic.
             wire         pg_scrub = !pg_want[pg_ring];
 
+            wire         i3_valid = i3[4];
+            wire [2:0]   i3_ring  = i3[3:1];
+            wire         i3_scrub = i3[0];
             wire         i4_valid = i4[4];
             wire [2:0]   i4_ring  = i4[3:1];
             wire         i4_scrub = i4[0];
@@ -192,21 +210,22 @@ module psw_egress_engine (
             wire [2:0]   i5_ring  = i5[3:1];
             wire         i5_scrub = i5[0];
 
-            // Pre-grant among registered requests. A reader learns of an
-            // issue a cycle late, so its request is masked for two cycles,
-            // from one-hot copies of the rings. The rotation starts above the
-            // last ring granted, or at a ring whose issue was blocked last
-            // cycle. Both starts are kept as thermometers, so that neither
-            // the issue check nor an index compare precedes the order, which
-            // is ready while the readers' requests are still on their long
-            // routes.
+            // Pre-grant among requests registered here, so that the readers'
+            // long routes end on flops. The readers send the next state of
+            // their request, so the register adds no cycle. A reader learns
+            // of an issue a cycle late, so its request is masked for two
+            // cycles, from one-hot copies of the rings. The rotation
+            // starts above the last ring granted, or at a ring whose issue
+            // was blocked last cycle. Both starts are kept as thermometers,
+            // so that neither the issue check nor an index compare precedes
+            // the order.
             (* keep *) wire [7:0]  elig;
             (* keep *) wire [7:0]  above;
             (* keep *) wire [63:0] ahead;   // ring j goes ahead of ring i at [i*8 + j]
 
             for (r = 0; r < 8; r = r + 1) begin : g_ring
-                assign elig[r]  = ((rd_req[k*8 + r] && !is_held[r]) || (steps[r*3 + 2] && !steps[r*3 + 1])) &&
-                                  !pg_hot[r] && !(i4_valid && i4_scrub && i4_ring == r);
+                assign elig[r]  = ((req_q[r] && !held[r]) || (steps[r*3 + 2] && !steps[r*3 + 1])) &&
+                                  !pg_hot[r] && !wb_hot[r];
                 assign above[r] = blocked ? retry_th[r] : last_th[r];
                 for (t = 0; t < 8; t = t + 1) begin : g_order
                     if (t < r) begin : g_low
@@ -219,7 +238,7 @@ module psw_egress_engine (
                 end
             end
 
-            reg  [7:0]   issue, wback, write, returns;
+            reg  [7:0]   issue, wback, write, returns, wb_hot_n;
             reg  [7:0]   gnt_hot;
             reg  [79:0]  addr;
             reg  [7:0]   last_th_n, retry_th_n;
@@ -243,8 +262,9 @@ module psw_egress_engine (
                     hit_sc   = ra_we[i] && (ra_addr[i*10 +: 10] == sc_addr);
                     issue[i] = pg_hot[i] && !rb_we[i] && !(pg_want[i] ? hit_rd : hit_sc);
                     issued   = issued || issue[i];
-                    wback[i]   = i5_valid && i5_scrub && (i5_ring == i[2:0]);
-                    returns[i] = i4_valid && !i4_scrub && (i4_ring == i[2:0]);
+                    wback[i]    = i5_valid && i5_scrub && (i5_ring == i[2:0]);
+                    wb_hot_n[i] = i3_valid && i3_scrub && (i3_ring == i[2:0]);
+                    returns[i]  = i4_valid && !i4_scrub && (i4_ring == i[2:0]);
                 end
 
                 // pre-grant for the next cycle, one-hot, and its index
@@ -301,13 +321,13 @@ module psw_egress_engine (
             end
 
             // The kept requests leave out the pre-grant mask. They are only
-            // read at the ring granted, which never holds the pre-grant, and
-            // a separate function lets the arbiter's copy sit by the arbiter.
-            assign state_d[k*W +: W] = {last_th_n, retry_th_n, pg_valid && !issued,
-                                        gnt_any, gnt_idx, gnt_hot, rd_req[k*8 +: 8] & ~is_held,
-                                        issue & pg_want,
-                                        issued, pg_ring, pg_scrub,
-                                        i1, i2, i3, i4,
+            // read at the ring granted, which never holds the pre-grant.
+            assign arb_d[k*WA +: WA] = {rd_req[k*8 +: 8], last_th_n, retry_th_n, pg_valid && !issued,
+                                        gnt_any, gnt_idx, gnt_hot, req_q & ~held,
+                                        issue & pg_want};
+
+            assign state_d[k*W +: W] = {issued, pg_ring, pg_scrub,
+                                        i1, i2, i3, i4, wb_hot_n,
                                         sc_idle && sc_walk ? sc_addr + 10'd1 : sc_addr,
                                         !sc_start && (sc_tick || scrub_tick),
                                         sc_start || (sc_walk && !sc_idle), steps_n};
@@ -339,20 +359,57 @@ module psw_egress_engine (
                 wire [2:0] retry = i1[3:1];
                 integer    n;
 
+                // Cycles that a ring's reader request stood without a
+                // pre-grant. A blocked issue restarts the rotation at its
+                // ring, and a scrub write-back of the ring masks it for a
+                // cycle, in which the rotation can pass it. Eight cycles are
+                // checked between such events, and the longest wait overall
+                // is reported at the end.
+                reg  [3:0] waited [0:7];
+                reg  [7:0] spell [0:7];
+                reg  [7:0] spell_max;
+
                 always @(posedge clk or negedge rst_vote)
-                    if (!rst_vote)
+                    if (!rst_vote) begin
                         last_ref <= 3'd7;
-                    else
+                        spell_max <= 8'd0;
+                        for (n = 0; n < 8; n = n + 1) begin
+                            waited[n] <= 4'd0;
+                            spell[n]  <= 8'd0;
+                        end
+                    end else begin
                         last_ref <= pick_all[3] ? pick : blocked ? retry - 3'd1 : last_ref;
+                        for (n = 0; n < 8; n = n + 1) begin
+                            if (gnt_hot[n] || !req_q[n] || held[n] || blocked || wb_hot[n])
+                                waited[n] <= 4'd0;
+                            else
+                                waited[n] <= waited[n] + 4'd1;
+                            if (gnt_hot[n] || !req_q[n] || held[n])
+                                spell[n] <= 8'd0;
+                            else if (spell[n] != 8'hff)
+                                spell[n] <= spell[n] + 8'd1;
+                            if (spell[n] > spell_max)
+                                spell_max <= spell[n];
+                        end
+                    end
+
+                final
+                    $display("read engine: longest wait of a reader request %0d cycles", spell_max + 8'd1);
 
                 always @(posedge clk) begin
-                    for (n = 0; n < 8; n = n + 1)
+                    for (n = 0; n < 8; n = n + 1) begin
                         if (rst_vote && above[n] != (blocked ? (n[2:0] >= retry) : (n[2:0] > last_ref)))
                             $display("ERROR: %m: rotation start differs from the last grant at %0t", $time);
+                        if (rst_vote && waited[n] >= 4'd8)
+                            $display("ERROR: %m: ring %0d requested for eight cycles without a grant at %0t",
+                                     n, $time);
+                    end
                     if (pg_hot != (pg_valid ? 8'd1 << pg_ring : 8'd0))
                         $display("ERROR: %m: one-hot pre-grant differs from its index at %0t", $time);
                     if (rst_vote && gnt_hot != (pick_all[3] ? 8'd1 << pick : 8'd0))
                         $display("ERROR: %m: pre-grant differs from the rotating order at %0t", $time);
+                    if (wb_hot != (i4_valid && i4_scrub ? 8'd1 << i4_ring : 8'd0))
+                        $display("ERROR: %m: write-back mask differs from its tag at %0t", $time);
                 end
 `endif
             end

@@ -40,7 +40,7 @@ module psw_egress_reader (
                      RUN   = 2'd2,
                      DREAD = 2'd3;
 
-    localparam W = 74;
+    localparam W = 73;
 
     // ------------------------------------------------------------------------
     // Data path registers
@@ -102,13 +102,13 @@ module psw_egress_reader (
             wire [10:0] u_left;
             wire        u_drop, v0, v1;
             wire [1:0]  infl;
-            wire        req, granted, arrives;
+            wire        granted, arrives;
             wire        sabort, shared, carry, o_v, s_v;
             wire [1:0]  o_cnt, s_cnt;
             wire        o_eof, o_abort, s_eof, s_abort;
 
             assign {st, dly, u_more, u_any, f_addr, f_left, f_rot, rel_size, rel_pend, u_idx, u_rot, u_left, u_drop,
-                    v0, v1, infl, req, granted, arrives, sabort, shared, carry,
+                    v0, v1, infl, granted, arrives, sabort, shared, carry,
                     s_v, s_cnt, s_eof, s_abort, o_v, o_cnt, o_eof, o_abort} = state_q[k*W +: W];
 
             // next state
@@ -130,7 +130,7 @@ module psw_egress_reader (
 
             assign state_d[k*W +: W] = {st_n, dly_n, u_more_n, u_any_n, f_addr_n, f_left_n, f_rot_n, rel_size_n, rel_pend_n,
                                         u_idx_n, u_rot_n, u_left_n, u_drop_n, v0_n, v1_n,
-                                        infl_n, req_n,
+                                        infl_n,
                                         rd_grant[k], ret_valid[k],
                                         sabort_n, shared_n, carry_n,
                                         out_next};
@@ -188,15 +188,15 @@ module psw_egress_reader (
             wire [5:0]  out_sel   = txf_ready ? out_ready : out_wait;
             assign out_next = {out_sel[5], queued, out_sel[4:0]};
 
-            // The read request is registered, computed from the next state.
-            // A grant of the engine takes effect one cycle after the engine
-            // decided it, and a returned word one cycle after, as it lands.
-            wire        req_k   = req;
+            // The next state of the read request goes to the engine, which
+            // registers it by its arbiter. A grant of the engine takes effect
+            // one cycle after the engine decided it, and a returned word one
+            // cycle after, as it lands.
             wire        take    = granted;
             wire        ret     = arrives;
             wire        move    = v1 && !v0;
 
-            assign rd_req[k]   = req_k;
+            assign rd_req[k]   = req_n;
             assign rd_addr[k*10 +: 10] = f_addr;
             assign desc_idle[k] = (st == IDLE);
             assign rel_valid[k] = rel_pend;
@@ -219,6 +219,8 @@ module psw_egress_reader (
                         $display("ERROR: %m: request differs from the next state at %0t", $time);
                     if (arrives && v1 && !move && !pop_two)
                         $display("ERROR: %m: word lands on a full landing register at %0t", $time);
+                    if (granted && (st != RUN || f_left == 7'd0 || {1'b0, v0} + {1'b0, v1} + infl >= 2'd2))
+                        $display("ERROR: %m: read granted beyond the reader's need at %0t", $time);
                 end
 `endif
             end
