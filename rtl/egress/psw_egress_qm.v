@@ -47,7 +47,8 @@ module psw_egress_qm (
     // ------------------------------------------------------------------------
 
     wire [3*120-1:0] free_d, free_q;
-    wire [3*8-1:0]   wr_d, wr_q, rd_d, rd_q, count_d, count_q;
+    wire [3*8-1:0]   wr_d, wr_q, rd_d, rd_q;
+    wire [3*9-1:0]   count_d, count_q;
 
     psw_tmr_reg #(.W(120), .INIT({8{RING_BYTES}}), .SHARE(1)) u_free (
         .clk (clk), .rst_n (rst_n), .d (free_d), .q (free_q));
@@ -58,8 +59,9 @@ module psw_egress_qm (
     psw_tmr_reg #(.W(8), .SHARE(1)) u_rd (
         .clk (clk), .rst_n (rst_n), .d (rd_d), .q (rd_q));
 
-    // records in the store, counted apart from the pointers for a short full test
-    psw_tmr_reg #(.W(8), .SHARE(1)) u_count (
+    // records in the store and a flag of any, kept apart from the pointers
+    // for short full and empty tests
+    psw_tmr_reg #(.W(9), .SHARE(1)) u_count (
         .clk (clk), .rst_n (rst_n), .d (count_d), .q (count_q));
 
     // A request is taken into a register in its first cycle and decided in
@@ -80,7 +82,7 @@ module psw_egress_qm (
 
     wire [2:0]  ack;
     wire [23:0] grant;
-    wire [2:0]   empty;
+    wire [2:0]   filled;
     wire [911:0] bank_words;
 
     genvar k, p;
@@ -92,7 +94,8 @@ module psw_egress_qm (
             wire [7:0]  taken  = stage_q[k*39 + 30 +: 8];
             wire [10:0] debit  = stage_q[k*39 + 19 +: 11];
             wire [37:0] record = {taken, debit - 11'd8, stage_q[k*39 +: 19]};
-            wire [7:0]  count  = count_q[k*8 +: 8];
+            wire [7:0]  count  = count_q[k*9 +: 8];
+            wire        any    = count_q[k*9 + 8];
             wire        full   = count[7] || (count == 8'd127 && staged);
 
             // request taken last cycle, with len + 24 for the admission test
@@ -103,7 +106,7 @@ module psw_egress_qm (
             wire [7:0]  req_mask  = req_q[k*50 + 19 +: 8];
             wire [18:0] req_tag   = req_q[k*50 +: 19];
 
-            assign empty[k] = (wr == rd);
+            assign filled[k] = any;
             // no acknowledge while the unit is held in reset; the vote, so that
             // one reset copy alone never lets two copies take a request twice
             assign ack[k]   = held && !full && rst_vote;
@@ -138,12 +141,18 @@ module psw_egress_qm (
             // A frame with an empty grant never reaches the bus, so it leaves
             // no record for the realigner.
             wire push = ack[k] && (grant[k*8 +: 8] != 8'd0);
-            wire pop  = rec_pop && !empty[k];
+
+            // The realigner's pop comes back over a long route in the cycle
+            // in which it sees rec_valid, so both outcomes are made from
+            // registers and the pop only selects between them.
+            wire       pop       = rec_pop && any;
+            wire [7:0] count_add = count + {7'd0, staged};
+            wire [7:0] count_sub = count_add - 8'd1;
 
             assign stage_d[k*39 +: 39] = {push, grant[k*8 +: 8], req_bytes, req_tag};
             assign wr_d[k*8 +: 8] = wr + {7'd0, staged};
-            assign rd_d[k*8 +: 8] = rd + {7'd0, pop};
-            assign count_d[k*8 +: 8] = count + {7'd0, staged} - {7'd0, pop};
+            assign rd_d[k*8 +: 8] = pop ? rd + 8'd1 : rd;
+            assign count_d[k*9 +: 9] = pop ? {count_sub != 8'd0, count_sub} : {any || staged, count_add};
 
             // record store, one distributed RAM per copy, in eight banks of 16
             for (p = 0; p < 8; p = p + 1) begin : g_bank
@@ -188,7 +197,7 @@ module psw_egress_qm (
     // Outputs from the voted record and copy 0
     // ------------------------------------------------------------------------
 
-    assign rec_valid = !empty[0];
+    assign rec_valid = filled[0];
     assign {rec_mask, rec_len, rec_src, rec_seq} = rec_voted;
 
     assign adm_ack     = ack[0];
@@ -209,6 +218,10 @@ module psw_egress_qm (
     always @(posedge clk)
         if (rst_vote && ack[0] && stage_q[38] && stage_q[30 +: 8] != 8'd0)
             $display("ERROR: %m: admission decided before the last grant was debited at %0t", $time);
+
+    always @(posedge clk)
+        if (rst_vote && (filled[0] != (wr_q[7:0] != rd_q[7:0]) || count_q[7:0] != wr_q[7:0] - rd_q[7:0]))
+            $display("ERROR: %m: record count or flag differs from the pointers at %0t", $time);
 `endif
 
 endmodule
