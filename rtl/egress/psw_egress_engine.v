@@ -223,7 +223,20 @@ module psw_egress_engine (
             (* keep *) wire [7:0]  above;
             (* keep *) wire [63:0] ahead;   // ring j goes ahead of ring i at [i*8 + j]
 
+            // The write and read addresses are compared in bit pairs kept as
+            // nets, because ABC otherwise maps each compare as a chain of
+            // five LUTs ahead of the issue decision.
+            (* keep *) wire [39:0] same_rd, same_sc;
+            wire [7:0]  hit_rd, hit_sc;
+
             for (r = 0; r < 8; r = r + 1) begin : g_ring
+                for (t = 0; t < 5; t = t + 1) begin : g_pair
+                    assign same_rd[r*5 + t] = (ra_addr[r*10 + t*2 +: 2] == rd_addr[k*80 + r*10 + t*2 +: 2]);
+                    assign same_sc[r*5 + t] = (ra_addr[r*10 + t*2 +: 2] == sc_addr[t*2 +: 2]);
+                end
+                assign hit_rd[r] = ra_we[r] && (&same_rd[r*5 +: 5]);
+                assign hit_sc[r] = ra_we[r] && (&same_sc[r*5 +: 5]);
+
                 assign elig[r]  = ((req_q[r] && !held[r]) || (steps[r*3 + 2] && !steps[r*3 + 1])) &&
                                   !pg_hot[r] && !wb_hot[r];
                 assign above[r] = blocked ? retry_th[r] : last_th[r];
@@ -246,7 +259,7 @@ module psw_egress_engine (
             reg          high_any, lower_high, lower_all;
             reg          gnt_any, issued;
             reg  [23:0]  steps_n;
-            reg          sc_pend, sc_busy, sc_hit, hit_rd, hit_sc, hit_b;
+            reg          sc_pend, sc_busy, sc_hit, hit_b;
             reg          sc_idle, sc_start;
             integer      i;
 
@@ -258,9 +271,7 @@ module psw_egress_engine (
                 issued = 1'b0;
                 for (i = 0; i < 8; i = i + 1) begin
                     addr[i*10 +: 10] = pg_want[i] ? rd_addr[k*80 + i*10 +: 10] : sc_addr;
-                    hit_rd   = ra_we[i] && (ra_addr[i*10 +: 10] == rd_addr[k*80 + i*10 +: 10]);
-                    hit_sc   = ra_we[i] && (ra_addr[i*10 +: 10] == sc_addr);
-                    issue[i] = pg_hot[i] && !rb_we[i] && !(pg_want[i] ? hit_rd : hit_sc);
+                    issue[i] = pg_hot[i] && !rb_we[i] && !(pg_want[i] ? hit_rd[i] : hit_sc[i]);
                     issued   = issued || issue[i];
                     wback[i]    = i5_valid && i5_scrub && (i5_ring == i[2:0]);
                     wb_hot_n[i] = i3_valid && i3_scrub && (i3_ring == i[2:0]);
@@ -289,20 +300,19 @@ module psw_egress_engine (
                     sc_pend = steps[i*3 + 2];
                     sc_busy = steps[i*3 + 1];
                     sc_hit  = steps[i*3];
-                    hit_sc  = ra_we[i] && (ra_addr[i*10 +: 10] == sc_addr);
                     hit_b   = rb_we[i] && (rb_addr[i*10 +: 10] == sc_addr);
                     sc_idle = sc_idle && !sc_pend && !sc_busy;
 
                     // write back in the data cycle unless a write reached the
                     // word or port B is taken; a double-bit word is kept
-                    write[i] = wback[i] && !sc_hit && !hit_sc && !rb_we[i] && !s2_ded;
+                    write[i] = wback[i] && !sc_hit && !hit_sc[i] && !rb_we[i] && !s2_ded;
 
                     if (issue[i] && !pg_want[i]) begin
                         sc_busy = 1'b1;
                         sc_pend = 1'b0;
                         sc_hit  = 1'b0;
                     end else if (sc_busy) begin
-                        sc_hit = sc_hit || hit_sc || hit_b;
+                        sc_hit = sc_hit || hit_sc[i] || hit_b;
                     end
                     if (wback[i]) begin
                         sc_busy = 1'b0;

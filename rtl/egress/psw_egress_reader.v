@@ -172,7 +172,6 @@ module psw_egress_reader (
             wire [2:0]  words   = {2'd0, v0} + {2'd0, v1} + {1'b0, infl} + {2'd0, granted};
             wire        room    = (words < 3'd2) || (pop_k && words != 3'd3) || pop_two;
             wire        enter   = (st == DWAIT) && !desc_ded && !desc_abort;
-            wire        stay    = run && !(emit_k && last);
             wire        mark    = sabort || cur_ded || (span && nxt_ded);
 
             // Both outcomes of the output stage are made from registers, and
@@ -328,7 +327,9 @@ module psw_egress_reader (
                 end
                 if (ret)
                     v1_n = 1'b1;
-                req_n = (stay || enter) && room &&
+                // A frame's last chunk is made only after its last read, so
+                // the request needs no term of the emit decision.
+                req_n = (run || enter) && room &&
                         (take  ? (f_left != 7'd1) :
                          enter ? desc_multi : (f_left != 7'd0));
             end
