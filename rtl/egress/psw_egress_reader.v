@@ -40,7 +40,7 @@ module psw_egress_reader (
                      RUN   = 2'd2,
                      DREAD = 2'd3;
 
-    localparam W = 73;
+    localparam W = 74;
 
     // ------------------------------------------------------------------------
     // Data path registers
@@ -72,6 +72,16 @@ module psw_egress_reader (
         rot_next = (rot == 2'd0) ? 2'd2 : rot - 2'd1;
     endfunction
 
+    // last chunk of a word that takes its tail from the next word
+    function span_of;
+        input [1:0] rot;
+        input [2:0] idx;
+        input       more;
+        input [1:0] left;
+        span_of = ((rot == 2'd0) && (idx == 3'd5) && (more || left[1])) ||
+                  ((rot == 2'd2) && (idx == 3'd4) && (more || left == 2'd3));
+    endfunction
+
     // ------------------------------------------------------------------------
     // Triplicated control
     // ------------------------------------------------------------------------
@@ -91,7 +101,7 @@ module psw_egress_reader (
 
             // current state
             wire [1:0]  st, dly;
-            wire        u_more, u_any;
+            wire        u_more, u_any, u_span;
             wire [9:0]  f_addr;
             wire [6:0]  f_left;
             wire [1:0]  f_rot;
@@ -107,13 +117,13 @@ module psw_egress_reader (
             wire [1:0]  o_cnt, s_cnt;
             wire        o_eof, o_abort, s_eof, s_abort;
 
-            assign {st, dly, u_more, u_any, f_addr, f_left, f_rot, rel_size, rel_pend, u_idx, u_rot, u_left, u_drop,
+            assign {st, dly, u_more, u_any, u_span, f_addr, f_left, f_rot, rel_size, rel_pend, u_idx, u_rot, u_left, u_drop,
                     v0, v1, infl, granted, arrives, sabort, shared, carry,
                     s_v, s_cnt, s_eof, s_abort, o_v, o_cnt, o_eof, o_abort} = state_q[k*W +: W];
 
             // next state
             reg [1:0]  st_n, dly_n;
-            reg        u_more_n, u_any_n;
+            reg        u_more_n, u_any_n, u_span_n;
             reg [9:0]  f_addr_n;
             reg [6:0]  f_left_n;
             reg [1:0]  f_rot_n;
@@ -128,7 +138,7 @@ module psw_egress_reader (
             reg        sabort_n, shared_n, carry_n;
             wire [9:0] out_next;
 
-            assign state_d[k*W +: W] = {st_n, dly_n, u_more_n, u_any_n, f_addr_n, f_left_n, f_rot_n, rel_size_n, rel_pend_n,
+            assign state_d[k*W +: W] = {st_n, dly_n, u_more_n, u_any_n, u_span_n, f_addr_n, f_left_n, f_rot_n, rel_size_n, rel_pend_n,
                                         u_idx_n, u_rot_n, u_left_n, u_drop_n, v0_n, v1_n,
                                         infl_n,
                                         rd_grant[k], ret_valid[k],
@@ -154,13 +164,15 @@ module psw_egress_reader (
             wire [10:0] left     = u_left - {9'd0, cnt};
             wire        last     = !more;
             wire        word_end = (u_rot == 2'd0) ? (u_idx == 3'd5) : (u_idx == 3'd4);
-            wire        span     = ((u_rot == 2'd0) && (u_idx == 3'd5) && cnt[1]) ||
-                                   ((u_rot == 2'd2) && (u_idx == 3'd4) && (cnt == 2'd3));
+            // Whether the chunk spans two words is kept as a flag too, so
+            // that the emit decision, which every pop and the read request
+            // follow, is two LUTs deep.
+            wire        span     = u_span;
             wire        run     = (st == RUN);
             wire        avail   = run && !u_drop && c_v && (!span || n_v) && u_any;
             // The output word has a skid register, so a chunk is made whenever
             // the skid is empty and txf_ready only steers the two registers.
-            wire        emit_k  = avail && !s_v;
+            (* keep *) wire emit_k = avail && !s_v;
             wire        drop    = run && u_drop && c_v;
             wire        pop_two = emit_k && last && span;
             wire        pop_k   = drop || (emit_k && !pop_two && (last || word_end));
@@ -170,8 +182,17 @@ module psw_egress_reader (
             // Slots plus words in flight, plus a word granted now, less the
             // words popped, must stay below two.
             wire [2:0]  words   = {2'd0, v0} + {2'd0, v1} + {1'b0, infl} + {2'd0, granted};
-            wire        room    = (words < 3'd2) || (pop_k && words != 3'd3) || pop_two;
             wire        enter   = (st == DWAIT) && !desc_ded && !desc_abort;
+
+            // The request is the terms without a chunk, or those of a chunk
+            // ANDed with the emit decision in the last LUT. A chunk and a
+            // header drop never fall in one cycle. A frame's last chunk is
+            // made only after its last read, so the frame end needs no term.
+            wire        due     = (run || enter) &&
+                                  (take  ? (f_left != 7'd1) :
+                                   enter ? desc_multi : (f_left != 7'd0));
+            (* keep *) wire req_idle = due && ((words < 3'd2) || (drop && words != 3'd3));
+            (* keep *) wire req_chunk = due && ((last && span) || (words != 3'd3 && (last || word_end)));
             wire        mark    = sabort || cur_ded || (span && nxt_ded);
 
             // Both outcomes of the output stage are made from registers, and
@@ -213,6 +234,8 @@ module psw_egress_reader (
                 always @(posedge clk) begin
                     if (u_more != (u_left[10:2] != 9'd0) || u_any != (u_left != 11'd0))
                         $display("ERROR: %m: chunk flags differ from the byte count at %0t", $time);
+                    if (st == RUN && u_span != span_of(u_rot, u_idx, u_more, u_left[1:0]))
+                        $display("ERROR: %m: span flag differs from the chunk position at %0t", $time);
                     if (req_n != ((st_n == RUN) && (f_left_n != 7'd0) &&
                                   ({1'b0, v0_n} + {1'b0, v1_n} + infl_n < 2'd2)))
                         $display("ERROR: %m: request differs from the next state at %0t", $time);
@@ -318,6 +341,18 @@ module psw_egress_reader (
                     end
                 end
 
+                // span flag from each outcome's own registers
+                if (emit_k)
+                    u_span_n = !word_end && span_of(u_rot, u_idx + 3'd1,
+                                                    more && (u_left[10:3] != 8'd0 || u_left[2:0] == 3'd7),
+                                                    left[1:0]);
+                else if (drop)
+                    u_span_n = span_of(rot_next(u_rot), u_idx, u_more, u_left[1:0]);
+                else if (enter)
+                    u_span_n = span_of(desc_rot, desc_idx, desc_more, desc_len[1:0]);
+                else
+                    u_span_n = u_span;
+
                 // word slots
                 v0_n = v0 && !pop_k && !pop_two;
                 v1_n = v1 && !pop_two;
@@ -327,11 +362,7 @@ module psw_egress_reader (
                 end
                 if (ret)
                     v1_n = 1'b1;
-                // A frame's last chunk is made only after its last read, so
-                // the request needs no term of the emit decision.
-                req_n = (run || enter) && room &&
-                        (take  ? (f_left != 7'd1) :
-                         enter ? desc_multi : (f_left != 7'd0));
+                req_n = req_idle || (emit_k && req_chunk);
             end
         end
     endgenerate
