@@ -159,6 +159,15 @@ module psw_egress_engine (
     psw_tmr_reg #(.W(WA), .SHARE(0)) u_arb (
         .clk (clk), .rst_n (rst_n), .d (arb_d), .q (arb_q));
 
+    // A reader's read address is stable from the cycle of its pre-grant to
+    // the issue, because its last grant has been taken by then. The issue
+    // check and the port-B address therefore use a copy registered here
+    // instead of the reader's register across the die.
+    wire [239:0] rd_addr_q;
+
+    psw_tmr_reg #(.W(80), .SHARE(0)) u_addr (
+        .clk (clk), .rst_n (rst_n), .d (rd_addr), .q (rd_addr_q));
+
     psw_tmr_reg #(.W(W), .SHARE(1)) u_state (
         .clk (clk), .rst_n (rst_n), .d (state_d), .q (state_q));
 
@@ -231,7 +240,7 @@ module psw_egress_engine (
 
             for (r = 0; r < 8; r = r + 1) begin : g_ring
                 for (t = 0; t < 5; t = t + 1) begin : g_pair
-                    assign same_rd[r*5 + t] = (ra_addr[r*10 + t*2 +: 2] == rd_addr[k*80 + r*10 + t*2 +: 2]);
+                    assign same_rd[r*5 + t] = (ra_addr[r*10 + t*2 +: 2] == rd_addr_q[k*80 + r*10 + t*2 +: 2]);
                     assign same_sc[r*5 + t] = (ra_addr[r*10 + t*2 +: 2] == sc_addr[t*2 +: 2]);
                 end
                 assign hit_rd[r] = ra_we[r] && (&same_rd[r*5 +: 5]);
@@ -270,7 +279,7 @@ module psw_egress_engine (
                 // RAM returns undefined data on a cross-port collision
                 issued = 1'b0;
                 for (i = 0; i < 8; i = i + 1) begin
-                    addr[i*10 +: 10] = pg_want[i] ? rd_addr[k*80 + i*10 +: 10] : sc_addr;
+                    addr[i*10 +: 10] = pg_want[i] ? rd_addr_q[k*80 + i*10 +: 10] : sc_addr;
                     issue[i] = pg_hot[i] && !rb_we[i] && !(pg_want[i] ? hit_rd[i] : hit_sc[i]);
                     issued   = issued || issue[i];
                     wback[i]    = i5_valid && i5_scrub && (i5_ring == i[2:0]);
@@ -307,7 +316,7 @@ module psw_egress_engine (
                     // word or port B is taken; a double-bit word is kept
                     write[i] = wback[i] && !sc_hit && !hit_sc[i] && !rb_we[i] && !s2_ded;
 
-                    if (issue[i] && !pg_want[i]) begin
+                    if (pg_hot[i] && !pg_want[i] && !rb_we[i] && !hit_sc[i]) begin
                         sc_busy = 1'b1;
                         sc_pend = 1'b0;
                         sc_hit  = 1'b0;
@@ -420,6 +429,9 @@ module psw_egress_engine (
                         $display("ERROR: %m: pre-grant differs from the rotating order at %0t", $time);
                     if (wb_hot != (i4_valid && i4_scrub ? 8'd1 << i4_ring : 8'd0))
                         $display("ERROR: %m: write-back mask differs from its tag at %0t", $time);
+                    for (n = 0; n < 8; n = n + 1)
+                        if (rst_vote && pg_hot[n] && pg_want[n] && rd_addr_q[n*10 +: 10] != rd_addr[n*10 +: 10])
+                            $display("ERROR: %m: ring %0d read address moved after its pre-grant at %0t", n, $time);
                 end
 `endif
             end
