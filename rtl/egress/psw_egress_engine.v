@@ -46,12 +46,13 @@ module psw_egress_engine (
     // Arbiter, fully triplicated: requests taken from the readers, rings
     // above the last granted and at or above the last pre-granted as
     // thermometers, blocked, pre-grant {valid, ring, one-hot ring, reader
-    // requests}, reader reads issued last cycle
+    // requests}, rings held off (reader read issued last cycle, or scrub
+    // write-back in this cycle)
     localparam WA = 8 + 16 + 1 + 20 + 8;
 
-    // read pipeline: five tags {valid, ring, scrub}, scrub write-back of the
-    // next cycle as a one-hot ring, scrub address, tick and walk, eight scrub
-    // steps {pending, busy, hit}
+    // read pipeline: five tags {valid, ring, scrub}, rings with a scrub read
+    // to pick, scrub address, tick and walk, eight scrub steps {pending,
+    // busy, hit}
     localparam W = 5 * 5 + 8 + 12 + 8 * 3;
 
     // The eight rings are scrubbed at one address in lockstep. A tick starts
@@ -197,7 +198,7 @@ module psw_egress_engine (
             wire [4:0]   i3       = s[W-11 -: 5];
             wire [4:0]   i4       = s[W-16 -: 5];
             wire [4:0]   i5       = s[W-21 -: 5];
-            wire [7:0]   wb_hot   = s[W-26 -: 8];
+            wire [7:0]   sc_ready = s[W-26 -: 8];
             wire [9:0]   sc_addr  = s[35:26];
             wire         sc_tick  = s[25];
             wire         sc_walk  = s[24];
@@ -246,8 +247,8 @@ module psw_egress_engine (
                 assign hit_rd[r] = ra_we[r] && (&same_rd[r*5 +: 5]);
                 assign hit_sc[r] = ra_we[r] && (&same_sc[r*5 +: 5]);
 
-                assign elig[r]  = ((req_q[r] && !held[r]) || (steps[r*3 + 2] && !steps[r*3 + 1])) &&
-                                  !pg_hot[r] && !wb_hot[r];
+                // one LUT, because every mask is registered
+                assign elig[r]  = ((req_q[r] && !held[r]) || sc_ready[r]) && !pg_hot[r];
                 assign above[r] = blocked ? retry_th[r] : last_th[r];
                 for (t = 0; t < 8; t = t + 1) begin : g_order
                     if (t < r) begin : g_low
@@ -260,7 +261,7 @@ module psw_egress_engine (
                 end
             end
 
-            reg  [7:0]   issue, wback, write, returns, wb_hot_n;
+            reg  [7:0]   issue, wback, write, returns, wb_hot_n, sc_ready_n;
             reg  [7:0]   gnt_hot;
             reg  [79:0]  addr;
             reg  [7:0]   last_th_n, retry_th_n;
@@ -337,16 +338,21 @@ module psw_egress_engine (
                 if (sc_start)
                     for (i = 0; i < 8; i = i + 1)
                         steps_n[i*3 + 2] = 1'b1;
+
+                // A ring's step is busy until its write-back, so the
+                // write-back mask is needed for reader requests alone.
+                for (i = 0; i < 8; i = i + 1)
+                    sc_ready_n[i] = steps_n[i*3 + 2] && !steps_n[i*3 + 1];
             end
 
             // The kept requests leave out the pre-grant mask. They are only
             // read at the ring granted, which never holds the pre-grant.
             assign arb_d[k*WA +: WA] = {rd_req[k*8 +: 8], last_th_n, retry_th_n, pg_valid && !issued,
                                         gnt_any, gnt_idx, gnt_hot, req_q & ~held,
-                                        issue & pg_want};
+                                        (issue & pg_want) | wb_hot_n};
 
             assign state_d[k*W +: W] = {issued, pg_ring, pg_scrub,
-                                        i1, i2, i3, i4, wb_hot_n,
+                                        i1, i2, i3, i4, sc_ready_n,
                                         sc_idle && sc_walk ? sc_addr + 10'd1 : sc_addr,
                                         !sc_start && (sc_tick || scrub_tick),
                                         sc_start || (sc_walk && !sc_idle), steps_n};
@@ -399,11 +405,11 @@ module psw_egress_engine (
                     end else begin
                         last_ref <= pick_all[3] ? pick : blocked ? retry - 3'd1 : last_ref;
                         for (n = 0; n < 8; n = n + 1) begin
-                            if (gnt_hot[n] || !req_q[n] || held[n] || blocked || wb_hot[n])
+                            if (gnt_hot[n] || !req_q[n] || held[n] || blocked)
                                 waited[n] <= 4'd0;
                             else
                                 waited[n] <= waited[n] + 4'd1;
-                            if (gnt_hot[n] || !req_q[n] || held[n])
+                            if (gnt_hot[n] || !req_q[n] || (held[n] && !(i4_valid && i4_scrub && i4_ring == n[2:0])))
                                 spell[n] <= 8'd0;
                             else if (spell[n] != 8'hff)
                                 spell[n] <= spell[n] + 8'd1;
@@ -427,8 +433,10 @@ module psw_egress_engine (
                         $display("ERROR: %m: one-hot pre-grant differs from its index at %0t", $time);
                     if (rst_vote && gnt_hot != (pick_all[3] ? 8'd1 << pick : 8'd0))
                         $display("ERROR: %m: pre-grant differs from the rotating order at %0t", $time);
-                    if (wb_hot != (i4_valid && i4_scrub ? 8'd1 << i4_ring : 8'd0))
-                        $display("ERROR: %m: write-back mask differs from its tag at %0t", $time);
+                    for (n = 0; n < 8; n = n + 1)
+                        if (rst_vote && ((i4_valid && i4_scrub && i4_ring == n[2:0] && !held[n]) ||
+                                         sc_ready[n] != (steps[n*3 + 2] && !steps[n*3 + 1])))
+                            $display("ERROR: %m: ring %0d masks differ from the scrub steps at %0t", n, $time);
                     for (n = 0; n < 8; n = n + 1)
                         if (rst_vote && pg_hot[n] && pg_want[n] && rd_addr_q[n*10 +: 10] != rd_addr[n*10 +: 10])
                             $display("ERROR: %m: ring %0d read address moved after its pre-grant at %0t", n, $time);
