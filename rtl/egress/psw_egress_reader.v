@@ -185,14 +185,15 @@ module psw_egress_reader (
             wire        enter   = (st == DWAIT) && !desc_ded && !desc_abort;
 
             // The request is the terms without a chunk, or those of a chunk
-            // ANDed with the emit decision in the last LUT. A chunk and a
-            // header drop never fall in one cycle. A frame's last chunk is
-            // made only after its last read, so the frame end needs no term.
-            wire        due     = (run || enter) &&
-                                  (take  ? (f_left != 7'd1) :
-                                   enter ? desc_multi : (f_left != 7'd0));
+            // ANDed with the emit decision in the last LUT. A chunk is made
+            // only while the frame runs, so its terms leave out the
+            // descriptor head, and a chunk and a header drop never fall in
+            // one cycle. A frame's last chunk is made only after its last
+            // read, so the frame end needs no term.
+            wire        due_run = run && (take ? (f_left != 7'd1) : (f_left != 7'd0));
+            wire        due     = due_run || (enter && desc_multi);
             (* keep *) wire req_idle = due && ((words < 3'd2) || (drop && words != 3'd3));
-            (* keep *) wire req_chunk = due && ((last && span) || (words != 3'd3 && (last || word_end)));
+            (* keep *) wire req_chunk = due_run && ((last && span) || (words != 3'd3 && (last || word_end)));
             wire        mark    = sabort || cur_ded || (span && nxt_ded);
 
             // Both outcomes of the output stage are made from registers, and
