@@ -435,16 +435,27 @@ bytes to ``free[p]`` after the frame's last word has been read (the release
 event).
 
 The readers share one ring read and decode path, which grants one read per
-fabric cycle in rotating order. A port is therefore granted at least one read
-in eight cycles, 187.5 MB/s, against the 125 MB/s it sends. With 64-byte frames
-on every port a reader needs at most six words per 84 byte times, so the eight
-readers use at most 76 % of the read cycles.
+fabric cycle in rotating order. A port with a standing request is granted a
+read within eight cycles, 187.5 MB/s, against the 125 MB/s it sends, unless
+its turn is lost. A turn is lost in two cases. A scrub write-back masks its
+ring for one cycle, in which the rotation can pass the ring, and an issue
+blocked by a realigner write restarts the rotation at the blocked ring. The
+egress smoke test checks the eight cycles between such events and saw a
+longest wait of 12 cycles overall (seed 1, commit 99a5061). With 64-byte
+frames on every port a reader needs at most six words per 84 byte times, so
+the eight readers use at most 76 % of the read cycles.
 
-A read is chosen among the rings one cycle before it is issued. The word is
-registered next to its block RAM, because the RAM's clock-to-output takes
-4.1 ns of the cycle, then selected among the eight rings into a register of
-the engine, decoded and rotated into a third register, and registered in the
-reader. A word whose read is issued in cycle u is therefore in the reader's
+A read is chosen among the rings one cycle before it is issued. Each reader
+sends the next state of its read request, and the read engine registers it
+beside its arbiter, so the choice is made from registers alone and a
+request counts in the cycle after the reader makes it. The arbiter is
+triplicated with a next state of its own in each copy. A pre-granted ring is
+masked in the issue cycle and in the cycle after it, in which the reader's
+request does not yet count the grant. The word is registered next to its
+block RAM, because the RAM's clock-to-output takes 4.1 ns of the cycle, then
+selected among the eight rings into a register of the engine, decoded and
+rotated into a third register, and registered in the reader. A word whose
+read is issued in cycle u is therefore in the reader's
 landing register in cycle u+6.
 
 A returned word lands in the reader's landing register and moves on to its
