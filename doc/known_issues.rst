@@ -92,17 +92,22 @@ The missed targets are given in the next table.
      - runs/ingress_ooc.md, runs/ingress_area.md
    * - T6
      - Egress out of context at 125 MHz.
-     - Missed: 118.43, 118.96, 121.08 and 118.51 MHz on seeds 1 to 4 with
-       the RTL of commit e3388d1 (kept at 7f8c592), 26 % above the fabric
-       clock and 0.26 to 0.44 ns short of 125 MHz, with no hold violation
-       reported. The reader's output stage, the descriptor pop, the ring
-       decoder and the ring read after the block RAM no longer limit it. The
-       worst paths are the read engine's arbiter, from a reader's request to
-       the pre-grant and rotation start, and the reader's read request, each
-       about four fifths routing and ending on a copy of a triplicated
-       register placed away from its logic. The issue check is next. The
-       register at each ring's read port costs one cycle of latency (bound
-       9.83 us with the ingress input buffer's cycles).
+     - Missed: 117.86, 116.59, 122.06 and 123.26 MHz on seeds 1 to 4 at
+       commit 99a5061, 0.11 to 0.58 ns short, with no hold violation
+       reported (118.43 to 121.08 MHz at e3388d1, and 90.78 to 120.00 MHz
+       at 8660fe7, one change earlier). The read engine now
+       registers the readers' next request state beside a fully triplicated
+       arbiter, whose eligibility is one LUT from registered masks, and its
+       issue check starts at a registered copy of the read addresses. The
+       queue manager's record count and rec_valid no longer follow the read
+       pointer compare. The worst paths of 99a5061 are the arbiter, seven
+       to nine LUT levels from a copy's vote to the rotation start or the
+       pre-grant index, and the scrub write-back word into a ring's
+       encoder. On three seeds of 8660fe7 it was the descriptor pop, from a
+       descriptor FIFO's pointers to a LUT placed by its reader and back,
+       with 2 to 3 ns of routing each way, which this work did not change.
+       No cycle was added to the frame path (bound 9.83 us). The full
+       device was not routed again.
      - runs/egress_ooc.md, runs/egress_area.md
    * - T8
      - A double-bit error drops the frame that holds the word, and only that
@@ -228,6 +233,13 @@ The following points are stated so that they can be judged:
 - The statistics byte pre-counters are 14 bits wide by the arithmetic of the
   specification (6,643 bytes between two takes). The largest byte delta
   seen by the testbenches is 3,805, so no test reaches the width.
+- The read engine grants a port a read within eight cycles only between
+  events that cost it its turn: a scrub write-back masks its ring for one
+  cycle, in which the rotation can pass it, and a blocked issue restarts the
+  rotation at the blocked ring. The egress smoke test saw a longest wait of
+  12 cycles (seed 1, commit 99a5061). The latency bound's step from the descriptor to the 22nd
+  transmit FIFO word (the specification's section 9.2, note e) counts one
+  read in eight cycles and has no allowance for a lost turn.
 - The egress descriptor decoder's pipeline registers (the picked code word,
   and the start, length and flags after decoding) are single registers. A
   flip in the code word is corrected by its SECDED decoder. A flip in the

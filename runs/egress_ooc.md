@@ -367,3 +367,161 @@ fault-plant`, `make model` (the ring model's rules are unchanged; its scrub
 read-to-write-back window is not counted in cycles), and the full-length
 testbench. `make egress-ooc` itself was started at 678934e and stopped; its
 seeds were run through the same script on snapshots as above.
+
+## 9 Loops of the full device
+
+On the routed full device (commit d8e139e, seeds 1 to 3, copies in their
+regions, runs/pnr_full_4.md) the worst clk_fab paths were two egress loops.
+A transmit reader's voted read request went 48 tiles to the read engine and
+through the arbiter into its state (13 LUT levels, 12.85 ns on seed 1), and
+the queue manager's read pointer went through the empty compare to the
+realigner, whose pop came back into the record count (8 to 14 levels,
+12.56 ns). The runs of this section start from the egress RTL of section 8
+(e3388d1, kept at 7f8c592). Every run used `make egress-ooc` on a snapshot of
+the named commit, with the seeds started separately so that at most three
+ran at once. Each RTL change passed `make egress-lint egress-smoke` before
+its run, with the smoke counts of section 8 unchanged in every case (1,844
+frames out, 1,107 port drops, 75,683 cycles, slowest full-size frame 1.97
+bytes per cycle), because no change moves a decision to another cycle.
+
+```
+d8e139e full s1: comb 2.51 0.18 (75,81) u_core.u_egress.u_engine.g_copy[0].elig_LUT4_Z_7.D->F
+d8e139e full s1: end  0.74 0.00 (82,89) u_core.u_egress.u_engine.u_state.u_copy2.own_TRELLIS_FF_Q_83.M
+```
+
+### 9.1 Causes and fixes
+
+A register in the engine on the request would have cost one cycle of the
+request loop. That was tried first: the slowest full-size frame fell from
+1.97 to 1.51 bytes per cycle, because a reader with two word slots is bound
+by the time from a pop to the next word's landing. The reader now sends the
+next state of its request instead, and the engine registers it beside the
+arbiter, so the request reaches the arbiter in the same cycle as before and
+the mask of a pre-granted ring stays two cycles long. The arbiter, its
+requests and a registered copy of the readers' addresses are fully
+triplicated (SHARE=0), because their next state loads every flop of the
+group and a shared next state would have to reach all three copy columns of
+the floorplan. The copy of the address is valid because a reader's address
+is stable from its pre-grant to the issue.
+
+The record count of the queue manager is kept with a flag of any record, and
+`rec_valid` is that flag. The count, the flag and the read pointer are made
+for both values of the realigner's pop from registers, so the pop meets only
+the last LUT ahead of the flops and the pointer compare leaves the loop.
+
+The out-of-context runs then showed four causes in turn. ABC mapped the
+10-bit compare of a reader's address with the realigner's write address as a
+chain of five LUTs (r1 seed 1); the compare is now made of kept bit pairs.
+The reader's request, once it ran to the engine, followed the span test, the
+emit decision and the pops (r1 seeds 2 and 4, r2); the span of the current
+chunk is now a state flag made for each outcome from registers, and the
+request is two kept terms and the emit decision in one LUT. The compare still
+started at the reader's address across the die (r3 seed 1), which the
+registered address copy removes. The arbiter's eligibility took two LUTs
+behind the vote (r4 seed 2); the scrub write-back mask now joins the held
+rings and the scrub flags are a registered vector, so it takes one.
+
+Each change has a simulation check that was seen to fail on a planted error:
+
+| Check | Planted error |
+|---|---|
+| reader: read granted beyond its need | issued-read mask removed |
+| engine: eight cycles of a standing request without a pre-grant | fixed-priority order |
+| engine: read address moved after its pre-grant | issued-read mask removed |
+| engine: held and scrub masks against the steps and tags | write-back left out of the held rings |
+| reader: span flag against the chunk position | wrong chunk index after a chunk |
+| queue manager: record count and flag against the pointers | flag not set by a new record |
+
+A wrong rotation in the span flag after a header drop was also planted and
+did not fire, so the smoke test does not show that term of the flag.
+
+The eight-cycle check holds only between blocked issues and scrub
+write-backs. A first form of it, which left out only the blocked cycles,
+failed on the baseline RTL as well (362 reports in the smoke test), because
+a ring masked by its scrub write-back can lose its turn and a blocked issue
+restarts the rotation at its ring. The longest wait of a reader request in
+the smoke test is 12 cycles.
+
+### 9.2 Runs
+
+The next table gives each run. Cells are those of the run's own synthesis,
+and the frequencies are in MHz.
+
+| Run | Commit | Change | LUT4 | FF | s1 | s2 | s3 | s4 | Worst path |
+|---|---|---|---|---|---|---|---|---|---|
+| base | e3388d1 | section 8, r3 | 11,229 | 11,454 | 118.43 | 118.96 | 121.08 | 118.51 | reader request into the arbiter; arbiter |
+| r1 | 06db2c4 | request next state registered by a triplicated arbiter, record flag | 11,757 | 11,481 | 101.75 | 117.05 | 111.41 | 115.05 | issue compare (s1); reader request (s2, s4); reader slots (s3) |
+| r2 | d6774a9 | compares in kept pairs, request without the frame-end term | 11,590 | 11,481 | 119.50 | 120.24 | not run | not run | reader request (both) |
+| r3 | 89d17a5 | span flag, request as two terms | 11,763 | 11,505 | 114.38 | 101.00 | stopped | stopped | issue compare from the reader's address (s1); descriptor pop (s2) |
+| r4 | 6983fb2 | registered address copy | 12,093 | 11,745 | 106.86 | 114.30 | 102.63 | 116.40 | descriptor pop (s1, s3); arbiter (s2); reader request through the descriptor head (s4) |
+| r5 | 8660fe7 | eligibility in one LUT | 12,100 | 11,745 | 106.55 | 90.78 | 120.00 | 95.34 | descriptor pop (s1, s2, s4); reader request through the descriptor head (s3) |
+| r6 | 99a5061 | chunk terms of the request without the descriptor head | 12,096 | 11,745 | 117.86 | 116.59 | 122.06 | 123.26 | arbiter into the rotation start (s1, s3; s3 from another copy's flop 29 rows away); scrub write-back word into a ring's encoder (s2); arbiter into the pre-grant index (s4) |
+
+Seeds 3 and 4 of r3 were stopped to start r4. No run reported a hold
+violation in `flow/check_timing.py`.
+
+The descriptor pop runs between a descriptor FIFO's pointers and its
+reader. The FIFO advances its read pointer by `idle && ready`, and the reader
+leaves its idle state on the same term. In the netlist the pointer's carry
+input is driven by a LUT named after the reader's next state, which nextpnr
+places by the reader, 55 to 62 columns from the FIFO beside its block RAM. The path crosses that distance twice (r5 seed
+2: 3.02 and 3.09 ns). It runs through `psw_egress_desc` and the reader's
+descriptor handling, which this pass did not change. A pop taken from a
+registered idle flag, with both pointer values made ahead, would remove it.
+
+```
+r4 s1: routing 2.11 5.61 Net g_port[7].u_desc.u_rd.d_CCU2C_S1_2_A0_LUT4_Z_D[2] (29,49) -> (71,49)
+r4 s1: routing 2.21 8.00 Net g_port[7].u_desc.u_rd.d_CCU2C_S1_2_A0 (71,49) -> (30,49)
+r4 s2: routing 1.56 1.96 Net u_engine.u_arb.own2[49] (80,52) -> (68,62)
+r5 s2: routing 3.02 5.89 Net g_port[5].u_reader.g_copy[0].st_n_LUT4_Z_1_D_LUT4_Z_D[1] (8,49) -> (72,52)
+r5 s2: routing 3.09 9.50 Net g_port[5].u_reader.g_copy[0].st_n_LUT4_Z_1_D_LUT4_D_Z (72,52) -> (10,50)
+r6 s3: routing 2.32 2.72 Net u_engine.u_arb.own2[46] (63,64) -> (65,35)
+r6 s3: ERROR: Max frequency for clock 'clk': 122.06 MHz (FAIL at 125.00 MHz)
+r6 s2: routing 2.53 2.92 Net u_engine.s2_data[104] (43,50) -> (89,47)
+r6 s4: routing 0.67 6.96 Net u_engine.arb_d[22] (22,53) -> (24,53)
+r6 s4: ERROR: Max frequency for clock 'clk': 123.26 MHz (FAIL at 125.00 MHz)
+```
+
+The arbiter paths of r6 are seven to nine LUT levels from a vote to the
+rotation start or the pre-grant index. On seed 4 the eligibility shares a
+LUT with the kept requests, and the index is encoded from the one-hot
+grant, two levels after it. Keeping the pre-grant as the one-hot vector
+alone, and encoding the index from that register where the issue cycle
+needs it, would take those two levels off the loop. It was not tried.
+
+### 9.3 Result and open items
+
+125 MHz is missed on every seed. At 8660fe7 the unit reaches 106.55, 90.78,
+120.00 and 95.34 MHz on seeds 1 to 4, against 118.43 to 121.08 MHz at the
+start. Three of them end in the descriptor pop of section 9.2, which this
+pass did not touch. The kept RTL (99a5061) reaches 117.86, 116.59, 122.06 and
+123.26 MHz, 0.11 to 0.58 ns short, and on these placements no seed ends in
+the descriptor pop, so the two commits differ by placement as much as by
+their one change. The worst paths of 99a5061 are the arbiter (seeds 1, 3 and
+4) and the scrub write-back word, which crosses 2.53 ns of routing from the
+engine's decode register into a ring's port-B encoder (seed 2). The unit grew
+by 867 LUT4 and 291 flip-flops over e3388d1. The flip-flops are the address
+copy (240), the engine's registered requests and scrub vector (48) and the
+queue manager's record flag (3). The LUTs were not broken down by block.
+
+On the full device the two loops of d8e139e are cut as follows, by design and
+not by a routed run. The reader's request leaves its last LUT for a flop of
+the engine, so the 48-tile route ends at a register, and the arbiter starts
+from registers of its own copy. The realigner's pop meets one LUT ahead of
+the queue manager's flops, and `rec_valid` is a flop. The realigner still
+computes its pop from `rec_valid` in the same cycle, so that loop keeps two
+long routes, with one LUT in the realigner and one in the queue manager.
+
+With the RTL of 99a5061, `make egress-lint egress-smoke` passed (counts as
+in section 8), `make tb-short TB_JOBS=1` gave 24 passed and 0 failed
+(`oversubscribed` 28 egress drops matched frame for frame, `latency_worst`
+probe 5.252 us over 4 probes, the same as on 595418b), and `make
+fault-short FAULT_JOBS=3` gave 7 passed with the listed miss `ram_double_desc` (1,509 register flips, 90
+reset flop flips and 37 single RAM flips, all masked).
+
+`make lint` passed, and `make egress-mutant` caught the planted admission
+bug.
+
+Not run: the full device with the floorplan (so the figures of
+runs/pnr_full_4.md are not updated), `make fault-plant`, `make model` and
+the full-length testbench.
