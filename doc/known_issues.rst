@@ -92,23 +92,25 @@ The missed targets are given in the next table.
      - runs/ingress_ooc.md, runs/ingress_area.md
    * - T6
      - Egress out of context at 125 MHz.
-     - Missed: 118.43, 118.96, 121.08 and 118.51 MHz on seeds 1 to 4 with
-       the RTL of commit e3388d1 (kept at 7f8c592), 26 % above the fabric
-       clock and 0.26 to 0.44 ns short of 125 MHz, with no hold violation
-       reported. The reader's output stage, the descriptor pop, the ring
-       decoder and the ring read after the block RAM no longer limit it. The
-       worst paths are the read engine's arbiter, from a reader's request to
-       the pre-grant and rotation start, and the reader's read request, each
-       about four fifths routing and ending on a copy of a triplicated
-       register placed away from its logic. The issue check is next. The
-       register at each ring's read port costs one cycle of latency (bound
-       9.83 us with the ingress input buffer's cycles). With the descriptor
-       error handling of commit 83f2760 the unit has 1,420 LUT4 more, and
-       seeds 1 to 4 reached 114.21, 113.46, 102.79 and 113.57 MHz. The
-       worst paths of seeds 3 and 4 are new: the descriptor FIFO's
-       not-empty compare routed into the reader's return of skipped space,
-       and that return's registered distance. Registering the not-empty flag
-       in the FIFO is the next step and was not run.
+     - Missed: 117.86, 116.59, 122.06 and 123.26 MHz on seeds 1 to 4 at
+       commit 99a5061, 0.11 to 0.58 ns short, with no hold violation
+       reported (118.43 to 121.08 MHz at e3388d1, and 90.78 to 120.00 MHz
+       at 8660fe7, one change earlier). The read engine now
+       registers the readers' next request state beside a fully triplicated
+       arbiter, whose eligibility is one LUT from registered masks, and its
+       issue check starts at a registered copy of the read addresses. The
+       queue manager's record count and rec_valid no longer follow the read
+       pointer compare. The worst paths of 99a5061 are the arbiter, seven
+       to nine LUT levels from a copy's vote to the rotation start or the
+       pre-grant index, and the scrub write-back word into a ring's
+       encoder. On three seeds of 8660fe7 it was the descriptor pop, from a
+       descriptor FIFO's pointers to a LUT placed by its reader and back,
+       with 2 to 3 ns of routing each way, which this work did not change.
+       No cycle was added to the frame path (bound 9.83 us). The
+       descriptor error handling of commit 83f2760, timed without these
+       changes, reached 114.21, 113.46, 102.79 and 113.57 MHz with 1,420
+       LUT4 more, limited on seeds 3 and 4 by the descriptor FIFO's
+       not-empty compare routed into the reader's return of skipped space.
      - runs/egress_ooc.md, runs/egress_area.md, runs/fault_injection.md
    * - T8
      - A double-bit error drops the frame that holds the word, and only that
@@ -316,6 +318,13 @@ The following points are stated so that they can be judged:
   changes no frame. The fault bench takes the model's descriptor drops from
   that report, so such a flip would fail the bench, but the campaign does not
   flip these registers.
+- The read engine grants a port a read within eight cycles only between
+  events that cost it its turn: a scrub write-back masks its ring for one
+  cycle, in which the rotation can pass it, and a blocked issue restarts the
+  rotation at the blocked ring. The egress smoke test saw a longest wait of
+  12 cycles (seed 1, commit 99a5061). The latency bound's step from the descriptor to the 22nd
+  transmit FIFO word (the specification's section 9.2, note e) counts one
+  read in eight cycles and has no allowance for a lost turn.
 - Hold is judged by nextpnr-ecp5 alone. It prints its hold line only when
   it finds violations, so ``flow/check_timing.py`` takes the absence of that
   line after the final timing report as zero. No independent hold analysis
