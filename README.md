@@ -43,7 +43,7 @@ doc/known_issues.rst.
 | Target | What it does |
 |---|---|
 | lint | Verilator lint of the RTL, pin plan regeneration check, netlist and timing checks on good and broken inputs, I/O timing budgets (io-timing, io-timing-test) |
-| test | unit tests, reference model tests, short top-level testbench, short fault injection |
+| test | unit tests (with the clock multiplexer flips and the statistics delta bench), reference model tests, short top-level testbench, short fault injection, four-state run of the core in Icarus |
 | faults | planted-fault table: each fault planted in a copy of the tree must be caught |
 | synth | Yosys synthesis, copy flops onto their direct input, and the TMR netlist check |
 | pack | nextpnr packing for the LFE5U-85F-8, CABGA381 |
@@ -54,7 +54,11 @@ doc/known_issues.rst.
 | paths RUN=seed1 | the 20 worst routed paths of every clock and every crossing endpoint of a routed run (flow/worst_paths.py) |
 | bit | bitstream (never committed) |
 | model | Murphi protocol models (outside CI) |
-| full | full-length runs outside CI (tb-full, tb-coverage, fault-full, out-of-context timing, pnr-seeds) |
+| full | full-length runs outside CI (tb-full, tb-coverage, fault-full, gate-smoke, out-of-context timing, pnr-seeds, bit, and the planted variants) |
+| tb-power-up | the power-up tests from random flop values on start seeds 1 to 8 |
+| tb-coverage | line coverage of the RTL from the short list, failing below 90 % (TB_COVERAGE_MIN) |
+| gate-smoke | the synthesized netlist that nextpnr places, simulated beside the RTL core in the top-level bench (gate-plant: must fail on a planted netlist fault) |
+| four-state | psw_core in Icarus from x at start through power-up and frames, no unknown value on 629 control bits (four-state-plant: must fail) |
 | pinplan | regenerate the LPF and doc/pinout.rst from the device database |
 | io-timing | place and route psw_top with a pin-side stand-in core and check every interface budget (flow/check_io.py) |
 | release | every full-length target of a clean checkout side by side (flow/release.sh), one log per target and a summary in build/release/summary.md |
