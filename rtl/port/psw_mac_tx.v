@@ -47,11 +47,16 @@ module psw_mac_tx (
     // ========================================================================
     // Word buffer
     // ========================================================================
-    // Two words (current and next) are fetched ahead of the bytes, so that
-    // the pop request comes from registered state. Nothing is fetched past
-    // an end word, which leaves the buffer empty between frames. A word with
-    // an uncorrectable error is sent as three bytes that abort the frame,
-    // and its end flag is not trusted.
+    // Two words (current and next) are fetched ahead of the bytes. Nothing is
+    // fetched past an end word, which leaves the buffer empty between frames.
+    // A word with an uncorrectable error is sent as three bytes that abort
+    // the frame, and its end flag is not trusted.
+    //
+    // The pop is a state bit (fetch), decided a cycle ahead, so the FIFO's
+    // read state sees only a voter between it and the MAC. The decision
+    // cannot see the end flag of a word taken in the same cycle, so no fetch
+    // follows a taken word directly: one word in two cycles is more than the
+    // one in three that the bytes use.
 
     function [1:0] last_byte;
         input       eof;
@@ -73,14 +78,15 @@ module psw_mac_tx (
     // ========================================================================
     // Triplicated control
     // ========================================================================
-    // {cut, count_last, state, count, index, length, abort, fin2, fin1,
-    //  toggle, cur, next}
+    // {fetch, cut, count_last, state, count, index, length, abort, fin2,
+    //  fin1, toggle, cur, next}
 
-    localparam SW = 28;
+    localparam SW = 29;
 
     wire [3*SW-1:0] ctl_q, ctl_d;
     wire [2:0]      push0;
-    wire            want0, free0, last0, abort0;
+    wire            free0, last0, abort0;
+    wire            fetch0      = ctl_q[28];
     wire            next_valid0 = ctl_q[0];
     wire            fin1_0      = ctl_q[3];
     wire            abort_q0    = ctl_q[5];
@@ -95,6 +101,7 @@ module psw_mac_tx (
         for (k = 0; k < 3; k = k + 1) begin : g_copy
             wire [SW-1:0] q = ctl_q[SW*k +: SW];
 
+            wire        fetch      = q[28];
             wire        cut        = q[27];
             wire        count_last = q[26];
             wire [2:0]  state      = q[25:23];
@@ -110,9 +117,7 @@ module psw_mac_tx (
 
             wire start = fifo_run && (fifo_fill >= START_WORDS || fifo_mark);
 
-            wire want = ((state == T_PRE || state == T_DATA) && !cut && !next_valid &&
-                         !(cur_valid && cur_eof)) || (state == T_SKIP && !cur_valid);
-            wire got  = want && fifo_valid;
+            wire got = fetch && fifo_valid;
 
             wire [10:0] length_inc = length + 11'd1;
 
@@ -230,12 +235,24 @@ module psw_mac_tx (
             // the length, so the fetch request does not wait for its compare.
             // It is set from the present length, because the length steps
             // only in data before the cut, by one (a byte or a filler).
-            wire step  = state == T_DATA && !cut && (cur_valid || fifo_run);
-            wire cut_d = state != T_IDLE &&
-                         (cut || (step && length[10:9] == 2'b10 && &length[8:0]));
+            wire at_cut = length[10:9] == 2'b10 && &length[8:0];
+            wire step   = state == T_DATA && !cut && (cur_valid || fifo_run);
+            wire cut_d  = state != T_IDLE && (cut || (step && at_cut));
 
-            assign ctl_d[SW*k +: SW] = {cut_d, count_last_d, state_d, count_d, index_d, length_d,
-                                        abort_d, fin1, fin1_d, toggle ^ fin2,
+            // Fetch in the next cycle while the frame goes on, the next slot
+            // stays free and no end word is held. In preamble and data the
+            // current word stays in place unless it is used, and a used word
+            // is not replaced before the next cycle, so the present slots
+            // stand for the next cycle's. Skip fetches whenever it stays in
+            // skip, and every fetched word is tested and dropped a cycle
+            // later.
+            wire held_eof = cur_valid && cur_eof;
+            wire fetch_d  = fifo_run && !got && !held_eof &&
+                            (((state == T_PRE || state == T_DATA) && !cut && !at_cut &&
+                              !next_valid) || state == T_SKIP);
+
+            assign ctl_d[SW*k +: SW] = {fetch_d, cut_d, count_last_d, state_d, count_d, index_d,
+                                        length_d, abort_d, fin1, fin1_d, toggle ^ fin2,
                                         cur_valid_d, next_valid_d};
 
             assign report_toggle[k] = toggle;
@@ -243,7 +260,6 @@ module psw_mac_tx (
 
             if (k == 0) begin : g_copy0
                 assign push0   = push;
-                assign want0   = want;
                 assign free0   = free;
                 assign last0   = last;
                 assign abort0  = abort_d;
@@ -251,11 +267,11 @@ module psw_mac_tx (
         end
     endgenerate
 
-    assign fifo_pop = want0;
+    assign fifo_pop = fetch0;
 
     // A word is taken on every request and kept only when the FIFO had one.
     always @(posedge clk) begin
-        if (want0)
+        if (fetch0)
             next_word <= head_word;
         if (free0)
             cur_word <= next_valid0 ? next_word : head_word;
