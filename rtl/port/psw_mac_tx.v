@@ -23,15 +23,6 @@ module psw_mac_tx (
     output reg  [12:0] report
 );
 
-    localparam [2:0] T_IDLE = 3'd0,
-                     T_PRE  = 3'd1,
-                     T_DATA = 3'd2,
-                     T_GAP  = 3'd3,
-                     T_SKIP = 3'd4;
-
-    // 21 words hold 63 bytes, so 22 hold the end word or at least 64 bytes
-    localparam [9:0] START_WORDS = 10'd22;
-
     localparam [31:0] RESIDUE = 32'hDEBB20E3;
 
     localparam [2:0] P_IDLE   = 3'd0,
@@ -92,180 +83,35 @@ module psw_mac_tx (
     wire            abort_q0    = ctl_q[5];
     wire [10:0]     length_q0   = ctl_q[16:6];
     wire [1:0]      index0      = ctl_q[18:17];
-    wire [2:0]      fin2_k;
+    wire            fin2_0;
 
     psw_tmr_reg #(.W(SW), .SHARE(1)) u_ctl (.clk(clk), .rst_n(rst_n), .d(ctl_d), .q(ctl_q));
 
-    genvar k;
-    generate
-        for (k = 0; k < 3; k = k + 1) begin : g_copy
-            wire [SW-1:0] q = ctl_q[SW*k +: SW];
+    // The next state keeps its own hierarchy, so that synthesis maps it to
+    // its own least depth. Flattened into the image, its cones would be
+    // relaxed to the depth of the deepest cone of the whole image.
+    wire [SW-1:0] step_d;
 
-            wire        fetch      = q[28];
-            wire        cut        = q[27];
-            wire        count_last = q[26];
-            wire [2:0]  state      = q[25:23];
-            wire [3:0]  count      = q[22:19];
-            wire [1:0]  index      = q[18:17];
-            wire [10:0] length     = q[16:6];
-            wire        abort      = q[5];
-            wire        fin2       = q[4];
-            wire        fin1       = q[3];
-            wire        toggle     = q[2];
-            wire        cur_valid  = q[1];
-            wire        next_valid = q[0];
+    (* keep_hierarchy *)
+    psw_mac_tx_step u_step (
+        .q          (ctl_q[SW-1:0]),
+        .fifo_valid (fifo_valid),
+        .fifo_run   (fifo_run),
+        .fifo_fill  (fifo_fill),
+        .fifo_mark  (fifo_mark),
+        .cur_abort  (cur_abort),
+        .cur_eof    (cur_eof),
+        .cur_last   (cur_last),
+        .next_eof   (next_eof),
+        .d          (step_d),
+        .push       (push0),
+        .free       (free0),
+        .last       (last0),
+        .abort_d    (abort0));
 
-            wire start = fifo_run && (fifo_fill >= START_WORDS || fifo_mark);
-
-            wire got = fetch && fifo_valid;
-
-            wire [10:0] length_inc = length + 11'd1;
-
-            reg [2:0]  state_d, push;
-            reg [3:0]  count_d;
-            reg [1:0]  index_d;
-            reg [10:0] length_d;
-            reg        abort_d, fin1_d, used, flush, last;
-
-            always @* begin
-                state_d  = state;
-                count_d  = count;
-                index_d  = index;
-                length_d = length;
-                abort_d  = abort;
-                fin1_d   = 1'b0;
-                push     = P_IDLE;
-                used     = 1'b0;
-                flush    = 1'b0;
-                last     = 1'b0;
-
-                // The frame fields are cleared through the whole idle state
-                // and the count is zero through data and skip, where neither
-                // is used, so that they do not wait for the FIFO flags.
-                case (state)
-                    T_IDLE: begin
-                        count_d  = 4'd1;
-                        index_d  = 2'd0;
-                        length_d = 11'd0;
-                        abort_d  = 1'b0;
-                        if (start) begin
-                            state_d = T_PRE;
-                            push    = P_PRE;
-                        end
-                    end
-
-                    T_PRE: begin
-                        count_d = count + 4'd1;
-                        if (count_last) begin
-                            state_d = T_DATA;
-                            push    = P_SFD;
-                        end else
-                            push    = P_PRE;
-                    end
-
-                    T_DATA: begin
-                        count_d = 4'd0;
-                        if (cut) begin
-                            // drop the rest, unless its end word is already here
-                            state_d = ((cur_valid && cur_eof) || (next_valid && next_eof)) ?
-                                      T_GAP : T_SKIP;
-                            abort_d = 1'b1;
-                            fin1_d  = 1'b1;
-                            flush   = 1'b1;
-                        end else if (cur_valid) begin
-                            push     = P_BYTE;
-                            length_d = length_inc;
-                            abort_d  = abort || cur_abort;
-                            if (index == cur_last) begin
-                                used    = 1'b1;
-                                index_d = 2'd0;
-                                if (cur_eof) begin
-                                    state_d = T_GAP;
-                                    fin1_d  = 1'b1;
-                                    last    = 1'b1;
-                                end
-                            end else
-                                index_d = index + 2'd1;
-                        end else if (!fifo_run) begin
-                            state_d = T_GAP;
-                            abort_d = 1'b1;
-                            fin1_d  = 1'b1;
-                            flush   = 1'b1;
-                        end else begin
-                            // underrun
-                            push     = P_FILLER;
-                            length_d = length_inc;
-                            abort_d  = 1'b1;
-                        end
-                    end
-
-                    T_GAP: begin
-                        count_d = count + 4'd1;
-                        if (count_last)
-                            state_d = T_IDLE;
-                    end
-
-                    // Skip pops a word every other cycle and tests its end
-                    // flag in the word buffer, not at the FIFO output, which
-                    // would put the slot read into the state logic. The
-                    // buffer is emptied on the way out.
-                    default: begin
-                        count_d = 4'd0;
-                        if (!fifo_run || (cur_valid && cur_eof)) begin
-                            state_d = T_GAP;
-                            flush   = 1'b1;
-                        end else if (cur_valid)
-                            flush   = 1'b1;
-                    end
-                endcase
-            end
-
-            // the next word moves up when the current one is used or empty
-            wire free         = !cur_valid || used;
-            wire cur_valid_d  = !flush && (free ? next_valid || got : 1'b1);
-            wire next_valid_d = !flush && !free && (next_valid || got);
-
-            // The last preamble byte (count 7) and the last gap byte (count
-            // 11) are flagged a cycle ahead, which takes the count compare out
-            // of the state logic. Both states leave only on the flag.
-            wire count_last_d = (state == T_PRE && count == 4'd6) ||
-                                (state == T_GAP && count == 4'd10);
-
-            // A runaway frame is cut at 1,536 bytes. The flag is kept beside
-            // the length, so the fetch request does not wait for its compare.
-            // It is set from the present length, because the length steps
-            // only in data before the cut, by one (a byte or a filler).
-            wire at_cut = length[10:9] == 2'b10 && &length[8:0];
-            wire step   = state == T_DATA && !cut && (cur_valid || fifo_run);
-            wire cut_d  = state != T_IDLE && (cut || (step && at_cut));
-
-            // Fetch in the next cycle while the frame goes on, the next slot
-            // stays free and no end word is held. In preamble and data the
-            // current word stays in place unless it is used, and a used word
-            // is not replaced before the next cycle, so the present slots
-            // stand for the next cycle's. Skip fetches whenever it stays in
-            // skip, and every fetched word is tested and dropped a cycle
-            // later.
-            wire held_eof = cur_valid && cur_eof;
-            wire fetch_d  = fifo_run && !got && !held_eof &&
-                            (((state == T_PRE || state == T_DATA) && !cut && !at_cut &&
-                              !next_valid) || state == T_SKIP);
-
-            assign ctl_d[SW*k +: SW] = {fetch_d, cut_d, count_last_d, state_d, count_d, index_d,
-                                        length_d, abort_d, fin1, fin1_d, toggle ^ fin2,
-                                        cur_valid_d, next_valid_d};
-
-            assign report_toggle[k] = toggle;
-            assign fin2_k[k]        = fin2;
-
-            if (k == 0) begin : g_copy0
-                assign push0   = push;
-                assign free0   = free;
-                assign last0   = last;
-                assign abort0  = abort_d;
-            end
-        end
-    endgenerate
+    assign ctl_d         = {3{step_d}};
+    assign report_toggle = {ctl_q[2*SW+2], ctl_q[SW+2], ctl_q[2]};
+    assign fin2_0        = ctl_q[4];
 
     assign fifo_pop = fetch0;
 
@@ -362,10 +208,206 @@ module psw_mac_tx (
             end
 
             // {length, abort, fcs mismatch}, held until the next frame ends
-            if (fin2_k[0])
+            if (fin2_0)
                 report <= {report_length, report_abort, !report_abort && crc != RESIDUE};
         end
 
 endmodule
+
+// The kept helper below belongs to this MAC alone and stays in its file.
+/* verilator lint_off DECLFILENAME */
+
+// ============================================================================
+// Next state of the transmit control
+// ============================================================================
+
+module psw_mac_tx_step (
+    input  wire [28:0] q,
+    input  wire        fifo_valid,
+    input  wire        fifo_run,
+    input  wire [9:0]  fifo_fill,
+    input  wire        fifo_mark,
+    input  wire        cur_abort,
+    input  wire        cur_eof,
+    input  wire [1:0]  cur_last,
+    input  wire        next_eof,
+    output wire [28:0] d,
+    output reg  [2:0]  push,
+    output wire        free,
+    output reg         last,
+    output reg         abort_d
+);
+
+    localparam [2:0] T_IDLE = 3'd0,
+                     T_PRE  = 3'd1,
+                     T_DATA = 3'd2,
+                     T_GAP  = 3'd3,
+                     T_SKIP = 3'd4;
+
+    // 21 words hold 63 bytes, so 22 hold the end word or at least 64 bytes
+    localparam [9:0] START_WORDS = 10'd22;
+
+    localparam [2:0] P_IDLE   = 3'd0,
+                     P_PRE    = 3'd1,
+                     P_SFD    = 3'd2,
+                     P_BYTE   = 3'd3,
+                     P_FILLER = 3'd4;
+
+    wire        fetch      = q[28];
+    wire        cut        = q[27];
+    wire        count_last = q[26];
+    wire [2:0]  state      = q[25:23];
+    wire [3:0]  count      = q[22:19];
+    wire [1:0]  index      = q[18:17];
+    wire [10:0] length     = q[16:6];
+    wire        abort      = q[5];
+    wire        fin2       = q[4];
+    wire        fin1       = q[3];
+    wire        toggle     = q[2];
+    wire        cur_valid  = q[1];
+    wire        next_valid = q[0];
+
+    wire start = fifo_run && (fifo_fill >= START_WORDS || fifo_mark);
+
+    wire got = fetch && fifo_valid;
+
+    wire [10:0] length_inc = length + 11'd1;
+
+    reg [2:0]  state_d;
+    reg [3:0]  count_d;
+    reg [1:0]  index_d;
+    reg [10:0] length_d;
+    reg        fin1_d, used, flush;
+
+    always @* begin
+        state_d  = state;
+        count_d  = count;
+        index_d  = index;
+        length_d = length;
+        abort_d  = abort;
+        fin1_d   = 1'b0;
+        push     = P_IDLE;
+        used     = 1'b0;
+        flush    = 1'b0;
+        last     = 1'b0;
+
+        // The frame fields are cleared through the whole idle state and the
+        // count is zero through data and skip, where neither is used, so
+        // that they do not wait for the FIFO flags.
+        case (state)
+            T_IDLE: begin
+                count_d  = 4'd1;
+                index_d  = 2'd0;
+                length_d = 11'd0;
+                abort_d  = 1'b0;
+                if (start) begin
+                    state_d = T_PRE;
+                    push    = P_PRE;
+                end
+            end
+
+            T_PRE: begin
+                count_d = count + 4'd1;
+                if (count_last) begin
+                    state_d = T_DATA;
+                    push    = P_SFD;
+                end else
+                    push    = P_PRE;
+            end
+
+            T_DATA: begin
+                count_d = 4'd0;
+                if (cut) begin
+                    // drop the rest, unless its end word is already here
+                    state_d = ((cur_valid && cur_eof) || (next_valid && next_eof)) ?
+                              T_GAP : T_SKIP;
+                    abort_d = 1'b1;
+                    fin1_d  = 1'b1;
+                    flush   = 1'b1;
+                end else if (cur_valid) begin
+                    push     = P_BYTE;
+                    length_d = length_inc;
+                    abort_d  = abort || cur_abort;
+                    if (index == cur_last) begin
+                        used    = 1'b1;
+                        index_d = 2'd0;
+                        if (cur_eof) begin
+                            state_d = T_GAP;
+                            fin1_d  = 1'b1;
+                            last    = 1'b1;
+                        end
+                    end else
+                        index_d = index + 2'd1;
+                end else if (!fifo_run) begin
+                    state_d = T_GAP;
+                    abort_d = 1'b1;
+                    fin1_d  = 1'b1;
+                    flush   = 1'b1;
+                end else begin
+                    // underrun
+                    push     = P_FILLER;
+                    length_d = length_inc;
+                    abort_d  = 1'b1;
+                end
+            end
+
+            T_GAP: begin
+                count_d = count + 4'd1;
+                if (count_last)
+                    state_d = T_IDLE;
+            end
+
+            // Skip pops a word every other cycle and tests its end flag in
+            // the word buffer, not at the FIFO output, which would put the
+            // slot read into the state logic. The buffer is emptied on the
+            // way out.
+            default: begin
+                count_d = 4'd0;
+                if (!fifo_run || (cur_valid && cur_eof)) begin
+                    state_d = T_GAP;
+                    flush   = 1'b1;
+                end else if (cur_valid)
+                    flush   = 1'b1;
+            end
+        endcase
+    end
+
+    // the next word moves up when the current one is used or empty
+    assign free = !cur_valid || used;
+
+    wire cur_valid_d  = !flush && (free ? next_valid || got : 1'b1);
+    wire next_valid_d = !flush && !free && (next_valid || got);
+
+    // The last preamble byte (count 7) and the last gap byte (count 11) are
+    // flagged a cycle ahead, which takes the count compare out of the state
+    // logic. Both states leave only on the flag.
+    wire count_last_d = (state == T_PRE && count == 4'd6) ||
+                        (state == T_GAP && count == 4'd10);
+
+    // A runaway frame is cut at 1,536 bytes. The flag is kept beside the
+    // length, so the fetch request does not wait for its compare. It is set
+    // from the present length, because the length steps only in data before
+    // the cut, by one (a byte or a filler).
+    wire at_cut = length[10:9] == 2'b10 && &length[8:0];
+    wire step   = state == T_DATA && !cut && (cur_valid || fifo_run);
+    wire cut_d  = state != T_IDLE && (cut || (step && at_cut));
+
+    // Fetch in the next cycle while the frame goes on, the next slot stays
+    // free and no end word is held. In preamble and data the current word
+    // stays in place unless it is used, and a used word is not replaced
+    // before the next cycle, so the present slots stand for the next
+    // cycle's. Skip fetches whenever it stays in skip, and every fetched
+    // word is tested and dropped a cycle later.
+    wire held_eof = cur_valid && cur_eof;
+    wire fetch_d  = fifo_run && !got && !held_eof &&
+                    (((state == T_PRE || state == T_DATA) && !cut && !at_cut &&
+                      !next_valid) || state == T_SKIP);
+
+    assign d = {fetch_d, cut_d, count_last_d, state_d, count_d, index_d, length_d, abort_d,
+                fin1, fin1_d, toggle ^ fin2, cur_valid_d, next_valid_d};
+
+endmodule
+
+/* verilator lint_on DECLFILENAME */
 
 `default_nettype wire
