@@ -43,36 +43,7 @@ module psw_afifo #(
     localparam [PW-1:0] ONE  = {{PW-1{1'b0}}, 1'b1};
     localparam [PW-1:0] HALF = {1'b1, {PW-1{1'b0}}};
 
-    function [PW-1:0] to_gray;
-        input [PW-1:0] b;
-        to_gray = b ^ (b >> 1);
-    endfunction
-
-    // Each bit is a reduction of its own, so that no bit waits for the one
-    // above it.
-    function [PW-1:0] to_bin;
-        input [PW-1:0] g;
-        integer i;
-        for (i = 0; i < PW; i = i + 1)
-            to_bin[i] = ^(g >> i);
-    endfunction
-
-    // One more, written as logic. As an adder it becomes a carry chain,
-    // which LUT mapping treats as a deep box.
-    function [PW-1:0] plus_one;
-        input [PW-1:0] b;
-        integer i;
-        for (i = 0; i < PW; i = i + 1)
-            plus_one[i] = b[i] ^ ((b & ((1 << i) - 1)) == ((1 << i) - 1));
-    endfunction
-
-    // The settle count steps as logic: yosys maps every adder to a carry
-    // chain, which sits in the control cones as a deep box.
-    function [1:0] settle_step;
-        input [1:0] s;
-        settle_step = {s[1] || s[0], s[1] || !s[0]};
-    endfunction
-
+    `include "psw_afifo_func.vh"
 
     // ========================================================================
     // Handshake between the sides
@@ -378,76 +349,41 @@ module psw_afifo #(
         end
     endgenerate
 
-    // As on the write side, the write pointer is kept in binary, one cycle
-    // behind the synchronizers, and the read pointer beside the one above it.
-    assign rmark_d = to_bin(w_gray);
-
     // state fields
-    wire          filled_step   = rstate_q[2*PW+FL+21];
-    wire [3:0]    taken         = rstate_q[2*PW+FL+17 +: 4];
-    wire          valid         = rstate_q[2*PW+FL+16];
-    wire          open          = rstate_q[2*PW+FL+15];
-    wire          w_zero_prev   = rstate_q[2*PW+FL+14];
-    wire          w_zero        = rstate_q[2*PW+FL+13];
-    wire          w_req         = rstate_q[2*PW+FL+12];
-    wire [1:0]    r_settle      = rstate_q[2*PW+FL+10 +: 2];
-    wire          r_live        = rstate_q[2*PW+FL+9];
-    wire [FL-1:0] flight        = rstate_q[2*PW+9 +: FL];
-    wire          filled_hold   = rstate_q[2*PW+8];
-    wire [3:0]    level         = rstate_q[2*PW+4 +: 4];
-    wire [1:0]    head          = rstate_q[2*PW+2 +: 2];
-    wire [1:0]    tail          = rstate_q[2*PW +: 2];
-    wire [PW-1:0] rbin_up       = rstate_q[PW +: PW];
-    wire [PW-1:0] rbin          = rstate_q[0 +: PW];
-    wire [PW-1:0] written       = rmark_q[0 +: PW];
-    wire          land          = flight[FL-1];
-    wire          filled        = flight[0] ? filled_step : filled_hold;
+    wire [3:0]    taken   = rstate_q[2*PW+FL+17 +: 4];
+    wire          valid   = rstate_q[2*PW+FL+16];
+    wire          open    = rstate_q[2*PW+FL+15];
+    wire          r_live  = rstate_q[2*PW+FL+9];
+    wire [FL-1:0] flight  = rstate_q[2*PW+9 +: FL];
+    wire [1:0]    head    = rstate_q[2*PW+2 +: 2];
+    wire [1:0]    tail    = rstate_q[2*PW +: 2];
+    wire [PW-1:0] rbin    = rstate_q[0 +: PW];
+    wire [PW-1:0] written = rmark_q[0 +: PW];
+    wire          land    = flight[FL-1];
 
+    // Live and pop are formed here, so that a hold tied low costs no LUT.
+    // A pop implies live.
     wire live = open && !r_hold;
     wire pop  = r_pop && valid && !r_hold;
-    // a read needs a free slot for every word in flight
-    wire read = live && filled && !taken[3];
 
-    reg r_live_d;
+    // The next state keeps its own hierarchy, as the coder does, so that
+    // synthesis maps it to its own least depth. Flattened into the image,
+    // its cones would be relaxed to the depth of the deepest cone there.
+    wire read;
 
-    always @* begin
-        r_live_d = r_live;
-        if (r_hold)
-            r_live_d = 1'b0;
-        else if (r_live)
-            r_live_d = w_req;
-        else if (r_settle == 2'd3 && w_req && w_zero && w_zero_prev)
-            r_live_d = 1'b1;
-    end
-
-    // The state is kept only while the side is live. The pop comes late from
-    // the consumer, so the level, head and valid flag are formed for both
-    // cases and the pop only selects. A pop implies live.
-    wire [3:0] level_kept = live ? (land ? {level[2:0], 1'b1} : level) : 4'd0;
-    wire [3:0] level_less = land ? level : {1'b0, level[3:1]};
-    wire [1:0] head_kept  = live ? head : 2'd0;
-
-    (* keep *) wire [PW-1:0] rbin_step = plus_one(rbin_up);
-    wire [3:0] level_d    = pop ? level_less : level_kept;
-    wire       open_d     = r_live_d && r_sync[XP];
-    wire       valid_kept = open_d && level_kept[0];
-    wire       valid_less = open_d && level_less[0];
-    wire       valid_d    = pop ? valid_less : valid_kept;
-    wire [3:0] taken_kept = live ? (read ? {taken[2:0], 1'b1} : taken) : 4'd0;
-    wire [3:0] taken_less = read ? taken : {1'b0, taken[3:1]};
-    wire [3:0] taken_d    = pop ? taken_less : taken_kept;
-    wire [1:0] head_d     = pop ? {head[1] ^ head[0], !head[0]} : head_kept;
-    wire       hold_d     = live && rbin != written;
-    wire       step_d     = live && rbin_up != written;
-
-    assign rstate_d = {step_d, taken_d, valid_d, open_d, w_zero && r_settle == 2'd3,
-                       w_gray == ZERO && w_egray == ZERO, r_sync[XP],
-                       settle_step(r_settle), r_live_d,
-                       {FL{live}} & {flight[FL-2:0], read},
-                       hold_d, level_d, head_d,
-                       live ? {tail[1] ^ (tail[0] && land), tail[0] ^ land} : 2'd0,
-                       !live ? ONE : read ? rbin_step : rbin_up,
-                       !live ? ZERO : read ? rbin_up : rbin};
+    (* keep_hierarchy *)
+    psw_afifo_read #(.PW(PW), .FL(FL)) u_read (
+        .q       (rstate_q[RS-1:0]),
+        .written (rmark_q[PW-1:0]),
+        .w_gray  (w_gray),
+        .w_egray (w_egray),
+        .req_now (r_sync[XP]),
+        .live    (live),
+        .pop     (pop),
+        .r_hold  (r_hold),
+        .d       (rstate_d),
+        .mark_d  (rmark_d),
+        .read    (read));
 
     // The run flag and the Gray read pointer leave one cycle behind the
     // state and are cleared by the voted reset.
@@ -573,7 +509,7 @@ module psw_afifo #(
 
 endmodule
 
-// The kept helper below belongs to this FIFO alone and stays in its file.
+// The kept helpers below belong to this FIFO alone and stay in its file.
 /* verilator lint_off DECLFILENAME */
 
 // ============================================================================
@@ -594,6 +530,100 @@ module psw_afifo_vote #(
 );
 
     assign y = (a & b) | (a & c) | (b & c);
+
+endmodule
+
+
+// ============================================================================
+// Next state of the read side
+// ============================================================================
+
+(* keep_hierarchy *)
+module psw_afifo_read #(
+    parameter PW = 10,
+    parameter FL = 2
+) (
+    input  wire [22+FL+2*PW-1:0] q,
+    input  wire [PW-1:0]         written,
+    input  wire [PW-1:0]         w_gray,
+    input  wire [PW-1:0]         w_egray,
+    input  wire                  req_now,
+    input  wire                  live,
+    input  wire                  pop,
+    input  wire                  r_hold,
+    output wire [22+FL+2*PW-1:0] d,
+    output wire [PW-1:0]         mark_d,
+    output wire                  read
+);
+
+    localparam [PW-1:0] ZERO = {PW{1'b0}};
+    localparam [PW-1:0] ONE  = {{PW-1{1'b0}}, 1'b1};
+
+    `include "psw_afifo_func.vh"
+
+    // As on the write side, the write pointer is kept in binary, one cycle
+    // behind the synchronizers, and the read pointer beside the one above it.
+    assign mark_d = to_bin(w_gray);
+
+    // state fields
+    wire          filled_step   = q[2*PW+FL+21];
+    wire [3:0]    taken         = q[2*PW+FL+17 +: 4];
+    wire          w_zero_prev   = q[2*PW+FL+14];
+    wire          w_zero        = q[2*PW+FL+13];
+    wire          w_req         = q[2*PW+FL+12];
+    wire [1:0]    r_settle      = q[2*PW+FL+10 +: 2];
+    wire          r_live        = q[2*PW+FL+9];
+    wire [FL-1:0] flight        = q[2*PW+9 +: FL];
+    wire          filled_hold   = q[2*PW+8];
+    wire [3:0]    level         = q[2*PW+4 +: 4];
+    wire [1:0]    head          = q[2*PW+2 +: 2];
+    wire [1:0]    tail          = q[2*PW +: 2];
+    wire [PW-1:0] rbin_up       = q[PW +: PW];
+    wire [PW-1:0] rbin          = q[0 +: PW];
+    wire          land          = flight[FL-1];
+    wire          filled        = flight[0] ? filled_step : filled_hold;
+
+    // a read needs a free slot for every word in flight
+    assign read = live && filled && !taken[3];
+
+    reg r_live_d;
+
+    always @* begin
+        r_live_d = r_live;
+        if (r_hold)
+            r_live_d = 1'b0;
+        else if (r_live)
+            r_live_d = w_req;
+        else if (r_settle == 2'd3 && w_req && w_zero && w_zero_prev)
+            r_live_d = 1'b1;
+    end
+
+    // The state is kept only while the side is live. The pop comes late from
+    // the consumer, so the level, head and valid flag are formed for both
+    // cases and the pop only selects.
+    wire [3:0] level_kept = live ? (land ? {level[2:0], 1'b1} : level) : 4'd0;
+    wire [3:0] level_less = land ? level : {1'b0, level[3:1]};
+    wire [1:0] head_kept  = live ? head : 2'd0;
+
+    (* keep *) wire [PW-1:0] rbin_step = plus_one(rbin_up);
+    wire [3:0] level_d    = pop ? level_less : level_kept;
+    wire       open_d     = r_live_d && req_now;
+    wire       valid_kept = open_d && level_kept[0];
+    wire       valid_less = open_d && level_less[0];
+    wire       valid_d    = pop ? valid_less : valid_kept;
+    wire [3:0] taken_kept = live ? (read ? {taken[2:0], 1'b1} : taken) : 4'd0;
+    wire [3:0] taken_less = read ? taken : {1'b0, taken[3:1]};
+    wire [3:0] taken_d    = pop ? taken_less : taken_kept;
+    wire [1:0] head_d     = pop ? {head[1] ^ head[0], !head[0]} : head_kept;
+    wire       hold_d     = live && rbin != written;
+    wire       step_d     = live && rbin_up != written;
+
+    assign d = {step_d, taken_d, valid_d, open_d, w_zero && r_settle == 2'd3,
+                w_gray == ZERO && w_egray == ZERO, req_now, settle_step(r_settle), r_live_d,
+                {FL{live}} & {flight[FL-2:0], read}, hold_d, level_d, head_d,
+                live ? {tail[1] ^ (tail[0] && land), tail[0] ^ land} : 2'd0,
+                !live ? ONE : read ? rbin_step : rbin_up,
+                !live ? ZERO : read ? rbin_up : rbin};
 
 endmodule
 

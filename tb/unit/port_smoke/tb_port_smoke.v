@@ -538,15 +538,15 @@ module tb_port_smoke;
     endfunction
 
     always @(posedge clk_fab)
-        if (!thermometer(dut.u_rxfifo.level) || !thermometer(dut.u_rxfifo.taken) ||
-            ones(dut.u_rxfifo.taken) != ones(dut.u_rxfifo.level) + ones(dut.u_rxfifo.flight) ||
-            dut.u_rxfifo.valid !== (dut.u_rxfifo.open && dut.u_rxfifo.level[0]))
+        if (!thermometer(dut.u_rxfifo.u_read.level) || !thermometer(dut.u_rxfifo.taken) ||
+            ones(dut.u_rxfifo.taken) != ones(dut.u_rxfifo.u_read.level) + ones(dut.u_rxfifo.flight) ||
+            dut.u_rxfifo.valid !== (dut.u_rxfifo.open && dut.u_rxfifo.u_read.level[0]))
             fail("receive FIFO: slot count out of step");
 
     always @(posedge clk_tx)
-        if (!thermometer(dut.u_txfifo.level) || !thermometer(dut.u_txfifo.taken) ||
-            ones(dut.u_txfifo.taken) != ones(dut.u_txfifo.level) + ones(dut.u_txfifo.flight) ||
-            dut.u_txfifo.valid !== (dut.u_txfifo.open && dut.u_txfifo.level[0]))
+        if (!thermometer(dut.u_txfifo.u_read.level) || !thermometer(dut.u_txfifo.taken) ||
+            ones(dut.u_txfifo.taken) != ones(dut.u_txfifo.u_read.level) + ones(dut.u_txfifo.flight) ||
+            dut.u_txfifo.valid !== (dut.u_txfifo.open && dut.u_txfifo.u_read.level[0]))
             fail("transmit FIFO: slot count out of step");
 
     // filled flag: unread words behind the read pointer, against the mark
@@ -557,7 +557,7 @@ module tb_port_smoke;
 
     always @(posedge clk_fab) begin
         if (&fab_rst_n &&
-            dut.u_rxfifo.filled !== (rx_live_before && dut.u_rxfifo.rbin != rx_written_before))
+            dut.u_rxfifo.u_read.filled !== (rx_live_before && dut.u_rxfifo.rbin != rx_written_before))
             fail("receive FIFO: filled flag out of step");
         rx_live_before    <= dut.u_rxfifo.live;
         rx_written_before <= dut.u_rxfifo.written;
@@ -565,7 +565,7 @@ module tb_port_smoke;
 
     always @(posedge clk_tx) begin
         if (&tx_rst_n &&
-            dut.u_txfifo.filled !== (tx_live_before && dut.u_txfifo.rbin != tx_written_before))
+            dut.u_txfifo.u_read.filled !== (tx_live_before && dut.u_txfifo.rbin != tx_written_before))
             fail("transmit FIFO: filled flag out of step");
         tx_live_before    <= dut.u_txfifo.live;
         tx_written_before <= dut.u_txfifo.written;
