@@ -121,99 +121,40 @@ module psw_afifo #(
 
     psw_afifo_vote #(.W(PW+1)) u_rsync_vote (.a(w_sync0), .b(w_sync1), .c(w_sync2), .y(w_sync));
 
-    wire [PW-1:0] rgray = w_sync[PW-1:0];
-
-    // The full mark (half the pointer range ahead of the read pointer) is
-    // kept in binary, one cycle behind the synchronizers. The write pointer
-    // and the one above it are kept side by side, so a write only selects
-    // the next pointer. Each of them is compared with the mark into a flag
-    // of its own, which keeps either compare one level short of a joint one.
-    assign wmark_d = to_bin(rgray) ^ HALF;
-
     // state fields
-    wire          full_up     = wstate_q[10];
-    wire          w_open      = wstate_q[9];
-    wire          r_zero_prev = wstate_q[8];
-    wire          r_zero      = wstate_q[7];
-    wire          ack         = wstate_q[6];
-    wire [1:0]    w_settle    = wstate_q[4 +: 2];
-    wire          w_live      = wstate_q[3];
-    wire          req         = wstate_q[2];
-    wire          full        = wstate_q[1];
-    wire          staged      = wstate_q[0];
-    wire          smark       = MARK ? wstate_q[WS-1] : 1'b0;
-    wire [PW-1:0] wbin        = wptr_q[0 +: PW];
-    wire [PW-1:0] wbin_up     = wptr_q[PW +: PW];
-    wire [PW-1:0] egray       = MARK ? wptr_q[WP-PW +: PW] : ZERO;
-    wire [PW-1:0] limit       = wmark_q[0 +: PW];
+    wire          full_up = wstate_q[10];
+    wire          w_open  = wstate_q[9];
+    wire          req     = wstate_q[2];
+    wire          full    = wstate_q[1];
+    wire          staged  = wstate_q[0];
+    wire [PW-1:0] wbin    = wptr_q[0 +: PW];
+    wire [PW-1:0] egray   = MARK ? wptr_q[WP-PW +: PW] : ZERO;
 
+    // Ready and write are formed here, so that a hold tied low costs no LUT.
     wire          ready = w_open && !full && !full_up && !w_hold;
     wire          write = w_valid && ready;
     wire [PW-1:0] wgray = to_gray(wbin);
 
-    reg w_live_d, req_d, clear;
-
-    always @* begin
-        w_live_d = w_live;
-        req_d    = req;
-        clear    = 1'b0;
-        if (w_hold) begin
-            w_live_d = 1'b0;
-            req_d    = 1'b0;
-        end else if (w_live) begin
-            if (!ack) begin
-                w_live_d = 1'b0;
-                req_d    = 1'b0;
-            end
-        end else if (req) begin
-            if (ack && r_zero && r_zero_prev)
-                w_live_d = 1'b1;
-        end else if (w_settle == 2'd3 && !ack) begin
-            req_d = 1'b1;
-            clear = 1'b1;
-        end
-    end
-
-    // The step of each pointer is a kept net, so that the late write or
-    // read decision enters its pointer only in the last select. Mapped
-    // together, the decision is folded into the step and pays its depth.
-    (* keep *) wire [PW-1:0] wbin_step = plus_one(wbin_up);
-
-    // Full is raised one word early, so that it may lag one cycle: a write
-    // in the cycle that reaches 511 words still finds room.
-    wire          w_open_d    = w_live_d && w_sync[PW];
-    wire          full_hit    = wbin == limit;
-    wire          full_up_hit = wbin_up == limit;
-    wire          full_d      = !clear && full_hit;
-    wire          full_up_d   = !clear && full_up_hit;
-    wire [1:0]    w_settle_d  = settle_step(w_settle);
-    wire [3:0]    w_zero_d    = {w_open_d, r_zero && w_settle == 2'd3, rgray == ZERO, w_sync[PW]};
-    wire [PW-1:0] wbin_d      = clear ? ZERO : write ? wbin_up : wbin;
-    wire [PW-1:0] wbin_up_d   = clear ? ONE : write ? wbin_step : wbin_up;
-    wire [PW-1:0] egray_d     = clear ? ZERO : (staged && smark) ? wgray : egray;
-
-    generate
-        if (MARK) begin : g_mark
-            assign wstate_d = {write && w_mark, full_up_d, w_zero_d, w_settle_d, w_live_d, req_d,
-                               full_d, write};
-            assign wptr_d   = {egray_d, wbin_up_d, wbin_d};
-        end else begin : g_no_mark
-            assign wstate_d = {full_up_d, w_zero_d, w_settle_d, w_live_d, req_d, full_d, write};
-            assign wptr_d   = {wbin_up_d, wbin_d};
-        end
-    endgenerate
+    // The next state keeps its own hierarchy, as on the read side.
+    (* keep_hierarchy *)
+    psw_afifo_write #(.PW(PW), .MARK(MARK)) u_write (
+        .q          (wstate_q[WS-1:0]),
+        .ptr        (wptr_q[WP-1:0]),
+        .limit      (wmark_q[PW-1:0]),
+        .rgray      (w_sync[PW-1:0]),
+        .ack_now    (w_sync[PW]),
+        .w_hold     (w_hold),
+        .write      (write),
+        .w_mark     (w_mark),
+        .wgray      (wgray),
+        .d          (wstate_d),
+        .ptr_d      (wptr_d),
+        .mark_d     (wmark_d),
+        .ready_next (w_ready_next),
+        .run_next   (w_run_next));
 
     assign w_ready = ready;
     assign w_run   = w_open && !w_hold;
-
-    // Ready and run of the next cycle, for a registered copy at the user's
-    // side. They hold only while w_hold stays low. A clear is made only
-    // while the side is closed, so ready does not wait for it. The copy is a
-    // single flop, so its ready keeps one more word free than the FIFO's
-    // own: a flop upset high then still finds room, and no offered word is
-    // refused.
-    assign w_ready_next = w_open_d && !full_hit && !full_up_hit && wbin_step != limit;
-    assign w_run_next   = w_open_d;
 
     // The Gray pointers leave one cycle after the binary pointer and have no
     // reset, as the write pointers. The request flag leaves with them and is
@@ -533,6 +474,123 @@ module psw_afifo_vote #(
 
 endmodule
 
+
+// ============================================================================
+// Next state of the write side
+// ============================================================================
+
+(* keep_hierarchy *)
+module psw_afifo_write #(
+    parameter PW   = 10,
+    parameter MARK = 0
+) (
+    input  wire [11+MARK-1:0]     q,
+    input  wire [PW*(2+MARK)-1:0] ptr,
+    input  wire [PW-1:0]          limit,
+    input  wire [PW-1:0]          rgray,
+    input  wire                   ack_now,
+    input  wire                   w_hold,
+    input  wire                   write,
+    input  wire                   w_mark,
+    input  wire [PW-1:0]          wgray,
+    output wire [11+MARK-1:0]     d,
+    output wire [PW*(2+MARK)-1:0] ptr_d,
+    output wire [PW-1:0]          mark_d,
+    output wire                   ready_next,
+    output wire                   run_next
+);
+
+    localparam WS = 11 + MARK;
+    localparam WP = PW * (2 + MARK);
+
+    localparam [PW-1:0] ZERO = {PW{1'b0}};
+    localparam [PW-1:0] ONE  = {{PW-1{1'b0}}, 1'b1};
+    localparam [PW-1:0] HALF = {1'b1, {PW-1{1'b0}}};
+
+    `include "psw_afifo_func.vh"
+
+    // The full mark (half the pointer range ahead of the read pointer) is
+    // kept in binary, one cycle behind the synchronizers. The write pointer
+    // and the one above it are kept side by side, so a write only selects
+    // the next pointer. Each of them is compared with the mark into a flag
+    // of its own, which keeps either compare one level short of a joint one.
+    assign mark_d = to_bin(rgray) ^ HALF;
+
+    // state fields
+    wire          r_zero_prev = q[8];
+    wire          r_zero      = q[7];
+    wire          ack         = q[6];
+    wire [1:0]    w_settle    = q[4 +: 2];
+    wire          w_live      = q[3];
+    wire          req         = q[2];
+    wire          staged      = q[0];
+    wire          smark       = MARK ? q[WS-1] : 1'b0;
+    wire [PW-1:0] wbin        = ptr[0 +: PW];
+    wire [PW-1:0] wbin_up     = ptr[PW +: PW];
+    wire [PW-1:0] egray       = MARK ? ptr[WP-PW +: PW] : ZERO;
+
+    reg w_live_d, req_d, clear;
+
+    always @* begin
+        w_live_d = w_live;
+        req_d    = req;
+        clear    = 1'b0;
+        if (w_hold) begin
+            w_live_d = 1'b0;
+            req_d    = 1'b0;
+        end else if (w_live) begin
+            if (!ack) begin
+                w_live_d = 1'b0;
+                req_d    = 1'b0;
+            end
+        end else if (req) begin
+            if (ack && r_zero && r_zero_prev)
+                w_live_d = 1'b1;
+        end else if (w_settle == 2'd3 && !ack) begin
+            req_d = 1'b1;
+            clear = 1'b1;
+        end
+    end
+
+    // The step of each pointer is a kept net, so that the late write or
+    // read decision enters its pointer only in the last select. Mapped
+    // together, the decision is folded into the step and pays its depth.
+    (* keep *) wire [PW-1:0] wbin_step = plus_one(wbin_up);
+
+    // Full is raised one word early, so that it may lag one cycle: a write
+    // in the cycle that reaches 511 words still finds room.
+    wire          w_open_d    = w_live_d && ack_now;
+    wire          full_hit    = wbin == limit;
+    wire          full_up_hit = wbin_up == limit;
+    wire          full_d      = !clear && full_hit;
+    wire          full_up_d   = !clear && full_up_hit;
+    wire [1:0]    w_settle_d  = settle_step(w_settle);
+    wire [3:0]    w_zero_d    = {w_open_d, r_zero && w_settle == 2'd3, rgray == ZERO, ack_now};
+    wire [PW-1:0] wbin_d      = clear ? ZERO : write ? wbin_up : wbin;
+    wire [PW-1:0] wbin_up_d   = clear ? ONE : write ? wbin_step : wbin_up;
+    wire [PW-1:0] egray_d     = clear ? ZERO : (staged && smark) ? wgray : egray;
+
+    generate
+        if (MARK) begin : g_mark
+            assign d     = {write && w_mark, full_up_d, w_zero_d, w_settle_d, w_live_d, req_d,
+                            full_d, write};
+            assign ptr_d = {egray_d, wbin_up_d, wbin_d};
+        end else begin : g_no_mark
+            assign d     = {full_up_d, w_zero_d, w_settle_d, w_live_d, req_d, full_d, write};
+            assign ptr_d = {wbin_up_d, wbin_d};
+        end
+    endgenerate
+
+    // Ready and run of the next cycle, for a registered copy at the user's
+    // side. They hold only while w_hold stays low. A clear is made only
+    // while the side is closed, so ready does not wait for it. The copy is a
+    // single flop, so its ready keeps one more word free than the FIFO's
+    // own: a flop upset high then still finds room, and no offered word is
+    // refused.
+    assign ready_next = w_open_d && !full_hit && !full_up_hit && wbin_step != limit;
+    assign run_next   = w_open_d;
+
+endmodule
 
 // ============================================================================
 // Next state of the read side

@@ -586,9 +586,9 @@ module tb_port_smoke;
         end else if (!dut.txf_ready && dut.u_txfifo.ready && !tx_spare_before) begin
             fail("txf_ready out of step with the transmit FIFO");
         end
-        tx_spare_before <= dut.u_txfifo.wbin_step == dut.u_txfifo.limit ||
-                           dut.u_txfifo.wbin_up == dut.u_txfifo.limit ||
-                           dut.u_txfifo.wbin == dut.u_txfifo.limit;
+        tx_spare_before <= dut.u_txfifo.u_write.wbin_step == dut.u_txfifo.u_write.limit ||
+                           dut.u_txfifo.u_write.wbin_up == dut.u_txfifo.u_write.limit ||
+                           dut.u_txfifo.wbin == dut.u_txfifo.u_write.limit;
         if (dut.u_txfifo.w_open && dut.u_txfifo.ready && !dut.txf_ready)
             tx_full_seen = 1;
     end
