@@ -41,7 +41,6 @@ module psw_afifo #(
 
     localparam [PW-1:0] ZERO = {PW{1'b0}};
     localparam [PW-1:0] ONE  = {{PW-1{1'b0}}, 1'b1};
-    localparam [PW-1:0] HALF = {1'b1, {PW-1{1'b0}}};
 
     `include "psw_afifo_func.vh"
 
@@ -505,7 +504,6 @@ module psw_afifo_write #(
 
     localparam [PW-1:0] ZERO = {PW{1'b0}};
     localparam [PW-1:0] ONE  = {{PW-1{1'b0}}, 1'b1};
-    localparam [PW-1:0] HALF = {1'b1, {PW-1{1'b0}}};
 
     `include "psw_afifo_func.vh"
 
@@ -514,7 +512,7 @@ module psw_afifo_write #(
     // and the one above it are kept side by side, so a write only selects
     // the next pointer. Each of them is compared with the mark into a flag
     // of its own, which keeps either compare one level short of a joint one.
-    assign mark_d = to_bin(rgray) ^ HALF;
+    psw_afifo_bin #(.PW(PW), .FLIP(1)) u_mark (.gray(rgray), .bin(mark_d));
 
     // state fields
     wire          r_zero_prev = q[8];
@@ -621,7 +619,7 @@ module psw_afifo_read #(
 
     // As on the write side, the write pointer is kept in binary, one cycle
     // behind the synchronizers, and the read pointer beside the one above it.
-    assign mark_d = to_bin(w_gray);
+    psw_afifo_bin #(.PW(PW), .FLIP(0)) u_mark (.gray(w_gray), .bin(mark_d));
 
     // state fields
     wire          filled_step   = q[2*PW+FL+21];
@@ -682,6 +680,34 @@ module psw_afifo_read #(
                 live ? {tail[1] ^ (tail[0] && land), tail[0] ^ land} : 2'd0,
                 !live ? ONE : read ? rbin_step : rbin_up,
                 !live ? ZERO : read ? rbin_up : rbin};
+
+endmodule
+
+// ============================================================================
+// Gray pointer to binary, with the top bit flipped for the full mark
+// ============================================================================
+// Every bit is a reduction of its own, so that no bit waits for the one
+// above it. The module is kept apart because, mapped with the logic around
+// it, the bits were chained one behind the other.
+
+(* keep_hierarchy *)
+module psw_afifo_bin #(
+    parameter PW   = 10,
+    parameter FLIP = 0
+) (
+    input  wire [PW-1:0] gray,
+    output wire [PW-1:0] bin
+);
+
+    localparam [PW-1:0] TOP = FLIP ? {1'b1, {PW-1{1'b0}}} : {PW{1'b0}};
+
+    genvar i;
+
+    generate
+        for (i = 0; i < PW; i = i + 1) begin : g_bit
+            assign bin[i] = ^(gray >> i) ^ TOP[i];
+        end
+    endgenerate
 
 endmodule
 

@@ -8,15 +8,6 @@
         to_gray = b ^ (b >> 1);
     endfunction
 
-    // Each bit is a reduction of its own, so that no bit waits for the one
-    // above it.
-    function [PW-1:0] to_bin;
-        input [PW-1:0] g;
-        integer i;
-        for (i = 0; i < PW; i = i + 1)
-            to_bin[i] = ^(g >> i);
-    endfunction
-
     // One more, written as logic. As an adder it becomes a carry chain,
     // which LUT mapping treats as a deep box.
     function [PW-1:0] plus_one;

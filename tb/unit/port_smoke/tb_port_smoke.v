@@ -593,21 +593,28 @@ module tb_port_smoke;
             tx_full_seen = 1;
     end
 
-    // FIFO pointer logic: the Gray conversion and the step by one against
-    // plain arithmetic
+    // FIFO pointer logic: the Gray conversions (plain and with the top bit
+    // flipped) and the step by one against plain arithmetic
+    reg  [9:0] check_gray = 10'd0;
+    wire [9:0] check_bin, check_mark;
+
+    psw_afifo_bin #(.PW(10), .FLIP(0)) u_check_bin  (.gray(check_gray), .bin(check_bin));
+    psw_afifo_bin #(.PW(10), .FLIP(1)) u_check_mark (.gray(check_gray), .bin(check_mark));
+
     task check_pointer_logic;
         integer g, j;
-        reg [9:0] gray, binary;
+        reg [9:0] binary;
         begin
             for (g = 0; g < 1024; g = g + 1) begin
-                gray = g;
-                binary[9] = gray[9];
+                check_gray = g;
+                binary[9] = check_gray[9];
                 for (j = 8; j >= 0; j = j - 1)
-                    binary[j] = binary[j+1] ^ gray[j];
-                if (dut.u_rxfifo.to_bin(gray) !== binary ||
-                    dut.u_rxfifo.plus_one(gray) !== gray + 10'd1) begin
-                    $display("  %h: binary %h, expected %h; plus one %h", gray,
-                             dut.u_rxfifo.to_bin(gray), binary, dut.u_rxfifo.plus_one(gray));
+                    binary[j] = binary[j+1] ^ check_gray[j];
+                #1;
+                if (check_bin !== binary || check_mark !== (binary ^ 10'h200) ||
+                    dut.u_rxfifo.plus_one(check_gray) !== check_gray + 10'd1) begin
+                    $display("  %h: binary %h %h, expected %h; plus one %h", check_gray,
+                             check_bin, check_mark, binary, dut.u_rxfifo.plus_one(check_gray));
                     fail("FIFO pointer logic");
                     g = 1024;
                 end
