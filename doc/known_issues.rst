@@ -65,18 +65,19 @@ The missed targets are given in the next table.
        runs/egress_area.md
    * - T4
      - Port out of context a third above 125 MHz (166 MHz).
-     - Met on seeds 1 to 4 at commit ae3645b, lowest clock 169.41 MHz
-       (seed 1, clk_fab), with no hold violation reported by nextpnr, after
-       look-ahead flags in both FIFOs and MACs and a registered
-       ``txf_ready``. At 656be3e it was missed on every seed (lowest
-       154.3 MHz). The margin is 2.1 % on the lowest seed, and about three
-       quarters of each worst path is routing. Placed alone in its copies'
-       columns by hand, it still misses (lowest 159.3 MHz on seed 1). In the
-       whole image at 62057de (seed 1) every receive clock met 125 MHz and
-       clk_tx reached 93.01 MHz, limited inside the transmit MAC. Stays
-       listed until the port meets its clocks in the regions of the full
-       device.
-     - runs/port_ooc.md, runs/port_area.md
+     - Met on seeds 1 to 4 at commit 13e81ce, lowest clock 168.66 MHz
+       (seed 4, clk_fab, 1.6 % to spare), clk_tx 179.60 to 194.17 MHz, with
+       no hold violation reported by nextpnr. At 595418b it was missed on
+       every seed (158.76 to 163.61 MHz). The transmit MAC's pop is a bit of its
+       triplicated control, decided a cycle ahead, and the next state of both MACs and both FIFO
+       sides is mapped in kept modules of its own, so the mapper does not
+       relax it to the depth of the deepest cone of the image. The clk_tx
+       worst path fell from 7 LUT levels to 6 or fewer, and in the image
+       mapping the ports' clk_tx cones fell from 10 to 6 LUT levels (5
+       between triplicated registers). The full device was last routed at
+       d8e139e (clk_tx 101.28 to 109.58 MHz). Stays listed until the port
+       meets its clocks in the regions of the full device.
+     - runs/port_ooc.md, runs/pnr_full_4.md
    * - T5
      - Ingress out of context at 125 MHz.
      - Missed: 107.90 to 112.01 MHz on seeds 1 to 4 at commit dd8adbf

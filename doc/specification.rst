@@ -141,6 +141,15 @@ following byte of the frame with TX_ER and invert the FCS. The MAC checks the FC
 counts a mismatch in tx_fcs. The FIFO holds 1,536 bytes, more than a maximum
 frame (1,518 bytes, 506 words).
 
+The MAC keeps two FIFO words ahead of its bytes. Its pop is a bit of its
+triplicated control, set a cycle ahead from the word buffer and the frame
+state, so the FIFO's read state sees only the bit's voter. The bit is never
+set in the cycle after a word was taken, because that word's end flag is
+known only once the word is in the buffer. A word can therefore be taken every
+other cycle, against one word in three cycles that the bytes use. Nothing is
+taken past an end word, and no cycle is added between the start rule and
+TX_EN.
+
 ``txf_ready`` is the output of a flop in the port with no logic after it. The
 flop is loaded with the FIFO's ready for the next cycle, formed from this
 cycle's state and write, or, while the rest of a frame is dropped after a

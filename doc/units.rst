@@ -202,6 +202,14 @@ FIFO underrun in mid-frame sends TX_ER to the end of the frame with the FCS
 inverted. A frame that reaches 1,536 bytes is cut, and its remaining words are
 read and dropped up to its end word, one word every two transmit cycles.
 
+The next state of each MAC's control and of each side of both FIFOs is a
+combinational module of its own with ``keep_hierarchy`` (``psw_mac_rx_step``,
+``psw_mac_tx_step``, ``psw_afifo_write``, ``psw_afifo_read``, and
+``psw_afifo_bin`` for the Gray conversions). Synthesis then maps each module
+to its own least depth. Flattened into the image, those cones would be
+relaxed to the depth of the image's deepest cone. The modules hold no flops,
+so the copies and voters stay in the ``psw_tmr_copy`` instances.
+
 The ports sit beside their pins and the ingress and egress near the middle of
 the die, so the handshakes between them are registered at one end. The next
 table gives the rule of each handshake signal. A word moves in a cycle in

@@ -437,3 +437,181 @@ five LUTs behind the raw register and has the least margin left that does
 not pass a voter. The port grew by 30 cells and 47 flops, which adds to the
 excess over the port's area estimate. The upset of the `txf_ready` flop is
 not part of the fault campaign.
+
+## 8 Fetch a cycle ahead and next state in kept modules
+
+### 8.1 Runs
+
+`make port-ooc` was run on seeds 1 to 4, at most three at a time, with the flow
+of section 1 (Yosys 0.69, nextpnr-ecp5 0.11.1, `--placer static`, 166 MHz on
+all three clocks), each commit from a copy of the tree at that commit. The
+start is commit 595418b, whose port RTL is that of 96a91b1, with the spare
+word of `txf_ready`.
+
+LUT levels per endpoint were also counted on the mapped netlists, once for
+the port alone and once for the whole image with the synthesis command of
+`flow/synth.tcl`, the kept modules flattened only after mapping. The counting
+script is not committed, so these counts are an indication and not a check.
+
+### 8.2 Cause
+
+On the full device (d8e139e, seeds 1 to 3, runs/pnr_full_4.md) clk_tx reached
+101.28 to 109.58 MHz. Its worst paths ran from the transmit MAC's control
+into the transmit FIFO's read state, 9 or 10 LUT levels, for example seed 1:
+
+    start    0.00   0.40  (22,11)  u_mac_tx.u_ctl.u_copy2.own_TRELLIS_FF_Q_22.Q
+    comb     0.90   0.18  (18,12)  u_mac_tx.u_ctl.u_copy0.q_LUT4_Z_23.C->F
+    comb     0.64   0.18  (19,9)   u_mac_tx.g_copy[0].want_LUT4_Z.C->F
+    comb     1.16   0.18  (25,16)  u_txfifo.head_d_LUT4_Z_D_LUT4_Z.D->F
+    comb     0.47   0.18  (25,17)  u_txfifo.valid_d_LUT4_Z.D->F
+    end      1.14   0.00  (26,27)  u_txfifo.u_rstate.u_copy1.own_TRELLIS_FF_Q_36.M
+
+There were two causes. The MAC's fetch request was formed from its voted
+state in the same cycle, and the FIFO formed its level, head, `taken` and
+valid flag behind it, so one path ran from a copy's flop through the vote in
+copy 0, the MAC's decision and the FIFO's next state to the three copies'
+flops. The second cause is the mapper's relaxation of section 5.2, which in
+the image works on the whole netlist at once. ABC reported a mapped delay of
+6,136 for the image at 595418b against 2,914 for the port alone, and the
+port's clk_tx cones reached 10 LUT levels in the image against 7 alone.
+
+At 595418b the port alone also missed 166 MHz on every seed (158.76 to
+163.61 MHz, clk_tx on seeds 1, 2 and 4). Its clk_tx worst path was 7 LUT
+levels on every seed, from the MAC's voted control into the MAC control or the
+FIFO's read state.
+
+### 8.3 Fix
+
+The changes, in commit order, were these:
+
+- 2ec3d61: the pop is a bit of the MAC control (`fetch`, bit 28), set a cycle
+  ahead from the registered state. It is set while the frame goes on, the
+  FIFO runs, the next slot of the word buffer is free, no end word is held
+  and the length is not at the cut. In skip it is set in every cycle that
+  stays in skip. It is never set in the cycle after a word was taken, because
+  that word's end flag is only known once it is in the buffer. A fetch can
+  therefore follow every other cycle, against one word in three cycles that
+  the bytes use, and skip still drops one word every two cycles. The FIFO's
+  pop is the vote of the bit.
+- 8a54637: the next state of the transmit control is a kept module
+  (`psw_mac_tx_step`).
+- b90930b: the next state of the FIFO's read side is a kept module
+  (`psw_afifo_read`). Live and pop are formed outside it, so a hold that is
+  tied low costs no LUT. The pointer functions moved to `psw_afifo_func.vh`.
+- 20a10cd: the next state of the write side is a kept module
+  (`psw_afifo_write`), with ready and write formed outside.
+- 0fc117b: the next state of the receive control is a kept module
+  (`psw_mac_rx_step`).
+- 13e81ce: the Gray-to-binary conversion of both marks is a kept module
+  (`psw_afifo_bin`). At b90930b, seed 3 missed at 162.31 MHz on this
+  conversion, which ABC had mapped as a chain of XORs with every bit behind
+  the one above it (7 LUTs).
+
+Each kept module is mapped to its own least depth, as the SECDED coder of
+section 5.3 already was. The modules hold no flops, so the copies and voters
+stay in the `psw_tmr_copy` instances of the top, and the netlist check and
+the floorplan see the same groups. No cycle was added on the path of a frame.
+Over the whole smoke bench the transmit pins (31,501 transmit cycles) and the
+4,095 receive words taken by the fabric side were identical to 595418b at
+13e81ce. Only the fabric cycles in which the transmit FIFO took a word moved
+while the FIFO was full, because a word now leaves the FIFO a cycle later.
+
+The receive side has the same pattern. The receive FIFO's write state is
+voted in copy 0 and its ready (one LUT) enters the receive MAC's overflow
+count and word write, which already select on ready last. On seed 2 of
+d8e139e this path missed rgmii_rxc[1] at 7 LUT levels, with a 2.01 ns hop from
+copy 2's flop to the vote in copy 0. Its fix is the kept write side and
+receive control above. A registered ready (a `room` flag, open below both
+full compares) was tried on top of 2ec3d61 and not kept: it joined both
+compares and run in one cone, and the port's mapped delay rose from 2,711 to
+2,815 with 7 LUT levels on three clocks. Writing the transmit delay line's
+abort flag from the registered state was tried as well and not kept (mapped
+delay 2,949).
+
+### 8.4 Results
+
+The next table gives the lowest clock of each seed. The cells are LUT4 +
+2 x CCU2C + 4 x TRELLIS_DPR16X4 (16 on every run) from the run's own
+synthesis.
+
+| Commit  | LUT4  | CCU2C | FF    | Cells | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Result |
+|---------|-------|-------|-------|-------|--------|--------|--------|--------|--------|
+| 595418b | 1,455 | 26    | 1,805 | 1,571 | 158.76 | 163.61 | 159.92 | 160.93 | missed |
+| 2ec3d61 | 1,457 | 26    | 1,808 | 1,573 | 169.64 | 172.03 | 178.28 | 179.73 | met    |
+| 8a54637 | 1,478 | 26    | 1,809 | 1,594 | 175.28 | 178.89 | --     | --     | 2 seeds |
+| b90930b | 1,480 | 26    | 1,809 | 1,596 | 180.44 | 170.79 | 162.31 | 173.25 | missed |
+| 13e81ce | 1,518 | 26    | 1,809 | 1,634 | 174.89 | 170.42 | 175.16 | 168.66 | met    |
+
+At 13e81ce every clock meets 166 MHz on every seed, the lowest with 1.6 % to
+spare (seed 4, clk_fab):
+
+| Seed | rx_clk MHz | clk_fab MHz | clk_tx MHz |
+|------|------------|-------------|------------|
+| 1    | 208.64     | 174.89      | 187.23     |
+| 2    | 196.31     | 170.42      | 194.17     |
+| 3    | 193.54     | 175.16      | 179.60     |
+| 4    | 185.77     | 168.66      | 193.24     |
+
+No seed reported a hold violation at 595418b or at any commit of the table.
+The clk_tx worst path of each seed is given in the next table, with its LUT
+levels, before and after.
+
+| Seed | 595418b                                        | 13e81ce                                                     |
+|------|------------------------------------------------|-------------------------------------------------------------|
+| 1    | 6.30 ns, 7 LUTs, MAC control into MAC control   | 5.34 ns, 4 LUTs and the carry chain of the start compare, FIFO fill into the delay line |
+| 2    | 6.11 ns, 7 LUTs, MAC control into FIFO read state | 5.15 ns, 6 LUTs, MAC control into the delay line           |
+| 3    | 6.21 ns, 7 LUTs, MAC control into MAC control   | 5.57 ns, 4 LUTs and the carry chain, FIFO fill into the delay line |
+| 4    | 6.21 ns, 7 LUTs, MAC control into MAC control   | 5.18 ns, no LUT, block RAM output into its raw register     |
+
+The delay line is plain flops beside the MAC, so no path of clk_tx between
+triplicated registers is among the worst. In the counts of the mapped
+netlist the port's deepest clk_tx endpoint between triplicated registers went
+from 7 to 5 LUT levels alone. In the image mapping the deepest endpoints of
+the eight ports changed as given in the next table, in LUT levels from a flop
+(a voter included).
+
+| Clock            | 595418b, any endpoint | 595418b, triplicated to triplicated | 13e81ce, any endpoint | 13e81ce, triplicated to triplicated |
+|------------------|-----------------------|-------------------------------------|-----------------------|-------------------------------------|
+| clk_tx           | 10                    | 10                                  | 6                     | 5                                   |
+| receive clocks   | 8                     | 8                                   | 5                     | 5                                   |
+| clk_fab          | 13                    | 10                                  | 7                     | 6                                   |
+
+At 13e81ce the six-level clk_tx endpoints of the image are the delay line
+and its invert flags (48 endpoints), and 240 endpoints between triplicated
+registers are at five levels.
+
+The worst fabric path of seeds 1 and 2 at 13e81ce is `txf_ready`, 7 LUTs from
+the voted write pointer through the pointer step, the three compares with the
+full mark and the skip select:
+
+    clk-to-q  0.40  0.40 Source u_txfifo.u_wptr.u_copy2.own_TRELLIS_FF_Q_7.Q
+    logic     0.18  1.12 Source u_txfifo.u_wptr.u_copy0.q_LUT4_Z_9.F
+    logic     0.18  5.02 Source u_txfifo.u_write.ready_next_LUT4_Z.F
+    logic     0.18  5.75 Source tw_run_next_LUT4_C.F
+    setup     0.00  5.87 Source txf_ready_TRELLIS_FF_Q.DI
+
+The port grew by 63 LUT4 (4.3 %) and 4 flops: the `fetch` bit in three copies
+and its voter, and logic that the kept modules no longer share with the cones
+around them. The netlist check (`flow/check_tmr.py` on the out-of-context
+netlist of seed 1) passed with 271 protected bits in 13 groups, one more than
+at 595418b (`fetch`).
+
+### 8.5 Tests
+
+At every commit of the table `make port-lint` and `make port-smoke` passed.
+The smoke bench now checks both Gray-to-binary conversions (`psw_afifo_bin`,
+plain and with the top bit flipped) over all 1,024 values, and it failed on a
+copy with one wrong bit. At 13e81ce `make tb-short TB_JOBS=2` passed 24 of 24
+and `make fault-short FAULT_JOBS=2` passed 7 runs with the listed miss
+`ram_double_desc`, 1,497 register flips and 90 reset flop flips all masked.
+
+### 8.6 Not run and limits
+
+The full device was not placed and routed with these changes, so the effect
+on clk_tx in the regions is read from the depth counts of the image mapping
+only. Hold is nextpnr's own analysis. The lowest seed has 1.6 % to spare, on
+the `txf_ready` path and on the receive FIFO's read state, and the margin
+still depends on the mapping: a deep cone added inside a kept module relaxes
+that module. The radiation document's group table gives 28 bits for the
+transmit MAC control, and it now has 29. The fault campaign flips `fetch` as
+a bit of that group.
