@@ -134,7 +134,9 @@ module psw_afifo #(
     wire          write = w_valid && ready;
     wire [PW-1:0] wgray = to_gray(wbin);
 
-    // The next state keeps its own hierarchy, as on the read side.
+    // The next state keeps its own hierarchy, as the SECDED coder does, so
+    // that synthesis maps it to its own least depth. Flattened into the
+    // image, its cones would be relaxed to the depth of the deepest cone.
     (* keep_hierarchy *)
     psw_afifo_write #(.PW(PW), .MARK(MARK)) u_write (
         .q          (wstate_q[WS-1:0]),
@@ -306,9 +308,7 @@ module psw_afifo #(
     wire live = open && !r_hold;
     wire pop  = r_pop && valid && !r_hold;
 
-    // The next state keeps its own hierarchy, as the coder does, so that
-    // synthesis maps it to its own least depth. Flattened into the image,
-    // its cones would be relaxed to the depth of the deepest cone there.
+    // The next state keeps its own hierarchy, as on the write side.
     wire read;
 
     (* keep_hierarchy *)
