@@ -83,7 +83,7 @@ module psw_mac_tx (
     wire            abort_q0    = ctl_q[5];
     wire [10:0]     length_q0   = ctl_q[16:6];
     wire [1:0]      index0      = ctl_q[18:17];
-    wire            fin2_0;
+    wire            fin2_0      = ctl_q[4];
 
     psw_tmr_reg #(.W(SW), .SHARE(1)) u_ctl (.clk(clk), .rst_n(rst_n), .d(ctl_d), .q(ctl_q));
 
@@ -111,7 +111,6 @@ module psw_mac_tx (
 
     assign ctl_d         = {3{step_d}};
     assign report_toggle = {ctl_q[2*SW+2], ctl_q[SW+2], ctl_q[2]};
-    assign fin2_0        = ctl_q[4];
 
     assign fifo_pop = fetch0;
 
