@@ -461,8 +461,10 @@ into the transmit FIFO's read state, 9 or 10 LUT levels, for example seed 1:
 
     start    0.00   0.40  (22,11)  u_mac_tx.u_ctl.u_copy2.own_TRELLIS_FF_Q_22.Q
     comb     0.90   0.18  (18,12)  u_mac_tx.u_ctl.u_copy0.q_LUT4_Z_23.C->F
+    ...
     comb     0.64   0.18  (19,9)   u_mac_tx.g_copy[0].want_LUT4_Z.C->F
     comb     1.16   0.18  (25,16)  u_txfifo.head_d_LUT4_Z_D_LUT4_Z.D->F
+    ...
     comb     0.47   0.18  (25,17)  u_txfifo.valid_d_LUT4_Z.D->F
     end      1.14   0.00  (26,27)  u_txfifo.u_rstate.u_copy1.own_TRELLIS_FF_Q_36.M
 
@@ -558,12 +560,12 @@ levels, before and after.
 
 | Seed | 595418b                                        | 13e81ce                                                     |
 |------|------------------------------------------------|-------------------------------------------------------------|
-| 1    | 6.30 ns, 7 LUTs, MAC control into MAC control   | 5.34 ns, 4 LUTs and the carry chain of the start compare, FIFO fill into the delay line |
+| 1    | 6.30 ns, 7 LUTs, MAC control into MAC control   | 5.34 ns, 4 LUTs and the carry chain of the start compare, FIFO fill into the MAC's delay line to the pins |
 | 2    | 6.11 ns, 7 LUTs, MAC control into FIFO read state | 5.15 ns, 6 LUTs, MAC control into the delay line           |
 | 3    | 6.21 ns, 7 LUTs, MAC control into MAC control   | 5.57 ns, 4 LUTs and the carry chain, FIFO fill into the delay line |
 | 4    | 6.21 ns, 7 LUTs, MAC control into MAC control   | 5.18 ns, no LUT, block RAM output into its raw register     |
 
-The delay line is plain flops beside the MAC, so no path of clk_tx between
+The delay line is plain flops beside the MAC, outside the copy regions, so no path of clk_tx between
 triplicated registers is among the worst. In the counts of the mapped
 netlist the port's deepest clk_tx endpoint between triplicated registers went
 from 7 to 5 LUT levels alone. In the image mapping the deepest endpoints of
@@ -582,17 +584,19 @@ registers are at five levels.
 
 The worst fabric path of seeds 1 and 2 at 13e81ce is `txf_ready`, 7 LUTs from
 the voted write pointer through the pointer step, the three compares with the
-full mark and the skip select:
+full mark and the skip select (seed 2 below). On seeds 3 and 4 it is the
+receive FIFO's read state into itself, 6 LUTs.
 
     clk-to-q  0.40  0.40 Source u_txfifo.u_wptr.u_copy2.own_TRELLIS_FF_Q_7.Q
     logic     0.18  1.12 Source u_txfifo.u_wptr.u_copy0.q_LUT4_Z_9.F
+    ...
     logic     0.18  5.02 Source u_txfifo.u_write.ready_next_LUT4_Z.F
     logic     0.18  5.75 Source tw_run_next_LUT4_C.F
     setup     0.00  5.87 Source txf_ready_TRELLIS_FF_Q.DI
 
-The port grew by 63 LUT4 (4.3 %) and 4 flops: the `fetch` bit in three copies
-and its voter, and logic that the kept modules no longer share with the cones
-around them. The netlist check (`flow/check_tmr.py` on the out-of-context
+The port grew by 63 LUT4 (4.3 %) and 4 flops, three of them the copies of
+`fetch`. Most of the LUTs are logic that the kept modules no longer share
+with the cones around them. The netlist check (`flow/check_tmr.py` on the out-of-context
 netlist of seed 1) passed with 271 protected bits in 13 groups, one more than
 at 595418b (`fetch`).
 
@@ -609,9 +613,9 @@ and `make fault-short FAULT_JOBS=2` passed 7 runs with the listed miss
 
 The full device was not placed and routed with these changes, so the effect
 on clk_tx in the regions is read from the depth counts of the image mapping
-only. Hold is nextpnr's own analysis. The lowest seed has 1.6 % to spare, on
-the `txf_ready` path and on the receive FIFO's read state, and the margin
-still depends on the mapping: a deep cone added inside a kept module relaxes
-that module. The radiation document's group table gives 28 bits for the
+only. Hold is nextpnr's own analysis. The lowest seed has 1.6 % to spare on
+the fabric clock (the receive FIFO's read state, and `txf_ready` on seeds 1
+and 2), and the margin still depends on the mapping: a deep cone added inside
+a kept module relaxes that module. The radiation document's group table gives 28 bits for the
 transmit MAC control, and it now has 29. The fault campaign flips `fetch` as
 a bit of that group.
