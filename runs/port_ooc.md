@@ -596,9 +596,30 @@ receive FIFO's read state into itself, 6 LUTs.
 
 The port grew by 63 LUT4 (4.3 %) and 4 flops, three of them the copies of
 `fetch`. Most of the LUTs are logic that the kept modules no longer share
-with the cones around them. The netlist check (`flow/check_tmr.py` on the out-of-context
+with the cones around them. The image grew from 47,882 to 48,382 LUT4
+(1.0 %) and by 32 flops in the same synthesis runs. The netlist check (`flow/check_tmr.py` on the out-of-context
 netlist of seed 1) passed with 271 protected bits in 13 groups, one more than
 at 595418b (`fetch`).
+
+The out-of-context netlists of 595418b and 13e81ce were also placed and
+routed with their copies in their columns, by hand and once per seed, in the
+way of section 7.6: `flow/direct_inputs.py`, a placement without regions, and
+the placement with the copies bound in their columns from that one, routed
+`--out-of-context` at 166 MHz. The floorplan was a copy of `flow/floorplan.py`
+without its ring block RAMs. The next table gives the figures.
+
+| Commit  | Seed | rx_clk MHz | clk_fab MHz | clk_tx MHz |
+|---------|------|------------|-------------|------------|
+| 595418b | 1    | 165.45     | 154.89      | 151.26     |
+| 595418b | 2    | 172.98     | 150.33      | 151.54     |
+| 13e81ce | 1    | 174.49     | 149.66      | 170.01     |
+| 13e81ce | 2    | 174.16     | 147.69      | 174.19     |
+
+In the columns clk_tx rose by 12 % and 15 % and now meets 166 MHz on both
+seeds, where ae3645b reached 159.26 and 156.37 MHz in section 7.6. The
+fabric clock is limited by the `txf_ready` path above (seed 1, 6.68 ns, 7
+LUTs), which still leaves it well above the 125 MHz that a third over the
+93.75 MHz fabric clock asks.
 
 ### 8.5 Tests
 
