@@ -74,9 +74,12 @@ The missed targets are given in the next table.
        relax it to the depth of the deepest cone of the image. The clk_tx
        worst path fell from 7 LUT levels to 6 or fewer, and in the image
        mapping the ports' clk_tx cones fell from 10 to 6 LUT levels (5
-       between triplicated registers). The full device was last routed at
-       d8e139e (clk_tx 101.28 to 109.58 MHz). Stays listed until the port
-       meets its clocks in the regions of the full device.
+       between triplicated registers). Placed alone with its copies in
+       their columns by hand, clk_tx reached 170.01 and 174.19 MHz on seeds
+       1 and 2 (151.26 and 151.54 at 595418b) and clk_fab 149.66 and 147.69.
+       The full device was last routed at d8e139e (clk_tx 101.28 to
+       109.58 MHz). Stays listed until the port meets its clocks in the
+       regions of the full device.
      - runs/port_ooc.md, runs/pnr_full_4.md
    * - T5
      - Ingress out of context at 125 MHz.
