@@ -623,7 +623,9 @@ LUTs), which still leaves it well above the 125 MHz that a third over the
 
 ### 8.5 Tests
 
-At every commit of the table `make port-lint` and `make port-smoke` passed.
+At every commit of the table `make port-lint` and `make port-smoke` passed,
+and `make lint` passed at 47fa20d, which differs from 13e81ce in comments and
+one declaration.
 The smoke bench now checks both Gray-to-binary conversions (`psw_afifo_bin`,
 plain and with the top bit flipped) over all 1,024 values, and it failed on a
 copy with one wrong bit. At 13e81ce `make tb-short TB_JOBS=2` passed 24 of 24
