@@ -77,9 +77,11 @@ The missed targets are given in the next table.
        between triplicated registers). Placed alone with its copies in
        their columns by hand, clk_tx reached 170.01 and 174.19 MHz on seeds
        1 and 2 (151.26 and 151.54 at 595418b) and clk_fab 149.66 and 147.69.
-       The full device was last routed at d8e139e (clk_tx 101.28 to
-       109.58 MHz). Stays listed until the port meets its clocks in the
-       regions of the full device.
+       The image of 47fa20d was placed on seeds 1 and 2 (estimates clk_tx
+       89.61 and 95.45 MHz, against 96.06 and 93.99 at d8e139e), and its
+       routing did not finish in this work. The full device was last routed
+       at d8e139e (clk_tx 101.28 to 109.58 MHz). Stays listed until the port
+       meets its clocks in the regions of the full device.
      - runs/port_ooc.md, runs/pnr_full_4.md
    * - T5
      - Ingress out of context at 125 MHz.

@@ -632,11 +632,38 @@ copy with one wrong bit. At 13e81ce `make tb-short TB_JOBS=2` passed 24 of 24
 and `make fault-short FAULT_JOBS=2` passed 7 runs with the listed miss
 `ram_double_desc`, 1,497 register flips and 90 reset flop flips all masked.
 
-### 8.6 Not run and limits
+### 8.6 Whole image, placed
 
-The full device was not placed and routed with these changes, so the effect
-on clk_tx in the regions is read from the depth counts of the image mapping
-only. Hold is nextpnr's own analysis. The lowest seed has 1.6 % to spare on
+`make pnr` was started on seeds 1 and 2 at 47fa20d (seed 2 with its own
+build folder), with the committed flow of runs/pnr_full_4.md. The netlist
+check passed with 5,468 protected bits in 262 groups, 8 more than at d8e139e
+(one `fetch` per port). Both placements legalised with the copies in their
+regions. nextpnr's estimates after placement are given in the next table
+beside those of d8e139e.
+
+| Run              | clk_tx MHz | clk_fab MHz | clk_sup MHz | Wirelength |
+|------------------|------------|-------------|-------------|------------|
+| d8e139e, seed 1  | 96.06      | 59.13       | 104.20      | 633,734    |
+| d8e139e, seed 2  | 93.99      | 56.44       | 96.07       | 627,783    |
+| 47fa20d, seed 1  | 89.61      | 56.65       | 82.72       | 669,401    |
+| 47fa20d, seed 2  | 95.45      | 59.85       | 81.55       | 649,784    |
+
+The estimate shows no gain. `flow/worst_paths.py` with its estimate option
+on the seed-1 placement gives clk_tx paths of 4 or 5 LUT levels, where the
+same list of d8e139e had 5 to 9, but with 8 to 10 ns of estimated routing:
+the worst is port 3's transmit control into itself, 11.16 ns with hops up to
+35 tiles and 90 tiles in all, followed by the transmit reset stages 91 to
+110 tiles from the control unit, which the routed runs of d8e139e did not
+show among their worst paths. Routing (router1) had not finished when this
+record was written: after 2,224 s seed 1 had 21,023 arcs left and seed 2,
+after 1,948 s, 43,460, against 3,181 s in all for seed 1 of d8e139e. There is
+therefore no routed figure of these commits on the full device.
+
+### 8.7 Not run and limits
+
+The effect on clk_tx in the regions of the full device rests on the depth
+counts of the image mapping and the placement above. Hold is nextpnr's own
+analysis. The lowest seed has 1.6 % to spare on
 the fabric clock (the receive FIFO's read state, and `txf_ready` on seeds 1
 and 2), and the margin still depends on the mapping: a deep cone added inside
 a kept module relaxes that module. The radiation document's group table gives 28 bits for the
