@@ -663,9 +663,9 @@ therefore no routed figure of these commits on the full device.
 
 The effect on clk_tx in the regions of the full device rests on the depth
 counts of the image mapping and the placement above. Hold is nextpnr's own
-analysis. The lowest seed has 1.6 % to spare on
-the fabric clock (the receive FIFO's read state, and `txf_ready` on seeds 1
-and 2), and the margin still depends on the mapping: a deep cone added inside
-a kept module relaxes that module. The radiation document's group table gives 28 bits for the
-transmit MAC control, and it now has 29. The fault campaign flips `fetch` as
-a bit of that group.
+analysis. The lowest seed has 1.6 % to spare on the fabric clock (the receive
+FIFO's read state, and `txf_ready` on seeds 1 and 2), and the margin still
+depends on the mapping: a deep cone added inside a kept module relaxes that
+module. The radiation document's group table gives 28 bits for the transmit
+MAC control, and it now has 29. The fault campaign flips `fetch` as a bit of
+that group.
