@@ -654,9 +654,9 @@ same list of d8e139e had 5 to 9, but with 8 to 10 ns of estimated routing:
 the worst is port 3's transmit control into itself, 11.16 ns with hops up to
 35 tiles and 90 tiles in all, followed by the transmit reset stages 91 to
 110 tiles from the control unit, which the routed runs of d8e139e did not
-show among their worst paths. Routing (router1) had not finished when this
-record was written: after 2,224 s seed 1 had 21,023 arcs left and seed 2,
-after 1,948 s, 43,460, against 3,181 s in all for seed 1 of d8e139e. There is
+show among their worst paths. Routing (router1) was stopped unfinished for
+lack of time: seed 1 had 13,394 arcs left after 2,808 s and seed 2 had
+26,397 after 2,522 s, against 3,181 s in all for seed 1 of d8e139e. There is
 therefore no routed figure of these commits on the full device.
 
 ### 8.7 Not run and limits
