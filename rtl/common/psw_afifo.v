@@ -41,38 +41,8 @@ module psw_afifo #(
 
     localparam [PW-1:0] ZERO = {PW{1'b0}};
     localparam [PW-1:0] ONE  = {{PW-1{1'b0}}, 1'b1};
-    localparam [PW-1:0] HALF = {1'b1, {PW-1{1'b0}}};
 
-    function [PW-1:0] to_gray;
-        input [PW-1:0] b;
-        to_gray = b ^ (b >> 1);
-    endfunction
-
-    // Each bit is a reduction of its own, so that no bit waits for the one
-    // above it.
-    function [PW-1:0] to_bin;
-        input [PW-1:0] g;
-        integer i;
-        for (i = 0; i < PW; i = i + 1)
-            to_bin[i] = ^(g >> i);
-    endfunction
-
-    // One more, written as logic. As an adder it becomes a carry chain,
-    // which LUT mapping treats as a deep box.
-    function [PW-1:0] plus_one;
-        input [PW-1:0] b;
-        integer i;
-        for (i = 0; i < PW; i = i + 1)
-            plus_one[i] = b[i] ^ ((b & ((1 << i) - 1)) == ((1 << i) - 1));
-    endfunction
-
-    // The settle count steps as logic: yosys maps every adder to a carry
-    // chain, which sits in the control cones as a deep box.
-    function [1:0] settle_step;
-        input [1:0] s;
-        settle_step = {s[1] || s[0], s[1] || !s[0]};
-    endfunction
-
+    `include "psw_afifo_func.vh"
 
     // ========================================================================
     // Handshake between the sides
@@ -150,99 +120,42 @@ module psw_afifo #(
 
     psw_afifo_vote #(.W(PW+1)) u_rsync_vote (.a(w_sync0), .b(w_sync1), .c(w_sync2), .y(w_sync));
 
-    wire [PW-1:0] rgray = w_sync[PW-1:0];
-
-    // The full mark (half the pointer range ahead of the read pointer) is
-    // kept in binary, one cycle behind the synchronizers. The write pointer
-    // and the one above it are kept side by side, so a write only selects
-    // the next pointer. Each of them is compared with the mark into a flag
-    // of its own, which keeps either compare one level short of a joint one.
-    assign wmark_d = to_bin(rgray) ^ HALF;
-
     // state fields
-    wire          full_up     = wstate_q[10];
-    wire          w_open      = wstate_q[9];
-    wire          r_zero_prev = wstate_q[8];
-    wire          r_zero      = wstate_q[7];
-    wire          ack         = wstate_q[6];
-    wire [1:0]    w_settle    = wstate_q[4 +: 2];
-    wire          w_live      = wstate_q[3];
-    wire          req         = wstate_q[2];
-    wire          full        = wstate_q[1];
-    wire          staged      = wstate_q[0];
-    wire          smark       = MARK ? wstate_q[WS-1] : 1'b0;
-    wire [PW-1:0] wbin        = wptr_q[0 +: PW];
-    wire [PW-1:0] wbin_up     = wptr_q[PW +: PW];
-    wire [PW-1:0] egray       = MARK ? wptr_q[WP-PW +: PW] : ZERO;
-    wire [PW-1:0] limit       = wmark_q[0 +: PW];
+    wire          full_up = wstate_q[10];
+    wire          w_open  = wstate_q[9];
+    wire          req     = wstate_q[2];
+    wire          full    = wstate_q[1];
+    wire          staged  = wstate_q[0];
+    wire [PW-1:0] wbin    = wptr_q[0 +: PW];
+    wire [PW-1:0] egray   = MARK ? wptr_q[WP-PW +: PW] : ZERO;
 
+    // Ready and write are formed here, so that a hold tied low costs no LUT.
     wire          ready = w_open && !full && !full_up && !w_hold;
     wire          write = w_valid && ready;
     wire [PW-1:0] wgray = to_gray(wbin);
 
-    reg w_live_d, req_d, clear;
-
-    always @* begin
-        w_live_d = w_live;
-        req_d    = req;
-        clear    = 1'b0;
-        if (w_hold) begin
-            w_live_d = 1'b0;
-            req_d    = 1'b0;
-        end else if (w_live) begin
-            if (!ack) begin
-                w_live_d = 1'b0;
-                req_d    = 1'b0;
-            end
-        end else if (req) begin
-            if (ack && r_zero && r_zero_prev)
-                w_live_d = 1'b1;
-        end else if (w_settle == 2'd3 && !ack) begin
-            req_d = 1'b1;
-            clear = 1'b1;
-        end
-    end
-
-    // The step of each pointer is a kept net, so that the late write or
-    // read decision enters its pointer only in the last select. Mapped
-    // together, the decision is folded into the step and pays its depth.
-    (* keep *) wire [PW-1:0] wbin_step = plus_one(wbin_up);
-
-    // Full is raised one word early, so that it may lag one cycle: a write
-    // in the cycle that reaches 511 words still finds room.
-    wire          w_open_d    = w_live_d && w_sync[PW];
-    wire          full_hit    = wbin == limit;
-    wire          full_up_hit = wbin_up == limit;
-    wire          full_d      = !clear && full_hit;
-    wire          full_up_d   = !clear && full_up_hit;
-    wire [1:0]    w_settle_d  = settle_step(w_settle);
-    wire [3:0]    w_zero_d    = {w_open_d, r_zero && w_settle == 2'd3, rgray == ZERO, w_sync[PW]};
-    wire [PW-1:0] wbin_d      = clear ? ZERO : write ? wbin_up : wbin;
-    wire [PW-1:0] wbin_up_d   = clear ? ONE : write ? wbin_step : wbin_up;
-    wire [PW-1:0] egray_d     = clear ? ZERO : (staged && smark) ? wgray : egray;
-
-    generate
-        if (MARK) begin : g_mark
-            assign wstate_d = {write && w_mark, full_up_d, w_zero_d, w_settle_d, w_live_d, req_d,
-                               full_d, write};
-            assign wptr_d   = {egray_d, wbin_up_d, wbin_d};
-        end else begin : g_no_mark
-            assign wstate_d = {full_up_d, w_zero_d, w_settle_d, w_live_d, req_d, full_d, write};
-            assign wptr_d   = {wbin_up_d, wbin_d};
-        end
-    endgenerate
+    // The next state keeps its own hierarchy, as the SECDED coder does, so
+    // that synthesis maps it to its own least depth. Flattened into the
+    // image, its cones would be relaxed to the depth of the deepest cone.
+    (* keep_hierarchy *)
+    psw_afifo_write #(.PW(PW), .MARK(MARK)) u_write (
+        .q          (wstate_q[WS-1:0]),
+        .ptr        (wptr_q[WP-1:0]),
+        .limit      (wmark_q[PW-1:0]),
+        .rgray      (w_sync[PW-1:0]),
+        .ack_now    (w_sync[PW]),
+        .w_hold     (w_hold),
+        .write      (write),
+        .w_mark     (w_mark),
+        .wgray      (wgray),
+        .d          (wstate_d),
+        .ptr_d      (wptr_d),
+        .mark_d     (wmark_d),
+        .ready_next (w_ready_next),
+        .run_next   (w_run_next));
 
     assign w_ready = ready;
     assign w_run   = w_open && !w_hold;
-
-    // Ready and run of the next cycle, for a registered copy at the user's
-    // side. They hold only while w_hold stays low. A clear is made only
-    // while the side is closed, so ready does not wait for it. The copy is a
-    // single flop, so its ready keeps one more word free than the FIFO's
-    // own: a flop upset high then still finds room, and no offered word is
-    // refused.
-    assign w_ready_next = w_open_d && !full_hit && !full_up_hit && wbin_step != limit;
-    assign w_run_next   = w_open_d;
 
     // The Gray pointers leave one cycle after the binary pointer and have no
     // reset, as the write pointers. The request flag leaves with them and is
@@ -378,76 +291,39 @@ module psw_afifo #(
         end
     endgenerate
 
-    // As on the write side, the write pointer is kept in binary, one cycle
-    // behind the synchronizers, and the read pointer beside the one above it.
-    assign rmark_d = to_bin(w_gray);
-
     // state fields
-    wire          filled_step   = rstate_q[2*PW+FL+21];
-    wire [3:0]    taken         = rstate_q[2*PW+FL+17 +: 4];
-    wire          valid         = rstate_q[2*PW+FL+16];
-    wire          open          = rstate_q[2*PW+FL+15];
-    wire          w_zero_prev   = rstate_q[2*PW+FL+14];
-    wire          w_zero        = rstate_q[2*PW+FL+13];
-    wire          w_req         = rstate_q[2*PW+FL+12];
-    wire [1:0]    r_settle      = rstate_q[2*PW+FL+10 +: 2];
-    wire          r_live        = rstate_q[2*PW+FL+9];
-    wire [FL-1:0] flight        = rstate_q[2*PW+9 +: FL];
-    wire          filled_hold   = rstate_q[2*PW+8];
-    wire [3:0]    level         = rstate_q[2*PW+4 +: 4];
-    wire [1:0]    head          = rstate_q[2*PW+2 +: 2];
-    wire [1:0]    tail          = rstate_q[2*PW +: 2];
-    wire [PW-1:0] rbin_up       = rstate_q[PW +: PW];
-    wire [PW-1:0] rbin          = rstate_q[0 +: PW];
-    wire [PW-1:0] written       = rmark_q[0 +: PW];
-    wire          land          = flight[FL-1];
-    wire          filled        = flight[0] ? filled_step : filled_hold;
+    wire [3:0]    taken   = rstate_q[2*PW+FL+17 +: 4];
+    wire          valid   = rstate_q[2*PW+FL+16];
+    wire          open    = rstate_q[2*PW+FL+15];
+    wire          r_live  = rstate_q[2*PW+FL+9];
+    wire [FL-1:0] flight  = rstate_q[2*PW+9 +: FL];
+    wire [1:0]    head    = rstate_q[2*PW+2 +: 2];
+    wire [1:0]    tail    = rstate_q[2*PW +: 2];
+    wire [PW-1:0] rbin    = rstate_q[0 +: PW];
+    wire [PW-1:0] written = rmark_q[0 +: PW];
+    wire          land    = flight[FL-1];
 
+    // Live and pop are formed here, so that a hold tied low costs no LUT.
+    // A pop implies live.
     wire live = open && !r_hold;
     wire pop  = r_pop && valid && !r_hold;
-    // a read needs a free slot for every word in flight
-    wire read = live && filled && !taken[3];
 
-    reg r_live_d;
+    // The next state keeps its own hierarchy, as on the write side.
+    wire read;
 
-    always @* begin
-        r_live_d = r_live;
-        if (r_hold)
-            r_live_d = 1'b0;
-        else if (r_live)
-            r_live_d = w_req;
-        else if (r_settle == 2'd3 && w_req && w_zero && w_zero_prev)
-            r_live_d = 1'b1;
-    end
-
-    // The state is kept only while the side is live. The pop comes late from
-    // the consumer, so the level, head and valid flag are formed for both
-    // cases and the pop only selects. A pop implies live.
-    wire [3:0] level_kept = live ? (land ? {level[2:0], 1'b1} : level) : 4'd0;
-    wire [3:0] level_less = land ? level : {1'b0, level[3:1]};
-    wire [1:0] head_kept  = live ? head : 2'd0;
-
-    (* keep *) wire [PW-1:0] rbin_step = plus_one(rbin_up);
-    wire [3:0] level_d    = pop ? level_less : level_kept;
-    wire       open_d     = r_live_d && r_sync[XP];
-    wire       valid_kept = open_d && level_kept[0];
-    wire       valid_less = open_d && level_less[0];
-    wire       valid_d    = pop ? valid_less : valid_kept;
-    wire [3:0] taken_kept = live ? (read ? {taken[2:0], 1'b1} : taken) : 4'd0;
-    wire [3:0] taken_less = read ? taken : {1'b0, taken[3:1]};
-    wire [3:0] taken_d    = pop ? taken_less : taken_kept;
-    wire [1:0] head_d     = pop ? {head[1] ^ head[0], !head[0]} : head_kept;
-    wire       hold_d     = live && rbin != written;
-    wire       step_d     = live && rbin_up != written;
-
-    assign rstate_d = {step_d, taken_d, valid_d, open_d, w_zero && r_settle == 2'd3,
-                       w_gray == ZERO && w_egray == ZERO, r_sync[XP],
-                       settle_step(r_settle), r_live_d,
-                       {FL{live}} & {flight[FL-2:0], read},
-                       hold_d, level_d, head_d,
-                       live ? {tail[1] ^ (tail[0] && land), tail[0] ^ land} : 2'd0,
-                       !live ? ONE : read ? rbin_step : rbin_up,
-                       !live ? ZERO : read ? rbin_up : rbin};
+    (* keep_hierarchy *)
+    psw_afifo_read #(.PW(PW), .FL(FL)) u_read (
+        .q       (rstate_q[RS-1:0]),
+        .written (rmark_q[PW-1:0]),
+        .w_gray  (w_gray),
+        .w_egray (w_egray),
+        .req_now (r_sync[XP]),
+        .live    (live),
+        .pop     (pop),
+        .r_hold  (r_hold),
+        .d       (rstate_d),
+        .mark_d  (rmark_d),
+        .read    (read));
 
     // The run flag and the Gray read pointer leave one cycle behind the
     // state and are cleared by the voted reset.
@@ -573,7 +449,7 @@ module psw_afifo #(
 
 endmodule
 
-// The kept helper below belongs to this FIFO alone and stays in its file.
+// The kept helpers below belong to this FIFO alone and stay in its file.
 /* verilator lint_off DECLFILENAME */
 
 // ============================================================================
@@ -594,6 +470,244 @@ module psw_afifo_vote #(
 );
 
     assign y = (a & b) | (a & c) | (b & c);
+
+endmodule
+
+
+// ============================================================================
+// Next state of the write side
+// ============================================================================
+
+(* keep_hierarchy *)
+module psw_afifo_write #(
+    parameter PW   = 10,
+    parameter MARK = 0
+) (
+    input  wire [11+MARK-1:0]     q,
+    input  wire [PW*(2+MARK)-1:0] ptr,
+    input  wire [PW-1:0]          limit,
+    input  wire [PW-1:0]          rgray,
+    input  wire                   ack_now,
+    input  wire                   w_hold,
+    input  wire                   write,
+    input  wire                   w_mark,
+    input  wire [PW-1:0]          wgray,
+    output wire [11+MARK-1:0]     d,
+    output wire [PW*(2+MARK)-1:0] ptr_d,
+    output wire [PW-1:0]          mark_d,
+    output wire                   ready_next,
+    output wire                   run_next
+);
+
+    localparam WS = 11 + MARK;
+    localparam WP = PW * (2 + MARK);
+
+    localparam [PW-1:0] ZERO = {PW{1'b0}};
+    localparam [PW-1:0] ONE  = {{PW-1{1'b0}}, 1'b1};
+
+    `include "psw_afifo_func.vh"
+
+    // The full mark (half the pointer range ahead of the read pointer) is
+    // kept in binary, one cycle behind the synchronizers. The write pointer
+    // and the one above it are kept side by side, so a write only selects
+    // the next pointer. Each of them is compared with the mark into a flag
+    // of its own, which keeps either compare one level short of a joint one.
+    psw_afifo_bin #(.PW(PW), .FLIP(1)) u_mark (.gray(rgray), .bin(mark_d));
+
+    // state fields
+    wire          r_zero_prev = q[8];
+    wire          r_zero      = q[7];
+    wire          ack         = q[6];
+    wire [1:0]    w_settle    = q[4 +: 2];
+    wire          w_live      = q[3];
+    wire          req         = q[2];
+    wire          staged      = q[0];
+    wire          smark       = MARK ? q[WS-1] : 1'b0;
+    wire [PW-1:0] wbin        = ptr[0 +: PW];
+    wire [PW-1:0] wbin_up     = ptr[PW +: PW];
+    wire [PW-1:0] egray       = MARK ? ptr[WP-PW +: PW] : ZERO;
+
+    reg w_live_d, req_d, clear;
+
+    always @* begin
+        w_live_d = w_live;
+        req_d    = req;
+        clear    = 1'b0;
+        if (w_hold) begin
+            w_live_d = 1'b0;
+            req_d    = 1'b0;
+        end else if (w_live) begin
+            if (!ack) begin
+                w_live_d = 1'b0;
+                req_d    = 1'b0;
+            end
+        end else if (req) begin
+            if (ack && r_zero && r_zero_prev)
+                w_live_d = 1'b1;
+        end else if (w_settle == 2'd3 && !ack) begin
+            req_d = 1'b1;
+            clear = 1'b1;
+        end
+    end
+
+    // The step of each pointer is a kept net, so that the late write or
+    // read decision enters its pointer only in the last select. Mapped
+    // together, the decision is folded into the step and pays its depth.
+    (* keep *) wire [PW-1:0] wbin_step = plus_one(wbin_up);
+
+    // Full is raised one word early, so that it may lag one cycle: a write
+    // in the cycle that reaches 511 words still finds room.
+    wire          w_open_d    = w_live_d && ack_now;
+    wire          full_hit    = wbin == limit;
+    wire          full_up_hit = wbin_up == limit;
+    wire          full_d      = !clear && full_hit;
+    wire          full_up_d   = !clear && full_up_hit;
+    wire [1:0]    w_settle_d  = settle_step(w_settle);
+    wire [3:0]    w_zero_d    = {w_open_d, r_zero && w_settle == 2'd3, rgray == ZERO, ack_now};
+    wire [PW-1:0] wbin_d      = clear ? ZERO : write ? wbin_up : wbin;
+    wire [PW-1:0] wbin_up_d   = clear ? ONE : write ? wbin_step : wbin_up;
+    wire [PW-1:0] egray_d     = clear ? ZERO : (staged && smark) ? wgray : egray;
+
+    generate
+        if (MARK) begin : g_mark
+            assign d     = {write && w_mark, full_up_d, w_zero_d, w_settle_d, w_live_d, req_d,
+                            full_d, write};
+            assign ptr_d = {egray_d, wbin_up_d, wbin_d};
+        end else begin : g_no_mark
+            assign d     = {full_up_d, w_zero_d, w_settle_d, w_live_d, req_d, full_d, write};
+            assign ptr_d = {wbin_up_d, wbin_d};
+        end
+    endgenerate
+
+    // Ready and run of the next cycle, for a registered copy at the user's
+    // side. They hold only while w_hold stays low. A clear is made only
+    // while the side is closed, so ready does not wait for it. The copy is a
+    // single flop, so its ready keeps one more word free than the FIFO's
+    // own: a flop upset high then still finds room, and no offered word is
+    // refused.
+    assign ready_next = w_open_d && !full_hit && !full_up_hit && wbin_step != limit;
+    assign run_next   = w_open_d;
+
+endmodule
+
+// ============================================================================
+// Next state of the read side
+// ============================================================================
+
+(* keep_hierarchy *)
+module psw_afifo_read #(
+    parameter PW = 10,
+    parameter FL = 2
+) (
+    input  wire [22+FL+2*PW-1:0] q,
+    input  wire [PW-1:0]         written,
+    input  wire [PW-1:0]         w_gray,
+    input  wire [PW-1:0]         w_egray,
+    input  wire                  req_now,
+    input  wire                  live,
+    input  wire                  pop,
+    input  wire                  r_hold,
+    output wire [22+FL+2*PW-1:0] d,
+    output wire [PW-1:0]         mark_d,
+    output wire                  read
+);
+
+    localparam [PW-1:0] ZERO = {PW{1'b0}};
+    localparam [PW-1:0] ONE  = {{PW-1{1'b0}}, 1'b1};
+
+    `include "psw_afifo_func.vh"
+
+    // As on the write side, the write pointer is kept in binary, one cycle
+    // behind the synchronizers, and the read pointer beside the one above it.
+    psw_afifo_bin #(.PW(PW), .FLIP(0)) u_mark (.gray(w_gray), .bin(mark_d));
+
+    // state fields
+    wire          filled_step   = q[2*PW+FL+21];
+    wire [3:0]    taken         = q[2*PW+FL+17 +: 4];
+    wire          w_zero_prev   = q[2*PW+FL+14];
+    wire          w_zero        = q[2*PW+FL+13];
+    wire          w_req         = q[2*PW+FL+12];
+    wire [1:0]    r_settle      = q[2*PW+FL+10 +: 2];
+    wire          r_live        = q[2*PW+FL+9];
+    wire [FL-1:0] flight        = q[2*PW+9 +: FL];
+    wire          filled_hold   = q[2*PW+8];
+    wire [3:0]    level         = q[2*PW+4 +: 4];
+    wire [1:0]    head          = q[2*PW+2 +: 2];
+    wire [1:0]    tail          = q[2*PW +: 2];
+    wire [PW-1:0] rbin_up       = q[PW +: PW];
+    wire [PW-1:0] rbin          = q[0 +: PW];
+    wire          land          = flight[FL-1];
+    wire          filled        = flight[0] ? filled_step : filled_hold;
+
+    // a read needs a free slot for every word in flight
+    assign read = live && filled && !taken[3];
+
+    reg r_live_d;
+
+    always @* begin
+        r_live_d = r_live;
+        if (r_hold)
+            r_live_d = 1'b0;
+        else if (r_live)
+            r_live_d = w_req;
+        else if (r_settle == 2'd3 && w_req && w_zero && w_zero_prev)
+            r_live_d = 1'b1;
+    end
+
+    // The state is kept only while the side is live. The pop comes late from
+    // the consumer, so the level, head and valid flag are formed for both
+    // cases and the pop only selects.
+    wire [3:0] level_kept = live ? (land ? {level[2:0], 1'b1} : level) : 4'd0;
+    wire [3:0] level_less = land ? level : {1'b0, level[3:1]};
+    wire [1:0] head_kept  = live ? head : 2'd0;
+
+    (* keep *) wire [PW-1:0] rbin_step = plus_one(rbin_up);
+    wire [3:0] level_d    = pop ? level_less : level_kept;
+    wire       open_d     = r_live_d && req_now;
+    wire       valid_kept = open_d && level_kept[0];
+    wire       valid_less = open_d && level_less[0];
+    wire       valid_d    = pop ? valid_less : valid_kept;
+    wire [3:0] taken_kept = live ? (read ? {taken[2:0], 1'b1} : taken) : 4'd0;
+    wire [3:0] taken_less = read ? taken : {1'b0, taken[3:1]};
+    wire [3:0] taken_d    = pop ? taken_less : taken_kept;
+    wire [1:0] head_d     = pop ? {head[1] ^ head[0], !head[0]} : head_kept;
+    wire       hold_d     = live && rbin != written;
+    wire       step_d     = live && rbin_up != written;
+
+    assign d = {step_d, taken_d, valid_d, open_d, w_zero && r_settle == 2'd3,
+                w_gray == ZERO && w_egray == ZERO, req_now, settle_step(r_settle), r_live_d,
+                {FL{live}} & {flight[FL-2:0], read}, hold_d, level_d, head_d,
+                live ? {tail[1] ^ (tail[0] && land), tail[0] ^ land} : 2'd0,
+                !live ? ONE : read ? rbin_step : rbin_up,
+                !live ? ZERO : read ? rbin_up : rbin};
+
+endmodule
+
+// ============================================================================
+// Gray pointer to binary, with the top bit flipped for the full mark
+// ============================================================================
+// Every bit is a reduction of its own, so that no bit waits for the one
+// above it. The module is kept apart because, mapped with the logic around
+// it, the bits were chained one behind the other.
+
+(* keep_hierarchy *)
+module psw_afifo_bin #(
+    parameter PW   = 10,
+    parameter FLIP = 0
+) (
+    input  wire [PW-1:0] gray,
+    output wire [PW-1:0] bin
+);
+
+    localparam [PW-1:0] TOP = FLIP ? {1'b1, {PW-1{1'b0}}} : {PW{1'b0}};
+
+    genvar i;
+
+    generate
+        for (i = 0; i < PW; i = i + 1) begin : g_bit
+            assign bin[i] = ^(gray >> i) ^ TOP[i];
+        end
+    endgenerate
 
 endmodule
 

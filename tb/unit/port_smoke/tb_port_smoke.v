@@ -538,15 +538,15 @@ module tb_port_smoke;
     endfunction
 
     always @(posedge clk_fab)
-        if (!thermometer(dut.u_rxfifo.level) || !thermometer(dut.u_rxfifo.taken) ||
-            ones(dut.u_rxfifo.taken) != ones(dut.u_rxfifo.level) + ones(dut.u_rxfifo.flight) ||
-            dut.u_rxfifo.valid !== (dut.u_rxfifo.open && dut.u_rxfifo.level[0]))
+        if (!thermometer(dut.u_rxfifo.u_read.level) || !thermometer(dut.u_rxfifo.taken) ||
+            ones(dut.u_rxfifo.taken) != ones(dut.u_rxfifo.u_read.level) + ones(dut.u_rxfifo.flight) ||
+            dut.u_rxfifo.valid !== (dut.u_rxfifo.open && dut.u_rxfifo.u_read.level[0]))
             fail("receive FIFO: slot count out of step");
 
     always @(posedge clk_tx)
-        if (!thermometer(dut.u_txfifo.level) || !thermometer(dut.u_txfifo.taken) ||
-            ones(dut.u_txfifo.taken) != ones(dut.u_txfifo.level) + ones(dut.u_txfifo.flight) ||
-            dut.u_txfifo.valid !== (dut.u_txfifo.open && dut.u_txfifo.level[0]))
+        if (!thermometer(dut.u_txfifo.u_read.level) || !thermometer(dut.u_txfifo.taken) ||
+            ones(dut.u_txfifo.taken) != ones(dut.u_txfifo.u_read.level) + ones(dut.u_txfifo.flight) ||
+            dut.u_txfifo.valid !== (dut.u_txfifo.open && dut.u_txfifo.u_read.level[0]))
             fail("transmit FIFO: slot count out of step");
 
     // filled flag: unread words behind the read pointer, against the mark
@@ -557,7 +557,7 @@ module tb_port_smoke;
 
     always @(posedge clk_fab) begin
         if (&fab_rst_n &&
-            dut.u_rxfifo.filled !== (rx_live_before && dut.u_rxfifo.rbin != rx_written_before))
+            dut.u_rxfifo.u_read.filled !== (rx_live_before && dut.u_rxfifo.rbin != rx_written_before))
             fail("receive FIFO: filled flag out of step");
         rx_live_before    <= dut.u_rxfifo.live;
         rx_written_before <= dut.u_rxfifo.written;
@@ -565,7 +565,7 @@ module tb_port_smoke;
 
     always @(posedge clk_tx) begin
         if (&tx_rst_n &&
-            dut.u_txfifo.filled !== (tx_live_before && dut.u_txfifo.rbin != tx_written_before))
+            dut.u_txfifo.u_read.filled !== (tx_live_before && dut.u_txfifo.rbin != tx_written_before))
             fail("transmit FIFO: filled flag out of step");
         tx_live_before    <= dut.u_txfifo.live;
         tx_written_before <= dut.u_txfifo.written;
@@ -586,28 +586,35 @@ module tb_port_smoke;
         end else if (!dut.txf_ready && dut.u_txfifo.ready && !tx_spare_before) begin
             fail("txf_ready out of step with the transmit FIFO");
         end
-        tx_spare_before <= dut.u_txfifo.wbin_step == dut.u_txfifo.limit ||
-                           dut.u_txfifo.wbin_up == dut.u_txfifo.limit ||
-                           dut.u_txfifo.wbin == dut.u_txfifo.limit;
+        tx_spare_before <= dut.u_txfifo.u_write.wbin_step == dut.u_txfifo.u_write.limit ||
+                           dut.u_txfifo.u_write.wbin_up == dut.u_txfifo.u_write.limit ||
+                           dut.u_txfifo.wbin == dut.u_txfifo.u_write.limit;
         if (dut.u_txfifo.w_open && dut.u_txfifo.ready && !dut.txf_ready)
             tx_full_seen = 1;
     end
 
-    // FIFO pointer logic: the Gray conversion and the step by one against
-    // plain arithmetic
+    // FIFO pointer logic: the Gray conversions (plain and with the top bit
+    // flipped) and the step by one against plain arithmetic
+    reg  [9:0] check_gray = 10'd0;
+    wire [9:0] check_bin, check_mark;
+
+    psw_afifo_bin #(.PW(10), .FLIP(0)) u_check_bin  (.gray(check_gray), .bin(check_bin));
+    psw_afifo_bin #(.PW(10), .FLIP(1)) u_check_mark (.gray(check_gray), .bin(check_mark));
+
     task check_pointer_logic;
         integer g, j;
-        reg [9:0] gray, binary;
+        reg [9:0] binary;
         begin
             for (g = 0; g < 1024; g = g + 1) begin
-                gray = g;
-                binary[9] = gray[9];
+                check_gray = g;
+                binary[9] = check_gray[9];
                 for (j = 8; j >= 0; j = j - 1)
-                    binary[j] = binary[j+1] ^ gray[j];
-                if (dut.u_rxfifo.to_bin(gray) !== binary ||
-                    dut.u_rxfifo.plus_one(gray) !== gray + 10'd1) begin
-                    $display("  %h: binary %h, expected %h; plus one %h", gray,
-                             dut.u_rxfifo.to_bin(gray), binary, dut.u_rxfifo.plus_one(gray));
+                    binary[j] = binary[j+1] ^ check_gray[j];
+                #1;
+                if (check_bin !== binary || check_mark !== (binary ^ 10'h200) ||
+                    dut.u_rxfifo.plus_one(check_gray) !== check_gray + 10'd1) begin
+                    $display("  %h: binary %h %h, expected %h; plus one %h", check_gray,
+                             check_bin, check_mark, binary, dut.u_rxfifo.plus_one(check_gray));
                     fail("FIFO pointer logic");
                     g = 1024;
                 end
