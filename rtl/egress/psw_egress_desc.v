@@ -49,13 +49,27 @@ module psw_egress_desc (
 
     psw_tmr_reg #(.W(14), .SHARE(1)) u_tail (.clk (clk), .rst_n (rst_n), .d (tail_d), .q (tail));
 
+    // The not-empty flag is a register made from the pointers and the next
+    // push and pop, because the reader's idle return and skip logic sit
+    // across the die and a pointer compare ahead of that route was the
+    // unit's worst path. A push never fills the list, and a pop leaves one
+    // entry behind unless exactly one was left.
+    wire [2:0] ready_d;
+
+    psw_tmr_reg #(.W(1), .SHARE(1)) u_ready (.clk (clk), .rst_n (rst_n), .d (ready_d), .q (ready));
+
     genvar k;
     generate
         for (k = 0; k < 3; k = k + 1) begin : g_copy
+            wire [7:0] wr       = wr_q[k*8 +: 8];
+            wire [7:0] rd       = rd_q[k*8 +: 8];
+            wire       pop      = idle[k] && ready[k];
+            wire       one_left = wr == rd + 8'd1;
+
             assign tail_d[k*14 +: 14] = push ? push_start + {3'd0, push_len} + 14'd8 : tail[k*14 +: 14];
-            assign ready[k]       = wr_q[k*8 +: 8] != rd_q[k*8 +: 8];
-            assign wr_d[k*8 +: 8] = wr_q[k*8 +: 8] + {7'd0, push};
-            assign rd_d[k*8 +: 8] = rd_q[k*8 +: 8] + {7'd0, idle[k] && ready[k]};
+            assign wr_d[k*8 +: 8]     = wr + {7'd0, push};
+            assign rd_d[k*8 +: 8]     = rd + {7'd0, pop};
+            assign ready_d[k]         = push || (pop ? !one_left : wr != rd);
         end
     endgenerate
 
@@ -103,6 +117,10 @@ module psw_egress_desc (
     always @(posedge clk)
         if (rst_vote && push && wr_q[7:0] + 8'd1 == rd_q[7:0])
             $display("ERROR: %m: descriptor FIFO overflow at %0t", $time);
+
+    always @(posedge clk)
+        if (rst_vote && ready[0] != (wr_q[7:0] != rd_q[7:0]))
+            $display("ERROR: %m: not-empty flag differs from the pointers at %0t", $time);
 `endif
 
 endmodule

@@ -84,9 +84,9 @@ module psw_egress_reader (
         .clk (clk), .rst_n (rst_n), .d (state_d), .q (state_q));
 
     // stream position after the last good descriptor, and skipped frames
-    wire [3*28-1:0] stream_d, stream_q;
+    wire [3*43-1:0] stream_d, stream_q;
 
-    psw_tmr_reg #(.W(28), .SHARE(1)) u_stream (
+    psw_tmr_reg #(.W(43), .SHARE(1)) u_stream (
         .clk (clk), .rst_n (rst_n), .d (stream_d), .q (stream_q));
 
     wire [2:0] idx0;
@@ -114,14 +114,14 @@ module psw_egress_reader (
             wire        sabort, shared, carry, o_v, s_v;
             wire [1:0]  o_cnt, s_cnt;
             wire        o_eof, o_abort, s_eof, s_abort;
-            wire        lost, measured, gap_big;
+            wire        lost, held, measured, gap_big;
             wire [10:0] gap;
-            wire [13:0] pos;
+            wire [13:0] goal, pos;
 
             assign {st, dly, u_more, u_any, f_addr, f_left, f_rot, rel_size, rel_pend, u_idx, u_rot, u_left, u_drop,
                     v0, v1, infl, req, granted, arrives, sabort, shared, carry,
                     s_v, s_cnt, s_eof, s_abort, o_v, o_cnt, o_eof, o_abort} = state_q[k*W +: W];
-            assign {lost, measured, gap_big, gap, pos} = stream_q[k*28 +: 28];
+            assign {lost, held, measured, gap_big, gap, goal, pos} = stream_q[k*43 +: 43];
 
             // next state
             reg [1:0]  st_n, dly_n;
@@ -151,19 +151,22 @@ module psw_egress_reader (
             // Space of skipped frames is returned up to the start of the
             // next good descriptor, or up to the list's tail once the list
             // is empty, at most 1,024 bytes at a time because a release
-            // carries 11 bits. The distance is registered in one cycle and
-            // released in the next, which keeps the subtract off the release
-            // registers. The target cannot move in between, because a push
-            // to an empty list raises desc_ready and a head in DWAIT stays.
+            // carries 11 bits. Each piece takes three cycles: the target is
+            // registered (held), then the distance to it (measured), and the
+            // release is made from those registers alone, so neither the
+            // descriptor FIFO's routes nor the subtract reach the release
+            // registers. A held target stays valid, because a head in DWAIT
+            // stays, and a push to an empty list only adds a frame that
+            // starts at the held tail.
             wire [13:0] target  = (st == IDLE) ? desc_tail[k*14 +: 14] : desc_start;
-            wire [13:0] behind  = target - pos;
+            wire [13:0] behind  = goal - pos;
             wire        settle  = lost && ((st == IDLE && !desc_ready[k]) || (st == DWAIT && !desc_ded));
-            wire        measure = settle && !measured;
-            wire        give    = settle && measured;
+            wire        hold    = settle && !held && !measured;
+            wire        give    = measured;
 
-            assign stream_d[k*28 +: 28] = {lost_n, measure,
+            assign stream_d[k*43 +: 43] = {lost_n, hold, held,
                                            behind[13:11] != 3'd0 || (behind[10] && behind[9:0] != 10'd0),
-                                           behind[10:0], pos_n};
+                                           behind[10:0], held ? goal : target, pos_n};
 
             // Two word slots in a chain: a returned word lands in the landing
             // register (v1) and moves on to the current word (v0) in a cycle
@@ -325,7 +328,7 @@ module psw_egress_reader (
                 if (give) begin
                     rel_pend_n = gap_big || gap != 11'd0;
                     rel_size_n = gap_big ? 11'd1024 : gap;
-                    pos_n      = gap_big ? pos + 14'd1024 : target;
+                    pos_n      = gap_big ? pos + 14'd1024 : goal;
                     lost_n     = gap_big;
                 end
 
