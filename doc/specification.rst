@@ -430,6 +430,12 @@ second time. Decoding late from check bits carried to the head was not
 chosen, because the decoder and the set-up adders would then share one
 cycle, whereas a voter adds one LUT level to each of two stages.
 
+The not-empty flag that the reader sees is a triplicated register of the
+FIFO (``u_ready``), loaded from the pointers and the cycle's push and pop,
+so it equals the compare of the registered pointers without a compare ahead
+of the route to the reader. A simulation-only check compares the two in
+every cycle.
+
 Each FIFO also keeps its tail, the ring byte after the last frame pushed
 (``push_start + push_len + 8``), triplicated as ``u_tail`` and updated in the
 cycle in which the write pointer moves. It is computed from the realigner's
@@ -475,9 +481,10 @@ A descriptor with a double-bit error has no usable start, length or abort
 status. The reader therefore keeps its own stream position ``pos``, the ring
 byte at which the frame after the last good descriptor starts, triplicated
 with one shared next state (``u_stream``, with the flag ``lost`` and the
-registered distance of the return below). It is 0 after a fabric reset, like
-the realigner's write position, and it is set to ``start + len + 8`` whenever
-the reader takes a good descriptor, with or without the abort status. For such
+registered target and distance of the return below). It is 0 after a fabric
+reset, like the realigner's write position, and it is set to
+``start + len + 8`` whenever the reader takes a good descriptor, with or
+without the abort status. For such
 a descriptor ``start`` equals ``pos``, and a simulation-only check in the
 reader prints an error when they differ.
 
@@ -506,11 +513,15 @@ A descriptor read with a double-bit error is handled by the following rules:
 - Descriptors with double-bit errors in a row are each skipped and counted,
   and one return covers all of their frames. The amount can exceed the 11
   bits of a release, so it is returned in releases of at most 1,024 bytes,
-  and ``pos`` advances with each. The distance to the target is registered
-  in the cycle before each release, which keeps the subtraction off the
-  release registers, so a release follows every second cycle. A return of
-  at most 16,383 bytes takes at most 16 releases in 32 cycles, and it lies
-  on the path of a frame only after an error.
+  and ``pos`` advances with each. Each release takes three cycles. The
+  target (``tail`` or ``start``) is registered in the first, the distance to
+  it in the second, and the release is made from those registers in the
+  third, so that neither the descriptor FIFO's outputs nor the subtraction
+  reach the release registers. A held target stays valid for the release,
+  because a head in its wait does not change and a frame pushed to an empty
+  list starts at the held tail. A return of at most 16,383 bytes takes at
+  most 16 releases in 48 cycles, and it lies on the path of a frame only
+  after an error.
 - An abort descriptor ahead of a skipped frame is released as usual and moves
   ``pos`` past its frame. An abort descriptor after skipped frames first
   returns their space and then its own ``len + 8``.
