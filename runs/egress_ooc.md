@@ -367,3 +367,88 @@ fault-plant`, `make model` (the ring model's rules are unchanged; its scrub
 read-to-write-back window is not counted in cycles), and the full-length
 testbench. `make egress-ooc` itself was started at 678934e and stopped; its
 seeds were run through the same script on snapshots as above.
+
+## 9 Descriptor skip return off the worst path
+
+The descriptor error handling of commit 83f2760 (section 6.3.1 of the
+specification) took the unit from 118.43, 118.96, 121.08 and 118.51 MHz to
+114.21, 113.46, 102.79 and 113.57 MHz on seeds 1 to 4. Seed 3 ended in the
+reader's `u_stream` after the descriptor FIFO's not-empty compare (pointer
+vote, 8-bit compare, route to the reader, list-empty test, release). Seed 4
+ended in the registered distance of the return (state vote, target select
+with the FIFO's tail routed in, 14-bit subtract, piece compare). The runs of
+this section used `flow/ooc.sh` with the arguments of `make egress-ooc` on a
+snapshot of commit a52f93e, at most three seeds at a time. The egress RTL of
+83f2760 is the same as that of a5f8204 for synthesis.
+
+### 9.1 Causes and fixes
+
+The not-empty flag of each descriptor FIFO is now a triplicated register
+(`u_ready`). It is loaded with the push, or else the compare of the pointers
+that the pop leaves (one entry left against any entry left), so the reader
+sees in every cycle the same flag that the compare gave before, with no
+logic between the flop and the route. The pop and the reader's idle state
+are unchanged, so normal frames keep their cycle counts. A simulation check
+in `psw_egress_desc` compares the flag with the pointers in every cycle. It
+fired on every port when the push term was left out.
+
+The return of skipped space now takes three cycles per piece instead of two.
+The target (the list's tail when idle and empty, else the head's start) is
+registered first, the distance to it and the piece compare are made from
+that register and `pos` alone, and the release is made from registers in the
+third cycle without testing the FIFO's flag again. The held target stays
+valid because a head in DWAIT does not change while `lost` is set, and a
+frame pushed to an empty list starts at the held tail. A return of 16,383
+bytes now takes 48 cycles. The release, the request and the frame path of a
+good descriptor are unchanged.
+
+### 9.2 Runs
+
+The next table gives the runs before and after the change. Frequencies are
+in MHz, and no seed reported a hold violation.
+
+| Run | Commit | LUT4 | CCU2C | FF | s1 | s2 | s3 | s4 | Worst path |
+|---|---|---|---|---|---|---|---|---|---|
+| before | 83f2760 | 12,649 | 499 | 12,690 | 114.21 | 113.46 | 102.79 | 113.57 | s1, s2: engine arbiter; s3: FIFO not-empty compare into `u_stream`; s4: return distance into `u_stream` |
+| after | a52f93e | 12,896 | 531 | 13,074 | 112.70 | 117.80 | 108.31 | 108.50 | s1: engine arbiter; s2, s3, s4: reader request (`req_n`) |
+
+```
+after s1: ERROR: Max frequency for clock 'clk': 112.70 MHz (FAIL at 125.00 MHz)
+after s2: ERROR: Max frequency for clock 'clk': 117.80 MHz (FAIL at 125.00 MHz)
+after s3: ERROR: Max frequency for clock 'clk': 108.31 MHz (FAIL at 125.00 MHz)
+after s4: ERROR: Max frequency for clock 'clk': 108.50 MHz (FAIL at 125.00 MHz)
+after s3: routing 1.12  9.23 Net g_port[0].u_reader.state_d[15] (72,37) -> (70,47)
+after s3: 2.02 ns logic, 7.22 ns routing
+```
+
+Neither of the two paths named above is the worst path of any seed after the
+change. The worst paths of seeds 2 to 4 end on the reader's read request.
+Those of seeds 3 and 4 start at the chunk index and pass the word-end, span,
+pop and room terms in seven LUTs, with 7.2 ns of routing. That of seed 2
+starts at the reader's state and shares its DWAIT decode with the stream
+position and release logic. Seed 1 ends in the read engine's arbiter, as
+before. The unit gained 247 LUT4, 32 CCU2C and 384 flip-flops, mainly the
+held target and the voters of `u_stream`.
+
+### 9.3 Result and open items
+
+125 MHz is missed on every seed. The unit is not back at the 118 to 121 MHz
+it reached before the descriptor error handling. The figures are 112.70,
+117.80, 108.31 and 108.50 MHz, the lowest being 15.5 % above the 93.75 MHz
+fabric clock. Against 83f2760, seeds 2 and 3 gained and seeds 1 and 4 lost
+about as much, within the spread between seeds seen in section 8. Only the
+worst path of each seed was read. The read request logic was not changed
+here.
+
+With the RTL of a52f93e, `make egress-lint egress-smoke` passed (1,850
+frames out, 1,107 port drops, 77,957 cycles against 77,922 before, the 35
+cycles all being the third cycle of each piece in phase 9, slowest full-size
+frame 1.97 bytes per cycle). `make refmodel-test` gave 30 passed.
+`make tb-short TB_JOBS=1` gave 28 passed and 0 failed, and `make
+fault-short FAULT_JOBS=1` gave 8 passed and 0 failed (1,716 register flips
+and 37 single RAM flips masked, ram_double_desc 8 injected and 8 reported).
+The full list's `ram_double_desc` (24 injected, 24 reported) and
+`ram_single_desc` (32 injected, 32 masked) lines passed.
+
+Not run: `make egress-mutant`, `make fault-plant`, the rest of the full
+fault list, the full-length testbench and the integrated image.
