@@ -425,8 +425,9 @@ Neither of the two paths named above is the worst path of any seed after the
 change. The worst paths of seeds 2 to 4 end on the reader's read request.
 Those of seeds 3 and 4 start at the chunk index and pass the word-end, span,
 pop and room terms in seven LUTs, with 7.2 ns of routing. That of seed 2
-starts at the reader's state and shares its DWAIT decode with the stream
-position and release logic. Seed 1 ends in the read engine's arbiter, as
+starts at the reader's state and passes LUTs that synthesis shared with the
+stream position and release logic (nets named after `pos_n` and
+`rel_pend_n`). Seed 1 ends in the read engine's arbiter, as
 before. The unit gained 247 LUT4, 32 CCU2C and 384 flip-flops, mainly the
 held target and the voters of `u_stream`.
 
@@ -435,15 +436,15 @@ held target and the voters of `u_stream`.
 125 MHz is missed on every seed. The unit is not back at the 118 to 121 MHz
 it reached before the descriptor error handling. The figures are 112.70,
 117.80, 108.31 and 108.50 MHz, the lowest being 15.5 % above the 93.75 MHz
-fabric clock. Against 83f2760, seeds 2 and 3 gained and seeds 1 and 4 lost
-about as much, within the spread between seeds seen in section 8. Only the
-worst path of each seed was read. The read request logic was not changed
+fabric clock. Against 83f2760, seeds 2 and 3 gained 4.3 and 5.5 MHz and
+seeds 1 and 4 lost 1.5 and 5.1 MHz. Only the worst path of each seed was
+read. The read request logic was not changed
 here.
 
 With the RTL of a52f93e, `make egress-lint egress-smoke` passed (1,850
-frames out, 1,107 port drops, 77,957 cycles against 77,922 before, the 35
-cycles all being the third cycle of each piece in phase 9, slowest full-size
-frame 1.97 bytes per cycle). `make refmodel-test` gave 30 passed.
+frames out, 1,107 port drops and 77,957 cycles, against 77,922 cycles and
+the same counts at a5f8204, where only phase 9 has descriptor errors, and
+the slowest full-size frame at 1.97 bytes per cycle). `make refmodel-test` gave 30 passed.
 `make tb-short TB_JOBS=1` gave 28 passed and 0 failed, and `make
 fault-short FAULT_JOBS=1` gave 8 passed and 0 failed (1,716 register flips
 and 37 single RAM flips masked, ram_double_desc 8 injected and 8 reported).
