@@ -117,6 +117,10 @@ The missed targets are given in the next table.
        changes, reached 114.21, 113.46, 102.79 and 113.57 MHz with 1,420
        LUT4 more, limited on seeds 3 and 4 by the descriptor FIFO's
        not-empty compare routed into the reader's return of skipped space.
+       With that flag registered and the return made from registers
+       (a52f93e, also without the read engine changes) they reached 112.70,
+       117.80, 108.31 and 108.50 MHz, limited by the engine's arbiter and the
+       reader's read request. The merged RTL is timed by the release run.
      - runs/egress_ooc.md, runs/egress_area.md, runs/fault_injection.md
    * - T8
      - A double-bit error drops the frame that holds the word, and only that
