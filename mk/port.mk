@@ -27,10 +27,21 @@ port-smoke:
 
 # Out-of-context timing with one target for all three clocks, a third
 # above the 125 MHz port clocks and so above the fabric's own margin.
-PORT_OOC_SEED ?= 1
+# Seeds 1 to 4, three at a time, each with nextpnr's hold line read
+# (PORT_OOC_SEEDS=2 for one seed).
+PORT_OOC_SEEDS ?= 1 2 3 4
 
 port-ooc:
-	sh flow/ooc.sh psw_port "$(PORT_RTL)" 166 $(PORT_OOC_SEED) $(PORT_BUILD)/ooc_seed$(PORT_OOC_SEED)
+	@mkdir -p $(PORT_BUILD)
+	printf '%s\n' $(PORT_OOC_SEEDS) | xargs -P 3 -I{} sh -c \
+	    'sh flow/ooc.sh psw_port "$(PORT_RTL)" 166 {} $(PORT_BUILD)/ooc_seed{} \
+	         > $(PORT_BUILD)/ooc_seed{}.txt 2>&1' || true
+	@rc=0; for s in $(PORT_OOC_SEEDS); do \
+	    d=$(PORT_BUILD)/ooc_seed$$s; \
+	    cat $(PORT_BUILD)/ooc_seed$$s.txt; \
+	    python3 flow/check_timing.py $$d/pnr.log $$d/report.json $$d/timing.md || rc=1; \
+	    grep '^Hold' $$d/timing.md || rc=1; \
+	done; exit $$rc
 
 LINT_TARGETS += port-lint
 TEST_TARGETS += port-smoke
