@@ -66,8 +66,23 @@ module psw_ingress_commit (
     wire [2:0]        lk_valid, lk_take, fetch_c;
     wire [8:0]        lk_src;
     wire [32:0]       lk_len;
-    wire [113:0]      pend_mac;
-    reg  [113:0]      head_mac;
+    wire [3*114-1:0]  mac_out;                   // copy k address RAM output
+    wire [113:0]      mac_entry;
+    wire [3*114-1:0]  head_mac_d, head_mac_q;    // copy k: DA, SA, DA set, SA set
+    wire [113:0]      head_mac = head_mac_q[113:0];
+
+    // addresses and their table sets, hashed on the way in
+    wire [8:0] da_crc, sa_crc;
+
+    genvar j;
+    generate
+        for (j = 0; j < 9; j = j + 1) begin : g_hash
+            localparam [47:0] COLUMN = crc32_column(j);
+            localparam [31:0] ZERO   = crc32_mac(48'd0);
+            assign da_crc[j] = ^(push_da & COLUMN) ^ ZERO[j];
+            assign sa_crc[j] = ^(push_sa & COLUMN) ^ ZERO[j];
+        end
+    endgenerate
 
     genvar k, p;
     generate
@@ -100,9 +115,18 @@ module psw_ingress_commit (
             assign pend_ptr_d[k*2*PW +: 2*PW] = {fetch   ? rd + 1'b1 : rd,
                                                  push[k] ? wr + 1'b1 : wr};
 
+            // frame addresses and their sets, voted on the read like the entry
+            psw_ingress_lutram #(.AW(PW-1), .DW(114)) u_mac (
+                .clk (clk), .we (push[k]), .waddr (wr[PW-2:0]),
+                .wdata ({push_da, push_sa, da_crc, sa_crc}),
+                .raddr (rd[PW-2:0]), .rdata (mac_out[k*114 +: 114]));
 
+            assign head_mac_d[k*114 +: 114] = fetch ? mac_entry : head_mac_q[k*114 +: 114];
         end
     endgenerate
+
+    psw_vote3 #(.W(114)) u_mac_vote (
+        .a (mac_out[113:0]), .b (mac_out[227:114]), .c (mac_out[341:228]), .y (mac_entry));
 
     psw_tmr_reg #(.W(2*PW), .INIT({2*PW{1'b0}}), .SHARE(1)) u_pend_ptr (
         .clk (clk), .rst_n (rst_n), .d (pend_ptr_d), .q (pend_ptr_q));
@@ -110,32 +134,13 @@ module psw_ingress_commit (
     psw_tmr_reg #(.W(15), .INIT(15'd0), .SHARE(1)) u_head (
         .clk (clk), .rst_n (rst_n), .d (head_d), .q (head_q));
 
+    psw_tmr_reg #(.W(114), .INIT(114'd0), .SHARE(1)) u_head_mac (
+        .clk (clk), .rst_n (rst_n), .d (head_mac_d), .q (head_mac_q));
+
     // The fill learns of a lookup from stage R of the table, registered, so
     // a port's next frame end waits two cycles after its lookup issued.
     psw_tmr_reg #(.W(8), .INIT(8'd0), .SHARE(1)) u_taken (
         .clk (clk), .rst_n (rst_n), .d (looked), .q (commit_taken));
-
-    // addresses and their table sets, hashed on the way in
-    wire [8:0] da_crc, sa_crc;
-
-    genvar j;
-    generate
-        for (j = 0; j < 9; j = j + 1) begin : g_hash
-            localparam [47:0] COLUMN = crc32_column(j);
-            localparam [31:0] ZERO   = crc32_mac(48'd0);
-            assign da_crc[j] = ^(push_da & COLUMN) ^ ZERO[j];
-            assign sa_crc[j] = ^(push_sa & COLUMN) ^ ZERO[j];
-        end
-    endgenerate
-
-    psw_ingress_lutram #(.AW(PW-1), .DW(114)) u_pend_mac (
-        .clk (clk), .we (push[0]), .waddr (pend_ptr_q[PW-2:0]),
-        .wdata ({push_da, push_sa, da_crc[8:0], sa_crc[8:0]}),
-        .raddr (pend_ptr_q[PW +: PW-1]), .rdata (pend_mac));
-
-    always @(posedge clk)
-        if (fetch_c[0])
-            head_mac <= pend_mac;
 
     // ------------------------------------------------------------------------
     // Forwarding table
@@ -155,7 +160,7 @@ module psw_ingress_commit (
         .lk_da            (head_mac[113:66]),
         .lk_sa            (head_mac[65:18]),
         .lk_da_set        (head_mac[17:9]),
-        .lk_da_set_fetch  (pend_mac[17:9]),
+        .lk_da_set_fetch  (mac_entry[17:9]),
         .lk_fetch         (fetch_c[0]),
         .lk_sa_set        (head_mac[8:0]),
         .room             (room),

@@ -400,10 +400,11 @@ module psw_ingress_fill (
     // does. Both halves are written before the frame's last half is granted,
     // and the next frame's first high half is written at least four cycles
     // after that grant, so the entry read in the first push stage is the frame's.
-    wire [2:0]  pq = push_first;
-    wire [63:0] ch;
-    wire [31:0] cl;
-    reg  [47:0] da_q, sa_q;
+    wire [2:0]   pq = push_first;
+    wire [63:0]  ch;
+    wire [31:0]  cl;
+    wire [95:0]  mac_now;
+    wire [287:0] mac_q;
 
     psw_ingress_lutram #(.AW(3), .DW(64)) u_addr_high (
         .clk (clk), .we (gh_valid && gh_capture), .waddr (gh_port),
@@ -413,13 +414,15 @@ module psw_ingress_fill (
         .clk (clk), .we (gl_valid && gl_capture), .waddr (gl_port),
         .wdata (low_half[31:0]), .raddr (pq), .rdata (cl));
 
-    always @(posedge clk) begin
-        da_q <= {ch[7:0], ch[15:8], ch[23:16], ch[31:24], ch[39:32], ch[47:40]};
-        sa_q <= {ch[55:48], ch[63:56], cl[7:0], cl[15:8], cl[23:16], cl[31:24]};
-    end
+    // destination, then source, in wire order
+    assign mac_now = {ch[7:0], ch[15:8], ch[23:16], ch[31:24], ch[39:32], ch[47:40],
+                      ch[55:48], ch[63:56], cl[7:0], cl[15:8], cl[23:16], cl[31:24]};
 
-    assign push_da = da_q;
-    assign push_sa = sa_q;
+    psw_tmr_reg #(.W(96), .INIT(96'd0), .SHARE(1)) u_mac (
+        .clk (clk), .rst_n (rst_n), .d ({3{mac_now}}), .q (mac_q));
+
+    assign push_da = mac_q[95:48];
+    assign push_sa = mac_q[47:0];
 
     // ------------------------------------------------------------------------
     // Statistics
