@@ -330,15 +330,20 @@ The following points are stated so that they can be judged:
   a new receive tap value or a trained DELAYF. The PHYs must be strapped with
   both internal clock delays off, because the MDIO set-up does not write the
   vendor registers that hold them.
-- The lookup addresses of a committed frame are kept once and without a
-  code: the fill's ``da_q`` and ``sa_q``, the commit unit's pending address
-  RAM ``u_pend_mac`` (eight entries of 114 bits, one distributed RAM) and its
-  output register ``head_mac``. The frame itself stays intact in staging, so
-  an upset there between a frame's end and its lookup does not show in the
-  FCS. A flipped destination bit sends the frame to the wrong ports or floods
-  it, and a flipped source bit or set learns a wrong entry, and nothing
-  reports either. The fault campaign does not flip these flops. This was
-  found by reading the RTL.
+- The lookup addresses of a frame are protected only from its push onwards.
+  The fill's push register ``u_mac``, the pending address RAM
+  ``g_pend[k].u_mac`` and the head register ``u_head_mac`` are triplicated,
+  but the two address RAMs of the fill (``u_addr_high``, eight entries of 64
+  bits, and ``u_addr_low``, eight of 32) are held once. They keep a frame's
+  address halves from its first two staging writes until its push, which is
+  the whole reception of the frame. Their write controls (``gh_valid``,
+  ``gh_capture``, ``gh_port`` and the low-half equivalents, and the capture
+  flags) are flops kept once. The frame itself stays intact in staging, so
+  an upset there is not seen in the FCS. A flipped destination bit sends
+  the frame to the wrong ports or floods it, a flipped source bit learns a
+  wrong entry, and nothing reports either. The fault campaign flips none of
+  these flops or entries, nor the entries of the pending address RAM. This
+  was found by reading the RTL.
 - The fault campaign flips a flop only in the cycle it chooses and with the
   traffic of its runs (half load with mixed destinations, nine tenths for
   the flops kept once). A flop kept once (``txf_ready``, the fill's picks)

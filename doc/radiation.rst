@@ -78,18 +78,22 @@ the width of one copy.
        report toggle seen and late, receive frame open and cut
    * - ingress fill
      - ``g_state[p].u_state`` (43), ``g_input[p].u_input`` (4), one of each
-       per port; ``u_seen`` (64), ``u_arb`` (7), ``u_push`` (23)
+       per port; ``u_seen`` (64), ``u_arb`` (7), ``u_push`` (23), ``u_mac``
+       (96)
      - staging write pointers, state, byte position and take flags per port,
        input buffer pop and slot flags per port, the packer's read pointers
        as seen by the room checks, half-word arbiter pointers and cycle
-       parity, pending commit push
+       parity, pending commit push, destination and source address of the
+       pushed frame
    * - ingress commit
-     - ``u_pend_ptr`` (8), ``u_head`` (15), ``u_taken`` (8), ``u_room`` (1),
-       ``u_cq_ptr`` (18), ``u_cq_recent`` (3), the pending commits in one
-       distributed RAM per copy, and the commit-order queue entries in one
-       SECDED block RAM per copy (``g_queue[k].u_ram``)
+     - ``u_pend_ptr`` (8), ``u_head`` (15), ``u_head_mac`` (114), ``u_taken``
+       (8), ``u_room`` (1), ``u_cq_ptr`` (18), ``u_cq_recent`` (3), the
+       pending commits and their addresses in two distributed RAMs per copy
+       (``g_pend[k].u_ram`` and ``g_pend[k].u_mac``), and the commit-order
+       queue entries in one SECDED block RAM per copy (``g_queue[k].u_ram``)
      - pending commit and commit-order queue pointers, the oldest pending
-       commit, lookups handed back to the fill, queue writes not yet readable
+       commit with its addresses and their two table sets, lookups handed
+       back to the fill, queue writes not yet readable
    * - packer
      - ``u_state`` (127), ``u_rp`` (64), ``u_seq`` (128)
      - admission front end, credits, read and packing state, staging address
@@ -866,10 +870,8 @@ entry.
 The campaign does not flip the following:
 
 - the three power-on copies (``psw_por``), which are outside ``psw_core``;
-- entries of the per-copy distributed RAMs (pending commits, admission
-  records);
-- the lookup addresses of a committed frame, which are kept once (the fill's
-  ``da_q`` and ``sa_q``, the commit unit's ``u_pend_mac`` and ``head_mac``);
+- entries of the per-copy distributed RAMs (pending commits and their
+  addresses, admission records);
 - the registers kept once of section 5 that are not protected (descriptor
   decoder pipeline, statistics pre-counters and event flags, held host
   commands, clock multiplexer gates) and frame data registers;

@@ -214,6 +214,15 @@ enters the commit-order queue. The commit-order queue holds 256 frames. A
 minimum frame takes 5 staging words, so a port holds at most 25 committed
 frames and the eight ports at most 200, a margin of 56.
 
+The destination and source addresses of a frame are taken from its staging
+writes and registered when its commit is pushed. A waiting commit is held in
+two distributed RAMs per copy, one for its port and length and one for its
+two addresses and their table sets, which are hashed before the write. The
+three copies are voted on the read, and the oldest waiting commit waits for
+the table in registers. The address registers of the push and of the oldest
+commit are triplicated like the rest of the control state (radiation
+document, section 2.1).
+
 Each copy of the queue is one 256 x 29 block RAM under a (29,23) code, with
 the empty-mask flag, source, length and mask in the 23 data bits. An entry is
 written in the cycle after its lookup result and read through the RAM's
