@@ -344,6 +344,15 @@ The following points are stated so that they can be judged:
   wrong entry, and nothing reports either. The fault campaign flips none of
   these flops or entries, nor the entries of the pending address RAM. This
   was found by reading the RTL.
+- The planted run ``plant_lookup_head`` fails. It flips each bit of the
+  head address register ``u_head_mac`` in two copies at once (342 flips,
+  seed 61), and none of them was seen, because the head holds a commit for
+  only a few cycles before its lookup and learn and is overwritten at the
+  next fetch. The campaign therefore does not show that a wrong head
+  address would be caught, and the flips of that group that
+  ``regs_ingress`` reports as masked mostly fell on an idle head. The
+  matching run on the fill's push register (``plant_lookup_push``, seed 60)
+  is detected.
 - The fault campaign flips a flop only in the cycle it chooses and with the
   traffic of its runs (half load with mixed destinations, nine tenths for
   the flops kept once). A flop kept once (``txf_ready``, the fill's picks)

@@ -458,9 +458,35 @@ stopped at `no register bit matches unit` before any flip. It now flips
 - single_flops stopped at its first error, so 85 of its 640 flips were not
   made, and the cause of its failure was not traced.
 - The lookup addresses of a committed frame (`da_q`, `sa_q`, `u_pend_mac`,
-  `head_mac`) are kept once without a code and are not flipped; an upset
-  there misdirects a frame or learns a wrong entry (doc/known_issues.rst).
+  `head_mac`) were kept once without a code and were not flipped at this
+  commit. Section 9 gives the runs after they were triplicated.
 - The per-copy distributed RAMs (pending commits, admission records) are
   still not flipped.
 - The full list's lines for triplicated registers, reset synchronizers and RAM
   words were not run on this RTL, only their samples in the short list.
+
+## 9 Lookup addresses triplicated
+
+At 1c02b9d the fill's push register of a frame's addresses is the group
+`u_ingress.u_fill.u_mac` (96 bits) and the commit unit's head register the
+group `u_ingress.u_commit.u_head_mac` (114 bits). The pending address RAM
+is held once per copy and is not flipped, as the other per-copy
+distributed RAMs. The `enumerate` run of that build lists
+`u_ingress.u_commit` with 9 groups and 344 bits per copy and
+`u_ingress.u_fill` with 20 groups and 566 bits, 114 and 96 more than
+before, and 297 groups and 6,203 bits in all.
+
+The `regs_ingress` line of the full list (seed 62) made 3,729 flips, all
+masked, against 2,796 before. Two planted runs were added to the planted
+list and run alone on one build:
+
+| Run | Planted fault | Flips | Result |
+|---|---|---:|---|
+| plant_lookup_push | each bit of `u_fill.u_mac` flipped in two copies (seed 60) | 263 | detected, `port 7: commit of sequence 4, lookup mask 0x7F, model 0x10` |
+| plant_lookup_head | each bit of `u_commit.u_head_mac` flipped in two copies (seed 61) | 342 | not detected, listed as a known miss |
+
+The head register holds a commit only for the few cycles before its lookup
+and learn, and is overwritten at the next fetch, so a flip at a moment the
+run chooses almost never meets a live head. The runs therefore do not show
+that a wrong head address would be caught. The rest of the planted list and
+the other lines of the full list were not run at this commit.

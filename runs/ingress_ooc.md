@@ -432,3 +432,63 @@ on every seed. The commits after dd8adbf change only comments and documents.
 405c1b3 and again at d5442e8. The fault-injection enumeration lists 245
 groups and 5,302 bits per copy, the fill's 19 groups and 470 bits among them.
 `make fault-full`, the planted-fault table and the model runs were not run.
+
+## 8 Lookup addresses triplicated
+
+### 8.1 Change
+
+The addresses of a committed frame were held once: the fill's push
+registers, the commit unit's pending address RAM and its head register. At
+1c02b9d the fill's push register is the 96-bit group `u_fill.u_mac`, the
+pending address RAM is held once per copy (`g_pend[k].u_mac`, 8 x 114) and
+voted on the read, and the head register is the 114-bit group
+`u_commit.u_head_mac`. All three are `SHARE` groups. The vote adds one LUT
+level in front of the table hash, in front of the head register and on the
+fetched set that the table's busy compares read.
+
+### 8.2 Results
+
+`make ingress-ooc` was run at 1c02b9d, seeds 1 and 2 side by side and then
+seeds 3 and 4. Fmax is in MHz.
+
+| Run | Commit  | LUT4   | CCU2C | FF    | DP16KD | TRELLIS_COMB | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|-----|---------|-------:|------:|------:|-------:|-------------:|-------:|-------:|-------:|-------:|
+| 34  | dd8adbf | 10,717 | 335   | 8,446 | 19     | 12,059       | 112.01 | 109.93 | 107.90 | 108.73 |
+| 35  | 1c02b9d | 11,114 | 335   | 8,866 | 19     | 12,804       | 105.95 | 104.28 | 108.48 | 110.39 |
+
+The unit grew by 397 LUT4 and 420 FF (630 flops of the two new groups less
+the 210 single flops they replace). The worst paths are these:
+
+    seed 1  clk-to-q  0.40   0.40 Source u_staging.out_q_TRELLIS_FF_Q_117.Q
+            setup     0.00   9.44 Source u_staging.u_scrub.u_copy1.own_TRELLIS_FF_Q_2.M
+            2.02 ns logic, 7.42 ns routing
+    seed 2  clk-to-q  0.40   0.40 Source u_commit.u_table.u_state.u_copy1.own_TRELLIS_FF_Q_90.Q
+            setup     0.13   9.59 Source u_commit.u_table.u_ram.mem.0.5.DIB14
+            2.14 ns logic, 7.45 ns routing
+    seed 3  clk-to-q  0.40   0.40 Source u_commit.u_pend_ptr.u_copy0.own_TRELLIS_FF_Q_6.Q
+            logic     0.18   3.19 Source u_commit.g_pend[1].u_mac.mem.0.3$DPRAM_COMB3.F
+            logic     0.18   4.04 Source u_commit.u_head_mac.d_LUT4_Z_6_C_LUT4_Z.F
+            setup     0.00   9.22 Source u_commit.u_table.u_busy.u_copy1.own_TRELLIS_FF_Q_19.M
+            2.02 ns logic, 7.20 ns routing
+    seed 4  clk-to-q  0.40   0.40 Source u_commit.u_table.u_state.u_copy0.own_TRELLIS_FF_Q_125.Q
+            setup     0.00   9.06 Source u_commit.u_table.u_busy.u_copy0.own_TRELLIS_FF_Q_2.M
+            2.19 ns logic, 6.86 ns routing
+
+Seed 3 is limited by the new vote. Its path runs from the pending read
+pointer through a copy of the address RAM and the voter into the busy
+compares, eight LUTs. Seeds 1 and 2 lost 6.06 and 5.65 MHz on paths that the
+change does not touch (scrub agent, table write data), so the loss there is
+placement. The lowest seed went from 107.90 to 104.28 MHz, and 125 MHz is
+missed by 16.6 % on it. The 93.75 MHz fabric clock is met on every seed.
+nextpnr reported no hold violation on any seed.
+
+`flow/check_tmr.py` on the netlist of seed 1 passed with 33 groups and 1,243
+protected bits, `u_fill.u_mac` (96) and `u_commit.u_head_mac` (114) among
+them, against 31 and 1,033 at dd8adbf.
+
+### 8.3 Not met and not checked
+
+The fetched set could be voted a cycle earlier, from a triplicated copy of
+the set behind the head, to take the voter off the path of seed 3. That was
+not tried. The whole image was not synthesized or routed, so `make synth`
+and its check were not run at this commit.
