@@ -488,5 +488,7 @@ list and run alone on one build:
 The head register holds a commit only for the few cycles before its lookup
 and learn, and is overwritten at the next fetch, so a flip at a moment the
 run chooses almost never meets a live head. The runs therefore do not show
-that a wrong head address would be caught. The rest of the planted list and
-the other lines of the full list were not run at this commit.
+that a wrong head address would be caught. `make fault-plant` on the same
+build ended `10 passed, 0 failed` with plant_lookup_head failing as listed,
+and `make fault-short` ended `11 passed, 0 failed`. The other lines of the
+full list were not run at this commit.

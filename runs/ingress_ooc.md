@@ -491,4 +491,6 @@ them, against 31 and 1,033 at dd8adbf.
 The fetched set could be voted a cycle earlier, from a triplicated copy of
 the set behind the head, to take the voter off the path of seed 3. That was
 not tried. The whole image was not synthesized or routed, so `make synth`
-and its check were not run at this commit.
+and its check were not run at this commit. `make ingress-lint`, `make
+ingress-smoke`, `make tb-short` (28 passed) and `make fault-short` (11
+passed) passed at 1c02b9d.
