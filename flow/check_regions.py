@@ -24,7 +24,7 @@ def fail(message):
 
 # distributed RAM copies outside a u_copy<k> instance, as in flow/floorplan.py
 LUTRAM_COPIES = (r"(?:^|\.)u_copy([012])\.",
-                 r"(?:^|\.)u_commit\.g_pend\[([012])\]\.u_ram\.",
+                 r"(?:^|\.)u_commit\.g_pend\[([012])\]\.u_(?:ram|mac)\.",
                  r"(?:^|\.)u_qm\.g_copy\[([012])\]\.g_bank\[\d\]\.")
 LUTRAM_PART = re.compile(r"\$(DPRAM_COMB[0-3]|RAMW_BLOCK[01]|RAMW_SLICE)$")
 

@@ -48,7 +48,7 @@ def copy_of(name):
 # Distributed RAMs held once per copy. Those outside a u_copy<k> instance
 # are named by the index of their generate loop.
 LUTRAM_COPIES = (r"(?:^|\.)u_copy([012])\.",
-                 r"(?:^|\.)u_commit\.g_pend\[([012])\]\.u_ram\.",
+                 r"(?:^|\.)u_commit\.g_pend\[([012])\]\.u_(?:ram|mac)\.",
                  r"(?:^|\.)u_qm\.g_copy\[([012])\]\.g_bank\[\d\]\.")
 LUTRAM_PART = re.compile(r"(.*)\$(DPRAM_COMB[0-3]|RAMW_BLOCK[01]|RAMW_SLICE)$")
 
