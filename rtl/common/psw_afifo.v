@@ -238,10 +238,15 @@ module psw_afifo #(
     // Ready and run of the next cycle, for a registered copy at the user's
     // side. They hold only while w_hold stays low. A clear is made only
     // while the side is closed, so ready does not wait for it. The copy is a
-    // single flop, so its ready keeps one more word free than the FIFO's
-    // own: a flop upset high then still finds room, and no offered word is
-    // refused.
-    assign w_ready_next = w_open_d && !full_hit && !full_up_hit && wbin_step != limit;
+    // single flop, so its ready stops two words short of the FIFO's own.
+    // Writes under the copy then leave the FIFO's ready high in every
+    // cycle, and a copy upset high still finds room. With one word short,
+    // two writes in a row after the last open copy filled the FIFO to 511
+    // words, where its own ready is low and an upset copy lost the word.
+    wire [PW-1:0] wbin_spare = wbin_up + 2'd2;
+
+    assign w_ready_next = w_open_d && !full_hit && !full_up_hit && wbin_step != limit &&
+                          wbin_spare != limit;
     assign w_run_next   = w_open_d;
 
     // The Gray pointers leave one cycle after the binary pointer and have no

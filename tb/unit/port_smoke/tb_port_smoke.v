@@ -572,8 +572,9 @@ module tb_port_smoke;
     end
 
     // txf_ready against the FIFO state that it was registered for: never
-    // high while the FIFO refuses, and low while the FIFO takes words only
-    // at its spare word
+    // high while the FIFO refuses, low while the FIFO takes words only at
+    // its two spare words, and while the FIFO is open never low when the
+    // FIFO refuses, because a flop upset high would then lose the word
     integer tx_full_seen = 0;
     reg     tx_spare_before = 1'b0;
 
@@ -585,8 +586,11 @@ module tb_port_smoke;
             fail("txf_ready high while the transmit FIFO refuses");
         end else if (!dut.txf_ready && dut.u_txfifo.ready && !tx_spare_before) begin
             fail("txf_ready out of step with the transmit FIFO");
+        end else if (!dut.txf_ready && dut.u_txfifo.w_open && !dut.u_txfifo.ready) begin
+            fail("txf_ready low while the open transmit FIFO refuses");
         end
-        tx_spare_before <= dut.u_txfifo.wbin_step == dut.u_txfifo.limit ||
+        tx_spare_before <= dut.u_txfifo.wbin_spare == dut.u_txfifo.limit ||
+                           dut.u_txfifo.wbin_step == dut.u_txfifo.limit ||
                            dut.u_txfifo.wbin_up == dut.u_txfifo.limit ||
                            dut.u_txfifo.wbin == dut.u_txfifo.limit;
         if (dut.u_txfifo.w_open && dut.u_txfifo.ready && !dut.txf_ready)
