@@ -347,7 +347,15 @@ The following points are stated so that they can be judged:
   margin, but the campaign does not count the flips in which the egress
   offered a word in that cycle. At half load the ``txf_ready`` of ports 1
   and 2 did not read 0 within 200 us in the short list (seed 50), so those
-  two were flipped from 1 only.
+  two were flipped from 1 only. The port's smoke bench checks instead, in
+  every cycle, that the open transmit FIFO never refuses a word while
+  ``txf_ready`` is low, so that any flip of the flop to 1 finds room.
+- An upset of ``txf_ready`` to 1 while the transmit FIFO is closed by a
+  transmit reset, in a cycle in which the egress offers the first word of a
+  frame, drops that frame. The FIFO refuses the word, the egress has
+  already moved on, and the port drops the rest of the frame as it does for
+  a frame cut by a transmit reset. No counter shows it. The window is the length of a transmit reset,
+  and no test makes this flip.
 - The worst-path listing (``flow/worst_paths.py``) propagates arrival times
   with cell delays typed in from nextpnr's reports for this device and speed.
   Its worst path of every clock matched nextpnr's to 0.01 ns on every run of

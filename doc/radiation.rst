@@ -248,9 +248,11 @@ table.
        fabric reset
      - ready of the transmit FIFO to the egress, loaded with the FIFO's next
        ready or, while a cut frame is dropped, its run flag
-     - A write also needs the FIFO's own voted ready, and the flop's ready
-       keeps one more word free than that, so a set flop still finds room
-       and no word is lost. A cleared flop delays the word by a cycle.
+     - A write also needs the FIFO's own voted ready. The flop's ready
+       stops two words short of that, so the FIFO's ready stays high while
+       it is open and a set flop finds room. A cleared flop delays the word
+       by a cycle. While the FIFO is closed by a transmit reset, a set flop
+       drops the frame offered in that cycle (known issues, section 4).
    * - bit 0 of ``u_input.u_copy0`` in the ingress fill, one per port
      - ``rxf_pop``, taken from the flop of copy 0 and not from the vote
      - The slot count follows the same flop, so a word popped unasked is
@@ -694,10 +696,16 @@ The effect of one upset in each class of register is given in the next table.
    * - pick registers of the fill's half-word arbiters
      - A staging write can be delayed by a cycle. No data is changed.
    * - ``txf_ready`` flop of a port
-     - Masked. The flop's ready keeps one word more free in the transmit
-       FIFO than the FIFO's own voted ready, so a word offered under a set
-       flop is stored in that word. A cleared flop delays the word by a
-       cycle.
+     - Masked while the transmit FIFO is open. The flop's ready stops two
+       words short of the FIFO's own voted ready, so the FIFO still takes a
+       word offered under a set flop. A cleared flop delays the word by a
+       cycle. With a margin of one word, two writes in a row behind the
+       last set flop filled the FIFO to 511 words, where its own ready is
+       low, and a flip in that state lost the offered word. The flop is
+       kept once with a wider margin rather than triplicated with a vote at
+       the egress, because the margin costs one compare in the port and
+       leaves the boundary's single net and the egress's last LUT as they
+       are.
    * - entry of a triplicated distributed RAM
      - Masked by the vote on the read, and rewritten when the entry is next
        used. Two upsets in different copies of one entry before it is reused

@@ -147,10 +147,9 @@ cycle's state and write, or, while the rest of a frame is dropped after a
 transmit reset, with the FIFO's run flag. The FIFO therefore takes a word in
 every cycle in which ``txf_ready`` is high, and a word moves in a cycle in
 which ``txf_valid`` and ``txf_ready`` are both high. A write into the FIFO
-also needs the FIFO's own voted ready. An upset of the flop can therefore lose
-only the word offered in that cycle, and its frame leaves with a wrong FCS,
-counted in tx_fcs. When the lost word is an end word, that frame and the next
-leave as one.
+also needs the FIFO's own voted ready. The flop's ready stops two words short
+of that ready, so the FIFO holds at most 510 words in normal operation and an
+upset of the flop to 1 while the FIFO is open still finds room.
 
 4 Ingress
 =========
