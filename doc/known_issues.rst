@@ -157,17 +157,16 @@ table.
        runs pass at commit 2f8b19f and are in the full list. No design cause
        was found.
      - runs/power_up_counters.md
-   * - single_flops of the full fault list (seed 77, nine tenths load),
-       a known miss in tests/cases/fault_known_misses.txt
-     - After 555 flips of the flops kept once, a frame left port 2 with a
-       wrong byte (145.3 us). The eight ``txf_ready`` flops alone, each
-       flipped from 0 and from 1 twenty times, let three frames leave ports
-       0 and 3 with wrong bytes, so an upset of ``txf_ready`` is not always
-       masked as the radiation document states. The same flips on port 0
-       alone or port 3 alone (40 each), 320 flips of the fill's picks and
-       480 flips of the control unit's status synchronizers at the same load
-       and seed passed. The cause is not traced.
-     - runs/fault_injection.md, section 7
+   * - single_flops of the full fault list (seed 77, nine tenths load)
+       (fixed)
+     - At 595418b the eight ``txf_ready`` flops alone, each flipped from 0
+       and from 1 twenty times, let three frames leave ports 0 and 3 with
+       wrong bytes. A flop upset to 1 while the transmit FIFO held 511
+       words handed a word over that the FIFO's own ready refused, because
+       the flop's ready stopped only one word short of the FIFO's. It now
+       stops two words short, and at 08595b2 the full line masked all 640
+       flips and the ``txf_ready`` flops alone all 320.
+     - runs/fault_injection.md, section 8.5
    * - ref_loss_stopped, seeds 102 and 107 (fixed)
      - Reference B was selected at power-up when its presence detector came
        up one cycle before A's. Reference B is now taken only after 10 us

@@ -851,9 +851,9 @@ RTL, and the other rows give the full list.
        registers), each bit flipped from 0 and from 1, 20 times at nine
        tenths load
      - 12 registers, 16 bits
-     - 555 of 640
-     - one failure: flips of ``txf_ready`` let frames leave with wrong bytes
-       (known issues, section 2)
+     - 640
+     - masked at 08595b2 (at 595418b, flips of ``txf_ready`` let frames
+       leave with wrong bytes after 555 flips)
    * - commit-order queue entry, single and double flips at every one of the
        256 addresses of each copy
      - 3 RAMs of 256 x 29

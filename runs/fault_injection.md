@@ -464,3 +464,48 @@ stopped at `no register bit matches unit` before any flip. It now flips
   still not flipped.
 - The full list's lines for triplicated registers, reset synchronizers and RAM
   words were not run on this RTL, only their samples in the short list.
+
+### 8.5 Cause and fix of the single_flops failure
+
+The `txf_ready` run alone (`+unit=txf_ready`, seed 77, nine tenths load)
+failed again at ddbc173 with the three frames of section 8.2. The port's
+smoke bench, given a check that the open transmit FIFO never refuses a word
+while `txf_ready` is low, failed on that RTL in four cycles, each with the
+bench offering a word. A trace added for this run only (not committed)
+printed the write side's fill in the cycle before and in the cycle itself:
+
+```
+TRACE 170906 fill_prev=511 fill=511 ready=0 flop=0 valid=1 prev_writes=10
+TRACE 173765 fill_prev=511 fill=510 ready=0 flop=0 valid=1 prev_writes=10
+```
+
+The flop was loaded with a ready that stopped one word short of the FIFO's
+own, but both readies are formed from the state a cycle earlier, so two
+writes in a row after the last set flop filled the FIFO to 511 words as seen
+by its write side. There the FIFO's voted ready is low. A flip of the flop
+from 0 to 1 in that state made the egress hand over its word, which the FIFO
+refused, so a word of the frame was lost and the frame left with wrong
+bytes. Flips from 1 were masked. The spare word covered only the cycles at
+510 words.
+
+The flop's ready now stops two words short (`psw_afifo`, a second compare
+of the write pointer plus three against the full mark, commit 08595b2). The
+FIFO holds at most 510 words in normal operation, so its own ready is high
+in every cycle while it is open, and the port's smoke bench checks that.
+
+| Run (seed 77, nine tenths load) | RTL | Injected | Masked | Failed |
+|---|---|---|---|---|
+| single_flops, full line | 595418b | 555 of 640 | 554 | 1 |
+| `txf_ready` alone | ddbc173 | 320 | 320 | 1 (three frames) |
+| single_flops, full line | 08595b2 | 640 | 640 | 0 |
+| `txf_ready` alone | 08595b2 | 320 | 320 | 0 |
+
+The failed rows count every flip as masked up to the drain, where the
+frames were found wrong. The port alone out of context (`make port-ooc`,
+08595b2, seed 1) reached 181.85 MHz on rx_clk, 171.41 MHz on clk_fab and
+167.22 MHz on clk_tx against 166 MHz. Its worst clk_fab path is now the new
+compare into the `txf_ready` flop (5.83 ns). Other seeds were not run.
+
+Not covered: an upset of `txf_ready` to 1 while the transmit FIFO is closed
+by a transmit reset still drops the frame offered in that cycle
+(doc/known_issues.rst, section 4), and no run makes that flip.
