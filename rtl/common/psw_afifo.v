@@ -243,7 +243,7 @@ module psw_afifo #(
     // cycle, and a copy upset high still finds room. With one word short,
     // two writes in a row after the last open copy filled the FIFO to 511
     // words, where its own ready is low and an upset copy lost the word.
-    wire [PW-1:0] wbin_spare = wbin_up + 2'd2;
+    wire [PW-1:0] wbin_spare = wbin_up + {{PW-2{1'b0}}, 2'd2};
 
     assign w_ready_next = w_open_d && !full_hit && !full_up_hit && wbin_step != limit &&
                           wbin_spare != limit;
