@@ -169,17 +169,16 @@ table.
        runs pass at commit 2f8b19f and are in the full list. No design cause
        was found.
      - runs/power_up_counters.md
-   * - single_flops of the full fault list (seed 77, nine tenths load),
-       a known miss in tests/cases/fault_known_misses.txt
-     - After 555 flips of the flops kept once, a frame left port 2 with a
-       wrong byte (145.3 us). The eight ``txf_ready`` flops alone, each
-       flipped from 0 and from 1 twenty times, let three frames leave ports
-       0 and 3 with wrong bytes, so an upset of ``txf_ready`` is not always
-       masked as the radiation document states. The same flips on port 0
-       alone or port 3 alone (40 each), 320 flips of the fill's picks and
-       480 flips of the control unit's status synchronizers at the same load
-       and seed passed. The cause is not traced.
-     - runs/fault_injection.md, section 7
+   * - single_flops of the full fault list (seed 77, nine tenths load)
+       (fixed)
+     - At 595418b the eight ``txf_ready`` flops alone, each flipped from 0
+       and from 1 twenty times, let three frames leave ports 0 and 3 with
+       wrong bytes. A flop upset to 1 while the transmit FIFO held 511
+       words handed a word over that the FIFO's own ready refused, because
+       the flop's ready stopped only one word short of the FIFO's. It now
+       stops two words short, and at 08595b2 the full line masked all 640
+       flips and the ``txf_ready`` flops alone all 320.
+     - runs/fault_injection.md, section 8.5
    * - ref_loss_stopped, seeds 102 and 107 (fixed)
      - Reference B was selected at power-up when its presence detector came
        up one cycle before A's. Reference B is now taken only after 10 us
@@ -399,7 +398,15 @@ The following points are stated so that they can be judged:
   margin, but the campaign does not count the flips in which the egress
   offered a word in that cycle. At half load the ``txf_ready`` of ports 1
   and 2 did not read 0 within 200 us in the short list (seed 50), so those
-  two were flipped from 1 only.
+  two were flipped from 1 only. The port's smoke bench checks instead, in
+  every cycle, that the open transmit FIFO never refuses a word while
+  ``txf_ready`` is low, so that any flip of the flop to 1 finds room.
+- An upset of ``txf_ready`` to 1 while the transmit FIFO is closed by a
+  transmit reset, in a cycle in which the egress offers the first word of a
+  frame, drops that frame. The FIFO refuses the word, the egress has
+  already moved on, and the port drops the rest of the frame as it does for
+  a frame cut by a transmit reset. No counter shows it. The window is the length of a transmit reset,
+  and no test makes this flip.
 - The worst-path listing (``flow/worst_paths.py``) propagates arrival times
   with cell delays typed in from nextpnr's reports for this device and speed.
   Its worst path of every clock matched nextpnr's to 0.01 ns on every run of

@@ -582,10 +582,15 @@ module psw_afifo_write #(
     // Ready and run of the next cycle, for a registered copy at the user's
     // side. They hold only while w_hold stays low. A clear is made only
     // while the side is closed, so ready does not wait for it. The copy is a
-    // single flop, so its ready keeps one more word free than the FIFO's
-    // own: a flop upset high then still finds room, and no offered word is
-    // refused.
-    assign ready_next = w_open_d && !full_hit && !full_up_hit && wbin_step != limit;
+    // single flop, so its ready stops two words short of the FIFO's own.
+    // Writes under the copy then leave the FIFO's ready high in every
+    // cycle, and a copy upset high still finds room. With one word short,
+    // two writes in a row after the last open copy filled the FIFO to 511
+    // words, where its own ready is low and an upset copy lost the word.
+    wire [PW-1:0] wbin_spare = wbin_up + {{PW-2{1'b0}}, 2'd2};
+
+    assign ready_next = w_open_d && !full_hit && !full_up_hit && wbin_step != limit &&
+                        wbin_spare != limit;
     assign run_next   = w_open_d;
 
 endmodule
