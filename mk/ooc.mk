@@ -13,6 +13,7 @@ OOC_REALIGN_FILES  = $(REALIGN_RTL) $(REALIGN_LIB)
 .PHONY: ooc-realigner
 
 ooc-realigner:
+	@mkdir -p $(OOC_DIR)
 	for s in 1 2 3; do \
 	    flow/ooc.sh psw_realigner "$(OOC_REALIGN_FILES)" 125 $$s $(OOC_DIR)/realigner/seed$$s \
 	        > $(OOC_DIR)/realigner-seed$$s.txt 2>&1 & \
