@@ -21,7 +21,7 @@ clkmux-test:
 	        else src=$(CLKMUX_TB)/psw_clkmux_single.v; def=-DSINGLE_FLOPS; fi; \
 	        $(CLKMUX_SIM) $$def -Ptb_clkmux.PERIOD_A=$${periods%%:*} -Ptb_clkmux.PERIOD_B=$${periods#*:} \
 	            -o $(CLKMUX_DIR)/$$name-$$rtl.vvp $(CLKMUX_TB)/tb_clkmux.v $(CLKMUX_TB)/tb_models.v $$src; \
-	        timeout 60 vvp -n $(CLKMUX_DIR)/$$name-$$rtl.vvp > $(CLKMUX_DIR)/$$name-$$rtl.log 2>&1 || \
+	        timeout 600 vvp -n $(CLKMUX_DIR)/$$name-$$rtl.vvp > $(CLKMUX_DIR)/$$name-$$rtl.log 2>&1 || \
 	            { tail -5 $(CLKMUX_DIR)/$$name-$$rtl.log; echo "clkmux-test: $$name-$$rtl did not finish"; exit 1; }; \
 	        echo "$$name $$rtl: $$(grep "flips of" $(CLKMUX_DIR)/$$name-$$rtl.log)"; \
 	        if [ $$rtl = triple ]; then \

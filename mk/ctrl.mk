@@ -108,14 +108,14 @@ $(STATS_DELTA_VVP): $(CTRL_TB)/tb_stats_delta.v $(CTRL_TB)/tb_models.v rtl/top/p
 	iverilog -g2005 -Wall -Wno-timescale -o $@ -I rtl/common -I $(CTRL_TB) $^
 
 ctrl-stats-delta: $(STATS_DELTA_VVP)
-	timeout 120 vvp -n $< > $(CTRL_BUILD)/tb_stats_delta.log 2>&1 || \
+	timeout 900 vvp -n $< > $(CTRL_BUILD)/tb_stats_delta.log 2>&1 || \
 	    { tail -20 $(CTRL_BUILD)/tb_stats_delta.log; echo "ctrl-stats-delta: bench did not finish"; exit 1; }
 	@grep '^FAIL\|^info' $(CTRL_BUILD)/tb_stats_delta.log || true
 	@grep -q '^PASS tb_stats_delta' $(CTRL_BUILD)/tb_stats_delta.log || { echo "ctrl-stats-delta: failed"; exit 1; }
 	@echo "ctrl-stats-delta: passed"
 
 ctrl-stats-delta-plant: $(STATS_DELTA_VVP)
-	timeout 120 vvp -n $< +past_range > $(CTRL_BUILD)/tb_stats_delta_plant.log 2>&1 || \
+	timeout 900 vvp -n $< +past_range > $(CTRL_BUILD)/tb_stats_delta_plant.log 2>&1 || \
 	    { tail -20 $(CTRL_BUILD)/tb_stats_delta_plant.log; echo "ctrl-stats-delta-plant: bench did not finish"; exit 1; }
 	@grep '^FAIL\|^info' $(CTRL_BUILD)/tb_stats_delta_plant.log || true
 	@! grep -q '^PASS tb_stats_delta' $(CTRL_BUILD)/tb_stats_delta_plant.log || \

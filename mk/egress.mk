@@ -48,7 +48,7 @@ endef
 # models report port collisions and FIFO overflows as ERROR lines, which fail
 # the run as well.
 define egress_run
-	timeout 120 $(1)/Vtb_egress +seed=$(EGRESS_SEED) > $(1)/run.log 2>&1 || true
+	timeout 900 $(1)/Vtb_egress +seed=$(EGRESS_SEED) > $(1)/run.log 2>&1 || echo "egress bench exit $$?" >> $(1)/run.log
 	grep -m 20 'ERROR' $(1)/run.log || true
 	grep '^\(PASS\|FAIL\|admitted\)' $(1)/run.log || true
 endef

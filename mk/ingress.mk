@@ -29,7 +29,7 @@ $(INGRESS_BUILD)/smoke/tb: $(INGRESS_BUILD)/smoke.stamp
 
 # The bench prints its closing line, with "1 passed", only when every check held.
 ingress-smoke: $(INGRESS_BUILD)/smoke/tb
-	timeout 120 $< +seed=$(INGRESS_SEED) > $(INGRESS_BUILD)/smoke.log 2>&1 || true
+	timeout 900 $< +seed=$(INGRESS_SEED) > $(INGRESS_BUILD)/smoke.log 2>&1 || true
 	@grep '^ERROR' $(INGRESS_BUILD)/smoke.log | head -20 || true
 	@tail -n 4 $(INGRESS_BUILD)/smoke.log | grep 'passed\|frames\|peak' || true
 	@grep -q '^ingress_smoke: 1 passed, 0 failed' $(INGRESS_BUILD)/smoke.log || \

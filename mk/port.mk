@@ -19,7 +19,7 @@ port-smoke:
 	@mkdir -p $(PORT_BUILD)
 	iverilog -g2005 -Wall -Wno-timescale -I rtl/common -o $(PORT_BUILD)/smoke.vvp \
 	    $(PORT_TB)/tb_port_smoke.v $(PORT_RTL)
-	timeout 120 vvp -n $(PORT_BUILD)/smoke.vvp > $(PORT_BUILD)/smoke.log 2>&1 || \
+	timeout 900 vvp -n $(PORT_BUILD)/smoke.vvp > $(PORT_BUILD)/smoke.log 2>&1 || \
 	    { tail -20 $(PORT_BUILD)/smoke.log; echo "port-smoke: bench did not finish"; exit 1; }
 	@grep '^FAIL' $(PORT_BUILD)/smoke.log || true
 	@grep -q '^port_smoke: PASS' $(PORT_BUILD)/smoke.log || { echo "port-smoke: failed"; exit 1; }

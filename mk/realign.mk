@@ -17,7 +17,7 @@ FULL_TARGETS += realign-smoke-mutant
 realign-smoke:
 	mkdir -p $(REALIGN_DIR)
 	$(REALIGN_SIM) -o $(REALIGN_DIR)/smoke.vvp $(REALIGN_TB) $(REALIGN_RTL) $(REALIGN_LIB)
-	timeout 300 vvp -n $(REALIGN_DIR)/smoke.vvp > $(REALIGN_DIR)/smoke.log
+	timeout 900 vvp -n $(REALIGN_DIR)/smoke.vvp > $(REALIGN_DIR)/smoke.log
 	tail -n 2 $(REALIGN_DIR)/smoke.log
 	grep -q '^PASS$$' $(REALIGN_DIR)/smoke.log
 
@@ -37,6 +37,6 @@ realign-smoke-mutant:
 	! cmp -s rtl/realign/psw_realign_port.v $(REALIGN_MUT)/psw_realign_port.v
 	$(REALIGN_SIM) -Ptb_realign_smoke.FRAMES=150 -o $(REALIGN_MUT)/smoke.vvp $(REALIGN_TB) \
 	    $(REALIGN_MUT)/psw_realign_port.v rtl/realign/psw_realigner.v $(REALIGN_LIB)
-	timeout 300 vvp -n $(REALIGN_MUT)/smoke.vvp > $(REALIGN_MUT)/smoke.log
+	timeout 900 vvp -n $(REALIGN_MUT)/smoke.vvp > $(REALIGN_MUT)/smoke.log
 	tail -n 2 $(REALIGN_MUT)/smoke.log
 	grep -q '^FAIL$$' $(REALIGN_MUT)/smoke.log

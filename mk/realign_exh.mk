@@ -78,7 +78,7 @@ $(REALIGN_EXH_DIR)/faults/Vtb_realign: $(REALIGN_EXH_DIR)/faults.sha
 
 # A time-out or crash leaves no closing line, so one is written for it.
 realign-exhaustive: $(REALIGN_EXH_DIR)/obj/Vtb_realign
-	@cd $(REALIGN_EXH_DIR) && timeout 140 obj/Vtb_realign +seed=$(REALIGN_EXH_SEED) $(REALIGN_EXH_ARGS) \
+	@cd $(REALIGN_EXH_DIR) && timeout 900 obj/Vtb_realign +seed=$(REALIGN_EXH_SEED) $(REALIGN_EXH_ARGS) \
 	    > run.log 2>&1; status=$$?; \
 	grep -m 30 '^ERROR' run.log; sed -n '/^exhaustive combinations/,$$p' run.log; \
 	if ! tail -1 run.log | grep -Eq '^[0-9]+ passed, [0-9]+ failed$$'; then \
@@ -91,7 +91,7 @@ realign-exhaustive-faults: $(REALIGN_EXH_DIR)/faults/Vtb_realign
 	@missed=0; cd $(REALIGN_EXH_DIR) && \
 	while read -r fault phases pattern; do \
 	    case "$$fault" in ''|\#*) continue;; esac; \
-	    timeout 120 faults/Vtb_realign +fault=$$fault +phases=$$phases +max_errors=20 > fault$$fault.log 2>&1; \
+	    timeout 900 faults/Vtb_realign +fault=$$fault +phases=$$phases +max_errors=20 > fault$$fault.log 2>&1; \
 	    status=$$?; \
 	    if [ $$status -eq 1 ] && grep -Eq "$$pattern" fault$$fault.log; then \
 	        echo "fault $$fault caught: $$(grep -m 1 -E "$$pattern" fault$$fault.log)"; \

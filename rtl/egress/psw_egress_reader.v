@@ -223,6 +223,7 @@ module psw_egress_reader (
             // descriptor head, and a chunk and a header drop never fall in
             // one cycle. A frame's last chunk is made only after its last
             // read, so the frame end needs no term.
+            wire        take    = granted;
             wire        due_run = run && (take ? (f_left != 7'd1) : (f_left != 7'd0));
             wire        due     = due_run || (enter && desc_multi);
             (* keep *) wire req_idle = due && ((words < 3'd2) || (drop && words != 3'd3));
@@ -246,7 +247,6 @@ module psw_egress_reader (
             // registers it by its arbiter. A grant of the engine takes effect
             // one cycle after the engine decided it, and a returned word one
             // cycle after, as it lands.
-            wire        take    = granted;
             wire        ret     = arrives;
             wire        move    = v1 && !v0;
 
