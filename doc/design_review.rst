@@ -13,17 +13,23 @@ Alexandrite Payload Switch: Design Review
 The architecture plan was reviewed against the customer's requirements before
 any design work, by working concrete cases through it and recomputing its
 budgets. Findings R1 to R13 came from that review and S1 to S4 from a second
-review of the fixed plan. Findings C1 to C6 came from runs of the design
-after the plan, and their fixes change the architecture. Findings D1 and D2
-came from a review of the timing-closure changes (registered unit boundaries,
-local reset stages, the supervisor pipeline, the ring read register and the
-RGMII delays). Every finding shows a failing case. The plan was fixed for each
+review of the fixed plan. Findings C1 to C6 came from runs of the design after
+the plan, and their fixes change the architecture. Findings D1 and D2 came from
+a review of the timing-closure changes (registered unit boundaries, local reset
+stages, the supervisor pipeline, the ring read register and the RGMII delays).
+Findings D3 to D6 came from a review of the radiation and boundary changes that
+followed (the triplicated clock multiplexers, the distributed RAM copies bound
+in their regions, the read engine's triplicated arbiter, the descriptor error
+skip, the transmit FIFO's ready margin, the triplicated lookup addresses, the
+register unit's per-copy crossings and the transmit MAC's fetch a cycle ahead).
+Rows D7 to D11 give the cases of that review that the changes withstood, with
+severity none. Every finding shows a failing case. The plan was fixed for each
 finding except those whose fix is marked open. The next table lists each
 finding with its severity, its fix and the test or run that covers it. A test
 or run that does not exist yet is marked *not written* or *not run*. The
-top-level tests named below run on the integrated core in the short list of
-the testbench (``tests/cases/tb_short.txt``, 26 tests, all passed at commit
-a21e31c in ``runs/coverage.md``), unless the full-length list
+top-level tests named below run on the integrated core in the short list of the
+testbench (``tests/cases/tb_short.txt``, 26 tests, all passed at commit a21e31c
+in ``runs/coverage.md``), unless the full-length list
 (``tests/cases/tb_full.txt``) is named. A test listed as a known miss
 (``tests/cases/tb_known_misses.txt``, empty at present) would be marked
 *failing*.
@@ -421,6 +427,153 @@ a21e31c in ``runs/coverage.md``), unless the full-length list
      - ``tb/unit/ctrl_smoke/tb_sup.v`` and the top-level tests
        ``ref_loss_running`` and ``ref_loss_stopped`` run the sequence but do
        not measure this count.
+   * - D3
+     - Input B of a clock multiplexer stops, after the loss of reference B
+       or with B absent from power-up, and the image runs on A. The flops of
+       B are clocked only by B and cleared only by the forced switch, so an
+       upset of one ``gate_b`` copy stays. A second upset in another
+       ``gate_b`` copy, at any later time, sets the vote of B's gates. Every
+       ``sync_a`` copy then loads 0 at the next rising edge of A through the
+       interlock, the gates of A shut, and the transmit or register clock
+       stops. The supervisor leaves S_RUN only on a reference loss, so the
+       clock stays stopped until power-on. A simulation of ``psw_clkmux``
+       with B stopped low (not kept) gave 13 output edges in 100 ns with one
+       ``gate_b`` copy set, as without it, and none after the second.
+     - low
+     - Open. Proposed: a clear per input in place of ``txmux_clear``, and the
+       clear of the deselected input pulsed at every supervisor tick while
+       its clock is not alive, so an upset on a stopped input lasts one tick
+       at most. One flip with both clocks running is masked (the clock and
+       reset plan, section 1).
+     - Not written. ``make clkmux-test`` flips one flop at a time with both
+       clocks running.
+   * - D4
+     - The floorplan and the region check find the distributed RAMs held
+       once per copy by three name patterns, and count every other
+       distributed RAM as kept once. A per-copy RAM outside the patterns is
+       neither bound nor checked. The commit unit's ``g_pend[k].u_mac``
+       (114 bits, 29 DPR16X4 per copy) was outside them from its merge
+       (6392a67) to commit 50e978a. The check of 6392a67 passes a placement
+       with all three ``u_mac`` copies in the columns of copy 0, and the
+       present check passes the same placement with the RAM under another
+       name.
+     - medium
+     - Open. Proposed: the floorplan and the check fail on a distributed RAM
+       that is neither matched as a copy nor named in a list of the RAMs
+       kept once (FIFO output slots, realigner queue, error log, the fill's
+       address stores), and ``make regions-check-test`` gets a per-copy RAM
+       under an unlisted name. The ``u_mac`` copies are now matched, but no
+       placement has been made with them.
+     - Not written. ``make regions-check-test`` has no such case.
+   * - D5
+     - The fix of D1 kept one word free. Both readies are formed from the
+       state of the cycle before, so two writes in a row behind the last set
+       ``txf_ready`` filled the transmit FIFO to 511 words, where its own
+       ready is low. An upset of the flop to 1 in that cycle lost the offered
+       word, and the frame left with wrong bytes (fault run ``single_flops``
+       at nine tenths load, one failure in 555 flips at 595418b).
+     - medium
+     - Fixed (commit 08595b2). The flop's ready stops two words short of the
+       FIFO's own. Writes then leave at least two words free, so the FIFO's
+       ready is high in every cycle while it is open, and a flop set by an
+       upset always finds room. A flip while a transmit reset holds the FIFO
+       closed still drops one frame, as the known issues list. The D1 row
+       predates this fix.
+     - ``tb/unit/port_smoke/tb_port_smoke.v`` (``make port-smoke``) fails
+       when the open FIFO refuses a word while ``txf_ready`` is low, and it
+       failed four times on the former RTL. Fault run ``single_flops``
+       (``make fault-full``) with 640 flips and the flop alone with 320, all
+       masked at 08595b2 (``runs/fault_injection.md``, section 8.5).
+   * - D6
+     - The word buffer of the transmit MAC (``cur_word``, ``next_word``) is
+       kept once and holds each word's end flag and last-byte count, from
+       which the frame end and the fetch a cycle ahead are decided. An upset
+       that clears the end flag of a frame's end word in the buffer makes
+       the MAC fetch and send the next frame's words in the same frame, or,
+       with the FIFO empty, send filler up to the 1,536-byte cut and then
+       skip to the next end word. The next frame, which no upset touched, is
+       lost as well. An upset that sets the flag on a middle word splits the
+       frame into two bad frames. The radiation document gives one frame with
+       a bad FCS for a frame data register.
+     - low
+     - Open. Proposed: the two end flags and last-byte counts (6 bits) kept
+       in the triplicated ``u_ctl`` and loaded from the corrected FIFO word,
+       or the register listed with the effect above. The buffer predates the
+       fetch a cycle ahead.
+     - Not written. The fault campaign does not flip frame data registers.
+   * - D7
+     - One copy of the read engine's arbiter (registered reader request, held
+       mask, rotation start or pre-grant) flips, or is reset alone, in the
+       cycle of a pre-grant. A scrub write-back and a reader request fall on
+       one ring in one cycle. The queue manager pushes and pops in one cycle
+       with one record left.
+     - none
+     - Holds. Each arbiter copy computes its next state from its own vote,
+       so the flipped or reset copy is outvoted and rewritten, and the
+       readers take copy 0's vote. The write-back masks its ring from the
+       pre-grant, and the record count and its flag are formed from both
+       events.
+     - ``make egress-smoke`` with its checks of the rotation start, the
+       pre-grant, the read address after a pre-grant, the scrub masks and
+       the record count against the pointers, passed at 99a5061 with ``make
+       tb-short`` and ``make fault-short`` (``runs/egress_ooc.md``, section
+       9). The full list's ``regs_egress`` line last ran at 83f2760, before
+       the arbiter was triplicated.
+   * - D8
+     - A descriptor with a double-bit error is the last in the list, and a
+       frame is pushed in the cycle in which the return's target is held.
+       Errors fall on back-to-back descriptors and ahead of an abort
+       descriptor. A return of more than 1,024 bytes spans a pop. One copy of
+       ``u_stream``, ``u_tail``, ``u_ready`` or a decoder register flips.
+     - none
+     - Holds. A frame pushed to an empty list starts at the held tail, so the
+       return stops at its start. Each release is at most 1,024 bytes and
+       ``pos`` follows it. The not-empty flag equals the pointer compare for
+       every case of push and pop. The decoder's single ECC event flags stay
+       a listed weakness.
+     - Phase 9 of ``tb/unit/egress_smoke`` (``make egress-smoke``), fault
+       runs ``ram_double_desc`` and ``ram_single_desc`` and ``make
+       fault-short``, passed at a52f93e (``runs/egress_ooc.md``, section 10),
+       and the reference model test ``descriptor_lost``.
+   * - D9
+     - One copy of the fill's push register ``u_mac`` or of the commit unit's
+       ``u_head_mac`` flips in the cycle of a push or a fetch. One copy of the
+       pending address RAM holds a wrong entry. One ingress copy is reset
+       alone.
+     - none
+     - Holds. Both registers share one next state voted in copy 0, and the
+       RAM copies are voted on the read. The fill's address RAMs and their
+       write controls stay single, as the known issues list.
+     - Fault run ``regs_ingress`` of the full list (3,729 flips masked at
+       1c02b9d) and ``plant_lookup_push`` (detected). The planted run
+       ``plant_lookup_head`` is a listed known miss, so no run shows that a
+       wrong head address would be caught (``runs/fault_injection.md``,
+       section 9). The per-copy RAM is not flipped.
+   * - D10
+     - The three synchronizer copies of a tick, pass or table toggle see its
+       edge in different cycles. One toggle or sequencer copy flips. One copy
+       of the fabric power-on reset pulses.
+     - none
+     - Holds. Each copy compares its own synchronizer with its own vote of
+       the last value, so a copy a cycle early or late is outvoted and the
+       tick lasts one cycle. The table request and done are voted behind
+       their three synchronizers.
+     - ``make ctrl-smoke`` (tick spacing, pass count through a fabric reset,
+       table operation count, two planted resets caught), ``make
+       ctrl-sync-check``, and ``make fault-short`` at 5b9dc35 (1,536 register
+       flips masked, 75 of them in the register map).
+   * - D11
+     - The MAC's fetch is decided in the cycle in which a frame's end word is
+       taken, the FIFO runs empty in mid-frame, the runaway cut falls in the
+       cycle of a fetch, or a transmit reset arrives in mid-frame.
+     - none
+     - Holds. No fetch follows a taken word, and nothing is fetched past an
+       end word in the buffer. A word fetched in the cycle of the cut is in
+       the buffer when the cut tests for the end word. The kept next-state
+       modules change no function.
+     - ``make port-smoke`` (transmit pins identical to 595418b), ``make
+       tb-short`` (24 of 24) and ``make fault-short`` at 13e81ce
+       (``runs/port_ooc.md``, sections 8.3 and 8.5).
 
 2 Checks found sound
 ====================
