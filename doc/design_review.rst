@@ -483,7 +483,8 @@ in ``runs/coverage.md``), unless the full-length list
        when the open FIFO refuses a word while ``txf_ready`` is low, and it
        failed four times on the former RTL. Fault run ``single_flops``
        (``make fault-full``) with 640 flips and the flop alone with 320, all
-       masked at 08595b2 (``runs/fault_injection.md``, section 8.5).
+       masked at 08595b2 (``runs/fault_injection.md``, section 8.5). ``make
+       port-smoke`` passed again at a5a2274.
    * - D6
      - The word buffer of the transmit MAC (``cur_word``, ``next_word``) is
        kept once and holds each word's end flag and last-byte count, from
@@ -492,9 +493,12 @@ in ``runs/coverage.md``), unless the full-length list
        the MAC fetch and send the next frame's words in the same frame, or,
        with the FIFO empty, send filler up to the 1,536-byte cut and then
        skip to the next end word. The next frame, which no upset touched, is
-       lost as well. An upset that sets the flag on a middle word splits the
-       frame into two bad frames. The radiation document gives one frame with
-       a bad FCS for a frame data register.
+       lost as well. In the port smoke bench with the flag cleared once (a
+       copy not kept), the 64-byte frame and the 65-byte frame after it left
+       as one frame of 130 bytes with TX_ER from byte 64. An upset that sets
+       the flag on a middle word splits the frame into two bad frames. The
+       radiation document gives one frame with a bad FCS for a frame data
+       register.
      - low
      - Open. Proposed: the two end flags and last-byte counts (6 bits) kept
        in the triplicated ``u_ctl`` and loaded from the corrected FIFO word,
@@ -517,8 +521,10 @@ in ``runs/coverage.md``), unless the full-length list
        pre-grant, the read address after a pre-grant, the scrub masks and
        the record count against the pointers, passed at 99a5061 with ``make
        tb-short`` and ``make fault-short`` (``runs/egress_ooc.md``, section
-       9). The full list's ``regs_egress`` line last ran at 83f2760, before
-       the arbiter was triplicated.
+       9). ``make egress-smoke`` also passed at a5a2274, where the arbiter
+       and the descriptor skip first meet (1,850 frames out, longest wait of
+       a request 12 cycles). The full list's ``regs_egress`` line last ran at
+       83f2760, before the arbiter was triplicated.
    * - D8
      - A descriptor with a double-bit error is the last in the list, and a
        frame is pushed in the cycle in which the return's target is held.
@@ -534,7 +540,9 @@ in ``runs/coverage.md``), unless the full-length list
      - Phase 9 of ``tb/unit/egress_smoke`` (``make egress-smoke``), fault
        runs ``ram_double_desc`` and ``ram_single_desc`` and ``make
        fault-short``, passed at a52f93e (``runs/egress_ooc.md``, section 10),
-       and the reference model test ``descriptor_lost``.
+       and the reference model test ``descriptor_lost``. ``make
+       egress-smoke`` passed again at a5a2274 with the triplicated arbiter.
+       No fault run has been made at a5a2274.
    * - D9
      - One copy of the fill's push register ``u_mac`` or of the commit unit's
        ``u_head_mac`` flips in the cycle of a push or a fetch. One copy of the
