@@ -405,14 +405,15 @@ in ``runs/coverage.md``), unless the full-length list
        wrong FCS, and a lost end word sends that frame and the next as one. Before the flop, ready came
        from the voted FIFO state. The radiation document does not list it.
      - medium
-     - Fixed. The FIFO's next ready for the flop (``w_ready_next``) keeps
-       one word more free than its own voted ready, so a word offered under
-       a raised flop is stored. The radiation document lists the flop.
+     - Fixed. The FIFO's next ready for the flop (``w_ready_next``) stops
+       two words short of its own voted ready, so a word offered under a
+       raised flop is stored. A margin of one word was not enough (D5). The
+       radiation document lists the flop.
      - ``tb/unit/port_smoke/tb_port_smoke.v`` (``make port-smoke``) checks
        in every cycle that ``txf_ready`` is never high while the FIFO refuses
-       and is low only at the spare word, and it failed on a planted next
-       ready without the full compares.
-       ``tb/fault`` has no target on the flop, so no flip was injected.
+       and that the open FIFO never refuses while it is low, and it failed
+       on a planted next ready without the full compares. The fault list's
+       ``single_flops`` line flips the flop on every port (D5).
    * - D2
      - A reference stops. The failover table counts 105 supervisor cycles
        from its last edge to the sequencer, 103 cycles and two registers. The

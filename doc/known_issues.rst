@@ -442,3 +442,15 @@ The following points are stated so that they can be judged:
   events not yet taken are lost when a fabric or transmit reset clears
   their source. ECC_LAST keeps the highest RAM number of a round (the
   interface document, ECC_LOG).
+- While one input clock of the transmit or register multiplexer is stopped,
+  nothing clocks or clears the three gate copies of that input except the
+  forced switch. Two upsets in different copies, however far apart in time,
+  open that gate in the vote, the interlock then shuts the running input,
+  and the domain's clock stops until power-on (design review, D3). A clear
+  of the deselected input's gates while its clock is not alive is proposed
+  and not built.
+- The transmit MAC's word buffer (``cur_word``, ``next_word``) is kept once.
+  An upset of its end flag merges the next frame into the current one, so
+  two frames are sent as one with a bad FCS, where the radiation document
+  counts one lost frame (design review, D6). Keeping the end flags and byte
+  counts in ``u_ctl`` is proposed and not built.
