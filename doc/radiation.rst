@@ -13,19 +13,22 @@ Alexandrite Payload Switch: Radiation Tolerance
 Three mechanisms protect the flight image against single upsets. Control
 state (state machines, buffer pointers, credits, the commit-order queue, fill
 counts, write pointers, lane state, free-space counters, descriptor FIFO
-pointers, configuration registers, the power-on reset, the reset
+pointers, the lookup addresses of a pending commit, configuration registers,
+the clock multiplexers' requests and gates, the power-on reset, the reset
 synchronizers and the units' local reset stages) is triplicated, and an upset
-copy is outvoted and corrected on the next clock. In the realigner and the fabric side of each port, each copy
-computes its next state from its own vote. In the ingress and egress units,
-the asynchronous FIFOs, the MAC state machines and most groups of the
-control unit, the next state is computed once from the vote of copy 0 and
-loaded into all three copies (section 2.3). The Gray pointers that cross
-between clocks, and their synchronizers, are kept once per copy, and the
-receiving side votes the three synchronized copies before it uses them. Every block RAM carries SECDED, and the resident
-RAMs are scrubbed. Frame bytes in registers are not protected, because no unit
-edits a frame and the received FCS travels with it, so an upset in a data
-register yields a frame that its receiver rejects, and the transmit MAC counts
-it in tx_fcs. The internal header is covered by its CRC-16.
+copy is outvoted and corrected on the next clock. In the realigner, the
+fabric side of each port and the egress read engine's arbiter, each copy
+computes its next state from its own vote. In the other groups of the
+ingress and egress units, the asynchronous FIFOs, the MAC state machines and
+most groups of the control unit, the next state is computed once from the
+vote of copy 0 and loaded into all three copies (section 2.3). The Gray
+pointers that cross between clocks, and their synchronizers, are kept once
+per copy, and the receiving side votes the three synchronized copies before
+it uses them. Every block RAM carries SECDED, and the resident RAMs are
+scrubbed. Frame bytes in registers are not protected, because no unit edits
+a frame and the received FCS travels with it, so an upset in a data register
+yields a frame that its receiver rejects, and the transmit MAC counts it in
+tx_fcs. The internal header is covered by its CRC-16.
 
 2 Protected registers
 =====================
@@ -42,7 +45,8 @@ holds a voter, all three copies load the next state of copy 0, and all three
 outputs carry the vote of copy 0, so that synthesis merges the user logic of
 copies 1 and 2 into that of copy 0.
 Queues whose entries must survive an upset keep one RAM per copy and vote on
-the read (commit-order queue, pending commits, admission records).
+the read (commit-order queue, pending commits and their lookup addresses,
+admission records).
 The protected registers of the RTL are listed by unit in the next table, with
 the width of one copy.
 
@@ -70,10 +74,10 @@ the width of one copy.
      - as the receive FIFO, with the end-word mark, the Gray end-word
        pointer and a third read stage
    * - MAC, each port
-     - ``psw_mac_rx.u_ctl`` (33), ``psw_mac_tx.u_ctl`` (28),
+     - ``psw_mac_rx.u_ctl`` (33), ``psw_mac_tx.u_ctl`` (29),
        ``psw_port.u_fab_state`` (7)
      - receive and transmit state machines, lengths, cut flag and pending
-       end words;
+       end words, the transmit FIFO fetch decided a cycle ahead;
        fabric-side transmit FIFO write state, uncorrectable word seen, frame
        report toggle seen and late, receive frame open and cut
    * - ingress fill
@@ -119,16 +123,18 @@ the width of one copy.
        source, sequence, abort), the next admission record, beat control,
        header check, and each port's beat byte counts, fill and word pointer
    * - queue manager
-     - ``u_free`` (120), ``u_wr`` (8), ``u_rd`` (8), ``u_count`` (8),
+     - ``u_free`` (120), ``u_wr`` (8), ``u_rd`` (8), ``u_count`` (9),
        ``u_req`` (50), ``u_stage`` (39), and the admission records in one
-       distributed RAM per copy
-     - free space of the eight rings, admission FIFO pointers and count, the
-       registered admission request, the admission record staged for the
-       store
+       distributed RAM per copy (``g_copy[k]``, eight banks)
+     - free space of the eight rings, admission FIFO pointers, record count
+       and its registered not-empty flag, the registered admission request,
+       the admission record staged for the store
    * - descriptor FIFOs, each port
-     - ``u_wr`` (8), ``u_rd`` (8), ``u_tail`` (14), ``u_read`` (2)
-     - descriptor FIFO pointers, the ring byte after the last frame pushed,
-       the load flag of the registered RAM word and its delayed copy
+     - ``u_wr`` (8), ``u_rd`` (8), ``u_ready`` (1), ``u_tail`` (14),
+       ``u_read`` (2)
+     - descriptor FIFO pointers, registered not-empty flag, the ring byte
+       after the last frame pushed, the load flag of the registered RAM word
+       and its delayed copy
    * - descriptor decoder
      - ``u_slot`` (3), ``u_code`` (36), ``u_field`` (27),
        ``g_head[p].u_head`` (54 each)
@@ -136,17 +142,21 @@ the width of one copy.
        the decoded start, length, abort and error flags, and each port's
        head descriptor with the reader's frame set-up
    * - ring port B engine
-     - ``u_state`` (106)
-     - rotation starts after the last grant and pre-grant (thermometers),
-       blocked flag, registered pre-grant, issued read, five read pipeline
-       tags, the common scrub address, held tick and walk flag, and the
-       pending, busy and hit state of the eight ring scrub steps
+     - ``u_arb`` (53), ``u_addr`` (80), ``u_state`` (69)
+     - arbiter (registered reader requests, rotation starts above the last
+       grant and at the last pre-grant as thermometers, blocked flag,
+       pre-grant with its ring, one-hot ring and reader requests, rings held
+       off), the eight readers' read addresses registered beside the issue
+       check, five read pipeline tags, rings with a scrub read to pick, the
+       common scrub address, held tick and walk flag, and the pending, busy
+       and hit state of the eight ring scrub steps
    * - transmit readers, each port
-     - ``u_state`` (74), ``u_stream`` (28)
+     - ``u_state`` (74), ``u_stream`` (43)
      - reader state, descriptor wait, fetch address and count, release,
        chunk position and byte count, word slot flags, output word state,
-       shared-word error flag, stream position, the flag of skipped frames
-       and the registered distance to their end
+       shared-word error flag, stream position, the flag of skipped frames,
+       the held and measured flags of a return, its registered target and
+       the registered distance to it
    * - QSPI slave
      - ``u_state`` (11), ``u_wr_req`` (1), ``u_rd_req`` (1)
      - transfer state, request toggles
@@ -190,10 +200,9 @@ the width of one copy.
        three, gates voted in each input's clock LUT (the clock and reset
        plan, section 1)
 
-The names and widths in the table are those of the netlist of commit d8e139e
-(section 2.2), except in the register map's row, which is that of commit
-5b9dc35. The groups with a shared next state and the groups kept per
-copy are given in section 2.3.
+The names and widths in the table are those of the netlist check of commit
+d18e438 (section 2.2). The groups with a shared next state and the groups
+voted in every copy are given in section 2.3.
 
 Some per-copy registers carry protected values without a voter of their own,
 as listed in the next table. Each is loaded from copy *k* of its source, or
@@ -323,47 +332,46 @@ the former single-flop multiplexer, and five broken copies of it (a lost
 copy or flop, a voter fed by its own copy, a gate LUT that reads one copy
 twice, and one gated by a single copy), which must be refused.
 
-On the netlist of the RTL of commit 83f2760 (``make synth``, Yosys 0.69) the
-check passed with 288 triplicated groups, 5,899 protected bits per copy and 15
-reset synchronizer sets in three copies. Of the groups, 218 (5,318 bits) share
-one next state voted in copy 0 and 70 vote in every copy. The egress
-descriptor groups of section 2.2 account for the 26 groups and 439 bits added
-since commit d8e139e (262 groups, 5,460 bits). It reported one group with a
-constant next-state bit (``u_egress.u_engine.u_state``) and eight whose copies
-share a next-state net (``u_time`` of each port monitor of the supervisor,
-which loads the flags of the shared tick counter). The protected bits of each
-unit in that report are given in the next table.
+On the netlist of the RTL of commit d18e438 (``make synth``, Yosys 0.69) the
+check passed with 307 triplicated groups, 6,436 protected bits per copy, 15
+reset synchronizer sets and two clock multiplexers in three copies. Of the
+groups, 229 (5,709 bits) share one next state voted in copy 0 and 78 (727
+bits) vote in every copy. The protected bits of each unit in that report are
+given in the next table.
 
 .. table::
 
-   =======================================  ======  ==========
-   Unit                                     Groups  Bits
-   =======================================  ======  ==========
-   ports (MACs, FIFOs, fabric side), 8      104     2,160
-   ingress (fill, commit, packer, staging)  31      1,033
-   realigner                                31      456
-   egress                                   66      1,909
-   control                                  56      341
-   total                                    288     5,899
-   =======================================  ======  ==========
+   =======================================  ======  =============  ======  ===========
+   Unit                                     Groups  Shared groups  Bits    Shared bits
+   =======================================  ======  =============  ======  ===========
+   ports (MACs, FIFOs, fabric side), 8      104     96             2,168   2,112
+   ingress (fill, commit, packer, staging)  33      33             1,243   1,243
+   realigner                                31      0              456     0
+   egress                                   76      74             2,134   2,001
+   control                                  63      26             435     353
+   total                                    307     229            6,436   5,709
+   =======================================  ======  =============  ======  ===========
 
-The register unit's tick, pacing, strobe and table logic was triplicated
-after that run. On the netlist of commit 5b9dc35 (``make synth``, Yosys
-0.69) the check passed with 269 groups and 5,554 protected bits per copy.
-Of the groups, 193 (4,960 bits) share one next state and 76 vote in every
-copy, and the control unit holds 63 groups and 435 bits, 134 of them in the
-register map. The groups with a constant or shared next-state net were
-the same nine as before. In ``make fault-short`` on the same commit,
-``regs_sample`` (seed 41) flipped 1,536 register bits, 75 of them in the
-register map's 14 groups, and every flip was masked.
+The check reported one group with a constant next-state bit, the read
+engine's arbiter (``u_egress.u_engine.u_arb``), whose thermometer of rings at
+or above the last pre-grant always has its top ring set. It reported ten
+groups whose copies share a next-state net. In ``u_time`` of each port
+monitor of the supervisor, the three copies load the flags of the shared
+tick counter. The read engine's ``u_arb`` and ``u_addr`` load the reader
+requests and read addresses of the transmit readers, whose shared groups
+give one net for all three copies.
+
+In ``make fault-short`` on commit 5b9dc35, whose register map has the groups
+and widths given above, ``regs_sample`` (seed 41) flipped 1,536 register
+bits, 75 of them in the register map's 14 groups, and every flip was masked.
 
 2.3 Shared next state
 ---------------------
 
 The groups with ``SHARE`` set are those of the ingress unit (fill, commit,
 packer, staging scrub agent and forwarding table), the egress unit (queue
-manager, descriptor FIFOs, descriptor decoder, ring port B engine and
-transmit readers), the receive and transmit MAC state machines of every port
+manager, descriptor FIFOs, descriptor decoder, the ring port B engine's read
+pipeline and scrub state ``u_state``, and the transmit readers), the receive and transmit MAC state machines of every port
 (``u_ctl``), the asynchronous FIFOs of every port, and the control unit's
 groups marked shared in the table below. An upset
 flop in these groups is masked as in the other groups: the voter of copy 0
@@ -383,6 +391,15 @@ copy 0 alone cleared the toggle for all three copies and reported frames that
 were never sent (fault run ``reset_flops``, four extra frames on four ports).
 The realigner, whose copies the requirements place apart across the die, and
 a few groups of the control unit keep a next state per copy.
+
+The read engine's arbiter (``u_arb``) also keeps a next state per copy. Its
+next state goes to every flop of the group, and a shared one would have to
+reach the columns of all three copies in the cycle. Each copy's issue check
+compares the realigner's write addresses with its own vote of the readers'
+read addresses (``u_addr``), so that group is voted in every copy as well.
+Both load the requests and addresses of the shared reader groups, which the
+netlist check reports as a shared net (section 2.2). The readers take the
+grants of copy 0.
 
 In the control unit, a group whose three copies feed three synchronizers in
 another clock domain keeps a next state per copy, even where its inputs would
@@ -464,9 +481,11 @@ single code register of the port in its slot, and the decoded fields
 (``u_field``) load the decoder's output from the vote of ``u_code``. Each
 port's head (``u_head``) loads the decoded set-up in its slot and its own
 vote otherwise. The descriptor FIFO's ``u_tail`` loads the realigner's
-registered descriptor, and ``u_read`` loads the pop of copy 0. The transmit readers take the head load
-of their port from that vote, and the read engine ends a scrub walk from its
-own voted step flags.
+registered descriptor, ``u_ready`` loads the vote of the pointers with the
+push and the pop of copy 0, and ``u_read`` loads the pop of copy 0. The
+transmit readers take the head load of their port from the vote of
+``u_read``, and the read engine ends a scrub walk from its own voted step
+flags.
 
 The shared groups of each asynchronous FIFO, and the signals that their next
 state loads, are given in the next table. No group loads a synchronizer
