@@ -537,8 +537,10 @@ the table's shared stage state, and its own voted bits.
 of whole tile columns, rows 2 to 92, and the columns of the three copies are
 interleaved with a free column between neighbours. Every cell under an
 instance named ``u_copy<k>`` is constrained to region *k*, which places the
-triplicated registers, their voters, the reset synchronizer copies and the
-local reset stages. The next table gives the columns of each region.
+triplicated registers, their voters, the reset synchronizer copies, the
+clock multiplexer copies and the local reset stages. The distributed RAMs
+held once per copy are constrained to region *k* as well. The next table
+gives the columns of each region.
 
 .. table::
 
@@ -555,14 +557,35 @@ of another copy, and the three copies of a register sit within a few columns
 of each other and of their data path. The outgoing FIFO registers and the
 per-copy synchronizers carry ``u_copy<k>`` in their names and are placed with
 their copy, and the three power-on copies at the top level of ``psw_top``
-are placed the same way. ``flow/check_regions.py`` runs on the routed
-placement. It fails unless every cell of copy *k* lies inside a rectangle of
-region *k* and no rectangle of one region comes closer than one free tile to
-a rectangle of another, and it draws the placement with the copies in three
-colours. ``make regions-check-test`` shows it refusing nine broken
-placements and region sets. On the routed placements of commit d8e139e,
-seeds 1 to 3, it passed with 27,256 copy cells in 62 column rectangles
-(``runs/pnr_full_4.md``).
+are placed the same way.
+
+The per-copy distributed RAMs sit in generate loops rather than under
+``u_copy<k>``, so ``flow/floorplan.py`` finds them by name
+(``LUTRAM_COPIES``): any RAM under ``u_copy<k>``, the pending commits and
+their addresses of the commit unit (``u_commit.g_pend[k].u_ram`` and
+``u_commit.g_pend[k].u_mac``) and the admission record banks of the queue
+manager (``u_qm.g_copy[k]``). The netlist of commit d18e438 holds 113
+DPR16X4 per copy in them (4, 29 and 80). nextpnr-ecp5 packs a DPR16X4 into
+seven cells that must share one tile, so each RAM is bound whole at the
+nearest tile of its region whose slices A to C are free, before the single
+copy cells are bound. A per-copy RAM under any other name is neither bound
+nor counted (known issues, section 4).
+
+``flow/check_regions.py`` runs on the routed placement. It fails unless
+every cell of copy *k* lies inside a rectangle of region *k* and no
+rectangle of one region comes closer than one free tile to a rectangle of
+another, and it draws the placement with the copies in three colours. It
+counts the seven cells of every per-copy distributed RAM as cells of its
+copy and fails unless the three copies hold the same nonzero number of
+them. ``make regions-check-test`` shows it refusing 13 broken placements and
+region sets. On the routed placements of commit d8e139e, seeds 1 to 3, it
+passed with 27,256 copy cells in 62 column rectangles
+(``runs/pnr_full_4.md``), before the RAMs were bound. On a placement of
+commit 595418b, seed 1, with the RAMs bound, it passed with 29,020 copy
+cells, 1,764 of them distributed RAM cells (84 DPR16X4 per copy), and with
+the RAMs left to the placer it failed with 1,470 copy cells outside their
+regions (``runs/lutram_regions.md``). That placement was not routed, and its
+netlist predates the per-copy address RAMs (``g_pend[k].u_mac``).
 
 The regions were at first one strip per copy, a third of a rectangular zone
 per unit wide. Every voter input and every shared next state then crossed
@@ -766,6 +789,13 @@ The effect of one upset in each class of register is given in the next table.
      - The frame leaves with a bad FCS and is counted in tx_fcs at the
        transmitting port. A header byte fails the realigner's check, and the
        frame is stored with the abort status.
+   * - end flag of a word in the transmit MAC's word buffer (``cur_word``,
+       ``next_word``)
+     - Not protected. A cleared end flag makes the MAC send the next frame's
+       words in the same frame, so two frames leave as one with a bad FCS,
+       or, with the FIFO empty, filler is sent up to the 1,536-byte cut. A
+       set end flag on a middle word splits the frame into two bad frames
+       (known issues, section 4).
    * - descriptor word registered next to its RAM
      - Corrected by the decoder and reported as a corrected read of that
        descriptor RAM. If the word already holds a single-bit error, the pair
@@ -819,8 +849,15 @@ The design does not mask the following upsets:
   multiplexer flop within one clock cycle, or a transient in its gating or
   joining LUT, which drops, shortens or adds one clock pulse of that domain
   in all three copies;
-- the held host commands, the statistics pre-counters and the register
-  unit's single flops of section 5;
+- two upsets, however far apart in time, in different gate copies of a
+  stopped multiplexer input, which nothing clocks or clears until the forced
+  switch, so the interlock shuts the running input and the domain's clock
+  stops until power-on (known issues, section 4);
+- the held host commands, the statistics pre-counters, the register unit's
+  single flops and the transmit MAC's word buffer of section 5;
+- the fill's two address RAMs (``u_addr_high``, ``u_addr_low``) and their
+  write controls, which are held once and keep a frame's addresses from its
+  first staging writes until its push (known issues, section 4);
 - strikes on routing shared by two copies, and on any hard block (PLL, DCS,
   DCCA, OSCG, I/O cells);
 - a transient in the shared next-state logic of a ``SHARE`` group, or in
@@ -828,8 +865,9 @@ The design does not mask the following upsets:
 - upsets of the device's configuration memory, which the customer's
   requirements do not address and this image does not scrub.
 
-The per-copy distributed RAMs and the commit-order queue's block RAMs are not
-under ``u_copy<k>`` instances and are not placed in the regions.
+The commit-order queue's three block RAMs are placed by the placer and not
+in the regions. The per-copy distributed RAMs are placed in the regions only
+where their names match the floorplan's list (section 3).
 
 7 Fault injection
 =================
@@ -844,7 +882,12 @@ but a renamed register within a class that still has others drops out of the
 list unnoticed. The classes are given in the next table with the flips made
 on the RTL of commit 595418b. For the first three rows these are the samples
 of the short list, because their full-list lines were last run on earlier
-RTL, and the other rows give the full list.
+RTL, and the other rows give the full list. The netlist of commit d18e438
+holds 45 groups more than that of 595418b (section 2.2). Of these, the
+lookup addresses were flipped by the full list's ``regs_ingress`` line at
+commit 1c02b9d (3,729 flips, all masked), and the read engine's ``u_arb``
+and ``u_addr`` by no full-list line, because ``regs_egress`` last ran at
+commit 83f2760.
 
 .. list-table::
    :header-rows: 1
@@ -914,8 +957,11 @@ The campaign does not flip the following:
 - the three power-on copies (``psw_por``), which are outside ``psw_core``;
 - entries of the per-copy distributed RAMs (pending commits and their
   addresses, admission records);
-- the registers kept once of section 5 that are not protected (descriptor
-  decoder pipeline, statistics pre-counters and event flags, held host
-  commands, clock multiplexer gates) and frame data registers;
+- the clock multiplexer copies (``psw_clkmux_copy``), which are outside
+  ``psw_core`` and are flipped in their unit bench (``make clkmux-test``);
+- the registers of section 5 that are not protected (descriptor decoder ECC
+  event flags, statistics pre-counters and event flags, held host commands,
+  register unit flops, the transmit MAC's word buffer) and frame data
+  registers;
 - combinational nets, so a transient in a shared next state or a voter is not
   modelled.
