@@ -641,14 +641,19 @@ cycles between ticks, so the ring pass time in the table below holds while
 every walk ends within one tick period.
 
 The FIFO-type RAMs (receive FIFOs, transmit FIFOs, realigner receive buffer,
-descriptor RAMs) have no agent. Every word of such a RAM is written by traffic
-before it is read, and a word is read at most once after each write, so an upset
-in a word that holds no data is overwritten before it can be read, and a word
-that holds data stays there for at most the time to drain its FIFO (131 us for
-a full ring's descriptors at line rate). This is an interpretation of the
-requirements' rule that every word is rewritten once per 100 ms. A FIFO word
-that traffic does not reach (an idle port) is not rewritten at all, and an
-upset in it is never read.
+descriptor RAMs and the three copies of the commit-order queue) have no
+agent. Every word of such a RAM is written by traffic before it is read, and a
+word is read at most once after each write, so an upset in a word that holds
+no data is overwritten before it can be read, and a word that holds data stays
+there for at most the time to drain its FIFO (131 us for a full ring's
+descriptors at line rate). This is an interpretation of the requirements' rule
+that every word is rewritten once per 100 ms. A FIFO word that traffic does
+not reach (an idle port) is not rewritten at all, and an upset in it is never
+read. The commit-order queue is shared by all ports, so traffic on any port
+rewrites all 256 words of every copy, within 0.4 ms at full load. Its three
+code words are voted ahead of one decoder, which outvotes an error of any
+weight in one copy, so the queue has no ECC_LOG number (radiation document,
+section 4.1).
 
 The register domain sends ``scrub_tick`` once every 546 register cycles
 (``SCRUB_PERIOD`` of ``psw_regs``), which is 10.92 us or 1,023.75 fabric
