@@ -11,13 +11,13 @@ Alexandrite Payload Switch: Floorplan
 ========
 
 The image is placed on the LFE5U-85F (126 tile columns, 95 rows) by
-nextpnr-ecp5 with ``flow/floorplan.py`` run before placement. The script
-fixes three things and leaves the rest to the timing-driven placer: the
-columns of the three copies of every triplicated register, the sites of the
-64 egress ring block RAMs, and the block beside its pins in which each
-port's copy cells are placed. The pins themselves are fixed by the pin and
-bank plan (doc/pinout.rst): ports 0 to 3 on the left edge, ports 4 to 7 on
-the right, the references, host and alarms on the top edge.
+nextpnr-ecp5 with ``flow/floorplan.py`` run before placement. The script fixes
+three things and leaves the rest to the timing-driven placer: the columns of
+the three copies of every triplicated register, the sites of the 64 egress
+ring block RAMs, and the block beside its pins in which each port's copy cells
+are placed. The pins themselves are fixed by the pin and bank plan: ports 0 to
+3 on the left edge, ports 4 to 7 on the right, the references, host and alarms
+on the top edge.
 
 The placer puts the units where their nets pull them. In the placement of
 commit d8e139e, seed 1, the middle 80 % of each unit's cells lay as given in
@@ -40,13 +40,13 @@ the next table (tile columns from the left, rows from the top).
 ==============
 
 Region *k* is every tile column *x* with *x* mod 6 = 2 *k*, rows 2 to 92, so
-the three copies' columns interleave with one free column between
-neighbours. Every cell under an instance named ``u_copy<k>`` is constrained
-to region *k* (doc/radiation.rst, section 3). The placement runs twice. A
-first placement without the regions gives each copy cell the spot where its
-nets pull it, and the second binds every copy cell at the nearest legal
-place in its region to that spot, before the placer places the rest of the
-netlist around them. The columns of each region are given in the next table.
+the three copies' columns interleave with one free column between neighbours.
+Every cell under an instance named ``u_copy<k>`` is constrained to region *k*
+(the radiation document, section 3). The placement runs twice. A first
+placement without the regions gives each copy cell the spot where its nets
+pull it, and the second binds every copy cell at the nearest legal place in
+its region to that spot, before the placer places the rest of the netlist
+around them. The columns of each region are given in the next table.
 
 .. table::
 
@@ -58,21 +58,24 @@ netlist around them. The columns of each region are given in the next table.
    2       6n + 4, from 4 to 124         21
    ======  ============================  =======
 
-The distributed RAMs held once per copy are copy cells as well: any under a
-``u_copy<k>`` instance, the pending commits of the commit queue
-(``u_commit.g_pend[k]``) and the record banks of the egress queue manager
-(``u_qm.g_copy[k]``), 84 DPR16X4 per copy. nextpnr-ecp5 packs a DPR16X4
-into seven cells that must share one tile: four RAM LUTs in slices A and B,
-and the write port (RAMW) with two reserved LUTs in slice C. A tile
+The distributed RAMs held once per copy are copy cells as well. The script
+finds them by name (``LUTRAM_COPIES``): any under a ``u_copy<k>`` instance,
+the pending commits and their addresses in the commit unit
+(``u_commit.g_pend[k].u_ram`` and ``u_commit.g_pend[k].u_mac``) and the record
+banks of the egress queue manager (``u_qm.g_copy[k]``). The netlist of commit
+d18e438 holds 113 DPR16X4 per copy in them (4, 29 and 80). nextpnr-ecp5 packs
+a DPR16X4 into seven cells that must share one tile: four RAM LUTs in slices A
+and B, and the write port (RAMW) with two reserved LUTs in slice C. A tile
 therefore holds one distributed RAM, and its slice D is left to other logic.
-Each RAM is bound whole at the nearest tile of its copy's columns whose
-slices A to C are free, measured from its first-placement spot, before the
-single copy cells are bound. The distributed RAMs kept once (the FIFO output
-slots, the realigner queue, the error log and the ingress address stores)
-are placed by the placer. On a placement of commit 595418b, seed 1, the
-RAMs moved 1.83 tiles on average from their first-placement spots, and the
-region check passed with 1,764 RAM cells, 588 per copy, among 29,020 copy
-cells (runs/lutram_regions.md).
+Each RAM is bound whole at the nearest tile of its copy's columns whose slices
+A to C are free, measured from its first-placement spot, before the single
+copy cells are bound. The distributed RAMs kept once (the FIFO output slots,
+the realigner queue, the error log and the fill's two address RAMs) are placed
+by the placer. On a placement of commit 595418b, seed 1, whose netlist held 84
+DPR16X4 per copy before the address RAMs were added, the RAMs moved 1.83 tiles
+on average from their first-placement spots, and the region check passed with
+1,764 RAM cells, 588 per copy, among 29,020 copy cells
+(runs/lutram_regions.md).
 
 Constraining the copy cells to their regions and leaving them to the placer
 was tried three times and never legalised in reasonable time, and binding
@@ -85,9 +88,9 @@ every clock slower (runs/pnr_full_3.md, runs/pnr_full_4.md section 1).
 The pins of two ports share one band of rows at one edge. Each port's copy
 cells are bound within a block of 24 columns beside its band, at the nearest
 legal place in their region to their first-placement spot moved into the
-block. The MACs, FIFOs and other logic of the port gather around them, so
-the nets that cross the die to the ingress and egress are the registered
-signals of the unit interface (doc/units.rst, section 3). The blocks are
+block. The MACs, FIFOs and other logic of the port gather around them, so the
+nets that cross the die to the ingress and egress are the registered signals
+of the unit interface (the unit interface chapter, section 3). The blocks are
 given in the next table.
 
 .. table::
