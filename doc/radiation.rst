@@ -371,17 +371,17 @@ bits, 75 of them in the register map's 14 groups, and every flip was masked.
 The groups with ``SHARE`` set are those of the ingress unit (fill, commit,
 packer, staging scrub agent and forwarding table), the egress unit (queue
 manager, descriptor FIFOs, descriptor decoder, the ring port B engine's read
-pipeline and scrub state ``u_state``, and the transmit readers), the receive and transmit MAC state machines of every port
-(``u_ctl``), the asynchronous FIFOs of every port, and the control unit's
-groups marked shared in the table below. An upset
-flop in these groups is masked as in the other groups: the voter of copy 0
-outvotes it, and the shared next state rewrites it on the next clock. A
-transient in the shared next-state logic or in the voter of copy 0 is loaded
-by all three copies and is not masked. This is the price of fitting the
+pipeline and scrub state ``u_state``, and the transmit readers), the receive
+and transmit MAC state machines of every port (``u_ctl``), the asynchronous
+FIFOs of every port, and the control unit's groups marked shared in the table
+below. An upset flop in these groups is masked as in the other groups: the
+voter of copy 0 outvotes it, and the shared next state rewrites it on the next
+clock. A transient in the shared next-state logic or in the voter of copy 0 is
+loaded by all three copies and is not masked. This is the price of fitting the
 device. With a next state per copy in every group, the image needed 85,511
 logic cells of the 83,640 and its placement did not legalise
-(``runs/pnr_full_1.md``), and the shared form takes out about a quarter of
-the logic (``runs/synth_full_2.md``).
+(``runs/pnr_full_1.md``), and the shared form takes out about a quarter of the
+logic (``runs/synth_full_2.md``).
 
 A group with ``SHARE`` set must load only signals that are equal in all three
 copies or voted, because the inputs of copy 0 feed all three. The fabric side
@@ -561,8 +561,8 @@ are placed the same way.
 
 The per-copy distributed RAMs sit in generate loops rather than under
 ``u_copy<k>``, so ``flow/floorplan.py`` finds them by name
-(``LUTRAM_COPIES``): any RAM under ``u_copy<k>``, the pending commits and
-their addresses of the commit unit (``u_commit.g_pend[k].u_ram`` and
+(``LUTRAM_COPIES``): any RAM under ``u_copy<k>``, the commit unit's pending
+commits and their addresses (``u_commit.g_pend[k].u_ram`` and
 ``u_commit.g_pend[k].u_mac``) and the admission record banks of the queue
 manager (``u_qm.g_copy[k]``). The netlist of commit d18e438 holds 113
 DPR16X4 per copy in them (4, 29 and 80). nextpnr-ecp5 packs a DPR16X4 into
@@ -883,11 +883,11 @@ list unnoticed. The classes are given in the next table with the flips made
 on the RTL of commit 595418b. For the first three rows these are the samples
 of the short list, because their full-list lines were last run on earlier
 RTL, and the other rows give the full list. The netlist of commit d18e438
-holds 45 groups more than that of 595418b (section 2.2). Of these, the
-lookup addresses were flipped by the full list's ``regs_ingress`` line at
+holds 45 groups more than that of 595418b (section 2.2). Among them are the
+lookup addresses, which the full list's ``regs_ingress`` line flipped at
 commit 1c02b9d (3,729 flips, all masked), and the read engine's ``u_arb``
-and ``u_addr`` by no full-list line, because ``regs_egress`` last ran at
-commit 83f2760.
+and ``u_addr``, which no full-list line has flipped, because
+``regs_egress`` last ran at commit 83f2760.
 
 .. list-table::
    :header-rows: 1
