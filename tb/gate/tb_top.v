@@ -57,6 +57,16 @@ module tb_top (
     output wire         fab_held,
     output wire         tx_held,
 
+    output wire         probe_scrub_tick,
+    output wire [8:0]   probe_table_set,
+    output wire [9:0]   probe_staging_addr,
+    output wire [9:0]   probe_ring_addr,
+    output wire         probe_stats_step,
+    output wire [7:0]   probe_stats_addr,
+    output wire         probe_scan_load,
+    output wire [6:0]   probe_scan_index,
+    output wire [13:0]  probe_scan_value,
+
     input  wire         force_fab_rst,
     input  wire         force_tx_rst,
     input  wire         force_reg_rst,
@@ -129,6 +139,12 @@ module tb_top (
 
     // The gate core has no net to force, so a test that forces a domain reset
     // is refused rather than compared.
+    // The scrub and scanner probes serve tests that the gate run does not
+    // make, so they read zero.
+    assign {probe_scrub_tick, probe_table_set, probe_staging_addr, probe_ring_addr,
+            probe_stats_step, probe_stats_addr, probe_scan_load, probe_scan_index,
+            probe_scan_value} = 61'd0;
+
     assign gate_forced = force_fab_rst | force_tx_rst | force_reg_rst | (|force_rx_rst);
 
     // every copy of every domain reset released in the RTL
