@@ -46,10 +46,22 @@ def copy_of(name):
 
 
 # Distributed RAMs held once per copy. Those outside a u_copy<k> instance
-# are named by the index of their generate loop.
+# are named by the index of their generate loop. Every other distributed RAM
+# must be on the list of RAMs kept once, so that a new per-copy RAM under
+# another name stops the flow instead of being placed anywhere.
 LUTRAM_COPIES = (r"(?:^|\.)u_copy([012])\.",
                  r"(?:^|\.)u_commit\.g_pend\[([012])\]\.u_(?:ram|mac)\.",
                  r"(?:^|\.)u_qm\.g_copy\[([012])\]\.g_bank\[\d\]\.")
+LUTRAM_ONCE = (
+    (r"u_core\.g_port\[[0-7]\]\.u_port\.u_(?:rx|tx)fifo\.slot",
+     "FIFO output slots, frame data under the FCS"),
+    (r"u_core\.u_realign\.queue_(?:data|sec)",
+     "realigner queue, frame data under the FCS and its corrected-read flag"),
+    (r"u_core\.u_ctrl\.u_ecclog\.log",
+     "error log counts, an upset spoils one diagnostic count"),
+    (r"u_core\.u_ingress\.u_fill\.u_addr_(?:high|low)\.mem",
+     "fill address halves, held once (known issue)"),
+)
 LUTRAM_PART = re.compile(r"(.*)\$(DPRAM_COMB[0-3]|RAMW_BLOCK[01]|RAMW_SLICE)$")
 
 
@@ -61,17 +73,27 @@ def lutram_of(name):
         match = re.search(pattern, name)
         if match:
             return int(match.group(1)), part.group(1), part.group(2)
-    return None
+    for pattern, _ in LUTRAM_ONCE:
+        if re.fullmatch(pattern + r"\.\d+\.\d+", part.group(1)):
+            return None, part.group(1), part.group(2)
+    raise RuntimeError("floorplan: distributed RAM %s is neither a copy nor on the list "
+                       "of RAMs kept once" % part.group(1))
 
 
 region_of = {}
 lutrams = {}
+lutrams_once = set()
 cells = {}
 for name, cell in ctx.cells:
     cells[name] = cell
     lutram = lutram_of(name)
+    if lutram is None and cell.type == "TRELLIS_RAMW":
+        raise RuntimeError("floorplan: distributed RAM cell without a known part name: %s" % name)
     if lutram:
         copy, base, part = lutram
+        if copy is None:
+            lutrams_once.add(base)
+            continue
         lutrams.setdefault(base, (copy, {}))[1][part] = name
         region_for(copy)
         continue
@@ -79,6 +101,8 @@ for name, cell in ctx.cells:
     if copy is None:
         continue
     region_of[name] = region_for(copy)
+print("floorplan: %d distributed RAM copies and %d distributed RAMs kept once"
+      % (len(lutrams), len(lutrams_once)))
 
 out = os.environ.get("PSW_REGIONS")
 if out:
