@@ -458,13 +458,23 @@ in ``runs/coverage.md``), unless the full-length list
        present check passes the same placement with the RAM under another
        name.
      - medium
-     - Open. Proposed: the floorplan and the check fail on a distributed RAM
-       that is neither matched as a copy nor named in a list of the RAMs
-       kept once (FIFO output slots, realigner queue, error log, the fill's
-       address stores), and ``make regions-check-test`` gets a per-copy RAM
-       under an unlisted name. The ``u_mac`` copies are now matched, but no
-       placement has been made with them.
-     - Not written. ``make regions-check-test`` has no such case.
+     - The floorplan and the check fail on a distributed RAM that is
+       neither matched as a copy nor on a list of the RAMs kept once (FIFO
+       output slots, realigner queue, error log, the fill's address halves),
+       each with its reason, and on a RAM cell with an unknown part name.
+       The two files hold the same lists. Every one of the 548 DPR16X4 of
+       the netlist of 2a4f1a3 is a copy (113 per copy, ``u_mac`` included)
+       or listed. No placement has been made with the ``u_mac`` copies.
+     - ``make regions-check-test``: three per-copy RAMs under an unlisted
+       name in the columns of copy 0
+       (``tests/cases/region_check/placement_unlisted_ram.csv``, passed by
+       the former check), a renamed RAM cell and a RAM without all seven
+       cells are refused, the two lists are compared, and the floorplan,
+       run in nextpnr on a two-RAM netlist, stops on an unlisted RAM.
+       ``check_regions.py --netlist`` and the floorplan's scan of the
+       packed image, both on the netlist of 2a4f1a3
+       (``runs/lutram_regions.md`` section 6). Not run: the check on a
+       routed placement with the ``u_mac`` copies.
    * - D5
      - The fix of D1 kept one word free. Both readies are formed from the
        state of the cycle before, so two writes in a row behind the last set

@@ -272,11 +272,14 @@ The following points are stated so that they can be judged:
   on a placement of 595418b with them (runs/lutram_regions.md), but no
   placement with them has been routed, and the region check of every routed
   run in the records predates them.
-- The floorplan and the region check find the distributed RAM copies outside
-  ``u_copy<k>`` instances by the names of two generate loops
-  (``u_commit.g_pend[k]``, ``u_qm.g_copy[k]``). A new per-copy RAM under
-  another name is neither bound nor counted as a copy. The check refuses
-  unequal or zero counts of the listed RAMs, but cannot see an unlisted one.
+- The floorplan and the region check class every distributed RAM by its
+  name. The copies outside ``u_copy<k>`` instances are found by the names of
+  two generate loops (``u_commit.g_pend[k]``, ``u_qm.g_copy[k]``), and the
+  RAMs kept once by a list of four entries. An unlisted RAM stops the
+  floorplan and fails the check (``runs/lutram_regions.md`` section 6), so
+  a new RAM needs an entry in both files. A per-copy RAM named like a RAM
+  kept once, or a RAM put on the list that should be triplicated, still
+  passes, because the names do not show the design's intent.
 - Upsets of the FPGA's configuration memory are outside this design.
 - The staging scrub agent takes its RAM port only while the packer is idle.
   At line rate on every port (64-byte and mixed frames) and with seven ports

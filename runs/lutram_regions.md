@@ -141,3 +141,68 @@ placement was stopped with 12,873 arcs left after 4,135 s.
   in section 4.
 - The spread of the estimates between placements was not measured on more
   seeds, so the drop of section 4 is not traced to a cause.
+
+## 6 Every distributed RAM classed, commit 2a4f1a3
+
+The floorplan and the region check found the per-copy RAMs by name and took
+every other distributed RAM as kept once, so a per-copy RAM under a new name
+was neither bound nor counted. Both now class each RAM as a copy, as one of a
+short list of RAMs kept once (each with its reason), or as unlisted, and an
+unlisted RAM stops the floorplan and fails the check. A TRELLIS_RAMW cell
+without one of the seven part names, and in the check a RAM without all
+seven cells, fail as well. `check_regions.py --netlist` classes the RAMs of
+a Yosys netlist the same way.
+
+`make synth` on the RTL of 2a4f1a3 (the same RTL as d18e438, Yosys 0.69)
+gave 548 DPR16X4, and the scan of `build/flow/psw_top.json` classed all of
+them:
+
+    check_regions:  113 DPR16X4 copy 0
+    check_regions:  113 DPR16X4 copy 1
+    check_regions:  113 DPR16X4 copy 2
+    check_regions:  128 DPR16X4 kept once, FIFO output slots, frame data under the FCS
+    check_regions:   24 DPR16X4 kept once, error log counts, an upset spoils one diagnostic count
+    check_regions:   24 DPR16X4 kept once, fill address halves, held once (known issue)
+    check_regions:   33 DPR16X4 kept once, realigner queue, frame data under the FCS and its corrected-read flag
+    check_regions: PASS: 548 distributed RAMs in build/flow/psw_top.json, every one a copy or kept once
+
+The RAM instances of that netlist are given in the next table.
+
+| RAM instance                                         | DPR16X4 each | Instances | Class          |
+|------------------------------------------------------|--------------|-----------|----------------|
+| `u_ingress.u_commit.g_pend[k].u_ram`                 | 4            | 3         | copy k         |
+| `u_ingress.u_commit.g_pend[k].u_mac`                 | 29           | 3         | copy k         |
+| `u_egress.u_qm.g_copy[k].g_bank[p].store`            | 10           | 24        | copy k         |
+| `g_port[p].u_port.u_rxfifo.slot`                     | 8            | 8         | kept once      |
+| `g_port[p].u_port.u_txfifo.slot`                     | 8            | 8         | kept once      |
+| `u_realign.queue_data`                               | 32           | 1         | kept once      |
+| `u_realign.queue_sec`                                | 1            | 1         | kept once      |
+| `u_ctrl.u_ecclog.log`                                | 24           | 1         | kept once      |
+| `u_ingress.u_fill.u_addr_high`                       | 16           | 1         | kept once      |
+| `u_ingress.u_fill.u_addr_low`                        | 8            | 1         | kept once      |
+
+No RAM lies under a `u_copy<k>` instance. Before and after the change, on
+the test placement of `make regions-check-test` with three per-copy RAMs
+under an unlisted name (`g_mac[k].u_ram`), all in the columns of copy 0:
+
+    before: check_regions: PASS: 48 TMR cells in 3 regions of 6 rectangles, regions disjoint; 42 of them distributed RAM cells, 14 per copy (28 other distributed RAM cells)
+    after:  check_regions: FAIL: 3 distributed RAMs neither copies nor kept once, first u_core.u_ingress.u_commit.g_mac[0].u_ram.mem.0.0
+
+The floorplan was run in nextpnr-ecp5 on a netlist of two RAMs
+(`tests/cases/region_check/lutram_pair.v`, renamed as in the image). With a
+listed RAM and a copy it printed its count line and went on, and with an
+unlisted RAM it stopped:
+
+    floorplan: 1 distributed RAM copies and 1 distributed RAMs kept once
+    floorplan: distributed RAM u_core.u_ingress.u_commit.g_mac[1].u_ram.mem.0.0 is neither a copy nor on the list of RAMs kept once
+
+On the whole image, nextpnr-ecp5 0.11.1 packed `build/flow/psw_top.json`
+with the options of `make pnr` (seed 1) and ran the floorplan without a prior
+placement, so it stopped after its RAM scan, at the first step that needs
+one. It classed the same 548 RAMs:
+
+    floorplan: 339 distributed RAM copies and 209 distributed RAMs kept once
+    RuntimeError: floorplan: PSW_PRIOR names no prior placement
+
+Not run: a placement of this netlist with the new floorplan, and the new
+check on a routed placement of it.
