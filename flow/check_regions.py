@@ -72,7 +72,7 @@ def scan_netlist(path):
 
     def walk(module, prefix):
         for name, cell in modules[module].get("cells", {}).items():
-            if cell["type"] in ("TRELLIS_DPR16X4", "DPR16X4C", "SPR16X4C"):
+            if cell["type"].split("\\")[-1] in ("TRELLIS_DPR16X4", "DPR16X4C", "SPR16X4C"):
                 found.append(prefix + name)
             elif cell["type"] in modules and modules[cell["type"]].get("cells"):
                 walk(cell["type"], prefix + name + ".")
@@ -170,7 +170,7 @@ outside = []
 lutram_cells = [0, 0, 0]
 other_lutram_cells = 0
 lutram_parts = {}
-unlisted = []
+unlisted = set()
 width = max(int(c["x"]) for c in cells) + 1
 height = max(int(c["y"]) for c in cells) + 1
 for c in cells:
@@ -186,8 +186,8 @@ for c in cells:
             lutram_cells[copy] += 1
         elif lutram_class(base):
             other_lutram_cells += 1
-        elif part.group(1) == "DPRAM_COMB0":
-            unlisted.append(base)
+        else:
+            unlisted.add(base)
     if copy is None:
         continue
     x, y = int(c["x"]), int(c["y"])
@@ -220,7 +220,7 @@ if checked == 0:
     fail("no TMR cells found in the placement")
 if unlisted:
     fail("%d distributed RAMs neither copies nor kept once, first %s"
-         % (len(unlisted), unlisted[0]))
+         % (len(unlisted), sorted(unlisted)[0]))
 partial = sorted(base for base, parts in lutram_parts.items() if len(parts) != LUTRAM_PARTS)
 if partial:
     fail("%d distributed RAMs without all seven cells, first %s" % (len(partial), partial[0]))
