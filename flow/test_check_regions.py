@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# test_check_regions.py  Region check against good and broken placements
+# test_check_regions.py  Region check and floorplan RAM scan on test cases
 # ============================================================================
 # usage: test_check_regions.py CASEDIR WORKDIR
 
