@@ -204,5 +204,14 @@ one. It classed the same 548 RAMs:
     floorplan: 339 distributed RAM copies and 209 distributed RAMs kept once
     RuntimeError: floorplan: PSW_PRIOR names no prior placement
 
+The check of commit 94162e5 was also run on the prior placement of seed 1
+that `flow/release.sh` made of the same RTL (its synthesis inputs hash equal
+to that of 2a4f1a3), placed without regions by the former floorplan. Its
+548 RAMs carried the seven part names, were all classed and complete, and
+the three copy counts were equal, so the check went on to the regions and
+failed there, as a placement without regions must:
+
+    check_regions: FAIL: 28317 of 33978 TMR cells outside their regions
+
 Not run: a placement of this netlist with the new floorplan, and the new
 check on a routed placement of it.
