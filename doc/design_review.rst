@@ -464,7 +464,7 @@ in ``runs/coverage.md``), unless the full-length list
        each with its reason, and on a RAM cell with an unknown part name.
        The two files hold the same lists. Every one of the 548 DPR16X4 of
        the netlist of 2a4f1a3 is a copy (113 per copy, ``u_mac`` included)
-       or listed. No placement has been made with the ``u_mac`` copies.
+       or listed.
      - ``make regions-check-test``: three per-copy RAMs under an unlisted
        name in the columns of copy 0
        (``tests/cases/region_check/placement_unlisted_ram.csv``, passed by
@@ -472,9 +472,10 @@ in ``runs/coverage.md``), unless the full-length list
        cells are refused, the two lists are compared, and the floorplan,
        run in nextpnr on a two-RAM netlist, stops on an unlisted RAM.
        ``check_regions.py --netlist`` and the floorplan's scan of the
-       packed image, both on the netlist of 2a4f1a3
-       (``runs/lutram_regions.md`` section 6). Not run: the check on a
-       routed placement with the ``u_mac`` copies.
+       packed image, both on the netlist of 2a4f1a3, and the new check on
+       a placement of seed 1 of the same RTL, which passed with the
+       ``u_mac`` copies in their columns (``runs/lutram_regions.md``
+       section 6). Not run: the check on that placement after routing.
    * - D5
      - The fix of D1 kept one word free. Both readies are formed from the
        state of the cycle before, so two writes in a row behind the last set

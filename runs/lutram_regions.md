@@ -213,5 +213,16 @@ failed there, as a placement without regions must:
 
     check_regions: FAIL: 28317 of 33978 TMR cells outside their regions
 
-Not run: a placement of this netlist with the new floorplan, and the new
-check on a routed placement of it.
+The placement of seed 1 that followed, made with the floorplan of the
+release checkout, was dumped from its `placed.json` with
+flow/prior_placement.py before routing and passed the new check. It is the
+first placement with the `g_pend[k].u_mac` copies bound:
+
+    check_regions: PASS: 33978 TMR cells in 3 regions of 62 rectangles, regions disjoint; 2373 of them distributed RAM cells, 791 per copy (1463 cells of RAMs kept once)
+
+The 2,373 RAM cells are the seven cells of each of the 339 copies, and the
+1,463 those of the 209 RAMs kept once.
+
+Not run: a placement with the floorplan of this commit (its RAM scan only
+ran, above), and the check on the routed placement, which routing does not
+move.
