@@ -537,3 +537,38 @@ that a wrong head address would be caught. `make fault-plant` on the same
 build ended `10 passed, 0 failed` with plant_lookup_head failing as listed,
 and `make fault-short` ended `11 passed, 0 failed`. The other lines of the
 full list were not run at this commit.
+
+## 10 Synchronizer flips on the merged RTL
+
+CI on a fresh clone of d18e438 failed one line of the short list. The
+`flops_sample` line (`+kind=stage,sync,cross,queue,single +seed=50`) ended
+with two counter errors and no frame error:
+
+```
+[1193.916 us] ERROR counter tx_frames of port 6 reads 121, model 119
+[1195.796 us] ERROR counter tx_bytes of port 6 reads 84342, model 82218
+summary flop flips             injected   821  masked   821  reported     0  unread    2  failed    0
+```
+
+The same line passed on the branch that added it (595418b with the new
+flop classes) and on the transmit-ready and lookup branches before their
+merge. The classes were then run alone with the same seed on the build of
+d18e438:
+
+| Run | Flips planned | Result |
+|---|---|---|
+| `+kind=single` | | pass |
+| `+kind=sync` | 524 | fail: port 2 tx_frames 28 against 26, tx_bytes 13,084 against 11,238 |
+| `+kind=cross`, `+kind=stage`, `+kind=queue` | | pass |
+| `+kind=sync +unit=g_port` | 448 | fail, as `+kind=sync` |
+| `+kind=sync +unit=u_ctrl` | 92 | pass |
+| `+kind=sync +unit=g_port[2]` | 56 | pass |
+| `+kind=sync` on u_ctrl.u_stats, u_regs, u_ecclog, u_sup, u_rst alone | 4 to 46 | pass |
+
+The flip times move with the set of targets, so a run of one port alone
+does not repeat the failing cycle. The excess is two whole frames of
+plausible length in the transmit counters, with every frame on the wire
+accepted by the scoreboard, which points at the transmit frame reports
+(the report toggle into the fabric clock) or at the FIFO pointer
+synchronizers under the transmit MAC's fetch made a cycle ahead. The cause
+is not traced, and `flops_sample` is a listed known miss.
