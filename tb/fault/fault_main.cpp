@@ -41,6 +41,7 @@ struct Config {
     double   load = 0.5;        // offered load of each port in the register runs
     bool     plant = false;
     bool     verbose = false;
+    unsigned flips = 0;         // stop after this many register flips, all when 0
 };
 
 bool plus_arg(int argc, char** argv, const char* name, std::string& value)
@@ -287,7 +288,10 @@ void run_registers(Harness& h, const Config& config, Tally& tally, Tally& resets
     std::deque<Done> recent;
     unsigned errors = tb::error_count();
     Time period = fabric_period(b);
+    unsigned planned = 0;
     for (const Flip& flip : flips) {
+        if (config.flips && planned++ == config.flips)
+            break;
         Tally& target = flip.group->reset ? resets : tally;
         if (flip.from >= 0) {
             const uint8_t* data = flip.group->copy[flip.copy];
@@ -351,6 +355,15 @@ void run_registers(Harness& h, const Config& config, Tally& tally, Tally& resets
                       flip.copy, first.c_str());
                 ok = false;
             }
+        } else if (!b.sim->run_until([&h] { return all_agree(h.t); }, 60 * kUs)) {
+            // A flip moves on into the flops behind it (a synchronizer's meta
+            // into its sync stage, then into a voted register), so the next
+            // flip waits until every group agrees. Otherwise it can hit the
+            // same path in another copy a cycle later, which is two upsets.
+            all_agree(h.t, &first);
+            error("after the flip of %s.u_copy%u bit %u, %s does not settle", group->name.c_str(),
+                  flip.copy, flip.bit, first.c_str());
+            ok = false;
         }
         b.sim->run_for(Time(1 + h.rng() % 4) * period);
 
@@ -904,6 +917,8 @@ int main(int argc, char** argv)
         config.positions = unsigned(std::atoi(value.c_str()));
     config.plant   = plus_arg(argc, argv, "plant", value) && value == "1";
     config.verbose = plus_arg(argc, argv, "verbose", value) && value == "1";
+    if (plus_arg(argc, argv, "flips", value))
+        config.flips = unsigned(std::atoi(value.c_str()));
     options.test   = config.test;
 
     const char* known[] = {"enumerate", "regs_sample", "regs_full", "ram_single", "ram_double",
