@@ -179,19 +179,18 @@ table.
        stops two words short, and at 08595b2 the full line masked all 640
        flips and the ``txf_ready`` flops alone all 320.
      - runs/fault_injection.md, section 8.5
-   * - flops_sample of the short fault list (seed 50), a known miss in
-       tests/cases/fault_known_misses.txt
-     - On the merged RTL of commit d18e438 the run ends with port 6's
-       tx_frames and tx_bytes two frames above the model (121 against 119,
-       84,342 against 82,218 bytes). The flops of the synchronizer class
-       alone (``+kind=sync``) fail the same way on port 2, and so do the
-       port synchronizers alone (``+unit=g_port``), while the control unit's
-       synchronizers, port 2's alone, and the stage, crossing, queue and
-       single-flop classes alone pass. The scoreboard reported no frame
-       error, only the two counters, so the excess is most likely in the
-       transmit frame reports or their counting. The same list passed on each branch before the merge
-       (595418b with the synchronizer flips added, and on the transmit
-       and lookup changes separately). The cause is not traced.
+   * - flops_sample of the short fault list (seed 50) (fixed)
+     - On the merged RTL of commit d18e438 the run ended with port 6's
+       tx_frames and tx_bytes two frames above the model (121 against 119),
+       and ``+kind=sync`` alone did the same on port 2. The cause was in the
+       testbench, which flipped ``toggle.sync`` of copy 0 one fabric cycle
+       after ``toggle.meta`` of copy 2, while that first upset still sat in
+       copy 2's sync flop. Two copies of the report toggle's late flop were
+       then wrong at once, the vote made two report events and the previous
+       frame's report was counted twice. The frames on the wire were right.
+       The next flip now waits until every group agrees, and at 139744d both
+       runs pass. Two upsets in two copies of the toggle path within two
+       fabric cycles still add two frames to the transmit counters.
      - runs/fault_injection.md, section 10
    * - ref_loss_stopped, seeds 102 and 107 (fixed)
      - Reference B was selected at power-up when its presence detector came

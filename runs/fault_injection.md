@@ -565,10 +565,80 @@ d18e438:
 | `+kind=sync +unit=g_port[2]` | 56 | pass |
 | `+kind=sync` on u_ctrl.u_stats, u_regs, u_ecclog, u_sup, u_rst alone | 4 to 46 | pass |
 
-The flip times move with the set of targets, so a run of one port alone
-does not repeat the failing cycle. The excess is two whole frames of
-plausible length in the transmit counters, with every frame on the wire
-accepted by the scoreboard, which points at the transmit frame reports
-(the report toggle into the fabric clock) or at the FIFO pointer
-synchronizers under the transmit MAC's fetch made a cycle ahead. The cause
-is not traced, and `flops_sample` is a listed known miss.
+### 10.1 Cause
+
+The testbench put two upsets into two copies of one port's report toggle
+path within one fabric cycle. The next flip followed as soon as the flipped
+group agreed again, but a flip of `toggle.meta` of copy 2 agrees after one
+edge while its value sits in `toggle.sync` of copy 2 for the next cycle.
+When the one-cycle wait was drawn there, it ended just short of that next
+edge, because the fabric period is rounded down to whole picoseconds, and
+the flip of `toggle.sync` of copy 0 came before the edge, so the `toggle late` bit of `u_fab_state` was
+loaded wrong in copies 0 and 2 at once and the vote passed it on. The vote
+then differed from `toggle seen` for two cycles, each a report event, and
+the held report of the previous frame was counted twice. The RTL behaved as
+triplication allows, since this is two upsets and not one.
+
+The failing flip was found with a new option, `+flips=N`, which stops the
+campaign after the first N planned flips. With seed 50 the first 558 flips
+pass and the first 559 fail. Flip 559 is the `toggle.sync` flip of port 6:
+
+```
+flip g_port[6].u_port.toggle.meta.u_copy2 bit 0 at cycle 69350, 739.721 us
+flip g_port[6].u_port.toggle.sync.u_copy0 bit 0 at cycle 69351, 739.732 us
+```
+
+Each failing run steps once per port from the last `toggle.meta` flip to
+the first `toggle.sync` flip, and of these 16 steps exactly one in each run
+came one cycle apart (the others took two to four cycles). In `+kind=sync` it was port 2 (flip 112, and the
+first 112 flips fail alone). A temporary print in the testbench, not
+committed, gave the toggle synchronizers and `u_fab_state` (bit 4 toggle
+seen, bit 3 toggle late, copies 0/1/2) at each fabric edge after the flip of
+port 6:
+
+| Cycle | `toggle.sync` | `u_fab_state` | Voted late, seen | Report event |
+|---|---|---|---|---|
+| 69351 | 1/1/0 | 18/18/18 | 1, 1 | no |
+| 69352 | 1/1/1 | 10/18/10 | 0, 1 | yes |
+| 69353 | 1/1/1 | 8/8/8 | 1, 0 | yes |
+| 69354 | 1/1/1 | 18/18/18 | 1, 1 | no |
+
+The wire was right. The prefix runs of 558 and 559 flips both sent 803
+frames (543,654 bytes) with every frame accepted by the scoreboard, and only
+the counters differed (tx_frames 107 against 105 and tx_bytes 74,375
+against 72,251 on port 6, two frames of 1,062 bytes). The report nets reach
+the statistics and nothing else. The earlier passes depended on the flip
+times, which move with the set of targets and with every change of the
+design's timing, so a subset of the ports did not draw the one-cycle wait at
+that step.
+
+### 10.2 Fix and results
+
+The testbench now waits, after every flip outside the reset classes, until
+every group of the core agrees, and then one to four fabric cycles, as
+after a reset flop flip. A flip thus leaves the synchronizer and the voted
+register behind it before the next flip lands. An upset that keeps any
+group divided for 60 us is reported as an error. With that limit cut to one
+picosecond in a temporary build, the check failed on the first synchronizer
+flip as it should:
+
+```
+[51.147 us] ERROR after the flip of g_port[0].u_port.toggle.meta.u_copy0 bit 0, g_port[0].u_port.toggle.sync does not settle
+```
+
+The runs below used the testbench of commit 139744d on the RTL of d18e438,
+unchanged since then, with `+verilator+rand+reset+0`.
+
+| Run | Seed | Before (05f374d) | After (139744d) |
+|---|---|---|---|
+| flops_sample | 50 | 821 + 69 flips, fail (port 6 counters) | 821 + 69 masked, 2 unread, pass, 64 s |
+| `+kind=sync` | 50 | 524 flips, fail (port 2 counters) | 524 masked, pass, 24 s |
+| `+kind=sync +unit=g_port` | 50 | 448 flips, fail | 448 masked, pass, 24 s |
+
+The fix changes only the spacing of the flips. Two upsets in two copies of
+the toggle path within two fabric cycles still add two frames to a port's
+transmit counters, as two upsets in two copies of any voted path can. The
+binary of these runs was built from the Verilator output of d18e438 with
+only `fault_main.cpp` compiled again, and the short list was run on it
+through `tb/fault/run_fault.py`. `make fault-build` itself, which runs
+Verilator again, was not repeated.
