@@ -635,6 +635,12 @@ unchanged since then, with `+verilator+rand+reset+0`.
 | `+kind=sync` | 50 | 524 flips, fail (port 2 counters) | 524 masked, pass, 24 s |
 | `+kind=sync +unit=g_port` | 50 | 448 flips, fail | 448 masked, pass, 24 s |
 
+On the same binary the short list ended `11 passed, 0 failed` in 4 min 51 s
+on two cores (flops_sample 88 s), and the planted list ended
+`10 passed, 0 failed` with plant_lookup_head failing as listed. No planted
+run was detected through the new settle check, each by its scoreboard or
+counter errors as before.
+
 The fix changes only the spacing of the flips. Two upsets in two copies of
 the toggle path within two fabric cycles still add two frames to a port's
 transmit counters, as two upsets in two copies of any voted path can. The
