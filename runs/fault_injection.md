@@ -573,11 +573,12 @@ group agreed again, but a flip of `toggle.meta` of copy 2 agrees after one
 edge while its value sits in `toggle.sync` of copy 2 for the next cycle.
 When the one-cycle wait was drawn there, it ended just short of that next
 edge, because the fabric period is rounded down to whole picoseconds, and
-the flip of `toggle.sync` of copy 0 came before the edge, so the `toggle late` bit of `u_fab_state` was
-loaded wrong in copies 0 and 2 at once and the vote passed it on. The vote
-then differed from `toggle seen` for two cycles, each a report event, and
-the held report of the previous frame was counted twice. The RTL behaved as
-triplication allows, since this is two upsets and not one.
+the flip of `toggle.sync` of copy 0 came before the edge, so the toggle
+late bit of `u_fab_state` was loaded wrong in copies 0 and 2 at once and
+the vote passed it on. The vote then differed from toggle seen for two
+cycles, each a report event, and the held report of the previous frame was
+counted twice. The RTL behaved as triplication allows, since this is two
+upsets and not one.
 
 The failing flip was found with a new option, `+flips=N`, which stops the
 campaign after the first N planned flips. With seed 50 the first 558 flips
@@ -590,11 +591,11 @@ flip g_port[6].u_port.toggle.sync.u_copy0 bit 0 at cycle 69351, 739.732 us
 
 Each failing run steps once per port from the last `toggle.meta` flip to
 the first `toggle.sync` flip, and of these 16 steps exactly one in each run
-came one cycle apart (the others took two to four cycles). In `+kind=sync` it was port 2 (flip 112, and the
-first 112 flips fail alone). A temporary print in the testbench, not
-committed, gave the toggle synchronizers and `u_fab_state` (bit 4 toggle
-seen, bit 3 toggle late, copies 0/1/2) at each fabric edge after the flip of
-port 6:
+came one cycle apart (the others took two to four cycles). In `+kind=sync`
+it was port 2 (flip 112, and the first 112 flips fail alone). A temporary
+print in the testbench, not committed, gave the toggle synchronizers and
+`u_fab_state` (bit 4 toggle seen, bit 3 toggle late, copies 0/1/2) at each
+fabric edge after the flip of port 6:
 
 | Cycle | `toggle.sync` | `u_fab_state` | Voted late, seen | Report event |
 |---|---|---|---|---|
@@ -604,13 +605,13 @@ port 6:
 | 69354 | 1/1/1 | 18/18/18 | 1, 1 | no |
 
 The wire was right. The prefix runs of 558 and 559 flips both sent 803
-frames (543,654 bytes) with every frame accepted by the scoreboard, and only
-the counters differed (tx_frames 107 against 105 and tx_bytes 74,375
+frames (543,654 bytes) with every frame accepted by the scoreboard, and
+only the counters differed (tx_frames 107 against 105 and tx_bytes 74,375
 against 72,251 on port 6, two frames of 1,062 bytes). The report nets reach
 the statistics and nothing else. The earlier passes depended on the flip
 times, which move with the set of targets and with every change of the
-design's timing, so a subset of the ports did not draw the one-cycle wait at
-that step.
+design's timing, so a subset of the ports did not draw the one-cycle wait
+at that step.
 
 ### 10.2 Fix and results
 
@@ -636,10 +637,10 @@ unchanged since then, with `+verilator+rand+reset+0`.
 | `+kind=sync +unit=g_port` | 50 | 448 flips, fail | 448 masked, pass, 24 s |
 
 On the same binary the short list ended `11 passed, 0 failed` in 4 min 51 s
-on two cores (flops_sample 88 s), and the planted list ended
-`10 passed, 0 failed` with plant_lookup_head failing as listed. No planted
-run was detected through the new settle check, each by its scoreboard or
-counter errors as before.
+on two cores (flops_sample 88 s), and the planted list ended `10 passed, 0
+failed` with plant_lookup_head failing as listed. No planted run was
+detected through the new settle check, each by its scoreboard or counter
+errors as before.
 
 The fix changes only the spacing of the flips. Two upsets in two copies of
 the toggle path within two fabric cycles still add two frames to a port's
