@@ -92,19 +92,23 @@ module psw_afifo #(
     // pointers: {end-word Gray pointer (MARK only), binary write pointer
     // plus one, binary write pointer}
     // mark: full mark
+    // spare: full mark less two
     localparam WS = 11 + MARK;
     localparam WP = PW * (2 + MARK);
 
     wire [3*WS-1:0]   wstate_q;
     wire [3*WP-1:0]   wptr_q;
     wire [3*PW-1:0]   wmark_q;
+    wire [3*PW-1:0]   wspare_q;
     wire [WS-1:0]     wstate_d;
     wire [WP-1:0]     wptr_d;
     wire [PW-1:0]     wmark_d;
+    wire [PW-1:0]     wspare_d;
 
     psw_tmr_reg #(.W(WS),   .SHARE(1)) u_wstate (.clk(wclk), .rst_n(wrst_n), .d({3{wstate_d}}), .q(wstate_q));
     psw_tmr_reg #(.W(WP),   .SHARE(1)) u_wptr   (.clk(wclk), .rst_n(3'b111), .d({3{wptr_d}}),   .q(wptr_q));
     psw_tmr_reg #(.W(PW),   .SHARE(1)) u_wmark  (.clk(wclk), .rst_n(3'b111), .d({3{wmark_d}}),  .q(wmark_q));
+    psw_tmr_reg #(.W(PW),   .SHARE(1)) u_wspare (.clk(wclk), .rst_n(3'b111), .d({3{wspare_d}}), .q(wspare_q));
 
     // Read-side words into the write clock, one synchronizer per copy. The
     // synchronizers are cleared by the voted reset: a pulse of one reset copy
@@ -142,6 +146,7 @@ module psw_afifo #(
         .q          (wstate_q[WS-1:0]),
         .ptr        (wptr_q[WP-1:0]),
         .limit      (wmark_q[PW-1:0]),
+        .spare      (wspare_q[PW-1:0]),
         .rgray      (w_sync[PW-1:0]),
         .ack_now    (w_sync[PW]),
         .w_hold     (w_hold),
@@ -151,6 +156,7 @@ module psw_afifo #(
         .d          (wstate_d),
         .ptr_d      (wptr_d),
         .mark_d     (wmark_d),
+        .spare_d    (wspare_d),
         .ready_next (w_ready_next),
         .run_next   (w_run_next));
 
@@ -486,6 +492,7 @@ module psw_afifo_write #(
     input  wire [11+MARK-1:0]     q,
     input  wire [PW*(2+MARK)-1:0] ptr,
     input  wire [PW-1:0]          limit,
+    input  wire [PW-1:0]          spare,
     input  wire [PW-1:0]          rgray,
     input  wire                   ack_now,
     input  wire                   w_hold,
@@ -495,6 +502,7 @@ module psw_afifo_write #(
     output wire [11+MARK-1:0]     d,
     output wire [PW*(2+MARK)-1:0] ptr_d,
     output wire [PW-1:0]          mark_d,
+    output wire [PW-1:0]          spare_d,
     output wire                   ready_next,
     output wire                   run_next
 );
@@ -587,10 +595,15 @@ module psw_afifo_write #(
     // cycle, and a copy upset high still finds room. With one word short,
     // two writes in a row after the last open copy filled the FIFO to 511
     // words, where its own ready is low and an upset copy lost the word.
-    wire [PW-1:0] wbin_spare = wbin_up + {{PW-2{1'b0}}, 2'd2};
+    // The mark less two is registered beside the mark, so that ready
+    // compares registers only and no adder lies between them and the flop.
+    // Both pointers are compared with it, which covers the two spare words
+    // because the upper pointer is the lower plus one whenever the side is
+    // open.
+    assign spare_d = mark_d - {{PW-2{1'b0}}, 2'd2};
 
-    assign ready_next = w_open_d && !full_hit && !full_up_hit && wbin_step != limit &&
-                        wbin_spare != limit;
+    assign ready_next = w_open_d && !full_hit && !full_up_hit && wbin != spare &&
+                        wbin_up != spare;
     assign run_next   = w_open_d;
 
 endmodule

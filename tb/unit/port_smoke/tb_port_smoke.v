@@ -575,8 +575,9 @@ module tb_port_smoke;
     // high while the FIFO refuses, low while the FIFO takes words only at
     // its two spare words, and while the FIFO is open never low when the
     // FIFO refuses, because a flop upset high would then lose the word
-    integer tx_full_seen = 0;
-    reg     tx_spare_before = 1'b0;
+    integer    tx_full_seen = 0;
+    reg        tx_spare_before = 1'b0;
+    wire [9:0] tx_room = dut.u_txfifo.u_write.limit - dut.u_txfifo.wbin;
 
     always @(posedge clk_fab) begin
         if (dut.tw_skip0) begin
@@ -589,10 +590,7 @@ module tb_port_smoke;
         end else if (!dut.txf_ready && dut.u_txfifo.w_open && !dut.u_txfifo.ready) begin
             fail("txf_ready low while the open transmit FIFO refuses");
         end
-        tx_spare_before <= dut.u_txfifo.u_write.wbin_spare == dut.u_txfifo.u_write.limit ||
-                           dut.u_txfifo.u_write.wbin_step == dut.u_txfifo.u_write.limit ||
-                           dut.u_txfifo.u_write.wbin_up == dut.u_txfifo.u_write.limit ||
-                           dut.u_txfifo.wbin == dut.u_txfifo.u_write.limit;
+        tx_spare_before <= tx_room < 10'd4;
         if (dut.u_txfifo.w_open && dut.u_txfifo.ready && !dut.txf_ready)
             tx_full_seen = 1;
     end
