@@ -58,19 +58,20 @@ the width of one copy.
      - Instance (bits per copy)
      - Content
    * - receive FIFO, each port (``psw_afifo``)
-     - ``u_wstate`` (11), ``u_wptr`` (20), ``u_wmark`` (10), ``u_rstate``
-       (44), ``u_rmark`` (10)
+     - ``u_wstate`` (11), ``u_wptr`` (20), ``u_wmark`` (10), ``u_wspare``
+       (10), ``u_rstate`` (44), ``u_rmark`` (10)
      - write state (settle, run, request, full and full above, staged
        write, acknowledge seen, read pointer seen at zero twice, open),
-       binary write pointer and the one above it, full mark, read state
+       binary write pointer and the one above it, full mark and the mark
+       less two, read state
        (settle, run, request seen, write pointer seen at zero twice, open,
        valid, reads in flight, words in the slots and in flight, filled with
        and without a read, output slot count, head and tail, binary read
        pointer and the one above it), binary write pointer as seen by the
        read side
    * - transmit FIFO, each port (``psw_afifo``)
-     - ``u_wstate`` (12), ``u_wptr`` (30), ``u_wmark`` (10), ``u_rstate``
-       (45), ``u_rmark`` (10)
+     - ``u_wstate`` (12), ``u_wptr`` (30), ``u_wmark`` (10), ``u_wspare``
+       (10), ``u_rstate`` (45), ``u_rmark`` (10)
      - as the receive FIFO, with the end-word mark, the Gray end-word
        pointer and a third read stage
    * - MAC, each port
@@ -501,7 +502,7 @@ output of one copy alone.
      - the votes of the write side's own groups, the write request of the
        port (equal in all copies) and the vote of the three synchronized
        read-side words
-   * - ``u_wmark``
+   * - ``u_wmark``, ``u_wspare``
      - the vote of the three synchronized read pointers, every cycle
    * - ``u_rstate``
      - the votes of the read side's own groups, the pop and hold of the port

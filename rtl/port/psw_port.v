@@ -177,7 +177,7 @@ module psw_port (
     // Ready leaves the port from a flop, loaded with the next cycle's ready
     // of the FIFO or, while skipping, its run flag. The egress is far away,
     // so no logic may follow it. A write also needs the FIFO's own voted
-    // ready, and the flop's ready keeps one word more free than that, so an
+    // ready, and the flop's ready keeps two words more free than that, so an
     // upset of the flop finds room and loses no word.
     always @(posedge clk_fab or negedge fab_rst_v)
         if (!fab_rst_v)
