@@ -65,10 +65,15 @@ The missed targets are given in the next table.
        runs/egress_area.md
    * - T4
      - Port out of context a third above 125 MHz (166 MHz).
-     - Met on seeds 1 to 4 at commit 13e81ce, lowest clock 168.66 MHz
-       (seed 4, clk_fab, 1.6 % to spare), clk_tx 179.60 to 194.17 MHz, with
-       no hold violation reported by nextpnr. At 595418b it was missed on
-       every seed (158.76 to 163.61 MHz). The transmit MAC's pop is a bit of its
+     - Met on seeds 1 to 4 at commit d898c57, lowest clock 170.62 MHz
+       (seed 2, clk_fab, 2.8 % to spare), clk_tx 180.44 to 189.68 MHz, with
+       no hold violation reported by nextpnr. The release merge d18e438
+       missed on seeds 2 and 4 (clk_fab 154.54 and 140.79 MHz), because the
+       two spare words of ``txf_ready`` put an adder and a fourth compare
+       before its flop. The mark less two is now a register of its own, so
+       the flop's cone compares registers only. At 13e81ce, before the spare
+       words, the lowest clock was 168.66 MHz, and at 595418b it was missed
+       on every seed (158.76 to 163.61 MHz). The transmit MAC's pop is a bit of its
        triplicated control, decided a cycle ahead, and the next state of both MACs and both FIFO
        sides is mapped in kept modules of its own, so the mapper does not
        relax it to the depth of the deepest cone of the image. The clk_tx

@@ -669,3 +669,90 @@ depends on the mapping: a deep cone added inside a kept module relaxes that
 module. The radiation document's group table gives 28 bits for the transmit
 MAC control, and it now has 29. The fault campaign flips `fetch` as a bit of
 that group.
+
+## 9 Registered spare mark for txf_ready
+
+### 9.1 Runs
+
+`make port-ooc` (seeds 1 to 4, three at a time, 166 MHz) was run at the
+release merge d18e438 and at d898c57, which differ in the transmit FIFO's
+write side alone. The smoke bench file changed with it, and the comment fix
+that followed touches no logic.
+
+### 9.2 Cause
+
+At 08595b2 the ready loaded into `txf_ready` was made to stop two words
+short of the FIFO's own ready, by a fourth compare of the write pointer plus
+three against the full mark. That sum is formed from the upper pointer by an
+adder, so the cone from the voted full mark to the flop grew by the adder
+and a compare. The release run missed on seeds 2 and 4. The worst fabric path
+of seed 4 ran from the mark through the adder's LUTs into the flop, five
+LUTs after the adder:
+
+    clk-to-q  0.40  0.40 Source u_txfifo.u_wmark.u_copy2.own_TRELLIS_FF_Q_8.Q
+    logic     0.18  1.18 Source u_txfifo.u_wmark.u_copy0.q_LUT4_Z_4.F
+    ...
+    logic     0.18  5.83 Source u_txfifo.u_write.ready_next_LUT4_Z.F
+    logic     0.18  6.99 Source tw_run_next_LUT4_C.F
+    setup     0.00  7.10 Source txf_ready_TRELLIS_FF_Q.DI
+
+### 9.3 Fix
+
+The full mark less two is now a triplicated register of its own (`u_wspare`),
+loaded from the same next mark as the mark itself, so the two never differ
+by more than the constant. The ready compares the lower and the upper write
+pointer with the mark and with the spare mark, four equality compares
+between registers with no adder. While the side is open the upper pointer is
+the lower plus one, so the four compares cover the same four pointer values
+as before. An exhaustive comparison of the old and new expressions over all
+pairs of 10-bit pointer and mark (run once, not committed) found no
+difference. The subtraction now lies on the path from the synchronizers to
+the new register, which has a whole cycle.
+
+### 9.4 Results
+
+The next table gives the release run and the new run.
+
+| Commit  | Seed | LUT4  | CCU2C | FF    | rx_clk MHz | clk_fab MHz | clk_tx MHz | Result |
+|---------|------|-------|-------|-------|------------|-------------|------------|--------|
+| d18e438 | 1    | 1,543 | 36    | 1,809 | 189.29     | 166.83      | 181.39     | met    |
+| d18e438 | 2    | 1,543 | 36    | 1,809 | 202.68     | 154.54      | 185.49     | missed |
+| d18e438 | 3    | 1,543 | 36    | 1,809 | 185.39     | 170.30      | 181.23     | met    |
+| d18e438 | 4    | 1,543 | 36    | 1,809 | 196.04     | 140.79      | 187.13     | missed |
+| d898c57 | 1    | 1,561 | 36    | 1,869 | 182.68     | 174.25      | 189.25     | met    |
+| d898c57 | 2    | 1,561 | 36    | 1,869 | 177.05     | 170.62      | 188.01     | met    |
+| d898c57 | 3    | 1,561 | 36    | 1,869 | 185.74     | 174.28      | 189.68     | met    |
+| d898c57 | 4    | 1,561 | 36    | 1,869 | 191.42     | 175.84      | 180.44     | met    |
+
+Every clock meets 166 MHz on every seed at d898c57. The lowest is clk_fab
+on seed 2 (2.8 % to spare), and `flow/check_timing.py` passed on all four
+with no hold violation reported by nextpnr. `txf_ready` is no longer the
+worst fabric path on any seed. On seeds 1 and 3 the worst is the new
+register's own input, from the synchronizers through the voter, the
+Gray-to-binary conversion and the carry chain (seed 1 below), and on
+seeds 2 and 4 the receive FIFO's decoder into its output slots.
+
+    clk-to-q  0.40  0.40 Source u_txfifo.u_copy1_rsync.sync_TRELLIS_FF_Q_4.Q
+    logic     0.18  1.25 Source u_txfifo.u_rsync_vote.y_LUT4_Z_7.F
+    ...
+    logic     0.35  4.52 Source u_txfifo.u_write.spare_d_CCU2C_S1_3$CCU2_COMB1.FCO
+    ...
+    setup     0.00  5.74 Source u_txfifo.u_wspare.u_copy0.own_TRELLIS_FF_Q_9.M
+
+The port grew by 18 LUT4 and 60 flops. Half of the flops are the receive
+FIFO's copy of the new register, which is kept although the port leaves that
+FIFO's `w_ready_next` open.
+
+### 9.5 Tests
+
+`make port-lint` and `make port-smoke` passed at d898c57. The smoke bench
+now derives the spare words from the mark and the write pointer in its own
+arithmetic rather than from the FIFO's nets. A copy of the FIFO with the
+mark less one in the new register failed it in five cycles ("txf_ready low
+while the open transmit FIFO refuses").
+
+### 9.6 Not run and limits
+
+Only nextpnr's own timing and hold analysis was run, out of context. The
+delay of the `txf_ready` path itself is not reported, because nextpnr gives
+one path per clock. The whole image was not placed at d898c57.
