@@ -750,6 +750,9 @@ now derives the spare words from the mark and the write pointer in its own
 arithmetic rather than from the FIFO's nets. A copy of the FIFO with the
 mark less one in the new register failed it in five cycles ("txf_ready low
 while the open transmit FIFO refuses").
+The netlist check (`flow/check_tmr.py` on the out-of-context netlist of
+seed 1) passed with 291 protected bits in 15 groups, the two new ones
+`u_txfifo.u_wspare` and `u_rxfifo.u_wspare` among them.
 
 ### 9.6 Not run and limits
 
