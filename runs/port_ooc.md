@@ -755,8 +755,8 @@ seed 1) passed with 291 protected bits in 15 groups, the two new ones
 `u_txfifo.u_wspare` and `u_rxfifo.u_wspare` among them.
 
 At d898c57 `make tb-short` passed 28 of 28, and `make fault-short` passed 10
-runs with the listed miss `flops_sample` (821 flop flips masked and 2
-frames unread, as listed). Its enumeration gives 15 groups and 291 bits per
+runs with the listed miss `flops_sample` (821 flop flips masked, 2 unread,
+and the same two counter errors of port 6 as at d18e438). Its enumeration gives 15 groups and 291 bits per
 copy for every port, so the new groups are flipped with the others. The
 single_flops line of `tb/fault/fault_full.txt` (seed 77, nine tenths load)
 masked all 640 flips, and the same line restricted to the `txf_ready` flops
