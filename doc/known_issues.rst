@@ -27,16 +27,25 @@ The missed targets are given in the next table.
      - Evidence
    * - T1
      - The image fits the LFE5U-85F-8.
-     - Met at packing: 56,931 logic cells of the 83,640 (68 %) and 45,972
-       flops at commit 81319b5 (55,026 and 65 % at be8406e, 69,656 and 83 %
-       at 1784b01), 47,817 LUT4 after synthesis against the estimate of
-       47,400. The placement legalises with the copies in their columns.
-     - runs/ci_81319b5.md, runs/pnr_full_4.md, runs/synth_full_2.md
+     - Met at packing: 62,014 logic cells of the 83,640 (74 %) at the
+       release commit d18e438 (56,931 and 68 % at 81319b5, 69,656 and 83 %
+       at 1784b01). The placement legalises with the copies and the per-copy
+       distributed RAMs in their columns on four seeds, but its routing did
+       not finish in 90 minutes (T2).
+     - runs/release_d18e438.md, runs/pnr_full_5.md, runs/synth_full_2.md
    * - T2
      - Every clock met, hold included, on the full device, and the three
        copies in disjoint regions on the routed placement.
-     - Missed for clk_fab and clk_tx after three attempts, and listed with
-       their best figures. At commit d8e139e with the copies in their
+     - Missed for clk_fab and clk_tx after three attempts and a fourth in
+       the units, and listed with their best routed figures. The release
+       netlist (d18e438), which adds the upset masking of this release, was
+       placed on four seeds with every copy in its region (region check
+       passed), but none of the four routes finished within the 90 minutes
+       that the flow allows. Its placed wirelength is 23 % above that of
+       d8e139e and router1's rip-ups 40 % above it, and no routed timing,
+       crossing or hold figure exists for it (runs/pnr_full_5.md). The
+       placement estimates (clk_fab 55.51 to 66.21 MHz, clk_tx 91.13 to
+       96.59) are no worse than those of d8e139e. At commit d8e139e with the copies in their
        regions: clk_fab 77.79, 74.66 and 79.25 MHz on seeds 1 to 3 against
        93.75 (best 15 % short), clk_tx 109.58, 101.28 and 108.94 against 125
        (best 12 % short); seed 4 did not finish routing. clk_sup, clk_reg,
@@ -90,9 +99,11 @@ The missed targets are given in the next table.
      - runs/port_ooc.md, runs/pnr_full_4.md
    * - T5
      - Ingress out of context at 125 MHz.
-     - Missed: 107.90 to 112.01 MHz on seeds 1 to 4 at commit dd8adbf
-       (101.79 to 103.37 MHz at 92d996a), above the 93.75 MHz fabric clock
-       but 13.7 % short on the lowest seed. The receive FIFO pop is a flop
+     - Missed: 106.89, 104.28, 108.48 and 110.39 MHz on seeds 1 to 4 at the
+       release commit d18e438, with no hold violation reported, after the
+       lookup addresses were triplicated (107.90 to 112.01 MHz at dd8adbf,
+       101.79 to 103.37 MHz at 92d996a), above the 93.75 MHz fabric clock
+       but 16.6 % short on the lowest seed. The receive FIFO pop is a flop
        of the ingress behind a two-word input buffer, and the fill's take,
        the arbiters' picks and the staging read address are decided a cycle
        ahead, so the fill and the packer's read address are off the worst
@@ -103,7 +114,9 @@ The missed targets are given in the next table.
      - runs/ingress_ooc.md, runs/ingress_area.md
    * - T6
      - Egress out of context at 125 MHz.
-     - Missed: 117.86, 116.59, 122.06 and 123.26 MHz on seeds 1 to 4 at
+     - Missed: 122.97, 111.26, 111.33 and 110.28 MHz on seeds 1 to 4 at the
+       release commit d18e438, with the read engine, descriptor skip and
+       decoder changes together. Before the merge: 117.86, 116.59, 122.06 and 123.26 MHz on seeds 1 to 4 at
        commit 99a5061, 0.11 to 0.58 ns short, with no hold violation
        reported (118.43 to 121.08 MHz at e3388d1, and 90.78 to 120.00 MHz
        at 8660fe7, one change earlier). The read engine now
@@ -135,15 +148,15 @@ The missed targets are given in the next table.
        used to stop at a descriptor with a double-bit error, so that port
        sent nothing more until a fabric reset. It now skips that frame and
        returns its space from its own stream position (specification,
-       section 6.3.1). The entry stays open until the whole full list has
-       run on this RTL.
-     - runs/fault_injection.md
+       section 6.3.1). The whole full list passed on the release commit
+       d18e438 (27 of 27), so the entry is closed.
+     - runs/fault_injection.md, runs/release_d18e438.md
    * - T9
      - Control unit out of context with clk_sup a third above 125 MHz
        (166 MHz), hold reported, on seeds 1 to 4.
-     - Missed on seed 2 at commit 7824a81 (164.26 MHz). Seeds 1, 3 and 4
-       reached 184.26, 180.31 and 173.37 MHz, and no seed reported a hold
-       violation. The worst path is the vote of the sequencer's state into its
+     - Met at the release commit d18e438: 177.30, 182.65, 167.93 and 182.18
+       MHz on seeds 1 to 4, no hold violation reported, so the entry is
+       closed. At commit 7824a81 seed 2 missed (164.26 MHz). The worst path is the vote of the sequencer's state into its
        own next state, six LUT levels of which five decode the state and its
        registered conditions.
      - runs/ctrl_timing.md
@@ -210,17 +223,11 @@ The parts not built yet are the following:
 
 - the VLAN release (second queue per port and the low-priority reserve); the
   specification's section 10 gives its rules and the planned test;
-- line coverage of 90 %;
-- a bitstream from a placement that meets timing; the seed-1 configuration
-  of d8e139e packs with ecppack, but make bit refuses it because timing is
-  missed (T2);
-- line coverage (make tb-coverage) on the current RTL, and the lines of the
-  full fault list (make fault-full) that flip triplicated registers, reset
-  synchronizers and RAM words; the full list's lines for the local reset
-  stages, synchronizers, outgoing FIFO registers, flops kept once and the
-  commit-order queue ran on the RTL of 595418b (runs/fault_injection.md,
-  section 7), and the full-length testbench ran at 96a91b1
-  (runs/tb_full_96a91b1.md).
+- a bitstream from a placement that meets timing; the release netlist's
+  routing did not finish and make bit refused it (T2), and the seed-1
+  configuration of d8e139e packs with ecppack but misses timing;
+- a routed place and route of the RTL after the release commit, which adds
+  the registered mark of the transmit FIFO (d898c57).
 
 4 Interpretations and weaknesses
 ================================

@@ -68,39 +68,46 @@ redone when the content of its inputs changes.
 
 ## Status
 
-Unless a row names another run, the figures come from CI on a fresh clone of
-commit 81319b5 (runs/ci_81319b5.md) and the place and route of commit d8e139e
-(runs/pnr_full_4.md); 81319b5 differs from d8e139e by one module moved into
-a file of its own and by documents. After it, commit
-96a91b1 gave the port's txf_ready a spare FIFO word; CI passed on a82610f,
-which holds it (runs/ci_81319b5.md), and tb-full on 96a91b1; later commits
-change documents and run records only. doc/known_issues.rst holds every open item with its reason.
+The figures come from the release run of commit d18e438
+(runs/release_d18e438.md) unless a row names another run. After it, commit
+d898c57 registered the transmit FIFO's mark less two for the port's
+txf_ready, 139744d fixed a fault-bench timing defect, and 1ed93b1 repaired
+the gate-level bench top; CI passed on a fresh clone of CI_COMMIT, which holds
+them (runs/release_d18e438.md). doc/known_issues.rst holds every open item
+with its reason.
 
 | Item | Target | State | Evidence |
 |---|---|---|---|
-| Top-level testbench, short list | every frame and drop matched on all eight ports, resets, reference loss, power-up from a random start | met: 25 of 25 at 2f8b19f | make tb-short |
-| Top-level testbench, full length | stated rates at full length | met: 25 of 25 at 96a91b1; line rate with 64-byte frames 8.005 Gb/s, 11.91 Mframes/s | runs/tb_full_96a91b1.md |
-| Reference model unit tests | CRC-32, CRC-16, hash and rule vectors | met: 29 of 29 | make refmodel-test |
+| Top-level testbench, short list | every frame and drop matched on all eight ports, resets, reference loss, power-up from a random start | met: 28 of 28 (CI, CI_COMMIT) | make tb-short |
+| Top-level testbench, full length | stated rates at full length | met: 54 of 54; 64-byte frames 8.005 Gb/s, 11.91 Mframes/s | runs/release_d18e438.md |
+| Power-up from random flop values | power_up and both no-reference tests on start seeds 1 to 8 | met: 24 of 24 (in tb-full) | runs/power_up_counters.md |
+| Reference model unit tests | CRC-32, CRC-16, hash and rule vectors, descriptor loss | met: 30 of 30 | make refmodel-test |
 | Realigner, every fill, tail offset and lane combination (R6) | all pass | met: 14,601 cases | make realign-exhaustive |
 | Protocol models (ring, forwarding pipeline) | no error, no deadlock; broken variants give counterexamples | met | runs/model_ring.md, runs/model_fwd.md |
-| Protected register flips | every single flip masked | met: 11,886 of 11,886 | runs/fault_injection.md |
-| Reset synchronizer copy flips | masked | met in every domain | runs/reset_copies.md |
-| RAM single and double flips | masked or reported | met except descriptor RAMs, where the reader stops (listed miss) | runs/fault_injection.md |
+| Protected register flips | every single flip masked | met: 19,308 of 19,308 (full list) | runs/fault_injection.md |
+| Reset, synchronizer, FIFO crossing, queue and single-flop flips | masked | met: 153 reset and stage flips, 5,128 other flop flips, all masked | runs/fault_injection.md |
+| RAM single and double flips | masked or reported | met for every RAM, descriptor RAMs included (a bad descriptor skips its frame); commit-order queue RAMs 768 single and 768 double flips, all masked by the vote | runs/fault_injection.md |
 | Internal header flips on the bus | frame aborted, ring space returned | met: 32 of 32 | runs/fault_injection.md |
-| Netlist check of copies and voters | every group in three copies with voters | met: 262 groups, 5,460 bits (70 groups voted in every copy, 192 with one shared next state voted in copy 0), 15 reset synchronizers, 23 local reset stages (81319b5) | runs/ci_81319b5.md |
+| Clock multiplexer flop flips | no lost, short or extra pulse | met: 720 flips on each clock pair | make clkmux-test |
+| Netlist check of copies and voters | every group in three copies with voters | met: 307 groups, 6,436 bits per copy (229 with one shared next state voted in copy 0), 15 reset synchronizers, 2 clock multiplexers | runs/release_d18e438.md, doc/radiation.rst |
 | Planted-fault table | every fault caught | met: 4 of 4 | make faults |
-| Fit on the LFE5U-85F-8 | image places and routes | met: 56,931 logic cells of 83,640 (68 %) after packing, 47,817 LUT4 against the 47,400 estimate; placed and routed with the copies in their regions on four seeds (d8e139e) | runs/pnr_full_4.md |
-| Every clock met, hold included, on the full device | all clocks, committed seed and one of three others | missed after three attempts: at d8e139e, seeds 1 to 3, clk_fab 77.79, 74.66, 79.25 MHz (93.75) and clk_tx 109.58, 101.28, 108.94 (125), seed 4 not finished routing; clk_sup, clk_reg, qspi_sck and the eight receive clocks met on seeds 1 and 3 (seed 2: clk_sup 123.89, rgmii_rxc[1] 124.84); no hold violation; every crossing within its bound | runs/pnr_full_4.md |
-| Three copies in disjoint regions on the routed placement | region check passes | met: 27,256 copy cells in 3 disjoint regions of interleaved columns on every routed seed (d8e139e) | runs/pnr_full_4.md |
-| Realigner out of context | 125 MHz | met: 131.4 to 134.1 MHz | runs/realigner_ooc.md |
-| Port out of context | 166 MHz (125 MHz plus a third), hold reported | met: 169.41 to 177.27 MHz on seeds 1 to 4 (ae3645b), no hold violation | runs/port_ooc.md |
-| Ingress out of context | 125 MHz | missed: 107.90 to 112.01 MHz on seeds 1 to 4 (dd8adbf) | runs/ingress_ooc.md |
-| Egress out of context | 125 MHz | missed: 118.43 to 121.08 MHz on seeds 1 to 4 (e3388d1 RTL) | runs/egress_ooc.md |
-| Control unit out of context | clk_sup at 166 MHz (125 MHz plus a third), hold reported | missed on one seed: 184.26, 164.26, 180.31, 173.37 MHz on seeds 1 to 4 at 7824a81, no hold violation (110.02 MHz before, seed 1) | runs/ctrl_timing.md |
-| Latency, last byte in to first byte out, idle port, full load | 10 us | met: 9.366 us over 300 probes at full length (96a91b1), derived bound 9.83 us | runs/tb_full_96a91b1.md |
+| Fit on the LFE5U-85F-8 | image places and routes | placed, not routed: 62,014 logic cells of 83,640 (74 %), 51,788 LUT4 against the 47,400 estimate; placed with the copies in their regions on four seeds, routing not finished in 90 minutes | runs/pnr_full_5.md |
+| Every clock met, hold included, on the full device | all clocks, committed seed and one of three others | missed: no routed figure for d18e438; best routed figures at d8e139e, clk_fab 79.25 MHz (93.75) and clk_tx 109.58 (125), other clocks met on seeds 1 and 3, no hold violation, every crossing within its bound | runs/pnr_full_5.md, runs/pnr_full_4.md |
+| Three copies in disjoint regions | region check passes | met on the placement of every seed: 33,978 copy cells, 2,373 of them distributed RAM cells; on the routed placement last at d8e139e | runs/pnr_full_5.md |
+| Realigner out of context | 125 MHz | met: 133.99 to 140.08 MHz on seeds 1 to 3 | runs/release_d18e438.md |
+| Port out of context | 166 MHz (125 MHz plus a third), hold reported | met at d898c57: 170.62 MHz lowest on seeds 1 to 4, no hold violation (missed on seeds 2 and 4 at d18e438) | runs/port_ooc.md |
+| Ingress out of context | 125 MHz | missed: 104.28 to 110.39 MHz on seeds 1 to 4 | runs/release_d18e438.md |
+| Egress out of context | 125 MHz | missed: 110.28 to 122.97 MHz on seeds 1 to 4 | runs/release_d18e438.md |
+| Control unit out of context | clk_sup at 166 MHz, hold reported | met: 167.93 to 182.65 MHz on seeds 1 to 4, no hold violation | runs/release_d18e438.md |
+| Latency, last byte in to first byte out, idle port, full load | 10 us | met: 9.334 us over 300 probes, derived bound 9.83 us | runs/release_d18e438.md |
 | Failover | 1 ms | derived 47.7 us, 49.9 us at the slowest oscillator; reference-loss tests pass | doc/specification.rst section 9.3 |
-| Scrub | every resident word per 100 ms | derived 11.18 ms per pass for 1,024-word RAMs | doc/specification.rst section 7.1 |
+| Scrub | every resident word per 100 ms | met: measured at full load, 11.19 ms per pass for the 1,024-word RAMs, 5.59 ms for the table | runs/scrub_load.md, runs/release_d18e438.md |
+| Statistics pre-counters | the specification's worst delta counted exactly | met: 6,702 bytes and 493 events between two takes, read exactly | runs/stats_delta.md |
+| Line coverage from the top-level testbench | 90 % | met: 96.3 % | runs/coverage.md, runs/release_d18e438.md |
+| Gate-level smoke test | the placed netlist matches the RTL | met at 05f374d (RTL of d18e438): no difference over 979,197 evaluations; failed in the release run on a bench build error | runs/gate_smoke.md, runs/release_d18e438.md |
+| Four-state run | no unknown control output after reset | met: 629 bits, none unknown | runs/four_state.md |
 | Block RAMs | 116 estimated | 113 | make pack |
 | Primary clock lines | 16 | 15 planned | runs/clock_lines.md |
-| External interface timing | every budget positive, assumed figures marked | met at assumed figures: every line positive on the I/O test top, smallest +0.091 ns (RGMII transmit, TXC through 76 delay taps), MDC 439.96 ns (divider 22); primary clock insertion and delay taps assumed, nothing measured on a board | runs/io_timing.md, doc/io_timing.rst |
+| External interface timing | every budget positive, assumed figures marked | met at assumed figures: smallest +0.091 ns (RGMII transmit, TXC through 76 delay taps), MDC 439.96 ns; nothing measured on a board | runs/io_timing.md, doc/io_timing.rst |
+| Bitstream | packs from a placement that meets timing | not made: make bit refuses without a routed placement that meets timing | runs/release_d18e438.md |
 | VLAN release | second queue per port | not built; rules specified | doc/specification.rst section 10 |
