@@ -72,13 +72,13 @@ The figures come from the release run of commit d18e438
 (runs/release_d18e438.md) unless a row names another run. After it, commit
 d898c57 registered the transmit FIFO's mark less two for the port's
 txf_ready, 139744d fixed a fault-bench timing defect, and 1ed93b1 repaired
-the gate-level bench top; CI passed on a fresh clone of CI_COMMIT, which holds
-them (runs/release_d18e438.md). doc/known_issues.rst holds every open item
+the gate-level bench top; CI passed on a fresh clone of 61caf9c, which holds
+them (runs/ci_61caf9c.md). doc/known_issues.rst holds every open item
 with its reason.
 
 | Item | Target | State | Evidence |
 |---|---|---|---|
-| Top-level testbench, short list | every frame and drop matched on all eight ports, resets, reference loss, power-up from a random start | met: 28 of 28 (CI, CI_COMMIT) | make tb-short |
+| Top-level testbench, short list | every frame and drop matched on all eight ports, resets, reference loss, power-up from a random start | met: 28 of 28 (CI, 61caf9c) | runs/ci_61caf9c.md |
 | Top-level testbench, full length | stated rates at full length | met: 54 of 54; 64-byte frames 8.005 Gb/s, 11.91 Mframes/s | runs/release_d18e438.md |
 | Power-up from random flop values | power_up and both no-reference tests on start seeds 1 to 8 | met: 24 of 24 (in tb-full) | runs/power_up_counters.md |
 | Reference model unit tests | CRC-32, CRC-16, hash and rule vectors, descriptor loss | met: 30 of 30 | make refmodel-test |
@@ -89,8 +89,8 @@ with its reason.
 | RAM single and double flips | masked or reported | met for every RAM, descriptor RAMs included (a bad descriptor skips its frame); commit-order queue RAMs 768 single and 768 double flips, all masked by the vote | runs/fault_injection.md |
 | Internal header flips on the bus | frame aborted, ring space returned | met: 32 of 32 | runs/fault_injection.md |
 | Clock multiplexer flop flips | no lost, short or extra pulse | met: 720 flips on each clock pair | make clkmux-test |
-| Netlist check of copies and voters | every group in three copies with voters | met: 307 groups, 6,436 bits per copy (229 with one shared next state voted in copy 0), 15 reset synchronizers, 2 clock multiplexers | runs/release_d18e438.md, doc/radiation.rst |
-| Planted-fault table | every fault caught | met: 4 of 4 | make faults |
+| Netlist check of copies and voters | every group in three copies with voters | met: 307 groups, 6,436 bits per copy (229 with one shared next state voted in copy 0), 15 reset synchronizers, 2 clock multiplexers; 323 groups, 6,596 bits at 61caf9c | runs/release_d18e438.md, runs/ci_61caf9c.md |
+| Planted-fault table | every fault caught | met: 4 of 4 (CI, 61caf9c) | runs/ci_61caf9c.md |
 | Fit on the LFE5U-85F-8 | image places and routes | placed, not routed: 62,014 logic cells of 83,640 (74 %), 51,788 LUT4 against the 47,400 estimate; placed with the copies in their regions on four seeds, routing not finished in 90 minutes | runs/pnr_full_5.md |
 | Every clock met, hold included, on the full device | all clocks, committed seed and one of three others | missed: no routed figure for d18e438; best routed figures at d8e139e, clk_fab 79.25 MHz (93.75) and clk_tx 109.58 (125), other clocks met on seeds 1 and 3, no hold violation, every crossing within its bound | runs/pnr_full_5.md, runs/pnr_full_4.md |
 | Three copies in disjoint regions | region check passes | met on the placement of every seed: 33,978 copy cells, 2,373 of them distributed RAM cells; on the routed placement last at d8e139e | runs/pnr_full_5.md |

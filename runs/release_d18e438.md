@@ -51,7 +51,7 @@ CI on a fresh clone of d18e438 failed one line of the short fault list,
 `flops_sample`, with two transmit frames too many in port 6's counters. The
 cause was in the fault bench, which could flip a second copy of a report
 toggle while the first copy's upset was still one stage on (commit 139744d,
-runs/fault_injection.md section 10). CI_RESULT
+runs/fault_injection.md section 10). CI then passed on a fresh clone of 61caf9c, which holds the fix and the later commits, in 24 min 55 s (runs/ci_61caf9c.md).
 
 The commits after d18e438 change the fault bench, the gate bench top, the
 port's transmit FIFO mark (d898c57), the floorplan's and region check's list
