@@ -92,7 +92,7 @@ with its reason.
 | Netlist check of copies and voters | every group in three copies with voters | met: 307 groups, 6,436 bits per copy (229 with one shared next state voted in copy 0), 15 reset synchronizers, 2 clock multiplexers; 323 groups, 6,596 bits at 61caf9c | runs/release_d18e438.md, runs/ci_61caf9c.md |
 | Planted-fault table | every fault caught | met: 4 of 4 (CI, 61caf9c) | runs/ci_61caf9c.md |
 | Fit on the LFE5U-85F-8 | image places and routes | placed, not routed: 62,014 logic cells of 83,640 (74 %), 51,788 LUT4 against the 47,400 estimate; placed with the copies in their regions on four seeds, routing not finished in 90 minutes | runs/pnr_full_5.md |
-| Every clock met, hold included, on the full device | all clocks, committed seed and one of three others | missed: no routed figure for d18e438; best routed figures at d8e139e, clk_fab 79.25 MHz (93.75) and clk_tx 109.58 (125), other clocks met on seeds 1 and 3, no hold violation, every crossing within its bound | runs/pnr_full_5.md, runs/pnr_full_4.md |
+| Every clock met, hold included, on the full device | all clocks, committed seed and one of three others | missed: no routed figure for d18e438; best routed figures at d8e139e, clk_fab 79.25 MHz on seed 3 (93.75) and clk_tx 109.58 MHz on seed 1 (125), the other clocks met on seeds 1 and 3, no hold violation, every crossing within its bound | runs/pnr_full_5.md, runs/pnr_full_4.md |
 | Three copies in disjoint regions | region check passes | met on the placement of every seed: 33,978 copy cells, 2,373 of them distributed RAM cells; on the routed placement last at d8e139e | runs/pnr_full_5.md |
 | Realigner out of context | 125 MHz | met: 133.99 to 140.08 MHz on seeds 1 to 3 | runs/release_d18e438.md |
 | Port out of context | 166 MHz (125 MHz plus a third), hold reported | met at d898c57: 170.62 MHz lowest on seeds 1 to 4, no hold violation (missed on seeds 2 and 4 at d18e438) | runs/port_ooc.md |

@@ -40,7 +40,7 @@ placed again with it.
 **Gate-level bench.** Commit 1ed93b1 ties the probes to zero in the gate
 bench's top. On a fresh clone of 05f374d, whose RTL equals that of d18e438,
 `make gate-smoke` passed: 979,197 evaluations compared up to 340.8 us, every
-output from 4.331 us, none different. GATE_PLANT_RESULT
+output from 4.331 us, none different. `make gate-plant` on the same clone failed on its planted netlist fault, as it must.
 
 **Ingress and egress out of context.** Known misses T5 and T6, with the
 figures above.
