@@ -162,8 +162,16 @@ pnr-free: $(FLOW_DIR)/free$(SEED)/routed.done
 	cat $(FLOW_DIR)/free$(SEED)/timing_check.txt
 	grep -q PASS $(FLOW_DIR)/free$(SEED)/timing_check.txt
 
+# Every seed is reported. The target passes only when the committed seed and
+# at least one other pass both the timing and the region check.
 pnr-seeds: $(foreach s,$(SEEDS),$(FLOW_DIR)/seed$(s)/routed.done)
-	for s in $(SEEDS); do echo "seed $$s:"; cat $(FLOW_DIR)/seed$$s/timing_check.txt; done
+	@good=0; committed=0; for s in $(SEEDS); do \
+	    echo "seed $$s:"; cat $(FLOW_DIR)/seed$$s/timing_check.txt $(FLOW_DIR)/seed$$s/regions_check.txt; \
+	    if grep -q PASS $(FLOW_DIR)/seed$$s/timing_check.txt && grep -q PASS $(FLOW_DIR)/seed$$s/regions_check.txt; then \
+	        good=$$((good + 1)); [ $$s = $(SEED) ] && committed=1; fi; \
+	done; \
+	echo "pnr-seeds: $$good of $(words $(SEEDS)) seeds pass, committed seed $(SEED) $$([ $$committed = 1 ] && echo passes || echo fails)"; \
+	[ $$committed = 1 ] && [ $$good -ge 2 ]
 
 # the 20 worst routed paths of every clock, with their copy columns:
 # make paths RUN=seed1 (or free1)
