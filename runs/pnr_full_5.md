@@ -51,7 +51,9 @@ and blue and the other logic in grey.
 
 ## 2 Routing
 
-None of the four routes finished. The log of seed 3, which went furthest:
+None of the four routes finished. The flow stopped them at 90 minutes with
+154,853, 121,452, 113,011 and 132,890 arcs left on seeds 1 to 4. The log of
+seed 3, which went furthest:
 
 ```
 Info: Routing 276479 arcs.

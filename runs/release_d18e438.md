@@ -19,13 +19,19 @@ time on the shared machine.
 | egress-mutant, realign-smoke-mutant, ctrl-plant, ctrl-stats-delta-plant, four-state-plant | pass | 1 to 5 | every planted fault caught |
 | ctrl-sync-check | pass | 3 | the control unit's per-copy synchronizers are three in the netlist, and a planted shared configuration synchronizer is caught |
 | gate-smoke, gate-plant | FAIL | 25, 9 | the gate-level bench did not build: its top lacked the scrub and scanner probes that the shared test code reads |
-| pnr-seeds | FAIL | PNR_MINUTES | placed on four seeds, region check passed on each placement, no route finished in 90 minutes (runs/pnr_full_5.md) |
+| pnr-seeds | FAIL (the summary printed pass) | 140 | placed on four seeds, region check passed on each placement, no route finished in 90 minutes (runs/pnr_full_5.md) |
 | bit | FAIL | 0 | refused, because make pnr failed |
 
 ## Failures and what followed
 
 **Place and route.** The routes of all four seeds were stopped by the
-flow's 90-minute limit with ARCS_LEFT arcs left. runs/pnr_full_5.md gives the
+flow's 90-minute limit with 154,853, 121,452, 113,011 and 132,890 arcs left
+on seeds 1 to 4, and each seed's timing check failed ("nextpnr did not
+finish"). The target itself printed the four checks and returned success,
+so the summary listed it as a pass. Commit 11b4348 makes
+`make pnr-seeds` fail unless the committed seed and one other pass both the
+timing and the region check; run again on this build folder it failed
+("0 of 4 seeds pass, committed seed 1 fails"). runs/pnr_full_5.md gives the
 placement estimates, the region check and the congestion figures. The
 release therefore has no routed timing, crossing or hold figure, and no
 bitstream. Known issue T2 holds the best routed figures, those of d8e139e.
