@@ -50,7 +50,7 @@ doc/known_issues.rst.
 | pnr | placement without regions, then placement with the copies in their regions, written out and routed by router1 in a second step (committed seed), timing, crossing and region checks |
 | pnr-free | the same two steps without the copies' regions, with timing checks and the placement picture |
 | area UNIT=module | logic cells of one unit synthesized alone |
-| pnr-seeds | place and route on four seeds side by side |
+| pnr-seeds | place and route on four seeds side by side; passes when the committed seed and one other pass the timing and region checks |
 | paths RUN=seed1 | the 20 worst routed paths of every clock and every crossing endpoint of a routed run (flow/worst_paths.py) |
 | bit | bitstream (never committed) |
 | model | Murphi protocol models (outside CI) |
