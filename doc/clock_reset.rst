@@ -56,7 +56,9 @@ gates meet in one LUT, which passes the clock while at least two gates are
 open, and a second LUT joins the two inputs ahead of the DCCA. The gates are
 cleared asynchronously by ``txmux_clear``, which is the only way to shut the
 gate of a stopped clock. The register multiplexer follows ``dcs_sel`` and the
-transmit multiplexer follows ``txmux_en_a`` and ``txmux_en_b``. The
+transmit multiplexer follows ``txmux_en_a`` and ``txmux_en_b``. The enables
+are never both high, and a selection is held until its gate has opened. The
+supervisor holds each selection for at least 54 of its cycles. The
 multiplexer's clock inputs carry ``noglobal``, because nextpnr promotes a net
 with five or more clock loads to a primary clock line, and the three copies
 give each input six (runs/lutram_regions.md).
@@ -500,12 +502,15 @@ without a sampled rising edge. The monitor's two synchronizer flops and the
 two registers on the way to the sequencer add four cycles, so a loss reaches
 the sequencer 107 to 108 cycles (1.05 us) after the last edge at the pin. A switched clock counts as running after two toggles of its
 activity flag, at most 32 of its own cycles. A receive clock whose flag shows
-no toggle for four ticks of 26 cycles isolates its port. The reset of the port
+no toggle for four ticks of 26 cycles isolates its port. A receive clock
+pause shorter than 0.5 us never isolates its port. The reset of the port
 is asserted at most 108 cycles (1.05 us) after the clock stops, which is four
 ticks and four registers (the two synchronizer flops, the isolation flag and
 the hold flop). The port returns once its clock has run without a gap for 64
 units of 1,664 cycles (1.03 ms). The sequencer state, its timers, the
 failover count, the monitors and the flags between them are triplicated.
+A lock output that drops while its reference runs causes no switch and shows
+only in STATUS.
 
 At the slowest oscillator (15 % slow, 87.8 MHz) the loss reaches the
 sequencer after 1.20 us and a stopped receive clock isolates its port within
@@ -536,10 +541,10 @@ only by power-on reset, so no failover loses configuration.
        clocks do not run within 10 us, the selection starts again.
      - about 1.5 us after presence and lock, plus 10 us per retry
    * - power-up, one reference absent
-     - As above with the other reference, which is selected as soon as it is
-       present and its PLL locked. The absent reference raises the reference
-       alarm.
-     - as above
+     - As above. Reference A is selected as soon as it is present and its PLL
+       locked, reference B once it has been present and locked for 10 us with A
+       still not. The absent reference raises the reference alarm.
+     - as above, plus 10 us for B
    * - loss, PLL still running
      - The DCS and the register multiplexer follow ``dcs_sel`` to the other
        PLL while the failed one still runs. The transmit domain is held in
@@ -558,6 +563,9 @@ only by power-on reset, so no failover loses configuration.
        repeated every 10 us until the clocks run.
      - about 13.3 us from the loss, forwarding within 47.7 us
        (the specification, section 9.3)
+
+A loss while the other reference is absent causes no switch. The domains run
+on without a reset when the reference and its PLL return.
 
 The testbench covers the two loss cases and power-up with either reference
 absent (``tb/top/tb_tests.cpp``, tests ``ref_loss_running``,

@@ -63,7 +63,8 @@ pins. The receive data pass six delay taps and are captured by IDDRX1F cells
 on the receive clock after its primary network, and the transmit clock leaves
 76 delay taps (about 1.9 ns) after its data. Receive bytes are taken between
 RX_DV rising and falling, the preamble and SFD are removed, and a frame with
-RX_ER anywhere is counted in rx_phy_error. While a port's transmit domain is in
+RX_ER while RX_DV is high, preamble and SFD included, is counted in
+rx_phy_error. While a port's transmit domain is in
 reset, its TX_EN and TX_ER are low. Only 1 Gb/s full duplex is supported.
 
 A frame is sent with seven preamble bytes, the SFD, the stored frame including
@@ -216,7 +217,8 @@ The side effects and rules of the registers are listed in the next table.
        and stays set until it is cleared. A write of 1 clears it unless its
        cause is present in the same cycle.
    * - FAILOVER_COUNT
-     - Counts switches of either kind and wraps at 65,536.
+     - Counts switches of either kind and wraps at 65,536. The selection at
+       power-up is not counted.
    * - PORT_ENABLE
      - Reaches the fabric domain two to three fabric cycles after the write.
        A frame whose end word is taken from the receive FIFO while its bit is
@@ -346,8 +348,8 @@ in the order of the unit interface chapter, section 3.
 
 The MDIO master sends IEEE 802.3 clause 22 frames with a 32-bit preamble. MDC
 is the register clock divided by 22, 2.27 MHz with 220 ns high and low, above
-the clause's 400 ns period with the references fast. The master changes mdio on
-the falling edge of MDC and takes read data on the rising edge, from a two-flop
+the clause's 400 ns period with the references fast. The master changes mdio and
+its output enable only while MDC is low, and takes read data on the rising edge, from a two-flop
 synchronizer, so the value taken stood on the pin 400 ns after the rising edge
 on which the PHY starts to drive, against the 300 ns that a PHY may take (budget in the I/O timing
 document, section 6). A write of

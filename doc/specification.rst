@@ -296,7 +296,8 @@ next table.
        DA, the lowest way wins.
    * - learn
      - Only a unicast SA is learned, and only with learning enabled. A hit on
-       the same port clears the age. A hit on another port moves a dynamic
+       the same port clears the age of a dynamic entry and leaves a static
+       entry unchanged. A hit on another port moves a dynamic
        entry and clears its age, and leaves a static entry alone. A miss takes
        the first invalid way, else the dynamic way with the highest age (the
        lowest such way), else nothing.
@@ -762,7 +763,8 @@ on the internal oscillator watches both references, both lock outputs, the
 activity flags of the switched clocks and the eight receive clocks. It
 declares a reference lost after 1 us without an edge, moves the switched
 clocks to the other PLL and forwards again within 1 ms (section 9.3). A receive
-clock that stops for 1 us isolates its port without stalling the others, and
+clock that stops for 1 us isolates its port without stalling the others, a
+pause shorter than 0.5 us never does, and
 the port is admitted again once its clock has run for 1 ms. Every clock
 domain has three reset synchronizers, and the power-on reset is the vote of
 three counts on the supervisor clock. The clocks, crossings, resets and the

@@ -161,7 +161,8 @@ transmit. The receive FIFO is asynchronous (receive clock to fabric), one
 When ``eof`` and ``status_flag`` are both set, byte0 carries a status code and
 no frame bytes (count is 1, byte0 is the code). A good frame ends with a word
 that has ``eof`` set, ``status_flag`` clear and its last bytes. The status
-codes are listed in the next table, and each one is counted.
+codes are listed in the next table. Each code is counted, except that of a
+frame cut by a reset.
 
 .. table::
 
@@ -170,7 +171,8 @@ codes are listed in the next table, and each one is counted.
    ====  ==============  ==============================================
    1     crc             FCS does not match
    2     runt            fewer than 64 bytes including FCS
-   3     oversize        more than 1,518 bytes including FCS
+   3     oversize        more than 1,518 bytes including FCS. Bytes past the
+                         1,518th are not stored.
    4     reserved        DA in 01-80-C2-00-00-00 to 01-80-C2-00-00-0F
    5     overflow        receive FIFO full during the frame
    6     phy_error       RX_ER asserted during the frame
@@ -182,8 +184,8 @@ The fabric side presents the words with ``rxf_valid``, ``rxf_data[23:0]``,
 ``rxf_pop``. A double-bit error in any word of a frame makes the frame end
 with code 7, even if it has to be reported on the next end word. Preamble and
 SFD are never stored. A frame cut by a reset of the receive domain ends on
-the fabric side with an end word of code 5, sent before any word of the next
-frame. When one frame has several faults, one code is
+the fabric side with an end word of code 5, which is counted nowhere, sent
+before any word of the next frame. When one frame has several faults, one code is
 reported, in the order overflow, phy_error, runt, oversize, crc, reserved.
 A preamble is any number of 0x55 bytes ended by 0xD5, and any other byte
 before the SFD drops the frame without a count. The MAC writes the end word after the frame, so an
