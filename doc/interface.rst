@@ -358,12 +358,36 @@ After power-on, phy_rst_n is held low for 10 ms (a) after the register domain
 starts, and 5 ms (a) after its release the master sets up PHY addresses 0 to 7
 in turn. It reads register 4, writes it back with bits 10 (pause) and 11
 (asymmetric pause) cleared, then reads register 0 and writes it back with bit
-9 (restart auto-negotiation) set, leaving auto-negotiation enabled as the PHY
-has it after reset. A PHY that does not answer is written all the same.
-MDIO_STATUS bit 0 is set when the set-up is done, and MDIO_CMD reads busy until
-then. A register-domain reset repeats the PHY reset and the set-up, and it
-occurs only at power-up outside of tests. The two figures marked (a) are
-assumed and must be checked against the PHY's data sheet.
+9 (restart auto-negotiation) set and bit 15 (reset) cleared, leaving
+auto-negotiation enabled as the PHY has it after reset. Bit 15 is cleared
+because a PHY read while still in its self-clearing reset shows it set, and
+writing it back would reset the PHY again. MDIO_STATUS bit 0 is set when the
+set-up is done, and MDIO_CMD reads busy until then. A register-domain reset
+repeats the PHY reset and the set-up, and it occurs only at power-up outside
+of tests. The two figures marked (a) are assumed and must be checked against
+the PHY's data sheet.
+
+A read whose second turnaround bit is high, or whose data are 0xFFFF, is taken
+as a PHY that does not answer, because the pull-up holds mdio high when no PHY
+drives it. The set-up writes such a PHY all the same, with the fixed values of
+the next table in place of the read value, so that a PHY that missed the read
+but takes the write negotiates as an answering PHY with common reset values
+would.
+
+.. table::
+
+   ========  ======  ==========================================================
+   Register  Value   Content
+   ========  ======  ==========================================================
+   4         0x01E1  selector 00001 (IEEE 802.3), 10BASE-T and 100BASE-TX at
+                     half and full duplex, no pause, no next page
+   0         0x1340  auto-negotiation enabled and restarted, full duplex, speed
+                     code 1000 Mb/s, reset, loopback, power-down and isolate
+                     clear, reserved bits 0
+   ========  ======  ==========================================================
+
+The 1000BASE-T abilities are advertised in register 9, which the set-up leaves
+at its reset value.
 
 7 Alarms
 ========

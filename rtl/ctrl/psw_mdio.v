@@ -52,6 +52,7 @@ module psw_mdio #(
     reg [5:0]  bit_index;
     reg [4:0]  half_count;
     reg [63:0] shift;
+    reg        turnaround;
     reg [15:0] read_shift;
 
     wire [63:0] frame = {32'hFFFFFFFF, 2'b01, start_read ? 2'b10 : 2'b01,
@@ -65,6 +66,7 @@ module psw_mdio #(
             bit_index  <= 6'd0;
             half_count <= 5'd0;
             shift      <= 64'd0;
+            turnaround <= 1'b1;
             read_shift <= 16'd0;
             mdc        <= 1'b0;
             mdio_o     <= 1'b1;
@@ -84,6 +86,8 @@ module psw_mdio #(
                     half_count <= 5'd0;
                     mdc        <= !mdc;
                     if (!mdc) begin
+                        if (is_read && bit_index == 6'd47)
+                            turnaround <= mdio_s;
                         if (is_read && bit_index >= 6'd48)
                             read_shift <= {read_shift[14:0], mdio_s};
                     end else if (bit_index == 6'd63) begin
@@ -193,7 +197,13 @@ module psw_mdio #(
                       A_DATA   = 16'h0054,
                       A_STATUS = 16'h0058;
 
+    // written to a PHY that does not answer: 10 and 100 Mb/s abilities with
+    // selector 00001, and auto-negotiation enabled and restarted
+    localparam [15:0] PHY_ADVERTISE = 16'h01E1,
+                      PHY_CONTROL   = 16'h1340;
+
     reg [15:0] read_data;
+    reg        answered;
 
     wire busy = active || start || phase != P_DONE;
 
@@ -205,6 +215,7 @@ module psw_mdio #(
             start_reg  <= 5'd0;
             start_data <= 16'd0;
             read_data  <= 16'd0;
+            answered   <= 1'b0;
             phy_rst_n  <= 1'b0;
             bus_ack    <= 1'b0;
             bus_rdata  <= 32'd0;
@@ -212,17 +223,26 @@ module psw_mdio #(
             phy_rst_n <= phase != P_RESET;
             start     <= 1'b0;
 
-            // pause advertisement off, then a restart of auto-negotiation
+            // pause advertisement off, then a restart of auto-negotiation.
+            // Bit 0.15 is written 0 so that a PHY read while still in its
+            // self-clearing reset is not reset again, which can return
+            // register 4 to its default.
             if (issue[0]) begin
                 start      <= 1'b1;
                 start_read <= !step[0];
                 start_phy  <= {2'b00, phy};
                 start_reg  <= step[1] ? 5'd0 : 5'd4;
-                start_data <= step[1] ? (read_data | 16'h0200) : (read_data & ~16'h0C00);
+                start_data <= step[1] ? (answered ? (read_data | 16'h0200) & ~16'h8000 : PHY_CONTROL)
+                                      : (answered ? read_data & ~16'h0C00 : PHY_ADVERTISE);
             end
 
-            if (done && is_read)
+            // A PHY that does not drive the turnaround low, or whose value is
+            // all ones from the pull-up, is taken as silent, because writing
+            // back that value would set reserved and reset bits.
+            if (done && is_read) begin
                 read_data <= read_shift;
+                answered  <= !turnaround && !(&read_shift);
+            end
 
             bus_ack <= bus_rd || bus_wr;
             if (bus_wr && bus_addr == A_CMD && !busy) begin
