@@ -2,11 +2,12 @@
 # ============================================================================
 # faults.py  Planted-fault table: draw faults and check they are caught
 # ============================================================================
-# usage: faults.py draw --seed N --rtl K --flow M
+# usage: faults.py draw --seed N --rtl K --flow M [--file PATH]
 #        faults.py run [--jobs J] [--only ID]
-# draw appends rows to the table and never rewrites existing ones. run plants
-# each fault in a copy of the working tree and runs its kind's checks there;
-# it fails unless every fault not shown equivalent is caught.
+# draw appends rows to the table and never rewrites existing ones, and --file
+# limits it to one design file. run plants each fault in a copy of the working
+# tree and runs its kind's checks there; it fails unless every fault not shown
+# equivalent is caught.
 
 import argparse
 import concurrent.futures
@@ -24,7 +25,7 @@ COLUMNS = ["id", "kind", "file", "operator", "original", "mutated", "status"]
 # design files the draw may touch, and the checks that must catch a fault
 SOURCES = {
     "rtl":  ["rtl/common", "rtl/port", "rtl/ingress", "rtl/realign", "rtl/egress", "rtl/ctrl"],
-    "flow": ["flow/clocks.py", "constraints/psw.lpf"],
+    "flow": ["flow/clocks.py", "constraints/psw.lpf", "flow/route_clocks.py"],
 }
 CHECKS = {
     "rtl":  ["make", "-j3", "test"],
@@ -60,10 +61,12 @@ def op_sized_increment(line):
     return None
 
 
+# the first clock of an addClock call or of a (net, MHz) entry
 def op_clock_halve(line):
-    match = re.match(r'^(\s*ctx\.addClock\("[^"]+",\s*)([0-9.]+)(\).*)$', line)
+    code = line.split("#", 1)[0]
+    match = re.search(r'"[^"]+"(?:\s*%\s*\w+)?,\s*([0-9][0-9.]*)\)', code)
     if match:
-        return "%s%s%s" % (match.group(1), float(match.group(2)) / 2, match.group(3))
+        return line[:match.start(1)] + str(float(match.group(1)) / 2) + line[match.end(1):]
     return None
 
 
@@ -100,7 +103,7 @@ def read_table():
     return rows
 
 
-def files_of(kind):
+def files_of(kind, only=None):
     found = []
     for path in SOURCES[kind]:
         if os.path.isdir(path):
@@ -108,6 +111,8 @@ def files_of(kind):
                 found += [os.path.join(root, n) for n in sorted(names) if n.endswith(".v")]
         elif os.path.exists(path):
             found.append(path)
+    if only:
+        found = [path for path in found if path == only]
     return sorted(found)
 
 
@@ -118,7 +123,7 @@ def draw(args):
     new = []
     for kind, count in (("rtl", args.rtl), ("flow", args.flow)):
         candidates = []
-        for path in files_of(kind):
+        for path in files_of(kind, args.file):
             lines = open(path).read().split("\n")
             for line in lines:
                 if lines.count(line) != 1 or (path, line) in taken:
@@ -212,6 +217,7 @@ p_draw = sub.add_parser("draw")
 p_draw.add_argument("--seed", type=int, required=True)
 p_draw.add_argument("--rtl", type=int, default=0)
 p_draw.add_argument("--flow", type=int, default=0)
+p_draw.add_argument("--file")
 p_run = sub.add_parser("run")
 p_run.add_argument("--jobs", type=int, default=4)
 p_run.add_argument("--only")

@@ -4,7 +4,7 @@
 
 LINT_DIR := $(BUILD)/lint
 
-.PHONY: lint-rtl lint-constraints
+.PHONY: lint-rtl lint-constraints constraints-check-test
 
 lint-rtl:
 	mkdir -p $(LINT_DIR)
@@ -15,6 +15,10 @@ lint-rtl:
 	python3 flow/check_lint.py $(LINT_DIR)/lint.log
 
 lint-constraints:
-	python3 flow/check_constraints.py flow/clocks.py $(LPF)
+	python3 flow/check_constraints.py flow/clocks.py $(LPF) flow/route_clocks.py
 
-LINT_TARGETS += lint-rtl lint-constraints
+# the constraint check on the committed files and on broken copies of them
+constraints-check-test:
+	python3 flow/test_check_constraints.py $(BUILD)/constraints_check
+
+LINT_TARGETS += lint-rtl lint-constraints constraints-check-test
