@@ -111,6 +111,108 @@ module tb_sup;
         end
     endgenerate
 
+    // ------------------------------------------------------------------------
+    // Forced mode and hold order, sampled on clk_sup
+    // ------------------------------------------------------------------------
+
+    // A hold reaches the fabric flops through its voter, the clear LUT and
+    // flops of the reset synchronizer, and each unit's reset stage and its
+    // fan-out net, a few nanoseconds each, while DCS0 passes the other clock
+    // as soon as dcs_force rises. The holds must therefore lead by 8 cycles,
+    // 78 ns at 103 MHz and 64 ns with the oscillator 21 % fast.
+    localparam HOLD_LEAD = 8;
+
+    wire sup_run = &sup_rst_n;
+
+    integer   fab_held [0:2];
+    integer   tx_held  [0:2];
+    reg       run_last        = 1'b0;
+    reg       force_last      = 1'b0;
+    reg       sel_last        = 1'b0;
+    reg [2:0] fab_hold_last   = 3'b000;
+    reg       force_at_switch = 1'b0;
+    reg       fab_hold_seen   = 1'b0;
+    integer   order_errors    = 0;
+    integer   force_rises     = 0;
+    integer   release_checks  = 0;
+    integer   k;
+
+    task check_lead;
+        input [8*40-1:0] what;
+        begin
+            for (k = 0; k < 3; k = k + 1) begin
+                lead_error(what, "fabric", k, fab_held[k]);
+                lead_error(what, "transmit", k, tx_held[k]);
+            end
+        end
+    endtask
+
+    task lead_error;
+        input [8*40-1:0] what;
+        input [8*8-1:0]  domain;
+        input integer    copy;
+        input integer    held;
+        begin
+            if (held == 0) begin
+                order_errors = order_errors + 1;
+                $display("FAIL %0s: %0s hold copy %0d not asserted at %0t", what, domain, copy, $time);
+            end else if (held - 1 < HOLD_LEAD) begin
+                order_errors = order_errors + 1;
+                $display("FAIL %0s: %0s hold copy %0d asserted %0d cycles before, want at least %0d at %0t",
+                         what, domain, copy, held - 1, HOLD_LEAD, $time);
+            end
+        end
+    endtask
+
+    // Every value read here was set on the edge before, so a count of N means
+    // the hold rose N - 1 cycles before the current sample.
+    always @(posedge clk_sup) begin
+        for (k = 0; k < 3; k = k + 1) begin
+            fab_held[k] = fab_hold[k] === 1'b1 ? fab_held[k] + 1 : 0;
+            tx_held[k]  = tx_hold[k]  === 1'b1 ? tx_held[k] + 1 : 0;
+        end
+        if (|fab_hold)
+            fab_hold_seen = 1'b1;
+
+        if (run_last && sup_run) begin
+            if (dcs_force && !force_last) begin
+                force_rises = force_rises + 1;
+                check_lead("dcs_force rises");
+            end
+            if (dcs_sel != sel_last) begin
+                force_at_switch = dcs_force || force_last;
+                if (force_at_switch)
+                    check_lead("dcs_sel changes in forced mode");
+            end
+            if (|(fab_hold_last & ~fab_hold)) begin
+                release_checks = release_checks + 1;
+                if (dcs_force) begin
+                    order_errors = order_errors + 1;
+                    $display("FAIL fabric hold released with dcs_force set at %0t", $time);
+                end else if (force_last) begin
+                    order_errors = order_errors + 1;
+                    $display("FAIL fabric hold released on the edge that clears dcs_force at %0t, want it clear a cycle earlier",
+                             $time);
+                end
+            end
+        end
+
+        run_last      = sup_run;
+        force_last    = dcs_force;
+        sel_last      = dcs_sel;
+        fab_hold_last = fab_hold;
+    end
+
+    // shortest clk_fab phase since cleared
+    real fab_edge      = 0.0;
+    real fab_phase_min = 1.0e9;
+
+    always @(clk_fab) begin
+        if ($realtime - fab_edge < fab_phase_min)
+            fab_phase_min = $realtime - fab_edge;
+        fab_edge = $realtime;
+    end
+
     task expect;
         input integer got;
         input integer want;
@@ -152,6 +254,10 @@ module tb_sup;
     initial begin
         for (i = 0; i < 8; i = i + 1)
             rx_resets[i] = 0;
+        for (i = 0; i < 3; i = i + 1) begin
+            fab_held[i] = 0;
+            tx_held[i]  = 0;
+        end
 
         // power-up with ref_a absent
         #100;
@@ -209,7 +315,7 @@ module tb_sup;
             $display("FAIL failover beyond 1 ms");
         end
         expect(dcs_sel, 0, "stopped loss: dcs_sel");
-        expect(dcs_force, 1, "stopped loss: forced mode");
+        expect(dcs_force, 0, "stopped loss: glitch-free mode once clocks run");
         expect(clears, 1, "stopped loss: multiplexer clears");
         expect(fab_resets, 1, "stopped loss: fabric resets");
         expect(sup_status[5], 1, "stopped loss: forced bit");
@@ -237,6 +343,75 @@ module tb_sup;
         expect(rx_rst_n[8:6], 3'b111, "port 2 reset released");
         expect(port_down, 8'hF0, "other ports kept");
         expect(rx_resets[0] + rx_resets[1] + rx_resets[3], 0, "other ports not reset");
+
+        // forced failover, then a loss with the PLL running
+        stop_a   = 1'b1;
+        stop_b   = 1'b0;
+        ref_b_on = 1'b1;
+        #20000;
+        power_up;
+        expect(dcs_sel, 0, "second power-up: dcs_sel");
+        expect(dcs_force, 0, "second power-up: glitch-free mode");
+        expect(failover_gray, 0, "second power-up: failover count");
+        fab_resets = 0; tx_resets = 0; clears = 0;
+        ref_a_on = 1'b0;
+        fork : forced_a
+            begin
+                wait (!fab_run);
+                wait (fab_run && tx_run && failover_gray == 16'd1);
+                disable forced_a;
+            end
+            begin
+                #100000;
+                errors = errors + 1;
+                $display("FAIL PLL A stopped: clocks not back on B within 100 us");
+                disable forced_a;
+            end
+        join
+        expect(dcs_sel, 1, "PLL A stopped: dcs_sel");
+        expect(dcs_force, 0, "PLL A stopped: glitch-free mode once clocks run");
+        expect(clears, 1, "PLL A stopped: multiplexer clears");
+        expect(fab_resets, 1, "PLL A stopped: fabric resets");
+
+        ref_a_on = 1'b1;
+        wait (sup_status[4:1] == 4'b1111);
+        #40000;
+        expect(dcs_force, 0, "PLL A back: glitch-free mode");
+        fab_resets = 0; tx_resets = 0; clears = 0;
+        fab_hold_seen = 1'b0;
+        fab_phase_min = 1.0e9;
+        ref_b_on = 1'b0;
+        fork : running_b
+            begin
+                wait (!tx_run);
+                wait (tx_run && failover_gray == 16'd3);
+                disable running_b;
+            end
+            begin
+                #100000;
+                errors = errors + 1;
+                $display("FAIL PLL B running: clocks not back on A within 100 us");
+                disable running_b;
+            end
+        join
+        #2000;
+        $display("info: PLL B running, shortest clk_fab phase %0.3f ns", fab_phase_min);
+        expect(dcs_sel, 0, "PLL B running: dcs_sel");
+        expect(force_at_switch, 0, "PLL B running: dcs_force at the switch");
+        expect(fab_hold_seen, 0, "PLL B running: fabric hold raised");
+        expect(fab_resets, 0, "PLL B running: fabric resets");
+        expect(tx_resets, 1, "PLL B running: transmit resets");
+        expect(clears, 0, "PLL B running: multiplexer clears");
+        expect(failover_gray, 16'd3, "PLL B running: FAILOVER_COUNT 2, Gray 3");
+        expect(fab_phase_min >= 5.0, 1, "PLL B running: clk_fab phase from 5 ns");
+
+        $display("info: %0d rises of dcs_force and %0d fabric hold releases checked",
+                 force_rises, release_checks);
+        errors = errors + order_errors;
+        if (force_rises < 2) begin
+            errors = errors + 1;
+            $display("FAIL %0d rises of dcs_force seen, want 2 forced failovers", force_rises);
+        end
 
         if (errors == 0)
             $display("PASS tb_sup");
