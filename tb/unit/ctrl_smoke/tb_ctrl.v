@@ -86,7 +86,13 @@ module tb_ctrl;
     // PHY models, clause 22
     // ------------------------------------------------------------------------
 
+    // Address 5 never drives the line, so its reads return the pull-up's
+    // ones, but it takes every write, as a PHY still in reset at the read
+    // and out of it by the write would.
+    localparam SILENT_PHY = 5;
+
     reg [15:0] phy_reg [0:255];
+    integer    reg_writes [0:255];
     reg [63:0] window = 64'd0;
     integer    frame_bit = -1;
     reg [11:0] header;
@@ -105,7 +111,8 @@ module tb_ctrl;
             if (frame_bit >= 48)
                 wdata = {wdata[14:0], mdio_line};
             // read: the PHY drives the second turnaround bit and the data
-            if (frame_bit >= 46 && frame_bit < 63 && header[11:10] == 2'b10) begin
+            if (frame_bit >= 46 && frame_bit < 63 && header[11:10] == 2'b10 &&
+                header[9:5] != SILENT_PHY) begin
                 #(PHY_DELAY);
                 phy_drive = 1'b1;
                 phy_bit   = (frame_bit == 46) ? 1'b0 :
@@ -117,6 +124,7 @@ module tb_ctrl;
             if (frame_bit == 63) begin
                 if (header[11:10] == 2'b01) begin
                     phy_reg[{header[7:5], header[4:0]}] = wdata;
+                    reg_writes[{header[7:5], header[4:0]}] = reg_writes[{header[7:5], header[4:0]}] + 1;
                     phy_writes = phy_writes + 1;
                 end
                 frame_bit = -1;
@@ -173,16 +181,20 @@ module tb_ctrl;
     always @(negedge phy_rst_n) t_rst_low  = $realtime;
     always @(posedge phy_rst_n) t_rst_high = $realtime;
 
-    integer n;
-    integer log_reads;
-    reg     log_events_done;
+    integer    n;
+    integer    log_reads;
+    reg        log_events_done;
+    reg [15:0] control, advertise;
 
     initial begin
-        for (i = 0; i < 8; i = i + 1) begin
-            phy_reg[i*32 + 0] = 16'h1140;
-            phy_reg[i*32 + 2] = 16'h0141 + i;
-            phy_reg[i*32 + 4] = 16'h0DE1;
-        end
+        for (i = 0; i < 256; i = i + 1)
+            reg_writes[i] = 0;
+        for (i = 0; i < 8; i = i + 1)
+            if (i != SILENT_PHY) begin
+                phy_reg[i*32 + 0] = 16'h1140;
+                phy_reg[i*32 + 2] = 16'h0141 + i;
+                phy_reg[i*32 + 4] = 16'h0DE1;
+            end
         #100 por_n = 1'b1;
         wait (&reg_rst_n);
         #200;
@@ -200,10 +212,32 @@ module tb_ctrl;
             $display("FAIL PHY reset shorter than its count");
         end
         for (i = 0; i < 8; i = i + 1) begin
-            expect32(phy_reg[i*32 + 4], 32'h01E1, "PHY register 4, pause off");
-            expect32(phy_reg[i*32 + 0], 32'h1340, "PHY register 0, restart");
+            if (i != SILENT_PHY) begin
+                expect32(phy_reg[i*32 + 4], 32'h01E1, "PHY register 4, pause off");
+                expect32(phy_reg[i*32 + 0], 32'h1340, "PHY register 0, restart");
+            end
+            expect32(reg_writes[i*32 + 4], 1, "writes of PHY register 4");
+            expect32(reg_writes[i*32 + 0], 1, "writes of PHY register 0");
         end
         expect32(phy_writes, 16, "PHY writes");
+
+        // silent PHY, clause 22 field rules
+        control   = phy_reg[SILENT_PHY*32 + 0];
+        advertise = phy_reg[SILENT_PHY*32 + 4];
+        $display("info: silent PHY %0d written %h in register 4 and %h in register 0",
+                 SILENT_PHY, advertise, control);
+        expect32(control[4:0], 0, "silent PHY 0.4:0 reserved");
+        expect32(control[13] & control[6], 0, "silent PHY 0.13 and 0.6 both set");
+        expect32(control[15], 0, "silent PHY 0.15 reset");
+        expect32(control[14], 0, "silent PHY 0.14 loopback");
+        expect32(control[11], 0, "silent PHY 0.11 power-down");
+        expect32(control[10], 0, "silent PHY 0.10 isolate");
+        expect32(control[12], 1, "silent PHY 0.12 auto-negotiation");
+        expect32(control[9], 1, "silent PHY 0.9 restart");
+        expect32(advertise[4:0], 5'b00001, "silent PHY 4.4:0 selector");
+        expect32(advertise[11:10], 0, "silent PHY 4.11:10 pause");
+        expect32(|advertise[8:5], 1, "silent PHY 4.8:5 any ability");
+        expect32(advertise[15], 0, "silent PHY 4.15 next page");
 
         // host MDIO read and write
         write_ok(16'h0050, {1'b0, 1'b1, 4'd0, 5'd3, 5'd2, 16'd0});
