@@ -27,17 +27,20 @@ ctrl-lint:
 	verilator --lint-only $(CTRL_LINT_FLAGS) --top-module psw_ctrl $(CTRL_RTL) $(CTRL_LIB)
 
 # Every bench prints PASS on its last line only when all its checks held.
+# Every bench runs, so one failure does not hide another's.
 ctrl-smoke:
 	@mkdir -p $(CTRL_BUILD)
-	@set -e; for t in $(CTRL_BENCH); do \
+	@failed=; for t in $(CTRL_BENCH); do \
 	    iverilog -g2005 -Wall -Wno-timescale -o $(CTRL_BUILD)/$$t.vvp \
-	        -I rtl/common -I $(CTRL_TB) $(CTRL_TB)/$$t.v $(CTRL_TB)/tb_models.v rtl/top/psw_clkmux.v $(CTRL_RTL) $(CTRL_LIB) ; \
+	        -I rtl/common -I $(CTRL_TB) $(CTRL_TB)/$$t.v $(CTRL_TB)/tb_models.v rtl/top/psw_clkmux.v $(CTRL_RTL) $(CTRL_LIB) || \
+	        { echo "ctrl-smoke: $$t did not build"; failed="$$failed $$t"; continue; } ; \
 	    timeout 600 vvp -n $(CTRL_BUILD)/$$t.vvp > $(CTRL_BUILD)/$$t.log 2>&1 || \
-	        { tail -20 $(CTRL_BUILD)/$$t.log; echo "ctrl-smoke: $$t did not finish"; exit 1; } ; \
+	        { tail -20 $(CTRL_BUILD)/$$t.log; echo "ctrl-smoke: $$t did not finish"; failed="$$failed $$t"; continue; } ; \
 	    grep '^FAIL' $(CTRL_BUILD)/$$t.log || true ; \
-	    grep -q "^PASS $$t" $(CTRL_BUILD)/$$t.log || { echo "ctrl-smoke: $$t failed"; exit 1; } ; \
-	    echo "ctrl-smoke: $$t passed" ; \
-	done
+	    if grep -q "^PASS $$t" $(CTRL_BUILD)/$$t.log; then echo "ctrl-smoke: $$t passed"; \
+	    else echo "ctrl-smoke: $$t failed"; failed="$$failed $$t"; fi ; \
+	done; \
+	[ -z "$$failed" ] || { echo "ctrl-smoke: failed:$$failed"; exit 1; }
 
 # Each planted fault must make its bench fail.
 ctrl-plant:
