@@ -1094,6 +1094,158 @@ void test_scrub_oversubscribed(Bench& b)
 }
 
 // ============================================================================
+// Forwarding table with stations sharing sets
+// ============================================================================
+
+// Sets X and Y of the stations of ports 0 to 3 and 4 to 7
+constexpr unsigned kSharedSet[2] = {0x0A5, 0x15A};
+
+// The first address of the form 02-53-54-pp-hh-ll whose set index is set
+psw::MacAddress set_station(unsigned port, unsigned set)
+{
+    for (unsigned k = 0; k < 0x10000; ++k) {
+        psw::MacAddress address = {0x02, 0x53, 0x54, uint8_t(port), uint8_t(k >> 8), uint8_t(k)};
+        if (psw::set_index(address) == set)
+            return address;
+    }
+    error("no station address of port %u falls in set %u", port, set);
+    return Bench::station(port, 0);
+}
+
+// Every commit's lookup and learn fall in one set, and the next commit's
+// lookup falls in it again. A whole scrub pass of the table takes 5.59 ms,
+// so the scrub agent is watched step by step through its set address, and
+// SCRUB_PASSES is only compared with the passes that the probe saw end. The
+// specification bounds no wait of a host access at full load yet, so the
+// host read is held to 20 us.
+void test_table_shared_sets(Bench& b)
+{
+    constexpr Time kHostBound = 20 * kUs;
+    constexpr Time kLatencyBound = 10 * kUs;
+
+    // stations as dynamic entries at age 0
+    expect((b.read(kSwitchCtrl) & 1) == 1, "learning enabled");
+    std::array<psw::MacAddress, kPorts> stations;
+    for (unsigned p = 0; p < kPorts; ++p) {
+        unsigned set = kSharedSet[p / 4];
+        stations[p] = set_station(p, set);
+        psw::TableEntry entry;
+        entry.address = psw::mac_to_u64(stations[p]);
+        entry.port    = p;
+        entry.valid   = true;
+        uint64_t word = entry.pack();
+        unsigned index = psw::table_index(set, p % 4);
+        b.write(kTableLow, uint32_t(word));
+        b.write(kTableHigh, uint32_t(word >> 32));
+        table_command(b, 1, index);
+        b.model.table_write(index, word);
+    }
+    for (unsigned p = 0; p < kPorts; ++p)
+        expect_table(b, psw::table_index(kSharedSet[p / 4], p % 4), "a station written by the host");
+
+    // line rate, 64 and 65 bytes in turn, each port to the next of its group
+    unsigned frames = b.options.frames;
+    for (unsigned i = 0; i < frames; ++i)
+        for (unsigned p = 0; p < kPorts; ++p) {
+            unsigned dest = p / 4 * 4 + (p + 1) % 4;
+            b.send(p, b.make_frame(stations[dest], stations[p], 64 + i % 2), 12);
+        }
+    Time load_start = b.sim->now();
+    auto any_idle = [&b] {
+        for (const auto& driver : b.rx)
+            if (driver->idle())
+                return true;
+        return false;
+    };
+
+    // table scrub passes seen at the probe
+    auto wraps = std::make_shared<unsigned>(0);
+    auto last_set = std::make_shared<uint32_t>(b.dut->probe_table_set);
+    Vtb_top* dut = b.dut.get();
+    b.fab_net->on_rise([wraps, last_set, dut] {
+        uint32_t set = dut->probe_table_set;
+        if (set < *last_set)
+            ++*wraps;
+        *last_set = set;
+    });
+    uint32_t passes_before = b.read(kScrubPasses);
+    unsigned wraps_before = *wraps;
+
+    // The window opens once the commits have backed up, as in the scrub
+    // tests, and the host read follows while the load goes on.
+    auto probe = watch_scrub(b);
+    b.sim->run_for(100 * kUs);
+    scrub_window_open(b, *probe);
+    b.sim->run_for(20 * kUs);
+    unsigned read_index = psw::table_index(kSharedSet[0], 1);
+    Time issued = b.sim->now();
+    b.write(kTableCmd, read_index << 2);
+    Time done_at = 0;
+    auto read_done = [&] {
+        if (!(b.read(kTableCmd) & 0x80000000u))
+            done_at = b.sim->now();
+        return done_at != 0;
+    };
+    if (!b.sim->run_until(read_done, kHostBound))
+        error("host read of table entry %u under the load still busy %.2f us after its issue",
+              read_index, (b.sim->now() - issued) / 1e6);
+    if (!done_at)
+        b.sim->run_until([&] { return read_done() || any_idle(); }, drain_time(frames));
+    if (!done_at && table_idle(b))
+        done_at = b.sim->now();
+    Time host_wait = done_at ? done_at - issued : b.sim->now() - issued;
+    note("host read issued under the load at %.2f us, %s %.2f us later%s", issued / 1e6,
+         done_at ? "done" : "still busy", host_wait / 1e6,
+         any_idle() ? ", after the load ended" : "");
+    if (done_at && host_wait > kHostBound)
+        error("host read under the load took %.2f us, above %.0f us", host_wait / 1e6,
+              kHostBound / 1e6);
+    uint64_t rtl = (uint64_t(b.read(kTableHigh)) << 32 | b.read(kTableLow)) & ((1ull << 55) - 1);
+    if (rtl != b.model.table_read(read_index))
+        error("host read under the load: entry %u reads 0x%014llX, model 0x%014llX", read_index,
+              (unsigned long long)rtl, (unsigned long long)b.model.table_read(read_index));
+
+    // scrub steps over the rest of the load
+    if (!b.sim->run_until(any_idle, drain_time(frames)))
+        error("load did not end within %.0f us", drain_time(frames) / 1e6);
+    note("load of %u frames per port ran for %.1f us", frames, (b.sim->now() - load_start) / 1e6);
+    scrub_report(b, *probe, "64- and 65-byte line rate with shared sets");
+    uint32_t passes = b.read(kScrubPasses) - passes_before;
+    unsigned seen = *wraps - wraps_before;
+    note("SCRUB_PASSES moved by %u over the load, the probe saw %u passes end", passes, seen);
+    if (passes + 1 < seen || passes > seen + 1)
+        error("SCRUB_PASSES moved by %u, the table's scrub set wrapped %u times", passes, seen);
+    uint64_t table_steps = probe->agents[0].steps;
+    Time window = probe->stop - probe->start;
+
+    // The backlog left at the end of a load that the table keeps up with
+    // drains in a few microseconds, so a longer wait only follows lost frames.
+    b.drain(200 * kUs);
+
+    // no frame lost, every frame delivered, latency in bound
+    uint64_t overflows = 0;
+    for (unsigned p = 0; p < kPorts; ++p) {
+        uint64_t count = b.read_counter(p, psw::rx_overflow);
+        overflows += count;
+        if (count)
+            error("port %u: rx_overflow %llu", p, (unsigned long long)count);
+        if (b.board.tx_per_port[p] != frames)
+            error("port %u sent %llu frames, %u expected", p,
+                  (unsigned long long)b.board.tx_per_port[p], frames);
+    }
+    const auto& f = b.board.figures();
+    if (f.latency_max > kLatencyBound)
+        error("latency %.3f us above the specification's %.0f us", f.latency_max / 1e6,
+              kLatencyBound / 1e6);
+
+    // summary, printed even when the errors above were too many to print
+    note("shared sets: %llu of %u frames lost to rx_overflow, latency max %.3f us, host read "
+         "%.2f us, %llu table scrub steps in %.1f us", (unsigned long long)overflows,
+         frames * kPorts, f.latency_max / 1e6, host_wait / 1e6,
+         (unsigned long long)table_steps, window / 1e6);
+}
+
+// ============================================================================
 // Statistics pre-counters
 // ============================================================================
 
@@ -1312,6 +1464,7 @@ const std::vector<TestCase>& test_cases()
         {"scrub_load_64", test_scrub_load_64},
         {"scrub_load_mixed", test_scrub_load_mixed},
         {"scrub_oversubscribed", test_scrub_oversubscribed},
+        {"table_shared_sets", test_table_shared_sets},
         {"stats_byte_delta", test_stats_byte_delta},
         {"host_access", test_host_access},
     };
