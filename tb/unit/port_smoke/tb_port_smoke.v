@@ -373,6 +373,7 @@ module tb_port_smoke;
     integer   tx_sec = 0, tx_ded = 0;
     reg       tx_in_frame = 1'b0;
     reg       tx_ignore   = 1'b0;
+    reg       sweep       = 1'b0;
 
     always @(posedge clk_tx) begin
         if (ecc_sec_txf) tx_sec = tx_sec + 1;
@@ -457,7 +458,9 @@ module tb_port_smoke;
             if (tx_ctl_f)
                 fail("transmit: TX_ER outside a frame");
             if (tx_in_frame) begin
-                if (tx_ignore) begin
+                if (sweep)
+                    tx_got_len = 0;
+                else if (tx_ignore) begin
                     tx_seen = tx_seen + 1;
                     tx_got_len = 0;
                 end else
@@ -468,9 +471,11 @@ module tb_port_smoke;
             tx_gap = tx_gap + 1;
         end
 
-    // frame reports, in frame order
+    // frame reports, in frame order, outside the reset sweep below
     always @(posedge clk_fab)
-        if (stat_tx_frame || stat_tx_abort) begin
+        if (sweep)
+            ;
+        else if (stat_tx_frame || stat_tx_abort) begin
             if (st_seen >= tx_exp_n)
                 fail("transmit: report without a frame");
             else if (tx_exp_abort[st_seen] < 0 && tx_exp_under[st_seen] == 0) begin
@@ -485,6 +490,92 @@ module tb_port_smoke;
             st_seen = st_seen + 1;
         end else if (stat_tx_fcs)
             fail("transmit: FCS report without a frame");
+
+    // ========================================================================
+    // Transmit reset after the report toggle
+    // ========================================================================
+    // Bytes on the pins and reports are counted through the transmit reset,
+    // which clears the MAC's outputs at once, so a cut frame ends at the next
+    // clk_tx edge with the bytes that left before the reset.
+
+    integer pin_bytes = 0, pin_last = 0, pin_frames = 0;
+    reg     pin_er = 1'b0;
+    integer rep_frames = 0, rep_aborts = 0, rep_fcs = 0, rep_len = 0;
+
+    always @(posedge clk_tx)
+        if (tx_ctl_r) begin
+            pin_bytes = pin_bytes + 1;
+            if (tx_ctl_f != tx_ctl_r)
+                pin_er = 1'b1;
+        end else if (pin_bytes != 0) begin
+            pin_last   = pin_bytes;
+            pin_frames = pin_frames + 1;
+            pin_bytes  = 0;
+        end
+
+    always @(posedge clk_fab)
+        if (sweep) begin
+            if (stat_tx_frame) begin
+                rep_frames = rep_frames + 1;
+                rep_len    = stat_tx_len;
+            end
+            if (stat_tx_abort)
+                rep_aborts = rep_aborts + 1;
+            if (stat_tx_fcs)
+                rep_fcs = rep_fcs + 1;
+        end
+
+    // One 64-byte frame per delay. A frame whose 72 bytes all left must be
+    // reported once with its length and FCS flag, and a cut one not at all.
+    integer sweep_whole = 0, sweep_cut = 0, sweep_bad = 0;
+
+    task tx_reset_sweep;
+        input integer fcs_bad;
+        integer delay, frames0, reports0, aborts0, fcs0, whole, ok;
+        reg toggle;
+        begin
+            for (delay = 0; delay <= 60; delay = delay + 2) begin
+                build(UNICAST, 64, fcs_bad);
+                frames0  = pin_frames;
+                reports0 = rep_frames;
+                aborts0  = rep_aborts;
+                fcs0     = rep_fcs;
+                pin_er   = 1'b0;
+                rep_len  = -1;
+                toggle   = dut.report_toggle[0];
+                fork
+                    tx_write(-1, -1, 0);
+                    begin
+                        wait (dut.report_toggle[0] !== toggle);
+                        #(delay * 1000) tx_rst_n = 3'b000;
+                    end
+                join
+                repeat (10) @(posedge clk_tx);
+                #1 tx_rst_n = 3'b111;
+                repeat (100) @(posedge clk_fab);
+
+                whole = pin_frames - frames0 == 1 && pin_last == 72 && !pin_er;
+                if (whole)
+                    ok = rep_frames - reports0 == 1 && rep_len == 64 &&
+                         rep_fcs - fcs0 == (fcs_bad != 0) && rep_aborts == aborts0;
+                else
+                    ok = pin_frames - frames0 == 1 && pin_last < 72 &&
+                         rep_frames == reports0 && rep_aborts == aborts0 && rep_fcs == fcs0;
+                if (whole)
+                    sweep_whole = sweep_whole + 1;
+                else
+                    sweep_cut = sweep_cut + 1;
+                if (!ok) begin
+                    sweep_bad = sweep_bad + 1;
+                    $display("  FCS %0s, reset %0d ns after the toggle: %0d bytes on the pins%0s,",
+                             fcs_bad ? "bad" : "good", delay, pin_last, pin_er ? " with TX_ER" : "");
+                    $display("    reports %0d (aborts %0d, FCS flags %0d), length %0d",
+                             rep_frames - reports0, rep_aborts - aborts0, rep_fcs - fcs0, rep_len);
+                    fail("transmit: report after a reset behind the toggle");
+                end
+            end
+        end
+    endtask
 
     // receive clock alive flag: one toggle every 16 cycles
     integer alive_cycles = 0, alive_toggles = 0;
@@ -962,6 +1053,16 @@ module tb_port_smoke;
                 tx_copy_pulse(3'b101);
             end
         join
+        tx_frame(64, 0, -1);
+        wait_tx_idle;
+
+        $display("transmit: reset 0 to 60 ns after the report toggle");
+        sweep = 1'b1;
+        tx_reset_sweep(0);
+        tx_reset_sweep(1);
+        sweep = 1'b0;
+        $display("  %0d frames whole, %0d cut, %0d with a wrong report", sweep_whole,
+                 sweep_cut, sweep_bad);
         tx_frame(64, 0, -1);
         wait_tx_idle;
 
