@@ -7,6 +7,7 @@
 #include <algorithm>
 #include <cstdlib>
 #include <cstring>
+#include <deque>
 #include <memory>
 
 #include "Vtb_top.h"
@@ -783,6 +784,130 @@ void reference_loss(Bench& b, bool stop_pll)
 void test_ref_loss_running(Bench& b) { reference_loss(b, false); }
 void test_ref_loss_stopped(Bench& b) { reference_loss(b, true); }
 
+// Failovers with the PLL running, each aimed at the last bytes of a frame on
+// one port. The transmit reset follows the last rising edge of the lost
+// reference by a delay that the first failover measures, so each later loss
+// is placed on the reference edge that brings the reset nearest to the
+// planned point, 14 ns before to 10 ns after the sampling edge of a frame's
+// last byte. Frames of 64 and 65 bytes alternate, so a port's frame ends
+// repeat every second frame. The references then take turns failing. A
+// frame counts as sent whole when all its bytes left without TX_ER and its
+// FCS matches.
+void test_failover_frame_ends(Bench& b)
+{
+    struct Sent { uint64_t frames = 0, bytes = 0, cut = 0; std::deque<Time> ends; };
+    auto sent = std::make_shared<std::array<Sent, kPorts>>();
+    for (unsigned p = 0; p < kPorts; ++p)
+        b.tx[p]->on_done([&b, sent](unsigned port, const TxFrame& frame) {
+            Sent& tally = (*sent)[port];
+            bool whole = !frame.tx_er && frame.preamble_ok &&
+                         psw::classify_rx(frame.bytes, false) == psw::RxStatus::good;
+            if (whole) {
+                ++tally.frames;
+                tally.bytes += frame.bytes.size();
+            } else {
+                ++tally.cut;
+            }
+            tally.ends.push_back(frame.end);
+            if (tally.ends.size() > 4)
+                tally.ends.pop_front();
+            b.board.tx_done(port, frame);
+        });
+
+    b.learn(1);
+    unsigned frames = b.options.frames;
+    for (unsigned i = 0; i < frames; ++i)
+        for (unsigned p = 0; p < kPorts; ++p)
+            b.send(p, b.make_frame(Bench::station(p ^ 1, 0), Bench::station(p, 0), 64 + i % 2), 12);
+    b.sim->run_for(20 * kUs);
+
+    const Time offsets[] = {-14 * kNs, -6 * kNs, 2 * kNs, 10 * kNs};
+    const unsigned rounds = std::max(12u, frames / 25);
+    Time delay = 0;
+    for (unsigned round = 0; round < rounds; ++round) {
+        int which = b.dut->dcs_sel ? 1 : 0;
+        Clock* reference = b.ref[which];
+        Time tx_period = b.tx_src[which]->period();
+        Time planned = 0;
+        int target = -1;
+
+        // the reference edge and frame end that meet the plan best
+        unsigned edge = 1;
+        if (delay) {
+            Time offset = offsets[round % 4];
+            Time best = INT64_MAX;
+            for (unsigned p = 0; p < kPorts; ++p) {
+                const auto& ends = (*sent)[p].ends;
+                if (ends.size() < 4)
+                    continue;
+                Time pair = ends[3] - ends[1];
+                for (unsigned k = 1; k <= 4; ++k)
+                    for (unsigned last : {2u, 3u}) {
+                        Time point = ends[last] + Time(k) * pair - tx_period + offset;
+                        for (unsigned j = 1; j <= 60; ++j) {
+                            Time reset = reference->last_rise() + Time(j) * reference->period() + delay;
+                            Time miss = reset > point ? reset - point : point - reset;
+                            if (reset > b.sim->now() + 100 * kNs && miss < best) {
+                                best = miss;
+                                edge = j;
+                                target = int(p);
+                                planned = point;
+                            }
+                        }
+                    }
+            }
+        }
+        Time rise_at = reference->last_rise() + Time(edge) * reference->period();
+        b.sim->run_until([&] { return b.sim->now() > rise_at && reference->level(); }, 10 * kUs);
+        Time last_edge = reference->last_rise();
+        reference->stop();
+
+        if (!b.sim->run_until([&] { return b.dut->tx_held != 0; }, 20 * kUs)) {
+            error("failover %u: no transmit reset within 20 us of the loss", round);
+            return;
+        }
+        Time held_at = b.sim->now();
+        if (!delay)
+            delay = held_at - last_edge;
+        b.board.tx_window(held_at + 40 * kUs);
+        if (target >= 0)
+            note("failover %u: transmit reset at %.3f us, %+.1f ns from the plan on port %d",
+                 round, held_at / 1e6, double(held_at - planned) / 1e3, target);
+        else
+            note("failover %u: transmit reset %.1f ns after the last reference edge", round,
+                 double(delay) / 1e3);
+
+        if (!b.sim->run_until([&] { return b.dut->tx_held == 0; }, 20 * kUs))
+            error("failover %u: transmit reset not released within 20 us", round);
+        reference->start(b.sim->now());
+        b.sim->run_for(4 * kUs);
+    }
+
+    b.drain(drain_time(frames));
+    b.board.settle_windows();
+    b.sim->run_for(30 * kUs);
+    expect((b.read(kFailovers) & 0xFFFF) == rounds, "FAILOVER_COUNT counts every failover");
+
+    // counters against the frames seen whole on the pins
+    for (unsigned p = 0; p < kPorts; ++p) {
+        const Sent& tally = (*sent)[p];
+        uint64_t tx_frames = b.read_counter(p, psw::tx_frames);
+        uint64_t tx_bytes  = b.read_counter(p, psw::tx_bytes);
+        note("port %u: %llu frames sent whole (%llu bytes), %llu cut; tx_frames %llu, tx_bytes %llu",
+             p, (unsigned long long)tally.frames, (unsigned long long)tally.bytes,
+             (unsigned long long)tally.cut, (unsigned long long)tx_frames,
+             (unsigned long long)tx_bytes);
+        if (tx_frames != tally.frames || tx_bytes != tally.bytes)
+            error("port %u: tx_frames %llu and tx_bytes %llu, sent whole %llu frames of %llu bytes",
+                  p, (unsigned long long)tx_frames, (unsigned long long)tx_bytes,
+                  (unsigned long long)tally.frames, (unsigned long long)tally.bytes);
+    }
+
+    // frames lost in the windows leave the model's counts apart
+    b.baseline_counters();
+}
+
+
 
 // ============================================================================
 // Host access
@@ -1461,6 +1586,7 @@ const std::vector<TestCase>& test_cases()
         {"rx_clock_loss", test_rx_clock_loss},
         {"ref_loss_running", test_ref_loss_running},
         {"ref_loss_stopped", test_ref_loss_stopped},
+        {"failover_frame_ends", test_failover_frame_ends},
         {"scrub_load_64", test_scrub_load_64},
         {"scrub_load_mixed", test_scrub_load_mixed},
         {"scrub_oversubscribed", test_scrub_oversubscribed},
