@@ -66,15 +66,16 @@ module psw_fwd_table (
     //               [4:2] kind, [13:5] set, [15:14] way, [18:16] source, [29:19] len
     // issue state:  [0] learn pending, [3:1] learn source, [5:4] host,
     //               [14:6] flush set, [15] age sweep, [24:16] age set,
-    //               [25] scrub pending, [34:26] scrub set, [35] ack
+    //               [25] scrub pending, [34:26] scrub set, [35] ack,
+    //               [41:36] cycles the maintenance candidate has waited
     localparam PW = 30;
-    localparam IW = 36;
+    localparam IW = 42;
     localparam SW = 4*PW + IW;
 
     // set compares made a cycle ahead, nine watched sets of two bits each
-    // ([1] candidate set, so R next, [0] R, D or C, so D, C or W next) and
-    // three step flags
-    localparam BW = 21;
+    // ([1] candidate set, so R next, [0] R, so D next), three step flags
+    // and the two bypass selects of the candidate ([21] C, [22] W)
+    localparam BW = 23;
 
     wire [3*SW-1:0] st_d, st_q;
     wire [3*BW-1:0] busy_d, busy_q;
@@ -88,16 +89,11 @@ module psw_fwd_table (
                    stage[4:2] == K_INVAL || stage[4:2] == K_FLUSH);
     endfunction
 
-    // an access to the set in R, D or C
-    function ahead;
-        input [3*PW-1:0] pipe;
-        input [8:0]      set;
-        integer          n;
-        begin
-            ahead = 1'b0;
-            for (n = 0; n < 3; n = n + 1)
-                ahead = ahead || (pipe[n*PW] && pipe[n*PW+1] && pipe[n*PW+5 +: 9] == set);
-        end
+    // a table access to the set in the stage
+    function holds;
+        input [PW-1:0] stage;
+        input [8:0]    set;
+        holds = stage[0] && stage[1] && stage[13:5] == set;
     endfunction
 
     genvar k;
@@ -120,6 +116,8 @@ module psw_fwd_table (
             wire        scrub_pend = is[25];
             wire [8:0]  scrub_set  = is[34:26];
             wire        ack        = is[35];
+            wire [5:0]  waited     = is[41:36];
+            wire        urgent     = waited[5];
 
             // stage I: one candidate by priority
             reg        cand, skip, token;
@@ -143,7 +141,7 @@ module psw_fwd_table (
                     // a group source, or learning off: one cycle and no access
                     if (learn_sa[40] || !cfg_learn_enable) skip = 1'b1;
                     else                                    cand = 1'b1;
-                end else if (lk_valid[k] && room[k]) begin
+                end else if (lk_valid[k] && room[k] && !urgent) begin
                     kind   = K_LOOKUP;
                     set    = lk_da_set;
                     // a group destination floods without a table access
@@ -169,11 +167,11 @@ module psw_fwd_table (
                 end
             end
 
-            // Stall while an access to the same set is in R, D, C or W, and
-            // issue nothing else meanwhile. Every source's set for this cycle
-            // was compared in the last one, with the candidate then (now in
-            // R) and with R, D and C then (now D, C and W), so that only the
-            // valid bits of R and the source's own choice are left here.
+            // Stall while an access to the same set is in R or D, and issue
+            // nothing else meanwhile. One in C or W is bypassed into D. Every
+            // source's set for this cycle was compared in the last one, with
+            // the candidate then (now in R) and with R then (now D), so that
+            // only the valid bit of R and the source's own choice are left.
             // The host's index is set before its request crosses and held
             // until done, so its value of the last cycle is that of this one.
             wire host_flush = host == H_FLUSH || tbl_op == 2'd2;
@@ -193,12 +191,13 @@ module psw_fwd_table (
 
             // each source's outcome, flat, so that no decision waits for an
             // encoded choice of source and its multiplexers
-            wire look_on   = lk_valid[k] && room[k];
+            wire look_on   = lk_valid[k] && room[k] && !urgent;
             wire host_on   = (host == H_IDLE && tbl_req) || host == H_FLUSH;
             wire sel_look  = !learn_pend && look_on;
             wire sel_host  = !learn_pend && !look_on && host_on;
             wire sel_age   = !learn_pend && !look_on && !host_on && age_on;
             wire sel_scrub = !learn_pend && !look_on && !host_on && !age_on && scrub_pend;
+            wire maint_on  = host_on || age_on || scrub_pend;
 
             wire took_learn  = learn_pend && (skip || (cand && !busy_learn));
             wire took_lookup = sel_look && (token || (cand && !busy_look));
@@ -208,6 +207,13 @@ module psw_fwd_table (
             wire issue       = cand && ((learn_pend && !busy_learn) || (sel_look && !busy_look) ||
                                         (sel_host && !busy_host) || (sel_age && !busy_age) ||
                                         (sel_scrub && !busy_scrub));
+            wire took_maint  = took_host || took_age || took_scrub;
+
+            // A maintenance access that has waited 32 cycles goes ahead of
+            // the lookups, so that host, age and scrub accesses are served at
+            // full load. A pending learn still goes first.
+            wire [5:0] waited_next = (!maint_on || took_maint) ? 6'd0 :
+                                     urgent                    ? waited : waited + 6'd1;
 
             assign take_c[k]  = took_lookup;
 
@@ -221,15 +227,16 @@ module psw_fwd_table (
                 if (w == 1) begin : g_head
                     // The next head is compared both ways, and the commit
                     // unit's fetch, which comes late, selects.
-                    wire [1:0] keep  = {set == lk_da_set, ahead(s[0 +: 3*PW], lk_da_set)};
-                    wire [1:0] moved = {set == lk_da_set_fetch, ahead(s[0 +: 3*PW], lk_da_set_fetch)};
+                    wire [1:0] keep  = {set == lk_da_set, holds(at_r, lk_da_set)};
+                    wire [1:0] moved = {set == lk_da_set_fetch, holds(at_r, lk_da_set_fetch)};
                     assign busy_d[k*BW + 2*w +: 2] = lk_fetch ? moved : keep;
                 end else begin : g_set
                     assign busy_d[k*BW + 2*w +: 2] = {set == watch[w*9 +: 9],
-                                                       ahead(s[0 +: 3*PW], watch[w*9 +: 9])};
+                                                       holds(at_r, watch[w*9 +: 9])};
                 end
             end
             assign busy_d[k*BW + 18 +: 3] = {took_scrub, took_age, took_host && host_flush};
+            assign busy_d[k*BW + 21 +: 2] = {holds(at_w, set), holds(at_c, set)};
             if (k == 0) begin : g_read
                 assign read_set = set;
             end
@@ -248,6 +255,7 @@ module psw_fwd_table (
                 endcase
 
             wire [IW-1:0] is_next = {
+                waited_next,
                 host == H_WAIT && !host_busy,
                 took_scrub ? scrub_set + 9'd1 : scrub_set,
                 (scrub_pend && !took_scrub) || scrub_tick,
@@ -297,12 +305,15 @@ module psw_fwd_table (
     // ------------------------------------------------------------------------
     // The block RAM takes the candidate's set as its read address at the end
     // of stage I, so the set is read during R and held in registers for D.
-    // A candidate that stalls reads in vain. An access never issues while its
-    // set is in W, so an issued read never meets a write of its own set.
+    // A candidate that stalls reads in vain. An access in R whose set is in
+    // W takes the write code instead, and one whose set left W in the last
+    // cycle takes its registered copy, because the RAM may return the old
+    // word for a read on the edge of the write. W wins over the copy.
     reg  [47:0]  key_r, key_d, key_c;
     wire         write_w;
     wire [287:0] code_r;
     wire [287:0] code_w;
+    reg  [287:0] code_w_q;
     reg  [287:0] code_d;
     reg  [255:0] upd;               // set contents decided in W, for host reads
 
@@ -310,10 +321,15 @@ module psw_fwd_table (
     always @(posedge clk)
         key_r <= st_q[4*PW] ? learn_sa : lk_da;
 
+    // bypass selects, voted, from the set compares of stage I
+    wire bypass_w    = busy_q[21];
+    wire bypass_left = busy_q[22];
+
     always @(posedge clk) begin
-        key_d  <= key_r;
-        key_c  <= key_d;
-        code_d <= code_r;
+        key_d    <= key_r;
+        key_c    <= key_d;
+        code_w_q <= code_w;
+        code_d   <= bypass_w ? code_w : bypass_left ? code_w_q : code_r;
     end
 
     psw_ram_sdp #(.AW(9), .DW(288)) u_ram (
