@@ -27,7 +27,7 @@ model-fwd:
 	$(MODEL_CHECK) $(MODEL_DIR)/fwd.m $(MODEL_OUT) fwd_maint pass NFRAME=1
 	$(MODEL_CHECK) $(MODEL_DIR)/fwd.m $(MODEL_OUT) fwd_mix pass NFRAME=2 NSCRUB=0 SAMAX=2 DAMAX=1
 
-# without the set-index stall every one of these must fail
+# each variant drops one rule of the issue logic and must give a counterexample
 model-fwd-bugs:
 	$(MODEL_CHECK) $(MODEL_DIR)/fwd.m $(MODEL_OUT) fwd_nostall_move "fail:order: lookup" \
 	    STALL=false NHOST=0 NAGE=0 NSCRUB=0 INIT=2 SAMAX=1 DAMAX=1
@@ -38,6 +38,11 @@ model-fwd-bugs:
 	$(MODEL_CHECK) $(MODEL_DIR)/fwd.m $(MODEL_OUT) fwd_nostall_scrub "fail:order: table" \
 	    STALL=false NFRAME=0 NHOST=0
 	$(MODEL_CHECK) $(MODEL_DIR)/fwd.m $(MODEL_OUT) fwd_nostall "fail:order" STALL=false
+	$(MODEL_CHECK) $(MODEL_DIR)/fwd.m $(MODEL_OUT) fwd_nobypass_w "fail:order: lookup" \
+	    BYPASS_W=false NHOST=0 NAGE=0 NSCRUB=0 INIT=2 SAMAX=1 DAMAX=1
+	$(MODEL_CHECK) $(MODEL_DIR)/fwd.m $(MODEL_OUT) fwd_nobypass_left "fail:order: lookup" \
+	    BYPASS_LEFT=false NHOST=0 NAGE=0 NSCRUB=0 INIT=2 SAMAX=1 DAMAX=1
+	$(MODEL_CHECK) $(MODEL_DIR)/fwd.m $(MODEL_OUT) fwd_nourgent fail:wait URGENT=false NHOST=0 NAGE=0
 
 # one recipe, so the verifiers never share the machine's cores
 model-murphi:

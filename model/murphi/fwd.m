@@ -25,8 +25,20 @@ const
   FLOOD:    NPORT;
 
   -- Without the stall, an access may read a set that an older access in
-  -- flight has still to write.
+  -- R or D has still to write.
   STALL:    true;
+
+  -- An access in R takes the set as the access in W leaves it, else as the
+  -- access that left W in the last cycle left it. Without either, it takes
+  -- the RAM's word, which misses the write of the same edge.
+  BYPASS_W:    true;
+  BYPASS_LEFT: true;
+
+  -- A maintenance access that has waited WAIT cycles goes ahead of the
+  -- next lookup. It then issues at most WAIT + 5 cycles after it began to
+  -- wait, which the model asserts.
+  URGENT:   true;
+  WAIT:     2;
 
 type
   Set:    0..NSET-1;
@@ -55,7 +67,7 @@ type
     way:    Way;
     static: boolean;
     expect: Result;         -- lookup result in issue order
-    data:   SetData;        -- read in R, valid in D and C
+    data:   SetData;        -- read at issue, bypassed in R, used in C
     wdata:  SetData;        -- decided in C, written in W
     wmask:  array [Way] of boolean;
   end;
@@ -98,6 +110,7 @@ var
   scr_pend:  boolean;
   scr_set:   Set;
   nscrub:    0..NSCRUB;
+  mwait:     0..WAIT+5;              -- cycles the maintenance candidate has waited
 
 -- ============================================================================
 -- Helpers
@@ -232,10 +245,15 @@ begin
   cover "age step removes an entry" removed | NAGE = 0;
 end;
 
+-- an access to the set in R or D, which stalls stage I
 function Busy(s: Set): boolean;
 begin
-  return (r_valid & st_r.set = s) | (d_valid & st_d.set = s) | (c_valid & st_c.set = s)
-       | (w_valid & st_w.set = s);
+  return (r_valid & st_r.set = s) | (d_valid & st_d.set = s);
+end;
+
+function InFlight(s: Set): boolean;
+begin
+  return Busy(s) | (c_valid & st_c.set = s) | (w_valid & st_w.set = s);
 end;
 
 -- ============================================================================
@@ -315,11 +333,19 @@ var
   mask:     array [Way] of boolean;
   res:      Result;
   dup:      boolean;
+  pre:      array [Set] of SetData;
+  maint:    boolean;
+  urgent:   boolean;
 begin
-  -- stage R reads the set before this cycle's write lands
+  -- the RAM samples its read address before this cycle's write lands
+  pre := table;
+
+  -- stage R takes the RAM's word, or the set as the access in W leaves it
   if r_valid then
     new_d := st_r;
-    new_d.data := table[st_r.set];
+    if BYPASS_W & w_valid & st_w.set = st_r.set then
+      new_d.data := st_w.wdata;
+    end;
   end;
 
   -- stage W writes
@@ -359,7 +385,9 @@ begin
   have := false;
   skip := false;
   undefine cand;
-  if cn > 0 then
+  maint := host_pend | age_pend | scr_pend;
+  urgent := URGENT & maint & mwait >= WAIT;
+  if cn > 0 & (looked | !urgent) then
     if !looked then
       source := 0;
       cand.kind := LOOKUP;
@@ -401,14 +429,32 @@ begin
       (Busy(cand.set) & source = 3 & r_valid & (st_r.kind = HOST_WRITE | st_r.kind = HOST_INVAL))
       | NHOST = 0 | NAGE = 0;
     cover "scrub step stalls behind an access of its set" (Busy(cand.set) & source = 4) | NSCRUB = 0;
+    cover "maintenance access goes ahead of a lookup"
+      (urgent & source >= 2 & cn > 0 & !looked) | NFRAME = 0 | (NHOST = 0 & NAGE = 0 & NSCRUB = 0);
     if STALL & Busy(cand.set) then
       have := false;
     else
+      -- The copy of the write code that left W last cycle is taken here
+      -- rather than in R, which gives D the same data.
+      cand.data := pre[cand.set];
+      if BYPASS_LEFT & w_valid & st_w.set = cand.set then
+        cand.data := st_w.wdata;
+      end;
+      cover "access reads a set as it leaves W" w_valid & st_w.set = cand.set;
+      cover "access reads a set in C, taken from W in R" c_valid & st_c.set = cand.set;
       -- the reference applies the access now, whole
       Decide(cand, ref[cand.set], out, mask, res);
       ref[cand.set] := out;
       if cand.kind = LOOKUP then cand.expect := res; end;
     end;
+  end;
+
+  -- maintenance wait, counted until the candidate issues
+  if !maint | ((have | skip) & source >= 2) then
+    mwait := 0;
+  else
+    assert mwait < WAIT + 5 "wait: maintenance access not issued within its bound";
+    mwait := mwait + 1;
   end;
 
   -- retire the request that issued or needed no access
@@ -447,7 +493,7 @@ begin
 
   -- every set with nothing in flight matches the reference
   for s: Set do
-    if !Busy(s) then
+    if !InFlight(s) then
       assert SetEq(table[s], ref[s]) "order: table differs from issue order";
     end;
   end;
@@ -496,6 +542,7 @@ ruleset start: 0..2 do
     scr_pend := false;
     undefine scr_set;
     nscrub := 0;
+    mwait := 0;
   end;
 end;
 
