@@ -251,13 +251,26 @@ chapter, section 5. Each 64-bit entry carries its own (72,64) code.
 Every access goes through one pipeline of five stages: I (issue), R (read),
 D (syndrome), C (correction, compare and victim) and W (decision and
 write-back). In each cycle stage I chooses one access in this order of
-priority: the lookup of the oldest waiting commit, the learn of that commit, a
-host access, an age step, a scrub step. The access is issued only when no
-access to its set is in R, D, C or W, and while it waits nothing else is
-issued. There is no bypass, so two accesses to one set issue at least five
-cycles apart. A lookup gives its mask in W, four cycles after its issue. A frame whose DA has the group bit set is flooded
-without a lookup access, and a frame whose SA has the group bit set is not
-learned, but each still takes its cycle in stage I with nothing issued.
+priority: the learn of the last looked-up commit, the lookup of the oldest
+waiting commit, a host access, an age step, a scrub step. The access is issued
+only when no access to its set is in R or D, and while it waits nothing else
+is issued. A lookup gives its mask in W, four cycles after its issue. A frame
+whose DA has the group bit set is flooded without a lookup access, and a frame
+whose SA has the group bit set is not learned, but each still takes its cycle
+in stage I with nothing issued.
+
+An earlier access to the same set that is in C or W is bypassed. In R, an
+access whose set is in W takes that access's write code into D instead of the
+block RAM's word. Otherwise, if its set left W in the previous cycle, it takes
+a registered copy of that write code, because the block RAM can return the old
+word for a read issued on the edge of the write. The code of every table
+access in W is bypassed, whether it is written or not, so each access sees the
+set as the earlier one left it. The set compares for both selects are made in
+stage I, like those of the stall.
+
+A host, age or scrub access that has waited 32 cycles as the candidate goes
+ahead of the next lookup, but never ahead of a pending learn. The count is
+held in the triplicated issue state and cleared when such an access issues.
 
 A learn writes only its own way, and a host write or invalidation only its
 (set, way), though both pass through the pipeline to be ordered with every
@@ -266,17 +279,48 @@ rules every lookup returns what it would if each access were applied whole in
 issue order, two learns of one address create one entry, and a host write, age
 step or scrub step in flight on a set never undoes another access to it.
 
+Only the access issued last can still be in R or D, so every access issues at
+most three cycles after the table access before it, for any addresses. A
+commit therefore takes at most 6 cycles, the worst case being a lookup and a
+learn in one set followed by the next lookup in the learn's set. A 64-byte
+frame takes 84 byte times on its port, so eight ports at line rate bring one
+commit every 84 ns, or 7.875 fabric cycles. A maintenance access goes ahead of
+a lookup at most once in 33 cycles and delays the commits by at most 3 cycles,
+so at full load a commit takes at most 6 x 33 / 30 = 6.6 cycles. A host, age
+or scrub access waits at most 37 cycles as the candidate: 32 before it goes
+ahead, 3 for the learn of a lookup issued in the last of them, and 2 while that
+learn is in R and D. The steps of a flush or an age sweep are candidates one
+after another, so each issues at most 38 cycles after the one before. The
+resulting figures are given in the next table.
+
+.. table::
+
+   ==============================================  ==============  ===========
+   Figure                                          Cycles          Time
+   ==============================================  ==============  ===========
+   commit, any addresses                           6               64 ns
+   commit at full load, maintenance at its bound   6.6             70 ns
+   commit of 64-byte frames on eight ports         7.875           84 ns
+   wait of a host, age or scrub access             37              0.39 us
+   age sweep or flush of 512 sets at full load     512 x 38        0.21 ms
+   ==============================================  ==============  ===========
+
 These rules were checked with the forwarding pipeline model
-(``model/murphi/fwd.m``, run record ``runs/model_fwd.md``, section 6 for the
-five stages) at 2 sets of 2 ways,
-2 ports and three learnable addresses. Without the stall the model finds four
-failures: a lookup behind a station move returns the old port, two new
-addresses learned into one set overwrite each other, and an age step
-undoes a host write or a scrub step undoes an age step. Each is a directed case
-in ``tests/cases`` (``model_fwd_move.txt``, ``model_fwd_victim.txt``,
-``model_fwd_host.txt``, ``model_fwd_scrub.txt``). The model leaves out ECC, host
-reads and flushes, the enables and the flooding mask, the age and scrub pacing
-and the commit rate, and it bounds no waiting time. No passing run combines
+(``model/murphi/fwd.m``, run record ``runs/model_fwd.md``, section 7 for the
+bypass and the maintenance wait) at 2 sets of 2 ways, 2 ports and three
+learnable addresses, with a wait of 2 cycles in place of 32 and its bound of
+7 cycles asserted. Without the stall in R and D the model finds four failures:
+a lookup behind a station move returns the old port, two new addresses learned
+into one set overwrite each other, and an age step undoes a host write or a
+scrub step undoes an age step. Without the bypass from W a lookup behind a
+station move returns the old port, and without the bypass of the write code
+that left W so does a lookup issued on the edge of that write. Without the
+priority of a waiting maintenance access a scrub step behind lookups and learns
+of its set waits past its bound. Each is a directed case in ``tests/cases``
+(``model_fwd_move.txt``, ``model_fwd_victim.txt``, ``model_fwd_host.txt``,
+``model_fwd_scrub.txt``, ``model_fwd_left.txt``, ``model_fwd_wait.txt``). The
+model leaves out ECC, host reads and flushes, the enables and the flooding
+mask, the age and scrub pacing and the commit rate. No passing run combines
 three frames with the host, age and scrub requesters, because that state space
 did not fit.
 
@@ -683,9 +727,11 @@ few cycles after its admission or while credits are short, so most of those
 cycles are free. The eight ring agents take their reads
 through the readers' shared read path (section 6.3), each after its own reader,
 and that path is busy at most 76 % of the time, so at least a quarter of the
-cycles of every tick interval are free on average. The table's pipeline issues
-at most two accesses per frame, 25 % of its slots at 64-byte line rate, and
-loses more only when consecutive accesses fall in one set. The statistics
+cycles of every tick interval are free on average. A table scrub step waits at
+most 37 cycles behind lookups and learns, at any load and for any addresses
+(section 4.3). Host accesses and age steps go ahead of it, so it loses ticks
+only during a host flush or an age sweep, about 19 in the 0.21 ms that 512
+steps can take at full load. The statistics
 engine keeps a step that finds it busy until it is idle, and an addition takes
 5 register cycles of the 546, so it loses a tick only under a host read or
 addition rate far above any traffic. No RAM comes near the fraction of lost
