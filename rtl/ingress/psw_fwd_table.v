@@ -444,6 +444,7 @@ module psw_fwd_table (
     reg  [63:0]  insert_w;          // a learned entry or the host's
     reg  [31:0]  port_w;            // each way's port, one-hot
     reg  [3:0]   ded_w, hit, valid_w, victim_w;
+    reg  [7:0]   source_w;          // source port, one-hot
     reg          fix_w;
 
     generate
@@ -460,6 +461,7 @@ module psw_fwd_table (
         valid_w     <= usable;
         hit         <= first_hit;
         victim_w    <= victim;
+        source_w    <= 8'd1 << c0[18:16];
         insert_w    <= c0[4:2] == K_WRITE ? tbl_wdata
                                           : {9'd0, 2'd0, 1'b0, 1'b1, c0[18:16], key_c};
     end
@@ -545,8 +547,9 @@ module psw_fwd_table (
             scrub_pass <= pass_c[0];
 
     // A hit gives its port, a miss or a group destination floods. The source,
-    // disabled and isolated ports are removed here, in the result cycle.
-    wire [7:0] allowed = cfg_port_enable & ~port_down & ~(8'd1 << src_w);
+    // disabled and isolated ports are removed here, in the result cycle. The
+    // source is decoded in C to keep the stage vote off the mask's path.
+    wire [7:0] allowed = cfg_port_enable & ~port_down & ~source_w;
     assign res_mask = (w0[1] && any_hit) ? hit_mask & allowed : allowed;
 
 endmodule
