@@ -73,8 +73,9 @@ module psw_fwd_table (
     localparam SW = 4*PW + IW;
 
     // set compares made a cycle ahead, nine watched sets of two bits each
-    // ([1] candidate set, so R next, [0] R, so D next), three step flags
-    // and the two bypass selects of the candidate ([21] C, [22] W)
+    // ([1] candidate set, so R next, [0] R, so D next), three step flags,
+    // and the bypass selects of the candidate's set ([21] in C, so W next,
+    // [22] in W, so just left W next)
     localparam BW = 23;
 
     wire [3*SW-1:0] st_d, st_q;
