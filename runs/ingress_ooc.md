@@ -494,3 +494,71 @@ not tried. The whole image was not synthesized or routed, so `make synth`
 and its check were not run at this commit. `make ingress-lint`, `make
 ingress-smoke`, `make tb-short` (28 passed) and `make fault-short` (11
 passed) passed at 1c02b9d.
+
+## 9 Table bypass and maintenance wait
+
+### 9.1 Change
+
+At 714f358 the forwarding table stalls an access only while its set is in R
+or D. An access in R takes the write code of the access in W, or a registered
+copy of the code that left W in the last cycle, instead of the block RAM's
+word (288 flops and a 3:1 multiplexer in front of `code_d`). Both selects are
+set compares made in stage I and kept in `u_busy`, which grew from 21 to 23
+bits. A 6-bit wait count in the issue state (`u_state`, 156 to 162 bits)
+puts a host, age or scrub access ahead of the next lookup after 32 cycles,
+so the lookup select of stage I has one more input. At a4e6a03 the source
+port of the result mask is decoded in C and registered, so the mask no longer
+waits for the W-stage vote.
+
+### 9.2 Results
+
+`make ingress-ooc` was run at both commits, seeds 1 to 3 side by side and
+then seed 4. Fmax is in MHz.
+
+| Run | Commit  | LUT4   | CCU2C | FF    | DP16KD | TRELLIS_COMB | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|-----|---------|-------:|------:|------:|-------:|-------------:|-------:|-------:|-------:|-------:|
+| 35  | 1c02b9d | 11,114 | 335   | 8,866 | 19     | 12,804       | 105.95 | 104.28 | 108.48 | 110.39 |
+| 36  | 714f358 | 11,478 | 338   | 9,178 | 19     | not kept     | 95.60  | 108.61 | 108.79 | 111.76 |
+| 37  | a4e6a03 | 11,554 | 338   | 9,186 | 19     | 13,254       | 115.41 | 109.60 | 112.36 | 115.11 |
+
+Run 36 lost 8.7 MHz on seed 1. Its worst path starts at the W-stage vote of
+the lookup's source, which fans out as `res_src` to the commit unit, and runs
+through the source decode, the result mask and the commit-order queue's
+write data, six LUTs with 8.81 ns of routing across the die:
+
+    seed 1  clk-to-q  0.40   0.40 Source u_commit.u_table.u_state.u_copy1.own_TRELLIS_FF_Q_104.Q
+            logic     0.18   1.42 Source u_commit.u_table.u_state.u_copy0.q_LUT4_Z_90.F
+            routing   2.49   3.92 Net u_commit.res_src[1] (58,60) -> (48,31)
+            setup     0.00  10.46 Source stat_event_rx_TRELLIS_FF_Q_46.DI
+            1.65 ns logic, 8.81 ns routing
+
+The logic of that path was not changed by the bypass, but the table grew by
+about 600 cells around it. Registering the decoded source in C (run 37)
+removes the vote and the decode from it. The worst paths of run 37 are
+these:
+
+    seed 1  clk-to-q  0.40   0.40 Source u_packer.u_state.u_copy0.own_TRELLIS_FF_Q_2.Q
+            setup     0.00   8.66 Source u_packer.u_state.u_copy1.own_TRELLIS_FF_Q_120.M
+            1.98 ns logic, 6.69 ns routing
+    seed 2  clk-to-q  0.40   0.40 Source u_commit.u_room.u_copy1.own_TRELLIS_FF_Q.Q
+            logic     0.18   5.77 Source u_commit.u_table.g_copy[0].set_LUT4_Z_5.F
+            setup     0.00   9.12 Source u_commit.u_table.u_busy.u_copy0.own_TRELLIS_FF_Q_2.M
+            2.02 ns logic, 7.11 ns routing
+    seed 3  clk-to-q  0.40   0.40 Source u_packer.u_state.u_copy1.own_TRELLIS_FF_Q_125.Q
+            setup     0.00   8.90 Source u_packer.u_state.u_copy0.own_TRELLIS_FF_Q_123.M
+            2.21 ns logic, 6.69 ns routing
+    seed 4  clk-to-q  0.40   0.40 Source u_packer.u_state.u_copy0.own_TRELLIS_FF_Q_2.Q
+            setup     0.00   8.69 Source u_packer.u_state.u_copy0.own_TRELLIS_FF_Q_121.M
+            2.16 ns logic, 6.53 ns routing
+
+Only seed 2 is limited by the table. Its path runs from the vote of the
+commit-order queue's room through the candidate's set multiplexer into the
+busy compares, ten LUTs, the same kind of path as seed 3 of run 35. The
+lowest seed went from 104.28 to 109.60 MHz, and 125 MHz is missed by 12.3 %
+on it. The 93.75 MHz fabric clock is met on every seed of both runs. nextpnr
+reported no hold violation on any seed.
+
+### 9.3 Not met and not checked
+
+125 MHz is still missed on every seed. `flow/check_tmr.py` was not run on
+these netlists, and the whole image was not synthesized or routed.
