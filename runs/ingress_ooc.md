@@ -532,8 +532,8 @@ write data, six LUTs with 8.81 ns of routing across the die:
             setup     0.00  10.46 Source stat_event_rx_TRELLIS_FF_Q_46.DI
             1.65 ns logic, 8.81 ns routing
 
-The logic of that path was not changed by the bypass, but the table grew by
-about 600 cells around it. Registering the decoded source in C (run 37)
+The logic of that path was not changed by the bypass, but the unit grew by
+364 LUT4 and 312 flops, most of them around the table. Registering the decoded source in C (run 37)
 removes the vote and the decode from it. The worst paths of run 37 are
 these:
 
