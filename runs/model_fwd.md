@@ -2,6 +2,10 @@
 
 ## 1 Model
 
+Sections 1 to 6 record the model of the earlier issue rule, under which an
+access waited while its set was anywhere in flight and nothing was bypassed.
+Section 7 records the current rule and its runs.
+
 The model (`model/murphi/fwd.m`) follows the forwarding table's single access
 pipeline one fabric cycle per firing of its `cycle` rule. Every access passes
 through four stages:
@@ -213,3 +217,94 @@ four counterexamples are those of section 3 with the write one cycle later,
 and the cases in `tests/cases` give the five-stage cycles (a stalled access
 issues in the cycle after the older one has left W, five cycles after it).
 The ring models were run in the same `make model` and passed as before.
+
+## 7 Stall in R and D, bypass and maintenance wait (current rule)
+
+At full load, with the stations of four ports in one set, a commit cost about
+10 cycles under the rule of section 6, against the 7.875 cycles per commit of
+64-byte frames on eight ports, and host, age and scrub accesses never issued
+while commits were waiting. The design now stalls an access only while an
+access to its set is in R or D. An access in R whose set is in W takes W's
+write code instead of the RAM's word, and one whose set left W in the last
+cycle takes a registered copy of that code, because the block RAM may return
+the old word for a read on the edge of the write. A host, age or scrub
+candidate that has waited 32 cycles goes ahead of the next lookup, never
+ahead of a pending learn.
+
+The model follows the design as listed in the next table.
+
+| Point | Model |
+|-------|-------|
+| Read | the RAM's word is taken at issue, before the write of the same cycle lands |
+| Bypass from W | in R, from the access in W of that cycle, whether it writes or not |
+| Bypass of the write that left W | taken at issue from the access then in W, which gives D the same data as the design's registered copy in R |
+| Stall | while an access to the set is in R or D |
+| Maintenance priority | after `WAIT` = 2 cycles of wait (32 in the design), learn first |
+| Wait bound | asserted: a host, age or scrub request is issued at the latest when it has waited `WAIT` + 5 cycles |
+| Table check | every set with no access in R, D, C or W equals the reference |
+
+The runs are listed in the next table. They used rumur v2025.02.02-1 with the
+options of section 2, through `make model-fwd` and `make model-fwd-bugs`, which
+took 5 min 6 s of wall time together. The passing runs hold about twice the
+states of section 6, because the read data now travels from issue and the
+wait count is part of the state.
+
+| Run | States | Rules fired | Time | Result |
+|-----|--------|-------------|------|--------|
+| fwd_learn | 456,295 | 877,255 | 19 s | no error |
+| fwd_maint | 1,653,455 | 3,533,159 | 67 s | no error |
+| fwd_mix | 1,609,994 | 3,472,092 | 59 s | no error |
+| fwd_nostall_move | 2,728 | 3,788 | 0 s | lookup differs |
+| fwd_nostall_victim | 1,483 | 1,931 | 0 s | table differs |
+| fwd_nostall_host | 1,765 | 1,974 | 0 s | table differs |
+| fwd_nostall_scrub | 326 | 402 | 0 s | table differs |
+| fwd_nostall | 26,450,108 | 64,333,363 | 65 s | lookup differs |
+| fwd_nobypass_w | 203 | 299 | 0 s | lookup differs |
+| fwd_nobypass_left | 2,193 | 3,446 | 0 s | lookup differs |
+| fwd_nourgent | 4,929,385 | 9,376,849 | 23 s | wait bound |
+
+Every cover point of section 2 was reached again, and the three new ones were
+reached in each passing run that has the requesters they need.
+
+| Cover point | Reached in |
+|-------------|------------|
+| access reads a set as it leaves W | all three |
+| access reads a set in C, taken from W in R | all three |
+| maintenance access goes ahead of a lookup | fwd_maint, fwd_mix |
+
+The four counterexamples of section 3 still fail without the stall. With the
+stall, the stalled access issues while the earlier one is in C and takes its
+set from W in R, and the cases in `tests/cases` give these cycles. The three
+new variants fail as follows, in the traces of the recorded run.
+
+**No bypass from W.** Address 1 sits on port 0, and two frames come from
+address 1 and are sent to it, the first from port 1. The learn of the first
+frame moves the entry to port 1 and issues in cycle 4. The lookup of the
+second issues in cycle 7, while the learn is in C, and in R it keeps the RAM's
+word with port 0 (the pattern of `tests/cases/model_fwd_move.txt`).
+
+**No bypass of the write that left W.** Address 1 sits on port 0. The learn
+of frame 2 (address 1 to port 1) issues in cycle 4 and is in W in cycle 8.
+Frame 3, committed late and sent to address 1, issues its lookup in cycle 8.
+Its RAM read meets the write and returns port 0
+(`tests/cases/model_fwd_left.txt`).
+
+```
+Rule "cycle" fired.   st_w.kind:LEARN                            (cycle 7)
+Rule "commit", sa: 1, da: 1, src: 0 fired.
+Rule "cycle" fired.   table[0][0].port:1  st_r.kind:LOOKUP       (cycle 8)
+  order: lookup result differs from issue order
+```
+
+**No maintenance priority.** A scrub step of set 0 waits behind two commits
+from address 1 to address 1, whose lookups and learns issue three cycles
+apart, and has waited 7 cycles in cycle 8 (`tests/cases/model_fwd_wait.txt`).
+
+The bound of `WAIT` + 5 is tight. With the assertion set to `WAIT` + 4, two
+frames and a scrub step give a counterexample (223,142 states, run by hand
+outside `make`).
+
+What the model leaves out is as in section 4, except that the wait of a host,
+age or scrub request is now bounded and checked. The commit rate of
+section 4.3 of the specification (6 cycles per commit for any addresses, 6.6
+at full load) is derived there by count and is not checked by the model.
