@@ -558,7 +558,11 @@ lowest seed went from 104.28 to 109.60 MHz, and 125 MHz is missed by 12.3 %
 on it. The 93.75 MHz fabric clock is met on every seed of both runs. nextpnr
 reported no hold violation on any seed.
 
+`flow/check_tmr.py` on the netlist of seed 1 of run 37 passed with 33 groups
+and 1,251 protected bits, `u_commit.u_table.u_state` (162) and
+`u_commit.u_table.u_busy` (23) among them, against 1,243 at 1c02b9d.
+
 ### 9.3 Not met and not checked
 
-125 MHz is still missed on every seed. `flow/check_tmr.py` was not run on
-these netlists, and the whole image was not synthesized or routed.
+125 MHz is still missed on every seed. The whole image was not synthesized or
+routed, so `make synth` and its check were not run at these commits.
