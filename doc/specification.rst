@@ -279,7 +279,7 @@ rules every lookup returns what it would if each access were applied whole in
 issue order, two learns of one address create one entry, and a host write, age
 step or scrub step in flight on a set never undoes another access to it.
 
-Only the access issued last can still be in R or D, so every access issues at
+An access has left D three cycles after its issue, so every access issues at
 most three cycles after the table access before it, for any addresses. A
 commit therefore takes at most 6 cycles, the worst case being a lookup and a
 learn in one set followed by the next lookup in the learn's set. A 64-byte
