@@ -522,10 +522,11 @@ module tb_ingress_smoke;
         if (ecc_ded_fwd) fwd_ded++;
     end
 
-    // the table's stall, compared a cycle ahead, against the stages themselves
+    // the table's stall, compared a cycle ahead, against stages R and D
+    // (an access in C or W passes its set on through the bypass)
     function automatic bit in_flight(input bit [8:0] set);
         bit [29:0] stage;
-        for (int n = 0; n < 4; n++) begin
+        for (int n = 0; n < 2; n++) begin
             stage = dut.u_commit.u_table.st_q[n*30 +: 30];
             if (stage[0] && stage[1] && stage[13:5] == set) return 1;
         end
