@@ -193,10 +193,10 @@ in ``runs/coverage.md``), unless the full-length list
      - medium
      - Staging words are freed one by one as the packer reads them, and the
        fill waits for free words rather than dropping the frame. The
-       specification derives the bound (9.83 us).
+       specification derives the bound (9.89 us).
      - ``tb/top/tb_tests.cpp`` test ``latency_worst`` (fails above 10 us). The
        full-length run in Verilator measured 9.366 us over 300 probes at
-       commit 96a91b1 against the derived 9.83 us
+       commit 96a91b1 against the derived bound, then 9.83 us
        (``runs/tb_full_96a91b1.md``, 9.133 us at 0e6655a in
        ``runs/tb_full_0e6655a.md``).
    * - R11
@@ -207,11 +207,13 @@ in ``runs/coverage.md``), unless the full-length list
        that read before the learn puts the old port back.
      - medium
      - Every table access goes through one pipeline that stalls on a set match
-       in R, D, C or W, so each access sees every earlier one. Lookup and learn
-       follow commit order, lookup first.
+       in R or D and passes the result of an access in C or W on to the next
+       access to its set, so each access sees every earlier one. Lookup and
+       learn follow commit order, lookup first.
      - ``model/murphi/fwd.m``, ``make model`` (runs of
-       ``runs/model_fwd.md``: three pass with the stall, five fail without
-       it), its counterexamples ``tests/cases/model_fwd_move.txt``,
+       ``runs/model_fwd.md``: three pass with the stall and its bypass,
+       eight fail without the stall, either bypass or the maintenance
+       priority), its counterexamples ``tests/cases/model_fwd_move.txt``,
        ``model_fwd_victim.txt``, ``model_fwd_host.txt`` and
        ``model_fwd_scrub.txt``, ``tb/top/tb_tests.cpp`` test
        ``station_move``, ``model/ref/psw_model_test.cpp`` test

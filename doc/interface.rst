@@ -437,13 +437,16 @@ so.
      - Outcome
    * - Forwarding-table accesses in flight
      - One pipeline (I, R, D, C, W). Stage I issues one access per cycle in the
-       order lookup of the oldest commit, its learn, host access, age step,
-       scrub step. An access whose set is in R, D, C or W waits in I until that
-       access has left W, nothing else issues while it waits, and there is no
-       bypass, so accesses to one set issue at least five cycles apart. Each access therefore sees
-       the result of every access issued before it, and among requests of one
-       cycle the order of priority decides (a learn and a host write of one
-       entry in one cycle: the host write is the last).
+       order learn of the last looked-up commit, lookup of the oldest commit,
+       host access, age step, scrub step, except that a host, age or scrub
+       access that has waited 32 cycles goes ahead of the next lookup. An
+       access whose set is in R or D waits in I and nothing else issues while
+       it waits. An access in C or W passes its result on to the next access
+       to its set, so accesses to one set issue at least three cycles apart.
+       Each access therefore sees the result of every access issued before it,
+       and among requests of one cycle the order of priority decides (a learn
+       and a host write of one entry in one cycle: the host write is the
+       last).
    * - Lookups and learns of several commits
      - Each frame is looked up before its own learn and after every earlier
        frame's learn, in commit order. Two frames from one new address create

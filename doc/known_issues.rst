@@ -130,7 +130,7 @@ The missed targets are given in the next table.
        encoder. On three seeds of 8660fe7 it was the descriptor pop, from a
        descriptor FIFO's pointers to a LUT placed by its reader and back,
        with 2 to 3 ns of routing each way, which this work did not change.
-       No cycle was added to the frame path (bound 9.83 us). The
+       No cycle was added to the frame path. The
        descriptor error handling of commit 83f2760, timed without these
        changes, reached 114.21, 113.46, 102.79 and 113.57 MHz with 1,420
        LUT4 more, limited on seeds 3 and 4 by the descriptor FIFO's

@@ -107,11 +107,11 @@ the width of one copy.
      - ``u_scrub`` (14)
      - scrub agent address and phase
    * - forwarding table
-     - ``u_state`` (156), ``u_busy`` (21)
+     - ``u_state`` (162), ``u_busy`` (23)
      - the R, D, C and W stage fields (valid, access, kind, set, way, source,
        length), the issue state (pending learn, host sequence, flush and
-       age sweep sets, pending scrub step and its set), and the set compares
-       of the stall made a cycle ahead
+       age sweep sets, pending scrub step and its set, maintenance wait), and
+       the set compares of the stall and the bypass made a cycle ahead
    * - realigner
      - ``psw_realigner``: ``u_wr_ptr`` (9), ``u_wr_done`` (9), ``u_rd_ptr``
        (9), ``u_flight`` (3), ``u_held`` (3), ``u_wr_slot`` (3),

@@ -877,7 +877,7 @@ rows follow from rules of this specification.
    Step                                                      Clock   Cycles  ns       Source
    ========================================================  ======  ======  =======  ============
    last byte at the pins to the end word at the fabric side  rx      --      144.0    measured (a)
-   end word to the commit of the first frame                 fabric  21      224.0    budget (b)
+   end word to the commit of the first frame                 fabric  26      277.3    budget (b)
    commit to the first beat on an idle bus                   fabric  16      170.7    measured (c)
    skew of the eight frames' landing in staging              fabric  10      106.7    budget
    seven other frames and F on the bus                       fabric  763     8,138.7  rule
@@ -886,7 +886,7 @@ rows follow from rules of this specification.
    22nd word to TX_EN                                        tx      12      96.0     measured (f)
    preamble and SFD                                          tx      8       64.0     rule
    first byte through ODDRX1F                                tx      2       16.0     budget
-   total                                                                     9,834.8
+   total                                                                     9,888.1
    ========================================================  ======  ======  =======  ============
 
 The notes of the table are the following:
@@ -896,7 +896,9 @@ The notes of the table are the following:
     drifting clocks, plus the IDDRX1F cycle and one fabric cycle of phase.
 (b) ``tb/unit/ingress_smoke`` gave 6 to 14 cycles from the end word's pop to
     the commit event with the stand-in forwarding table. The budget adds the
-    five table stages and one stall, one cycle for the ingress input buffer,
+    five table stages, a stall of at most two cycles, one host, age or scrub
+    access of at most three cycles that may go ahead of the lookup (section
+    4.3), one cycle for the ingress input buffer,
     from which the fill takes the end word at the earliest one cycle after its
     pop, and one cycle for the fill's decision made a cycle ahead, which can
     hold the end word back once (section 4.1). With the input buffer and the
@@ -924,9 +926,10 @@ The notes of the table are the following:
 (f) ``tb/unit/port_smoke``: 84.2 ns at least from the write of the word that
     meets the start rule to TX_EN, plus one transmit cycle of phase.
 
-The bound is 9.83 us, a margin of 0.17 us (1.7 %) on 10 us. The commits of
+The bound is 9.89 us, a margin of 0.11 us (1.1 %) on 10 us. The commits of
 F and of the frames behind it in the pending queue may take longer than the
-first one, up to 64 cycles with every access stalled, but all of that time is
+first one, up to 53 cycles for eight commits at 6.6 cycles each (section
+4.3), but all of that time is
 spent while the bus still carries the frames ahead of F. The worst case is
 measured at the top level by ``tb/top/tb_tests.cpp``, test ``latency_worst``,
 which fails above 10 us. Its full-length run on the RTL of commit 0e6655a
