@@ -532,8 +532,12 @@ only by power-on reset, so no failover loses configuration.
      - All domains held. The DCS is in non-glitchless mode. When a reference is
        present and its PLL locked, it is selected (A when both are) and its
        multiplexer gates are enabled. Once all three switched clocks run, the
-       DCS returns to glitchless mode, then every reset is released. If the
-       clocks do not run within 10 us, the selection starts again.
+       DCS returns to glitchless mode, and every reset is released when the
+       clocks are seen running in that mode. If the clocks do not run within
+       10 us of the selection, the selection starts again. If they do not run
+       within 10 us of the return to glitchless mode, the DCS is forced again
+       with every domain still held, the clocks are awaited once more, and
+       the DCS then stays in non-glitchless mode.
      - about 1.5 us after presence and lock, plus 10 us per retry
    * - power-up, one reference absent
      - As above with the other reference, which is selected as soon as it is
@@ -550,14 +554,67 @@ only by power-on reset, so no failover loses configuration.
      - about 2.2 us from the loss
    * - loss, PLL stopped
      - As above, but the switched clocks do not run within 1,035 cycles
-       (10 us). The supervisor then clears both multiplexers' gates, which
-       also stops the register clock cleanly, forces the DCS across in
-       non-glitchless mode and holds the fabric and transmit domains in reset
-       for 105 cycles (1 us). When the clocks run, both resets are released and
-       the count advances. The register domain only pauses. The force is
-       repeated every 10 us until the clocks run.
-     - about 13.3 us from the loss, forwarding within 47.7 us
-       (the specification, section 9.3)
+       (10 us). The supervisor then holds the fabric and transmit domains in
+       reset and clears both multiplexers' gates, which also stops the
+       register clock cleanly. 54 cycles later it forces the DCS across in
+       non-glitchless mode, and after 105 cycles (1 us) in all the gates are
+       free to open on the new PLL. When the clocks run, the count advances
+       and the DCS returns to glitchless mode with both domains still held.
+       Both resets are released once the clocks are seen running in
+       glitchless mode. The register domain only pauses. The force is
+       repeated every 10 us until the clocks run. If the clocks do not run
+       within 10 us of the return to glitchless mode, the DCS is forced again
+       as at power-up.
+     - about 14.0 us from the loss, forwarding within 48.4 us
+       (the specification, section 9.3), 10.6 us more if the return to
+       glitchless mode fails
+   * - loss, DCS still forced
+     - Only after a return to glitchless mode that failed. The transmit and
+       fabric domains are held and both transmit gates are shut, and
+       ``dcs_sel`` moves 54 cycles later, when the new gate is opened. When
+       the three switched clocks run, both resets are released and the count
+       advances.
+     - about 2.2 us from the loss, with the fabric reset
+
+The DCS returns to glitchless mode after a forced switch so that a later loss
+with the PLL running is switched glitch-free again and leaves the fabric
+domain running.
+
+In non-glitchless mode DCS0 passes the selected clock at once and at any
+phase, so the first pulse of the new clock can be short. Wherever the DCS is
+cut in that mode, by setting ``dcs_force`` in the stopped case or by moving
+``dcs_sel`` while the force is still set, the fabric and transmit holds are
+asserted first and the cut follows on the gap flag of the sequencer, 54
+supervisor cycles later. The fabric reset then reaches the clear of every
+fabric flop before the first edge of the new clock, so the units that feed
+the state that the fabric reset keeps (section 3.2) are already in reset when
+that edge arrives. The asynchronous path of the fabric reset and the bound of
+each segment are given in the next table.
+
+.. table::
+
+   ==================================================  ========  =================================
+   Segment                                             Bound     Source of the bound
+   ==================================================  ========  =================================
+   hold register copy *k* and its voter to the clear   8.00 ns   crossing rule of section 2,
+   of synchronizer copy *k*, through its LUT                     ``flow/check_timing.py``
+   synchronizer flop, clear to output                  1.00 ns   assumed, I/O timing document,
+                                                                 section 7
+   synchronizer to the clear of each unit's local      10.67 ns  fabric clock period, recovery
+   stage (``psw_rst_local``)                                     path
+   local stage flop, clear to output                   1.00 ns   assumed, as above
+   local stage to the clears of the unit's flops       10.67 ns  fabric clock period, recovery
+                                                                 path
+   total                                               31.34 ns
+   ==================================================  ========  =================================
+
+The lead is at least 432 ns, 54 cycles at the 125 MHz constraint of the
+supervisor clock, which is more than 13 times the path. The two fabric
+segments are bounded only as recovery paths of the fabric clock, which misses
+its target in the routed image (known issues). The lead still covers the path
+while each of them stays below 210 ns, about twenty fabric periods. A
+zero-delay simulation can check the order of the hold and the cut, but no run
+checks their spacing against the routed delays.
 
 The testbench covers the two loss cases and power-up with either reference
 absent (``tb/top/tb_tests.cpp``, tests ``ref_loss_running``,

@@ -91,9 +91,9 @@ module psw_clk_sup #(
     // Presence and lock are registered once more on their way to the
     // sequencer, which breaks the long nets from the monitors at the
     // reference pins. The switch request uses the selection of the cycle
-    // before, which is safe because the selection changes only on the way
-    // out of the running state, and that state is not entered again for at
-    // least 54 cycles.
+    // before, which is safe because the selection changes only outside the
+    // running state, and that state is entered again two cycles later at
+    // the earliest.
     localparam W = 51;
 
     wire [3*W-1:0] q;
@@ -185,11 +185,14 @@ module psw_clk_sup #(
     //  sel, forced, force, en_a, en_b, clear, count[15:0]}
     // A restart of the timer is registered as fresh and clears the timer,
     // the toggle counts and the flags a cycle later, so the state decode
-    // does not feed those clears. The flags are ignored while fresh is set,
-    // because they still describe the previous state then. The timer
-    // compares are registered flags, and the timer stops once the longest
-    // limit is reached, which keeps every flag set. The clock activity
-    // summary and the count increment are registered too.
+    // does not feed those clears. Every exit of a state restarts the timer,
+    // into the running state too, except the one back to S_INIT, which
+    // keeps the restart decode short enough for the supervisor clock. The
+    // flags are ignored while fresh is set, because they still describe the
+    // previous state then. The timer compares are registered flags, and the
+    // timer stops once the longest limit is reached, which keeps every flag
+    // set. The clock activity summary and the count increment are registered
+    // too.
     wire [3*W-1:0] d;
 
     // {reg_hold, fab_hold, tx_hold} per copy
@@ -281,22 +284,30 @@ module psw_clk_sup #(
                         end else if (resumed)
                             state_d = S_INIT;
 
-                    // back to glitch-free mode before anything leaves reset
+                    // Back to glitch-free mode before anything leaves reset.
+                    // If the clocks stop there, the DCS is forced again and
+                    // the clocks are awaited once more in S_START, with the
+                    // holds kept, so the cut never meets a reset release.
                     S_MODE:
-                        if (all_alive || resumed) begin
-                            if (!all_alive) begin
-                                force_d  = 1'b1;
-                                forced_d = 1'b1;
-                            end
+                        if (all_alive) begin
                             reg_h_d = 1'b0;
                             fab_h_d = 1'b0;
                             tx_h_d  = 1'b0;
                             state_d = S_RUN;
+                            restart = 1'b1;
+                        end else if (resumed) begin
+                            force_d  = 1'b1;
+                            forced_d = 1'b1;
+                            state_d  = S_START;
+                            restart  = 1'b1;
                         end
 
+                    // With the DCS still forced, a move of the select cuts
+                    // the fabric clock at once, so the select waits for the
+                    // gap flag in S_DROP and the fabric hold goes first.
                     S_RUN:
                         if (switch_req) begin
-                            sel_d   = !sel;
+                            sel_d   = force_mode ? sel : !sel;
                             en_a_d  = 1'b0;
                             en_b_d  = 1'b0;
                             tx_h_d  = 1'b1;
@@ -308,8 +319,10 @@ module psw_clk_sup #(
                     // old multiplexer gate drops while its clock still runs
                     S_DROP:
                         if (gap_done) begin
-                            en_a_d  = !sel;
-                            en_b_d  = sel;
+                            if (force_mode)
+                                sel_d = !sel;
+                            en_a_d  = !sel_d;
+                            en_b_d  = sel_d;
                             state_d = S_SWITCH;
                             restart = 1'b1;
                         end
@@ -320,6 +333,7 @@ module psw_clk_sup #(
                             tx_h_d  = 1'b0;
                             count_up_d = 1'b1;
                             state_d = S_RUN;
+                            restart = 1'b1;
                         end else if (resumed) begin
                             state_d = S_FORCE;
                             restart = 1'b1;
@@ -327,13 +341,16 @@ module psw_clk_sup #(
 
                     // The failed PLL has stopped and holds both multiplexers
                     // and the DCS. Clear the gates, which also stops the
-                    // register clock cleanly, and force the DCS across.
+                    // register clock cleanly, and force the DCS across. The
+                    // force waits for the gap flag, so the fabric reset is in
+                    // place before the first edge of the new clock.
                     S_FORCE: begin
                         clear_d  = 1'b1;
-                        force_d  = 1'b1;
                         forced_d = 1'b1;
                         fab_h_d  = 1'b1;
                         tx_h_d   = 1'b1;
+                        if (gap_done)
+                            force_d = 1'b1;
                         if (force_done) begin
                             clear_d = 1'b0;
                             state_d = S_RESUME;
@@ -341,12 +358,13 @@ module psw_clk_sup #(
                         end
                     end
 
+                    // running on the new PLL, back to glitch-free mode
                     S_RESUME:
                         if (all_alive) begin
-                            fab_h_d = 1'b0;
-                            tx_h_d  = 1'b0;
+                            force_d    = 1'b0;
                             count_up_d = 1'b1;
-                            state_d = S_RUN;
+                            state_d    = S_MODE;
+                            restart    = 1'b1;
                         end else if (resumed) begin
                             state_d = S_FORCE;
                             restart = 1'b1;
