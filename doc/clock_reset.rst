@@ -375,7 +375,7 @@ table. The reference model takes the fabric reset by the same rule.
      - power-on
      - Everything restarts as at power-up.
    * - fabric
-     - power-on, forced failover
+     - power-on, forced failover, a switch while DCS0 is still forced
      - Staging, the commit and admission queues, the packer, realigner,
        queue manager, descriptor FIFOs and transmit readers are emptied. Every
        frame waiting for commit, admission, transfer or transmission is lost
@@ -570,7 +570,7 @@ only by power-on reset, so no failover loses configuration.
        repeated every 10 us until the clocks run. If the clocks do not run
        within 10 us of the return to glitchless mode, the DCS is forced again
        as at power-up.
-     - about 14.0 us from the loss, forwarding within 48.4 us
+     - about 14.0 us from the loss, forwarding within 48.5 us
        (the specification, section 9.3), 10.6 us more if the return to
        glitchless mode fails
    * - loss, DCS still forced

@@ -425,7 +425,7 @@ in ``runs/coverage.md``), unless the full-length list
      - low
      - Fixed in the documents: the specification, section 9.3, and the
        clock and reset plan, section 4.1, count the synchronizer (108
-       cycles, 1.05 us). The failover bound stays 47.7 us, 49.9 us at the
+       cycles, 1.05 us). The failover bound is 48.5 us, 50.8 us at the
        slowest oscillator, against 1 ms.
      - ``tb/unit/ctrl_smoke/tb_sup.v`` and the top-level tests
        ``ref_loss_running`` and ``ref_loss_stopped`` run the sequence but do

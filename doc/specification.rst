@@ -964,13 +964,13 @@ worse of the two cases, in which the failed PLL stops.
    clocks seen running in glitchless mode, resets released    0.7 us
    frame in reception at the reset lost, then one maximum     24.6 us
    frame received (2 x 1,538 byte times)
-   latency of that frame at full load (section 9.2)           9.83 us
-   total                                                      48.4 us
+   latency of that frame at full load (section 9.2)           9.89 us
+   total                                                      48.5 us
    =========================================================  ===========
 
-The bound is 48.4 us against 1 ms, with cycle counts
+The bound is 48.5 us against 1 ms, with cycle counts
 taken at the internal oscillator's nominal 103 MHz. At the slowest oscillator
-(15 % slow) the 1,302 supervisor cycles take 14.8 us and the bound is 50.7 us. When the failed PLL keeps running, the
+(15 % slow) the 1,302 supervisor cycles take 14.8 us and the bound is 50.8 us. When the failed PLL keeps running, the
 switched clocks show their toggles within about 0.7 us, the fabric domain is
 not reset and forwarding continues about 2.2 us after the loss, with only the
 frames in the transmit FIFOs lost to the transmit reset. No PLL relock is on the path. Configuration registers are cleared

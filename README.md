@@ -100,7 +100,7 @@ with its reason.
 | Egress out of context | 125 MHz | missed: 110.28 to 122.97 MHz on seeds 1 to 4 | runs/release_d18e438.md |
 | Control unit out of context | clk_sup at 166 MHz, hold reported | met: 167.93 to 182.65 MHz on seeds 1 to 4, no hold violation | runs/release_d18e438.md |
 | Latency, last byte in to first byte out, idle port, full load | 10 us | met: 9.334 us over 300 probes, derived bound 9.89 us | runs/release_d18e438.md |
-| Failover | 1 ms | derived 47.7 us, 49.9 us at the slowest oscillator; reference-loss tests pass | doc/specification.rst section 9.3 |
+| Failover | 1 ms | derived 48.5 us, 50.8 us at the slowest oscillator; reference-loss tests pass | doc/specification.rst section 9.3 |
 | Scrub | every resident word per 100 ms | met: measured at full load, 11.19 ms per pass for the 1,024-word RAMs, 5.59 ms for the table | runs/scrub_load.md, runs/release_d18e438.md |
 | Statistics pre-counters | the specification's worst delta counted exactly | met: 6,702 bytes and 493 events between two takes, read exactly | runs/stats_delta.md |
 | Line coverage from the top-level testbench | 90 % | met: 96.3 % | runs/coverage.md, runs/release_d18e438.md |
