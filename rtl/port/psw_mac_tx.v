@@ -6,6 +6,7 @@
 module psw_mac_tx (
     input  wire        clk,
     input  wire [2:0]  rst_n,
+    input  wire [2:0]  report_rst_n,
 
     input  wire        fifo_valid,
     input  wire [27:0] fifo_data,
@@ -69,21 +70,21 @@ module psw_mac_tx (
     // ========================================================================
     // Triplicated control
     // ========================================================================
-    // {fetch, cut, count_last, state, count, index, length, abort, fin2,
-    //  fin1, toggle, cur, next}
+    // {fin5, fin4, fin3, cut, count_last, state, count, index, length, abort,
+    //  fin2, fin1, fetch, cur, next}
 
-    localparam SW = 29;
+    localparam SW = 31;
 
     wire [3*SW-1:0] ctl_q, ctl_d;
     wire [2:0]      push0;
     wire            free0, last0, abort0;
-    wire            fetch0      = ctl_q[28];
+    wire            fetch0      = ctl_q[2];
     wire            next_valid0 = ctl_q[0];
     wire            fin1_0      = ctl_q[3];
+    wire            fin5_0      = ctl_q[30];
     wire            abort_q0    = ctl_q[5];
     wire [10:0]     length_q0   = ctl_q[16:6];
     wire [1:0]      index0      = ctl_q[18:17];
-    wire            fin2_0      = ctl_q[4];
 
     psw_tmr_reg #(.W(SW), .SHARE(1)) u_ctl (.clk(clk), .rst_n(rst_n), .d(ctl_d), .q(ctl_q));
 
@@ -109,8 +110,7 @@ module psw_mac_tx (
         .last       (last0),
         .abort_d    (abort0));
 
-    assign ctl_d         = {3{step_d}};
-    assign report_toggle = {ctl_q[2*SW+2], ctl_q[SW+2], ctl_q[2]};
+    assign ctl_d = {3{step_d}};
 
     assign fifo_pop = fetch0;
 
@@ -171,6 +171,27 @@ module psw_mac_tx (
     // ========================================================================
     // FCS check and frame report
     // ========================================================================
+    // fin5 marks the cycle after the last byte was driven on tx_d, when the
+    // output register at the pin has taken it. A transmit reset clears fin5
+    // first, so a frame cut short is never reported.
+    //
+    // The report toggle and word are cleared by the fabric reset alone, which
+    // also clears the fabric side of the crossing. A report launched just
+    // before a transmit reset is therefore neither lost nor seen twice.
+
+    wire [2:0] toggle_q;
+    wire       report_rst_v;
+
+    psw_tmr_reg #(.W(1)) u_toggle (
+        .clk   (clk),
+        .rst_n (report_rst_n),
+        .d     (toggle_q ^ {3{fin5_0}}),
+        .q     (toggle_q));
+
+    psw_vote3 #(.W(1)) u_report_rst (.a(report_rst_n[0]), .b(report_rst_n[1]),
+                                     .c(report_rst_n[2]), .y(report_rst_v));
+
+    assign report_toggle = toggle_q;
 
     reg  [7:0]  fcs_byte;
     reg         fcs_en, fcs_init;
@@ -189,7 +210,6 @@ module psw_mac_tx (
             crc           <= 32'hFFFFFFFF;
             report_length <= 11'd0;
             report_abort  <= 1'b0;
-            report        <= 13'd0;
         end else begin
             fcs_byte <= head_byte;
             fcs_en   <= push0 == P_BYTE;
@@ -205,11 +225,14 @@ module psw_mac_tx (
                 report_length <= length_q0;
                 report_abort  <= abort_q0;
             end
-
-            // {length, abort, fcs mismatch}, held until the next frame ends
-            if (fin2_0)
-                report <= {report_length, report_abort, !report_abort && crc != RESIDUE};
         end
+
+    // {length, abort, fcs mismatch}, held until the next frame ends
+    always @(posedge clk or negedge report_rst_v)
+        if (!report_rst_v)
+            report <= 13'd0;
+        else if (fin5_0)
+            report <= {report_length, report_abort, !report_abort && crc != RESIDUE};
 
 endmodule
 
@@ -221,7 +244,7 @@ endmodule
 // ============================================================================
 
 module psw_mac_tx_step (
-    input  wire [28:0] q,
+    input  wire [30:0] q,
     input  wire        fifo_valid,
     input  wire        fifo_run,
     input  wire [9:0]  fifo_fill,
@@ -230,7 +253,7 @@ module psw_mac_tx_step (
     input  wire        cur_eof,
     input  wire [1:0]  cur_last,
     input  wire        next_eof,
-    output wire [28:0] d,
+    output wire [30:0] d,
     output reg  [2:0]  push,
     output wire        free,
     output reg         last,
@@ -252,7 +275,7 @@ module psw_mac_tx_step (
                      P_BYTE   = 3'd3,
                      P_FILLER = 3'd4;
 
-    wire        fetch      = q[28];
+    wire [1:0]  fin_late   = q[29:28];
     wire        cut        = q[27];
     wire        count_last = q[26];
     wire [2:0]  state      = q[25:23];
@@ -260,9 +283,8 @@ module psw_mac_tx_step (
     wire [1:0]  index      = q[18:17];
     wire [10:0] length     = q[16:6];
     wire        abort      = q[5];
-    wire        fin2       = q[4];
-    wire        fin1       = q[3];
-    wire        toggle     = q[2];
+    wire [1:0]  fin        = q[4:3];
+    wire        fetch      = q[2];
     wire        cur_valid  = q[1];
     wire        next_valid = q[0];
 
@@ -402,8 +424,9 @@ module psw_mac_tx_step (
                     (((state == T_PRE || state == T_DATA) && !cut && !at_cut &&
                       !next_valid) || state == T_SKIP);
 
-    assign d = {fetch_d, cut_d, count_last_d, state_d, count_d, index_d, length_d, abort_d,
-                fin1, fin1_d, toggle ^ fin2, cur_valid_d, next_valid_d};
+    // the frame end steps through fin1 to fin5 as its last byte goes to the pin
+    assign d = {fin_late, fin[1], cut_d, count_last_d, state_d, count_d, index_d, length_d,
+                abort_d, fin[0], fin1_d, fetch_d, cur_valid_d, next_valid_d};
 
 endmodule
 

@@ -192,7 +192,7 @@ module psw_port (
     wire        tq_valid, tq_bad, tq_pop, tq_run, tq_mark;
     wire [27:0] tq_data;
     wire [9:0]  tq_fill;
-    wire [2:0]  report_toggle;
+    wire [2:0]  report_toggle, report_rst_n;
     wire [12:0] report;
 
     psw_afifo #(.DW(28), .AW(9), .MARK(1), .SPLIT(1)) u_txfifo (
@@ -219,9 +219,16 @@ module psw_port (
         .r_sec        (ecc_sec_txf),
         .r_ded        (ecc_ded_txf));
 
+    // Copy k of the fabric reset clears copy k of the report toggle, with
+    // its release taken into the transmit clock.
+    psw_sync #(.W(1)) u_copy0_report_rst (.clk(clk_tx), .rst_n(fab_rst_n[0]), .d(1'b1), .q(report_rst_n[0]));
+    psw_sync #(.W(1)) u_copy1_report_rst (.clk(clk_tx), .rst_n(fab_rst_n[1]), .d(1'b1), .q(report_rst_n[1]));
+    psw_sync #(.W(1)) u_copy2_report_rst (.clk(clk_tx), .rst_n(fab_rst_n[2]), .d(1'b1), .q(report_rst_n[2]));
+
     psw_mac_tx u_mac_tx (
         .clk           (clk_tx),
         .rst_n         (tx_rst_n),
+        .report_rst_n  (report_rst_n),
         .fifo_valid    (tq_valid),
         .fifo_data     (tq_data),
         .fifo_bad      (tq_bad),
@@ -239,12 +246,12 @@ module psw_port (
     // Frame reports into the fabric clock
     // ========================================================================
     // The report word is held for a whole frame (at least 84 byte times)
-    // after its toggle, so it is stable long before the toggle arrives. The
-    // toggle passes three flops and the transmit FIFO flag two, so a toggle
-    // cleared by a transmit reset is always masked.
+    // after its toggle, so it is stable long before the toggle arrives. Both
+    // ends of the crossing are cleared by the fabric reset and neither by the
+    // transmit reset, so every change of the toggle is one frame.
 
     wire [2:0] toggle_s, toggle_late_q, toggle_seen_q;
-    wire       report_event = tw_run && toggle_late_q[0] != toggle_seen_q[0];
+    wire       report_event = toggle_late_q[0] != toggle_seen_q[0];
 
     psw_sync #(.W(1)) u_copy0_toggle (.clk(clk_fab), .rst_n(fab_rst_n[0]), .d(report_toggle[0]), .q(toggle_s[0]));
     psw_sync #(.W(1)) u_copy1_toggle (.clk(clk_fab), .rst_n(fab_rst_n[1]), .d(report_toggle[1]), .q(toggle_s[1]));
