@@ -162,6 +162,13 @@ table of this section.
        (``u_fab_state``). Report word quasi-static, held for a whole frame
        (at least 84 byte times) and loaded on the report event.
      - Gray, toggle, quasi-static
+   * - fabric to tx
+     - fabric reset, as the clear of the frame report toggle and word
+     - ``psw_port`` ``u_copy<k>_report_rst``: copy *k* of the port's fabric
+       reset clears a two-flop ``psw_sync`` on the transmit clock, which
+       clears copy *k* of ``psw_mac_tx.u_toggle``. The report word is cleared
+       by the vote of the three.
+     - asynchronous reset
    * - reg to fabric
      - PORT_ENABLE and learning enable
      - ``u_cfg_sync``: each copy of the configuration through two flops of
@@ -382,7 +389,10 @@ table. The reference model takes the fabric reset by the same rule.
        the receive and transmit FIFOs restart, so their other sides discard
        their contents. The forwarding table, configuration and counters are
        kept. The statistics pre-counters are not reset, so no count that
-       they hold is lost. A table operation in progress is repeated after the
+       they hold is lost. A frame that ends on the wire while the fabric
+       domain is in reset, or within five fabric cycles before it, is sent
+       but not counted, because the reset clears both ends of its report
+       crossing. A table operation in progress is repeated after the
        reset. The scrub and age tick detectors are reset by power-on only, so
        no tick is added or lost.
    * - tx
@@ -392,7 +402,8 @@ table. The reference model takes the fabric reset by the same rule.
        contents are discarded, and a frame that the reader is writing at that
        moment is taken and dropped to its end, so transmission restarts on a
        frame boundary. Ring space is released as usual. The dropped frames are
-       not counted.
+       not counted. A frame whose last byte was driven on ``tx_d`` a cycle
+       before the reset is counted once.
    * - reg
      - power-on, the supervisor before the first clock selection
      - The register sequencer, subordinate bus, MDIO master, error log engine

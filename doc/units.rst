@@ -198,7 +198,11 @@ preamble and SFD, the bytes including the received FCS, and at least 12 bytes
 of gap. It reports each frame to the fabric domain with one-cycle events
 ``stat_tx_frame`` (sent without abort, with ``stat_tx_len[10:0]``),
 ``stat_tx_abort`` and ``stat_tx_fcs`` (sent without abort, FCS wrong). A
-FIFO underrun in mid-frame sends TX_ER to the end of the frame with the FCS
+frame is reported one transmit cycle after its last byte was driven on
+``tx_d``, when the output register at the pin has taken it, so a frame cut by
+a transmit reset is never reported. The report toggle and word are cleared by
+the fabric reset only, so a report that is crossing when the transmit domain
+resets is still taken, once. A FIFO underrun in mid-frame sends TX_ER to the end of the frame with the FCS
 inverted. A frame that reaches 1,536 bytes is cut, and its remaining words are
 read and dropped up to its end word, one word every two transmit cycles.
 
