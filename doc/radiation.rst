@@ -75,10 +75,11 @@ the width of one copy.
      - as the receive FIFO, with the end-word mark, the Gray end-word
        pointer and a third read stage
    * - MAC, each port
-     - ``psw_mac_rx.u_ctl`` (33), ``psw_mac_tx.u_ctl`` (29),
-       ``psw_port.u_fab_state`` (7)
+     - ``psw_mac_rx.u_ctl`` (33), ``psw_mac_tx.u_ctl`` (31),
+       ``psw_mac_tx.u_toggle`` (1), ``psw_port.u_fab_state`` (7)
      - receive and transmit state machines, lengths, cut flag and pending
-       end words, the transmit FIFO fetch decided a cycle ahead;
+       end words, the transmit FIFO fetch decided a cycle ahead, the frame
+       end steps to the pin and the frame report toggle;
        fabric-side transmit FIFO write state, uncorrectable word seen, frame
        report toggle seen and late, receive frame open and cut
    * - ingress fill
@@ -235,7 +236,12 @@ copy is outvoted.
      - copy *k* of the other side
    * - ``psw_port.u_copy<k>_toggle`` (1), two-flop ``psw_sync``
      - frame report toggle of the transmit MAC
-     - copy *k* of the transmit MAC
+     - copy *k* of ``psw_mac_tx.u_toggle``
+   * - ``psw_port.u_copy<k>_report_rst`` (1), two-flop ``psw_sync``, cleared
+       by copy *k* of the port's fabric reset
+     - release of the fabric reset into the transmit clock, which clears the
+       report toggle
+     - copy *k* of the fabric reset
    * - ``psw_regs``: ``u_copy<k>_tick_sync`` (2), ``u_copy<k>_tbl_req_sync``
        (1), ``u_copy<k>_tbl_done_sync`` (1), ``u_copy<k>_pass_sync`` (1),
        two-flop ``psw_sync``, cleared by copy *k* of the fabric or register
