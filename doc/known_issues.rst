@@ -482,3 +482,42 @@ The following points are stated so that they can be judged:
   two frames are sent as one with a bad FCS, where the radiation document
   counts one lost frame (design review, D6). Keeping the end flags and byte
   counts in ``u_ctl`` is proposed and not built.
+- The forwarding table's bypass of the access that left W in the previous
+  cycle is reached by the pipeline model (``model/murphi/fwd.m``, run
+  ``fwd_nobypass_left`` fails without it) but by no RTL bench: the ingress
+  smoke bench passed with that bypass removed. The bypass from W is
+  exercised by the bench, which gives more than 140 errors without it.
+- The table's result path keeps the decoded source port (``source_w``), the
+  per-way ports and the hit flags once. An upset there can send one frame
+  back to its own port or leave one port out of its mask. The fault campaign
+  does not flip these flops.
+- A table scrub step waits behind a whole age sweep or host flush, up to
+  0.21 ms, and scrub ticks that fall in that time are lost. Age sweeps come
+  every 146 ms, but flushes come when the host asks for them, so the loss
+  has no bound that the design sets alone.
+- The supervisor asserts the fabric and transmit holds 54 cycles ahead of
+  every forced cut of DCS0 (the clock and reset plan, section 4.2). The
+  spacing is derived from the reset path and the supervisor clock; no run
+  checks it against routed delays. The fallback of section 4.2, in which the
+  clocks stop after the return to glitchless mode, is exercised by no
+  committed bench, because neither bench's DCS model sticks, and the device
+  data do not say how DCS0 behaves there. S_INIT never clears the
+  multiplexer gates, so a fallback that fails again can wait on a gate held
+  by a stopped clock. FAILOVER_COUNT advances about 0.7 us before the
+  resets are released on the forced path.
+- A frame that ends on the wire while the fabric domain is in reset, or
+  within about five fabric cycles before it, is sent whole but not counted,
+  because the fabric reset clears both ends of the transmit report crossing.
+- The PHY set-up's answer flag and read value (``answered``, ``read_data``)
+  are single flops, like the rest of the MDIO data path. An upset between a
+  read and its write-back can write a PHY the fixed values or a changed
+  read value. Register 4 advertises 10 and 100 Mb/s abilities to every PHY,
+  though only 1 Gb/s full duplex is supported, so a link can come up at a
+  lower speed with a partner that lacks 1000BASE-T. A silent PHY shows only
+  as MDIO_DATA reading 0xFFFF; no status bit reports it.
+- The top-level test ``table_shared_sets`` holds every frame to 10 us while
+  each egress port is loaded at exactly line rate, and it measures the table
+  scrub from the scrub agent's set address, because SCRUB_PASSES moves once
+  in its 6.5 ms full-length run. ``failover_frame_ends`` aims the failover
+  at one port's frame end, so the reset meets the other ports at other
+  points of their frames, and it does not check latency.
