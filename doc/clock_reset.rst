@@ -39,8 +39,12 @@ with no assumed phase relation. The clocks are listed in the next table.
 The supervisor clock is constrained at 125 MHz so that timing holds for an
 internal oscillator up to 21 % fast. Its tolerance is taken as 15 % (assumed,
 from the device family's data). Every supervisor time below is given at the
-nominal 103 MHz, and scales with the oscillator. ``flow/check_constraints.py``
-fails unless every clock of the table is constrained once, at its frequency.
+nominal 103 MHz, and scales with the oscillator. Routing sets the clocks of
+the table again (``flow/route_clocks.py``, which also names the PLL outputs
+clk_tx_a/b and clk_reg_a/b). ``flow/check_constraints.py`` fails unless every
+clock of the table is constrained once, at its frequency, in the LPF and
+flow/clocks.py, and unless route_clocks.py sets each of its clocks once, at
+the table's frequency.
 
 DCS0 runs in glitchless mode (``DCSMODE "POS"``) with both select inputs tied
 to ``dcs_sel``, so 0 selects PLL A and 1 PLL B. ``dcs_force`` switches it to

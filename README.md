@@ -42,7 +42,7 @@ doc/known_issues.rst.
 
 | Target | What it does |
 |---|---|
-| lint | Verilator lint of the RTL, pin plan regeneration check, netlist and timing checks on good and broken inputs, I/O timing budgets (io-timing, io-timing-test) |
+| lint | Verilator lint of the RTL, clock constraints of packing, placement and routing against the clock table (with its own test on broken copies), pin plan regeneration check, netlist and timing checks on good and broken inputs, I/O timing budgets (io-timing, io-timing-test) |
 | test | unit tests (with the clock multiplexer flips and the statistics delta bench), reference model tests, short top-level testbench, short fault injection, four-state run of the core in Icarus |
 | faults | planted-fault table: each fault planted in a copy of the tree must be caught |
 | synth | Yosys synthesis, copy flops onto their direct input, and the TMR netlist check |
