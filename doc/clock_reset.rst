@@ -448,8 +448,8 @@ domain is in reset. The testbench resets each domain alone in mid-traffic and
 accesses the switch in the first cycle after each reset (``tb/top/tb_tests.cpp``,
 tests ``reset_fabric``, ``reset_tx``, ``reset_reg`` and ``reset_rx``, and the
 reset sweep of ``tb/unit/ctrl_smoke/tb_regs.v``). The four top-level tests run
-on the integrated core, and all four passed in ``make tb-short`` at commit
-7824a81.
+on the integrated core, and all four passed in ``make tb-short`` in CI at
+commit 2b1f59d.
 
 3.4 Power-up state
 ------------------
@@ -642,8 +642,9 @@ on without a reset when the reference and its PLL return.
 The testbench covers the two loss cases and power-up with either reference
 absent (``tb/top/tb_tests.cpp``, tests ``ref_loss_running``,
 ``ref_loss_stopped``, ``power_up_no_ref_a`` and ``power_up_no_ref_b``, and
-``tb/unit/ctrl_smoke/tb_sup.v``). All four passed in ``make tb-short`` at
-commit 7824a81.
+``tb/unit/ctrl_smoke/tb_sup.v``, which also runs a loss with the PLL running
+after a forced failover and checks the hold lead before every forced cut).
+All four top-level tests and the bench passed in CI at commit 2b1f59d.
 
 4.3 Limitations
 ---------------
