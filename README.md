@@ -68,44 +68,43 @@ redone when the content of its inputs changes.
 
 ## Status
 
-The figures come from the release run of commit d18e438
-(runs/release_d18e438.md) unless a row names another run. After it, commit
-d898c57 registered the transmit FIFO's mark less two for the port's
-txf_ready, 139744d fixed a fault-bench timing defect, and 1ed93b1 repaired
-the gate-level bench top; CI passed on a fresh clone of 61caf9c, which holds
-them (runs/ci_61caf9c.md). doc/known_issues.rst holds every open item
+The figures come from the release run of commit 2b1f59d
+(runs/release_2b1f59d.md) unless a row names another run, and CI passed on a
+fresh clone of the same commit (runs/ci_2b1f59d.md). Later commits change
+documents and run records only. doc/known_issues.rst holds every open item
 with its reason.
 
 | Item | Target | State | Evidence |
 |---|---|---|---|
-| Top-level testbench, short list | every frame and drop matched on all eight ports, resets, reference loss, power-up from a random start | met: 28 of 28 (CI, 61caf9c) | runs/ci_61caf9c.md |
-| Top-level testbench, full length | stated rates at full length | met: 54 of 54; 64-byte frames 8.005 Gb/s, 11.91 Mframes/s | runs/release_d18e438.md |
+| Top-level testbench, short list | every frame and drop matched on all eight ports, resets, reference loss, power-up from a random start | met: 30 of 30 (CI, 2b1f59d) | runs/ci_2b1f59d.md |
+| Top-level testbench, full length | stated rates at full length | met: 56 of 56; 64-byte frames 8.005 Gb/s, 11.91 Mframes/s | runs/release_2b1f59d.md |
 | Power-up from random flop values | power_up and both no-reference tests on start seeds 1 to 8 | met: 24 of 24 (in tb-full) | runs/power_up_counters.md |
 | Reference model unit tests | CRC-32, CRC-16, hash and rule vectors, descriptor loss | met: 30 of 30 | make refmodel-test |
 | Realigner, every fill, tail offset and lane combination (R6) | all pass | met: 14,601 cases | make realign-exhaustive |
 | Protocol models (ring, forwarding pipeline) | no error, no deadlock; broken variants give counterexamples | met | runs/model_ring.md, runs/model_fwd.md |
-| Protected register flips | every single flip masked | met: 19,308 of 19,308 (full list) | runs/fault_injection.md |
-| Reset, synchronizer, FIFO crossing, queue and single-flop flips | masked | met: 153 reset and stage flips, 5,128 other flop flips, all masked | runs/fault_injection.md |
+| Protected register flips | every single flip masked | met: 19,884 of 19,884 (full list) | runs/release_2b1f59d.md |
+| Reset, synchronizer, FIFO crossing, queue and single-flop flips | masked | met: 153 reset and stage flips, 5,176 other flop flips, all masked | runs/release_2b1f59d.md |
 | RAM single and double flips | masked or reported | met for every RAM, descriptor RAMs included (a bad descriptor skips its frame); commit-order queue RAMs 768 single and 768 double flips, all masked by the vote | runs/fault_injection.md |
 | Internal header flips on the bus | frame aborted, ring space returned | met: 32 of 32 | runs/fault_injection.md |
 | Clock multiplexer flop flips | no lost, short or extra pulse | met: 720 flips on each clock pair | make clkmux-test |
-| Netlist check of copies and voters | every group in three copies with voters | met: 307 groups, 6,436 bits per copy (229 with one shared next state voted in copy 0), 15 reset synchronizers, 2 clock multiplexers; 323 groups, 6,596 bits at 61caf9c | runs/release_d18e438.md, runs/ci_61caf9c.md |
-| Planted-fault table | every fault caught | met: 4 of 4 (CI, 61caf9c) | runs/ci_61caf9c.md |
+| Netlist check of copies and voters | every group in three copies with voters | met: 331 groups, 6,628 bits per copy (245 with one shared next state voted in copy 0), 15 reset synchronizers, 2 clock multiplexers | runs/release_2b1f59d.md |
+| Planted-fault table | every fault caught | met: 6 of 6, two of them in the routing clock script (CI, 2b1f59d) | runs/ci_2b1f59d.md |
 | Fit on the LFE5U-85F-8 | image places and routes | placed, not routed: 62,014 logic cells of 83,640 (74 %), 51,788 LUT4 against the 47,400 estimate; placed with the copies in their regions on four seeds, routing not finished in 90 minutes | runs/pnr_full_5.md |
 | Every clock met, hold included, on the full device | all clocks, committed seed and one of three others | missed: no routed figure for d18e438; best routed figures at d8e139e, clk_fab 79.25 MHz on seed 3 (93.75) and clk_tx 109.58 MHz on seed 1 (125), the other clocks met on seeds 1 and 3, no hold violation, every crossing within its bound | runs/pnr_full_5.md, runs/pnr_full_4.md |
 | Three copies in disjoint regions | region check passes | met on the placement of every seed: 33,978 copy cells, 2,373 of them distributed RAM cells; on the routed placement last at d8e139e | runs/pnr_full_5.md |
-| Realigner out of context | 125 MHz | met: 133.99 to 140.08 MHz on seeds 1 to 3 | runs/release_d18e438.md |
-| Port out of context | 166 MHz (125 MHz plus a third), hold reported | met at d898c57: 170.62 MHz lowest on seeds 1 to 4, no hold violation (missed on seeds 2 and 4 at d18e438) | runs/port_ooc.md |
-| Ingress out of context | 125 MHz | missed: 104.28 to 110.39 MHz on seeds 1 to 4 | runs/release_d18e438.md |
-| Egress out of context | 125 MHz | missed: 110.28 to 122.97 MHz on seeds 1 to 4 | runs/release_d18e438.md |
-| Control unit out of context | clk_sup at 166 MHz, hold reported | met: 167.93 to 182.65 MHz on seeds 1 to 4, no hold violation | runs/release_d18e438.md |
-| Latency, last byte in to first byte out, idle port, full load | 10 us | met: 9.334 us over 300 probes, derived bound 9.89 us | runs/release_d18e438.md |
-| Failover | 1 ms | derived 48.5 us, 50.8 us at the slowest oscillator; reference-loss tests pass | doc/specification.rst section 9.3 |
-| Scrub | every resident word per 100 ms | met: measured at full load, 11.19 ms per pass for the 1,024-word RAMs, 5.59 ms for the table | runs/scrub_load.md, runs/release_d18e438.md |
+| Realigner out of context | 125 MHz | met: 133.99 to 140.08 MHz on seeds 1 to 3 | runs/release_2b1f59d.md |
+| Port out of context | 166 MHz (125 MHz plus a third), hold reported | met: clk_fab 166.00, 182.32, 177.05, 180.80 MHz on seeds 1 to 4 (seed 1 on its target), no hold violation | runs/release_2b1f59d.md |
+| Ingress out of context | 125 MHz | missed: 109.60 to 115.41 MHz on seeds 1 to 4 | runs/release_2b1f59d.md |
+| Egress out of context | 125 MHz | missed: 110.28 to 122.97 MHz on seeds 1 to 4 | runs/release_2b1f59d.md |
+| Control unit out of context | clk_sup at 166 MHz, hold reported | met: 170.62 to 189.57 MHz on seeds 1 to 4, no hold violation | runs/release_2b1f59d.md |
+| Latency, last byte in to first byte out, idle port, full load | 10 us | met: 9.334 us over 300 probes, derived bound 9.89 us | runs/release_2b1f59d.md |
+| Failover | 1 ms | derived 48.5 us, 50.8 us at the slowest oscillator; reference-loss tests pass, and a loss with the PLL running after a forced failover switches without a fabric reset | doc/specification.rst section 9.3, runs/defects_failover_table_reports.md |
+| Scrub | every resident word per 100 ms | met: measured at full load, 11.19 ms per pass for the 1,024-word RAMs, 5.59 ms for the table, and the table's pass projected at 5.6 ms (585 steps in 6.39 ms) with minimum frames between stations sharing table sets | runs/scrub_load.md, runs/defects_failover_table_reports.md |
 | Statistics pre-counters | the specification's worst delta counted exactly | met: 6,702 bytes and 493 events between two takes, read exactly | runs/stats_delta.md |
-| Line coverage from the top-level testbench | 90 % | met: 96.3 % | runs/coverage.md, runs/release_d18e438.md |
-| Gate-level smoke test | the placed netlist matches the RTL | met at 05f374d (RTL of d18e438): no difference over 979,197 evaluations; failed in the release run on a bench build error | runs/gate_smoke.md, runs/release_d18e438.md |
+| Line coverage from the top-level testbench | 90 % | met: 96.2 % of 2,148 lines | runs/release_2b1f59d.md |
+| Gate-level smoke test | the placed netlist matches the RTL | met: no difference over 979,197 evaluations; the planted netlist fault caught | runs/release_2b1f59d.md |
 | Four-state run | no unknown control output after reset | met: 629 bits, none unknown | runs/four_state.md |
+| Forwarding table at minimum frames, any addresses | no frame lost, host, age and scrub accesses served at full load | met: 0 of 76,800 frames lost with eight stations in two sets, host read 2.82 us; derived 6.6 cycles per commit against 7.875, maintenance wait at most 37 cycles | runs/defects_failover_table_reports.md, doc/specification.rst section 4.3 |
 | Block RAMs | 116 estimated | 113 | make pack |
 | Primary clock lines | 16 | 15 planned | runs/clock_lines.md |
 | External interface timing | every budget positive, assumed figures marked | met at assumed figures: smallest +0.091 ns (RGMII transmit, TXC through 76 delay taps), MDC 439.96 ns; nothing measured on a board | runs/io_timing.md, doc/io_timing.rst |
