@@ -10,15 +10,16 @@ import json
 import os
 import re
 
-# Copy k owns every tile column x with x % PITCH == 2 * k, so each column of
-# a copy has a free column on either side of it, and the three copies of any
-# register sit within a few columns of one another.
-PITCH = 6
+# Copy k owns the pairs of tile columns x with x % PITCH equal to 3 * k or
+# 3 * k + 1, so a free column separates the pairs of two copies, and the
+# three copies of any register sit within a few columns of one another.
+PITCH = 9
 FIRST = 2
 LAST = 124
 ROWS = (2, 92)
 
-columns = {k: [x for x in range(FIRST, LAST + 1) if x % PITCH == 2 * k] for k in range(3)}
+columns = {k: [x for x in range(FIRST, LAST + 1) if x % PITCH in (3 * k, 3 * k + 1)]
+           for k in range(3)}
 regions = {}
 
 bels_at = {}
