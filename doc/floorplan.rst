@@ -43,8 +43,9 @@ except the egress, which reached column 95 where it now reaches 104.
 2 Copy regions
 ==============
 
-Region *k* is every tile column *x* with *x* mod 6 = 2 *k*, rows 2 to 92, so
-the three copies' columns interleave with one free column between neighbours.
+Region *k* is every tile column *x* with *x* mod 9 = 3 *k* or 3 *k* + 1, rows
+2 to 92, so the three copies' pairs of columns interleave with one free
+column between the pairs of two copies.
 Every cell under an instance named ``u_copy<k>`` is constrained to region *k*
 (the radiation document, section 3). The placement runs twice. A first
 placement without the regions gives each copy cell the spot where its nets
@@ -57,9 +58,9 @@ around them. The columns of each region are given in the next table.
    ======  ============================  =======
    Region  Columns                       Count
    ======  ============================  =======
-   0       6n, from 6 to 120             20
-   1       6n + 2, from 2 to 122         21
-   2       6n + 4, from 4 to 124         21
+   0       9n and 9n + 1, from 9 to 118  26
+   1       9n + 3 and 9n + 4, 3 to 121   28
+   2       9n + 6 and 9n + 7, 6 to 124   28
    ======  ============================  =======
 
 The distributed RAMs held once per copy are copy cells as well. The script
@@ -85,6 +86,14 @@ Constraining the copy cells to their regions and leaving them to the placer
 was tried three times and never legalised in reasonable time, and binding
 the copies of one register in the three columns of one column triple made
 every clock slower (runs/pnr_full_3.md, runs/pnr_full_4.md section 1).
+
+Each copy owns pairs of adjacent columns rather than single columns because
+the copy cells are 55 % of the logic cells. With one column in six per copy,
+no route of the netlists of commits d18e438 and 2b1f59d finished, while the
+same netlist placed without regions routed in 15 minutes. Pairs, two columns
+in nine per copy, lowered the placed wirelength of 2b1f59d by 12 % and let
+router1 advance about three times as fast; bands of four columns in fifteen
+gave more wirelength than pairs (runs/pnr_full_6.md).
 
 3 Port blocks
 =============

@@ -541,8 +541,8 @@ the table's shared stage state, and its own voted bits.
 ===================
 
 ``flow/floorplan.py`` runs in nextpnr before placement. Region *k* is a set
-of whole tile columns, rows 2 to 92, and the columns of the three copies are
-interleaved with a free column between neighbours. Every cell under an
+of pairs of whole tile columns, rows 2 to 92, and the pairs of the three
+copies are interleaved with a free column between the pairs of two copies. Every cell under an
 instance named ``u_copy<k>`` is constrained to region *k*, which places the
 triplicated registers, their voters, the reset synchronizer copies, the
 clock multiplexer copies and the local reset stages. The distributed RAMs
@@ -554,9 +554,9 @@ gives the columns of each region.
    ======  ============================  =======
    Region  Columns                       Count
    ======  ============================  =======
-   0       6n, from 6 to 120             20
-   1       6n + 2, from 2 to 122         21
-   2       6n + 4, from 4 to 124         21
+   0       9n and 9n + 1, from 9 to 118  26
+   1       9n + 3 and 9n + 4, 3 to 121   28
+   2       9n + 6 and 9n + 7, 6 to 124   28
    ======  ============================  =======
 
 A column of one copy is thus never closer than one free column to a column

@@ -20,8 +20,8 @@ WANT = [c for c in os.environ.get("PSW_PATHS_CLOCKS", "").split(",") if c]
 # estimate for every unrouted net
 ESTIMATE = os.environ.get("PSW_PATHS_ESTIMATE") == "1"
 
-# copy k owns the tile columns x % 6 == 2k (flow/floorplan.py)
-PITCH = 6
+# copy k owns the tile columns x % 9 == 3k and 3k + 1 (flow/floorplan.py)
+PITCH = 9
 
 # cell delays in ns, as nextpnr reports them for this device and speed
 CLK_TO_Q = {"TRELLIS_FF": 0.395, "DP16KD": 4.263}
@@ -294,7 +294,7 @@ for (launch, capture), items in sorted(results.items()):
             for kind, cell_name, pin, net_name, wire, delay in steps:
                 loc = location(cells[cell_name])
                 at = "(%d,%d)" % loc if loc else "-"
-                column = " col%%6=%d" % (loc[0] % PITCH) if loc else ""
+                column = " col%%9=%d" % (loc[0] % PITCH) if loc else ""
                 details.append("    %-6s %6.2f %6.2f  %-10s %s.%s%s"
                                % (kind, wire, delay, at, cell_name, pin, column))
             details.append("")
