@@ -27,25 +27,32 @@ The missed targets are given in the next table.
      - Evidence
    * - T1
      - The image fits the LFE5U-85F-8.
-     - Met at packing: 62,014 logic cells of the 83,640 (74 %) at the
-       release commit d18e438 (56,931 and 68 % at 81319b5, 69,656 and 83 %
-       at 1784b01). The placement legalises with the copies and the per-copy
-       distributed RAMs in their columns on four seeds, but its routing did
-       not finish in 90 minutes (T2).
-     - runs/release_d18e438.md, runs/pnr_full_5.md, runs/synth_full_2.md
+     - Met at packing: 62,717 logic cells of the 83,640 (74 %) at the
+       release commit 2b1f59d (62,014 at d18e438, 56,931 and 68 % at
+       81319b5, 69,656 and 83 % at 1784b01). The placement legalises with the
+       copies and the per-copy distributed RAMs in their columns on four
+       seeds, but no route of it with the copies in their regions finished
+       (T2).
+     - runs/release_2b1f59d.md, runs/pnr_full_6.md, runs/synth_full_2.md
    * - T2
      - Every clock met, hold included, on the full device, and the three
        copies in disjoint regions on the routed placement.
      - Missed for clk_fab and clk_tx after three attempts and a fourth in
        the units, and listed with their best routed figures. The release
-       netlist (d18e438), which adds the upset masking of this release, was
-       placed on four seeds with every copy in its region (region check
-       passed), but none of the four routes finished within the 90 minutes
-       that the flow allows. Its placed wirelength is 23 % above that of
-       d8e139e and router1's rip-ups 40 % above it, and no routed timing,
-       crossing or hold figure exists for it (runs/pnr_full_5.md). The
-       placement estimates (clk_fab 55.51 to 66.21 MHz, clk_tx 91.13 to
-       96.59) are no worse than those of d8e139e. At commit d8e139e with the copies in their
+       netlists of d18e438 and 2b1f59d were placed on four seeds with every
+       copy in its region (region check passed), but no route with the
+       copies in their regions finished: with one column in six per copy
+       none in 90 minutes at d18e438 or in 170 minutes at 2b1f59d,
+       router2 diverged, and with pairs of columns (two in nine per copy,
+       now the floorplan) the route went about three times as fast but
+       the best seed still had 185 arcs left after 195 minutes. The same netlist placed without regions routed in
+       15 minutes with clk_fab 80.95 MHz, clk_tx 96.68 MHz and
+       rgmii_rxc[0] 122.50 MHz, the other clocks met and no hold violation
+       (seed 1), so the regions make the image unroutable and clk_fab and
+       clk_tx miss even without them. No routed timing, crossing or hold
+       figure exists for 2b1f59d with its regions (runs/pnr_full_6.md). The
+       placement estimates with pairs of columns are clk_fab 62.83 to 64.62
+       MHz and clk_tx 88.63 to 99.01. At commit d8e139e with the copies in their
        regions: clk_fab 77.79, 74.66 and 79.25 MHz on seeds 1 to 3 against
        93.75 (best 15 % short), clk_tx 109.58, 101.28 and 108.94 against 125
        (best 12 % short); seed 4 did not finish routing. clk_sup, clk_reg,
@@ -61,7 +68,7 @@ The missed targets are given in the next table.
        next state. Without regions clk_fab reached 77.10 and clk_tx 102.61,
        so the regions no longer cost these clocks. At be8406e they were
        67.93 and 86.26 MHz.
-     - runs/pnr_full_4.md, runs/pnr_full_3.md
+     - runs/pnr_full_6.md, runs/pnr_full_4.md, runs/pnr_full_3.md
    * - T3
      - Unit LUT counts near the customer's estimates (not a target to pad or
        cut to).
@@ -223,11 +230,11 @@ The parts not built yet are the following:
 
 - the VLAN release (second queue per port and the low-priority reserve); the
   specification's section 10 gives its rules and the planned test;
-- a bitstream from a placement that meets timing; the release netlist's
-  routing did not finish and make bit refused it (T2), and the seed-1
-  configuration of d8e139e packs with ecppack but misses timing;
-- a routed place and route of the RTL after the release commit, which adds
-  the registered mark of the transmit FIFO (d898c57).
+- a bitstream from a placement that meets timing; no route of the release
+  netlist with its regions finished and make bit refused it (T2), and the
+  seed-1 configuration of d8e139e packs with ecppack but misses timing;
+- a routed placement of the release netlist with its copies in their regions
+  (T2).
 
 4 Interpretations and weaknesses
 ================================

@@ -71,7 +71,9 @@ redone when the content of its inputs changes.
 The figures come from the release run of commit 2b1f59d
 (runs/release_2b1f59d.md) unless a row names another run, and CI passed on a
 fresh clone of the same commit (runs/ci_2b1f59d.md). Later commits change
-documents and run records only. doc/known_issues.rst holds every open item
+documents and run records, and the floorplan, which now gives each copy pairs
+of tile columns (runs/pnr_full_6.md); the release placed the copies in
+single columns. doc/known_issues.rst holds every open item
 with its reason.
 
 | Item | Target | State | Evidence |
@@ -89,9 +91,9 @@ with its reason.
 | Clock multiplexer flop flips | no lost, short or extra pulse | met: 720 flips on each clock pair | make clkmux-test |
 | Netlist check of copies and voters | every group in three copies with voters | met: 331 groups, 6,628 bits per copy (245 with one shared next state voted in copy 0), 15 reset synchronizers, 2 clock multiplexers | runs/release_2b1f59d.md |
 | Planted-fault table | every fault caught | met: 6 of 6, two of them in the routing clock script (CI, 2b1f59d) | runs/ci_2b1f59d.md |
-| Fit on the LFE5U-85F-8 | image places and routes | placed, not routed: 62,014 logic cells of 83,640 (74 %), 51,788 LUT4 against the 47,400 estimate; placed with the copies in their regions on four seeds, routing not finished in 90 minutes | runs/pnr_full_5.md |
-| Every clock met, hold included, on the full device | all clocks, committed seed and one of three others | missed: no routed figure for d18e438; best routed figures at d8e139e, clk_fab 79.25 MHz on seed 3 (93.75) and clk_tx 109.58 MHz on seed 1 (125), the other clocks met on seeds 1 and 3, no hold violation, every crossing within its bound | runs/pnr_full_5.md, runs/pnr_full_4.md |
-| Three copies in disjoint regions | region check passes | met on the placement of every seed: 33,978 copy cells, 2,373 of them distributed RAM cells; on the routed placement last at d8e139e | runs/pnr_full_5.md |
+| Fit on the LFE5U-85F-8 | image places and routes | placed, not routed: 62,717 logic cells of 83,640 (74 %), 52,481 LUT4 against the 47,400 estimate; placed with the copies in their regions on four seeds; no route with the regions finished (one column in six per copy: 170 min; pairs of columns, now the floorplan: best seed 185 arcs left after 195 min); without regions routed in 15 min | runs/pnr_full_6.md |
+| Every clock met, hold included, on the full device | all clocks, committed seed and one of three others | missed: no routed figure for 2b1f59d with its regions; without regions (seed 1) clk_fab 80.95 MHz (93.75), clk_tx 96.68 MHz (125), rgmii_rxc[0] 122.50 MHz (125), the other clocks met, no hold violation; best routed with regions at d8e139e, clk_fab 79.25 MHz and clk_tx 109.58 MHz | runs/pnr_full_6.md, runs/pnr_full_4.md |
+| Three copies in disjoint regions | region check passes | met on the placement of every seed with single and with paired copy columns: 34,748 copy cells, 2,373 of them distributed RAM cells; on a routed placement last at d8e139e | runs/pnr_full_6.md |
 | Realigner out of context | 125 MHz | met: 133.99 to 140.08 MHz on seeds 1 to 3 | runs/release_2b1f59d.md |
 | Port out of context | 166 MHz (125 MHz plus a third), hold reported | met: clk_fab 166.00, 182.32, 177.05, 180.80 MHz on seeds 1 to 4 (seed 1 on its target), no hold violation | runs/release_2b1f59d.md |
 | Ingress out of context | 125 MHz | missed: 109.60 to 115.41 MHz on seeds 1 to 4 | runs/release_2b1f59d.md |
@@ -108,5 +110,5 @@ with its reason.
 | Block RAMs | 116 estimated | 113 | make pack |
 | Primary clock lines | 16 | 15 planned | runs/clock_lines.md |
 | External interface timing | every budget positive, assumed figures marked | met at assumed figures: smallest +0.091 ns (RGMII transmit, TXC through 76 delay taps), MDC 439.96 ns; nothing measured on a board | runs/io_timing.md, doc/io_timing.rst |
-| Bitstream | packs from a placement that meets timing | not made: make bit refuses without a routed placement that meets timing | runs/release_d18e438.md |
+| Bitstream | packs from a placement that meets timing | not made: no routed placement with the regions | runs/release_2b1f59d.md |
 | VLAN release | second queue per port | not built; rules specified | doc/specification.rst section 10 |
